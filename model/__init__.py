@@ -1,0 +1,1 @@
+# Quilt-ZROP reference model package
