@@ -1,0 +1,160 @@
+Quilt-ZROP design review
+========================
+
+The plan was reviewed before any RTL was written, by reviewers who had no part
+in it and were given only the requirements and the plan. They worked concrete
+cases through it and reported only faults they could show. Rows R1 to R10 come
+from the review of the architecture and rows R11 to R15 from a second review
+of the plan. Every fix below is part of the Quilt-ZROP design plan or the
+Quilt-ZROP interface. Bench runs are named by what they do, and model tests by
+their names in the reference model's tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The S2 register loaded in the cycle after each read even during a
+       stall. Quad C waited in S3 while D's read landed, so C was tested and
+       written with D's row. With 8 lanes this happened on every quad.
+     - high
+     - A read is issued only at an edge after which S2 is certain to advance,
+       and S2 loads only when it advances. The three-entry output buffer stops
+       the front one cycle before the back.
+     - Bench run with result backpressure in every stage of a hazard chain at
+       distances 1 to 3. Pipeline model, whose R1 switch must fail.
+   * - R2
+     - ``res_ready`` went through a flop before use, so a result was sent
+       twice while ready stayed high or lost when it fell. Making valid drop
+       after every transfer halved the throughput. The L2 channels had the
+       same fault.
+     - high
+     - Each ready input reaches its output register through one or two gates.
+       The stall comes from the buffer's registered count.
+     - Bench run with ``res_ready`` and every L2 ready random in every cycle.
+       Sustained hit run measuring one quad per cycle.
+   * - R3
+     - After a clear, quads A and B one apart on one row both read flag 1. B
+       took A's row, the clear mux then replaced it, and B's whole-row write
+       erased A's result. The same happened at distances 2 and 3.
+     - high
+     - Clear values replace only SRAM data, before any forwarding. The write
+       stage checks the flag at its own edge, writes the whole row if it is
+       still set, and clears it.
+     - Bench run with a clear followed by overlapping quads at distances 1 to
+       4. Pipeline model, whose R3 switch must fail.
+   * - R4
+     - A commit reached the core at an arbitrary cycle, so quads of the
+       previous draw were tested with the new state. A clear was unordered with
+       L2 and with quads still in flight.
+     - high
+     - Commits and broadcasts take effect at a drained quad boundary defined at
+       the ports. The clear and flush sequences with L2 are specified, and an
+       L2 write is complete once its request and last beat are accepted.
+     - Bench runs with a commit, a flush and a clear arriving during traffic.
+       Message model of clear and flush against L2.
+   * - R5
+     - With 8 lanes, samples 0 to 7 all lie in banks 0 to 3, so the first
+       cycle's lanes took rows from across the SRAM pair and the critical loop
+       left its slice.
+     - medium
+     - One lane per bank slice with two cycles per quad. Not built, because
+       16 lanes stay below the stated cell count and only 16 is implemented.
+     - Trial synthesis cell count. Elaboration stops for any other
+       ``LANES``.
+   * - R6
+     - A ring reset during a commit cleared the pending flag, so ring writes
+       changed the staging registers during the copy and the acknowledge was
+       left high for the next commit. A ring or broadcast flop held in reset
+       cut the column for every slice south of it.
+     - medium
+     - Pending is the request or the synchronized acknowledge. The core copies
+       only while its synchronized request is high. Staging and pass-through
+       flops have no reset, and packets pass through a slice in reset.
+     - Bench runs of each reset alone in mid-commit, mid-packet and
+       mid-broadcast, with an access in the first cycle after release. Message
+       model with resets.
+   * - R7
+     - The SRAM Liberty charges about 5.7 mW per SRAM at full rate, not the
+       2 mW assumed for IR drop, so a grid sized for 2 mW carried a third of
+       the current that sign-off checks.
+     - high
+     - The grid is sized for the Liberty figure, with M7 supply pins over both
+       SRAM columns. The drop is estimated for both figures.
+     - Sign-off IR-drop check on the first full pass. The estimate at 2 mW in
+       the plan.
+   * - R8
+     - With RVT clock cells the insertion at SS was about 410 ps against
+       350 ps, and the trunk ended on the SRAM pair, where no buffer can stand.
+     - medium
+     - LVT clock buffers and gates, trunk taps on the west and east faces of
+       the SRAM pair, and a budget for each level.
+     - Insertion and skew script at every corner on the first full pass.
+   * - R9
+     - The stage budget left out skew, the clock-path derate and clock-gate
+       enable timing, and assumed SLVT flops. A cross-die stage has about
+       670 ps, not 780.
+     - medium
+     - The budget is restated with skew, derate, LVT flops and a separate line
+       for enable paths.
+     - Placed timing at SS of the trial netlist, read path by path.
+   * - R10
+     - Only M6 crosses the SRAM pair, and about 850 signals need half of its
+       free tracks.
+     - low
+     - An explicit M6 track budget, thin M6 straps over the pair and 2.4 um
+       channels between the stacked SRAMs.
+     - Congestion map at global route of the trial netlist.
+   * - R11
+     - A commit changed the clear value of tiles already fast-cleared. After a
+       clear at depth 1.0, quad 0 drawn and a commit with clear depth 0.0,
+       quads 1 to 15 read 0.0.
+     - high
+     - A fast-clear value register is loaded from the active clear values at
+       each clear and used for every flagged row in tests and evictions.
+       Commits never change it.
+     - Bench run with a clear, a commit of new clear values and quads of the
+       cleared tiles. Model test ``test_commit_after_clear``.
+   * - R12
+     - After a core reset during a fill, the next tile was filled with the old
+       tile's remaining beats, because the read channel carries only data and
+       last.
+     - high
+     - While ``core_rst_n`` is asserted the chip resets its own end of the
+       slice's L2 port and drops outstanding read and write bursts.
+     - Bench runs with a core reset in mid-fill and mid-eviction.
+   * - R13
+     - STATUS could still read idle just after a flush started, because busy
+       takes two ``ring_clk`` edges to cross, so the chip used stale L2 data.
+     - high
+     - STATUS carries a 4-bit broadcast completion count, sent across as a
+       Gray code. The chip records it, sends the broadcast and waits for it to
+       advance.
+     - Bench run that sends each broadcast and waits on the count. Message
+       model of the count.
+   * - R14
+     - Abutted ring and broadcast paths had no hold margin for clock skew
+       between neighbours, because the limits assume 0 minimum external delay.
+     - high
+     - The integration notes allow at most 40 ps of clock difference between
+       neighbours, and the north inputs get a minimum input delay of -40 ps,
+       so hold repair builds the margin into the seam paths.
+     - Project script that sums the minimum delays of the seam paths at the
+       slow and fast corners.
+   * - R15
+     - The reference point of the plane and the sample offsets were undefined,
+       so the RTL and the model could disagree.
+     - medium
+     - z0 is the depth at the top-left corner of the quad's first pixel, and
+       offsets are unsigned sixteenths from each pixel's top-left corner. In
+       the worked example (quad x = 100, y = 0, z0 = 1000 LSB, dz/dx = 1 LSB
+       per pixel, dz/dy = 0, x offset 8/16) sample 0 is 1000.5 and rounds to
+       1001.
+     - Bench run of plane corner cases. Model tests
+       ``test_z0_at_quad_corner``, ``test_round_ties_up`` and
+       ``test_unsigned_offsets_in_y``.

@@ -1,0 +1,211 @@
+Quilt-ZROP integration notes
+============================
+
+The Quilt-ZROP macro (``zrop``) is one depth and stencil test slice with its
+tile cache. You place 24 instances in four columns of six. Within a column the
+instances abut north to south and pass the register ring and the flush and
+clear broadcasts from each instance to the next through their pins. This page
+says what the chip must provide around them. The port behaviour is specified
+in the Quilt-ZROP interface and the macro's own structure in the Quilt-ZROP
+design plan.
+
+Placement
+---------
+
+The macro is 144 um high. Its width is fixed at RTL freeze from the trial
+netlist and is given in the LEF. Place every instance in the same orientation
+(R0) and abut each column with no gap, instance 0 at the north end. The
+south pins of instance k then meet the north pins of instance k+1, because both
+edges carry the same pins at identical offsets, layers (M5) and widths. The M7
+supply pins also run to both edges and join across each seam.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - What the chip connects
+   * - West
+     - Quad port from the rasterizer crossbar, ``core_clk``, ``ring_clk``,
+       both resets and scan
+   * - East
+     - Result port to the color backend and the L2 port
+   * - North
+     - Ring and broadcast inputs, at instance 0 of each column only
+   * - South
+     - Ring and broadcast outputs, at instance 5 of each column only
+
+The macro uses M1 to M7. Route nothing of the chip over it on those layers. M8
+and M9 are the chip's.
+
+Clocks
+------
+
+Balance ``core_clk`` and ``ring_clk`` to the west clock pins of every instance.
+Inside the macro the insertion is at most 350 ps and the skew at most 80 ps at
+every corner, and the Liberty models carry the insertion. Between abutted
+neighbours the arrival at the clock pins may differ by at most 40 ps, for each
+clock. The macro's constraints give the north inputs a minimum input delay of
+-40 ps, so its hold repair already covers that difference at every seam.
+
+The seam paths need nothing else from the chip. Each instance keeps its north
+input to register path and its register to south output path within the
+330 ps broadcast budget at the slow corner (4 ns for the ring), so a path from
+one instance to the next fits with the 40 ps difference. The chip's own paths
+to the west and east pins must fit the port budgets, counted from the mean
+clock arrival at the macro's registers: 470 ps for the quad port, 380 ps for
+the result port and 510 ps for the L2 port.
+
+Power
+-----
+
+The macro's supply pins are its M7 straps, which run over the full height and
+over both SRAM columns. Run the chip's M8 VDD and VSS straps east to west at a
+pitch of 24 um per net, with VDD at 6 + 24k um and VSS at 18 + 24k um above
+each instance's south edge (k = 0 to 5). Because the macro is six pitches
+high, every instance of a column sees the same offsets. Connect M8 to every M7
+pin of the same net at each crossing. These crossings are the feed points for
+which the macro's drop is judged.
+
+The static drop limit is 2% per rail, shared between the levels because their
+drops add. The macro takes 1% from the feed points to its cells, and the chip
+must keep its own drop from the bumps to the feed points within the other 1%
+(7 mV at 0.7 V). Each instance draws about 87 mA per net at full rate with the
+SRAM Liberty figure, or about 44 mA with 2 mW per SRAM. Both are estimates
+from a typical-only SRAM model.
+
+Register ring
+-------------
+
+The chip drives the ``ring_in_*`` pins of instance 0 of each column on
+``ring_clk`` and reads the ``ring_out_*`` pins of instance 5. A packet with
+hop k is acted on by instance k (0 to 5). Hops 6 to 15 address no instance of
+the column. You may send one packet per ``ring_clk`` cycle, and packets stay in
+order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet
+     - Fields
+     - Result
+   * - Write to one instance
+     - write 1, bcast 0, hop k
+     - Instance k writes the register.
+   * - Write to the column
+     - write 1, bcast 1
+     - All six instances write the register.
+   * - Read
+     - write 0, bcast 0, hop k
+     - Instance k puts the register's value in the data field.
+
+A packet that enters instance 0 at one ``ring_clk`` edge leaves instance 5 after
+the fifth edge that follows, so reads return at the south end six cycles after
+they were sent, with the value in ``ring_out_data``. The ring and broadcast
+pass-through flops have no reset. At power-up, hold ``ring_in_valid`` and
+``bcast_in_valid`` at the north end at 0 during the resets. Six cycles of each
+clock empty the column, which the minimum reset lengths cover. Ignore the
+south end until then.
+
+Commits
+-------
+
+To change the render state of a column:
+
+1. Stop sending quads to the column at the draw boundary.
+2. Write the staging registers, to one instance by hop or to the column with
+   broadcast writes.
+3. Write COMMIT, to each instance or to the column.
+4. Read STATUS of each instance until bit 1 reads 0.
+5. Check STATUS bit 2. If it is set, a write was refused. Write 1 to bit 2,
+   write the registers again and repeat the commit.
+6. Resume the quads.
+
+Writes to the staging registers while a commit is pending are refused, so
+never overlap step 2 with a pending commit. The slice orders quads around a
+commit at its own quad boundary, but only the crossbar knows where a draw ends,
+which is why you stop the quads. After a core reset the active state is zero,
+so repeat the commit before sending quads.
+
+Clear and flush
+---------------
+
+A clear sets every resident tile to the clear values by flags inside the
+slices, so L2 must clear the tiles that no slice holds. To clear a surface:
+
+1. Stop the crossbar's quads to every instance that serves the surface.
+2. If the clear values change, write CLEAR_DEPTH and CLEAR_STENCIL and commit
+   (see Commits), and wait until STATUS bit 1 reads 0.
+3. Read the broadcast count, STATUS bits 7:4, of every instance.
+4. Send the clear at the north end of each column, one ``core_clk`` cycle with
+   ``bcast_in_valid`` = 1 and ``bcast_in_op`` = 1.
+5. Wait until the count of every instance has advanced by one.
+6. Wait until no L2 transfer of any instance is outstanding.
+7. Clear in L2 the tiles of the surface that are not resident. Clearing every
+   tile of the surface is also correct, because a resident tile is flagged
+   and dirty and overwrites its L2 copy when it is evicted.
+8. Resume the crossbar.
+
+A flush writes every dirty tile back to L2 and empties the caches, for example
+before another unit reads the surface. Follow steps 1, 3, 5, 6 and 8 with
+``bcast_in_op`` = 0 in step 4. L2 then holds every tile.
+
+Send the next broadcast only after the count has advanced. Do not wait on
+STATUS bit 0 instead, because it can still read 0 just after a broadcast has
+arrived.
+
+Resets
+------
+
+``core_rst_n`` must be held low for at least 16 ``core_clk`` cycles and
+``ring_rst_n`` for at least 8 ``ring_clk`` cycles. Either may be asserted alone.
+
+While ``core_rst_n`` is low, reset the chip's end of that instance's L2 port
+and drop every read or write burst outstanding on it. A dropped write must
+leave the tile in L2 unchanged. Results not yet transferred are lost, and
+``res_valid`` falls without a transfer, so reset or clear the color backend's
+end of the result port at the same time. The tiles held by the instance are
+lost, dirty data included.
+
+After release, use the handshakes. ``quad_ready`` rises no earlier than the
+third ``core_clk`` edge after release. Send a broadcast only when STATUS bit 3
+of every instance reads 0, and note that the broadcast count restarts at 0
+after a core reset. A ring reset during a commit may cancel it, so write
+COMMIT again after a ring reset.
+
+Scan
+----
+
+The macro has full scan with eight chains on the west edge. Chains 0 to 6
+(``scan_in[6:0]``, ``scan_out[6:0]``) hold the ``core_clk`` flops, about 680
+each, and chain 7 the ``ring_clk`` flops, about 260. Shift with ``scan_en`` at 1
+and both clocks at 100 MHz. ``scan_en`` also enables every clock gate, so every
+register shifts.
+
+Hand-off views
+--------------
+
+``make`` builds every view from the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Contents
+   * - GDS
+     - Layout on M1 to M7
+   * - LEF
+     - Outline, pins, M7 supply pins and obstructions
+   * - Liberty SS, TT, FF
+     - Timing models, each within 10 ps of flat extracted timing on every
+       port path
+   * - Netlist
+     - Routed netlist with scan chains
+   * - SPEF
+     - Extracted parasitics of the routed macro
+   * - SDC
+     - Constraints for the functional and scan shift modes
+   * - Pin order file
+     - Every pin with its edge, layer and offset. A project check confirms
+       that the north and south pins match in position, layer and width.

@@ -1,0 +1,874 @@
+Quilt-ZROP interface
+====================
+
+Quilt-ZROP (top module ``zrop``) is the depth and stencil test slice of the
+render backend. It takes 2x2 pixel quads at 4x MSAA from the rasterizer
+crossbar in API order, computes or receives the depth of each of the 16
+samples, tests them against an eight-tile cache of D24S8 data, writes the
+updated depth and stencil back, and sends the mask of surviving samples to the
+color backend. Tiles move between the cache and L2 over a 256-bit fill and
+evict port. Render state reaches the slice over a register ring on its own
+clock, and flush and clear requests arrive on a broadcast port. Both pass
+through every slice of a column of six.
+
+This page gives everything that can be seen at the ports and registers. The
+internal pipeline is described in the Quilt-ZROP design plan.
+
+Ports
+-----
+
+Every signal port except the clocks, resets and scan pins is registered at
+its edge. The budget is the delay outside the macro in the functional mode,
+counted from the mean clock arrival at the registers. The minimum external
+delay is 0 ps on every port except the north inputs (``bcast_in_*`` and
+``ring_in_*``), whose minimum is -40 ps (see the Quilt-ZROP integration notes,
+section Clocks). In the scan shift mode every port has a 4 ns budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 7 7 10 10 36
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Budget
+     - Contents
+   * - ``core_clk``
+     - in
+     - 1
+     - west
+     -
+     -
+     - 943 ps (1.06 GHz)
+   * - ``ring_clk``
+     - in
+     - 1
+     - west
+     -
+     -
+     - 10 ns, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - west
+     - core_clk
+     - async
+     - Core reset, active low
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - west
+     - ring_clk
+     - async
+     - Ring reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - both
+     - 4 ns
+     - Scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - west
+     - both
+     - 4 ns
+     - Chains 0 to 6 on ``core_clk``, chain 7 on ``ring_clk``
+   * - ``scan_out``
+     - out
+     - 8
+     - west
+     - both
+     - 4 ns
+     - Chain outputs
+   * - ``quad_valid``
+     - in
+     - 1
+     - west
+     - core_clk
+     - 470 ps
+     - A quad is offered
+   * - ``quad_ready``
+     - out
+     - 1
+     - west
+     - core_clk
+     - 470 ps
+     - The slice can take a quad, driven from a register
+   * - ``quad_x``, ``quad_y``
+     - in
+     - 13 each
+     - west
+     - core_clk
+     - 470 ps
+     - Quad column and row (pixel x / 2 and pixel y / 2)
+   * - ``quad_late``
+     - in
+     - 1
+     - west
+     - core_clk
+     - 470 ps
+     - 0 plane payload (early test), 1 four depths (late test)
+   * - ``quad_face``
+     - in
+     - 1
+     - west
+     - core_clk
+     - 470 ps
+     - 0 front facing, 1 back facing
+   * - ``quad_cover``
+     - in
+     - 16
+     - west
+     - core_clk
+     - 470 ps
+     - Sample coverage, bit i for sample i
+   * - ``quad_payload``
+     - in
+     - 102
+     - west
+     - core_clk
+     - 470 ps
+     - Plane or depths, see Quads
+   * - ``res_valid``
+     - out
+     - 1
+     - east
+     - core_clk
+     - 380 ps
+     - A result is presented, driven from a register
+   * - ``res_ready``
+     - in
+     - 1
+     - east
+     - core_clk
+     - 380 ps
+     - The color backend takes the result
+   * - ``res_mask``
+     - out
+     - 16
+     - east
+     - core_clk
+     - 380 ps
+     - Samples that passed, bit i for sample i
+   * - ``res_x``, ``res_y``
+     - out
+     - 13 each
+     - east
+     - core_clk
+     - 380 ps
+     - The quad's ``quad_x`` and ``quad_y``
+   * - ``l2_rreq_valid``, ``l2_rreq_ready``
+     - out, in
+     - 1, 1
+     - east
+     - core_clk
+     - 510 ps
+     - Tile read request
+   * - ``l2_rreq_addr``
+     - out
+     - 22
+     - east
+     - core_clk
+     - 510 ps
+     - Tile address ``{tile_y[10:0], tile_x[10:0]}``
+   * - ``l2_rdata_valid``, ``l2_rdata_ready``
+     - in, out
+     - 1, 1
+     - east
+     - core_clk
+     - 510 ps
+     - Fill beat
+   * - ``l2_rdata``
+     - in
+     - 256
+     - east
+     - core_clk
+     - 510 ps
+     - Fill data
+   * - ``l2_rdata_last``
+     - in
+     - 1
+     - east
+     - core_clk
+     - 510 ps
+     - Set on beat 31 of a fill
+   * - ``l2_wreq_valid``, ``l2_wreq_ready``
+     - out, in
+     - 1, 1
+     - east
+     - core_clk
+     - 510 ps
+     - Tile write request
+   * - ``l2_wreq_addr``
+     - out
+     - 22
+     - east
+     - core_clk
+     - 510 ps
+     - Tile address
+   * - ``l2_wdata_valid``, ``l2_wdata_ready``
+     - out, in
+     - 1, 1
+     - east
+     - core_clk
+     - 510 ps
+     - Evict beat
+   * - ``l2_wdata``
+     - out
+     - 256
+     - east
+     - core_clk
+     - 510 ps
+     - Evict data
+   * - ``l2_wdata_last``
+     - out
+     - 1
+     - east
+     - core_clk
+     - 510 ps
+     - Set on beat 31 of an eviction
+   * - ``bcast_in_valid``
+     - in
+     - 1
+     - north
+     - core_clk
+     - 330 ps
+     - Flush or clear broadcast
+   * - ``bcast_in_op``
+     - in
+     - 2
+     - north
+     - core_clk
+     - 330 ps
+     - 0 flush, 1 clear, 2 and 3 reserved
+   * - ``bcast_out_valid``, ``bcast_out_op``
+     - out
+     - 1, 2
+     - south
+     - core_clk
+     - 330 ps
+     - ``bcast_in_*`` one ``core_clk`` cycle later
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - north
+     - ring_clk
+     - 4 ns
+     - Ring packet present
+   * - ``ring_in_write``
+     - in
+     - 1
+     - north
+     - ring_clk
+     - 4 ns
+     - 1 write, 0 read
+   * - ``ring_in_bcast``
+     - in
+     - 1
+     - north
+     - ring_clk
+     - 4 ns
+     - 1 every slice acts (writes only)
+   * - ``ring_in_hop``
+     - in
+     - 4
+     - north
+     - ring_clk
+     - 4 ns
+     - The slice acts when it receives hop 0
+   * - ``ring_in_addr``
+     - in
+     - 6
+     - north
+     - ring_clk
+     - 4 ns
+     - Register address
+   * - ``ring_in_data``
+     - in
+     - 32
+     - north
+     - ring_clk
+     - 4 ns
+     - Write data, or read data once served
+   * - ``ring_out_valid``, ``ring_out_write``, ``ring_out_bcast``,
+       ``ring_out_hop``, ``ring_out_addr``, ``ring_out_data``
+     - out
+     - 1, 1, 1, 4, 6, 32
+     - south
+     - ring_clk
+     - 4 ns
+     - The ring packet one ``ring_clk`` cycle later, see Register ring
+
+Handshakes
+----------
+
+The quad, result and four L2 channels use valid and ready. A transfer takes
+place at each rising ``core_clk`` edge at which valid and ready are both 1.
+When the slice drives valid, it keeps valid and the payload unchanged until
+the transfer. The slice does not require its upstream to hold valid, and it
+samples an input payload only at a transfer. ``quad_ready`` and ``res_valid``
+come straight from registers and never depend on ``quad_valid`` or
+``res_ready`` in the same cycle. L2 may make its ready inputs depend on the
+slice's valid outputs.
+
+You must use the handshake on every channel. ``quad_ready`` can stay at 0 for
+many cycles, for example after a reset, during a fill or while a commit or
+broadcast is carried out, and no fixed number of cycles is promised.
+
+Quads
+-----
+
+A quad covers pixels (2 ``quad_x``, 2 ``quad_y``) to (2 ``quad_x`` + 1,
+2 ``quad_y`` + 1). Its pixels are numbered in raster order and each has four
+samples, so sample i = 4p + s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pixel p
+     - Position in the quad (px, py)
+     - Samples
+   * - 0
+     - (0, 0), top left
+     - 0 to 3
+   * - 1
+     - (1, 0), top right
+     - 4 to 7
+   * - 2
+     - (0, 1), bottom left
+     - 8 to 11
+   * - 3
+     - (1, 1), bottom right
+     - 12 to 15
+
+``quad_cover[i]`` and ``res_mask[i]`` refer to sample i. Sample s of every
+pixel lies at offsets sx[s] and sy[s] from the pixel's top-left corner, in
+sixteenths of a pixel, as set in the SAMPLE_PATTERN register. The offsets are
+unsigned, from 0 to 15.
+
+Early test payload
+~~~~~~~~~~~~~~~~~~
+
+With ``quad_late`` = 0 the payload is a plane in signed two's complement, each
+field with 8 bits below the D24 LSB (a raw value of 256 is one LSB).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``quad_payload[33:0]``
+     - z0, the depth at the top-left corner of pixel 0 of this quad
+   * - ``quad_payload[67:34]``
+     - dz/dx, per pixel
+   * - ``quad_payload[101:68]``
+     - dz/dy, per pixel
+
+The depth of sample i is computed exactly and then rounded once::
+
+    acc = 16 * z0 + dzdx * (16 * px + sx[s]) + dzdy * (16 * py + sy[s])
+    d   = floor((acc + 2048) / 4096)
+    d   = min(max(d, 0), 16777215)
+
+``acc`` is in units of 2^-12 LSB. The division rounds to the nearest LSB with
+ties toward positive infinity, and the result is clamped to the D24 range. The
+RTL and the reference model must agree bit for bit.
+
+For example, take a quad at ``quad_x`` = 100, ``quad_y`` = 0 with z0 = 1000 LSB
+(raw 256,000), dz/dx = 1 LSB per pixel (raw 256), dz/dy = 0 and sx[0] = 8.
+Sample 0 of pixel 0 has acc = 4,096,000 + 2,048, which is 1000.5 LSB, and
+rounds to 1001. The position of the quad on the screen plays no part.
+
+Late test payload
+~~~~~~~~~~~~~~~~~
+
+With ``quad_late`` = 1, ``quad_payload[24p+23:24p]`` is the D24 depth of pixel
+p, used unchanged by all four of its samples. ``quad_payload[101:96]`` is
+ignored.
+
+Tests
+-----
+
+Each stored sample is 32 bits, ``{stencil[7:0], depth[23:0]}``. The tests use
+the active registers (see Register ring) and the stencil state of the quad's
+face (front for ``quad_face`` = 0, back for 1). For each covered sample the
+slice evaluates, in this order:
+
+1. Bounds. With bounds enabled, the sample passes if BOUNDS_MIN <= stored
+   depth <= BOUNDS_MAX (unsigned). A sample that fails is dropped. Its stored
+   value does not change and its mask bit is 0. With bounds disabled every
+   sample passes.
+2. Stencil test. With stencil enabled, (ref AND read mask) FUNC (stored stencil
+   AND read mask). With stencil disabled it passes.
+3. Depth test. With the depth test enabled, the sample's depth (from the plane
+   or the late payload) FUNC the stored depth. With it disabled it passes. The depth test is evaluated even when the stencil test
+   fails, to choose the stencil operation.
+4. Stencil update. With stencil enabled, the operation is the fail operation if
+   the stencil test failed, else the depth-fail operation if the depth test
+   failed, else the pass operation. The new stencil is
+   (old AND NOT write mask) OR (op(old) AND write mask).
+5. Depth update. The sample's depth is stored if the depth test and depth
+   writes are both enabled and the stencil and depth tests both passed.
+6. Result. ``res_mask[i]`` = 1 if the bounds, stencil and depth tests all
+   passed.
+
+An uncovered sample keeps its stored value and has mask bit 0. A compare
+function (FUNC) takes the left operand first, so less passes when the sample's
+depth is below the stored depth. The functions and stencil operations are coded
+as follows. Depths compare
+as unsigned 24-bit numbers and stencils as unsigned 8-bit numbers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Function
+     - Stencil operation
+   * - 0
+     - never
+     - keep
+   * - 1
+     - less
+     - zero
+   * - 2
+     - equal
+     - replace with ref
+   * - 3
+     - less or equal
+     - increment, clamp at 255
+   * - 4
+     - greater
+     - decrement, clamp at 0
+   * - 5
+     - not equal
+     - invert
+   * - 6
+     - greater or equal
+     - increment, wrap
+   * - 7
+     - always
+     - decrement, wrap
+
+The stored value a quad sees includes every update by the quads accepted
+before it, so overlapping quads keep strict read, modify and write order.
+
+Tile cache
+----------
+
+The cache holds eight tiles (slots 0 to 7) of 8x8 pixels. A tile is 4x4 quads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Tile of a quad
+     - ``tile_x = quad_x[12:2]``, ``tile_y = quad_y[12:2]``
+   * - L2 tile address
+     - ``{tile_y, tile_x}``, 22 bits
+   * - Quad in the tile, q
+     - ``{quad_y[1:0], quad_x[1:0]}``, 0 to 15
+   * - Row of the quad
+     - ``{slot[2:0], q[3:0]}`` in all eight banks
+   * - Bank b (0 to 7)
+     - Samples 2b (bits [31:0]) and 2b+1 (bits [63:32]) of the quad
+
+Every quad looks up its tile, whether or not it covers any sample. A quad whose
+tile is not resident misses. The slice then waits until the quads ahead of it
+have written their results, chooses a victim, writes the victim back if it is
+valid and dirty, reads the new tile, and processes the quad.
+
+* The victim is the lowest-numbered invalid slot, or else the least recently
+  used slot. A slot becomes the most recently used when it is filled and when
+  a quad hits it, in the order the quads were accepted.
+* Every quad that hits a slot marks it dirty, even if nothing changes. A clear
+  marks every valid slot dirty. A fill leaves the slot clean until its quad is
+  processed.
+* The slice has at most one L2 request outstanding. A write-back is complete
+  once its request and its last beat have both been accepted, and only then is
+  the read of the new tile requested.
+
+L2 port
+-------
+
+A tile is 32 beats of 256 bits, in the same layout for fills and evictions.
+Beat 2q + h (h = 0 or 1) carries quad q of the tile, and its 32-bit word w
+(bits [32w+31:32w]) is sample 8h + w. In bank terms, beat 2q is
+``{bank3, bank2, bank1, bank0}`` and beat 2q+1 is ``{bank7, bank6, bank5,
+bank4}`` of row q, bank 0 or 4 in bits [63:0]. Beats go in order 0 to 31.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Rules
+   * - Read request
+     - One transfer per fill with the tile address.
+   * - Read data
+     - L2 returns exactly 32 beats for each accepted read request, with
+       ``l2_rdata_last`` = 1 on beat 31 only. ``l2_rdata_ready`` is 1 only
+       while a fill is outstanding and may be 0 in any cycle.
+   * - Write request
+     - One transfer per eviction with the victim's tile address.
+   * - Write data
+     - 32 beats with ``l2_wdata_last`` = 1 on beat 31. A flagged quad (see
+       Flush and clear) is sent as the fast-clear value in all 16 samples.
+
+The slice presents the write request and the first data beat without waiting
+for either channel's ready. L2 must accept each channel independently of the
+other, so the order of the write request and its data beats is free. L2 must
+complete a write before any later request, so a read of a tile requested
+after its write-back returns the data written.
+
+Results
+-------
+
+Every accepted quad gives exactly one result, in the order in which the quads
+were accepted. ``res_x`` and ``res_y`` repeat the quad's position. On tile hits
+with ``res_ready`` held at 1 the slice takes one quad and presents one result
+per ``core_clk`` cycle. A quad that hits and meets no stall is accepted at one
+edge and its result is presented after the fourth edge that follows (``res_valid``
+is 1 four cycles after the transfer). The limit on this latency is 8 cycles.
+
+Register ring
+-------------
+
+The ring is a chain of one ``ring_clk`` register stage per slice. At every
+``ring_clk`` edge the slice copies each ``ring_in_*`` pin to its ``ring_out_*``
+pin with two changes:
+
+* ``ring_out_hop`` is ``ring_in_hop`` - 1, modulo 16, for every packet.
+* For a read served here, ``ring_out_data`` is the value of the register at
+  ``ring_in_addr``.
+
+A packet with ``ring_in_valid`` = 1 is acted on in the same edge as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - write
+     - bcast
+     - hop
+     - Action
+   * - 1
+     - 0
+     - 0
+     - Write the register at ``ring_in_addr``
+   * - 1
+     - 1
+     - any
+     - Write the register at ``ring_in_addr`` (every slice of the column)
+   * - 0
+     - 0
+     - 0
+     - Serve the read
+   * - 0
+     - 1
+     - any
+     - None, the packet passes unchanged apart from the hop count
+   * - any
+     - 0
+     - not 0
+     - None
+
+A slice in ring reset forwards every packet in the same way but acts on none.
+Read values carry the defined bits, with every other bit 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 16 14 40
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - STATUS
+     - read, bit 2 write 1 to clear
+     - 0 (ring reset)
+     - See STATUS
+   * - 0x01
+     - COMMIT
+     - write, reads 0
+     - none
+     - A write starts a commit. The data is ignored.
+   * - 0x02
+     - DEPTH_CTRL
+     - read and write
+     - none
+     - [2:0] depth function, [3] depth test enable, [4] depth write enable,
+       [5] bounds enable, [6] stencil enable
+   * - 0x03
+     - BOUNDS_MIN
+     - read and write
+     - none
+     - [23:0]
+   * - 0x04
+     - BOUNDS_MAX
+     - read and write
+     - none
+     - [23:0]
+   * - 0x05
+     - STENCIL_FRONT
+     - read and write
+     - none
+     - [7:0] ref, [15:8] read mask, [23:16] write mask, [26:24] function
+   * - 0x06
+     - STENCIL_FRONT_OPS
+     - read and write
+     - none
+     - [2:0] fail operation, [5:3] depth-fail operation, [8:6] pass operation
+   * - 0x07
+     - STENCIL_BACK
+     - read and write
+     - none
+     - As STENCIL_FRONT
+   * - 0x08
+     - STENCIL_BACK_OPS
+     - read and write
+     - none
+     - As STENCIL_FRONT_OPS
+   * - 0x09
+     - CLEAR_DEPTH
+     - read and write
+     - none
+     - [23:0]
+   * - 0x0A
+     - CLEAR_STENCIL
+     - read and write
+     - none
+     - [7:0]
+   * - 0x0B
+     - SAMPLE_PATTERN
+     - read and write
+     - none
+     - sx[s] in [8s+3:8s] and sy[s] in [8s+7:8s+4] for sample s (0 to 3)
+   * - Others
+     -
+     - reads 0
+     -
+     - Writes are ignored.
+
+The registers at 0x02 to 0x0B are staging registers. They have no reset, so
+you must write every one of them before the first commit. A ring reset leaves
+them unchanged. The tests never read them directly. A commit copies all of
+them at once into the active registers, which are cleared to 0 by a core reset
+and cannot be read on the ring. With all active registers at 0 every test is
+disabled, so every covered sample passes and nothing is written.
+
+A write to 0x02 to 0x0B, or to COMMIT, while a commit is pending is refused.
+The register keeps its value and STATUS bit 2 is set.
+
+STATUS
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Meaning
+   * - [0]
+     - busy
+     - A quad is in the slice or its output buffer, a miss, fill, eviction,
+       flush or clear is in progress, a broadcast is pending, or a commit is
+       being copied
+   * - [1]
+     - commit pending
+     - From the COMMIT write until the handshake is complete
+   * - [2]
+     - write refused
+     - A write was refused. It stays set until a write of 1 to this bit.
+   * - [3]
+     - core in reset
+     - The core's synchronized reset
+   * - [7:4]
+     - broadcast count
+     - Completed flush and clear broadcasts, modulo 16
+   * - [31:8]
+     -
+     - 0
+
+Bits 0, 3 and 7:4 come from the core and reach STATUS through two-flop
+synchronizers, so they follow the core by two to three ``ring_clk`` cycles. A
+ring reset clears STATUS. After a ring reset these bits read 0 until the fourth
+``ring_clk`` edge after release and then follow the core again. Writes to
+STATUS change only bit 2. The count is sent across as a Gray code, so every value read is one that the
+core held.
+
+Commit
+------
+
+A write to COMMIT raises a request in the ring domain. The core sees it
+through a synchronizer, stops taking quads, and waits until every quad ahead
+has been tested and written and no miss is in progress (results may still wait
+in the output buffer). It then copies every staging register into the active
+registers in one cycle, while its synchronized request is still 1, raises an
+acknowledge and takes quads again. The ring side drops the request when it
+sees the synchronized acknowledge, and the core drops the acknowledge when it
+sees the request at 0. The commit is pending (STATUS bit 1) while the request
+or the synchronized acknowledge is 1. A commit is complete when STATUS bit 1
+reads 0.
+
+Flush and clear
+---------------
+
+A broadcast is one ``core_clk`` cycle with ``bcast_in_valid`` = 1. Every slice
+passes it south one cycle later, whatever its own state, and acts on it as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Op
+     - Action
+   * - 0, flush
+     - Stop taking quads and let the quads ahead finish. Write back every
+       valid dirty slot in slot order 0 to 7, each complete before the next,
+       then invalidate every slot.
+   * - 1, clear
+     - Stop taking quads and let the quads ahead finish. Load the fast-clear
+       value from the active CLEAR_DEPTH and CLEAR_STENCIL, set the fast-clear
+       flag of every quad of every valid slot, and mark those slots dirty.
+   * - 2, 3
+     - None. The op is passed south and not counted.
+
+A flagged quad reads as the fast-clear value in all 16 samples, in tests and in
+write-backs, until a quad writes it. The fast-clear value changes only at the
+next clear, so a later commit of new clear values never changes tiles that are
+already cleared. The broadcast count in STATUS goes up by one when a flush or
+clear is complete. A flush is complete after its last write-back has completed
+and the slots are invalid.
+
+The count is how you learn that a broadcast is done. Read STATUS, send the
+broadcast, and wait until the count has moved on. Do not rely on STATUS bit 0,
+because it reaches STATUS two ring cycles late and can still read 0 just after
+a broadcast has arrived.
+
+Where requests meet
+-------------------
+
+A flush, a clear or a commit takes effect at a quad boundary. The slice acts
+in the first cycle in which ``quad_ready`` is 0 because of it, and keeps
+``quad_ready`` at 0 until the action is complete. Quads accepted before that
+cycle are processed with the old state and cache contents, and quads accepted
+after it with the new. A quad accepted at or before the edge at which the
+broadcast is sampled at ``bcast_in``, or before the ``ring_clk`` edge at which
+COMMIT is written, is always on the old side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Quads on one row (same tile and quad position), at any distance
+     - Processed in acceptance order without a stall, each seeing every
+       earlier update.
+   * - A commit, flush or clear during quad traffic
+     - Split at the quad boundary above.
+   * - A miss in progress when a commit or broadcast arrives
+     - The miss and its quad complete first, on the old side.
+   * - A ring write to 0x02 to 0x0B or COMMIT while a commit is pending
+     - Refused. The register is unchanged and STATUS bit 2 is set. Reads and
+       writes to STATUS are served.
+   * - A flush and a clear pending together
+     - A broadcast in progress finishes first. Of two waiting, the flush is
+       done first. Each counts once.
+   * - A second broadcast of the same op while that op is pending
+     - Merged with the pending one and counted once.
+   * - A commit and a broadcast pending together
+     - The order is free. A clear uses the active clear values at the moment
+       it acts, so wait until STATUS bit 1 reads 0 before sending a clear that
+       depends on a commit.
+   * - A commit after a clear
+     - Tiles already flagged keep the earlier fast-clear value.
+   * - An L2 write-back and a later read of the same tile
+     - The read is requested only after the write is complete and must return
+       the written data.
+   * - Write request and write data of one eviction
+     - The order is free.
+
+Resets
+------
+
+Each reset pin is asynchronous and passes through a two-flop synchronizer in
+its own clock domain. The reset therefore takes effect at the third edge of its
+clock after the pin falls, and is taken off at the third edge after the pin
+rises. Edges are counted from the first edge at which the synchronizer samples
+the new level. A pin change within the setup window of an edge may be counted
+from the next edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles
+
+While ``core_rst_n`` is 0, the chip must reset its own end of this slice's L2
+port and drop any read or write burst that is outstanding. A write dropped in
+this way leaves the tile in L2 as it was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Cleared
+     - Keeps working
+   * - Core alone
+     - Every quad and result in the slice, the tags (every slot invalid,
+       dirty data lost), flags, LRU order, active registers, fast-clear value,
+       pending broadcasts, the commit acknowledge and the broadcast count.
+       ``quad_ready``, ``res_valid``, ``l2_rreq_valid``, ``l2_wreq_valid``,
+       ``l2_wdata_valid`` and ``l2_rdata_ready`` are 0.
+     - The ring, the staging registers and STATUS (bit 3 reads 1). Broadcasts
+       pass south but are ignored here.
+   * - Ring alone
+     - The commit request, the ring side of the synchronizers and STATUS bit 2
+     - The core and every port on ``core_clk``. Ring packets pass south with
+       the hop count decremented but are not acted on. The staging registers
+       keep their values.
+
+Transfers can still take place at the first three ``core_clk`` edges after
+``core_rst_n`` falls. They are discarded by the reset, together with every
+result not yet transferred. After a
+core reset the active registers are 0 and the broadcast count restarts at 0.
+A commit still pending when the core leaves reset is then carried out, because
+the ring side still holds its request. Otherwise write COMMIT again before you
+send quads. A ring reset during a commit either lets the copy happen or
+cancels it, and the active registers hold either the old or the new state in
+full. Write COMMIT again after the ring reset.
+
+After release you may drive every port from the first cycle. The table gives
+when the slice uses what you drive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Port
+     - First use after release
+   * - ``quad_*``
+     - ``quad_ready`` rises no earlier than the third ``core_clk`` edge after
+       release. Use the handshake.
+   * - ``res_ready``, ``l2_*_ready``
+     - Any cycle. No valid output is 1 before a quad has been accepted.
+   * - ``l2_rdata_*``
+     - Only for a read requested after release.
+   * - ``bcast_in_*``
+     - A broadcast sampled at the third ``core_clk`` edge after release or
+       later is acted on. One sampled earlier is passed south and ignored here.
+   * - ``ring_in_*``
+     - A packet sampled at the third ``ring_clk`` edge after release or later
+       is acted on. Packets sampled at the first and second edges are passed
+       on with the hop count decremented and not acted on.
