@@ -1,0 +1,26 @@
+# Tool command lines
+
+# Synthesis, and the port list for the pin order
+SYNTHESIZE = gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl
+PORT_LIST = gatesyn ports --top zrop --threads 4
+
+# Layout stage: $(call LAYOUT,script,checks at its end,log)
+# Under --no-guess a name that matches nothing, a constraint gap or a failed check ends the run.
+# DRT-9890 passes: the router holds no metal density rule (M5, Pad), which is left to metal fill
+# and the DRC deck.
+LAYOUT = STAGE_SCRIPT=$(1) STAGE_CHECKS="$(2)" \
+	laypnr -threads 4 -no_splash --no-guess --allow DRT-9890 -log $(3) -exit tools/layout_stage.tcl > /dev/null \
+	|| (tail -4 $(3); false)
+
+# Equivalence of the placed netlist with the RTL, scan shift held off
+# The job runs in the real folder with its inputs one folder below, as the checker needs.
+REFERENCE = gatesyn ref --top zrop --remove-port scan_out --threads 4
+EQUIVALENCE_JOB = tools/eqcheck_place.yaml
+EQUIVALENCE = eqcheck --config
+
+# The equivalence target under the checker's name
+.PHONY: eqcheck
+eqcheck: equivalence
+
+# Leave the default goal to the including Makefile
+.DEFAULT_GOAL :=
