@@ -1,0 +1,106 @@
+# Functional mode
+
+# Clocks
+create_clock -name core_clk -period 943 [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Scan shift off
+# scan_en is held low in this mode. The shift mode times the scan paths with it high.
+set_case_analysis 0 [get_ports scan_en]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The register file has a typical view only, so its own delays get twice the margin
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Port delays from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set ring [at_mean_arrival ring_clk]
+
+# Quad port, west
+set quad_in [get_ports {quad_valid quad_x[*] quad_y[*] quad_late quad_face quad_cover[*] quad_payload[*]}]
+set_input_delay {*}$core -max 470 $quad_in
+set_input_delay {*}$core -min 0 $quad_in
+set_output_delay {*}$core -max 470 [get_ports quad_ready]
+set_output_delay {*}$core -min 0 [get_ports quad_ready]
+
+# Result port, east
+set_input_delay {*}$core -max 380 [get_ports res_ready]
+set_input_delay {*}$core -min 0 [get_ports res_ready]
+set res_out [get_ports {res_valid res_mask[*] res_x[*] res_y[*]}]
+set_output_delay {*}$core -max 380 $res_out
+set_output_delay {*}$core -min 0 $res_out
+
+# L2 port, east
+set l2_in [get_ports {l2_rreq_ready l2_rdata_valid l2_rdata[*] l2_rdata_last l2_wreq_ready l2_wdata_ready}]
+set_input_delay {*}$core -max 510 $l2_in
+set_input_delay {*}$core -min 0 $l2_in
+set l2_out [get_ports {l2_rreq_valid l2_rreq_addr[*] l2_rdata_ready l2_wreq_valid l2_wreq_addr[*] l2_wdata_valid l2_wdata[*] l2_wdata_last}]
+set_output_delay {*}$core -max 510 $l2_out
+set_output_delay {*}$core -min 0 $l2_out
+
+# Broadcast, north in and south out
+# The north inputs come straight from the neighbour's south flops by abutment, with up to 40 ps
+# of clock arrival difference between the two instances. A minimum of -40 ps makes hold repair
+# build that margin into this macro's own input paths.
+set bcast_in [get_ports {bcast_in_valid bcast_in_op[*]}]
+set_input_delay {*}$core -max 330 $bcast_in
+set_input_delay {*}$core -min -40 $bcast_in
+set bcast_out [get_ports {bcast_out_valid bcast_out_op[*]}]
+set_output_delay {*}$core -max 330 $bcast_out
+set_output_delay {*}$core -min 0 $bcast_out
+
+# Register ring, north in and south out
+set ring_in [get_ports {ring_in_valid ring_in_write ring_in_bcast ring_in_hop[*] ring_in_addr[*] ring_in_data[*]}]
+set_input_delay {*}$ring -max 4000 $ring_in
+set_input_delay {*}$ring -min -40 $ring_in
+set ring_out [get_ports {ring_out_valid ring_out_write ring_out_bcast ring_out_hop[*] ring_out_addr[*] ring_out_data[*]}]
+set_output_delay {*}$ring -max 4000 $ring_out
+set_output_delay {*}$ring -min 0 $ring_out
+
+# Scan ports, west
+# Chains 0 to 6 run on core_clk and chain 7 on ring_clk. They sit beside the quad port and get
+# its budget, although scan_en is held low here and no scan flop takes SI.
+set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core -max 470 $scan_core_in
+set_input_delay {*}$core -min 0 $scan_core_in
+set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core -max 470 $scan_core_out
+set_output_delay {*}$core -min 0 $scan_core_out
+set_input_delay {*}$ring -max 4000 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
+
+# Reset pins
+# Both resets are asynchronous at the pins and enter a two-flop synchronizer in their own domain.
+# Each pin counts from its domain's clock edge, bounded to one period of that domain, and has no
+# hold check, since its edges are unrelated to the clock.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_max_delay 943 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# Crossings between core_clk and ring_clk
+# The clocks are asynchronous. Levels cross through two-flop synchronizers, and the staging
+# registers are held still by the commit handshake while core_clk copies them. Bound each crossing
+# to one core_clk period, so that a synchronizer keeps nearly a full cycle to settle and the copied
+# word arrives within one cycle, and drop hold between unrelated edges.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

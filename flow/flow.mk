@@ -1,0 +1,126 @@
+# Layout flow of zrop
+
+# Kit files, slow corner
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIBS = $(PLATFORM_DIR)/lib/NLDM
+KIT_VTS = LVT RVT SLVT
+LIB_SLOW = $(foreach vt,$(KIT_VTS), \
+	$(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SRAM_LIB_TYPICAL = $(KIT_LIBS)/fakeregfile_128x64.lib
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export PLATFORM_DIR LIB_SLOW SRAM_LIB_TYPICAL TECH_LEF CELL_LEFS SRAM_LEF
+
+# Design
+# The RTL list is design.json's where it exists
+ifneq ($(wildcard design.json),)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_FILES ?= rtl/zrop_pkg.sv $(filter-out rtl/zrop_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+SYNTH_DIR ?= build/synth
+FLOW_DIR ?= build/flow
+SYNTH_NETLIST = $(SYNTH_DIR)/zrop.v
+SYNTH_SDC = constraints/zrop_func.sdc
+SIGNOFF_SDC_DIR = /opt/signoff
+export RTL_FILES SYNTH_DIR FLOW_DIR SYNTH_NETLIST SYNTH_SDC SIGNOFF_SDC_DIR
+
+.DELETE_ON_ERROR:
+
+LAYOUT_COMMON = flow/settings.tcl flow/libraries.tcl constraints/zrop_func.sdc
+
+.PHONY: synth pins floorplan pdn scan place cts route equivalence congestion image check-floorplan check-cases
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SYNTH_SDC)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+
+# Pin order, written again only on request
+pins:
+	mkdir -p $(SYNTH_DIR)
+	$(PORT_LIST) -o $(SYNTH_DIR)/ports.json $(RTL_FILES)
+	python3 scripts/pin_order.py $(SYNTH_DIR)/ports.json flow/zrop.pins
+
+# Floorplan: die, rows, tracks, SRAMs, taps and pins
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.tcl flow/zrop.pins $(LAYOUT_COMMON)
+	mkdir -p $(FLOW_DIR)
+	$(call LAYOUT,flow/floorplan.tcl,clocked timed,$(FLOW_DIR)/1_floorplan.log)
+
+# Power grid
+pdn: $(FLOW_DIR)/2_pdn.odb
+$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/1_floorplan.odb flow/pdn.tcl $(LAYOUT_COMMON)
+	$(call LAYOUT,flow/pdn.tcl,power_grid,$(FLOW_DIR)/2_pdn.log)
+
+# Scan flops, swapped before placement and stitched after it
+scan: $(FLOW_DIR)/3_scan.odb
+$(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/2_pdn.odb flow/scan_insert.tcl $(LAYOUT_COMMON)
+	$(call LAYOUT,flow/scan_insert.tcl,power_grid,$(FLOW_DIR)/3_scan.log)
+
+# Placement: global placement, scan stitch, repair and legal placement
+place: $(FLOW_DIR)/4_place.odb
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_scan.odb flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON)
+	mkdir -p $(FLOW_DIR)/reports
+	$(call LAYOUT,flow/place.tcl,placement power_grid clocked timed,$(FLOW_DIR)/4_place.log)
+
+# The placed DEF, for early sign-off, and the placed netlist come with the database
+$(FLOW_DIR)/4_place.def $(FLOW_DIR)/4_place.v: $(FLOW_DIR)/4_place.odb ;
+
+# Equivalence of the placed netlist with the RTL
+EQ_DIR = build/equivalence
+EQ_EMPTY :=
+EQ_SPACE := $(EQ_EMPTY) $(EQ_EMPTY)
+EQ_COMMA := ,
+EQ_LIBS = $(subst $(EQ_SPACE),$(EQ_COMMA)$(EQ_SPACE),$(strip $(foreach lib,$(LIB_SLOW) $(SRAM_LIB_TYPICAL),'$(lib)')))
+equivalence: $(FLOW_DIR)/4_place.odb
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(REFERENCE) $(addprefix --lib ,$(LIB_SLOW) $(SRAM_LIB_TYPICAL)) -o $(EQ_DIR)/in/reference.v $(RTL_FILES) \
+		> $(EQ_DIR)/reference.log 2>&1 || (tail -5 $(EQ_DIR)/reference.log; false)
+	python3 scripts/drop_outputs.py $(FLOW_DIR)/4_place.v $(EQ_DIR)/in/place.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	sed "s|'LIBERTY_FILES'|[$(EQ_LIBS)]|" $(EQUIVALENCE_JOB) > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQUIVALENCE) job.yaml
+
+# Global route of the placed design, for congestion over the SRAM pair
+congestion: $(FLOW_DIR)/reports/sram_crossing.rpt
+$(FLOW_DIR)/reports/sram_crossing.rpt: $(FLOW_DIR)/4_place.odb flow/congestion.tcl $(LAYOUT_COMMON)
+	$(call LAYOUT,flow/congestion.tcl,clocked timed,$(FLOW_DIR)/4_congestion.log)
+
+# Picture of the placed layout
+image: $(FLOW_DIR)/zrop_place.png
+$(FLOW_DIR)/zrop_place.png: $(FLOW_DIR)/4_place.odb flow/image.tcl
+	IMAGE_DEF=$(FLOW_DIR)/4_place.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1
+
+# Floorplan, scan and abutment checks of the placed design
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --def $(FLOW_DIR)/4_place.def \
+	--floorplan $(FLOW_DIR)/1_floorplan.def --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --settings flow/settings.tcl
+check-floorplan: $(FLOW_DIR)/4_place.odb
+	$(CHECK_FLOORPLAN)
+	python3 scripts/check_abutment.py $(FLOW_DIR)/4_place.def
+
+# Each check must fail on its bad case
+check-cases: $(FLOW_DIR)/4_place.odb
+	! $(CHECK_FLOORPLAN) tests/cases/floorplan_m8_signals.tcl
+	! python3 scripts/check_abutment.py tests/cases/abutment_moved_pin.def
+
+# Clock tree: trunk to taps at the SRAM pair, trees below them, setup and hold repair
+cts: $(FLOW_DIR)/5_cts.odb
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl $(LAYOUT_COMMON)
+	$(call LAYOUT,flow/cts.tcl,placement power_grid clocked timed,$(FLOW_DIR)/5_cts.log)
+
+# Routing: global route, repair, fill and detailed route on M2 to M7
+route: $(FLOW_DIR)/6_route.odb
+$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb flow/route.tcl $(LAYOUT_COMMON)
+	$(call LAYOUT,flow/route.tcl,placement power_grid routed route_violations clocked timed,$(FLOW_DIR)/6_route.log)
+
+# Leave the default goal to the including Makefile
+.DEFAULT_GOAL :=

@@ -1,0 +1,45 @@
+# Routing
+
+source flow/settings.tcl
+read_db $::env(FLOW_DIR)/5_cts.odb
+source flow/libraries.tcl
+set ::clock_tree_built 1
+read_sdc constraints/zrop_func.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set reports $::env(FLOW_DIR)/reports
+
+# Route on gcells
+global_route -congestion_report_file $reports/route_congestion.rpt
+
+# Repair setup and hold on the routed estimate, and route the changes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# Fill the rows, then route in detail
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations
+check_placement -verbose
+
+# Extract and report
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(FLOW_DIR)/6_route.spef
+read_spef $::env(FLOW_DIR)/6_route.spef
+report_worst_slack -max > $reports/route_wns.rpt
+report_tns -max >> $reports/route_wns.rpt
+report_worst_slack -min >> $reports/route_wns.rpt
+report_tns -min >> $reports/route_wns.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/route_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $reports/route_paths.rpt
+report_design_area > $reports/route_area.rpt
+
+# Save
+write_db $::env(FLOW_DIR)/6_route.odb
+write_def $::env(FLOW_DIR)/6_route.def
+write_verilog -remove_cells [concat $tap_master $fill_cells] $::env(FLOW_DIR)/6_route.v

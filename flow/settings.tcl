@@ -1,0 +1,72 @@
+# Layout settings by stage
+
+# Cell choice
+# Sub-1x cells are hard to reach on M1, as in the platform's own list. DFFHQx4 has no scan
+# twin, and every other flop, scan flop and clock gate of the kit comes only by instance or by
+# the scan swap after the floorplan. Flops stay LVT.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDF* ICG* DHL* DLL* *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL}
+
+# Floorplan
+set utilization 0.56
+set max_aspect 2.0
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set core_margin 1.08
+set sram_master fakeregfile_128x64
+set sram_rows 4
+# The channel between stacked SRAMs is 52 M4 tracks, so every SRAM origin stays on the M4 pitch
+set sram_channel 2.496
+set sram_halo_pins 2.0
+set sram_halo_ends 2.0
+set sram_pin_band 0.3
+set stack_margin 4.0
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Pins
+set pin_file flow/zrop.pins
+set pin_depth 0.24
+# North and south pins stand over the west strip, where the ring and broadcast flops are
+set pin_end_span {4.32 40.32}
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m6_sram_width 0.16
+set m7_width 0.544
+set m7_cut_pitch 0.078
+
+# Scan
+set scan_chains 8
+set scan_ring_chain 7
+
+# Placement
+set place_density 0.62
+set place_seed 1
+set port_buffer BUFx4_ASAP7_75t_L
+
+# Clock tree
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_tap_gap 2.0
+set sram_clock_buffer BUFx12_ASAP7_75t_L
+# Half the skew limit, and hold margin for what flat timing at the chip adds
+set clock_skew_aim 40
+set hold_margin 10
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_layer M7
+set route_adjustment 0.25
+set route_iterations 64
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
