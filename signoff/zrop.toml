@@ -28,3 +28,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after placement; the RTL declares the ports and ties scan_out low"
+
+# Scan ports in the functional mode
+# scan_en is held low there, so the chains' ends are ordinary west-edge pins beside the quad port
+# and get its budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]

@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failed_steps=()
+
+# Run one step and count it
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    echo "=== $name passed in $((SECONDS - start)) s"
+    passed=$((passed + 1))
+  else
+    echo "=== $name FAILED in $((SECONDS - start)) s"
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+  fi
+}
+
+step model-tests make -s model-tests
+step bench make -s bench-ci
+step flow make -s place
+step floorplan-checks make -s check-floorplan check-cases
+step equivalence make -s equivalence
+step early-signoff make -s early
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failed_steps[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
