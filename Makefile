@@ -5,6 +5,8 @@ THREADS ?= 4
 
 include tools/tools.mk
 include flow/flow.mk
+-include tools/checks.mk
+-include flow/checks.mk
 
 SIGNOFF = signoff run signoff/zrop.toml -j $(THREADS)
 
@@ -32,7 +34,7 @@ model-tests:
 
 # Bench vectors, written again from the reference model
 cases:
-	python3 tb/gen_cases.py tests/cases
+	python3 tb/gen_cases.py --out tests/cases
 
 # Murphi models of the message protocol and the pipeline, outside CI
 model:

@@ -133,7 +133,10 @@ Clear and flush
 A clear sets every resident tile to the clear values by flags inside the
 slices, so L2 must clear the tiles that no slice holds. To clear a surface:
 
-1. Stop the crossbar's quads to every instance that serves the surface.
+1. Stop the crossbar's quads to every instance that serves the surface, and
+   wait until ``quad_valid`` is 0 at each of them. A quad that is still valid
+   when the clear arrives is accepted after it and may fill a tile from L2
+   before step 7 has cleared it there.
 2. If the clear values change, write CLEAR_DEPTH and CLEAR_STENCIL and commit
    (see Commits), and wait until STATUS bit 1 reads 0.
 3. Read the broadcast count, STATUS bits 7:4, of every instance.
@@ -154,10 +157,18 @@ Send the next broadcast only after the count has advanced. Do not wait on
 STATUS bit 0 instead, because it can still read 0 just after a broadcast has
 arrived.
 
+A core reset drops a broadcast that the slice has not finished and sets the
+count to 0, so a count that has changed across a reset proves nothing. The
+chip drives ``core_rst_n`` and knows of every reset. If an instance was reset
+while you waited, end the wait at the first status read that shows STATUS
+bit 3 at 0 and bit 0 at 0, and send the broadcast again if it is still
+needed. Do not end the wait as soon as you see the reset, because a broadcast
+that reaches the core just after the reset ends is still carried out.
+
 Resets
 ------
 
-``core_rst_n`` must be held low for at least 16 ``core_clk`` cycles and
+``core_rst_n`` must be held low for at least 40 ``core_clk`` cycles and
 ``ring_rst_n`` for at least 8 ``ring_clk`` cycles. Either may be asserted alone.
 
 While ``core_rst_n`` is low, reset the chip's end of that instance's L2 port

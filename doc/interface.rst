@@ -511,7 +511,9 @@ bank4}`` of row q, bank 0 or 4 in bits [63:0]. Beats go in order 0 to 31.
    * - Read data
      - L2 returns exactly 32 beats for each accepted read request, with
        ``l2_rdata_last`` = 1 on beat 31 only. ``l2_rdata_ready`` is 1 only
-       while a fill is outstanding and may be 0 in any cycle.
+       from the cycle in which the slice presents a read request until the
+       last beat of that fill is accepted, and may be 0 in any cycle. Beats
+       that L2 presents outside that window are never accepted.
    * - Write request
      - One transfer per eviction with the victim's tile address.
    * - Write data
@@ -810,7 +812,7 @@ from the next edge.
    * - Reset
      - Minimum length
    * - ``core_rst_n``
-     - 16 ``core_clk`` cycles
+     - 40 ``core_clk`` cycles
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
 

@@ -191,10 +191,18 @@ an asynchronous reset. Flops without a reset are the staging registers, the
 ring and broadcast pass-through flops, and datapath registers whose valid bit is
 reset. The minimum lengths cover what each reset must clear.
 
-* ``core_rst_n``, 16 ``core_clk`` cycles. The slice itself needs three edges
-  (two synchronizer stages and the edge at which the reset takes hold). 16
-  cycles are 15.1 ns, longer than one ``ring_clk`` period, so STATUS bit 3 shows
-  every core reset. The chip also resets its end of the L2 port in this time.
+* ``core_rst_n``, 40 ``core_clk`` cycles (37.7 ns). The slice itself needs
+  three edges (two synchronizer stages and the edge at which the reset takes
+  hold), but a reset that ends while a commit is being acknowledged must also
+  outlast the ring side's reaction. The ring drops its request up to three
+  ``ring_clk`` edges after the acknowledge rises, and the core's request
+  synchronizer needs two ``core_clk`` edges to follow, so the reset must last
+  at least 3 x 10 ns + 2 x 0.943 ns, or 34 cycles. Otherwise the core leaves
+  reset while it still sees the old request, and copies the staging registers
+  a second time after software was told that the commit had ended. The message
+  model of the model-checking page found this case. The length also shows every
+  core reset in STATUS bit 3 and gives the chip time to reset its end of the L2
+  port.
 * ``ring_rst_n``, 8 ``ring_clk`` cycles. The slice needs three edges, and the
   pass-through flops of a column of six empty in six cycles while the north
   end is held idle during the reset.

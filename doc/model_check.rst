@@ -1,0 +1,350 @@
+Model checking
+==============
+
+The tile cache protocol and the forwarding in the pipeline are checked with
+two Murphi models in ``formal/``. The message model (``zrop_messages.m``)
+covers the quad stream, tile misses, broadcasts, the commit handshake between
+``ring_clk`` and ``core_clk``, the four L2 channels and the resets of each
+domain. The pipeline model (``zrop_pipeline.m``) follows one quad per
+``core_clk`` edge through Q, S1 to S4, the last-written register, the output
+buffer and the fast-clear flags. Both were written from the plan before the
+hazard unit and the cache control, and the rules they confirmed or changed
+are listed below under Findings.
+
+Running the models
+------------------
+
+You run every configuration with ``make model``. It is not part of CI. The
+target needs ``rumur`` (Debian package ``rumur``) and ``gcc``. Each model is
+translated by rumur with ``--threads 4 --deadlock-detection stuck``, the
+generated checker is compiled with ``-std=c11 -O2 -mcx16``, and each run is
+stopped after 300 s. The log and any counterexample trace are written to
+``build/murphi/NAME.log``.
+
+A run marked *pass* must end with no error. A run marked *fail* sets one of
+the model's constants to a rejected rule, and it passes only when the checker
+stops on one of the model's own checks. An undefined read, a range error, a
+time-out or a crash fails the target in both cases.
+
+.. list-table:: Runs of ``make model`` (4 threads)
+   :header-rows: 1
+
+   * - run
+     - model and constants
+     - expected
+     - states
+     - time
+   * - pipeline
+     - pipeline model as committed
+     - pass
+     - 1,422,357
+     - 41 s
+   * - pipeline_r1
+     - ``R1_LOAD_DURING_STALL``
+     - fail
+     - first error
+     - under 5 s
+   * - pipeline_r3
+     - ``R3_CLEAR_AFTER_MERGE``
+     - fail
+     - first error
+     - under 5 s
+   * - messages
+     - message model as committed, one slot
+     - pass
+     - 9,172,824
+     - 82 s
+   * - messages_two_slots
+     - ``SLOTS=2``, ``COMMITS=false``
+     - pass
+     - 1,225,582
+     - 10 s
+   * - messages_write_done
+     - ``WRITE_DONE_ON_LAST_BEAT``
+     - fail
+     - first error
+     - under 5 s
+   * - messages_clear_value
+     - ``CLEAR_VALUE_FROM_ACTIVE``
+     - fail
+     - first error
+     - under 5 s
+   * - messages_count_only
+     - ``CHIP_WAITS_FOR_COUNT_ONLY``
+     - fail
+     - first error
+     - under 5 s
+   * - messages_reset_ends_wait
+     - ``CHIP_ENDS_WAIT_ON_RESET``
+     - fail
+     - first error
+     - under 5 s
+   * - messages_quad_pending
+     - ``CLEAR_WITH_QUAD_PENDING``
+     - fail
+     - first error
+     - under 5 s
+   * - messages_short_reset
+     - ``SHORT_CORE_RESET``
+     - fail
+     - first error
+     - under 5 s
+
+The whole target takes about 3 minutes, most of it in compiling the checkers
+and in the passing runs. A failing run stops at its first counterexample,
+and the number of states it explores first varies between runs because the
+checker is multithreaded. The figures are from the last ``make model`` run,
+whose logs are in ``build/murphi``.
+
+Message model
+-------------
+
+Every agent is a set of guarded rules, and every channel holds at most one
+message, which stands for a valid/ready register pair. A message that the
+receiving state does not expect stops the checker with an error. The model
+contains the following agents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - agent
+     - messages and state
+   * - upstream
+     - offers a quad (tile, quad in tile) on the quad port while the chip
+       lets the crossbar run
+   * - slice, ``core_clk``
+     - one accepted quad, tags, valid, dirty, per-quad flags, LRU ranks,
+       miss, evict and fill engine, pending flush and clear, active clear
+       value, fast-clear value register, synchronized request, acknowledge
+   * - ring, ``ring_clk``
+     - staging clear value, commit request, synchronized acknowledge,
+       refusal of writes while a commit is pending
+   * - L2
+     - read request, read beats, write request, write beats, memory
+   * - chip
+     - flush and clear broadcasts, the wait for their completion, the L2
+       clear of non-resident tiles after a clear, both resets
+
+The passing run uses 2 tiles, 1 cache slot, 2 quads per tile and 1-bit data.
+Each quad is one L2 beat, so a burst has a first and a last beat. With one
+slot every miss to the other tile evicts, so evictions, fills, flushes and
+clears collide on the same slot. The second passing run uses 2 slots to cover
+the victim choice and the flush of several slots, and leaves out the commit
+and the ring reset, because with both the state space does not finish within
+the limit.
+
+.. list-table:: Checks of the message model
+   :header-rows: 1
+
+   * - property
+     - check
+   * - ownership
+     - at most one valid slot holds a tile, a valid slot holds the newest data
+       of its tile, a clean slot matches L2, and a tile that is not cached
+       has its newest data in L2
+   * - data
+     - every quad reads the value of the last write to that quad, including
+       a fast-cleared value, and a commit never changes the value of a tile
+       that is already fast-cleared
+   * - order
+     - every fill beat carries the newest data, a flush leaves L2 up to
+       date, and a quad sees the active registers that were in force when it
+       was accepted
+   * - protocol
+     - unexpected read or write beats, a second write request, a copy
+       without a commit, a request that rises while the acknowledge is
+       high, and an acknowledge that rises without a request are errors
+   * - deadlock
+     - from every reachable state, the slice, L2, chip and handshake return
+       to quiet without new stimulus or resets
+
+The reference is a shadow copy of every quad's newest value. It is updated at
+every quad write and at the clear, and it is set to the L2 contents at a core
+reset, because a core reset loses dirty data by design.
+
+The model leaves out several things. It has one slice, so the column, the
+broadcast pass-through flops and the ring transport are not modelled. The
+register ring carries only the clear value and the commit. Render state,
+the refusal status bit and the read path are left out. The model has 2 quads
+per tile instead of 16 and 2 beats per burst instead of 32. A quad is one
+atomic read-modify-write of the cache, because the pipeline model covers the
+forwarding. The chip never sends a second broadcast before the first ends,
+so the merging of equal broadcasts and the order flush before clear are not
+reached. Synchronizers are copies with any delay, and reset lengths are
+conditions on the release of a reset. The deadlock check stops new stimulus,
+so a commit that waits behind an endless quad stream is not found by it.
+
+Pipeline model
+--------------
+
+One rule is one ``core_clk`` edge with a nondeterministic quad (or none) and
+a nondeterministic ``res_ready``. The model contains the two-entry input skid
+buffer, the S2, S3 and S4 registers with their match bits, the SRAM output
+that is valid only in the cycle after a read, the last-written register, the
+three-entry output buffer, the SRAM with the old data returned on a read of a
+row written at the same edge, and one fast-clear flag per row. A clear sets
+every flag when Q and S2 to S4 are empty. The model starts just after a
+clear, with SRAM contents that differ from the clear value.
+
+The stage enables follow the plan and nothing else. The back (S2 to S4)
+advances when the registered buffer count is below 3. The front (Q to S2 and
+the SRAM read) advances when the count plus a pending push from S4 is below 3,
+so a read is issued only when S2 advances at the next edge.
+
+The data are abstracted to 2 rows, 2 sample fields per row and 1 bit per
+field. A quad covers none, one or both fields, and adds 1 to every field it
+covers. The bit mask of the write is the coverage, except that a row whose
+flag is still set at the write edge is written whole.
+
+.. list-table:: Checks of the pipeline model
+   :header-rows: 1
+
+   * - property
+     - check
+   * - data
+     - every quad's new row, registered at the end of S3, equals the
+       sequential read-modify-write of the rows in quad order, and the SRAM
+       with its flags equals that reference whenever Q to S4 are empty
+   * - forwarding
+     - the one-ahead and two-ahead sources are in the S4 register and the
+       three-ahead source is in the last-written register when they are used
+   * - stalls
+     - read data is never left in S2 at a stalled edge
+   * - delivery
+     - results leave the output buffer in acceptance order, each exactly once
+   * - deadlock
+     - from every reachable state, with ``res_ready`` high and no new quads,
+       the pipeline and the buffer are empty within 9 edges
+
+The pipeline model leaves out tile misses and fills, commits, resets, the
+interpolators and the test lanes. A miss drains S2 to S4 before the fill, so
+every match bit of the retried quad is 0, and the message model covers the
+fill. The 8-lane mode with a two-cycle S3 is not modelled. A quad offered
+while ``quad_ready`` is low is dropped by the model's upstream instead of
+being held, which does not change what the slice sees, because acceptance
+depends only on the registered ready. The full rate at ``res_ready`` high is
+not checked here. It follows from the enables (the buffer count stays at 1)
+and is measured by the ``workload`` bench run.
+
+Findings
+--------
+
+Both rejected plans of the design review fail as expected. R1 fails because
+a read is issued while the back is stalled and the two-ahead source is still
+in S3. R3 fails because a quad that takes the row of the quad just ahead gets
+clear values in its place. The plan's rules for the forwarding, the flags and
+the stalls pass.
+
+The message model found four faults in the cache and commit rules of the
+plan. Each is given below as the rule that the specification must state.
+
+#. An L2 write is complete only when L2 has accepted both the write request
+   and the last write beat. L2 may accept the beats before the request. If
+   the slice ends an evict on the last beat alone, a flush reports done and
+   marks the slot clean while L2 still lacks the data, and a later read
+   request can overtake the write.
+#. The minimum length of ``core_rst_n`` must cover the ring side of the
+   commit handshake. If the core leaves reset while the ring still holds the
+   request of a commit that it has already seen acknowledged, the core copies
+   the staging registers a second time, after the ring has ended the commit
+   and software may be writing them. The reset must outlast the ring's
+   acknowledge synchronizer and its request drop (3 ``ring_clk`` periods)
+   plus the core's request synchronizer (2 ``core_clk`` periods). That is
+   about 34 ``core_clk`` cycles, so 16 is too short.
+#. After a broadcast the chip cannot wait for the completion count alone,
+   because a core reset clears a pending broadcast and the count then never
+   advances. It also cannot end the wait as soon as it reads "core in
+   reset", because a broadcast that reaches the core after the reset ends is
+   still carried out. The chip ends its wait when the count has advanced, or,
+   after it has read "core in reset", when a later status read shows the core
+   out of reset and not busy.
+#. Before a clear the chip must wait until the last quad on the port has been
+   accepted (``quad_valid`` low). A quad that is already valid when the clear
+   arrives is accepted after the clear, misses, and fills the tile from L2
+   before the chip has cleared that tile there.
+
+Decisions
+---------
+
+The following choices were made while writing the models and belong to the
+specification.
+
+* L2 accepts its four channels in any order and orders a read at the cycle
+  in which it accepts the request.
+* Every flagged quad is read and evicted with the fast-clear value register.
+  A commit only changes the active clear value, which is copied into that
+  register by the next clear.
+* A commit and a broadcast that wait for the same drain may be taken in either
+  order. Both orders are checked.
+* The model keeps the completion count through a core reset, while the design
+  clears it to 0. The chip's rule below does not depend on the difference,
+  because a chip that has seen the reset never ends its wait on the count
+  alone.
+* The broadcast pulse reaches the core within a few cycles, long before any
+  status read that the chip starts after sending it.
+* The minimum length of ``ring_rst_n`` (8 ``ring_clk`` cycles) is long enough
+  for the core to see the request low and drop its acknowledge, so the ring
+  never sees a stale acknowledge after its reset.
+* The chip clears the non-resident tiles with the clear value that it
+  committed before the clear.
+* Every fill is followed by the hit of the retried quad, which marks the slot
+  dirty. Outside a flush every valid slot is therefore dirty, and the dirty
+  marking by a clear cannot be observed in the model.
+* The write stage reads the flag at its own edge. A flag that an earlier
+  quad has cleared gives a masked write, which is correct because that quad
+  wrote the whole row.
+* In the pipeline model results are numbered from the next one to deliver,
+  so the numbering adds no states. Deadlock freedom is checked by a rule
+  that drains the model from every state with a fixed order of actions,
+  because the checker's own liveness search did not finish within the limit.
+
+Counterexamples as tests
+------------------------
+
+Each failing run gives a short trace, and each trace is a directed test of
+the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - expected result
+   * - pipeline_r1
+     - ``res_ready`` low from cycle 0. Quads on one resident tile at cycles
+       0, 1, 2, 4 and 6, on quad positions P, P, Q, Q and Q, so that the
+       output buffer fills while the last quad is behind a same-row quad.
+     - no SRAM read while the buffer is full, and correct results once
+       ``res_ready`` rises
+   * - pipeline_r3
+     - fast-clear a resident tile whose SRAM holds other values. Quad A at
+       position P with full coverage and a passing depth write at cycle 0,
+       quad B at P with no coverage at cycle 1. Repeat with B at distance 2
+       and 3.
+     - B sees A's values, and the row holds A's values
+   * - messages_write_done
+     - one dirty resident tile, then a flush. L2 holds ``l2_wreq_ready`` low
+       and accepts all 32 write beats.
+     - no broadcast completion, no read request and no further L2 traffic
+       until the write request is accepted
+   * - messages_clear_value
+     - commit clear value A, clear, commit clear value B, then read and evict
+       a flagged quad
+     - the quad reads A, and the eviction writes A
+   * - messages_count_only
+     - clear broadcast, then ``core_rst_n`` low before the slice acts on it
+     - the count does not advance, the status shows the reset, and the slice
+       is idle with no flag set after release
+   * - messages_reset_ends_wait
+     - clear broadcast in the first cycle after ``core_rst_n`` is released
+     - the slice acts on it and the count advances
+   * - messages_quad_pending
+     - commit a new clear value, hold a quad to a non-resident tile valid on
+       the port, then send a clear
+     - the quad is accepted after the clear and counts as a quad after the
+       boundary
+   * - messages_short_reset
+     - commit, with ``core_rst_n`` low for the minimum length starting in
+       each cycle from the acknowledge rising to the request falling
+     - exactly one copy per commit, and a staging write after the pending
+       bit falls does not reach the active registers

@@ -1,0 +1,845 @@
+-- Quilt-ZROP cache message model
+
+const
+  -- sizes
+  TILES: 2;
+  SLOTS: 1;
+  QUADS: 2;
+  VALUES: 2;
+  DRAIN_STEPS: 64;
+  COMMITS: true;
+
+  -- rejected rules, each must fail
+  WRITE_DONE_ON_LAST_BEAT: false;
+  CLEAR_VALUE_FROM_ACTIVE: false;
+  CHIP_WAITS_FOR_COUNT_ONLY: false;
+  CHIP_ENDS_WAIT_ON_RESET: false;
+  CLEAR_WITH_QUAD_PENDING: false;
+  SHORT_CORE_RESET: false;
+
+type
+  Tile: scalarset(TILES);
+  Slot: 0..SLOTS-1;
+  Quad: 0..QUADS-1;
+  Value: 0..VALUES-1;
+  Beats: 0..QUADS;
+  Rank: 0..SLOTS-1;
+  TileData: array [Quad] of Value;
+
+  Line: record
+    valid: boolean;
+    tile: Tile;
+    dirty: boolean;
+    data: TileData;
+    flag: array [Quad] of boolean;
+  end;
+
+  QuadMessage: record
+    full: boolean;
+    tile: Tile;
+    quad: Quad;
+    state: Value;
+  end;
+
+  TileMessage: record
+    full: boolean;
+    tile: Tile;
+  end;
+
+  BeatMessage: record
+    full: boolean;
+    quad: Quad;
+    last: boolean;
+    value: Value;
+  end;
+
+  Operation: enum { OP_FLUSH, OP_CLEAR };
+
+  BroadcastMessage: record
+    full: boolean;
+    operation: Operation;
+  end;
+
+  Mode: enum { RUN, MISS_EVICT, MISS_FILL, FLUSH_EVICT };
+  ChipState: enum { CHIP_RUN, CHIP_FLUSH_WAIT, CHIP_CLEAR_WAIT, CHIP_CLEAR_L2 };
+
+var
+  -- upstream, chip and software
+  quad_port: QuadMessage;
+  broadcast_port: BroadcastMessage;
+  chip: ChipState;
+  chip_clear_value: Value;
+  chip_saw_reset: boolean;
+
+  -- core_clk domain
+  core_reset: boolean;
+  mode: Mode;
+  held: QuadMessage;
+  line: array [Slot] of Line;
+  rank: array [Slot] of Rank;
+  victim: Slot;
+  fill_tile: Tile;
+  wreq_sent: boolean;
+  beats_sent: Beats;
+  rreq_sent: boolean;
+  beats_taken: Beats;
+  flush_pending: boolean;
+  clear_pending: boolean;
+  broadcast_done: boolean;
+  active_clear: Value;
+  fast_clear: Value;
+  request_sync: boolean;
+  acknowledge: boolean;
+
+  -- ring_clk domain
+  ring_reset: boolean;
+  staging_clear: Value;
+  request: boolean;
+  acknowledge_sync: boolean;
+  commit_value: Value;
+
+  -- L2 channels and L2
+  rreq: TileMessage;
+  rdata: BeatMessage;
+  wreq: TileMessage;
+  wdata: BeatMessage;
+  l2_read_busy: boolean;
+  l2_read_tile: Tile;
+  l2_read_next: Beats;
+  l2_read_data: TileData;
+  l2_write_address: TileMessage;
+  l2_write_beats: Beats;
+  l2_write_data: TileData;
+  memory: array [Tile] of TileData;
+
+  -- reference
+  newest: array [Tile] of TileData;
+  surface_clear_open: boolean;
+
+-- Cache helpers
+function effective(s: Slot; q: Quad): Value;
+begin
+  if line[s].flag[q] then
+    return CLEAR_VALUE_FROM_ACTIVE ? active_clear : fast_clear;
+  end;
+  return line[s].data[q];
+end;
+
+function resident(t: Tile): boolean;
+begin
+  return exists s: Slot do line[s].valid & line[s].tile = t end;
+end;
+
+function evicting(): boolean;
+begin
+  return mode = MISS_EVICT | mode = FLUSH_EVICT;
+end;
+
+function write_in_flight(t: Tile): boolean;
+begin
+  return (wreq.full & wreq.tile = t) | (l2_write_address.full & l2_write_address.tile = t);
+end;
+
+function pending(): boolean;
+begin
+  return request | acknowledge_sync;
+end;
+
+function drained(): boolean;
+begin
+  return mode = RUN & !held.full;
+end;
+
+function l2_idle(): boolean;
+begin
+  return !rreq.full & !rdata.full & !wreq.full & !wdata.full
+       & !l2_read_busy & !l2_write_address.full & l2_write_beats = 0;
+end;
+
+procedure touch(s: Slot);
+begin
+  for o: Slot do
+    if rank[o] < rank[s] then rank[o] := rank[o] + 1; end;
+  end;
+  rank[s] := 0;
+end;
+
+procedure invalidate(s: Slot);
+begin
+  undefine line[s];
+  line[s].valid := false;
+end;
+
+procedure end_transfer();
+begin
+  undefine victim;
+  undefine fill_tile;
+  undefine wreq_sent;
+  undefine beats_sent;
+  undefine rreq_sent;
+  undefine beats_taken;
+  mode := RUN;
+end;
+
+procedure start_fill();
+begin
+  invalidate(victim);
+  mode := MISS_FILL;
+  rreq_sent := false;
+  beats_taken := 0;
+  undefine wreq_sent;
+  undefine beats_sent;
+end;
+
+procedure start_evict(m: Mode);
+begin
+  mode := m;
+  wreq_sent := false;
+  beats_sent := 0;
+end;
+
+-- L2 write completes once request and last beat are accepted
+procedure l2_try_complete();
+begin
+  if l2_write_address.full & l2_write_beats = QUADS then
+    memory[l2_write_address.tile] := l2_write_data;
+    undefine l2_write_address;
+    l2_write_address.full := false;
+    l2_write_beats := 0;
+    undefine l2_write_data;
+  end;
+end;
+
+procedure reset_l2_port();
+begin
+  undefine rreq;
+  rreq.full := false;
+  undefine rdata;
+  rdata.full := false;
+  undefine wreq;
+  wreq.full := false;
+  undefine wdata;
+  wdata.full := false;
+  l2_read_busy := false;
+  undefine l2_read_tile;
+  undefine l2_read_next;
+  undefine l2_read_data;
+  undefine l2_write_address;
+  l2_write_address.full := false;
+  l2_write_beats := 0;
+  undefine l2_write_data;
+end;
+
+procedure reset_core();
+begin
+  mode := RUN;
+  end_transfer();
+  undefine held;
+  held.full := false;
+  for s: Slot do
+    invalidate(s);
+    rank[s] := s;
+  end;
+  flush_pending := false;
+  clear_pending := false;
+  active_clear := 0;
+  fast_clear := 0;
+  request_sync := false;
+  acknowledge := false;
+end;
+
+-- Internal actions: guard and effect
+
+function can_accept_quad(): boolean;
+begin
+  return !core_reset & quad_port.full & !held.full & mode = RUN
+       & !flush_pending & !clear_pending & !(request_sync & !acknowledge);
+end;
+
+procedure accept_quad();
+begin
+  held := quad_port;
+  held.state := active_clear;
+  undefine quad_port;
+  quad_port.full := false;
+end;
+
+function can_look_up(): boolean;
+begin
+  return !core_reset & held.full & mode = RUN;
+end;
+
+procedure look_up();
+var
+  hit: boolean;
+  s: Slot;
+  found: boolean;
+  old: Value;
+begin
+  hit := false;
+  for o: Slot do
+    if line[o].valid & line[o].tile = held.tile then
+      hit := true;
+      s := o;
+    end;
+  end;
+
+  -- read-modify-write on a hit
+  if hit then
+    assert held.state = active_clear "quad sees render state of a later commit";
+    old := effective(s, held.quad);
+    assert old = newest[held.tile][held.quad] "quad reads stale data";
+    line[s].data[held.quad] := (old + 1) % VALUES;
+    line[s].flag[held.quad] := false;
+    line[s].dirty := true;
+    newest[held.tile][held.quad] := (old + 1) % VALUES;
+    touch(s);
+    undefine held;
+    held.full := false;
+    return;
+  end;
+
+  -- choose a victim on a miss
+  found := false;
+  for o: Slot do
+    if !found & !line[o].valid then
+      s := o;
+      found := true;
+    end;
+  end;
+  if !found then
+    for o: Slot do
+      if rank[o] = SLOTS - 1 then s := o; end;
+    end;
+  end;
+  victim := s;
+  fill_tile := held.tile;
+  if line[s].valid & line[s].dirty then
+    start_evict(MISS_EVICT);
+  else
+    start_fill();
+  end;
+end;
+
+function can_send_wreq(): boolean;
+begin
+  return !core_reset & evicting() & !wreq_sent & !wreq.full;
+end;
+
+procedure send_wreq();
+begin
+  wreq.full := true;
+  wreq.tile := line[victim].tile;
+  wreq_sent := true;
+end;
+
+function can_send_write_beat(): boolean;
+begin
+  return !core_reset & evicting() & beats_sent < QUADS & !wdata.full;
+end;
+
+procedure send_write_beat();
+begin
+  wdata.full := true;
+  wdata.quad := beats_sent;
+  wdata.last := beats_sent = QUADS - 1;
+  wdata.value := effective(victim, beats_sent);
+  beats_sent := beats_sent + 1;
+end;
+
+function can_finish_evict(): boolean;
+begin
+  return !core_reset & evicting() & wreq_sent & beats_sent = QUADS & !wdata.full
+       & (WRITE_DONE_ON_LAST_BEAT | !wreq.full);
+end;
+
+procedure finish_evict();
+begin
+  if mode = MISS_EVICT then
+    start_fill();
+  else
+    line[victim].dirty := false;
+    end_transfer();
+  end;
+end;
+
+function can_send_rreq(): boolean;
+begin
+  return !core_reset & mode = MISS_FILL & !rreq_sent & !rreq.full;
+end;
+
+procedure send_rreq();
+begin
+  rreq.full := true;
+  rreq.tile := fill_tile;
+  rreq_sent := true;
+end;
+
+function can_take_read_beat(): boolean;
+begin
+  return !core_reset & rdata.full;
+end;
+
+procedure take_read_beat();
+var q: Quad;
+begin
+  if !(mode = MISS_FILL & rreq_sent & !rreq.full & rdata.quad = beats_taken) then
+    error "read beat that the slice does not expect";
+  end;
+  q := rdata.quad;
+  assert rdata.value = newest[fill_tile][q] "fill returns data older than the last write";
+  line[victim].data[q] := rdata.value;
+  beats_taken := beats_taken + 1;
+  if rdata.last then
+    line[victim].valid := true;
+    line[victim].tile := fill_tile;
+    line[victim].dirty := false;
+    for p: Quad do line[victim].flag[p] := false; end;
+    touch(victim);
+    end_transfer();
+  end;
+  undefine rdata;
+  rdata.full := false;
+end;
+
+function can_take_broadcast(): boolean;
+begin
+  return broadcast_port.full;
+end;
+
+-- The core ignores a broadcast while it is in reset.
+procedure take_broadcast();
+begin
+  if !core_reset then
+    switch broadcast_port.operation
+    case OP_FLUSH: flush_pending := true;
+    case OP_CLEAR: clear_pending := true;
+    end;
+  end;
+  undefine broadcast_port;
+  broadcast_port.full := false;
+end;
+
+function dirty_slot_exists(): boolean;
+begin
+  return exists s: Slot do line[s].valid & line[s].dirty end;
+end;
+
+function can_flush(): boolean;
+begin
+  return !core_reset & drained() & flush_pending;
+end;
+
+procedure flush_step();
+begin
+  if dirty_slot_exists() then
+    for s: Slot do
+      if isundefined(victim) & line[s].valid & line[s].dirty then victim := s; end;
+    end;
+    start_evict(FLUSH_EVICT);
+  else
+    for t: Tile do
+      assert surface_clear_open | memory[t] = newest[t] "flush leaves old data in L2";
+    end;
+    for s: Slot do invalidate(s); end;
+    flush_pending := false;
+    broadcast_done := true;
+  end;
+end;
+
+function can_clear(): boolean;
+begin
+  return !core_reset & drained() & clear_pending & !flush_pending;
+end;
+
+procedure clear_step();
+begin
+  fast_clear := active_clear;
+  for s: Slot do
+    if line[s].valid then
+      for q: Quad do line[s].flag[q] := true; end;
+      line[s].dirty := true;
+    end;
+  end;
+  for t: Tile do
+    for q: Quad do newest[t][q] := active_clear; end;
+  end;
+  surface_clear_open := true;
+  clear_pending := false;
+  broadcast_done := true;
+end;
+
+function can_copy(): boolean;
+begin
+  return !core_reset & drained() & request_sync & !acknowledge;
+end;
+
+procedure copy();
+begin
+  if isundefined(commit_value) then error "copy without a commit in progress"; end;
+  assert staging_clear = commit_value "staging register changed during the copy";
+  active_clear := staging_clear;
+  acknowledge := true;
+end;
+
+function can_sync_request(): boolean;
+begin
+  return !core_reset & request_sync != request;
+end;
+
+procedure sync_request();
+begin
+  if request & acknowledge then error "request rises while the acknowledge is high"; end;
+  request_sync := request;
+end;
+
+function can_drop_acknowledge(): boolean;
+begin
+  return !core_reset & acknowledge & !request_sync;
+end;
+
+procedure drop_acknowledge();
+begin
+  acknowledge := false;
+end;
+
+function can_sync_acknowledge(): boolean;
+begin
+  return !ring_reset & acknowledge_sync != acknowledge;
+end;
+
+procedure sync_acknowledge();
+begin
+  if acknowledge & !request then error "acknowledge rises without a request"; end;
+  acknowledge_sync := acknowledge;
+end;
+
+function can_drop_request(): boolean;
+begin
+  return !ring_reset & request & acknowledge_sync;
+end;
+
+procedure drop_request();
+begin
+  request := false;
+  undefine commit_value;
+end;
+
+function can_l2_accept_rreq(): boolean;
+begin
+  return rreq.full & !l2_read_busy;
+end;
+
+-- L2 orders a read at the cycle it accepts it.
+procedure l2_accept_rreq();
+begin
+  l2_read_busy := true;
+  l2_read_tile := rreq.tile;
+  l2_read_next := 0;
+  l2_read_data := memory[rreq.tile];
+  undefine rreq;
+  rreq.full := false;
+end;
+
+function can_l2_send_read_beat(): boolean;
+begin
+  return l2_read_busy & !rdata.full;
+end;
+
+procedure l2_send_read_beat();
+begin
+  rdata.full := true;
+  rdata.quad := l2_read_next;
+  rdata.last := l2_read_next = QUADS - 1;
+  rdata.value := l2_read_data[l2_read_next];
+  if l2_read_next = QUADS - 1 then
+    l2_read_busy := false;
+    undefine l2_read_tile;
+    undefine l2_read_next;
+    undefine l2_read_data;
+  else
+    l2_read_next := l2_read_next + 1;
+  end;
+end;
+
+function can_l2_accept_wreq(): boolean;
+begin
+  return wreq.full;
+end;
+
+procedure l2_accept_wreq();
+begin
+  if l2_write_address.full then error "second write request before the first burst ended"; end;
+  l2_write_address := wreq;
+  undefine wreq;
+  wreq.full := false;
+  l2_try_complete();
+end;
+
+function can_l2_accept_write_beat(): boolean;
+begin
+  return wdata.full;
+end;
+
+procedure l2_accept_write_beat();
+begin
+  if l2_write_beats = QUADS | wdata.quad != l2_write_beats then
+    error "write beat that L2 does not expect";
+  end;
+  l2_write_data[wdata.quad] := wdata.value;
+  l2_write_beats := l2_write_beats + 1;
+  undefine wdata;
+  wdata.full := false;
+  l2_try_complete();
+end;
+
+-- After a core reset the count may never advance, so the chip waits for the slice to be out of reset and not busy.
+function can_chip_end_wait(): boolean;
+begin
+  return (chip = CHIP_FLUSH_WAIT | chip = CHIP_CLEAR_WAIT)
+       & (broadcast_done
+          | (chip_saw_reset & !CHIP_WAITS_FOR_COUNT_ONLY
+             & (CHIP_ENDS_WAIT_ON_RESET
+                | (!core_reset & !broadcast_port.full & !flush_pending & !clear_pending))));
+end;
+
+procedure chip_end_wait();
+begin
+  chip := chip = CHIP_FLUSH_WAIT ? CHIP_RUN : CHIP_CLEAR_L2;
+  broadcast_done := false;
+  chip_saw_reset := false;
+end;
+
+function can_chip_clear_l2(): boolean;
+begin
+  return chip = CHIP_CLEAR_L2 & !core_reset & drained()
+       & !flush_pending & !clear_pending & l2_idle();
+end;
+
+procedure chip_clear_l2();
+begin
+  for t: Tile do
+    if !resident(t) then
+      for q: Quad do
+        memory[t][q] := chip_clear_value;
+        newest[t][q] := chip_clear_value;
+      end;
+    end;
+  end;
+  surface_clear_open := false;
+  undefine chip_clear_value;
+  chip := CHIP_RUN;
+end;
+
+-- Ring reset is long enough for the core to see the request low and drop its acknowledge.
+function can_release_ring_reset(): boolean;
+begin
+  return ring_reset & !request_sync & !acknowledge;
+end;
+
+procedure release_ring_reset();
+begin
+  ring_reset := false;
+  undefine commit_value;
+end;
+
+-- Core reset is long enough for the ring to see the acknowledge low.
+function can_release_core_reset(): boolean;
+begin
+  return core_reset & (SHORT_CORE_RESET | !acknowledge_sync);
+end;
+
+procedure release_core_reset();
+begin
+  core_reset := false;
+end;
+
+-- Internal action rules
+rule "slice accepts quad" can_accept_quad() ==> accept_quad(); end;
+rule "slice looks up quad" can_look_up() ==> look_up(); end;
+rule "slice sends write request" can_send_wreq() ==> send_wreq(); end;
+rule "slice sends write beat" can_send_write_beat() ==> send_write_beat(); end;
+rule "slice finishes evict" can_finish_evict() ==> finish_evict(); end;
+rule "slice sends read request" can_send_rreq() ==> send_rreq(); end;
+rule "slice takes read beat" can_take_read_beat() ==> take_read_beat(); end;
+rule "slice takes broadcast" can_take_broadcast() ==> take_broadcast(); end;
+rule "slice flushes" can_flush() ==> flush_step(); end;
+rule "slice clears" can_clear() ==> clear_step(); end;
+rule "core copies staging registers" can_copy() ==> copy(); end;
+rule "core synchronizer samples request" can_sync_request() ==> sync_request(); end;
+rule "core drops acknowledge" can_drop_acknowledge() ==> drop_acknowledge(); end;
+rule "ring synchronizer samples acknowledge" can_sync_acknowledge() ==> sync_acknowledge(); end;
+rule "ring drops request" can_drop_request() ==> drop_request(); end;
+rule "L2 accepts read request" can_l2_accept_rreq() ==> l2_accept_rreq(); end;
+rule "L2 sends read beat" can_l2_send_read_beat() ==> l2_send_read_beat(); end;
+rule "L2 accepts write request" can_l2_accept_wreq() ==> l2_accept_wreq(); end;
+rule "L2 accepts write beat" can_l2_accept_write_beat() ==> l2_accept_write_beat(); end;
+rule "chip sees broadcast done" can_chip_end_wait() ==> chip_end_wait(); end;
+rule "chip clears tiles in L2" can_chip_clear_l2() ==> chip_clear_l2(); end;
+rule "ring reset ends" can_release_ring_reset() ==> release_ring_reset(); end;
+rule "core reset ends" can_release_core_reset() ==> release_core_reset(); end;
+
+-- Stimulus
+ruleset t: Tile; q: Quad do
+  rule "upstream offers quad"
+    !quad_port.full & chip = CHIP_RUN
+  ==>
+  begin
+    quad_port.full := true;
+    quad_port.tile := t;
+    quad_port.quad := q;
+  end;
+end;
+
+rule "chip sends flush"
+  chip = CHIP_RUN & !broadcast_port.full
+==>
+begin
+  broadcast_port.full := true;
+  broadcast_port.operation := OP_FLUSH;
+  broadcast_done := false;
+  chip_saw_reset := core_reset;
+  chip := CHIP_FLUSH_WAIT;
+end;
+
+-- The crossbar stops before the clear, so no quad is left on the port.
+rule "chip sends clear"
+  chip = CHIP_RUN & !broadcast_port.full & (CLEAR_WITH_QUAD_PENDING | !quad_port.full)
+==>
+begin
+  broadcast_port.full := true;
+  broadcast_port.operation := OP_CLEAR;
+  broadcast_done := false;
+  chip_saw_reset := core_reset;
+  chip_clear_value := active_clear;
+  chip := CHIP_CLEAR_WAIT;
+end;
+
+ruleset v: Value do
+  rule "software writes clear value"
+    COMMITS & !ring_reset & !pending() & staging_clear != v
+  ==>
+    staging_clear := v;
+  end;
+end;
+
+rule "software writes commit"
+  COMMITS & !ring_reset & !pending()
+==>
+begin
+  request := true;
+  commit_value := staging_clear;
+end;
+
+rule "core reset starts"
+  !core_reset
+==>
+begin
+  core_reset := true;
+  reset_core();
+  reset_l2_port();
+  for t: Tile do newest[t] := memory[t]; end;
+  if chip = CHIP_FLUSH_WAIT | chip = CHIP_CLEAR_WAIT then chip_saw_reset := true; end;
+end;
+
+rule "ring reset starts"
+  COMMITS & !ring_reset
+==>
+begin
+  ring_reset := true;
+  request := false;
+  acknowledge_sync := false;
+end;
+
+-- Quiet: every transfer, broadcast and commit finished
+function quiet(): boolean;
+begin
+  return !core_reset & !ring_reset & drained() & !quad_port.full & !broadcast_port.full
+       & !flush_pending & !clear_pending & chip = CHIP_RUN & l2_idle()
+       & !request & !request_sync & !acknowledge & !acknowledge_sync;
+end;
+
+-- Drain without new stimulus or resets
+rule "drain"
+  !quiet()
+==>
+var steps: 0..DRAIN_STEPS;
+begin
+  steps := 0;
+  while !quiet() & steps < DRAIN_STEPS do
+    if can_release_core_reset() then release_core_reset();
+    elsif can_release_ring_reset() then release_ring_reset();
+    elsif can_sync_request() then sync_request();
+    elsif can_drop_acknowledge() then drop_acknowledge();
+    elsif can_sync_acknowledge() then sync_acknowledge();
+    elsif can_drop_request() then drop_request();
+    elsif can_l2_accept_wreq() then l2_accept_wreq();
+    elsif can_l2_accept_write_beat() then l2_accept_write_beat();
+    elsif can_l2_accept_rreq() then l2_accept_rreq();
+    elsif can_l2_send_read_beat() then l2_send_read_beat();
+    elsif can_take_read_beat() then take_read_beat();
+    elsif can_send_wreq() then send_wreq();
+    elsif can_send_write_beat() then send_write_beat();
+    elsif can_finish_evict() then finish_evict();
+    elsif can_send_rreq() then send_rreq();
+    elsif can_take_broadcast() then take_broadcast();
+    elsif can_look_up() then look_up();
+    elsif can_copy() then copy();
+    elsif can_flush() then flush_step();
+    elsif can_clear() then clear_step();
+    elsif can_accept_quad() then accept_quad();
+    elsif can_chip_end_wait() then chip_end_wait();
+    elsif can_chip_clear_l2() then chip_clear_l2();
+    else
+      error "no action can run: deadlock";
+    end;
+    steps := steps + 1;
+  end;
+  assert quiet() "slice does not return to quiet";
+end;
+
+startstate "after both resets"
+begin
+  undefine quad_port;
+  quad_port.full := false;
+  undefine broadcast_port;
+  broadcast_port.full := false;
+  chip := CHIP_RUN;
+  undefine chip_clear_value;
+  chip_saw_reset := false;
+  core_reset := false;
+  reset_core();
+  broadcast_done := false;
+  ring_reset := false;
+  staging_clear := 0;
+  request := false;
+  acknowledge_sync := false;
+  undefine commit_value;
+  reset_l2_port();
+  for t: Tile do
+    for q: Quad do memory[t][q] := 0; end;
+  end;
+  newest := memory;
+  surface_clear_open := false;
+end;
+
+-- Ownership and data
+invariant "one cached copy per tile"
+  forall a: Slot do forall b: Slot do
+    (a != b & line[a].valid & line[b].valid) -> line[a].tile != line[b].tile
+  end end;
+
+invariant "cached copy holds the newest data"
+  forall s: Slot do line[s].valid ->
+    forall q: Quad do effective(s, q) = newest[line[s].tile][q] end
+  end;
+
+invariant "clean cached copy matches L2"
+  forall s: Slot do (line[s].valid & !line[s].dirty) ->
+    forall q: Quad do memory[line[s].tile][q] = newest[line[s].tile][q] end
+  end;
+
+invariant "uncached tile holds the newest data in L2"
+  forall t: Tile do (!resident(t) & !write_in_flight(t) & !surface_clear_open) ->
+    forall q: Quad do memory[t][q] = newest[t][q] end
+  end;
