@@ -5,8 +5,8 @@ THREADS ?= 4
 
 include tools/tools.mk
 include flow/flow.mk
--include tools/checks.mk
--include flow/checks.mk
+include tools/checks.mk
+include flow/checks.mk
 
 SIGNOFF = signoff run signoff/zrop.toml -j $(THREADS)
 
