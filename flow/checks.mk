@@ -1,0 +1,234 @@
+# Own checks of the routed macro, and its hand-off views
+
+# Routed macro: the final files where they exist, else the routed draft
+# No rule here names a file of the flow as a prerequisite, so that a check never starts a flow
+# stage. Each output folder keeps a note of the inputs that it was made from instead.
+FINAL_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/final.def) $(FLOW_DIR)/6_route.def)
+FINAL_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/final.v) $(FLOW_DIR)/6_route.v)
+FINAL_SPEF ?= $(firstword $(wildcard $(FLOW_DIR)/final.spef) $(FLOW_DIR)/6_route.spef)
+SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.txt
+CHECK_LAYOUT ?= $(FINAL_DEF)
+FUNC_SDC ?= constraints/zrop_func.sdc
+
+# Limits
+CHECK_LIMITS ?= scripts/limits.toml
+SIGNOFF_LIMITS ?= signoff/zrop.limits.toml
+
+# Output folders
+CHECKS_DIR ?= build/checks
+VIEWS_DIR ?= $(CHECKS_DIR)/views
+CLOCK_DIR ?= $(CHECKS_DIR)/clock_tree
+AGREEMENT_DIR ?= $(CHECKS_DIR)/liberty_agreement
+SIMULATION_DIR ?= $(CHECKS_DIR)/simulation
+FAULTS_DIR ?= $(CHECKS_DIR)/faults
+
+# Corner libraries; the SRAM has a typical view only
+LIB_TYPICAL ?= $(subst _SS_,_TT_,$(LIB_SLOW))
+LIB_FAST ?= $(subst _SS_,_FF_,$(LIB_SLOW))
+CORNER_CELLS_ss = $(LIB_SLOW)
+CORNER_CELLS_tt = $(LIB_TYPICAL)
+CORNER_CELLS_ff = $(LIB_FAST)
+CORNERS = ss tt ff
+
+# Timing models that the checks read
+MODEL_ss ?= $(VIEWS_DIR)/zrop_ss.lib
+MODEL_tt ?= $(VIEWS_DIR)/zrop_tt.lib
+MODEL_ff ?= $(VIEWS_DIR)/zrop_ff.lib
+
+OWN_CHECKS = check-abutment-pins check-scan-shift check-reset-x check-cell-mix check-clock-tree \
+	check-abutment-budget check-liberty-agreement
+FAULT_CHECKS = fault-scan-shift fault-reset-x fault-cell-mix fault-clock-tree fault-abutment-budget \
+	fault-liberty-agreement
+
+.PHONY: own-checks check-faults views checks-force $(OWN_CHECKS) $(FAULT_CHECKS) check-reset-x-rtl check-reset-x-netlist
+
+# Run targets one after another and count them: $(call RUN_ALL,name,targets)
+RUN_ALL = passed=0; failed=0; failing=""; \
+	for target in $(2); do \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failing="$$failing $$target"; fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "$(1): failed:$$failing"; fi; \
+	echo "$(1): $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Stop on an input that is missing: $(call REQUIRE,files)
+REQUIRE = for file in $(1); do [ -f $$file ] || { echo "missing input $$file"; exit 1; }; done
+
+# Every own check, each run to its end
+own-checks:
+	@$(call RUN_ALL,own-checks,$(OWN_CHECKS))
+
+# Every own check on its bad input, each of which must fail
+check-faults:
+	@$(call RUN_ALL,check-faults,$(FAULT_CHECKS))
+
+# Note the size and time of a folder's inputs, and touch the note only when they change
+%/inputs.txt: checks-force
+	@mkdir -p $(@D)
+	@ls -l --time-style=full-iso $(CHECK_LAYOUT) $(FINAL_SPEF) $(FUNC_SDC) > $@.new 2>&1; \
+	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+checks-force:
+
+# Hand-off views
+# Each corner's model is written in a session of its own, so that no corner's delays reach
+# another's model. The abstract comes with the slow corner.
+views: $(foreach corner,$(CORNERS),$(VIEWS_DIR)/zrop_$(corner).lib) $(VIEWS_DIR)/zrop.lef
+$(VIEWS_DIR)/zrop_%.lib: $(VIEWS_DIR)/inputs.txt flow/views.tcl
+	@$(call REQUIRE,$(CHECK_LAYOUT) $(FINAL_SPEF))
+	@echo "views: corner $* from $(CHECK_LAYOUT) and $(FINAL_SPEF)"
+	@VIEW_CORNER=$* VIEW_LIBERTY="$(CORNER_CELLS_$*) $(SRAM_LIB_TYPICAL)" VIEW_LAYOUT=$(CHECK_LAYOUT) \
+	VIEW_SDC=$(FUNC_SDC) VIEW_SPEF=$(FINAL_SPEF) VIEW_DIR=$(VIEWS_DIR) \
+	VIEW_LEF=$(if $(filter ss,$*),$(VIEWS_DIR)/zrop.lef) \
+	$(call VIEWS_SESSION,flow/views.tcl,$(VIEWS_DIR)/views_$*.log)
+$(VIEWS_DIR)/zrop.lef: $(VIEWS_DIR)/zrop_ss.lib ;
+
+# North and south pins of the layout and of the abstract
+check-abutment-pins: $(VIEWS_DIR)/zrop.lef
+	@$(call REQUIRE,$(FINAL_DEF))
+	python3 scripts/check_abutment.py $(FINAL_DEF)
+	python3 scripts/check_abutment.py $(VIEWS_DIR)/zrop.lef
+
+# Cell models for netlist simulation, from the kit's Liberty; the clock gate and SRAM come from tb/models
+CELL_MODELS ?= $(SIMULATION_DIR)/cells.v
+MACRO_MODELS = tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeregfile_128x64.sv
+$(CELL_MODELS): $(LIB_SLOW)
+	@mkdir -p $(@D)
+	@echo "simulation: cell models from the slow Liberty into $@"
+	@yosys -q -p "$(foreach lib,$(LIB_SLOW),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+# Scan shift through every chain of the routed netlist
+check-scan-shift: $(CELL_MODELS)
+	@$(call REQUIRE,$(FINAL_NETLIST) $(SCAN_REPORT))
+	python3 scripts/check_scan_shift.py --chains $(SCAN_REPORT) --netlist $(FINAL_NETLIST) \
+	  --work $(SIMULATION_DIR)/scan_shift \
+	  --simulate "$(call SIMULATE,scan_shift_tb,tb/checks/scan_shift_tb.sv $(CELL_MODELS) $(MACRO_MODELS))"
+
+# Known control outputs after both resets, on the RTL and on the routed netlist
+RESET_X_ROOT ?=
+RESET_X_RTL = $(addprefix $(RESET_X_ROOT),$(RTL_FILES))
+RESET_X = mkdir -p $(SIMULATION_DIR); echo "check_reset_x: simulating $(1), log in $(SIMULATION_DIR)/reset_x_$(1).log"; \
+	$(call SIMULATE,reset_x_tb,tb/checks/reset_x_tb.sv $(MACRO_MODELS) $(2)) > $(SIMULATION_DIR)/reset_x_$(1).log 2>&1; \
+	status=$$?; grep '^reset_x:' $(SIMULATION_DIR)/reset_x_$(1).log; \
+	grep -E 'reset_x: [a-z_]+ is ' $(SIMULATION_DIR)/reset_x_$(1).log | head -5; \
+	[ $$status -eq 0 ] && grep -q '^reset_x: PASS' $(SIMULATION_DIR)/reset_x_$(1).log
+check-reset-x: check-reset-x-rtl check-reset-x-netlist
+check-reset-x-rtl:
+	@$(call RESET_X,rtl,$(RESET_X_RTL))
+check-reset-x-netlist: $(CELL_MODELS)
+	@$(call REQUIRE,$(FINAL_NETLIST))
+	@$(call RESET_X,netlist,$(CELL_MODELS) $(FINAL_NETLIST))
+
+# Utilization and SLVT share of the routed layout
+check-cell-mix:
+	@$(call REQUIRE,$(FINAL_DEF))
+	python3 scripts/check_cell_mix.py --def $(FINAL_DEF) --lef $(CELL_LEFS) $(SRAM_LEF) --limits $(CHECK_LIMITS)
+
+# Clock insertion and skew at every corner
+$(CLOCK_DIR)/arrivals_%.txt: $(CLOCK_DIR)/inputs.txt scripts/clock_tree.tcl scripts/timing_session.tcl
+	@$(call REQUIRE,$(CHECK_LAYOUT) $(FINAL_SPEF))
+	@echo "check_clock_tree: corner $* of $(CHECK_LAYOUT)"
+	@SESSION_CORNER=$* SESSION_LIBERTY="$(CORNER_CELLS_$*) $(SRAM_LIB_TYPICAL)" SESSION_LAYOUT=$(CHECK_LAYOUT) \
+	SESSION_SDC=$(FUNC_SDC) SESSION_SDC_DROP= SESSION_SPEF=$(FINAL_SPEF) SESSION_DIR=$(CLOCK_DIR)/$* \
+	SESSION_OUTPUT=$@.part $(call TIMING,scripts/clock_tree.tcl,$(CLOCK_DIR)/clock_tree_$*.log)
+	@mv $@.part $@
+check-clock-tree: $(foreach corner,$(CORNERS),$(CLOCK_DIR)/arrivals_$(corner).txt)
+	python3 scripts/check_clock_tree.py --limits $(CHECK_LIMITS) \
+	  $(foreach corner,$(CORNERS),$(corner)=$(CLOCK_DIR)/arrivals_$(corner).txt)
+
+# Abutment budget pair at the slow corner and seam hold at the slow and fast corners
+check-abutment-budget: $(MODEL_ss) $(MODEL_ff) $(CLOCK_DIR)/arrivals_ss.txt
+	python3 scripts/check_abutment_budget.py --slow $(MODEL_ss) --fast $(MODEL_ff) \
+	  --slow-cells $(LIB_SLOW) --fast-cells $(LIB_FAST) --arrivals $(CLOCK_DIR)/arrivals_ss.txt \
+	  --specification $(SIGNOFF_LIMITS) --limits $(CHECK_LIMITS)
+
+# Each Liberty model against flat timing of the routed macro, in the same constraints
+# Both sides leave out the derates, which the chip applies to the model itself, and the
+# maximum delays of the resets and crossings, which the model does not hold.
+AGREEMENT_CORNERS ?= $(CORNERS)
+AGREEMENT_DROP = set_timing_derate set_max_delay
+$(AGREEMENT_DIR)/flat_%.txt: $(AGREEMENT_DIR)/inputs.txt scripts/port_timing.tcl scripts/timing_session.tcl
+	@$(call REQUIRE,$(CHECK_LAYOUT) $(FINAL_SPEF))
+	@echo "check_liberty_agreement: flat timing at corner $* of $(CHECK_LAYOUT)"
+	@SESSION_LIBERTY="$(CORNER_CELLS_$*) $(SRAM_LIB_TYPICAL)" SESSION_LAYOUT=$(CHECK_LAYOUT) \
+	SESSION_SDC=$(FUNC_SDC) SESSION_SDC_DROP="$(AGREEMENT_DROP)" SESSION_SPEF=$(FINAL_SPEF) \
+	SESSION_DIR=$(AGREEMENT_DIR)/flat_$* SESSION_OUTPUT=$@.part \
+	$(call TIMING,scripts/port_timing.tcl,$(AGREEMENT_DIR)/flat_$*.log)
+	@mv $@.part $@
+
+# Time each model inside a netlist of the same ports
+define MODEL_TIMING
+$(AGREEMENT_DIR)/model_$(1).txt: $(MODEL_$(1)) $(FUNC_SDC) scripts/port_timing.tcl scripts/timing_session.tcl
+	@mkdir -p $(AGREEMENT_DIR)
+	@python3 scripts/check_liberty_agreement.py context $(MODEL_$(1)) $(AGREEMENT_DIR)/context_$(1).v
+	@echo "check_liberty_agreement: model timing at corner $(1) from $(MODEL_$(1))"
+	@SESSION_LIBERTY="$(CORNER_CELLS_$(1)) $(MODEL_$(1))" SESSION_LAYOUT=$(AGREEMENT_DIR)/context_$(1).v \
+	SESSION_TOP=zrop_context SESSION_SDC=$(FUNC_SDC) SESSION_SDC_DROP="$(AGREEMENT_DROP)" SESSION_SPEF= \
+	SESSION_DIR=$(AGREEMENT_DIR)/model_$(1) SESSION_OUTPUT=$$@.part \
+	$$(call TIMING,scripts/port_timing.tcl,$(AGREEMENT_DIR)/model_$(1).log)
+	@mv $$@.part $$@
+endef
+$(foreach corner,$(CORNERS),$(eval $(call MODEL_TIMING,$(corner))))
+
+check-liberty-agreement: $(foreach corner,$(AGREEMENT_CORNERS),$(AGREEMENT_DIR)/flat_$(corner).txt $(AGREEMENT_DIR)/model_$(corner).txt)
+	python3 scripts/check_liberty_agreement.py compare --limits $(CHECK_LIMITS) \
+	  $(foreach corner,$(AGREEMENT_CORNERS),$(corner)=$(AGREEMENT_DIR)/flat_$(corner).txt,$(AGREEMENT_DIR)/model_$(corner).txt)
+
+# Run a check on its bad input: $(call EXPECT_FAIL,case,check and its inputs,line that its miss prints)
+EXPECT_FAIL = mkdir -p $(FAULTS_DIR); echo "check-faults: $(2)"; \
+	if $(MAKE) --no-print-directory $(2) > $(FAULTS_DIR)/$(1).log 2>&1; then \
+	  echo "check-faults: $(1) passed the check, which must fail on it"; false; \
+	elif grep -q -- '$(3)' $(FAULTS_DIR)/$(1).log; then \
+	  grep -- '$(3)' $(FAULTS_DIR)/$(1).log | head -3; echo "check-faults: $(1) failed as expected"; \
+	else \
+	  tail -15 $(FAULTS_DIR)/$(1).log; echo "check-faults: $(1) failed without the expected line '$(3)'"; false; \
+	fi
+
+# A netlist with one scan connection cut
+fault-scan-shift: $(CELL_MODELS)
+	@$(call REQUIRE,$(FINAL_NETLIST))
+	@mkdir -p $(FAULTS_DIR)
+	sed -f tests/cases/scan_shift_cut.sed $(FINAL_NETLIST) > $(FAULTS_DIR)/scan_shift_cut.v
+	@$(call EXPECT_FAIL,scan_shift_cut,check-scan-shift FINAL_NETLIST=$(FAULTS_DIR)/scan_shift_cut.v \
+	  SIMULATION_DIR=$(FAULTS_DIR)/simulation CELL_MODELS=$(CELL_MODELS),FAIL  chain)
+
+# RTL whose output buffer lost the reset of its fill state
+fault-reset-x:
+	rm -rf $(FAULTS_DIR)/reset_x_lost_reset && mkdir -p $(FAULTS_DIR)/reset_x_lost_reset
+	cp -r rtl $(FAULTS_DIR)/reset_x_lost_reset/
+	patch -s -d $(FAULTS_DIR)/reset_x_lost_reset -p1 < tests/cases/reset_x_lost_reset.patch
+	@$(call EXPECT_FAIL,reset_x_lost_reset,check-reset-x-rtl \
+	  RESET_X_ROOT=$(FAULTS_DIR)/reset_x_lost_reset/ SIMULATION_DIR=$(FAULTS_DIR)/simulation,res_valid is x)
+
+# A layout whose standard cells are all SLVT
+fault-cell-mix:
+	@$(call REQUIRE,$(FINAL_DEF))
+	@mkdir -p $(FAULTS_DIR)
+	sed -f tests/cases/cell_mix_all_slvt.sed $(FINAL_DEF) > $(FAULTS_DIR)/cell_mix_all_slvt.def
+	@$(call EXPECT_FAIL,cell_mix_all_slvt,check-cell-mix FINAL_DEF=$(FAULTS_DIR)/cell_mix_all_slvt.def,FAIL  slvt)
+
+# A layout whose clock path to one flop is made of delay cells
+fault-clock-tree:
+	@$(call REQUIRE,$(CHECK_LAYOUT) $(FINAL_SPEF))
+	@mkdir -p $(FAULTS_DIR)/clock_tree_slow_path
+	@echo "check-faults: clock path of one flop slowed in a copy of $(CHECK_LAYOUT)"
+	@SESSION_LIBERTY="$(LIB_SLOW) $(SRAM_LIB_TYPICAL)" SESSION_LAYOUT=$(CHECK_LAYOUT) \
+	SESSION_SDC=$(FUNC_SDC) SESSION_SDC_DROP= SESSION_SPEF=$(FINAL_SPEF) \
+	SESSION_DIR=$(FAULTS_DIR)/clock_tree_slow_path SESSION_OUTPUT=$(FAULTS_DIR)/clock_tree_slow_path.odb \
+	$(call TIMING,tests/cases/clock_tree_slow_path.tcl,$(FAULTS_DIR)/clock_tree_slow_path.log)
+	@$(call EXPECT_FAIL,clock_tree_slow_path,check-clock-tree CHECK_LAYOUT=$(FAULTS_DIR)/clock_tree_slow_path.odb \
+	  CLOCK_DIR=$(FAULTS_DIR)/clock_tree_slow_path,insertion [0-9.]* ps over)
+
+# A slow model whose north inputs load the neighbour's south outputs heavily
+fault-abutment-budget: $(MODEL_ss)
+	@mkdir -p $(FAULTS_DIR)
+	sed -f tests/cases/abutment_budget_north_load.sed $(MODEL_ss) > $(FAULTS_DIR)/abutment_budget_north_load.lib
+	@$(call EXPECT_FAIL,abutment_budget_north_load,check-abutment-budget \
+	  MODEL_ss=$(FAULTS_DIR)/abutment_budget_north_load.lib,FAIL  slow bcast register to south output)
+
+# A slow model with a wrong pin load
+fault-liberty-agreement: $(MODEL_ss)
+	@mkdir -p $(FAULTS_DIR)
+	sed -f tests/cases/liberty_agreement_pin_load.sed $(MODEL_ss) > $(FAULTS_DIR)/liberty_agreement_pin_load.lib
+	@$(call EXPECT_FAIL,liberty_agreement_pin_load,check-liberty-agreement AGREEMENT_CORNERS=ss \
+	  MODEL_ss=$(FAULTS_DIR)/liberty_agreement_pin_load.lib AGREEMENT_DIR=$(FAULTS_DIR)/liberty_agreement_pin_load,FAIL  ss)

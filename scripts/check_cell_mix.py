@@ -1,0 +1,136 @@
+#!/usr/bin/env python3
+"""Utilization and SLVT share of the routed zrop."""
+
+import argparse
+import sys
+import tomllib
+from collections import Counter
+
+# Threshold voltage by the ASAP7 cell name's last field
+FLAVORS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
+
+
+def read_lef(paths):
+    """Size and class of each master and site."""
+    masters = {}
+    for path in paths:
+        name = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] in ("MACRO", "SITE") and not line[0].isspace():
+                    name = words[1]
+                    masters[name] = {"height": 0.0, "area": 0.0, "class": ""}
+                elif name is None:
+                    continue
+                elif words[0] == "SIZE":
+                    masters[name]["height"] = float(words[3])
+                    masters[name]["area"] = float(words[1]) * float(words[3])
+                elif words[0] == "CLASS":
+                    masters[name]["class"] = " ".join(words[1:])
+                elif words[0] == "END" and words[1:2] == [name]:
+                    name = None
+    return masters
+
+
+def read_def(path):
+    """Masters of the components, the row box in DEF units, and the units."""
+    masters = Counter()
+    rows = []
+    units = None
+    in_components = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                units = float(words[3])
+            elif words[0] == "ROW":
+                x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
+                rows.append((words[2], x, y, x + count * step))
+            elif words[0] == "COMPONENTS":
+                in_components = True
+            elif words[0] == "END" and words[1:2] == ["COMPONENTS"]:
+                break
+            elif in_components and words[0] == "-":
+                masters[words[2]] += 1
+    return masters, rows, units
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
+    parser.add_argument("--lef", nargs="+", required=True, help="cell and SRAM LEF")
+    parser.add_argument("--limits", required=True, help="limits of the project's own checks")
+    args = parser.parse_args()
+
+    with open(args.limits, "rb") as handle:
+        limits = tomllib.load(handle)
+    lef = read_lef(args.lef)
+    print(f"check_cell_mix: reading {args.def_file}")
+    masters, rows, units = read_def(args.def_file)
+    if not masters or not rows or not units:
+        print("check_cell_mix: FAIL, the DEF has no components, rows or units")
+        return 1
+    unknown = sorted(name for name in masters if name not in lef)
+    if unknown:
+        print(f"check_cell_mix: FAIL, {len(unknown)} masters missing from the LEF, such as {unknown[0]}")
+        return 1
+
+    # Measure the core from the rows
+    sites = {row[0] for row in rows}
+    if not sites <= set(lef):
+        print(f"check_cell_mix: FAIL, row sites {sorted(sites - set(lef))} missing from the LEF")
+        return 1
+    left = min(row[1] for row in rows) / units
+    right = max(row[3] for row in rows) / units
+    bottom = min(row[2] for row in rows) / units
+    top = max(row[2] / units + lef[row[0]]["height"] for row in rows)
+    core = (right - left) * (top - bottom)
+
+    # Sort the components: fill, taps, macros and standard cells
+    area = Counter()
+    count = Counter()
+    flavors = Counter()
+    for name, instances in masters.items():
+        kind = lef[name]["class"]
+        if "SPACER" in kind:
+            group = "fill"
+        elif "WELLTAP" in kind or "ENDCAP" in kind:
+            group = "tap"
+        elif kind.startswith("BLOCK"):
+            group = "macro"
+        else:
+            group = "cell"
+            flavors[FLAVORS.get(name.rsplit("_", 1)[-1], "other")] += instances
+        area[group] += lef[name]["area"] * instances
+        count[group] += instances
+
+    failures = []
+    utilization = 100 * (area["cell"] + area["tap"] + area["macro"]) / core
+    target = limits["utilization"]["target_pct"]
+    tolerance = limits["utilization"]["tolerance_pct"]
+    ok = abs(utilization - target) <= tolerance
+    failures += [] if ok else ["utilization"]
+    print(f"      core {right - left:.3f} x {top - bottom:.3f} um = {core:.1f} um2")
+    print(f"      cells {area['cell']:.1f} um2 ({count['cell']}), taps {area['tap']:.1f} um2 ({count['tap']}), "
+          f"SRAMs {area['macro']:.1f} um2 ({count['macro']}), fill {area['fill']:.1f} um2 ({count['fill']}, left out)")
+    print(f"{'PASS' if ok else 'FAIL'}  utilization: {utilization:.1f}% of the core, target {target:.0f}% "
+          f"within {tolerance} points")
+
+    share = 100 * flavors["SLVT"] / count["cell"] if count["cell"] else 100.0
+    ok = count["cell"] > 0 and flavors["other"] == 0 and share <= limits["slvt"]["max_cells_pct"]
+    failures += [] if ok else ["slvt"]
+    mix = ", ".join(f"{flavor} {flavors[flavor]}" for flavor in ("LVT", "RVT", "SLVT", "other") if flavors[flavor])
+    print(f"{'PASS' if ok else 'FAIL'}  slvt: {share:.1f}% of {count['cell']} standard cells ({mix}), "
+          f"limit {limits['slvt']['max_cells_pct']:.0f}%")
+
+    print(f"check_cell_mix: {'FAIL' if failures else 'PASS'}" + (f" ({', '.join(failures)})" if failures else ""))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
