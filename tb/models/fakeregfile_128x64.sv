@@ -14,10 +14,12 @@ module fakeregfile_128x64 (
 
   logic [63:0] mem [0:127];
 
-  // Read: the output holds until the next read
+  // Read: the output is unknown after an edge without a read
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
+    end else begin
+      rdata_out <= 'x;
     end
   end
 
