@@ -26,8 +26,9 @@ their names in the reference model's tests.
      - A read is issued only at an edge after which S2 is certain to advance,
        and S2 loads only when it advances. The three-entry output buffer stops
        the front one cycle before the back.
-     - Bench run with result backpressure in every stage of a hazard chain at
-       distances 1 to 3. Pipeline model, whose R1 switch must fail.
+     - Bench run ``hazard``, with result stalls at every stage of chains at
+       distances 1 to 4 and the pipeline model's R1 trace. Pipeline model,
+       whose R1 switch must fail.
    * - R2
      - ``res_ready`` went through a flop before use, so a result was sent
        twice while ready stayed high or lost when it fell. Making valid drop
@@ -36,8 +37,8 @@ their names in the reference model's tests.
      - high
      - Each ready input reaches its output register through one or two gates.
        The stall comes from the buffer's registered count.
-     - Bench run with ``res_ready`` and every L2 ready random in every cycle.
-       Sustained hit run measuring one quad per cycle.
+     - Bench run ``ready``. Bench run ``workload``, which measures one quad
+       per cycle.
    * - R3
      - After a clear, quads A and B one apart on one row both read flag 1. B
        took A's row, the clear mux then replaced it, and B's whole-row write
@@ -46,8 +47,9 @@ their names in the reference model's tests.
      - Clear values replace only SRAM data, before any forwarding. The write
        stage checks the flag at its own edge, writes the whole row if it is
        still set, and clears it.
-     - Bench run with a clear followed by overlapping quads at distances 1 to
-       4. Pipeline model, whose R3 switch must fail.
+     - Bench run ``clear``, with overlapping quads at distances 1 to 4 after a
+       clear and the pipeline model's R3 trace. Pipeline model, whose R3
+       switch must fail.
    * - R4
      - A commit reached the core at an arbitrary cycle, so quads of the
        previous draw were tested with the new state. A clear was unordered with
@@ -56,8 +58,10 @@ their names in the reference model's tests.
      - Commits and broadcasts take effect at a drained quad boundary defined at
        the ports. The clear and flush sequences with L2 are specified, and an
        L2 write is complete once its request and last beat are accepted.
-     - Bench runs with a commit, a flush and a clear arriving during traffic.
-       Message model of clear and flush against L2.
+     - Bench run ``boundary``, with a commit, a flush and a clear during
+       traffic and a clear while a quad waits. Bench run ``miss``, with the
+       write request held back. Message model of clear and flush against
+       L2.
    * - R5
      - With 8 lanes, samples 0 to 7 all lie in banks 0 to 3, so the first
        cycle's lanes took rows from across the SRAM pair and the critical loop
@@ -76,8 +80,7 @@ their names in the reference model's tests.
      - Pending is the request or the synchronized acknowledge. The core copies
        only while its synchronized request is high. Staging and pass-through
        flops have no reset, and packets pass through a slice in reset.
-     - Bench runs of each reset alone in mid-commit, mid-packet and
-       mid-broadcast, with an access in the first cycle after release. Message
+     - Bench runs ``reset_core``, ``reset_ring`` and ``reset_both``. Message
        model with resets.
    * - R7
      - The SRAM Liberty charges about 5.7 mW per SRAM at full rate, not the
@@ -118,8 +121,8 @@ their names in the reference model's tests.
      - A fast-clear value register is loaded from the active clear values at
        each clear and used for every flagged row in tests and evictions.
        Commits never change it.
-     - Bench run with a clear, a commit of new clear values and quads of the
-       cleared tiles. Model test ``test_commit_after_clear``.
+     - Bench run ``clear``, sections "commit new clear values" and "clear
+       value kept over a commit". Model test ``test_commit_after_clear``.
    * - R12
      - After a core reset during a fill, the next tile was filled with the old
        tile's remaining beats, because the read channel carries only data and
@@ -127,7 +130,8 @@ their names in the reference model's tests.
      - high
      - While ``core_rst_n`` is asserted the chip resets its own end of the
        slice's L2 port and drops outstanding read and write bursts.
-     - Bench runs with a core reset in mid-fill and mid-eviction.
+     - Bench runs ``reset_core`` and ``reset_both``, sections with a core
+       reset mid-fill and mid-evict.
    * - R13
      - STATUS could still read idle just after a flush started, because busy
        takes two ``ring_clk`` edges to cross, so the chip used stale L2 data.
@@ -135,8 +139,10 @@ their names in the reference model's tests.
      - STATUS carries a 4-bit broadcast completion count, sent across as a
        Gray code. The chip records it, sends the broadcast and waits for it to
        advance.
-     - Bench run that sends each broadcast and waits on the count. Message
-       model of the count.
+     - Every bench run, whose broadcasts and final flush wait on the count
+       and check that L2 holds every write-back once it moves. Bench run
+       ``reset_core``, section "clear lost in a core reset". Message model of
+       the count.
    * - R14
      - Abutted ring and broadcast paths had no hold margin for clock skew
        between neighbours, because the limits assume 0 minimum external delay.
@@ -144,8 +150,8 @@ their names in the reference model's tests.
      - The integration notes allow at most 40 ps of clock difference between
        neighbours, and the north inputs get a minimum input delay of -40 ps,
        so hold repair builds the margin into the seam paths.
-     - Project script that sums the minimum delays of the seam paths at the
-       slow and fast corners.
+     - Project check ``make check-abutment-budget``, which sums the minimum
+       delays of the seam paths at the slow and fast corners.
    * - R15
      - The reference point of the plane and the sample offsets were undefined,
        so the RTL and the model could disagree.
@@ -155,6 +161,6 @@ their names in the reference model's tests.
        the worked example (quad x = 100, y = 0, z0 = 1000 LSB, dz/dx = 1 LSB
        per pixel, dz/dy = 0, x offset 8/16) sample 0 is 1000.5 and rounds to
        1001.
-     - Bench run of plane corner cases. Model tests
-       ``test_z0_at_quad_corner``, ``test_round_ties_up`` and
-       ``test_unsigned_offsets_in_y``.
+     - Bench run ``random``, sections "interpolation corners" and "worked
+       example of the plane". Model tests ``test_z0_at_quad_corner``,
+       ``test_round_ties_up`` and ``test_unsigned_offsets_in_y``.

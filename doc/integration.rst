@@ -170,6 +170,10 @@ Resets
 
 ``core_rst_n`` must be held low for at least 40 ``core_clk`` cycles and
 ``ring_rst_n`` for at least 8 ``ring_clk`` cycles. Either may be asserted alone.
+At power-up, assert both and release ``core_rst_n`` no earlier than
+``ring_rst_n``. The core samples the commit request of the ring side, which is
+unknown until the ring reset has taken hold, and a core released first reads
+an unknown ``quad_ready`` for a few cycles.
 
 While ``core_rst_n`` is low, reset the chip's end of that instance's L2 port
 and drop every read or write burst outstanding on it. A dropped write must

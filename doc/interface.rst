@@ -803,7 +803,9 @@ Each reset pin is asynchronous and passes through a two-flop synchronizer in
 its own clock domain. The reset therefore takes effect at the third edge of its
 clock after the pin falls, and is taken off at the third edge after the pin
 rises. Edges are counted from the first edge at which the synchronizer samples
-the new level. A pin change within the setup window of an edge may be counted
+the new level. At power-up both resets are asserted, and ``core_rst_n`` is
+released no earlier than ``ring_rst_n``, so that the core never samples the
+ring side's commit request before the ring reset has cleared it. A pin change within the setup window of an edge may be counted
 from the next edge.
 
 .. list-table::

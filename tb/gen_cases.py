@@ -40,6 +40,7 @@ OP_NOTE = 0x10
 OP_WAIT = 0x11
 OP_MEASURE = 0x12
 OP_COUNT = 0x13
+OP_WAIT_BEATS = 0x14
 
 # Name resets and their triggers
 RESET_CORE = 1
@@ -67,6 +68,9 @@ IN_RESET = 0x8
 # Take the specification's shortest resets
 CORE_RESET_CYCLES = 40
 RING_RESET_CYCLES = 8
+
+# Outlast the ring reset at power-up
+POWER_UP_CORE_CYCLES = 120
 
 STAGING = [DEPTH_CTRL, BOUNDS_MIN, BOUNDS_MAX, STENCIL_FRONT, STENCIL_FRONT_OPS, STENCIL_BACK,
            STENCIL_BACK_OPS, CLEAR_DEPTH, CLEAR_STENCIL, SAMPLE_PATTERN]
@@ -102,6 +106,10 @@ class Case:
 
     def wait(self, cycles):
         self.emit(OP_WAIT, cycles)
+
+    def wait_beats(self, beats):
+        # Wait for write beats
+        self.emit(OP_WAIT_BEATS, beats)
 
     def mark(self):
         self.emit(OP_MARK)
@@ -185,10 +193,12 @@ class Case:
 
     # Send broadcasts
 
-    def bcast(self, op, second=None, check=True, after_quads=None):
-        # Apply to the model as the slice will, then emit
+    def bcast(self, op, second=None, check=True, after_quads=None, dropped=False):
+        # Apply to the model as the slice will, then emit. A broadcast that a core reset drops leaves the model alone.
         before = self.model.completions
-        if second is None or second == op:
+        if dropped:
+            check = False
+        elif second is None or second == op:
             self.model.broadcast(op)
         else:
             self.model.broadcast_together([op, second])
@@ -204,20 +214,21 @@ class Case:
     def count_snapshot(self):
         self.emit(OP_COUNT, 0)
 
-    def count_check(self, delta):
-        self.emit(OP_COUNT, 1 | delta << 4)
+    def count_check(self, delta, writes_done=False):
+        # Check the count, optionally with L2 done
+        self.emit(OP_COUNT, 1 | int(writes_done) << 1 | delta << 4)
 
     # Apply resets
 
     def reset(self, which, core_cycles=CORE_RESET_CYCLES, ring_cycles=RING_RESET_CYCLES, trigger=TRIGGER_NOW,
               count=0, phase=None, release=None, status_check=False, probe=None, bcast_during=False,
-              clear_at_release=False, flush_after_release=False):
+              clear_at_release=False, flush_after_release=False, clear_after_release=False):
         # Give probe as (address, value written in the reset and ignored, value read after it)
         phase = self.rng.randrange(1024) if phase is None else phase
         release = self.rng.randrange(1024) if release is None else release
         body = (which | core_cycles << 2 | ring_cycles << 10 | trigger << 18 | count << 21 | phase << 37
                 | int(status_check) << 47 | release << 119 | int(bcast_during) << 129 | int(clear_at_release) << 130
-                | int(flush_after_release) << 131)
+                | int(flush_after_release or clear_after_release) << 131 | int(clear_after_release) << 132)
         if probe is not None:
             body |= 1 << 48 | probe[0] << 49 | probe[1] << 55 | probe[2] << 87
         self.emit(OP_RESET, body)
@@ -225,6 +236,8 @@ class Case:
             self.model.core_reset()
             if flush_after_release:
                 self.model.broadcast(FLUSH)
+            if clear_after_release:
+                self.model.broadcast(CLEAR)
         if which & RESET_RING:
             self.refused = False
 
@@ -318,7 +331,9 @@ class Case:
 
     def begin(self, registers, note='initial reset and state'):
         self.note(note)
-        self.reset(RESET_BOTH, trigger=TRIGGER_NOW, count=0)
+
+        # Hold the core past the ring's release, as power-up requires
+        self.reset(RESET_BOTH, core_cycles=POWER_UP_CORE_CYCLES, trigger=TRIGGER_NOW, count=0)
         self.set_state(full_state(registers))
         self.read_reg(STATUS)
         self.commit()
@@ -377,6 +392,7 @@ def random_state(rng, depth_func=None, stencil_func=None):
 PROBE_OLD = {DEPTH_CTRL: depth_ctrl(LESS, test=True)}
 PROBE_NEW = {DEPTH_CTRL: depth_ctrl(GREATER, test=True)}
 PROBE_AFTER = {DEPTH_CTRL: depth_ctrl(LEQUAL, test=True, write=True)}
+PROBE_STRAY = {DEPTH_CTRL: depth_ctrl(NEVER, test=True)}
 PROBE_DEPTHS = depths_payload([0x800000, 0x400000, 0xC00000, 0x200000])
 
 
@@ -458,6 +474,16 @@ def run_hazard(case):
                 tile, q = chosen[slot]
                 case.quad(tile, q, level=0xC00000 - (block * 16 + index) * 0x1000 + rng.randint(-0x8000, 0x8000),
                           gap=1 if block % 7 == 3 and index == 2 else 0)
+    # Hold results from the first quad, with quads at cycles 0, 1, 2, 4 and 6 on rows P, P, Q, Q and Q
+    for length in (6, 12, 24, 48):
+        case.note(f'full buffer, row repeat, {length}')
+        tile = rng.choice(tiles)
+        first, second = rng.sample(range(16), 2)
+        case.sync()
+        case.stall(0, length)
+        for index, (q, gap) in enumerate(((first, 0), (first, 0), (second, 0), (second, 1), (second, 1))):
+            case.quad(tile, q, late=True, face=0, cover=0xFFFF, level=0xB00000 - (length * 8 + index) * 0x4000,
+                      gap=gap)
     case.note('long chain, random ready')
     case.sync()
     case.policy(result=128)
@@ -558,21 +584,66 @@ def run_clear(case):
     case.bcast(2)
     case.bcast(3)
     case.stream(fresh, 20)
+
+    # Follow cleared-row writes with uncovered quads
+    case.note('uncovered quad on a cleared row')
+    case.sync(busy=True)
+    case.bcast(CLEAR)
+    tile = fresh[0]
+    rows = rng.sample(range(16), 9)
+    targets = []
+    for distance in (1, 2, 3):
+        row = rows.pop()
+        targets.append(row)
+        case.quad(tile, row, late=True, face=0, cover=0xFFFF, payload=depths_payload([0x050000 + distance] * 4))
+        for _ in range(distance - 1):
+            case.quad(tile, rows.pop(), late=True, face=0, cover=0xFFFF, payload=depths_payload([0x060000] * 4))
+        case.quad(tile, row, late=True, face=0, cover=0, payload=depths_payload([0x070000] * 4))
+
+    # Read the rows back
+    case.sync()
+    for row in targets:
+        case.quad(tile, row, late=True, face=0, cover=0xFFFF, payload=depths_payload([0x080000] * 4))
+
+    # Clear, commit, read and evict
+    case.note('clear value kept over a commit')
+    case.sync(busy=True)
+    case.set_state({CLEAR_DEPTH: 0x2468AC, CLEAR_STENCIL: 0x5A})
+    case.commit()
+    case.bcast(CLEAR)
+    case.set_state({CLEAR_DEPTH: 0x13579B, CLEAR_STENCIL: 0xC3})
+    case.commit()
+    for tile in fresh[1:4]:
+        case.quad(tile, rng.randrange(16), late=True, face=0, cover=0xFFFF, payload=depths_payload([0x2468AC] * 4))
+    case.sync(busy=True)
+    case.bcast(FLUSH)
+
+    # Fill slots invalid at the clear
+    case.note('slots filled after a clear')
+    for tile in [case.new_tile() for _ in range(2)]:
+        case.quad(tile, rng.randrange(16))
+    case.sync(busy=True)
+    case.bcast(CLEAR)
+    for tile in [case.new_tile() for _ in range(6)]:
+        for q in rng.sample(range(16), 3):
+            case.quad(tile, q, cover=0xFFFF)
     case.finish()
 
 
-def boundary_block(case, tiles, event, quads_before, window, last_row=None):
-    # Stream hits, send the event after quads_before of them, and give the results for every split
+def boundary_block(case, tiles, event, quads_before, window, last_row=None, positions=None, waiting=False):
+    # Stream quads, send the event after quads_before of them, and give the results for every split
     rng = case.rng
     count = quads_before + window
-    positions = []
-    for index in range(count):
-        if last_row is not None and index >= quads_before - 3:
-            positions.append(last_row)
-        elif positions and rng.random() < 0.5:
-            positions.append(positions[-rng.randint(1, min(4, len(positions)))])
-        else:
-            positions.append((rng.choice(tiles), rng.randrange(16)))
+    if positions is None:
+        positions = []
+        for index in range(count):
+            if last_row is not None and index >= quads_before - 3:
+                positions.append(last_row)
+            elif positions and rng.random() < 0.5:
+                positions.append(positions[-rng.randint(1, min(4, len(positions)))])
+            else:
+                positions.append((rng.choice(tiles), rng.randrange(16)))
+    assert len(positions) == count
     quads = []
     for tile, q in positions:
         x, y = case.position(tile, q)
@@ -585,7 +656,7 @@ def boundary_block(case, tiles, event, quads_before, window, last_row=None):
     case.mark()
     for quad in quads:
         case.emit(OP_QUAD, case.quad_body(*quad, drive=True, expect=False))
-    case.emit(OP_BOUNDARY, quads_before | event << 8 | window << 10)
+    case.emit(OP_BOUNDARY, quads_before | event << 8 | window << 10 | int(waiting) << 18)
 
     # Build one section for each split. Each ends drained and flushed, so the runs rejoin.
     base = case.model
@@ -628,6 +699,7 @@ def apply_event(model, event):
 
 def run_boundary(case):
     # Split traffic at the first stall that a commit, flush or clear causes
+    rng = case.rng
     state_a = {
         DEPTH_CTRL: depth_ctrl(LESS, test=True, write=True, stencil=True),
         STENCIL_FRONT: stencil_state(0x20, 0xFF, 0xFF, ALWAYS),
@@ -684,6 +756,25 @@ def run_boundary(case):
     case.sync(busy=True)
     case.bcast(FLUSH)
     case.stream(tiles, 20)
+
+    # Leave stale flags everywhere
+    case.note('clear with a quad waiting')
+    case.sync(busy=True)
+    case.warm([case.new_tile() for _ in range(8)])
+    case.sync(busy=True)
+    case.bcast(CLEAR)
+    case.bcast(FLUSH)
+
+    # Commit a new clear value, then clear during a fill of slot 5 while a quad to a non-resident tile waits
+    case.set_state({CLEAR_DEPTH: 0x4A0000, CLEAR_STENCIL: 0x3C})
+    case.commit()
+    case.warm([case.new_tile() for _ in range(5)])
+    case.policy(latency=(120, 120))
+    fresh = [case.new_tile() for _ in range(5)]
+    positions = [(tile, rng.randrange(16)) for tile in fresh] + [(tile, rng.randrange(16)) for tile in fresh[1:]]
+    boundary_block(case, fresh, EVENT_CLEAR, 1, len(positions) - 1, positions=positions, waiting=True)
+    case.policy()
+    case.stream(tiles, 10)
 
     case.note('two flushes merge')
     case.sync(busy=True)
@@ -745,7 +836,48 @@ def run_miss(case):
     case.bcast(FLUSH)
     case.note('read back after the flush')
     case.stream(pool[:8], 40, repeat=0.2)
+
+    # Hold the write request while L2 takes all 32 beats. The flush must not count, and no read may start.
+    case.note('flush, write request held')
+    case.sync(busy=True)
+    case.count_snapshot()
+    case.mark()
+    case.policy(wreq=0)
+    case.bcast(FLUSH, check=False)
+    case.wait_beats(32)
+    case.wait(50)
+    case.count_check(0)
+    case.ring(STATUS, expect=BUSY, mask=BUSY)
     case.policy()
+    case.count_check(1, writes_done=True)
+
+    # Hold the write beats instead, then let them trickle, so that a count that moves early meets open beats
+    case.note('flush, write data held')
+    for tile in pool[:2]:
+        case.quad(tile, rng.randrange(16), cover=0xFFFF)
+    case.sync(busy=True)
+    case.count_snapshot()
+    case.policy(wdata=0)
+    case.bcast(FLUSH, check=False)
+    case.wait(100)
+    case.count_check(0)
+    case.ring(STATUS, expect=BUSY, mask=BUSY)
+    case.policy(wdata=16)
+    case.count_check(1, writes_done=True)
+    case.policy()
+
+    # Hold a victim's write request
+    case.note('miss evict, write request held')
+    for tile in [case.new_tile() for _ in range(8)]:
+        case.quad(tile, rng.randrange(16), cover=0xFFFF)
+    case.sync(busy=True)
+    case.mark()
+    case.policy(wreq=0)
+    case.quad(case.new_tile(), rng.randrange(16))
+    case.wait_beats(32)
+    case.wait(150)
+    case.policy()
+    case.sync(busy=True)
     case.finish()
 
 
@@ -824,9 +956,14 @@ def run_ring(case):
     case.finish()
 
 
+# Reserve the worked example's tile
+EXAMPLE_TILE = 25
+
+
 def run_random(case):
     # Draw render states over every function, operation, mask, face, bound and payload
     rng = case.rng
+    case.used.add(EXAMPLE_TILE)
     case.begin(random_state(rng))
     pool = [case.new_tile() for _ in range(12)]
     case.policy(result=200)
@@ -867,6 +1004,15 @@ def run_random(case):
         for z0, dzdx, dzdy in planes:
             case.quad(rng.choice(tiles), rng.randrange(16), late=False, cover=0xFFFF,
                       payload=plane_payload(z0, dzdx, dzdy))
+
+    # Store the worked example
+    case.note('worked example of the plane')
+    case.set_state(full_state({DEPTH_CTRL: depth_ctrl(ALWAYS, test=True, write=True),
+                               SAMPLE_PATTERN: sample_pattern([(8, 0), (14, 6), (2, 10), (10, 14)])}))
+    case.commit()
+    case.quad(EXAMPLE_TILE, 0, late=False, face=0, cover=0x0001, payload=plane_payload(1000 * 256, 256, 0))
+    assert case.position(EXAMPLE_TILE, 0) == (100, 0)
+    assert case.model.stored_quad(100, 0)[0] & 0xFFFFFF == 1001
     case.finish()
 
 
@@ -923,6 +1069,11 @@ def commit_sweep(case, which, delays, trigger, stalled_tiles=None):
         case.wait_status(PENDING, 0)
         case.sync()
 
+        # Write staging once the commit has ended. No late copy may take it, so the probe still sees one of two states.
+        case.model.ring_write(DEPTH_CTRL, PROBE_STRAY[DEPTH_CTRL])
+        case.ring(DEPTH_CTRL, PROBE_STRAY[DEPTH_CTRL], write=True)
+        case.wait(100)
+
         # Probe again once the commit is complete, since a pending commit is carried out after a core reset
         probe(case, before, after)
         case.sync()
@@ -978,6 +1129,23 @@ def run_reset_core(case):
     case.reset(RESET_CORE, flush_after_release=True)
     case.wait(40)
     after_reset(case)
+    case.note('clear at the third edge, acted')
+    case.reset(RESET_CORE, clear_after_release=True)
+    case.wait(40)
+    after_reset(case)
+
+    # Send a clear behind a slow miss and reset the core before the clear can act. It is lost and never counted.
+    case.note('clear lost in a core reset')
+    case.sync(busy=True)
+    case.policy(latency=(300, 300))
+    case.mark()
+    tile = case.new_tile()
+    case.quad(tile, rng.randrange(16))
+    case.bcast(CLEAR, after_quads=1, dropped=True)
+    case.reset(RESET_CORE, trigger=TRIGGER_BCAST_CORE, count=8, status_check=True)
+    case.policy()
+    case.wait_status(0xF0 | IN_RESET | PENDING | BUSY, 0, limit=20)
+    after_reset(case, old_tile=tile)
     case.finish()
 
 

@@ -295,6 +295,8 @@ module zrop_tb;
   longint ready_deadline = 0;
   bit post_reset_idle = 1'b0;
   int boundary_min = 0;
+  bit bcast_when_waiting = 1'b0;
+  logic [1:0] bcast_waiting_op = '0;
   logic [3:0] count_snapshot = '0;
 
   // Queue ring packets
@@ -559,6 +561,15 @@ module zrop_tb;
       bcast_in_valid = 1'b1;
       bcast_in_op = bcast_queue.pop_front();
       last_bcast_edge = core_edges;
+
+    // Send a held broadcast
+    end else if (bcast_when_waiting && quad_valid && !quad_withdrawn && quad_ready === 1'b0) begin
+      bcast_in_valid = 1'b1;
+      bcast_in_op = bcast_waiting_op;
+      last_bcast_edge = core_edges;
+      bcast_when_waiting = 1'b0;
+      boundary_armed = 1'b1;
+      $display("progress: cycle %0d broadcast sent with quad (%0d,%0d) waiting", core_edges, quad_x, quad_y);
     end else begin
       bcast_in_valid = 1'b0;
       bcast_in_op = 2'($urandom);
@@ -710,7 +721,7 @@ module zrop_tb;
   endtask
 
   // Check the broadcast completion count moves on by delta from the snapshot and no further
-  task automatic check_count(input int delta, input string what);
+  task automatic check_count(input int delta, input string what, input bit writes_done = 1'b0);
     logic [31:0] status;
     int moved;
     int tries;
@@ -729,6 +740,11 @@ module zrop_tb;
     end
     if (moved != delta) begin
       fail($sformatf("%s: broadcast count %0d, expected %0d + %0d", what, status[7:4], count_snapshot, delta));
+    end
+
+    // Check the flush reached L2
+    if (writes_done && moved == delta && !u_l2.idle()) begin
+      fail($sformatf("%s: count moved with L2 still busy: %s", what, u_l2.state()));
     end
   endtask
 
@@ -751,7 +767,8 @@ module zrop_tb;
     end
     if (body[9]) begin
       core_ticks(3);
-      check_count(delta, $sformatf("broadcast op %0d", body[1:0]));
+      check_count(delta, $sformatf("broadcast op %0d", body[1:0]),
+                  body[1:0] == EVENT_FLUSH || (body[2] && body[4:3] == EVENT_FLUSH));
     end
   endtask
 
@@ -773,6 +790,7 @@ module zrop_tb;
     stall_armed = 1'b0;
     stall_active = 1'b0;
     boundary_armed = 1'b0;
+    bcast_when_waiting = 1'b0;
     u_l2.drop_expectations();
     ready_deadline = core_edges + 1000;
     post_reset_idle = 1'b1;
@@ -815,7 +833,7 @@ module zrop_tb;
     core_rst_n = 1'b1;
     core_reset_cleanup();
 
-    // Send a clear sampled at the first edge after release, which is ignored, or a flush at the third, which acts.
+    // Send a clear sampled at the first edge after release, which is ignored, or a broadcast at the third, which acts.
     if (body[130]) begin
       bcast_queue.push_back(EVENT_CLEAR);
     end
@@ -823,7 +841,7 @@ module zrop_tb;
       fork
         begin
           core_ticks(2);
-          bcast_queue.push_back(EVENT_FLUSH);
+          bcast_queue.push_back(body[132] ? EVENT_CLEAR : EVENT_FLUSH);
         end
       join_none
     end
@@ -965,17 +983,26 @@ module zrop_tb;
       packet.write = 1'b1;
       packet.addr = ADDR_COMMIT;
       ring_op(packet, 1'b0, data);
+      boundary_armed = 1'b1;
+    end else if (body[18]) begin
+      bcast_waiting_op = body[9:8];
+      bcast_when_waiting = 1'b1;
     end else begin
       bcast_queue.push_back(body[9:8]);
+      boundary_armed = 1'b1;
     end
-    boundary_armed = 1'b1;
     waited = 0;
     while (!boundary_seen) begin
       core_ticks(1);
       waited++;
       if (waited > 20000) begin
-        fail("boundary: quad_ready never fell after the event");
+        if (bcast_when_waiting) begin
+          fail("boundary: no quad waited with quad_ready low");
+        end else begin
+          fail("boundary: quad_ready never fell after the event");
+        end
         boundary_armed = 1'b0;
+        bcast_when_waiting = 1'b0;
         return;
       end
     end
@@ -1098,6 +1125,18 @@ module zrop_tb;
         $display("progress: cycle %0d %s", core_edges, section);
       end
       OP_WAIT: core_ticks(body[15:0]);
+      OP_WAIT_BEATS: begin
+        int waited;
+        waited = 0;
+        while (u_l2.write_beats - mark_write_beats < body[15:0] && waited < 20000) begin
+          core_ticks(1);
+          waited++;
+        end
+        if (waited >= 20000) begin
+          fail($sformatf("only %0d of %0d write beats accepted", u_l2.write_beats - mark_write_beats, body[15:0]));
+        end
+        $display("progress: cycle %0d %0d write beats accepted", core_edges, u_l2.write_beats - mark_write_beats);
+      end
       OP_MEASURE: begin
         measuring = 1'b1;
         measure_first = body[15:0];
@@ -1109,7 +1148,7 @@ module zrop_tb;
           read_status(status);
           count_snapshot = status[7:4];
         end else begin
-          check_count(body[7:4], "count check");
+          check_count(body[7:4], "count check", body[1]);
         end
       end
       default: fail($sformatf("script word %0d has unknown opcode %02h", pc - 1, opcode));

@@ -175,6 +175,13 @@ module zrop_tb_l2
       fail("l2_rdata_ready is 1 with no fill requested or outstanding");
     end
 
+    // Check reads wait for writes
+    if (!reset_recent && l2_rreq_valid === 1'b1
+        && (write_addr_seen || write_count > 0 || l2_wreq_valid === 1'b1 || l2_wdata_valid === 1'b1)) begin
+      fail($sformatf("read request for tile %06h while a write is open (request accepted %0d, beats %0d)",
+                     l2_rreq_addr, write_addr_seen, write_count));
+    end
+
     // Take a fill beat
     if (l2_rdata_valid && l2_rdata_ready === 1'b1) begin
       read_beats++;

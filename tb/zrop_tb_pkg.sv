@@ -27,6 +27,7 @@ package zrop_tb_pkg;
   localparam logic [7:0] OP_WAIT = 8'h11;
   localparam logic [7:0] OP_MEASURE = 8'h12;
   localparam logic [7:0] OP_COUNT = 8'h13;
+  localparam logic [7:0] OP_WAIT_BEATS = 8'h14;
 
   // Select resets
   localparam logic [1:0] RESET_CORE = 2'd1;
