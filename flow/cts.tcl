@@ -5,6 +5,7 @@ read_db $::env(FLOW_DIR)/4_place.odb
 source flow/libraries.tcl
 read_sdc constraints/zrop_func.sdc
 set_dont_use $dont_use
+unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
@@ -12,152 +13,150 @@ set reports $::env(FLOW_DIR)/reports
 # Estimate clock wires on M5, where the trunk and the upper tree run
 set_wire_rc -clock -layer M5
 
-# Find the SRAM pair
+# Find the SRAM pair and the height of each bank
 set srams {}
+set bank_heights {}
 set left 1e9
 set right 0
-set bottom 1e9
-set top 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
   lappend srams $inst
   set box [$inst getBBox]
   set left [expr {min($left, [$box xMin])}]
   set right [expr {max($right, [$box xMax])}]
-  set bottom [expr {min($bottom, [$box yMin])}]
-  set top [expr {max($top, [$box yMax])}]
+  lappend bank_heights [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+set bank_heights [lsort -integer -unique $bank_heights]
 set middle [expr {($left + $right) / 2}]
-set tap_y [expr {($bottom + $top) / 2}]
 
-# Take the SRAM clock pins off core_clk
-# The tree builder would put them on a tree of their own, clocked well before the flops, so they
-# join the register tree beside their pins once it is built.
+# Place a clock buffer and give it its output net
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set net [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+# Give each SRAM clock pin a buffer of its own beside it
+# Each clock pin loads 25 fF. Behind their own buffers, the tree builder balances them against
+# the registers instead of building a macro tree of its own, clocked early.
 set clock [$block findNet core_clk]
+set sram_buffer [[ord::get_db] findMaster $sram_clock_buffer]
+set offset [ord::microns_to_dbu [expr {$sram_halo_pins + 0.5}]]
 foreach inst $srams {
   foreach pin {rclk wclk} {
-    [$inst findITerm $pin] disconnect
+    set iterm [$inst findITerm $pin]
+    set box [$iterm getBBox]
+    set x [expr {[$box xMin] < $middle ? [$box xMin] - $offset - [$sram_buffer getWidth] : [$box xMax] + $offset}]
+    $iterm disconnect
+    $iterm connect [clock_buffer "[$inst getName]_$pin" $sram_clock_buffer $x [$box yMin] $clock]
   }
 }
 
-# Place the trunk: a root buffer at the clock pin and a tap at each face of the SRAM pair
-# No buffer can stand on the SRAMs, so the trunk crosses them unbuffered under a rule of double
-# width and spacing, and the tree builder works below the two taps.
+# Build the trunk: a root buffer at the clock pin, a spine driver on each face of the SRAM pair,
+# and on each spine a tap at the height of each bank
+# No buffer can stand on the SRAMs, so the trunk crosses them on M6 without one, and the tree
+# builder works below the eight taps.
 set trunk_master [[ord::get_db] findMaster $clock_trunk_buffer]
+set tap_master [[ord::get_db] findMaster $clock_tap_buffer]
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set halo [ord::microns_to_dbu [expr {$sram_halo_pins + $clock_tap_gap}]]
-set places [dict create \
-  clock_root [list [expr {[$pin_box xMax] + $halo}] [$pin_box yMin]] \
-  clock_tap_west [list [expr {$left - $halo - [$trunk_master getWidth]}] $tap_y] \
-  clock_tap_east [list [expr {$right + $halo}] $tap_y]]
-set nets [dict create \
-  clock_root [odb::dbNet_create $block clock_trunk] \
-  clock_tap_west [odb::dbNet_create $block clock_west] \
-  clock_tap_east [odb::dbNet_create $block clock_east]]
-dict for {name place} $places {
-  set buffer [odb::dbInst_create $block $trunk_master $name]
-  $buffer setLocation {*}$place
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [expr {$name eq "clock_root" ? $clock : [dict get $nets clock_root]}]
-  [$buffer findITerm Y] connect [dict get $nets $name]
+set gap [ord::microns_to_dbu [expr {$sram_halo_pins + $clock_tap_gap}]]
+set root_net [clock_buffer clock_root $clock_trunk_buffer \
+  [expr {[$pin_box xMax] + $gap}] [$pin_box yMin] $clock]
+set trunk_nets [list $root_net]
+set taps {}
+foreach side {west east} {
+  if {$side eq "west"} {
+    set spine_x [expr {$left - $gap - [$trunk_master getWidth]}]
+    set tap_x [expr {$left - $gap - [$tap_master getWidth]}]
+  } else {
+    set spine_x [expr {$right + $gap}]
+    set tap_x [expr {$right + $gap}]
+  }
+  set spine_net [clock_buffer clock_spine_$side $clock_trunk_buffer $spine_x [$pin_box yMin] $root_net]
+  lappend trunk_nets $spine_net
+  foreach height $bank_heights bank {0 1 2 3} {
+    lappend taps [list $side $height [clock_buffer clock_tap_${side}_$bank $clock_tap_buffer $tap_x $height $spine_net]]
+  }
 }
 
-# Hang each sink of core_clk on the tap of its side
+# Give the trunk double width and spacing
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# Hang each sink of core_clk on the tap of its side nearest to it
 foreach iterm [$clock getITerms] {
   set inst [$iterm getInst]
   if {[$inst getName] eq "clock_root"} continue
   lassign [$inst getLocation] x y
-  set side [expr {$x < $middle ? "clock_tap_west" : "clock_tap_east"}]
+  set side [expr {$x < $middle ? "west" : "east"}]
+  set best ""
+  set distance 1e12
+  foreach tap $taps {
+    lassign $tap tap_side height net
+    if {$tap_side eq $side && abs($y - $height) < $distance} {
+      set distance [expr {abs($y - $height)}]
+      set best $net
+    }
+  }
   $iterm disconnect
-  $iterm connect [dict get $nets $side]
+  $iterm connect $best
+}
+
+# Gather the flops of each tap behind a buffer of their own, amid them
+# The tree builder balances what stands behind gates and buffers, but places flops that hang on a
+# tap directly about 40 ps ahead of the gated ones.
+set tap_nets [lmap tap $taps { [lindex $tap 2] getName }]
+set groups {}
+foreach tap $taps {
+  set tap_net [lindex $tap 2]
+  set flops {}
+  foreach iterm [$tap_net getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend flops $iterm
+    }
+  }
+  if {[llength $flops] == 0} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $flops {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set name "[$tap_net getName]_flops"
+  set net [clock_buffer $name $clock_group_buffer [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}] $tap_net]
+  foreach iterm $flops {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend groups [$net getName]
 }
 global_connect
-create_ndr -name clock_trunk -width *2 -spacing *2
-assign_ndr -ndr clock_trunk -net clock_trunk
 detailed_placement
 
-# Build the trees behind the clock gates first, then those below the taps and on ring_clk
-# A tap's tree then sees how late each gate's own tree is and balances against it.
-set gated {}
+# Build the trees behind the clock gates and flop buffers first, then those below the taps and on
+# ring_clk, then even out the taps of each spine and the two spines
+# Each call sees how late the trees behind its nets are and balances against them. The trees are
+# built for skew alone, since the tree builder otherwise spends the skew limit on purpose.
+set gated $groups
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend gated [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-clock_tree_synthesis -clk_nets $gated -buf_list $clock_buffers -max_skew $clock_skew_aim
-clock_tree_synthesis -clk_nets {clock_west clock_east ring_clk} -buf_list $clock_buffers \
-  -root_buf $clock_trunk_buffer -max_skew $clock_skew_aim
-
-# Find the ungated leaves of the register tree
-proc tree_root {net} {
-  for {set level 0} {$level < 32} {incr level} {
-    if {[$net getName] in {clock_west clock_east core_clk}} { return [$net getName] }
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq "NULL"} { return "" }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} { return "" }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} { return "" }
-    set net [$input getNet]
-  }
-  return ""
-}
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || [tree_root $net] eq ""} continue
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaves [list $net {*}[$inst getLocation]]
-      break
-    }
-  }
-}
-# Clock each SRAM from the parent of the nearest leaf on its side
-set sram_buffer [[ord::get_db] findMaster $sram_clock_buffer]
-foreach inst $srams {
-  set pin [[$inst findITerm rclk] getBBox]
-  set x [$pin xMin]
-  set y [$pin yMin]
-  set best ""
-  set distance 1e12
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    if {($leaf_x < $middle) != ($x < $middle)} continue
-    set here [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$here < $distance} {
-      set distance $here
-      set best $net
-    }
-  }
-  if {$best eq ""} {
-    error "no leaf of the register tree for [$inst getName]"
-  }
-
-  # Give the SRAM a buffer of its own beside its pins, fed like the leaf, so that its load
-  # does not slow the leaf's flops
-  set driver ""
-  foreach iterm [$best getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-  }
-  set parent [[$driver findITerm A] getNet]
-  set name "[$inst getName]_clock"
-  set buffer [odb::dbInst_create $block $sram_buffer $name]
-  set net [odb::dbNet_create $block $name]
-  set offset [ord::microns_to_dbu [expr {$sram_halo_pins + 0.5}]]
-  set buffer_x [expr {$x < $middle ? $x - $offset - [$sram_buffer getWidth] : $x + $offset}]
-  $buffer setLocation $buffer_x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  foreach pin {rclk wclk} {
-    [$inst findITerm $pin] connect $net
-  }
-}
+set spine_nets [lmap net [lrange $trunk_nets 1 end] { $net getName }]
+clock_tree_synthesis -clk_nets $gated -buf_list $clock_buffers -max_skew $clock_skew_aim -no_timing
+clock_tree_synthesis -clk_nets [concat $tap_nets ring_clk] -buf_list $clock_buffers \
+  -root_buf $clock_trunk_buffer -max_skew $clock_skew_aim -no_timing
+clock_tree_synthesis -clk_nets $spine_nets -buf_list $clock_buffers -max_skew $clock_skew_aim -no_timing
+clock_tree_synthesis -clk_nets [$root_net getName] -buf_list $clock_buffers -max_skew $clock_skew_aim -no_timing
 global_connect
 detailed_placement
 
@@ -170,7 +169,7 @@ report_clock_latency > $reports/cts_latency.rpt
 report_clock_skew -setup >> $reports/cts_latency.rpt
 report_clock_skew -hold >> $reports/cts_latency.rpt
 
-# Repair setup and hold, then legalize
+# Repair setup and hold at both corners, then legalize
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

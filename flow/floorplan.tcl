@@ -24,23 +24,25 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-# Set the height by the SRAM stack
+# Fit whole rows into the die height, the SRAM stack within them
 set sram [[ord::get_db] findMaster $sram_master]
 set sram_width [ord::dbu_to_microns [$sram getWidth]]
 set sram_height [ord::dbu_to_microns [$sram getHeight]]
 set stack_height [expr {$sram_rows * $sram_height + ($sram_rows - 1) * $sram_channel}]
-set core_height [expr {ceil(($stack_height + 2 * $stack_margin) / $row_height) * $row_height}]
-
-# Set the width by the utilization
-set core_width [expr {ceil($cell_area / $utilization / $core_height / (2 * $site_width)) * 2 * $site_width}]
-set aspect [expr {max($core_width, $core_height) / min($core_width, $core_height)}]
-if {$aspect > $max_aspect} {
-  error "core of $core_width x $core_height um is over the aspect limit"
+set core_height [expr {floor(($die_height - 2 * $core_margin) / $row_height) * $row_height}]
+if {$stack_height > $core_height} {
+  error "SRAM stack of $stack_height um is over the core height of $core_height um"
 }
+
+# Set the width by the routed utilization
+set core_width [expr {ceil($cell_area * $route_growth / $utilization / $core_height / (2 * $site_width)) * 2 * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "Floorplan: cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
+set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
+if {$aspect > $max_aspect} {
+  error "die of $die_width x $die_height um is over the aspect limit"
+}
+puts [format "Floorplan: cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, synthesized utilization %.1f%%" \
+  $cell_area $core_width $core_height $die_width $die_height [expr {100 * $cell_area / $core_width / $core_height}]]
 
 # Make the die, rows and tracks
 initialize_floorplan -site $site \

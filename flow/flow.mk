@@ -1,21 +1,24 @@
 # Layout flow of zrop
 
-# Kit files, slow corner
+# Kit files, slow and fast corners
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 KIT_LIBS = $(PLATFORM_DIR)/lib/NLDM
 KIT_VTS = LVT RVT SLVT
-LIB_SLOW = $(foreach vt,$(KIT_VTS), \
-	$(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-	$(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-	$(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-	$(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-	$(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+kit_libs = $(foreach vt,$(KIT_VTS), \
+	$(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+LIB_SLOW = $(call kit_libs,SS)
+LIB_FAST = $(call kit_libs,FF)
+LIB_TYPICAL = $(call kit_libs,TT)
 SRAM_LIB_TYPICAL = $(KIT_LIBS)/fakeregfile_128x64.lib
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-export PLATFORM_DIR LIB_SLOW SRAM_LIB_TYPICAL TECH_LEF CELL_LEFS SRAM_LEF
+export PLATFORM_DIR LIB_SLOW LIB_FAST LIB_TYPICAL SRAM_LIB_TYPICAL TECH_LEF CELL_LEFS SRAM_LEF
 
 # Design
 # The RTL list is design.json's where it exists
@@ -33,9 +36,17 @@ export RTL_FILES SYNTH_DIR FLOW_DIR SYNTH_NETLIST SYNTH_SDC SIGNOFF_SDC_DIR
 
 .DELETE_ON_ERROR:
 
-LAYOUT_COMMON = flow/settings.tcl flow/libraries.tcl constraints/zrop_func.sdc
+LAYOUT_COMMON = flow/settings.tcl flow/libraries.tcl constraints/zrop_func.sdc $(SRAM_LIB_FAST)
 
-.PHONY: synth pins floorplan pdn scan place cts route equivalence congestion image check-floorplan check-cases
+# The fast corner reads the SRAM's typical view again, under a library name of its own
+SRAM_LIB_FAST = $(FLOW_DIR)/kit/fakeregfile_128x64_fast.lib
+export SRAM_LIB_FAST
+$(SRAM_LIB_FAST): $(SRAM_LIB_TYPICAL)
+	mkdir -p $(@D)
+	sed '1s/^library(fakeregfile_128x64)/library(fakeregfile_128x64_fast)/' $< > $@
+
+.PHONY: synth pins floorplan pdn scan place cts route eco final gds route-image signoff equivalence congestion image \
+	check-floorplan check-cases
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -97,7 +108,7 @@ $(FLOW_DIR)/reports/sram_crossing.rpt: $(FLOW_DIR)/4_place.odb flow/congestion.t
 # Picture of the placed layout
 image: $(FLOW_DIR)/zrop_place.png
 $(FLOW_DIR)/zrop_place.png: $(FLOW_DIR)/4_place.odb flow/image.tcl
-	IMAGE_DEF=$(FLOW_DIR)/4_place.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$(FLOW_DIR)/4_place.def IMAGE_PNG=$@ IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1
 
 # Floorplan, scan and abutment checks of the placed design
@@ -117,10 +128,45 @@ cts: $(FLOW_DIR)/5_cts.odb
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl $(LAYOUT_COMMON)
 	$(call LAYOUT,flow/cts.tcl,placement power_grid clocked timed,$(FLOW_DIR)/5_cts.log)
 
-# Routing: global route, repair, fill and detailed route on M2 to M7
+# Routing: global route, repair and detailed route on M2 to M7
 route: $(FLOW_DIR)/6_route.odb
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb flow/route.tcl $(LAYOUT_COMMON)
 	$(call LAYOUT,flow/route.tcl,placement power_grid routed route_violations clocked timed,$(FLOW_DIR)/6_route.log)
+
+# Timing ECO on the routed layout, with the last sign-off run's parasitics where it has them
+ECO_PARASITICS ?= build/signoff-full/parasitics
+export ECO_PARASITICS
+eco: $(FLOW_DIR)/7_eco.odb
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_route.odb flow/eco.tcl $(LAYOUT_COMMON)
+	$(call LAYOUT,flow/eco.tcl,placement power_grid routed route_violations clocked timed,$(FLOW_DIR)/7_eco.log)
+
+# Final layout: fill, the DEF, the netlist and parasitics
+final: $(FLOW_DIR)/final.odb
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_eco.odb flow/final.tcl $(LAYOUT_COMMON)
+	$(call LAYOUT,flow/final.tcl,placement power_grid routed route_violations clocked timed,$(FLOW_DIR)/final.log)
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb ;
+
+# GDS: the cells' layouts merged into the routed DEF
+# The register file has no layout and stays a black box.
+PYTHON_EXE ?= python3
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds: $(FLOW_DIR)/final.gds
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) \
+		--gds $(CELL_GDS) --allow-empty 'fakeregfile_.*' $@ > $(FLOW_DIR)/gds.log 2>&1 || (tail -5 $(FLOW_DIR)/gds.log; false)
+
+# Picture of the routed layout, 800 px wide in 64 colours
+route-image: $(FLOW_DIR)/zrop_route.png
+$(FLOW_DIR)/zrop_route.png: $(FLOW_DIR)/final.def flow/image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/image.tcl > $(FLOW_DIR)/route_image.log 2>&1
+	convert $@ -colors 64 PNG8:$@
+
+# Sign-off: every stage to the GDS, the whole sign-off run, then the project's own checks
+SIGNOFF_OUT ?= build/signoff-full
+signoff: $(FLOW_DIR)/final.gds
+	$(SIGNOFF) --out $(SIGNOFF_OUT); status=$$?; $(MAKE) own-checks && exit $$status
 
 # Leave the default goal to the including Makefile
 .DEFAULT_GOAL :=

@@ -6,4 +6,4 @@ foreach lef $::env(CELL_LEFS) {
 }
 read_lef $::env(SRAM_LEF)
 read_def $::env(IMAGE_DEF)
-save_image -width 1200 $::env(IMAGE_PNG)
+save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)

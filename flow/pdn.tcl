@@ -9,7 +9,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Find the SRAM columns
+# Find the SRAM pair
 set block [ord::get_db_block]
 set columns {}
 foreach inst [$block getInsts] {
@@ -19,20 +19,37 @@ foreach inst [$block getInsts] {
 }
 set columns [lsort -real -unique $columns]
 set sram_width [ord::dbu_to_microns [[[ord::get_db] findMaster $sram_master] getWidth]]
-set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set pair_left [lindex $columns 0]
+set pair_right [expr {[lindex $columns end] + $sram_width}]
 
 # Core grid with the supply pins on M7
-# One VSS and one VDD strap of M7 stand over each SRAM column at a quarter of its width from
-# either side, so the M7 pitch is the column width and the offset follows the west column.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset [expr {$m5_pitch / 4}]
+# Count the M5 pattern from the west face of the SRAM pair, so that its last VDD strap stands over
+# the row ends there. The rows stop at the halo, and a strap inside the halo feeds no rail, which
+# left up to 4.6 um of the 18 nm M2 rails to a strap.
+set m5_face [expr {$pair_left - $sram_halo_pins - 0.1 - $m5_width / 2 - $m5_pitch / 2 - $core_left}]
+add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset [expr {fmod($m5_face, $m5_pitch)}]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset [expr {$m6_pitch / 4}]
-set m7_pitch $sram_width
-set m7_offset [expr {fmod([lindex $columns 0] - $core_left + $m7_pitch / 4 - $m7_width / 2, $m7_pitch)}]
-add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset \
-  -spacing [expr {$m7_pitch / 2 - $m7_width}]
+
+# Draw the M7 pins over the full height
+# Four pairs stand over each SRAM column and a pair every 10.8 um over the logic, counted outward
+# from the SRAM pair, so that both bands of logic start the same distance from it.
+set sram_pitch [expr {$sram_width / $m7_sram_pairs}]
+set sram_pairs [expr {$m7_sram_pairs * [llength $columns]}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $sram_pitch -spacing [expr {$sram_pitch / 2 - $m7_width}] \
+  -offset [expr {$pair_left - $core_left + $sram_pitch / 4 - $m7_width / 2}] -number_of_straps $sram_pairs -extend_to_boundary
+set west_pairs [expr {int(($pair_left - $core_left - $m7_logic_gap) / $m7_pitch)}]
+set west_offset [expr {$pair_left - $core_left - $m7_logic_gap - $west_pairs * $m7_pitch + $m7_pitch / 4 - $m7_width / 2}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+  -offset $west_offset -number_of_straps $west_pairs -extend_to_boundary
+set east_pairs [expr {int(($core_right - $pair_right - $m7_logic_gap) / $m7_pitch)}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+  -offset [expr {$pair_right - $core_left + $m7_logic_gap + $m7_pitch / 4 - $m7_width / 2}] -number_of_straps $east_pairs -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

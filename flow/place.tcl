@@ -14,14 +14,39 @@ global_placement -timing_driven -routability_driven -density $place_density -ran
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl
 
+# Move each clock gate to the middle of its registers
+# The placer pulls a gate toward the stall logic that drives its enable, up to 40 um from its
+# registers and across the SRAM pair. The gated clock would then cross the die below the tree.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {$count > 0} {
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  }
+}
+
 # Buffer every port
 # buffer_ports passes over scan_en, which the constraints hold constant, so it gets its own.
 buffer_ports -inputs -outputs
 insert_buffer -net scan_en -buffer_cell $port_buffer -buffer_name scan_en_buffer -net_name scan_en_buffered
 
 # Repair slew, capacitance and fanout, scan_en's tree included
+# The constraints hold scan_en constant, which hides its slews from the repair but not from
+# sign-off, so the repair sees it switch.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # Legalize, then repair setup on the legal placement
 detailed_placement

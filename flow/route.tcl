@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_sdc constraints/zrop_func.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
+unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set reports $::env(FLOW_DIR)/reports
@@ -21,16 +22,16 @@ repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 
-# Fill the rows, then route in detail
-filler_placement $fill_cells
-global_connect
+# Route in detail
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations
 check_placement -verbose
 
 # Extract and report
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/6_route.spef
-read_spef $::env(FLOW_DIR)/6_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(FLOW_DIR)/6_route.spef
+}
 report_worst_slack -max > $reports/route_wns.rpt
 report_tns -max >> $reports/route_wns.rpt
 report_worst_slack -min >> $reports/route_wns.rpt
@@ -42,4 +43,4 @@ report_design_area > $reports/route_area.rpt
 # Save
 write_db $::env(FLOW_DIR)/6_route.odb
 write_def $::env(FLOW_DIR)/6_route.def
-write_verilog -remove_cells [concat $tap_master $fill_cells] $::env(FLOW_DIR)/6_route.v
+write_verilog -remove_cells $tap_master $::env(FLOW_DIR)/6_route.v

@@ -3,24 +3,30 @@
 # Cell choice
 # Sub-1x cells are hard to reach on M1, as in the platform's own list. DFFHQx4 has no scan
 # twin, and every other flop, scan flop and clock gate of the kit comes only by instance or by
-# the scan swap after the floorplan. Flops stay LVT.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDF* ICG* DHL* DLL* *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL}
+# the scan swap after the floorplan. Flops stay LVT. The fast RVT exclusive-or gates have a
+# timing arc that their slow view lacks, which a timer with both corners drops, so they are
+# left out as well.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDF* ICG* DHL* DLL* *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL
+  XOR2x*_ASAP7_75t_R XNOR2x*_ASAP7_75t_R}
 
 # Floorplan
+# The die is six of the chip's 24 um M8 strap pitches high. Its width gives the routed layout 56%
+# utilization: the last routed run came out route_growth times the synthesized area.
 set utilization 0.56
+set route_growth 1.17
 set max_aspect 2.0
+set die_height 144.0
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
 set core_margin 1.08
 set sram_master fakeregfile_128x64
 set sram_rows 4
-# The channel between stacked SRAMs is 52 M4 tracks, so every SRAM origin stays on the M4 pitch
-set sram_channel 2.496
+# The channel between stacked SRAMs is 50 M4 tracks, so every SRAM origin stays on the M4 pitch
+set sram_channel 2.4
 set sram_halo_pins 2.0
 set sram_halo_ends 2.0
 set sram_pin_band 0.3
-set stack_margin 4.0
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
@@ -38,6 +44,9 @@ set m6_width 0.288
 set m6_pitch 5.4
 set m6_sram_width 0.16
 set m7_width 0.544
+set m7_pitch 10.8
+set m7_sram_pairs 4
+set m7_logic_gap 1.0
 set m7_cut_pitch 0.078
 
 # Scan
@@ -51,12 +60,21 @@ set port_buffer BUFx4_ASAP7_75t_L
 
 # Clock tree
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_tap_buffer BUFx12f_ASAP7_75t_L
+set clock_group_buffer BUFx8_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_tap_gap 2.0
-set sram_clock_buffer BUFx12_ASAP7_75t_L
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+# The layout frees the delay cells for hold repair, which the sub-1x rule above bars. Each SRAM
+# input needs about 55 ps of hold, which they give in less area than buffers.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 # Half the skew limit, and hold margin for what flat timing at the chip adds
 set clock_skew_aim 40
 set hold_margin 10
+
+# ECO: the sign-off parasitics of the slow and fast corners
+set eco_spef_slow SS.spef
+set eco_spef_fast FF.spef
 
 # Routing
 set signal_layers M2-M7

@@ -215,10 +215,16 @@ def main():
     die = [value / dbu for value in design["die"]]
     width, height = die[2] - die[0], die[3] - die[1]
     margin = float(settings["core_margin"])
-    core_area = (width - 2 * margin) * (height - 2 * margin)
+    row_height = float(settings["row_height"])
+    core_height = int((height - 2 * margin) / row_height + 1e-6) * row_height
+    core_area = (width - 2 * margin) * core_height
 
     # Die and utilization
-    target = float(settings["utilization"])
+    # The width is set for the routed utilization, which the last routed run reached at
+    # route_growth times the synthesized area.
+    check("die height", abs(height - float(settings["die_height"])) < 1e-6,
+          f"{height:.3f} um, six of the chip's 24 um M8 pitches: {settings['die_height']} um")
+    target = float(settings["utilization"]) / float(settings["route_growth"])
     floorplan = read_def(args.floorplan)
     area = 0.0
     for component in floorplan["components"].values():
@@ -230,7 +236,8 @@ def main():
           f"die {width:.3f} x {height:.3f} um, ratio {aspect:.2f}, limit {settings['max_aspect']}")
     utilization = area / core_area
     check("utilization", abs(utilization - target) < 0.005,
-          f"synthesized cells and SRAMs fill {100 * utilization:.1f}% of the core, target {100 * target:.0f}%")
+          f"synthesized cells and SRAMs fill {100 * utilization:.1f}% of the core, target {100 * target:.1f}%"
+          f" for {100 * float(settings['utilization']):.0f}% routed")
     placed = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1] for c in design["components"].values())
     print(f"      placed cells, taps and SRAMs fill {100 * placed / core_area:.1f}% of the core")
 

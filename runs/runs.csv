@@ -1,0 +1,10 @@
+run,date,record,stage,die_um,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
+trial_netlist,2026-12-23,01_trial_netlist.rst,place,80.784x152.280,43.6,0,,0 over 100% (15 gcell edges at 101% of derated capacity),,7330,62.4,"slow corner only, ideal clocks"
+trial_netlist_draft_route,2026-12-23,02_clock_tree.rst,route,80.784x152.280,13.8,0,10.4,0,0,7752,65.7,"draft tree and route, slow corner only"
+corners_draft_tree,2026-12-23,02_clock_tree.rst,cts,102.168x144.000,3.5,0,10.0,,,7882,55.6,"SS and FF; draft tree, 5091 hold cells, SS skew 183 ps"
+gates_at_registers,2026-12-23,02_clock_tree.rst,cts,102.168x144.000,25.9,0,9.9,,,7939,56.0,"clock gates moved to their registers; tap trees 90 ps apart, SS skew 157 ps"
+trunk_spines_taps,2026-12-23,02_clock_tree.rst,route,102.168x144.000,17.5,0,4.8,0 (954 edges over adjusted capacity),0,7817,55.1,"plan's trunk, taps balanced per spine; routed SS skew 73 ps"
+first_signoff,2026-12-23,03_first_signoff.rst,signoff,101.304x144.000,34.4,0,11.3,0 (1092 edges over adjusted capacity),0,7916,56.3,"sign-off FAIL, 12 checks: name clash, scan_en slew, port skew, workload name"
+second_signoff,2026-12-23,03_first_signoff.rst,signoff,101.304x144.000,39.1,0,9.0,0,0,7933,56.4,"sign-off FAIL: ir sources from an older DEF, goals, record; drop 0.91% alone"
+hold_cells_width,2026-12-23,04_signoff_pass.rst,signoff,99.684x144.000,21.6,0,4.7,0,0,7729,55.9,"delay cells for hold; sign-off FAIL on goal ir_drop_pct 1.13%"
+m5_at_sram_faces,2026-12-23,04_signoff_pass.rst,signoff,99.684x144.000,24.3,0,6.9,0 (1373 edges over adjusted capacity),0,7733,55.9,"SIGNOFF PASS; drop 0.90%, SS skew 62.5 ps, insertion 270.3 ps"
