@@ -6,8 +6,9 @@ in it and were given only the requirements and the plan. They worked concrete
 cases through it and reported only faults they could show. Rows R1 to R10 come
 from the review of the architecture and rows R11 to R15 from a second review
 of the plan. Every fix below is part of the Quilt-ZROP design plan or the
-Quilt-ZROP interface. Bench runs are named by what they do, and model tests by
-their names in the reference model's tests.
+Quilt-ZROP interface. Bench runs are named as the bench names them (the
+section of a run in quotes), model tests by their names in the reference
+model's tests, and the project's own checks by their make targets.
 
 .. list-table::
    :header-rows: 1

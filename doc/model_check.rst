@@ -1,5 +1,5 @@
-Model checking
-==============
+Quilt-ZROP model checking
+=========================
 
 The tile cache protocol and the forwarding in the pipeline are checked with
 two Murphi models in ``formal/``. The message model (``zrop_messages.m``)

@@ -584,8 +584,9 @@ Model checking
 ~~~~~~~~~~~~~~
 
 The forwarding pipeline and the cache protocol are model-checked in Murphi
-before their RTL, and ``make model`` runs the models outside CI. The results
-are recorded in the runs.
+before their RTL, and ``make model`` runs the models outside CI. The page
+Quilt-ZROP model checking gives their sizes, run times, findings and the
+decisions that they settled.
 
 The pipeline model steps the pipeline one edge at a time with the skid
 buffer, S2 to S4, the last-written register, the three-entry output buffer,
@@ -612,5 +613,15 @@ buffers and the clock tree bring this to about 36,000 to 40,000 placed cells,
 below the stated 50,000. Cell area is estimated at 6,400 um2 and the eight
 SRAMs take 2,250 um2. Because 16 lanes already stay below 50,000 cells, 8 lanes
 would move the count further from it and halve the throughput. ``LANES`` = 16
-is therefore the only value implemented, and the trial synthesis confirms the
-count.
+is therefore the only value implemented. The trial synthesis confirmed the
+count with 31,856 cells, of which 5,551 are flops, and the signed-off layout
+holds 39,647 placed cells.
+
+RTL freeze
+----------
+
+The RTL is frozen from the first full pass on. From then on an RTL change needs
+a reason from a report, a review or a failing test, and the run record that
+follows it names that reason. The outline is fixed with it at 99.684 x
+144.000 um (14,354 um2 of die, aspect 1.44), the width that gives 56%
+utilization of the routed design at the height of 144 um.

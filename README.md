@@ -1,0 +1,106 @@
+# Quilt-ZROP
+
+Quilt-ZROP is the depth-stencil test slice of a GPU render backend. It takes
+2x2 pixel quads at 4x MSAA from the rasterizer crossbar, interpolates or
+receives the depth of each of the 16 samples, runs the depth bounds, stencil
+and depth tests against an eight-tile D24S8 cache in eight 128x64 SRAMs, and
+sends the mask of passing samples to the color backend. Tiles move to and from
+L2 over a 256-bit fill and evict port, render state arrives over a register
+ring on its own clock, and flush and clear broadcasts pass down each column.
+The block is hardened once as an ASAP7 macro and placed 24 times on the chip,
+in four columns of six abutted instances.
+
+![Routed layout](runs/zrop_route.png)
+
+The design passes the whole sign-off run: `signoff run signoff/zrop.toml`
+ended in **SIGNOFF PASS** (28 checks passed, six not applicable) on the layout
+of commit 588e38d, run `m5_at_sram_faces` (`runs/04_signoff_pass.rst`), and
+the project's own checks pass on the same layout. The RTL is frozen from that
+pass on (see the plan, section RTL freeze). What remains open is listed under
+Open items.
+
+## Targets and results
+
+Every figure below comes from commit 588e38d. Sign-off figures are from run
+`m5_at_sram_faces`; "own" marks a figure of the project's own checks
+(`make own-checks`) on the same database. SRAM power, IR drop and paths
+through the SRAMs rest on a typical-only SRAM model and are estimates.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| core_clk at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 943 ps, setup slack >= 0 | +24.3 ps (TT +204.4, FF +249.0), TNS 0 | sign-off slack |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | +6.9 ps at FF, +27.4 ps at SS | sign-off slack |
+| ring_clk and the scan shift mode | 10 ns | met; shift setup +650.6 ps, hold +6.9 ps | sign-off slack |
+| port budgets from the mean clock arrival | quad 470, res 380, L2 510, bcast 330, ring 4000 ps | met; port register skew 41.7 ps | sign-off sdc, slack, clocks |
+| clock insertion delay, every corner | <= 350 ps | 270.3 ps SS, 206.9 TT, 174.1 FF | own |
+| clock skew, every corner | <= 80 ps | 62.5 ps SS, 48.0 TT, 44.0 FF | own |
+| abutment pair at SS (north input to register, register to south output) | <= 330 ps each | 277.4 ps and 191.9 ps | own |
+| seam hold with 40 ps neighbour skew, SS and FF | > 48 ps | 165.8 ps (FF, bcast) | own |
+| Liberty models against flat extracted timing | within 10 ps on every port path | 1.1 ps worst of 1,742 paths per corner | own |
+| north and south pins | identical offsets, layers, widths | 48 pairs match | own |
+| SLVT share | <= 32% of cells | 4.5% | own |
+| utilization | 56% | 55.94% | sign-off placement |
+| outline | rectangle, aspect <= 2:1 | 99.684 x 144.000 um, 14,354 um2, aspect 1.44 | sign-off placement |
+| signal layers | M1 to M7, nothing on M8 or M9 | M2 to M7 | sign-off routing |
+| static IR drop per rail | <= 2% (macro share 1%) | 0.90% (6.3 mV) at the SRAM Liberty power | sign-off ir (estimate) |
+| tile-hit throughput | 1 quad per cycle | 1.000 | bench workload |
+| tile-hit latency | <= 8 cycles | 4 | bench workload |
+| placed cells | about 50,000 (estimate) | 39,647 cells and 8 SRAMs, 16 lanes | sign-off placement |
+| DRC, LVS, routing | clean | 0 router and DRC violations, LVS pass | sign-off |
+| power at the workload | none | 65.1 mW, 46.8 mW of it in the SRAMs | sign-off power (estimate) |
+| bench coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 | 99.7%, 99.5%, 30 of 30, 19 of 20 | sign-off |
+
+## Open items
+
+- DRC ran on 36 of 150 windows of 10 um, as the sign-off command samples a
+  die of this size, and the kit's deck is the flow's. LVS traces metal and
+  vias to the cells' pins and extracts no devices, because ASAP7 has no LVS
+  deck. The SRAM is a black box in the GDS: its layout does not exist.
+- Every SRAM figure (read and write timing, power, IR drop) rests on the
+  typical-only model with a 10% derate.
+- One mutant survives, `valid[5]` stuck at 1 where a clear sets the flags of a
+  slot. An invalid slot's flags are read only after the fill that validates it
+  has cleared them, so no test at the ports can see it.
+- In the four-state reset check, `quad_ready` is unknown for 12 cycles when
+  `core_rst_n` is released before `ring_rst_n`. The specification requires the
+  opposite order at power-up, and the check reports the case.
+- In the RTL comparison of the sign-off run, 684 of 18,218 compare points rest
+  on random cycles rather than proof.
+- The hold slack at FF is +6.9 ps, at an L2 input. It meets the limit with
+  little margin.
+
+## Using the repository
+
+The test command is `make ci`, which `.ci/run` calls after installing pytest.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: model tests, bench with mutants and coverage, flow through placement, equivalence, early sign-off, floorplan checks |
+| `make bench` | the bench on the RTL through the sign-off command |
+| `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
+| `make signoff` | every stage to GDS, the whole sign-off run and the project's own checks (outside CI) |
+| `make model` | the Murphi models (outside CI; needs the Debian package `rumur`) |
+| `make cases` | writes the bench vectors again from the reference model |
+
+`build/` holds every generated result and is never committed. The project
+needs the machine's `signoff` command, the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD, KLayout, Verilator, Python
+3.11 with pytest, and the synthesis, layout, equivalence and simulation tools
+that `tools/README.rst` lists with their versions and steps.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, top `zrop` |
+| `tb/` | self-checking bench, vector generator, behavioural SRAM and clock-gate models |
+| `model/` | bit-exact Python reference model and its tests |
+| `formal/` | Murphi models of the message protocol and the pipeline |
+| `constraints/` | SDC for the functional and scan shift modes |
+| `flow/` | layout stages, settings and the pin order |
+| `scripts/` | the project's own checks and helpers |
+| `signoff/` | the specification's limits, the sign-off configuration and the pending list |
+| `doc/` | interface specification, plan, design review, integration notes, model checking |
+| `runs/` | run table, run records, layout pictures and report excerpts |
+| `tools/` | everything that names the project's tools |
+| `tests/cases/` | inputs that the project writes itself |
