@@ -45,7 +45,7 @@ $(SRAM_LIB_FAST): $(SRAM_LIB_TYPICAL)
 	mkdir -p $(@D)
 	sed '1s/^library(fakeregfile_128x64)/library(fakeregfile_128x64_fast)/' $< > $@
 
-.PHONY: synth pins floorplan pdn scan place cts route eco final gds route-image signoff equivalence congestion image \
+.PHONY: synth pins floorplan pdn scan place cts route eco final gds route-image signoff equivalence equivalence-final congestion image \
 	check-floorplan check-cases
 
 # Synthesis
@@ -91,11 +91,19 @@ EQ_EMPTY :=
 EQ_SPACE := $(EQ_EMPTY) $(EQ_EMPTY)
 EQ_COMMA := ,
 EQ_LIBS = $(subst $(EQ_SPACE),$(EQ_COMMA)$(EQ_SPACE),$(strip $(foreach lib,$(LIB_SLOW) $(SRAM_LIB_TYPICAL),'$(lib)')))
+equivalence: EQ_NETLIST = $(FLOW_DIR)/4_place.v
 equivalence: $(FLOW_DIR)/4_place.odb
+
+# Equivalence of the final routed netlist with the RTL
+equivalence-final: EQ_NETLIST = $(FLOW_DIR)/final.v
+equivalence-final: EQ_DIR = build/equivalence-final
+equivalence-final: $(FLOW_DIR)/final.odb
+
+equivalence equivalence-final:
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(REFERENCE) $(addprefix --lib ,$(LIB_SLOW) $(SRAM_LIB_TYPICAL)) -o $(EQ_DIR)/in/reference.v $(RTL_FILES) \
 		> $(EQ_DIR)/reference.log 2>&1 || (tail -5 $(EQ_DIR)/reference.log; false)
-	python3 scripts/drop_outputs.py $(FLOW_DIR)/4_place.v $(EQ_DIR)/in/place.v scan_out
+	python3 scripts/drop_outputs.py $(EQ_NETLIST) $(EQ_DIR)/in/place.v scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	sed "s|'LIBERTY_FILES'|[$(EQ_LIBS)]|" $(EQUIVALENCE_JOB) > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && $(EQUIVALENCE) job.yaml
@@ -166,7 +174,7 @@ $(FLOW_DIR)/zrop_route.png: $(FLOW_DIR)/final.def flow/image.tcl
 # Sign-off: every stage to the GDS, the whole sign-off run, then the project's own checks
 SIGNOFF_OUT ?= build/signoff-full
 signoff: $(FLOW_DIR)/final.gds
-	$(SIGNOFF) --out $(SIGNOFF_OUT); status=$$?; $(MAKE) own-checks && exit $$status
+	$(SIGNOFF) --out $(SIGNOFF_OUT); status=$$?; $(MAKE) own-checks equivalence-final && exit $$status
 
 # Leave the default goal to the including Makefile
 .DEFAULT_GOAL :=

@@ -48,6 +48,8 @@ through the SRAMs rest on a typical-only SRAM model and are estimates.
 | placed cells | about 50,000 (estimate) | 39,647 cells and 8 SRAMs, 16 lanes | sign-off placement |
 | DRC, LVS, routing | clean | 0 router and DRC violations, LVS pass | sign-off |
 | power at the workload | none | 65.1 mW, 46.8 mW of it in the SRAMs | sign-off power (estimate) |
+| routed netlist against the RTL | proved equal | equivalent with scan_en held at 0 (`make equivalence-final`) | own |
+| flat timing across a hierarchy | | not applicable: the macro is one flat level | |
 | bench coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 | 99.7%, 99.5%, 30 of 30, 19 of 20 | sign-off |
 
 ## Open items
