@@ -22,7 +22,8 @@ AGREEMENT_DIR ?= $(CHECKS_DIR)/liberty_agreement
 SIMULATION_DIR ?= $(CHECKS_DIR)/simulation
 FAULTS_DIR ?= $(CHECKS_DIR)/faults
 
-# Corner libraries; the SRAM has a typical view only
+# Corner libraries
+# The SRAM has a typical view only.
 LIB_TYPICAL ?= $(subst _SS_,_TT_,$(LIB_SLOW))
 LIB_FAST ?= $(subst _SS_,_FF_,$(LIB_SLOW))
 CORNER_CELLS_ss = $(LIB_SLOW)
@@ -89,7 +90,8 @@ check-abutment-pins: $(VIEWS_DIR)/zrop.lef
 	python3 scripts/check_abutment.py $(FINAL_DEF)
 	python3 scripts/check_abutment.py $(VIEWS_DIR)/zrop.lef
 
-# Cell models for netlist simulation, from the kit's Liberty; the clock gate and SRAM come from tb/models
+# Cell models for netlist simulation, from the kit's Liberty
+# The clock gate and SRAM models come from tb/models instead.
 CELL_MODELS ?= $(SIMULATION_DIR)/cells.v
 MACRO_MODELS = tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeregfile_128x64.sv
 $(CELL_MODELS): $(LIB_SLOW)

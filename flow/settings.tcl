@@ -10,8 +10,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDF* ICG* DHL* DLL* *DFF*_
   XOR2x*_ASAP7_75t_R XNOR2x*_ASAP7_75t_R}
 
 # Floorplan
-# The die is six of the chip's 24 um M8 strap pitches high. Its width gives the routed layout 56%
-# utilization: the last routed run came out route_growth times the synthesized area.
+# The die is six of the chip's 24 um M8 strap pitches high. Its width is set for 56% routed
+# utilization, which the last routed run reached at route_growth times the synthesized area.
 set utilization 0.56
 set route_growth 1.17
 set max_aspect 2.0
@@ -72,7 +72,7 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 set clock_skew_aim 40
 set hold_margin 10
 
-# ECO: the sign-off parasitics of the slow and fast corners
+# ECO parasitics from sign-off, slow and fast corners
 set eco_spef_slow SS.spef
 set eco_spef_fast FF.spef
 

@@ -12,7 +12,7 @@ const
   DRAIN_EDGES: 9;
   CHECK_DRAIN: true;
 
-  -- rejected plans, each must fail
+  -- rejected designs, each must fail
   R1_LOAD_DURING_STALL: false;
   R3_CLEAR_AFTER_MERGE: false;
 

@@ -90,8 +90,9 @@ module zrop_cache_ctrl (
   assign commit_wait = commit_req && !commit_ack;
   assign accept_open = !flush_pending && !clear_pending && !commit_wait;
 
-  // Act only after quad_ready has been low and every accepted quad has left,
-  // so that the change falls on a quad boundary
+  // Wait for a drained pipeline
+  // Act only after quad_ready has been low and every accepted quad has left, so that the
+  // change falls on a quad boundary.
   assign drained = run && !head_valid && !quad_ready && stages_empty;
 
   // Detect a miss
@@ -110,7 +111,7 @@ module zrop_cache_ctrl (
   assign evict_last = evict_high && push_row == 4'd15;
 
   // Read a row only when the S3 row registers are free at the next edge, because
-  // the bank output is taken there and not held
+  // the bank output is taken there and not held.
   assign evict_read = state == EVICT && !read_count[4] && !evict_capture && (!row_full || push_high);
   assign evict_row = {slot, read_count[3:0]};
 
@@ -171,6 +172,7 @@ module zrop_cache_ctrl (
     endcase
   end
 
+  // Register the state, slot and flush mode
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= RUN;

@@ -7,6 +7,7 @@ module zrop_clock_gate (
   output logic gated_clk
 );
 
+  // Wrap the library gate cell
   ICGx1_ASAP7_75t_L u_icg (
     .CLK(clk),
     .ENA(enable),

@@ -188,6 +188,7 @@ module zrop_core #(
     .flush_slot(flush_slot)
   );
 
+  // Pick the bank read row
   assign head_row = {hit_slot, head_y[1:0], head_x[1:0]};
   assign bank_read_row = run ? head_row : evict_row;
   assign bank_read_flag = run ? head_flag : evict_flag;

@@ -20,6 +20,7 @@ module zrop_interp (
   logic [95:0] payload_held;
   logic stage_clk;
 
+  // Split the gradients
   assign dzdx = payload[67:34];
   assign dzdy = payload[101:68];
 

@@ -116,6 +116,7 @@ module zrop_l2_port (
     .filled(evict_filled)
   );
 
+  // Report the write queue state
   assign evict_queue_full = evict_filled[1];
   assign evict_busy = l2_wreq_valid || evict_filled[0];
 

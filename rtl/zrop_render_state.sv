@@ -38,6 +38,7 @@ module zrop_render_state (
     end
   end
 
+  // Unpack the active state
   assign depth_ctrl = active.depth_ctrl;
   assign bounds_min = active.bounds_min;
   assign bounds_max = active.bounds_max;

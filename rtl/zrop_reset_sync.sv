@@ -9,7 +9,8 @@ module zrop_reset_sync (
   logic meta_n;
   logic sync_n;
 
-  // Assertion is also synchronous: no ASAP7 scan flop has an asynchronous reset
+  // Synchronize both edges of the pin
+  // Assertion is synchronous too, because no ASAP7 scan flop has an asynchronous reset.
   always_ff @(posedge clk) begin
     meta_n <= rst_n_pin;
     sync_n <= meta_n;

@@ -58,7 +58,7 @@ module zrop_slice (
   logic [63:0] last_row;
 
   // Put clear values into bank data only, ahead of the merges, so that a
-  // forwarded row is never replaced by them
+  // forwarded row is never replaced by them.
   assign cleared_row = read_clear ? {clear_value, clear_value} : read_data;
   assign merged_row = read_take_write ? write_row : (read_take_last ? last_row : cleared_row);
 

@@ -11,7 +11,8 @@ module zrop_sram (
   input  logic [63:0] write_mask
 );
 
-  // Both ports on core_clk; a read of the row written at the same edge returns the old row
+  // Run both ports on one clock
+  // A read of the row written at the same edge returns the old row.
   fakeregfile_128x64 u_mem (
     .rclk(clk),
     .ren_in(read_enable),

@@ -82,6 +82,7 @@ module zrop_stages (
     end
   end
 
+  // Report an empty pipeline
   assign empty = !read_valid && !test_valid && !write_valid;
 
   // Register the S1 fields

@@ -11,6 +11,7 @@ module zrop_sync #(
 
   logic [WIDTH-1:0] meta;
 
+  // Pass the level through two flops
   always_ff @(posedge clk) begin
     if (rst) begin
       meta <= '0;

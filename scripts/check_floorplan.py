@@ -259,7 +259,7 @@ def main():
     middle = (min(east_x) / dbu) if east_x else 0
     check("sram middle", abs(middle - width / 2) < 0.5, f"pair meets at x {middle:.3f} um, die middle {width / 2:.3f} um")
 
-    # Keep-outs: no standard cell inside the SRAM halos or the channels between them
+    # Find standard cells inside the SRAM halos or the channels between them
     halo_x = float(settings["sram_halo_pins"])
     halo_y = float(settings["sram_halo_ends"])
     boxes = []

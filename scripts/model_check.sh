@@ -5,11 +5,11 @@ out=build/murphi
 mkdir -p $out
 failed=0
 
-# name model constants expected
+# Run each model: name, model, constants, expected result
 while read -r name model constants expect; do
     echo "model $name: $model $constants (expect $expect)"
 
-    # set the constants of this run
+    # Set the constants of this run
     cp formal/$model.m $out/$name.m
     for pair in ${constants//,/ }; do
         [ "$pair" = - ] && continue
@@ -17,7 +17,7 @@ while read -r name model constants expect; do
         grep -q "^  ${pair%%=*}: ${pair#*=};" $out/$name.m || { echo "  no constant ${pair%%=*}"; exit 1; }
     done
 
-    # build and run the checker
+    # Build and run the checker
     rumur --threads 4 --deadlock-detection stuck --output $out/$name.c $out/$name.m || exit 1
     gcc -std=c11 -O2 -mcx16 -o $out/$name $out/$name.c -lpthread || exit 1
     timeout 300 $out/$name > $out/$name.log 2>&1
@@ -26,7 +26,8 @@ while read -r name model constants expect; do
     [ -z "$found" ] || echo " $found"
     grep "states, " $out/$name.log | tail -1
 
-    # a failing run must stop on one of the model's own checks
+    # Judge the run
+    # A failing run must stop on one of the model's own checks, not on an undefined value or a range error.
     if [ $expect = pass ] && [ $status -eq 0 ] && grep -q "No error found" $out/$name.log; then
         echo "  PASS"
     elif [ $expect = fail ] && [ $status -eq 1 ] && [ -n "$found" ] \

@@ -24,7 +24,8 @@ NORTH = [
     "ring_in_valid", "ring_in_write", "ring_in_bcast", "ring_in_hop", "ring_in_addr", "ring_in_data",
 ]
 
-# Side edges on M4, north and south on M5; M6 is kept for the crossing over the SRAM pair
+# Put side pins on M4 and end pins on M5
+# M6 is left free for the crossing over the SRAM pair.
 SIDE_LAYERS = ["M4"]
 END_LAYER = "M5"
 

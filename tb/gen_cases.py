@@ -474,6 +474,7 @@ def run_hazard(case):
                 tile, q = chosen[slot]
                 case.quad(tile, q, level=0xC00000 - (block * 16 + index) * 0x1000 + rng.randint(-0x8000, 0x8000),
                           gap=1 if block % 7 == 3 and index == 2 else 0)
+
     # Hold results from the first quad, with quads at cycles 0, 1, 2, 4 and 6 on rows P, P, Q, Q and Q
     for length in (6, 12, 24, 48):
         case.note(f'full buffer, row repeat, {length}')

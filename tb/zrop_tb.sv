@@ -466,7 +466,9 @@ module zrop_tb;
           index = accept_index.pop_front();
           latency = int'(head_edge - accepted_at - 1);
           if (measuring && index >= measure_first && index <= measure_last) begin
-            if (latency > latency_max_seen) latency_max_seen = latency;
+            if (latency > latency_max_seen) begin
+              latency_max_seen = latency;
+            end
           end
         end
         compare_results();
@@ -734,7 +736,9 @@ module zrop_tb;
       moved = int'(4'(status[7:4] - count_snapshot));
     end
     repeat (delta == 0 ? 8 : 3) begin
-      if (moved != delta) break;
+      if (moved != delta) begin
+        break;
+      end
       read_status(status);
       moved = int'(4'(status[7:4] - count_snapshot));
     end
@@ -935,21 +939,33 @@ module zrop_tb;
     end
     #(phase_ps * 1ps);
     repeat (3) begin
-      if (which[0]) clear_of_edges(core_edge_time, core_period);
-      if (which[1]) clear_of_edges(ring_edge_time, ring_period);
+      if (which[0]) begin
+        clear_of_edges(core_edge_time, core_period);
+      end
+      if (which[1]) begin
+        clear_of_edges(ring_edge_time, ring_period);
+      end
     end
 
     // Assert, hold and release
-    if (which[0]) core_rst_n = 1'b0;
-    if (which[1]) ring_rst_n = 1'b0;
+    if (which[0]) begin
+      core_rst_n = 1'b0;
+    end
+    if (which[1]) begin
+      ring_rst_n = 1'b0;
+    end
     $display("progress: cycle %0d %0s reset asserted", core_edges,
              which == RESET_BOTH ? "core and ring" : which == RESET_RING ? "ring" : "core");
     fork
       begin
-        if (which[0]) hold_core_reset(body[9:2], body);
+        if (which[0]) begin
+          hold_core_reset(body[9:2], body);
+        end
       end
       begin
-        if (which[1]) hold_ring_reset(body[17:10], body);
+        if (which[1]) begin
+          hold_ring_reset(body[17:10], body);
+        end
       end
     join
     checks_on = 1'b1;
@@ -1040,7 +1056,9 @@ module zrop_tb;
     item.y = body[132:120];
     item.x = body[145:133];
     item.gap = body[188:181];
-    if (body[179]) quad_queue.push_back(item);
+    if (body[179]) begin
+      quad_queue.push_back(item);
+    end
     if (body[180]) begin
       want.x = item.x;
       want.y = item.y;
@@ -1103,7 +1121,9 @@ module zrop_tb;
       end
       OP_BOUNDARY: do_boundary(body);
       OP_ALT: begin
-        if (int'(body[7:0]) != boundary_k) pc += body[23:8];
+        if (int'(body[7:0]) != boundary_k) begin
+          pc += body[23:8];
+        end
       end
       OP_RESET: do_reset(body);
       OP_L2_SET: u_l2.preset(body[21:0], body[53:22]);
@@ -1208,7 +1228,9 @@ module zrop_tb;
       logic [WORD_BITS-1:0] word;
       word = script[pc];
       pc++;
-      if (word[263:256] == OP_END || pc >= SCRIPT_WORDS) break;
+      if (word[263:256] == OP_END || pc >= SCRIPT_WORDS) begin
+        break;
+      end
       step(word);
     end
     finish_run();

@@ -46,6 +46,7 @@ module zrop_tb_handshake (
         end
       end
 
+      // Count transfers and keep the payload
       if (valid === 1'b1 && ready === 1'b1) begin
         transfers++;
       end

@@ -11,7 +11,7 @@ module reset_x_tb;
   localparam int WATCH_RING_CYCLES = 40;
   localparam int CORE_OUTPUTS = 7;
 
-  // Clocks, asynchronous to each other
+  // Run the clocks, asynchronous to each other
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
 
@@ -22,7 +22,7 @@ module reset_x_tb;
     forever #(RING_PERIOD / 2) ring_clk = !ring_clk;
   end
 
-  // Both resets low from the start; every valid input idle and every payload unknown
+  // Start with both resets low, every valid input idle and every payload unknown
   logic core_rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
   wire [7:0] scan_out;
@@ -101,7 +101,7 @@ module reset_x_tb;
     .ring_out_data(ring_out_data)
   );
 
-  // Control outputs on core_clk
+  // Gather the control outputs on core_clk
   wire [CORE_OUTPUTS-1:0] core_controls = {quad_ready, res_valid, l2_rreq_valid, l2_rdata_ready,
                                            l2_wreq_valid, l2_wdata_valid, bcast_out_valid};
   string core_names [CORE_OUTPUTS] = '{"bcast_out_valid", "l2_wdata_valid", "l2_wreq_valid", "l2_rdata_ready",
@@ -135,6 +135,7 @@ module reset_x_tb;
     end
   end
 
+  // Sample the core outputs
   always @(negedge core_clk) begin
     for (int index = 0; index < CORE_OUTPUTS; index++) begin
       if ($isunknown(core_controls[index])) begin
@@ -159,6 +160,7 @@ module reset_x_tb;
     end
   end
 
+  // Sample the ring output
   always @(negedge ring_clk) begin
     if ($isunknown(ring_out_valid)) begin
       known_since[CORE_OUTPUTS] = -1.0;

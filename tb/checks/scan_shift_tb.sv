@@ -8,7 +8,7 @@ module scan_shift_tb;
   localparam int RING_CHAIN = 7;
   localparam real PERIOD = 10.0;
 
-  // Shift clocks, asynchronous to each other
+  // Run the shift clocks, asynchronous to each other
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
 
@@ -78,7 +78,7 @@ module scan_shift_tb;
     .ring_out_data()
   );
 
-  // First and last flop of each chain, by the names that the stitch reported
+  // Read the first and last flop of each chain, by the names that the stitch reported
   scan_chain_ends ends (
     .first_qn(first_qn),
     .last_qn(last_qn)
@@ -90,7 +90,7 @@ module scan_shift_tb;
   string last [CHAINS];
   int cycles;
 
-  // Shift one chain on its own clock: after each rising edge record the ends, then drive the next bit
+  // Shift one chain on its own clock, recording the ends after each rising edge, then driving the next bit
   task automatic shift(input int chain);
     logic [15:0] pattern;
     pattern = 16'hACE1 ^ 16'(chain * 16'h1F35);

@@ -14,7 +14,8 @@ module fakeregfile_128x64 (
 
   logic [63:0] mem [0:127];
 
-  // Read: the output is unknown after an edge without a read
+  // Read a row
+  // The output is unknown after an edge without a read.
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
@@ -23,7 +24,7 @@ module fakeregfile_128x64 (
     end
   end
 
-  // Write: only bits whose mask bit is set
+  // Write the bits whose mask bit is set
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
