@@ -16,11 +16,23 @@ LAYOUT = STAGE_SCRIPT=$(1) STAGE_CHECKS="$(2)" \
 	laypnr -threads $(LAYOUT_THREADS) -no_splash --no-guess --allow DRT-9890 --allow STA-1556 \
 	--allow STA-3493 -log $(3) -exit tools/layout_stage.tcl > /dev/null || (tail -4 $(3); false)
 
-# Equivalence of the placed netlist with the RTL, scan shift held off
-# The job runs in the real folder with its inputs one folder below, as the checker needs.
+# Equivalence of a netlist with the RTL, scan shift held off: $(call PROVE_EQUAL,netlist,folder)
+# The job runs in the real folder with its inputs one folder below, as the checker needs, and takes
+# the synthesis stages as hints. The scan outputs are taken off both sides.
 REFERENCE = gatesyn ref --top zrop --remove-port scan_out --threads 4
 EQUIVALENCE_JOB = tools/eqcheck_place.yaml
 EQUIVALENCE = eqcheck --config
+EQ_EMPTY :=
+EQ_SPACE := $(EQ_EMPTY) $(EQ_EMPTY)
+EQ_COMMA := ,
+EQ_LIBS = $(subst $(EQ_SPACE),$(EQ_COMMA)$(EQ_SPACE),$(strip $(foreach lib,$(LIB_SLOW) $(SRAM_LIB_TYPICAL),'$(lib)')))
+PROVE_EQUAL = rm -rf $(2) && mkdir -p $(2)/in \
+	&& ( $(REFERENCE) $(addprefix --lib ,$(LIB_SLOW) $(SRAM_LIB_TYPICAL)) -o $(2)/in/reference.v $(RTL_FILES) \
+		> $(2)/reference.log 2>&1 || (tail -5 $(2)/reference.log; false) ) \
+	&& python3 scripts/drop_outputs.py $(1) $(2)/in/place.v scan_out \
+	&& cp -r $(SYNTH_DIR)/stages $(2)/in/stages \
+	&& sed "s|'LIBERTY_FILES'|[$(EQ_LIBS)]|" $(EQUIVALENCE_JOB) > $(2)/job.yaml \
+	&& cd $$(realpath $(2)) && $(EQUIVALENCE) job.yaml
 
 # The equivalence target under the checker's name
 .PHONY: eqcheck
