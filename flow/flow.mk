@@ -87,10 +87,6 @@ $(FLOW_DIR)/4_place.def $(FLOW_DIR)/4_place.v: $(FLOW_DIR)/4_place.odb ;
 
 # Equivalence of the placed netlist with the RTL
 EQ_DIR = build/equivalence
-EQ_EMPTY :=
-EQ_SPACE := $(EQ_EMPTY) $(EQ_EMPTY)
-EQ_COMMA := ,
-EQ_LIBS = $(subst $(EQ_SPACE),$(EQ_COMMA)$(EQ_SPACE),$(strip $(foreach lib,$(LIB_SLOW) $(SRAM_LIB_TYPICAL),'$(lib)')))
 equivalence: EQ_NETLIST = $(FLOW_DIR)/4_place.v
 equivalence: $(FLOW_DIR)/4_place.odb
 
@@ -100,13 +96,7 @@ equivalence-final: EQ_DIR = build/equivalence-final
 equivalence-final: $(FLOW_DIR)/final.odb
 
 equivalence equivalence-final:
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(REFERENCE) $(addprefix --lib ,$(LIB_SLOW) $(SRAM_LIB_TYPICAL)) -o $(EQ_DIR)/in/reference.v $(RTL_FILES) \
-		> $(EQ_DIR)/reference.log 2>&1 || (tail -5 $(EQ_DIR)/reference.log; false)
-	python3 scripts/drop_outputs.py $(EQ_NETLIST) $(EQ_DIR)/in/place.v scan_out
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	sed "s|'LIBERTY_FILES'|[$(EQ_LIBS)]|" $(EQUIVALENCE_JOB) > $(EQ_DIR)/job.yaml
-	cd $$(realpath $(EQ_DIR)) && $(EQUIVALENCE) job.yaml
+	$(call PROVE_EQUAL,$(EQ_NETLIST),$(EQ_DIR))
 
 # Global route of the placed design, for congestion over the SRAM pair
 congestion: $(FLOW_DIR)/reports/sram_crossing.rpt
