@@ -6,7 +6,7 @@ module reset_x_tb;
 
   localparam real CORE_PERIOD = 0.943;
   localparam real RING_PERIOD = 10.0;
-  localparam int CORE_RESET_CYCLES = 16;
+  localparam int CORE_RESET_CYCLES = 40;
   localparam int RING_RESET_CYCLES = 8;
   localparam int WATCH_RING_CYCLES = 40;
   localparam int CORE_OUTPUTS = 7;
@@ -113,9 +113,11 @@ module reset_x_tb;
   int unknowns = 0;
 
   // Release each reset after its minimum length
+  // The power-up order of the interface specification releases core_rst_n no earlier than ring_rst_n.
   initial begin
     $display("reset_x: both resets low from the start, valid inputs 0, ready inputs 1, payloads unknown");
     repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+    wait (ring_rst_n);
     @(negedge core_clk);
     core_rst_n = 1'b1;
     $display("reset_x: core_rst_n released at %.3f ns after %0d core_clk cycles", $realtime, CORE_RESET_CYCLES);
