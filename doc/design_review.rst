@@ -70,8 +70,8 @@ model's tests, and the project's own checks by their make targets.
      - medium
      - One lane per bank slice with two cycles per quad. Not built, because
        16 lanes stay below the stated cell count and only 16 is implemented.
-     - Trial synthesis cell count. Elaboration stops for any other
-       ``LANES``.
+     - Trial synthesis cell count, 31,856 cells (run trial_netlist).
+       Elaboration stops for any other ``LANES``.
    * - R6
      - A ring reset during a commit cleared the pending flag, so ring writes
        changed the staging registers during the copy and the acknowledge was
@@ -90,15 +90,17 @@ model's tests, and the project's own checks by their make targets.
      - high
      - The grid is sized for the Liberty figure, with M7 supply pins over both
        SRAM columns. The drop is estimated for both figures.
-     - Sign-off IR-drop check on the first full pass. The estimate at 2 mW in
-       the plan.
+     - Sign-off IR-drop check, 0.90% at the Liberty power in run
+       m5_at_sram_faces. The estimate at 2 mW in the Quilt-ZROP design plan,
+       section Power grid.
    * - R8
      - With RVT clock cells the insertion at SS was about 410 ps against
        350 ps, and the trunk ended on the SRAM pair, where no buffer can stand.
      - medium
      - LVT clock buffers and gates, trunk taps on the west and east faces of
        the SRAM pair, and a budget for each level.
-     - Insertion and skew script at every corner on the first full pass.
+     - Project check ``make check-clock-tree`` at every corner. Insertion
+       270.3 ps and skew 62.5 ps at SS in run m5_at_sram_faces.
    * - R9
      - The stage budget left out skew, the clock-path derate and clock-gate
        enable timing, and assumed SLVT flops. A cross-die stage has about
@@ -106,14 +108,16 @@ model's tests, and the project's own checks by their make targets.
      - medium
      - The budget is restated with skew, derate, LVT flops and a separate line
        for enable paths.
-     - Placed timing at SS of the trial netlist, read path by path.
+     - Placed timing at SS of the trial netlist, read path by path (run
+       trial_netlist).
    * - R10
      - Only M6 crosses the SRAM pair, and about 850 signals need half of its
        free tracks.
      - low
      - An explicit M6 track budget, thin M6 straps over the pair and 2.4 um
        channels between the stacked SRAMs.
-     - Congestion map at global route of the trial netlist.
+     - Global route of the trial netlist, 1,138 nets over 2,217 M6 tracks
+       (run trial_netlist).
    * - R11
      - A commit changed the clear value of tiles already fast-cleared. After a
        clear at depth 1.0, quad 0 drawn and a commit with clear depth 0.0,
@@ -148,11 +152,13 @@ model's tests, and the project's own checks by their make targets.
      - Abutted ring and broadcast paths had no hold margin for clock skew
        between neighbours, because the limits assume 0 minimum external delay.
      - high
-     - The integration notes allow at most 40 ps of clock difference between
-       neighbours, and the north inputs get a minimum input delay of -40 ps,
-       so hold repair builds the margin into the seam paths.
+     - The Quilt-ZROP integration notes (section Clocks) allow at most 40 ps
+       of clock difference between neighbours, and the north inputs get a
+       minimum input delay of -40 ps, so hold repair builds the margin into
+       the seam paths.
      - Project check ``make check-abutment-budget``, which sums the minimum
-       delays of the seam paths at the slow and fast corners.
+       delays of the seam paths at the slow and fast corners. The worst seam
+       hold slack was 165.8 ps at FF in run m5_at_sram_faces.
    * - R15
      - The reference point of the plane and the sample offsets were undefined,
        so the RTL and the model could disagree.

@@ -12,12 +12,12 @@ design plan.
 Placement
 ---------
 
-The macro is 144 um high. Its width is fixed at RTL freeze from the trial
-netlist and is given in the LEF. Place every instance in the same orientation
-(R0) and abut each column with no gap, instance 0 at the north end. The
-south pins of instance k then meet the north pins of instance k+1, because both
-edges carry the same pins at identical offsets, layers (M5) and widths. The M7
-supply pins also run to both edges and join across each seam.
+The macro is 99.684 um wide and 144.000 um high, as the LEF gives it. Place
+every instance in the same orientation (R0) and abut each column with no gap,
+instance 0 at the north end. The south pins of instance k then meet the north
+pins of instance k+1, because both edges carry the same pins at identical
+offsets, layers (M5) and widths. The M7 supply pins also run to both edges and
+join across each seam.
 
 .. list-table::
    :header-rows: 1
@@ -43,18 +43,22 @@ Clocks
 
 Balance ``core_clk`` and ``ring_clk`` to the west clock pins of every instance.
 Inside the macro the insertion is at most 350 ps and the skew at most 80 ps at
-every corner, and the Liberty models carry the insertion. Between abutted
-neighbours the arrival at the clock pins may differ by at most 40 ps, for each
-clock. The macro's constraints give the north inputs a minimum input delay of
--40 ps, so its hold repair already covers that difference at every seam.
+every corner, and the Liberty models carry the insertion. The routed macro of
+run m5_at_sram_faces measured 270.3 ps and 62.5 ps for ``core_clk`` at SS.
+Between abutted neighbours the arrival at the clock pins may differ by at most
+40 ps, for each clock. The macro's constraints give the north inputs a minimum
+input delay of -40 ps, so its hold repair already covers that difference at
+every seam. In the same run the worst seam hold slack was 165.8 ps at FF,
+against the 48 ps that the difference and the hold uncertainty take.
 
 The seam paths need nothing else from the chip. Each instance keeps its north
 input to register path and its register to south output path within the
-330 ps broadcast budget at the slow corner (4 ns for the ring), so a path from
-one instance to the next fits with the 40 ps difference. The chip's own paths
-to the west and east pins must fit the port budgets, counted from the mean
-clock arrival at the macro's registers: 470 ps for the quad port, 380 ps for
-the result port and 510 ps for the L2 port.
+broadcast and ring budgets at the slow corner, so a path from one instance to
+the next fits with the 40 ps difference. For the broadcast these paths took
+277.4 ps and 191.9 ps of the 330 ps budget in run m5_at_sram_faces. The chip's
+own paths to the west and east pins must fit the port budgets of the Quilt-ZROP
+interface, section Ports, which count from the mean clock arrival at the
+macro's registers.
 
 Power
 -----
@@ -64,15 +68,19 @@ over both SRAM columns. Run the chip's M8 VDD and VSS straps east to west at a
 pitch of 24 um per net, with VDD at 6 + 24k um and VSS at 18 + 24k um above
 each instance's south edge (k = 0 to 5). Because the macro is six pitches
 high, every instance of a column sees the same offsets. Connect M8 to every M7
-pin of the same net at each crossing. These crossings are the feed points for
-which the macro's drop is judged.
+pin of the same net at each crossing, 14 pins for each net. These crossings
+are the feed points for which the macro's drop is judged.
 
 The static drop limit is 2% per rail, shared between the levels because their
 drops add. The macro takes 1% from the feed points to its cells, and the chip
 must keep its own drop from the bumps to the feed points within the other 1%
-(7 mV at 0.7 V). Each instance draws about 87 mA per net at full rate with the
-SRAM Liberty figure, or about 44 mA with 2 mW per SRAM. Both are estimates
-from a typical-only SRAM model.
+(7 mV at 0.7 V). The macro's own drop was 0.90% (6.3 mV) in run
+m5_at_sram_faces.
+Each instance draws about 87 mA per net at full rate with the SRAM Liberty
+figure, or about 44 mA with 2 mW per SRAM, by the estimate in the Quilt-ZROP
+design plan, section Power grid. Sign-off computed 65.1 mW on the bench's
+workload run in the same run, about 93 mA at 0.7 V. Every one of these figures
+rests on a typical-only SRAM model and is an estimate.
 
 Register ring
 -------------
@@ -168,12 +176,12 @@ that reaches the core just after the reset ends is still carried out.
 Resets
 ------
 
-``core_rst_n`` must be held low for at least 40 ``core_clk`` cycles and
-``ring_rst_n`` for at least 8 ``ring_clk`` cycles. Either may be asserted alone.
-At power-up, assert both and release ``core_rst_n`` no earlier than
-``ring_rst_n``. The core samples the commit request of the ring side, which is
-unknown until the ring reset has taken hold, and a core released first reads
-an unknown ``quad_ready`` for a few cycles.
+Hold each reset low for at least the minimum length that the Quilt-ZROP
+interface gives in section Resets. Either may be asserted alone. At power-up,
+assert both and release ``core_rst_n`` no earlier than ``ring_rst_n``. The
+core samples the commit request of the ring side, which is unknown until the
+ring reset has taken hold, and a core released first reads an unknown
+``quad_ready`` for a few cycles.
 
 While ``core_rst_n`` is low, reset the chip's end of that instance's L2 port
 and drop every read or write burst outstanding on it. A dropped write must
@@ -192,15 +200,17 @@ Scan
 ----
 
 The macro has full scan with eight chains on the west edge. Chains 0 to 6
-(``scan_in[6:0]``, ``scan_out[6:0]``) hold the ``core_clk`` flops, about 680
-each, and chain 7 the ``ring_clk`` flops, about 260. Shift with ``scan_en`` at 1
-and both clocks at 100 MHz. ``scan_en`` also enables every clock gate, so every
+(``scan_in[6:0]``, ``scan_out[6:0]``) hold the ``core_clk`` flops and chain 7
+the ``ring_clk`` flops. The Quilt-ZROP design plan gives their lengths in
+section Test and scan. Shift with ``scan_en`` at 1 and both clocks at
+100 MHz. ``scan_en`` also enables every clock gate, so every
 register shifts.
 
 Hand-off views
 --------------
 
-``make`` builds every view from the repository.
+``make handoff`` builds every view from the repository into
+``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +224,7 @@ Hand-off views
      - Outline, pins, M7 supply pins and obstructions
    * - Liberty SS, TT, FF
      - Timing models, each within 10 ps of flat extracted timing on every
-       port path
+       port path (1.1 ps worst of 1,742 paths in run m5_at_sram_faces)
    * - Netlist
      - Routed netlist with scan chains
    * - SPEF
@@ -222,5 +232,7 @@ Hand-off views
    * - SDC
      - Constraints for the functional and scan shift modes
    * - Pin order file
-     - Every pin with its edge, layer and offset. A project check confirms
-       that the north and south pins match in position, layer and width.
+     - Every pin with its edge and layer, in order along the edge. The
+       offsets follow from the order and stand in the LEF.
+       ``make check-abutment-pins`` confirms that the north and south pins
+       match in position, layer and width.

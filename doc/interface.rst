@@ -68,21 +68,21 @@ section Clocks). In the scan shift mode every port has a 4 ns budget.
      - 1
      - west
      - both
-     - 4 ns
-     - Scan shift enable
+     -
+     - Scan shift enable, held at 0 in the functional mode
    * - ``scan_in``
      - in
      - 8
      - west
      - both
-     - 4 ns
+     - 470 ps, bit 7 4 ns
      - Chains 0 to 6 on ``core_clk``, chain 7 on ``ring_clk``
    * - ``scan_out``
      - out
      - 8
      - west
      - both
-     - 4 ns
+     - 470 ps, bit 7 4 ns
      - Chain outputs
    * - ``quad_valid``
      - in

@@ -7,9 +7,9 @@ covers the quad stream, tile misses, broadcasts, the commit handshake between
 ``ring_clk`` and ``core_clk``, the four L2 channels and the resets of each
 domain. The pipeline model (``zrop_pipeline.m``) follows one quad per
 ``core_clk`` edge through Q, S1 to S4, the last-written register, the output
-buffer and the fast-clear flags. Both were written from the plan before the
-hazard unit and the cache control, and the rules they confirmed or changed
-are listed below under Findings.
+buffer and the fast-clear flags. Both were written from the Quilt-ZROP design
+plan before the hazard unit and the cache control, and the rules they
+confirmed or changed are listed below under Findings.
 
 Running the models
 ------------------
@@ -186,10 +186,10 @@ row written at the same edge, and one fast-clear flag per row. A clear sets
 every flag when Q and S2 to S4 are empty. The model starts just after a
 clear, with SRAM contents that differ from the clear value.
 
-The stage enables follow the plan and nothing else. The back (S2 to S4)
-advances when the registered buffer count is below 3. The front (Q to S2 and
-the SRAM read) advances when the count plus a pending push from S4 is below 3,
-so a read is issued only when S2 advances at the next edge.
+The stage enables follow the design plan (section Stalls) and nothing else. The
+back (S2 to S4) advances when the registered buffer count is below 3. The front
+(Q to S2 and the SRAM read) advances when the count plus a pending push from S4
+is below 3, so a read is issued only when S2 advances at the next edge.
 
 The data are abstracted to 2 rows, 2 sample fields per row and 1 bit per
 field. A quad covers none, one or both fields, and adds 1 to every field it
@@ -229,14 +229,15 @@ and is measured by the ``workload`` bench run.
 Findings
 --------
 
-Both rejected plans of the design review fail as expected. R1 fails because
-a read is issued while the back is stalled and the two-ahead source is still
-in S3. R3 fails because a quad that takes the row of the quad just ahead gets
-clear values in its place. The plan's rules for the forwarding, the flags and
-the stalls pass.
+Both rejected plans of the Quilt-ZROP design review fail as expected. R1 fails
+because a read is issued while the back is stalled and the two-ahead source is
+still in S3. R3 fails because a quad that takes the row of the quad just ahead
+gets clear values in its place. The plan's rules for the forwarding, the flags
+and the stalls pass.
 
 The message model found four faults in the cache and commit rules of the
-plan. Each is given below as the rule that the specification must state.
+plan. Each is given below as the rule that the Quilt-ZROP interface and the
+Quilt-ZROP integration notes now state.
 
 #. An L2 write is complete only when L2 has accepted both the write request
    and the last write beat. L2 may accept the beats before the request. If

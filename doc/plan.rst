@@ -16,8 +16,8 @@ skid buffer, look up their tile in eight tags and read one row from each of
 eight SRAM banks. The sixteen test lanes, one per sample, test the row against
 the quad's depths and write the new row back. The mask of passing samples
 leaves on the east edge, where the L2 fill and evict port also sits. The
-register ring and its staging registers run on ``ring_clk`` in the west of the
-macro, and everything else runs on ``core_clk``.
+register ring and its staging registers run on ``ring_clk``, and everything
+else runs on ``core_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +49,9 @@ Pipeline
 --------
 
 A quad accepted at edge 0 has its result presented after edge 4, so the hit
-latency is four cycles against the limit of eight. The four spare cycles are
-kept for splitting a stage that the trial netlist shows to be long.
+latency is four cycles against the limit of eight. The four spare cycles were
+kept for splitting a stage that turned out too long, and the trial netlist
+(run trial_netlist) showed no such stage, so none was split.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +77,8 @@ kept for splitting a stage that the trial netlist shows to be long.
      - 512-bit row, 16 depths
    * - S3
      - Take the S4 row if the quad just ahead matched, then the 16 test lanes
-     - S4 register: new row, 512-bit write mask, pass mask, row address
+     - S4 register with the new row, 512-bit write mask, pass mask and row
+       address
    * - S4
      - SRAM write with the bit mask. The result enters the three-entry output
        buffer and the row enters the last-written register.
@@ -180,10 +182,11 @@ shift mode both run at 10 ns. Every control signal that crosses goes through
 The staging registers cannot change while a commit is pending, because writes
 are refused, and the core copies them only while its synchronized request is
 1, which is at least one ``ring_clk`` period plus two ``core_clk`` edges after
-their last write. Their paths are bounded with a data-path-only maximum delay
-of one ``core_clk`` period (943 ps) instead of being timed as synchronous
-paths. The Gray count bits get the same bound, so their skew stays far below
-the many cycles between two increments.
+their last write. Every path between the two clocks is therefore bounded with a
+data-path-only maximum delay of one ``core_clk`` period (943 ps) and has no
+hold check. The staging registers are not timed as synchronous paths, and the
+skew between the Gray count bits stays far below the many cycles between two
+increments.
 
 Each reset pin passes through ``zrop_reset_sync`` in its own domain. Every
 other flop uses a synchronous reset from it, because ASAP7 has no scan flop with
@@ -200,7 +203,8 @@ reset. The minimum lengths cover what each reset must clear.
   at least 3 x 10 ns + 2 x 0.943 ns, or 34 cycles. Otherwise the core leaves
   reset while it still sees the old request, and copies the staging registers
   a second time after software was told that the commit had ended. The message
-  model of the model-checking page found this case. The length also shows every
+  model found this case (the Quilt-ZROP model checking, section Findings). The
+  length also shows every
   core reset in STATUS bit 3 and gives the chip time to reset its end of the L2
   port.
 * ``ring_rst_n``, 8 ``ring_clk`` cycles. The slice needs three edges, and the
@@ -259,7 +263,7 @@ stall or enable path has 771 - 70 - 100 - 45, about 550 ps.
        corner), clear mux, forward mux
      - about 400 ps
      - 670 ps
-   * - Stall: output buffer count to about 50 clock-gate enables
+   * - Stall, from the output buffer count to about 50 clock-gate enables
      - under 550 ps
      - 550 ps
 
@@ -274,23 +278,30 @@ difference between neighbours the seam path then needs 330 + 330 + 40 = 700 ps
 of the 915 ps left after uncertainty. Hold is met at SS and FF with 8 ps of hold
 uncertainty.
 
+The routed layout of run m5_at_sram_faces met setup at SS with 24.3 ps of
+slack, and hold at FF with 6.9 ps at an L2 input. Its abutment pair took
+277.4 ps from the north input to the register and 191.9 ps from the register
+to the south output at SS.
+
 Floorplan
 ---------
 
 The outline follows the data flow. The SRAMs stand in two columns of four in
-the middle of the macro, back to back. The west column (banks 0 to 3, south to
-north) is unflipped, so its pins face west. The east column (banks 4 to 7, bank
+the middle of the macro, back to back. The west column (banks 0 to 3, north to
+south) is unflipped, so its pins face west. The east column (banks 4 to 7, bank
 b+4 beside bank b) is mirrored, so its pins face east. Each bank's logic, its
 two test lanes, its share of the interpolator and forward muxes, and its address
 and write registers, sits in the band in front of that bank's pins. The critical
 loop therefore stays inside one bank slice.
+
+The regions below were planned for the estimated width of 108 um.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 20 60
 
    * - Region
-     - x (um), about
+     - Planned x (um), about
      - Contents
    * - West strip
      - 0 to 16
@@ -317,8 +328,25 @@ offsets. Because the end margins add up to one channel at every seam, the six
 SRAM stacks of a column continue with even spacing. The area follows from the
 estimate at 56% utilization, counting cells, taps and macros over the core.
 (6,400 + 2,250) / 0.56 = 15,450 um2 gives a width of about 108 um and an aspect
-ratio of 1.33, within the 2:1 limit. The outline is fixed at RTL freeze
-from the trial netlist's area, keeping the height of 144 um.
+ratio of 1.33, within the 2:1 limit.
+
+The built width follows from the synthesized area instead of the estimate. The
+floorplan multiplies the 6,613 um2 of the synthesized netlist, SRAMs included,
+by 1.17, the growth to the routed area over five routed runs, and divides it by
+56% and by the core height. The core is then 97.524 x 141.750 um (525 rows of
+0.27 um) inside a margin of 1.08 um, and the die is 99.684 x 144.000 um with an
+aspect ratio of 1.44 (run m5_at_sram_faces, 55.94% utilization after routing).
+
+In the built layout the SRAM pair stands at x 41.47 to 58.23 um, centred on
+the die, and the stack at y 1.2 to 142.8 um, bank 0 and bank 4 at the north
+end. The two columns are 44 nm apart, because each column stands where its M4
+pins lie on M3 tracks. The rows stop 2 um from the SRAMs on every side, so
+cells stand at x 1.08 to 39.47 um in the west and 60.23 to 98.60 um in the
+east, and none stand in the channels. The strips and bands of the table are
+not fenced, and the placer puts each cell by timing and wire length. A band of
+0.3 um along the pin edge of each SRAM is blocked on M5 and V4. The SRAM's M4
+supply stripes lie 24 nm beside its signal pins, so a via dropped onto a pin
+from M5 would short them, and the pins are reached on M4 from outside.
 
 Only M6 runs east to west over the SRAM pair, because M4 and below are blocked
 by the SRAMs and M5 and M7 are vertical. The M6 pitch of 64 nm gives 2,100
@@ -341,6 +369,10 @@ cross.
    * - Addresses, selects and the west slices' pass bits
      - about 40
 
+The global route of the trial netlist (run trial_netlist) counted 1,138 nets
+crossing the pair on M6 against 2,217 tracks. The estimate was low, but half of
+the tracks over the pair stayed free.
+
 Pins
 ~~~~
 
@@ -351,34 +383,36 @@ Pins
    * - Edge
      - Pins
      - Count
-     - Layers
-     - Placement
+     - Layer
+     - Placement (um from the south-west corner)
    * - West
      - ``core_clk``, ``ring_clk``, resets, scan
      - 21
      - M4
-     - ``core_clk`` at mid-height, the others beside it
+     - Scan pins at y 1.5 to 15.4. Resets and clocks at y 96.8 to 101.4,
+       between the payload and the other quad pins, ``core_clk`` at 101.4.
    * - West
      - Quad port
      - 148
-     - M4, M6
-     - Spread over the height, in front of the skid buffer
+     - M4
+     - ``quad_payload`` at y 17.0 to 95.2, the other quad pins at y 103.0
+       to 142.5
    * - East
      - Result port
      - 44
-     - M4, M6
-     - Near the output buffer at mid-height
+     - M4
+     - North end, y 132.2 to 142.8
    * - East
      - L2 port
      - 566
-     - M4, M6
-     - Data bits [64j+63:64j] at the height of banks j and j+4 (j = 0 to 3),
-       control and addresses at mid-height
+     - M4
+     - Write channel in the south half (``l2_wdata`` at y 1.6 to 59.2),
+       read channel above it (``l2_rdata`` at y 67.2 to 124.7)
    * - North
      - ``bcast_in_*``, ``ring_in_*``
      - 48
      - M5
-     - Over the west strip
+     - x 4.7 to 40.0, over the west logic
    * - South
      - ``bcast_out_*``, ``ring_out_*``
      - 48
@@ -387,9 +421,15 @@ Pins
 
 Only the ring and broadcast pins go on the north and south edges, since these
 edges are abutted and the chip cannot route to them. Each of these pins passes
-through exactly one flop inside the macro. The pin order file lists every pin
-with its edge, layer and offset, and a project script checks that the north and
-south pins match in position, layer and width.
+through exactly one flop inside the macro. Every side pin is on M4, which
+leaves M6 to the signals that cross the SRAM pair. The pin order file lists
+every pin with its edge and layer, in order from the south-west corner, with
+one empty slot between port groups. The floorplan spreads the slots evenly over
+the edge (the core height on the west and east edges) and snaps each pin to a
+track of its layer, so the offsets follow from the order. Each pin has its
+layer's minimum width and reaches 0.24 um into the die.
+``make check-abutment-pins`` checks that the north and south pins match in
+position, layer and width.
 
 Power grid
 ----------
@@ -403,15 +443,18 @@ Power grid
    * - M1, M2
      - Rails along the cell rows
    * - M5
-     - Vertical straps of 0.12 um at 5.4 um pitch, and straps over each SRAM
-       that connect its M4 supply pins
+     - Vertical straps of 0.12 um at 5.4 um pitch, counted from the west face
+       of the SRAM pair, and straps over each SRAM that connect its M4 supply
+       pins
    * - M6
      - Horizontal straps of 0.288 um at 5.4 um pitch over the logic, and of
        0.16 um over the SRAM pair to keep the crossing tracks free
    * - M7
      - Vertical straps of 0.544 um over the full height, which are the
-       macro's supply pins. Over the logic one VDD and one VSS every 10.8 um,
-       over each SRAM column four of each.
+       macro's supply pins, 14 for each net. Over the logic one VDD and one
+       VSS every 10.8 um, three pairs on each side counted outward from the
+       SRAM pair, and over each SRAM column four of each. The outer 9 to 10 um
+       of each side has no M7 pin.
    * - M8, M9
      - Nothing of the macro. They belong to the chip's grid.
 
@@ -463,16 +506,36 @@ via stacks from M7 to M5 about 4 ohm).
 Both sets of figures are estimates from a typical-only SRAM model. The same figures
 apply to VSS. Sign-off measures the drop with the feed points above.
 
+Sign-off measured a worst drop of 0.90% (6.3 mV) at the SRAM Liberty power in
+run m5_at_sram_faces, against the macro's 1% share and the estimate of 0.67%.
+It rests on the same typical-only SRAM model and is an estimate too. The layout
+before it (run hold_cells_width) reached 1.13%, because the M5 pattern was then
+counted from the core's edge and left the row ends at the west face of the
+SRAM pair without a strap. The M5 pattern has been counted from that face
+since.
+
 Clock tree
 ----------
 
-``core_clk`` enters at the middle of the west edge. A root buffer drives a trunk
-on M5 and M6 with double width and double spacing to a spine on each face of
-the SRAM pair, crossing the pair on M6, because no buffer can stand on the
-SRAMs. Each spine has four taps, one at the height of each bank. The tree
-builder works below the taps, and the SRAM clock pins hang on this register
-tree. Clock buffers and clock gates are LVT. With RVT cells the insertion at
-SS is about 410 ps.
+``core_clk`` enters on the west edge at y 101.4 um. A root buffer beside the
+pin drives a trunk with double width and double spacing, mostly on M6, to a
+spine driver on each face of the SRAM pair at the same height. The trunk
+crosses the pair on M6 without a buffer, because no buffer can stand on the
+SRAMs. Each spine drives four tap buffers, one at the height of each bank, and
+every sink hangs on the nearest tap of its side. Clock buffers and clock gates
+are LVT. With RVT cells the insertion at SS is about 410 ps.
+
+Each of the 16 SRAM clock pins (``rclk`` and ``wclk`` of every bank) gets a
+buffer of its own beside the SRAM before the tree is built, so that the tree
+builder balances the SRAMs with the registers instead of building them an early
+tree of their own. The ungated flops of each tap stand behind one buffer placed
+among them, because the tree builder clocked flops that hang directly on a tap
+about 40 ps ahead of the gated ones. The trees are then built from the bottom
+up (gated and grouped nets, then the taps and ``ring_clk``, then the spines,
+then the root), each for skew alone with an aim of 40 ps and each balanced
+against the trees below it. The root's tree put one buffer in front of the west
+spine, which is the padding of the table below. Run 02 (runs corners_draft_tree
+to trunk_spines_taps) found these rules.
 
 .. list-table::
    :header-rows: 1
@@ -503,27 +566,35 @@ SS is about 410 ps.
      - 330 ps
      - 75 ps
 
-``ring_clk`` enters on the west edge beside ``core_clk`` and drives only the
-ring flops in the west strip, through the tree builder. Both clocks are held to
-the same limits.
+The table is the estimate made before the layout. The routed layout of run
+m5_at_sram_faces measured an insertion of 270.3 ps and a skew of 62.5 ps at SS,
+SRAM clock pins included, with 206.9 and 48.0 ps at TT and 174.1 and 44.0 ps
+at FF.
+
+``ring_clk`` enters on the west edge beside ``core_clk`` and drives the ring
+flops through the tree builder. The placer put 126 of the 191 staging
+registers east of the SRAM pair in that layout, so the ``ring_clk`` tree
+crosses the pair as well. Both clocks are held to the same limits.
 
 Insertion is the propagated arrival at a sink's clock pin minus the arrival at
 the macro's clock pin, with extracted parasitics. The sinks are every flop and
 every SRAM clock pin of that clock. The insertion of a clock is its largest
-value over the sinks, and its skew is the largest minus the smallest. A project
-script measures both at SS, TT and FF from the routed database.
+value over the sinks, and its skew is the largest minus the smallest.
+``make check-clock-tree`` measures both at SS, TT and FF from the routed
+database.
 
 Test and scan
 -------------
 
 Every flop is a scan flop, swapped in after the floorplan and stitched by
 location after global placement. Chains 0 to 6 hold the ``core_clk`` flops
-(about 4,750, so about 680 each) and chain 7 the ``ring_clk`` flops (about 260),
-so no chain crosses a domain. No chain ends on the first stage of a
-synchronizer. Every clock gate takes ``scan_en`` on its test enable, so every
-clock runs during shift, and ``scan_en`` gets its own buffer tree. Shift runs at
-100 MHz, so the longest chain loads in about 6.8 us. A project script
-simulates a shift through every chain.
+and chain 7 the ``ring_clk`` flops, so no chain crosses a domain. In the layout
+of run m5_at_sram_faces chains 0 to 6 hold 5,297 flops (755 to 757 each) and
+chain 7 holds 254. No chain ends on the first stage of a synchronizer. Every
+clock gate takes ``scan_en`` on its test enable, so every clock runs during
+shift, and ``scan_en`` gets its own buffer tree. Shift runs at 100 MHz, so the
+longest chain loads in 7.6 us. ``make check-scan-shift`` simulates a shift
+through every chain of the routed netlist.
 
 Verification
 ------------
@@ -538,37 +609,53 @@ the rows of the Quilt-ZROP design review.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 45
+   :widths: 14 56 30
 
    * - Bench run
+     - Stimulus
      - Covers
-   * - Sustained hit traffic with overlapping quads, printing
+   * - ``workload``
+     - Sustained hit traffic with overlapping quads, printing
        ``FIGURE hit_quads_per_cycle`` and ``FIGURE hit_latency_cycles`` and
        giving the activity for power
      - Throughput and latency targets, R2
-   * - Result backpressure in every stage of a hazard chain at distances 1
-       to 3, with stalls of one and of many cycles
+   * - ``hazard``
+     - Result backpressure in every stage of a hazard chain at distances 1
+       to 4, with stalls of one and of many cycles
      - R1
-   * - ``res_ready`` and every L2 ready random in every cycle
+   * - ``ready``
+     - ``res_ready`` and every L2 ready random in every cycle
      - R2
-   * - A clear followed by overlapping quads at distances 1 to 4
-     - R3
-   * - A commit, a flush and a clear arriving during traffic
+   * - ``clear``
+     - A clear followed by overlapping quads at distances 1 to 4, then a
+       commit of new clear values and quads of cleared tiles
+     - R3, R11
+   * - ``boundary``
+     - A commit, a flush and a clear arriving during traffic
      - R4
-   * - A clear, a commit of new clear values, then quads of cleared tiles
-     - R11
-   * - Each reset alone and both together, at minimum length, from a random
+   * - ``miss``
+     - Misses, evictions, the LRU order and flushes with the L2 write
+       request or data held back
+     - R4
+   * - ``ring``
+     - The register map, refused writes, hop counts, broadcast writes and
+       commits
+     - Register ring
+   * - ``random``
+     - Random traffic with misses, evictions and both payloads, and the plane
+       corner cases (the worked example, ties, negative gradients and both
+       clamps)
+     - R15, everything against the model
+   * - ``reset_core``, ``reset_ring``, ``reset_both``
+     - Each reset alone and both together, at minimum length, from a random
        start state, in mid-commit, mid-packet, mid-broadcast, mid-fill and
        mid-eviction, in each cycle of a crossing, with an access in the first
        cycle after release
-     - R6, R12
-   * - A broadcast sent and its completion found by the count
-     - R13
-   * - Plane corner cases: the worked example, ties, negative gradients and
-       both clamps
-     - R15
-   * - Random traffic with misses, evictions and both payloads
-     - Everything against the model
+     - R6, R12, R13
+
+Every run waits for its broadcasts by the completion count (R13). The workload
+run measured one quad per cycle and a hit latency of four cycles in run
+m5_at_sram_faces.
 
 The bench and the model fill L2 alike. Word w (bits [32w+31:32w]) of beat n of
 a tile at address A that was never written is ``hash32(A * 256 + n * 8 + w)``::
@@ -583,10 +670,10 @@ A tile that was written reads back as written.
 Model checking
 ~~~~~~~~~~~~~~
 
-The forwarding pipeline and the cache protocol are model-checked in Murphi
-before their RTL, and ``make model`` runs the models outside CI. The page
-Quilt-ZROP model checking gives their sizes, run times, findings and the
-decisions that they settled.
+The forwarding pipeline and the cache protocol were model-checked in Murphi
+before their RTL was written, and ``make model`` runs the models outside CI.
+The Quilt-ZROP model checking gives their sizes, run times, findings and the
+decisions that they settled, and each counterexample is a directed bench case.
 
 The pipeline model steps the pipeline one edge at a time with the skid
 buffer, S2 to S4, the last-written register, the three-entry output buffer,
@@ -604,6 +691,61 @@ of either domain, flush and clear against an L2 with one request outstanding,
 the fast-clear value, the broadcast count and the L2 port reset rule. An
 unexpected message in any state is an error. It leaves out the datapath.
 
+Sign-off
+--------
+
+The sign-off command checks the macro with the configuration in ``signoff/``
+against the specification's limits. The macro is one flat level with no
+hardened block inside it, so flat timing across a hierarchy does not apply.
+Where the command does not measure a target, a project check stands in for it.
+``make own-checks`` runs these checks on the routed layout, and
+``make check-faults`` runs each of them on a bad input, on which it must fail.
+``make signoff`` runs the whole sign-off run, the project's checks and
+``make equivalence-final``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - Target
+     - What the check reads
+     - Make target
+   * - Clock insertion at most 350 ps and skew at most 80 ps at SS, TT and
+       FF
+     - Arrival at every flop and SRAM clock pin, with extracted parasitics
+     - ``check-clock-tree``
+   * - North and south pins identical in offset, layer and width
+     - Final DEF and the LEF
+     - ``check-abutment-pins``
+   * - Seam paths within 330 ps at SS, and seam hold with 40 ps of neighbour
+       difference at SS and FF
+     - Liberty models at SS and FF
+     - ``check-abutment-budget``
+   * - Liberty models within 10 ps of flat extracted timing on every port
+       path
+     - Each model and the routed macro at SS, TT and FF
+     - ``check-liberty-agreement``
+   * - SLVT at most 32% of the cells, utilization 56%
+     - Cells of the final DEF
+     - ``check-cell-mix``
+   * - Scan shift through every chain
+     - Simulation of the routed netlist
+     - ``check-scan-shift``
+   * - No control output unknown after reset
+     - Four-state simulation of the RTL and the routed netlist
+     - ``check-reset-x``
+   * - Routed netlist equal to the RTL
+     - Equivalence with ``scan_en`` held at 0
+     - ``equivalence-final``
+   * - Utilization, keep-outs, pin sides, SRAM orientation, scan chains and
+       routing layers of the placed design
+     - Placed DEF and the flow's settings, in CI
+     - ``check-floorplan``, ``check-cases``
+
+The seven checks of ``make own-checks`` passed on the layout of run
+m5_at_sram_faces and again on its clean rebuild (run release_rebuild), and
+``make equivalence-final`` proved the same layout's netlist equal to the RTL.
+
 Size
 ----
 
@@ -614,14 +756,14 @@ below the stated 50,000. Cell area is estimated at 6,400 um2 and the eight
 SRAMs take 2,250 um2. Because 16 lanes already stay below 50,000 cells, 8 lanes
 would move the count further from it and halve the throughput. ``LANES`` = 16
 is therefore the only value implemented. The trial synthesis confirmed the
-count with 31,856 cells, of which 5,551 are flops, and the signed-off layout
-holds 39,647 placed cells.
+count with 31,856 cells, of which 5,551 are flops (run trial_netlist), and the
+signed-off layout holds 39,647 placed cells (run m5_at_sram_faces).
 
 RTL freeze
 ----------
 
-The RTL is frozen from the first full pass on. From then on an RTL change needs
-a reason from a report, a review or a failing test, and the run record that
-follows it names that reason. The outline is fixed with it at 99.684 x
-144.000 um (14,354 um2 of die, aspect 1.44), the width that gives 56%
-utilization of the routed design at the height of 144 um.
+The RTL is frozen from the sign-off pass of run m5_at_sram_faces (commit
+588e38d) on. From then on an RTL change needs a reason from a report, a review
+or a failing test, and the run record that follows it names that reason. The
+outline is fixed with it at 99.684 x 144.000 um (14,354 um2 of die), the size
+derived under Floorplan.

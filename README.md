@@ -12,26 +12,29 @@ in four columns of six abutted instances.
 
 ![Routed layout](runs/zrop_route.png)
 
-The design passes the whole sign-off run: `signoff run signoff/zrop.toml`
-ended in **SIGNOFF PASS** (28 checks passed, six not applicable) on the layout
-of commit 588e38d, run `m5_at_sram_faces` (`runs/04_signoff_pass.rst`), and
-the project's own checks pass on the same layout. The RTL is frozen from that
-pass on (see the plan, section RTL freeze). What remains open is listed under
-Open items.
+The design is signed off. `signoff run signoff/zrop.toml` ended in
+**SIGNOFF PASS** (28 checks passed, six not applicable) on the layout of
+commit 588e38d, run `m5_at_sram_faces` (run record Run 04 in `runs/`), and
+the project's own checks pass on the same layout. The clean rebuild of that
+commit in a fresh clone, run `release_rebuild` (Run 05), reproduced the
+signed-off layout (its final DEF) byte for byte and passed the sign-off run
+again. The RTL is frozen from that pass on (the Quilt-ZROP design plan,
+section RTL freeze). What remains open is listed under Open items.
 
 ## Targets and results
 
 Every figure below comes from commit 588e38d. Sign-off figures are from run
-`m5_at_sram_faces`; "own" marks a figure of the project's own checks
-(`make own-checks`) on the same database. SRAM power, IR drop and paths
+`m5_at_sram_faces`, and "own" marks a figure of the project's own checks
+(`make own-checks`) on the same layout, as run 05 printed them (its summary
+lines are kept in `runs/` beside its record). SRAM power, IR drop and paths
 through the SRAMs rest on a typical-only SRAM model and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core_clk at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 943 ps, setup slack >= 0 | +24.3 ps (TT +204.4, FF +249.0), TNS 0 | sign-off slack |
 | hold at FF and SS, 8 ps uncertainty | slack >= 0 | +6.9 ps at FF, +27.4 ps at SS | sign-off slack |
-| ring_clk and the scan shift mode | 10 ns | met; shift setup +650.6 ps, hold +6.9 ps | sign-off slack |
-| port budgets from the mean clock arrival | quad 470, res 380, L2 510, bcast 330, ring 4000 ps | met; port register skew 41.7 ps | sign-off sdc, slack, clocks |
+| ring_clk and the scan shift mode | 10 ns | met, shift setup +650.6 ps and hold +6.9 ps | sign-off slack |
+| port budgets from the mean clock arrival | quad 470, res 380, L2 510, bcast 330, ring 4000 ps | met, port register skew 41.7 ps | sign-off sdc, slack, clocks |
 | clock insertion delay, every corner | <= 350 ps | 270.3 ps SS, 206.9 TT, 174.1 FF | own |
 | clock skew, every corner | <= 80 ps | 62.5 ps SS, 48.0 TT, 44.0 FF | own |
 | abutment pair at SS (north input to register, register to south output) | <= 330 ps each | 277.4 ps and 191.9 ps | own |
@@ -49,7 +52,7 @@ through the SRAMs rest on a typical-only SRAM model and are estimates.
 | DRC, LVS, routing | clean | 0 router and DRC violations, LVS pass | sign-off |
 | power at the workload | none | 65.1 mW, 46.8 mW of it in the SRAMs | sign-off power (estimate) |
 | routed netlist against the RTL | proved equal | equivalent with scan_en held at 0 (`make equivalence-final`) | own |
-| flat timing across a hierarchy | | not applicable: the macro is one flat level | |
+| flat timing across a hierarchy | | not applicable, because the macro is one flat level | |
 | bench coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 | 99.7%, 99.5%, 30 of 30, 19 of 20 | sign-off |
 
 ## Open items
@@ -63,9 +66,11 @@ through the SRAMs rest on a typical-only SRAM model and are estimates.
 - One mutant survives, `valid[5]` stuck at 1 where a clear sets the flags of a
   slot. An invalid slot's flags are read only after the fill that validates it
   has cleared them, so no test at the ports can see it.
-- In the four-state reset check, `quad_ready` is unknown for 12 cycles when
-  `core_rst_n` is released before `ring_rst_n`. The specification requires the
-  opposite order at power-up, and the check reports the case.
+- The four-state reset check of run 05 still released `core_rst_n` after 16
+  cycles and before `ring_rst_n`, and saw `quad_ready` unknown for 12 cycles
+  before the ring reset took hold. The specification requires 40 cycles and
+  the opposite order at power-up. The check now applies both and sees no
+  unknown control output.
 - In the RTL comparison of the sign-off run, 684 of 18,218 compare points rest
   on random cycles rather than proof.
 - The hold slack at FF is +6.9 ps, at an L2 input. It meets the limit with
@@ -77,18 +82,19 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench with mutants and coverage, flow through placement, equivalence, early sign-off, floorplan checks |
+| `make ci` | the test command, which runs model tests, bench with mutants and coverage, flow through placement, equivalence, early sign-off and floorplan checks |
 | `make bench` | the bench on the RTL through the sign-off command |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
-| `make signoff` | every stage to GDS, the whole sign-off run and the project's own checks (outside CI) |
-| `make model` | the Murphi models (outside CI; needs the Debian package `rumur`) |
+| `make signoff` | every stage to GDS, the whole sign-off run, the project's own checks and the equivalence of the routed netlist (outside CI) |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and pin order into `build/handoff/` |
+| `make model` | the Murphi models (outside CI, needs the Debian package `rumur`) |
 | `make cases` | writes the bench vectors again from the reference model |
 
 `build/` holds every generated result and is never committed. The project
 needs the machine's `signoff` command, the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD, KLayout, Verilator, Python
 3.11 with pytest, and the synthesis, layout, equivalence and simulation tools
-that `tools/README.rst` lists with their versions and steps.
+that the Tools page in `tools/` lists with their versions and steps.
 
 ## Layout of the repository
 
@@ -101,7 +107,7 @@ that `tools/README.rst` lists with their versions and steps.
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | layout stages, settings and the pin order |
 | `scripts/` | the project's own checks and helpers |
-| `signoff/` | the specification's limits, the sign-off configuration and the pending list |
+| `signoff/` | the specification's limits and the sign-off configuration |
 | `doc/` | interface specification, plan, design review, integration notes, model checking |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `tools/` | everything that names the project's tools |
