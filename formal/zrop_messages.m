@@ -116,7 +116,7 @@ var
   newest: array [Tile] of TileData;
   surface_clear_open: boolean;
 
--- Cache helpers
+-- Cache functions
 function effective(s: Slot; q: Quad): Value;
 begin
   if line[s].flag[q] then

@@ -106,7 +106,7 @@ that the Tools page in `tools/` lists with their versions and steps.
 | `formal/` | Murphi models of the message protocol and the pipeline |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | layout stages, settings and the pin order |
-| `scripts/` | the project's own checks and helpers |
+| `scripts/` | the project's own checks and small scripts of the flow |
 | `signoff/` | the specification's limits and the sign-off configuration |
 | `doc/` | interface specification, plan, design review, integration notes, model checking |
 | `runs/` | run table, run records, layout pictures and report excerpts |
