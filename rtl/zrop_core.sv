@@ -132,6 +132,8 @@ module zrop_core #(
   logic [6:0] fill_row;
   logic copy;
   logic [BANKS-1:0][63:0] test_row_data;
+  logic [BANKS-1:0] write_nonzero;
+  logic quad_writes;
 
   // Buffer incoming quads
   zrop_quad_buffer u_quad_buffer (
@@ -174,6 +176,7 @@ module zrop_core #(
     .write_flag(write_flag),
     .touch(front),
     .write_clear(write && write_flag),
+    .write_dirty(write && quad_writes),
     .fill_done(fill_done),
     .fill_slot(slot),
     .clean(clean),
@@ -331,9 +334,13 @@ module zrop_core #(
       .bank_write_data(write_data),
       .bank_write_mask(write_mask),
       .test_row(test_row_data[bank]),
-      .pass(write_pass[2*bank+1:2*bank])
+      .pass(write_pass[2*bank+1:2*bank]),
+      .write_nonzero(write_nonzero[bank])
     );
   end
+
+  // Detect a quad that writes any bit
+  assign quad_writes = |write_nonzero;
 
   // Queue the results
   zrop_output_buffer #(

@@ -16,6 +16,7 @@ module zrop_lookup (
   output logic write_flag,
   input  logic touch,
   input  logic write_clear,
+  input  logic write_dirty,
   input  logic fill_done,
   input  logic [2:0] fill_slot,
   input  logic clean,
@@ -161,8 +162,8 @@ module zrop_lookup (
       dirty[fill_slot] <= 1'b0;
     end else if (clean) begin
       dirty[clean_slot] <= 1'b0;
-    end else if (touch) begin
-      dirty[hit_slot] <= 1'b1;
+    end else if (write_dirty) begin
+      dirty[write_row[6:4]] <= 1'b1;
     end
   end
 

@@ -32,7 +32,8 @@ module zrop_slice (
   output logic [63:0] bank_write_data,
   output logic [63:0] bank_write_mask,
   output logic [63:0] test_row,
-  output logic [1:0] pass
+  output logic [1:0] pass,
+  output logic write_nonzero
 );
 
   logic [63:0] cleared_row;
@@ -142,5 +143,8 @@ module zrop_slice (
   assign bank_write_addr = fill_write ? fill_row : write_row_addr;
   assign bank_write_data = fill_write ? fill_data : write_row;
   assign bank_write_mask = (fill_write || write_whole) ? {64{1'b1}} : write_mask;
+
+  // Report a non-zero quad mask
+  assign write_nonzero = |write_mask;
 
 endmodule
