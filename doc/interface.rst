@@ -485,9 +485,11 @@ valid and dirty, reads the new tile, and processes the quad.
 * The victim is the lowest-numbered invalid slot, or else the least recently
   used slot. A slot becomes the most recently used when it is filled and when
   a quad hits it, in the order the quads were accepted.
-* Every quad that hits a slot marks it dirty, even if nothing changes. A clear
-  marks every valid slot dirty. A fill leaves the slot clean until its quad is
-  processed.
+* A quad marks its slot dirty when its write stage writes at least one bit
+  of the row (a depth write, or a stencil update with a non-zero write
+  mask). A quad that only tests leaves the slot as it was, so a tile that was
+  never written is dropped on eviction without a write-back. A clear marks
+  every valid slot dirty. A fill leaves the slot clean.
 * The slice has at most one L2 request outstanding. A write-back is complete
   once its request and its last beat have both been accepted, and only then is
   the read of the new tile requested.

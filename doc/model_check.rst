@@ -288,9 +288,10 @@ specification.
   never sees a stale acknowledge after its reset.
 * The chip clears the non-resident tiles with the clear value that it
   committed before the clear.
-* Every fill is followed by the hit of the retried quad, which marks the slot
-  dirty. Outside a flush every valid slot is therefore dirty, and the dirty
-  marking by a clear cannot be observed in the model.
+* Each quad either writes its row or only tests it, chosen freely, and only a
+  writing quad marks its slot dirty. Clean victims are therefore dropped
+  without a write-back, and the invariant that a clean cached copy equals L2
+  checks that no written tile is ever dropped.
 * The write stage reads the flag at its own edge. A flag that an earlier
   quad has cleared gives a masked write, which is correct because that quad
   wrote the whole row.

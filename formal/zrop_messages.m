@@ -8,6 +8,7 @@ const
   VALUES: 2;
   DRAIN_STEPS: 64;
   COMMITS: true;
+  TEST_ONLY_QUADS: false;
 
   -- rejected rules, each must fail
   WRITE_DONE_ON_LAST_BEAT: false;
@@ -38,6 +39,7 @@ type
     full: boolean;
     tile: Tile;
     quad: Quad;
+    writes: boolean;
     state: Value;
   end;
 
@@ -289,10 +291,15 @@ begin
     assert held.state = active_clear "quad sees render state of a later commit";
     old := effective(s, held.quad);
     assert old = newest[held.tile][held.quad] "quad reads stale data";
-    line[s].data[held.quad] := (old + 1) % VALUES;
+    -- a quad that writes no bit leaves the slot clean
+    if held.writes then
+      line[s].data[held.quad] := (old + 1) % VALUES;
+      line[s].dirty := true;
+      newest[held.tile][held.quad] := (old + 1) % VALUES;
+    else
+      line[s].data[held.quad] := old;
+    end;
     line[s].flag[held.quad] := false;
-    line[s].dirty := true;
-    newest[held.tile][held.quad] := (old + 1) % VALUES;
     touch(s);
     undefine held;
     held.full := false;
@@ -680,14 +687,15 @@ rule "ring reset ends" can_release_ring_reset() ==> release_ring_reset(); end;
 rule "core reset ends" can_release_core_reset() ==> release_core_reset(); end;
 
 -- Stimulus
-ruleset t: Tile; q: Quad do
+ruleset t: Tile; q: Quad; w: boolean do
   rule "upstream offers quad"
-    !quad_port.full & chip = CHIP_RUN
+    !quad_port.full & chip = CHIP_RUN & (w | TEST_ONLY_QUADS)
   ==>
   begin
     quad_port.full := true;
     quad_port.tile := t;
     quad_port.quad := q;
+    quad_port.writes := w;
   end;
 end;
 

@@ -300,22 +300,42 @@ def test_dirty_victim_evict_layout():
 
 def test_lru_victim_order():
     model = new_model()
+    configure(model, {DEPTH_CTRL: depth_ctrl(ALWAYS, test=True, write=True)})
     for tile in range(8):
-        model.quad(4 * tile, 0, 1, 0, 0, 0)
+        model.quad(4 * tile, 0, 1, 0, 0xFFFF, 0)
 
     # Touch tiles 2 and 0 again
-    model.quad(8, 0, 1, 0, 0, 0)
-    model.quad(0, 0, 1, 0, 0, 0)
+    model.quad(8, 0, 1, 0, 0xFFFF, 0)
+    model.quad(0, 0, 1, 0, 0xFFFF, 0)
 
     # Miss eight times
     del model.l2_log[:]
     for tile in range(8, 16):
-        model.quad(4 * tile, 0, 1, 0, 0, 0)
+        model.quad(4 * tile, 0, 1, 0, 0xFFFF, 0)
     written = [entry[1] for entry in model.l2_log if entry[0] == 'write']
     read = [entry[1] for entry in model.l2_log if entry[0] == 'read']
     assert written == [1, 3, 4, 5, 6, 7, 2, 0]
     assert read == list(range(8, 16))
     assert [entry[0] for entry in model.l2_log] == ['write', 'read'] * 8
+
+
+def test_tested_tile_stays_clean():
+    model = new_model()
+    configure(model, {DEPTH_CTRL: depth_ctrl(LESS, test=True)})
+    for tile in range(8):
+        model.quad(4 * tile, 0, 1, 0, 0xFFFF, 0)
+
+    # Evict tiles that were tested but never written
+    del model.l2_log[:]
+    model.quad(4 * 8, 0, 1, 0, 0xFFFF, 0)
+    assert [entry[0] for entry in model.l2_log] == ['read']
+
+    # Write one tile, then evict it
+    configure(model, {DEPTH_CTRL: depth_ctrl(ALWAYS, test=True, write=True)})
+    model.quad(4 * 8, 0, 1, 0, 0x0001, 0)
+    for tile in range(9, 17):
+        model.quad(4 * tile, 0, 1, 0, 0, 0)
+    assert [entry[1] for entry in model.l2_log if entry[0] == 'write'] == [8]
 
 
 def test_invalid_slot_first():

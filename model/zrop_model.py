@@ -427,10 +427,16 @@ class ZropModel:
 
         # Test samples
         mask = 0
+        written = False
         for index in range(SAMPLES):
-            row[index], _, passed = evaluate_lane(
+            row[index], bits, passed = evaluate_lane(
                 self.state, face, cover >> index & 1, depths[index], row[index])
             mask |= passed << index
+            written = written or bits != 0
+
+        # Mark the slot dirty only when a sample bit is written
+        if written:
+            slot.dirty = True
         return mask
 
     def stored_quad(self, x, y):
@@ -459,7 +465,6 @@ class ZropModel:
             self._invalidate(victim)
             self._fill(index, address)
         self._touch(index)
-        self.slots[index].dirty = True
         return self.slots[index]
 
     def _victim(self):

@@ -43,6 +43,8 @@ pipeline_r1 zrop_pipeline R1_LOAD_DURING_STALL=true fail
 pipeline_r3 zrop_pipeline R3_CLEAR_AFTER_MERGE=true fail
 messages zrop_messages - pass
 messages_two_slots zrop_messages SLOTS=2,COMMITS=false pass
+messages_test_only zrop_messages TEST_ONLY_QUADS=true,COMMITS=false pass
+messages_test_only_two_slots zrop_messages TEST_ONLY_QUADS=true,SLOTS=2,COMMITS=false pass
 messages_write_done zrop_messages WRITE_DONE_ON_LAST_BEAT=true fail
 messages_clear_value zrop_messages CLEAR_VALUE_FROM_ACTIVE=true fail
 messages_count_only zrop_messages CHIP_WAITS_FOR_COUNT_ONLY=true fail
