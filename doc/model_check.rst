@@ -38,7 +38,7 @@ time-out or a crash fails the target in both cases.
      - pipeline model as committed
      - pass
      - 1,422,357
-     - 41 s
+     - 43 s
    * - pipeline_r1
      - ``R1_LOAD_DURING_STALL``
      - fail
@@ -50,15 +50,25 @@ time-out or a crash fails the target in both cases.
      - first error
      - under 5 s
    * - messages
-     - message model as committed, one slot
+     - message model as committed, one slot, every quad writes
      - pass
      - 9,172,824
-     - 82 s
+     - 90 s
    * - messages_two_slots
      - ``SLOTS=2``, ``COMMITS=false``
      - pass
      - 1,225,582
      - 10 s
+   * - messages_test_only
+     - ``TEST_ONLY_QUADS``, ``COMMITS=false``
+     - pass
+     - 250,446
+     - 2 s
+   * - messages_test_only_two_slots
+     - ``TEST_ONLY_QUADS``, ``SLOTS=2``, ``COMMITS=false``
+     - pass
+     - 3,113,458
+     - 26 s
    * - messages_write_done
      - ``WRITE_DONE_ON_LAST_BEAT``
      - fail
@@ -90,7 +100,9 @@ time-out or a crash fails the target in both cases.
      - first error
      - under 5 s
 
-The whole target takes about 3 minutes, most of it in compiling the checkers
+Quads that only test, and so leave their slot clean, run with commits left
+out, because with both the one-slot model ran past five minutes. The whole
+target takes about 4 minutes, most of it in compiling the checkers
 and in the passing runs. A failing run stops at its first counterexample,
 and the number of states it explores first varies between runs because the
 checker is multithreaded. The figures are from the last ``make model`` run,
