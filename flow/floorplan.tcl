@@ -34,9 +34,14 @@ if {$stack_height > $core_height} {
   error "SRAM stack of $stack_height um is over the core height of $core_height um"
 }
 
-# Set the width by the routed utilization
-set core_width [expr {ceil($cell_area * $route_growth / $utilization / $core_height / (2 * $site_width)) * 2 * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
+# Size the width by the routed utilization, for comparison
+set sized_width [expr {ceil($cell_area * $route_growth / $utilization / $core_height / (2 * $site_width)) * 2 * $site_width}]
+puts [format "Floorplan: width for 56%% routed utilization %.3f um, frozen core width %.3f um" \
+  $sized_width [expr {$frozen_die_width - 2 * $core_margin}]]
+
+# Keep the outline of RTL freeze
+set die_width $frozen_die_width
+set core_width [expr {$die_width - 2 * $core_margin}]
 set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
 if {$aspect > $max_aspect} {
   error "die of $die_width x $die_height um is over the aspect limit"

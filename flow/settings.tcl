@@ -10,10 +10,12 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDF* ICG* DHL* DLL* *DFF*_
   XOR2x*_ASAP7_75t_R XNOR2x*_ASAP7_75t_R}
 
 # Floorplan
-# The die is six of the chip's 24 um M8 strap pitches high. Its width is set for 56% routed
-# utilization, which the last routed run reached at route_growth times the synthesized area.
+# The die is six of the chip's 24 um M8 strap pitches high. Its width was set for 56% routed
+# utilization, which the routed runs reached at route_growth times the synthesized area, and
+# is fixed since RTL freeze at the value that rule gave for the frozen RTL.
 set utilization 0.56
 set route_growth 1.17
+set frozen_die_width 100.224
 set max_aspect 2.0
 set die_height 144.0
 set site asap7sc7p5t

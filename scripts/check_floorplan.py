@@ -224,6 +224,8 @@ def main():
     # route_growth times the synthesized area.
     check("die height", abs(height - float(settings["die_height"])) < 1e-6,
           f"{height:.3f} um, six of the chip's 24 um M8 pitches: {settings['die_height']} um")
+    check("die width", abs(width - float(settings["frozen_die_width"])) < 1e-6,
+          f"{width:.3f} um, fixed at RTL freeze: {settings['frozen_die_width']} um")
     target = float(settings["utilization"]) / float(settings["route_growth"])
     floorplan = read_def(args.floorplan)
     area = 0.0
