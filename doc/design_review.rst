@@ -90,8 +90,8 @@ model's tests, and the project's own checks by their make targets.
      - high
      - The grid is sized for the Liberty figure, with M7 supply pins over both
        SRAM columns. The drop is estimated for both figures.
-     - Sign-off IR-drop check, 0.90% at the Liberty power in run
-       m5_at_sram_faces. The estimate at 2 mW in the Quilt-ZROP design plan,
+     - Sign-off IR-drop check, 0.96% at the Liberty power in run
+       write_dirty. The estimate at 2 mW in the Quilt-ZROP design plan,
        section Power grid.
    * - R8
      - With RVT clock cells the insertion at SS was about 410 ps against
@@ -100,7 +100,7 @@ model's tests, and the project's own checks by their make targets.
      - LVT clock buffers and gates, trunk taps on the west and east faces of
        the SRAM pair, and a budget for each level.
      - Project check ``make check-clock-tree`` at every corner. Insertion
-       270.3 ps and skew 62.5 ps at SS in run m5_at_sram_faces.
+       255.0 ps and skew 58.0 ps at SS in run write_dirty.
    * - R9
      - The stage budget left out skew, the clock-path derate and clock-gate
        enable timing, and assumed SLVT flops. A cross-die stage has about
@@ -158,7 +158,7 @@ model's tests, and the project's own checks by their make targets.
        the seam paths.
      - Project check ``make check-abutment-budget``, which sums the minimum
        delays of the seam paths at the slow and fast corners. The worst seam
-       hold slack was 165.8 ps at FF in run m5_at_sram_faces.
+       hold slack was 156.6 ps at FF in run write_dirty.
    * - R15
      - The reference point of the plane and the sample offsets were undefined,
        so the RTL and the model could disagree.

@@ -12,7 +12,7 @@ design plan.
 Placement
 ---------
 
-The macro is 99.684 um wide and 144.000 um high, as the LEF gives it. Place
+The macro is 100.224 um wide and 144.000 um high, as the LEF gives it. Place
 every instance in the same orientation (R0) and abut each column with no gap,
 instance 0 at the north end. The south pins of instance k then meet the north
 pins of instance k+1, because both edges carry the same pins at identical
@@ -44,18 +44,18 @@ Clocks
 Balance ``core_clk`` and ``ring_clk`` to the west clock pins of every instance.
 Inside the macro the insertion is at most 350 ps and the skew at most 80 ps at
 every corner, and the Liberty models carry the insertion. The routed macro of
-run m5_at_sram_faces measured 270.3 ps and 62.5 ps for ``core_clk`` at SS.
+run write_dirty measured 255.0 ps and 58.0 ps for ``core_clk`` at SS.
 Between abutted neighbours the arrival at the clock pins may differ by at most
 40 ps, for each clock. The macro's constraints give the north inputs a minimum
 input delay of -40 ps, so its hold repair already covers that difference at
-every seam. In the same run the worst seam hold slack was 165.8 ps at FF,
+every seam. In the same run the worst seam hold slack was 156.6 ps at FF,
 against the 48 ps that the difference and the hold uncertainty take.
 
 The seam paths need nothing else from the chip. Each instance keeps its north
 input to register path and its register to south output path within the
 broadcast and ring budgets at the slow corner, so a path from one instance to
 the next fits with the 40 ps difference. For the broadcast these paths took
-277.4 ps and 191.9 ps of the 330 ps budget in run m5_at_sram_faces. The chip's
+328.1 ps and 191.9 ps of the 330 ps budget in run write_dirty. The chip's
 own paths to the west and east pins must fit the port budgets of the Quilt-ZROP
 interface, section Ports, which count from the mean clock arrival at the
 macro's registers.
@@ -74,8 +74,8 @@ are the feed points for which the macro's drop is judged.
 The static drop limit is 2% per rail, shared between the levels because their
 drops add. The macro takes 1% from the feed points to its cells, and the chip
 must keep its own drop from the bumps to the feed points within the other 1%
-(7 mV at 0.7 V). The macro's own drop was 0.90% (6.3 mV) in run
-m5_at_sram_faces.
+(7 mV at 0.7 V). The macro's own drop was 0.96% (6.7 mV) in run
+write_dirty.
 Each instance draws about 87 mA per net at full rate with the SRAM Liberty
 figure, or about 44 mA with 2 mW per SRAM, by the estimate in the Quilt-ZROP
 design plan, section Power grid. Sign-off computed 65.1 mW on the bench's
@@ -224,7 +224,7 @@ Hand-off views
      - Outline, pins, M7 supply pins and obstructions
    * - Liberty SS, TT, FF
      - Timing models, each within 10 ps of flat extracted timing on every
-       port path (1.1 ps worst of 1,742 paths in run m5_at_sram_faces)
+       port path (1.1 ps worst of 1,742 paths in run write_dirty)
    * - Netlist
      - Routed netlist with scan chains
    * - SPEF

@@ -278,10 +278,11 @@ difference between neighbours the seam path then needs 330 + 330 + 40 = 700 ps
 of the 915 ps left after uncertainty. Hold is met at SS and FF with 8 ps of hold
 uncertainty.
 
-The routed layout of run m5_at_sram_faces met setup at SS with 24.3 ps of
-slack, and hold at FF with 6.9 ps at an L2 input. Its abutment pair took
-277.4 ps from the north input to the register and 191.9 ps from the register
-to the south output at SS.
+The routed layout of run write_dirty met setup at SS with 31.7 ps of
+slack, and hold at FF with 11.6 ps. Its abutment pair took 328.1 ps from the
+north input to the register and 191.9 ps from the register to the south output
+at SS. The north input path is long because its hold repair against the -40 ps
+minimum input delay adds delay cells, which are slower at SS.
 
 Floorplan
 ---------
@@ -331,11 +332,13 @@ estimate at 56% utilization, counting cells, taps and macros over the core.
 ratio of 1.33, within the 2:1 limit.
 
 The built width follows from the synthesized area instead of the estimate. The
-floorplan multiplies the 6,613 um2 of the synthesized netlist, SRAMs included,
-by 1.17, the growth to the routed area over five routed runs, and divides it by
-56% and by the core height. The core is then 97.524 x 141.750 um (525 rows of
-0.27 um) inside a margin of 1.08 um, and the die is 99.684 x 144.000 um with an
-aspect ratio of 1.44 (run m5_at_sram_faces, 55.94% utilization after routing).
+rule multiplies the synthesized area, SRAMs included, by 1.17, the growth to
+the routed area over five routed runs, and divides it by 56% and by the core
+height. For the frozen RTL (6,646 um2) the core is 98.064 x 141.750 um (525
+rows of 0.27 um) inside a margin of 1.08 um, and the die is 100.224 x 144.000
+um with an aspect ratio of 1.44 (run write_dirty, 55.97% utilization after
+routing). That width is now a fixed setting, and the floorplan only prints
+what the rule would give.
 
 In the built layout the SRAM pair stands at x 41.47 to 58.23 um, centred on
 the die, and the stack at y 1.2 to 142.8 um, bank 0 and bank 4 at the north
@@ -506,8 +509,8 @@ via stacks from M7 to M5 about 4 ohm).
 Both sets of figures are estimates from a typical-only SRAM model. The same figures
 apply to VSS. Sign-off measures the drop with the feed points above.
 
-Sign-off measured a worst drop of 0.90% (6.3 mV) at the SRAM Liberty power in
-run m5_at_sram_faces, against the macro's 1% share and the estimate of 0.67%.
+Sign-off measured a worst drop of 0.96% (6.7 mV) at the SRAM Liberty power in
+run write_dirty, against the macro's 1% share and the estimate of 0.67%.
 It rests on the same typical-only SRAM model and is an estimate too. The layout
 before it (run hold_cells_width) reached 1.13%, because the M5 pattern was then
 counted from the core's edge and left the row ends at the west face of the
@@ -567,8 +570,8 @@ to trunk_spines_taps) found these rules.
      - 75 ps
 
 The table is the estimate made before the layout. The routed layout of run
-m5_at_sram_faces measured an insertion of 270.3 ps and a skew of 62.5 ps at SS,
-SRAM clock pins included, with 206.9 and 48.0 ps at TT and 174.1 and 44.0 ps
+write_dirty measured an insertion of 255.0 ps and a skew of 58.0 ps at SS,
+SRAM clock pins included, with 194.9 and 45.7 ps at TT and 165.0 and 42.5 ps
 at FF.
 
 ``ring_clk`` enters on the west edge beside ``core_clk`` and drives the ring
@@ -589,7 +592,7 @@ Test and scan
 Every flop is a scan flop, swapped in after the floorplan and stitched by
 location after global placement. Chains 0 to 6 hold the ``core_clk`` flops
 and chain 7 the ``ring_clk`` flops, so no chain crosses a domain. In the layout
-of run m5_at_sram_faces chains 0 to 6 hold 5,297 flops (755 to 757 each) and
+of run write_dirty chains 0 to 6 hold 5,297 flops (755 to 757 each) and
 chain 7 holds 254. No chain ends on the first stage of a synchronizer. Every
 clock gate takes ``scan_en`` on its test enable, so every clock runs during
 shift, and ``scan_en`` gets its own buffer tree. Shift runs at 100 MHz, so the
@@ -655,7 +658,7 @@ the rows of the Quilt-ZROP design review.
 
 Every run waits for its broadcasts by the completion count (R13). The workload
 run measured one quad per cycle and a hit latency of four cycles in run
-m5_at_sram_faces.
+write_dirty.
 
 The bench and the model fill L2 alike. Word w (bits [32w+31:32w]) of beat n of
 a tile at address A that was never written is ``hash32(A * 256 + n * 8 + w)``::
@@ -743,8 +746,8 @@ Where the command does not measure a target, a project check stands in for it.
      - ``check-floorplan``, ``check-cases``
 
 The seven checks of ``make own-checks`` passed on the layout of run
-m5_at_sram_faces and again on its clean rebuild (run release_rebuild), and
-``make equivalence-final`` proved the same layout's netlist equal to the RTL.
+write_dirty, and ``make equivalence-final`` proved the same layout's netlist
+equal to the RTL.
 
 Size
 ----
@@ -757,13 +760,15 @@ SRAMs take 2,250 um2. Because 16 lanes already stay below 50,000 cells, 8 lanes
 would move the count further from it and halve the throughput. ``LANES`` = 16
 is therefore the only value implemented. The trial synthesis confirmed the
 count with 31,856 cells, of which 5,551 are flops (run trial_netlist), and the
-signed-off layout holds 39,647 placed cells (run m5_at_sram_faces).
+signed-off layout holds 40,151 placed cells (run write_dirty).
 
 RTL freeze
 ----------
 
 The RTL is frozen from the sign-off pass of run m5_at_sram_faces (commit
 588e38d) on. From then on an RTL change needs a reason from a report, a review
-or a failing test, and the run record that follows it names that reason. The
-outline is fixed with it at 99.684 x 144.000 um (14,354 um2 of die), the size
-derived under Floorplan.
+or a failing test, and the run record that follows it names that reason. One
+such change followed, for a reason from review of the cache rules: a slot is
+marked dirty only when a quad writes it (run write_dirty). The outline is fixed
+at 100.224 x 144.000 um (14,432 um2 of die), the size derived under Floorplan
+for the RTL as frozen after that change.

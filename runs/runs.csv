@@ -9,3 +9,4 @@ second_signoff,2026-12-23,03_first_signoff.rst,signoff,101.304x144.000,39.1,0,9.
 hold_cells_width,2026-12-23,04_signoff_pass.rst,signoff,99.684x144.000,21.6,0,4.7,0,0,7729,55.9,"delay cells for hold; sign-off FAIL on goal ir_drop_pct 1.13%"
 m5_at_sram_faces,2026-12-23,04_signoff_pass.rst,signoff,99.684x144.000,24.3,0,6.9,0 (1373 edges over adjusted capacity),0,7733,55.9,"SIGNOFF PASS; drop 0.90%, SS skew 62.5 ps, insertion 270.3 ps"
 release_rebuild,2026-12-23,05_release_run.rst,signoff,99.684x144.000,24.3,0,6.9,0,0,7733,55.9,"clean clone of 588e38d; identical final DEF; SIGNOFF PASS, record passes"
+write_dirty,2026-12-23,06_write_dirty.rst,signoff,100.224x144.000,31.7,0,11.6,0,0,7780,56.0,"dirty on write, outline frozen; SIGNOFF PASS after --record"

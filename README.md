@@ -14,43 +14,44 @@ in four columns of six abutted instances.
 
 The design is signed off. `signoff run signoff/zrop.toml` ended in
 **SIGNOFF PASS** (28 checks passed, six not applicable) on the layout of
-commit 588e38d, run `m5_at_sram_faces` (run record Run 04 in `runs/`), and
-the project's own checks pass on the same layout. The clean rebuild of that
-commit in a fresh clone, run `release_rebuild` (Run 05), reproduced the
-signed-off layout (its final DEF) byte for byte and passed the sign-off run
-again. The RTL is frozen from that pass on (the Quilt-ZROP design plan,
-section RTL freeze). What remains open is listed under Open items.
+commit b113b0c, run `write_dirty` (run record Run 06 in `runs/`), and the
+project's own checks pass on the same layout. That run follows one RTL change
+after the freeze (a slot is marked dirty only when a quad writes it) and the
+fixing of the outline. The earlier signed-off layout of commit 588e38d (Run
+04) was rebuilt byte for byte from a fresh clone (Run 05). The RTL is frozen
+(the Quilt-ZROP design plan, section RTL freeze). What remains open is listed
+under Open items.
 
 ## Targets and results
 
-Every figure below comes from commit 588e38d. Sign-off figures are from run
-`m5_at_sram_faces`, and "own" marks a figure of the project's own checks
-(`make own-checks`) on the same layout, as run 05 printed them (its summary
-lines are kept in `runs/` beside its record). SRAM power, IR drop and paths
-through the SRAMs rest on a typical-only SRAM model and are estimates.
+Every figure below comes from commit b113b0c. Sign-off figures are from run
+`write_dirty`, and "own" marks a figure of the project's own checks
+(`make own-checks`) on the same layout (both sets of summary lines are kept
+in `runs/` beside the record). SRAM power, IR drop and paths through the
+SRAMs rest on a typical-only SRAM model and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 943 ps, setup slack >= 0 | +24.3 ps (TT +204.4, FF +249.0), TNS 0 | sign-off slack |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | +6.9 ps at FF, +27.4 ps at SS | sign-off slack |
-| ring_clk and the scan shift mode | 10 ns | met, shift setup +650.6 ps and hold +6.9 ps | sign-off slack |
-| port budgets from the mean clock arrival | quad 470, res 380, L2 510, bcast 330, ring 4000 ps | met, port register skew 41.7 ps | sign-off sdc, slack, clocks |
-| clock insertion delay, every corner | <= 350 ps | 270.3 ps SS, 206.9 TT, 174.1 FF | own |
-| clock skew, every corner | <= 80 ps | 62.5 ps SS, 48.0 TT, 44.0 FF | own |
-| abutment pair at SS (north input to register, register to south output) | <= 330 ps each | 277.4 ps and 191.9 ps | own |
-| seam hold with 40 ps neighbour skew, SS and FF | > 48 ps | 165.8 ps (FF, bcast) | own |
+| core_clk at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 943 ps, setup slack >= 0 | +31.7 ps (TT +167.0, FF +218.7), TNS 0 | sign-off slack |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | +11.6 ps at FF, +31.9 ps at SS | sign-off slack |
+| ring_clk and the scan shift mode | 10 ns | met, shift setup +650.3 ps and hold +11.6 ps | sign-off slack |
+| port budgets from the mean clock arrival | quad 470, res 380, L2 510, bcast 330, ring 4000 ps | met, port register skew 38.3 ps | sign-off sdc, slack, clocks |
+| clock insertion delay, every corner | <= 350 ps | 255.0 ps SS, 194.9 TT, 165.0 FF | own |
+| clock skew, every corner | <= 80 ps | 58.0 ps SS, 45.7 TT, 42.5 FF | own |
+| abutment pair at SS (north input to register, register to south output) | <= 330 ps each | 328.1 ps and 191.9 ps | own |
+| seam hold with 40 ps neighbour skew, SS and FF | > 48 ps | 156.6 ps (FF, ring) | own |
 | Liberty models against flat extracted timing | within 10 ps on every port path | 1.1 ps worst of 1,742 paths per corner | own |
 | north and south pins | identical offsets, layers, widths | 48 pairs match | own |
-| SLVT share | <= 32% of cells | 4.5% | own |
-| utilization | 56% | 55.94% | sign-off placement |
-| outline | rectangle, aspect <= 2:1 | 99.684 x 144.000 um, 14,354 um2, aspect 1.44 | sign-off placement |
+| SLVT share | <= 32% of cells | 7.2% | own |
+| utilization | 56% | 55.97% | sign-off placement |
+| outline | rectangle, aspect <= 2:1 | 100.224 x 144.000 um, 14,432 um2, aspect 1.44 | sign-off placement |
 | signal layers | M1 to M7, nothing on M8 or M9 | M2 to M7 | sign-off routing |
-| static IR drop per rail | <= 2% (macro share 1%) | 0.90% (6.3 mV) at the SRAM Liberty power | sign-off ir (estimate) |
+| static IR drop per rail | <= 2% (macro share 1%) | 0.96% (6.7 mV) at the SRAM Liberty power | sign-off ir (estimate) |
 | tile-hit throughput | 1 quad per cycle | 1.000 | bench workload |
 | tile-hit latency | <= 8 cycles | 4 | bench workload |
-| placed cells | about 50,000 (estimate) | 39,647 cells and 8 SRAMs, 16 lanes | sign-off placement |
+| placed cells | about 50,000 (estimate) | 40,151 cells and 8 SRAMs, 16 lanes | sign-off placement |
 | DRC, LVS, routing | clean | 0 router and DRC violations, LVS pass | sign-off |
-| power at the workload | none | 65.1 mW, 46.8 mW of it in the SRAMs | sign-off power (estimate) |
+| power at the workload | none | 65.7 mW, 46.8 mW of it in the SRAMs | sign-off power (estimate) |
 | routed netlist against the RTL | proved equal | equivalent with scan_en held at 0 (`make equivalence-final`) | own |
 | flat timing across a hierarchy | | not applicable, because the macro is one flat level | |
 | bench coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 | 99.7%, 99.5%, 30 of 30, 19 of 20 | sign-off |
@@ -73,8 +74,9 @@ through the SRAMs rest on a typical-only SRAM model and are estimates.
   unknown control output.
 - In the RTL comparison of the sign-off run, 684 of 18,218 compare points rest
   on random cycles rather than proof.
-- The hold slack at FF is +6.9 ps, at an L2 input. It meets the limit with
-  little margin.
+- The north-input-to-register path of the broadcast pins uses 328.1 of its
+  330 ps at SS. Hold repair against the -40 ps minimum input delay adds delay
+  there, which is slower at SS. It meets the budget with little margin.
 
 ## Using the repository
 
