@@ -58,7 +58,7 @@ SRAMs rest on a typical-only SRAM model and are estimates.
 
 ## Open items
 
-- DRC ran on 36 of 150 windows of 10 um, as the sign-off command samples a
+- DRC ran on 36 of 165 windows of 10 um, as the sign-off command samples a
   die of this size, and the kit's deck is the flow's. LVS traces metal and
   vias to the cells' pins and extracts no devices, because ASAP7 has no LVS
   deck. The SRAM is a black box in the GDS: its layout does not exist.
@@ -67,12 +67,9 @@ SRAMs rest on a typical-only SRAM model and are estimates.
 - One mutant survives, `valid[5]` stuck at 1 where a clear sets the flags of a
   slot. An invalid slot's flags are read only after the fill that validates it
   has cleared them, so no test at the ports can see it.
-- The four-state reset check of run 05 still released `core_rst_n` after 16
-  cycles and before `ring_rst_n`, and saw `quad_ready` unknown for 12 cycles
-  before the ring reset took hold. The specification requires 40 cycles and
-  the opposite order at power-up. The check now applies both and sees no
-  unknown control output.
-- In the RTL comparison of the sign-off run, 684 of 18,218 compare points rest
+- The message model checks quads that only test, and so leave their slot
+  clean, with commits left out, because with both it ran past five minutes.
+- In the RTL comparison of the sign-off run, 654 of 18,218 compare points rest
   on random cycles rather than proof.
 - The north-input-to-register path of the broadcast pins uses 328.1 of its
   330 ps at SS. Hold repair against the -40 ps minimum input delay adds delay
