@@ -81,3 +81,15 @@ against the -40 ps minimum input delay adds delay at the fast corner, and the
 same cells are slower at SS. The path passes its budget, with little margin.
 The final routed netlist is proved equal to the RTL, and all seven own
 checks pass on this layout.
+
+Clean rebuild
+-------------
+
+With the recorded figures committed, a fresh clone of commit e331343 ran
+``make signoff`` from an empty ``build/``. It rebuilt the same layout and
+passed every check, the record included, then the own checks and the
+equivalence proof of the final netlist::
+
+   SIGNOFF PASS zrop: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   own-checks: 7 passed, 0 failed
+   Verdict: EQUIVALENT (exit 0)

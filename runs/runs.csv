@@ -10,3 +10,4 @@ hold_cells_width,2026-12-23,04_signoff_pass.rst,signoff,99.684x144.000,21.6,0,4.
 m5_at_sram_faces,2026-12-23,04_signoff_pass.rst,signoff,99.684x144.000,24.3,0,6.9,0 (1373 edges over adjusted capacity),0,7733,55.9,"SIGNOFF PASS; drop 0.90%, SS skew 62.5 ps, insertion 270.3 ps"
 release_rebuild,2026-12-23,05_release_run.rst,signoff,99.684x144.000,24.3,0,6.9,0,0,7733,55.9,"clean clone of 588e38d; identical final DEF; SIGNOFF PASS, record passes"
 write_dirty,2026-12-23,06_write_dirty.rst,signoff,100.224x144.000,31.7,0,11.6,0,0,7780,56.0,"dirty on write, outline frozen; SIGNOFF PASS after --record"
+write_dirty_rebuild,2026-12-23,06_write_dirty.rst,signoff,100.224x144.000,31.7,0,11.6,0,0,7780,56.0,"clean clone of e331343; SIGNOFF PASS with record, own checks and equivalence pass"

@@ -17,8 +17,10 @@ The design is signed off. `signoff run signoff/zrop.toml` ended in
 commit b113b0c, run `write_dirty` (run record Run 06 in `runs/`), and the
 project's own checks pass on the same layout. That run follows one RTL change
 after the freeze (a slot is marked dirty only when a quad writes it) and the
-fixing of the outline. The earlier signed-off layout of commit 588e38d (Run
-04) was rebuilt byte for byte from a fresh clone (Run 05). The RTL is frozen
+fixing of the outline. A fresh clone of commit e331343, which adds the
+recorded figures, rebuilt the layout with `make signoff` and passed every
+check, the record included. The earlier signed-off layout of commit 588e38d
+(Run 04) was likewise rebuilt byte for byte (Run 05). The RTL is frozen
 (the Quilt-ZROP design plan, section RTL freeze). What remains open is listed
 under Open items.
 
