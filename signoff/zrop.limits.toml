@@ -98,3 +98,9 @@ min = 1.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 8
+
+# Outline fixed at RTL freeze: 100.224 x 144.000 um, aspect 1.44, for 56% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 14432.0
+max = 14433.0
