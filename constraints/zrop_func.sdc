@@ -52,23 +52,25 @@ set_output_delay {*}$core -max 510 $l2_out
 set_output_delay {*}$core -min 0 $l2_out
 
 # Broadcast, north in and south out
-# The north inputs come straight from the neighbour's south flops by abutment, with up to 40 ps
-# of clock arrival difference between the two instances. A minimum of -40 ps makes hold repair
-# build that margin into this macro's own input paths.
+# The north inputs meet the neighbour's south outputs by abutment, and the two instances' clocks
+# may differ by up to 40 ps. Hold across the seam is made on the south leg, which has the setup
+# room: each south output must stay 40 ps past the mean clock arrival, and each north input gets
+# no margin beyond its own flop's hold.
 set bcast_in [get_ports {bcast_in_valid bcast_in_op[*]}]
 set_input_delay {*}$core -max 330 $bcast_in
-set_input_delay {*}$core -min -40 $bcast_in
+set_input_delay {*}$core -min 0 $bcast_in
 set bcast_out [get_ports {bcast_out_valid bcast_out_op[*]}]
 set_output_delay {*}$core -max 330 $bcast_out
-set_output_delay {*}$core -min 0 $bcast_out
+set_output_delay {*}$core -min -40 $bcast_out
 
 # Register ring, north in and south out
+# The seam is split as on the broadcast pins.
 set ring_in [get_ports {ring_in_valid ring_in_write ring_in_bcast ring_in_hop[*] ring_in_addr[*] ring_in_data[*]}]
 set_input_delay {*}$ring -max 4000 $ring_in
-set_input_delay {*}$ring -min -40 $ring_in
+set_input_delay {*}$ring -min 0 $ring_in
 set ring_out [get_ports {ring_out_valid ring_out_write ring_out_bcast ring_out_hop[*] ring_out_addr[*] ring_out_data[*]}]
 set_output_delay {*}$ring -max 4000 $ring_out
-set_output_delay {*}$ring -min 0 $ring_out
+set_output_delay {*}$ring -min -40 $ring_out
 
 # Scan ports, west
 # Chains 0 to 6 run on core_clk and chain 7 on ring_clk. They sit beside the quad port and get

@@ -54,6 +54,8 @@ set core_out [get_ports {quad_ready res_valid res_mask[*] res_x[*] res_y[*]
   bcast_out_valid bcast_out_op[*]}]
 set_output_delay {*}$core -max 4000 $core_out
 set_output_delay {*}$core -min 0 $core_out
+# Hold across the seam is made on the south outputs, as in the functional mode
+set_output_delay {*}$core -min -40 [get_ports {bcast_out_valid bcast_out_op[*]}]
 
 # Register ring on ring_clk
 set ring_in [get_ports {ring_in_valid ring_in_write ring_in_bcast ring_in_hop[*] ring_in_addr[*] ring_in_data[*]}]
@@ -61,7 +63,7 @@ set_input_delay {*}$ring -max 4000 $ring_in
 set_input_delay {*}$ring -min 0 $ring_in
 set ring_out [get_ports {ring_out_valid ring_out_write ring_out_bcast ring_out_hop[*] ring_out_addr[*] ring_out_data[*]}]
 set_output_delay {*}$ring -max 4000 $ring_out
-set_output_delay {*}$ring -min 0 $ring_out
+set_output_delay {*}$ring -min -40 $ring_out
 
 # Reset pins
 # Both resets are asynchronous at the pins and enter a two-flop synchronizer in their own domain.
