@@ -3,6 +3,7 @@
 source flow/settings.tcl
 read_db $::env(FLOW_DIR)/7_eco.odb
 source flow/libraries.tcl
+source flow/extract.tcl
 set ::clock_tree_built 1
 read_sdc constraints/zrop_func.sdc
 set_propagated_clock [all_clocks]
@@ -21,11 +22,7 @@ write_def $::env(FLOW_DIR)/final.def
 write_verilog -remove_cells [concat $tap_master $fill_cells] $::env(FLOW_DIR)/final.v
 
 # Extract and report each corner
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(FLOW_DIR)/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(FLOW_DIR)/final.spef
-}
+extract_layout $::env(FLOW_DIR)/final.spef
 report_worst_slack -max > $reports/final_wns.rpt
 report_tns -max >> $reports/final_wns.rpt
 report_worst_slack -min >> $reports/final_wns.rpt

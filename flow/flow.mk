@@ -128,19 +128,19 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl $(LAYOUT_COMMON)
 
 # Routing: global route, repair and detailed route on M2 to M7
 route: $(FLOW_DIR)/6_route.odb
-$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb flow/route.tcl $(LAYOUT_COMMON)
+$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb flow/route.tcl flow/extract.tcl $(LAYOUT_COMMON)
 	$(call LAYOUT,flow/route.tcl,placement power_grid routed route_violations clocked timed,$(FLOW_DIR)/6_route.log)
 
-# Timing ECO on the routed layout, with the last sign-off run's parasitics where it has them
-ECO_PARASITICS ?= build/signoff-full/parasitics
-export ECO_PARASITICS
+$(FLOW_DIR)/6_route.spef $(FLOW_DIR)/6_route.def $(FLOW_DIR)/6_route.v: $(FLOW_DIR)/6_route.odb ;
+
+# Timing ECO on the routed layout, timed with the route stage's extraction
 eco: $(FLOW_DIR)/7_eco.odb
-$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_route.odb flow/eco.tcl $(LAYOUT_COMMON)
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/6_route.spef flow/eco.tcl flow/extract.tcl $(LAYOUT_COMMON)
 	$(call LAYOUT,flow/eco.tcl,placement power_grid routed route_violations clocked timed,$(FLOW_DIR)/7_eco.log)
 
 # Final layout: fill, the DEF, the netlist and parasitics
 final: $(FLOW_DIR)/final.odb
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_eco.odb flow/final.tcl $(LAYOUT_COMMON)
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_eco.odb flow/final.tcl flow/extract.tcl $(LAYOUT_COMMON)
 	$(call LAYOUT,flow/final.tcl,placement power_grid routed route_violations clocked timed,$(FLOW_DIR)/final.log)
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb ;
 

@@ -3,6 +3,7 @@
 source flow/settings.tcl
 read_db $::env(FLOW_DIR)/5_cts.odb
 source flow/libraries.tcl
+source flow/extract.tcl
 set ::clock_tree_built 1
 read_sdc constraints/zrop_func.sdc
 set_propagated_clock [all_clocks]
@@ -27,11 +28,7 @@ detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterat
 check_placement -verbose
 
 # Extract and report
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(FLOW_DIR)/6_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(FLOW_DIR)/6_route.spef
-}
+extract_layout $::env(FLOW_DIR)/6_route.spef
 report_worst_slack -max > $reports/route_wns.rpt
 report_tns -max >> $reports/route_wns.rpt
 report_worst_slack -min >> $reports/route_wns.rpt

@@ -74,9 +74,10 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 set clock_skew_aim 40
 set hold_margin 10
 
-# ECO parasitics from sign-off, slow and fast corners
-set eco_spef_slow SS.spef
-set eco_spef_fast FF.spef
+# Extraction
+# The technology file gives the cuts no resistance. Each cut gets the ohms of the platform's RC
+# settings, as sign-off extracts with them, so that the flow's parasitics match sign-off's.
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2}
 
 # Routing
 set signal_layers M2-M7
