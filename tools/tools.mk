@@ -8,13 +8,11 @@ PORT_LIST = gatesyn ports --top zrop --threads 4
 # Under --no-guess a name that matches nothing, a constraint gap or a failed check ends the run.
 # DRT-9890 passes: the router holds no metal density rule (M5, Pad), which is left to metal fill
 # and the DRC deck. STA-1556 passes: with the slow and fast corners loaded, the end checks
-# (clocked, timed) look at the first, and what they look for is the same in both. STA-3493
-# passes: the sign-off parasitics that the ECO reads, written by openroad, put a few coupling
-# capacitors between two nodes of one net, which the timer counts at both.
+# (clocked, timed) look at the first, and what they look for is the same in both.
 LAYOUT_THREADS ?= 4
 LAYOUT = STAGE_SCRIPT=$(1) STAGE_CHECKS="$(2)" \
 	laypnr -threads $(LAYOUT_THREADS) -no_splash --no-guess --allow DRT-9890 --allow STA-1556 \
-	--allow STA-3493 -log $(3) -exit tools/layout_stage.tcl > /dev/null || (tail -4 $(3); false)
+	-log $(3) -exit tools/layout_stage.tcl > /dev/null || (tail -4 $(3); false)
 
 # Equivalence of a netlist with the RTL, scan shift held off: $(call PROVE_EQUAL,netlist,folder)
 # The job runs in the real folder with its inputs one folder below, as the checker needs, and takes
