@@ -34,6 +34,14 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 # left up to 4.6 um of the 18 nm M2 rails to a strap.
 set m5_face [expr {$pair_left - $sram_halo_pins - 0.1 - $m5_width / 2 - $m5_pitch / 2 - $core_left}]
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset [expr {fmod($m5_face, $m5_pitch)}]
+# Add a VSS strap over the row ends at each face of the SRAM pair
+# The pattern puts VSS 2.7 um or more from a face, and the drop on those VSS rail ends was the
+# worst of the macro, 1.06% in run seam_split.
+set west_ends [expr {$pair_left - $sram_halo_pins - 0.1 - $m5_width / 2 - $m5_face_gap - $core_left}]
+set east_ends [expr {$pair_right + $sram_halo_pins + 0.1 + $m5_width / 2 - $core_left}]
+foreach offset [list $west_ends $east_ends] {
+  add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $offset -number_of_straps 1 -nets VSS
+}
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset [expr {$m6_pitch / 4}]
 
 # Draw the M7 pins over the full height

@@ -42,6 +42,7 @@ set pin_end_span {4.32 40.32}
 set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 5.4
+set m5_face_gap 0.54
 set m6_width 0.288
 set m6_pitch 5.4
 set m6_sram_width 0.16
