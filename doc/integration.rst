@@ -46,19 +46,23 @@ Inside the macro the insertion is at most 350 ps and the skew at most 80 ps at
 every corner, and the Liberty models carry the insertion. The routed macro of
 run write_dirty measured 255.0 ps and 58.0 ps for ``core_clk`` at SS.
 Between abutted neighbours the arrival at the clock pins may differ by at most
-40 ps, for each clock. The macro's constraints give the north inputs a minimum
-input delay of -40 ps, so its hold repair already covers that difference at
-every seam. In the same run the worst seam hold slack was 156.6 ps at FF,
-against the 48 ps that the difference and the hold uncertainty take.
+40 ps, for each clock. The seam paths need nothing else from the chip. Each
+instance keeps its north input to register path and its register to south
+output path within the broadcast and ring budgets at the slow corner, so a
+path from one instance to the next fits with the 40 ps difference. For hold,
+each south output keeps its value for at least 40 ps after the mean clock
+arrival (a minimum output delay of -40 ps), while the north inputs are
+constrained with a minimum input delay of 0 ps. Together these cover the
+40 ps difference with 8 ps to spare, as the Quilt-ZROP design plan derives in
+section Timing budget.
 
-The seam paths need nothing else from the chip. Each instance keeps its north
-input to register path and its register to south output path within the
-broadcast and ring budgets at the slow corner, so a path from one instance to
-the next fits with the 40 ps difference. For the broadcast these paths took
-328.1 ps and 191.9 ps of the 330 ps budget in run write_dirty. The chip's
-own paths to the west and east pins must fit the port budgets of the Quilt-ZROP
-interface, section Ports, which count from the mean clock arrival at the
-macro's registers.
+In run seam_split the broadcast legs took 176.1 ps (north input to register)
+and 227.2 ps (register to south output) of their 330 ps at SS, and the worst
+seam hold sum was 114.7 ps at FF against the 48 ps that the difference and
+the hold uncertainty take. ``make check-abutment-budget`` computes these
+figures from the Liberty models. The chip's own paths to the west and east
+pins must fit the port budgets of the Quilt-ZROP interface, section Ports,
+which count from the mean clock arrival at the macro's registers.
 
 Power
 -----

@@ -20,9 +20,11 @@ Ports
 Every signal port except the clocks, resets and scan pins is registered at
 its edge. The budget is the delay outside the macro in the functional mode,
 counted from the mean clock arrival at the registers. The minimum external
-delay is 0 ps on every port except the north inputs (``bcast_in_*`` and
-``ring_in_*``), whose minimum is -40 ps (see the Quilt-ZROP integration notes,
-section Clocks). In the scan shift mode every port has a 4 ns budget.
+delay is 0 ps on every port. The south outputs (``bcast_out_*`` and
+``ring_out_*``) also hold their value for at least 40 ps after the mean clock
+arrival, a minimum output delay of -40 ps, which covers the clock difference
+between abutted neighbours (see the Quilt-ZROP integration notes, section
+Clocks). In the scan shift mode every port has a 4 ns budget.
 
 .. list-table::
    :header-rows: 1

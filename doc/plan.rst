@@ -278,11 +278,30 @@ difference between neighbours the seam path then needs 330 + 330 + 40 = 700 ps
 of the 915 ps left after uncertainty. Hold is met at SS and FF with 8 ps of hold
 uncertainty.
 
-The routed layout of run write_dirty met setup at SS with 31.7 ps of
-slack, and hold at FF with 11.6 ps. Its abutment pair took 328.1 ps from the
-north input to the register and 191.9 ps from the register to the south output
-at SS. The north input path is long because its hold repair against the -40 ps
-minimum input delay adds delay cells, which are slower at SS.
+Hold across a seam is split between the two legs by their minimum delays.
+Let S be the clock difference between neighbours (40 ps), u the hold
+uncertainty (8 ps), Din the minimum input delay of a north input and
+-Dout the minimum output delay of a south output, both counted from the
+mean register arrival M. The output check makes the south leg at least
+Dout + u long after M. The input check makes the north leg at least as
+long as the capturing flop's hold, its clock offset from M and u, less
+Din. The seam itself needs the sum of both legs to cover S, the
+capturing flop's hold, its offset and u. Both checks together therefore hold
+the seam when Dout + u - Din >= S, that is
+Dout >= 32 ps with Din = 0.
+
+The constraints use Din = 0 ps and Dout = 40 ps, which leaves
+8 ps to spare. The 40 ps go on the south leg because it has the setup room. The
+north leg stays short, so it holds no delay cells, and its length no longer
+depends on hold repair. An earlier split put -40 ps on the north inputs instead.
+Hold repair then added delay cells between each broadcast input and its
+register, and the broadcast north leg took 328.1 ps of its 330 ps at SS in run
+write_dirty.
+
+In run seam_split the north leg of the broadcast took 176.1 ps and its south
+leg 227.2 ps at SS, and the ring legs took 848.4 ps and 295.1 ps of their
+4 ns. The worst seam hold sum was 114.7 ps at FF against the 48 ps that S and u
+take.
 
 Floorplan
 ---------
