@@ -176,15 +176,21 @@ check-liberty-agreement: $(foreach corner,$(AGREEMENT_CORNERS),$(AGREEMENT_DIR)/
 	python3 scripts/check_liberty_agreement.py compare --limits $(CHECK_LIMITS) \
 	  $(foreach corner,$(AGREEMENT_CORNERS),$(corner)=$(AGREEMENT_DIR)/flat_$(corner).txt,$(AGREEMENT_DIR)/model_$(corner).txt)
 
-# Run a check on its bad input: $(call EXPECT_FAIL,case,check and its inputs,line that its miss prints)
-EXPECT_FAIL = mkdir -p $(FAULTS_DIR); echo "check-faults: $(2)"; \
-	if $(MAKE) --no-print-directory $(2) > $(FAULTS_DIR)/$(1).log 2>&1; then \
-	  echo "check-faults: $(1) passed the check, which must fail on it"; false; \
-	elif grep -q -- '$(3)' $(FAULTS_DIR)/$(1).log; then \
-	  grep -- '$(3)' $(FAULTS_DIR)/$(1).log | head -3; echo "check-faults: $(1) failed as expected"; \
+# Run a command on a bad input: $(call EXPECT_FAIL_RUN,case,command,line that its miss prints)
+# The line must be in the output, so that a crash or a missing file does not count as the miss.
+EXPECT_LABEL ?= check-faults
+COMMA := ,
+EXPECT_FAIL_RUN = mkdir -p $(FAULTS_DIR); line=$$(echo '$(3)' | sed 's/^ *//'); \
+	if $(2) > $(FAULTS_DIR)/$(1).log 2>&1; then \
+	  echo "$(EXPECT_LABEL): $(1) passed the check, which must fail on it"; false; \
+	elif grep -q -- "$$line" $(FAULTS_DIR)/$(1).log; then \
+	  grep -- "$$line" $(FAULTS_DIR)/$(1).log | head -3; echo "$(EXPECT_LABEL): $(1) failed as expected"; \
 	else \
-	  tail -15 $(FAULTS_DIR)/$(1).log; echo "check-faults: $(1) failed without the expected line '$(3)'"; false; \
+	  tail -15 $(FAULTS_DIR)/$(1).log; echo "$(EXPECT_LABEL): $(1) failed without the expected line '$$line'"; false; \
 	fi
+
+# Run a check on its bad input: $(call EXPECT_FAIL,case,check and its inputs,line that its miss prints)
+EXPECT_FAIL = echo "check-faults: $(2)"; $(call EXPECT_FAIL_RUN,$(1),$(MAKE) --no-print-directory $(2),$(3))
 
 # A netlist with one scan connection cut
 fault-scan-shift: $(CELL_MODELS)

@@ -110,16 +110,23 @@ $(FLOW_DIR)/zrop_place.png: $(FLOW_DIR)/4_place.odb flow/image.tcl
 		openroad -no_splash -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1
 
 # Floorplan, scan and abutment checks of the placed design
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --def $(FLOW_DIR)/4_place.def \
+CHECK_FLOORPLAN_ON = python3 scripts/check_floorplan.py --def $(1) \
 	--floorplan $(FLOW_DIR)/1_floorplan.def --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --settings flow/settings.tcl
+CHECK_FLOORPLAN = $(call CHECK_FLOORPLAN_ON,$(FLOW_DIR)/4_place.def)
 check-floorplan: $(FLOW_DIR)/4_place.odb
 	$(CHECK_FLOORPLAN)
 	python3 scripts/check_abutment.py $(FLOW_DIR)/4_place.def
 
-# Each check must fail on its bad case
+# Each check must fail on its bad case and print the line that names the miss
+# EXPECT_FAIL_RUN comes from flow/checks.mk.
+CASES_DIR = $(FLOW_DIR)/cases
+check-cases: EXPECT_LABEL = check-cases
+check-cases: FAULTS_DIR = $(CASES_DIR)
 check-cases: $(FLOW_DIR)/4_place.odb
-	! $(CHECK_FLOORPLAN) tests/cases/floorplan_m8_signals.tcl
-	! python3 scripts/check_abutment.py tests/cases/abutment_moved_pin.def
+	mkdir -p $(CASES_DIR)
+	@$(call EXPECT_FAIL_RUN,floorplan_m8_signals,$(CHECK_FLOORPLAN) tests/cases/floorplan_m8_signals.tcl,FAIL  routing layers)
+	@$(call EXPECT_FAIL_RUN,abutment_moved_pin,python3 scripts/check_abutment.py tests/cases/abutment_moved_pin.def,\
+	  differ in offset or width)
 
 # Clock tree: trunk to taps at the SRAM pair, trees below them, setup and hold repair
 cts: $(FLOW_DIR)/5_cts.odb
