@@ -39,7 +39,7 @@ MODEL_ff ?= $(VIEWS_DIR)/zrop_ff.lib
 OWN_CHECKS = check-abutment-pins check-scan-shift check-reset-x check-cell-mix check-clock-tree \
 	check-abutment-budget check-liberty-agreement
 FAULT_CHECKS = fault-scan-shift fault-reset-x fault-cell-mix fault-clock-tree fault-abutment-budget \
-	fault-liberty-agreement
+	fault-liberty-agreement fault-abutment-pins
 
 .PHONY: own-checks check-faults views checks-force $(OWN_CHECKS) $(FAULT_CHECKS) check-reset-x-rtl check-reset-x-netlist
 
@@ -240,3 +240,12 @@ fault-liberty-agreement: $(MODEL_ss)
 	sed -f tests/cases/liberty_agreement_pin_load.sed $(MODEL_ss) > $(FAULTS_DIR)/liberty_agreement_pin_load.lib
 	@$(call EXPECT_FAIL,liberty_agreement_pin_load,check-liberty-agreement AGREEMENT_CORNERS=ss \
 	  MODEL_ss=$(FAULTS_DIR)/liberty_agreement_pin_load.lib AGREEMENT_DIR=$(FAULTS_DIR)/liberty_agreement_pin_load,FAIL  ss)
+
+# An abstract whose south pin bcast_out_valid has a rectangle on no layer
+# The placed layout's case, a pin without a shape, is in check-cases.
+fault-abutment-pins: $(VIEWS_DIR)/zrop.lef
+	@mkdir -p $(FAULTS_DIR)
+	sed -f tests/cases/abutment_lef_pin_no_layer.sed $(VIEWS_DIR)/zrop.lef > $(FAULTS_DIR)/abutment_lef_pin_no_layer.lef
+	@echo "check-faults: check_abutment.py on $(FAULTS_DIR)/abutment_lef_pin_no_layer.lef"
+	@$(call EXPECT_FAIL_RUN,abutment_lef_pin_no_layer,python3 scripts/check_abutment.py \
+	  $(FAULTS_DIR)/abutment_lef_pin_no_layer.lef,pin bcast_out_valid in .* has a shape that it cannot read)

@@ -118,15 +118,19 @@ check-floorplan: $(FLOW_DIR)/4_place.odb
 	python3 scripts/check_abutment.py $(FLOW_DIR)/4_place.def
 
 # Each check must fail on its bad case and print the line that names the miss
-# EXPECT_FAIL_RUN comes from flow/checks.mk.
+# A case is a settings file read after the flow's, a small DEF, or a copy of the placed DEF with one
+# fault. EXPECT_FAIL_RUN comes from flow/checks.mk.
 CASES_DIR = $(FLOW_DIR)/cases
 check-cases: EXPECT_LABEL = check-cases
 check-cases: FAULTS_DIR = $(CASES_DIR)
 check-cases: $(FLOW_DIR)/4_place.odb
 	mkdir -p $(CASES_DIR)
+	sed -f tests/cases/abutment_pin_no_shape.sed $(FLOW_DIR)/4_place.def > $(CASES_DIR)/abutment_pin_no_shape.def
 	@$(call EXPECT_FAIL_RUN,floorplan_m8_signals,$(CHECK_FLOORPLAN) tests/cases/floorplan_m8_signals.tcl,FAIL  routing layers)
 	@$(call EXPECT_FAIL_RUN,abutment_moved_pin,python3 scripts/check_abutment.py tests/cases/abutment_moved_pin.def,\
 	  differ in offset or width)
+	@$(call EXPECT_FAIL_RUN,abutment_pin_no_shape,python3 scripts/check_abutment.py $(CASES_DIR)/abutment_pin_no_shape.def,\
+	  pin bcast_in_valid in .* has no shape that it can read)
 
 # Clock tree: trunk to taps at the SRAM pair, trees below them, setup and hold repair
 cts: $(FLOW_DIR)/5_cts.odb
