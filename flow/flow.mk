@@ -125,8 +125,18 @@ check-cases: EXPECT_LABEL = check-cases
 check-cases: FAULTS_DIR = $(CASES_DIR)
 check-cases: $(FLOW_DIR)/4_place.odb
 	mkdir -p $(CASES_DIR)
-	sed -f tests/cases/abutment_pin_no_shape.sed $(FLOW_DIR)/4_place.def > $(CASES_DIR)/abutment_pin_no_shape.def
+	for case in floorplan_unplaced_cell floorplan_pin_cut floorplan_no_supply_wiring abutment_pin_no_shape; do \
+	  sed -f tests/cases/$$case.sed $(FLOW_DIR)/4_place.def > $(CASES_DIR)/$$case.def || exit 1; \
+	done
 	@$(call EXPECT_FAIL_RUN,floorplan_m8_signals,$(CHECK_FLOORPLAN) tests/cases/floorplan_m8_signals.tcl,FAIL  routing layers)
+	@$(call EXPECT_FAIL_RUN,floorplan_sram_rows_expression,$(CHECK_FLOORPLAN) tests/cases/floorplan_sram_rows_expression.tcl,\
+	  setting sram_rows is .* which the check cannot read)
+	@$(call EXPECT_FAIL_RUN,floorplan_unplaced_cell,$(call CHECK_FLOORPLAN_ON,$(CASES_DIR)/floorplan_unplaced_cell.def),\
+	  FAIL  placement: .* 1 without a placement)
+	@$(call EXPECT_FAIL_RUN,floorplan_pin_cut,$(call CHECK_FLOORPLAN_ON,$(CASES_DIR)/floorplan_pin_cut.def),\
+	  declares [0-9]* entries of PINS and [0-9]* are read)
+	@$(call EXPECT_FAIL_RUN,floorplan_no_supply_wiring,$(call CHECK_FLOORPLAN_ON,$(CASES_DIR)/floorplan_no_supply_wiring.def),\
+	  has no supply wiring that the check can read)
 	@$(call EXPECT_FAIL_RUN,abutment_moved_pin,python3 scripts/check_abutment.py tests/cases/abutment_moved_pin.def,\
 	  differ in offset or width)
 	@$(call EXPECT_FAIL_RUN,abutment_pin_no_shape,python3 scripts/check_abutment.py $(CASES_DIR)/abutment_pin_no_shape.def,\

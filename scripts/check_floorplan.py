@@ -39,11 +39,13 @@ def read_lef(paths):
                 if not words:
                     continue
                 if words[0] == "MACRO":
-                    master = {"size": (0.0, 0.0), "class": "", "pins": {}}
+                    master = {"size": None, "class": None, "pins": {}, "file": path}
                     masters[words[1]] = master
                 elif master is None:
                     continue
                 elif words[0] == "SIZE":
+                    if len(words) < 4 or words[2] != "BY":
+                        raise SystemExit(f"check_floorplan: FAIL, {path}: size not read: {line.strip()}")
                     master["size"] = (float(words[1]), float(words[3]))
                 elif words[0] == "CLASS":
                     master["class"] = words[1]
@@ -58,8 +60,10 @@ def read_def(path):
     design = {"components": {}, "pins": {}, "nets": {}, "special_layers": set()}
     section = None
     statement = ""
+    declared = {}
+    read = defaultdict(int)
     with open(path) as handle:
-        for line in handle:
+        for number, line in enumerate(handle, 1):
             words = line.split()
             if not words:
                 continue
@@ -67,23 +71,40 @@ def read_def(path):
                 design["dbu"] = float(words[3])
             elif words[0] == "DIEAREA":
                 numbers = [float(word) for word in re.findall(r"-?\d+", line)]
-                design["die"] = numbers[:4]
+                if len(numbers) != 4:
+                    raise SystemExit(f"check_floorplan: FAIL, {path}:{number}: die area is not a rectangle: {line.strip()}")
+                design["die"] = numbers
             elif words[0] == "END" and len(words) > 1:
+                if section and statement.strip():
+                    raise SystemExit(f"check_floorplan: FAIL, {path}: {section} ends inside an entry: {statement[:80]}")
                 section = None
             elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
                 section = words[0]
+                declared[section] = int(words[1])
             elif section:
                 statement += " " + line.strip()
                 if statement.rstrip().endswith(";"):
+                    if statement.split()[0] != "-":
+                        raise SystemExit(f"check_floorplan: FAIL, {path}: an entry of {section} is not read: {statement[:80]}")
                     read_statement(design, section, statement.replace("\\", ""))
+                    read[section] += 1
                     statement = ""
+
+    # Stop on a file without the units, die area or a whole section
+    for key, label in (("dbu", "units"), ("die", "die area")):
+        if key not in design:
+            raise SystemExit(f"check_floorplan: FAIL, {path} has no {label}")
+    for section, count in declared.items():
+        if read[section] != count:
+            raise SystemExit(f"check_floorplan: FAIL, {path} declares {count} entries of {section} "
+                             f"and {read[section]} are read")
     return design
 
 
 def read_statement(design, section, text):
     words = text.split()
     if section == "COMPONENTS" and words[0] == "-":
-        found = re.search(r"\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", text)
+        found = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", text)
         place = (int(found.group(2)), int(found.group(3)), found.group(4)) if found else None
         design["components"][words[1]] = {"master": words[2], "place": place}
     elif section == "PINS" and words[0] == "-":
@@ -96,9 +117,10 @@ def read_statement(design, section, text):
             pin["place"] = (int(place.group(2)), int(place.group(3)))
         design["pins"][words[1]] = pin
     elif section == "NETS" and words[0] == "-":
-        design["nets"][words[1]] = re.findall(r"\( (\S+) (\S+) \)", text)
+        # Take the connections ahead of the first option, so that wiring points are not read as pins
+        design["nets"][words[1]] = re.findall(r"\( (\S+) (\S+) \)", text.split(" + ")[0])
     elif section == "SPECIALNETS":
-        design["special_layers"].update(re.findall(r"(?:ROUTED|NEW) (\w+) ", text))
+        design["special_layers"].update(re.findall(r"(?:\+ (?:ROUTED|FIXED|COVER|RECT|POLYGON)|\+ SHIELD \S+|NEW) (\w+) ", text))
 
 
 class Netlist:
@@ -114,12 +136,17 @@ class Netlist:
             for owner, pin in terms:
                 self.net_of[(owner, pin)] = net
                 if owner == "PIN":
+                    if pin not in design["pins"]:
+                        raise SystemExit(f"check_floorplan: FAIL, net {net} reaches pin {pin}, which the DEF does not list")
                     if self.is_input_port(pin):
                         self.driver[net] = (owner, pin)
                     else:
                         self.loads[net].append((owner, pin))
                     continue
-                master = masters.get(design["components"][owner]["master"], {"pins": {}})
+                if owner not in design["components"]:
+                    raise SystemExit(f"check_floorplan: FAIL, net {net} reaches component {owner}, "
+                                     "which the DEF does not list")
+                master = masters[design["components"][owner]["master"]]
                 if master["pins"].get(pin) == "OUTPUT":
                     self.driver[net] = (owner, pin)
                 else:
@@ -204,49 +231,79 @@ def main():
     masters = read_lef(args.lef)
     failures = []
 
+    def setting(name, kind=str):
+        if name not in settings:
+            raise SystemExit(f"check_floorplan: FAIL, the settings {', '.join(args.settings)} give no {name}")
+        try:
+            return kind(settings[name])
+        except ValueError:
+            raise SystemExit(f"check_floorplan: FAIL, setting {name} is '{settings[name]}', "
+                             f"which the check cannot read as {'an integer' if kind is int else 'a number'}") from None
+
+    def layer_range(name):
+        found = re.fullmatch(r"(M\d)-(M\d)", setting(name))
+        if not found or not set(found.groups()) <= set(LAYERS):
+            raise SystemExit(f"check_floorplan: FAIL, setting {name} is '{settings[name]}', not a layer range such as M2-M7")
+        return found.group(2)
+
+    def read_layout(path):
+        design = read_def(path)
+        unknown = sorted({c["master"] for c in design["components"].values()
+                          if c["master"] not in masters or masters[c["master"]]["size"] is None})
+        if not design["components"] or unknown:
+            raise SystemExit(f"check_floorplan: FAIL, {path} has "
+                             + (f"masters without a size in the LEF, such as {unknown[0]}" if unknown else "no components"))
+        return design
+
     def check(name, ok, detail):
         print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}")
         if not ok:
             failures.append(name)
 
     print(f"check_floorplan: reading {args.def_file}")
-    design = read_def(args.def_file)
+    design = read_layout(args.def_file)
     dbu = design["dbu"]
     die = [value / dbu for value in design["die"]]
     width, height = die[2] - die[0], die[3] - die[1]
-    margin = float(settings["core_margin"])
-    row_height = float(settings["row_height"])
+    margin = setting("core_margin", float)
+    row_height = setting("row_height", float)
     core_height = int((height - 2 * margin) / row_height + 1e-6) * row_height
     core_area = (width - 2 * margin) * core_height
 
     # Die and utilization
     # The width is set for the routed utilization, which the last routed run reached at
     # route_growth times the synthesized area.
-    check("die height", abs(height - float(settings["die_height"])) < 1e-6,
+    check("die height", abs(height - setting("die_height", float)) < 1e-6,
           f"{height:.3f} um, six of the chip's 24 um M8 pitches: {settings['die_height']} um")
-    check("die width", abs(width - float(settings["frozen_die_width"])) < 1e-6,
+    check("die width", abs(width - setting("frozen_die_width", float)) < 1e-6,
           f"{width:.3f} um, fixed at RTL freeze: {settings['frozen_die_width']} um")
-    target = float(settings["utilization"]) / float(settings["route_growth"])
-    floorplan = read_def(args.floorplan)
+    target = setting("utilization", float) / setting("route_growth", float)
+    floorplan = read_layout(args.floorplan)
     area = 0.0
     for component in floorplan["components"].values():
-        if component["master"] != settings["tap_master"]:
+        if component["master"] != setting("tap_master"):
             size = masters[component["master"]]["size"]
             area += size[0] * size[1]
     aspect = max(width, height) / min(width, height)
-    check("aspect", aspect <= float(settings["max_aspect"]) + 1e-9,
+    check("aspect", aspect <= setting("max_aspect", float) + 1e-9,
           f"die {width:.3f} x {height:.3f} um, ratio {aspect:.2f}, limit {settings['max_aspect']}")
     utilization = area / core_area
     check("utilization", abs(utilization - target) < 0.005,
           f"synthesized cells and SRAMs fill {100 * utilization:.1f}% of the core, target {100 * target:.1f}%"
-          f" for {100 * float(settings['utilization']):.0f}% routed")
+          f" for {100 * setting('utilization', float):.0f}% routed")
     placed = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1] for c in design["components"].values())
     print(f"      placed cells, taps and SRAMs fill {100 * placed / core_area:.1f}% of the core")
+    unplaced = sorted(name for name, c in design["components"].items() if not c["place"])
+    check("placement", not unplaced, f"{len(design['components'])} components, {len(unplaced)} without a placement"
+          + (f" that the check can read, such as {unplaced[0]}" if unplaced else ""))
 
     # SRAM columns
-    srams = sorted((name, c) for name, c in design["components"].items() if c["master"] == settings["sram_master"])
-    sram_width, sram_height = masters[settings["sram_master"]]["size"]
-    rows = int(settings["sram_rows"])
+    sram_master = setting("sram_master")
+    if sram_master not in masters or masters[sram_master]["size"] is None:
+        raise SystemExit(f"check_floorplan: FAIL, the LEF gives no size for the SRAM {sram_master}")
+    srams = sorted((name, c) for name, c in design["components"].items() if c["master"] == sram_master)
+    sram_width, sram_height = masters[sram_master]["size"]
+    rows = setting("sram_rows", int)
     west = [c for _, c in srams if c["place"] and c["place"][2] == "N"]
     east = [c for _, c in srams if c["place"] and c["place"][2] == "FN"]
     check("sram count", len(srams) == 2 * rows, f"{len(srams)} SRAMs, {len(west)} in R0 and {len(east)} in MY")
@@ -262,10 +319,12 @@ def main():
     check("sram middle", abs(middle - width / 2) < 0.5, f"pair meets at x {middle:.3f} um, die middle {width / 2:.3f} um")
 
     # Find standard cells inside the SRAM halos or the channels between them
-    halo_x = float(settings["sram_halo_pins"])
-    halo_y = float(settings["sram_halo_ends"])
+    halo_x = setting("sram_halo_pins", float)
+    halo_y = setting("sram_halo_ends", float)
     boxes = []
     for _, c in srams:
+        if not c["place"]:
+            continue
         x, y = c["place"][0] / dbu, c["place"][1] / dbu
         boxes.append((x - halo_x, y - halo_y, x + sram_width + halo_x, y + sram_height + halo_y))
     intruders = []
@@ -285,13 +344,21 @@ def main():
 
     # Pin sides and layers
     wrong = []
+    if setting("top_layer") not in LAYERS:
+        raise SystemExit(f"check_floorplan: FAIL, setting top_layer is '{settings['top_layer']}', not a layer")
     top = LAYERS.index(settings["top_layer"])
     for name, pin in design["pins"].items():
         if name in ("VDD", "VSS"):
             continue
         edge = next((side for prefix, side in PIN_EDGES if name.startswith(prefix)), None)
-        if pin["place"] is None or edge is None:
-            wrong.append(f"{name} unplaced or unknown")
+        if pin["place"] is None:
+            wrong.append(f"{name} has no shape or placement that the check can read")
+            continue
+        if pin["layer"] not in LAYERS:
+            wrong.append(f"{name} on the unknown layer {pin['layer']}")
+            continue
+        if edge is None:
+            wrong.append(f"{name} belongs to no edge")
             continue
         x, y = pin["place"][0] / dbu, pin["place"][1] / dbu
         distance = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
@@ -302,9 +369,13 @@ def main():
     check("pin sides", not wrong, f"{len(design['pins'])} pins" + (f", {len(wrong)} wrong: {wrong[:3]}" if wrong else ", each on its edge at or below " + settings["top_layer"]))
 
     # Routing layers
-    top_signal = settings["signal_layers"].split("-")[1]
-    top_clock = settings["clock_layers"].split("-")[1]
-    high = sorted(layer for layer in design["special_layers"] if layer in LAYERS and LAYERS.index(layer) > top)
+    top_signal = layer_range("signal_layers")
+    top_clock = layer_range("clock_layers")
+    unknown = sorted(layer for layer in design["special_layers"] if layer not in LAYERS)
+    if not design["special_layers"] or unknown:
+        raise SystemExit(f"check_floorplan: FAIL, {args.def_file} has "
+                         + (f"supply wiring on the unknown layer {unknown[0]}" if unknown else "no supply wiring that the check can read"))
+    high = sorted(layer for layer in design["special_layers"] if LAYERS.index(layer) > top)
     layers_ok = (settings["top_layer"] == "M7" and LAYERS.index(top_signal) <= top
                  and LAYERS.index(top_clock) <= top and not high)
     check("routing layers", layers_ok,
@@ -313,8 +384,8 @@ def main():
     # Scan chains
     netlist = Netlist(design, masters)
     flops = {name for name, c in design["components"].items() if c["master"].startswith("SDFH")}
-    chains = int(settings["scan_chains"])
-    ring_chain = int(settings["scan_ring_chain"])
+    chains = setting("scan_chains", int)
+    ring_chain = setting("scan_ring_chain", int)
     on_chain = {}
     for chain in range(chains):
         clock = "ring_clk" if chain == ring_chain else "core_clk"
@@ -358,4 +429,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except (ValueError, OSError) as error:
+        print(f"check_floorplan: FAIL, {error}")
+        sys.exit(1)
