@@ -39,7 +39,7 @@ MODEL_ff ?= $(VIEWS_DIR)/zrop_ff.lib
 OWN_CHECKS = check-abutment-pins check-scan-shift check-reset-x check-cell-mix check-clock-tree \
 	check-abutment-budget check-liberty-agreement
 FAULT_CHECKS = fault-scan-shift fault-reset-x fault-cell-mix fault-clock-tree fault-abutment-budget \
-	fault-liberty-agreement fault-abutment-pins
+	fault-liberty-agreement fault-abutment-pins fault-abutment-budget-reading fault-liberty-agreement-reading
 
 .PHONY: own-checks check-faults views checks-force $(OWN_CHECKS) $(FAULT_CHECKS) check-reset-x-rtl check-reset-x-netlist
 
@@ -249,3 +249,31 @@ fault-abutment-pins: $(VIEWS_DIR)/zrop.lef
 	@echo "check-faults: check_abutment.py on $(FAULTS_DIR)/abutment_lef_pin_no_layer.lef"
 	@$(call EXPECT_FAIL_RUN,abutment_lef_pin_no_layer,python3 scripts/check_abutment.py \
 	  $(FAULTS_DIR)/abutment_lef_pin_no_layer.lef,pin bcast_out_valid in .* has a shape that it cannot read)
+
+# Slow and fast models that the budget check cannot read in full
+BUDGET_FAULTS = abutment_budget_cut_short abutment_budget_no_capacitance abutment_budget_no_index abutment_budget_lone_pin
+fault-abutment-budget-reading: $(MODEL_ss) $(MODEL_ff)
+	@mkdir -p $(FAULTS_DIR)
+	for case in $(BUDGET_FAULTS); do sed -f tests/cases/$$case.sed $(MODEL_ss) > $(FAULTS_DIR)/$$case.lib || exit 1; done
+	sed -f tests/cases/abutment_budget_no_early.sed $(MODEL_ff) > $(FAULTS_DIR)/abutment_budget_no_early.lib
+	@$(call EXPECT_FAIL,abutment_budget_cut_short,check-abutment-budget \
+	  MODEL_ss=$(FAULTS_DIR)/abutment_budget_cut_short.lib,the file ends inside cell zrop)
+	@$(call EXPECT_FAIL,abutment_budget_no_capacitance,check-abutment-budget \
+	  MODEL_ss=$(FAULTS_DIR)/abutment_budget_no_capacitance.lib,pin bcast_in_valid of zrop has no capacitance)
+	@$(call EXPECT_FAIL,abutment_budget_no_index,check-abutment-budget \
+	  MODEL_ss=$(FAULTS_DIR)/abutment_budget_no_index.lib,has no index for)
+	@$(call EXPECT_FAIL,abutment_budget_lone_pin,check-abutment-budget \
+	  MODEL_ss=$(FAULTS_DIR)/abutment_budget_lone_pin.lib,FAIL  bcast_in_valid has no south partner)
+	@$(call EXPECT_FAIL,abutment_budget_no_early,check-abutment-budget \
+	  MODEL_ff=$(FAULTS_DIR)/abutment_budget_no_early.lib,has no early arc from)
+
+# A slow model with a bus type of no bits, and a flat slack file with a line cut short
+fault-liberty-agreement-reading: $(MODEL_ss) $(AGREEMENT_DIR)/flat_ss.txt $(AGREEMENT_DIR)/model_ss.txt
+	@mkdir -p $(FAULTS_DIR)
+	sed -f tests/cases/liberty_agreement_bus_type.sed $(MODEL_ss) > $(FAULTS_DIR)/liberty_agreement_bus_type.lib
+	sed -f tests/cases/liberty_agreement_slack_line.sed $(AGREEMENT_DIR)/flat_ss.txt > $(FAULTS_DIR)/liberty_agreement_slack_line.txt
+	@$(call EXPECT_FAIL,liberty_agreement_bus_type,$(FAULTS_DIR)/liberty_agreement_bus_type/model_ss.txt \
+	  MODEL_ss=$(FAULTS_DIR)/liberty_agreement_bus_type.lib AGREEMENT_DIR=$(FAULTS_DIR)/liberty_agreement_bus_type,bus bcast_in_op in .* whose bits the model does not give)
+	@echo "check-faults: check_liberty_agreement.py on $(FAULTS_DIR)/liberty_agreement_slack_line.txt"
+	@$(call EXPECT_FAIL_RUN,liberty_agreement_slack_line,python3 scripts/check_liberty_agreement.py compare \
+	  --limits $(CHECK_LIMITS) ss=$(FAULTS_DIR)/liberty_agreement_slack_line.txt$(COMMA)$(AGREEMENT_DIR)/model_ss.txt,line not read)

@@ -18,16 +18,18 @@ class Specification:
 
     def __init__(self, path):
         with open(path, "rb") as handle:
-            timing = tomllib.load(handle)["timing"]
-        self.ports = timing.get("port", [])
-        self.clocks = timing.get("clock", [])
+            timing = tomllib.load(handle).get("timing", {})
+        if not timing.get("port") or not timing.get("clock"):
+            raise SystemExit(f"check_abutment_budget: FAIL, {path} has no timing.port or timing.clock entries")
+        self.ports = timing["port"]
+        self.clocks = timing["clock"]
 
     @staticmethod
     def first(entries, name, key):
         for entry in entries:
             if key in entry and "func" in entry.get("modes", ["func"]) and fnmatch.fnmatchcase(name, entry["name"]):
                 return entry[key]
-        raise SystemExit(f"check_abutment_budget: the limits give no {key} for {name}")
+        raise SystemExit(f"check_abutment_budget: FAIL, the limits give no {key} for {name}")
 
     def port(self, name, key):
         return self.first(self.ports, name, key)
@@ -45,12 +47,15 @@ def driver_slew(paths, cell_name, load):
                 continue
         library = liberty.read(path)
         cell = liberty.Cell(library, cell_name)
-        output = next(pin for pin in cell.pins if cell.direction(pin) == "output")
-        timing = cell.arcs(output, "combinational")[0]
-        table = cell.table(timing, "rise_transition")
+        outputs = [pin for pin in cell.pins if cell.direction(pin) == "output"]
+        arcs = cell.arcs(outputs[0], "combinational") if outputs else []
+        table = cell.table(outputs[0], arcs[0], "rise_transition") if arcs else None
+        if table is None:
+            raise SystemExit(f"check_abutment_budget: FAIL, the driver {cell_name} in {path} has no output "
+                             "with a rise_transition table")
         scale = liberty.time_unit_ps(library)
         return scale * table.at(input_net_transition=0.0, total_output_net_capacitance=load / liberty.load_unit_ff(library))
-    raise SystemExit(f"check_abutment_budget: no library holds the driver {cell_name}")
+    raise SystemExit(f"check_abutment_budget: FAIL, no library holds the driver {cell_name}")
 
 
 class Model:
@@ -58,6 +63,7 @@ class Model:
 
     def __init__(self, path):
         print(f"check_abutment_budget: reading {path}")
+        self.path = path
         self.library = liberty.read(path)
         self.cell = liberty.Cell(self.library, "zrop")
         self.time = liberty.time_unit_ps(self.library)
@@ -70,22 +76,25 @@ class Model:
         """Late and early clock-to-pin delay, and late and early output slew, at a load."""
         arcs = self.cell.arcs(pin, "rising_edge", clock)
         if not arcs:
-            raise SystemExit(f"check_abutment_budget: {pin} has no arc from {clock}")
+            raise SystemExit(f"check_abutment_budget: FAIL, {pin} has no arc from {clock} in {self.path}")
 
         # Read late times from the plain groups and early ones from those with an sdf_cond
-        early = [arc for arc in arcs if arc.get("sdf_cond") is not None] or arcs
-        late = [arc for arc in arcs if arc.get("sdf_cond") is None] or arcs
+        early = [arc for arc in arcs if arc.get("sdf_cond") is not None]
+        late = [arc for arc in arcs if arc.get("sdf_cond") is None]
+        if not early or not late:
+            raise SystemExit(f"check_abutment_budget: FAIL, {pin} in {self.path} has no "
+                             f"{'early' if not early else 'late'} arc from {clock}")
         point = {"input_net_transition": clock_slew / self.time, "total_output_net_capacitance": load / self.load}
 
         def values(groups, kinds):
             found = []
             for arc in groups:
                 for kind in kinds:
-                    table = self.cell.table(arc, kind)
+                    table = self.cell.table(pin, arc, kind)
                     if table:
                         found.append(self.time * table.at(**point))
             if not found:
-                raise SystemExit(f"check_abutment_budget: {pin} has no {' or '.join(kinds)} table")
+                raise SystemExit(f"check_abutment_budget: FAIL, {pin} in {self.path} has no {' or '.join(kinds)} table")
             return found
 
         delays = ("cell_rise", "cell_fall")
@@ -97,14 +106,16 @@ class Model:
         """Largest setup or hold constraint of a pin against its clock."""
         arcs = self.cell.arcs(pin, kind, clock)
         if not arcs:
-            raise SystemExit(f"check_abutment_budget: {pin} has no {kind} arc from {clock}")
+            raise SystemExit(f"check_abutment_budget: FAIL, {pin} has no {kind} arc from {clock} in {self.path}")
         point = {"related_pin_transition": clock_slew / self.time, "constrained_pin_transition": data_slew / self.time}
         found = []
         for arc in arcs:
             for table_kind in ("rise_constraint", "fall_constraint"):
-                table = self.cell.table(arc, table_kind)
+                table = self.cell.table(pin, arc, table_kind)
                 if table:
                     found.append(self.time * table.at(**point))
+        if not found:
+            raise SystemExit(f"check_abutment_budget: FAIL, the {kind} arc of {pin} in {self.path} has no constraint table")
         return max(found)
 
 
@@ -113,16 +124,24 @@ def mean_register_arrival(path, clock):
     port = None
     flops = []
     with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if len(words) != 5 or words[1] != clock:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
                 continue
+            words = line.split()
+            if len(words) != 5 or words[0] not in ("port", "flop", "macro", "unclocked"):
+                raise SystemExit(f"check_abutment_budget: FAIL, {path}:{number}: line not read: {line.strip()}")
+            if words[1] != clock:
+                continue
+            try:
+                late = float(words[2])
+            except ValueError:
+                raise SystemExit(f"check_abutment_budget: FAIL, {path}:{number}: arrival not read: {line.strip()}") from None
             if words[0] == "port":
-                port = float(words[2])
+                port = late
             elif words[0] == "flop":
-                flops.append(float(words[2]))
+                flops.append(late)
     if port is None or not flops:
-        raise SystemExit(f"check_abutment_budget: {path} has no flop arrivals of {clock}")
+        raise SystemExit(f"check_abutment_budget: FAIL, {path} has no flop arrivals of {clock}")
     return sum(flops) / len(flops) - port
 
 
@@ -148,15 +167,26 @@ def main():
     slow = corners["slow"][0]
     pairs = []
     for interface, (north_prefix, south_prefix) in PAIRS.items():
-        for south in sorted(slow.cell.pins):
-            if not south.startswith(south_prefix):
+        souths = {name[len(south_prefix):] for name in slow.cell.pins if name.startswith(south_prefix)}
+        norths = {name[len(north_prefix):] for name in slow.cell.pins if name.startswith(north_prefix)}
+        if not souths and not norths:
+            failures.append(f"no {interface} pins")
+            print(f"FAIL  the slow model has no {north_prefix} or {south_prefix} pins")
+            continue
+        for bit in sorted(souths | norths):
+            south, north = south_prefix + bit, north_prefix + bit
+            if bit not in norths or bit not in souths:
+                lone, side = (south, "north") if bit in souths else (north, "south")
+                failures.append(f"{lone} has no partner")
+                print(f"FAIL  {lone} has no {side} partner in the slow model")
                 continue
-            north = north_prefix + south[len(south_prefix):]
-            if north not in slow.cell.pins:
-                failures.append(f"{south} has no north partner")
-                continue
-            clock = slow.cell.arcs(south, "rising_edge")[0].get("related_pin")
-            pairs.append((interface, south, north, clock))
+            arcs = slow.cell.arcs(south, "rising_edge")
+            if not arcs or arcs[0].get("related_pin") is None:
+                raise SystemExit(f"check_abutment_budget: FAIL, {south} has no clock arc in {args.slow}")
+            for model, _ in corners.values():
+                model.cell.pin(south)
+                model.cell.pin(north)
+            pairs.append((interface, south, north, arcs[0].get("related_pin")))
     if not pairs:
         print("check_abutment_budget: FAIL, no south and north pins in the model")
         return 1
@@ -187,6 +217,8 @@ def main():
             uncertainty = specification.clock(clock, "uncertainty_ns")[1] * 1000
             seams.append((period - uncertainty - neighbour_skew - late - setup, south))
         if not outs:
+            failures.append(f"slow {interface} unmeasured")
+            print(f"FAIL  slow {interface}: no seam measured")
             continue
         for label, paths in (("register to south output", outs), ("north input to register, setup included", ins)):
             worst = max(paths, key=lambda item: item[0] - item[1])
@@ -213,6 +245,8 @@ def main():
                 required = neighbour_skew + specification.clock(clock, "uncertainty_ns")[0] * 1000
                 margins.append((early - hold, required, south, early, hold))
             if not margins:
+                failures.append(f"{corner} {interface} hold unmeasured")
+                print(f"FAIL  {corner} {interface} seam hold: no seam measured")
                 continue
             worst = min(margins, key=lambda item: item[0] - item[1])
             short = [item for item in margins if item[0] <= item[1]]
@@ -226,4 +260,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except (ValueError, OSError) as error:
+        print(f"check_abutment_budget: FAIL, {error}")
+        sys.exit(1)

@@ -16,10 +16,17 @@ def write_context(args):
     types = {group.name: group for group in library.find("type")}
     ports = []
     for bus in cell.group.find("bus"):
-        kind = types[bus.get("bus_type")]
+        kind = types.get(bus.get("bus_type"))
+        if kind is None or kind.get("bit_from") is None or kind.get("bit_to") is None:
+            raise SystemExit(f"check_liberty_agreement: FAIL, bus {bus.name} in {args.model} has the type "
+                             f"{bus.get('bus_type')}, whose bits the model does not give")
         ports.append((bus.name, bus.get("direction"), f"[{kind.get('bit_from')}:{kind.get('bit_to')}] "))
     for pin in cell.group.find("pin"):
         ports.append((pin.name, pin.get("direction"), ""))
+    unknown = [name for name, direction, _ in ports if direction not in ("input", "output", "inout")]
+    if unknown or not ports:
+        raise SystemExit(f"check_liberty_agreement: FAIL, {args.model} gives "
+                         + (f"no direction for {unknown[0]}" if unknown else f"no pins of {args.cell}"))
     with open(args.output, "w") as handle:
         handle.write(f"// Context of the {args.cell} model, written by check_liberty_agreement.py\n\n")
         handle.write(f"module {args.top} (\n")
@@ -41,8 +48,15 @@ def read_slacks(path):
                 continue
             words = line.split()
             if len(words) != 3 or words[1] not in ("setup", "hold"):
-                raise SystemExit(f"check_liberty_agreement: {path}:{number}: line not read: {line.strip()}")
-            slacks[(words[0], words[1])] = None if words[2] == "none" else float(words[2])
+                raise SystemExit(f"check_liberty_agreement: FAIL, {path}:{number}: line not read: {line.strip()}")
+            if (words[0], words[1]) in slacks:
+                raise SystemExit(f"check_liberty_agreement: FAIL, {path}:{number}: {words[0]} {words[1]} given twice")
+            try:
+                slacks[(words[0], words[1])] = None if words[2] == "none" else float(words[2])
+            except ValueError:
+                raise SystemExit(f"check_liberty_agreement: FAIL, {path}:{number}: slack not read: {line.strip()}") from None
+    if not slacks:
+        raise SystemExit(f"check_liberty_agreement: FAIL, {path} has no port slacks")
     return slacks
 
 
@@ -53,26 +67,28 @@ def compare(args):
           "as worst setup and hold slack in the same constraints")
     failures = []
     for entry in args.corners:
-        corner, paths = entry.split("=", 1)
+        corner, _, paths = entry.partition("=")
+        if paths.count(",") != 1:
+            raise SystemExit(f"check_liberty_agreement: FAIL, '{entry}' is not CORNER=FLAT,MODEL")
         flat_path, model_path = paths.split(",")
         print(f"check_liberty_agreement: reading {flat_path} and {model_path}")
         flat = read_slacks(flat_path)
         model = read_slacks(model_path)
-        if not flat or set(flat) != set(model):
+        if set(flat) != set(model):
             missing = sorted(set(flat) ^ set(model))
             failures.append(corner)
-            print(f"FAIL  {corner}: the port lists differ, such as {missing[:2]}")
+            print(f"FAIL  {corner}: the port lists differ, such as {' and '.join(' '.join(key) for key in missing[:2])}")
             continue
 
         # Compare each port path that either side times
         compared = 0
-        untimed = 0
+        untimed = []
         one_sided = []
         worst = (0.0, None)
         outside = []
         for key in sorted(flat):
             if flat[key] is None and model[key] is None:
-                untimed += 1
+                untimed.append(key)
                 continue
             if flat[key] is None or model[key] is None:
                 one_sided.append(key)
@@ -87,8 +103,11 @@ def compare(args):
         if not ok:
             failures.append(corner)
         where = f", at {worst[1][0]} {worst[1][1]}" if worst[1] else ""
-        print(f"{'PASS' if ok else 'FAIL'}  {corner}: {compared} port paths compared, {untimed} untimed on both sides, "
+        print(f"{'PASS' if ok else 'FAIL'}  {corner}: {compared} port paths compared, {len(untimed)} untimed on both sides, "
               f"largest difference {worst[0]:+.1f} ps{where}")
+        if untimed:
+            print(f"      untimed on both sides, so not compared: {', '.join(' '.join(key) for key in untimed[:6])}"
+                  + (f" and {len(untimed) - 6} more" if len(untimed) > 6 else ""))
         for key in one_sided[:5]:
             print(f"      {key[0]} {key[1]}: timed on one side only (flat {flat[key]}, model {model[key]})")
         for difference, key in sorted(outside, key=lambda item: -abs(item[0]))[:5]:
@@ -117,4 +136,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except (ValueError, OSError) as error:
+        print(f"check_liberty_agreement: FAIL, {error}")
+        sys.exit(1)

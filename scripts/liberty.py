@@ -41,6 +41,8 @@ def read(path):
     while position < len(tokens):
         token = tokens[position]
         if token == "}":
+            if len(stack) == 1:
+                raise ValueError(f"{path}: a closing brace near token {position} closes no group")
             stack.pop()
             position += 1
             continue
@@ -51,6 +53,8 @@ def read(path):
 
         # Simple attribute: name : value, where some libraries leave out the semicolon
         if following == ":":
+            if position + 2 >= len(tokens):
+                raise ValueError(f"{path}: attribute {token} has no value")
             stack[-1].attributes[token] = tokens[position + 2]
             position += 3
             continue
@@ -60,10 +64,12 @@ def read(path):
             raise ValueError(f"{path}: unexpected '{token}' near token {position}")
         arguments = []
         position += 2
-        while tokens[position] != ")":
+        while position < len(tokens) and tokens[position] != ")":
             if tokens[position] != ",":
                 arguments.append(tokens[position])
             position += 1
+        if position == len(tokens):
+            raise ValueError(f"{path}: the arguments of {token} are not closed")
         position += 1
         if position < len(tokens) and tokens[position] == "{":
             group = Group(token, arguments)
@@ -72,39 +78,72 @@ def read(path):
             position += 1
         else:
             stack[-1].attributes.setdefault(token, arguments)
+    if len(stack) > 1:
+        raise ValueError(f"{path}: the file ends inside {stack[-1].kind} {stack[-1].name}, so it is cut short")
     libraries = root.find("library")
     if len(libraries) != 1:
         raise ValueError(f"{path}: expected one library group, found {len(libraries)}")
     return libraries[0]
 
 
-def numbers(values):
+def numbers(values, where):
     """Numbers of a Liberty index or values attribute, row by row."""
     rows = []
     for row in values:
-        rows.append([float(value) for value in row.replace(",", " ").split()])
+        try:
+            rows.append([float(value) for value in row.replace(",", " ").split()])
+        except ValueError:
+            raise ValueError(f"{where}: '{row}' is not a list of numbers") from None
     return rows
 
 
 class Table:
     """A lookup table with its axes named by variable."""
 
-    def __init__(self, group, templates):
-        template = templates.get(group.name, Group("template", []))
-        self.variables = [template.get(f"variable_{axis}") for axis in (1, 2)]
+    def __init__(self, group, templates, where):
+        self.where = where
+        if group.get("values") is None:
+            raise ValueError(f"{where} has no values")
+        self.values = numbers(group.get("values"), where)
+        self.variables = []
         self.indices = []
-        for axis in (1, 2):
-            index = group.get(f"index_{axis}") or template.get(f"index_{axis}")
-            if index:
-                self.indices.append(numbers(index)[0])
-        self.values = numbers(group.get("values"))
         if group.name == "scalar":
-            self.variables = []
+            if len(self.values) != 1 or len(self.values[0]) != 1:
+                raise ValueError(f"{where} is scalar but holds more than one value")
+            return
+
+        # Take the axes from the template, and the indices from the table where it has its own
+        template = templates.get(group.name)
+        if template is None:
+            raise ValueError(f"{where} names the template {group.name}, which the library does not define")
+        for axis in (1, 2):
+            variable = template.get(f"variable_{axis}")
+            index = group.get(f"index_{axis}") or template.get(f"index_{axis}")
+            if variable is None:
+                break
+            if not index:
+                raise ValueError(f"{where} has no index for {variable}")
+            self.variables.append(variable)
+            self.indices.append(numbers(index, where)[0])
+        if not self.variables:
+            raise ValueError(f"{where}: template {group.name} names no variable")
+
+        # Check that the values fill the indices
+        if len(self.indices) == 1:
+            shape = [len(row) for row in self.values]
+            if shape != [len(self.indices[0])] and shape != [1] * len(self.indices[0]):
+                raise ValueError(f"{where} has values of shape {shape} for an index of {len(self.indices[0])}")
+        elif len(self.values) != len(self.indices[0]) or any(len(row) != len(self.indices[1]) for row in self.values):
+            raise ValueError(f"{where} has {len(self.values)} rows of values for indices of "
+                             f"{len(self.indices[0])} by {len(self.indices[1])}")
 
     def at(self, **point):
         """Interpolate, and extrapolate linearly past the table's edges as timers do."""
         if not self.indices:
             return self.values[0][0]
+        missing = [variable for variable in self.variables if variable not in point]
+        if missing:
+            raise ValueError(f"{self.where} is indexed by {missing[0]}, which the check does not give")
         first = point[self.variables[0]]
         if len(self.indices) == 1:
             row = self.values[0] if len(self.values) == 1 else [row[0] for row in self.values]
@@ -130,6 +169,8 @@ class Cell:
         cells = library.find("cell", name)
         if not cells:
             raise ValueError(f"library {library.name} has no cell {name}")
+        self.library = library.name
+        self.name = name
         self.group = cells[0]
         self.templates = {group.name: group for group in library.find("lu_table_template")}
         self.pins = {}
@@ -140,16 +181,30 @@ class Cell:
                 self.pins[pin.name] = pin
                 pin.attributes.setdefault("direction", bus.get("direction"))
 
+    def pin(self, name):
+        if name not in self.pins:
+            raise ValueError(f"library {self.library}: cell {self.name} has no pin {name}")
+        return self.pins[name]
+
     def direction(self, pin):
-        return self.pins[pin].get("direction")
+        direction = self.pin(pin).get("direction")
+        if direction is None:
+            raise ValueError(f"library {self.library}: pin {pin} of {self.name} has no direction")
+        return direction
 
     def capacitance(self, pin):
-        return float(self.pins[pin].get("capacitance", "0"))
+        value = self.pin(pin).get("capacitance")
+        if value is None:
+            raise ValueError(f"library {self.library}: pin {pin} of {self.name} has no capacitance")
+        try:
+            return float(value)
+        except ValueError:
+            raise ValueError(f"library {self.library}: pin {pin} of {self.name} has capacitance '{value}'") from None
 
     def arcs(self, pin, kind, related=None):
         """Timing groups of a pin by timing type, and by related pin where one is named."""
         found = []
-        for timing in self.pins[pin].find("timing"):
+        for timing in self.pin(pin).find("timing"):
             if timing.get("timing_type", "combinational") != kind:
                 continue
             if related is not None and timing.get("related_pin") != related:
@@ -157,14 +212,19 @@ class Cell:
             found.append(timing)
         return found
 
-    def table(self, timing, kind):
+    def table(self, pin, timing, kind):
         groups = timing.find(kind)
-        return Table(groups[0], self.templates) if groups else None
+        if not groups:
+            return None
+        where = f"library {self.library}: {kind} of pin {pin} from {timing.get('related_pin')}"
+        return Table(groups[0], self.templates, where)
 
 
 def time_unit_ps(library):
     """Picoseconds in the library's time unit."""
-    unit = library.get("time_unit", "1ns")
+    unit = library.get("time_unit")
+    if unit is None:
+        raise ValueError(f"library {library.name} states no time unit")
     found = re.fullmatch(r"(\d+(?:\.\d+)?)(ps|ns)", unit)
     if not found:
         raise ValueError(f"library {library.name}: time unit '{unit}' not read")
