@@ -39,7 +39,7 @@ MODEL_ff ?= $(VIEWS_DIR)/zrop_ff.lib
 OWN_CHECKS = check-abutment-pins check-scan-shift check-reset-x check-cell-mix check-clock-tree \
 	check-abutment-budget check-liberty-agreement
 FAULT_CHECKS = fault-scan-shift fault-reset-x fault-cell-mix fault-clock-tree fault-abutment-budget \
-	fault-liberty-agreement fault-abutment-pins fault-abutment-budget-reading fault-liberty-agreement-reading
+	fault-liberty-agreement fault-abutment-pins fault-clock-tree-reading fault-abutment-budget-reading fault-liberty-agreement-reading
 
 .PHONY: own-checks check-faults views checks-force $(OWN_CHECKS) $(FAULT_CHECKS) check-reset-x-rtl check-reset-x-netlist
 
@@ -249,6 +249,19 @@ fault-abutment-pins: $(VIEWS_DIR)/zrop.lef
 	@echo "check-faults: check_abutment.py on $(FAULTS_DIR)/abutment_lef_pin_no_layer.lef"
 	@$(call EXPECT_FAIL_RUN,abutment_lef_pin_no_layer,python3 scripts/check_abutment.py \
 	  $(FAULTS_DIR)/abutment_lef_pin_no_layer.lef,pin bcast_out_valid in .* has a shape that it cannot read)
+
+# Parasitics that leave out a net with loads, and slow-corner arrivals with a flop that no clock reaches
+CLOCK_FAULT_DIR = $(FAULTS_DIR)/clock_tree_parasitics_cut
+fault-clock-tree-reading: $(foreach corner,$(CORNERS),$(CLOCK_DIR)/arrivals_$(corner).txt)
+	@$(call REQUIRE,$(FINAL_SPEF))
+	@mkdir -p $(CLOCK_FAULT_DIR)
+	sed -f tests/cases/clock_tree_parasitics_cut.sed $(FINAL_SPEF) > $(CLOCK_FAULT_DIR)/final.spef
+	sed -f tests/cases/clock_tree_unclocked.sed $(CLOCK_DIR)/arrivals_ss.txt > $(FAULTS_DIR)/clock_tree_unclocked.txt
+	@$(call EXPECT_FAIL,clock_tree_parasitics_cut,$(CLOCK_FAULT_DIR)/arrivals_ss.txt CLOCK_DIR=$(CLOCK_FAULT_DIR) \
+	  FINAL_SPEF=$(CLOCK_FAULT_DIR)/final.spef,loaded nets without parasitics)
+	@echo "check-faults: check_clock_tree.py on $(FAULTS_DIR)/clock_tree_unclocked.txt"
+	@$(call EXPECT_FAIL_RUN,clock_tree_unclocked,python3 scripts/check_clock_tree.py --limits $(CHECK_LIMITS) \
+	  ss=$(FAULTS_DIR)/clock_tree_unclocked.txt tt=$(CLOCK_DIR)/arrivals_tt.txt ff=$(CLOCK_DIR)/arrivals_ff.txt,clock pins that no clock reaches)
 
 # Slow and fast models that the budget check cannot read in full
 BUDGET_FAULTS = abutment_budget_cut_short abutment_budget_no_capacitance abutment_budget_no_index abutment_budget_lone_pin

@@ -8,23 +8,32 @@ from collections import defaultdict
 
 
 def read_arrivals(path):
-    """Clock port and sink arrivals of one corner: {clock: {"port": ps, "sinks": [(late, early, kind, name)]}}."""
+    """Clock port and sink arrivals of one corner: {clock: {"port": ps, "sinks": [(late, early, kind, name)]}},
+    and the sinks that no clock reaches."""
     clocks = defaultdict(lambda: {"port": None, "sinks": []})
+    unclocked = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             if line.startswith("#") or not line.strip():
                 continue
             words = line.split()
             if len(words) != 5:
-                raise SystemExit(f"check_clock_tree: {path}:{number}: line not read: {line.strip()}")
+                raise SystemExit(f"check_clock_tree: FAIL, {path}:{number}: line not read: {line.strip()}")
             kind, clock, late, early, name = words
+            if kind == "unclocked":
+                unclocked.append(name)
+                continue
+            if kind not in ("port", "flop", "macro"):
+                raise SystemExit(f"check_clock_tree: FAIL, {path}:{number}: unknown kind '{kind}'")
+            try:
+                late, early = float(late), float(early)
+            except ValueError:
+                raise SystemExit(f"check_clock_tree: FAIL, {path}:{number}: arrival not read: {line.strip()}") from None
             if kind == "port":
-                clocks[clock]["port"] = float(late)
-            elif kind in ("flop", "macro"):
-                clocks[clock]["sinks"].append((float(late), float(early), kind, name))
+                clocks[clock]["port"] = late
             else:
-                raise SystemExit(f"check_clock_tree: {path}:{number}: unknown kind '{kind}'")
-    return clocks
+                clocks[clock]["sinks"].append((late, early, kind, name))
+    return clocks, unclocked
 
 
 def main():
@@ -35,7 +44,7 @@ def main():
 
     with open(args.limits, "rb") as handle:
         limits = tomllib.load(handle)["clock_tree"]
-    corners = dict(entry.split("=", 1) for entry in args.arrivals)
+    corners = dict(entry.partition("=")[::2] for entry in args.arrivals)
     missing = [corner for corner in limits["corners"] if corner not in corners]
     if missing:
         print(f"check_clock_tree: FAIL, no arrivals for corner {', '.join(missing)}")
@@ -48,9 +57,13 @@ def main():
     failures = []
     for corner in limits["corners"]:
         print(f"check_clock_tree: reading {corners[corner]}")
-        clocks = read_arrivals(corners[corner])
+        clocks, unclocked = read_arrivals(corners[corner])
         if not clocks:
             failures.append(f"{corner}: no clock")
+            print(f"FAIL  {corner}: no clock in {corners[corner]}")
+        if unclocked:
+            failures.append(f"{corner}: unclocked sinks")
+            print(f"FAIL  {corner}: clock pins that no clock reaches: {len(unclocked)}, such as {unclocked[0]}")
         for clock, data in sorted(clocks.items()):
             if data["port"] is None or not data["sinks"]:
                 failures.append(f"{corner} {clock}: no clock pin or no sink")
@@ -63,14 +76,14 @@ def main():
             skew = latest[0] - earliest[0]
             macros = sum(1 for sink in sinks if sink[2] == "macro")
             flops = [sink[0] for sink in sinks if sink[2] == "flop"]
-            mean = sum(flops) / len(flops) if flops else 0.0
+            mean = f"{sum(flops) / len(flops):.1f} ps" if flops else "none"
             insertion_over = f" over {insertion_limit:.0f}" if latest[0] > insertion_limit else ""
             skew_over = f" over {skew_limit:.0f}" if skew > skew_limit else ""
             ok = not insertion_over and not skew_over
             if not ok:
                 failures.append(f"{corner} {clock}")
             print(f"{'PASS' if ok else 'FAIL'}  {corner} {clock}: {len(flops)} flops and {macros} macro clock pins, "
-                  f"insertion {latest[0]:.1f} ps{insertion_over}, skew {skew:.1f} ps{skew_over}, flop mean {mean:.1f} ps")
+                  f"insertion {latest[0]:.1f} ps{insertion_over}, skew {skew:.1f} ps{skew_over}, flop mean {mean}")
             print(f"      latest {latest[1]} ({latest[0]:.1f} ps), earliest {earliest[1]} ({earliest[0]:.1f} ps)")
 
     print(f"check_clock_tree: {'FAIL' if failures else 'PASS'}" + (f" ({', '.join(failures)})" if failures else ""))
@@ -78,4 +91,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except OSError as error:
+        print(f"check_clock_tree: FAIL, {error}")
+        sys.exit(1)

@@ -37,8 +37,13 @@ foreach clock [all_clocks] {
   puts $handle [format "port %s %.3f %.3f %s" [get_property $clock name] \
     [get_property $port arrival_max_rise] [get_property $port arrival_min_rise] [get_full_name $port]]
 }
+
+# Mark a sink that no clock reaches, so that the check fails on it rather than leaving it out
 dict for {name sink} $sinks {
   lassign $sink kind pin
+  if {![llength [get_property $pin clocks]]} {
+    puts $handle [format "unclocked - - - %s" $name]
+  }
   foreach clock [get_property $pin clocks] {
     puts $handle [format "%s %s %.3f %.3f %s" $kind [get_property $clock name] \
       [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] $name]

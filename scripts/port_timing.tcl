@@ -29,4 +29,7 @@ foreach {direction ports} [list from [all_inputs -no_clocks] to [all_outputs]] {
   }
 }
 close $handle
+if {!$count} {
+  error "port_timing: FAIL, the design has no ports to time"
+}
 puts "Port timing: $count ports written to $::env(SESSION_OUTPUT)"

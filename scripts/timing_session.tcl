@@ -48,5 +48,42 @@ set_propagated_clock [all_clocks]
 if {$::env(SESSION_SPEF) ne ""} {
   puts "Reading $::env(SESSION_SPEF)"
   read_spef $::env(SESSION_SPEF)
-  report_parasitic_annotation
+
+  # Stop on a net with loads that the parasitics leave out, or cover only in part
+  # A driver whose net has no other pin (a spare adder output, a tie cell) has no wire to extract.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  puts -nonewline $report
+  set unread {}
+  set partial 0
+  foreach line [split $report "\n"] {
+    set name [string trim $line]
+    if {[regexp {^Found \d+ partially} $name]} {
+      set partial 1
+      continue
+    }
+    if {$name eq "" || [string match "Found *" $name]} continue
+    if {$partial || [string first "/" $name] < 0} {
+      lappend unread $name
+      continue
+    }
+    set net [[get_pins $name] net]
+    if {$net eq "NULL"} continue
+    set others 0
+    set pins [$net pin_iterator]
+    while {[$pins has_next]} {
+      if {[get_full_name [$pins next]] ne $name} {
+        incr others
+      }
+    }
+    $pins finish
+    if {$others} {
+      lappend unread $name
+    }
+  }
+  if {[llength $unread]} {
+    error "timing_session: FAIL, loaded nets without parasitics in $::env(SESSION_SPEF):\
+      [llength $unread], such as the net driven by [lindex $unread 0]"
+  }
 }
