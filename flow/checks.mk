@@ -39,7 +39,8 @@ MODEL_ff ?= $(VIEWS_DIR)/zrop_ff.lib
 OWN_CHECKS = check-abutment-pins check-scan-shift check-reset-x check-cell-mix check-clock-tree \
 	check-abutment-budget check-liberty-agreement
 FAULT_CHECKS = fault-scan-shift fault-reset-x fault-cell-mix fault-clock-tree fault-abutment-budget \
-	fault-liberty-agreement fault-abutment-pins fault-clock-tree-reading fault-abutment-budget-reading fault-liberty-agreement-reading
+	fault-liberty-agreement fault-abutment-pins fault-cell-mix-reading fault-clock-tree-reading fault-abutment-budget-reading \
+	fault-liberty-agreement-reading
 
 .PHONY: own-checks check-faults views checks-force $(OWN_CHECKS) $(FAULT_CHECKS) check-reset-x-rtl check-reset-x-netlist
 
@@ -249,6 +250,17 @@ fault-abutment-pins: $(VIEWS_DIR)/zrop.lef
 	@echo "check-faults: check_abutment.py on $(FAULTS_DIR)/abutment_lef_pin_no_layer.lef"
 	@$(call EXPECT_FAIL_RUN,abutment_lef_pin_no_layer,python3 scripts/check_abutment.py \
 	  $(FAULTS_DIR)/abutment_lef_pin_no_layer.lef,pin bcast_out_valid in .* has a shape that it cannot read)
+
+# A final layout short of its SRAMs, one with a row that runs north, and an SRAM abstract without a size
+fault-cell-mix-reading:
+	@$(call REQUIRE,$(FINAL_DEF))
+	@mkdir -p $(FAULTS_DIR)
+	sed -f tests/cases/cell_mix_srams_cut.sed $(FINAL_DEF) > $(FAULTS_DIR)/cell_mix_srams_cut.def
+	sed -f tests/cases/cell_mix_row_vertical.sed $(FINAL_DEF) > $(FAULTS_DIR)/cell_mix_row_vertical.def
+	sed -f tests/cases/cell_mix_sram_no_size.sed $(SRAM_LEF) > $(FAULTS_DIR)/cell_mix_sram_no_size.lef
+	@$(call EXPECT_FAIL,cell_mix_srams_cut,check-cell-mix FINAL_DEF=$(FAULTS_DIR)/cell_mix_srams_cut.def,declares [0-9]* components and [0-9]* are read)
+	@$(call EXPECT_FAIL,cell_mix_row_vertical,check-cell-mix FINAL_DEF=$(FAULTS_DIR)/cell_mix_row_vertical.def,row not read)
+	@$(call EXPECT_FAIL,cell_mix_sram_no_size,check-cell-mix SRAM_LEF=$(FAULTS_DIR)/cell_mix_sram_no_size.lef,fakeregfile_128x64 in .* has no SIZE)
 
 # Parasitics that leave out a net with loads, and slow-corner arrivals with a flop that no clock reaches
 CLOCK_FAULT_DIR = $(FAULTS_DIR)/clock_tree_parasitics_cut

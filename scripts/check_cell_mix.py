@@ -2,6 +2,7 @@
 """Utilization and SLVT share of the routed zrop."""
 
 import argparse
+import re
 import sys
 import tomllib
 from collections import Counter
@@ -22,10 +23,12 @@ def read_lef(paths):
                     continue
                 if words[0] in ("MACRO", "SITE") and not line[0].isspace():
                     name = words[1]
-                    masters[name] = {"height": 0.0, "area": 0.0, "class": ""}
+                    masters[name] = {"height": None, "area": None, "class": None, "file": path}
                 elif name is None:
                     continue
                 elif words[0] == "SIZE":
+                    if len(words) != 4 or words[2] != "BY":
+                        raise SystemExit(f"check_cell_mix: FAIL, {path}: size of {name} not read: {line.strip()}")
                     masters[name]["height"] = float(words[3])
                     masters[name]["area"] = float(words[1]) * float(words[3])
                 elif words[0] == "CLASS":
@@ -40,23 +43,34 @@ def read_def(path):
     masters = Counter()
     rows = []
     units = None
+    declared = None
     in_components = False
     with open(path) as handle:
-        for line in handle:
+        for number, line in enumerate(handle, 1):
             words = line.split()
             if not words:
                 continue
             if words[0] == "UNITS":
                 units = float(words[3])
             elif words[0] == "ROW":
-                x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
-                rows.append((words[2], x, y, x + count * step))
+                # Rows run east in one line of sites: ROW name site x y orient DO count BY 1 STEP step 0
+                found = re.match(r"ROW \S+ (\S+) (-?\d+) (-?\d+) \w+ DO (\d+) BY 1 STEP (\d+) 0 ;$", line.strip())
+                if not found:
+                    raise SystemExit(f"check_cell_mix: FAIL, {path}:{number}: row not read: {line.strip()}")
+                site, x, y, count, step = found.group(1), *(int(value) for value in found.groups()[1:])
+                rows.append((site, x, y, x + count * step))
             elif words[0] == "COMPONENTS":
                 in_components = True
+                declared = int(words[1])
             elif words[0] == "END" and words[1:2] == ["COMPONENTS"]:
                 break
             elif in_components and words[0] == "-":
+                if len(words) < 3 or words[2].startswith("+"):
+                    raise SystemExit(f"check_cell_mix: FAIL, {path}:{number}: component not read: {line.strip()}")
                 masters[words[2]] += 1
+    read = sum(masters.values())
+    if declared is not None and read != declared:
+        raise SystemExit(f"check_cell_mix: FAIL, {path} declares {declared} components and {read} are read")
     return masters, rows, units
 
 
@@ -79,12 +93,17 @@ def main():
     if unknown:
         print(f"check_cell_mix: FAIL, {len(unknown)} masters missing from the LEF, such as {unknown[0]}")
         return 1
-
-    # Measure the core from the rows
     sites = {row[0] for row in rows}
     if not sites <= set(lef):
         print(f"check_cell_mix: FAIL, row sites {sorted(sites - set(lef))} missing from the LEF")
         return 1
+    for name in sorted(set(masters) | sites):
+        if lef[name]["area"] is None or (name in masters and lef[name]["class"] is None):
+            print(f"check_cell_mix: FAIL, {name} in {lef[name]['file']} has no "
+                  f"{'SIZE' if lef[name]['area'] is None else 'CLASS'}")
+            return 1
+
+    # Measure the core from the rows
     left = min(row[1] for row in rows) / units
     right = max(row[3] for row in rows) / units
     bottom = min(row[2] for row in rows) / units
@@ -133,4 +152,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except (ValueError, OSError) as error:
+        print(f"check_cell_mix: FAIL, {error}")
+        sys.exit(1)

@@ -1,0 +1,2 @@
+# The SRAM abstract gives no size
+/^  SIZE /d
