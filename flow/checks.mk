@@ -39,8 +39,8 @@ MODEL_ff ?= $(VIEWS_DIR)/zrop_ff.lib
 OWN_CHECKS = check-abutment-pins check-scan-shift check-reset-x check-cell-mix check-clock-tree \
 	check-abutment-budget check-liberty-agreement
 FAULT_CHECKS = fault-scan-shift fault-reset-x fault-cell-mix fault-clock-tree fault-abutment-budget \
-	fault-liberty-agreement fault-abutment-pins fault-cell-mix-reading fault-clock-tree-reading fault-abutment-budget-reading \
-	fault-liberty-agreement-reading
+	fault-liberty-agreement fault-abutment-pins fault-scan-report fault-cell-mix-reading fault-clock-tree-reading \
+	fault-abutment-budget-reading fault-liberty-agreement-reading
 
 .PHONY: own-checks check-faults views checks-force $(OWN_CHECKS) $(FAULT_CHECKS) check-reset-x-rtl check-reset-x-netlist
 
@@ -250,6 +250,14 @@ fault-abutment-pins: $(VIEWS_DIR)/zrop.lef
 	@echo "check-faults: check_abutment.py on $(FAULTS_DIR)/abutment_lef_pin_no_layer.lef"
 	@$(call EXPECT_FAIL_RUN,abutment_lef_pin_no_layer,python3 scripts/check_abutment.py \
 	  $(FAULTS_DIR)/abutment_lef_pin_no_layer.lef,pin bcast_out_valid in .* has a shape that it cannot read)
+
+# A scan report that leaves out the chain of ring_clk
+fault-scan-report: $(CELL_MODELS)
+	@$(call REQUIRE,$(SCAN_REPORT))
+	@mkdir -p $(FAULTS_DIR)
+	sed -f tests/cases/scan_shift_chain_unlisted.sed $(SCAN_REPORT) > $(FAULTS_DIR)/scan_shift_chain_unlisted.txt
+	@$(call EXPECT_FAIL,scan_shift_chain_unlisted,check-scan-shift SCAN_REPORT=$(FAULTS_DIR)/scan_shift_chain_unlisted.txt \
+	  SIMULATION_DIR=$(FAULTS_DIR)/simulation CELL_MODELS=$(CELL_MODELS),FAIL  chain 7: shifted by the simulation)
 
 # A final layout short of its SRAMs, one with a row that runs north, and an SRAM abstract without a size
 fault-cell-mix-reading:

@@ -17,14 +17,16 @@ def read_chains(path):
     with open(path) as handle:
         header = handle.readline().split()
         if header != ["chain", "clock", "length", "first", "last"]:
-            raise SystemExit(f"check_scan_shift: {path}: header not read")
+            raise SystemExit(f"check_scan_shift: FAIL, {path}: header not read")
         for number, line in enumerate(handle, 2):
             words = line.split()
             if not words:
                 continue
-            if len(words) != 5:
-                raise SystemExit(f"check_scan_shift: {path}:{number}: line not read: {line.strip()}")
+            if len(words) != 5 or not words[0].isdigit() or not words[2].isdigit():
+                raise SystemExit(f"check_scan_shift: FAIL, {path}:{number}: line not read: {line.strip()}")
             chain, clock, length, first, last = words
+            if int(chain) in {entry[0] for entry in chains}:
+                raise SystemExit(f"check_scan_shift: FAIL, {path}:{number}: chain {chain} is listed twice")
             chains.append((int(chain), clock, int(length), first.replace("\\", ""), last.replace("\\", "")))
     return chains
 
@@ -130,6 +132,12 @@ def main():
     for found in re.finditer(r"^chain (\d+) (sent|seen|first|last) ([01xzXZ]+)$", text, re.M):
         records.setdefault(int(found.group(1)), {})[found.group(2)] = found.group(3).lower()
     failures = []
+
+    # Stop on a chain that the bench shifts and the report leaves out
+    listed = {chain for chain, *_ in chains}
+    for chain in sorted(set(records) - listed):
+        print(f"FAIL  chain {chain}: shifted by the simulation, but not in {args.chains}")
+        failures.append(f"chain {chain}")
     for chain, clock, length, first, last in chains:
         ok, notes = judge(chain, clock, length, first, last, records.get(chain, {}))
         print(f"{'PASS' if ok else 'FAIL'}  {notes[0]}")
