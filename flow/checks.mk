@@ -39,7 +39,8 @@ MODEL_ff ?= $(VIEWS_DIR)/zrop_ff.lib
 OWN_CHECKS = check-abutment-pins check-scan-shift check-reset-x check-cell-mix check-clock-tree \
 	check-abutment-budget check-liberty-agreement
 FAULT_CHECKS = fault-scan-shift fault-reset-x fault-cell-mix fault-clock-tree fault-abutment-budget \
-	fault-liberty-agreement
+	fault-liberty-agreement fault-abutment-pins fault-scan-report fault-cell-mix-reading fault-clock-tree-reading \
+	fault-abutment-budget-reading fault-liberty-agreement-reading
 
 .PHONY: own-checks check-faults views checks-force $(OWN_CHECKS) $(FAULT_CHECKS) check-reset-x-rtl check-reset-x-netlist
 
@@ -176,15 +177,21 @@ check-liberty-agreement: $(foreach corner,$(AGREEMENT_CORNERS),$(AGREEMENT_DIR)/
 	python3 scripts/check_liberty_agreement.py compare --limits $(CHECK_LIMITS) \
 	  $(foreach corner,$(AGREEMENT_CORNERS),$(corner)=$(AGREEMENT_DIR)/flat_$(corner).txt,$(AGREEMENT_DIR)/model_$(corner).txt)
 
-# Run a check on its bad input: $(call EXPECT_FAIL,case,check and its inputs,line that its miss prints)
-EXPECT_FAIL = mkdir -p $(FAULTS_DIR); echo "check-faults: $(2)"; \
-	if $(MAKE) --no-print-directory $(2) > $(FAULTS_DIR)/$(1).log 2>&1; then \
-	  echo "check-faults: $(1) passed the check, which must fail on it"; false; \
-	elif grep -q -- '$(3)' $(FAULTS_DIR)/$(1).log; then \
-	  grep -- '$(3)' $(FAULTS_DIR)/$(1).log | head -3; echo "check-faults: $(1) failed as expected"; \
+# Run a command on a bad input: $(call EXPECT_FAIL_RUN,case,command,line that its miss prints)
+# The line must be in the output, so that a crash or a missing file does not count as the miss.
+EXPECT_LABEL ?= check-faults
+COMMA := ,
+EXPECT_FAIL_RUN = mkdir -p $(FAULTS_DIR); line=$$(echo '$(3)' | sed 's/^ *//'); \
+	if $(2) > $(FAULTS_DIR)/$(1).log 2>&1; then \
+	  echo "$(EXPECT_LABEL): $(1) passed the check, which must fail on it"; false; \
+	elif grep -q -- "$$line" $(FAULTS_DIR)/$(1).log; then \
+	  grep -- "$$line" $(FAULTS_DIR)/$(1).log | head -3; echo "$(EXPECT_LABEL): $(1) failed as expected"; \
 	else \
-	  tail -15 $(FAULTS_DIR)/$(1).log; echo "check-faults: $(1) failed without the expected line '$(3)'"; false; \
+	  tail -15 $(FAULTS_DIR)/$(1).log; echo "$(EXPECT_LABEL): $(1) failed without the expected line '$$line'"; false; \
 	fi
+
+# Run a check on its bad input: $(call EXPECT_FAIL,case,check and its inputs,line that its miss prints)
+EXPECT_FAIL = echo "check-faults: $(2)"; $(call EXPECT_FAIL_RUN,$(1),$(MAKE) --no-print-directory $(2),$(3))
 
 # A netlist with one scan connection cut
 fault-scan-shift: $(CELL_MODELS)
@@ -234,3 +241,72 @@ fault-liberty-agreement: $(MODEL_ss)
 	sed -f tests/cases/liberty_agreement_pin_load.sed $(MODEL_ss) > $(FAULTS_DIR)/liberty_agreement_pin_load.lib
 	@$(call EXPECT_FAIL,liberty_agreement_pin_load,check-liberty-agreement AGREEMENT_CORNERS=ss \
 	  MODEL_ss=$(FAULTS_DIR)/liberty_agreement_pin_load.lib AGREEMENT_DIR=$(FAULTS_DIR)/liberty_agreement_pin_load,FAIL  ss)
+
+# An abstract whose south pin bcast_out_valid has a rectangle on no layer
+# The placed layout's case, a pin without a shape, is in check-cases.
+fault-abutment-pins: $(VIEWS_DIR)/zrop.lef
+	@mkdir -p $(FAULTS_DIR)
+	sed -f tests/cases/abutment_lef_pin_no_layer.sed $(VIEWS_DIR)/zrop.lef > $(FAULTS_DIR)/abutment_lef_pin_no_layer.lef
+	@echo "check-faults: check_abutment.py on $(FAULTS_DIR)/abutment_lef_pin_no_layer.lef"
+	@$(call EXPECT_FAIL_RUN,abutment_lef_pin_no_layer,python3 scripts/check_abutment.py \
+	  $(FAULTS_DIR)/abutment_lef_pin_no_layer.lef,pin bcast_out_valid in .* has a shape that it cannot read)
+
+# A scan report that leaves out the chain of ring_clk
+fault-scan-report: $(CELL_MODELS)
+	@$(call REQUIRE,$(SCAN_REPORT))
+	@mkdir -p $(FAULTS_DIR)
+	sed -f tests/cases/scan_shift_chain_unlisted.sed $(SCAN_REPORT) > $(FAULTS_DIR)/scan_shift_chain_unlisted.txt
+	@$(call EXPECT_FAIL,scan_shift_chain_unlisted,check-scan-shift SCAN_REPORT=$(FAULTS_DIR)/scan_shift_chain_unlisted.txt \
+	  SIMULATION_DIR=$(FAULTS_DIR)/simulation CELL_MODELS=$(CELL_MODELS),FAIL  chain 7: shifted by the simulation)
+
+# A final layout short of its SRAMs, one with a row that runs north, and an SRAM abstract without a size
+fault-cell-mix-reading:
+	@$(call REQUIRE,$(FINAL_DEF))
+	@mkdir -p $(FAULTS_DIR)
+	sed -f tests/cases/cell_mix_srams_cut.sed $(FINAL_DEF) > $(FAULTS_DIR)/cell_mix_srams_cut.def
+	sed -f tests/cases/cell_mix_row_vertical.sed $(FINAL_DEF) > $(FAULTS_DIR)/cell_mix_row_vertical.def
+	sed -f tests/cases/cell_mix_sram_no_size.sed $(SRAM_LEF) > $(FAULTS_DIR)/cell_mix_sram_no_size.lef
+	@$(call EXPECT_FAIL,cell_mix_srams_cut,check-cell-mix FINAL_DEF=$(FAULTS_DIR)/cell_mix_srams_cut.def,declares [0-9]* components and [0-9]* are read)
+	@$(call EXPECT_FAIL,cell_mix_row_vertical,check-cell-mix FINAL_DEF=$(FAULTS_DIR)/cell_mix_row_vertical.def,row not read)
+	@$(call EXPECT_FAIL,cell_mix_sram_no_size,check-cell-mix SRAM_LEF=$(FAULTS_DIR)/cell_mix_sram_no_size.lef,fakeregfile_128x64 in .* has no SIZE)
+
+# Parasitics that leave out a net with loads, and slow-corner arrivals with a flop that no clock reaches
+CLOCK_FAULT_DIR = $(FAULTS_DIR)/clock_tree_parasitics_cut
+fault-clock-tree-reading: $(foreach corner,$(CORNERS),$(CLOCK_DIR)/arrivals_$(corner).txt)
+	@$(call REQUIRE,$(FINAL_SPEF))
+	@mkdir -p $(CLOCK_FAULT_DIR)
+	sed -f tests/cases/clock_tree_parasitics_cut.sed $(FINAL_SPEF) > $(CLOCK_FAULT_DIR)/final.spef
+	sed -f tests/cases/clock_tree_unclocked.sed $(CLOCK_DIR)/arrivals_ss.txt > $(FAULTS_DIR)/clock_tree_unclocked.txt
+	@$(call EXPECT_FAIL,clock_tree_parasitics_cut,$(CLOCK_FAULT_DIR)/arrivals_ss.txt CLOCK_DIR=$(CLOCK_FAULT_DIR) \
+	  FINAL_SPEF=$(CLOCK_FAULT_DIR)/final.spef,loaded nets without parasitics)
+	@echo "check-faults: check_clock_tree.py on $(FAULTS_DIR)/clock_tree_unclocked.txt"
+	@$(call EXPECT_FAIL_RUN,clock_tree_unclocked,python3 scripts/check_clock_tree.py --limits $(CHECK_LIMITS) \
+	  ss=$(FAULTS_DIR)/clock_tree_unclocked.txt tt=$(CLOCK_DIR)/arrivals_tt.txt ff=$(CLOCK_DIR)/arrivals_ff.txt,clock pins that no clock reaches)
+
+# Slow and fast models that the budget check cannot read in full
+BUDGET_FAULTS = abutment_budget_cut_short abutment_budget_no_capacitance abutment_budget_no_index abutment_budget_lone_pin
+fault-abutment-budget-reading: $(MODEL_ss) $(MODEL_ff)
+	@mkdir -p $(FAULTS_DIR)
+	for case in $(BUDGET_FAULTS); do sed -f tests/cases/$$case.sed $(MODEL_ss) > $(FAULTS_DIR)/$$case.lib || exit 1; done
+	sed -f tests/cases/abutment_budget_no_early.sed $(MODEL_ff) > $(FAULTS_DIR)/abutment_budget_no_early.lib
+	@$(call EXPECT_FAIL,abutment_budget_cut_short,check-abutment-budget \
+	  MODEL_ss=$(FAULTS_DIR)/abutment_budget_cut_short.lib,the file ends inside cell zrop)
+	@$(call EXPECT_FAIL,abutment_budget_no_capacitance,check-abutment-budget \
+	  MODEL_ss=$(FAULTS_DIR)/abutment_budget_no_capacitance.lib,pin bcast_in_valid of zrop has no capacitance)
+	@$(call EXPECT_FAIL,abutment_budget_no_index,check-abutment-budget \
+	  MODEL_ss=$(FAULTS_DIR)/abutment_budget_no_index.lib,has no index for)
+	@$(call EXPECT_FAIL,abutment_budget_lone_pin,check-abutment-budget \
+	  MODEL_ss=$(FAULTS_DIR)/abutment_budget_lone_pin.lib,FAIL  bcast_in_valid has no south partner)
+	@$(call EXPECT_FAIL,abutment_budget_no_early,check-abutment-budget \
+	  MODEL_ff=$(FAULTS_DIR)/abutment_budget_no_early.lib,has no early arc from)
+
+# A slow model with a bus type of no bits, and a flat slack file with a line cut short
+fault-liberty-agreement-reading: $(MODEL_ss) $(AGREEMENT_DIR)/flat_ss.txt $(AGREEMENT_DIR)/model_ss.txt
+	@mkdir -p $(FAULTS_DIR)
+	sed -f tests/cases/liberty_agreement_bus_type.sed $(MODEL_ss) > $(FAULTS_DIR)/liberty_agreement_bus_type.lib
+	sed -f tests/cases/liberty_agreement_slack_line.sed $(AGREEMENT_DIR)/flat_ss.txt > $(FAULTS_DIR)/liberty_agreement_slack_line.txt
+	@$(call EXPECT_FAIL,liberty_agreement_bus_type,$(FAULTS_DIR)/liberty_agreement_bus_type/model_ss.txt \
+	  MODEL_ss=$(FAULTS_DIR)/liberty_agreement_bus_type.lib AGREEMENT_DIR=$(FAULTS_DIR)/liberty_agreement_bus_type,bus bcast_in_op in .* whose bits the model does not give)
+	@echo "check-faults: check_liberty_agreement.py on $(FAULTS_DIR)/liberty_agreement_slack_line.txt"
+	@$(call EXPECT_FAIL_RUN,liberty_agreement_slack_line,python3 scripts/check_liberty_agreement.py compare \
+	  --limits $(CHECK_LIMITS) ss=$(FAULTS_DIR)/liberty_agreement_slack_line.txt$(COMMA)$(AGREEMENT_DIR)/model_ss.txt,line not read)

@@ -110,16 +110,37 @@ $(FLOW_DIR)/zrop_place.png: $(FLOW_DIR)/4_place.odb flow/image.tcl
 		openroad -no_splash -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1
 
 # Floorplan, scan and abutment checks of the placed design
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --def $(FLOW_DIR)/4_place.def \
+CHECK_FLOORPLAN_ON = python3 scripts/check_floorplan.py --def $(1) \
 	--floorplan $(FLOW_DIR)/1_floorplan.def --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --settings flow/settings.tcl
+CHECK_FLOORPLAN = $(call CHECK_FLOORPLAN_ON,$(FLOW_DIR)/4_place.def)
 check-floorplan: $(FLOW_DIR)/4_place.odb
 	$(CHECK_FLOORPLAN)
 	python3 scripts/check_abutment.py $(FLOW_DIR)/4_place.def
 
-# Each check must fail on its bad case
+# Each check must fail on its bad case and print the line that names the miss
+# A case is a settings file read after the flow's, a small DEF, or a copy of the placed DEF with one
+# fault. EXPECT_FAIL_RUN comes from flow/checks.mk.
+CASES_DIR = $(FLOW_DIR)/cases
+check-cases: EXPECT_LABEL = check-cases
+check-cases: FAULTS_DIR = $(CASES_DIR)
 check-cases: $(FLOW_DIR)/4_place.odb
-	! $(CHECK_FLOORPLAN) tests/cases/floorplan_m8_signals.tcl
-	! python3 scripts/check_abutment.py tests/cases/abutment_moved_pin.def
+	mkdir -p $(CASES_DIR)
+	for case in floorplan_unplaced_cell floorplan_pin_cut floorplan_no_supply_wiring abutment_pin_no_shape; do \
+	  sed -f tests/cases/$$case.sed $(FLOW_DIR)/4_place.def > $(CASES_DIR)/$$case.def || exit 1; \
+	done
+	@$(call EXPECT_FAIL_RUN,floorplan_m8_signals,$(CHECK_FLOORPLAN) tests/cases/floorplan_m8_signals.tcl,FAIL  routing layers)
+	@$(call EXPECT_FAIL_RUN,floorplan_sram_rows_expression,$(CHECK_FLOORPLAN) tests/cases/floorplan_sram_rows_expression.tcl,\
+	  setting sram_rows is .* which the check cannot read)
+	@$(call EXPECT_FAIL_RUN,floorplan_unplaced_cell,$(call CHECK_FLOORPLAN_ON,$(CASES_DIR)/floorplan_unplaced_cell.def),\
+	  FAIL  placement: .* 1 without a placement)
+	@$(call EXPECT_FAIL_RUN,floorplan_pin_cut,$(call CHECK_FLOORPLAN_ON,$(CASES_DIR)/floorplan_pin_cut.def),\
+	  declares [0-9]* entries of PINS and [0-9]* are read)
+	@$(call EXPECT_FAIL_RUN,floorplan_no_supply_wiring,$(call CHECK_FLOORPLAN_ON,$(CASES_DIR)/floorplan_no_supply_wiring.def),\
+	  has no supply wiring that the check can read)
+	@$(call EXPECT_FAIL_RUN,abutment_moved_pin,python3 scripts/check_abutment.py tests/cases/abutment_moved_pin.def,\
+	  differ in offset or width)
+	@$(call EXPECT_FAIL_RUN,abutment_pin_no_shape,python3 scripts/check_abutment.py $(CASES_DIR)/abutment_pin_no_shape.def,\
+	  pin bcast_in_valid in .* has no shape that it can read)
 
 # Clock tree: trunk to taps at the SRAM pair, trees below them, setup and hold repair
 cts: $(FLOW_DIR)/5_cts.odb
