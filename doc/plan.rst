@@ -151,6 +151,11 @@ value are flip-flops. The write mask of each sample has its depth bits set when
 the depth is written, and its stencil bits equal to the stencil write mask when
 stencil is enabled and the covered sample passed bounds.
 
+A clear sets the flags of valid slots only. A flush invalidates its slots
+without clearing their flags, and a fill clears all 16 flags of its slot at
+the edge at which the slot becomes valid. The flags of an invalid slot are
+therefore never read, and no port shows whether they are set.
+
 Clocks, resets and crossings
 ----------------------------
 
