@@ -5,8 +5,8 @@ The plan was reviewed before any RTL was written, by reviewers who had no part
 in it and were given only the requirements and the plan. They worked concrete
 cases through it and reported only faults they could show. Rows R1 to R10 come
 from the review of the architecture and rows R11 to R15 from a second review
-of the plan. Every fix below is part of the Quilt-ZROP design plan or the
-Quilt-ZROP interface. Bench runs are named as the bench names them (the
+of the plan. Row R16 comes from the bench's mutant run. Every fix below is part
+of the Quilt-ZROP design plan or the Quilt-ZROP interface. Bench runs are named as the bench names them (the
 section of a run in quotes), model tests by their names in the reference
 model's tests, and the project's own checks by their make targets.
 
@@ -171,3 +171,20 @@ model's tests, and the project's own checks by their make targets.
      - Bench run ``random``, sections "interpolation corners" and "worked
        example of the plane". Model tests ``test_z0_at_quad_corner``,
        ``test_round_ties_up`` and ``test_unsigned_offsets_in_y``.
+   * - R16
+     - A mutant with ``valid[5]`` stuck at 1 where a clear sets the flags
+       makes every clear set the 16 flags of slot 5 while it is invalid. No
+       port shows it, because the flags of an invalid slot are read only
+       after the fill that validates the slot has cleared them.
+     - low
+     - None, and the RTL stays as it is. A flush leaves the flags of the slots
+       that it invalidates, so no rule holds an invalid slot's flags at zero
+       (the Quilt-ZROP design plan, section Tile cache and memories). Seeing
+       the rule that a clear flags valid slots only would need the lookup's
+       internal state. The bench must not reach inside the design, and the
+       mutant run simulates a flattened netlist that keeps no name for that
+       state.
+     - Sign-off mutant run, which lists it as the one survivor (19 of 20
+       control mutants). Bench run ``clear``, section "slots filled after a
+       clear", which fills six slots that were invalid at a clear and checks
+       their data.

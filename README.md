@@ -68,7 +68,10 @@ SRAMs rest on a typical-only SRAM model and are estimates.
   typical-only model with a 10% derate.
 - One mutant survives, `valid[5]` stuck at 1 where a clear sets the flags of a
   slot. An invalid slot's flags are read only after the fill that validates it
-  has cleared them, so no test at the ports can see it.
+  has cleared them, so no test at the ports can see it. They are not held at
+  zero either, because a flush leaves them set, and a check of the rule that a
+  clear flags valid slots only would have to reach inside the design, which
+  the bench must not do (the Quilt-ZROP design review, row R16).
 - The message model checks quads that only test, and so leave their slot
   clean, with commits left out, because with both it ran past five minutes.
 - In the RTL comparison of the sign-off run, 654 of 18,218 compare points rest
