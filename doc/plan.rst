@@ -471,8 +471,8 @@ Power grid
      - Rails along the cell rows
    * - M5
      - Vertical straps of 0.12 um at 5.4 um pitch, counted from the west face
-       of the SRAM pair, and straps over each SRAM that connect its M4 supply
-       pins
+       of the SRAM pair, one more VSS strap over the row ends at each face of
+       the pair, and straps over each SRAM that connect its M4 supply pins
    * - M6
      - Horizontal straps of 0.288 um at 5.4 um pitch over the logic, and of
        0.16 um over the SRAM pair to keep the crossing tracks free
@@ -533,13 +533,17 @@ via stacks from M7 to M5 about 4 ohm).
 Both sets of figures are estimates from a typical-only SRAM model. The same figures
 apply to VSS. Sign-off measures the drop with the feed points above.
 
-Sign-off measured a worst drop of 0.96% (6.7 mV) at the SRAM Liberty power in
-run write_dirty, against the macro's 1% share and the estimate of 0.67%.
-It rests on the same typical-only SRAM model and is an estimate too. The layout
-before it (run hold_cells_width) reached 1.13%, because the M5 pattern was then
-counted from the core's edge and left the row ends at the west face of the
-SRAM pair without a strap. The M5 pattern has been counted from that face
-since.
+The layout before the M5 pattern was counted from the west face of the SRAM
+pair (run hold_cells_width) reached 1.13%, because the row ends there had no
+strap. With the pattern counted from that face a VDD strap stands over the
+row ends, but the nearest VSS strap was 2.9 um from the ends of the VSS rails,
+and run seam_split reached 1.06% there. One VSS strap now stands over the row
+ends at each face of the pair, 0.54 um from the VDD strap.
+
+Sign-off measured a worst drop of 0.86% (6.0 mV, VDD) and 0.80% on VSS at the
+SRAM Liberty power in run grid_row_ends, against the macro's 1% share and the
+estimate of 0.67%. It rests on the same typical-only SRAM model and is an
+estimate too.
 
 Clock tree
 ----------
