@@ -11,5 +11,5 @@ m5_at_sram_faces,2026-12-23,04_signoff_pass.rst,signoff,99.684x144.000,24.3,0,6.
 release_rebuild,2026-12-23,05_release_run.rst,signoff,99.684x144.000,24.3,0,6.9,0,0,7733,55.9,"clean clone of 588e38d; identical final DEF; SIGNOFF PASS, record passes"
 write_dirty,2026-12-23,06_write_dirty.rst,signoff,100.224x144.000,31.7,0,11.6,0,0,7780,56.0,"dirty on write, outline frozen; SIGNOFF PASS after --record"
 write_dirty_rebuild,2026-12-23,06_write_dirty.rst,signoff,100.224x144.000,31.7,0,11.6,0,0,7780,56.0,"clean clone of e331343; SIGNOFF PASS with record, own checks and equivalence pass"
-seam_split,2026-12-23,07_seam_split.rst,signoff,100.224x144.000,24.5,0,10.2,0,0,7741,55.7,"seam hold on south outputs, flow extraction as sign-off; clean clone gives the same final DEF; FAIL on goal ir_drop_pct 1.06%"
+seam_split,2026-12-23,07_seam_split.rst,signoff,100.224x144.000,24.5,0,10.2,0,0,,55.7,"seam hold on south outputs, flow extraction as sign-off; clean clone gives the same final DEF; FAIL on goal ir_drop_pct 1.06%"
 grid_row_ends,2026-12-23,08_grid_row_ends.rst,signoff,100.224x144.000,24.2,0,10.6,0,0,7741,55.7,"VSS straps over the row ends at the SRAM faces; SIGNOFF PASS with --record, drop 0.86%"
