@@ -5,7 +5,9 @@ The plan was reviewed before any RTL was written, by reviewers who had no part
 in it and were given only the requirements and the plan. They worked concrete
 cases through it and reported only faults they could show. Rows R1 to R10 come
 from the review of the architecture and rows R11 to R15 from a second review
-of the plan. Row R16 comes from the bench's mutant run. Every fix below is part
+of the plan. Row R16 comes from the bench's mutant run, and rows R17 to R19
+from a read of the signed-off layout, its constraints, flow scripts and own
+checks before hand-off. Every fix below is part
 of the Quilt-ZROP design plan or the Quilt-ZROP interface. Bench runs are named as the bench names them (the
 section of a run in quotes), model tests by their names in the reference
 model's tests, and the project's own checks by their make targets.
@@ -153,12 +155,12 @@ model's tests, and the project's own checks by their make targets.
        between neighbours, because the limits assume 0 minimum external delay.
      - high
      - The Quilt-ZROP integration notes (section Clocks) allow at most 40 ps
-       of clock difference between neighbours, and the north inputs get a
-       minimum input delay of -40 ps, so hold repair builds the margin into
-       the seam paths.
+       of clock difference between neighbours. Each south output holds its
+       value 40 ps past the mean clock arrival (minimum output delay -40 ps),
+       which covers the difference with 8 ps to spare (see R17).
      - Project check ``make check-abutment-budget``, which sums the minimum
        delays of the seam paths at the slow and fast corners. The worst seam
-       hold slack was 156.6 ps at FF in run write_dirty.
+       hold sum was 116.8 ps at FF in run grid_row_ends.
    * - R15
      - The reference point of the plane and the sample offsets were undefined,
        so the RTL and the model could disagree.
@@ -188,3 +190,38 @@ model's tests, and the project's own checks by their make targets.
        control mutants). Bench run ``clear``, section "slots filled after a
        clear", which fills six slots that were invalid at a clear and checks
        their data.
+   * - R17
+     - The broadcast north input to register path took 328.1 of its 330 ps
+       at SS in run write_dirty and 277.4 ps in run 04, with no change to the
+       broadcast logic. Hold repair against the -40 ps minimum input delay put
+       207 ps of delay cells on it, as many as the pass-through flop's clock
+       offset asked for, and the chip cannot repair a seam.
+     - high
+     - The north inputs get a minimum input delay of 0 ps and the south
+       outputs a minimum output delay of -40 ps, so the hold margin sits on
+       the leg with setup room and the north leg holds no delay cells (the
+       Quilt-ZROP design plan, section Timing budget).
+     - ``make check-abutment-budget``: the broadcast legs took 176.1 and
+       227.2 ps at SS in run seam_split and 169.0 and 226.1 ps in run
+       grid_row_ends, after a new placement.
+   * - R18
+     - The ECO read the last sign-off run's parasitics from the build folder
+       when their net names matched the layout, so the final layout depended
+       on what the build folder held. The flow's own extraction also left the
+       cut resistances at zero, unlike sign-off's.
+     - medium
+     - Every extraction of the flow gives the cuts the platform's
+       resistances, and the ECO reads the route stage's SPEF alone.
+     - Run seam_split: a clean clone gave the same final DEF, byte for byte.
+   * - R19
+     - ``scripts/check_abutment.py`` passed over a pin with no shape or
+       placement it could read, so a layout with both pins of a pair
+       unreadable passed on the other 47 pairs. Other own checks read a
+       missing capacitance as 0 fF, a missing size as zero area, or passed
+       with a chain or net left out.
+     - medium
+     - Every own check fails, naming the input, on an entry, section, table
+       or line that it cannot read, and each bad case must print the line
+       that names its miss.
+     - ``make check-cases`` (in CI) and ``make check-faults``, 27 bad inputs
+       under ``tests/cases``.
