@@ -1,0 +1,112 @@
+#!/usr/bin/env python3
+"""Hand-off constraints of zrop read back against their source."""
+
+import argparse
+import sys
+
+START = "Readback: reading"
+READ = "Readback: read "
+CHECKED = "Readback: checked"
+
+
+def read_slacks(path):
+    """{(corner, check, paths): slack in ps or None}."""
+    slacks = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            words = line.split()
+            if len(words) != 4 or words[1] not in ("setup", "hold"):
+                raise SystemExit(f"check_handoff_sdc: {path}:{number}: line not read: {line.strip()}")
+            slacks[tuple(words[:3])] = None if words[3] == "none" else float(words[3])
+    return slacks
+
+
+def read_log(path):
+    """Lines that the session printed while it read the constraints and checked them for gaps."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    marks = [next((index for index, line in enumerate(lines) if line.startswith(mark)), None)
+             for mark in (START, READ, CHECKED)]
+    if None in marks:
+        raise SystemExit(f"check_handoff_sdc: {path} lacks the marks of the session, which did not finish")
+    return lines[marks[0] + 1:marks[1]], lines[marks[1] + 1:marks[2]]
+
+
+def differs(one, other, tolerance):
+    if one is None or other is None:
+        return one is not other
+    return abs(one - other) > tolerance
+
+
+def show(value):
+    return "none" if value is None else f"{value:.3f}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--mode", required=True)
+    parser.add_argument("--source", required=True, help="slacks of the layout tool reading the source constraints")
+    parser.add_argument("--reread", required=True, help="slacks of the layout tool reading the written constraints")
+    parser.add_argument("--tolerance", type=float, default=0.1, help="ps")
+    parser.add_argument("readback", nargs="+", help="CORNER=SLACKS,LOG of the read-back session at each corner")
+    args = parser.parse_args()
+
+    print(f"check_handoff_sdc: {args.mode} mode, reading {args.source} and {args.reread}")
+    source = read_slacks(args.source)
+    reread = read_slacks(args.reread)
+    faults = []
+
+    # The layout tool times the written constraints exactly as the source, port paths included
+    if set(source) != set(reread) or not source:
+        faults.append("the layout tool's two slack files list different corners or paths")
+    worst = max((abs(reread[key] - source[key]) for key in source
+                 if key in reread and None not in (source[key], reread[key])), default=0.0)
+    for key in sorted(source):
+        if key in reread and differs(source[key], reread[key], args.tolerance):
+            faults.append(f"layout tool, {' '.join(key)}: source {show(source[key])}, written {show(reread[key])} ps")
+    print(f"check_handoff_sdc: layout tool, written against source constraints: {len(source)} figures, "
+          f"largest difference {worst:.3f} ps")
+
+    # The other timer reads them without a warning or a gap, and meets the worst slacks of the source
+    for entry in args.readback:
+        corner, paths = entry.split("=", 1)
+        slack_path, log_path = paths.split(",")
+        reading, checking = read_log(log_path)
+        noise = [line for line in reading if line.strip()]
+        gaps = [line for line in checking if line.strip()]
+        for line in noise[:5]:
+            faults.append(f"{corner}: reading the constraints printed: {line.strip()}")
+        for line in gaps[:5]:
+            faults.append(f"{corner}: check_setup found: {line.strip()}")
+        readback = read_slacks(slack_path)
+        for check in ("setup", "hold"):
+            key = (corner, check, "all")
+            if key not in source or key not in readback:
+                faults.append(f"{corner} {check}: no worst slack on one side")
+                continue
+            mark = "FAIL" if differs(source[key], readback[key], args.tolerance) else "ok"
+            if mark == "FAIL":
+                faults.append(f"{corner} worst {check} slack {show(readback[key])} ps, source {show(source[key])} ps")
+            print(f"check_handoff_sdc: {corner} worst {check} slack {show(readback[key])} ps read back, "
+                  f"{show(source[key])} ps in the layout tool ({mark})")
+
+        # Port paths, which the two timers time apart where a delay has a reference pin
+        for check in ("setup", "hold"):
+            for group, words in (("inputs", "from the input ports"), ("outputs", "to the output ports")):
+                key = (corner, check, group)
+                if key in source and key in readback and None not in (source[key], readback[key]):
+                    print(f"check_handoff_sdc: {corner} {check} {words} {show(readback[key])} ps read back, "
+                          f"{show(source[key])} ps in the layout tool ({readback[key] - source[key]:+.3f}, not judged)")
+        print(f"check_handoff_sdc: {corner} printed {len(noise)} lines while reading the constraints "
+              f"and {len(gaps)} in check_setup")
+
+    for fault in faults:
+        print(f"FAIL  {fault}")
+    print(f"check_handoff_sdc: {args.mode} {'FAIL' if faults else 'PASS'}")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
