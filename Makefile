@@ -7,10 +7,11 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 SIGNOFF = signoff run signoff/zrop.toml -j $(THREADS)
 
-.PHONY: ci bench bench-ci mutants model-tests cases model early handoff
+.PHONY: ci bench bench-ci mutants model-tests cases model early
 
 # Continuous integration: bench, mutants, model tests, flow through placement, equivalence, early sign-off, own checks
 ci:
@@ -43,14 +44,3 @@ model:
 # Early sign-off of the constraints on the placed design
 early: $(FLOW_DIR)/4_place.def
 	$(SIGNOFF) --early $(FLOW_DIR)/4_place.def --out build/signoff-early
-
-# Hand-off views for chip integration: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and pin order
-HANDOFF_DIR = build/handoff
-handoff: gds views
-	mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/zrop.gds
-	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/zrop.v
-	cp $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/zrop.spef
-	cp $(VIEWS_DIR)/zrop.lef $(VIEWS_DIR)/zrop_ss.lib $(VIEWS_DIR)/zrop_tt.lib $(VIEWS_DIR)/zrop_ff.lib $(HANDOFF_DIR)/
-	cp constraints/zrop_func.sdc constraints/zrop_shift.sdc flow/zrop.pins $(HANDOFF_DIR)/
-	ls -l $(HANDOFF_DIR)
