@@ -93,13 +93,14 @@ $(HANDOFF_CHECKS)/readback_$(1)_$(2).txt: $(HANDOFF_DIR)/zrop_$(1).sdc $(HANDOFF
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call SDC_READBACK,$(mode),$(corner)))))
 
-# Compare: the layout tool exactly, OpenSTA in worst slack and without a warning
-HANDOFF_COMPARE = python3 scripts/check_handoff_sdc.py --mode $(1) --source $(2)/source_$(1).txt \
-	--reread $(2)/reread_$(1).txt \
+# Compare: the text with its source, the layout tool exactly, OpenSTA in worst slack and without a warning
+# $(call HANDOFF_COMPARE,mode,folder of the slacks,written constraints)
+HANDOFF_COMPARE = python3 scripts/check_handoff_sdc.py --mode $(1) --source-sdc constraints/zrop_$(1).sdc \
+	--written-sdc $(3) --source $(2)/source_$(1).txt --reread $(2)/reread_$(1).txt \
 	$(foreach corner,$(CORNERS),$(corner)=$(2)/readback_$(1)_$(corner).txt,$(2)/readback_$(1)_$(corner).log)
 $(HANDOFF_CHECKS)/sdc_%.txt: $(HANDOFF_CHECKS)/source_%.txt $(HANDOFF_CHECKS)/reread_%.txt \
 	  $(foreach corner,$(CORNERS),$(HANDOFF_CHECKS)/readback_%_$(corner).txt) scripts/check_handoff_sdc.py
-	set -o pipefail; $(call HANDOFF_COMPARE,$*,$(HANDOFF_CHECKS)) | tee $@.part
+	set -o pipefail; $(call HANDOFF_COMPARE,$*,$(HANDOFF_CHECKS),$(HANDOFF_DIR)/zrop_$*.sdc) | tee $@.part
 	@mv $@.part $@
 
 # Abstract and each timing model in OpenROAD, linked around one instance
@@ -147,8 +148,8 @@ HANDOFF_FAULT = echo "handoff-faults: $(1)"; \
 	  tail -15 $(HANDOFF_FAULTS)/$(1).log; echo "handoff-faults: $(1) failed without the line '$(3)'"; false; \
 	fi
 
-# Each read-back on its bad input: a port name that the netlist lacks, a lost ground pin, an
-# outline taller than the layout, and a model pin that the abstract lacks
+# Each read-back on its bad input: a port name that the netlist lacks, a lost exception reason, a
+# lost ground pin, an outline taller than the layout, and a model pin that the abstract lacks
 handoff-faults: handoff
 	@mkdir -p $(HANDOFF_FAULTS)
 	@sed -f tests/cases/handoff_sdc_lost_port.sed $(HANDOFF_DIR)/zrop_func.sdc > $(HANDOFF_FAULTS)/zrop_func.sdc
@@ -157,9 +158,12 @@ handoff-faults: handoff
 	  READBACK_NETLIST=$(HANDOFF_DIR)/zrop.v READBACK_SPEF=$(HANDOFF_DIR)/zrop.spef \
 	  READBACK_SDC=$(HANDOFF_FAULTS)/zrop_func.sdc READBACK_SLACKS=$(HANDOFF_FAULTS)/readback_func_ss.txt \
 	  $(OPENSTA) scripts/readback_sdc.tcl > $(HANDOFF_FAULTS)/readback_func_ss.log 2>&1; \
-	  python3 scripts/check_handoff_sdc.py --mode func --source $(HANDOFF_FAULTS)/source_func.txt \
+	  python3 scripts/check_handoff_sdc.py --mode func --source-sdc constraints/zrop_func.sdc \
+	  --written-sdc $(HANDOFF_FAULTS)/zrop_func.sdc --source $(HANDOFF_FAULTS)/source_func.txt \
 	  --reread $(HANDOFF_FAULTS)/reread_func.txt \
 	  ss=$(HANDOFF_FAULTS)/readback_func_ss.txt$(HANDOFF_COMMA)$(HANDOFF_FAULTS)/readback_func_ss.log,FAIL  ss: reading the constraints)
+	@sed -f tests/cases/handoff_sdc_lost_reason.sed $(HANDOFF_DIR)/zrop_func.sdc > $(HANDOFF_FAULTS)/lost_reason.sdc
+	@$(call HANDOFF_FAULT,sdc_lost_reason,$(call HANDOFF_COMPARE,func,$(HANDOFF_CHECKS),$(HANDOFF_FAULTS)/lost_reason.sdc),comments of the source are lost)
 	@sed -f tests/cases/handoff_lef_no_ground.sed $(HANDOFF_DIR)/zrop.lef > $(HANDOFF_FAULTS)/no_ground.lef
 	@$(call HANDOFF_FAULT,lef_no_ground,python3 scripts/check_handoff_lef.py $(HANDOFF_FAULTS)/no_ground.lef \
 	  --def $(HANDOFF_LAYOUT),FAIL  VSS has USE)

@@ -2,6 +2,7 @@
 """Hand-off constraints of zrop read back against their source."""
 
 import argparse
+import re
 import sys
 
 START = "Readback: reading"
@@ -34,6 +35,35 @@ def read_log(path):
     return lines[marks[0] + 1:marks[1]], lines[marks[1] + 1:marks[2]]
 
 
+def check_text(source_path, written_path):
+    """Faults of the written constraints as text: lost comments, unexpanded words, machine paths."""
+    with open(source_path) as handle:
+        comments = [line.strip() for line in handle if line.strip().startswith("#")]
+    with open(written_path) as handle:
+        lines = handle.read().splitlines()
+    faults = []
+
+    # Every comment of the source, in its order
+    written = iter(line.strip() for line in lines)
+    lost = [comment for comment in comments if not any(line == comment for line in written)]
+    if lost:
+        faults.append(f"{len(lost)} comments of the source are lost or out of order, such as: {lost[0]}")
+
+    # Plain commands: no variable, spread or helper outside braces, and no absolute path
+    for number, line in enumerate(lines, 1):
+        if line.strip().startswith("#") or not line.strip():
+            continue
+        bare = re.sub(r"\{[^{}]*\}", "", line)
+        if "$" in bare or "source " in bare or re.search(r"\b(at_mean_arrival|mean_clock_arrival)\b", bare):
+            faults.append(f"{written_path}:{number}: not a plain command: {line[:80]}")
+    for number, line in enumerate(lines, 1):
+        if re.search(r"(^|\s)/\w", line):
+            faults.append(f"{written_path}:{number}: names a path of the machine: {line[:80]}")
+    print(f"check_handoff_sdc: {len(comments) - len(lost)} of {len(comments)} comments of {source_path} kept, "
+          f"{sum(1 for line in lines if line.strip() and not line.strip().startswith('#'))} commands written")
+    return faults
+
+
 def differs(one, other, tolerance):
     if one is None or other is None:
         return one is not other
@@ -49,6 +79,8 @@ def main():
     parser.add_argument("--mode", required=True)
     parser.add_argument("--source", required=True, help="slacks of the layout tool reading the source constraints")
     parser.add_argument("--reread", required=True, help="slacks of the layout tool reading the written constraints")
+    parser.add_argument("--source-sdc", required=True, help="source constraints")
+    parser.add_argument("--written-sdc", required=True, help="standalone constraints written from them")
     parser.add_argument("--tolerance", type=float, default=0.1, help="ps")
     parser.add_argument("readback", nargs="+", help="CORNER=SLACKS,LOG of the read-back session at each corner")
     args = parser.parse_args()
@@ -56,7 +88,7 @@ def main():
     print(f"check_handoff_sdc: {args.mode} mode, reading {args.source} and {args.reread}")
     source = read_slacks(args.source)
     reread = read_slacks(args.reread)
-    faults = []
+    faults = check_text(args.source_sdc, args.written_sdc)
 
     # The layout tool times the written constraints exactly as the source, port paths included
     if set(source) != set(reread) or not source:
