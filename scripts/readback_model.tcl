@@ -34,12 +34,10 @@ if {$signals != $pins} {
 }
 
 # Time one path into the macro and one out of it
-# The clocks and port delays only give the paths a frame, so their figures are arbitrary.
-foreach clock {core_clk ring_clk} {
-  create_clock -name $clock -period 1000 [get_ports $clock]
-}
-set_input_delay -clock core_clk 0 [all_inputs -no_clocks]
-set_output_delay -clock core_clk 0 [all_outputs]
+# One clock on both clock pins and zero port delays only give the paths a frame.
+create_clock -name frame -period 1000 [get_ports {core_clk ring_clk}]
+set_input_delay -clock frame 0 [all_inputs -no_clocks]
+set_output_delay -clock frame 0 [all_outputs]
 foreach {direction ports} [list from [all_inputs -no_clocks] to [all_outputs]] {
   set paths [find_timing_paths -$direction $ports -path_delay max -group_path_count 1]
   if {![llength $paths]} {
