@@ -38,13 +38,38 @@ join across each seam.
 The macro uses M1 to M7. Route nothing of the chip over it on those layers. M8
 and M9 are the chip's.
 
-Clocks
-------
+Clocks and modes
+----------------
 
 Balance ``core_clk`` and ``ring_clk`` to the west clock pins of every instance.
 Inside the macro the insertion is at most 350 ps and the skew at most 80 ps at
 every corner, and the Liberty models carry the insertion. The routed macro of
-run write_dirty measured 255.0 ps and 58.0 ps for ``core_clk`` at SS.
+run grid_row_ends measured, with the project's own check
+(``make check-clock-tree``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS insertion, skew
+     - TT insertion, skew
+     - FF insertion, skew
+   * - ``core_clk``
+     - 264.3 ps, 66.9 ps
+     - 203.6 ps, 55.2 ps
+     - 171.9 ps, 50.6 ps
+   * - ``ring_clk``
+     - 113.9 ps, 3.3 ps
+     - 82.7 ps, 3.0 ps
+     - 66.0 ps, 2.9 ps
+
+The macro has two modes, each with its own constraints. In the functional
+mode (``zrop_func.sdc``) ``core_clk`` runs at 943 ps (1.06 GHz) and
+``ring_clk`` at 10 ns, asynchronous to each other, and ``scan_en`` is 0. In
+the scan shift mode (``zrop_shift.sdc``) both clocks run at 10 ns and
+``scan_en`` is 1. Both modes use 28 ps of setup and 8 ps of hold uncertainty
+and a 5% derate on cells and wires.
+
 Between abutted neighbours the arrival at the clock pins may differ by at most
 40 ps, for each clock. The seam paths need nothing else from the chip. Each
 instance keeps its north input to register path and its register to south
@@ -52,17 +77,21 @@ output path within the broadcast and ring budgets at the slow corner, so a
 path from one instance to the next fits with the 40 ps difference. For hold,
 each south output keeps its value for at least 40 ps after the mean clock
 arrival (a minimum output delay of -40 ps), while the north inputs are
-constrained with a minimum input delay of 0 ps. Together these cover the
-40 ps difference with 8 ps to spare, as the Quilt-ZROP design plan derives in
-section Timing budget.
+constrained with a minimum input delay of 0 ps. The output check makes the
+south leg at least 40 + 8 ps long, the input check makes the north leg cover
+the capturing flop's hold and 8 ps, and the seam needs both legs together to
+cover the 40 ps difference, that flop's hold and 8 ps. The pair therefore
+leaves 8 ps to spare, as the Quilt-ZROP design plan derives in section Timing
+budget.
 
-In run seam_split the broadcast legs took 176.1 ps (north input to register)
-and 227.2 ps (register to south output) of their 330 ps at SS, and the worst
-seam hold sum was 114.7 ps at FF against the 48 ps that the difference and
-the hold uncertainty take. ``make check-abutment-budget`` computes these
-figures from the Liberty models. The chip's own paths to the west and east
-pins must fit the port budgets of the Quilt-ZROP interface, section Ports,
-which count from the mean clock arrival at the macro's registers.
+In run grid_row_ends the broadcast legs took 169.0 ps (north input to
+register) and 226.1 ps (register to south output) of their 330 ps at SS, and
+the worst seam hold sum was 116.8 ps at FF against the 48 ps that the
+difference and the hold uncertainty take. ``make check-abutment-budget``
+computes these figures from the Liberty models. The chip's own paths to the
+west and east pins must fit the port budgets of the Quilt-ZROP interface,
+section Ports, which count from the mean clock arrival at the macro's
+registers.
 
 Power
 -----
@@ -78,12 +107,12 @@ are the feed points for which the macro's drop is judged.
 The static drop limit is 2% per rail, shared between the levels because their
 drops add. The macro takes 1% from the feed points to its cells, and the chip
 must keep its own drop from the bumps to the feed points within the other 1%
-(7 mV at 0.7 V). The macro's own drop was 0.96% (6.7 mV) in run
-write_dirty.
-Each instance draws about 87 mA per net at full rate with the SRAM Liberty
-figure, or about 44 mA with 2 mW per SRAM, by the estimate in the Quilt-ZROP
-design plan, section Power grid. Sign-off computed 65.1 mW on the bench's
-workload run in the same run, about 93 mA at 0.7 V. Every one of these figures
+(7 mV at 0.7 V). The macro's own drop was 0.86% (6.0 mV) on VDD and
+0.80% on VSS in run grid_row_ends. Each instance draws about 87 mA per net at
+full rate with the SRAM Liberty figure, or about 44 mA with 2 mW per SRAM, by
+the estimate in the Quilt-ZROP design plan, section Power grid. Sign-off
+computed 65.5 mW on the bench's workload run in the same run, about 94 mA at
+0.7 V. Every one of these figures
 rests on a typical-only SRAM model and is an estimate.
 
 Register ring
@@ -180,8 +209,9 @@ that reaches the core just after the reset ends is still carried out.
 Resets
 ------
 
-Hold each reset low for at least the minimum length that the Quilt-ZROP
-interface gives in section Resets. Either may be asserted alone. At power-up,
+Hold ``core_rst_n`` low for at least 40 ``core_clk`` cycles and
+``ring_rst_n`` for at least 8 ``ring_clk`` cycles, the minimum lengths of the
+Quilt-ZROP interface, section Resets. Either may be asserted alone. At power-up,
 assert both and release ``core_rst_n`` no earlier than ``ring_rst_n``. The
 core samples the commit request of the ring side, which is unknown until the
 ring reset has taken hold, and a core released first reads an unknown
@@ -205,10 +235,33 @@ Scan
 
 The macro has full scan with eight chains on the west edge. Chains 0 to 6
 (``scan_in[6:0]``, ``scan_out[6:0]``) hold the ``core_clk`` flops and chain 7
-the ``ring_clk`` flops. The Quilt-ZROP design plan gives their lengths in
-section Test and scan. Shift with ``scan_en`` at 1 and both clocks at
-100 MHz. ``scan_en`` also enables every clock gate, so every
-register shifts.
+the ``ring_clk`` flops. Shift with ``scan_en`` at 1 and both clocks at
+100 MHz. ``scan_en`` also enables every clock gate, so every register shifts.
+The scan flops have only an inverted output, so a chain with an odd number
+of flops (chains 0 to 6) returns the pattern inverted, and chain 7 returns it
+as it was shifted in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops (run grid_row_ends)
+   * - 0 to 5
+     - ``core_clk``
+     - 757 each
+   * - 6
+     - ``core_clk``
+     - 755
+   * - 7
+     - ``ring_clk``
+     - 254
+
+The chains are stitched by location after placement, so their order, and
+with it the pattern that ``scan_out`` shows, changes with every layout. The
+routed netlist and ``build/flow/reports/scan_chains.txt`` of the same build
+give the order. ``make check-scan-shift`` shifts a pattern through every
+chain of the routed netlist.
 
 Hand-off views
 --------------

@@ -156,7 +156,7 @@ $(FLOW_DIR)/6_route.spef $(FLOW_DIR)/6_route.def $(FLOW_DIR)/6_route.v: $(FLOW_D
 
 # Timing ECO on the routed layout, timed with the route stage's extraction
 eco: $(FLOW_DIR)/7_eco.odb
-$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/6_route.spef flow/eco.tcl flow/extract.tcl $(LAYOUT_COMMON)
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_route.odb flow/eco.tcl flow/extract.tcl $(LAYOUT_COMMON)
 	$(call LAYOUT,flow/eco.tcl,placement power_grid routed route_violations clocked timed,$(FLOW_DIR)/7_eco.log)
 
 # Final layout: fill, the DEF, the netlist and parasitics
