@@ -79,27 +79,31 @@ $(HANDOFF_KIT)/asap7sc7p5t_SEQ_%: $(KIT_LIBS)/asap7sc7p5t_SEQ_% scripts/uncondit
 	@mkdir -p $(@D)
 	python3 scripts/unconditional_clock_gates.py $< $@
 
-# Each mode's constraints in OpenSTA at each corner, with the netlist and parasitics handed off
+# Each mode's constraints in OpenSTA at each corner, with the netlist and parasitics handed off, and
+# the source constraints in the same session for comparison
+# $(call SDC_READBACK,mode,corner,output name,constraints,built tree)
 define SDC_READBACK
-$(HANDOFF_CHECKS)/readback_$(1)_$(2).txt: $(HANDOFF_DIR)/zrop_$(1).sdc $(HANDOFF_DIR)/zrop.v $(HANDOFF_DIR)/zrop.spef \
+$(HANDOFF_CHECKS)/$(3)_$(1)_$(2).txt: $(4) $(HANDOFF_DIR)/zrop.v $(HANDOFF_DIR)/zrop.spef \
 	  $(call readback_cells,$(2)) scripts/readback_sdc.tcl scripts/worst_slack.tcl
-	@echo "handoff: $(1) constraints read back in OpenSTA at corner $(2)"
+	@echo "handoff: $(1) constraints $(4) read in OpenSTA at corner $(2)"
 	@READBACK_CORNER=$(2) READBACK_LIBERTY="$(call readback_cells,$(2)) $(SRAM_LIB_TYPICAL)" \
 	READBACK_NETLIST=$(HANDOFF_DIR)/zrop.v READBACK_SPEF=$(HANDOFF_DIR)/zrop.spef \
-	READBACK_SDC=$(HANDOFF_DIR)/zrop_$(1).sdc READBACK_SLACKS=$$@.part \
-	$(OPENSTA) scripts/readback_sdc.tcl > $(HANDOFF_CHECKS)/readback_$(1)_$(2).log 2>&1 \
-	|| (tail -20 $(HANDOFF_CHECKS)/readback_$(1)_$(2).log; false)
+	READBACK_SDC=$(4) READBACK_BUILT_TREE=$(5) READBACK_SLACKS=$$@.part \
+	$(OPENSTA) scripts/readback_sdc.tcl > $(HANDOFF_CHECKS)/$(3)_$(1)_$(2).log 2>&1 \
+	|| (tail -20 $(HANDOFF_CHECKS)/$(3)_$(1)_$(2).log; false)
 	@mv $$@.part $$@
 endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call SDC_READBACK,$(mode),$(corner)))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call SDC_READBACK,$(mode),$(corner),readback,$(HANDOFF_DIR)/zrop_$(mode).sdc,0))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call SDC_READBACK,$(mode),$(corner),original,constraints/zrop_$(mode).sdc,1))))
 
 # Compare: the text with its source, the layout tool exactly, OpenSTA in worst slack and without a warning
 # $(call HANDOFF_COMPARE,mode,folder of the slacks,written constraints)
 HANDOFF_COMPARE = python3 scripts/check_handoff_sdc.py --mode $(1) --source-sdc constraints/zrop_$(1).sdc \
 	--written-sdc $(3) --source $(2)/source_$(1).txt --reread $(2)/reread_$(1).txt \
-	$(foreach corner,$(CORNERS),$(corner)=$(2)/readback_$(1)_$(corner).txt,$(2)/readback_$(1)_$(corner).log)
+	$(foreach corner,$(CORNERS),$(corner)=$(2)/readback_$(1)_$(corner).txt,$(2)/readback_$(1)_$(corner).log,$(2)/original_$(1)_$(corner).txt)
 $(HANDOFF_CHECKS)/sdc_%.txt: $(HANDOFF_CHECKS)/source_%.txt $(HANDOFF_CHECKS)/reread_%.txt \
-	  $(foreach corner,$(CORNERS),$(HANDOFF_CHECKS)/readback_%_$(corner).txt) scripts/check_handoff_sdc.py
+	  $(foreach corner,$(CORNERS),$(HANDOFF_CHECKS)/readback_%_$(corner).txt $(HANDOFF_CHECKS)/original_%_$(corner).txt) \
+	  scripts/check_handoff_sdc.py
 	set -o pipefail; $(call HANDOFF_COMPARE,$*,$(HANDOFF_CHECKS),$(HANDOFF_DIR)/zrop_$*.sdc) | tee $@.part
 	@mv $@.part $@
 
@@ -156,12 +160,12 @@ handoff-faults: handoff
 	@cp $(HANDOFF_CHECKS)/source_func.txt $(HANDOFF_CHECKS)/reread_func.txt $(HANDOFF_FAULTS)/
 	@$(call HANDOFF_FAULT,sdc_lost_port,READBACK_CORNER=ss READBACK_LIBERTY="$(call readback_cells,ss) $(SRAM_LIB_TYPICAL)" \
 	  READBACK_NETLIST=$(HANDOFF_DIR)/zrop.v READBACK_SPEF=$(HANDOFF_DIR)/zrop.spef \
-	  READBACK_SDC=$(HANDOFF_FAULTS)/zrop_func.sdc READBACK_SLACKS=$(HANDOFF_FAULTS)/readback_func_ss.txt \
+	  READBACK_SDC=$(HANDOFF_FAULTS)/zrop_func.sdc READBACK_BUILT_TREE=0 READBACK_SLACKS=$(HANDOFF_FAULTS)/readback_func_ss.txt \
 	  $(OPENSTA) scripts/readback_sdc.tcl > $(HANDOFF_FAULTS)/readback_func_ss.log 2>&1; \
 	  python3 scripts/check_handoff_sdc.py --mode func --source-sdc constraints/zrop_func.sdc \
 	  --written-sdc $(HANDOFF_FAULTS)/zrop_func.sdc --source $(HANDOFF_FAULTS)/source_func.txt \
 	  --reread $(HANDOFF_FAULTS)/reread_func.txt \
-	  ss=$(HANDOFF_FAULTS)/readback_func_ss.txt$(HANDOFF_COMMA)$(HANDOFF_FAULTS)/readback_func_ss.log,FAIL  ss: reading the constraints)
+	  ss=$(HANDOFF_FAULTS)/readback_func_ss.txt$(HANDOFF_COMMA)$(HANDOFF_FAULTS)/readback_func_ss.log$(HANDOFF_COMMA)$(HANDOFF_CHECKS)/original_func_ss.txt,FAIL  ss: reading the constraints)
 	@sed -f tests/cases/handoff_sdc_lost_reason.sed $(HANDOFF_DIR)/zrop_func.sdc > $(HANDOFF_FAULTS)/lost_reason.sdc
 	@$(call HANDOFF_FAULT,sdc_lost_reason,$(call HANDOFF_COMPARE,func,$(HANDOFF_CHECKS),$(HANDOFF_FAULTS)/lost_reason.sdc),comments of the source are lost)
 	@sed -f tests/cases/handoff_lef_no_ground.sed $(HANDOFF_DIR)/zrop.lef > $(HANDOFF_FAULTS)/no_ground.lef

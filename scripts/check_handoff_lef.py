@@ -100,9 +100,10 @@ def main():
         pin = pins[name]
         if not pin["shapes"] or any(shape[0] not in SIGNAL_LAYERS for shape in pin["shapes"]):
             faults.append(f"pin {name} has no shape, or one off M1 to M7")
-        drawn = shapes.get(name)
-        if drawn is None or (drawn[0], *(round(value, 4) for value in drawn[1:])) not in pin["shapes"]:
-            faults.append(f"pin {name} lacks the layout's shape {drawn}")
+        drawn = shapes.get(name) or []
+        lacking = [shape for shape in drawn if (shape[0], *(round(value, 4) for value in shape[1:])) not in pin["shapes"]]
+        if not drawn or lacking:
+            faults.append(f"pin {name} lacks the layout's shape {lacking[0] if lacking else None}")
         if pin["direction"] != layout_pins[name]:
             faults.append(f"pin {name} is {pin['direction']}, the layout's is {layout_pins[name]}")
     print(f"check_handoff_lef: {len(signals & set(pins))} of {len(signals)} signal pins of the layout, "

@@ -81,8 +81,13 @@ def main():
     parser.add_argument("--reread", required=True, help="slacks of the layout tool reading the written constraints")
     parser.add_argument("--source-sdc", required=True, help="source constraints")
     parser.add_argument("--written-sdc", required=True, help="standalone constraints written from them")
-    parser.add_argument("--tolerance", type=float, default=0.1, help="ps")
-    parser.add_argument("readback", nargs="+", help="CORNER=SLACKS,LOG of the read-back session at each corner")
+    parser.add_argument("--tolerance", type=float, default=0.1, help="ps, the layout tool with either constraints")
+    parser.add_argument("--pin-tolerance", type=float, default=1.0,
+                        help="ps, OpenSTA with either constraints: the written ones name one reference pin for "
+                        "every corner, where the source picks the pin nearest the mean at each corner alone")
+    parser.add_argument("readback", nargs="+",
+                        help="CORNER=SLACKS,LOG,SOURCE_SLACKS of the read-back sessions at each corner, with the "
+                        "written and with the source constraints")
     args = parser.parse_args()
 
     print(f"check_handoff_sdc: {args.mode} mode, reading {args.source} and {args.reread}")
@@ -101,10 +106,15 @@ def main():
     print(f"check_handoff_sdc: layout tool, written against source constraints: {len(source)} figures, "
           f"largest difference {worst:.3f} ps")
 
-    # The other timer reads them without a warning or a gap, and meets the worst slacks of the source
+    # The other timer reads them without a warning or a gap, and gives the worst slacks that it gives
+    # with the source constraints
     for entry in args.readback:
         corner, paths = entry.split("=", 1)
-        slack_path, log_path = paths.split(",")
+        fields = paths.split(",")
+        if len(fields) != 3:
+            faults.append(f"read-back entry {entry} does not give the slacks, the log and the source slacks")
+            continue
+        slack_path, log_path, original_path = fields
         reading, checking = read_log(log_path)
         noise = [line for line in reading if line.strip()]
         gaps = [line for line in checking if line.strip()]
@@ -113,16 +123,21 @@ def main():
         for line in gaps[:5]:
             faults.append(f"{corner}: check_setup found: {line.strip()}")
         readback = read_slacks(slack_path)
+        original = read_slacks(original_path)
         for check in ("setup", "hold"):
             key = (corner, check, "all")
-            if key not in source or key not in readback:
+            if key not in original or key not in readback or None in (original[key], readback[key]):
                 faults.append(f"{corner} {check}: no worst slack on one side")
                 continue
-            mark = "FAIL" if differs(source[key], readback[key], args.tolerance) else "ok"
+            mark = "FAIL" if differs(original[key], readback[key], args.pin_tolerance) else "ok"
             if mark == "FAIL":
-                faults.append(f"{corner} worst {check} slack {show(readback[key])} ps, source {show(source[key])} ps")
+                faults.append(f"{corner} worst {check} slack {show(readback[key])} ps, source {show(original[key])} ps")
             print(f"check_handoff_sdc: {corner} worst {check} slack {show(readback[key])} ps read back, "
-                  f"{show(source[key])} ps in the layout tool ({mark})")
+                  f"{show(original[key])} ps with the source constraints "
+                  f"({readback[key] - original[key]:+.3f}, within {args.pin_tolerance:.1f}: {mark})")
+            if key in source and source[key] is not None:
+                print(f"check_handoff_sdc: {corner} worst {check} slack {show(source[key])} ps in the layout tool "
+                      f"({source[key] - readback[key]:+.3f}, not judged)")
 
         # Port paths, which the two timers time apart where a delay has a reference pin
         for check in ("setup", "hold"):

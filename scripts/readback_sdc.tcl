@@ -12,6 +12,11 @@ link_design zrop
 puts "Reading $::env(READBACK_SPEF)"
 read_spef $::env(READBACK_SPEF)
 
+# The source constraints place their port delays on the built tree through the sign-off helper
+if {$::env(READBACK_BUILT_TREE) eq "1"} {
+  set ::clock_tree_built 1
+}
+
 # Read the constraints between two marks, so that their warnings can be told from the libraries'
 puts "Readback: reading $::env(READBACK_SDC)"
 read_sdc $::env(READBACK_SDC)
