@@ -266,30 +266,78 @@ chain of the routed netlist.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the repository into
-``build/handoff``.
+``make handoff`` builds every view from a clean checkout into
+``build/handoff``: it runs synthesis and every layout stage to the final
+layout and GDS, writes the views, and reads each view back with a tool other
+than the one that wrote it. A read-back that cannot run or finds a difference
+stops the target.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 18 42 40
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - Layout on M1 to M7
-   * - LEF
-     - Outline, pins, M7 supply pins and obstructions
-   * - Liberty SS, TT, FF
-     - Timing models, each within 10 ps of flat extracted timing on every
-       port path (1.1 ps worst of 1,742 paths in run write_dirty)
-   * - Netlist
-     - Routed netlist with scan chains
-   * - SPEF
-     - Extracted parasitics of the routed macro
-   * - SDC
-     - Constraints for the functional and scan shift modes
-   * - Pin order file
-     - Every pin with its edge and layer, in order along the edge. The
-       offsets follow from the order and stand in the LEF.
-       ``make check-abutment-pins`` confirms that the north and south pins
-       match in position, layer and width.
+     - Built and read back
+   * - ``zrop.gds``
+     - Layout on M1 to M7, nothing on M8 or M9. The eight
+       ``fakeregfile_128x64`` cells are empty, because the SRAM has no layout
+       in the kit. Your merge must fill them.
+     - The final DEF merged with the cells' GDS in KLayout. Read back in
+       KLayout: top cell, bounding box equal to the LEF size, layers, and a
+       label on every pin shape of the LEF.
+   * - ``zrop.lef``
+     - Outline (100.224 x 144.000 um, CLASS BLOCK), every signal pin, the 14
+       VDD and 14 VSS M7 supply pins, obstructions on M1 to M7. It carries no
+       antenna figures.
+     - Written from the routed layout with the slow model. Compared with the
+       routed DEF (outline, every pin's shape, layer and direction, supply
+       stripes), and the north and south pins checked for an exact match.
+   * - ``zrop_ss.lib``, ``zrop_tt.lib``, ``zrop_ff.lib``
+     - Timing models of the functional mode at SS (0.63 V, 100 C), TT and FF,
+       without derates, which the chip applies itself. The insertion delay is
+       inside each arc.
+     - Each written in a timing session of its own corner from the routed
+       layout and its parasitics. ``make check-liberty-agreement`` holds each
+       within 10 ps of flat extracted timing on every port path (1.1 ps worst
+       of 1,742 paths in run grid_row_ends). Read back in OpenROAD with the LEF
+       around one instance.
+   * - ``zrop.v``
+     - Routed netlist with the scan chains, without fill and tap cells
+     - The final layout's netlist, proved equal to the RTL with ``scan_en``
+       at 0 (``make equivalence-final``)
+   * - ``zrop.spef``
+     - Parasitics of the routed macro, extracted with the platform's rules and
+       cut resistances, as sign-off extracts them
+     - Read with the netlist in every read-back of the constraints
+   * - ``zrop_func.sdc``, ``zrop_shift.sdc``
+     - Standalone constraints of each mode (units ps and fF). Port delays
+       count from one register clock pin (``-reference_pin``), the one nearest
+       the mean clock arrival at SS, TT and FF together. Every comment of the
+       source constraints, and the reason of every exception, is kept.
+     - Written from the final timing session of each mode, with every
+       variable and helper call resolved. Read back in OpenSTA at each corner
+       with the netlist and SPEF: no warning, nothing unconstrained, and the
+       worst setup and hold slack within 1 ps of the source constraints (0.75
+       ps at most, from the one reference pin for every corner).
+   * - ``zrop.pins``
+     - Every pin with its edge and layer, in order along the edge. The offsets
+       follow from the order and stand in the LEF.
+     - Copied from the repository. ``make check-abutment-pins`` confirms that
+       the north and south pins match in position, layer and width.
+
+To time the scan shift mode in OpenSTA with the kit's Liberty, take the
+conditions off the clock gate's output arcs in a copy of the sequential
+library (``scripts/unconditional_clock_gates.py`` writes one). With
+``scan_en`` at 1, OpenSTA otherwise passes no rising edge through a clock
+gate, and the gated registers go untimed.
+
+Estimates
+---------
+
+The SRAM has a typical Liberty view only, and no layout. Every figure that
+involves it is an estimate: the SRAM's read and write timing at SS and FF
+(the typical view with a 10% derate), every power figure (65.5 mW, 46.8 mW of
+it in the SRAMs, in run grid_row_ends), the static drop (0.86%) and the
+current per instance. The GDS has the SRAM as an empty cell, and the sign-off
+DRC and LVS take it as a black box.
