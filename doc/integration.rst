@@ -44,7 +44,7 @@ Clocks and modes
 Balance ``core_clk`` and ``ring_clk`` to the west clock pins of every instance.
 Inside the macro the insertion is at most 350 ps and the skew at most 80 ps at
 every corner, and the Liberty models carry the insertion. The routed macro of
-run grid_row_ends measured, with the project's own check
+run release_1_0 measured, with the project's own check
 (``make check-clock-tree``):
 
 .. list-table::
@@ -84,7 +84,7 @@ cover the 40 ps difference, that flop's hold and 8 ps. The pair therefore
 leaves 8 ps to spare, as the Quilt-ZROP design plan derives in section Timing
 budget.
 
-In run grid_row_ends the broadcast legs took 169.0 ps (north input to
+In run release_1_0 the broadcast legs took 169.0 ps (north input to
 register) and 226.1 ps (register to south output) of their 330 ps at SS, and
 the worst seam hold sum was 116.8 ps at FF against the 48 ps that the
 difference and the hold uncertainty take. ``make check-abutment-budget``
@@ -108,7 +108,7 @@ The static drop limit is 2% per rail, shared between the levels because their
 drops add. The macro takes 1% from the feed points to its cells, and the chip
 must keep its own drop from the bumps to the feed points within the other 1%
 (7 mV at 0.7 V). The macro's own drop was 0.86% (6.0 mV) on VDD and
-0.80% on VSS in run grid_row_ends. Each instance draws about 87 mA per net at
+0.80% on VSS in run release_1_0. Each instance draws about 87 mA per net at
 full rate with the SRAM Liberty figure, or about 44 mA with 2 mW per SRAM, by
 the estimate in the Quilt-ZROP design plan, section Power grid. Sign-off
 computed 65.5 mW on the bench's workload run in the same run, about 94 mA at
@@ -246,7 +246,7 @@ as it was shifted in.
 
    * - Chain
      - Clock
-     - Flops (run grid_row_ends)
+     - Flops (run release_1_0)
    * - 0 to 5
      - ``core_clk``
      - 757 each
@@ -300,7 +300,7 @@ stops the target.
      - Each written in a timing session of its own corner from the routed
        layout and its parasitics. ``make check-liberty-agreement`` holds each
        within 10 ps of flat extracted timing on every port path (1.1 ps worst
-       of 1,742 paths in run grid_row_ends). Read back in OpenROAD with the LEF
+       of 1,742 paths in run release_1_0). Read back in OpenROAD with the LEF
        around one instance.
    * - ``zrop.v``
      - Routed netlist with the scan chains, without fill and tap cells
@@ -338,6 +338,6 @@ Estimates
 The SRAM has a typical Liberty view only, and no layout. Every figure that
 involves it is an estimate: the SRAM's read and write timing at SS and FF
 (the typical view with a 10% derate), every power figure (65.5 mW, 46.8 mW of
-it in the SRAMs, in run grid_row_ends), the static drop (0.86%) and the
+it in the SRAMs, in run release_1_0), the static drop (0.86%) and the
 current per instance. The GDS has the SRAM as an empty cell, and the sign-off
 DRC and LVS take it as a black box.

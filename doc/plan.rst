@@ -303,9 +303,9 @@ Hold repair then added delay cells between each broadcast input and its
 register, and the broadcast north leg took 328.1 ps of its 330 ps at SS in run
 write_dirty.
 
-In run seam_split the north leg of the broadcast took 176.1 ps and its south
-leg 227.2 ps at SS, and the ring legs took 848.4 ps and 295.1 ps of their
-4 ns. The worst seam hold sum was 114.7 ps at FF against the 48 ps that S and u
+In run release_1_0 the north leg of the broadcast took 169.0 ps and its south
+leg 226.1 ps at SS, and the ring legs took 839.1 ps and 296.7 ps of their
+4 ns. The worst seam hold sum was 116.8 ps at FF against the 48 ps that S and u
 take.
 
 Floorplan
@@ -360,8 +360,8 @@ rule multiplies the synthesized area, SRAMs included, by 1.17, the growth to
 the routed area over five routed runs, and divides it by 56% and by the core
 height. For the frozen RTL (6,646 um2) the core is 98.064 x 141.750 um (525
 rows of 0.27 um) inside a margin of 1.08 um, and the die is 100.224 x 144.000
-um with an aspect ratio of 1.44 (run write_dirty, 55.97% utilization after
-routing). That width is now a fixed setting, and the floorplan only prints
+um with an aspect ratio of 1.44 (55.69% utilization after routing in run
+release_1_0). That width is now a fixed setting, and the floorplan only prints
 what the rule would give.
 
 In the built layout the SRAM pair stands at x 41.47 to 58.23 um, centred on
@@ -541,7 +541,7 @@ and run seam_split reached 1.06% there. One VSS strap now stands over the row
 ends at each face of the pair, 0.54 um from the VDD strap.
 
 Sign-off measured a worst drop of 0.86% (6.0 mV, VDD) and 0.80% on VSS at the
-SRAM Liberty power in run grid_row_ends, against the macro's 1% share and the
+SRAM Liberty power in run release_1_0, against the macro's 1% share and the
 estimate of 0.67%. It rests on the same typical-only SRAM model and is an
 estimate too.
 
@@ -598,8 +598,8 @@ to trunk_spines_taps) found these rules.
      - 75 ps
 
 The table is the estimate made before the layout. The routed layout of run
-write_dirty measured an insertion of 255.0 ps and a skew of 58.0 ps at SS,
-SRAM clock pins included, with 194.9 and 45.7 ps at TT and 165.0 and 42.5 ps
+release_1_0 measured an insertion of 264.3 ps and a skew of 66.9 ps at SS,
+SRAM clock pins included, with 203.6 and 55.2 ps at TT and 171.9 and 50.6 ps
 at FF.
 
 ``ring_clk`` enters on the west edge beside ``core_clk`` and drives the ring
@@ -620,7 +620,7 @@ Test and scan
 Every flop is a scan flop, swapped in after the floorplan and stitched by
 location after global placement. Chains 0 to 6 hold the ``core_clk`` flops
 and chain 7 the ``ring_clk`` flops, so no chain crosses a domain. In the layout
-of run write_dirty chains 0 to 6 hold 5,297 flops (755 to 757 each) and
+of run release_1_0 chains 0 to 6 hold 5,297 flops (755 to 757 each) and
 chain 7 holds 254. No chain ends on the first stage of a synchronizer. Every
 clock gate takes ``scan_en`` on its test enable, so every clock runs during
 shift, and ``scan_en`` gets its own buffer tree. Shift runs at 100 MHz, so the
@@ -686,7 +686,7 @@ the rows of the Quilt-ZROP design review.
 
 Every run waits for its broadcasts by the completion count (R13). The workload
 run measured one quad per cycle and a hit latency of four cycles in run
-write_dirty.
+release_1_0.
 
 The bench and the model fill L2 alike. Word w (bits [32w+31:32w]) of beat n of
 a tile at address A that was never written is ``hash32(A * 256 + n * 8 + w)``::
@@ -773,8 +773,15 @@ Where the command does not measure a target, a project check stands in for it.
      - Placed DEF and the flow's settings, in CI
      - ``check-floorplan``, ``check-cases``
 
+Every own check fails, naming the input, on an entry, section, table or line
+that it cannot read, and each bad case of ``make check-faults`` and
+``make check-cases`` must print the line that names its miss. ``make handoff``
+reads each hand-off view back with a tool other than the one that wrote it
+(the Quilt-ZROP integration notes, section Hand-off views), and
+``make handoff-faults`` runs those read-backs on five bad inputs.
+
 The seven checks of ``make own-checks`` passed on the layout of run
-write_dirty, and ``make equivalence-final`` proved the same layout's netlist
+release_1_0, and ``make equivalence-final`` proved the same layout's netlist
 equal to the RTL.
 
 Size
@@ -788,7 +795,7 @@ SRAMs take 2,250 um2. Because 16 lanes already stay below 50,000 cells, 8 lanes
 would move the count further from it and halve the throughput. ``LANES`` = 16
 is therefore the only value implemented. The trial synthesis confirmed the
 count with 31,856 cells, of which 5,551 are flops (run trial_netlist), and the
-signed-off layout holds 40,151 placed cells (run write_dirty).
+signed-off layout holds 39,597 placed cells (run release_1_0).
 
 RTL freeze
 ----------

@@ -12,49 +12,48 @@ in four columns of six abutted instances.
 
 ![Routed layout](runs/zrop_route.png)
 
-The design is signed off. `signoff run signoff/zrop.toml` ended in
-**SIGNOFF PASS** (28 checks passed, six not applicable) on the layout of
-commit b113b0c, run `write_dirty` (run record Run 06 in `runs/`), and the
-project's own checks pass on the same layout. That run follows one RTL change
-after the freeze (a slot is marked dirty only when a quad writes it) and the
-fixing of the outline. A fresh clone of commit e331343, which adds the
-recorded figures, rebuilt the layout with `make signoff` and passed every
-check, the record included. The earlier signed-off layout of commit 588e38d
-(Run 04) was likewise rebuilt byte for byte (Run 05). The RTL is frozen
-(the Quilt-ZROP design plan, section RTL freeze). What remains open is listed
-under Open items.
+This is **release 1.0** (see Quilt-ZROP release 1.0 in `doc/`). Its figures come from
+run `release_1_0` (run record Run 09 in `runs/`), in which a clean checkout of
+commit 0ae5e49 passed `make signoff` with **SIGNOFF PASS** (29 checks
+passed, five not applicable), the seven own checks and the equivalence proof of
+the routed netlist, then the sign-off command's release run
+(`signoff run signoff/zrop.toml --release`), and `make handoff`, which builds
+every hand-off view and reads each back. The RTL is frozen (the Quilt-ZROP
+design plan, section RTL freeze). What remains open is listed under Open
+items.
 
 ## Targets and results
 
-Every figure below comes from commit b113b0c. Sign-off figures are from run
-`write_dirty`, and "own" marks a figure of the project's own checks
-(`make own-checks`) on the same layout (both sets of summary lines are kept
-in `runs/` beside the record). SRAM power, IR drop and paths through the
-SRAMs rest on a typical-only SRAM model and are estimates.
+Every figure below comes from run `release_1_0` on commit 0ae5e49.
+"own" marks a figure of the project's own checks (`make own-checks`) on the
+same layout, and the summary lines of both are kept in `runs/`. SRAM power, IR
+drop and paths through the SRAMs rest on a typical-only SRAM model and are
+estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 943 ps, setup slack >= 0 | +31.7 ps (TT +167.0, FF +218.7), TNS 0 | sign-off slack |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | +11.6 ps at FF, +31.9 ps at SS | sign-off slack |
-| ring_clk and the scan shift mode | 10 ns | met, shift setup +650.3 ps and hold +11.6 ps | sign-off slack |
-| port budgets from the mean clock arrival | quad 470, res 380, L2 510, bcast 330, ring 4000 ps | met, port register skew 38.3 ps | sign-off sdc, slack, clocks |
-| clock insertion delay, every corner | <= 350 ps | 255.0 ps SS, 194.9 TT, 165.0 FF | own |
-| clock skew, every corner | <= 80 ps | 58.0 ps SS, 45.7 TT, 42.5 FF | own |
-| abutment pair at SS (north input to register, register to south output) | <= 330 ps each | 328.1 ps and 191.9 ps | own |
-| seam hold with 40 ps neighbour skew, SS and FF | > 48 ps | 156.6 ps (FF, ring) | own |
+| core_clk at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 943 ps, setup slack >= 0 | +24.2 ps (TT +151.1, FF +210.4), TNS 0 | sign-off slack |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | +10.6 ps at FF, +32.5 ps at SS | sign-off slack |
+| ring_clk and the scan shift mode | 10 ns | met, shift setup +660.4 ps and hold +10.6 ps | sign-off slack |
+| port budgets from the mean clock arrival | quad 470, res 380, L2 510, bcast 330, ring 4000 ps | met, port register skew 42.1 ps | sign-off sdc, slack, clocks |
+| clock insertion delay, every corner | <= 350 ps | 264.3 ps SS, 203.6 TT, 171.9 FF | own |
+| clock skew, every corner | <= 80 ps | 66.9 ps SS, 55.2 TT, 50.6 FF | own |
+| abutment pair at SS (north input to register, register to south output) | <= 330 ps each | 169.0 ps and 226.1 ps (broadcast) | own |
+| seam hold with 40 ps neighbour skew, SS and FF | > 48 ps | 116.8 ps (FF, ring) | own |
 | Liberty models against flat extracted timing | within 10 ps on every port path | 1.1 ps worst of 1,742 paths per corner | own |
-| north and south pins | identical offsets, layers, widths | 48 pairs match | own |
-| SLVT share | <= 32% of cells | 7.2% | own |
-| utilization | 56% | 55.97% | sign-off placement |
-| outline | rectangle, aspect <= 2:1 | 100.224 x 144.000 um, 14,432 um2, aspect 1.44 | sign-off placement |
+| north and south pins | identical offsets, layers, widths | 48 pairs match, in the DEF and the handed-off LEF | own |
+| SLVT share | <= 32% of cells | 4.9% | own |
+| utilization | 56% | 55.69% | sign-off placement |
+| outline | 14,432 to 14,433 um2, aspect <= 2:1 | 100.224 x 144.000 um, 14,432.3 um2, aspect 1.44 | sign-off goals |
 | signal layers | M1 to M7, nothing on M8 or M9 | M2 to M7 | sign-off routing |
-| static IR drop per rail | <= 2% (macro share 1%) | 0.96% (6.7 mV) at the SRAM Liberty power | sign-off ir (estimate) |
+| static IR drop per rail | <= 2% (macro share 1%) | 0.86% (6.0 mV, VDD), VSS 0.80%, at the SRAM Liberty power | sign-off ir (estimate) |
 | tile-hit throughput | 1 quad per cycle | 1.000 | bench workload |
 | tile-hit latency | <= 8 cycles | 4 | bench workload |
-| placed cells | about 50,000 (estimate) | 40,151 cells and 8 SRAMs, 16 lanes | sign-off placement |
+| placed cells | about 50,000 (estimate) | 39,597 cells and 8 SRAMs, 16 lanes | sign-off placement |
 | DRC, LVS, routing | clean | 0 router and DRC violations, LVS pass | sign-off |
-| power at the workload | none | 65.7 mW, 46.8 mW of it in the SRAMs | sign-off power (estimate) |
+| power at the workload | none | 65.5 mW, 46.8 mW of it in the SRAMs | sign-off power (estimate) |
 | routed netlist against the RTL | proved equal | equivalent with scan_en held at 0 (`make equivalence-final`) | own |
+| hand-off views | readable without this repository's tools | every view read back by another tool (`make handoff`) | own |
 | flat timing across a hierarchy | | not applicable, because the macro is one flat level | |
 | bench coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 | 99.7%, 99.5%, 30 of 30, 19 of 20 | sign-off |
 
@@ -63,7 +62,8 @@ SRAMs rest on a typical-only SRAM model and are estimates.
 - DRC ran on 36 of 165 windows of 10 um, as the sign-off command samples a
   die of this size, and the kit's deck is the flow's. LVS traces metal and
   vias to the cells' pins and extracts no devices, because ASAP7 has no LVS
-  deck. The SRAM is a black box in the GDS: its layout does not exist.
+  deck. The SRAM is a black box in the GDS: its layout does not exist, and the
+  chip's merge must fill it.
 - Every SRAM figure (read and write timing, power, IR drop) rests on the
   typical-only model with a 10% derate.
 - One mutant survives, `valid[5]` stuck at 1 where a clear sets the flags of a
@@ -74,11 +74,13 @@ SRAMs rest on a typical-only SRAM model and are estimates.
   the bench must not do (the Quilt-ZROP design review, row R16).
 - The message model checks quads that only test, and so leave their slot
   clean, with commits left out, because with both it ran past five minutes.
-- In the RTL comparison of the sign-off run, 654 of 18,218 compare points rest
+- In the RTL comparison of the sign-off run, 668 of 18,218 compare points rest
   on random cycles rather than proof.
-- The north-input-to-register path of the broadcast pins uses 328.1 of its
-  330 ps at SS. Hold repair against the -40 ps minimum input delay adds delay
-  there, which is slower at SS. It meets the budget with little margin.
+- The layout tool and OpenSTA time paths to the output ports apart by up to
+  34 ps (the layout tool is the more pessimistic). The handed-off constraints
+  are therefore judged against the source constraints in OpenSTA, within
+  1 ps, because they name one reference pin for every corner.
+- The LEF carries no antenna figures.
 
 ## Using the repository
 
@@ -90,7 +92,8 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest.
 | `make bench` | the bench on the RTL through the sign-off command |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
 | `make signoff` | every stage to GDS, the whole sign-off run, the project's own checks and the equivalence of the routed netlist (outside CI) |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and pin order into `build/handoff/` |
+| `make handoff` | every layout stage, then GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC and pin order into `build/handoff/`, each read back by another tool |
+| `make own-checks`, `make check-faults`, `make handoff-faults` | the project's own checks on the routed layout, and each on its bad inputs |
 | `make model` | the Murphi models (outside CI, needs the Debian package `rumur`) |
 | `make cases` | writes the bench vectors again from the reference model |
 
