@@ -63,9 +63,17 @@ alone. The layout tool reads 4.1 ps less setup slack than OpenSTA at SS on the
 worst path, and up to 34 ps less on paths to the output ports, so the two
 timers are compared without a bound.
 
-A second fresh clone of the same commit then ran ``make handoff`` alone, to
-show that the target builds every layout stage itself, followed by
-``make handoff-faults check-faults``. Its lines are below.
+A second fresh clone of the same commit then ran ``make handoff`` alone
+(337 s), which built synthesis and every layout stage itself, and then
+``make handoff-faults check-faults`` (48 s)::
+
+   handoff-faults: model_lost_pin failed as expected
+   check-faults: 12 passed, 0 failed
+
+Its final DEF and nine of its ten hand-off files equal those of the first
+clone byte for byte. The GDS differs only in the dates of its library and
+structure records: a comparison of every other record of both files found
+them equal.
 
 What was not checked
 --------------------
