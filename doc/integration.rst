@@ -294,9 +294,10 @@ stops the target.
        routed DEF (outline, every pin's shape, layer and direction, supply
        stripes), and the north and south pins checked for an exact match.
    * - ``zrop_ss.lib``, ``zrop_tt.lib``, ``zrop_ff.lib``
-     - Timing models of the functional mode at SS (0.63 V, 100 C), TT and FF,
-       without derates, which the chip applies itself. The insertion delay is
-       inside each arc.
+     - Timing models of the functional mode at SS (0.63 V, 100 C), TT
+       (0.7 V, 25 C) and FF (0.77 V, 0 C), the kit's corners, without
+       derates, which the chip applies itself. The insertion delay is inside
+       each arc. The SRAM inside has its typical view at every corner.
      - Each written in a timing session of its own corner from the routed
        layout and its parasitics. ``make check-liberty-agreement`` holds each
        within 10 ps of flat extracted timing on every port path (1.1 ps worst
