@@ -682,8 +682,8 @@ STATUS
    * - [0]
      - busy
      - A quad is in the slice or its output buffer, a miss, fill, eviction,
-       flush or clear is in progress, a broadcast is pending, or a commit is
-       being copied
+       flush, clear or discard is in progress, a broadcast is pending, or a
+       commit is being copied
    * - [1]
      - commit pending
      - From the COMMIT write until the handshake is complete
@@ -695,7 +695,7 @@ STATUS
      - The core's synchronized reset
    * - [7:4]
      - broadcast count
-     - Completed flush and clear broadcasts, modulo 16
+     - Completed flush, clear and discard broadcasts, modulo 16
    * - [31:8]
      -
      - 0
@@ -741,15 +741,27 @@ follows.
      - Stop taking quads and let the quads ahead finish. Load the fast-clear
        value from the active CLEAR_DEPTH and CLEAR_STENCIL, set the fast-clear
        flag of every quad of every valid slot, and mark those slots dirty.
-   * - 2, 3
+   * - 2, discard
+     - Stop taking quads and let the quads ahead finish. Then invalidate every
+       slot in one cycle. Nothing is written back, so the depth and stencil
+       written since each tile was filled are lost.
+   * - 3
      - None. The op is passed south and not counted.
+
+Release 1.0 passes op 2 south and ignores it, as it does op 3.
 
 A flagged quad reads as the fast-clear value in all 16 samples, in tests and in
 write-backs, until a quad writes it. The fast-clear value changes only at the
 next clear, so a later commit of new clear values never changes tiles that are
-already cleared. The broadcast count in STATUS goes up by one when a flush or
-clear is complete. A flush is complete after its last write-back has completed
-and the slots are invalid.
+already cleared. The broadcast count in STATUS goes up by one when a flush,
+clear or discard is complete. A flush is complete after its last write-back has
+completed and the slots are invalid. A discard is complete at the edge at which
+the slots become invalid.
+
+Use discard at the end of a render pass whose depth and stencil are not needed
+afterwards. It saves the write-back of up to eight tiles of 32 beats. After a
+discard, a quad to a tile that was resident misses and reads the tile from L2,
+so it sees the tile as L2 last held it.
 
 The count is how you learn that a broadcast is done. Read STATUS, send the
 broadcast, and wait until the count has moved on. Do not rely on STATUS bit 0,
@@ -759,7 +771,7 @@ a broadcast has arrived.
 Where requests meet
 -------------------
 
-A flush, a clear or a commit takes effect at a quad boundary. The slice acts
+A flush, a clear, a discard or a commit takes effect at a quad boundary. The slice acts
 in the first cycle in which ``quad_ready`` is 0 because of it, and keeps
 ``quad_ready`` at 0 until the action is complete. Quads accepted before that
 cycle are processed with the old state and cache contents, and quads accepted
@@ -794,6 +806,35 @@ COMMIT is written, is always on the old side.
        depends on a commit.
    * - A commit after a clear
      - Tiles already flagged keep the earlier fast-clear value.
+   * - A discard while quads on one row are in flight, at distances 1 to 4
+     - Split at the quad boundary. Every quad accepted before it is tested,
+       written and sent on the result port in order, each seeing the earlier
+       ones. The discard then drops what they wrote. A quad on that row
+       accepted after it misses and reads the tile from L2.
+   * - A discard while a miss is in progress, with or without a write-back
+     - The write-back (all 32 beats and the request), the fill and the quad
+       complete first, on the old side. The discard then invalidates the
+       filled tile too. The written-back tile stays in L2.
+   * - A discard while a flush or clear is waiting or in progress
+     - A broadcast in progress finishes first. Of waiting broadcasts the order
+       is flush, clear, discard, whatever order they arrived in. A flush ahead
+       of a discard writes back every dirty tile, and a clear ahead of it has
+       no effect on L2. Each counts once.
+   * - A discard while a commit is pending
+     - The order is free, as for a flush.
+   * - A second discard while one is pending, up to the edge at which it acts
+     - Merged with the pending one and counted once. A discard sampled after
+       that edge is a new one.
+   * - A discard while the output buffer is full and ``res_ready`` is 0
+     - The discard waits for the quads ahead to be written, not for their
+       results to leave. It may act with results still in the output buffer,
+       which are sent unchanged.
+   * - A discard and a core reset
+     - The reset drops a pending discard uncounted, and leaves every slot
+       invalid. A discard sampled while the core is in reset is passed south
+       and ignored here, as every broadcast is.
+   * - A discard during a ring reset
+     - Acted on as usual, because the ring reset leaves the core running.
    * - An L2 write-back and a later read of the same tile
      - The read is requested only after the write is complete and must return
        the written data.
