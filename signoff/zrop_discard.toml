@@ -124,3 +124,29 @@ sources.VSS = [
   ["M7", 47.990, 138.0], ["M7", 50.080, 138.0], ["M7", 52.170, 138.0], ["M7", 54.260, 138.0],
   ["M7", 56.350, 138.0], ["M7", 61.661, 138.0], ["M7", 72.461, 138.0], ["M7", 83.261, 138.0],
 ]
+
+# The ECO keeps the release 1.0 layout
+[frozen]
+start = "build/flow/final.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["eco_discard_*"]
+reason = "the discard ECO adds its own cells, every one named eco_discard_, the new flop on an existing core_clk leaf among them, and removes none"
+
+# Size of the ECO: 52 cells by the patch's plan, and room for a few buffers of its own repair
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Measured at 101 in the first ECO run (97 nets whose pins changed and 4 neighbours that the
+# router moved), with a fifth of room for the neighbours
+[[goal]]
+figure = "nets_rerouted"
+max = 120
