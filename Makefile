@@ -7,12 +7,13 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
 include flow/checks.mk
-include flow/handoff.mk
 include flow/discard.mk
+include flow/handoff.mk
 
 SIGNOFF = signoff run signoff/zrop.toml -j $(THREADS)
+SIGNOFF_DISCARD = signoff run signoff/zrop_discard.toml -j $(THREADS)
 
-.PHONY: ci bench bench-ci mutants model-tests cases model early
+.PHONY: ci bench bench-ci bench-discard bench-discard-ci mutants model-tests cases model early
 
 # Continuous integration: bench, mutants, model tests, flow through placement, equivalence, early sign-off, own checks
 ci:
@@ -25,6 +26,12 @@ bench:
 # Bench, mutants and coverage, as CI runs them
 bench-ci:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff-ci
+
+# Bench of release 1.1 on the patched copy, and with mutants and coverage as CI runs it
+bench-discard: discard-tree
+	$(SIGNOFF_DISCARD) --only lock,design,bench --out build/signoff-discard-bench
+bench-discard-ci: discard-tree
+	$(SIGNOFF_DISCARD) --only lock,design,bench,mutants,coverage --out build/signoff-discard-ci
 
 # Mutants and coverage of the bench
 mutants:

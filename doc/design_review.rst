@@ -7,7 +7,8 @@ cases through it and reported only faults they could show. Rows R1 to R10 come
 from the review of the architecture and rows R11 to R15 from a second review
 of the plan. Row R16 comes from the bench's mutant run, and rows R17 to R19
 from a read of the signed-off layout, its constraints, flow scripts and own
-checks before hand-off. Every fix below is part
+checks before hand-off. Rows R20 and R21 come from the review of the release
+1.1 plan, the discard broadcast made as a functional ECO. Every fix below is part
 of the Quilt-ZROP design plan or the Quilt-ZROP interface. Bench runs are named as the bench names them (the
 section of a run in quotes), model tests by their names in the reference
 model's tests, and the project's own checks by their make targets.
@@ -225,3 +226,41 @@ model's tests, and the project's own checks by their make targets.
        that names its miss.
      - ``make check-cases`` (in CI) and ``make check-faults``, 27 bad inputs
        under ``tests/cases``.
+   * - R20
+     - The ECO copied the whole fan-in cones of the changed registers. The
+       cones of ``quad_ready`` and of the control state run through the eight
+       22-bit tag compares to the ``quad_valid`` port, and the cone of
+       ``dirty`` through the OR of 512 write-mask flops. Gate names differ
+       between netlists, so the copy duplicated them: several hundred cells
+       added, about 250 removed, about 700 nets loaded anew, and a copied gate
+       on the ``quad_valid`` port net ahead of its buffer, which the electrical
+       check fails.
+     - medium
+     - The ECO patches each changed register at its D pin and keeps its old D
+       net: ``quad_ready``, the eight ``valid`` and eight ``dirty`` bits,
+       ``busy``, the four bits of the Gray count, and the new pending flop.
+       The discard action excludes fill, clear, flush and quad writes, so
+       each patch is exact. No port net is touched.
+     - ``make discard-eco`` (run record Discard ECO: cells added, removed and
+       resized, nets rerouted), ``make discard-equivalence`` (the ECO
+       netlist equals the patched synthesis register by register, which
+       equals the patched RTL), and the setup slack at each patched D pin at
+       SS, before and after, in the run record.
+   * - R21
+     - The frozen table of the ECO's sign-off listed only "the ECO's own
+       cells" under ``except``. The first removed release 1.0 gate failed the
+       placement item, and a pattern wide enough to cover it excused every
+       gate. A bound on rerouted nets taken from the planned changed nets was
+       exceeded, because the incremental router also moves neighbouring nets
+       and the clock trunks.
+     - medium
+     - The ECO names every cell it adds ``eco_discard_`` and prints its
+       netlist difference, so ``except`` names the added cells by that one
+       prefix and a removed cell would need its own name (none is removed).
+       The bound on rerouted nets comes from a measured trial ECO run. The
+       clock tree check of the project runs again on the ECO layout, since
+       the frozen check compares the tree's cells, places and sinks but not
+       its wires.
+     - The frozen check of ``signoff/zrop_discard.toml`` (cells_added,
+       cells_removed, cells_moved and nets_rerouted goals) and ``make
+       discard-own-checks`` (clock tree at SS, TT and FF on the ECO layout).

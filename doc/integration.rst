@@ -7,7 +7,9 @@ instances abut north to south and pass the register ring and the flush and
 clear broadcasts from each instance to the next through their pins. This page
 says what the chip must provide around them. The port behaviour is specified
 in the Quilt-ZROP interface and the macro's own structure in the Quilt-ZROP
-design plan.
+design plan. These notes describe release 1.1, which adds the discard
+broadcast to release 1.0. The section Release 1.1 lists what changed for the
+chip.
 
 Placement
 ---------
@@ -194,6 +196,13 @@ A flush writes every dirty tile back to L2 and empties the caches, for example
 before another unit reads the surface. Follow steps 1, 3, 5, 6 and 8 with
 ``bcast_in_op`` = 0 in step 4. L2 then holds every tile.
 
+A discard drops every tile without writing it back, at the end of a render
+pass whose depth and stencil are not needed afterwards. Follow steps 1, 3, 5
+and 8 with ``bcast_in_op`` = 2 in step 4. L2 keeps what it held, and the next
+quad to each tile reads it from L2. A discard saves up to eight write-backs of
+32 beats per instance. Release 1.0 ignores op 2, so on a chip that mixes
+releases send a flush instead.
+
 Send the next broadcast only after the count has advanced. Do not wait on
 STATUS bit 0 instead, because it can still read 0 just after a broadcast has
 arrived.
@@ -239,38 +248,51 @@ the ``ring_clk`` flops. Shift with ``scan_en`` at 1 and both clocks at
 100 MHz. ``scan_en`` also enables every clock gate, so every register shifts.
 The scan flops have only an inverted output, so a chain with an odd number
 of flops (chains 0 to 6) returns the pattern inverted, and chain 7 returns it
-as it was shifted in.
+as it was shifted in. In release 1.1 chain 5 has 758 flops and returns the
+pattern as it was shifted in.
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Flops (run release_1_0)
-   * - 0 to 5
+     - Flops, release 1.0
+     - Flops, release 1.1
+   * - 0 to 4
      - ``core_clk``
      - 757 each
+     - 757 each
+   * - 5
+     - ``core_clk``
+     - 757
+     - 758
    * - 6
      - ``core_clk``
+     - 755
      - 755
    * - 7
      - ``ring_clk``
      - 254
+     - 254
 
 The chains are stitched by location after placement, so their order, and
 with it the pattern that ``scan_out`` shows, changes with every layout. The
-routed netlist and ``build/flow/reports/scan_chains.txt`` of the same build
-give the order. ``make check-scan-shift`` shifts a pattern through every
+routed netlist and the stitch report of the same build give the order
+(``build/flow/reports/scan_chains.txt`` for release 1.0,
+``build/discard/reports/scan_chains.txt`` for release 1.1, whose ECO puts its
+one new flop into chain 5 next to the nearest flop on the same clock leaf). ``make check-scan-shift`` shifts a pattern through every
 chain of the routed netlist.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff``: it runs synthesis and every layout stage to the final
-layout and GDS, writes the views, and reads each view back with a tool other
-than the one that wrote it. A read-back that cannot run or finds a difference
-stops the target.
+``make handoff`` builds every view of release 1.1 from a clean checkout into
+``build/handoff``: it runs synthesis and every layout stage of release 1.0 to
+its final layout, the discard ECO on that layout and the ECO's GDS, writes the
+views from the ECO layout, and reads each view back with a tool other than
+the one that wrote it. A read-back that cannot run or finds a difference stops
+the target. ``make handoff HANDOFF_RELEASE=1.0`` builds release 1.0's views
+into ``build/handoff-1.0`` the same way.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +328,8 @@ stops the target.
    * - ``zrop.v``
      - Routed netlist with the scan chains, without fill and tap cells
      - The final layout's netlist, proved equal to the RTL with ``scan_en``
-       at 0 (``make equivalence-final``)
+       at 0 (``make equivalence-final`` for release 1.0, ``make
+       discard-equivalence`` for release 1.1)
    * - ``zrop.spef``
      - Parasitics of the routed macro, extracted with the platform's rules and
        cut resistances, as sign-off extracts them
@@ -325,13 +348,33 @@ stops the target.
      - Every pin with its edge and layer, in order along the edge. The offsets
        follow from the order and stand in the LEF.
      - Copied from the repository. ``make check-abutment-pins`` confirms that
-       the north and south pins match in position, layer and width.
+       the north and south pins match in position, layer and width. For
+       release 1.1 every pin of the LEF is also compared with release 1.0's
+       LEF, shape by shape.
 
 To time the scan shift mode in OpenSTA with the kit's Liberty, take the
 conditions off the clock gate's output arcs in a copy of the sequential
 library (``scripts/unconditional_clock_gates.py`` writes one). With
 ``scan_en`` at 1, OpenSTA otherwise passes no rising edge through a clock
 gate, and the gated registers go untimed.
+
+Release 1.1
+-----------
+
+Release 1.1 adds broadcast op 2, discard (Quilt-ZROP interface, section Flush
+and clear), as a functional ECO on the routed release 1.0 layout. For the
+chip:
+
+* Op 2 now drops every tile without a write-back and advances the broadcast
+  count. Op 3 is still ignored and not counted.
+* Scan chain 5 has one more flop (758), and its output is no longer inverted.
+  The other chains are unchanged.
+* Pins, pin order, outline, macro placement, power grid and clock tree are
+  those of release 1.0. The LEF pins are compared shape by shape with release
+  1.0's, and the timing models have the same ports and arcs.
+* The timing models, netlist, SPEF and GDS are written anew from the ECO
+  layout, so their figures differ from release 1.0's by what the ECO's 52
+  cells and rerouted nets change.
 
 Estimates
 ---------

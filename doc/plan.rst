@@ -807,3 +807,87 @@ such change followed, for a reason from review of the cache rules: a slot is
 marked dirty only when a quad writes it (run write_dirty). The outline is fixed
 at 100.224 x 144.000 um (14,432 um2 of die), the size derived under Floorplan
 for the RTL as frozen after that change.
+
+Release 1.1: discard by functional ECO
+--------------------------------------
+
+Release 1.1 adds the discard broadcast (op 2) to the signed-off release 1.0.
+The change is made after hand-off, so it is made as a functional ECO on the
+release 1.0 routed database, and the release 1.0 RTL, constraints and flow
+scripts stay as they are. ``make`` still rebuilds the release 1.0 database and
+signs it off with ``signoff/zrop.toml``.
+
+Function
+~~~~~~~~
+
+A discard waits like a flush: it closes the quad port, lets the quads ahead
+be written and a miss in progress finish with its write-back and fill, and
+then invalidates every slot in one cycle without any write-back. It acts only
+with the pipeline drained, no commit waiting and no flush or clear pending, so
+its action never meets a fill, a clean, an invalidation, a clear or a quad
+write in the same cycle. The RTL adds one register, ``discard_pending``, in
+the cache control, set by a discard seen at the port and cleared when it acts
+or in a core reset.
+
+Patch
+~~~~~
+
+The RTL change is the patch ``eco/01_discard_rtl.patch``, and the model, bench
+and Murphi changes are further patches in ``eco/``. ``make discard-tree``
+applies them to a copy of the sources under ``build/discard/tree`` and fails
+if one does not apply exactly. Synthesis of the patched copy, compared with
+the release 1.0 synthesis register by register, names the registers whose next
+state the change alters. The ECO script checks that list against its own
+patch table and patches each register at its D pin, keeping the old D net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - New D
+   * - ``quad_ready``
+     - old D and not discard pending
+   * - ``valid[7:0]``, ``dirty[7:0]``
+     - old D and not discard acting
+   * - ``busy``
+     - old D or (discard pending and not in reset)
+   * - ``bcast_count_gray[3:0]``
+     - the incremented Gray count when discard acts, else old D
+   * - ``discard_pending`` (new)
+     - (pending or discard seen) and not acting and not in reset
+
+Discard acting is decoded from the register outputs that the RTL's condition
+reads: the cache state at RUN, no quad in the input buffer or the stages,
+``quad_ready`` at 0, no commit waiting, no flush or clear pending, discard
+pending, and the core out of reset. Because every input of the patch is a
+register output or an old D net, no cone is copied and no port net is
+touched. The plan of the patch is 52 cells, one of them the scan flop.
+
+Layout
+~~~~~~
+
+The ECO script (``flow/discard_eco.tcl``) starts from the release 1.0 final
+database. It locks every start cell, takes out the fill, puts each new cell at
+the mean of the cells that it connects to and legalizes only the new cells.
+The pending flop is clocked from the leaf that clocks ``flush_pending``, an
+ungated register of the same block, and stitched into the ``core_clk`` chain
+of the nearest scan flop on that leaf. The wires of every net whose pins
+changed are removed, and the router routes those nets again from their pins.
+Repair may size and buffer only the ECO's own cells and nets, and names what
+it adds with the ECO's prefix ``eco_discard_``. The script then fills, routes
+what fill touches, extracts as sign-off does, and writes the DEF, netlist,
+SPEF, the stitch report, the slack at each patched D pin before and after, and
+the netlist difference against the start.
+
+Sign-off
+~~~~~~~~
+
+``signoff/zrop_discard.toml`` includes the same limits as release 1.0. Its
+frozen table starts from the release 1.0 final DEF and keeps pins, pin order,
+outline, placement and the clock tree, except the cells named
+``eco_discard_*``. Its own goals hold cells_added to the plan's 52 cells with
+room for 8 repair buffers, cells_removed and cells_moved at 0, and
+nets_rerouted to 120, a fifth above the 101 of the first ECO run, because the
+router also moves neighbouring wires. The project's own checks and the
+equivalence proofs run on the ECO layout as on release 1.0, the clock tree
+check among them, since the frozen check does not compare the tree's wires.

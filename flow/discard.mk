@@ -5,7 +5,7 @@ DISCARD_TREE = $(DISCARD_DIR)/tree
 DISCARD_PATCHES = $(sort $(wildcard eco/*.patch))
 DISCARD_SOURCES = design.json $(shell find rtl tb model tests/cases formal -type f -not -path '*__pycache__*' 2>/dev/null | sort)
 
-.PHONY: discard-tree discard-synth discard-registers discard-eco discard-gds discard-equivalence discard-equivalence-synth discard-equivalence-eco discard-own-checks
+.PHONY: discard-tree discard-synth discard-registers discard-eco discard-gds discard-equivalence discard-equivalence-synth discard-equivalence-eco discard-own-checks discard-image
 
 # Note the content of a stage's inputs, and touch the note only when it changes
 # A stage that depends on the note reruns when what it reads changes, not when only dates do.
@@ -81,6 +81,16 @@ DISCARD_CHECK_VARIABLES = FINAL_DEF=$(DISCARD_DIR)/final.def FINAL_NETLIST=$(DIS
 discard-own-checks: $(DISCARD_DIR)/final.odb
 	@$(MAKE) --no-print-directory own-checks $(DISCARD_CHECK_VARIABLES)
 	$(call CHECK_FLOORPLAN_ON,$(DISCARD_DIR)/final.def)
+
+# Picture of the ECO layout, each added cell ringed in white
+discard-image: $(DISCARD_DIR)/zrop_eco.png
+$(DISCARD_DIR)/zrop_eco.png: $(DISCARD_DIR)/final.def flow/image_eco.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$(DISCARD_DIR)/zrop_eco_plain.png IMAGE_MARKS=$(DISCARD_DIR)/eco_marks.txt \
+	IMAGE_MARK='eco_discard_*' IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/image_eco.tcl > $(DISCARD_DIR)/image.log 2>&1
+	convert $(DISCARD_DIR)/zrop_eco_plain.png -fill none -stroke white -strokewidth 3 \
+	  -draw "$$(awk '{printf "circle %d,%d %d,%d ", $$1, $$2, $$1 + 7, $$2}' $(DISCARD_DIR)/eco_marks.txt)" \
+	  -colors 64 PNG8:$@
 
 # Leave the default goal to the including Makefile
 .DEFAULT_GOAL :=
