@@ -239,14 +239,14 @@ Clocks). In the scan shift mode every port has a 4 ns budget.
      - north
      - core_clk
      - 330 ps
-     - Flush or clear broadcast
+     - Flush, clear or discard broadcast
    * - ``bcast_in_op``
      - in
      - 2
      - north
      - core_clk
      - 330 ps
-     - 0 flush, 1 clear, 2 and 3 reserved
+     - 0 flush, 1 clear, 2 discard (reserved in release 1.0), 3 reserved
    * - ``bcast_out_valid``, ``bcast_out_op``
      - out
      - 1, 2
