@@ -29,27 +29,38 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
+# Output delays from the mean itself where the session times one corner
+# OpenSTA counts an output delay from its reference pin's late arrival on setup and early arrival
+# on hold, the router's timer the other way round, 34 ps apart at SS. A number gives both timers
+# the mean. With several corners loaded, as in the layout stages, the reference pin stays, since
+# one number cannot hold the mean of every corner.
+set one_corner [expr {[info commands ::sta::scenes] ne "" && [llength [sta::scenes]] == 1}]
+set core_external [if {$one_corner} {list -clock core_clk} else {set core}]
+set core_mean [if {$one_corner} {mean_clock_arrival core_clk} else {expr 0}]
+set ring_external [if {$one_corner} {list -clock ring_clk} else {set ring}]
+set ring_mean [if {$one_corner} {mean_clock_arrival ring_clk} else {expr 0}]
+
 # Quad port, west
 set quad_in [get_ports {quad_valid quad_x[*] quad_y[*] quad_late quad_face quad_cover[*] quad_payload[*]}]
 set_input_delay {*}$core -max 470 $quad_in
 set_input_delay {*}$core -min 0 $quad_in
-set_output_delay {*}$core -max 470 [get_ports quad_ready]
-set_output_delay {*}$core -min 0 [get_ports quad_ready]
+set_output_delay {*}$core_external -max [expr {470 - $core_mean}] [get_ports quad_ready]
+set_output_delay {*}$core_external -min [expr {0 - $core_mean}] [get_ports quad_ready]
 
 # Result port, east
 set_input_delay {*}$core -max 380 [get_ports res_ready]
 set_input_delay {*}$core -min 0 [get_ports res_ready]
 set res_out [get_ports {res_valid res_mask[*] res_x[*] res_y[*]}]
-set_output_delay {*}$core -max 380 $res_out
-set_output_delay {*}$core -min 0 $res_out
+set_output_delay {*}$core_external -max [expr {380 - $core_mean}] $res_out
+set_output_delay {*}$core_external -min [expr {0 - $core_mean}] $res_out
 
 # L2 port, east
 set l2_in [get_ports {l2_rreq_ready l2_rdata_valid l2_rdata[*] l2_rdata_last l2_wreq_ready l2_wdata_ready}]
 set_input_delay {*}$core -max 510 $l2_in
 set_input_delay {*}$core -min 0 $l2_in
 set l2_out [get_ports {l2_rreq_valid l2_rreq_addr[*] l2_rdata_ready l2_wreq_valid l2_wreq_addr[*] l2_wdata_valid l2_wdata[*] l2_wdata_last}]
-set_output_delay {*}$core -max 510 $l2_out
-set_output_delay {*}$core -min 0 $l2_out
+set_output_delay {*}$core_external -max [expr {510 - $core_mean}] $l2_out
+set_output_delay {*}$core_external -min [expr {0 - $core_mean}] $l2_out
 
 # Broadcast, north in and south out
 # The north inputs meet the neighbour's south outputs by abutment, and the two instances' clocks
@@ -60,8 +71,8 @@ set bcast_in [get_ports {bcast_in_valid bcast_in_op[*]}]
 set_input_delay {*}$core -max 330 $bcast_in
 set_input_delay {*}$core -min 0 $bcast_in
 set bcast_out [get_ports {bcast_out_valid bcast_out_op[*]}]
-set_output_delay {*}$core -max 330 $bcast_out
-set_output_delay {*}$core -min -40 $bcast_out
+set_output_delay {*}$core_external -max [expr {330 - $core_mean}] $bcast_out
+set_output_delay {*}$core_external -min [expr {-40 - $core_mean}] $bcast_out
 
 # Register ring, north in and south out
 # The seam is split as on the broadcast pins.
@@ -69,8 +80,8 @@ set ring_in [get_ports {ring_in_valid ring_in_write ring_in_bcast ring_in_hop[*]
 set_input_delay {*}$ring -max 4000 $ring_in
 set_input_delay {*}$ring -min 0 $ring_in
 set ring_out [get_ports {ring_out_valid ring_out_write ring_out_bcast ring_out_hop[*] ring_out_addr[*] ring_out_data[*]}]
-set_output_delay {*}$ring -max 4000 $ring_out
-set_output_delay {*}$ring -min -40 $ring_out
+set_output_delay {*}$ring_external -max [expr {4000 - $ring_mean}] $ring_out
+set_output_delay {*}$ring_external -min [expr {-40 - $ring_mean}] $ring_out
 
 # Scan ports, west
 # Chains 0 to 6 run on core_clk and chain 7 on ring_clk. They sit beside the quad port and get
@@ -79,12 +90,12 @@ set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in
 set_input_delay {*}$core -max 470 $scan_core_in
 set_input_delay {*}$core -min 0 $scan_core_in
 set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$core -max 470 $scan_core_out
-set_output_delay {*}$core -min 0 $scan_core_out
+set_output_delay {*}$core_external -max [expr {470 - $core_mean}] $scan_core_out
+set_output_delay {*}$core_external -min [expr {0 - $core_mean}] $scan_core_out
 set_input_delay {*}$ring -max 4000 [get_ports {scan_in[7]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$ring -max 4000 [get_ports {scan_out[7]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_external -max [expr {4000 - $ring_mean}] [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_external -min [expr {0 - $ring_mean}] [get_ports {scan_out[7]}]
 
 # Reset pins
 # Both resets are asynchronous at the pins and enter a two-flop synchronizer in their own domain.
