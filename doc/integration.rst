@@ -314,8 +314,11 @@ stops the target.
    * - ``zrop_func.sdc``, ``zrop_shift.sdc``
      - Standalone constraints of each mode (units ps and fF). Port delays
        count from one register clock pin (``-reference_pin``), the one nearest
-       the mean clock arrival at SS, TT and FF together. Every comment of the
-       source constraints, and the reason of every exception, is kept.
+       the mean clock arrival at SS, TT and FF together. OpenSTA counts an
+       output delay from that pin's late arrival on setup and its early
+       arrival on hold, so it reads output paths about 20 ps above the mean
+       at SS (run record Run 10). Every comment of the source constraints,
+       and the reason of every exception, is kept.
      - Written from the final timing session of each mode, with every
        variable and helper call resolved. Read back in OpenSTA at each corner
        with the netlist and SPEF: no warning, nothing unconstrained, and the

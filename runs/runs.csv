@@ -14,3 +14,4 @@ write_dirty_rebuild,2026-12-23,06_write_dirty.rst,signoff,100.224x144.000,31.7,0
 seam_split,2026-12-23,07_seam_split.rst,signoff,100.224x144.000,24.5,0,10.2,0,0,,55.7,"seam hold on south outputs, flow extraction as sign-off; clean clone gives the same final DEF; FAIL on goal ir_drop_pct 1.06%"
 grid_row_ends,2026-12-23,08_grid_row_ends.rst,signoff,100.224x144.000,24.2,0,10.6,0,0,7741,55.7,"VSS straps over the row ends at the SRAM faces; SIGNOFF PASS with --record, drop 0.86%"
 release_1_0,2026-12-23,09_release_1_0.rst,signoff,100.224x144.000,24.2,0,10.6,0,0,7741,55.7,"release 1.0: clean checkout of 0ae5e49; same final DEF as grid_row_ends; make signoff and --release SIGNOFF PASS; make handoff reads back every view"
+output_port_timing,2026-12-23,10_output_port_timing.rst,final,100.224x144.000,24.2,0,10.6,0,0,7741,55.7,"output delays from the mean in one-corner sessions; copy rebuilt to the same final DEF as release_1_0; sign-off sdc and slack pass"

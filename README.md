@@ -76,10 +76,15 @@ estimates.
   clean, with commits left out, because with both it ran past five minutes.
 - In the RTL comparison of the sign-off run, 668 of 18,218 compare points rest
   on random cycles rather than proof.
-- The layout tool and OpenSTA time paths to the output ports apart by up to
-  34 ps (the layout tool is the more pessimistic). The handed-off constraints
-  are therefore judged against the source constraints in OpenSTA, within
-  1 ps, because they name one reference pin for every corner.
+- Where several corners are loaded, as in the layout stages and the handed-off
+  constraints, output delays count from a reference pin, whose clock arrival
+  OpenSTA takes on the data path's side and the layout tool on the capture
+  side. The two then read output paths up to 34 ps apart at SS (run record
+  Run 10). One-corner sessions, sign-off among them, count from the mean
+  arrival itself, and both timers agree there. The layout tool also reads the
+  worst setup path 4 ps worse than OpenSTA, because it times a gate's inputs
+  on one net as switching together. The handed-off constraints are judged
+  against the source constraints in OpenSTA, within 1 ps.
 - The LEF carries no antenna figures.
 
 ## Using the repository
