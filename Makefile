@@ -12,7 +12,7 @@ include flow/discard.mk
 
 SIGNOFF = signoff run signoff/zrop.toml -j $(THREADS)
 
-.PHONY: ci bench bench-ci mutants model-tests cases model early
+.PHONY: ci bench bench-ci mutants model-tests cases model model-1.0 early
 
 # Continuous integration: bench, mutants, model tests, flow through placement, equivalence, early sign-off, own checks
 ci:
@@ -38,9 +38,13 @@ model-tests:
 cases:
 	python3 tb/gen_cases.py --out tests/cases
 
-# Murphi models of the message protocol and the pipeline, outside CI
-model:
-	scripts/model_check.sh
+# Murphi models of the message protocol and the pipeline of release 1.1, outside CI
+model: discard-tree
+	scripts/model_check.sh $(DISCARD_TREE)/formal $(DISCARD_DIR)/murphi
+
+# Murphi models of release 1.0
+model-1.0:
+	scripts/model_check.sh formal build/murphi
 
 # Early sign-off of the constraints on the placed design
 early: $(FLOW_DIR)/4_place.def

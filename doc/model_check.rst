@@ -14,19 +14,24 @@ confirmed or changed are listed below under Findings.
 Running the models
 ------------------
 
-You run every configuration with ``make model``. It is not part of CI. The
-target needs ``rumur`` (Debian package ``rumur``) and ``gcc``. Each model is
-translated by rumur with ``--threads 4 --deadlock-detection stuck``, the
-generated checker is compiled with ``-std=c11 -O2 -mcx16``, and each run is
-stopped after 300 s. The log and any counterexample trace are written to
-``build/murphi/NAME.log``.
+You run the models of the current release, 1.1, with ``make model``. It
+applies the patches in ``eco/`` to a copy of the sources (``make
+discard-tree``) and runs the models of that copy, whose list of runs is
+``formal/model_runs`` there. The models of release 1.0, described in this
+section and the next two, run from ``formal/`` with ``make model-1.0``. Neither
+target is part of CI. They need ``rumur`` (Debian package ``rumur``) and
+``gcc``. Each model is translated by rumur with ``--threads 4
+--deadlock-detection stuck``, the generated checkers are compiled with
+``-std=c11 -O2 -mcx16``, four at a time, and each run is stopped after 300 s.
+The log and any counterexample trace are written to ``build/murphi/NAME.log``
+for release 1.0 and to ``build/discard/murphi/NAME.log`` for release 1.1.
 
 A run marked *pass* must end with no error. A run marked *fail* sets one of
 the model's constants to a rejected rule, and it passes only when the checker
 stops on one of the model's own checks. An undefined read, a range error, a
 time-out or a crash fails the target in both cases.
 
-.. list-table:: Runs of ``make model`` (4 threads)
+.. list-table:: Runs of ``make model-1.0`` (4 threads)
    :header-rows: 1
 
    * - run
@@ -105,8 +110,8 @@ out, because with both the one-slot model ran past five minutes. The whole
 target takes about 4 minutes, most of it in compiling the checkers
 and in the passing runs. A failing run stops at its first counterexample,
 and the number of states it explores first varies between runs because the
-checker is multithreaded. The figures are from the last ``make model`` run,
-whose logs are in ``build/murphi``.
+checker is multithreaded. The figures are from the last run of the release
+1.0 models, whose logs are in ``build/murphi``.
 
 Message model
 -------------
@@ -362,3 +367,290 @@ the testbench.
        each cycle from the acknowledge rising to the request falling
      - exactly one copy per commit, and a staging write after the pending
        bit falls does not reach the active registers
+
+Release 1.1: discard
+--------------------
+
+Release 1.1 adds broadcast op 2, discard, which drops every cached tile
+without a write-back once the quads ahead of it are written. The models of
+release 1.0 stay in ``formal/`` unchanged. The discard is added to copies of
+them by the patch ``eco/04_discard_formal.patch``, and ``make model`` runs
+those copies. Every check of release 1.0 is kept, so the release 1.1 models
+also repeat the runs of the table above.
+
+.. list-table:: Runs of ``make model`` for release 1.1 (4 threads)
+   :header-rows: 1
+
+   * - run
+     - model and constants
+     - expected
+     - states
+     - time
+   * - pipeline
+     - pipeline model as patched
+     - pass
+     - 2,195,271
+     - 65 s
+   * - pipeline_r1, pipeline_r3
+     - ``R1_LOAD_DURING_STALL``, ``R3_CLEAR_AFTER_MERGE``
+     - fail
+     - first error
+     - under 5 s
+   * - pipeline_ready_high
+     - ``DISCARD_WITH_READY_HIGH``
+     - fail
+     - first error
+     - under 5 s
+   * - pipeline_before_writes
+     - ``DISCARD_BEFORE_WRITES``
+     - fail
+     - first error
+     - under 5 s
+   * - pipeline_fill_flags
+     - ``FILL_KEEPS_FLAGS``
+     - fail
+     - first error
+     - under 5 s
+   * - messages
+     - one slot, commits, ``SECOND_BROADCASTS=false``
+     - pass
+     - 10,120,872
+     - 90 s
+   * - messages_second
+     - one slot, second broadcasts, ``COMMITS=false``
+     - pass
+     - 222,036
+     - 2 s
+   * - messages_two_slots
+     - ``SLOTS=2``, ``COMMITS=false``
+     - pass
+     - 4,022,128
+     - 35 s
+   * - messages_test_only
+     - ``TEST_ONLY_QUADS``, ``COMMITS=false``
+     - pass
+     - 580,860
+     - 4 s
+   * - messages_test_only_two_slots
+     - ``TEST_ONLY_QUADS``, ``SLOTS=2``, ``COMMITS=false``,
+       ``SECOND_BROADCASTS=false``
+     - pass
+     - 3,250,260
+     - 28 s
+   * - messages_write_done to messages_short_reset
+     - the six rejected rules of release 1.0
+     - fail
+     - first error
+     - under 5 s
+   * - messages_discard_dirty
+     - ``DISCARD_KEEPS_DIRTY``
+     - fail
+     - first error
+     - under 5 s
+   * - messages_discard_miss
+     - ``DISCARD_DURING_MISS``
+     - fail
+     - first error
+     - under 5 s
+   * - messages_discard_quad_pending
+     - ``DISCARD_WITH_QUAD_PENDING``
+     - fail
+     - first error
+     - under 5 s
+   * - messages_second_count
+     - ``CHIP_ENDS_WAIT_ON_COUNT``
+     - fail
+     - first error
+     - under 5 s
+
+The whole target took 4 minutes 10 s, including the patched copy, the
+translation and the compilation of 21 checkers. The times are the wall
+time of each checker in that run, whose logs are in ``build/discard/murphi``.
+The one-slot message model with commits and second broadcasts together
+explored 25,852,056 states in 234 s without an error, so it is split into the
+``messages`` and ``messages_second`` runs to keep the target within five
+minutes. For the same reason the two-slot run with quads that only test
+leaves out second broadcasts.
+
+Message model changes
+~~~~~~~~~~~~~~~~~~~~~
+
+The slice keeps a pending discard beside the pending flush and clear. A
+discard that arrives while one is pending sets the same bit, so it is merged.
+It acts when the slice is drained (no quad held and no miss, eviction or fill
+in progress) and no flush or clear is pending, so a waiting flush and clear go
+first and a broadcast in progress finishes first. It may act before or after
+a waiting commit. It invalidates every slot, resets the reference of every
+tile that was resident to the L2 contents, and counts as a completed
+broadcast. A core reset drops a pending discard.
+
+The chip sends a discard as it sends a clear, with the crossbar stopped and no
+quad left on the port. While it waits for any broadcast it may send one
+second broadcast of any op (``SECOND_BROADCASTS``), which reaches a repeat of
+the same op while it is pending, a repeat after it has acted, and every pair
+of waiting ops. After a second broadcast the chip ends its wait when the count
+has moved on and the slice then reads idle. The chip's L2 clear after a clear
+also waits until no discard is pending.
+
+.. list-table:: Checks added to the message model
+   :header-rows: 1
+
+   * - property
+     - check
+   * - ownership
+     - an eviction or flush never writes back a slot that is not valid
+   * - data
+     - after a discard every quad and every fill beat of a dropped tile
+       return what L2 held at the discard, through the reference checks of
+       release 1.0
+   * - order
+     - no write-back is in flight when a discard acts, no quad accepted
+       before a discard is processed after it, no quad that was on the port
+       when the chip sent the discard is accepted after it, and no
+       broadcast acts after the chip has ended its wait
+   * - merging and count
+     - cover points show a second discard merged into a pending one, and a
+       discard that drops a dirty slot and a flagged slot, in every passing
+       run (a cover point that is never reached fails the run)
+   * - deadlock
+     - the drain rule also ends every pending discard
+
+The count is kept as the single bit "moved on" of release 1.0, so the model
+checks when the count moves on, not by how much. That a merged discard counts
+once, and that op 3 is passed on and ignored, are left to the testbench.
+
+Pipeline model changes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline model gets the valid bit of its one tile, the lookup in S1, the
+miss path and the discard. A quad whose tile is not valid holds Q and S1 until
+S2 to S4 are empty. The fill then writes the L2 copy of every row in one edge,
+clears the flags and the last-written register, and the quad looks up again.
+The L2 copy is the SRAM contents at the start, which the clear hides, and
+differs from the clear value. A discard arrives at an edge without a quad and is pending from that
+edge. ``quad_ready`` is registered, so it falls one edge later, and a quad can
+still be accepted at that edge. The discard acts when ``quad_ready`` is low,
+Q is empty and S2 to S4 are empty, with results possibly left in the output
+buffer. It clears the valid bit, keeps the flags and sets the reference to the
+L2 copy.
+
+.. list-table:: Checks added to the pipeline model
+   :header-rows: 1
+
+   * - property
+     - check
+   * - data
+     - every quad before a discard sees the cached rows, every quad after it
+       sees the L2 copy, and the SRAM matches the reference when drained and
+       valid
+   * - order
+     - no quad accepted before the discard acts is processed after it
+   * - deadlock
+     - from every state a pending discard acts and the pipeline drains
+       within 14 edges with ``res_ready`` high
+
+The pipeline model leaves out the write-back of a dirty victim, because a
+discard leaves nothing to write back and release 1.0's message model covers
+evictions. It has one tile, so a miss happens only after a discard, and the
+fill takes one edge instead of 32 beats. A discard is not offered in the same
+edge as a quad, which halves the rules and keeps the run near one minute. A
+quad accepted at the edge after the discard arrives covers the case of a quad
+accepted before ``quad_ready`` falls.
+
+Findings of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The discard of the Quilt-ZROP interface passed every check in every passing
+run. Each rejected variant fails as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - rejected rule
+     - first failing check
+   * - pipeline_ready_high
+     - act as soon as the discard is pending, with ``quad_ready`` still high
+     - quad accepted before the discard is processed after it
+   * - pipeline_before_writes
+     - act once Q is empty, before the quads in S2 to S4 are written
+     - result differs from sequential read-modify-write
+   * - pipeline_fill_flags
+     - a fill after a discard leaves the fast-clear flags set
+     - result differs from sequential read-modify-write
+   * - messages_discard_dirty
+     - the discard clears only the valid bits, and the victim's dirty bit
+       is not qualified by its valid bit
+     - write-back of a slot that is not valid
+   * - messages_discard_miss
+     - act while a fill is in progress
+     - quad accepted before the discard is processed after it
+   * - messages_discard_quad_pending
+     - send the discard with a quad still valid on the port
+     - quad offered before the discard is accepted after it
+   * - messages_second_count
+     - after a second broadcast, end the wait when the count has moved on
+     - broadcast acts after the chip has ended its wait
+
+``messages_reset_ends_wait`` of release 1.0 now stops at the new check that no
+broadcast acts after the chip has ended its wait, one step before the stale
+fill that it reached in release 1.0.
+
+Two of these rules concern the chip, and the Quilt-ZROP integration notes do
+not yet state them for a discard.
+
+#. Before a discard the chip must stop the crossbar and wait until
+   ``quad_valid`` is 0, as before a clear. A quad that is still valid when the
+   discard arrives is accepted after it, misses, and is tested against the
+   tile as L2 last held it, not as the render pass left it.
+#. A second broadcast sent before the count of the first has moved on may be
+   merged or not, and waiting ops do not act in the order they arrived. The
+   count alone then does not show that both are done. The integration notes
+   already require the next broadcast to wait for the count. A chip that
+   breaks this rule must also wait until STATUS bit 0 reads 0 after the count
+   has moved on.
+
+A discard needs no wait for L2 transfers (step 6 of a clear), because the
+model found no write-back or fill in flight at any discard.
+
+Counterexamples of release 1.1 as tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - expected result
+   * - pipeline_ready_high
+     - discard on ``bcast_in`` with the pipeline empty, then a quad in each
+       cycle while ``quad_ready`` is 1
+     - every quad accepted is tested against the cached tile and written
+       before the tile is invalidated
+   * - pipeline_before_writes
+     - fast-clear a resident tile, send a discard, and offer a quad on it in
+       the cycle after the discard arrives, while ``quad_ready`` is still 1,
+       then quads on the same row after the discard
+     - the first quad reads the clear value, and the later quads miss and
+       read the L2 contents
+   * - pipeline_fill_flags
+     - fast-clear a resident tile, discard it, then quads to each quad
+       position of that tile
+     - every quad reads the L2 contents, not the clear value
+   * - messages_discard_dirty
+     - write one quad of a tile, discard, then a quad to the same tile
+     - the quad misses, no write request or write beat appears on L2, and
+       the quad reads the tile as L2 held it
+   * - messages_discard_miss
+     - a quad that misses, then a discard while its fill is in progress
+     - the fill and the quad complete first, and the filled tile is then
+       dropped
+   * - messages_discard_quad_pending
+     - a quad held valid on the port while ``quad_ready`` is 0, then a
+       discard
+     - the quad is accepted after the discard and reads the tile from L2
+   * - messages_second_count
+     - a discard, then a flush sent after the discard has acted and before
+       the count is read
+     - the count moves on twice, and STATUS bit 0 reads 1 until the flush is
+       complete

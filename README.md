@@ -94,7 +94,7 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest.
 | `make signoff` | every stage to GDS, the whole sign-off run, the project's own checks and the equivalence of the routed netlist (outside CI) |
 | `make handoff` | every layout stage, then GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC and pin order into `build/handoff/`, each read back by another tool |
 | `make own-checks`, `make check-faults`, `make handoff-faults` | the project's own checks on the routed layout, and each on its bad inputs |
-| `make model` | the Murphi models (outside CI, needs the Debian package `rumur`) |
+| `make model`, `make model-1.0` | the Murphi models of release 1.1 on the patched copy, and those of release 1.0 (outside CI, needs the Debian package `rumur`) |
 | `make cases` | writes the bench vectors again from the reference model |
 
 `build/` holds every generated result and is never committed. The project
