@@ -13,7 +13,7 @@ include flow/handoff.mk
 SIGNOFF = signoff run signoff/zrop.toml -j $(THREADS)
 SIGNOFF_DISCARD = signoff run signoff/zrop_discard.toml -j $(THREADS)
 
-.PHONY: ci bench bench-ci bench-discard bench-discard-ci mutants model-tests cases model model-1.0 early
+.PHONY: ci bench bench-ci bench-discard bench-discard-ci mutants model-tests model-tests-discard cases model model-1.0 early
 
 # Continuous integration: bench, mutants, model tests, flow through placement, equivalence, early sign-off, own checks
 ci:
@@ -37,9 +37,11 @@ bench-discard-ci: discard-tree
 mutants:
 	$(SIGNOFF) --only mutants,coverage --out build/signoff-mutants
 
-# Reference model tests
+# Reference model tests, of release 1.0 and of the patched copy
 model-tests:
 	python3 -m pytest -q -p no:cacheprovider model/
+model-tests-discard: discard-tree
+	cd $(DISCARD_TREE) && python3 -m pytest -q -p no:cacheprovider model/
 
 # Bench vectors, written again from the reference model
 cases:

@@ -198,8 +198,11 @@ before another unit reads the surface. Follow steps 1, 3, 5, 6 and 8 with
 
 A discard drops every tile without writing it back, at the end of a render
 pass whose depth and stencil are not needed afterwards. Follow steps 1, 3, 5
-and 8 with ``bcast_in_op`` = 2 in step 4. L2 keeps what it held, and the next
-quad to each tile reads it from L2. A discard saves up to eight write-backs of
+and 8 with ``bcast_in_op`` = 2 in step 4. Wait in step 1 until ``quad_valid``
+is 0, because a quad still valid when the discard arrives is accepted after it
+and is tested against the tile as L2 last held it. Step 6 is not needed,
+because a discard completes only after every write-back and fill ahead of it.
+L2 keeps what it held, and the next quad to each tile reads it from L2. A discard saves up to eight write-backs of
 32 beats per instance. Release 1.0 ignores op 2, so on a chip that mixes
 releases send a flush instead.
 
