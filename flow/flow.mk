@@ -186,7 +186,7 @@ $(FLOW_DIR)/zrop_route.png: $(FLOW_DIR)/final.def flow/image.tcl
 # sign-off run, then the project's own checks and the equivalence proofs on each layout
 SIGNOFF_OUT ?= build/signoff-full
 SIGNOFF_DISCARD_OUT ?= build/signoff-discard
-signoff: $(FLOW_DIR)/final.gds $(DISCARD_DIR)/final.gds
+signoff: $(FLOW_DIR)/final.gds discard-gds
 	status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks equivalence-final || status=1; \
