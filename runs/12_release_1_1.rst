@@ -56,5 +56,9 @@ A second clean clone of the same commit ran the CI command (``.ci/run``) in
 both, flow through placement, floorplan checks and their bad cases,
 equivalence of the placed netlist and early sign-off, 8 of 8 passed.
 
+``make handoff-faults`` ran afterwards in the working build of the same
+sources: all 6 read-backs failed on their bad inputs as expected, the new one
+(a south pin moved one track from where release 1.0 has it) among them.
+
 Not run here: ``make model`` (the Murphi models, outside CI; 4 min 9 s when
-the models were written), ``make check-faults`` and ``make handoff-faults``.
+the models were written) and ``make check-faults``.
