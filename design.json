@@ -73,7 +73,8 @@
    "+test=random +seed=8",
    "+test=reset_core +seed=9",
    "+test=reset_ring +seed=10",
-   "+test=reset_both +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
+   "+test=reset_both +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+   "+test=discard +seed=12"
   ],
   "timescale": "1ns/1ps"
  },

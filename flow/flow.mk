@@ -182,16 +182,13 @@ $(FLOW_DIR)/zrop_route.png: $(FLOW_DIR)/final.def flow/image.tcl
 		openroad -no_splash -exit flow/image.tcl > $(FLOW_DIR)/route_image.log 2>&1
 	convert $@ -colors 64 PNG8:$@
 
-# Sign-off of release 1.0 and of the release 1.1 ECO on it: every stage to both GDS, each whole
-# sign-off run, then the project's own checks and the equivalence proofs on each layout
+# Sign-off: every stage to the GDS, the whole sign-off run, then the project's own checks and the
+# equivalence proof of the final netlist
 SIGNOFF_OUT ?= build/signoff-full
-SIGNOFF_DISCARD_OUT ?= build/signoff-discard
-signoff: $(FLOW_DIR)/final.gds discard-gds
+signoff: $(FLOW_DIR)/final.gds
 	status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks equivalence-final || status=1; \
-	$(SIGNOFF_DISCARD) --out $(SIGNOFF_DISCARD_OUT) || status=1; \
-	$(MAKE) discard-own-checks discard-equivalence || status=1; \
 	exit $$status
 
 # Leave the default goal to the including Makefile

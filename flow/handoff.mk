@@ -1,16 +1,8 @@
-# Hand-off views for chip integration
+# Hand-off views for chip integration, from the final layout
 
-# Release 1.1 comes from the discard ECO's layout, release 1.0 with HANDOFF_RELEASE=1.0
-HANDOFF_RELEASE ?= 1.1
-ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_FROM = $(FLOW_DIR)
-HANDOFF_DIR = build/handoff-1.0
-HANDOFF_CHECKS_DIR = build/checks
-else
-HANDOFF_FROM = $(DISCARD_DIR)
 HANDOFF_DIR = build/handoff
-HANDOFF_CHECKS_DIR = build/checks-discard
-endif
+HANDOFF_CHECKS_DIR = build/checks
 HANDOFF_CHECKS = $(HANDOFF_CHECKS_DIR)/handoff
 HANDOFF_KIT = $(HANDOFF_CHECKS)/kit
 HANDOFF_MODES = func shift
@@ -21,9 +13,7 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,zrop.gds zrop.v zrop.spef zrop.lef z
 	$(foreach corner,$(CORNERS),zrop_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),zrop_$(mode).sdc))
 HANDOFF_READBACKS = $(addprefix $(HANDOFF_CHECKS)/,$(foreach mode,$(HANDOFF_MODES),sdc_$(mode).txt) \
 	$(foreach corner,$(CORNERS),model_$(corner).txt) lef.txt gds.txt abutment.txt)
-ifneq ($(HANDOFF_RELEASE),1.0)
-HANDOFF_READBACKS += $(HANDOFF_CHECKS)/pins_release_1_0.txt
-endif
+HANDOFF_READBACKS += $(HANDOFF_CHECKS)/pins_release_1_1.txt
 
 OPENSTA = sta -no_splash -threads 4 -exit
 OPENROAD = openroad -no_splash -threads 4 -exit
@@ -33,17 +23,11 @@ OPENROAD = openroad -no_splash -threads 4 -exit
 # The parasitics come with the final database
 $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb ;
 
-# Release 1.1 keeps the pins of release 1.0: its abstract against release 1.0's
-# Release 1.0's abstract is written as its own checks write it.
-RELEASE_1_0_LEF = build/checks/views/zrop.lef
-ifneq ($(VIEWS_DIR)/zrop.lef,$(RELEASE_1_0_LEF))
-$(RELEASE_1_0_LEF): $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef
-	@$(MAKE) --no-print-directory views CHECKS_DIR=build/checks CHECK_LAYOUT=$(FLOW_DIR)/final.def \
-	  FINAL_DEF=$(FLOW_DIR)/final.def FINAL_NETLIST=$(FLOW_DIR)/final.v FINAL_SPEF=$(FLOW_DIR)/final.spef
-endif
-$(HANDOFF_CHECKS)/pins_release_1_0.txt: $(HANDOFF_DIR)/zrop.lef $(RELEASE_1_0_LEF) scripts/check_same_pins.py
+# Every pin of the abstract against release 1.1's, whose pin blocks are kept in flow/
+RELEASE_1_1_PINS = flow/zrop_release_1_1_pins.lef
+$(HANDOFF_CHECKS)/pins_release_1_1.txt: $(HANDOFF_DIR)/zrop.lef $(RELEASE_1_1_PINS) scripts/check_same_pins.py
 	@mkdir -p $(@D)
-	set -o pipefail; python3 scripts/check_same_pins.py $< $(RELEASE_1_0_LEF) | tee $@.part
+	set -o pipefail; python3 scripts/check_same_pins.py $< $(RELEASE_1_1_PINS) | tee $@.part
 	@mv $@.part $@
 
 # Final layout first, then the views and their read-back in a second pass
@@ -179,8 +163,8 @@ HANDOFF_FAULT = echo "handoff-faults: $(1)"; \
 	fi
 
 # Each read-back on its bad input: a port name that the netlist lacks, a lost exception reason, a
-# lost ground pin, an outline taller than the layout, a model pin that the abstract lacks, and for
-# release 1.1 a south pin moved from where release 1.0 has it
+# lost ground pin, an outline taller than the layout, a model pin that the abstract lacks, and a
+# south pin moved from where release 1.1 has it
 handoff-faults: handoff
 	@mkdir -p $(HANDOFF_FAULTS)
 	@sed -f tests/cases/handoff_sdc_lost_port.sed $(HANDOFF_DIR)/zrop_func.sdc > $(HANDOFF_FAULTS)/zrop_func.sdc
@@ -204,8 +188,6 @@ handoff-faults: handoff
 	@sed -f tests/cases/handoff_model_lost_pin.sed $(HANDOFF_DIR)/zrop_ss.lib > $(HANDOFF_FAULTS)/lost_pin.lib
 	@python3 scripts/check_liberty_agreement.py context $(HANDOFF_FAULTS)/lost_pin.lib $(HANDOFF_FAULTS)/context_lost_pin.v
 	@$(call HANDOFF_FAULT,model_lost_pin,$(call MODEL_READBACK,ss,$(HANDOFF_DIR)/zrop.lef,$(HANDOFF_FAULTS)/lost_pin.lib,$(HANDOFF_FAULTS)/context_lost_pin.v,$(HANDOFF_FAULTS)/model_lost_pin_session.log),missing from)
-ifneq ($(HANDOFF_RELEASE),1.0)
 	@sed -f tests/cases/handoff_pin_moved.sed $(HANDOFF_DIR)/zrop.lef > $(HANDOFF_FAULTS)/pin_moved.lef
-	@$(call HANDOFF_FAULT,pins_release_1_0_moved,python3 scripts/check_same_pins.py $(HANDOFF_FAULTS)/pin_moved.lef \
-	  $(RELEASE_1_0_LEF),FAIL  pin bcast_out_valid differs)
-endif
+	@$(call HANDOFF_FAULT,pins_release_1_1_moved,python3 scripts/check_same_pins.py $(HANDOFF_FAULTS)/pin_moved.lef \
+	  $(RELEASE_1_1_PINS),FAIL  pin bcast_out_valid differs)

@@ -9,12 +9,16 @@ const
   QUEUE_DEPTH: 2;
   OUT_DEPTH: 3;
   MAX_ID: 15;
-  DRAIN_EDGES: 9;
+  DRAIN_EDGES: 14;
   CHECK_DRAIN: true;
+  DISCARDS: true;
 
   -- rejected designs, each must fail
   R1_LOAD_DURING_STALL: false;
   R3_CLEAR_AFTER_MERGE: false;
+  DISCARD_WITH_READY_HIGH: false;
+  DISCARD_BEFORE_WRITES: false;
+  FILL_KEEPS_FLAGS: false;
 
 type
   Row: scalarset(ROWS);
@@ -80,6 +84,9 @@ var
   flag: array [Row] of boolean;
   reference: array [Row] of Data;
   in_flight: Id;
+  tile_valid: boolean;
+  discard_pending: boolean;
+  ready_closed: boolean;
 
 -- Sample values
 function clear_row(): Data;
@@ -96,6 +103,14 @@ begin
   for f: Field do
     if mask[f] then d[f] := (old[f] + 1) % LEVELS; end;
   end;
+  return d;
+end;
+
+-- L2 keeps the tile as it was before the clear
+function l2_row(): Data;
+var d: Data;
+begin
+  for f: Field do d[f] := (CLEAR_LEVEL + 1) % LEVELS; end;
   return d;
 end;
 
@@ -129,8 +144,11 @@ begin
 end;
 
 -- One core_clk edge
-procedure clock(offer: boolean; quad: Entry; ready: boolean);
+procedure clock(offer: boolean; quad: Entry; ready: boolean; discard: boolean);
 var
+  lookup: boolean;
+  fill: boolean;
+  act: boolean;
   back: boolean;
   front: boolean;
   push: boolean;
@@ -148,13 +166,26 @@ begin
   back := out_count < OUT_DEPTH;
   push := back & s4.valid;
   pop := out_count > 0 & ready;
-  accept := offer & queue_count < QUEUE_DEPTH;
+  accept := offer & queue_count < QUEUE_DEPTH & !ready_closed;
   if R1_LOAD_DURING_STALL then
-    front := queue_count > 0 & (back | !s2.valid);
+    lookup := queue_count > 0 & (back | !s2.valid);
   else
-    front := queue_count > 0 & out_count + (push ? 1 : 0) < OUT_DEPTH;
+    lookup := queue_count > 0 & out_count + (push ? 1 : 0) < OUT_DEPTH;
     assert read_pending -> back "S2 stalls with read data in flight";
   end;
+
+  -- hold Q and S1 on a miss until S2 to S4 are empty, then fill and clear the forwarding sources
+  front := lookup & tile_valid;
+  fill := queue_count > 0 & !tile_valid & !s2.valid & !s3.valid & !s4.valid & !read_pending;
+
+  -- discard on a drained pipeline once quad_ready is low
+  if DISCARD_BEFORE_WRITES then
+    act := discard_pending & ready_closed & queue_count = 0;
+  else
+    act := discard_pending & (ready_closed | DISCARD_WITH_READY_HIGH)
+         & queue_count = 0 & !s2.valid & !s3.valid & !s4.valid;
+  end;
+  if act & accept then error "quad accepted before the discard is processed after it"; end;
 
   -- S1 to S2, SRAM read with old data on a same-row write
   next_s2 := s2;
@@ -260,6 +291,29 @@ begin
     in_flight := in_flight + 1;
   end;
 
+  -- fill from L2
+  if fill then
+    for r: Row do
+      sram[r] := l2_row();
+      if !FILL_KEEPS_FLAGS then flag[r] := false; end;
+    end;
+    undefine last_written;
+    last_written.valid := false;
+    tile_valid := true;
+  end;
+
+  -- quad_ready is registered, so it falls one edge after the discard is pending
+  ready_closed := discard_pending;
+
+  -- invalidate the tile on a discard, keeping the flags
+  if act then
+    tile_valid := false;
+    for r: Row do reference[r] := l2_row(); end;
+    discard_pending := false;
+  elsif discard then
+    discard_pending := true;
+  end;
+
   -- registers
   s2 := next_s2;
   read_data := next_read;
@@ -287,7 +341,7 @@ function memory_matches(): boolean;
 begin
   for r: Row do
     for f: Field do
-      if (flag[r] ? CLEAR_LEVEL : sram[r][f]) != reference[r][f] then return false; end;
+      if tile_valid & (flag[r] ? CLEAR_LEVEL : sram[r][f]) != reference[r][f] then return false; end;
     end;
   end;
   return true;
@@ -299,13 +353,13 @@ begin
 end;
 
 -- Stimulus
-ruleset ready: boolean do
-  rule "edge without quad" true
+ruleset ready: boolean; discard: boolean do
+  rule "edge without quad" DISCARDS | !discard
   ==>
   var quad: Entry;
   begin
     undefine quad;
-    clock(false, quad, ready);
+    clock(false, quad, ready, discard);
   end;
 end;
 
@@ -316,7 +370,7 @@ ruleset row: Row; ready: boolean do
   begin
     quad.row := row;
     for f: Field do quad.mask[f] := false; end;
-    clock(true, quad, ready);
+    clock(true, quad, ready, false);
   end;
 
   rule "edge with quad covering everything" true
@@ -325,7 +379,7 @@ ruleset row: Row; ready: boolean do
   begin
     quad.row := row;
     for f: Field do quad.mask[f] := true; end;
-    clock(true, quad, ready);
+    clock(true, quad, ready, false);
   end;
 end;
 
@@ -336,26 +390,26 @@ ruleset row: Row; field: Field; ready: boolean do
   begin
     quad.row := row;
     for f: Field do quad.mask[f] := f = field; end;
-    clock(true, quad, ready);
+    clock(true, quad, ready, false);
   end;
 end;
 
 -- Drain with res_ready high and no quads
 rule "drain"
-  CHECK_DRAIN & !(drained() & out_count = 0)
+  CHECK_DRAIN & !(drained() & out_count = 0 & !discard_pending)
 ==>
 var quad: Entry;
 begin
   undefine quad;
   for i: 1..DRAIN_EDGES do
-    if !(drained() & out_count = 0) then clock(false, quad, true); end;
+    if !(drained() & out_count = 0 & !discard_pending) then clock(false, quad, true, false); end;
   end;
-  assert drained() & out_count = 0 "pipeline does not drain with res_ready high";
+  assert drained() & out_count = 0 & !discard_pending "pipeline does not drain with res_ready high";
 end;
 
 -- Clear broadcast acts on a drained pipeline
 rule "clear"
-  drained()
+  drained() & tile_valid
 ==>
 begin
   for r: Row do
@@ -383,6 +437,9 @@ begin
   undefine out_id;
   out_count := 0;
   in_flight := 0;
+  tile_valid := true;
+  discard_pending := false;
+  ready_closed := false;
   for r: Row do
     for f: Field do sram[r][f] := (CLEAR_LEVEL + 1) % LEVELS; end;
     flag[r] := true;

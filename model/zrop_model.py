@@ -50,6 +50,7 @@ KEEP, ZERO, REPLACE, INCR_CLAMP, DECR_CLAMP, INVERT, INCR_WRAP, DECR_WRAP = rang
 # Broadcast operations
 FLUSH = 0
 CLEAR = 1
+DISCARD = 2
 
 StencilState = namedtuple(
     'StencilState',
@@ -362,17 +363,34 @@ class ZropModel:
                     slot.flags = [True] * QUADS_PER_TILE
                     slot.dirty = True
 
-        # Ignore reserved ops without counting a completion
+        # Invalidate every slot, dropping dirty data without a write-back
+        elif op == DISCARD:
+            for slot in self.slots:
+                self._invalidate(slot)
+
+        # Ignore the reserved op without counting a completion
         else:
             return
 
         self.completions += 1
 
-    def broadcast_together(self, ops):
-        # Run a flush before a clear, each once however often it arrived
-        for op in (FLUSH, CLEAR):
-            if op in ops:
+    def post_broadcast(self, op):
+        # Hold an op until the slice drains, merging a repeat into the waiting one
+        check_width('broadcast op', op, 2)
+        if op in (FLUSH, CLEAR, DISCARD):
+            self.waiting.add(op)
+
+    def act_on_broadcasts(self):
+        # Run waiting ops as flush, clear, discard, each once however often it arrived
+        waiting, self.waiting = self.waiting, set()
+        for op in (FLUSH, CLEAR, DISCARD):
+            if op in waiting:
                 self.broadcast(op)
+
+    def broadcast_together(self, ops):
+        for op in ops:
+            self.post_broadcast(op)
+        self.act_on_broadcasts()
 
     # Reset
 
@@ -387,8 +405,9 @@ class ZropModel:
         self.state = RenderState(self.active)
         self.fast_clear = 0
 
-        # Clear the count with every other core register
+        # Clear the count and drop waiting broadcasts with every other core register
         self.completions = 0
+        self.waiting = set()
 
     # Quads
 

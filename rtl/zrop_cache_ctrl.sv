@@ -20,6 +20,7 @@ module zrop_cache_ctrl (
   output logic clean,
   output logic invalidate,
   output logic clear_all,
+  output logic discard,
   output logic evict_start,
   output logic evict_read,
   output logic [6:0] evict_row,
@@ -59,6 +60,7 @@ module zrop_cache_ctrl (
   logic [1:0] bcast_seen_op;
   logic flush_pending;
   logic clear_pending;
+  logic discard_pending;
   logic flushing;
   logic commit_wait;
   logic drained;
@@ -88,7 +90,7 @@ module zrop_cache_ctrl (
 
   // Close the quad port
   assign commit_wait = commit_req && !commit_ack;
-  assign accept_open = !flush_pending && !clear_pending && !commit_wait;
+  assign accept_open = !flush_pending && !clear_pending && !discard_pending && !commit_wait;
 
   // Wait for a drained pipeline
   // Act only after quad_ready has been low and every accepted quad has left, so that the
@@ -101,6 +103,7 @@ module zrop_cache_ctrl (
   // Order the actions
   assign copy = drained && commit_wait;
   assign clear_all = drained && !commit_wait && !flush_pending && clear_pending;
+  assign discard = drained && !commit_wait && !flush_pending && !clear_pending && discard_pending;
 
   // Pick the slot
   assign chosen_slot = state == FLUSH ? flush_slot : victim_slot;
@@ -230,6 +233,7 @@ module zrop_cache_ctrl (
     if (rst) begin
       flush_pending <= 1'b0;
       clear_pending <= 1'b0;
+      discard_pending <= 1'b0;
     end else begin
       if (flush_done) begin
         flush_pending <= 1'b0;
@@ -240,6 +244,11 @@ module zrop_cache_ctrl (
         clear_pending <= 1'b0;
       end else if (bcast_seen && bcast_seen_op == zrop_pkg::BCAST_CLEAR) begin
         clear_pending <= 1'b1;
+      end
+      if (discard) begin
+        discard_pending <= 1'b0;
+      end else if (bcast_seen && bcast_seen_op == zrop_pkg::BCAST_DISCARD) begin
+        discard_pending <= 1'b1;
       end
     end
   end
@@ -256,7 +265,7 @@ module zrop_cache_ctrl (
   always_ff @(posedge clk) begin
     if (rst) begin
       bcast_count_gray <= '0;
-    end else if (flush_done || clear_all) begin
+    end else if (flush_done || clear_all || discard) begin
       bcast_count_gray <= count_next ^ (count_next >> 1);
     end
   end
@@ -277,7 +286,7 @@ module zrop_cache_ctrl (
     if (rst) begin
       busy <= 1'b0;
     end else begin
-      busy <= head_valid || !stages_empty || result_valid || !run || flush_pending || clear_pending || commit_wait || bcast_seen;
+      busy <= head_valid || !stages_empty || result_valid || !run || flush_pending || clear_pending || discard_pending || commit_wait || bcast_seen;
     end
   end
 

@@ -111,6 +111,7 @@ module zrop_core #(
   logic clean;
   logic invalidate;
   logic clear_all;
+  logic discard;
   logic [21:0] tag_addr;
   logic evict_start;
   logic evict_read;
@@ -183,6 +184,7 @@ module zrop_core #(
     .clean_slot(slot),
     .invalidate(invalidate),
     .clear_all(clear_all),
+    .discard(discard),
     .tag_slot(chosen_slot),
     .tag_addr(tag_addr),
     .victim_slot(victim_slot),
@@ -379,6 +381,7 @@ module zrop_core #(
     .clean(clean),
     .invalidate(invalidate),
     .clear_all(clear_all),
+    .discard(discard),
     .evict_start(evict_start),
     .evict_read(evict_read),
     .evict_row(evict_row),

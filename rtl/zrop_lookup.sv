@@ -23,6 +23,7 @@ module zrop_lookup (
   input  logic [2:0] clean_slot,
   input  logic invalidate,
   input  logic clear_all,
+  input  logic discard,
   input  logic [2:0] tag_slot,
   output logic [21:0] tag_addr,
   output logic [2:0] victim_slot,
@@ -152,7 +153,7 @@ module zrop_lookup (
     if (rst) begin
       valid <= '0;
       dirty <= '0;
-    end else if (invalidate) begin
+    end else if (invalidate || discard) begin
       valid <= '0;
       dirty <= '0;
     end else if (clear_all) begin

@@ -25,9 +25,7 @@ step() {
 }
 
 step model-tests make -s model-tests
-step model-tests-discard make -s model-tests-discard
 step bench make -s bench-ci
-step bench-discard make -s bench-discard-ci
 step flow make -s place
 step floorplan-checks make -s check-floorplan check-cases
 step equivalence make -s equivalence

@@ -12,7 +12,7 @@ sys.path.insert(0, ROOT)
 
 from model.zrop_model import (  # noqa: E402
     ALWAYS, BOUNDS_MAX, BOUNDS_MIN, CLEAR, CLEAR_DEPTH, CLEAR_STENCIL, COMMIT, DECR_CLAMP, DECR_WRAP,
-    DEPTH_CTRL, EQUAL, FLUSH, GEQUAL, GREATER, INCR_CLAMP, INCR_WRAP, INVERT, KEEP, L2Memory,
+    DEPTH_CTRL, DISCARD, EQUAL, FLUSH, GEQUAL, GREATER, INCR_CLAMP, INCR_WRAP, INVERT, KEEP, L2Memory,
     LEQUAL, LESS, NEVER, NOTEQUAL, REPLACE, RenderState, SAMPLE_PATTERN, STATUS, STENCIL_BACK, STENCIL_BACK_OPS,
     STENCIL_FRONT, STENCIL_FRONT_OPS, ZERO, ZropModel, depth_ctrl, depths_payload, plane_payload,
     sample_pattern, stencil_ops, stencil_state)
@@ -41,6 +41,7 @@ OP_WAIT = 0x11
 OP_MEASURE = 0x12
 OP_COUNT = 0x13
 OP_WAIT_BEATS = 0x14
+OP_NO_WRITES = 0x15
 
 # Name resets and their triggers
 RESET_CORE = 1
@@ -58,6 +59,7 @@ TRIGGER_COMMIT_RING = 6
 EVENT_FLUSH = 0
 EVENT_CLEAR = 1
 EVENT_COMMIT = 2
+EVENT_DISCARD = 3
 
 # Name STATUS fields
 BUSY = 0x1
@@ -193,42 +195,64 @@ class Case:
 
     # Send broadcasts
 
-    def bcast(self, op, second=None, check=True, after_quads=None, dropped=False):
-        # Apply to the model as the slice will, then emit. A broadcast that a core reset drops leaves the model alone.
+    def bcast(self, op, second=None, third=None, check=True, after_quads=None, after_write_beats=None,
+              after_read_beats=None, dropped=False):
+        # Apply to the model as the slice will, then emit. A broadcast that a core reset drops waits in the model.
+        ops = [op] + [extra for extra in (second, third) if extra is not None]
+        assert third is None or second is not None
         before = self.model.completions
         if dropped:
             check = False
-        elif second is None or second == op:
-            self.model.broadcast(op)
+            for each in ops:
+                self.model.post_broadcast(each)
         else:
-            self.model.broadcast_together([op, second])
+            self.model.broadcast_together(ops)
         delta = self.model.completions - before
         self.log_l2()
         body = op | delta << 5 | int(check) << 9
         if second is not None:
             body |= 1 << 2 | second << 3
+        if third is not None:
+            body |= 1 << 19 | third << 20
         if after_quads is not None:
             body |= 1 << 10 | after_quads << 11
+        if after_write_beats is not None:
+            body |= 1 << 22 | after_write_beats << 24
+        if after_read_beats is not None:
+            body |= 1 << 23 | after_read_beats << 24
         self.emit(OP_BCAST, body)
+
+    def no_writes(self, forbidden):
+        # Fail on any L2 write request or beat while forbidden
+        self.emit(OP_NO_WRITES, int(forbidden))
 
     def count_snapshot(self):
         self.emit(OP_COUNT, 0)
 
-    def count_check(self, delta, writes_done=False):
-        # Check the count, optionally with L2 done
-        self.emit(OP_COUNT, 1 | int(writes_done) << 1 | delta << 4)
+    def count_check(self, delta, writes_done=False, results_held=False):
+        # Check the count, optionally with L2 done or with results still held at the port
+        self.emit(OP_COUNT, 1 | int(writes_done) << 1 | int(results_held) << 2 | delta << 4)
 
     # Apply resets
 
     def reset(self, which, core_cycles=CORE_RESET_CYCLES, ring_cycles=RING_RESET_CYCLES, trigger=TRIGGER_NOW,
               count=0, phase=None, release=None, status_check=False, probe=None, bcast_during=False,
-              clear_at_release=False, flush_after_release=False, clear_after_release=False):
+              clear_at_release=False, flush_after_release=False, clear_after_release=False, discard_during=False,
+              discard_at_release=False, discard_after_release=False, discard_in_ring_reset=False,
+              discard_after_ring_reset=False):
         # Give probe as (address, value written in the reset and ignored, value read after it)
         phase = self.rng.randrange(1024) if phase is None else phase
         release = self.rng.randrange(1024) if release is None else release
+        discard = discard_during or discard_at_release or discard_after_release
+        assert not discard or not (bcast_during or clear_at_release or flush_after_release or clear_after_release)
+        assert which == RESET_RING or not (discard_in_ring_reset or discard_after_ring_reset)
+        bcast_during = bcast_during or discard_during
+        clear_at_release = clear_at_release or discard_at_release
+        after_release = flush_after_release or clear_after_release or discard_after_release
         body = (which | core_cycles << 2 | ring_cycles << 10 | trigger << 18 | count << 21 | phase << 37
                 | int(status_check) << 47 | release << 119 | int(bcast_during) << 129 | int(clear_at_release) << 130
-                | int(flush_after_release or clear_after_release) << 131 | int(clear_after_release) << 132)
+                | int(after_release) << 131 | int(clear_after_release) << 132 | int(discard) << 133
+                | int(discard_in_ring_reset) << 134 | int(discard_after_ring_reset) << 135)
         if probe is not None:
             body |= 1 << 48 | probe[0] << 49 | probe[1] << 55 | probe[2] << 87
         self.emit(OP_RESET, body)
@@ -238,8 +262,14 @@ class Case:
                 self.model.broadcast(FLUSH)
             if clear_after_release:
                 self.model.broadcast(CLEAR)
+            if discard_after_release:
+                self.model.broadcast(DISCARD)
         if which & RESET_RING:
             self.refused = False
+            if discard_in_ring_reset:
+                self.model.broadcast(DISCARD)
+            if discard_after_ring_reset:
+                self.model.broadcast(DISCARD)
 
     # Draw tiles and quads
 
@@ -516,6 +546,7 @@ def run_ready(case):
                     latency=latency)
         case.stream(pool, count, repeat=0.4, gap_chance=0.1)
         case.sync()
+        case.bcast(DISCARD)
     case.policy(result=128, rreq=128, wreq=128, wdata=128, rdata=128, latency=(0, 12))
     case.finish()
 
@@ -580,9 +611,9 @@ def run_clear(case):
     rng.shuffle(rows)
     for distance in (1, 2, 3, 4):
         overlap_rows(case, rows[(distance - 1) * 10:distance * 10], distance, 0x0ABCDE)
-    case.note('reserved broadcast ops')
+    case.note('discard and reserved op 3')
     case.sync(busy=True)
-    case.bcast(2)
+    case.bcast(DISCARD)
     case.bcast(3)
     case.stream(fresh, 20)
 
@@ -631,7 +662,8 @@ def run_clear(case):
     case.finish()
 
 
-def boundary_block(case, tiles, event, quads_before, window, last_row=None, positions=None, waiting=False):
+def boundary_block(case, tiles, event, quads_before, window, last_row=None, positions=None, waiting=False,
+                   levels=None):
     # Stream quads, send the event after quads_before of them, and give the results for every split
     rng = case.rng
     count = quads_before + window
@@ -646,10 +678,11 @@ def boundary_block(case, tiles, event, quads_before, window, last_row=None, posi
                 positions.append((rng.choice(tiles), rng.randrange(16)))
     assert len(positions) == count
     quads = []
-    for tile, q in positions:
+    for index, (tile, q) in enumerate(positions):
         x, y = case.position(tile, q)
         late = rng.random() < 0.3
-        payload = case.payload(late, 0x700000 + rng.randint(-0x100000, 0x100000))
+        level = levels(index) if levels else 0x700000 + rng.randint(-0x100000, 0x100000)
+        payload = case.payload(late, level)
         quads.append((x, y, int(late), rng.getrandbits(1), case.coverage(), payload))
 
     case.sync(busy=True)
@@ -694,6 +727,8 @@ def boundary_block(case, tiles, event, quads_before, window, last_row=None, posi
 def apply_event(model, event):
     if event == EVENT_COMMIT:
         model.commit()
+    elif event == EVENT_DISCARD:
+        model.broadcast(DISCARD)
     else:
         model.broadcast(event)
 
@@ -792,6 +827,221 @@ def run_boundary(case):
     case.stream(tiles, 5, repeat=0)
     case.bcast(CLEAR, second=FLUSH, after_quads=5)
     case.stream(tiles, 10)
+    case.finish()
+
+
+# Preset discarded tiles in L2 with a depth above every level drawn, so that a stale row and L2's row test apart
+DISCARD_L2_WORD = 0x2C << 24 | 0x700000
+
+OP_NAMES = {FLUSH: 'flush', CLEAR: 'clear', DISCARD: 'discard'}
+
+
+def quiet_warm(case, tiles):
+    # Fill tiles with uncovered quads, which leave every row as L2 holds it
+    for tile in tiles:
+        case.quad(tile, case.rng.randrange(16), cover=0)
+
+
+def preset_tiles(case, count):
+    tiles = [case.new_tile() for _ in range(count)]
+    for tile in tiles:
+        case.l2_set(tile, DISCARD_L2_WORD)
+    return tiles
+
+
+def paint_tiles(case, tiles, rows=4, level=0x200000):
+    # Write covered rows of each tile and return them
+    painted = []
+    for tile in tiles:
+        for q in case.rng.sample(range(16), rows):
+            case.quad(tile, q, late=True, cover=0xFFFF, level=level)
+            painted.append((tile, q))
+    case.sync(busy=True)
+    assert all(case.model.slots[case.model.resident[tile]].dirty for tile in tiles)
+    return painted
+
+
+def commit_packet(case, after_quads):
+    # Write COMMIT once the given quads are in, without waiting for it
+    case.model.ring_write(COMMIT, 0)
+    case.ring(COMMIT, case.rng.getrandbits(32), write=True, wait=False, after_quads=after_quads)
+
+
+def run_discard(case):
+    # Discard dirty tiles, in mid-traffic, during misses, with other broadcasts and commits, and behind held results
+    rng = case.rng
+    state_a = {
+        DEPTH_CTRL: depth_ctrl(LESS, test=True, write=True, stencil=True),
+        STENCIL_FRONT: stencil_state(0x2C, 0xFF, 0xFF, ALWAYS),
+        STENCIL_FRONT_OPS: stencil_ops(KEEP, DECR_WRAP, INCR_WRAP),
+        STENCIL_BACK: stencil_state(0x13, 0xF0, 0x0F, ALWAYS),
+        STENCIL_BACK_OPS: stencil_ops(ZERO, INVERT, REPLACE),
+        CLEAR_DEPTH: 0x0F0000,
+        CLEAR_STENCIL: 0x81,
+    }
+    state_b = {
+        DEPTH_CTRL: depth_ctrl(GREATER, test=True, write=True, stencil=True),
+        STENCIL_FRONT: stencil_state(0x2C, 0xFF, 0xF0, NOTEQUAL),
+        STENCIL_FRONT_OPS: stencil_ops(INVERT, REPLACE, ZERO),
+    }
+    case.begin(state_a)
+
+    # Write eight tiles, half of them preset in L2
+    case.note('dirty eight tiles')
+    tiles = preset_tiles(case, 4) + [case.new_tile() for _ in range(4)]
+    painted = paint_tiles(case, tiles)
+
+    # Send op 3. The tiles stay resident and dirty, so the quads hit with no L2 traffic.
+    case.note('reserved op 3 ignored')
+    logged = len(case.model.l2_log)
+    case.bcast(3)
+    for tile, q in rng.sample(painted, 8):
+        case.quad(tile, q, late=True, cover=0xFFFF, level=0x180000)
+    case.sync(busy=True)
+    assert len(case.model.l2_log) == logged
+
+    # Discard, then touch each painted row. Every tile misses and reads L2, and nothing is written.
+    case.note('discard drops dirty tiles')
+    case.no_writes(True)
+    case.bcast(DISCARD)
+    assert not case.model.resident
+    for tile, q in painted:
+        case.quad(tile, q, late=True, cover=0xFFFF, level=0x400000)
+    case.sync(busy=True)
+    case.no_writes(False)
+
+    # Split traffic on rows repeated at each distance. Quads after the discard see L2's data.
+    for distance in (1, 2, 3, 4):
+        case.note(f'discard mid-traffic, distance {distance}')
+        block_tiles = preset_tiles(case, 2)
+        quiet_warm(case, block_tiles)
+        rows = [(block_tiles[index % 2], q) for index, q in enumerate(rng.sample(range(16), distance))]
+        quads_before = 4 + 2 * distance
+        window = 12
+        positions = [rows[index % distance] for index in range(quads_before + window)]
+        boundary_block(case, block_tiles, EVENT_DISCARD, quads_before, window, positions=positions,
+                       levels=lambda index: 0x300000 + index * 0x8000)
+
+    # Discard in the middle of a victim's write-back. The write-back, fill and quad finish first.
+    case.note('discard during a write-back')
+    dirty = [case.new_tile() for _ in range(8)]
+    paint_tiles(case, dirty, rows=1, level=0x100000)
+    case.policy(wdata=48)
+    case.mark()
+    missing = case.new_tile()
+    case.quad(missing, rng.randrange(16), cover=0xFFFF)
+    victims = [entry[1] for entry in case.model.l2_log[-2:] if entry[0] == 'write']
+    assert victims
+    case.bcast(DISCARD, after_write_beats=6)
+    case.policy()
+    case.no_writes(True)
+    for tile in victims + [missing] + dirty[1:4]:
+        case.quad(tile, rng.randrange(16), cover=0xFFFF)
+    case.sync(busy=True)
+    case.no_writes(False)
+
+    # Hold the victim's write request. The discard must wait for it.
+    case.note('discard, write request held')
+    paint_tiles(case, [case.new_tile() for _ in range(4)], rows=1, level=0x100000)
+    case.count_snapshot()
+    case.mark()
+    case.policy(wreq=0)
+    case.quad(case.new_tile(), rng.randrange(16), cover=0xFFFF)
+    case.bcast(DISCARD, check=False, after_write_beats=32)
+    case.wait(150)
+    case.count_check(0)
+    case.ring(STATUS, expect=BUSY, mask=BUSY)
+    case.policy()
+    case.count_check(1, writes_done=True)
+
+    # Discard during a fill with no write-back
+    case.note('discard during a fill')
+    tile = case.new_tile()
+    case.mark()
+    case.policy(rdata=40)
+    case.quad(tile, 3, late=True, cover=0xFFFF, level=0x080000)
+    case.bcast(DISCARD, after_read_beats=10)
+    case.policy()
+    case.quad(tile, 3, late=True, cover=0xFFFF, level=0x090000)
+    case.sync(busy=True)
+
+    # Send a discard while a flush writes back its second tile. The flush finishes first.
+    case.note('discard during a flush')
+    paint_tiles(case, [case.new_tile() for _ in range(4)], rows=1, level=0x100000)
+    case.count_snapshot()
+    case.mark()
+    case.policy(wdata=64)
+    case.bcast(FLUSH, check=False)
+    case.bcast(DISCARD, check=False, after_write_beats=40)
+    case.count_check(2, writes_done=True)
+    case.policy()
+
+    # Discard while a quad to a tile that is not resident waits for its fill
+    case.note('discard with a quad waiting')
+    quiet_warm(case, [case.new_tile() for _ in range(5)])
+    case.policy(latency=(120, 120))
+    fresh = [case.new_tile() for _ in range(5)]
+    positions = [(tile, rng.randrange(16)) for tile in fresh] + [(tile, rng.randrange(16)) for tile in fresh[1:]]
+    boundary_block(case, fresh, EVENT_DISCARD, 1, len(positions) - 1, positions=positions, waiting=True)
+    case.policy()
+
+    # Hold results so that the broadcasts wait together, in each order of arrival
+    for ops in ((FLUSH, DISCARD), (DISCARD, FLUSH), (CLEAR, DISCARD), (DISCARD, CLEAR), (DISCARD, CLEAR, FLUSH),
+                (DISCARD, DISCARD)):
+        case.note(' then '.join(OP_NAMES[op] for op in ops))
+        block_tiles = preset_tiles(case, 3)
+        paint_tiles(case, block_tiles, rows=2)
+        case.stall(0, 120)
+        case.mark()
+        case.stream(block_tiles, 6, repeat=0)
+        case.bcast(*ops, after_quads=6)
+        case.stream(block_tiles, 6)
+    case.note('discard after a merged one')
+    case.sync(busy=True)
+    case.bcast(DISCARD)
+    case.stream(block_tiles, 4)
+
+    # Keep a commit and broadcasts pending together, then check the quads after all of them
+    for commit_first, ops, state in ((True, (DISCARD,), state_b), (False, (DISCARD,), state_a),
+                                     (False, (DISCARD, CLEAR, FLUSH), state_b)):
+        names = [OP_NAMES[op] for op in ops]
+        case.note(', '.join(['commit'] + names if commit_first else names + ['commit']))
+        block_tiles = preset_tiles(case, 3)
+        paint_tiles(case, block_tiles, rows=2)
+        case.set_state(full_state(state))
+        count = case.model.completions & 15
+        case.stall(0, 400)
+        case.mark()
+        case.stream(block_tiles, 6, repeat=0)
+        if commit_first:
+            commit_packet(case, 6)
+            case.bcast(*ops, check=False, after_quads=6)
+        else:
+            case.bcast(*ops, check=False, after_quads=6)
+            commit_packet(case, 6)
+        case.ring(STATUS, expect=PENDING | count << 4, mask=0xF0 | PENDING)
+        case.wait_status(PENDING, 0)
+        case.wait_status(0xF0, case.model.completions << 4)
+        case.stream(block_tiles, 8)
+        case.sync(busy=True)
+
+    # Fill the output buffer with results held. The discard needs only the writes, so it may count first.
+    case.set_state(full_state(state_a))
+    case.commit()
+    for count in (1, 2, 3, 5, 7):
+        case.note(f'discard behind {count} held results')
+        tile = preset_tiles(case, 1)[0]
+        quiet_warm(case, [tile])
+        case.sync(busy=True)
+        case.count_snapshot()
+        case.stall(0, 400 if count <= 3 else 60)
+        case.mark()
+        for index in range(count):
+            case.quad(tile, 0, late=True, face=0, cover=0xFFFF, level=0x300000 - index * 0x10000)
+        case.bcast(DISCARD, check=False, after_quads=count)
+        case.count_check(1, results_held=count <= 3)
+        case.quad(tile, 0, late=True, face=0, cover=0x0F0F, level=0x500000)
+        case.quad(tile, 5)
     case.finish()
 
 
@@ -977,6 +1227,9 @@ def run_random(case):
         if segment % 5 == 4:
             case.sync(busy=True)
             case.bcast(CLEAR)
+        if segment % 5 == 2:
+            case.sync(busy=True)
+            case.bcast(DISCARD)
     case.policy()
 
     # Store every interpolated depth, so that the flush shows them bit for bit
@@ -1134,6 +1387,17 @@ def run_reset_core(case):
     case.reset(RESET_CORE, clear_after_release=True)
     case.wait(40)
     after_reset(case)
+    case.note('discard in a core reset, ignored')
+    dirty_cache(case)
+    case.reset(RESET_CORE, core_cycles=60, discard_during=True)
+    after_reset(case)
+    case.note('discard at the first edge, ignored')
+    case.reset(RESET_CORE, discard_at_release=True)
+    after_reset(case)
+    case.note('discard at the third edge, acted')
+    case.reset(RESET_CORE, discard_after_release=True)
+    case.wait(40)
+    after_reset(case)
 
     # Send a clear behind a slow miss and reset the core before the clear can act. It is lost and never counted.
     case.note('clear lost in a core reset')
@@ -1143,6 +1407,19 @@ def run_reset_core(case):
     tile = case.new_tile()
     case.quad(tile, rng.randrange(16))
     case.bcast(CLEAR, after_quads=1, dropped=True)
+    case.reset(RESET_CORE, trigger=TRIGGER_BCAST_CORE, count=8, status_check=True)
+    case.policy()
+    case.wait_status(0xF0 | IN_RESET | PENDING | BUSY, 0, limit=20)
+    after_reset(case, old_tile=tile)
+
+    # Send a discard behind a slow miss and reset the core before it acts
+    case.note('discard lost in a core reset')
+    dirty_cache(case)
+    case.policy(latency=(300, 300))
+    case.mark()
+    tile = case.new_tile()
+    case.quad(tile, rng.randrange(16))
+    case.bcast(DISCARD, after_quads=1, dropped=True)
     case.reset(RESET_CORE, trigger=TRIGGER_BCAST_CORE, count=8, status_check=True)
     case.policy()
     case.wait_status(0xF0 | IN_RESET | PENDING | BUSY, 0, limit=20)
@@ -1194,6 +1471,23 @@ def run_reset_ring(case):
     case.note('ring reset mid-commit, drain held')
     case.warm(tiles)
     commit_sweep(case, RESET_RING, list(range(8)), TRIGGER_COMMIT_RING, stalled_tiles=tiles)
+
+    # Discard dirty tiles while the ring is in reset, and in the first cycle after it ends. The core acts on both.
+    case.set_state(PROBE_AFTER)
+    case.commit()
+    for during in (True, False):
+        case.note('discard in a ring reset' if during else 'discard after a ring reset')
+        dirty = dirty_cache(case)
+        assert any(slot.dirty for slot in case.model.slots)
+        case.count_snapshot()
+        case.reset(RESET_RING, discard_in_ring_reset=during, discard_after_ring_reset=not during)
+        case.count_check(1)
+        case.no_writes(True)
+        for tile in dirty[:4]:
+            case.quad(tile, rng.randrange(16))
+        case.sync(busy=True)
+        case.no_writes(False)
+        case.read_reg(STATUS)
     case.finish()
 
 
@@ -1243,6 +1537,7 @@ RUNS = {
     'reset_core': (run_reset_core, 19),
     'reset_ring': (run_reset_ring, 20),
     'reset_both': (run_reset_both, 21),
+    'discard': (run_discard, 22),
 }
 
 

@@ -1,5 +1,9 @@
 // Depth-stencil slice testbench
 
+`ifndef ZROP_CASES_DIR
+`define ZROP_CASES_DIR "tests/cases/"
+`endif
+
 module zrop_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -325,6 +329,10 @@ module zrop_tb;
   logic bcast_prev_valid = 1'b0;
   logic [1:0] bcast_prev_op = '0;
   bit bcast_prev_known = 1'b0;
+  longint discards_passed = 0;
+
+  // Forbid L2 writes over a window
+  bit writes_forbidden = 1'b0;
 
   // Report a failure and stop after many
   function automatic void fail(input string message);
@@ -392,6 +400,8 @@ module zrop_tb;
     if (bcast_prev_known && (bcast_out_valid !== bcast_prev_valid || bcast_out_op !== bcast_prev_op)) begin
       fail($sformatf("bcast_out %b/%0d, expected %b/%0d from the previous edge", bcast_out_valid, bcast_out_op,
                      bcast_prev_valid, bcast_prev_op));
+    end else if (bcast_prev_known && bcast_prev_valid && bcast_prev_op == BCAST_DISCARD) begin
+      discards_passed++;
     end
     bcast_prev_valid = bcast_in_valid;
     bcast_prev_op = bcast_in_op;
@@ -472,6 +482,13 @@ module zrop_tb;
           end
         end
         compare_results();
+      end
+
+      // Check no write request or beat is offered while writes are forbidden
+      if (writes_forbidden && (l2_wreq_valid !== 1'b0 || l2_wdata_valid !== 1'b0)) begin
+        fail($sformatf("L2 write offered after a discard: wreq %b tile %06h, wdata %b", l2_wreq_valid, l2_wreq_addr,
+                       l2_wdata_valid));
+        writes_forbidden = 1'b0;
       end
 
       // Check no valid output rises before a quad is accepted after a core reset
@@ -723,7 +740,8 @@ module zrop_tb;
   endtask
 
   // Check the broadcast completion count moves on by delta from the snapshot and no further
-  task automatic check_count(input int delta, input string what, input bit writes_done = 1'b0);
+  task automatic check_count(input int delta, input string what, input bit writes_done = 1'b0,
+                             input bit results_held = 1'b0);
     logic [31:0] status;
     int moved;
     int tries;
@@ -734,6 +752,11 @@ module zrop_tb;
       tries++;
       read_status(status);
       moved = int'(4'(status[7:4] - count_snapshot));
+    end
+
+    // Check the count moved while results still waited at the port
+    if (results_held && moved == delta && expected.size() == 0) begin
+      fail($sformatf("%s: count moved only after every held result had left", what));
     end
     repeat (delta == 0 ? 8 : 3) begin
       if (moved != delta) begin
@@ -752,27 +775,41 @@ module zrop_tb;
     end
   endtask
 
-  // Send a broadcast and follow its completion count
+  // Send up to three broadcasts in consecutive cycles and follow their completion count
   task automatic do_bcast(input logic [255:0] body);
     logic [31:0] status;
     int delta;
+    bit writes_done;
     delta = body[8:5];
     if (body[9]) begin
       read_status(status);
       count_snapshot = status[7:4];
     end
+
+    // Wait for the trigger: quads accepted, write beats or read beats since the mark
     while (body[10] && accepted_total - mark_base < body[18:11]) begin
+      core_ticks(1);
+    end
+    while (body[22] && u_l2.write_beats - mark_write_beats < body[31:24]) begin
+      core_ticks(1);
+    end
+    while (body[23] && u_l2.read_beats - mark_read_beats < body[31:24]) begin
       core_ticks(1);
     end
     last_bcast_edge = 64'h3FFF_FFFF_FFFF_FFFF;
     bcast_queue.push_back(body[1:0]);
+    writes_done = empties_l2(body[1:0]);
     if (body[2]) begin
       bcast_queue.push_back(body[4:3]);
+      writes_done |= empties_l2(body[4:3]);
+    end
+    if (body[19]) begin
+      bcast_queue.push_back(body[21:20]);
+      writes_done |= empties_l2(body[21:20]);
     end
     if (body[9]) begin
       core_ticks(3);
-      check_count(delta, $sformatf("broadcast op %0d", body[1:0]),
-                  body[1:0] == EVENT_FLUSH || (body[2] && body[4:3] == EVENT_FLUSH));
+      check_count(delta, $sformatf("broadcast op %0d", body[1:0]), writes_done);
     end
   endtask
 
@@ -829,7 +866,7 @@ module zrop_tb;
       begin
         if (body[129]) begin
           core_ticks(6);
-          bcast_queue.push_back(EVENT_CLEAR);
+          bcast_queue.push_back(body[133] ? BCAST_DISCARD : BCAST_CLEAR);
         end
       end
     join
@@ -839,13 +876,13 @@ module zrop_tb;
 
     // Send a clear sampled at the first edge after release, which is ignored, or a broadcast at the third, which acts.
     if (body[130]) begin
-      bcast_queue.push_back(EVENT_CLEAR);
+      bcast_queue.push_back(body[133] ? BCAST_DISCARD : BCAST_CLEAR);
     end
     if (body[131]) begin
       fork
         begin
           core_ticks(2);
-          bcast_queue.push_back(body[132] ? EVENT_CLEAR : EVENT_FLUSH);
+          bcast_queue.push_back(body[133] ? BCAST_DISCARD : body[132] ? BCAST_CLEAR : BCAST_FLUSH);
         end
       join_none
     end
@@ -880,10 +917,20 @@ module zrop_tb;
         packet.seq = ring_seq;
         ring_queue.push_front(packet);
       end
+
+      // Send a discard once the ring's own reset has taken effect. The core acts on it.
+      if (edge_index == 5 && body[134]) begin
+        bcast_queue.push_back(BCAST_DISCARD);
+      end
       @(ring_sampled);
     end
     #(release_ps * 1ps);
     ring_rst_n = 1'b1;
+
+    // Send a discard in the first core cycle after the ring reset ends
+    if (body[135]) begin
+      bcast_queue.push_back(BCAST_DISCARD);
+    end
 
     // Read STATUS at the third edge after release, ahead of any queued packet. It is served and reads 0.
     ring_seq++;
@@ -1001,10 +1048,10 @@ module zrop_tb;
       ring_op(packet, 1'b0, data);
       boundary_armed = 1'b1;
     end else if (body[18]) begin
-      bcast_waiting_op = body[9:8];
+      bcast_waiting_op = event_op(body[9:8]);
       bcast_when_waiting = 1'b1;
     end else begin
-      bcast_queue.push_back(body[9:8]);
+      bcast_queue.push_back(event_op(body[9:8]));
       boundary_armed = 1'b1;
     end
     waited = 0;
@@ -1023,7 +1070,8 @@ module zrop_tb;
       end
     end
     $display("progress: cycle %0d %0s acted after %0d quads of the block", core_edges,
-             body[9:8] == EVENT_COMMIT ? "commit" : body[9:8] == EVENT_CLEAR ? "clear" : "flush", boundary_k);
+             body[9:8] == EVENT_COMMIT ? "commit" : body[9:8] == EVENT_CLEAR ? "clear"
+             : body[9:8] == EVENT_DISCARD ? "discard" : "flush", boundary_k);
     if (boundary_k < boundary_min) begin
       fail($sformatf("boundary after %0d quads, but %0d were accepted before the event was sampled", boundary_k,
                      boundary_min));
@@ -1168,8 +1216,12 @@ module zrop_tb;
           read_status(status);
           count_snapshot = status[7:4];
         end else begin
-          check_count(body[7:4], "count check", body[1]);
+          check_count(body[7:4], "count check", body[1], body[2]);
         end
+      end
+      OP_NO_WRITES: begin
+        writes_forbidden = body[0];
+        $display("progress: cycle %0d L2 writes %0s", core_edges, body[0] ? "forbidden" : "allowed");
       end
       default: fail($sformatf("script word %0d has unknown opcode %02h", pc - 1, opcode));
     endcase
@@ -1189,8 +1241,9 @@ module zrop_tb;
     end
     handshake_errors = u_quad_check.errors + u_result_check.errors + u_rreq_check.errors + u_rdata_check.errors
                        + u_wreq_check.errors + u_wdata_check.errors;
-    $display("progress: %0d quads accepted, %0d results checked (%0d on the alternative state), %0d L2 events checked, %0d ring packets checked, %0d quads withdrawn",
-             accepted_total, results_checked, alternatives_taken, u_l2.events_checked, ring_ops_checked, withdrawn_count);
+    $display("progress: %0d quads accepted, %0d results checked (%0d on the alternative state), %0d L2 events checked, %0d ring packets checked, %0d quads withdrawn, %0d discards passed south",
+             accepted_total, results_checked, alternatives_taken, u_l2.events_checked, ring_ops_checked, withdrawn_count,
+             discards_passed);
     if (measuring) begin
       if (measure_start < 0 || measure_end <= measure_start) begin
         fail("the measured window was not reached");
@@ -1217,7 +1270,7 @@ module zrop_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    path = {"tests/cases/", test_name, ".hex"};
+    path = {`ZROP_CASES_DIR, test_name, ".hex"};
     sections.push_back(section);
     for (int index = 0; index < SCRIPT_WORDS; index++) begin
       script[index] = '0;

@@ -28,6 +28,7 @@ package zrop_tb_pkg;
   localparam logic [7:0] OP_MEASURE = 8'h12;
   localparam logic [7:0] OP_COUNT = 8'h13;
   localparam logic [7:0] OP_WAIT_BEATS = 8'h14;
+  localparam logic [7:0] OP_NO_WRITES = 8'h15;
 
   // Select resets
   localparam logic [1:0] RESET_CORE = 2'd1;
@@ -47,6 +48,12 @@ package zrop_tb_pkg;
   localparam logic [1:0] EVENT_FLUSH = 2'd0;
   localparam logic [1:0] EVENT_CLEAR = 2'd1;
   localparam logic [1:0] EVENT_COMMIT = 2'd2;
+  localparam logic [1:0] EVENT_DISCARD = 2'd3;
+
+  // Name broadcast ops
+  localparam logic [1:0] BCAST_FLUSH = 2'd0;
+  localparam logic [1:0] BCAST_CLEAR = 2'd1;
+  localparam logic [1:0] BCAST_DISCARD = 2'd2;
 
   // Name ring addresses
   localparam logic [5:0] ADDR_STATUS = 6'h00;
@@ -56,6 +63,16 @@ package zrop_tb_pkg;
   localparam logic [31:0] STATUS_BUSY = 32'h1;
   localparam logic [31:0] STATUS_PENDING = 32'h2;
   localparam logic [31:0] STATUS_IN_RESET = 32'h8;
+
+  // Map a boundary event to its broadcast op
+  function automatic logic [1:0] event_op(input logic [1:0] event_code);
+    return event_code == EVENT_DISCARD ? BCAST_DISCARD : event_code;
+  endfunction
+
+  // Tell whether an op ends only with L2 idle
+  function automatic bit empties_l2(input logic [1:0] op);
+    return op == BCAST_FLUSH || op == BCAST_DISCARD;
+  endfunction
 
   // Hash initial L2 content
   function automatic logic [31:0] hash32(input logic [31:0] value);
