@@ -46,6 +46,11 @@ PROVE_PAIRED = rm -rf $(3) && mkdir -p $(3)/in && cp $(1) $(3)/in/golden.v && cp
 	&& sed "s|'LIBERTY_FILES'|[$(EQ_LIBS)]|" $(PAIRED_JOB) > $(3)/job.yaml \
 	&& cd $$(realpath $(3)) && $(EQUIVALENCE) job.yaml
 
+# Bench run in the simulator, four states: $(call BENCH_SIMULATE,rtl files), plusargs after it
+# BENCH_TRACE also dumps a VCD trace, and leaves {vcd} and {plusargs} for the pulse count to fill in.
+BENCH_SIMULATE = poppy sim --threads 4 --top zrop_tb --timescale 1ns/1ps $(BENCH_FILES) $(MACRO_MODELS) $(1)
+BENCH_TRACE = $(call BENCH_SIMULATE,$(1)) -vcd {vcd} {plusargs}
+
 # The equivalence target under the checker's name
 .PHONY: eqcheck
 eqcheck: equivalence
