@@ -11,7 +11,7 @@ include flow/handoff.mk
 
 SIGNOFF = signoff run signoff/zrop.toml -j $(THREADS)
 
-.PHONY: ci bench bench-ci mutants model-tests cases model early
+.PHONY: ci bench bench-ci mutants model-tests cases model early gating-cases gating-runs pulse-count
 
 # Continuous integration: bench, mutants, model tests, flow through placement, equivalence, early sign-off, own checks
 ci:
@@ -44,3 +44,29 @@ model:
 # Early sign-off of the constraints on the placed design
 early: $(FLOW_DIR)/4_place.def
 	$(SIGNOFF) --early $(FLOW_DIR)/4_place.def --out build/signoff-early
+
+# Bench files, as design.json lists them
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# Bank clock gating runs
+# They stand beside design.json's bench, which takes twelve runs at most and has them all.
+GATING_RUNS = tests/gating_runs.txt
+PULSE_DIR ?= build/pulse
+PULSE_COUNT = python3 scripts/count_bank_pulses.py --work $(PULSE_DIR)
+
+# Gating vectors, written again from the reference model
+gating-cases:
+	python3 tests/gen_gating_cases.py --out tests/cases
+
+# Gating runs on the RTL, with the scenarios that each reached; the vectors must equal the generator's
+gating-runs:
+	@mkdir -p $(PULSE_DIR)/cases
+	python3 tests/gen_gating_cases.py --out $(PULSE_DIR)/cases > $(PULSE_DIR)/cases.log
+	@for file in $(PULSE_DIR)/cases/*.hex; do \
+	  cmp -s $$file tests/cases/$$(basename $$file) || { echo "gating-runs: tests/cases/$$(basename $$file) differs from the generator's"; exit 1; }; \
+	done
+	$(PULSE_COUNT) --simulate "$(call BENCH_TRACE,$(RTL_FILES))" --runs $(GATING_RUNS) --expected-only --scenarios --need-scenarios
+
+# Bank clock pulses of every bench run and gating run against the plan's rules
+pulse-count:
+	$(PULSE_COUNT) --simulate "$(call BENCH_TRACE,$(RTL_FILES))" --design-runs --runs $(GATING_RUNS)
