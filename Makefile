@@ -11,7 +11,7 @@ include flow/handoff.mk
 
 SIGNOFF = signoff run signoff/zrop.toml -j $(THREADS)
 
-.PHONY: ci bench bench-ci mutants model-tests cases model early gating-cases gating-runs pulse-count
+.PHONY: ci bench bench-ci mutants model-tests cases model early gating-cases gating-runs pulse-count pulse-faults
 
 # Continuous integration: bench, mutants, model tests, flow through placement, equivalence, early sign-off, own checks
 ci:
@@ -70,3 +70,27 @@ gating-runs:
 # Bank clock pulses of every bench run and gating run against the plan's rules
 pulse-count:
 	$(PULSE_COUNT) --simulate "$(call BENCH_TRACE,$(RTL_FILES))" --design-runs --runs $(GATING_RUNS)
+
+# Pulse count on designs that clock a bank when they need not, each of which must fail it
+# Each patch applies to a copy of rtl/ and names, on its line "Expect:", the line that the count must print.
+PULSE_FAULTS = $(basename $(notdir $(wildcard tests/cases/pulse_*.patch)))
+pulse-faults:
+	@[ -n "$(PULSE_FAULTS)" ] || { echo "pulse-faults: no fault patch in tests/cases"; exit 1; }
+	@passed=0; failed=0; \
+	for fault in $(PULSE_FAULTS); do \
+	  copy=$(PULSE_DIR)/faults/$$fault; rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
+	  expect=$$(sed -n 's/^Expect: //p' tests/cases/$$fault.patch | head -1); \
+	  echo "pulse-faults: $$fault, expecting '$$expect'"; \
+	  if [ -z "$$expect" ] || ! patch -s -d $$copy -p1 < tests/cases/$$fault.patch; then \
+	    echo "pulse-faults: $$fault did not apply or names no line"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  if $(PULSE_COUNT) --work $$copy --simulate "$(call BENCH_TRACE,$(addprefix $(PULSE_DIR)/faults/$$fault/,$(RTL_FILES)))" \
+	      --design-run workload > $$copy/count.log 2>&1; then \
+	    echo "pulse-faults: $$fault passed the count"; failed=$$((failed + 1)); \
+	  elif grep -q -- "$$expect" $$copy/count.log; then \
+	    grep -- "$$expect" $$copy/count.log | head -2; echo "pulse-faults: $$fault failed as expected"; passed=$$((passed + 1)); \
+	  else \
+	    tail -5 $$copy/count.log; echo "pulse-faults: $$fault failed without the expected line"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "pulse-faults: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]

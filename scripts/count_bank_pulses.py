@@ -391,6 +391,7 @@ def main():
     parser.add_argument('--run', action='append', default=[], help='plusargs of one run, e.g. "+test=workload +seed=1"')
     parser.add_argument('--runs', action='append', default=[], help='file with the plusargs of one run a line')
     parser.add_argument('--design-runs', action='store_true', help="take every run of design.json's bench")
+    parser.add_argument('--design-run', action='append', default=[], help="take design.json's run of this test name")
     parser.add_argument('--vcd', help='read this trace instead of simulating (with one --run)')
     parser.add_argument('--work', default='build/pulse', help='folder for traces and logs')
     parser.add_argument('--expected-only', action='store_true', help='give the expected counts alone')
@@ -398,12 +399,19 @@ def main():
     parser.add_argument('--need-scenarios', action='store_true', help='fail on a scenario that no run reaches')
     parser.add_argument('--keep', action='store_true', help='keep the traces')
     arguments = parser.parse_args()
-    if arguments.design_runs:
+    if arguments.design_runs or arguments.design_run:
         try:
             with open('design.json') as handle:
-                arguments.run += json.load(handle)['bench']['plusargs']
+                design_runs = json.load(handle)['bench']['plusargs']
         except (OSError, KeyError, ValueError) as error:
             fail(f'design.json: bench runs not read ({error})')
+        if arguments.design_runs:
+            arguments.run += design_runs
+        for name in arguments.design_run:
+            chosen = [plusargs for plusargs in design_runs if run_name(plusargs) == name]
+            if not chosen:
+                fail(f'design.json has no run {name}')
+            arguments.run += chosen
     for path in arguments.runs:
         if not os.path.isfile(path):
             fail(f'run list {path} is missing')
