@@ -68,6 +68,11 @@ module zrop_core #(
   logic match_one_ahead;
   logic match_two_ahead;
   logic match_three_ahead;
+  logic [BANKS-1:0] head_held;
+  logic [BANKS-1:0] bank_read;
+  logic [BANKS-1:0] read_held;
+  logic [BANKS-1:0] test_held;
+  logic [BANKS-1:0] write_held;
   logic front;
   logic read_enable;
   logic read_valid;
@@ -198,18 +203,27 @@ module zrop_core #(
   assign bank_read_row = run ? head_row : evict_row;
   assign bank_read_flag = run ? head_flag : evict_flag;
 
-  // Match the rows ahead
+  // Match the rows ahead and pick the banks to read
   zrop_hazard u_hazard (
     .head_row(head_row),
+    .head_cover(head_cover),
+    .row_flag(bank_read_flag),
+    .front(front),
+    .evict_read(evict_read),
     .read_valid(read_valid),
     .read_row(read_row),
+    .read_held(read_held),
     .test_valid(test_valid),
     .test_row(test_row),
+    .test_held(test_held),
     .write_valid(write_valid),
     .write_row(write_row),
+    .write_held(write_held),
     .match_one_ahead(match_one_ahead),
     .match_two_ahead(match_two_ahead),
-    .match_three_ahead(match_three_ahead)
+    .match_three_ahead(match_three_ahead),
+    .head_held(head_held),
+    .bank_read(bank_read)
   );
 
   // Advance the stages
@@ -229,6 +243,7 @@ module zrop_core #(
     .match_one_ahead(match_one_ahead),
     .match_two_ahead(match_two_ahead),
     .match_three_ahead(match_three_ahead),
+    .head_held(head_held),
     .result_nearly_full(result_filled[1]),
     .result_full(result_filled[2]),
     .evict_read(evict_read),
@@ -240,6 +255,7 @@ module zrop_core #(
     .read_face(read_face),
     .read_cover(read_cover),
     .read_take_one_ahead(read_take_one_ahead),
+    .read_held(read_held),
     .read_clear(read_clear),
     .read_take_write(read_take_write),
     .read_take_last(read_take_last),
@@ -292,9 +308,13 @@ module zrop_core #(
     logic [6:0] write_addr;
     logic [63:0] write_data;
     logic [63:0] write_mask;
+    logic write_clock_enable;
 
     zrop_sram u_bank (
       .clk(clk),
+      .scan_en(scan_en),
+      .read_clock_enable(bank_read[bank]),
+      .write_clock_enable(write_clock_enable),
       .read_enable(read_enable),
       .read_addr(bank_read_row),
       .read_data(read_data),
@@ -311,6 +331,7 @@ module zrop_core #(
       .read_clear(read_clear),
       .read_take_write(read_take_write),
       .read_take_last(read_take_last),
+      .read_held(read_held[bank]),
       .clear_value(clear_value),
       .test_load(test_load),
       .take_write(read_take_one_ahead),
@@ -337,7 +358,10 @@ module zrop_core #(
       .bank_write_mask(write_mask),
       .test_row(test_row_data[bank]),
       .pass(write_pass[2*bank+1:2*bank]),
-      .write_nonzero(write_nonzero[bank])
+      .write_nonzero(write_nonzero[bank]),
+      .bank_write_clock_enable(write_clock_enable),
+      .test_held(test_held[bank]),
+      .write_held(write_held[bank])
     );
   end
 

@@ -7,6 +7,7 @@ module zrop_slice (
   input  logic read_clear,
   input  logic read_take_write,
   input  logic read_take_last,
+  input  logic read_held,
   input  logic [31:0] clear_value,
   input  logic test_load,
   input  logic take_write,
@@ -33,7 +34,10 @@ module zrop_slice (
   output logic [63:0] bank_write_mask,
   output logic [63:0] test_row,
   output logic [1:0] pass,
-  output logic write_nonzero
+  output logic write_nonzero,
+  output logic bank_write_clock_enable,
+  output logic test_held,
+  output logic write_held
 );
 
   logic [63:0] cleared_row;
@@ -57,11 +61,20 @@ module zrop_slice (
   logic [6:0] write_row_addr;
   logic last_clk;
   logic [63:0] last_row;
+  logic last_held;
+  logic take_two_ahead;
+  logic take_three_ahead;
 
   // Put clear values into bank data only, ahead of the merges, so that a
   // forwarded row is never replaced by them.
   assign cleared_row = read_clear ? {clear_value, clear_value} : read_data;
-  assign merged_row = read_take_write ? write_row : (read_take_last ? last_row : cleared_row);
+
+  // Take a row ahead only where it holds this bank
+  // A newer quad that does not hold the bank never writes it, so the older
+  // source or the bank data is still the newest value.
+  assign take_two_ahead = read_take_write && write_held;
+  assign take_three_ahead = read_take_last && last_held;
+  assign merged_row = take_two_ahead ? write_row : (take_three_ahead ? last_row : cleared_row);
 
   // Register the S3 fields
   zrop_clock_gate u_test_gate (
@@ -73,7 +86,8 @@ module zrop_slice (
 
   always_ff @(posedge test_clk) begin
     test_stored <= merged_row;
-    test_take_write <= take_write;
+    test_take_write <= take_write && test_held;
+    test_held <= read_held;
     test_face <= face;
     test_covered <= covered;
     test_src_depth <= src_depth;
@@ -123,6 +137,7 @@ module zrop_slice (
     write_row <= new_row;
     write_mask <= new_mask;
     write_row_addr <= test_row_addr;
+    write_held <= test_held;
     pass <= new_pass;
   end
 
@@ -136,6 +151,7 @@ module zrop_slice (
 
   always_ff @(posedge last_clk) begin
     last_row <= write_row;
+    last_held <= write_held;
   end
 
   // Drive the bank write port
@@ -143,6 +159,9 @@ module zrop_slice (
   assign bank_write_addr = fill_write ? fill_row : write_row_addr;
   assign bank_write_data = fill_write ? fill_data : write_row;
   assign bank_write_mask = (fill_write || write_whole) ? {64{1'b1}} : write_mask;
+
+  // Clock the bank only for a fill beat or a quad write that changes it
+  assign bank_write_clock_enable = fill_write || (write && (write_nonzero || write_whole));
 
   // Report a non-zero quad mask
   assign write_nonzero = |write_mask;

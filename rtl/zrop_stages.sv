@@ -16,6 +16,7 @@ module zrop_stages (
   input  logic match_one_ahead,
   input  logic match_two_ahead,
   input  logic match_three_ahead,
+  input  logic [zrop_pkg::BANKS-1:0] head_held,
   input  logic result_nearly_full,
   input  logic result_full,
   input  logic evict_read,
@@ -27,6 +28,7 @@ module zrop_stages (
   output logic read_face,
   output logic [15:0] read_cover,
   output logic read_take_one_ahead,
+  output logic [zrop_pkg::BANKS-1:0] read_held,
   output logic read_clear,
   output logic read_take_write,
   output logic read_take_last,
@@ -100,6 +102,7 @@ module zrop_stages (
     read_face <= head_face;
     read_cover <= head_cover;
     read_take_one_ahead <= match_one_ahead;
+    read_held <= head_held;
   end
 
   // Register the row selects
