@@ -41,21 +41,10 @@ proc clock_buffer {name master x y input} {
   return $net
 }
 
-# Give each SRAM clock pin a buffer of its own beside it
-# Each clock pin loads 25 fF. Behind their own buffers, the tree builder balances them against
-# the registers instead of building a macro tree of its own, clocked early.
+# Each SRAM clock pin hangs on its own clock gate, which placement put beside the pin
+# Behind the gates, the tree builder balances the pins against the registers instead of building
+# a macro tree of its own, clocked early.
 set clock [$block findNet core_clk]
-set sram_buffer [[ord::get_db] findMaster $sram_clock_buffer]
-set offset [ord::microns_to_dbu [expr {$sram_halo_pins + 0.5}]]
-foreach inst $srams {
-  foreach pin {rclk wclk} {
-    set iterm [$inst findITerm $pin]
-    set box [$iterm getBBox]
-    set x [expr {[$box xMin] < $middle ? [$box xMin] - $offset - [$sram_buffer getWidth] : [$box xMax] + $offset}]
-    $iterm disconnect
-    $iterm connect [clock_buffer "[$inst getName]_$pin" $sram_clock_buffer $x [$box yMin] $clock]
-  }
-}
 
 # Build the trunk: a root buffer at the clock pin, a spine driver on each face of the SRAM pair,
 # and on each spine a tap at the height of each bank

@@ -8,18 +8,61 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $::env(FLOW_DIR)/reports
 
+# Find the SRAM pair's middle
+set block [ord::get_db_block]
+set srams {}
+set left 1e9
+set right 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  lappend srams $inst
+  set box [$inst getBBox]
+  set left [expr {min($left, [$box xMin])}]
+  set right [expr {max($right, [$box xMax])}]
+}
+set middle [expr {($left + $right) / 2}]
+
+# Put each bank's read and write clock gates beside its clock pins, outside the pin halo
+# Held in place through global placement, they draw their enable logic toward the pins and leave
+# the gated clock net a few microns long.
+set sram_gates {}
+set offset [ord::microns_to_dbu [expr {$sram_halo_pins + 0.5}]]
+foreach inst $srams {
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    set gate ""
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "[$inst getName]/$pin is not driven by a clock gate"
+    }
+    set box [$iterm getBBox]
+    set width [[$gate getMaster] getWidth]
+    set x [expr {[$box xMin] < $middle ? [$box xMin] - $offset - $width : [$box xMax] + $offset}]
+    $gate setLocation $x [$box yMin]
+    $gate setPlacementStatus FIRM
+    lappend sram_gates $gate
+  }
+}
+puts "Placed [llength $sram_gates] SRAM clock gates beside their pins"
+
 # Place globally, timing driven
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+foreach gate $sram_gates {
+  $gate setPlacementStatus PLACED
+}
 
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl
 
-# Move each clock gate to the middle of its registers
+# Move each register clock gate to the middle of its registers
 # The placer pulls a gate toward the stall logic that drives its enable, up to 40 um from its
 # registers and across the SRAM pair. The gated clock would then cross the die below the tree.
-set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in $sram_gates} continue
   set sum_x 0
   set sum_y 0
   set count 0
