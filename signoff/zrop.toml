@@ -45,6 +45,15 @@ output_ns = [0.0, 0.470]
 figure = "ir_drop_pct"
 max = 1.0
 
+# Power at the workload run
+# Gating each bank's clocks by its own reads and writes, with the read skipped where a quad ahead
+# supplies the bank, gives about 41 mW by the derivation in the design plan (Release 2.0, Power).
+# The goal keeps 2 mW for the estimate and the new logic, and a design that loses two of the
+# three skip sources misses it.
+[[goal]]
+figure = "power_mw"
+max = 43.0
+
 # Crossings between core_clk and ring_clk
 [[crossing]]
 scheme = "reset"
