@@ -32,7 +32,7 @@ STATE = {
 # Name the scenarios counted at full rate, as the pulse count script names them
 SCENARIOS = ['source1_holds', 'source1_lacks', 'source2_holds', 'source2_lacks', 'source3_holds', 'source3_lacks',
              'source_taken', 'newer_takes_older_covers', 'zero_cover_repeat', 'single_cover_repeat',
-             'distance4_other_row', 'flagged_partial', 'flagged_repeat', 'evict_partly_flagged']
+             'distance4_other_row', 'flagged_partial', 'flagged_repeat', 'evict_partly_flagged', 'clean_tile_dropped']
 
 
 def bank_cover(rng, bank):
@@ -125,11 +125,13 @@ class GatingCase(Case):
         self.history.append((row, held))
 
     def bcast(self, op, *args, **options):
-        # Count evictions of partly flagged tiles, as a flush or clear will send them
+        # Count evictions of partly flagged tiles, and clean tiles dropped without a write-back
         if op == FLUSH:
             for slot in self.model.slots:
                 if slot.valid and slot.dirty and 0 < sum(slot.flags) < 16:
                     self.counts['evict_partly_flagged'] += 1
+                if slot.valid and not slot.dirty:
+                    self.counts['clean_tile_dropped'] += 1
         super().bcast(op, *args, **options)
 
     def victim_note(self, tile):
@@ -142,6 +144,8 @@ class GatingCase(Case):
         slot = model.slots[index]
         if slot.valid and slot.dirty and 0 < sum(slot.flags) < 16:
             self.counts['evict_partly_flagged'] += 1
+        if slot.valid and not slot.dirty:
+            self.counts['clean_tile_dropped'] += 1
 
     def save(self, folder):
         path = os.path.join(folder, self.name + '.hex')
@@ -319,6 +323,36 @@ def run_gating_flags(case):
             tile, q = rng.choice(rows)
         history.append((tile, q))
         case.quad(tile, q, cover=sparse_cover(rng))
+
+    # Test tiles without writing a bit, then flush them and evict them by misses. Neither may write them back.
+    case.note('tiles tested, never written')
+    case.sync(busy=True)
+    case.bcast(FLUSH)
+    case.set_state({DEPTH_CTRL: depth_ctrl(LESS, test=True, bounds=True)})
+    case.commit()
+    for _ in range(2):
+        clean = [case.new_tile() for _ in range(8)]
+        for tile in clean:
+            rows = pick_rows(case, [tile], 3)
+            for _ in range(6):
+                case.quad(*rng.choice(rows), cover=sparse_cover(rng))
+        case.sync(busy=True)
+        case.bcast(FLUSH)
+        for tile in clean:
+            case.quad(tile, rng.randrange(16), cover=sparse_cover(rng))
+        for tile in [case.new_tile() for _ in range(4)]:
+            case.sync()
+            case.victim_note(tile)
+            case.quad(tile, rng.randrange(16), cover=sparse_cover(rng))
+
+    # Send uncovered quads with writes enabled, which write nothing either
+    case.set_state(STATE)
+    case.commit()
+    for tile in [case.new_tile() for _ in range(9)]:
+        case.sync()
+        case.victim_note(tile)
+        for _ in range(3):
+            case.quad(tile, rng.randrange(16), cover=0)
     case.finish()
 
 
