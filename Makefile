@@ -85,7 +85,7 @@ pulse-faults:
 	    echo "pulse-faults: $$fault did not apply or names no line"; failed=$$((failed + 1)); continue; \
 	  fi; \
 	  if $(PULSE_COUNT) --work $$copy --simulate "$(call BENCH_TRACE,$(addprefix $(PULSE_DIR)/faults/$$fault/,$(RTL_FILES)))" \
-	      --design-run workload > $$copy/count.log 2>&1; then \
+	      --design-run workload --runs $(GATING_RUNS) > $$copy/count.log 2>&1; then \
 	    echo "pulse-faults: $$fault passed the count"; failed=$$((failed + 1)); \
 	  elif grep -q -- "$$expect" $$copy/count.log; then \
 	    grep -- "$$expect" $$copy/count.log | head -2; echo "pulse-faults: $$fault failed as expected"; passed=$$((passed + 1)); \

@@ -28,6 +28,7 @@ step model-tests make -s model-tests
 step bench make -s bench-ci
 step gating-runs make -s gating-runs
 step pulse-count make -s pulse-count
+step pulse-faults make -s pulse-faults
 step flow make -s place
 step floorplan-checks make -s check-floorplan check-cases
 step equivalence make -s equivalence

@@ -263,8 +263,9 @@ class Counter:
             self.last_written = None
         elif back:
             self.held = [new_held, self.held[0], self.held[1]]
-        elif front:
-            fail(f'S1 advanced while the back stalled at core_clk edge {self.edge_count}')
+        elif front or sources[0]:
+            # The front stops one entry before the back, so a back stall finds S1 held and S2 empty
+            fail(f'S1 advanced or S2 was full while the back stalled at core_clk edge {self.edge_count}')
         if write and not reset:
             self.last_written = (self.get('write_row'), self.edge_count)
 
