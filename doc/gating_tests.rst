@@ -1,0 +1,301 @@
+Quilt-ZROP bank clock gating tests
+==================================
+
+Release 2.0 gates the read and write clock of every bank. A bank is read only
+where a quad covers one of its samples, its row is not flagged and no quad
+ahead in S2, S3 or S4 holds the bank, and it is written only where a quad
+write, a flagged row or a fill beat changes it. The function at the ports does
+not change, so two kinds of test cover the new logic. New bench runs check
+forwarding with held banks through the results and L2 write-backs, and a pulse
+count compares each bank's clock pulses with the rules of the design plan
+(section Release 2.0). A lost skip or an extra write changes nothing at the
+ports and is seen only by the count.
+
+Bench runs
+----------
+
+The runs use the bench of release 1.1 unchanged and take their vectors from
+``tests/cases``. ``tests/gen_gating_cases.py`` writes the vectors from the
+reference model (``make gating-cases``) and prints how often each scenario
+occurs when the quads move at full rate. Every state used updates the stencil
+of each covered sample, so a stale bank value reaches L2 at the next
+write-back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Run
+     - Plusargs
+     - Stimulus
+   * - ``gating_hazard``
+     - ``+test=gating_hazard +seed=13``
+     - One source at distance 1, 2 or 3 that holds a bank or lacks it, for
+       every bank; a newer source that only took a bank from an older one;
+       three sources on one row; a repeat at distance four with the quad three
+       ahead on another row, itself a repeat at distance three (R24); zero and
+       single-sample coverage on repeated rows; 500 dense repeats with sparse
+       coverage
+   * - ``gating_flags``
+     - ``+test=gating_flags +seed=14``
+     - Flagged chains at distances 1 to 4 with partial coverage after a clear;
+       a flagged row written and then read; flushes and misses that evict
+       partly flagged tiles (R23); tiles tested without a write, flushed and
+       evicted, which must not be written back
+   * - ``gating_stall``
+     - ``+test=gating_stall +seed=15``
+     - Result backpressure of 1 to 9 cycles at every offset of chains whose
+       sources hold some banks and lack others, flagged chains with stalls,
+       and ``res_ready`` at random
+
+Sign-off's bench takes at most twelve runs, and design.json holds the twelve
+of release 1.1. These runs therefore stand in ``tests/gating_runs.txt``, and
+``make gating-runs`` runs them in the simulator. It first writes the vectors
+again and fails if they differ from the committed ones. Sign-off's coverage
+and mutants see the runs only where the configuration lists them as an extra
+bench of ``zrop_tb``, which it does not yet.
+
+Scenarios
+~~~~~~~~~
+
+``make gating-runs`` reads each run's trace and counts what every quad meets at
+S1. It fails if a scenario is reached by no run. The counts below are those of
+the release 2.0 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 10 10 10
+
+   * - Scenario
+     - Counted where
+     - hazard
+     - flags
+     - stall
+   * - ``source1_holds``, ``source1_lacks``
+     - The matching quad in S2 holds, or lacks, a bank that the quad covers
+     - 327, 226
+     - 108, 61
+     - 76, 73
+   * - ``source2_holds``, ``source2_lacks``
+     - The same for S3
+     - 314, 197
+     - 115, 43
+     - 93, 83
+   * - ``source3_holds``, ``source3_lacks``
+     - The same for S4
+     - 279, 153
+     - 103, 64
+     - 60, 79
+   * - ``source_taken``
+     - A matching source holds a covered bank only by taking it
+     - 565
+     - 192
+     - 75
+   * - ``newer_takes_older_covers``
+     - The newest matching source took the bank, and an older one covers it
+     - 176
+     - 56
+     - 29
+   * - ``zero_cover_repeat``, ``single_cover_repeat``
+     - A quad with no, or one, covered sample on a row in flight
+     - 116, 317
+     - 45, 119
+     - 40, 123
+   * - ``distance4_other_row``
+     - The row was written at the last edge, no quad in S2 to S4 matches, and
+       S4 holds another row
+     - 45
+     - 41
+     - 34
+   * - ``flagged_partial``, ``flagged_repeat``
+     - A flagged quad with partial coverage, or on a row in flight
+     - 0, 0
+     - 133, 27
+     - 32, 17
+   * - ``evict_partly_flagged``
+     - An eviction of a tile with flagged and unflagged rows
+     - 0
+     - 17
+     - 3
+   * - ``stall_s1_chain`` to ``stall_s4_chain``
+     - The front (S1, S2) or the back (S3, S4) stalls with that stage on a row
+       also in flight
+     - 0
+     - 0
+     - 215, 60, 57, 98
+
+A newer matching source never lacks a bank that an older one in S2 to S4
+holds, because the older quad was a source of the newer one at its S1 and the
+newer one took the bank. The runs therefore test the per-bank select with
+newer sources that hold a bank only by taking it. S2 is always empty while the
+back stalls, because the front stops one entry earlier, so S2 is counted in
+front stalls. The pulse count fails if it ever finds S2 full in a back stall.
+
+Pulse count
+-----------
+
+``scripts/count_bank_pulses.py`` runs bench runs in the simulator with a VCD
+trace, counts the rising edges of ``u_core.gen_bank[b].u_bank.read_clk`` and
+``write_clk``, and computes the expected counts from signals that release 1.1
+already has. At each ``core_clk`` edge it applies these rules to the values
+before the edge:
+
+* The quad at S1 holds bank b if it covers sample 2b or 2b+1, its flag is set,
+  or a matching quad in S2, S3 or S4 holds b. The last-written register never
+  counts. The held bits move with the stage valid bits, and a core reset
+  clears them.
+* Bank b is read if S1 advances and the quad covers 2b or 2b+1 with its flag
+  clear and no source holding b, or if an evict reads a row whose flag is
+  clear.
+* Bank b is written if a quad write has a bit of the bank's mask set or writes
+  a flagged row, or a fill beat writes its half (banks 0 to 3 on even beats, 4
+  to 7 on odd beats).
+
+Counting starts at the edge after the second edge of the first core reset,
+when the stage registers are known. The script fails, naming the item, on a missing trace or
+signal, a line of the trace that it cannot read, an unknown value of a signal
+that a rule uses, a run that does not end in ``BENCH PASS`` and any bank whose
+counted pulses differ from the expected ones. ``make pulse-count`` runs every
+run of design.json and the three gating runs, and CI runs it.
+
+On the release 2.0 RTL every bank of all 15 runs matched. The ``workload`` run
+(4,404 cycles, counted over 4,400):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Read pulses
+     - Expected
+     - Write pulses
+     - Expected
+   * - 0
+     - 1,315
+     - 1,315
+     - 2,467
+     - 2,467
+   * - 1
+     - 1,302
+     - 1,302
+     - 2,453
+     - 2,453
+   * - 2
+     - 1,325
+     - 1,325
+     - 2,481
+     - 2,481
+   * - 3
+     - 1,309
+     - 1,309
+     - 2,485
+     - 2,485
+   * - 4
+     - 1,318
+     - 1,318
+     - 2,457
+     - 2,457
+   * - 5
+     - 1,311
+     - 1,311
+     - 2,473
+     - 2,473
+   * - 6
+     - 1,325
+     - 1,325
+     - 2,468
+     - 2,468
+   * - 7
+     - 1,317
+     - 1,317
+     - 2,460
+     - 2,460
+
+Forwarding supplied 9,222 covered bank reads, about 1,150 per bank, more than
+the 850 that the plan estimated. Without the skip each bank would be read
+about 2,470 times.
+
+Bad cases
+~~~~~~~~~
+
+``make pulse-faults`` applies each ``tests/cases/pulse_*.patch`` to a copy of
+``rtl/`` in the build folder, runs the ``workload`` and gating runs on it, and
+passes only if the bench passes and the count fails with the line that the
+patch names on its ``Expect:`` line. CI runs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Patch
+     - Change
+     - Line seen
+   * - ``pulse_no_s3_source``
+     - The quad in S3 no longer supplies a bank to the skip
+     - ``workload: bank 0 read clock pulsed 1521 times, expected 1315``
+   * - ``pulse_write_unmasked``
+     - Every quad write clocks every bank
+     - ``workload: bank 0 write clock pulsed 3136 times, expected 2467``
+   * - ``pulse_flagged_read``
+     - Flagged rows are read
+     - ``gating_flags: bank 0 read clock pulsed 599 times, expected 306``
+   * - ``pulse_read_always``
+     - Bank 3 is read at every edge
+     - ``workload: bank 3 read clock pulsed 4400 times, expected 1309``
+
+Mutants
+-------
+
+Sign-off's mutants of the release 2.0 RTL were drawn three times (the default
+draw and seeds 2 and 3), on the bench of design.json alone. Coverage was
+99.7% of lines and 99.5% of branches (only ``zrop_ring.sv`` line 91 not
+reached).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+   * - default
+     - 28 of 30 caught
+     - 19 of 20 caught
+   * - seed 2
+     - 29 of 30 caught
+     - 20 of 20 caught, 1 more proved equivalent
+   * - seed 3
+     - 29 of 30 caught
+     - 19 of 20 caught
+
+Every survivor was also run on the three gating runs, where each passed too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Survivor
+     - Reason
+   * - ``write_mask[20]`` of bank 0 stuck at 1 in ``write_nonzero``
+       (default draw)
+     - Only the bank's write clock enable reads this OR (the dirty bit takes
+       an OR of its own over all masks), so the bank is clocked on every quad
+       write with nothing to write. Pulses only: ``pulse_write_unmasked``.
+   * - ``bank_read[3]`` stuck at 1 (seed 2)
+     - Bank 3 is read at every edge. A quad uses a bank's output only after
+       its own read edge, so nothing else changes. Pulses only:
+       ``pulse_read_always``.
+   * - ``filled[2]`` stuck at 0 in the enable of ``read_valid`` (default)
+     - ``read_valid`` then loads ``front`` in a back stall, but ``front`` and
+       ``read_valid`` are both 0 in every back stall, so it keeps its value.
+       Equivalent. The pulse count checks S2 in every back stall.
+   * - ``valid[5]`` stuck at 1 in the clear's flag update (default)
+     - A clear then also flags invalid slot 5. Those flags are never read and
+       a fill clears them. Equivalent.
+   * - ``valid[4]`` stuck at 1 in ``any_invalid`` (seed 3)
+     - It differs only where slot 4 is the only invalid slot, which cannot
+       happen: slots are invalidated all together and filled lowest first.
+       Equivalent.
+   * - ``filled[0]`` stuck at 1 in the output buffer's pop (seed 3)
+     - The fill state is a thermometer code, so a pop of an empty buffer
+       changes no entry and no count. Equivalent.
+
+The gating logic has no other survivor in these draws.
