@@ -139,7 +139,8 @@ Tile cache and memories
 
 Each bank is a ``fakeregfile_128x64`` (8.36 x 33.6 um, 128 rows of 64 bits, one
 read and one write port, 64-bit write mask, every pin on its west edge on M4,
-typical Liberty only). Both clock pins run on ``core_clk``. A read of the row
+typical Liberty only). Both clock pins run on ``core_clk``, each behind a clock
+gate of its own (see Release 2.0). A read of the row
 written at the same edge returns the old row. The wrapper keeps this behaviour,
 and the last-written register covers it. Bank b holds samples 2b and 2b+1 of
 every quad, and the row is ``{slot, quad in tile}``, so one read returns a whole
@@ -556,10 +557,10 @@ SRAMs. Each spine drives four tap buffers, one at the height of each bank, and
 every sink hangs on the nearest tap of its side. Clock buffers and clock gates
 are LVT. With RVT cells the insertion at SS is about 410 ps.
 
-Each of the 16 SRAM clock pins (``rclk`` and ``wclk`` of every bank) gets a
-buffer of its own beside the SRAM before the tree is built, so that the tree
-builder balances the SRAMs with the registers instead of building them an early
-tree of their own. The ungated flops of each tap stand behind one buffer placed
+Each of the 16 SRAM clock pins (``rclk`` and ``wclk`` of every bank) is driven
+by a clock gate of its own beside the SRAM, placed there before global
+placement, so that the tree builder balances the SRAMs with the registers
+instead of building them an early tree of their own. The ungated flops of each tap stand behind one buffer placed
 among them, because the tree builder clocked flops that hang directly on a tap
 about 40 ps ahead of the gated ones. The trees are then built from the bottom
 up (gated and grouped nets, then the taps and ``ring_clk``, then the spines,
@@ -811,83 +812,154 @@ for the RTL as frozen after that change.
 Release 1.1: discard by functional ECO
 --------------------------------------
 
-Release 1.1 adds the discard broadcast (op 2) to the signed-off release 1.0.
-The change is made after hand-off, so it is made as a functional ECO on the
-release 1.0 routed database, and the release 1.0 RTL, constraints and flow
-scripts stay as they are. ``make`` still rebuilds the release 1.0 database and
-signs it off with ``signoff/zrop.toml``.
+Release 1.1 added the discard broadcast (op 2) to the signed-off release 1.0
+as a functional ECO on the release 1.0 routed database: 52 cells added, none
+removed or moved, and the new scan flop stitched into chain 5. The RTL, bench,
+model and Murphi changes were patches applied to a copy of the sources, and
+the ECO took the changed registers from a register-paired comparison of the two
+syntheses and patched each at its D pin. That machinery stays in the release
+1.1 commit. The sources now hold the release 1.1 RTL, bench, vectors and
+models themselves, and every later release is built from them.
 
-Function
-~~~~~~~~
-
-A discard waits like a flush: it closes the quad port, lets the quads ahead
-be written and a miss in progress finish with its write-back and fill, and
-then invalidates every slot in one cycle without any write-back. It acts only
-with the pipeline drained, no commit waiting and no flush or clear pending, so
-its action never meets a fill, a clean, an invalidation, a clear or a quad
-write in the same cycle. The RTL adds one register, ``discard_pending``, in
-the cache control, set by a discard seen at the port and cleared when it acts
-or in a core reset.
-
-Patch
-~~~~~
-
-The RTL change is the patch ``eco/01_discard_rtl.patch``, and the model, bench
-and Murphi changes are further patches in ``eco/``. ``make discard-tree``
-applies them to a copy of the sources under ``build/discard/tree`` and fails
-if one does not apply exactly. Synthesis of the patched copy, compared with
-the release 1.0 synthesis register by register, names the registers whose next
-state the change alters. The ECO script checks that list against its own
-patch table and patches each register at its D pin, keeping the old D net:
+You rebuild each earlier release from its own commit:
 
 .. list-table::
    :header-rows: 1
 
-   * - Register
-     - New D
-   * - ``quad_ready``
-     - old D and not discard pending
-   * - ``valid[7:0]``, ``dirty[7:0]``
-     - old D and not discard acting
-   * - ``busy``
-     - old D or (discard pending and not in reset)
-   * - ``bcast_count_gray[3:0]``
-     - the incremented Gray count when discard acts, else old D
-   * - ``discard_pending`` (new)
-     - (pending or discard seen) and not acting and not in reset
+   * - Release
+     - Commit
+     - Command in a clean checkout of that commit
+   * - 1.0
+     - 0ae5e49
+     - ``make signoff THREADS=8`` and ``make handoff``
+   * - 1.1
+     - 0a49d4d
+     - ``make signoff THREADS=8`` (release 1.0 and the ECO) and ``make handoff``
 
-Discard acting is decoded from the register outputs that the RTL's condition
-reads: the cache state at RUN, no quad in the input buffer or the stages,
-``quad_ready`` at 0, no commit waiting, no flush or clear pending, discard
-pending, and the core out of reset. Because every input of the patch is a
-register output or an old D net, no cone is copied and no port net is
-touched. The plan of the patch is 52 cells, one of them the scan flop.
+Both rebuild their final databases byte for byte. The sign-off command
+compares a checkout with the locked acceptance bench, which is now the release
+1.1 bench as the sources hold it. A checkout of either commit keeps the release
+1.0 bench in ``tb/``, so its sign-off now fails the lock item, while every other
+item stands as released.
 
-Layout
+Release 2.0: bank clock gating
+------------------------------
+
+Release 2.0 lowers the power at the same function, ports, pins, pin order,
+outline, floorplan, clocks, modes and limits as release 1.1. The change
+reaches the cache read path and the clock tree, so the release is a new
+implementation from RTL. The release 1.1 bench, every file of ``tb/`` and the
+vectors in ``tests/cases/`` that it reads, is the acceptance test and stays as
+it is. Tests of the new logic are added beside it as runs of their own.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The SRAM's Liberty charges 1.345 pJ on each edge of ``rclk`` and ``wclk``,
+rising and falling, whatever ``ren_in`` and ``wen_in`` say. With both pins of
+every bank on the ungated tree, the eight banks take 45.6 mW at 1.06 GHz,
+busy or idle. In run fold_1_1 (release 1.1 from its RTL) the block takes
+65.2 mW at the ``workload`` run (4,404 cycles at 0.944 ns), of which the banks
+take 46.8 mW, the clock tree 4.1 mW, the registers 6.1 mW and the rest of the
+logic 8.2 mW. A bank is read in about 2,460 of those cycles and written in
+about as many.
+
+Reads
+~~~~~
+
+Bank b holds coverage bits 2b and 2b+1. A quad reads bank b at the edge that
+ends S1 only if S1 advances, one of the bank's two samples is covered, the
+quad's fast-clear flag is clear, and no quad in S2, S3 or S4 on the same row
+holds the bank. An evict reads all eight banks of a row whose flag is clear,
+because one read feeds both beats of the quad, and no bank of a flagged row,
+whose beats carry the clear value. A bank that is not read keeps the output of
+its last read, and that output is used only where the quad has no covered
+sample in the bank and so never tests or writes it.
+
+Held banks and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every row in S2, S3, S4 and the last-written register carries eight held
+bits, one per bank, which say whether the row holds the quad's current data for
+that bank. A quad holds bank b when one of its samples there is covered (it
+reads the bank or takes it from a source), when its flag is set (clear values
+or a source for every bank), or when it takes the bank from a source that
+holds it. The skip and the per-bank selects consider only the quads in S2, S3
+and S4 at the quad's S1. The quad in the last-written register at that time
+has already been written, so the bank returns its data, and the register is
+overwritten at the read edge.
+
+Forwarding selects, bank by bank, the newest matching source that holds the
+bank, and otherwise the bank data with the clear value substituted where the
+flag is set. That is exact, because a newer quad that does not hold a bank has
+no covered sample there and never writes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quad ahead at S1
+     - Select for bank b
+     - Where it is made
+   * - 1 (S2)
+     - one-ahead match and that quad's held bit b
+     - registered at the end of S2 from the S3 held bits, used inside S3
+   * - 2 (S3)
+     - two-ahead match and the S4 held bit b
+     - end of S2, ahead of distance 3
+   * - 3 (S4)
+     - three-ahead match and the last-written held bit b
+     - end of S2
+
+The S3 select is a register, so the loop from the S4 register through the
+forward mux and the lanes back to the S4 register gains no gate.
+
+Writes
 ~~~~~~
 
-The ECO script (``flow/discard_eco.tcl``) starts from the release 1.0 final
-database. It locks every start cell, takes out the fill, puts each new cell at
-the mean of the cells that it connects to and legalizes only the new cells.
-The pending flop is clocked from the leaf that clocks ``flush_pending``, an
-ungated register of the same block, and stitched into the ``core_clk`` chain
-of the nearest scan flop on that leaf. The wires of every net whose pins
-changed are removed, and the router routes those nets again from their pins.
-Repair may size and buffer only the ECO's own cells and nets, and names what
-it adds with the ECO's prefix ``eco_discard_``. The script then fills, routes
-what fill touches, extracts as sign-off does, and writes the DEF, netlist,
-SPEF, the stitch report, the slack at each patched D pin before and after, and
-the netlist difference against the start.
+A bank's write clock runs only at an edge where the bank is written: a quad
+write with any bit of the bank's mask set, a whole-row write of a quad whose
+flag is still set at S4 (all eight banks), or a fill beat (the four banks that
+the beat carries). The enables come from the S4
+registers and the fill control, so they are short. ``ren_in`` and ``wen_in``
+stay driven as in release 1.1.
 
-Sign-off
-~~~~~~~~
+Clock gates and the tree
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff/zrop_discard.toml`` includes the same limits as release 1.0. Its
-frozen table starts from the release 1.0 final DEF and keeps pins, pin order,
-outline, placement and the clock tree, except the cells named
-``eco_discard_*``. Its own goals hold cells_added to the plan's 52 cells with
-room for 8 repair buffers, cells_removed and cells_moved at 0, and
-nets_rerouted to 120, a fifth above the 101 of the first ECO run, because the
-router also moves neighbouring wires. The project's own checks and the
-equivalence proofs run on the ECO layout as on release 1.0, the clock tree
-check among them, since the frozen check does not compare the tree's wires.
+Each bank wrapper holds two clock gates, one for ``rclk`` and one for
+``wclk``, with ``scan_en`` on the test enable, so both clocks run during
+shift. Placement finds the 16 gates by the SRAM pins that they drive, puts
+each beside its pin outside the SRAM's pin halo, holds it there through global
+placement and legalizes it afterwards. The gates take the place of the pin
+buffers of release 1.1, so the tree reaches an SRAM pin through the same
+number of levels as before, the gate standing where the buffer stood.
+
+Timing
+~~~~~~
+
+The read-gate enables are the one new long path. They start at the head of
+the input buffer, run through the tag compare, the row match against S2, S3
+and S4, the held bits and the coverage, and end at a gate whose clock arrives
+about 120 ps before the registers' clock. In the first routed layout the
+layout tool gave them 79 ps of slack at SS, so the row match is made on the
+row address as before. A match on the quad position, which the head register
+holds at the start of the cycle, would remove the tag compare from this path
+if it were needed.
+
+Power and the goal
+~~~~~~~~~~~~~~~~~~
+
+Each clock pulse on a bank pin costs 2.69 pJ, so one pulse per cycle on both
+pins of a bank is 5.7 mW at the workload run, and 8,808 pin-cycles per bank
+are charged without gating. Gating reads by coverage and flags and writes by
+mask leaves about 4,920 pulses per bank: about 26.6 mW in the banks and
+45.3 mW in the block. About 60% of the workload's quads repeat a position at a
+distance of one to four, three quarters of those are still in flight at the
+repeat's S1, and the source holds the bank in about four cases of five, which
+skips about another 850 reads per bank and gives about 41.0 mW. The sign-off
+configuration therefore holds ``power_mw`` to at most 43.0 mW. The 2 mW above
+the estimate cover the estimate's error and the new logic. A design whose skip
+works only for the quad in S2 reaches about 43.9 mW and misses the goal.
+Because lost skips change nothing at the ports, a script also counts each
+bank's read and write clock pulses in the ``workload`` run and compares them
+with the counts that these rules give for the run's quads.

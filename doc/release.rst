@@ -6,7 +6,9 @@ integration. It is built from commit 0ae5e49, and its figures come
 from run release_1_0, which rebuilt that commit from a clean checkout. The
 run passed ``make signoff`` (SIGNOFF PASS, the seven own checks and the
 equivalence of the routed netlist with the RTL), the sign-off command's
-release run, and ``make handoff`` with every read-back.
+release run, and ``make handoff`` with every read-back. You rebuild it from a
+clean checkout of that commit with ``make signoff THREADS=8`` and ``make
+handoff``.
 
 Contents
 --------

@@ -30,6 +30,12 @@ What changed
 How it is built
 ---------------
 
+Release 1.1 is built from commit 0a49d4d. In a clean checkout of that commit,
+``make signoff THREADS=8`` rebuilds and signs off release 1.0 and the ECO on
+it, and ``make handoff`` writes the release 1.1 views, both byte for byte as
+released. Later commits hold the release 1.1 RTL, bench and models as the
+sources themselves, and no longer carry the ECO below.
+
 The release 1.0 RTL and flow scripts are unchanged. The RTL change and the
 changes of the reference model, bench, vectors and Murphi models are patches
 in ``eco/``, which ``make discard-tree`` applies to a copy under
