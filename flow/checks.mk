@@ -40,7 +40,7 @@ OWN_CHECKS = check-abutment-pins check-scan-shift check-reset-x check-cell-mix c
 	check-abutment-budget check-liberty-agreement
 FAULT_CHECKS = fault-scan-shift fault-reset-x fault-cell-mix fault-clock-tree fault-abutment-budget \
 	fault-liberty-agreement fault-abutment-pins fault-scan-report fault-cell-mix-reading fault-clock-tree-reading \
-	fault-abutment-budget-reading fault-liberty-agreement-reading
+	fault-abutment-budget-reading fault-liberty-agreement-reading fault-power-groups
 
 .PHONY: own-checks check-faults views checks-force $(OWN_CHECKS) $(FAULT_CHECKS) check-reset-x-rtl check-reset-x-netlist
 
@@ -310,3 +310,10 @@ fault-liberty-agreement-reading: $(MODEL_ss) $(AGREEMENT_DIR)/flat_ss.txt $(AGRE
 	@echo "check-faults: check_liberty_agreement.py on $(FAULTS_DIR)/liberty_agreement_slack_line.txt"
 	@$(call EXPECT_FAIL_RUN,liberty_agreement_slack_line,python3 scripts/check_liberty_agreement.py compare \
 	  --limits $(CHECK_LIMITS) ss=$(FAULTS_DIR)/liberty_agreement_slack_line.txt$(COMMA)$(AGREEMENT_DIR)/model_ss.txt,line not read)
+
+# Power by group on a bank line cut short
+fault-power-groups:
+	@$(call REQUIRE,$(SIGNOFF_OUT)/power/instances.tsv)
+	@mkdir -p $(FAULTS_DIR)
+	sed -f tests/cases/power_groups_cut.sed $(SIGNOFF_OUT)/power/instances.tsv > $(FAULTS_DIR)/power_groups_cut.tsv
+	@$(call EXPECT_FAIL_RUN,power_groups_cut,python3 scripts/power_groups.py $(FAULTS_DIR)/power_groups_cut.tsv,line not read)

@@ -45,7 +45,7 @@ $(SRAM_LIB_FAST): $(SRAM_LIB_TYPICAL)
 	mkdir -p $(@D)
 	sed '1s/^library(fakeregfile_128x64)/library(fakeregfile_128x64_fast)/' $< > $@
 
-.PHONY: synth pins floorplan pdn scan place cts route eco final gds route-image signoff equivalence equivalence-final congestion image \
+.PHONY: synth pins floorplan pdn scan place cts route eco final gds route-image signoff power-groups equivalence equivalence-final congestion image \
 	check-floorplan check-cases
 
 # Synthesis
@@ -192,8 +192,12 @@ SIGNOFF_OUT ?= build/signoff-full
 signoff: $(FLOW_DIR)/final.gds
 	status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) own-checks equivalence-final || status=1; \
+	$(MAKE) own-checks equivalence-final power-groups || status=1; \
 	exit $$status
+
+# Power of the sign-off's workload run by group
+power-groups:
+	python3 scripts/power_groups.py $(SIGNOFF_OUT)/power/instances.tsv | tee $(SIGNOFF_OUT)/power_groups.txt
 
 # Leave the default goal to the including Makefile
 .DEFAULT_GOAL :=
