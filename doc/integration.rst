@@ -7,9 +7,9 @@ instances abut north to south and pass the register ring and the flush and
 clear broadcasts from each instance to the next through their pins. This page
 says what the chip must provide around them. The port behaviour is specified
 in the Quilt-ZROP interface and the macro's own structure in the Quilt-ZROP
-design plan. These notes describe release 1.1, which adds the discard
-broadcast to release 1.0. The section Release 1.1 lists what changed for the
-chip.
+design plan. These notes describe release 2.0, which gates the clocks of
+the tile cache banks for power at the same function and pins as release 1.1.
+The section Release 2.0 lists what changed for the chip.
 
 Placement
 ---------
@@ -46,8 +46,8 @@ Clocks and modes
 Balance ``core_clk`` and ``ring_clk`` to the west clock pins of every instance.
 Inside the macro the insertion is at most 350 ps and the skew at most 80 ps at
 every corner, and the Liberty models carry the insertion. The routed macro of
-run release_1_0 measured, with the project's own check
-(``make check-clock-tree``):
+run bank_gating measured, with the project's own check
+(``make check-clock-tree``), the 16 SRAM clock pins counted:
 
 .. list-table::
    :header-rows: 1
@@ -57,13 +57,13 @@ run release_1_0 measured, with the project's own check
      - TT insertion, skew
      - FF insertion, skew
    * - ``core_clk``
-     - 264.3 ps, 66.9 ps
-     - 203.6 ps, 55.2 ps
-     - 171.9 ps, 50.6 ps
+     - 268.0 ps, 71.8 ps
+     - 203.4 ps, 54.3 ps
+     - 171.4 ps, 47.7 ps
    * - ``ring_clk``
-     - 113.9 ps, 3.3 ps
-     - 82.7 ps, 3.0 ps
-     - 66.0 ps, 2.9 ps
+     - 132.0 ps, 3.5 ps
+     - 96.1 ps, 3.0 ps
+     - 76.2 ps, 3.0 ps
 
 The macro has two modes, each with its own constraints. In the functional
 mode (``zrop_func.sdc``) ``core_clk`` runs at 943 ps (1.06 GHz) and
@@ -86,9 +86,9 @@ cover the 40 ps difference, that flop's hold and 8 ps. The pair therefore
 leaves 8 ps to spare, as the Quilt-ZROP design plan derives in section Timing
 budget.
 
-In run release_1_0 the broadcast legs took 169.0 ps (north input to
-register) and 226.1 ps (register to south output) of their 330 ps at SS, and
-the worst seam hold sum was 116.8 ps at FF against the 48 ps that the
+In run bank_gating the broadcast legs took 170.5 ps (north input to
+register) and 262.5 ps (register to south output) of their 330 ps at SS, and
+the worst seam hold sum was 110.0 ps at FF against the 48 ps that the
 difference and the hold uncertainty take. ``make check-abutment-budget``
 computes these figures from the Liberty models. The chip's own paths to the
 west and east pins must fit the port budgets of the Quilt-ZROP interface,
@@ -109,12 +109,13 @@ are the feed points for which the macro's drop is judged.
 The static drop limit is 2% per rail, shared between the levels because their
 drops add. The macro takes 1% from the feed points to its cells, and the chip
 must keep its own drop from the bumps to the feed points within the other 1%
-(7 mV at 0.7 V). The macro's own drop was 0.86% (6.0 mV) on VDD and
-0.80% on VSS in run release_1_0. Each instance draws about 87 mA per net at
-full rate with the SRAM Liberty figure, or about 44 mA with 2 mW per SRAM, by
-the estimate in the Quilt-ZROP design plan, section Power grid. Sign-off
-computed 65.5 mW on the bench's workload run in the same run, about 94 mA at
-0.7 V. Every one of these figures
+(7 mV at 0.7 V). The macro's own drop was 0.90% (6.3 mV) on the worse
+rail in run bank_gating. Sign-off computed 39.2 mW on the bench's workload
+run in the same run, about 56 mA at 0.7 V, of which the eight banks take
+20.7 mW. A bank's clocks now run only in cycles in which it is read or
+written, so an idle instance draws far less than a busy one. The grid was
+sized in the Quilt-ZROP design plan, section Power grid, for the ungated
+release 1.1 figure of 65.5 mW. Every one of these figures
 rests on a typical-only SRAM model and is an estimate.
 
 Register ring
@@ -250,29 +251,28 @@ The macro has full scan with eight chains on the west edge. Chains 0 to 6
 the ``ring_clk`` flops. Shift with ``scan_en`` at 1 and both clocks at
 100 MHz. ``scan_en`` also enables every clock gate, so every register shifts.
 The scan flops have only an inverted output, so a chain with an odd number
-of flops (chains 0 to 6) returns the pattern inverted, and chain 7 returns it
-as it was shifted in. In release 1.1 chain 5 has 758 flops and returns the
-pattern as it was shifted in.
+of flops returns the pattern inverted. In release 2.0 every chain has an even
+number of flops and returns the pattern as it was shifted in.
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Flops, release 1.0
      - Flops, release 1.1
+     - Flops, release 2.0
    * - 0 to 4
      - ``core_clk``
      - 757 each
-     - 757 each
+     - 762 each
    * - 5
      - ``core_clk``
-     - 757
      - 758
+     - 762
    * - 6
      - ``core_clk``
      - 755
-     - 755
+     - 758
    * - 7
      - ``ring_clk``
      - 254
@@ -281,21 +281,18 @@ pattern as it was shifted in.
 The chains are stitched by location after placement, so their order, and
 with it the pattern that ``scan_out`` shows, changes with every layout. The
 routed netlist and the stitch report of the same build give the order
-(``build/flow/reports/scan_chains.txt`` for release 1.0,
-``build/discard/reports/scan_chains.txt`` for release 1.1, whose ECO puts its
-one new flop into chain 5 next to the nearest flop on the same clock leaf). ``make check-scan-shift`` shifts a pattern through every
-chain of the routed netlist.
+(``build/flow/reports/scan_chains.txt``). ``make check-scan-shift`` shifts a
+pattern through every chain of the routed netlist.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 1.1 from a clean checkout into
-``build/handoff``: it runs synthesis and every layout stage of release 1.0 to
-its final layout, the discard ECO on that layout and the ECO's GDS, writes the
-views from the ECO layout, and reads each view back with a tool other than
-the one that wrote it. A read-back that cannot run or finds a difference stops
-the target. ``make handoff HANDOFF_RELEASE=1.0`` builds release 1.0's views
-into ``build/handoff-1.0`` the same way.
+``make handoff`` builds every view of release 2.0 from a clean checkout into
+``build/handoff``: it runs synthesis and every layout stage to the final
+layout and its GDS, writes the views, and reads each view back with a tool
+other than the one that wrote it. A read-back that cannot run or finds a
+difference stops the target. The views of releases 1.0 and 1.1 are built the
+same way from their own commits (Quilt-ZROP design plan, section Release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -325,14 +322,13 @@ into ``build/handoff-1.0`` the same way.
        each arc. The SRAM inside has its typical view at every corner.
      - Each written in a timing session of its own corner from the routed
        layout and its parasitics. ``make check-liberty-agreement`` holds each
-       within 10 ps of flat extracted timing on every port path (1.1 ps worst
-       of 1,742 paths in run release_1_0). Read back in OpenROAD with the LEF
+       within 10 ps of flat extracted timing on every port path (2.0 ps worst
+       of 1,742 paths in run bank_gating). Read back in OpenROAD with the LEF
        around one instance.
    * - ``zrop.v``
      - Routed netlist with the scan chains, without fill and tap cells
      - The final layout's netlist, proved equal to the RTL with ``scan_en``
-       at 0 (``make equivalence-final`` for release 1.0, ``make
-       discard-equivalence`` for release 1.1)
+       at 0 (``make equivalence-final``)
    * - ``zrop.spef``
      - Parasitics of the routed macro, extracted with the platform's rules and
        cut resistances, as sign-off extracts them
@@ -354,9 +350,9 @@ into ``build/handoff-1.0`` the same way.
      - Every pin with its edge and layer, in order along the edge. The offsets
        follow from the order and stand in the LEF.
      - Copied from the repository. ``make check-abutment-pins`` confirms that
-       the north and south pins match in position, layer and width. For
-       release 1.1 every pin of the LEF is also compared with release 1.0's
-       LEF, shape by shape.
+       the north and south pins match in position, layer and width. Every
+       pin of the LEF is also compared with release 1.1's, shape by shape
+       (``flow/zrop_release_1_1_pins.lef``).
 
 To time the scan shift mode in OpenSTA with the kit's Liberty, take the
 conditions off the clock gate's output arcs in a copy of the sequential
@@ -364,30 +360,36 @@ library (``scripts/unconditional_clock_gates.py`` writes one). With
 ``scan_en`` at 1, OpenSTA otherwise passes no rising edge through a clock
 gate, and the gated registers go untimed.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 adds broadcast op 2, discard (Quilt-ZROP interface, section Flush
-and clear), as a functional ECO on the routed release 1.0 layout. For the
-chip:
+Release 2.0 puts a clock gate in front of each SRAM clock pin, so that a bank
+is clocked only in cycles in which it is read or written. For the chip:
 
-* Op 2 now drops every tile without a write-back and advances the broadcast
-  count. Op 3 is still ignored and not counted.
-* Scan chain 5 has one more flop (758), and its output is no longer inverted.
-  The other chains are unchanged.
-* Pins, pin order, outline, macro placement, power grid and clock tree are
-  those of release 1.0. The LEF pins are compared shape by shape with release
-  1.0's, and the timing models have the same ports and arcs.
-* The timing models, netlist, SPEF and GDS are written anew from the ECO
-  layout, so their figures differ from release 1.0's by what the ECO's 52
-  cells and rerouted nets change.
+* Function, ports, pins, pin order, outline, power pins and both modes are
+  those of release 1.1. The LEF pins are compared shape by shape with release
+  1.1's, and the timing models have the same ports.
+* The workload power falls from 65.2 to 39.2 mW (estimates), and an idle
+  instance no longer clocks its banks.
+* The macro's clock insertion and skew stay within 350 and 80 ps at every
+  corner, with the SRAM pins counted (table above). Balance the chip's tree to
+  the insertion that the new timing models give.
+* The scan chains are longer (table above) and every chain now returns the
+  pattern as it was shifted in. ``scan_en`` also opens the 16 new gates, so
+  every bank is clocked during shift.
+* The floorplan, SRAM placement and power grid are those of release 1.1. The
+  layout below the pins is new, so every view is written anew.
+
+Release 1.1 added broadcast op 2, discard (Quilt-ZROP interface, section
+Flush and clear). Op 2 drops every tile without a write-back and advances the
+broadcast count, and op 3 is still ignored and not counted.
 
 Estimates
 ---------
 
 The SRAM has a typical Liberty view only, and no layout. Every figure that
 involves it is an estimate: the SRAM's read and write timing at SS and FF
-(the typical view with a 10% derate), every power figure (65.5 mW, 46.8 mW of
-it in the SRAMs, in run release_1_0), the static drop (0.86%) and the
+(the typical view with a 10% derate), every power figure (39.2 mW, 20.7 mW of
+it in the SRAMs, in run bank_gating), the static drop (0.90%) and the
 current per instance. The GDS has the SRAM as an empty cell, and the sign-off
 DRC and LVS take it as a black box.
