@@ -8,7 +8,7 @@ write, a flagged row or a fill beat changes it. The function at the ports does
 not change, so two kinds of test cover the new logic. New bench runs check
 forwarding with held banks through the results and L2 write-backs, and a pulse
 count compares each bank's clock pulses with the rules of the design plan
-(section Release 2.0). A lost skip or an extra write changes nothing at the
+(section Release 2.0: bank clock gating). A lost skip or an extra write changes nothing at the
 ports and is seen only by the count.
 
 Bench runs
@@ -152,10 +152,10 @@ before the edge:
   to 7 on odd beats).
 
 Counting starts at the edge after the second edge of the first core reset,
-when the stage registers are known. The script fails, naming the item, on a missing trace or
-signal, a line of the trace that it cannot read, an unknown value of a signal
-that a rule uses, a run that does not end in ``BENCH PASS`` and any bank whose
-counted pulses differ from the expected ones. ``make pulse-count`` runs every
+when the stage registers are known. The script fails, naming the item, on a
+missing trace or signal, a line of the trace that it cannot read, an unknown
+value of a signal that a rule uses, a run that does not end in ``BENCH PASS``
+and any bank whose counted pulses differ from the expected ones. ``make pulse-count`` runs every
 run of design.json and the three gating runs, and CI runs it.
 
 On the release 2.0 RTL every bank of all 15 runs matched. The ``workload`` run
