@@ -155,8 +155,9 @@ Counting starts at the edge after the second edge of the first core reset,
 when the stage registers are known. The script fails, naming the item, on a
 missing trace or signal, a line of the trace that it cannot read, an unknown
 value of a signal that a rule uses, a run that does not end in ``BENCH PASS``
-and any bank whose counted pulses differ from the expected ones. ``make pulse-count`` runs every
-run of design.json and the three gating runs, and CI runs it.
+and any bank whose counted pulses differ from the expected ones.
+``make pulse-count`` runs every run of design.json and the three gating runs,
+and CI runs it.
 
 On the release 2.0 RTL every bank of all 15 runs matched. The ``workload`` run
 (4,404 cycles, counted over 4,400):
