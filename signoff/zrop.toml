@@ -133,3 +133,12 @@ sources.VSS = [
   ["M7", 47.990, 138.0], ["M7", 50.080, 138.0], ["M7", 52.170, 138.0], ["M7", 54.260, 138.0],
   ["M7", 56.350, 138.0], ["M7", 61.661, 138.0], ["M7", 72.461, 138.0], ["M7", 83.261, 138.0],
 ]
+
+# Bank clock gating runs
+# The acceptance bench already has the twelve runs that the design check allows, so the runs of
+# the gating logic are a second bench of the same top, with vectors of their own.
+[[extra_bench]]
+top = "zrop_tb"
+files = ["tb/zrop_tb_pkg.sv", "tb/zrop_tb_handshake.sv", "tb/zrop_tb_l2.sv", "tb/zrop_tb.sv"]
+plusargs = ["+test=gating_hazard +seed=13", "+test=gating_flags +seed=14", "+test=gating_stall +seed=15"]
+timescale = "1ns/1ps"
