@@ -51,9 +51,10 @@ write-back.
 Sign-off's bench takes at most twelve runs, and design.json holds the twelve
 of release 1.1. These runs therefore stand in ``tests/gating_runs.txt``, and
 ``make gating-runs`` runs them in the simulator. It first writes the vectors
-again and fails if they differ from the committed ones. Sign-off's coverage
-and mutants see the runs only where the configuration lists them as an extra
-bench of ``zrop_tb``, which it does not yet.
+again and fails if they differ from the committed ones. The sign-off
+configuration lists the same runs as an extra bench of ``zrop_tb``, so its
+coverage and mutants count them. The sign-off command leaves an extra bench
+out of its release run.
 
 Scenarios
 ~~~~~~~~~
