@@ -8,7 +8,8 @@ from the review of the architecture and rows R11 to R15 from a second review
 of the plan. Row R16 comes from the bench's mutant run, and rows R17 to R19
 from a read of the signed-off layout, its constraints, flow scripts and own
 checks before hand-off. Rows R20 and R21 come from the review of the release
-1.1 plan, the discard broadcast made as a functional ECO. Every fix below is part
+1.1 plan, the discard broadcast made as a functional ECO, and rows R22 to R24
+from the review of the release 2.0 plan, bank clock gating for power. Every fix below is part
 of the Quilt-ZROP design plan or the Quilt-ZROP interface. Bench runs are named as the bench names them (the
 section of a run in quotes), model tests by their names in the reference
 model's tests, and the project's own checks by their make targets.
@@ -244,8 +245,8 @@ model's tests, and the project's own checks by their make targets.
      - ``make discard-eco`` (run record Discard ECO: cells added, removed and
        resized, nets rerouted), ``make discard-equivalence`` (the ECO
        netlist equals the patched synthesis register by register, which
-       equals the patched RTL), and the setup slack at each patched D pin at
-       SS, before and after, in the run record.
+       equals the patched RTL), both in the release 1.1 commit, and the setup
+       slack at each patched D pin at SS, before and after, in the run record.
    * - R21
      - The frozen table of the ECO's sign-off listed only "the ECO's own
        cells" under ``except``. The first removed release 1.0 gate failed the
@@ -263,4 +264,48 @@ model's tests, and the project's own checks by their make targets.
        its wires.
      - The frozen check of ``signoff/zrop_discard.toml`` (cells_added,
        cells_removed, cells_moved and nets_rerouted goals) and ``make
-       discard-own-checks`` (clock tree at SS, TT and FF on the ECO layout).
+       discard-own-checks`` (clock tree at SS, TT and FF on the ECO layout),
+       both in the release 1.1 commit.
+   * - R22
+     - A power goal of 45.0 mW needed only about 60 of the skip's 840 saved
+       reads per bank. A design whose skip works only for the quad in S2
+       reaches about 43.9 mW and passes, and the bench cannot see lost skips
+       because they change nothing at the ports, so every such mutant would be
+       listed as a survivor.
+     - medium
+     - The goal is 43.0 mW on ``power_mw``, which a design that loses two of
+       the three skip sources misses. A script counts each bank's read and
+       write clock pulses in every bench run and compares them with the
+       counts that the plan's rules give. Survivors in the gating logic that
+       only add pulses are run through it as bad cases.
+     - the sign-off goal on ``power_mw`` (39.2 mW in run bank_gating);
+       ``make pulse-count`` on the 12 bench runs and the three gating runs;
+       ``make pulse-faults``, which must fail on ``pulse_no_s3_source`` (the
+       S3 source removed from the skip) and on the pulse-only survivors
+       ``pulse_write_unmasked`` and ``pulse_read_always`` (Quilt-ZROP bank
+       clock gating tests)
+   * - R23
+     - One evict read feeds both beats of a quad (banks 0 to 3, then 4 to 7).
+       Reading only the banks of the beat being sent leaves the other half
+       with the outputs of the previous row, so L2 gets row q-1's samples in
+       one beat of quad q.
+     - low
+     - An evict reads all eight banks of a row whose flag is clear, and none
+       of a flagged row.
+     - bench runs miss and boundary (evicts and flushes of written tiles),
+       run gating_flags (17 evicts of partly flagged tiles); Murphi run pipeline_evict_beat, which must fail;
+       ``pulse_flagged_read`` in ``make pulse-faults``
+   * - R24
+     - The plan let the skip count the last-written register. Quad W on row
+       R, four ahead, sits there at B's S1 and holds bank 0, so B skips the
+       read. At B's read edge the register is overwritten by the quad three
+       ahead on another row, no source holds bank 0 for B in S2, and B tests
+       the stale bank output.
+     - low
+     - The skip and the per-bank selects consider the quads in S2, S3 and S4
+       at the quad's S1 only. The last-written register's held bits serve only
+       the S2 merge of the quad that was in S4 at the read.
+     - Murphi run pipeline (held bits and the skip at two banks, every tested
+       sample against the newest written value) and run
+       pipeline_last_written, which must fail; run gating_hazard (45 repeats
+       at distance four after a repeat at distance three on another row)
