@@ -3,7 +3,7 @@
 const
   -- sizes
   ROWS: 2;
-  FIELDS: 2;
+  BANKS: 2;
   LEVELS: 2;
   CLEAR_LEVEL: 0;
   QUEUE_DEPTH: 2;
@@ -11,7 +11,9 @@ const
   MAX_ID: 15;
   DRAIN_EDGES: 14;
   CHECK_DRAIN: true;
-  DISCARDS: true;
+  DISCARDS: false;
+  FLUSHES: true;
+  STALE_VALUES: false;
 
   -- rejected designs, each must fail
   R1_LOAD_DURING_STALL: false;
@@ -19,19 +21,22 @@ const
   DISCARD_WITH_READY_HIGH: false;
   DISCARD_BEFORE_WRITES: false;
   FILL_KEEPS_FLAGS: false;
+  SKIP_ON_LAST_WRITTEN: false;
+  EVICT_READS_BEAT_BANKS: false;
+  TAKE_NEWEST_SOURCE: false;
+  HELD_ONLY_WHEN_READ: false;
 
 type
   Row: scalarset(ROWS);
-  Field: scalarset(FIELDS);
+  Bank: scalarset(BANKS);
   Level: 0..LEVELS-1;
   Id: 0..MAX_ID;
-  Mask: array [Field] of boolean;
-  Data: array [Field] of Level;
+  Mask: array [Bank] of boolean;
+  Data: array [Bank] of Level;
 
-  Entry: record
+  Quad: record
     row: Row;
     mask: Mask;
-    id: Id;
   end;
 
   ReadStage: record
@@ -40,9 +45,11 @@ type
     mask: Mask;
     id: Id;
     flag: boolean;
+    held: Mask;
     match1: boolean;
-    match2: boolean;
-    match3: boolean;
+    take2: Mask;
+    take3: Mask;
+    take4: Mask;
   end;
 
   TestStage: record
@@ -51,7 +58,8 @@ type
     mask: Mask;
     id: Id;
     flag: boolean;
-    match1: boolean;
+    held: Mask;
+    take1: Mask;
   end;
 
   WriteStage: record
@@ -59,20 +67,21 @@ type
     row: Row;
     mask: Mask;
     id: Id;
+    held: Mask;
     data: Data;
   end;
 
   Written: record
     valid: boolean;
     row: Row;
+    held: Mask;
     data: Data;
   end;
 
 var
-  queue: array [0..QUEUE_DEPTH-1] of Entry;
   queue_count: 0..QUEUE_DEPTH;
   s2: ReadStage;
-  read_data: Data;
+  bank_out: Data;
   read_pending: boolean;
   s3: TestStage;
   s3_data: Data;
@@ -83,6 +92,7 @@ var
   sram: array [Row] of Data;
   flag: array [Row] of boolean;
   reference: array [Row] of Data;
+  l2: array [Row] of Data;
   in_flight: Id;
   tile_valid: boolean;
   discard_pending: boolean;
@@ -92,7 +102,7 @@ var
 function clear_row(): Data;
 var d: Data;
 begin
-  for f: Field do d[f] := CLEAR_LEVEL; end;
+  for b: Bank do d[b] := CLEAR_LEVEL; end;
   return d;
 end;
 
@@ -100,32 +110,29 @@ function update(old: Data; mask: Mask): Data;
 var d: Data;
 begin
   d := old;
-  for f: Field do
-    if mask[f] then d[f] := (old[f] + 1) % LEVELS; end;
+  for b: Bank do
+    if mask[b] then d[b] := (old[b] + 1) % LEVELS; end;
   end;
   return d;
 end;
 
--- L2 keeps the tile as it was before the clear
-function l2_row(): Data;
-var d: Data;
-begin
-  for f: Field do d[f] := (CLEAR_LEVEL + 1) % LEVELS; end;
-  return d;
-end;
-
--- S2 row: clear substitution, then forwarding
+-- S2 row: clear substitution into bank data, then the two-ahead and three-ahead sources
 function s2_row(): Data;
 var d: Data;
 begin
-  d := read_data;
+  d := bank_out;
   if s2.flag & !R3_CLEAR_AFTER_MERGE then d := clear_row(); end;
-  if s2.match2 then
-    assert s4.valid & s4.row = s2.row "two-ahead source is not in the S4 register";
-    d := s4.data;
-  elsif s2.match3 then
-    assert last_written.valid & last_written.row = s2.row "three-ahead source is not in the last-written register";
-    d := last_written.data;
+  for b: Bank do
+    if !STALE_VALUES & !s2.held[b] then undefine d[b]; end;
+    if s2.take2[b] then
+      assert s4.valid & s4.row = s2.row "two-ahead source is not in the S4 register";
+      d[b] := s4.data[b];
+    elsif s2.take3[b] then
+      assert last_written.valid & last_written.row = s2.row "three-ahead source is not in the last-written register";
+      d[b] := last_written.data[b];
+    elsif s2.take4[b] then
+      d[b] := last_written.data[b];
+    end;
   end;
   return d;
 end;
@@ -135,18 +142,29 @@ function s3_row(): Data;
 var d: Data;
 begin
   d := s3_data;
-  if s3.match1 then
-    assert s4.valid & s4.row = s3.row "one-ahead source is not in the S4 register";
-    d := s4.data;
+  for b: Bank do
+    if s3.take1[b] then
+      assert s4.valid & s4.row = s3.row "one-ahead source is not in the S4 register";
+      d[b] := s4.data[b];
+    end;
   end;
   if s3.flag & R3_CLEAR_AFTER_MERGE then d := clear_row(); end;
   return d;
 end;
 
+-- Front enable: a quad in Q, a valid tile and room in the output buffer
+function looks_up(): boolean;
+begin
+  return queue_count > 0 & tile_valid
+         & (R1_LOAD_DURING_STALL ? out_count < OUT_DEPTH | !s2.valid
+                                 : out_count + (s4.valid & out_count < OUT_DEPTH ? 1 : 0) < OUT_DEPTH);
+end;
+
 -- One core_clk edge
-procedure clock(offer: boolean; quad: Entry; ready: boolean; discard: boolean);
+-- The quad's position and coverage are chosen when it is looked up in S1,
+-- because nothing ahead of S1 reads them, so the skid buffer only counts quads.
+procedure clock(offer: boolean; head: Quad; ready: boolean; discard: boolean);
 var
-  lookup: boolean;
   fill: boolean;
   act: boolean;
   back: boolean;
@@ -154,9 +172,15 @@ var
   push: boolean;
   pop: boolean;
   accept: boolean;
-  head: Entry;
+  head_flag: boolean;
+  match1: boolean;
+  match2: boolean;
+  match3: boolean;
+  match4: boolean;
+  supplied: boolean;
+  read: Mask;
   next_s2: ReadStage;
-  next_read: Data;
+  next_out: Data;
   next_s3: TestStage;
   next_s3_data: Data;
   next_s4: WriteStage;
@@ -167,15 +191,12 @@ begin
   push := back & s4.valid;
   pop := out_count > 0 & ready;
   accept := offer & queue_count < QUEUE_DEPTH & !ready_closed;
-  if R1_LOAD_DURING_STALL then
-    lookup := queue_count > 0 & (back | !s2.valid);
-  else
-    lookup := queue_count > 0 & out_count + (push ? 1 : 0) < OUT_DEPTH;
+  if !R1_LOAD_DURING_STALL then
     assert read_pending -> back "S2 stalls with read data in flight";
   end;
 
   -- hold Q and S1 on a miss until S2 to S4 are empty, then fill and clear the forwarding sources
-  front := lookup & tile_valid;
+  front := looks_up();
   fill := queue_count > 0 & !tile_valid & !s2.valid & !s3.valid & !s4.valid & !read_pending;
 
   -- discard on a drained pipeline once quad_ready is low
@@ -187,27 +208,67 @@ begin
   end;
   if act & accept then error "quad accepted before the discard is processed after it"; end;
 
-  -- S1 to S2, SRAM read with old data on a same-row write
+  -- S1 to S2: match the quads ahead, choose per bank the newest source that holds it
   next_s2 := s2;
   if back then
     undefine next_s2;
     next_s2.valid := false;
   end;
-  undefine next_read;
+  next_out := bank_out;
+  for b: Bank do read[b] := false; end;
   if front then
-    head := queue[0];
+    head_flag := flag[head.row];
+    match1 := s2.valid & s2.row = head.row;
+    match2 := s3.valid & s3.row = head.row;
+    match3 := s4.valid & s4.row = head.row;
+    match4 := SKIP_ON_LAST_WRITTEN & last_written.valid & last_written.row = head.row;
     next_s2.valid := true;
     next_s2.row := head.row;
     next_s2.mask := head.mask;
-    next_s2.id := head.id;
-    next_s2.flag := flag[head.row];
-    next_s2.match1 := s2.valid & s2.row = head.row;
-    next_s2.match2 := s3.valid & s3.row = head.row;
-    next_s2.match3 := s4.valid & s4.row = head.row;
-    next_read := sram[head.row];
+    next_s2.id := in_flight - queue_count;
+    next_s2.flag := head_flag;
+    next_s2.match1 := match1;
+    for b: Bank do
+      if TAKE_NEWEST_SOURCE then
+        next_s2.take2[b] := !match1 & match2;
+        next_s2.take3[b] := !match1 & !match2 & match3;
+      else
+        next_s2.take2[b] := !(match1 & s2.held[b]) & match2 & s3.held[b];
+        next_s2.take3[b] := !(match1 & s2.held[b]) & !(match2 & s3.held[b]) & match3 & s4.held[b];
+      end;
+      next_s2.take4[b] := !(match1 & s2.held[b]) & !(match2 & s3.held[b]) & !(match3 & s4.held[b])
+                          & match4 & last_written.held[b];
+      supplied := (match1 & s2.held[b]) | (match2 & s3.held[b]) | (match3 & s4.held[b])
+                  | (match4 & last_written.held[b]);
+
+      -- read a covered bank of a quad whose flag is clear and that no source supplies
+      read[b] := head.mask[b] & !head_flag & !supplied;
+      if HELD_ONLY_WHEN_READ then
+        next_s2.held[b] := read[b] | head_flag;
+      else
+        next_s2.held[b] := read[b] | head_flag | supplied;
+      end;
+
+      -- show each source supplying a covered bank, and the case of the rejected fourth source
+      cover "covered bank taken from the one-ahead quad" head.mask[b] & match1 & s2.held[b];
+      cover "covered bank taken from the two-ahead quad" head.mask[b] & next_s2.take2[b];
+      cover "covered bank taken from the three-ahead quad" head.mask[b] & next_s2.take3[b];
+      cover "uncovered bank taken from a quad ahead" !head.mask[b] & supplied;
+      cover "covered bank read while the last-written register holds it" read[b]
+        & last_written.valid & last_written.row = head.row & last_written.held[b];
+    end;
   end;
 
-  -- S2 to S3
+  -- bank output registers change only on a read of their bank, with old data on a same-row write
+  for b: Bank do
+    if read[b] then
+      next_out[b] := sram[head.row][b];
+    elsif !STALE_VALUES then
+      undefine next_out[b];
+    end;
+  end;
+
+  -- S2 to S3, with the one-ahead selects registered from the held bits in S3
   next_s3 := s3;
   next_s3_data := s3_data;
   if back then
@@ -218,7 +279,14 @@ begin
       next_s3.row := s2.row;
       next_s3.mask := s2.mask;
       next_s3.id := s2.id;
-      next_s3.match1 := s2.match1;
+      next_s3.held := s2.held;
+      for b: Bank do
+        if TAKE_NEWEST_SOURCE then
+          next_s3.take1[b] := s2.match1;
+        else
+          next_s3.take1[b] := s2.match1 & s3.held[b];
+        end;
+      end;
       if R3_CLEAR_AFTER_MERGE then next_s3.flag := s2.flag; else next_s3.flag := false; end;
     end;
   end;
@@ -229,7 +297,7 @@ begin
     if s2.valid then next_s3_data := s2_row(); else undefine next_s3_data; end;
   end;
 
-  -- S3 to S4, checked against the sequential result
+  -- S3 to S4, covered and held banks checked against the sequential result
   next_s4 := s4;
   if back then
     undefine next_s4;
@@ -240,25 +308,35 @@ begin
       next_s4.row := s3.row;
       next_s4.mask := s3.mask;
       next_s4.id := s3.id;
+      next_s4.held := s3.held;
       next_s4.data := update(s3_row(), s3.mask);
-      assert next_s4.data = expected "result differs from sequential read-modify-write";
+      for b: Bank do
+        assert s3.mask[b] -> next_s4.data[b] = expected[b] "covered sample does not see the newest write";
+        assert s3.held[b] -> next_s4.data[b] = expected[b] "held bank differs from the newest write";
+      end;
       reference[s3.row] := expected;
     end;
   end;
 
-  -- S4 write, whole row while the flag is set
+  -- S4 write: masked banks, or the whole row while the flag is set
   if push then
-    if flag[s4.row] then
-      sram[s4.row] := s4.data;
-      flag[s4.row] := false;
-    else
-      for f: Field do
-        if s4.mask[f] then sram[s4.row][f] := s4.data[f]; end;
+    cover "whole-row write of a flagged quad" flag[s4.row];
+    for b: Bank do
+      if flag[s4.row] | s4.mask[b] then
+        sram[s4.row][b] := s4.data[b];
       end;
     end;
+    flag[s4.row] := false;
     last_written.valid := true;
     last_written.row := s4.row;
+    last_written.held := s4.held;
     last_written.data := s4.data;
+  end;
+
+  -- keep the last-written register only for the quad read at this edge, its one user
+  if !STALE_VALUES & !(front & push) then
+    undefine last_written;
+    last_written.valid := false;
   end;
 
   -- output buffer, delivered in order exactly once
@@ -276,30 +354,24 @@ begin
   end;
 
   -- input skid buffer
-  if front then
-    for i: 0..QUEUE_DEPTH-2 do
-      if i + 1 < queue_count then queue[i] := queue[i+1]; else undefine queue[i]; end;
-    end;
-    undefine queue[QUEUE_DEPTH-1];
-    queue_count := queue_count - 1;
-  end;
+  if front then queue_count := queue_count - 1; end;
   if accept then
-    queue[queue_count].row := quad.row;
-    queue[queue_count].mask := quad.mask;
-    queue[queue_count].id := in_flight;
     queue_count := queue_count + 1;
     in_flight := in_flight + 1;
   end;
 
-  -- fill from L2
+  -- fill from L2, every bank of every row
   if fill then
     for r: Row do
-      sram[r] := l2_row();
+      sram[r] := l2[r];
       if !FILL_KEEPS_FLAGS then flag[r] := false; end;
     end;
     undefine last_written;
     last_written.valid := false;
     tile_valid := true;
+
+    -- forget the L2 copy where only a flush can drop the tile, because the flush rewrites it
+    if !DISCARDS then undefine l2; end;
   end;
 
   -- quad_ready is registered, so it falls one edge after the discard is pending
@@ -308,7 +380,7 @@ begin
   -- invalidate the tile on a discard, keeping the flags
   if act then
     tile_valid := false;
-    for r: Row do reference[r] := l2_row(); end;
+    for r: Row do reference[r] := l2[r]; end;
     discard_pending := false;
   elsif discard then
     discard_pending := true;
@@ -316,7 +388,7 @@ begin
 
   -- registers
   s2 := next_s2;
-  read_data := next_read;
+  bank_out := next_out;
   read_pending := front;
   s3 := next_s3;
   s3_data := next_s3_data;
@@ -325,9 +397,6 @@ begin
   -- renumber so the next result to deliver is id 0
   if pop then
     in_flight := in_flight - 1;
-    for i: 0..QUEUE_DEPTH-1 do
-      if i < queue_count then queue[i].id := queue[i].id - 1; end;
-    end;
     if s2.valid then s2.id := s2.id - 1; end;
     if s3.valid then s3.id := s3.id - 1; end;
     if s4.valid then s4.id := s4.id - 1; end;
@@ -340,8 +409,9 @@ end;
 function memory_matches(): boolean;
 begin
   for r: Row do
-    for f: Field do
-      if tile_valid & (flag[r] ? CLEAR_LEVEL : sram[r][f]) != reference[r][f] then return false; end;
+    for b: Bank do
+      if tile_valid & (flag[r] ? CLEAR_LEVEL : sram[r][b]) != reference[r][b] then return false; end;
+      if !tile_valid & l2[r][b] != reference[r][b] then return false; end;
     end;
   end;
   return true;
@@ -353,58 +423,124 @@ begin
 end;
 
 -- Stimulus
-ruleset ready: boolean; discard: boolean do
-  rule "edge without quad" DISCARDS | !discard
+ruleset offer: boolean; ready: boolean; discard: boolean do
+  rule "edge without lookup"
+    !looks_up() & !(offer & discard) & (DISCARDS | !discard)
   ==>
-  var quad: Entry;
+  var head: Quad;
   begin
-    undefine quad;
-    clock(false, quad, ready, discard);
+    undefine head;
+    clock(offer, head, ready, discard);
   end;
 end;
 
-ruleset row: Row; ready: boolean do
-  rule "edge with quad covering nothing" true
+ruleset offer: boolean; ready: boolean; discard: boolean; row: Row do
+  rule "edge looking up a quad covering nothing"
+    looks_up() & !(offer & discard) & (DISCARDS | !discard)
   ==>
-  var quad: Entry;
+  var head: Quad;
   begin
-    quad.row := row;
-    for f: Field do quad.mask[f] := false; end;
-    clock(true, quad, ready, false);
+    head.row := row;
+    for b: Bank do head.mask[b] := false; end;
+    clock(offer, head, ready, discard);
   end;
 
-  rule "edge with quad covering everything" true
+  rule "edge looking up a quad covering every bank"
+    looks_up() & !(offer & discard) & (DISCARDS | !discard)
   ==>
-  var quad: Entry;
+  var head: Quad;
   begin
-    quad.row := row;
-    for f: Field do quad.mask[f] := true; end;
-    clock(true, quad, ready, false);
+    head.row := row;
+    for b: Bank do head.mask[b] := true; end;
+    clock(offer, head, ready, discard);
   end;
 end;
 
-ruleset row: Row; field: Field; ready: boolean do
-  rule "edge with quad covering one field" true
+ruleset offer: boolean; ready: boolean; discard: boolean; row: Row; bank: Bank do
+  rule "edge looking up a quad covering one bank"
+    looks_up() & !(offer & discard) & (DISCARDS | !discard)
   ==>
-  var quad: Entry;
+  var head: Quad;
   begin
-    quad.row := row;
-    for f: Field do quad.mask[f] := f = field; end;
-    clock(true, quad, ready, false);
+    head.row := row;
+    for b: Bank do head.mask[b] := b = bank; end;
+    clock(offer, head, ready, discard);
   end;
 end;
 
 -- Drain with res_ready high and no quads
+-- Quads still in Q are looked up as covering nothing on one row. The state is
+-- put back afterwards, so the rule only checks and adds no states.
 rule "drain"
   CHECK_DRAIN & !(drained() & out_count = 0 & !discard_pending)
 ==>
-var quad: Entry;
+var
+  head: Quad;
+  saved_queue_count: 0..QUEUE_DEPTH;
+  saved_s2: ReadStage;
+  saved_bank_out: Data;
+  saved_read_pending: boolean;
+  saved_s3: TestStage;
+  saved_s3_data: Data;
+  saved_s4: WriteStage;
+  saved_last_written: Written;
+  saved_out_id: array [0..OUT_DEPTH-1] of Id;
+  saved_out_count: 0..OUT_DEPTH;
+  saved_sram: array [Row] of Data;
+  saved_flag: array [Row] of boolean;
+  saved_reference: array [Row] of Data;
+  saved_l2: array [Row] of Data;
+  saved_in_flight: Id;
+  saved_tile_valid: boolean;
+  saved_discard_pending: boolean;
+  saved_ready_closed: boolean;
 begin
-  undefine quad;
+  saved_queue_count := queue_count;
+  saved_s2 := s2;
+  saved_bank_out := bank_out;
+  saved_read_pending := read_pending;
+  saved_s3 := s3;
+  saved_s3_data := s3_data;
+  saved_s4 := s4;
+  saved_last_written := last_written;
+  saved_out_id := out_id;
+  saved_out_count := out_count;
+  saved_sram := sram;
+  saved_flag := flag;
+  saved_reference := reference;
+  saved_l2 := l2;
+  saved_in_flight := in_flight;
+  saved_tile_valid := tile_valid;
+  saved_discard_pending := discard_pending;
+  saved_ready_closed := ready_closed;
+
+  -- step with fixed stimulus
+  for r: Row do head.row := r; end;
+  for b: Bank do head.mask[b] := false; end;
   for i: 1..DRAIN_EDGES do
-    if !(drained() & out_count = 0 & !discard_pending) then clock(false, quad, true, false); end;
+    if !(drained() & out_count = 0 & !discard_pending) then clock(false, head, true, false); end;
   end;
   assert drained() & out_count = 0 & !discard_pending "pipeline does not drain with res_ready high";
+
+  -- restore the state
+  queue_count := saved_queue_count;
+  s2 := saved_s2;
+  bank_out := saved_bank_out;
+  read_pending := saved_read_pending;
+  s3 := saved_s3;
+  s3_data := saved_s3_data;
+  s4 := saved_s4;
+  last_written := saved_last_written;
+  out_id := saved_out_id;
+  out_count := saved_out_count;
+  sram := saved_sram;
+  flag := saved_flag;
+  reference := saved_reference;
+  l2 := saved_l2;
+  in_flight := saved_in_flight;
+  tile_valid := saved_tile_valid;
+  discard_pending := saved_discard_pending;
+  ready_closed := saved_ready_closed;
 end;
 
 -- Clear broadcast acts on a drained pipeline
@@ -418,14 +554,47 @@ begin
   end;
 end;
 
--- Start just after a clear, with old data in the SRAM
+-- Flush broadcast on a drained pipeline: evict every row, then invalidate the tile
+-- The rows go out in either order, and the beat of each row that is sent first is
+-- either bank, so that the order adds no asymmetry.
+ruleset first: Row; beat: Bank do
+  rule "flush"
+    FLUSHES & drained() & tile_valid
+  ==>
+  var
+    row: Row;
+    sent: Data;
+  begin
+    for pass: 0..1 do
+      for r: Row do
+        if (pass = 0) = (r = first) then
+          row := r;
+
+          -- read every bank of a row whose flag is clear, and none of a flagged row
+          for b: Bank do
+            if !flag[row] & (!EVICT_READS_BEAT_BANKS | b = beat) then bank_out[b] := sram[row][b]; end;
+          end;
+          if flag[row] then sent := clear_row(); else sent := bank_out; end;
+          cover "evict of a flagged row" flag[row];
+          cover "evict of a row whose flag is clear" !flag[row];
+          for b: Bank do
+            assert sent[b] = reference[row][b] "evicted beat differs from the newest write";
+          end;
+          l2[row] := sent;
+        end;
+      end;
+    end;
+    if !STALE_VALUES then undefine bank_out; end;
+    tile_valid := false;
+  end;
+end;
+
+-- Start just after a clear, with old data in the SRAM, its outputs and L2
 startstate "cleared with old data"
 begin
-  undefine queue;
   queue_count := 0;
   undefine s2;
   s2.valid := false;
-  undefine read_data;
   read_pending := false;
   undefine s3;
   s3.valid := false;
@@ -440,14 +609,20 @@ begin
   tile_valid := true;
   discard_pending := false;
   ready_closed := false;
+  for b: Bank do bank_out[b] := (CLEAR_LEVEL + 1) % LEVELS; end;
+  if !STALE_VALUES then undefine bank_out; end;
   for r: Row do
-    for f: Field do sram[r][f] := (CLEAR_LEVEL + 1) % LEVELS; end;
+    for b: Bank do
+      sram[r][b] := (CLEAR_LEVEL + 1) % LEVELS;
+      l2[r][b] := (CLEAR_LEVEL + 1) % LEVELS;
+    end;
     flag[r] := true;
     reference[r] := clear_row();
   end;
+  if !DISCARDS then undefine l2; end;
 end;
 
-invariant "SRAM and flags hold the sequential result when drained"
+invariant "SRAM and flags hold the sequential result when drained, L2 when not cached"
   drained() -> memory_matches();
 
 invariant "ids match the count in flight"
