@@ -575,8 +575,6 @@ ruleset first: Row; beat: Bank do
             if !flag[row] & (!EVICT_READS_BEAT_BANKS | b = beat) then bank_out[b] := sram[row][b]; end;
           end;
           if flag[row] then sent := clear_row(); else sent := bank_out; end;
-          cover "evict of a flagged row" flag[row];
-          cover "evict of a row whose flag is clear" !flag[row];
           for b: Bank do
             assert sent[b] = reference[row][b] "evicted beat differs from the newest write";
           end;
@@ -624,6 +622,10 @@ end;
 
 invariant "SRAM and flags hold the sequential result when drained, L2 when not cached"
   drained() -> memory_matches();
+
+-- A flush keeps the flags until the fill, so with flushes alone these show what was evicted.
+cover "evict of a flagged row" !FLUSHES | !tile_valid & exists r: Row do flag[r] end;
+cover "evict of a row whose flag is clear" !FLUSHES | !tile_valid & exists r: Row do !flag[r] end;
 
 invariant "ids match the count in flight"
   in_flight = queue_count + (s2.valid ? 1 : 0) + (s3.valid ? 1 : 0) + (s4.valid ? 1 : 0) + out_count;

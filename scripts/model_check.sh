@@ -31,7 +31,7 @@ RUNS
 fi
 echo "models from $models, logs in $out"
 
-# Translate every run with its constants
+# Set the constants of every run
 while read -r name model constants expect; do
     cp $models/$model.m $out/$name.m
     for pair in ${constants//,/ }; do
@@ -39,12 +39,13 @@ while read -r name model constants expect; do
         sed -i "s/^  ${pair%%=*}: [a-z0-9]*;/  ${pair%%=*}: ${pair#*=};/" $out/$name.m
         grep -q "^  ${pair%%=*}: ${pair#*=};" $out/$name.m || { echo "model $name: no constant ${pair%%=*}"; exit 1; }
     done
-    rumur --threads 4 --deadlock-detection stuck --output $out/$name.c $out/$name.m || exit 1
 done <<< "$runs"
 
-# Compile the checkers, four at a time
-echo "compiling $(wc -l <<< "$runs") checkers"
-cut -d' ' -f1 <<< "$runs" | xargs -P 4 -I NAME gcc -std=c11 -O2 -mcx16 -o $out/NAME $out/NAME.c -lpthread || exit 1
+# Translate and compile the checkers, four at a time
+echo "translating and compiling $(wc -l <<< "$runs") checkers"
+cut -d' ' -f1 <<< "$runs" | xargs -P 4 -I NAME sh -c \
+    "rumur --threads 4 --deadlock-detection stuck --output $out/NAME.c $out/NAME.m && gcc -std=c11 -O2 -mcx16 -o $out/NAME $out/NAME.c -lpthread" \
+    || exit 1
 
 # Run each checker
 while read -r name model constants expect; do
