@@ -280,6 +280,7 @@ begin
       next_s3.mask := s2.mask;
       next_s3.id := s2.id;
       next_s3.held := s2.held;
+      assert s2.match1 -> s3.valid & s3.row = s2.row "one-ahead source is not in the S3 register";
       for b: Bank do
         if TAKE_NEWEST_SOURCE then
           next_s3.take1[b] := s2.match1;
