@@ -14,24 +14,20 @@ confirmed or changed are listed below under Findings.
 Running the models
 ------------------
 
-You run the models of the current release, 1.1, with ``make model``. It
-applies the patches in ``eco/`` to a copy of the sources (``make
-discard-tree``) and runs the models of that copy, whose list of runs is
-``formal/model_runs`` there. The models of release 1.0, described in this
-section and the next two, run from ``formal/`` with ``make model-1.0``. Neither
-target is part of CI. They need ``rumur`` (Debian package ``rumur``) and
-``gcc``. Each model is translated by rumur with ``--threads 4
---deadlock-detection stuck``, the generated checkers are compiled with
-``-std=c11 -O2 -mcx16``, four at a time, and each run is stopped after 300 s.
-The log and any counterexample trace are written to ``build/murphi/NAME.log``
-for release 1.0 and to ``build/discard/murphi/NAME.log`` for release 1.1.
+You run every model with ``make model``, which is not part of CI. It reads
+the list of runs in ``formal/model_runs`` (name, model, constants, expected
+result) and needs ``rumur`` (Debian package ``rumur``) and ``gcc``. Each run
+is translated by rumur with ``--threads 4 --deadlock-detection stuck`` and
+compiled with ``-std=c11 -O2 -mcx16``, four runs at a time, and the checkers
+then run one after the other, each with 4 threads and stopped after 300 s. The
+log and any counterexample trace are written to ``build/murphi/NAME.log``.
 
 A run marked *pass* must end with no error. A run marked *fail* sets one of
 the model's constants to a rejected rule, and it passes only when the checker
 stops on one of the model's own checks. An undefined read, a range error, a
 time-out or a crash fails the target in both cases.
 
-.. list-table:: Runs of ``make model-1.0`` (4 threads)
+.. list-table:: Runs of release 1.0 (4 threads)
    :header-rows: 1
 
    * - run
@@ -111,7 +107,9 @@ target takes about 4 minutes, most of it in compiling the checkers
 and in the passing runs. A failing run stops at its first counterexample,
 and the number of states it explores first varies between runs because the
 checker is multithreaded. The figures are from the last run of the release
-1.0 models, whose logs are in ``build/murphi``.
+1.0 models. This table and the one of release 1.1 are kept as the record of
+those releases. The runs of the current models, with their figures, are in
+the table of release 2.0.
 
 Message model
 -------------
@@ -372,11 +370,10 @@ Release 1.1: discard
 --------------------
 
 Release 1.1 adds broadcast op 2, discard, which drops every cached tile
-without a write-back once the quads ahead of it are written. The models of
-release 1.0 stay in ``formal/`` unchanged. The discard is added to copies of
-them by the patch ``eco/04_discard_formal.patch``, and ``make model`` runs
-those copies. Every check of release 1.0 is kept, so the release 1.1 models
-also repeat the runs of the table above.
+without a write-back once the quads ahead of it are written. It was first
+added to copies of the release 1.0 models by a patch, which is now part of the
+models in ``formal/``. Every check of release 1.0 is kept, so the release 1.1
+models also repeat the runs of the table above.
 
 .. list-table:: Runs of ``make model`` for release 1.1 (4 threads)
    :header-rows: 1
@@ -465,7 +462,7 @@ also repeat the runs of the table above.
 
 The whole target took 4 minutes 10 s, including the patched copy, the
 translation and the compilation of 21 checkers. The times are the wall
-time of each checker in that run, whose logs are in ``build/discard/murphi``.
+time of each checker in that run.
 The one-slot message model with commits and second broadcasts together
 explored 25,852,056 states in 234 s without an error, so it is split into the
 ``messages`` and ``messages_second`` runs to keep the target within five
@@ -654,3 +651,304 @@ Counterexamples of release 1.1 as tests
        the count is read
      - the count moves on twice, and STATUS bit 0 reads 1 until the flush is
        complete
+
+Release 2.0: bank read skip and held bits
+-----------------------------------------
+
+Release 2.0 gates the read and write clocks of every bank. The pipeline model
+checks the read skip and the held bits of the Quilt-ZROP design plan (section
+Release 2.0: bank clock gating for power) before the RTL. The model's two
+banks stand for the eight of the design. Bank b holds coverage bits 2b and
+2b+1, and both samples of a bank are read, held and forwarded together, so
+one field per bank carries every case of the plan. Each bank has an output
+register that changes only at an edge where that bank is read. A read of a
+row written at the same edge returns the old data, as before.
+
+Reads and held bits
+~~~~~~~~~~~~~~~~~~~
+
+At the edge that ends S1, the quad compares its row with the quads in S2, S3
+and S4. For each bank it takes the newest of those that matches and holds the
+bank, and it reads the bank only if S1 advances, the bank is covered, the
+flag is clear and no source supplies it. Its held bit for the bank is set
+when it reads the bank, when its flag is set (clear values in every bank) or
+when a source supplies the bank. The selects of the two-ahead and three-ahead
+sources are registered at that edge and used in the S2 merge from the S4 and
+last-written registers. The select of the one-ahead source is registered at
+the end of S2 from the held bits of the row then in S3, and used in S3. The
+last-written register is not a source, because it is overwritten at the read
+edge.
+
+A write of a bank at S4 happens when any bit of the bank's mask is set, or in
+every bank when the row's flag is still set. A fill writes every bank of every
+row. A flush evicts the tile on a drained pipeline. It reads every bank of a
+row whose flag is clear and none of a flagged row, sends the row's beats from
+that one read, with clear values for a flagged row, and then invalidates the
+tile. A later quad misses and fills the tile from L2, so the evicted data come
+back through the fill. The rows are evicted in either order and either bank
+can be the first beat, so the model stays symmetric.
+
+.. list-table:: Checks added to the pipeline model
+   :header-rows: 1
+
+   * - property
+     - check
+   * - data
+     - every covered sample and every held bank of a quad equals the
+       sequential result when the quad leaves S3, every evicted beat equals
+       the newest data of its row, and L2 holds the newest data while the
+       tile is not cached
+   * - unused values
+     - a bank output that was not read at the last edge, a bank that a row
+       does not hold and the last-written register outside the cycle after
+       its write are undefined, so any use of one stops the checker
+   * - cover points
+     - a covered bank taken from each of the three sources, an uncovered
+       bank taken from a source, a covered bank read while the
+       last-written register holds the row, a whole-row write of a flagged
+       quad, and evicts of flagged rows and of rows whose flag is clear
+
+Running the release 2.0 models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The passing runs set ``STALE_VALUES`` to false, which gives the undefined
+values above. Every rejected rule uses stale values by design, so its run
+sets ``STALE_VALUES`` to true and keeps the old contents of the bank outputs
+and rows, as the SRAM and the registers do. The rejected rules also run
+without the drain rule (``CHECK_DRAIN=false``), so that every trace shows
+each edge.
+
+.. list-table:: Runs of ``make model`` (4 threads)
+   :header-rows: 1
+
+   * - run
+     - model and constants
+     - expected
+     - states
+     - time
+   * - pipeline
+     - pipeline model as committed, with flushes and no discards
+     - pass
+     - 469,668
+     - 17 s
+   * - pipeline_discard
+     - ``DISCARDS=true``, ``FLUSHES=false``
+     - pass
+     - 843,902
+     - 34 s
+   * - pipeline_r1, pipeline_r3, pipeline_ready_high,
+       pipeline_before_writes, pipeline_fill_flags
+     - the five rejected rules of releases 1.0 and 1.1
+     - fail
+     - first error
+     - 6 s or less
+   * - pipeline_last_written
+     - ``SKIP_ON_LAST_WRITTEN``
+     - fail
+     - first error
+     - 1 s
+   * - pipeline_evict_beat
+     - ``EVICT_READS_BEAT_BANKS``
+     - fail
+     - first error
+     - under 1 s
+   * - pipeline_newest_source
+     - ``TAKE_NEWEST_SOURCE``
+     - fail
+     - first error
+     - 2 s
+   * - pipeline_held_read
+     - ``HELD_ONLY_WHEN_READ``
+     - fail
+     - first error
+     - under 1 s
+   * - messages
+     - one slot, commits, ``SECOND_BROADCASTS=false``
+     - pass
+     - 10,120,872
+     - 95 s
+   * - messages_second
+     - one slot, second broadcasts, ``COMMITS=false``
+     - pass
+     - 222,036
+     - 2 s
+   * - messages_two_slots
+     - ``SLOTS=2``, ``COMMITS=false``
+     - pass
+     - 4,022,128
+     - 35 s
+   * - messages_test_only
+     - ``TEST_ONLY_QUADS``, ``COMMITS=false``
+     - pass
+     - 580,860
+     - 5 s
+   * - messages_test_only_two_slots
+     - ``TEST_ONLY_QUADS``, ``SLOTS=2``, ``COMMITS=false``,
+       ``SECOND_BROADCASTS=false``
+     - pass
+     - 3,250,260
+     - 29 s
+   * - messages_write_done to messages_second_count
+     - the ten rejected rules of releases 1.0 and 1.1
+     - fail
+     - first error
+     - 2 s or less
+
+The whole target took 4 minutes 23 s for 26 runs, about 40 s of it in
+translating and compiling, on a machine that other jobs were also loading.
+The message model is unchanged from release 1.1, and its runs are as
+before.
+
+The first version of the release 2.0 pipeline model kept the old values of
+the bank outputs and of the rows in every run and stored the contents of the
+two quads in Q. It had explored 24.9 million states after 600 s without an
+error and without finishing. Three changes brought it within the limit, and
+none of them removes a behaviour of the design.
+
+* A quad's position and coverage are chosen when it is looked up in S1,
+  because nothing ahead of S1 reads them. The skid buffer then only counts
+  its quads, and the upstream can still send any sequence.
+* Values that the design must not use are undefined in the passing runs,
+  as listed above. A use of one stops the checker with an undefined read,
+  which fails a passing run, so this check is stronger than a comparison
+  with a stale value.
+* The drain rule puts the state back after its check, so it adds no states.
+  Quads that it looks up cover nothing.
+
+Flushes and discards run separately. Together they make L2 a free variable
+of the state, because a discard after a flush and a fill must remember what
+the flush wrote, and the run did not finish within 250 s. In the flush run
+the L2 copy is undefined while the tile is cached, because only a flush can
+drop the tile there, and it rewrites L2.
+
+The passing model with the old values kept (``STALE_VALUES=true``) was also
+run once outside ``make model``. It explored 2,988,782 states in 118 s
+without an error, so the undefined values hide no case where the design
+reads a stale value and happens to get the right one.
+
+What the release 2.0 model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Besides what the pipeline model of release 1.1 leaves out, the release 2.0
+model has two banks of one field each, so the split of a bank's mask between
+its two samples is not modelled. The mask of a quad is the coverage of each
+bank, and a write to one sample of a bank is the same case as a write to both
+for the read and held rules. The model has one tile, so an evict happens only
+at a flush and never after a miss with a dirty victim. The victim's rows go
+through the same read path. A flush is one atomic step on a drained pipeline
+and evicts the tile whether it is dirty or not. Its ordering against quads,
+clears and L2 is the message model's job. Flushes and discards are never in
+one run. The model does not count read and write pulses, which the pulse count
+script does on the ``workload`` run, and it does not model the clock gates'
+timing or the 8-lane mode. Of the two forms of the rejected evict rule of the
+design review (R23), only the read of the first beat's banks is modelled. A
+flagged row whose banks are read and used in place of clear values is the
+rejected rule R3 at the evict, and the message model covers the evict's clear
+values.
+
+Findings of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan's rules for the read skip, the held bits, the selects, the writes
+and the evict passed every check in both passing runs. No counterexample was
+found on the plan's rules or on a first version of the model. The following
+rules were not stated by the plan and were needed to write the model. They
+belong to the specification.
+
+#. A quad's held bits are fixed at the edge that ends its S1 and do not
+   change while it moves through S2, S3, S4 and the last-written register.
+   The one-ahead select registered at the end of S2 from the held bits of
+   the row in S3 therefore equals the one formed at S1 from the row in S2.
+#. A flagged quad reads no bank and holds every bank. A source that holds a
+   bank still replaces the clear value of that bank, in the S2 merge or in
+   S3, because clear values go only into bank data.
+#. A quad takes every bank that a matching source holds, whether it covers
+   the bank or not. For an uncovered bank this only saves reads of later
+   quads: a model in which a quad holds only the covered banks it takes also
+   passed with stale values kept (4,674,956 states, 182 s, run once by hand),
+   and the quad never writes such a bank. The pulse count script must count
+   reads with the plan's rule, under which the uncovered bank is held.
+#. Data in a bank that a row does not hold is never tested, written,
+   forwarded or evicted. The bank's write enable is its mask or the flag,
+   and a covered bank of a quad whose flag is clear is always read or
+   supplied, so no write depends on a held bit.
+#. The last-written register is read only in the cycle after its write, by
+   the quad that was read at that edge, and only for banks that the quad
+   then in S4 held.
+#. An evict captures all banks of a row from one read, at the edge after it,
+   and sends both beats from that capture. A flagged row is evicted with
+   clear values in every bank and no bank is read.
+
+Each rejected rule fails as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - rejected rule
+     - first failing check
+   * - pipeline_last_written
+     - the skip and the selects also count the last-written register (R24)
+     - held bank differs from the newest write
+   * - pipeline_evict_beat
+     - an evict reads only the banks of the first beat of the row (R23)
+     - evicted beat differs from the newest write
+   * - pipeline_newest_source
+     - the selects take the newest matching source whether or not it holds
+       the bank
+     - covered sample does not see the newest write
+   * - pipeline_held_read
+     - a bank is held only when the quad read it or its flag was set, not
+       when it was taken from a source
+     - covered sample does not see the newest write
+
+With stale values kept, the rejected rules of releases 1.0 and 1.1 still fail
+on the model's own checks. ``pipeline_r1`` stops at the two-ahead source, as
+in release 1.0, and ``pipeline_r3``, ``pipeline_before_writes`` and
+``pipeline_fill_flags`` now stop at the held bank check, one step before the
+old result check, because a flagged quad holds every bank.
+
+Counterexamples of release 2.0 as tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In each case a resident tile is fast-cleared while its SRAM holds values
+other than the clear value, quads arrive on that tile in the cycles given,
+and positions P and Q are two quads of the tile. Bank 0 stands for any bank
+except in the evict case, where the model's two banks are the two beats.
+``res_ready`` stays low in every trace without changing the outcome, so each
+test should also be run with it high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - expected result
+   * - pipeline_last_written
+     - quad A at P covering one sample of bank 0 at cycle 0, quad B at Q
+       with no coverage at cycle 1, no quad at cycles 2 and 3, quad C at P
+       covering the same sample at cycle 4. At C's S1 the last-written
+       register holds A and S4 holds B. In the trace C covers nothing and
+       the fault shows in its held bank; with the sample covered it shows
+       in C's result.
+     - C reads bank 0 and sees A's value, and every other bank of C sees
+       the clear value
+   * - pipeline_evict_beat
+     - quad A at P covering one sample of bank 0 at cycle 0, then a flush.
+       A is flagged and reads nothing, so banks 4 to 7 were last read
+       before the clear. Repeat with A covering a sample of bank 4.
+     - the two beats of P carry A's value and clear values, and no beat
+       carries a bank output of an earlier read
+   * - pipeline_newest_source
+     - quad A at P covering one sample of bank 0 at cycle 0, quad B at P
+       with no coverage at cycle 4, quad C at P with full coverage at
+       cycle 5. B holds no bank, so C reads every bank and must not take
+       B's row.
+     - C sees A's value in bank 0 and the clear value elsewhere
+   * - pipeline_held_read
+     - quad A at P covering one sample of bank 0 at cycle 0, quad B at Q
+       with no coverage at cycle 2, quad C at P with no coverage at cycle 3,
+       quads D and E at P with full coverage and passing depth writes at
+       cycles 4 and 5. C is flagged and holds every bank, D takes its row
+       from C, and E must take D's row.
+     - E sees D's values in every bank
