@@ -730,18 +730,18 @@ each edge.
      - pipeline model as committed, with flushes and no discards
      - pass
      - 469,668
-     - 17 s
+     - 19 s
    * - pipeline_discard
      - ``DISCARDS=true``, ``FLUSHES=false``
      - pass
      - 843,902
-     - 34 s
+     - 35 s
    * - pipeline_r1, pipeline_r3, pipeline_ready_high,
        pipeline_before_writes, pipeline_fill_flags
      - the five rejected rules of releases 1.0 and 1.1
      - fail
      - first error
-     - 6 s or less
+     - 2 s or less
    * - pipeline_last_written
      - ``SKIP_ON_LAST_WRITTEN``
      - fail
@@ -756,7 +756,7 @@ each edge.
      - ``TAKE_NEWEST_SOURCE``
      - fail
      - first error
-     - 2 s
+     - 1 s
    * - pipeline_held_read
      - ``HELD_ONLY_WHEN_READ``
      - fail
@@ -766,7 +766,7 @@ each edge.
      - one slot, commits, ``SECOND_BROADCASTS=false``
      - pass
      - 10,120,872
-     - 95 s
+     - 99 s
    * - messages_second
      - one slot, second broadcasts, ``COMMITS=false``
      - pass
@@ -776,7 +776,7 @@ each edge.
      - ``SLOTS=2``, ``COMMITS=false``
      - pass
      - 4,022,128
-     - 35 s
+     - 38 s
    * - messages_test_only
      - ``TEST_ONLY_QUADS``, ``COMMITS=false``
      - pass
@@ -794,7 +794,7 @@ each edge.
      - first error
      - 2 s or less
 
-The whole target took 4 minutes 23 s for 26 runs, about 40 s of it in
+The whole target took 4 minutes 30 s for 26 runs, about 40 s of it in
 translating and compiling, on a machine that other jobs were also loading.
 The message model is unchanged from release 1.1, and its runs are as
 before.
