@@ -684,6 +684,22 @@ the rows of the Quilt-ZROP design review.
        mid-eviction, in each cycle of a crossing, with an access in the first
        cycle after release
      - R6, R12, R13
+   * - ``discard``
+     - Discards during traffic, after writes and misses, with a second
+       broadcast waiting
+     - R20
+   * - ``gating_hazard``, ``gating_flags``, ``gating_stall``
+     - Forwarding sources that hold a bank or lack it at distances 1 to 3, a
+       repeat at distance four after one at distance three on another row,
+       zero and single-sample coverage, flagged quads with partial coverage,
+       evicts of partly flagged tiles, backpressure at each stage of a chain
+     - R22 to R24
+
+The gating runs are a second bench of the same top, because the acceptance
+bench holds the twelve runs that the sign-off command takes (Quilt-ZROP bank
+clock gating tests). A pulse count compares each bank's read and write clock
+pulses in every run with the counts that the rules of section Release 2.0
+give, because a lost skip changes nothing at the ports.
 
 Every run waits for its broadcasts by the completion count (R13). The workload
 run measured one quad per cycle and a hit latency of four cycles in run
@@ -713,10 +729,15 @@ the fast-clear flags and the stall rules above, and an SRAM that returns old
 data on a same-row write. Its quads carry a row and a mask, and each result is
 checked against sequential read, modify and write. It also checks that every
 result is delivered once and in order, and that every accepted quad is
-delivered. Each of the two rejected plans of R1 and R3 is kept as a switch and
-must give a counterexample. To stay within five minutes it uses two rows, two
-sample fields and two data levels, starts after a clear, and leaves out tags,
-misses, L2, commits and the real tests.
+delivered. Since release 2.0 each sample field is a bank with an output that
+changes only when the bank is read, every row in S2, S3, S4 and the
+last-written register carries held bits, reads follow the skip of section
+Release 2.0, and a flush evicts the tile through the bank outputs. Each
+rejected plan (R1, R3, the skip on the last-written register of R24, the
+evict of one beat's banks of R23, forwarding without held bits) is kept as a
+switch and must give a counterexample. To stay within five minutes it uses
+two rows, two banks and two data levels, one tile, and leaves out tags, L2
+beyond the flush, commits and the real tests.
 
 The message model covers the commit handshake across the crossing with a reset
 of either domain, flush and clear against an L2 with one request outstanding,

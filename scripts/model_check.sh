@@ -8,27 +8,11 @@ mkdir -p $out
 failed=0
 
 # Read the runs: name, model, constants, expected result
-# A models folder can carry its own list of runs in model_runs.
-if [ -f $models/model_runs ]; then
-    runs=$(cat $models/model_runs)
-else
-    runs=$(cat <<'RUNS'
-pipeline zrop_pipeline - pass
-pipeline_r1 zrop_pipeline R1_LOAD_DURING_STALL=true fail
-pipeline_r3 zrop_pipeline R3_CLEAR_AFTER_MERGE=true fail
-messages zrop_messages - pass
-messages_two_slots zrop_messages SLOTS=2,COMMITS=false pass
-messages_test_only zrop_messages TEST_ONLY_QUADS=true,COMMITS=false pass
-messages_test_only_two_slots zrop_messages TEST_ONLY_QUADS=true,SLOTS=2,COMMITS=false pass
-messages_write_done zrop_messages WRITE_DONE_ON_LAST_BEAT=true fail
-messages_clear_value zrop_messages CLEAR_VALUE_FROM_ACTIVE=true fail
-messages_count_only zrop_messages CHIP_WAITS_FOR_COUNT_ONLY=true fail
-messages_reset_ends_wait zrop_messages CHIP_ENDS_WAIT_ON_RESET=true fail
-messages_quad_pending zrop_messages CLEAR_WITH_QUAD_PENDING=true fail
-messages_short_reset zrop_messages SHORT_CORE_RESET=true fail
-RUNS
-)
+if [ ! -f $models/model_runs ]; then
+    echo "model_check: no list of runs $models/model_runs"
+    exit 1
 fi
+runs=$(cat $models/model_runs)
 echo "models from $models, logs in $out"
 
 # Set the constants of every run
