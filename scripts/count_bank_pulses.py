@@ -38,6 +38,14 @@ SCENARIOS = [
     ('stall_s2_chain', 'front stalled with S2 on a row also in S3, S4 or S1'),
     ('stall_s3_chain', 'back stalled with S3 on a row also in S2, S4 or S1'),
     ('stall_s4_chain', 'back stalled with S4 on a row also in S2, S3 or S1'),
+    ('last_written_flagged', 'covered bank of a row whose flagged write was at the last edge, none in S2 to S4',
+     'gating_model'),
+    ('evict_flagged_low', 'evicted row whose newest write was flagged, with its mask in banks 0 to 3', 'gating_model'),
+    ('evict_flagged_high', 'the same, with its mask in banks 4 to 7', 'gating_model'),
+    ('newest_source_holds_none', 'quad covering a bank behind a newest matching source that holds none',
+     'gating_model'),
+    ('newer_supplied_older_flagged', 'covered bank that the newest source took instead of reading, from a flagged one',
+     'gating_model'),
 ]
 
 
@@ -155,7 +163,7 @@ class Counter:
         self.count_clocks = count_clocks
         self.expected = {kind: [0] * BANKS for kind in ('read', 'write')}
         self.counted = {kind: [0] * BANKS for kind in ('read', 'write')}
-        self.scenarios = dict.fromkeys(name for name, _ in SCENARIOS)
+        self.scenarios = dict.fromkeys(name for name, *_ in SCENARIOS)
         for name in self.scenarios:
             self.scenarios[name] = 0
         self.skipped = [0] * BANKS
@@ -166,6 +174,7 @@ class Counter:
         self.reset_edges = 0
         self.last_written = None
         self.evict_rows = {}
+        self.row_writes = {}
         self.clock_names = {}
         for kind, pattern in CLOCK_SIGNALS.items():
             for bank in range(BANKS):
@@ -224,7 +233,8 @@ class Counter:
                            if source and source[0] == row and source[1][bank][0]]
                 covered = bank_bits(cover, bank) != 0
                 held = covered or flag or bool(holders)
-                new_held.append((held, held and not covered and not flag))
+                new_held.append((held, held and not covered and not flag, covered and not flag and bool(holders),
+                                 bool(flag)))
                 if covered and not flag and not holders:
                     self.expected['read'][bank] += 1
                 elif covered and not flag:
@@ -239,6 +249,12 @@ class Counter:
             if (row & 15) == 15:
                 if len(self.evict_rows.pop(row >> 4)) == 2:
                     self.scenarios['evict_partly_flagged'] += 1
+            banks = self.row_writes.pop(row, None)
+            if banks and not flag:
+                if max(banks) < BANKS // 2:
+                    self.scenarios['evict_flagged_low'] += 1
+                elif min(banks) >= BANKS // 2:
+                    self.scenarios['evict_flagged_high'] += 1
             if not flag:
                 for bank in range(BANKS):
                     self.expected['read'][bank] += 1
@@ -246,11 +262,20 @@ class Counter:
         # Write the banks of a quad write, a flagged row or a fill beat
         write = self.get('write')
         write_flag = self.get('write_flag') if write else 0
+        masked = set()
         for bank in range(BANKS):
             mask = self.get(MASK_SIGNAL.format(bank=bank)) if write else 0
             fill = self.get('fill_write_low' if bank < BANKS // 2 else 'fill_write_high')
             if (write and (write_flag or mask)) or fill:
                 self.expected['write'][bank] += 1
+            if mask:
+                masked.add(bank)
+
+        # Keep the masked banks of a flagged whole-row write until a plain write of the row
+        if write and write_flag:
+            self.row_writes[self.get('write_row')] = masked
+        elif write and masked:
+            self.row_writes.pop(self.get('write_row'), None)
 
         # Note stalls inside a chain
         filled = self.get('result_filled')
@@ -261,13 +286,14 @@ class Counter:
         if reset:
             self.held = [None, None, None]
             self.last_written = None
+            self.row_writes = {}
         elif back:
             self.held = [new_held, self.held[0], self.held[1]]
         elif front or sources[0]:
             # The front stops one entry before the back, so a back stall finds S1 held and S2 empty
             fail(f'S1 advanced or S2 was full while the back stalled at core_clk edge {self.edge_count}')
         if write and not reset:
-            self.last_written = (self.get('write_row'), self.edge_count)
+            self.last_written = (self.get('write_row'), self.edge_count, write_flag)
 
     def note_quad(self, row, cover, flag, sources):
         # Count the scenarios that a quad at S1 meets
@@ -289,8 +315,14 @@ class Counter:
                     scenarios['source_taken'] += 1
             for bank in covered_banks:
                 chain = [source[1][bank] for _, source in matching]
-                if chain and chain[0][1] and any(held and not taken for held, taken in chain[1:]):
+                if chain and chain[0][1] and any(held and not taken for held, taken, *_ in chain[1:]):
                     scenarios['newer_takes_older_covers'] += 1
+                    break
+            if covered_banks and matching and not any(held for held, *_ in matching[0][1][1]):
+                scenarios['newest_source_holds_none'] += 1
+            for bank in covered_banks:
+                if matching and matching[0][1][1][bank][2] and any(source[1][bank][3] for _, source in matching[1:]):
+                    scenarios['newer_supplied_older_flagged'] += 1
                     break
         if matching and cover == 0:
             scenarios['zero_cover_repeat'] += 1
@@ -299,6 +331,8 @@ class Counter:
         if (not matching and self.last_written and self.last_written[0] == row
                 and self.last_written[1] == self.edge_count - 1 and sources[2] and sources[2][0] != row):
             scenarios['distance4_other_row'] += 1
+            if self.last_written[2] and covered_banks and not flag:
+                scenarios['last_written_flagged'] += 1
 
     def note_stall(self, sources, filled, front):
         # The back stalls on a full output buffer and the front one entry earlier, so S2 is empty in a back stall
@@ -379,10 +413,10 @@ def check_run(vcd, expected_only, want_scenarios, name):
     missed = []
     if want_scenarios:
         print(f'pulse_count: {name}: scenarios reached')
-        for scenario, meaning in SCENARIOS:
+        for scenario, meaning, *_ in SCENARIOS:
             count = counter.scenarios[scenario]
-            print(f'  {scenario:<24} {count:>6}  {meaning}')
-        missed = [scenario for scenario, _ in SCENARIOS if counter.scenarios[scenario] == 0]
+            print(f'  {scenario:<28} {count:>6}  {meaning}')
+        missed = [scenario for scenario, *_ in SCENARIOS if counter.scenarios[scenario] == 0]
     return differences, counter.scenarios, missed
 
 
@@ -425,7 +459,8 @@ def main():
     os.makedirs(arguments.work, exist_ok=True)
 
     differences = []
-    totals = dict.fromkeys((name for name, _ in SCENARIOS), 0)
+    totals = dict.fromkeys((name for name, *_ in SCENARIOS), 0)
+    by_run = {}
     for plusargs in arguments.run:
         name = run_name(plusargs)
         if arguments.vcd:
@@ -438,6 +473,7 @@ def main():
             print(f'pulse_count: {name} passed in the simulator, FIGURE cycles {cycles}')
         found, reached, _ = check_run(vcd, arguments.expected_only, arguments.scenarios, name)
         differences += found
+        by_run[name] = reached
         for scenario in totals:
             totals[scenario] += reached[scenario]
         if not arguments.vcd and not arguments.keep:
@@ -450,6 +486,15 @@ def main():
         print(f'pulse_count: scenarios over all runs: {summary}')
         for scenario in missed:
             differences.append(f'scenario {scenario} was not reached')
+
+        # Hold a scenario that names a run to that run alone
+        for scenario, _, *run in SCENARIOS:
+            if not run:
+                continue
+            if run[0] not in by_run:
+                differences.append(f'scenario {scenario} needs run {run[0]}, which was not given')
+            elif by_run[run[0]][scenario] == 0:
+                differences.append(f'scenario {scenario} was not reached by run {run[0]}')
 
     for line in differences:
         print(f'pulse_count: FAIL {line}')

@@ -140,5 +140,6 @@ sources.VSS = [
 [[extra_bench]]
 top = "zrop_tb"
 files = ["tb/zrop_tb_pkg.sv", "tb/zrop_tb_handshake.sv", "tb/zrop_tb_l2.sv", "tb/zrop_tb.sv"]
-plusargs = ["+test=gating_hazard +seed=13", "+test=gating_flags +seed=14", "+test=gating_stall +seed=15"]
+plusargs = ["+test=gating_hazard +seed=13", "+test=gating_flags +seed=14", "+test=gating_stall +seed=15",
+            "+test=gating_model +seed=16"]
 timescale = "1ns/1ps"
