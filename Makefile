@@ -11,7 +11,8 @@ include flow/handoff.mk
 
 SIGNOFF = signoff run signoff/zrop.toml -j $(THREADS)
 
-.PHONY: ci bench bench-ci mutants model-tests cases model early gating-cases gating-runs pulse-count pulse-faults
+.PHONY: ci bench bench-ci mutants model-tests cases model early gating-cases gating-runs pulse-count pulse-faults \
+	gating-faults
 
 # Continuous integration: bench, mutants, model tests, flow through placement, equivalence, early sign-off, own checks
 ci:
@@ -94,3 +95,30 @@ pulse-faults:
 	  fi; \
 	done; \
 	echo "pulse-faults: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Run gating_model on designs that follow a rejected rule of the pipeline model, each of which must fail the bench
+# Each patch applies to a copy of rtl/ and names, on its line "Expect:", a line that the failing bench must print.
+MODEL_FAULTS = $(basename $(notdir $(wildcard tests/cases/model_*.patch)))
+MODEL_RUN = $(shell grep -- '+test=gating_model ' $(GATING_RUNS))
+gating-faults:
+	@[ -n "$(MODEL_FAULTS)" ] || { echo "gating-faults: no fault patch in tests/cases"; exit 1; }
+	@[ -n "$(MODEL_RUN)" ] || { echo "gating-faults: $(GATING_RUNS) has no run gating_model"; exit 1; }
+	@passed=0; failed=0; \
+	for fault in $(MODEL_FAULTS); do \
+	  copy=$(PULSE_DIR)/faults/$$fault; rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
+	  expect=$$(sed -n 's/^Expect: //p' tests/cases/$$fault.patch | head -1); \
+	  echo "gating-faults: $$fault, expecting '$$expect'"; \
+	  if [ -z "$$expect" ] || ! patch -s -d $$copy -p1 < tests/cases/$$fault.patch; then \
+	    echo "gating-faults: $$fault did not apply or names no line"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  if $(call BENCH_SIMULATE,$(addprefix $(PULSE_DIR)/faults/$$fault/,$(RTL_FILES))) $(MODEL_RUN) \
+	      > $$copy/bench.log 2>&1; then \
+	    echo "gating-faults: $$fault passed the bench"; failed=$$((failed + 1)); \
+	  elif grep -q -- "$$expect" $$copy/bench.log && grep -q '^BENCH FAIL [0-9]* failures' $$copy/bench.log; then \
+	    grep -- "$$expect" $$copy/bench.log | head -2; grep '^BENCH FAIL [0-9]* failures' $$copy/bench.log; \
+	    echo "gating-faults: $$fault failed as expected"; passed=$$((passed + 1)); \
+	  else \
+	    tail -5 $$copy/bench.log; echo "gating-faults: $$fault failed without the expected line"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "gating-faults: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]

@@ -29,6 +29,7 @@ step bench make -s bench-ci
 step gating-runs make -s gating-runs
 step pulse-count make -s pulse-count
 step pulse-faults make -s pulse-faults
+step gating-faults make -s gating-faults
 step flow make -s place
 step floorplan-checks make -s check-floorplan check-cases
 step equivalence make -s equivalence
