@@ -294,6 +294,7 @@ model's tests, and the project's own checks by their make targets.
        of a flagged row.
      - bench runs miss and boundary (evicts and flushes of written tiles),
        run gating_flags (17 evicts of partly flagged tiles); Murphi run pipeline_evict_beat, which must fail;
+       run gating_model (the model's trace, banks 0 and 4) and ``model_evict_beat`` in ``make gating-faults``;
        ``pulse_flagged_read`` in ``make pulse-faults``
    * - R24
      - The plan let the skip count the last-written register. Quad W on row
@@ -308,4 +309,5 @@ model's tests, and the project's own checks by their make targets.
      - Murphi run pipeline (held bits and the skip at two banks, every tested
        sample against the newest written value) and run
        pipeline_last_written, which must fail; run gating_hazard (45 repeats
-       at distance four after a repeat at distance three on another row)
+       at distance four after a repeat at distance three on another row); run gating_model (the model's trace) and
+       ``model_last_written`` in ``make gating-faults``

@@ -47,6 +47,95 @@ write-back.
      - Result backpressure of 1 to 9 cycles at every offset of chains whose
        sources hold some banks and lack others, flagged chains with stalls,
        and ``res_ready`` at random
+   * - ``gating_model``
+     - ``+test=gating_model +seed=16``
+     - The four counterexamples of the rejected release 2.0 rules of the
+       pipeline model (see below)
+
+Counterexamples of the pipeline model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``gating_model`` replays the traces of the four rejected rules of the
+release 2.0 pipeline model (Quilt-ZROP model checking, section Counterexamples
+of release 2.0 as tests). Each case starts from a new tile whose 16 rows are
+written at depth 0x300000 and which is then fast-cleared (clear depth
+0x7A5A5A), so the SRAM and the bank outputs hold values other than the clear
+values. P and Q are two positions of that tile. The quads use flat planes, so
+every sample of a quad has the same depth, and each case ends with a flush
+that writes the tile back, where the bench compares every beat with the
+reference model. The spacing below counts cycles at the quad port. The
+vectors make it with idle cycles before a quad, and the generator also moves
+the marked gap one cycle shorter and one cycle longer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Case
+     - Quads
+     - Seen at the ports
+   * - last written
+     - A at P covering one sample of bank 0 at cycle 0 (depth 0x200000),
+       B at Q with no coverage at cycle 1, C at P covering the same sample
+       at cycle 4 (depth 0x280000). The gap before C is moved.
+     - C fails its depth test only against A's value, so its result mask
+       shows a stale or clear value
+   * - evict beat
+     - A at P covering one sample of bank 0, then a flush. Repeated with a
+       sample of bank 4. A is flagged and reads no bank.
+     - both L2 beats of P carry A's sample and clear values
+   * - newest source
+     - A at P covering one sample of bank 0 at cycle 0, B at P with no
+       coverage at cycle 4, C at P with full coverage at cycle 5 (depth
+       0x280000). The gap before B is moved.
+     - C fails only at A's sample and passes elsewhere against the clear
+       value
+   * - held read
+     - A at P covering one sample of bank 0 at cycle 0, B at Q with no
+       coverage at cycle 2, C at P with no coverage at cycle 3 (flagged),
+       D and E at P with full coverage at cycles 4 and 5 (depths 0x180000
+       and 0x100000, back face, so both pass and write). The gap before B
+       is moved, which moves C, D and E with it.
+     - E's stencil update starts from D's, which shows in the L2 beats
+       after the flush
+
+Every case runs three times for each spacing: with ``res_ready`` high, with
+``res_ready`` low for the 16 cycles from the first quad (as in the model's
+traces), and with a stall of 3 cycles from the third cycle. That gives 9
+chains for each case and 6 evicts.
+
+``make gating-faults`` applies each ``tests/cases/model_*.patch``, one
+rejected rule each, to a copy of ``rtl/`` in the build folder and runs
+``gating_model`` on it. It passes only if the bench fails with the line that
+the patch names on its ``Expect:`` line. CI runs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Patch
+     - Change to the copy
+     - Result of ``gating_model``
+   * - ``model_last_written``
+     - The skip also counts the row written at the last edge
+     - 21 failures, first ``result 19 of 'last written register' quad
+       (6504,5972): expected mask 0000, seen 0002``
+   * - ``model_evict_beat``
+     - An evict reads banks 0 to 3 only
+     - 33 failures, in beats 4 to 7 of the written-back rows
+   * - ``model_newest_source``
+     - The S2 merge and S3 take the matching source whether or not it
+       holds the bank
+     - 21 failures, first ``result 292 of 'newest source holds no bank'
+       quad (3433,5943): expected mask fffd, seen ffee``
+   * - ``model_held_read``
+     - A bank is held only when it was read or the flag was set
+     - 3 failures, in the stencil of L2 beats after the flush
+
+The other three gating runs fail on each of these copies as well
+(``gating_hazard`` with 3 to 20 failures, ``gating_flags`` with 10 to 20,
+``gating_stall`` with 3 to 21), so ``gating_model`` adds the exact traces of
+the model and not a new catch.
 
 Sign-off's bench takes at most twelve runs, and design.json holds the twelve
 of release 1.1. These runs therefore stand in ``tests/gating_runs.txt``, and
@@ -60,70 +149,112 @@ Scenarios
 ~~~~~~~~~
 
 ``make gating-runs`` reads each run's trace and counts what every quad meets at
-S1. It fails if a scenario is reached by no run. The counts below are those of
-the release 2.0 RTL.
+S1. It fails if a scenario is reached by no run, and the five scenarios of the
+model's counterexamples must be reached by ``gating_model`` itself. The
+generator counts the same scenarios from the vectors at full rate, prints
+them, and stops if ``gating_model`` misses one of those five. The counts below
+are those of the release 2.0 RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 10 10 10
+   :widths: 26 38 9 9 9 9
 
    * - Scenario
      - Counted where
      - hazard
      - flags
      - stall
+     - model
    * - ``source1_holds``, ``source1_lacks``
      - The matching quad in S2 holds, or lacks, a bank that the quad covers
      - 327, 226
      - 108, 61
      - 76, 73
+     - 15, 9
    * - ``source2_holds``, ``source2_lacks``
      - The same for S3
      - 314, 197
      - 115, 43
      - 93, 83
+     - 6, 3
    * - ``source3_holds``, ``source3_lacks``
      - The same for S4
      - 279, 153
      - 103, 64
      - 60, 79
+     - 0, 0
    * - ``source_taken``
      - A matching source holds a covered bank only by taking it
      - 565
      - 192
      - 75
+     - 0
    * - ``newer_takes_older_covers``
      - The newest matching source took the bank, and an older one covers it
      - 176
      - 56
      - 29
+     - 0
    * - ``zero_cover_repeat``, ``single_cover_repeat``
      - A quad with no, or one, covered sample on a row in flight
      - 116, 317
      - 45, 119
      - 40, 123
+     - 9, 3
    * - ``distance4_other_row``
      - The row was written at the last edge, no quad in S2 to S4 matches, and
        S4 holds another row
      - 45
      - 41
      - 34
+     - 3
    * - ``flagged_partial``, ``flagged_repeat``
      - A flagged quad with partial coverage, or on a row in flight
      - 0, 0
      - 133, 27
      - 32, 17
+     - 36, 15
    * - ``evict_partly_flagged``
      - An eviction of a tile with flagged and unflagged rows
      - 0
      - 17
      - 3
+     - 33
    * - ``stall_s1_chain`` to ``stall_s4_chain``
      - The front (S1, S2) or the back (S3, S4) stalls with that stage on a row
        also in flight
      - 0
      - 0
      - 215, 60, 57, 98
+     - 0, 0, 30, 30
+   * - ``last_written_flagged``
+     - A covered bank of a row whose flagged whole-row write was at the last
+       edge, with no match in S2 to S4 and another row in S4
+     - 0
+     - 3
+     - 0
+     - 3
+   * - ``evict_flagged_low``, ``evict_flagged_high``
+     - An evicted row whose newest write was a flagged whole-row write with
+       its mask in banks 0 to 3, or in banks 4 to 7
+     - 0, 0
+     - 14, 28
+     - 0, 1
+     - 3, 3
+   * - ``newest_source_holds_none``
+     - A quad covering a bank behind a newest matching source that holds no
+       bank
+     - 22
+     - 9
+     - 23
+     - 9
+   * - ``newer_supplied_older_flagged``
+     - The newest matching source took a covered bank instead of reading it,
+       and an older matching source is flagged
+     - 0
+     - 3
+     - 0
+     - 3
 
 A newer matching source never lacks a bank that an older one in S2 to S4
 holds, because the older quad was a source of the newer one at its S1 and the
@@ -157,10 +288,10 @@ when the stage registers are known. The script fails, naming the item, on a
 missing trace or signal, a line of the trace that it cannot read, an unknown
 value of a signal that a rule uses, a run that does not end in ``BENCH PASS``
 and any bank whose counted pulses differ from the expected ones.
-``make pulse-count`` runs every run of design.json and the three gating runs,
+``make pulse-count`` runs every run of design.json and the four gating runs,
 and CI runs it.
 
-On the release 2.0 RTL every bank of all 15 runs matched. The ``workload`` run
+On the release 2.0 RTL every bank of all 16 runs matched. The ``workload`` run
 (4,404 cycles, counted over 4,400):
 
 .. list-table::

@@ -915,8 +915,13 @@ In each case a resident tile is fast-cleared while its SRAM holds values
 other than the clear value, quads arrive on that tile in the cycles given,
 and positions P and Q are two quads of the tile. Bank 0 stands for any bank
 except in the evict case, where the model's two banks are the two beats.
-``res_ready`` stays low in every trace without changing the outcome, so each
-test should also be run with it high.
+``res_ready`` stays low in every trace without changing the outcome. The
+bench run ``gating_model`` sends each case with ``res_ready`` high, low
+through the case and stalled for three cycles, and with the marked spacing
+also one cycle shorter and longer (Quilt-ZROP bank clock gating tests,
+section Counterexamples of the pipeline model). ``make gating-faults`` runs
+it on a copy of the RTL that follows each rejected rule, and every copy
+fails.
 
 .. list-table::
    :header-rows: 1
@@ -924,6 +929,7 @@ test should also be run with it high.
    * - run
      - stimulus
      - expected result
+     - bench run
    * - pipeline_last_written
      - quad A at P covering one sample of bank 0 at cycle 0, quad B at Q
        with no coverage at cycle 1, no quad at cycles 2 and 3, quad C at P
@@ -933,18 +939,21 @@ test should also be run with it high.
        in C's result.
      - C reads bank 0 and sees A's value, and every other bank of C sees
        the clear value
+     - ``gating_model``, section last written register
    * - pipeline_evict_beat
      - quad A at P covering one sample of bank 0 at cycle 0, then a flush.
        A is flagged and reads nothing, so banks 4 to 7 were last read
        before the clear. Repeat with A covering a sample of bank 4.
      - the two beats of P carry A's value and clear values, and no beat
        carries a bank output of an earlier read
+     - ``gating_model``, section evict after a flagged write
    * - pipeline_newest_source
      - quad A at P covering one sample of bank 0 at cycle 0, quad B at P
        with no coverage at cycle 4, quad C at P with full coverage at
        cycle 5. B holds no bank, so C reads every bank and must not take
        B's row.
      - C sees A's value in bank 0 and the clear value elsewhere
+     - ``gating_model``, section newest source holds no bank
    * - pipeline_held_read
      - quad A at P covering one sample of bank 0 at cycle 0, quad B at Q
        with no coverage at cycle 2, quad C at P with no coverage at cycle 3,
@@ -952,3 +961,4 @@ test should also be run with it high.
        cycles 4 and 5. C is flagged and holds every bank, D takes its row
        from C, and E must take D's row.
      - E sees D's values in every bank
+     - ``gating_model``, section held bank taken, not read
