@@ -279,7 +279,7 @@ model's tests, and the project's own checks by their make targets.
        counts that the plan's rules give. Survivors in the gating logic that
        only add pulses are run through it as bad cases.
      - the sign-off goal on ``power_mw`` (39.2 mW in run bank_gating);
-       ``make pulse-count`` on the 12 bench runs and the three gating runs;
+       ``make pulse-count`` on the 12 bench runs and the four gating runs;
        ``make pulse-faults``, which must fail on ``pulse_no_s3_source`` (the
        S3 source removed from the skip) and on the pulse-only survivors
        ``pulse_write_unmasked`` and ``pulse_read_always`` (Quilt-ZROP bank

@@ -399,7 +399,7 @@ reached).
      - 29 of 30 caught
      - 19 of 20 caught
 
-Every survivor was also run on the three gating runs, where each passed too.
+Every survivor was also run on the three gating runs of that time, where each passed too. They were not run again on ``gating_model``, which was added later.
 
 .. list-table::
    :header-rows: 1

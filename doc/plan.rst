@@ -688,11 +688,13 @@ the rows of the Quilt-ZROP design review.
      - Discards during traffic, after writes and misses, with a second
        broadcast waiting
      - R20
-   * - ``gating_hazard``, ``gating_flags``, ``gating_stall``
+   * - ``gating_hazard``, ``gating_flags``, ``gating_stall``,
+       ``gating_model``
      - Forwarding sources that hold a bank or lack it at distances 1 to 3, a
        repeat at distance four after one at distance three on another row,
        zero and single-sample coverage, flagged quads with partial coverage,
-       evicts of partly flagged tiles, backpressure at each stage of a chain
+       evicts of partly flagged tiles, backpressure at each stage of a chain,
+       and the four counterexamples of the pipeline model
      - R22 to R24
 
 The gating runs are a second bench of the same top, because the acceptance
