@@ -19,3 +19,4 @@ discard_eco,2026-12-23,11_discard_eco.rst,signoff,100.224x144.000,24.2,0,10.6,0,
 release_1_1,2026-12-23,12_release_1_1.rst,signoff,100.224x144.000,24.2,0,10.6,0,0,7746,55.7,"release 1.1: clean checkout of 0a49d4d; same final DEFs as discard_eco; make signoff and --release SIGNOFF PASS on both configurations; make handoff reads back every view"
 fold_1_1,2026-12-23,13_fold_1_1.rst,signoff,100.224x144.000,31.5,0,5.3,0,0,7698,55.4,"release 1.1 RTL through the flow for the first time; SIGNOFF PASS with --record; own checks 6 of 7 (utilization 55.4% under the 55.5% floor)"
 bank_gating,2026-12-23,14_bank_gating.rst,signoff,100.224x144.000,30.0,0,12.7,0,0,7809,56.2,"release 2.0 RTL and flow: SIGNOFF PASS with --record, power 39.2 mW (goal 43.0), own checks 7 of 7, equivalent; read-gate setup +83.4 ps at SS"
+release_2_0,2026-12-23,15_release_2_0.rst,signoff,100.224x144.000,30.0,0,12.7,0,0,7809,56.2,"release 2.0: clean checkout of 681ffab; same final DEF as bank_gating; make signoff and --release SIGNOFF PASS, power 39.2 mW; make handoff reads back every view; pulse count equal in all 16 runs"
