@@ -24,7 +24,8 @@ which builds every release 2.0 view and reads each back. The power goal of
 same sources before the change (run `fold_1_1`). Releases 1.0 and 1.1 are
 rebuilt from their own commits, 0ae5e49 and 0a49d4d, with `make signoff
 THREADS=8` and `make handoff` in a clean checkout of each (Quilt-ZROP design
-plan, section Release 1.1). What remains open is listed under Open items.
+plan, section Release 1.1). Commits after 681ffab change only documents and
+run records. What remains open is listed under Open items.
 
 ## Targets and results
 
@@ -100,7 +101,8 @@ rest on a typical-only SRAM model and are estimates.
 - Checkouts of the release 1.0 and 1.1 commits now fail the sign-off's lock
   item, because the locked acceptance bench is the release 1.1 bench as these
   sources hold it, while those commits keep the release 1.0 bench in `tb/`.
-  Every other item of their sign-off stands as released.
+  (`signoff lock` reads LOCK FAIL at both commits.) Every other item of
+  their sign-off stands as released.
 - Where several corners are loaded, as in the layout stages and the handed-off
   constraints, output delays count from a reference pin, whose clock arrival
   OpenSTA takes on the data path's side and the layout tool on the capture
