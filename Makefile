@@ -9,7 +9,7 @@ include tools/checks.mk
 include flow/checks.mk
 include flow/handoff.mk
 
-SIGNOFF = signoff run signoff/zrop.toml -j $(THREADS)
+SIGNOFF = signoff run signoff/zrop.toml -j $(THREADS) -D synth=$(SYNTH_DIR) -D flow=$(FLOW_DIR)
 
 .PHONY: ci bench bench-ci mutants model-tests cases model early gating-cases gating-runs pulse-count pulse-faults \
 	gating-faults
@@ -42,9 +42,10 @@ cases:
 model:
 	scripts/model_check.sh formal build/murphi
 
-# Early sign-off of the constraints on the placed design
+# Early sign-off of the constraints on the placed design, at each speed grade
 early: $(FLOW_DIR)/4_place.def
 	$(SIGNOFF) --early $(FLOW_DIR)/4_place.def --out build/signoff-early
+	$(SIGNOFF) -D grade=1200 --early $(FLOW_DIR)/4_place.def --out build/signoff-early-1200
 
 # Bench files, as design.json lists them
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')

@@ -1,7 +1,10 @@
 # Functional mode
 
 # Clocks
-create_clock -name core_clk -period 943 [get_ports core_clk]
+# core_clk runs at the speed grade's period, in ps, which the grade's settings give as CORE_PERIOD
+# (943 for 1.06 GHz, 833 for 1.20 GHz). Every bound below that follows the period is taken from it.
+set core_period $::env(CORE_PERIOD)
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -102,7 +105,7 @@ set_output_delay {*}$ring_external -min [expr {0 - $ring_mean}] [get_ports {scan
 # Each pin counts from its domain's clock edge, bounded to one period of that domain, and has no
 # hold check, since its edges are unrelated to the clock.
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
-set_max_delay 943 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
@@ -113,7 +116,7 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # registers are held still by the commit handshake while core_clk copies them. Bound each crossing
 # to one core_clk period, so that a synchronizer keeps nearly a full cycle to settle and the copied
 # word arrives within one cycle, and drop hold between unrelated edges.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

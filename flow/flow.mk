@@ -34,9 +34,18 @@ SYNTH_SDC = constraints/zrop_func.sdc
 SIGNOFF_SDC_DIR = /opt/signoff
 export RTL_FILES SYNTH_DIR FLOW_DIR SYNTH_NETLIST SYNTH_SDC SIGNOFF_SDC_DIR
 
+# Speed grade
+# The layout is built to the 1.20 GHz grade (core_clk 833 ps) and signed off at both grades. The
+# functional constraints take the period from CORE_PERIOD. The period is kept in a file that is
+# written again only when it changes, so that a change of grade rebuilds synthesis and layout.
+CORE_PERIOD ?= 833
+export CORE_PERIOD
+GRADE_FILE = build/core_period.txt
+$(shell mkdir -p $(dir $(GRADE_FILE)) && { [ "$$(cat $(GRADE_FILE) 2>/dev/null)" = "$(CORE_PERIOD)" ] || echo $(CORE_PERIOD) > $(GRADE_FILE); })
+
 .DELETE_ON_ERROR:
 
-LAYOUT_COMMON = flow/settings.tcl flow/libraries.tcl constraints/zrop_func.sdc $(SRAM_LIB_FAST)
+LAYOUT_COMMON = flow/settings.tcl flow/libraries.tcl constraints/zrop_func.sdc $(GRADE_FILE) $(SRAM_LIB_FAST)
 
 # The fast corner reads the SRAM's typical view again, under a library name of its own
 SRAM_LIB_FAST = $(FLOW_DIR)/kit/fakeregfile_128x64_fast.lib
@@ -50,7 +59,7 @@ $(SRAM_LIB_FAST): $(SRAM_LIB_TYPICAL)
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
-$(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SYNTH_SDC)
+$(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SYNTH_SDC) $(GRADE_FILE)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 
@@ -186,18 +195,21 @@ $(FLOW_DIR)/zrop_route.png: $(FLOW_DIR)/final.def flow/image.tcl
 	  -draw "$$(awk '{printf "circle %d,%d %d,%d ", $$1, $$2, $$1 + 6, $$2}' $(FLOW_DIR)/bank_gate_marks.txt)" \
 	  -colors 64 PNG8:$@
 
-# Sign-off: every stage to the GDS, the whole sign-off run, then the project's own checks and the
-# equivalence proof of the final netlist
+# Sign-off: every stage to the GDS, the whole sign-off run of each speed grade, one after the
+# other, then the project's own checks and the equivalence proof of the final netlist
 SIGNOFF_OUT ?= build/signoff-full
+SIGNOFF_OUT_1200 ?= build/signoff-1200
 signoff: $(FLOW_DIR)/final.gds
 	status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) -D grade=1200 --out $(SIGNOFF_OUT_1200) || status=1; \
 	$(MAKE) own-checks equivalence-final power-groups || status=1; \
 	exit $$status
 
-# Power of the sign-off's workload run by group
+# Power of each grade's workload run by group
 power-groups:
 	python3 scripts/power_groups.py $(SIGNOFF_OUT)/power/instances.tsv | tee $(SIGNOFF_OUT)/power_groups.txt
+	python3 scripts/power_groups.py $(SIGNOFF_OUT_1200)/power/instances.tsv | tee $(SIGNOFF_OUT_1200)/power_groups.txt
 
 # Leave the default goal to the including Makefile
 .DEFAULT_GOAL :=

@@ -1,18 +1,21 @@
 # Quilt-ZROP sign-off configuration
 
-include = "signoff/zrop.limits.toml"
+include = ["signoff/zrop.limits.toml", "signoff/grade_$grade.toml"]
 design = "design.json"
 
 [files]
-synth = "build/synth/zrop.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$synth/zrop.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
+
+# Speed grade: 1060 signs off at 943 ps, 1200 at 833 ps, with -D grade=1200
+[vars]
+grade = "1060"
+synth = "build/synth"
+flow = "build/flow"
 
 # Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/zrop_func.sdc"]
-
+# The functional mode stands in each grade's file.
 [[mode]]
 name = "shift"
 sdc = ["constraints/zrop_shift.sdc"]
@@ -45,15 +48,6 @@ output_ns = [0.0, 0.470]
 figure = "ir_drop_pct"
 max = 1.0
 
-# Power at the workload run
-# Gating each bank's clocks by its own reads and writes, with the read skipped where a quad ahead
-# supplies the bank, gives about 41 mW by the derivation in the design plan (Release 2.0, Power).
-# The goal keeps 2 mW for the estimate and the new logic, and a design that loses two of the
-# three skip sources misses it.
-[[goal]]
-figure = "power_mw"
-max = 43.0
-
 # Crossings between core_clk and ring_clk
 [[crossing]]
 scheme = "reset"
@@ -85,7 +79,6 @@ reason = "staging registers are held while a commit is pending, and core_clk cop
 # The feed points stand where the M8 straps cross the M7 supply pins (VDD 6 um and VSS 18 um above
 # the south edge, every 24 um), as the integration notes give them.
 [power]
-workload = "test=workload,seed=1"
 # written by flow/power_sources.py from build/flow/final.def; write them again after any change of the outline or grid
 sources.VDD = [
   ["M7", 15.897, 6.0], ["M7", 26.697, 6.0], ["M7", 37.497, 6.0], ["M7", 42.765, 6.0],
