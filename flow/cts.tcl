@@ -149,6 +149,54 @@ clock_tree_synthesis -clk_nets [$root_net getName] -buf_list $clock_buffers -max
 global_connect
 detailed_placement
 
+# Delay the leaves whose port registers arrive well ahead of the mean
+# Sign-off holds every register on a port path within 5% of the period of the mean arrival at the
+# registers, 41.6 ps at 833 ps. A small leaf of the broadcast and quad valid flops came out about
+# 42 ps early. Each leaf with a port register more than port_clock_lead ahead gets one buffer in
+# front of all its sinks, placed amid them.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals [dict create]
+set sum 0.0
+foreach pin [get_fanout -from [get_ports core_clk] -endpoints_only] {
+  if {![string match {SDFH*} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  dict set arrivals [get_full_name [get_cells -of_objects $pin]] $arrival
+  set sum [expr {$sum + $arrival}]
+}
+set mean [expr {$sum / [dict size $arrivals]}]
+set port_registers [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+  [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+set early_nets {}
+foreach cell $port_registers {
+  set name [get_full_name $cell]
+  if {![dict exists $arrivals $name] || [dict get $arrivals $name] > $mean - $port_clock_lead} continue
+  set net [[[$block findInst $name] findITerm CLK] getNet]
+  if {[lsearch -exact $early_nets $net] < 0} {
+    lappend early_nets $net
+  }
+}
+puts "Port registers: [llength $port_registers], mean arrival [format %.1f $mean] ps, [llength $early_nets] early leaves"
+foreach net $early_nets {
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set name "[$net getName]_late"
+  set late_net [clock_buffer $name $clock_group_buffer [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}] $net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $late_net
+  }
+  puts "Port registers: [llength $loads] sinks of [$net getName] moved behind $name"
+}
+global_connect
+detailed_placement
+
 # Time the built tree: port budgets now count from the mean arrival at the registers
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1

@@ -42,6 +42,11 @@ set east_ends [expr {$pair_right + $sram_halo_pins + 0.1 + $m5_width / 2 - $core
 foreach offset [list $west_ends $east_ends] {
   add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $offset -number_of_straps 1 -nets VSS
 }
+# Add a VDD strap over the row ends at the west core edge
+# The pattern puts the first VDD strap 6 um in from that edge, so the cells there hang on 6 um of
+# 18 nm rails. With the clock root and the quad port's buffers there, that was the worst drop of
+# the macro at 833 ps, 0.95% (run baseline_1200).
+add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset 0 -number_of_straps 1 -nets VDD
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset [expr {$m6_pitch / 4}]
 
 # Draw the M7 pins over the full height

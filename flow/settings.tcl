@@ -67,6 +67,8 @@ set clock_tap_buffer BUFx12f_ASAP7_75t_L
 set clock_group_buffer BUFx8_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_tap_gap 2.0
+# Port registers ahead of the mean arrival by more than this get their leaf delayed, in ps
+set port_clock_lead 30
 # The layout frees the delay cells for hold repair, which the sub-1x rule above bars. Each SRAM
 # input needs about 55 ps of hold, which they give in less area than buffers.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
