@@ -39,8 +39,9 @@ def read_lef(paths):
 
 
 def read_def(path):
-    """Masters of the components, the row box in DEF units, and the units."""
+    """Masters of the components and of the hold repair's cells, the row box in DEF units, and the units."""
     masters = Counter()
+    hold = Counter()
     rows = []
     units = None
     declared = None
@@ -68,10 +69,12 @@ def read_def(path):
                 if len(words) < 3 or words[2].startswith("+"):
                     raise SystemExit(f"check_cell_mix: FAIL, {path}:{number}: component not read: {line.strip()}")
                 masters[words[2]] += 1
+                if words[1].startswith("hold"):
+                    hold[words[2]] += 1
     read = sum(masters.values())
     if declared is not None and read != declared:
         raise SystemExit(f"check_cell_mix: FAIL, {path} declares {declared} components and {read} are read")
-    return masters, rows, units
+    return masters, hold, rows, units
 
 
 def main():
@@ -85,7 +88,7 @@ def main():
         limits = tomllib.load(handle)
     lef = read_lef(args.lef)
     print(f"check_cell_mix: reading {args.def_file}")
-    masters, rows, units = read_def(args.def_file)
+    masters, hold, rows, units = read_def(args.def_file)
     if not masters or not rows or not units:
         print("check_cell_mix: FAIL, the DEF has no components, rows or units")
         return 1
@@ -137,7 +140,11 @@ def main():
     print(f"      core {right - left:.3f} x {top - bottom:.3f} um = {core:.1f} um2")
     print(f"      cells {area['cell']:.1f} um2 ({count['cell']}), taps {area['tap']:.1f} um2 ({count['tap']}), "
           f"SRAMs {area['macro']:.1f} um2 ({count['macro']}), fill {area['fill']:.1f} um2 ({count['fill']}, left out)")
-    print(f"{'PASS' if ok else 'FAIL'}  utilization: {utilization:.1f}% of the core, target {target:.0f}% "
+    hold_area = sum(lef[name]["area"] * instances for name, instances in hold.items())
+    room = core * (target + tolerance) / 100 - (area["cell"] + area["tap"] + area["macro"])
+    print(f"      hold cells {sum(hold.values())}, {hold_area:.1f} um2 (named hold by the hold repair); "
+          f"{room:.1f} um2 below {target + tolerance:.1f}%")
+    print(f"{'PASS' if ok else 'FAIL'}  utilization: {utilization:.2f}% of the core, target {target:.0f}% "
           f"within {tolerance} points")
 
     share = 100 * flavors["SLVT"] / count["cell"] if count["cell"] else 100.0
