@@ -28,9 +28,11 @@ set_keep_registers
 read_rtl -top zrop {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
-# Build
+# Build at high effort
+# At 833 ps the medium build took 2% more cell area (6,659.9 against 6,528.8 um2 with the
+# SRAMs), which the locked outline has no room for.
 file mkdir $build/stages
-synthesize -stages $build/stages
+synthesize -effort high -stages $build/stages
 
 # Write the netlist and reports
 write_netlist $build/zrop.v
