@@ -75,6 +75,11 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # Half the skew limit, and hold margin for what flat timing at the chip adds
 set clock_skew_aim 40
 set hold_margin 10
+# Setup slack kept in hand by the repairs of the clock tree and route stages, about 5% of the
+# 833 ps period, for what detailed routing and sign-off's extraction take and for the paths that
+# touch the SRAMs, whose timing rests on a typical-only model. High-effort synthesis at 833 ps
+# left 11 ps of routed slack and 160 um2 below the utilization bound, which pays for it.
+set setup_margin 40
 
 # Extraction
 # The technology file gives the cuts no resistance. Each cut gets the ohms of the platform's RC
