@@ -150,6 +150,8 @@ check-cases: $(FLOW_DIR)/4_place.odb
 	  differ in offset or width)
 	@$(call EXPECT_FAIL_RUN,abutment_pin_no_shape,python3 scripts/check_abutment.py $(CASES_DIR)/abutment_pin_no_shape.def,\
 	  pin bcast_in_valid in .* has no shape that it can read)
+	@$(call EXPECT_FAIL_RUN,endpoint_slacks_unparsed,python3 scripts/endpoint_classes.py tests/cases/endpoint_slacks_unparsed.txt,\
+	  endpoint_slacks_unparsed.txt:3 is not .slack endpoint startpoint.)
 
 # Clock tree: trunk to taps at the SRAM pair, trees below them, setup and hold repair
 cts: $(FLOW_DIR)/5_cts.odb
