@@ -5,13 +5,27 @@ HANDOFF_DIR = build/handoff
 HANDOFF_CHECKS_DIR = build/checks
 HANDOFF_CHECKS = $(HANDOFF_CHECKS_DIR)/handoff
 HANDOFF_KIT = $(HANDOFF_CHECKS)/kit
-HANDOFF_MODES = func shift
 HANDOFF_LAYOUT = $(HANDOFF_FROM)/final.def
 HANDOFF_FLOW = $(HANDOFF_FROM)/final.gds $(HANDOFF_LAYOUT) $(HANDOFF_FROM)/final.v $(HANDOFF_FROM)/final.spef
 
+# Constraints: the functional mode once for each speed grade, and the shift mode that both share
+# Each grade's file is written and read back with core_clk at the period that the grade's sign-off
+# settings give CORE_PERIOD. The layout and every other view serve both grades.
+HANDOFF_GRADES = 1060 1200
+HANDOFF_SDCS = $(addprefix func_,$(HANDOFF_GRADES)) shift
+handoff_source = constraints/zrop_$(firstword $(subst _, ,$(1))).sdc
+handoff_grade = $(word 2,$(subst _, ,$(1)))
+handoff_grade_settings = $(if $(call handoff_grade,$(1)),signoff/grade_$(call handoff_grade,$(1)).toml)
+grade_period = $(shell python3 -c 'import sys, tomllib; \
+	print(*[mode["vars"]["CORE_PERIOD"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] if mode["name"] == "func"])' \
+	signoff/grade_$(1).toml)
+handoff_period = $(if $(call handoff_grade,$(1)),$(or $(call grade_period,$(call handoff_grade,$(1))),\
+	$(error $(call handoff_grade_settings,$(1)) gives the functional mode no CORE_PERIOD)))
+handoff_environment = $(if $(call handoff_grade,$(1)),CORE_PERIOD=$(call handoff_period,$(1)))
+
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,zrop.gds zrop.v zrop.spef zrop.lef zrop.pins \
-	$(foreach corner,$(CORNERS),zrop_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),zrop_$(mode).sdc))
-HANDOFF_READBACKS = $(addprefix $(HANDOFF_CHECKS)/,$(foreach mode,$(HANDOFF_MODES),sdc_$(mode).txt) \
+	$(foreach corner,$(CORNERS),zrop_$(corner).lib) $(foreach name,$(HANDOFF_SDCS),zrop_$(name).sdc))
+HANDOFF_READBACKS = $(addprefix $(HANDOFF_CHECKS)/,$(foreach name,$(HANDOFF_SDCS),sdc_$(name).txt) \
 	$(foreach corner,$(CORNERS),model_$(corner).txt) lef.txt gds.txt abutment.txt)
 HANDOFF_READBACKS += $(HANDOFF_CHECKS)/pins_release_1_1.txt
 
@@ -32,8 +46,13 @@ $(HANDOFF_CHECKS)/pins_release_1_1.txt: $(HANDOFF_DIR)/zrop.lef $(RELEASE_1_1_PI
 
 # Final layout first, then the views and their read-back in a second pass
 # The second pass names the final files as the views' layout, which the checks would otherwise
-# take only if they existed when make started.
+# take only if they existed when make started. A file of the folder that is no view of this
+# release, such as the functional constraints without a grade, is removed first, so that it is
+# never handed off.
 handoff: $(HANDOFF_FLOW)
+	@for file in $(filter-out $(HANDOFF_VIEWS),$(wildcard $(HANDOFF_DIR)/*)); do \
+	  echo "handoff: removing $$file, which is no view of this release"; rm -rf $$file; \
+	done
 	@$(MAKE) --no-print-directory handoff-views CHECK_LAYOUT=$(HANDOFF_LAYOUT) FINAL_DEF=$(HANDOFF_LAYOUT) \
 	  FINAL_NETLIST=$(HANDOFF_FROM)/final.v FINAL_SPEF=$(HANDOFF_FROM)/final.spef CHECKS_DIR=$(HANDOFF_CHECKS_DIR)
 
@@ -60,25 +79,31 @@ $(HANDOFF_KIT)/sram_%.lib: $(SRAM_LIB_TYPICAL)
 	@mkdir -p $(@D)
 	sed '1s/^library(\([^)]*\))/library(\1_$*)/' $< > $@
 
-# Standalone constraints of each mode, and the layout tool's slacks with the source and with them
+# Standalone constraints, and the layout tool's slacks with the source and with them
 HANDOFF_SESSION_INPUTS = HANDOFF_CORNERS="$(CORNERS)" HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) \
 	HANDOFF_SPEF=$(HANDOFF_FROM)/final.spef \
 	$(foreach corner,$(CORNERS),HANDOFF_CELLS_$(corner)="$(CORNER_CELLS_$(corner))" \
 	  HANDOFF_SRAM_$(corner)=$(HANDOFF_KIT)/sram_$(corner).lib)
 HANDOFF_SESSION_FILES = flow/handoff_sdc.tcl scripts/worst_slack.tcl $(HANDOFF_LAYOUT) $(HANDOFF_FROM)/final.spef \
 	$(foreach corner,$(CORNERS),$(HANDOFF_KIT)/sram_$(corner).lib)
-$(HANDOFF_DIR)/zrop_%.sdc: constraints/zrop_%.sdc $(HANDOFF_SESSION_FILES)
-	@mkdir -p $(@D) $(HANDOFF_CHECKS)
-	@echo "handoff: $* constraints from $< for $(HANDOFF_LAYOUT)"
-	@$(HANDOFF_SESSION_INPUTS) HANDOFF_SOURCE=$< HANDOFF_OUTPUT=$@ HANDOFF_SLACKS=$(HANDOFF_CHECKS)/source_$*.txt \
-	$(call HANDOFF_SESSION,flow/handoff_sdc.tcl,$(HANDOFF_CHECKS)/write_$*.log)
-$(HANDOFF_CHECKS)/source_%.txt: $(HANDOFF_DIR)/zrop_%.sdc ;
-.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKS)/source_$(mode).txt $(HANDOFF_CHECKS)/reread_$(mode).txt)
-$(HANDOFF_CHECKS)/reread_%.txt: $(HANDOFF_DIR)/zrop_%.sdc $(HANDOFF_SESSION_FILES)
-	@echo "handoff: $* constraints read again by the layout tool"
-	@$(HANDOFF_SESSION_INPUTS) HANDOFF_SOURCE=$< HANDOFF_OUTPUT= HANDOFF_SLACKS=$@.part \
-	$(call HANDOFF_SESSION,flow/handoff_sdc.tcl,$(HANDOFF_CHECKS)/reread_$*.log)
-	@mv $@.part $@
+
+# $(call HANDOFF_SDC,name): write one set of constraints and read it again in the layout tool
+define HANDOFF_SDC
+$(HANDOFF_DIR)/zrop_$(1).sdc: $(call handoff_source,$(1)) $(call handoff_grade_settings,$(1)) $(HANDOFF_SESSION_FILES)
+	@mkdir -p $$(@D) $(HANDOFF_CHECKS)
+	@echo "handoff: $(1) constraints from $$< for $(HANDOFF_LAYOUT) $$(call handoff_environment,$(1))"
+	@$(HANDOFF_SESSION_INPUTS) $$(call handoff_environment,$(1)) HANDOFF_SOURCE=$$< HANDOFF_OUTPUT=$$@ \
+	HANDOFF_SLACKS=$(HANDOFF_CHECKS)/source_$(1).txt \
+	$$(call HANDOFF_SESSION,flow/handoff_sdc.tcl,$(HANDOFF_CHECKS)/write_$(1).log)
+$(HANDOFF_CHECKS)/source_$(1).txt: $(HANDOFF_DIR)/zrop_$(1).sdc ;
+$(HANDOFF_CHECKS)/reread_$(1).txt: $(HANDOFF_DIR)/zrop_$(1).sdc $(HANDOFF_SESSION_FILES)
+	@echo "handoff: $(1) constraints read again by the layout tool"
+	@$(HANDOFF_SESSION_INPUTS) HANDOFF_SOURCE=$$< HANDOFF_OUTPUT= HANDOFF_SLACKS=$$@.part \
+	$$(call HANDOFF_SESSION,flow/handoff_sdc.tcl,$(HANDOFF_CHECKS)/reread_$(1).log)
+	@mv $$@.part $$@
+endef
+$(foreach name,$(HANDOFF_SDCS),$(eval $(call HANDOFF_SDC,$(name))))
+.SECONDARY: $(foreach name,$(HANDOFF_SDCS),$(HANDOFF_CHECKS)/source_$(name).txt $(HANDOFF_CHECKS)/reread_$(name).txt)
 
 # The kit's sequential libraries for OpenSTA, with unconditional clock gate arcs
 # OpenSTA turns a clock gate's unconditional CLK to GCLK arc off once a conditional arc between the
@@ -89,27 +114,31 @@ $(HANDOFF_KIT)/asap7sc7p5t_SEQ_%: $(KIT_LIBS)/asap7sc7p5t_SEQ_% scripts/uncondit
 	@mkdir -p $(@D)
 	python3 scripts/unconditional_clock_gates.py $< $@
 
-# Each mode's constraints in OpenSTA at each corner, with the netlist and parasitics handed off, and
+# Each set of constraints in OpenSTA at each corner, with the netlist and parasitics handed off, and
 # the source constraints in the same session for comparison
-# $(call SDC_READBACK,mode,corner,output name,constraints,built tree)
+# $(call SDC_READBACK,name,corner,output name,constraints,built tree,environment)
 define SDC_READBACK
 $(HANDOFF_CHECKS)/$(3)_$(1)_$(2).txt: $(4) $(HANDOFF_DIR)/zrop.v $(HANDOFF_DIR)/zrop.spef \
 	  $(call readback_cells,$(2)) scripts/readback_sdc.tcl scripts/worst_slack.tcl
-	@echo "handoff: $(1) constraints $(4) read in OpenSTA at corner $(2)"
-	@READBACK_CORNER=$(2) READBACK_LIBERTY="$(call readback_cells,$(2)) $(SRAM_LIB_TYPICAL)" \
+	@echo "handoff: $(1) constraints $(4) read in OpenSTA at corner $(2) $(6)"
+	@$(6) READBACK_CORNER=$(2) READBACK_LIBERTY="$(call readback_cells,$(2)) $(SRAM_LIB_TYPICAL)" \
 	READBACK_NETLIST=$(HANDOFF_DIR)/zrop.v READBACK_SPEF=$(HANDOFF_DIR)/zrop.spef \
 	READBACK_SDC=$(4) READBACK_BUILT_TREE=$(5) READBACK_SLACKS=$$@.part \
 	$(OPENSTA) scripts/readback_sdc.tcl > $(HANDOFF_CHECKS)/$(3)_$(1)_$(2).log 2>&1 \
 	|| (tail -20 $(HANDOFF_CHECKS)/$(3)_$(1)_$(2).log; false)
 	@mv $$@.part $$@
 endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call SDC_READBACK,$(mode),$(corner),readback,$(HANDOFF_DIR)/zrop_$(mode).sdc,0))))
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call SDC_READBACK,$(mode),$(corner),original,constraints/zrop_$(mode).sdc,1))))
+$(foreach name,$(HANDOFF_SDCS),$(foreach corner,$(CORNERS),\
+  $(eval $(call SDC_READBACK,$(name),$(corner),readback,$(HANDOFF_DIR)/zrop_$(name).sdc,0,))))
+$(foreach name,$(HANDOFF_SDCS),$(foreach corner,$(CORNERS),\
+  $(eval $(call SDC_READBACK,$(name),$(corner),original,$(call handoff_source,$(name)),1,$$(call handoff_environment,$(name))))))
 
-# Compare: the text with its source, the layout tool exactly, OpenSTA in worst slack and without a warning
-# $(call HANDOFF_COMPARE,mode,folder of the slacks,written constraints)
-HANDOFF_COMPARE = python3 scripts/check_handoff_sdc.py --mode $(1) --source-sdc constraints/zrop_$(1).sdc \
+# Compare: the text with its source, a grade's period, the layout tool exactly, OpenSTA in worst
+# slack and without a warning
+# $(call HANDOFF_COMPARE,name,folder of the slacks,written constraints)
+HANDOFF_COMPARE = python3 scripts/check_handoff_sdc.py --mode $(1) --source-sdc $(call handoff_source,$(1)) \
 	--written-sdc $(3) --source $(2)/source_$(1).txt --reread $(2)/reread_$(1).txt \
+	$(if $(call handoff_grade,$(1)),--clock-period core_clk=$(call handoff_period,$(1))) \
 	$(foreach corner,$(CORNERS),$(corner)=$(2)/readback_$(1)_$(corner).txt,$(2)/readback_$(1)_$(corner).log,$(2)/original_$(1)_$(corner).txt)
 $(HANDOFF_CHECKS)/sdc_%.txt: $(HANDOFF_CHECKS)/source_%.txt $(HANDOFF_CHECKS)/reread_%.txt \
 	  $(foreach corner,$(CORNERS),$(HANDOFF_CHECKS)/readback_%_$(corner).txt $(HANDOFF_CHECKS)/original_%_$(corner).txt) \
@@ -162,23 +191,27 @@ HANDOFF_FAULT = echo "handoff-faults: $(1)"; \
 	  tail -15 $(HANDOFF_FAULTS)/$(1).log; echo "handoff-faults: $(1) failed without the line '$(3)'"; false; \
 	fi
 
-# Each read-back on its bad input: a port name that the netlist lacks, a lost exception reason, a
-# lost ground pin, an outline taller than the layout, a model pin that the abstract lacks, and a
-# south pin moved from where release 1.1 has it
+# Each read-back on its bad input: a port name that the netlist lacks, a lost exception reason, the
+# 1.06 GHz constraints in place of the 1.20 GHz ones, a lost ground pin, an outline taller than the
+# layout, a model pin that the abstract lacks, and a south pin moved from where release 1.1 has it
+# The constraint cases use the 1.20 GHz grade's file, which the layout is built to.
+FAULT_SDC = func_1200
 handoff-faults: handoff
 	@mkdir -p $(HANDOFF_FAULTS)
-	@sed -f tests/cases/handoff_sdc_lost_port.sed $(HANDOFF_DIR)/zrop_func.sdc > $(HANDOFF_FAULTS)/zrop_func.sdc
-	@cp $(HANDOFF_CHECKS)/source_func.txt $(HANDOFF_CHECKS)/reread_func.txt $(HANDOFF_FAULTS)/
+	@sed -f tests/cases/handoff_sdc_lost_port.sed $(HANDOFF_DIR)/zrop_$(FAULT_SDC).sdc > $(HANDOFF_FAULTS)/zrop_$(FAULT_SDC).sdc
+	@cp $(HANDOFF_CHECKS)/source_$(FAULT_SDC).txt $(HANDOFF_CHECKS)/reread_$(FAULT_SDC).txt $(HANDOFF_FAULTS)/
 	@$(call HANDOFF_FAULT,sdc_lost_port,READBACK_CORNER=ss READBACK_LIBERTY="$(call readback_cells,ss) $(SRAM_LIB_TYPICAL)" \
 	  READBACK_NETLIST=$(HANDOFF_DIR)/zrop.v READBACK_SPEF=$(HANDOFF_DIR)/zrop.spef \
-	  READBACK_SDC=$(HANDOFF_FAULTS)/zrop_func.sdc READBACK_BUILT_TREE=0 READBACK_SLACKS=$(HANDOFF_FAULTS)/readback_func_ss.txt \
-	  $(OPENSTA) scripts/readback_sdc.tcl > $(HANDOFF_FAULTS)/readback_func_ss.log 2>&1; \
-	  python3 scripts/check_handoff_sdc.py --mode func --source-sdc constraints/zrop_func.sdc \
-	  --written-sdc $(HANDOFF_FAULTS)/zrop_func.sdc --source $(HANDOFF_FAULTS)/source_func.txt \
-	  --reread $(HANDOFF_FAULTS)/reread_func.txt \
-	  ss=$(HANDOFF_FAULTS)/readback_func_ss.txt$(HANDOFF_COMMA)$(HANDOFF_FAULTS)/readback_func_ss.log$(HANDOFF_COMMA)$(HANDOFF_CHECKS)/original_func_ss.txt,FAIL  ss: reading the constraints)
-	@sed -f tests/cases/handoff_sdc_lost_reason.sed $(HANDOFF_DIR)/zrop_func.sdc > $(HANDOFF_FAULTS)/lost_reason.sdc
-	@$(call HANDOFF_FAULT,sdc_lost_reason,$(call HANDOFF_COMPARE,func,$(HANDOFF_CHECKS),$(HANDOFF_FAULTS)/lost_reason.sdc),comments of the source are lost)
+	  READBACK_SDC=$(HANDOFF_FAULTS)/zrop_$(FAULT_SDC).sdc READBACK_BUILT_TREE=0 \
+	  READBACK_SLACKS=$(HANDOFF_FAULTS)/readback_$(FAULT_SDC)_ss.txt \
+	  $(OPENSTA) scripts/readback_sdc.tcl > $(HANDOFF_FAULTS)/readback_$(FAULT_SDC)_ss.log 2>&1; \
+	  python3 scripts/check_handoff_sdc.py --mode $(FAULT_SDC) --source-sdc $(call handoff_source,$(FAULT_SDC)) \
+	  --written-sdc $(HANDOFF_FAULTS)/zrop_$(FAULT_SDC).sdc --source $(HANDOFF_FAULTS)/source_$(FAULT_SDC).txt \
+	  --reread $(HANDOFF_FAULTS)/reread_$(FAULT_SDC).txt \
+	  ss=$(HANDOFF_FAULTS)/readback_$(FAULT_SDC)_ss.txt$(HANDOFF_COMMA)$(HANDOFF_FAULTS)/readback_$(FAULT_SDC)_ss.log$(HANDOFF_COMMA)$(HANDOFF_CHECKS)/original_$(FAULT_SDC)_ss.txt,FAIL  ss: reading the constraints)
+	@sed -f tests/cases/handoff_sdc_lost_reason.sed $(HANDOFF_DIR)/zrop_$(FAULT_SDC).sdc > $(HANDOFF_FAULTS)/lost_reason.sdc
+	@$(call HANDOFF_FAULT,sdc_lost_reason,$(call HANDOFF_COMPARE,$(FAULT_SDC),$(HANDOFF_CHECKS),$(HANDOFF_FAULTS)/lost_reason.sdc),comments of the source are lost)
+	@$(call HANDOFF_FAULT,sdc_other_grade,$(call HANDOFF_COMPARE,$(FAULT_SDC),$(HANDOFF_CHECKS),$(HANDOFF_DIR)/zrop_func_1060.sdc),FAIL  core_clk period)
 	@sed -f tests/cases/handoff_lef_no_ground.sed $(HANDOFF_DIR)/zrop.lef > $(HANDOFF_FAULTS)/no_ground.lef
 	@$(call HANDOFF_FAULT,lef_no_ground,python3 scripts/check_handoff_lef.py $(HANDOFF_FAULTS)/no_ground.lef \
 	  --def $(HANDOFF_LAYOUT),FAIL  VSS has USE)

@@ -186,6 +186,17 @@ proc handoff::write {source result layout spef corners} {
   puts $output "# at commit $commit. The reference pins were chosen with the corners [join $corners {, }]"
   puts $output "# loaded. Every variable and helper call of the source is expanded. Write it again with"
   puts $output "# make handoff rather than by hand."
+
+  # Record the environment that the source reads, such as the speed grade's period
+  set handle [open $source]
+  set names [lsort -unique [lmap {match name} [regexp -all -inline {::env\((\w+)\)} [read $handle]] { set name }]]
+  close $handle
+  foreach name $names {
+    if {![info exists ::env($name)]} {
+      error "$source reads $name, which the environment does not set"
+    }
+    puts $output "# The source read $name = $::env($name) from the environment."
+  }
   puts $output ""
 
   # State the session's units, so that a reader with other library units is warned

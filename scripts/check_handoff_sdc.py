@@ -64,6 +64,30 @@ def check_text(source_path, written_path):
     return faults
 
 
+def check_periods(written_path, periods):
+    """Faults of the written clock periods against the ones that are asked for, NAME=PS each."""
+    with open(written_path) as handle:
+        text = handle.read()
+    faults = []
+    for entry in periods:
+        name, _, wanted = entry.partition("=")
+        lines = [line for line in text.splitlines()
+                 if line.startswith("create_clock ") and re.search(rf"-name\s+{re.escape(name)}(\s|$)", line)]
+        found = [match.group(1) for line in lines for match in [re.search(r"-period\s+(\S+)", line)] if match]
+        if len(found) != 1:
+            faults.append(f"{written_path} creates clock {name} {len(found)} times, not once")
+            continue
+        try:
+            wrong = abs(float(found[0]) - float(wanted)) > 1e-6
+        except ValueError:
+            faults.append(f"{name} period {found[0]} in {written_path} or {wanted} asked for is not a number")
+            continue
+        if wrong:
+            faults.append(f"{name} period {found[0]} ps in {written_path}, {wanted} ps asked for")
+        print(f"check_handoff_sdc: {name} period {found[0]} ps written, {wanted} ps asked for")
+    return faults
+
+
 def differs(one, other, tolerance):
     if one is None or other is None:
         return one is not other
@@ -85,6 +109,8 @@ def main():
     parser.add_argument("--pin-tolerance", type=float, default=1.0,
                         help="ps, OpenSTA with either constraints: the written ones name one reference pin for "
                         "every corner, where the source picks the pin nearest the mean at each corner alone")
+    parser.add_argument("--clock-period", action="append", default=[], metavar="NAME=PS",
+                        help="period that the written constraints must give a clock")
     parser.add_argument("readback", nargs="+",
                         help="CORNER=SLACKS,LOG,SOURCE_SLACKS of the read-back sessions at each corner, with the "
                         "written and with the source constraints")
@@ -94,6 +120,7 @@ def main():
     source = read_slacks(args.source)
     reread = read_slacks(args.reread)
     faults = check_text(args.source_sdc, args.written_sdc)
+    faults += check_periods(args.written_sdc, args.clock_period)
 
     # The layout tool times the written constraints exactly as the source, port paths included
     if set(source) != set(reread) or not source:
