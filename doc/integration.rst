@@ -9,7 +9,9 @@ says what the chip must provide around them. The port behaviour is specified
 in the Quilt-ZROP interface and the macro's own structure in the Quilt-ZROP
 design plan. These notes describe release 2.0, which gates the clocks of
 the tile cache banks for power at the same function and pins as release 1.1.
-The section Release 2.0 lists what changed for the chip.
+The section Release 2.0 lists what changed for the chip. The sources now
+build one layout for two speed grades, 1.06 GHz and 1.20 GHz, which differ
+only in their functional constraints (section Clocks and modes).
 
 Placement
 ---------
@@ -66,11 +68,30 @@ run bank_gating measured, with the project's own check
      - 76.2 ps, 3.0 ps
 
 The macro has two modes, each with its own constraints. In the functional
-mode (``zrop_func.sdc``) ``core_clk`` runs at 943 ps (1.06 GHz) and
-``ring_clk`` at 10 ns, asynchronous to each other, and ``scan_en`` is 0. In
-the scan shift mode (``zrop_shift.sdc``) both clocks run at 10 ns and
-``scan_en`` is 1. Both modes use 28 ps of setup and 8 ps of hold uncertainty
-and a 5% derate on cells and wires.
+mode ``core_clk`` runs at the period of the speed grade and ``ring_clk`` at
+10 ns, asynchronous to each other, and ``scan_en`` is 0. Each speed grade has
+its own functional constraints. Use the file of the grade at which the chip
+runs the macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Speed grade
+     - Functional constraints
+     - ``core_clk`` period
+   * - 1.06 GHz
+     - ``zrop_func_1060.sdc``
+     - 943 ps
+   * - 1.20 GHz
+     - ``zrop_func_1200.sdc``
+     - 833 ps
+
+The two files differ only in the period and in the bounds derived from it.
+The ``core_rst_n`` pin and the crossings between the two clocks are each
+bounded to one ``core_clk`` period. The port budgets are the same in both. In
+the scan shift mode (``zrop_shift.sdc``), which both grades share, both
+clocks run at 10 ns and ``scan_en`` is 1. Every file uses 28 ps of setup and
+8 ps of hold uncertainty and a 5% derate on cells and wires.
 
 Between abutted neighbours the arrival at the clock pins may differ by at most
 40 ps, for each clock. The seam paths need nothing else from the chip. Each
@@ -287,12 +308,20 @@ pattern through every chain of the routed netlist.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 2.0 from a clean checkout into
+``make handoff`` builds every view from a clean checkout into
 ``build/handoff``: it runs synthesis and every layout stage to the final
 layout and its GDS, writes the views, and reads each view back with a tool
 other than the one that wrote it. A read-back that cannot run or finds a
 difference stops the target. The views of releases 1.0 and 1.1 are built the
-same way from their own commits (Quilt-ZROP design plan, section Release 1.1).
+same way from their own commits (Quilt-ZROP design plan, section Release 1.1),
+and those of release 2.0 from commit 681ffab.
+
+One layout serves both speed grades. It is built to the 1.20 GHz constraints,
+and the GDS, LEF, netlist, SPEF and the three Liberty models are one set for
+both grades. Only the functional constraints come once for each grade. The
+Liberty models are written with the layout's own constraints, ``core_clk`` at
+833 ps. Their arcs do not depend on the period, so they serve the 1.06 GHz
+grade as they are.
 
 .. list-table::
    :header-rows: 1
@@ -319,7 +348,8 @@ same way from their own commits (Quilt-ZROP design plan, section Release 1.1).
      - Timing models of the functional mode at SS (0.63 V, 100 C), TT
        (0.7 V, 25 C) and FF (0.77 V, 0 C), the kit's corners, without
        derates, which the chip applies itself. The insertion delay is inside
-       each arc. The SRAM inside has its typical view at every corner.
+       each arc. The SRAM inside has its typical view at every corner. One
+       set serves both speed grades.
      - Each written in a timing session of its own corner from the routed
        layout and its parasitics. ``make check-liberty-agreement`` holds each
        within 10 ps of flat extracted timing on every port path (2.0 ps worst
@@ -333,26 +363,30 @@ same way from their own commits (Quilt-ZROP design plan, section Release 1.1).
      - Parasitics of the routed macro, extracted with the platform's rules and
        cut resistances, as sign-off extracts them
      - Read with the netlist in every read-back of the constraints
-   * - ``zrop_func.sdc``, ``zrop_shift.sdc``
-     - Standalone constraints of each mode (units ps and fF). Port delays
+   * - ``zrop_func_1060.sdc``, ``zrop_func_1200.sdc``, ``zrop_shift.sdc``
+     - Standalone constraints of the functional mode at each speed grade
+       (``core_clk`` at 943 and 833 ps) and of the shift mode (units ps and
+       fF). The header of a grade's file names its period. Port delays
        count from one register clock pin (``-reference_pin``), the one nearest
        the mean clock arrival at SS, TT and FF together. OpenSTA counts an
        output delay from that pin's late arrival on setup and its early
        arrival on hold, so it reads output paths about 20 ps above the mean
        at SS (run record Run 10). Every comment of the source constraints,
        and the reason of every exception, is kept.
-     - Written from the final timing session of each mode, with every
-       variable and helper call resolved. Read back in OpenSTA at each corner
-       with the netlist and SPEF: no warning, nothing unconstrained, and the
-       worst setup and hold slack within 1 ps of the source constraints (0.75
-       ps at most, from the one reference pin for every corner).
+     - Written from a timing session of the final layout for each file,
+       with ``core_clk`` at the grade's period and every variable and helper
+       call resolved. The written period is checked against the grade's.
+       Read back in OpenSTA at each corner with the netlist and SPEF: no
+       warning, nothing unconstrained, and the worst setup and hold slack
+       within 1 ps of the source constraints (0.75 ps at most, from the one
+       reference pin for every corner).
    * - ``zrop.pins``
      - Every pin with its edge and layer, in order along the edge. The offsets
        follow from the order and stand in the LEF.
      - Copied from the repository. ``make check-abutment-pins`` confirms that
        the north and south pins match in position, layer and width. Every
-       pin of the LEF is also compared with release 1.1's, shape by shape
-       (``flow/zrop_release_1_1_pins.lef``).
+       pin of the LEF is also compared with release 2.0's, shape by shape
+       (``flow/zrop_release_2_0_pins.lef``).
 
 To time the scan shift mode in OpenSTA with the kit's Liberty, take the
 conditions off the clock gate's output arcs in a copy of the sequential

@@ -123,7 +123,7 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest.
 | `make pulse-count`, `make pulse-faults`, `make gating-faults` | each bank's clock pulses in every run against the plan's rules, the count on its bad cases, and `gating_model` on RTL copies that follow the pipeline model's rejected rules |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
 | `make signoff` | every stage to the GDS, the whole sign-off run, the project's own checks, the equivalence proof and the power by group (outside CI) |
-| `make handoff` | every layout stage, then the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC and pin order into `build/handoff/`, each read back by another tool, and every LEF pin compared with release 1.1's |
+| `make handoff` | every layout stage, then the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC (the functional mode for each speed grade, and the shift mode) and pin order into `build/handoff/`, each read back by another tool, and every LEF pin compared with release 2.0's |
 | `make own-checks`, `make check-faults`, `make handoff-faults` | the project's own checks on the routed layout, and each on its bad inputs |
 | `make model` | the Murphi models of the message protocol and the pipeline (outside CI, needs the Debian package `rumur`) |
 | `make cases` | writes the acceptance bench's vectors again from the reference model |
