@@ -77,9 +77,9 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Crossings between core_clk and ring_clk
-# The clocks stay asynchronous while shifting, and no chain crosses between them. The functional
-# crossings keep the bound of one core_clk period that the functional mode gives them, and drop
-# hold between unrelated edges.
+# The clocks stay asynchronous while shifting, and no chain crosses between them. Both speed grades
+# share this mode, so the functional crossings keep the 943 ps bound of the 1.06 GHz grade, well
+# inside the 10 ns shift period, and hold between unrelated edges is dropped.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

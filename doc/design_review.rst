@@ -8,8 +8,9 @@ from the review of the architecture and rows R11 to R15 from a second review
 of the plan. Row R16 comes from the bench's mutant run, and rows R17 to R19
 from a read of the signed-off layout, its constraints, flow scripts and own
 checks before hand-off. Rows R20 and R21 come from the review of the release
-1.1 plan, the discard broadcast made as a functional ECO, and rows R22 to R24
-from the review of the release 2.0 plan, bank clock gating for power. Every fix below is part
+1.1 plan, the discard broadcast made as a functional ECO, rows R22 to R24
+from the review of the release 2.0 plan, bank clock gating for power, and rows
+R25 to R29 from the review of the release 3.0 plan, the 1.20 GHz speed grade. Every fix below is part
 of the Quilt-ZROP design plan or the Quilt-ZROP interface. Bench runs are named as the bench names them (the
 section of a run in quotes), model tests by their names in the reference
 model's tests, and the project's own checks by their make targets.
@@ -311,3 +312,64 @@ model's tests, and the project's own checks by their make targets.
        pipeline_last_written, which must fail; run gating_hazard (45 repeats
        at distance four after a repeat at distance three on another row); run gating_model (the model's trace) and
        ``model_last_written`` in ``make gating-faults``
+   * - R25
+     - The room under 56.5% utilization was 44 um2 (7,853.8 against 7,809.5
+       um2 used in release 2.0), about 120 LVT scan flops. A new stage for
+       the interpolator's rounded depths alone takes 384 flops (140 um2,
+       57.2%), upsizing 1% of the cells 55 um2, and "paid by recovered area"
+       named no source.
+     - high
+     - Every fix carries its area in um2 before it is chosen, and
+       threshold-voltage swaps and register boundaries within the stages come
+       before new stages. The hold repair's cells and their area, and the room
+       under 56.5%, are reported for every layout. The release needed no new
+       stage. Synthesis at 833 ps took 2% more area than at 943 ps and
+       overran the bound (56.54%); the high-effort build recovered it.
+     - ``make check-cell-mix`` on every layout (utilization, hold cells and
+       their area, room under the bound); run records 16 to 18
+   * - R26
+     - Sign-off holds the registers on port paths within 5% of the period of
+       the mean clock arrival, 47.2 ps at 943 ps and 41.6 ps at 833 ps.
+       Release 2.0 measured 44.0 ps, so its tree fails the 1.20 GHz grade.
+     - medium
+     - The clock tree stage delays, by one buffer, every leaf whose port
+       registers arrive more than 30 ps ahead of the mean. The baseline's
+       early leaf (the broadcast and quad-valid flops, 40.9 ps ahead at SS)
+       is one of them.
+     - sign-off clocks check of ``zrop-1200`` (port skew at SS, TT and FF);
+       run records 16 and 18
+   * - R27
+     - The drop did not move when bank gating cut the power (0.91% to
+       0.90%), so the logic feeds it. Its current grows by 943/833 = 1.13 at
+       the faster clock, which gives about 1.02% against the macro's 1%
+       share.
+     - medium
+     - The drop at 833 ps is derived in the plan. The baseline put the worst
+       point on the rails west of the first VDD strap, 6 um from the west core
+       edge (0.95%), not over the SRAM pair, so one VDD M5 strap stands over
+       the row ends there and no M6 track over the SRAM pair is taken.
+     - sign-off ir of ``zrop-1200`` with its workload at 833 ps; run records
+       16 and 18
+   * - R28
+     - The read-gate budget of 450 ps used the registers' 100 ps gate lead.
+       The bank gates see their clock about 120 ps early, so the budget is
+       about 432 ps and a fix judged against 450 ps leaves about -19 ps at
+       sign-off.
+     - low
+     - The budget is 432 ps and the target is routed read-gate slack of at
+       least zero at SS. Synthesis and repair at 833 ps met it without the
+       match on the quad position.
+     - sign-off slack of ``zrop-1200``; read-gate class in run records 16
+       and 18
+   * - R29
+     - The locked period is a longest period, so a grade constraint at 900 ps
+       would pass the 1.20 GHz variant. A name of ``zrop-$grade`` would rename
+       the mission's run, and the 943 ps figures move once 833 ps closes.
+     - medium
+     - What differs by grade stands in ``signoff/grade_1060.toml`` and
+       ``signoff/grade_1200.toml``: the functional mode with its period, the
+       power workload at that period and the grade's goals. Only the 1.20 GHz
+       file renames the run, to ``zrop-1200``, and it holds
+       ``period_core_clk_ns`` to at most 0.833 and the energy per cycle to at
+       most 40.5 pJ. Both rows of the record are written again.
+     - sign-off goals of ``zrop-1200``; record check of both runs
