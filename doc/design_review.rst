@@ -324,9 +324,11 @@ model's tests, and the project's own checks by their make targets.
        before new stages. The hold repair's cells and their area, and the room
        under 56.5%, are reported for every layout. The release needed no new
        stage. Synthesis at 833 ps took 2% more area than at 943 ps and
-       overran the bound (56.54%); the high-effort build recovered it.
+       overran the bound (56.54%). The high-effort build took that back
+       (55.35%), and 40 ps of setup slack held by the repairs brought the
+       layout to 55.60%.
      - ``make check-cell-mix`` on every layout (utilization, hold cells and
-       their area, room under the bound); run records 16 to 18
+       their area, room under the bound); run records Run 16 to Run 18
    * - R26
      - Sign-off holds the registers on port paths within 5% of the period of
        the mean clock arrival, 47.2 ps at 943 ps and 41.6 ps at 833 ps.
@@ -335,9 +337,9 @@ model's tests, and the project's own checks by their make targets.
      - The clock tree stage delays, by one buffer, every leaf whose port
        registers arrive more than 30 ps ahead of the mean. The baseline's
        early leaf (the broadcast and quad-valid flops, 40.9 ps ahead at SS)
-       is one of them.
+       is one of them. The release reads 19.1 ps at SS.
      - sign-off clocks check of ``zrop-1200`` (port skew at SS, TT and FF);
-       run records 16 and 18
+       run records Run 16 and Run 18
    * - R27
      - The drop did not move when bank gating cut the power (0.91% to
        0.90%), so the logic feeds it. Its current grows by 943/833 = 1.13 at
@@ -347,9 +349,10 @@ model's tests, and the project's own checks by their make targets.
      - The drop at 833 ps is derived in the plan. The baseline put the worst
        point on the rails west of the first VDD strap, 6 um from the west core
        edge (0.95%), not over the SRAM pair, so one VDD M5 strap stands over
-       the row ends there and no M6 track over the SRAM pair is taken.
+       the row ends there and no M6 track over the SRAM pair is taken. The
+       release reads 0.85% at 833 ps.
      - sign-off ir of ``zrop-1200`` with its workload at 833 ps; run records
-       16 and 18
+       Run 16 and Run 18
    * - R28
      - The read-gate budget of 450 ps used the registers' 100 ps gate lead.
        The bank gates see their clock about 120 ps early, so the budget is
@@ -358,9 +361,9 @@ model's tests, and the project's own checks by their make targets.
      - low
      - The budget is 432 ps and the target is routed read-gate slack of at
        least zero at SS. Synthesis and repair at 833 ps met it without the
-       match on the quad position.
-     - sign-off slack of ``zrop-1200``; read-gate class in run records 16
-       and 18
+       match on the quad position (+96.5 ps at SS in the release).
+     - sign-off slack of ``zrop-1200``; read-gate class in run records Run 16
+       and Run 18
    * - R29
      - The locked period is a longest period, so a grade constraint at 900 ps
        would pass the 1.20 GHz variant. A name of ``zrop-$grade`` would rename

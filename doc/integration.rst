@@ -7,11 +7,10 @@ instances abut north to south and pass the register ring and the flush and
 clear broadcasts from each instance to the next through their pins. This page
 says what the chip must provide around them. The port behaviour is specified
 in the Quilt-ZROP interface and the macro's own structure in the Quilt-ZROP
-design plan. These notes describe release 2.0, which gates the clocks of
-the tile cache banks for power at the same function and pins as release 1.1.
-The section Release 2.0 lists what changed for the chip. The sources now
-build one layout for two speed grades, 1.06 GHz and 1.20 GHz, which differ
-only in their functional constraints (section Clocks and modes).
+design plan. These notes describe release 3.0, one layout for two speed
+grades, 1.06 GHz and 1.20 GHz, which differ only in their functional
+constraints (section Clocks and modes). The sections Release 3.0 and Release
+2.0 list what changed for the chip.
 
 Placement
 ---------
@@ -48,7 +47,7 @@ Clocks and modes
 Balance ``core_clk`` and ``ring_clk`` to the west clock pins of every instance.
 Inside the macro the insertion is at most 350 ps and the skew at most 80 ps at
 every corner, and the Liberty models carry the insertion. The routed macro of
-run bank_gating measured, with the project's own check
+run release_3_0 measured, with the project's own check
 (``make check-clock-tree``), the 16 SRAM clock pins counted:
 
 .. list-table::
@@ -59,13 +58,17 @@ run bank_gating measured, with the project's own check
      - TT insertion, skew
      - FF insertion, skew
    * - ``core_clk``
-     - 268.0 ps, 71.8 ps
-     - 203.4 ps, 54.3 ps
-     - 171.4 ps, 47.7 ps
+     - 264.2 ps, 47.9 ps
+     - 198.8 ps, 35.9 ps
+     - 163.8 ps, 29.6 ps
    * - ``ring_clk``
-     - 132.0 ps, 3.5 ps
-     - 96.1 ps, 3.0 ps
-     - 76.2 ps, 3.0 ps
+     - 129.7 ps, 5.9 ps
+     - 94.6 ps, 4.9 ps
+     - 75.4 ps, 4.9 ps
+
+Every register on a port path is within 19.1 ps of the mean arrival at SS
+(13.8 ps at TT, 10.9 ps at FF), inside the 41.6 ps that the 1.20 GHz grade
+allows.
 
 The macro has two modes, each with its own constraints. In the functional
 mode ``core_clk`` runs at the period of the speed grade and ``ring_clk`` at
@@ -130,10 +133,12 @@ are the feed points for which the macro's drop is judged.
 The static drop limit is 2% per rail, shared between the levels because their
 drops add. The macro takes 1% from the feed points to its cells, and the chip
 must keep its own drop from the bumps to the feed points within the other 1%
-(7 mV at 0.7 V). The macro's own drop was 0.90% (6.3 mV) on the worse
-rail in run bank_gating. Sign-off computed 39.2 mW on the bench's workload
-run in the same run, about 56 mA at 0.7 V, of which the eight banks take
-20.7 mW. A bank's clocks now run only in cycles in which it is read or
+(7 mV at 0.7 V). In run release_3_0 the macro's own drop on the worse rail
+was 0.77% (5.4 mV) at 1.06 GHz and 0.85% (6.0 mV) at 1.20 GHz. Sign-off
+computed 39.1 mW on the bench's workload run at 1.06 GHz, about 56 mA at
+0.7 V, and 43.2 mW at 1.20 GHz, about 62 mA, of which the eight banks take
+20.7 and 22.8 mW. Size the chip's share for the grade at which it runs
+``core_clk``. A bank's clocks run only in cycles in which it is read or
 written, so an idle instance draws far less than a busy one. The grid was
 sized in the Quilt-ZROP design plan, section Power grid, for the ungated
 release 1.1 figure of 65.5 mW. Every one of these figures
@@ -272,8 +277,9 @@ The macro has full scan with eight chains on the west edge. Chains 0 to 6
 the ``ring_clk`` flops. Shift with ``scan_en`` at 1 and both clocks at
 100 MHz. ``scan_en`` also enables every clock gate, so every register shifts.
 The scan flops have only an inverted output, so a chain with an odd number
-of flops returns the pattern inverted. In release 2.0 every chain has an even
-number of flops and returns the pattern as it was shifted in.
+of flops returns the pattern inverted. Since release 2.0 every chain has an
+even number of flops and returns the pattern as it was shifted in. Release 3.0
+has the chains of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -394,6 +400,24 @@ library (``scripts/unconditional_clock_gates.py`` writes one). With
 ``scan_en`` at 1, OpenSTA otherwise passes no rising edge through a clock
 gate, and the gated registers go untimed.
 
+Release 3.0
+-----------
+
+Release 3.0 adds the 1.20 GHz grade with the RTL of release 2.0. For the chip:
+
+* Function, ports, pins, pin order, outline, power pins, both modes and the
+  scan chains are those of release 2.0. Every LEF pin equals release 2.0's,
+  shape by shape, and the timing models have the same ports.
+* One GDS, LEF, netlist, SPEF and set of Liberty models serves both grades.
+  Take the functional constraints of your grade, ``zrop_func_1060.sdc`` or
+  ``zrop_func_1200.sdc``.
+* The layout below the pins is new, built to 833 ps, so every view is written
+  anew. Insertion is about 4 ps lower and skew about 24 ps lower at SS than in
+  release 2.0 (table above). Balance the chip's tree to the insertion that the
+  new timing models give.
+* At 1.20 GHz the workload power is 43.2 mW and the drop 0.85% (estimates),
+  so the current per instance is about 11% higher than at 1.06 GHz.
+
 Release 2.0
 -----------
 
@@ -423,7 +447,8 @@ Estimates
 
 The SRAM has a typical Liberty view only, and no layout. Every figure that
 involves it is an estimate: the SRAM's read and write timing at SS and FF
-(the typical view with a 10% derate), every power figure (39.2 mW, 20.7 mW of
-it in the SRAMs, in run bank_gating), the static drop (0.90%) and the
+(the typical view with a 10% derate), every power figure (39.1 and 43.2 mW,
+20.7 and 22.8 mW of it in the SRAMs, in run release_3_0), the static drop
+(0.77% and 0.85%) and the
 current per instance. The GDS has the SRAM as an empty cell, and the sign-off
 DRC and LVS take it as a black box.

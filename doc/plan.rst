@@ -755,8 +755,9 @@ hardened block inside it, so flat timing across a hierarchy does not apply.
 Where the command does not measure a target, a project check stands in for it.
 ``make own-checks`` runs these checks on the routed layout, and
 ``make check-faults`` runs each of them on a bad input, on which it must fail.
-``make signoff`` runs the whole sign-off run, the project's checks and
-``make equivalence-final``.
+``make signoff`` runs the whole sign-off run of each speed grade, the
+project's checks and ``make equivalence-final``. The own checks time the
+layout with the constraints it was built to, 833 ps.
 
 .. list-table::
    :header-rows: 1
@@ -780,7 +781,8 @@ Where the command does not measure a target, a project check stands in for it.
        path
      - Each model and the routed macro at SS, TT and FF
      - ``check-liberty-agreement``
-   * - SLVT at most 32% of the cells, utilization 56%
+   * - SLVT at most 32% of the cells, utilization 56%, with the hold repair's
+       cells and their area reported
      - Cells of the final DEF
      - ``check-cell-mix``
    * - Scan shift through every chain
@@ -802,7 +804,7 @@ that it cannot read, and each bad case of ``make check-faults`` and
 ``make check-cases`` must print the line that names its miss. ``make handoff``
 reads each hand-off view back with a tool other than the one that wrote it
 (the Quilt-ZROP integration notes, section Hand-off views), and
-``make handoff-faults`` runs those read-backs on five bad inputs.
+``make handoff-faults`` runs those read-backs on their bad inputs.
 
 The seven checks of ``make own-checks`` passed on the layout of run
 release_1_0, and ``make equivalence-final`` proved the same layout's netlist
@@ -986,3 +988,137 @@ works only for the quad in S2 reaches about 43.9 mW and misses the goal.
 Because lost skips change nothing at the ports, a script also counts each
 bank's read and write clock pulses in the ``workload`` run and compares them
 with the counts that these rules give for the run's quads.
+
+Release 3.0: 1.20 GHz speed grade
+---------------------------------
+
+Release 3.0 closes the block at 833 ps (1.20 GHz) for a faster part of the
+GPU. The function, ports, pins, outline, floorplan, SRAMs, modes and every
+other limit of release 2.0 stay, and one layout (one GDS, LEF, netlist and set
+of timing models) serves both parts. The layout is built to the 833 ps
+constraints and signed off twice: as ``zrop`` at 943 ps and as ``zrop-1200``
+at 833 ps. Every budget given in picoseconds stays as it is, so the seam still
+fits: 330 + 330 + 40 = 700 ps of the 805 ps left after uncertainty. The RTL is
+release 2.0's, unchanged, so the release 1.1 acceptance bench, the release 2.0
+gating runs and the pulse count pass as they are.
+
+Speed grades
+~~~~~~~~~~~~
+
+The functional constraints take the ``core_clk`` period from ``CORE_PERIOD``
+(ps), and every bound that follows the period (the reset and crossing maximum
+delays) is taken from it. Each grade has a small sign-off file that the
+configuration includes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.06 GHz (``grade_1060``)
+     - 1.20 GHz (``grade_1200``)
+   * - Run name
+     - ``zrop``
+     - ``zrop-1200``
+   * - ``CORE_PERIOD`` of the functional mode
+     - 943
+     - 833
+   * - Power workload
+     - ``workload`` at 0.943 ns
+     - ``workload`` at 0.833 ns
+   * - Goals
+     - ``power_mw`` at most 43.0
+     - ``period_core_clk_ns`` at most 0.833, energy per cycle
+       (``power_mw * period_ns``) at most 40.5 pJ
+
+The locked period of ``core_clk`` is a longest period, which a grade
+constraint of 900 ps would also meet, so the 1.20 GHz file states its period
+as a goal. The shift mode is shared. ``make signoff`` runs both grades, one
+after the other, and records both rows of ``runs/signoff.csv``.
+
+Timing budget at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A stage that crosses the die at SS has (833 - 28 - 80 - 25) / 1.05 = 667 ps,
+less about 100 ps for an LVT scan flop, so 567 ps of logic and wire instead of
+670. The bank clock gates see their clock about 120 ps ahead of the registers
+(run bank_gating), so a read-gate enable has about 667 - 70 - 120 - 45 =
+432 ps.
+
+Timed at 833 ps without repair, the routed layout of release 2.0 missed on
+1,542 endpoints, worst -87.1 ps, in the S3 loop (578 endpoints, -87.1 ps), the
+interpolator (608, -86.0 ps), the ports (321, -70.7 ps), the read-gate enables
+(7, -29.5 ps) and the SRAM setup (4, -30.5 ps). Synthesis at 833 ps and the
+layout's repair closed every class without an RTL change (run record Run 16):
+synthesis chooses the cells and their threshold voltage for the grade's
+clock, and the repairs swap threshold voltage before they size. Flops stay
+LVT. The SLVT share is held by the 32% limit, which the own check
+``check-cell-mix`` reads on every layout. The match of rows on the quad
+position was therefore not built, and the S3 loop keeps its form.
+
+The repairs of the clock tree and route stages keep 40 ps of setup slack in
+hand, about 5% of the period. That covers what detailed routing and
+sign-off's extraction take, and the paths that touch the SRAMs, whose timing
+rests on the typical-only model.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Sign-off holds every register on a port path within 5% of the period of the
+mean clock arrival: 47.2 ps at 943 ps and 41.6 ps at 833 ps. In the baseline
+one small leaf behind tap west 3 (the broadcast, commit request and
+quad-valid flops, ten in all) arrived 40.9 ps ahead of the mean at SS. After
+the trees are built, the clock tree stage times the arrivals with placement
+parasitics, and every leaf that drives a port register more than 30 ps ahead
+of the mean gets one buffer in front of all its sinks, placed amid them.
+
+Rail drop at 833 ps
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 read 0.90% (6.3 mV) at 943 ps, and its drop did not fall when the
+banks' power fell, so the logic feeds its worst point. The logic's dynamic
+current grows by 943/833 = 1.13, which gives about 1.02% at 833 ps before any
+new cell. The baseline read 0.95% on VDD and 0.63% on VSS. The worst point was
+not over the SRAM pair but at the west core edge, beside the clock root and
+the quad port's buffers. The M5 pattern is counted from the west face of the
+SRAM pair and puts the first VDD strap 6 um in from the west edge, so the cells
+there hung on 6 um of 18 nm M1 and M2 rails, and the drop along that row fell
+from 6.7 mV at the edge to 3.2 mV at the strap. One VDD M5 strap now stands
+over the row ends at the west edge, and the M6 straps reach it. No M6 track
+over the SRAM pair is taken. Sign-off then read 0.85% on VDD (5.97 mV, at a
+clock buffer 3.9 um from the west edge) and 0.63% on VSS at 833 ps, and 0.77%
+and 0.57% at 943 ps (run grade_margin). The figures rest on the typical-only
+SRAM model and are estimates.
+
+Area
+~~~~
+
+The core is 13,900.6 um2, and utilization must stay within 56% +- 0.5 points.
+Release 2.0 used 7,809.5 um2, 44 um2 below 56.5%. Synthesis at 833 ps with
+the medium effort of release 2.0 took 2% more area (6,659.9 against
+6,603.0 um2 at 943 ps, SRAMs included) and the routed layout reached 56.54%.
+The high-effort build took 6,528.8 um2 and the layout 55.35%, under the band.
+The 40 ps of setup slack in hand are paid from that room: the repairs swapped
+threshold voltage first and sized second, and the layout reached 55.60%
+(7,728.7 um2, 125.2 um2 below 56.5%) with 39,304 cells, 13.0% of them SLVT.
+
+The hold repair's cells are the largest group of cells that serve no logic
+function: 4,628 cells and 298.4 um2 in run grade_margin, against 4,568 and
+301.1 um2 in release 2.0. By a count of the loads that each one drives, 2,260
+of them stand on the scan chains' shift paths, where a chain steps between
+leaves of the tree, 847 in front of the SRAM inputs (55 ps of hold at every
+corner), 1,258 on short register paths and the rest on other pins. Ordering each chain by its leaves' arrival
+would remove most of the first group. It was not needed for this release.
+
+Power and energy
+~~~~~~~~~~~~~~~~
+
+At 1.06 GHz the power goal stays 43.0 mW. At 1.20 GHz the energy per cycle
+may not grow beyond what that goal allows, 43.0 mW x 0.943 ns = 40.5 pJ, which
+is 48.6 mW at 833 ps. Release 2.0 measured 36.96 pJ. Run grade_margin
+measured 39.08 mW (36.85 pJ) at 943 ps and 43.21 mW (35.99 pJ) at 833 ps.
+The banks take 20.70 and 22.81 mW, the clock tree 4.46 and 4.97 mW, the
+registers 6.12 and 6.79 mW, the hold buffers 0.76 and 0.84 mW, and the other
+logic 6.94 and 7.69 mW. Leakage is 1.12 mW at both grades, 1.03 mW of it in
+the banks. The energy per cycle is 0.86 pJ lower at 833 ps: 0.12 pJ of that is
+the leakage of a shorter cycle and 0.52 pJ lies in the banks' figures. These
+figures rest on the typical-only SRAM model and are estimates.

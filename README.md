@@ -10,58 +10,61 @@ ring on its own clock, and flush and clear broadcasts pass down each column.
 The block is hardened once as an ASAP7 macro and placed 24 times on the chip,
 in four columns of six abutted instances.
 
-![Routed layout of release 2.0, the 16 bank clock gates ringed in white beside the SRAM clock pins](runs/zrop_gating.png)
+![Routed layout of release 3.0, the 16 bank clock gates ringed in white beside the SRAM clock pins](runs/zrop_1200.png)
 
-This is **release 2.0** (Quilt-ZROP release 2.0 in `doc/`), which gates the
-read and write clocks of every tile cache bank for power, at the function,
-ports, pins, outline and limits of release 1.1. Its figures come from run
-`release_2_0` (run record Run 15 in `runs/`), in which a clean checkout of
-commit 681ffab passed `make signoff` with **SIGNOFF PASS** for
-`signoff/zrop.toml`, the seven own checks and the equivalence proof of the
-routed netlist, then the sign-off command's release run, and `make handoff`,
-which builds every release 2.0 view and reads each back. The power goal of
-43.0 mW is met with 39.2 mW, against 65.2 mW for release 1.1 built from the
-same sources before the change (run `fold_1_1`). Releases 1.0 and 1.1 are
-rebuilt from their own commits, 0ae5e49 and 0a49d4d, with `make signoff
-THREADS=8` and `make handoff` in a clean checkout of each (Quilt-ZROP design
-plan, section Release 1.1). Commits after 681ffab change only documents and
-run records. What remains open is listed under Open items.
+This is **release 3.0** (Quilt-ZROP release 3.0 in `doc/`), which adds a
+1.20 GHz speed grade. One layout, built to `core_clk` at 833 ps, is signed off
+twice: as `zrop` at 943 ps for the 1.06 GHz part and as `zrop-1200` at 833 ps
+for the 1.20 GHz part, so one GDS, LEF, netlist and set of timing models
+serves both. Function, RTL, ports, pins, outline, floorplan and every limit of
+release 2.0 stay. Its figures come from run `release_3_0` (run record Run 18
+in `runs/`), in which a clean checkout of commit RELEASE_COMMIT passed `make signoff`
+with **SIGNOFF PASS** for both grades, the seven own checks and the
+equivalence proof of the routed netlist, then the sign-off command's release
+run of each grade, and `make handoff`, which builds every view, including a
+functional SDC for each grade, and reads each back. Releases 1.0, 1.1 and 2.0
+are rebuilt from their own commits, 0ae5e49, 0a49d4d and 681ffab, with `make
+signoff THREADS=8` and `make handoff` in a clean checkout of each. Commits
+after RELEASE_COMMIT change only documents and run records. What remains open is
+listed under Open items.
 
 ## Targets and results
 
-Every figure below comes from run `release_2_0`. "own" marks a figure of the
+Every figure below comes from run `release_3_0`. "own" marks a figure of the
 project's own checks (`make own-checks`) on the same layout, and the summary
 lines are kept in `runs/`. SRAM power, IR drop and paths through the SRAMs
 rest on a typical-only SRAM model and are estimates.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| power at the workload run | <= 43.0 mW (project goal) | 39.2 mW (release 1.1: 65.2), 20.7 mW of it in the banks | sign-off power and goals (estimate) |
-| bank clock pulses at the workload | the plan's rules, exactly | 1,302 to 1,325 reads and 2,453 to 2,485 writes per bank, each equal to the rules' count, against one of each in every one of the 4,400 counted cycles without gating | `make pulse-count` |
-| core_clk at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 943 ps, setup slack >= 0 | +30.0 ps (TT +143.3, FF +203.4), TNS 0 | sign-off slack |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | +12.7 ps at FF, +34.2 ps at SS | sign-off slack |
-| read and write clock-gate enables at SS | setup slack >= 0 | read +83.4 ps, write +158.9 ps | sign-off slack |
-| ring_clk and the scan shift mode | 10 ns | met, shift setup +624.1 ps and hold +12.7 ps | sign-off slack |
-| port budgets from the mean clock arrival | quad 470, res 380, L2 510, bcast 330, ring 4000 ps | met, port register skew 44.0 ps | sign-off sdc, slack, clocks |
-| clock insertion delay, every corner, SRAM pins counted | <= 350 ps | 268.0 ps SS, 203.4 TT, 171.4 FF | own |
-| clock skew, every corner, SRAM pins counted | <= 80 ps | 71.8 ps SS, 54.3 TT, 47.7 FF | own |
-| abutment pair at SS (north input to register, register to south output) | <= 330 ps each | 170.5 ps and 262.5 ps (broadcast) | own |
-| seam hold with 40 ps neighbour skew, SS and FF | > 48 ps | 110.0 ps (FF, ring) | own |
-| Liberty models against flat extracted timing | within 10 ps on every port path | 2.0 ps worst of 1,742 paths per corner | own |
-| north and south pins, and the pins of release 1.1 | identical offsets, layers, widths | 48 pairs match; all 877 LEF pins equal release 1.1's | own |
-| SLVT share | <= 32% of cells | 8.1% | own |
-| utilization | 56% | 56.18% | sign-off placement, own |
-| outline | 14,432 to 14,433 um2, aspect <= 2:1 | 100.224 x 144.000 um, 14,432.3 um2, aspect 1.44 | sign-off goals |
-| signal layers | M1 to M7, nothing on M8 or M9 | M2 to M7 | sign-off routing |
-| static IR drop per rail | <= 2% (macro share 1%) | 0.90% (6.3 mV), worse rail | sign-off ir (estimate) |
-| tile-hit throughput | 1 quad per cycle | 1.000 | bench workload |
-| tile-hit latency | <= 8 cycles | 4 | bench workload |
-| placed cells | about 50,000 (estimate) | 40,169 cells and 8 SRAMs, 16 lanes | sign-off placement |
-| DRC, LVS, routing | clean | 0 router and DRC violations, LVS pass | sign-off |
-| routed netlist against the RTL | proved equal | equal, scan_en held at 0 (`make equivalence-final`) | own |
-| hand-off views | readable without this repository's tools | every view read back by another tool (`make handoff`) | own |
-| flat timing across a hierarchy | | not applicable, because the macro is one flat level | |
-| bench coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 | 99.7%, 99.5%, 28 of 30, 19 of 20 | sign-off |
+| target | limit | 1.06 GHz (`zrop`, 943 ps) | 1.20 GHz (`zrop-1200`, 833 ps) | source |
+|---|---|---|---|---|
+| core_clk at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | setup slack >= 0 | +127.2 ps (TT +219.0, FF +259.7) | +17.2 ps (TT +109.0, FF +149.7) | sign-off slack |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | +11.8 ps at FF, +32.1 at SS | +11.8 ps at FF, +32.1 at SS | sign-off slack |
+| read-gate enables at SS | setup slack >= 0 | +206.5 ps | +96.5 ps | sign-off slack |
+| ring_clk and the scan shift mode | 10 ns | met, shift setup +631.6 ps, hold +11.8 ps | the same mode | sign-off slack |
+| period of the grade | 943 ps (locked, longest) | 943 ps | 833 ps, goal at most 0.833 ns | sign-off goals |
+| port budgets from the mean clock arrival | quad 470, res 380, L2 510, bcast 330, ring 4000 ps | met | met | sign-off sdc, slack |
+| port registers from the mean arrival, every corner | 5% of the period | 19.1 ps of 47.2 (TT 13.8, FF 10.9) | 19.1 ps of 41.6 | sign-off clocks |
+| power at the workload run | 43.0 mW (1.06 GHz) | 39.08 mW | 43.21 mW | sign-off power (estimate) |
+| energy per cycle | 40.5 pJ (1.20 GHz) | 36.85 pJ | 35.99 pJ | sign-off goals (estimate) |
+| static IR drop per rail | <= 2% (macro share 1%) | 0.77% (VDD) | 0.85% (VDD, 5.97 mV) | sign-off ir (estimate) |
+| clock insertion delay, every corner, SRAM pins counted | <= 350 ps | 264.2 ps SS, 198.8 TT, 163.8 FF | same tree | own |
+| clock skew, every corner, SRAM pins counted | <= 80 ps | 47.9 ps SS, 35.9 TT, 29.6 FF | same tree | own |
+| abutment pair at SS (north input to register, register to south output) | <= 330 ps each | 225.7 ps and 213.8 ps (broadcast) | same layout | own |
+| seam hold with 40 ps neighbour skew, SS and FF | > 48 ps | 120.4 ps (FF, ring) | same layout | own |
+| Liberty models against flat extracted timing | within 10 ps on every port path | 1.7 ps worst of 1,742 paths per corner | one set of models | own |
+| north and south pins, and the pins of release 2.0 | identical offsets, layers, widths | 48 pairs match; all 877 LEF pins equal release 2.0's | one LEF | own |
+| SLVT share | <= 32% of cells | 13.0% | same layout | own |
+| utilization | 56% +- 0.5 points | 55.60%, 4,628 hold cells (298.4 um2) | same layout | own |
+| outline | 14,432 to 14,433 um2, aspect <= 2:1 | 100.224 x 144.000 um, 14,432.3 um2, aspect 1.44 | same | sign-off goals |
+| signal layers | M1 to M7, nothing on M8 or M9 | M2 to M7 | same | sign-off routing |
+| tile-hit throughput | 1 quad per cycle | 1.000 | 1.000 | bench workload |
+| tile-hit latency | <= 8 cycles | 4 | 4 | bench workload |
+| placed cells | about 50,000 (estimate) | 39,304 cells and 8 SRAMs, 16 lanes | same | sign-off placement |
+| DRC, LVS, routing | clean | 0 router and DRC violations, LVS pass | same | sign-off |
+| routed netlist against the RTL | proved equal | equal, scan_en held at 0 (`make equivalence-final`) | same netlist | own |
+| hand-off views | readable without this repository's tools | every view read back by another tool (`make handoff`) | its own functional SDC | own |
+| bench coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 | 99.7%, 99.5%, 28 of 30, 19 of 20 | the same bench | sign-off |
+| flat timing across a hierarchy | | not applicable, because the macro is one flat level | | |
 
 ## Open items
 
@@ -71,8 +74,15 @@ rest on a typical-only SRAM model and are estimates.
   deck. The SRAM is a black box in the GDS: its layout does not exist, and the
   chip's merge must fill it.
 - Every SRAM figure (read and write timing, power, IR drop) rests on the
-  typical-only model with a 10% derate. The power goal is judged on that
-  model's 1.345 pJ per clock edge.
+  typical-only model with a 10% derate. The power and energy goals are judged
+  on that model's 1.345 pJ per clock edge.
+- At 833 ps the closest paths are input ports into their registers (+17.2 ps
+  at SS, `l2_rdata[152]` into the fill beat register), where the layout tool
+  reads +34.1 ps. The grade keeps 17 ps there.
+- About half of the hold repair's 4,628 cells stand on scan shift paths where
+  a chain steps between leaves of the clock tree. Ordering each chain by its
+  leaves' arrival would remove most of them. It was not needed for this
+  release and was not built.
 - Mutants that survive the bench (Quilt-ZROP bank clock gating tests, section
   Mutants): `write_mask[20]` of bank 0 stuck at 1 in the OR that enables the
   bank's write clock, and `bank_read[3]` stuck at 1 (another draw), only add
@@ -90,19 +100,19 @@ rest on a typical-only SRAM model and are estimates.
   eight, and one tile, so it evicts only on a flush, and it runs flushes and
   discards in separate runs. The message model has no run with commits and
   second broadcasts together. `make model` took 4 min 40 s of its five-minute
-  budget (Quilt-ZROP model checking).
+  budget (Quilt-ZROP model checking). Release 3.0 changes no RTL, so the
+  models were not run again.
 - The plan's scenario of a newer matching source that lacks a bank ahead of
   an older one that holds it cannot occur, because a quad takes every bank
   that a source ahead of it holds. The gating runs test the reachable form, a
   newer quad that holds a bank only by taking it.
-- In the RTL comparison of the sign-off run, 684 of 18,333 compare points rest
-  on random cycles rather than proof. The project's own proof of the routed
+- In the RTL comparison of the sign-off run, 699 of 18,333 compare points rest on
+  random cycles rather than proof. The project's own proof of the routed
   netlist is complete.
-- Checkouts of the release 1.0 and 1.1 commits now fail the sign-off's lock
-  item, because the locked acceptance bench is the release 1.1 bench as these
-  sources hold it, while those commits keep the release 1.0 bench in `tb/`.
-  (`signoff lock` reads LOCK FAIL at both commits.) Every other item of
-  their sign-off stands as released.
+- Checkouts of the release 1.0, 1.1 and 2.0 commits now fail the sign-off's
+  lock item, because the lock holds files that came later (`signoff lock`
+  reads LOCK FAIL at each). Every other item of their sign-off stands as
+  released.
 - Where several corners are loaded, as in the layout stages and the handed-off
   constraints, output delays count from a reference pin, whose clock arrival
   OpenSTA takes on the data path's side and the layout tool on the capture
@@ -117,12 +127,12 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench with mutants and coverage, the gating runs, the pulse count and its bad cases, the gating faults, flow through placement, equivalence, early sign-off and floorplan checks |
+| `make ci` | the test command: model tests, the bench with mutants and coverage, the gating runs, the pulse count and its bad cases, the gating faults, flow through placement, equivalence, early sign-off of both grades and floorplan checks |
 | `make bench` | the bench on the RTL through the sign-off command |
 | `make gating-runs`, `make gating-cases` | the bank clock gating runs in the simulator, and their vectors written again |
 | `make pulse-count`, `make pulse-faults`, `make gating-faults` | each bank's clock pulses in every run against the plan's rules, the count on its bad cases, and `gating_model` on RTL copies that follow the pipeline model's rejected rules |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
-| `make signoff` | every stage to the GDS, the whole sign-off run, the project's own checks, the equivalence proof and the power by group (outside CI) |
+| `make signoff` | every stage to the GDS, the whole sign-off run of each speed grade (`zrop` at 943 ps, then `zrop-1200` at 833 ps), the project's own checks, the equivalence proof and the power by group (outside CI) |
 | `make handoff` | every layout stage, then the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC (the functional mode for each speed grade, and the shift mode) and pin order into `build/handoff/`, each read back by another tool, and every LEF pin compared with release 2.0's |
 | `make own-checks`, `make check-faults`, `make handoff-faults` | the project's own checks on the routed layout, and each on its bad inputs |
 | `make model` | the Murphi models of the message protocol and the pipeline (outside CI, needs the Debian package `rumur`) |
@@ -142,10 +152,10 @@ that the Tools page in `tools/` lists with their versions and steps.
 | `tb/` | the acceptance bench of release 1.1, its vector generator, behavioural SRAM and clock-gate models |
 | `model/` | bit-exact Python reference model and its tests |
 | `formal/` | Murphi models of the message protocol and the pipeline |
-| `constraints/` | SDC for the functional and scan shift modes |
+| `constraints/` | SDC for the functional mode, whose period each speed grade sets, and the scan shift mode |
 | `flow/` | layout stages, settings and the pin order |
 | `scripts/` | the project's own checks and small scripts of the flow |
-| `signoff/` | the specification's limits and the sign-off configuration |
+| `signoff/` | the specification's limits, the sign-off configuration and one included file for each speed grade |
 | `doc/` | interface specification, plan, design review, integration notes, model checking |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `tools/` | everything that names the project's tools |
