@@ -6,7 +6,7 @@ layout, built to ``core_clk`` at 833 ps, is signed off at 943 ps for the
 1.06 GHz part and at 833 ps for the 1.20 GHz part, so one GDS, LEF, netlist,
 SPEF and set of timing models serves both and drops into the same columns.
 Function, ports, pins, pin order, outline, floorplan, SRAMs, modes and every
-limit of release 2.0 stay. The release is built from commit RELEASE_COMMIT, and its
+limit of release 2.0 stay. The release is built from commit 2810331, and its
 figures come from run release_3_0, which rebuilt that commit from a clean
 checkout.
 
@@ -38,8 +38,9 @@ Before and after
 ----------------
 
 Release 2.0 is its own layout (run release_2_0), signed off at 943 ps only.
-Its column at 833 ps is that layout timed at 833 ps without any repair (run
-record Run 16). Power, drop and every path that touches the SRAM are
+Its figures at 833 ps are that layout timed at 833 ps without any repair (run
+record Run 16), and its port register figures come from the sign-off's clocks
+check on that layout, rebuilt byte for byte, in this release's work. Power, drop and every path that touches the SRAM are
 estimates on the typical-only SRAM model.
 
 .. list-table::
@@ -94,7 +95,7 @@ estimates on the typical-only SRAM model.
      - 198.8 / 35.9, 163.8 / 29.6 ps
      - same tree
    * - port registers from the mean, SS / TT / FF
-     - 44.0 ps at SS (PORT_SPREAD_R20)
+     - 44.0 / 34.2 / 29.3 ps, limit 47.2 ps (41.6 ps at 833 ps)
      - 19.1 / 13.8 / 10.9 ps, limit 47.2 ps
      - 19.1 / 13.8 / 10.9 ps, limit 41.6 ps
    * - static drop VDD / VSS

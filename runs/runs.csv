@@ -20,3 +20,9 @@ release_1_1,2026-12-23,12_release_1_1.rst,signoff,100.224x144.000,24.2,0,10.6,0,
 fold_1_1,2026-12-23,13_fold_1_1.rst,signoff,100.224x144.000,31.5,0,5.3,0,0,7698,55.4,"release 1.1 RTL through the flow for the first time; SIGNOFF PASS with --record; own checks 6 of 7 (utilization 55.4% under the 55.5% floor)"
 bank_gating,2026-12-23,14_bank_gating.rst,signoff,100.224x144.000,30.0,0,12.7,0,0,7809,56.2,"release 2.0 RTL and flow: SIGNOFF PASS with --record, power 39.2 mW (goal 43.0), own checks 7 of 7, equivalent; read-gate setup +83.4 ps at SS"
 release_2_0,2026-12-23,15_release_2_0.rst,signoff,100.224x144.000,30.0,0,12.7,0,0,7809,56.2,"release 2.0: clean checkout of 681ffab; same final DEF as bank_gating; make signoff and --release SIGNOFF PASS, power 39.2 mW; make handoff reads back every view; pulse count equal in all 16 runs"
+release_2_0_at_833,2026-12-24,16_baseline_1200.rst,signoff,100.224x144.000,-87.1,-42362,,,,7809,56.2,"release 2.0 layout timed at 833 ps at SS with its own parasitics, no repair: 1542 failing endpoints (S3 loop 578, interpolator 608, ports 321)"
+baseline_1200,2026-12-24,16_baseline_1200.rst,signoff,100.224x144.000,14.0,0,12.8,0,,7849,56.46,"release 2.0 RTL and flow at 833 ps, medium synthesis; sign-off timing/power/ir/goals as zrop-1200: timing passes, port registers 40.9 ps (limit 41.65), drop 0.95%, 4558 hold cells"
+port_leaf_strap,2026-12-24,17_grade_margin.rst,final,100.224x144.000,16.0,0,11.9,0,0,7860,56.54,"layout tool figures; early port-register leaf buffered, VDD strap at the west edge; utilization over 56.5%, 4758 hold cells"
+synth_high,2026-12-24,17_grade_margin.rst,final,100.224x144.000,11.4,0,12.1,0,0,7694,55.35,"layout tool figures; high-effort synthesis (6528.8 um2 with SRAMs); utilization under 55.5%"
+margin_25,2026-12-24,17_grade_margin.rst,final,100.224x144.000,40.2,0,11.9,0,0,7712,55.48,"layout tool figures; repairs keep 25 ps of setup; utilization under 55.5%, SLVT 10.4%"
+grade_margin,2026-12-24,17_grade_margin.rst,signoff,100.224x144.000,17.2,0,11.8,0,0,7729,55.60,"repairs keep 40 ps; SIGNOFF PASS zrop (943 ps, +127.2 ps, 39.08 mW) and zrop-1200 (833 ps, +17.2 ps, 43.21 mW, 35.99 pJ); own checks 7 of 7, equivalent; recorded"

@@ -18,14 +18,14 @@ twice: as `zrop` at 943 ps for the 1.06 GHz part and as `zrop-1200` at 833 ps
 for the 1.20 GHz part, so one GDS, LEF, netlist and set of timing models
 serves both. Function, RTL, ports, pins, outline, floorplan and every limit of
 release 2.0 stay. Its figures come from run `release_3_0` (run record Run 18
-in `runs/`), in which a clean checkout of commit RELEASE_COMMIT passed `make signoff`
+in `runs/`), in which a clean checkout of commit 2810331 passed `make signoff`
 with **SIGNOFF PASS** for both grades, the seven own checks and the
 equivalence proof of the routed netlist, then the sign-off command's release
 run of each grade, and `make handoff`, which builds every view, including a
 functional SDC for each grade, and reads each back. Releases 1.0, 1.1 and 2.0
 are rebuilt from their own commits, 0ae5e49, 0a49d4d and 681ffab, with `make
 signoff THREADS=8` and `make handoff` in a clean checkout of each. Commits
-after RELEASE_COMMIT change only documents and run records. What remains open is
+after 2810331 change only documents and run records. What remains open is
 listed under Open items.
 
 ## Targets and results
