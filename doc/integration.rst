@@ -384,8 +384,11 @@ grade as they are.
        call resolved. The written period is checked against the grade's.
        Read back in OpenSTA at each corner with the netlist and SPEF: no
        warning, nothing unconstrained, and the worst setup and hold slack
-       within 1 ps of the source constraints (0.75 ps at most, from the one
-       reference pin for every corner).
+       within 1 ps of the source constraints, from the one reference pin for
+       every corner. Release 3.0 reads 1.03 ps at TT for both grades, above
+       that, because OpenSTA counts an input delay from the reference pin's
+       late arrival and the written pin's is 1.03 ps earlier than the one
+       OpenSTA picks alone; both stand at the mean arrival.
    * - ``zrop.pins``
      - Every pin with its edge and layer, in order along the edge. The offsets
        follow from the order and stand in the LEF.

@@ -123,7 +123,13 @@ Hand-off files
 serve both grades, and the constraints ``zrop_func_1060.sdc``,
 ``zrop_func_1200.sdc`` and ``zrop_shift.sdc``. Each is read back with another
 tool, and every LEF pin is compared with release 2.0's, whose pin blocks are
-kept in ``flow/zrop_release_2_0_pins.lef``. The Liberty models are written
+kept in ``flow/zrop_release_2_0_pins.lef``. In run release_3_0 every read-back
+passed but one: each functional SDC, read in OpenSTA at TT, gives a worst
+setup slack 1.03 ps above its source, over the check's 1.0 ps. Its one
+reference pin and the pin that OpenSTA picks for the source both stand at the
+mean of the early and late arrivals, but their late arrivals, from which
+OpenSTA counts an input delay, are 1.03 ps apart. Take the written file's
+figures at TT as 1 ps optimistic on input paths. The Liberty models are written
 from the layout's 833 ps constraints. The Quilt-ZROP integration notes say
 how each file is built and checked.
 

@@ -22,7 +22,9 @@ in `runs/`), in which a clean checkout of commit 2810331 passed `make signoff`
 with **SIGNOFF PASS** for both grades, the seven own checks and the
 equivalence proof of the routed netlist, then the sign-off command's release
 run of each grade, and `make handoff`, which builds every view, including a
-functional SDC for each grade, and reads each back. Releases 1.0, 1.1 and 2.0
+functional SDC for each grade, and reads each back. One read-back is open:
+each grade's functional SDC reads back 1.03 ps from its source at TT, over the
+check's 1.0 ps (Open items). Releases 1.0, 1.1 and 2.0
 are rebuilt from their own commits, 0ae5e49, 0a49d4d and 681ffab, with `make
 signoff THREADS=8` and `make handoff` in a clean checkout of each. Commits
 after 2810331 change only documents and run records. What remains open is
@@ -62,12 +64,21 @@ rest on a typical-only SRAM model and are estimates.
 | placed cells | about 50,000 (estimate) | 39,304 cells and 8 SRAMs, 16 lanes | same | sign-off placement |
 | DRC, LVS, routing | clean | 0 router and DRC violations, LVS pass | same | sign-off |
 | routed netlist against the RTL | proved equal | equal, scan_en held at 0 (`make equivalence-final`) | same netlist | own |
-| hand-off views | readable without this repository's tools | every view read back by another tool (`make handoff`) | its own functional SDC | own |
+| hand-off views | readable without this repository's tools | every view read back by another tool (`make handoff`), but the functional SDC 1.03 ps from its source at TT against 1.0 ps (open) | its own functional SDC, the same miss | own |
 | bench coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 | 99.7%, 99.5%, 28 of 30, 19 of 20 | the same bench | sign-off |
 | flat timing across a hierarchy | | not applicable, because the macro is one flat level | | |
 
 ## Open items
 
+- `make handoff` ends with an error: in OpenSTA at TT, each grade's written
+  functional SDC gives a worst setup slack 1.03 ps above its source
+  constraints, over the read-back's 1.0 ps. The worst TT path starts at an
+  input port, whose delay counts from a reference pin. The written file names
+  one pin for every corner, chosen by the layout tool, and the source in
+  OpenSTA picks its own. Both pins stand at the mean of the early and late
+  arrivals, but OpenSTA counts the delay from the late arrival, which differs
+  by 1.03 ps between them (run record Run 18). Every other read-back passes.
+  The item stands in `tb/pending`.
 - DRC ran on 36 of 165 windows of 10 um, as the sign-off command samples a
   die of this size, and the kit's deck is the flow's. LVS traces metal and
   vias to the cells' pins and extracts no devices, because ASAP7 has no LVS
