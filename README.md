@@ -27,7 +27,7 @@ each grade's functional SDC reads back 1.03 ps from its source at TT, over the
 check's 1.0 ps (Open items). Releases 1.0, 1.1 and 2.0
 are rebuilt from their own commits, 0ae5e49, 0a49d4d and 681ffab, with `make
 signoff THREADS=8` and `make handoff` in a clean checkout of each. Commits
-after 2810331 change only documents and run records. What remains open is
+after 2810331 change only documents, run records and the open list. What remains open is
 listed under Open items.
 
 ## Targets and results
