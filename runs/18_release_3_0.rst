@@ -85,6 +85,10 @@ also run through the sign-off's clocks check: its port registers stood 44.0,
 registers was 67.9 ps at SS. That layout fails the 41.6 ps of the 1.20 GHz
 grade at SS.
 
+After the records were written, a clean clone of commit 1c31a1c (the
+records and the open list on top of 2810331) passed ``.ci/run`` 10 of 10 in
+854 s.
+
 Not run: the chip-level checks that the integration notes leave to the chip,
 ``make model`` (the RTL did not change), and any silicon measurement. The
 SRAM is a black box in DRC and LVS, and its power and timing come from its
