@@ -317,3 +317,16 @@ fault-power-groups:
 	@mkdir -p $(FAULTS_DIR)
 	sed -f tests/cases/power_groups_cut.sed $(SIGNOFF_OUT)/power/instances.tsv > $(FAULTS_DIR)/power_groups_cut.tsv
 	@$(call EXPECT_FAIL_RUN,power_groups_cut,python3 scripts/power_groups.py $(FAULTS_DIR)/power_groups_cut.tsv,line not read)
+
+# Port path slacks of the routed stages against sign-off's, at 833 ps
+# The layout tool times the final layout with the stages' corners and constraints, and the closest
+# endpoints are compared with the sign-off run of the 1.20 GHz grade named by PORT_SIGNOFF.
+PORT_SIGNOFF ?= build/signoff-1200
+PORT_DIR = $(CHECKS_DIR)/port_correlation
+port-correlation: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef
+	@$(call REQUIRE,$(PORT_SIGNOFF)/timing/func/SS/sta.tsv $(PORT_SIGNOFF)/timing/func/FF/sta.tsv)
+	@mkdir -p $(PORT_DIR)
+	@CORE_PERIOD=833 PORT_LAYOUT=$(FLOW_DIR)/final.odb PORT_SPEF=$(FLOW_DIR)/final.spef PORT_OUTPUT=$(PORT_DIR)/layout.txt \
+	  $(call TIMING,scripts/port_slacks.tcl,$(PORT_DIR)/port_slacks.log)
+	python3 scripts/port_correlation.py --layout $(PORT_DIR)/layout.txt --slow $(PORT_SIGNOFF)/timing/func/SS/sta.tsv \
+	  --fast $(PORT_SIGNOFF)/timing/func/FF/sta.tsv --table $(PORT_DIR)/table.txt

@@ -198,10 +198,11 @@ global_connect
 detailed_placement
 
 # Time the built tree: port budgets now count from the mean arrival at the registers
+# The wires are estimated first, because the constraints pick their port references from the arrivals.
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/zrop_func.sdc
-estimate_parasitics -placement
 report_clock_latency > $reports/cts_latency.rpt
 report_clock_skew -setup >> $reports/cts_latency.rpt
 report_clock_skew -hold >> $reports/cts_latency.rpt

@@ -4,6 +4,11 @@ source flow/settings.tcl
 read_db $::env(FLOW_DIR)/6_route.odb
 source flow/libraries.tcl
 source flow/extract.tcl
+
+# Time the routed layout with the route stage's extraction, made as sign-off makes its own
+# The parasitics come first, because the constraints pick their port references from the arrivals.
+read_spef -corner slow $::env(FLOW_DIR)/6_route.spef
+read_spef -corner fast $::env(FLOW_DIR)/6_route.spef
 set ::clock_tree_built 1
 read_sdc constraints/zrop_func.sdc
 set_propagated_clock [all_clocks]
@@ -11,10 +16,6 @@ set_dont_use $dont_use
 unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $::env(FLOW_DIR)/reports
-
-# Time the routed layout with the route stage's extraction, made as sign-off makes its own
-read_spef -corner slow $::env(FLOW_DIR)/6_route.spef
-read_spef -corner fast $::env(FLOW_DIR)/6_route.spef
 
 # Report the misses found
 # The constraints hold scan_en constant, which hides its slews from the timer but not from
@@ -36,7 +37,7 @@ detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iteratio
 check_placement -verbose
 
 # Extract and report
-extract_layout $::env(FLOW_DIR)/7_eco.spef
+extract_layout $reports/eco.spef
 report_worst_slack -max > $reports/eco_wns.rpt
 report_tns -max >> $reports/eco_wns.rpt
 report_worst_slack -min >> $reports/eco_wns.rpt

@@ -4,9 +4,6 @@ source flow/settings.tcl
 read_db $::env(FLOW_DIR)/7_eco.odb
 source flow/libraries.tcl
 source flow/extract.tcl
-set ::clock_tree_built 1
-read_sdc constraints/zrop_func.sdc
-set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $::env(FLOW_DIR)/reports
 
@@ -22,7 +19,12 @@ write_def $::env(FLOW_DIR)/final.def
 write_verilog -remove_cells [concat $tap_master $fill_cells] $::env(FLOW_DIR)/final.v
 
 # Extract and report each corner
-extract_layout $::env(FLOW_DIR)/final.spef
+# The SPEF of the views is extracted from the written DEF. The constraints follow the parasitics,
+# because they pick their port references from the arrivals.
+extract_layout $reports/final.spef
+set ::clock_tree_built 1
+read_sdc constraints/zrop_func.sdc
+set_propagated_clock [all_clocks]
 report_worst_slack -max > $reports/final_wns.rpt
 report_tns -max >> $reports/final_wns.rpt
 report_worst_slack -min >> $reports/final_wns.rpt

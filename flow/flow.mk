@@ -152,6 +152,9 @@ check-cases: $(FLOW_DIR)/4_place.odb
 	  pin bcast_in_valid in .* has no shape that it can read)
 	@$(call EXPECT_FAIL_RUN,endpoint_slacks_unparsed,python3 scripts/endpoint_classes.py tests/cases/endpoint_slacks_unparsed.txt,\
 	  endpoint_slacks_unparsed.txt:3 is not .slack endpoint startpoint.)
+	@$(call EXPECT_FAIL_RUN,port_slacks_unparsed,python3 scripts/port_correlation.py --layout tests/cases/port_slacks_unparsed.txt \
+	  --slow tests/cases/port_slacks_unparsed.txt --fast tests/cases/port_slacks_unparsed.txt,\
+	  port_slacks_unparsed.txt:3 is not .check kind slack endpoint startpoint.)
 
 # Clock tree: trunk to taps at the SRAM pair, trees below them, setup and hold repair
 cts: $(FLOW_DIR)/5_cts.odb
@@ -163,15 +166,23 @@ route: $(FLOW_DIR)/6_route.odb
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb flow/route.tcl flow/extract.tcl $(LAYOUT_COMMON)
 	$(call LAYOUT,flow/route.tcl,placement power_grid routed route_violations clocked timed,$(FLOW_DIR)/6_route.log)
 
-$(FLOW_DIR)/6_route.spef $(FLOW_DIR)/6_route.def $(FLOW_DIR)/6_route.v: $(FLOW_DIR)/6_route.odb ;
+$(FLOW_DIR)/6_route.def $(FLOW_DIR)/6_route.v: $(FLOW_DIR)/6_route.odb ;
+
+# Parasitics of a written layout, extracted from its DEF in OpenROAD as sign-off extracts them
+# The router's own extraction gave some nets several percent less capacitance, up to 10 ps of
+# slack on the port paths at SS, so every SPEF that a later stage or a view reads is made this way.
+$(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.def flow/extract_def.tcl flow/settings.tcl
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@.part openroad -threads $(LAYOUT_THREADS) -no_splash -exit flow/extract_def.tcl \
+		> $(FLOW_DIR)/$*_extract.log 2>&1 || (tail -4 $(FLOW_DIR)/$*_extract.log; false)
+	mv $@.part $@
 
 # Timing ECO on the routed layout, timed with the route stage's extraction
 eco: $(FLOW_DIR)/7_eco.odb
-$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_route.odb flow/eco.tcl flow/extract.tcl $(LAYOUT_COMMON)
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/6_route.spef flow/eco.tcl flow/extract.tcl $(LAYOUT_COMMON)
 	$(call LAYOUT,flow/eco.tcl,placement power_grid routed route_violations clocked timed,$(FLOW_DIR)/7_eco.log)
 
 # Final layout: fill, the DEF, the netlist and parasitics
-final: $(FLOW_DIR)/final.odb
+final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_eco.odb flow/final.tcl flow/extract.tcl $(LAYOUT_COMMON)
 	$(call LAYOUT,flow/final.tcl,placement power_grid routed route_violations clocked timed,$(FLOW_DIR)/final.log)
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb ;
@@ -201,7 +212,7 @@ $(FLOW_DIR)/zrop_route.png: $(FLOW_DIR)/final.def flow/image.tcl
 # other, then the project's own checks and the equivalence proof of the final netlist
 SIGNOFF_OUT ?= build/signoff-full
 SIGNOFF_OUT_1200 ?= build/signoff-1200
-signoff: $(FLOW_DIR)/final.gds
+signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.spef
 	status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
 	$(SIGNOFF) -D grade=1200 --out $(SIGNOFF_OUT_1200) || status=1; \

@@ -34,9 +34,6 @@ OPENROAD = openroad -no_splash -threads 4 -exit
 
 .PHONY: handoff handoff-views handoff-faults
 
-# The parasitics come with the final database
-$(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb ;
-
 # Every pin of the abstract against release 2.0's, whose pin blocks are kept in flow/
 RELEASE_2_0_PINS = flow/zrop_release_2_0_pins.lef
 $(HANDOFF_CHECKS)/pins_release_2_0.txt: $(HANDOFF_DIR)/zrop.lef $(RELEASE_2_0_PINS) scripts/check_same_pins.py

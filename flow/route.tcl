@@ -4,6 +4,9 @@ source flow/settings.tcl
 read_db $::env(FLOW_DIR)/5_cts.odb
 source flow/libraries.tcl
 source flow/extract.tcl
+
+# Estimate the wires before the constraints, which pick their port references from the arrivals
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/zrop_func.sdc
 set_propagated_clock [all_clocks]
@@ -28,7 +31,8 @@ detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterat
 check_placement -verbose
 
 # Extract and report
-extract_layout $::env(FLOW_DIR)/6_route.spef
+# The SPEF that the next stage reads is extracted from the written DEF.
+extract_layout $reports/route.spef
 report_worst_slack -max > $reports/route_wns.rpt
 report_tns -max >> $reports/route_wns.rpt
 report_worst_slack -min >> $reports/route_wns.rpt
