@@ -27,3 +27,4 @@ synth_high,2026-12-24,17_grade_margin.rst,final,100.224x144.000,11.4,0,12.1,0,0,
 margin_25,2026-12-24,17_grade_margin.rst,final,100.224x144.000,40.2,0,11.9,0,0,7712,55.48,"layout tool figures; repairs keep 25 ps of setup; utilization under 55.5%, SLVT 10.4%"
 grade_margin,2026-12-24,17_grade_margin.rst,signoff,100.224x144.000,17.2,0,11.8,0,0,7729,55.60,"repairs keep 40 ps; SIGNOFF PASS zrop (943 ps, +127.2 ps, 39.08 mW) and zrop-1200 (833 ps, +17.2 ps, 43.21 mW, 35.99 pJ); own checks 7 of 7, equivalent; recorded"
 release_3_0,2026-12-24,18_release_3_0.rst,signoff,100.224x144.000,17.2,0,11.8,0,0,7729,55.60,"release 3.0: clean checkout of 2810331; same final DEF as grade_margin; make signoff SIGNOFF PASS for zrop and zrop-1200 (record compared), both --release runs PASS; make handoff reads back every view but each functional SDC at TT (1.03 ps against 1.0 ps, open)"
+port_correlation,2026-12-24,19_port_correlation.rst,final,100.224x144.000,32.9,0,11.7,0,0,7744,55.71,"port paths timed as sign-off times them; sign-off --only timing of zrop-1200: +32.9 ps at SS (layout tool +32.1), hold +11.7 ps at FF; 100 closest port endpoints within 1.5 ps at SS"

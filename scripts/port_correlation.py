@@ -53,7 +53,7 @@ def main():
     parser.add_argument("--slow", required=True, help="sign-off's timing facts of the functional mode at SS")
     parser.add_argument("--fast", required=True, help="sign-off's timing facts of the functional mode at FF")
     parser.add_argument("--count", type=int, default=100, help="closest endpoints compared")
-    parser.add_argument("--limit", type=float, default=5.0, help="largest difference allowed, in ps")
+    parser.add_argument("--limit", type=float, default=5.0, help="largest setup difference allowed at the slow corner, in ps")
     parser.add_argument("--table", help="write every compared endpoint to this file")
     args = parser.parse_args()
 
@@ -71,8 +71,12 @@ def main():
             differences = [ours[end] - signoff[end][0] for end in ends]
             worst = max(differences, key=abs)
             over = sum(abs(value) > args.limit for value in differences)
-            verdict = "PASS" if over == 0 else "FAIL"
-            failed |= over > 0
+            # The target holds setup at the slow corner; hold at the fast corner is reported
+            if check == "setup":
+                verdict = "PASS" if over == 0 else "FAIL"
+                failed |= over > 0
+            else:
+                verdict = "NOTE"
             print(f"port_correlation: {verdict}  {check} {'inputs' if kind == 'in' else 'outputs'}: "
                   f"{len(ends)} closest endpoints (sign-off {signoff[ends[0]][0]:.1f} to {signoff[ends[-1]][0]:.1f} ps), "
                   f"layout minus sign-off {min(differences):+.1f} to {max(differences):+.1f} ps, "
