@@ -49,6 +49,9 @@ foreach inst $srams {
 }
 puts "Placed [llength $sram_gates] SRAM clock gates beside their pins"
 
+# Place the spare cells on their grid, fixed
+source flow/spares.tcl
+
 # Place globally, timing driven
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 foreach gate $sram_gates {

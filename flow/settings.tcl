@@ -63,6 +63,17 @@ set place_density 0.62
 set place_seed 1
 set port_buffer BUFx4_ASAP7_75t_L
 
+# Spare cells
+# One group of cells and counts stands at the middle of each tile of the standard-cell area on
+# both sides of the SRAM column. The tiles are at most the pitch that puts the seven groups of a
+# release 1.1 sized change within reach of a patched D pin at 833 ps. The spares are LVT because
+# a metal-only change cannot change their threshold, and RVT spares would reach 16 um instead of 23.
+set spare_cells {INVx1 2 BUFx2 2 NAND2x1 2 NOR2x1 2 AND2x2 2 OR2x2 2 AO22x1 1 AOI22x1 1 XOR2x1 1 SDFHx1 1}
+set spare_ties {TIELOx1 TIEHIx1}
+set spare_vt L
+set spare_pitch_x 12.9
+set spare_pitch_y 10.2
+
 # Clock tree
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_tap_buffer BUFx12f_ASAP7_75t_L
