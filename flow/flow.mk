@@ -87,7 +87,7 @@ $(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/2_pdn.odb flow/scan_insert.tcl $(LAYOUT_COMM
 
 # Placement: global placement, scan stitch, repair and legal placement
 place: $(FLOW_DIR)/4_place.odb
-$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_scan.odb flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON)
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_scan.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON)
 	mkdir -p $(FLOW_DIR)/reports
 	$(call LAYOUT,flow/place.tcl,placement power_grid clocked timed,$(FLOW_DIR)/4_place.log)
 
@@ -134,7 +134,8 @@ check-cases: EXPECT_LABEL = check-cases
 check-cases: FAULTS_DIR = $(CASES_DIR)
 check-cases: $(FLOW_DIR)/4_place.odb
 	mkdir -p $(CASES_DIR)
-	for case in floorplan_unplaced_cell floorplan_pin_cut floorplan_no_supply_wiring abutment_pin_no_shape; do \
+	for case in floorplan_unplaced_cell floorplan_pin_cut floorplan_no_supply_wiring floorplan_spare_placed floorplan_spare_master \
+	    abutment_pin_no_shape; do \
 	  sed -f tests/cases/$$case.sed $(FLOW_DIR)/4_place.def > $(CASES_DIR)/$$case.def || exit 1; \
 	done
 	@$(call EXPECT_FAIL_RUN,floorplan_m8_signals,$(CHECK_FLOORPLAN) tests/cases/floorplan_m8_signals.tcl,FAIL  routing layers)
@@ -146,6 +147,10 @@ check-cases: $(FLOW_DIR)/4_place.odb
 	  declares [0-9]* entries of PINS and [0-9]* are read)
 	@$(call EXPECT_FAIL_RUN,floorplan_no_supply_wiring,$(call CHECK_FLOORPLAN_ON,$(CASES_DIR)/floorplan_no_supply_wiring.def),\
 	  has no supply wiring that the check can read)
+	@$(call EXPECT_FAIL_RUN,floorplan_spare_placed,$(call CHECK_FLOORPLAN_ON,$(CASES_DIR)/floorplan_spare_placed.def),\
+	  FAIL  spare grid: .*spare_3_7_nand1 is PLACED, not FIXED)
+	@$(call EXPECT_FAIL_RUN,floorplan_spare_master,$(call CHECK_FLOORPLAN_ON,$(CASES_DIR)/floorplan_spare_master.def),\
+	  FAIL  spare grid: .*spare_0_13_xor1 is XNOR2x1_ASAP7_75t_L, not XOR2x1_ASAP7_75t_L)
 	@$(call EXPECT_FAIL_RUN,abutment_moved_pin,python3 scripts/check_abutment.py tests/cases/abutment_moved_pin.def,\
 	  differ in offset or width)
 	@$(call EXPECT_FAIL_RUN,abutment_pin_no_shape,python3 scripts/check_abutment.py $(CASES_DIR)/abutment_pin_no_shape.def,\

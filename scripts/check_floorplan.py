@@ -2,6 +2,7 @@
 """Floorplan and scan check of a placed zrop."""
 
 import argparse
+import math
 import re
 import sys
 from collections import defaultdict
@@ -57,7 +58,7 @@ def read_lef(paths):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "special_layers": set()}
+    design = {"components": {}, "pins": {}, "nets": {}, "special_layers": set(), "rows": []}
     section = None
     statement = ""
     declared = {}
@@ -69,6 +70,12 @@ def read_def(path):
                 continue
             if words[0] == "UNITS":
                 design["dbu"] = float(words[3])
+            elif words[0] == "ROW" and section is None:
+                found = re.match(r"ROW \S+ \S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY 1 STEP (\d+) 0", line.strip())
+                if not found:
+                    raise SystemExit(f"check_floorplan: FAIL, {path}:{number}: row not read: {line.strip()}")
+                x, y, count, step = (int(value) for value in found.groups())
+                design["rows"].append((x, y, x + count * step))
             elif words[0] == "DIEAREA":
                 numbers = [float(word) for word in re.findall(r"-?\d+", line)]
                 if len(numbers) != 4:
@@ -106,7 +113,8 @@ def read_statement(design, section, text):
     if section == "COMPONENTS" and words[0] == "-":
         found = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", text)
         place = (int(found.group(2)), int(found.group(3)), found.group(4)) if found else None
-        design["components"][words[1]] = {"master": words[2], "place": place}
+        design["components"][words[1]] = {"master": words[2], "place": place,
+                                          "status": found.group(1) if found else None}
     elif section == "PINS" and words[0] == "-":
         layer = re.search(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
         place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", text)
@@ -380,6 +388,72 @@ def main():
                  and LAYERS.index(top_clock) <= top and not high)
     check("routing layers", layers_ok,
           f"signals to {top_signal}, clocks to {top_clock}, supplies on {sorted(design['special_layers'])}; M8 and M9 belong to the chip")
+
+    # Spare grid
+    # Each side of the SRAM column is cut into equal tiles no larger than the spare pitch, and the
+    # middle of each tile holds one whole group, fixed, within its tile.
+    kinds = {"INVx1": "inv", "BUFx2": "buf", "NAND2x1": "nand", "NOR2x1": "nor", "AND2x2": "and", "OR2x2": "or",
+             "AO22x1": "ao", "AOI22x1": "aoi", "XOR2x1": "xor", "SDFHx1": "flop", "TIELOx1": "tielo", "TIEHIx1": "tiehi"}
+    spec = setting("spare_cells").split()
+    if len(spec) % 2 or any(cell not in kinds for cell in spec[0::2]) or not all(n.isdigit() for n in spec[1::2]):
+        raise SystemExit(f"check_floorplan: FAIL, setting spare_cells is '{settings['spare_cells']}', "
+                         "not pairs of a spare cell and a count")
+    group = {}
+    for cell, count in zip(spec[0::2], spec[1::2]):
+        for n in range(1, int(count) + 1):
+            group[f"{kinds[cell]}{n}"] = cell
+    for cell in setting("spare_ties").split():
+        if cell not in kinds:
+            raise SystemExit(f"check_floorplan: FAIL, setting spare_ties names {cell}, which is no tie cell")
+        group[f"{kinds[cell]}1"] = cell
+    suffix = "_ASAP7_75t_" + setting("spare_vt")
+    pitch_x = setting("spare_pitch_x", float)
+    pitch_y = setting("spare_pitch_y", float)
+    rows_read = floorplan["rows"]
+    column = (min(b[0] for b in boxes), max(b[2] for b in boxes)) if boxes else None
+    if not rows_read or column is None:
+        raise SystemExit(f"check_floorplan: FAIL, {args.floorplan} has no rows or the layout no SRAM column that the check can read")
+    expected = {}
+    tiles = {}
+    base = 0
+    for side in ("west", "east"):
+        spans = [r for r in rows_read if (r[2] / dbu <= column[0] + 1e-6 if side == "west" else r[0] / dbu >= column[1] - 1e-6)]
+        if not spans:
+            raise SystemExit(f"check_floorplan: FAIL, {args.floorplan} has no rows {side} of the SRAM column")
+        x0, x1 = min(r[0] for r in spans) / dbu, max(r[2] for r in spans) / dbu
+        y0, y1 = min(r[1] for r in spans) / dbu, max(r[1] for r in spans) / dbu + row_height
+        columns = math.ceil((x1 - x0) / pitch_x - 1e-9)
+        tiers = math.ceil((y1 - y0) / pitch_y - 1e-9)
+        step_x, step_y = (x1 - x0) / columns, (y1 - y0) / tiers
+        for i in range(columns):
+            for j in range(tiers):
+                name = f"spare_{base + i}_{j}"
+                tiles[name] = (x0 + i * step_x, y0 + j * step_y, x0 + (i + 1) * step_x, y0 + (j + 1) * step_y)
+                for short, cell in group.items():
+                    expected[f"{name}_{short}"] = cell + suffix
+        base += columns
+    misses = []
+    for name, master in sorted(expected.items()):
+        tile = tiles[name.rsplit("_", 1)[0]]
+        component = design["components"].get(name)
+        if component is None:
+            misses.append(f"{name} ({master}) is missing")
+        elif component["master"] != master:
+            misses.append(f"{name} is {component['master']}, not {master}")
+        elif component["status"] != "FIXED":
+            misses.append(f"{name} is {component['status'] or 'not placed'}, not FIXED")
+        else:
+            x, y = component["place"][0] / dbu, component["place"][1] / dbu
+            w, h = masters[master]["size"]
+            if x < tile[0] - 1e-6 or x + w > tile[2] + 1e-6 or y < tile[1] - 1e-6 or y + h > tile[3] + 1e-6:
+                misses.append(f"{name} at ({x:.3f}, {y:.3f}) lies outside its tile")
+            elif name in intruders:
+                misses.append(f"{name} lies in an SRAM halo or channel")
+    strays = sorted(name for name in design["components"] if name.startswith("spare_") and name not in expected)
+    misses += [f"{name} belongs to no grid point" for name in strays]
+    check("spare grid", not misses,
+          f"{len(tiles)} groups of {len(group)} cells expected, {len(misses)} misses"
+          + (f": {'; '.join(misses[:3])}" if misses else ", each whole, fixed and within its tile"))
 
     # Scan chains
     netlist = Netlist(design, masters)
