@@ -191,15 +191,20 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $< --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) \
 		--gds $(CELL_GDS) --allow-empty 'fakeregfile_.*' $@ > $(FLOW_DIR)/gds.log 2>&1 || (tail -5 $(FLOW_DIR)/gds.log; false)
 
-# Picture of the routed layout, 800 px wide in 64 colours, with the bank clock gates ringed
+# Picture of the routed layout, 800 px wide in 64 colours, with the bank clock gates ringed and each
+# spare group (at its flop) boxed
 route-image: $(FLOW_DIR)/zrop_route.png
 $(FLOW_DIR)/zrop_route.png: $(FLOW_DIR)/final.def flow/image.tcl
-	IMAGE_DEF=$< IMAGE_PNG=$(FLOW_DIR)/zrop_route_plain.png IMAGE_MARKS=$(FLOW_DIR)/bank_gate_marks.txt \
-	IMAGE_MARK='u_core.gen_bank*.u_bank.u_*_gate.u_icg' IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$< IMAGE_PNG=$(FLOW_DIR)/zrop_route_plain.png \
+	IMAGE_MARKS="$(FLOW_DIR)/bank_gate_marks.txt $(FLOW_DIR)/spare_marks.txt" \
+	IMAGE_MARK='u_core.gen_bank*.u_bank.u_*_gate.u_icg spare_*_flop1' IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/image.tcl > $(FLOW_DIR)/route_image.log 2>&1
 	test $$(wc -l < $(FLOW_DIR)/bank_gate_marks.txt) -eq 16
+	test $$(wc -l < $(FLOW_DIR)/spare_marks.txt) -eq $$(grep -c '_flop1 ' $(FLOW_DIR)/reports/spares_placed.txt)
 	convert $(FLOW_DIR)/zrop_route_plain.png -fill none -stroke white -strokewidth 2 \
 	  -draw "$$(awk '{printf "circle %d,%d %d,%d ", $$1, $$2, $$1 + 6, $$2}' $(FLOW_DIR)/bank_gate_marks.txt)" \
+	  -stroke yellow -strokewidth 1 \
+	  -draw "$$(awk '{printf "rectangle %d,%d %d,%d ", $$1 - 4, $$2 - 4, $$1 + 4, $$2 + 4}' $(FLOW_DIR)/spare_marks.txt)" \
 	  -colors 64 PNG8:$@
 
 # Sign-off: every stage to the GDS, the whole sign-off run of each speed grade, one after the

@@ -16,16 +16,19 @@ set height [expr {[$die yMax] / double($dbu)}]
 save_image -area [list 0 0 $width $height] -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
 
 # Write the pixel centre of each marked cell, the image's top row being the die's north edge
+# IMAGE_MARK holds one pattern for each file of IMAGE_MARKS.
 if {![info exists ::env(IMAGE_MARK)]} {
   exit
 }
 set scale [expr {$::env(IMAGE_WIDTH) / $width}]
-set handle [open $::env(IMAGE_MARKS) w]
-foreach inst [$block getInsts] {
-  if {![string match $::env(IMAGE_MARK) [$inst getName]]} continue
-  set box [$inst getBBox]
-  set x [expr {round((([$box xMin] + [$box xMax]) / 2.0 / $dbu) * $scale)}]
-  set y [expr {round(($height - ([$box yMin] + [$box yMax]) / 2.0 / $dbu) * $scale)}]
-  puts $handle "$x $y"
+foreach pattern $::env(IMAGE_MARK) file $::env(IMAGE_MARKS) {
+  set handle [open $file w]
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {round((([$box xMin] + [$box xMax]) / 2.0 / $dbu) * $scale)}]
+    set y [expr {round(($height - ([$box yMin] + [$box yMax]) / 2.0 / $dbu) * $scale)}]
+    puts $handle "$x $y"
+  }
+  close $handle
 }
-close $handle
