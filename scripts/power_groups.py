@@ -12,6 +12,8 @@ GROUPS = [
     ("bank clock buffers", lambda name, cell: re.search(r"\.u_bank\.u_mem_[rw]clk$", name) is not None),
     ("register clock gates", lambda name, cell: cell.startswith("ICG")),
     ("clock tree buffers", lambda name, cell: name.startswith(("clkbuf_", "clock_"))),
+    ("spare flops", lambda name, cell: name.startswith("spare_") and cell.startswith("SDFH")),
+    ("spare gates and ties", lambda name, cell: name.startswith("spare_")),
     ("registers", lambda name, cell: cell.startswith(("SDFH", "DFF", "DHL", "DLL", "ASYNC"))),
     ("hold buffers", lambda name, cell: name.startswith("hold")),
     ("fill, decap and taps", lambda name, cell: cell.startswith(("FILLER", "DECAP", "TAPCELL"))),

@@ -32,6 +32,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after placement; the RTL declares the ports and ties scan_out low"
 
+# Spare cells
+# The combinational spares' inputs are tied and their outputs left open, so the structure check
+# finds no constant output to list. The spare flops are scan flops with D tied, on the chains.
+
 # Scan ports in the functional mode
 # scan_en is held low there, so the chains' ends are ordinary west-edge pins beside the quad port
 # and get its budget.
