@@ -142,7 +142,10 @@ computed 39.1 mW on the bench's workload run at 1.06 GHz, about 56 mA at
 written, so an idle instance draws far less than a busy one. The grid was
 sized in the Quilt-ZROP design plan, section Power grid, for the ungated
 release 1.1 figure of 65.5 mW. Every one of these figures
-rests on a typical-only SRAM model and is an estimate.
+rests on a typical-only SRAM model and is an estimate. The spare cells (section
+Spare cells) add about 0.13 mW at 1.06 GHz and 0.15 mW at 1.20 GHz, almost all
+of it in the 84 spare flops' clock pins, and leak 1.5 uW at TT (run
+spare_cells).
 
 Register ring
 -------------
@@ -310,6 +313,42 @@ with it the pattern that ``scan_out`` shows, changes with every layout. The
 routed netlist and the stitch report of the same build give the order
 (``build/flow/reports/scan_chains.txt``). ``make check-scan-shift`` shifts a
 pattern through every chain of the routed netlist.
+
+Spare cells
+-----------
+
+The macro carries spare cells for a metal-only change. They stand in 84
+groups on a regular grid over the standard-cell area: each side of the SRAM
+column (38.61 x 141.75 um of rows) is cut into 3 columns and 14 rows of
+tiles, 12.87 x 10.12 um each, and a group stands in the middle of each tile,
+laid over two rows. The first tile's lower left corner is the lower left
+corner of the rows on its side, at (1.080, 1.080) um west and
+(60.534, 1.080) um east. The pitch is derived in the Quilt-ZROP design plan
+(section Release 3.1, Spare cells): seven groups, enough for a change of the
+size of release 1.1, lie within reach of any D pin at 833 ps.
+
+Each group holds 18 LVT cells (1.837 um2): two ``INVx1``, two ``BUFx2``, two
+``NAND2x1``, two ``NOR2x1``, two ``AND2x2``, two ``OR2x2``, one ``AO22x1``,
+one ``AOI22x1``, one ``XOR2x1``, one ``SDFHx1`` and a ``TIELOx1`` and
+``TIEHIx1``. The cells are named ``spare_<column>_<row>_<kind><n>``, with
+columns 0 to 2 west and 3 to 5 east and rows 0 to 13 from the south edge
+(``spare_4_7_nand2`` is the second NAND2 of column 4, row 7). Every
+combinational input is tied to the group's TIELO net ``spare_<column>_<row>_low``,
+the TIEHI drives ``spare_<column>_<row>_high`` with no load, and the
+combinational outputs are open. The spare flop has D on the TIELO net, its
+clock on a leaf of the ungated ``core_clk`` tree as a balanced sink, SE on
+``scan_en``, and SI and QN on a scan chain, so it shifts like every other
+flop. The spares add 1,512 cells and 154.3 um2, and their power is in the
+section Power.
+
+A metal-only change uses the spares near the logic that it patches. It
+disconnects a spare's inputs from the tie net and wires them and the output
+to the nets of the change, on the routing layers only. A change that uses a
+spare flop rewires only its D and QN, and a flop on a chain keeps its place
+there, so the clock tree and the chain lengths stay. The change keeps the
+base layers exactly, fill included: every cell, tap, fill and decap cell
+stays where it is, and the fill of the final layout of this release is the
+fill that the next release keeps. Only wires and vias change.
 
 Hand-off views
 --------------

@@ -1122,3 +1122,219 @@ logic 6.94 and 7.69 mW. Leakage is 1.12 mW at both grades, 1.03 mW of it in
 the banks. The energy per cycle is 0.86 pJ lower at 833 ps: 0.12 pJ of that is
 the leakage of a shorter cycle and 0.52 pJ lies in the banks' figures. These
 figures rest on the typical-only SRAM model and are estimates.
+
+Release 3.1: spare cells and chains along the clock tree
+--------------------------------------------------------
+
+Once a chip's base layers are taped out, a change to the block can be made in
+metal only. Release 3.1 places spare cells for such a change and pays for
+their area with hold cells that the scan chain order of release 3.0 costs.
+The function, RTL, ports, pins, outline, SRAMs, both speed grades and every
+limit of release 3.0 stay, and both grades are signed off again.
+
+Spare cells
+~~~~~~~~~~~
+
+A spare group holds these cells, all LVT, 18 cells and 1.837 um2 by the
+kit's LEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Width (um)
+   * - ``INVx1``, ``BUFx2``
+     - 2 each
+     - 0.162, 0.270
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 2 each
+     - 0.324 each
+   * - ``AO22x1``, ``AOI22x1``, ``XOR2x1``
+     - 1 each
+     - 0.486, 0.540, 0.648
+   * - ``SDFHx1``
+     - 1
+     - 1.350
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - 0.162 each
+
+The spares are LVT because a metal-only change cannot change a cell's
+threshold, so the spares' speed at tape-out is what every later change gets.
+RVT spares would reach 16.2 um instead of 23.3 um on the path below and need
+160 groups. The RVT exclusive-or gates are kept out of the timer in any case,
+because their fast view has an arc that their slow view lacks. SLVT spares
+would count against the 32% SLVT limit and leak most. The flop is LVT like
+every other flop.
+
+Size of a change. The size comes from this block's own history: the release
+1.1 change added 52 cells (one scan flop, 14 decode cells, 18 for the Gray
+step and its multiplexers, and 19 AND and OR gates at the D pins). Each patch
+of a D pin is positive in its old D net ("old D and not X", "old D or X"),
+which inverting cells build only two levels deep. The change is mapped onto
+the spare types alone, where a cell may stand in for another with inputs tied
+(an AO22x1 with one pair tied low is an AND2, a NOR2x1 with one input tied low
+an inverter), and the fewest groups that hold the mapping are searched for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 1.1 cells
+     - Count
+     - Built from spares
+   * - scan flop
+     - 1
+     - ``SDFHx1``
+   * - XOR2, XNOR2
+     - 7
+     - ``XOR2x1`` (the XNOR takes the flop's inverted output)
+   * - AO22 (Gray multiplexers)
+     - 4
+     - ``AO22x1``
+   * - AND4
+     - 4
+     - 1 as three ``AND2x2``, 3 as two ``NAND2x1`` and a ``NOR2x1``
+   * - AND3
+     - 4
+     - ``NAND2x1``, ``NOR2x1`` and ``INVx1`` each
+   * - AND2
+     - 19
+     - 11 ``AND2x2``, 3 ``AO22x1``, 4 ``NAND2x1`` and ``INVx1``, 1 ``NOR2x1``
+       and two ``INVx1``
+   * - OR2
+     - 2
+     - ``OR2x2``
+   * - NAND2
+     - 1
+     - ``AOI22x1``
+   * - INVx1, INVx2
+     - 10
+     - 4 ``INVx1``, 6 ``NOR2x1``
+
+The change needs 7 groups. The scarcest type is ``XOR2x1``, one a group and
+seven in the change, and no mapping fits in 6 groups. At 7 groups the
+inverters, NAND2, NOR2, AND2 and AO22 cells are used up as well, so the mix
+has no slack for a change of this kind beyond its count.
+
+Levels in series. Of the 18 patched D pins, ``quad_ready``, the eight
+``dirty`` bits, five ``valid`` bits and ``busy`` take one spare level
+(``AND2x2``, ``AO22x1`` or ``OR2x2``), and three ``valid`` bits, which have
+the most slack, take two (``NAND2x1`` and ``INVx1``). The four Gray count
+bits take one ``AO22x1``.
+
+Reach. A patch adds its spare levels and a detour: the old D net runs out to
+the spare and the spare's output runs back to the D pin. At SS the routed
+nets of 2 to 40 um in the release 3.0 layout (run release_3_0) carry
+0.172 fF/um and 46.2 ohm/um. At the weakest spare drive (``INVx1``,
+5.18 ps/fF) a micron of detour costs 0.89 ps, and the wire's own RC adds
+0.008 ps/um2. With the 5% late derate, the reach of each patched path is the
+detour length that its slack at 833 ps pays for, halved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patched D pins
+     - Slack at SS (ps)
+     - Spare levels
+     - Spare delay (ps)
+     - Reach (um)
+   * - ``quad_ready``
+     - 74.8
+     - 1
+     - 25.4
+     - 23.3
+   * - ``dirty[7:0]``, worst
+     - 120.2
+     - 1
+     - 25.4
+     - 42.1
+   * - ``bcast_count_gray[3:0]``, worst
+     - 185.5
+     - 1
+     - 28.7
+     - 64.5
+   * - ``valid[7:0]``, worst
+     - 299.7
+     - 1 or 2
+     - 28.8
+     - 99.7
+   * - ``busy``
+     - 330.7
+     - 1
+     - 26.8
+     - 108.9
+
+The shortest reach, 23.3 um at ``quad_ready``, sets the grid. The seven
+groups must lie within a Manhattan distance of 23.3 um of a patched pin,
+wherever that pin stands between grid points. Each side of the SRAM column is
+38.61 um wide and 141.75 um high (its rows), and is cut into equal tiles with
+a group in the middle of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Columns and rows a side
+     - Pitch (um)
+     - Fewest groups within reach
+     - Groups
+   * - 2 and 21
+     - 19.30 x 6.75
+     - 8
+     - 84
+   * - 3 and 14
+     - 12.87 x 10.12
+     - 8
+     - 84
+   * - 4 and 11
+     - 9.65 x 12.89
+     - 8
+     - 88
+   * - 5 and 10
+     - 7.72 x 14.18
+     - 8
+     - 100
+
+Each line is the fewest rows for its columns. The squarest of the fewest
+groups is taken: 3 columns and 14 rows a side, a pitch of 12.87 x 10.12 um
+and 84 groups (1,512 cells, 154.3 um2). The flow settings give the pitch as
+at most 12.9 x 10.2 um, from which the placement finds the tiles. A pin at
+the edge of the standard-cell area (the die edge or the SRAM halos) sees
+fewer groups, down to about half, and its change then takes longer wires or
+spare levels with more slack. ``scripts/spare_reach.py`` gives the mapping,
+the reach and the grid from the routed DEF and SPEF and from
+``scripts/patched_slacks.tcl``'s report of the patched pins.
+
+Area. The core is 13,900.6 um2 and the band 56% +- 0.5 points is 7,714.8 to
+7,853.8 um2. Run grade_margin used 7,728.7 um2. With the 84 groups and the
+chains along the clock tree removing 1,130 to 2,260 of the scan-path hold
+cells (72.9 to 145.8 um2), the used area lies between 7,737.2 um2 (55.66%)
+and 7,810.1 um2 (56.19%), in the band at both ends. The spare count comes
+from the mapping and the reach, and not from the band, whose 72 to 107 groups
+it meets. The spares alone, without the chains, measure 56.55% (run
+spare_cells), over the band by 7.4 um2.
+
+Placement. ``flow/spares.tcl`` runs before global placement. It finds the
+SRAM column and its halos, the rows on each side (rows stop at the halos, so
+none stands over a channel) and the cells already placed (taps, the SRAM
+clock gates), cuts each side into tiles, and lays each group in the two rows
+nearest the tile's middle, stepping a site at a time off any tap. The cells
+are placed in their row's orientation, fixed, and named
+``spare_<column>_<row>_<kind><n>``, with columns 0 to 2 west and 3 to 5 east,
+rows 0 to 13 from the south edge and kinds ``inv``, ``buf``, ``nand``,
+``nor``, ``and``, ``or``, ``ao``, ``aoi``, ``xor``, ``flop``, ``tielo`` and
+``tiehi`` (``spare_4_7_nand2``). Every combinational input is tied to the
+group's TIELO net (``spare_<column>_<row>_low``), and TIEHI drives its own
+net (``..._high``) for a change that needs a 1. The combinational spares and
+the tie nets are dont_touch, so no repair resizes, removes or buffers them.
+Their outputs stay open, so the netlist has no constant output net for the
+structure check to list.
+
+The spare flop. It is an ordinary scan flop with D on the TIELO net, CLK on
+``core_clk`` and SE on ``scan_en``. The scan stitch after placement puts it
+on the chain of its band like any other flop, and the clock tree hangs it on
+the nearest ungated leaf (the tap buffer of its side and bank) as a balanced
+sink. ``scan_en``'s buffer tree is built after it is placed, so it includes
+the flop. The flop is not dont_touch, because the tree builder and the stitch
+reconnect its pins. A metal-only change that uses it rewires only D and QN,
+and the tree and the chains keep their sinks and lengths.
