@@ -27,3 +27,4 @@ synth_high,2026-12-24,17_grade_margin.rst,final,100.224x144.000,11.4,0,12.1,0,0,
 margin_25,2026-12-24,17_grade_margin.rst,final,100.224x144.000,40.2,0,11.9,0,0,7712,55.48,"layout tool figures; repairs keep 25 ps of setup; utilization under 55.5%, SLVT 10.4%"
 grade_margin,2026-12-24,17_grade_margin.rst,signoff,100.224x144.000,17.2,0,11.8,0,0,7729,55.60,"repairs keep 40 ps; SIGNOFF PASS zrop (943 ps, +127.2 ps, 39.08 mW) and zrop-1200 (833 ps, +17.2 ps, 43.21 mW, 35.99 pJ); own checks 7 of 7, equivalent; recorded"
 release_3_0,2026-12-24,18_release_3_0.rst,signoff,100.224x144.000,17.2,0,11.8,0,0,7729,55.60,"release 3.0: clean checkout of 2810331; same final DEF as grade_margin; make signoff SIGNOFF PASS for zrop and zrop-1200 (record compared), both --release runs PASS; make handoff reads back every view but each functional SDC at TT (1.03 ps against 1.0 ps, open)"
+spare_cells,2026-12-24,20_spare_cells.rst,final,100.224x144.000,35.3,0,11.2,,,7861,56.55,"spares alone: 84 groups of 18 LVT cells (1,512 cells, 154.3 um2), chains by location; sign-off --only structure, equiv, rtl, power and timing PASS at 943 ps (+145.3 ps, 38.94 mW) and 833 ps (+35.3 ps, 43.06 mW); utilization over 56.5% until the chain step; router violations 0, DRC deck not run; not recorded"
