@@ -1213,11 +1213,11 @@ an inverter), and the fewest groups that hold the mapping are searched for:
      - 4 ``INVx1``, 6 ``NOR2x1``
 
 The change needs 7 groups. The scarcest type is ``XOR2x1``, one a group and
-seven in the change, and no mapping fits in 6 groups. At 7 groups the
-inverters, NAND2, NOR2, AND2 and AO22 cells are used up as well, so the mix
-has no slack for a change of this kind beyond its count.
+seven in the change, and no mapping fits in 6 groups. In the mapping above the
+inverters, NAND2, NOR2, AND2 and AO22 cells of the 7 groups are used up as
+well, and only the buffers, OR2, AOI22 and flops are left over.
 
-Levels in series. Of the 18 patched D pins, ``quad_ready``, the eight
+Levels in series. Of the 18 positive patches, ``quad_ready``, the eight
 ``dirty`` bits, five ``valid`` bits and ``busy`` take one spare level
 (``AND2x2``, ``AO22x1`` or ``OR2x2``), and three ``valid`` bits, which have
 the most slack, take two (``NAND2x1`` and ``INVx1``). The four Gray count
