@@ -120,7 +120,8 @@ $(FLOW_DIR)/zrop_place.png: $(FLOW_DIR)/4_place.odb flow/image.tcl
 
 # Floorplan, scan and abutment checks of the placed design
 CHECK_FLOORPLAN_ON = python3 scripts/check_floorplan.py --def $(1) \
-	--floorplan $(FLOW_DIR)/1_floorplan.def --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --settings flow/settings.tcl
+	--floorplan $(FLOW_DIR)/1_floorplan.def --spares $(FLOW_DIR)/reports/spares_placed.txt \
+	--lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --settings flow/settings.tcl
 CHECK_FLOORPLAN = $(call CHECK_FLOORPLAN_ON,$(FLOW_DIR)/4_place.def)
 check-floorplan: $(FLOW_DIR)/4_place.odb
 	$(CHECK_FLOORPLAN)
@@ -135,7 +136,7 @@ check-cases: FAULTS_DIR = $(CASES_DIR)
 check-cases: $(FLOW_DIR)/4_place.odb
 	mkdir -p $(CASES_DIR)
 	for case in floorplan_unplaced_cell floorplan_pin_cut floorplan_no_supply_wiring floorplan_spare_placed floorplan_spare_master \
-	    abutment_pin_no_shape; do \
+	    floorplan_spare_moved abutment_pin_no_shape; do \
 	  sed -f tests/cases/$$case.sed $(FLOW_DIR)/4_place.def > $(CASES_DIR)/$$case.def || exit 1; \
 	done
 	@$(call EXPECT_FAIL_RUN,floorplan_m8_signals,$(CHECK_FLOORPLAN) tests/cases/floorplan_m8_signals.tcl,FAIL  routing layers)
@@ -151,6 +152,8 @@ check-cases: $(FLOW_DIR)/4_place.odb
 	  FAIL  spare grid: .*spare_3_7_nand1 is PLACED, not FIXED)
 	@$(call EXPECT_FAIL_RUN,floorplan_spare_master,$(call CHECK_FLOORPLAN_ON,$(CASES_DIR)/floorplan_spare_master.def),\
 	  FAIL  spare grid: .*spare_0_13_xor1 is XNOR2x1_ASAP7_75t_L, not XOR2x1_ASAP7_75t_L)
+	@$(call EXPECT_FAIL_RUN,floorplan_spare_moved,$(call CHECK_FLOORPLAN_ON,$(CASES_DIR)/floorplan_spare_moved.def),\
+	  FAIL  spare grid: .*spare_5_13_or2 is OR2x2_ASAP7_75t_L at .* placed as OR2x2_ASAP7_75t_L at)
 	@$(call EXPECT_FAIL_RUN,abutment_moved_pin,python3 scripts/check_abutment.py tests/cases/abutment_moved_pin.def,\
 	  differ in offset or width)
 	@$(call EXPECT_FAIL_RUN,abutment_pin_no_shape,python3 scripts/check_abutment.py $(CASES_DIR)/abutment_pin_no_shape.def,\

@@ -42,10 +42,13 @@ What the repairs did to the spares
 ``build/flow/reports/spares_placed.txt`` lists each spare's master, place and
 orientation as placed. All 1,512 spares have the same master and place, FIXED,
 in the placed DEF, after the clock tree and in the final DEF, so no repair or
-legalization resized, moved or removed one. The floorplan check passed on the
-placed and on the final DEF::
+legalization resized, moved or removed one. The floorplan check compares each
+spare with that list and passed on the placed and on the final DEF::
 
-   PASS  spare grid: 84 groups of 18 cells expected, 0 misses, each whole, fixed and within its tile
+   PASS  spare grid: 84 groups of 18 cells expected, 0 misses, each whole, fixed and within its tile, as placed
+
+Its three bad cases in ``make check-cases`` (a spare left PLACED, one of the
+wrong master, one moved) each fail it on the line that names the spare.
 
 Every repair of the placement, clock tree, route and ECO stages saw the tie
 nets (31 inputs on each TIELO) and left them, as the dont_touch asks::

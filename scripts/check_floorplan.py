@@ -233,6 +233,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage, before scan and placement")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and SRAM LEF")
     parser.add_argument("--settings", nargs="+", required=True, help="flow settings, later files win")
+    parser.add_argument("--spares", help="the placement's list of spares, each with its master, place and orientation")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -449,11 +450,28 @@ def main():
                 misses.append(f"{name} at ({x:.3f}, {y:.3f}) lies outside its tile")
             elif name in intruders:
                 misses.append(f"{name} lies in an SRAM halo or channel")
+    if args.spares:
+        with open(args.spares) as handle:
+            lines = handle.read().splitlines()
+        if not lines or lines[0].split() != ["instance", "master", "x", "y", "orientation"]:
+            raise SystemExit(f"check_floorplan: FAIL, {args.spares} is not a list of spares as placed")
+        for number, line in enumerate(lines[1:], 2):
+            words = line.split()
+            if len(words) != 5:
+                raise SystemExit(f"check_floorplan: FAIL, {args.spares}:{number} is not read: {line}")
+            component = design["components"].get(words[0])
+            if component is None or component["place"] is None:
+                continue
+            place = (round(float(words[2]) * dbu), round(float(words[3]) * dbu))
+            if component["master"] != words[1] or component["place"][:2] != place:
+                misses.append(f"{words[0]} is {component['master']} at ({component['place'][0] / dbu:.3f}, "
+                              f"{component['place'][1] / dbu:.3f}), placed as {words[1]} at ({words[2]}, {words[3]})")
     strays = sorted(name for name in design["components"] if name.startswith("spare_") and name not in expected)
     misses += [f"{name} belongs to no grid point" for name in strays]
     check("spare grid", not misses,
           f"{len(tiles)} groups of {len(group)} cells expected, {len(misses)} misses"
-          + (f": {'; '.join(misses[:3])}" if misses else ", each whole, fixed and within its tile"))
+          + (f": {'; '.join(misses[:3])}" if misses else ", each whole, fixed and within its tile"
+             + (", as placed" if args.spares else "")))
 
     # Scan chains
     netlist = Netlist(design, masters)
