@@ -98,6 +98,9 @@ counted the spare flops among the 5,414 ``core_clk`` sinks::
 
    PASS  ss core_clk: 5414 flops and 16 macro clock pins, insertion 247.0 ps, skew 43.9 ps, flop mean 233.0 ps
 
+``make early`` passed on the placed DEF at both grades (placement,
+constrained, exceptions and sdc), as CI runs it.
+
 ``make equivalence-final`` and ``make equivalence`` proved the routed and the
 placed netlist equal to the RTL (EQUIVALENT, scan_en at 0). The combinational
 spares' outputs are open, so the structure check finds no constant output. An
