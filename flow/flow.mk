@@ -87,7 +87,7 @@ $(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/2_pdn.odb flow/scan_insert.tcl $(LAYOUT_COMM
 
 # Placement: global placement, scan stitch, repair and legal placement
 place: $(FLOW_DIR)/4_place.odb
-$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_scan.odb flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON)
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_scan.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON)
 	mkdir -p $(FLOW_DIR)/reports
 	$(call LAYOUT,flow/place.tcl,placement power_grid clocked timed,$(FLOW_DIR)/4_place.log)
 
@@ -120,7 +120,8 @@ $(FLOW_DIR)/zrop_place.png: $(FLOW_DIR)/4_place.odb flow/image.tcl
 
 # Floorplan, scan and abutment checks of the placed design
 CHECK_FLOORPLAN_ON = python3 scripts/check_floorplan.py --def $(1) \
-	--floorplan $(FLOW_DIR)/1_floorplan.def --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --settings flow/settings.tcl
+	--floorplan $(FLOW_DIR)/1_floorplan.def --spares $(FLOW_DIR)/reports/spares_placed.txt \
+	--lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --settings flow/settings.tcl
 CHECK_FLOORPLAN = $(call CHECK_FLOORPLAN_ON,$(FLOW_DIR)/4_place.def)
 check-floorplan: $(FLOW_DIR)/4_place.odb
 	$(CHECK_FLOORPLAN)
@@ -134,7 +135,8 @@ check-cases: EXPECT_LABEL = check-cases
 check-cases: FAULTS_DIR = $(CASES_DIR)
 check-cases: $(FLOW_DIR)/4_place.odb
 	mkdir -p $(CASES_DIR)
-	for case in floorplan_unplaced_cell floorplan_pin_cut floorplan_no_supply_wiring abutment_pin_no_shape; do \
+	for case in floorplan_unplaced_cell floorplan_pin_cut floorplan_no_supply_wiring floorplan_spare_placed floorplan_spare_master \
+	    floorplan_spare_moved abutment_pin_no_shape; do \
 	  sed -f tests/cases/$$case.sed $(FLOW_DIR)/4_place.def > $(CASES_DIR)/$$case.def || exit 1; \
 	done
 	@$(call EXPECT_FAIL_RUN,floorplan_m8_signals,$(CHECK_FLOORPLAN) tests/cases/floorplan_m8_signals.tcl,FAIL  routing layers)
@@ -146,6 +148,12 @@ check-cases: $(FLOW_DIR)/4_place.odb
 	  declares [0-9]* entries of PINS and [0-9]* are read)
 	@$(call EXPECT_FAIL_RUN,floorplan_no_supply_wiring,$(call CHECK_FLOORPLAN_ON,$(CASES_DIR)/floorplan_no_supply_wiring.def),\
 	  has no supply wiring that the check can read)
+	@$(call EXPECT_FAIL_RUN,floorplan_spare_placed,$(call CHECK_FLOORPLAN_ON,$(CASES_DIR)/floorplan_spare_placed.def),\
+	  FAIL  spare grid: .*spare_3_7_nand1 is PLACED, not FIXED)
+	@$(call EXPECT_FAIL_RUN,floorplan_spare_master,$(call CHECK_FLOORPLAN_ON,$(CASES_DIR)/floorplan_spare_master.def),\
+	  FAIL  spare grid: .*spare_0_13_xor1 is XNOR2x1_ASAP7_75t_L, not XOR2x1_ASAP7_75t_L)
+	@$(call EXPECT_FAIL_RUN,floorplan_spare_moved,$(call CHECK_FLOORPLAN_ON,$(CASES_DIR)/floorplan_spare_moved.def),\
+	  FAIL  spare grid: .*spare_5_13_or2 is OR2x2_ASAP7_75t_L at .* placed as OR2x2_ASAP7_75t_L at)
 	@$(call EXPECT_FAIL_RUN,abutment_moved_pin,python3 scripts/check_abutment.py tests/cases/abutment_moved_pin.def,\
 	  differ in offset or width)
 	@$(call EXPECT_FAIL_RUN,abutment_pin_no_shape,python3 scripts/check_abutment.py $(CASES_DIR)/abutment_pin_no_shape.def,\
@@ -197,15 +205,20 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $< --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) \
 		--gds $(CELL_GDS) --allow-empty 'fakeregfile_.*' $@ > $(FLOW_DIR)/gds.log 2>&1 || (tail -5 $(FLOW_DIR)/gds.log; false)
 
-# Picture of the routed layout, 800 px wide in 64 colours, with the bank clock gates ringed
+# Picture of the routed layout, 800 px wide in 64 colours, with the bank clock gates ringed and each
+# spare group (at its flop) boxed
 route-image: $(FLOW_DIR)/zrop_route.png
 $(FLOW_DIR)/zrop_route.png: $(FLOW_DIR)/final.def flow/image.tcl
-	IMAGE_DEF=$< IMAGE_PNG=$(FLOW_DIR)/zrop_route_plain.png IMAGE_MARKS=$(FLOW_DIR)/bank_gate_marks.txt \
-	IMAGE_MARK='u_core.gen_bank*.u_bank.u_*_gate.u_icg' IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$< IMAGE_PNG=$(FLOW_DIR)/zrop_route_plain.png \
+	IMAGE_MARKS="$(FLOW_DIR)/bank_gate_marks.txt $(FLOW_DIR)/spare_marks.txt" \
+	IMAGE_MARK='u_core.gen_bank*.u_bank.u_*_gate.u_icg spare_*_flop1' IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/image.tcl > $(FLOW_DIR)/route_image.log 2>&1
 	test $$(wc -l < $(FLOW_DIR)/bank_gate_marks.txt) -eq 16
+	test $$(wc -l < $(FLOW_DIR)/spare_marks.txt) -eq $$(grep -c '_flop1 ' $(FLOW_DIR)/reports/spares_placed.txt)
 	convert $(FLOW_DIR)/zrop_route_plain.png -fill none -stroke white -strokewidth 2 \
 	  -draw "$$(awk '{printf "circle %d,%d %d,%d ", $$1, $$2, $$1 + 6, $$2}' $(FLOW_DIR)/bank_gate_marks.txt)" \
+	  -stroke yellow -strokewidth 1 \
+	  -draw "$$(awk '{printf "rectangle %d,%d %d,%d ", $$1 - 4, $$2 - 4, $$1 + 4, $$2 + 4}' $(FLOW_DIR)/spare_marks.txt)" \
 	  -colors 64 PNG8:$@
 
 # Sign-off: every stage to the GDS, the whole sign-off run of each speed grade, one after the
