@@ -27,7 +27,7 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,zrop.gds zrop.v zrop.spef zrop.lef z
 	$(foreach corner,$(CORNERS),zrop_$(corner).lib) $(foreach name,$(HANDOFF_SDCS),zrop_$(name).sdc))
 HANDOFF_READBACKS = $(addprefix $(HANDOFF_CHECKS)/,$(foreach name,$(HANDOFF_SDCS),sdc_$(name).txt) \
 	$(foreach corner,$(CORNERS),model_$(corner).txt) lef.txt gds.txt abutment.txt)
-HANDOFF_READBACKS += $(HANDOFF_CHECKS)/pins_release_2_0.txt
+HANDOFF_READBACKS += $(HANDOFF_CHECKS)/pins_release_3_0.txt
 
 OPENSTA = sta -no_splash -threads 4 -exit
 OPENROAD = openroad -no_splash -threads 4 -exit
@@ -37,11 +37,11 @@ OPENROAD = openroad -no_splash -threads 4 -exit
 # The parasitics come with the final database
 $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb ;
 
-# Every pin of the abstract against release 2.0's, whose pin blocks are kept in flow/
-RELEASE_2_0_PINS = flow/zrop_release_2_0_pins.lef
-$(HANDOFF_CHECKS)/pins_release_2_0.txt: $(HANDOFF_DIR)/zrop.lef $(RELEASE_2_0_PINS) scripts/check_same_pins.py
+# Every pin of the abstract against release 3.0's, whose pin blocks are kept in flow/
+RELEASE_3_0_PINS = flow/zrop_release_3_0_pins.lef
+$(HANDOFF_CHECKS)/pins_release_3_0.txt: $(HANDOFF_DIR)/zrop.lef $(RELEASE_3_0_PINS) scripts/check_same_pins.py
 	@mkdir -p $(@D)
-	set -o pipefail; python3 scripts/check_same_pins.py $< $(RELEASE_2_0_PINS) | tee $@.part
+	set -o pipefail; python3 scripts/check_same_pins.py $< $(RELEASE_3_0_PINS) | tee $@.part
 	@mv $@.part $@
 
 # Final layout first, then the views and their read-back in a second pass
@@ -193,7 +193,7 @@ HANDOFF_FAULT = echo "handoff-faults: $(1)"; \
 
 # Each read-back on its bad input: a port name that the netlist lacks, a lost exception reason, the
 # 1.06 GHz constraints in place of the 1.20 GHz ones, a lost ground pin, an outline taller than the
-# layout, a model pin that the abstract lacks, and a south pin moved from where release 2.0 has it
+# layout, a model pin that the abstract lacks, and a south pin moved from where release 3.0 has it
 # The constraint cases use the 1.20 GHz grade's file, which the layout is built to.
 FAULT_SDC = func_1200
 handoff-faults: handoff
@@ -222,5 +222,5 @@ handoff-faults: handoff
 	@python3 scripts/check_liberty_agreement.py context $(HANDOFF_FAULTS)/lost_pin.lib $(HANDOFF_FAULTS)/context_lost_pin.v
 	@$(call HANDOFF_FAULT,model_lost_pin,$(call MODEL_READBACK,ss,$(HANDOFF_DIR)/zrop.lef,$(HANDOFF_FAULTS)/lost_pin.lib,$(HANDOFF_FAULTS)/context_lost_pin.v,$(HANDOFF_FAULTS)/model_lost_pin_session.log),missing from)
 	@sed -f tests/cases/handoff_pin_moved.sed $(HANDOFF_DIR)/zrop.lef > $(HANDOFF_FAULTS)/pin_moved.lef
-	@$(call HANDOFF_FAULT,pins_release_2_0_moved,python3 scripts/check_same_pins.py $(HANDOFF_FAULTS)/pin_moved.lef \
-	  $(RELEASE_2_0_PINS),FAIL  pin bcast_out_valid differs)
+	@$(call HANDOFF_FAULT,pins_release_3_0_moved,python3 scripts/check_same_pins.py $(HANDOFF_FAULTS)/pin_moved.lef \
+	  $(RELEASE_3_0_PINS),FAIL  pin bcast_out_valid differs)
