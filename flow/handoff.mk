@@ -8,11 +8,13 @@ HANDOFF_KIT = $(HANDOFF_CHECKS)/kit
 HANDOFF_LAYOUT = $(HANDOFF_FROM)/final.def
 HANDOFF_FLOW = $(HANDOFF_FROM)/final.gds $(HANDOFF_LAYOUT) $(HANDOFF_FROM)/final.v $(HANDOFF_FROM)/final.spef
 
-# Constraints: the functional mode once for each speed grade, and the shift mode that both share
-# Each grade's file is written and read back with core_clk at the period that the grade's sign-off
+# Constraints: the functional mode once for each speed grade and the shift mode that both share,
+# each written for every corner
+# A grade's files are written and read back with core_clk at the period that the grade's sign-off
 # settings give CORE_PERIOD. The layout and every other view serve both grades.
 HANDOFF_GRADES = 1060 1200
-HANDOFF_SDCS = $(addprefix func_,$(HANDOFF_GRADES)) shift
+HANDOFF_MODES = $(addprefix func_,$(HANDOFF_GRADES)) shift
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner)))
 handoff_source = constraints/zrop_$(firstword $(subst _, ,$(1))).sdc
 handoff_grade = $(word 2,$(subst _, ,$(1)))
 handoff_grade_settings = $(if $(call handoff_grade,$(1)),signoff/grade_$(call handoff_grade,$(1)).toml)
@@ -47,8 +49,8 @@ $(HANDOFF_CHECKS)/pins_release_3_0.txt: $(HANDOFF_DIR)/zrop.lef $(RELEASE_3_0_PI
 # Final layout first, then the views and their read-back in a second pass
 # The second pass names the final files as the views' layout, which the checks would otherwise
 # take only if they existed when make started. A file of the folder that is no view of this
-# release, such as the functional constraints without a grade, is removed first, so that it is
-# never handed off.
+# release, such as a grade's constraints without a corner, is removed first, so that it is never
+# handed off.
 handoff: $(HANDOFF_FLOW)
 	@for file in $(filter-out $(HANDOFF_VIEWS),$(wildcard $(HANDOFF_DIR)/*)); do \
 	  echo "handoff: removing $$file, which is no view of this release"; rm -rf $$file; \
@@ -74,37 +76,6 @@ $(HANDOFF_DIR)/zrop_%.lib: $(VIEWS_DIR)/zrop_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The SRAM's typical view under a library name for each corner, so that one session reads all three
-$(HANDOFF_KIT)/sram_%.lib: $(SRAM_LIB_TYPICAL)
-	@mkdir -p $(@D)
-	sed '1s/^library(\([^)]*\))/library(\1_$*)/' $< > $@
-
-# Standalone constraints, and the layout tool's slacks with the source and with them
-HANDOFF_SESSION_INPUTS = HANDOFF_CORNERS="$(CORNERS)" HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) \
-	HANDOFF_SPEF=$(HANDOFF_FROM)/final.spef \
-	$(foreach corner,$(CORNERS),HANDOFF_CELLS_$(corner)="$(CORNER_CELLS_$(corner))" \
-	  HANDOFF_SRAM_$(corner)=$(HANDOFF_KIT)/sram_$(corner).lib)
-HANDOFF_SESSION_FILES = flow/handoff_sdc.tcl scripts/worst_slack.tcl $(HANDOFF_LAYOUT) $(HANDOFF_FROM)/final.spef \
-	$(foreach corner,$(CORNERS),$(HANDOFF_KIT)/sram_$(corner).lib)
-
-# $(call HANDOFF_SDC,name): write one set of constraints and read it again in the layout tool
-define HANDOFF_SDC
-$(HANDOFF_DIR)/zrop_$(1).sdc: $(call handoff_source,$(1)) $(call handoff_grade_settings,$(1)) $(HANDOFF_SESSION_FILES)
-	@mkdir -p $$(@D) $(HANDOFF_CHECKS)
-	@echo "handoff: $(1) constraints from $$< for $(HANDOFF_LAYOUT) $$(call handoff_environment,$(1))"
-	@$(HANDOFF_SESSION_INPUTS) $$(call handoff_environment,$(1)) HANDOFF_SOURCE=$$< HANDOFF_OUTPUT=$$@ \
-	HANDOFF_SLACKS=$(HANDOFF_CHECKS)/source_$(1).txt \
-	$$(call HANDOFF_SESSION,flow/handoff_sdc.tcl,$(HANDOFF_CHECKS)/write_$(1).log)
-$(HANDOFF_CHECKS)/source_$(1).txt: $(HANDOFF_DIR)/zrop_$(1).sdc ;
-$(HANDOFF_CHECKS)/reread_$(1).txt: $(HANDOFF_DIR)/zrop_$(1).sdc $(HANDOFF_SESSION_FILES)
-	@echo "handoff: $(1) constraints read again by the layout tool"
-	@$(HANDOFF_SESSION_INPUTS) HANDOFF_SOURCE=$$< HANDOFF_OUTPUT= HANDOFF_SLACKS=$$@.part \
-	$$(call HANDOFF_SESSION,flow/handoff_sdc.tcl,$(HANDOFF_CHECKS)/reread_$(1).log)
-	@mv $$@.part $$@
-endef
-$(foreach name,$(HANDOFF_SDCS),$(eval $(call HANDOFF_SDC,$(name))))
-.SECONDARY: $(foreach name,$(HANDOFF_SDCS),$(HANDOFF_CHECKS)/source_$(name).txt $(HANDOFF_CHECKS)/reread_$(name).txt)
-
 # The kit's sequential libraries for OpenSTA, with unconditional clock gate arcs
 # OpenSTA turns a clock gate's unconditional CLK to GCLK arc off once a conditional arc between the
 # same pins is known to hold. Under scan_en = 1 no rising edge then passes a clock gate, and the
@@ -114,37 +85,58 @@ $(HANDOFF_KIT)/asap7sc7p5t_SEQ_%: $(KIT_LIBS)/asap7sc7p5t_SEQ_% scripts/uncondit
 	@mkdir -p $(@D)
 	python3 scripts/unconditional_clock_gates.py $< $@
 
-# Each set of constraints in OpenSTA at each corner, with the netlist and parasitics handed off, and
-# the source constraints in the same session for comparison
-# $(call SDC_READBACK,name,corner,output name,constraints,built tree,environment)
-define SDC_READBACK
-$(HANDOFF_CHECKS)/$(3)_$(1)_$(2).txt: $(4) $(HANDOFF_DIR)/zrop.v $(HANDOFF_DIR)/zrop.spef \
-	  $(call readback_cells,$(2)) scripts/readback_sdc.tcl scripts/worst_slack.tcl
-	@echo "handoff: $(1) constraints $(4) read in OpenSTA at corner $(2) $(6)"
-	@$(6) READBACK_CORNER=$(2) READBACK_LIBERTY="$(call readback_cells,$(2)) $(SRAM_LIB_TYPICAL)" \
+# Inputs of every OpenSTA session of the constraints at one corner: $(call HANDOFF_INPUTS,corner)
+HANDOFF_INPUTS = $(HANDOFF_DIR)/zrop.v $(HANDOFF_DIR)/zrop.spef $(call readback_cells,$(1)) scripts/worst_slack.tcl
+handoff_liberty = "$(call readback_cells,$(1)) $(SRAM_LIB_TYPICAL)"
+
+# Each mode's constraints at one corner, written in an OpenSTA session of that corner alone that
+# reads the source, and the source's slacks from the same session: $(call HANDOFF_SDC,mode,corner)
+# The reference pins are those that the session picks, so each port delay is the one that a
+# session of the corner with the source constraints times.
+define HANDOFF_SDC
+$(HANDOFF_DIR)/zrop_$(1)_$(2).sdc: $(call handoff_source,$(1)) $(call handoff_grade_settings,$(1)) \
+	  flow/handoff_sdc.tcl $(call HANDOFF_INPUTS,$(2))
+	@mkdir -p $$(@D) $(HANDOFF_CHECKS)
+	@echo "handoff: $(1) constraints at corner $(2) from $$< $$(call handoff_environment,$(1))"
+	@$$(call handoff_environment,$(1)) HANDOFF_CORNER=$(2) HANDOFF_LIBERTY=$(call handoff_liberty,$(2)) \
+	HANDOFF_NETLIST=$(HANDOFF_DIR)/zrop.v HANDOFF_SPEF=$(HANDOFF_DIR)/zrop.spef HANDOFF_SOURCE=$$< \
+	HANDOFF_OUTPUT=$$@ HANDOFF_SLACKS=$(HANDOFF_CHECKS)/source_$(1)_$(2).txt.part \
+	$(OPENSTA) flow/handoff_sdc.tcl > $(HANDOFF_CHECKS)/write_$(1)_$(2).log 2>&1 \
+	|| (tail -20 $(HANDOFF_CHECKS)/write_$(1)_$(2).log; false)
+	@grep -E '^Handoff SDC: wrote' $(HANDOFF_CHECKS)/write_$(1)_$(2).log
+	@mv $(HANDOFF_CHECKS)/source_$(1)_$(2).txt.part $(HANDOFF_CHECKS)/source_$(1)_$(2).txt
+$(HANDOFF_CHECKS)/source_$(1)_$(2).txt: $(HANDOFF_DIR)/zrop_$(1)_$(2).sdc ;
+.SECONDARY: $(HANDOFF_CHECKS)/source_$(1)_$(2).txt
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call HANDOFF_SDC,$(mode),$(corner)))))
+
+# Written constraints in an OpenSTA session of their corner alone, with the netlist and parasitics
+# handed off: $(call SDC_READBACK,corner,constraints,slacks and log without their extension)
+SDC_READBACK = ( READBACK_CORNER=$(1) READBACK_LIBERTY=$(call handoff_liberty,$(1)) \
 	READBACK_NETLIST=$(HANDOFF_DIR)/zrop.v READBACK_SPEF=$(HANDOFF_DIR)/zrop.spef \
-	READBACK_SDC=$(4) READBACK_BUILT_TREE=$(5) READBACK_SLACKS=$$@.part \
-	$(OPENSTA) scripts/readback_sdc.tcl > $(HANDOFF_CHECKS)/$(3)_$(1)_$(2).log 2>&1 \
-	|| (tail -20 $(HANDOFF_CHECKS)/$(3)_$(1)_$(2).log; false)
+	READBACK_SDC=$(2) READBACK_SLACKS=$(3).txt.part $(OPENSTA) scripts/readback_sdc.tcl > $(3).log 2>&1 \
+	&& mv $(3).txt.part $(3).txt || (tail -20 $(3).log; false) )
+define HANDOFF_READBACK
+$(HANDOFF_CHECKS)/readback_$(1)_$(2).txt: $(HANDOFF_DIR)/zrop_$(1)_$(2).sdc scripts/readback_sdc.tcl $(call HANDOFF_INPUTS,$(2))
+	@echo "handoff: $(1) constraints $$< read in OpenSTA at corner $(2)"
+	@$$(call SDC_READBACK,$(2),$$<,$(HANDOFF_CHECKS)/readback_$(1)_$(2))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call HANDOFF_READBACK,$(mode),$(corner)))))
+
+# Compare with the source: the text, a grade's period, and in OpenSTA at the corner the worst slack
+# of every path group and of the paths from each input and to each output, without a warning
+# $(call HANDOFF_COMPARE,mode,corner,written constraints,source slacks,read-back slacks and log
+# without their extension)
+HANDOFF_COMPARE = python3 scripts/check_handoff_sdc.py --mode $(1) --corner $(2) \
+	--source-sdc $(call handoff_source,$(1)) --written-sdc $(3) --source $(4) --readback $(5).txt --log $(5).log \
+	$(if $(call handoff_grade,$(1)),--clock-period core_clk=$(call handoff_period,$(1)))
+define HANDOFF_CHECK
+$(HANDOFF_CHECKS)/sdc_$(1)_$(2).txt: $(HANDOFF_CHECKS)/source_$(1)_$(2).txt $(HANDOFF_CHECKS)/readback_$(1)_$(2).txt \
+	  scripts/check_handoff_sdc.py
+	set -o pipefail; $$(call HANDOFF_COMPARE,$(1),$(2),$(HANDOFF_DIR)/zrop_$(1)_$(2).sdc,$(HANDOFF_CHECKS)/source_$(1)_$(2).txt,$(HANDOFF_CHECKS)/readback_$(1)_$(2)) | tee $$@.part
 	@mv $$@.part $$@
 endef
-$(foreach name,$(HANDOFF_SDCS),$(foreach corner,$(CORNERS),\
-  $(eval $(call SDC_READBACK,$(name),$(corner),readback,$(HANDOFF_DIR)/zrop_$(name).sdc,0,))))
-$(foreach name,$(HANDOFF_SDCS),$(foreach corner,$(CORNERS),\
-  $(eval $(call SDC_READBACK,$(name),$(corner),original,$(call handoff_source,$(name)),1,$$(call handoff_environment,$(name))))))
-
-# Compare: the text with its source, a grade's period, the layout tool exactly, OpenSTA in worst
-# slack and without a warning
-# $(call HANDOFF_COMPARE,name,folder of the slacks,written constraints)
-HANDOFF_COMPARE = python3 scripts/check_handoff_sdc.py --mode $(1) --source-sdc $(call handoff_source,$(1)) \
-	--written-sdc $(3) --source $(2)/source_$(1).txt --reread $(2)/reread_$(1).txt \
-	$(if $(call handoff_grade,$(1)),--clock-period core_clk=$(call handoff_period,$(1))) \
-	$(foreach corner,$(CORNERS),$(corner)=$(2)/readback_$(1)_$(corner).txt,$(2)/readback_$(1)_$(corner).log,$(2)/original_$(1)_$(corner).txt)
-$(HANDOFF_CHECKS)/sdc_%.txt: $(HANDOFF_CHECKS)/source_%.txt $(HANDOFF_CHECKS)/reread_%.txt \
-	  $(foreach corner,$(CORNERS),$(HANDOFF_CHECKS)/readback_%_$(corner).txt $(HANDOFF_CHECKS)/original_%_$(corner).txt) \
-	  scripts/check_handoff_sdc.py
-	set -o pipefail; $(call HANDOFF_COMPARE,$*,$(HANDOFF_CHECKS),$(HANDOFF_DIR)/zrop_$*.sdc) | tee $@.part
-	@mv $@.part $@
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call HANDOFF_CHECK,$(mode),$(corner)))))
 
 # Abstract and each timing model in OpenROAD, linked around one instance
 # A warning of the session, such as a pin that the abstract and the model do not share, fails it.
@@ -181,7 +173,6 @@ $(HANDOFF_CHECKS)/abutment.txt: $(HANDOFF_DIR)/zrop.lef scripts/check_abutment.p
 
 # Run a read-back on its bad input: $(call HANDOFF_FAULT,case,command,line that its miss prints)
 HANDOFF_FAULTS = $(FAULTS_DIR)/handoff
-HANDOFF_COMMA := ,
 HANDOFF_FAULT = echo "handoff-faults: $(1)"; \
 	if ( $(2) ) > $(HANDOFF_FAULTS)/$(1).log 2>&1; then \
 	  echo "handoff-faults: $(1) passed the read-back, which must fail on it"; false; \
@@ -191,27 +182,27 @@ HANDOFF_FAULT = echo "handoff-faults: $(1)"; \
 	  tail -15 $(HANDOFF_FAULTS)/$(1).log; echo "handoff-faults: $(1) failed without the line '$(3)'"; false; \
 	fi
 
-# Each read-back on its bad input: a port name that the netlist lacks, a lost exception reason, the
-# 1.06 GHz constraints in place of the 1.20 GHz ones, a lost ground pin, an outline taller than the
-# layout, a model pin that the abstract lacks, and a south pin moved from where release 3.0 has it
-# The constraint cases use the 1.20 GHz grade's file, which the layout is built to.
+# Each read-back on its bad input: a port name that the netlist lacks, one input 2 ps later than
+# written, the SS constraints read at FF, a lost exception reason, the 1.06 GHz constraints in place
+# of the 1.20 GHz ones, a lost ground pin, an outline taller than the layout, a model pin that the
+# abstract lacks, and a south pin moved from where release 3.0 has it
+# The constraint cases use the 1.20 GHz grade's files, which the layout is built to.
+# $(call FAULT_CHECK,corner,constraints,read-back slacks and log without their extension)
 FAULT_SDC = func_1200
+FAULT_CHECK = $(call HANDOFF_COMPARE,$(FAULT_SDC),$(1),$(2),$(HANDOFF_CHECKS)/source_$(FAULT_SDC)_$(1).txt,$(3))
 handoff-faults: handoff
 	@mkdir -p $(HANDOFF_FAULTS)
-	@sed -f tests/cases/handoff_sdc_lost_port.sed $(HANDOFF_DIR)/zrop_$(FAULT_SDC).sdc > $(HANDOFF_FAULTS)/zrop_$(FAULT_SDC).sdc
-	@cp $(HANDOFF_CHECKS)/source_$(FAULT_SDC).txt $(HANDOFF_CHECKS)/reread_$(FAULT_SDC).txt $(HANDOFF_FAULTS)/
-	@$(call HANDOFF_FAULT,sdc_lost_port,READBACK_CORNER=ss READBACK_LIBERTY="$(call readback_cells,ss) $(SRAM_LIB_TYPICAL)" \
-	  READBACK_NETLIST=$(HANDOFF_DIR)/zrop.v READBACK_SPEF=$(HANDOFF_DIR)/zrop.spef \
-	  READBACK_SDC=$(HANDOFF_FAULTS)/zrop_$(FAULT_SDC).sdc READBACK_BUILT_TREE=0 \
-	  READBACK_SLACKS=$(HANDOFF_FAULTS)/readback_$(FAULT_SDC)_ss.txt \
-	  $(OPENSTA) scripts/readback_sdc.tcl > $(HANDOFF_FAULTS)/readback_$(FAULT_SDC)_ss.log 2>&1; \
-	  python3 scripts/check_handoff_sdc.py --mode $(FAULT_SDC) --source-sdc $(call handoff_source,$(FAULT_SDC)) \
-	  --written-sdc $(HANDOFF_FAULTS)/zrop_$(FAULT_SDC).sdc --source $(HANDOFF_FAULTS)/source_$(FAULT_SDC).txt \
-	  --reread $(HANDOFF_FAULTS)/reread_$(FAULT_SDC).txt \
-	  ss=$(HANDOFF_FAULTS)/readback_$(FAULT_SDC)_ss.txt$(HANDOFF_COMMA)$(HANDOFF_FAULTS)/readback_$(FAULT_SDC)_ss.log$(HANDOFF_COMMA)$(HANDOFF_CHECKS)/original_$(FAULT_SDC)_ss.txt,FAIL  ss: reading the constraints)
-	@sed -f tests/cases/handoff_sdc_lost_reason.sed $(HANDOFF_DIR)/zrop_$(FAULT_SDC).sdc > $(HANDOFF_FAULTS)/lost_reason.sdc
-	@$(call HANDOFF_FAULT,sdc_lost_reason,$(call HANDOFF_COMPARE,$(FAULT_SDC),$(HANDOFF_CHECKS),$(HANDOFF_FAULTS)/lost_reason.sdc),comments of the source are lost)
-	@$(call HANDOFF_FAULT,sdc_other_grade,$(call HANDOFF_COMPARE,$(FAULT_SDC),$(HANDOFF_CHECKS),$(HANDOFF_DIR)/zrop_func_1060.sdc),FAIL  core_clk period)
+	@sed -f tests/cases/handoff_sdc_lost_port.sed $(HANDOFF_DIR)/zrop_$(FAULT_SDC)_ss.sdc > $(HANDOFF_FAULTS)/lost_port.sdc
+	@$(call HANDOFF_FAULT,sdc_lost_port,$(call SDC_READBACK,ss,$(HANDOFF_FAULTS)/lost_port.sdc,$(HANDOFF_FAULTS)/readback_lost_port) \
+	  && $(call FAULT_CHECK,ss,$(HANDOFF_FAULTS)/lost_port.sdc,$(HANDOFF_FAULTS)/readback_lost_port),FAIL  ss: reading the constraints)
+	@awk -f tests/cases/handoff_sdc_port_later.awk $(HANDOFF_DIR)/zrop_$(FAULT_SDC)_ss.sdc > $(HANDOFF_FAULTS)/port_later.sdc
+	@$(call HANDOFF_FAULT,sdc_port_later,$(call SDC_READBACK,ss,$(HANDOFF_FAULTS)/port_later.sdc,$(HANDOFF_FAULTS)/readback_port_later) \
+	  && $(call FAULT_CHECK,ss,$(HANDOFF_FAULTS)/port_later.sdc,$(HANDOFF_FAULTS)/readback_port_later),FAIL  ss setup from quad_valid)
+	@$(call HANDOFF_FAULT,sdc_other_corner,$(call SDC_READBACK,ff,$(HANDOFF_DIR)/zrop_$(FAULT_SDC)_ss.sdc,$(HANDOFF_FAULTS)/readback_other_corner) \
+	  && $(call FAULT_CHECK,ff,$(HANDOFF_DIR)/zrop_$(FAULT_SDC)_ss.sdc,$(HANDOFF_FAULTS)/readback_other_corner),FAIL  ff worst setup slack, paths from the inputs)
+	@sed -f tests/cases/handoff_sdc_lost_reason.sed $(HANDOFF_DIR)/zrop_$(FAULT_SDC)_ss.sdc > $(HANDOFF_FAULTS)/lost_reason.sdc
+	@$(call HANDOFF_FAULT,sdc_lost_reason,$(call FAULT_CHECK,ss,$(HANDOFF_FAULTS)/lost_reason.sdc,$(HANDOFF_CHECKS)/readback_$(FAULT_SDC)_ss),comments of the source are lost)
+	@$(call HANDOFF_FAULT,sdc_other_grade,$(call FAULT_CHECK,ss,$(HANDOFF_DIR)/zrop_func_1060_ss.sdc,$(HANDOFF_CHECKS)/readback_$(FAULT_SDC)_ss),FAIL  core_clk period)
 	@sed -f tests/cases/handoff_lef_no_ground.sed $(HANDOFF_DIR)/zrop.lef > $(HANDOFF_FAULTS)/no_ground.lef
 	@$(call HANDOFF_FAULT,lef_no_ground,python3 scripts/check_handoff_lef.py $(HANDOFF_FAULTS)/no_ground.lef \
 	  --def $(HANDOFF_LAYOUT),FAIL  VSS has USE)

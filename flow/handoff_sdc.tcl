@@ -1,33 +1,24 @@
-# Standalone constraints for the hand-off
+# Standalone constraints of one corner for the hand-off
 
 namespace eval handoff {
   variable text {}
+  variable lines {}
+  variable references {}
   variable queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins get_libs
     all_inputs all_outputs all_clocks all_registers current_design}
 }
 
-# Read every corner's libraries, each SRAM view under a library name of its own
-set corners $::env(HANDOFF_CORNERS)
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib [concat $::env(HANDOFF_CELLS_$corner) $::env(HANDOFF_SRAM_$corner)] {
-    read_liberty -corner $corner $lib
-  }
+# Read one corner's libraries, the routed netlist and its parasitics
+set corner $::env(HANDOFF_CORNER)
+define_corners $corner
+foreach lib $::env(HANDOFF_LIBERTY) {
+  read_liberty $lib
 }
-
-# Read the routed layout and its parasitics ahead of the constraints, as sign-off does
-set layout $::env(HANDOFF_LAYOUT)
-puts "Reading $layout"
-read_lef $::env(TECH_LEF)
-foreach lef $::env(CELL_LEFS) {
-  read_lef $lef
-}
-read_lef $::env(SRAM_LEF)
-read_def $layout
+puts "Reading $::env(HANDOFF_NETLIST)"
+read_verilog $::env(HANDOFF_NETLIST)
+link_design zrop
 puts "Reading $::env(HANDOFF_SPEF)"
-foreach corner $corners {
-  read_spef -corner $corner $::env(HANDOFF_SPEF)
-}
+read_spef $::env(HANDOFF_SPEF)
 
 # Turn a result of the session into SDC words: objects by their full names
 proc handoff::words {value} {
@@ -130,9 +121,52 @@ proc handoff::propagated {} {
   return $names
 }
 
-# Read one command of the source in the session and write its expanded form
-proc handoff::command {command output} {
+# Early and late arrival of a clock's rising edge at a register clock pin, in ps
+proc handoff::arrivals {pin clock} {
+  with_output_to_variable report [list report_arrival -digits 6 $pin]
+  foreach {match name early late} [regexp -all -inline {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $report] {
+    if {$name eq $clock} {
+      return [list $early $late]
+    }
+  }
+  error "no rising $clock arrival at $pin: $report"
+}
+
+# Count a port delay from the clock edge where the source counts it from a register clock pin
+# OpenSTA takes the pin's late arrival for a -max delay and its early arrival for a -min one,
+# derates included. A number of that size serves every timer, whichever side it would take.
+proc handoff::from_edge {line} {
+  variable references
+  if {![regexp {^(set_input_delay|set_output_delay)\s} $line -> verb]
+      || ![regexp {\s-reference_pin\s+(?:\{([^\}]*)\}|(\S+))} $line reference braced plain]} {
+    return $line
+  }
+  set pin [expr {$braced ne "" ? $braced : $plain}]
+  if {![regexp {\s-clock\s+(\S+)} $line -> clock]} {
+    error "a reference pin without its clock: $line"
+  }
+  if {[regexp {\s-(clock_fall|network_latency_included|source_latency_included)(\s|$)} $line]} {
+    error "a reference pin on a falling edge or with latency included: $line"
+  }
+  set sides [regexp -all -inline {\s-(max|min)\s+(\S+)} $line]
+  if {[llength $sides] != 3 || ![string is double -strict [lindex $sides 2]]} {
+    error "give -max and -min in commands of their own with a number each: $line"
+  }
+  lassign $sides given side value
+
+  # Add the arrival to an input delay, take it from an output delay
+  lassign [arrivals $pin $clock] early late
+  set arrival [expr {$side eq "max" ? $late : $early}]
+  set delay [expr {$verb eq "set_input_delay" ? $value + $arrival : $value - $arrival}]
+  dict set references [list $clock $pin] [list $early $late]
+  set line [string map [list $reference "" $given " -$side [format %.4f $delay]"] $line]
+  return $line
+}
+
+# Read one command of the source in the session and keep its expanded form
+proc handoff::command {command} {
   variable text
+  variable lines
   set before [propagated]
   set words [string trim $command]
   regexp {^(\S+)} $words -> verb
@@ -152,10 +186,13 @@ proc handoff::command {command output} {
     set line [expand $words]
     regsub -all {\\\n\s*} $line " " line
     regsub -all {\s*\n\s*} $line " " line
-    puts $output $line
+    if {$verb eq "create_clock" && [regexp {\s-waveform\s} $line]} {
+      error "the reference arrivals are counted from a rising edge at time 0: $line"
+    }
+    lappend lines $line
   }
 
-  # Write the propagation that a helper did on the side
+  # Keep the propagation that a helper did on the side
   set added {}
   foreach name [propagated] {
     if {$name ni $before} {
@@ -163,7 +200,7 @@ proc handoff::command {command output} {
     }
   }
   if {[llength $added]} {
-    puts $output "set_propagated_clock \[get_clocks [list $added]\]"
+    lappend lines "set_propagated_clock \[get_clocks [list $added]\]"
   }
 }
 
@@ -174,28 +211,64 @@ proc handoff::checksum {path} {
 
 # Read the source with the tree built, one command at a time, and write the expanded constraints
 # The work runs inside a proc, so that no variable of the constraints meets one of its own.
-proc handoff::write {source result layout spef corners} {
+proc handoff::write {source result netlist spef corner} {
+  variable lines
+  variable references
+  set ::clock_tree_built 1
+  puts "Reading $source"
+  set handle [open $source]
+  set pending ""
+  foreach line [split [string trimright [read $handle] "\n"] "\n"] {
+    if {$pending eq "" && ([string trim $line] eq "" || [string match "#*" [string trim $line]])} {
+      lappend lines $line
+      continue
+    }
+    append pending $line "\n"
+    if {[info complete $pending]} {
+      command $pending
+      set pending ""
+    }
+  }
+  close $handle
+  if {$pending ne ""} {
+    error "$source ends inside a command"
+  }
+
+  # Take the arrivals once every constraint is read, as the timing of the source does
+  set lines [lmap line $lines { from_edge $line }]
+
+  # Header: source, views, corner and how the port delays were counted
   if {[catch {exec git rev-parse --short HEAD} commit]} {
     set commit "outside a repository"
   } elseif {[exec git status --porcelain --untracked-files=no] ne ""} {
     append commit " with changes"
   }
+  set name [string toupper $corner]
   set output [open $result.part w]
-  puts $output "# Generated by flow/handoff_sdc.tcl from $source, for the routed layout [file tail $layout]"
-  puts $output "# (sha256 [checksum $layout]) with its parasitics [file tail $spef] (sha256 [checksum $spef])"
-  puts $output "# at commit $commit. The reference pins were chosen with the corners [join $corners {, }]"
-  puts $output "# loaded. Every variable and helper call of the source is expanded. Write it again with"
-  puts $output "# make handoff rather than by hand."
+  puts $output "# Generated by flow/handoff_sdc.tcl from $source for corner $name alone, with"
+  puts $output "# the routed netlist [file tail $netlist] (sha256 [checksum $netlist]) and its parasitics [file tail $spef]"
+  puts $output "# (sha256 [checksum $spef]), at commit $commit. Every variable and helper call"
+  puts $output "# of the source is expanded, and every port delay counts from the ideal clock edge. Where the"
+  puts $output "# source counts a delay from a register clock pin, that pin's late arrival at $name is added to a"
+  puts $output "# -max input delay and its early arrival to a -min one, and each is taken off an output delay"
+  puts $output "# alike. Read this file only in a session of corner $name, and write it again with make handoff"
+  puts $output "# rather than by hand."
 
   # Record the environment that the source reads, such as the speed grade's period
   set handle [open $source]
-  set names [lsort -unique [lmap {match name} [regexp -all -inline {::env\((\w+)\)} [read $handle]] { set name }]]
+  set names [lsort -unique [lmap {match word} [regexp -all -inline {::env\((\w+)\)} [read $handle]] { set word }]]
   close $handle
-  foreach name $names {
-    if {![info exists ::env($name)]} {
-      error "$source reads $name, which the environment does not set"
+  foreach word $names {
+    if {![info exists ::env($word)]} {
+      error "$source reads $word, which the environment does not set"
     }
-    puts $output "# The source read $name = $::env($name) from the environment."
+    puts $output "# The source read $word = $::env($word) from the environment."
+  }
+  dict for {key times} $references {
+    lassign $key clock pin
+    lassign $times early late
+    puts $output "# Reference pin of $clock at $name: $pin"
+    puts $output "#   early arrival [format %.4f $early] ps, late arrival [format %.4f $late] ps"
   }
   puts $output ""
 
@@ -208,39 +281,13 @@ proc handoff::write {source result layout spef corners} {
   puts $output "set_units -time $time -capacitance $load"
   puts $output ""
 
-  set ::clock_tree_built 1
-  puts "Reading $source"
-  set handle [open $source]
-  set pending ""
-  foreach line [split [string trimright [read $handle] "\n"] "\n"] {
-    if {$pending eq "" && ([string trim $line] eq "" || [string match "#*" [string trim $line]])} {
-      puts $output $line
-      continue
-    }
-    append pending $line "\n"
-    if {[info complete $pending]} {
-      command $pending $output
-      set pending ""
-    }
-  }
-  close $handle
-  if {$pending ne ""} {
-    error "$source ends inside a command"
-  }
+  puts $output [join $lines "\n"]
   close $output
   file rename -force $result.part $result
-  puts "Handoff SDC: wrote $result"
+  puts "Handoff SDC: wrote $result, [dict size $references] reference pins turned into numbers"
 }
 
-# Write the standalone constraints, or read written ones back where no output is named
-if {$::env(HANDOFF_OUTPUT) ne ""} {
-  handoff::write $::env(HANDOFF_SOURCE) $::env(HANDOFF_OUTPUT) $layout $::env(HANDOFF_SPEF) $corners
-} else {
-  puts "Reading $::env(HANDOFF_SOURCE)"
-  read_sdc $::env(HANDOFF_SOURCE)
-}
-
-# Time the constraints as the timing sessions do, for the read-back to compare with
-set_propagated_clock [all_clocks]
+# Write the corner's constraints, then time the source as the read-back times them
+handoff::write $::env(HANDOFF_SOURCE) $::env(HANDOFF_OUTPUT) $::env(HANDOFF_NETLIST) $::env(HANDOFF_SPEF) $corner
 source scripts/worst_slack.tcl
-write_worst_slacks $::env(HANDOFF_SLACKS) $corners
+write_worst_slacks $::env(HANDOFF_SLACKS) $corner

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off constraints of zrop read back against their source."""
+"""Hand-off constraints of zrop at one corner read back against their source."""
 
 import argparse
 import re
@@ -8,10 +8,11 @@ import sys
 START = "Readback: reading"
 READ = "Readback: read "
 CHECKED = "Readback: checked"
+GROUPS = {"all": "all paths", "inputs": "paths from the inputs", "outputs": "paths to the outputs"}
 
 
 def read_slacks(path):
-    """{(corner, check, paths): slack in ps or None}."""
+    """{(corner, check, paths): slack in ps or None}; paths is a group or from:PORT or to:PORT."""
     slacks = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -20,7 +21,12 @@ def read_slacks(path):
             words = line.split()
             if len(words) != 4 or words[1] not in ("setup", "hold"):
                 raise SystemExit(f"check_handoff_sdc: {path}:{number}: line not read: {line.strip()}")
-            slacks[tuple(words[:3])] = None if words[3] == "none" else float(words[3])
+            try:
+                slacks[tuple(words[:3])] = None if words[3] == "none" else float(words[3])
+            except ValueError:
+                raise SystemExit(f"check_handoff_sdc: {path}:{number}: slack not read: {line.strip()}")
+    if not slacks:
+        raise SystemExit(f"check_handoff_sdc: {path} holds no slack")
     return slacks
 
 
@@ -49,13 +55,15 @@ def check_text(source_path, written_path):
     if lost:
         faults.append(f"{len(lost)} comments of the source are lost or out of order, such as: {lost[0]}")
 
-    # Plain commands: no variable, spread or helper outside braces, and no absolute path
+    # Plain commands: no variable, spread, helper or reference pin outside braces, and no absolute path
     for number, line in enumerate(lines, 1):
         if line.strip().startswith("#") or not line.strip():
             continue
         bare = re.sub(r"\{[^{}]*\}", "", line)
         if "$" in bare or "source " in bare or re.search(r"\b(at_mean_arrival|mean_clock_arrival)\b", bare):
             faults.append(f"{written_path}:{number}: not a plain command: {line[:80]}")
+        if "-reference_pin" in bare:
+            faults.append(f"{written_path}:{number}: counts from a reference pin: {line[:80]}")
     for number, line in enumerate(lines, 1):
         if re.search(r"(^|\s)/\w", line):
             faults.append(f"{written_path}:{number}: names a path of the machine: {line[:80]}")
@@ -98,87 +106,90 @@ def show(value):
     return "none" if value is None else f"{value:.3f}"
 
 
+def gap(one, other):
+    return "" if None in (one, other) else f" ({one - other:+.3f})"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--mode", required=True)
-    parser.add_argument("--source", required=True, help="slacks of the layout tool reading the source constraints")
-    parser.add_argument("--reread", required=True, help="slacks of the layout tool reading the written constraints")
+    parser.add_argument("--mode", required=True, help="mode and grade, such as func_1200")
+    parser.add_argument("--corner", required=True, help="corner of the written constraints and of both sessions")
     parser.add_argument("--source-sdc", required=True, help="source constraints")
     parser.add_argument("--written-sdc", required=True, help="standalone constraints written from them")
-    parser.add_argument("--tolerance", type=float, default=0.1, help="ps, the layout tool with either constraints")
-    parser.add_argument("--pin-tolerance", type=float, default=1.0,
-                        help="ps, OpenSTA with either constraints: the written ones name one reference pin for "
-                        "every corner, where the source picks the pin nearest the mean at each corner alone")
+    parser.add_argument("--source", required=True,
+                        help="slacks of the session that read the source constraints at the corner alone")
+    parser.add_argument("--readback", required=True,
+                        help="slacks of the session that read the written constraints at the corner alone")
+    parser.add_argument("--log", required=True, help="log of the read-back session")
+    parser.add_argument("--tolerance", type=float, default=1.0, help="ps, on every figure")
     parser.add_argument("--clock-period", action="append", default=[], metavar="NAME=PS",
                         help="period that the written constraints must give a clock")
-    parser.add_argument("readback", nargs="+",
-                        help="CORNER=SLACKS,LOG,SOURCE_SLACKS of the read-back sessions at each corner, with the "
-                        "written and with the source constraints")
     args = parser.parse_args()
+    corner = args.corner
 
-    print(f"check_handoff_sdc: {args.mode} mode, reading {args.source} and {args.reread}")
-    source = read_slacks(args.source)
-    reread = read_slacks(args.reread)
+    print(f"check_handoff_sdc: {args.mode} mode at corner {corner}, {args.written_sdc} against {args.source_sdc}")
     faults = check_text(args.source_sdc, args.written_sdc)
     faults += check_periods(args.written_sdc, args.clock_period)
 
-    # The layout tool times the written constraints exactly as the source, port paths included
-    if set(source) != set(reread) or not source:
-        faults.append("the layout tool's two slack files list different corners or paths")
-    worst = max((abs(reread[key] - source[key]) for key in source
-                 if key in reread and None not in (source[key], reread[key])), default=0.0)
-    for key in sorted(source):
-        if key in reread and differs(source[key], reread[key], args.tolerance):
-            faults.append(f"layout tool, {' '.join(key)}: source {show(source[key])}, written {show(reread[key])} ps")
-    print(f"check_handoff_sdc: layout tool, written against source constraints: {len(source)} figures, "
-          f"largest difference {worst:.3f} ps")
+    # The session reads the written constraints without a warning or a gap
+    reading, checking = read_log(args.log)
+    noise = [line for line in reading if line.strip()]
+    gaps = [line for line in checking if line.strip()]
+    for line in noise[:5]:
+        faults.append(f"{corner}: reading the constraints printed: {line.strip()}")
+    for line in gaps[:5]:
+        faults.append(f"{corner}: check_setup found: {line.strip()}")
+    print(f"check_handoff_sdc: {corner} printed {len(noise)} lines while reading the constraints "
+          f"and {len(gaps)} in check_setup")
 
-    # The other timer reads them without a warning or a gap, and gives the worst slacks that it gives
-    # with the source constraints
-    for entry in args.readback:
-        corner, paths = entry.split("=", 1)
-        fields = paths.split(",")
-        if len(fields) != 3:
-            faults.append(f"read-back entry {entry} does not give the slacks, the log and the source slacks")
-            continue
-        slack_path, log_path, original_path = fields
-        reading, checking = read_log(log_path)
-        noise = [line for line in reading if line.strip()]
-        gaps = [line for line in checking if line.strip()]
-        for line in noise[:5]:
-            faults.append(f"{corner}: reading the constraints printed: {line.strip()}")
-        for line in gaps[:5]:
-            faults.append(f"{corner}: check_setup found: {line.strip()}")
-        readback = read_slacks(slack_path)
-        original = read_slacks(original_path)
-        for check in ("setup", "hold"):
-            key = (corner, check, "all")
-            if key not in original or key not in readback or None in (original[key], readback[key]):
-                faults.append(f"{corner} {check}: no worst slack on one side")
+    # Both sessions time the same corner, groups and ports
+    source = read_slacks(args.source)
+    readback = read_slacks(args.readback)
+    for name, slacks in (("source", source), ("read-back", readback)):
+        others = sorted({key[0] for key in slacks} - {corner})
+        if others:
+            faults.append(f"the {name} slacks are of corner {others[0]}, not {corner}")
+    for key in sorted(set(source) ^ set(readback))[:5]:
+        side = "read-back" if key in source else "source"
+        faults.append(f"{' '.join(key)} is missing from the {side} slacks")
+
+    # Worst slack of each group within the tolerance
+    for check in ("setup", "hold"):
+        for group, words in GROUPS.items():
+            key = (corner, check, group)
+            if key not in source or key not in readback:
+                faults.append(f"{corner} {check}, {words}: no worst slack on one side")
                 continue
-            mark = "FAIL" if differs(original[key], readback[key], args.pin_tolerance) else "ok"
+            mark = "FAIL" if differs(readback[key], source[key], args.tolerance) else "ok"
             if mark == "FAIL":
-                faults.append(f"{corner} worst {check} slack {show(readback[key])} ps, source {show(original[key])} ps")
-            print(f"check_handoff_sdc: {corner} worst {check} slack {show(readback[key])} ps read back, "
-                  f"{show(original[key])} ps with the source constraints "
-                  f"({readback[key] - original[key]:+.3f}, within {args.pin_tolerance:.1f}: {mark})")
-            if key in source and source[key] is not None:
-                print(f"check_handoff_sdc: {corner} worst {check} slack {show(source[key])} ps in the layout tool "
-                      f"({source[key] - readback[key]:+.3f}, not judged)")
+                faults.append(f"{corner} worst {check} slack, {words}: {show(readback[key])} ps read back, "
+                              f"{show(source[key])} ps with the source constraints")
+            print(f"check_handoff_sdc: {corner} worst {check} slack, {words}: {show(readback[key])} ps read back, "
+                  f"{show(source[key])} ps with the source constraints"
+                  f"{gap(readback[key], source[key])}, within {args.tolerance:.1f}: {mark}")
 
-        # Port paths, which the two timers time apart where a delay has a reference pin
-        for check in ("setup", "hold"):
-            for group, words in (("inputs", "from the input ports"), ("outputs", "to the output ports")):
-                key = (corner, check, group)
-                if key in source and key in readback and None not in (source[key], readback[key]):
-                    print(f"check_handoff_sdc: {corner} {check} {words} {show(readback[key])} ps read back, "
-                          f"{show(source[key])} ps in the layout tool ({readback[key] - source[key]:+.3f}, not judged)")
-        print(f"check_handoff_sdc: {corner} printed {len(noise)} lines while reading the constraints "
-              f"and {len(gaps)} in check_setup")
+    # The worst path from each input and to each output within the tolerance
+    ports = sorted(key for key in set(source) & set(readback) if ":" in key[2])
+    missed = [key for key in ports if differs(readback[key], source[key], args.tolerance)]
+    for key in missed[:10]:
+        direction, _, port = key[2].partition(":")
+        faults.append(f"{corner} {key[1]} {direction} {port}: {show(readback[key])} ps read back, "
+                      f"{show(source[key])} ps with the source constraints{gap(readback[key], source[key])}")
+    if len(missed) > 10:
+        faults.append(f"{corner}: {len(missed) - 10} more port figures differ by more than {args.tolerance:.1f} ps")
+    compared = [key for key in ports if None not in (source[key], readback[key])]
+    largest = max(compared, key=lambda key: abs(readback[key] - source[key]), default=None)
+    if not compared:
+        faults.append(f"{corner}: no port has a slack on both sides")
+    else:
+        direction, _, port = largest[2].partition(":")
+        print(f"check_handoff_sdc: {corner} {len({key[2] for key in ports})} ports, setup and hold, "
+              f"{len(compared)} figures timed, {len(missed)} beyond {args.tolerance:.1f} ps, largest difference "
+              f"{abs(readback[largest] - source[largest]):.4f} ps ({largest[1]} {direction} {port})")
 
     for fault in faults:
         print(f"FAIL  {fault}")
-    print(f"check_handoff_sdc: {args.mode} {'FAIL' if faults else 'PASS'}")
+    print(f"check_handoff_sdc: {args.mode} {corner} {'FAIL' if faults else 'PASS'}")
     return 1 if faults else 0
 
 

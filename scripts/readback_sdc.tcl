@@ -12,11 +12,6 @@ link_design zrop
 puts "Reading $::env(READBACK_SPEF)"
 read_spef $::env(READBACK_SPEF)
 
-# The source constraints place their port delays on the built tree through the sign-off helper
-if {$::env(READBACK_BUILT_TREE) eq "1"} {
-  set ::clock_tree_built 1
-}
-
 # Read the constraints between two marks, so that their warnings can be told from the libraries'
 puts "Readback: reading $::env(READBACK_SDC)"
 read_sdc $::env(READBACK_SDC)
@@ -27,4 +22,4 @@ check_setup -verbose
 puts "Readback: checked"
 
 source scripts/worst_slack.tcl
-write_worst_slacks $::env(READBACK_SLACKS) [list $corner]
+write_worst_slacks $::env(READBACK_SLACKS) $corner
