@@ -18,9 +18,3 @@ VIEWS_SESSION = STAGE_SCRIPT=$(1) STAGE_CHECKS= \
 	laypnr -threads 4 -no_splash --no-guess --allow LPN-0006 -log $(2) -exit tools/layout_stage.tcl > /dev/null \
 	&& grep -E '^(Reading |Views:)' $(2) \
 	|| (tail -20 $(2); false)
-
-# Hand-off constraints session: $(call HANDOFF_SESSION,script,log)
-HANDOFF_SESSION = STAGE_SCRIPT=$(1) STAGE_CHECKS= \
-	laypnr -threads 4 -no_splash --no-guess -log $(2) -exit tools/layout_stage.tcl > /dev/null \
-	&& grep -E '^(Reading |Handoff SDC:|Worst slack:)' $(2) \
-	|| (tail -20 $(2); false)
