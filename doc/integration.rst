@@ -73,28 +73,48 @@ allows.
 The macro has two modes, each with its own constraints. In the functional
 mode ``core_clk`` runs at the period of the speed grade and ``ring_clk`` at
 10 ns, asynchronous to each other, and ``scan_en`` is 0. Each speed grade has
-its own functional constraints. Use the file of the grade at which the chip
-runs the macro.
+its own functional constraints. In the scan shift mode, which both grades
+share, both clocks run at 10 ns and ``scan_en`` is 1. Every mode and grade
+comes as one file for each corner, and a session that times one corner reads
+the file of that corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - Speed grade
-     - Functional constraints
+   * - Mode
      - ``core_clk`` period
-   * - 1.06 GHz
-     - ``zrop_func_1060.sdc``
+     - SS
+     - TT
+     - FF
+   * - Functional, 1.06 GHz
      - 943 ps
-   * - 1.20 GHz
-     - ``zrop_func_1200.sdc``
+     - ``zrop_func_1060_ss.sdc``
+     - ``zrop_func_1060_tt.sdc``
+     - ``zrop_func_1060_ff.sdc``
+   * - Functional, 1.20 GHz
      - 833 ps
+     - ``zrop_func_1200_ss.sdc``
+     - ``zrop_func_1200_tt.sdc``
+     - ``zrop_func_1200_ff.sdc``
+   * - Scan shift, both grades
+     - 10 ns
+     - ``zrop_shift_ss.sdc``
+     - ``zrop_shift_tt.sdc``
+     - ``zrop_shift_ff.sdc``
 
-The two files differ only in the period and in the bounds derived from it.
-The ``core_rst_n`` pin and the crossings between the two clocks are each
-bounded to one ``core_clk`` period. The port budgets are the same in both. In
-the scan shift mode (``zrop_shift.sdc``), which both grades share, both
-clocks run at 10 ns and ``scan_en`` is 1. Every file uses 28 ps of setup and
-8 ps of hold uncertainty and a 5% derate on cells and wires.
+The two grades' files differ only in the period and in the bounds derived from
+it. The ``core_rst_n`` pin and the crossings between the two clocks are each
+bounded to one ``core_clk`` period. Every file uses 28 ps of setup and 8 ps of
+hold uncertainty and a 5% derate on cells and wires.
+
+The port budgets of the Quilt-ZROP interface count from the mean clock
+arrival at the macro's registers, which differs by corner. Each file
+therefore gives every port delay as a plain number from the ideal clock edge,
+with the arrival of its corner included, and names no pin inside the macro.
+Every timer reads such a number in the same way. A delay with a reference pin
+is counted from that pin's early or late arrival by each timer's own
+convention, and the two arrivals stood 39.7 ps apart at SS on the release 1.0
+layout (run record Run 10).
 
 Between abutted neighbours the arrival at the clock pins may differ by at most
 40 ps, for each clock. The seam paths need nothing else from the chip. Each
@@ -317,17 +337,19 @@ Hand-off views
 ``make handoff`` builds every view from a clean checkout into
 ``build/handoff``: it runs synthesis and every layout stage to the final
 layout and its GDS, writes the views, and reads each view back with a tool
-other than the one that wrote it. A read-back that cannot run or finds a
-difference stops the target. The views of releases 1.0 and 1.1 are built the
-same way from their own commits (Quilt-ZROP design plan, section Release 1.1),
-and those of release 2.0 from commit 681ffab.
+other than the one that wrote it. The constraints are an exception. They are
+written and read back in OpenSTA, because they must time every port as OpenSTA
+times the source constraints at each corner. A read-back that cannot run or
+finds a difference stops the target. The views of releases 1.0 and 1.1 are
+built the same way from their own commits (Quilt-ZROP design plan, section
+Release 1.1), and those of release 2.0 from commit 681ffab.
 
 One layout serves both speed grades. It is built to the 1.20 GHz constraints,
 and the GDS, LEF, netlist, SPEF and the three Liberty models are one set for
-both grades. Only the functional constraints come once for each grade. The
-Liberty models are written with the layout's own constraints, ``core_clk`` at
-833 ps. Their arcs do not depend on the period, so they serve the 1.06 GHz
-grade as they are.
+both grades. Only the functional constraints come once for each grade, and
+every set of constraints once for each corner. The Liberty models are written
+with the layout's own constraints, ``core_clk`` at 833 ps. Their arcs do not
+depend on the period, so they serve the 1.06 GHz grade as they are.
 
 .. list-table::
    :header-rows: 1
@@ -369,33 +391,35 @@ grade as they are.
      - Parasitics of the routed macro, extracted with the platform's rules and
        cut resistances, as sign-off extracts them
      - Read with the netlist in every read-back of the constraints
-   * - ``zrop_func_1060.sdc``, ``zrop_func_1200.sdc``, ``zrop_shift.sdc``
+   * - ``zrop_func_1060_ss.sdc`` and the other eight constraint files
+       (section Clocks and modes)
      - Standalone constraints of the functional mode at each speed grade
-       (``core_clk`` at 943 and 833 ps) and of the shift mode (units ps and
-       fF). The header of a grade's file names its period. Port delays
-       count from one register clock pin (``-reference_pin``), the one nearest
-       the mean clock arrival at SS, TT and FF together. OpenSTA counts an
-       output delay from that pin's late arrival on setup and its early
-       arrival on hold, so it reads output paths about 20 ps above the mean
-       at SS (run record Run 10). Every comment of the source constraints,
-       and the reason of every exception, is kept.
-     - Written from a timing session of the final layout for each file,
-       with ``core_clk`` at the grade's period and every variable and helper
-       call resolved. The written period is checked against the grade's.
-       Read back in OpenSTA at each corner with the netlist and SPEF: no
-       warning, nothing unconstrained, and the worst setup and hold slack
-       within 1 ps of the source constraints, from the one reference pin for
-       every corner. Release 3.0 reads 1.03 ps at TT for both grades, above
-       that, because OpenSTA counts an input delay from the reference pin's
-       late arrival and the written pin's is 1.03 ps earlier than the one
-       OpenSTA picks alone; both stand at the mean arrival.
+       (``core_clk`` at 943 and 833 ps) and of the shift mode, each for one
+       corner (units ps and fF). Every port delay is a number from the ideal
+       clock edge. The header names the corner, the grade's period, and the
+       register clock pin that the source counts from, with its early and
+       late arrival. Every comment of the source constraints, and the reason
+       of every exception, is kept.
+     - Written in an OpenSTA session of its corner alone with the routed
+       netlist, its SPEF and the source constraints, with ``core_clk`` at the
+       grade's period and every variable and helper call resolved. Where the
+       source counts a port delay from the register clock pin that this
+       session picks, the file adds that pin's late arrival to a ``-max``
+       input delay and its early arrival to a ``-min`` one, and takes them off
+       an output delay, which is how OpenSTA times the source. The written
+       period is checked against the grade's. Read back in a new session of
+       the same corner with no warning and nothing unconstrained. The worst
+       setup and hold slack of all paths, of the paths from the inputs and to
+       the outputs, and of the paths from each input and to each output must
+       each lie within 1 ps of the source constraints' in the writing
+       session.
    * - ``zrop.pins``
      - Every pin with its edge and layer, in order along the edge. The offsets
        follow from the order and stand in the LEF.
      - Copied from the repository. ``make check-abutment-pins`` confirms that
        the north and south pins match in position, layer and width. Every
-       pin of the LEF is also compared with release 2.0's, shape by shape
-       (``flow/zrop_release_2_0_pins.lef``).
+       pin of the LEF is also compared with release 3.0's, shape by shape
+       (``flow/zrop_release_3_0_pins.lef``).
 
 To time the scan shift mode in OpenSTA with the kit's Liberty, take the
 conditions off the clock gate's output arcs in a copy of the sequential
