@@ -162,6 +162,10 @@ foreach side {west east} {
             } elseif {$cell eq "TIEHIx1"} {
               $iterm connect $high
             } elseif {[$mterm getIoType] ne "INPUT"} {
+              # Give each output a net of its own, so the netlist shows the spare's constant
+              if {$cell ne "SDFHx1"} {
+                $iterm connect [odb::dbNet_create $block [$inst getName]_$pin]
+              }
               continue
             } elseif {$cell eq "SDFHx1" && $pin eq "CLK"} {
               $iterm connect $clock

@@ -33,8 +33,11 @@ stage = "layout"
 reason = "scan flops are swapped in and chained after placement; the RTL declares the ports and ties scan_out low"
 
 # Spare cells
-# The combinational spares' inputs are tied and their outputs left open, so the structure check
-# finds no constant output to list. The spare flops are scan flops with D tied, on the chains.
+# The spare flops are scan flops with D tied, on the chains.
+[[allow]]
+what = "constant_output"
+names = ["spare_*"]
+reason = "spare cells for metal-only changes: every input is tied low and each output drives a net of its own that nothing reads, until a change rewires it"
 
 # Scan ports in the functional mode
 # scan_en is held low there, so the chains' ends are ordinary west-edge pins beside the quad port
