@@ -10,7 +10,8 @@ from a read of the signed-off layout, its constraints, flow scripts and own
 checks before hand-off. Rows R20 and R21 come from the review of the release
 1.1 plan, the discard broadcast made as a functional ECO, rows R22 to R24
 from the review of the release 2.0 plan, bank clock gating for power, and rows
-R25 to R29 from the review of the release 3.0 plan, the 1.20 GHz speed grade. Every fix below is part
+R25 to R29 from the review of the release 3.0 plan, the 1.20 GHz speed grade, and rows R30 to R34
+from the review of the release 3.1 plan, spare cells and chains along the clock tree. Every fix below is part
 of the Quilt-ZROP design plan or the Quilt-ZROP interface. Bench runs are named as the bench names them (the
 section of a run in quotes), model tests by their names in the reference
 model's tests, and the project's own checks by their make targets.
@@ -376,3 +377,75 @@ model's tests, and the project's own checks by their make targets.
        ``period_core_clk_ns`` to at most 0.833 and the energy per cycle to at
        most 40.5 pJ. Both rows of the record are written again.
      - sign-off goals of ``zrop-1200``; record check of both runs
+   * - R30
+     - The release 1.1 change patches 18 D pins, each positive in its old D
+       net ("old D and not X", "old D or X"). A mix of inverting cells and an
+       XOR builds each patch two cells deep: 36 cells plus 14 decode cells
+       and the count and reset terms, at least 53 logic cells against the 45
+       of the five groups that the first pitch assumed, and two spare levels
+       on each patched path where the reach counted one.
+     - high
+     - Each group gains two AND2x2, two OR2x2 and an AO22x1 (18 cells,
+       1.837 um2). The release 1.1 change mapped onto the spare types alone
+       needs 7 groups, bound by the one XOR2x1 of a group. Fifteen patched
+       pins take one spare level and three ``valid`` bits two. The tightest
+       patched pin (``quad_ready``, 74.8 ps at SS at 833 ps) pays for 23.3 um
+       of detour at the weakest spare drive, which gives a pitch of
+       12.87 x 10.12 um and 84 groups.
+     - derivation in the plan (``scripts/spare_reach.py``); spare grid in
+       ``make check-floorplan`` with three bad cases in ``make check-cases``;
+       the metal-only change of the next release
+   * - R31
+     - Removing all 2,260 scan-path hold cells (145.8 um2) with 80 groups of
+       the first mix (120.1 um2) gives 55.42%, under the band, and the plan
+       sent a result outside the band to the pending list in advance.
+     - medium
+     - The area table carries both ends of the hold cell saving. With the
+       84 groups (154.3 um2) the layout lands at 55.66% to 56.19%, in the
+       band at both ends. The count comes from the mapping and the reach.
+       The spares alone gave 56.55% (run spare_cells), and with the chains
+       along the tree the layout reads 55.96% (run spares_and_chains).
+     - ``make check-cell-mix`` and ``make hold-cells`` on every layout; run
+       records Run 20 to Run 22
+   * - R32
+     - A spare flop with its clock, SI and SE tied stands outside every chain,
+       and a metal-only change that uses it must tap a clock leaf that the
+       tree was never balanced for and break a chain.
+     - medium
+     - The spare flop is an ordinary scan flop with D tied, on ``core_clk``
+       before the tree, so the tree clocks it from its nearest ungated leaf
+       as a balanced sink. SE is on ``scan_en``, and the chain re-stitch puts
+       it in its leaf's loop and counts it in the chain balance. A change
+       rewires only D and Q.
+     - ``make check-scan-shift`` through every chain; ``make
+       check-scan-chains`` (cover, balance); ``make check-clock-tree``;
+       sign-off frozen check of the next release
+   * - R33
+     - The first fix for the hand-off constraints, one number per port and
+       corner from the corner's mean arrival, differs from the source by
+       about 17 ps at SS, because the source counts a budget from the late
+       reference arrival on setup and the early one on hold. The read-back ran
+       at TT only.
+     - medium
+     - Each grade, mode and corner has its own file, written in a one-corner
+       session. Each port's ``-max`` counts from the late and its ``-min``
+       from the early arrival of the register that the session picks. The
+       read-back keeps 1.0 ps, at SS, TT and FF, on setup and hold and on the
+       worst slack through every port. The layout stages take the same
+       convention with both corners loaded, so they read the 100 closest port
+       endpoints within 1.5 ps of sign-off at SS.
+     - ``make handoff`` and ``make handoff-faults`` (a port 2 ps later, the
+       SS file read back at FF); ``make port-correlation``; run records
+       Run 19 and Run 23
+   * - R34
+     - Stepping from later to earlier leaves ends each chain on an early
+       leaf. ``scan_in`` and ``scan_out`` are timed in the functional mode
+       with the quad budget, so the first and last flop of each chain are
+       port registers and must stay within 41.6 ps of the mean at 833 ps.
+     - medium
+     - Each chain starts and ends on leaves within 20 ps of the mean at both
+       corners, nearest the scan pins, and the order bends to meet that. The
+       ends read within 16.1 ps of the mean on the closing layout.
+     - ``make check-scan-chains`` (ends, with a bad case); sign-off clocks
+       check of both grades
+

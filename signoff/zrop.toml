@@ -33,11 +33,10 @@ stage = "layout"
 reason = "scan flops are swapped in and chained after placement; the RTL declares the ports and ties scan_out low"
 
 # Spare cells
+# Every input of a combinational spare is tied low and each output drives a net of its own that
+# nothing reads, until a metal-only change rewires it. The structure check reports no constant
+# output among them, so no allow entry is listed: one that names spare_* fails as matching nothing.
 # The spare flops are scan flops with D tied, on the chains.
-[[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "spare cells for metal-only changes: every input is tied low and each output drives a net of its own that nothing reads, until a change rewires it"
 
 # Scan ports in the functional mode
 # scan_en is held low there, so the chains' ends are ordinary west-edge pins beside the quad port
