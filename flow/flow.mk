@@ -87,7 +87,7 @@ $(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/2_pdn.odb flow/scan_insert.tcl $(LAYOUT_COMM
 
 # Placement: global placement, scan stitch, repair and legal placement
 place: $(FLOW_DIR)/4_place.odb
-$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_scan.odb flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON)
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_rules.tcl $(LAYOUT_COMMON)
 	mkdir -p $(FLOW_DIR)/reports
 	$(call LAYOUT,flow/place.tcl,placement power_grid clocked timed,$(FLOW_DIR)/4_place.log)
 
