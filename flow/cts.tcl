@@ -197,6 +197,9 @@ foreach net $early_nets {
 global_connect
 detailed_placement
 
+# Stitch the scan chains again along the tree
+source flow/scan_restitch.tcl
+
 # Time the built tree: port budgets now count from the mean arrival at the registers
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1

@@ -153,9 +153,10 @@ check-cases: $(FLOW_DIR)/4_place.odb
 	@$(call EXPECT_FAIL_RUN,endpoint_slacks_unparsed,python3 scripts/endpoint_classes.py tests/cases/endpoint_slacks_unparsed.txt,\
 	  endpoint_slacks_unparsed.txt:3 is not .slack endpoint startpoint.)
 
-# Clock tree: trunk to taps at the SRAM pair, trees below them, setup and hold repair
+# Clock tree: trunk to taps at the SRAM pair, trees below them, scan chains along the tree, setup
+# and hold repair
 cts: $(FLOW_DIR)/5_cts.odb
-$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl $(LAYOUT_COMMON)
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/scan_restitch.tcl flow/scan_rules.tcl $(LAYOUT_COMMON)
 	$(call LAYOUT,flow/cts.tcl,placement power_grid clocked timed,$(FLOW_DIR)/5_cts.log)
 
 # Routing: global route, repair and detailed route on M2 to M7

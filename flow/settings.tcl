@@ -57,6 +57,19 @@ set m7_cut_pitch 0.078
 # Scan
 set scan_chains 8
 set scan_ring_chain 7
+# Chains along the clock tree, stitched again once the tree is built
+# A chain's first and last flop are port registers in the functional mode, so both sit on leaves
+# within scan_end_window ps of the mean arrival at each corner, half the 41.6 ps that sign-off
+# allows at 833 ps. A step between two flops of one leaf has about scan_step_slack ps of hold at
+# the fast corner (14.7 to 37 ps on the tree of run grade_margin). Leaves within
+# scan_arrival_window ps of the latest left are taken nearest first, with each ps of hold that a
+# step misses weighed as scan_hold_weight um of wire. A core_clk chain holds its share of the
+# flops within scan_balance flops.
+set scan_end_window 20
+set scan_step_slack 20
+set scan_arrival_window 3
+set scan_hold_weight 5
+set scan_balance 3
 
 # Placement
 set place_density 0.62
