@@ -14,7 +14,8 @@ SIGNOFF = signoff run signoff/zrop.toml -j $(THREADS) -D synth=$(SYNTH_DIR) -D f
 .PHONY: ci bench bench-ci mutants model-tests cases model early gating-cases gating-runs pulse-count pulse-faults \
 	gating-faults
 
-# Continuous integration: bench, mutants, model tests, flow through placement, equivalence, early sign-off, own checks
+# Continuous integration: bench, mutants, model tests, flow through the clock tree stage, equivalence, early sign-off,
+# floorplan and scan chain checks
 ci:
 	scripts/ci.sh
 

@@ -55,7 +55,7 @@ $(SRAM_LIB_FAST): $(SRAM_LIB_TYPICAL)
 	sed '1s/^library(fakeregfile_128x64)/library(fakeregfile_128x64_fast)/' $< > $@
 
 .PHONY: synth pins floorplan pdn scan place cts route eco final gds route-image signoff power-groups equivalence equivalence-final congestion image \
-	check-floorplan check-cases
+	check-floorplan check-cases check-scan-chains
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -128,14 +128,18 @@ check-floorplan: $(FLOW_DIR)/4_place.odb
 
 # Each check must fail on its bad case and print the line that names the miss
 # A case is a settings file read after the flow's, a small DEF, or a copy of the placed DEF with one
-# fault. EXPECT_FAIL_RUN comes from flow/checks.mk.
+# fault. The scan chain cases are copies of the clock tree stage's order report with one fault, and
+# the placed DEF, whose chains the location stitch made. EXPECT_FAIL_RUN comes from flow/checks.mk.
 CASES_DIR = $(FLOW_DIR)/cases
 check-cases: EXPECT_LABEL = check-cases
 check-cases: FAULTS_DIR = $(CASES_DIR)
-check-cases: $(FLOW_DIR)/4_place.odb
+check-cases: $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/5_cts.def
 	mkdir -p $(CASES_DIR)
 	for case in floorplan_unplaced_cell floorplan_pin_cut floorplan_no_supply_wiring abutment_pin_no_shape; do \
 	  sed -f tests/cases/$$case.sed $(FLOW_DIR)/4_place.def > $(CASES_DIR)/$$case.def || exit 1; \
+	done
+	for case in scan_chains_far_end scan_chains_cut_line; do \
+	  sed -f tests/cases/$$case.sed $(SCAN_ORDER) > $(CASES_DIR)/$$case.txt || exit 1; \
 	done
 	@$(call EXPECT_FAIL_RUN,floorplan_m8_signals,$(CHECK_FLOORPLAN) tests/cases/floorplan_m8_signals.tcl,FAIL  routing layers)
 	@$(call EXPECT_FAIL_RUN,floorplan_sram_rows_expression,$(CHECK_FLOORPLAN) tests/cases/floorplan_sram_rows_expression.tcl,\
@@ -152,12 +156,28 @@ check-cases: $(FLOW_DIR)/4_place.odb
 	  pin bcast_in_valid in .* has no shape that it can read)
 	@$(call EXPECT_FAIL_RUN,endpoint_slacks_unparsed,python3 scripts/endpoint_classes.py tests/cases/endpoint_slacks_unparsed.txt,\
 	  endpoint_slacks_unparsed.txt:3 is not .slack endpoint startpoint.)
+	@$(call EXPECT_FAIL_RUN,scan_chains_far_end,$(call CHECK_SCAN_CHAINS_ON,$(FLOW_DIR)/5_cts.def,$(CASES_DIR)/scan_chains_far_end.txt),\
+	  FAIL  ends: .*chain 0 first flop)
+	@$(call EXPECT_FAIL_RUN,scan_chains_cut_line,$(call CHECK_SCAN_CHAINS_ON,$(FLOW_DIR)/5_cts.def,$(CASES_DIR)/scan_chains_cut_line.txt),\
+	  scan_chains_cut_line.txt:5: line not read)
+	@$(call EXPECT_FAIL_RUN,scan_chains_location_stitch,$(call CHECK_SCAN_CHAINS_ON,$(FLOW_DIR)/4_place.def,$(SCAN_ORDER)),\
+	  FAIL  leaves: .* [1-9][0-9]* over more than one chain)
 
 # Clock tree: trunk to taps at the SRAM pair, trees below them, scan chains along the tree, setup
 # and hold repair
 cts: $(FLOW_DIR)/5_cts.odb
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/scan_restitch.tcl flow/scan_rules.tcl $(LAYOUT_COMMON)
 	$(call LAYOUT,flow/cts.tcl,placement power_grid clocked timed,$(FLOW_DIR)/5_cts.log)
+
+# The clock tree stage's DEF comes with its database
+$(FLOW_DIR)/5_cts.def: $(FLOW_DIR)/5_cts.odb ;
+
+# Scan chains along the clock tree: leaves, balance, ends and cover in the clock tree stage's DEF
+SCAN_ORDER = $(FLOW_DIR)/reports/scan_order.txt
+CHECK_SCAN_CHAINS_ON = python3 scripts/check_scan_chains.py --def $(1) --order $(2) \
+	--lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --settings flow/settings.tcl --limits scripts/limits.toml
+check-scan-chains: $(FLOW_DIR)/5_cts.def
+	$(call CHECK_SCAN_CHAINS_ON,$(FLOW_DIR)/5_cts.def,$(SCAN_ORDER))
 
 # Routing: global route, repair and detailed route on M2 to M7
 route: $(FLOW_DIR)/6_route.odb

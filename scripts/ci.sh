@@ -31,7 +31,9 @@ step pulse-count make -s pulse-count
 step pulse-faults make -s pulse-faults
 step gating-faults make -s gating-faults
 step flow make -s place
+step clock-tree make -s cts
 step floorplan-checks make -s check-floorplan check-cases
+step scan-chains make -s check-scan-chains
 step equivalence make -s equivalence
 step early-signoff make -s early
 

@@ -138,7 +138,7 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench with mutants and coverage, the gating runs, the pulse count and its bad cases, the gating faults, flow through placement, equivalence, early sign-off of both grades and floorplan checks |
+| `make ci` | the test command: model tests, the bench with mutants and coverage, the gating runs, the pulse count and its bad cases, the gating faults, flow through the clock tree stage, equivalence, early sign-off of both grades, floorplan checks and the scan chain check |
 | `make bench` | the bench on the RTL through the sign-off command |
 | `make gating-runs`, `make gating-cases` | the bank clock gating runs in the simulator, and their vectors written again |
 | `make pulse-count`, `make pulse-faults`, `make gating-faults` | each bank's clock pulses in every run against the plan's rules, the count on its bad cases, and `gating_model` on RTL copies that follow the pipeline model's rejected rules |
