@@ -42,7 +42,7 @@ FAULT_CHECKS = fault-scan-shift fault-reset-x fault-cell-mix fault-clock-tree fa
 	fault-liberty-agreement fault-abutment-pins fault-scan-report fault-cell-mix-reading fault-clock-tree-reading \
 	fault-abutment-budget-reading fault-liberty-agreement-reading fault-power-groups
 
-.PHONY: own-checks check-faults views checks-force $(OWN_CHECKS) $(FAULT_CHECKS) check-reset-x-rtl check-reset-x-netlist
+.PHONY: own-checks check-faults views checks-force hold-cells $(OWN_CHECKS) $(FAULT_CHECKS) check-reset-x-rtl check-reset-x-netlist
 
 # Run targets one after another and count them: $(call RUN_ALL,name,targets)
 RUN_ALL = passed=0; failed=0; failing=""; \
@@ -126,6 +126,12 @@ check-reset-x-netlist: $(CELL_MODELS)
 check-cell-mix:
 	@$(call REQUIRE,$(FINAL_DEF))
 	python3 scripts/check_cell_mix.py --def $(FINAL_DEF) --lef $(CELL_LEFS) $(SRAM_LEF) --limits $(CHECK_LIMITS)
+
+# Hold repair cells of the routed layout by the pins that they delay: scan shift hops, SRAM inputs,
+# register data and other pins
+hold-cells:
+	@$(call REQUIRE,$(FINAL_DEF))
+	python3 scripts/hold_cells.py $(FINAL_DEF) --lef $(CELL_LEFS)
 
 # Clock insertion and skew at every corner
 $(CLOCK_DIR)/arrivals_%.txt: $(CLOCK_DIR)/inputs.txt scripts/clock_tree.tcl scripts/timing_session.tcl
