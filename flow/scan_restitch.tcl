@@ -137,7 +137,9 @@ proc step_shortfall {from to} {
 # West and east of the SRAM pair get chains in proportion to their flops, so that only the ends of
 # an east chain cross the pair. The leaves are taken in a U, north along the west side and south
 # along the east, and each chain takes them in turn until it holds its share within scan_balance
-# flops; a leaf that would overfill it is left to the next chain.
+# flops; a leaf that would overfill it is left to the next chain. A chain other than the last
+# closes on an even count of flops only, because the scan flops have only an inverted output and
+# the integration notes promise chains that return the pattern as it was shifted in.
 set core_chains [expr {$scan_chains - 1}]
 set west {}
 set east {}
@@ -167,10 +169,10 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   while {[llength $queue] > 0 && $count < $share - $scan_balance && [llength $skipped] < 40} {
     set leaf [lindex $queue 0]
     set queue [lrange $queue 1 end]
-    set size [llength [dict get $leaves $leaf flops]]
-    if {$count + $size <= $share + $scan_balance} {
+    set total [expr {$count + [llength [dict get $leaves $leaf flops]]}]
+    if {$total <= $share + $scan_balance && ($total < $share - $scan_balance || $total % 2 == 0)} {
       lappend members $leaf
-      incr count $size
+      set count $total
     } else {
       lappend skipped $leaf
     }

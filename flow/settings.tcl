@@ -61,10 +61,10 @@ set scan_ring_chain 7
 # A chain's first and last flop are port registers in the functional mode, so both sit on leaves
 # within scan_end_window ps of the mean arrival at each corner, half the 41.6 ps that sign-off
 # allows at 833 ps. A step between two flops of one leaf has about scan_step_slack ps of hold at
-# the fast corner (14.7 to 37 ps on the tree of run grade_margin). Leaves within
-# scan_arrival_window ps of the latest left are taken nearest first, with each ps of hold that a
-# step misses weighed as scan_hold_weight um of wire. A core_clk chain holds its share of the
-# flops within scan_balance flops.
+# the fast corner (14.7 to 45.3 ps, 21 ps on average, on the tree of run grade_margin). Leaves
+# within scan_arrival_window ps of the latest left are taken nearest first, with each ps of hold
+# that a step misses weighed as scan_hold_weight um of wire. A core_clk chain holds its share of
+# the flops within scan_balance flops.
 set scan_end_window 20
 set scan_step_slack 20
 set scan_arrival_window 3
