@@ -305,11 +305,16 @@ has the chains of release 2.0.
      - 254
      - 254
 
-The chains are stitched by location after placement, so their order, and
-with it the pattern that ``scan_out`` shows, changes with every layout. The
-routed netlist and the stitch report of the same build give the order
-(``build/flow/reports/scan_chains.txt``). ``make check-scan-shift`` shifts a
-pattern through every chain of the routed netlist.
+The chains are stitched again along the clock tree once it is built, so
+their order, and with it the pattern that ``scan_out`` shows, changes with
+every layout. Each chain takes whole leaves of the tree. Chains 0 to 5 close
+on an even number of flops, and chain 6 takes the rest of the ``core_clk``
+flops, which is even while their total is (5,330 in release 3.0). The routed
+netlist and the stitch reports of the same build give the order
+(``build/flow/reports/scan_chains.txt``, and
+``build/flow/reports/scan_order.txt`` with every flop's position).
+``make check-scan-shift`` shifts a pattern through every chain of the routed
+netlist.
 
 Hand-off views
 --------------

@@ -619,7 +619,10 @@ Test and scan
 -------------
 
 Every flop is a scan flop, swapped in after the floorplan and stitched by
-location after global placement. Chains 0 to 6 hold the ``core_clk`` flops
+location after global placement. From release 3.1 on, the clock tree stage
+stitches the chains again along the built tree (section Chains along the clock
+tree), and the location stitch only keeps the placed design connected.
+Chains 0 to 6 hold the ``core_clk`` flops
 and chain 7 the ``ring_clk`` flops, so no chain crosses a domain. In the layout
 of run release_1_0 chains 0 to 6 hold 5,297 flops (755 to 757 each) and
 chain 7 holds 254. No chain ends on the first stage of a synchronizer. Every
@@ -798,6 +801,10 @@ layout with the constraints it was built to, 833 ps.
        routing layers of the placed design
      - Placed DEF and the flow's settings, in CI
      - ``check-floorplan``, ``check-cases``
+   * - Scan chains along the clock tree: whole leaves, balance within 1%,
+       ends within 41.6 ps of the mean, cover
+     - Clock tree stage's DEF and order report, in CI
+     - ``check-scan-chains``, ``check-cases``
 
 Every own check fails, naming the input, on an entry, section, table or line
 that it cannot read, and each bad case of ``make check-faults`` and
@@ -1122,3 +1129,120 @@ logic 6.94 and 7.69 mW. Leakage is 1.12 mW at both grades, 1.03 mW of it in
 the banks. The energy per cycle is 0.86 pJ lower at 833 ps: 0.12 pJ of that is
 the leakage of a shorter cycle and 0.52 pJ lies in the banks' figures. These
 figures rest on the typical-only SRAM model and are estimates.
+
+Release 3.1: spare cells and chains along the clock tree
+--------------------------------------------------------
+
+Chains along the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The location stitch of the placement stage takes the flops of a chain in
+horizontal bands, so consecutive flops often hang on different leaves of the
+clock tree (a leaf is the clock net on the flops' CLK pins). A shift step from
+an early leaf into a later one then misses hold at FF, and the repair pads it:
+2,260 of the 4,628 hold cells of run grade_margin stood on scan shift paths.
+The clock tree stage therefore stitches every chain again once the trees and
+the delayed port-register leaves are built, ahead of its setup and hold
+repair. The location stitch stays at placement. It keeps the placed design
+fully connected for what CI reads there (the floorplan and scan check,
+equivalence and the early sign-off), and the clock tree stage removes its SI
+connections, and any buffer that served only them, before it stitches again.
+
+Hold of a shift step. At FF the LVT scan flop's clock to QN is about 36 ps,
+the hold of SI about 5 ps and the hold uncertainty 8 ps, and the repair keeps
+10 ps of margin. A step between two flops of one leaf shares the whole clock
+path and had 14.7 to 45.3 ps of hold before repair on the tree of run
+grade_margin (21 ps on average), so it never needs a cell. A step into
+another leaf loses the capture leaf's late arrival less the launch leaf's
+early arrival, about 23 ps apart at FF for a leaf of equal arrival because of
+the 5% derate each way, and gets back only the early-to-late difference of
+the clock path that both leaves share, 3 to 11 ps below the taps. Two leaves
+of equal mean arrival therefore miss the margin unless they share most of
+their clock path, and a step down in arrival by a few ps is free. The stitch
+estimates each step's hold this way, with 20 ps (``scan_step_slack``) for a
+step inside one leaf. Shift setup has most of the 10 ns shift period in hand
+and costs nothing.
+
+How each chain is built:
+
+1. Leaves. Every SDFH flop belongs to the leaf that clocks it, spare flops
+   included, and each leaf's place and arrival at SS and FF are the means over
+   its flops, with placement parasitics.
+2. Chains. The ``core_clk`` leaves are split at the middle of the SRAM pair.
+   They are taken in a U, north along the west side and south along the east,
+   and chains 0 to 6 take them in turn until each holds its share of the
+   flops within 3 flops (``scan_balance``). A leaf that would overfill a
+   chain goes to the next one. Chains 0 to 5 close only on an even count, so
+   that with the scan flop's inverted output every chain returns the pattern
+   as it was shifted in, as since release 2.0. Chain 7 keeps every
+   ``ring_clk`` leaf. The
+   longest ``core_clk`` chain must lie within 1% of their mean length,
+   because the longest sets the shift time, or the stage stops.
+3. Ends. The first and last flop of a chain are port registers in the
+   functional mode, since ``scan_in`` and ``scan_out`` get the quad port's
+   470 ps budget there. Sign-off holds such registers within 41.6 ps of the
+   mean arrival at every corner at 833 ps. A chain therefore starts and ends
+   on leaves within 20 ps of the mean at both SS and FF
+   (``scan_end_window``), the two such leaves of its own nearest the scan
+   pins, and its last flop is no synchronizer's first stage.
+4. Order. From the start leaf the chain steps down in arrival to its
+   earliest leaf, climbs once to its latest, and steps down again to its end
+   leaf. Among the leaves within 3 ps (``scan_arrival_window``) of the latest
+   one left, the next is the nearest, with each ps of estimated hold shortfall
+   counted as 5 um of wire (``scan_hold_weight``). The flops of a leaf form
+   one short loop, nearest first from where the chain enters it.
+
+The clock tree stage writes ``reports/scan_chains.txt`` (chain, clock,
+length, first and last flop), which the scan shift simulation reads, and
+``reports/scan_order.txt`` with every flop's position, leaf and leaf arrival.
+``make check-scan-chains`` traces each chain in the clock tree stage's DEF and
+holds it to that report: whole leaves, one run of flops per leaf, the
+``core_clk`` chains within 1% of their mean, chain 7 on ``ring_clk`` alone,
+first and last flops within 41.6 ps of their clock's mean at both corners, no
+chain ending on a synchronizer's first stage, and every scan flop on exactly
+one chain. CI builds the clock tree stage after placement and runs it, and
+``make check-cases`` runs it on three bad inputs, among them the placed DEF,
+whose location stitch spreads 38 of its 43 clock nets over several chains.
+
+Measured alone on the placement of run grade_margin (run chains_along_tree,
+run record Run 19), the stitch gives chains of 758 to 764 ``core_clk`` flops
+and 254 ``ring_clk`` flops, ends within 17.1 ps of the mean at SS and 10.1 ps
+at FF, and 12,659 um between consecutive flops against 17,711 um. Sign-off
+read the port registers 17.7 ps from the mean at SS, 12.7 ps at TT and 9.8 ps
+at FF, and the shift mode's hold +38.3 ps at SS and +13.4 ps at FF. A hold
+cell on a scan hop switches with the functional data of the flop that
+launches it, and power was compared for that. The hold cells took 0.04 mW
+less at each grade and the other logic 0.07 mW more, so the block rose by
+0.04 mW
+(39.11 mW at 943 ps, 43.25 mW and 36.02 pJ per cycle at 833 ps). The figures
+rest on the typical-only SRAM model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold cells of the final layout
+     - Run grade_margin
+     - Run chains_along_tree
+   * - On scan shift hops (SI)
+     - 2,260 (135.8 um2)
+     - 217 (12.9 um2)
+   * - In front of SRAM inputs
+     - 847 (59.6 um2)
+     - 1,055 (73.7 um2)
+   * - On register data pins (D)
+     - 1,258 (85.0 um2)
+     - 1,667 (108.7 um2)
+   * - On other pins
+     - 263 (18.0 um2)
+     - 386 (24.4 um2)
+   * - All
+     - 4,628 (298.4 um2)
+     - 3,325 (219.6 um2)
+
+The scan hops keep 217 cells against the target of at most 1,130. The other
+classes grew by 740 cells, most of them in the route and ECO stages' repairs,
+whose course moves with small changes of the layout, so the hold area fell by
+78.8 um2 and not by the 122.9 um2 of the scan class alone. Utilization fell
+from 55.60% to 55.00%, under the band of 56% +- 0.5 points. This step is
+therefore not released alone: with the planned spare groups (80 of 1.837 um2,
+147 um2) the same layout would stand at 56.06%.

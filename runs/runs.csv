@@ -27,3 +27,4 @@ synth_high,2026-12-24,17_grade_margin.rst,final,100.224x144.000,11.4,0,12.1,0,0,
 margin_25,2026-12-24,17_grade_margin.rst,final,100.224x144.000,40.2,0,11.9,0,0,7712,55.48,"layout tool figures; repairs keep 25 ps of setup; utilization under 55.5%, SLVT 10.4%"
 grade_margin,2026-12-24,17_grade_margin.rst,signoff,100.224x144.000,17.2,0,11.8,0,0,7729,55.60,"repairs keep 40 ps; SIGNOFF PASS zrop (943 ps, +127.2 ps, 39.08 mW) and zrop-1200 (833 ps, +17.2 ps, 43.21 mW, 35.99 pJ); own checks 7 of 7, equivalent; recorded"
 release_3_0,2026-12-24,18_release_3_0.rst,signoff,100.224x144.000,17.2,0,11.8,0,0,7729,55.60,"release 3.0: clean checkout of 2810331; same final DEF as grade_margin; make signoff SIGNOFF PASS for zrop and zrop-1200 (record compared), both --release runs PASS; make handoff reads back every view but each functional SDC at TT (1.03 ps against 1.0 ps, open)"
+chains_along_tree,2026-12-24,19_chains_along_tree.rst,final,100.224x144.000,31.6,0,13.4,0 (37 gcell edges over the adjusted capacity with free tracks),0,7645.7,55.00,"grade_margin's placement with the scan chains stitched again along the clock tree; sign-off --only slack,clocks,electrical and --only power at both grades (+141.6 ps at 943 ps, +31.6 ps at 833 ps, 39.11 and 43.25 mW); 3325 hold cells (217 on scan hops, 219.6 um2); utilization under 55.5% without the spare cells"
