@@ -134,8 +134,8 @@ proc step_shortfall {from to} {
 }
 
 # Split core_clk into chains of whole leaves
-# West and east of the SRAM pair get chains in proportion to their flops, so that only the ends of
-# an east chain cross the pair. The leaves are taken in a U, north along the west side and south
+# West and east of the SRAM pair's middle, which the clock tree stage found, get chains in
+# proportion to their flops, so that only the ends of an east chain cross the pair. The leaves are taken in a U, north along the west side and south
 # along the east, and each chain takes them in turn until it holds its share within scan_balance
 # flops; a leaf that would overfill it is left to the next chain. A chain other than the last
 # closes on an even count of flops only, because the scan flops have only an inverted output and
