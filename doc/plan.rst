@@ -1411,7 +1411,7 @@ one chain. CI builds the clock tree stage after placement and runs it, and
 whose location stitch spreads 38 of its 43 clock nets over several chains.
 
 Measured alone on the placement of run grade_margin (run chains_along_tree,
-run record Run 19), the stitch gives chains of 758 to 764 ``core_clk`` flops
+run record Run 21), the stitch gives chains of 758 to 764 ``core_clk`` flops
 and 254 ``ring_clk`` flops, ends within 17.1 ps of the mean at SS and 10.1 ps
 at FF, and 12,659 um between consecutive flops against 17,711 um. Sign-off
 read the port registers 17.7 ps from the mean at SS, 12.7 ps at TT and 9.8 ps

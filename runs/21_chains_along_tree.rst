@@ -1,4 +1,4 @@
-Run 19: scan chains stitched again along the clock tree
+Run 21: scan chains stitched again along the clock tree
 =======================================================
 
 Run grade_margin stitched its chains by location in horizontal bands after
