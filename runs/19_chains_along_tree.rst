@@ -150,5 +150,8 @@ What was run: the layout flow (``make final``), ``make check-scan-chains``,
 ``make check-scan-shift`` and ``make equivalence-final`` (equivalent, with
 ``scan_en`` held at 0), and
 ``signoff run ... --only slack,clocks,electrical`` and ``--only power`` for
-each grade, every item of which passed. Not run: a whole sign-off, the GDS,
-DRC, LVS, IR drop and the other own checks.
+each grade, every item of which passed. ``make ci`` then passed 12 of 12 steps
+in 11.5 minutes on this build. The steps that CI gains take about half a
+minute: the clock tree stage 25 s, ``make check-scan-chains`` 2 s, and the
+three bad inputs in ``make check-cases`` about 7 s. Not run: a whole
+sign-off, the GDS, DRC, LVS, IR drop and the other own checks.
