@@ -30,7 +30,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chained after placement; the RTL declares the ports and ties scan_out low"
+reason = "scan flops are swapped in after the floorplan and chained after placement, then again along the clock tree; the RTL declares the ports and ties scan_out low"
 
 # Scan ports in the functional mode
 # scan_en is held low there, so the chains' ends are ordinary west-edge pins beside the quad port
