@@ -65,41 +65,41 @@ proc corner_reference {clock side} {
 # and early arrival on hold, and each output delay is given from the corner's mean as a number,
 # since the router's timer would count a reference pin the other way round. With several corners
 # and the tree built, inputs take the slow corner's register on setup and the fast corner's on
-# hold, and outputs the slow corner's mean on setup and the fast corner's on hold.
+# hold. Outputs keep the reference register there: the router counts it from its early arrival on
+# setup, a few ps harsher than the mean, and a number would leave the launch clock without a common
+# path, for which the timing ECO pads every output (bcast_out_op[0] to 369 ps of its 330 ps).
 set one_corner [expr {[info commands ::sta::scenes] ne "" && [llength [sta::scenes]] == 1}]
 set by_corner [expr {!$one_corner && [info exists ::clock_tree_built] && $::clock_tree_built}]
 set core_setup [if {$by_corner} {list -clock core_clk -reference_pin [corner_reference core_clk late]} else {set core}]
 set core_hold [if {$by_corner} {list -clock core_clk -reference_pin [corner_reference core_clk early]} else {set core}]
-set core_external [if {$one_corner || $by_corner} {list -clock core_clk} else {set core}]
-set core_mean_setup [if {$one_corner} {mean_clock_arrival core_clk} elseif {$by_corner} {lindex [lsort -real [lmap scene [sta::scenes] { mean_clock_arrival core_clk [$scene name] }]] end} else {expr 0}]
-set core_mean_hold [if {$one_corner} {mean_clock_arrival core_clk} elseif {$by_corner} {lindex [lsort -real [lmap scene [sta::scenes] { mean_clock_arrival core_clk [$scene name] }]] 0} else {expr 0}]
+set core_external [if {$one_corner} {list -clock core_clk} else {set core}]
+set core_mean [if {$one_corner} {mean_clock_arrival core_clk} else {expr 0}]
 set ring_setup [if {$by_corner} {list -clock ring_clk -reference_pin [corner_reference ring_clk late]} else {set ring}]
 set ring_hold [if {$by_corner} {list -clock ring_clk -reference_pin [corner_reference ring_clk early]} else {set ring}]
-set ring_external [if {$one_corner || $by_corner} {list -clock ring_clk} else {set ring}]
-set ring_mean_setup [if {$one_corner} {mean_clock_arrival ring_clk} elseif {$by_corner} {lindex [lsort -real [lmap scene [sta::scenes] { mean_clock_arrival ring_clk [$scene name] }]] end} else {expr 0}]
-set ring_mean_hold [if {$one_corner} {mean_clock_arrival ring_clk} elseif {$by_corner} {lindex [lsort -real [lmap scene [sta::scenes] { mean_clock_arrival ring_clk [$scene name] }]] 0} else {expr 0}]
+set ring_external [if {$one_corner} {list -clock ring_clk} else {set ring}]
+set ring_mean [if {$one_corner} {mean_clock_arrival ring_clk} else {expr 0}]
 
 # Quad port, west
 set quad_in [get_ports {quad_valid quad_x[*] quad_y[*] quad_late quad_face quad_cover[*] quad_payload[*]}]
 set_input_delay {*}$core_setup -max 470 $quad_in
 set_input_delay {*}$core_hold -min 0 $quad_in
-set_output_delay {*}$core_external -max [expr {470 - $core_mean_setup}] [get_ports quad_ready]
-set_output_delay {*}$core_external -min [expr {0 - $core_mean_hold}] [get_ports quad_ready]
+set_output_delay {*}$core_external -max [expr {470 - $core_mean}] [get_ports quad_ready]
+set_output_delay {*}$core_external -min [expr {0 - $core_mean}] [get_ports quad_ready]
 
 # Result port, east
 set_input_delay {*}$core_setup -max 380 [get_ports res_ready]
 set_input_delay {*}$core_hold -min 0 [get_ports res_ready]
 set res_out [get_ports {res_valid res_mask[*] res_x[*] res_y[*]}]
-set_output_delay {*}$core_external -max [expr {380 - $core_mean_setup}] $res_out
-set_output_delay {*}$core_external -min [expr {0 - $core_mean_hold}] $res_out
+set_output_delay {*}$core_external -max [expr {380 - $core_mean}] $res_out
+set_output_delay {*}$core_external -min [expr {0 - $core_mean}] $res_out
 
 # L2 port, east
 set l2_in [get_ports {l2_rreq_ready l2_rdata_valid l2_rdata[*] l2_rdata_last l2_wreq_ready l2_wdata_ready}]
 set_input_delay {*}$core_setup -max 510 $l2_in
 set_input_delay {*}$core_hold -min 0 $l2_in
 set l2_out [get_ports {l2_rreq_valid l2_rreq_addr[*] l2_rdata_ready l2_wreq_valid l2_wreq_addr[*] l2_wdata_valid l2_wdata[*] l2_wdata_last}]
-set_output_delay {*}$core_external -max [expr {510 - $core_mean_setup}] $l2_out
-set_output_delay {*}$core_external -min [expr {0 - $core_mean_hold}] $l2_out
+set_output_delay {*}$core_external -max [expr {510 - $core_mean}] $l2_out
+set_output_delay {*}$core_external -min [expr {0 - $core_mean}] $l2_out
 
 # Broadcast, north in and south out
 # The north inputs meet the neighbour's south outputs by abutment, and the two instances' clocks
@@ -110,8 +110,8 @@ set bcast_in [get_ports {bcast_in_valid bcast_in_op[*]}]
 set_input_delay {*}$core_setup -max 330 $bcast_in
 set_input_delay {*}$core_hold -min 0 $bcast_in
 set bcast_out [get_ports {bcast_out_valid bcast_out_op[*]}]
-set_output_delay {*}$core_external -max [expr {330 - $core_mean_setup}] $bcast_out
-set_output_delay {*}$core_external -min [expr {-40 - $core_mean_hold}] $bcast_out
+set_output_delay {*}$core_external -max [expr {330 - $core_mean}] $bcast_out
+set_output_delay {*}$core_external -min [expr {-40 - $core_mean}] $bcast_out
 
 # Register ring, north in and south out
 # The seam is split as on the broadcast pins.
@@ -119,8 +119,8 @@ set ring_in [get_ports {ring_in_valid ring_in_write ring_in_bcast ring_in_hop[*]
 set_input_delay {*}$ring_setup -max 4000 $ring_in
 set_input_delay {*}$ring_hold -min 0 $ring_in
 set ring_out [get_ports {ring_out_valid ring_out_write ring_out_bcast ring_out_hop[*] ring_out_addr[*] ring_out_data[*]}]
-set_output_delay {*}$ring_external -max [expr {4000 - $ring_mean_setup}] $ring_out
-set_output_delay {*}$ring_external -min [expr {-40 - $ring_mean_hold}] $ring_out
+set_output_delay {*}$ring_external -max [expr {4000 - $ring_mean}] $ring_out
+set_output_delay {*}$ring_external -min [expr {-40 - $ring_mean}] $ring_out
 
 # Scan ports, west
 # Chains 0 to 6 run on core_clk and chain 7 on ring_clk. They sit beside the quad port and get
@@ -129,12 +129,12 @@ set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in
 set_input_delay {*}$core_setup -max 470 $scan_core_in
 set_input_delay {*}$core_hold -min 0 $scan_core_in
 set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$core_external -max [expr {470 - $core_mean_setup}] $scan_core_out
-set_output_delay {*}$core_external -min [expr {0 - $core_mean_hold}] $scan_core_out
+set_output_delay {*}$core_external -max [expr {470 - $core_mean}] $scan_core_out
+set_output_delay {*}$core_external -min [expr {0 - $core_mean}] $scan_core_out
 set_input_delay {*}$ring_setup -max 4000 [get_ports {scan_in[7]}]
 set_input_delay {*}$ring_hold -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$ring_external -max [expr {4000 - $ring_mean_setup}] [get_ports {scan_out[7]}]
-set_output_delay {*}$ring_external -min [expr {0 - $ring_mean_hold}] [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_external -max [expr {4000 - $ring_mean}] [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_external -min [expr {0 - $ring_mean}] [get_ports {scan_out[7]}]
 
 # Reset pins
 # Both resets are asynchronous at the pins and enter a two-flop synchronizer in their own domain.

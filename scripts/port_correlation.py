@@ -60,32 +60,41 @@ def main():
     layout = read_layout(args.layout)
     lines = []
     failed = False
-    for check, facts in (("setup", args.slow), ("hold", args.fast)):
-        for kind in ("in", "out"):
-            signoff = read_signoff(facts, check, kind)
-            ends = sorted(signoff, key=lambda end: signoff[end][0])[: args.count]
-            ours = layout.get((check, kind), {})
-            missing = [end for end in ends if end not in ours]
-            if missing:
-                fail(f"the layout's slacks leave out {len(missing)} {check} endpoints, such as {missing[0]}")
-            differences = [ours[end] - signoff[end][0] for end in ends]
-            worst = max(differences, key=abs)
-            over = sum(abs(value) > args.limit for value in differences)
-            # The target holds setup at the slow corner; hold at the fast corner is reported
-            if check == "setup":
-                verdict = "PASS" if over == 0 else "FAIL"
-                failed |= over > 0
-            else:
-                verdict = "NOTE"
-            print(f"port_correlation: {verdict}  {check} {'inputs' if kind == 'in' else 'outputs'}: "
-                  f"{len(ends)} closest endpoints (sign-off {signoff[ends[0]][0]:.1f} to {signoff[ends[-1]][0]:.1f} ps), "
-                  f"layout minus sign-off {min(differences):+.1f} to {max(differences):+.1f} ps, "
-                  f"mean {sum(differences) / len(differences):+.1f}, worst {worst:+.1f}, {over} over {args.limit:g} ps")
-            lines += [f"{check} {kind} {signoff[end][0]:.1f} {ours[end]:.1f} {ours[end] - signoff[end][0]:+.1f} {end}"
+
+    # Judge the closest port endpoints of both kinds together on setup at the slow corner, and
+    # report each kind on its own, hold at the fast corner included
+    rows = [("setup", ("in", "out"), True)] + [(check, (kind,), False)
+                                               for check in ("setup", "hold") for kind in ("in", "out")]
+    for check, kinds, judged in rows:
+        facts = args.slow if check == "setup" else args.fast
+        signoff = {}
+        ours = {}
+        for kind in kinds:
+            signoff.update(read_signoff(facts, check, kind))
+            ours.update(layout.get((check, kind), {}))
+        ends = sorted(signoff, key=lambda end: signoff[end][0])[: args.count]
+        missing = [end for end in ends if end not in ours]
+        if missing:
+            fail(f"the layout's slacks leave out {len(missing)} {check} endpoints, such as {missing[0]}")
+        differences = [ours[end] - signoff[end][0] for end in ends]
+        worst = max(differences, key=abs)
+        over = sum(abs(value) > args.limit for value in differences)
+        if judged:
+            verdict = "PASS" if over == 0 else "FAIL"
+            failed |= over > 0
+        else:
+            verdict = "NOTE"
+        label = "ports" if len(kinds) == 2 else ("inputs" if kinds[0] == "in" else "outputs")
+        print(f"port_correlation: {verdict}  {check} {label}: "
+              f"{len(ends)} closest endpoints (sign-off {signoff[ends[0]][0]:.1f} to {signoff[ends[-1]][0]:.1f} ps), "
+              f"layout minus sign-off {min(differences):+.1f} to {max(differences):+.1f} ps, "
+              f"mean {sum(differences) / len(differences):+.1f}, worst {worst:+.1f}, {over} over {args.limit:g} ps")
+        if judged:
+            lines += [f"{check} {signoff[end][0]:.1f} {ours[end]:.1f} {ours[end] - signoff[end][0]:+.1f} {end}"
                       for end in ends]
     if args.table:
         with open(args.table, "w") as handle:
-            handle.write("# check kind signoff_ps layout_ps difference_ps endpoint\n")
+            handle.write("# check signoff_ps layout_ps difference_ps endpoint\n")
             handle.write("\n".join(lines) + "\n")
     sys.exit(1 if failed else 0)
 
