@@ -55,7 +55,7 @@ Three terms
      - -8.9 mean, -14.2 to +0.3, 89 over 5
      - +0.5 mean, -3.2 to +0.6
      - -1.9 mean, -8.5 to +0.6, 31 over 5
-   * - the same with the corner convention (this change)
+   * - the same with the corner convention for inputs and outputs (first version)
      - -0.3 mean, -2.5 to -0.1
      - -0.1 mean, -0.1 to +0.0
      - -0.1 mean, -3.1 to +0.1
@@ -70,20 +70,34 @@ and ``final.def`` in OpenROAD, as sign-off does, and the timing ECO, the own
 checks and the views read those SPEF files. With several corners loaded and
 the tree built, ``constraints/zrop_func.sdc`` gives each input a ``-max``
 delay from the register that a slow-corner session picks and a ``-min`` delay
-from the one that a fast-corner session picks, and each output its budget from
-the slow corner's mean on setup and the fast corner's mean on hold. This is
-the convention of the per-corner hand-off constraints. One-corner sessions
-read the constraints as before.
+from the one that a fast-corner session picks, the convention of the
+per-corner hand-off constraints. One-corner sessions read the constraints as
+before.
+
+The first version also gave the outputs their budget from the slow corner's
+mean on setup and the fast corner's mean on hold, as numbers, which matched
+sign-off to 0.1 ps (last row above). On the closing layout (run
+spares_and_chains) the own abutment check then failed: ``bcast_out_op[0]``
+reached its pin 369 ps after the mean clock arrival, against the 330 ps that
+the seam leaves a south output. A number leaves the launch clock of an output
+path with no path in common with its capture, and the timing ECO pads every
+output that meets hold by less than its estimate of clock variation, here
+with four delay cells after the output register. The outputs therefore keep
+the reference register in the layout stages, as in release 3.0, and read a
+few ps harsher than sign-off on setup (-8.9 ps on average over the 100
+closest outputs of the release 3.0 layout). Those outputs are at +88 ps or
+more, so they are not among the closest port endpoints, on which the target
+is judged.
 
 The first layout with the change kept a plain ``-min`` input delay from the
 clock tree stage's first reading of the constraints, because the ``-min``
 line was given with ``-add_delay``. The stage then read hold at -213 ps on the
 write queue and put in delay cells. The line now replaces the earlier delay.
 
-Layout with the change
-----------------------
+Layout with the first version
+-----------------------------
 
-The flow was run again with only this change (run port_correlation, final
+The flow was run again with only the first version (run port_correlation, final
 DEF ``4a44222a...``). The repairs now see the port paths as they are, and the
 layout tool reads +32.1 ps setup at SS and +12.2 ps hold at the end. The
 sign-off timing of ``zrop-1200`` on it (``--only timing``) read +32.9 ps setup
