@@ -30,3 +30,4 @@ release_3_0,2026-12-24,18_release_3_0.rst,signoff,100.224x144.000,17.2,0,11.8,0,
 port_correlation,2026-12-24,19_port_correlation.rst,final,100.224x144.000,32.9,0,11.7,0,0,7744,55.71,"port paths timed as sign-off times them; sign-off --only timing of zrop-1200: +32.9 ps at SS (layout tool +32.1), hold +11.7 ps at FF; 100 closest port endpoints within 1.5 ps at SS"
 spare_cells,2026-12-24,20_spare_cells.rst,final,100.224x144.000,35.3,0,11.2,,,7861,56.55,"spares alone: 84 groups of 18 LVT cells (1,512 cells, 154.3 um2), chains by location; sign-off --only structure, equiv, rtl, power and timing PASS at 943 ps (+145.3 ps, 38.94 mW) and 833 ps (+35.3 ps, 43.06 mW); utilization over 56.5% until the chain step; router violations 0, DRC deck not run; not recorded"
 chains_along_tree,2026-12-24,21_chains_along_tree.rst,final,100.224x144.000,31.6,0,13.4,0 (37 gcell edges over the adjusted capacity with free tracks),0,7645.7,55.00,"grade_margin's placement with the scan chains stitched again along the clock tree; sign-off --only slack,clocks,electrical and --only power at both grades (+141.6 ps at 943 ps, +31.6 ps at 833 ps, 39.11 and 43.25 mW); 3325 hold cells (217 on scan hops, 219.6 um2); utilization under 55.5% without the spare cells"
+spares_and_chains,2026-12-24,22_spares_and_chains.rst,signoff,100.224x144.000,30.2,0,12.8,0,0,7778,55.96,"spares and chains in one layout; SIGNOFF FAIL on the structure allow entry for the spares only (removed); own abutment check fails, bcast_out_op[0] 369.0 ps of 330 ps after the timing ECO padded the outputs"
