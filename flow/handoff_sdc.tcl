@@ -181,6 +181,9 @@ proc handoff::command {command} {
   } elseif {$verb eq "source"} {
     uplevel #0 $command
     puts "Handoff SDC: left out $words, whose procs are expanded where they are used"
+  } elseif {$verb eq "proc"} {
+    uplevel #0 $command
+    puts "Handoff SDC: left out the proc [lindex $words 1], which is expanded where it is used"
   } else {
     uplevel #0 $command
     set line [expand $words]
