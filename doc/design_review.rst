@@ -404,9 +404,10 @@ model's tests, and the project's own checks by their make targets.
        84 groups (154.3 um2) the layout lands at 55.66% to 56.19%, in the
        band at both ends. The count comes from the mapping and the reach.
        The spares alone gave 56.55% (run spare_cells), and with the chains
-       along the tree the layout reads 55.96% (run spares_and_chains).
+       along the tree the release layout reads 55.95%, with 212 hold cells
+       left on scan shift hops (run release_3_1).
      - ``make check-cell-mix`` and ``make hold-cells`` on every layout; run
-       records Run 20 to Run 22
+       records Run 20 to Run 23
    * - R32
      - A spare flop with its clock, SI and SE tied stands outside every chain,
        and a metal-only change that uses it must tap a clock leaf that the
@@ -432,8 +433,9 @@ model's tests, and the project's own checks by their make targets.
        from the early arrival of the register that the session picks. The
        read-back keeps 1.0 ps, at SS, TT and FF, on setup and hold and on the
        worst slack through every port. The layout stages take the same
-       convention with both corners loaded, so they read the 100 closest port
-       endpoints within 1.5 ps of sign-off at SS.
+       convention for inputs with both corners loaded, so they read the 100
+       closest port endpoints within 3.2 ps of sign-off at SS (run
+       release_3_1). Outputs keep one reference register there (Run 22).
      - ``make handoff`` and ``make handoff-faults`` (a port 2 ps later, the
        SS file read back at FF); ``make port-correlation``; run records
        Run 19 and Run 23
@@ -445,7 +447,8 @@ model's tests, and the project's own checks by their make targets.
      - medium
      - Each chain starts and ends on leaves within 20 ps of the mean at both
        corners, nearest the scan pins, and the order bends to meet that. The
-       ends read within 16.1 ps of the mean on the closing layout.
+       ends read within 16.1 ps of the mean on the release layout, and
+       sign-off reads the port registers within 25.4 ps at SS.
      - ``make check-scan-chains`` (ends, with a bad case); sign-off clocks
        check of both grades
 

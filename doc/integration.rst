@@ -7,10 +7,11 @@ instances abut north to south and pass the register ring and the flush and
 clear broadcasts from each instance to the next through their pins. This page
 says what the chip must provide around them. The port behaviour is specified
 in the Quilt-ZROP interface and the macro's own structure in the Quilt-ZROP
-design plan. These notes describe release 3.0, one layout for two speed
+design plan. These notes describe release 3.1, one layout for two speed
 grades, 1.06 GHz and 1.20 GHz, which differ only in their functional
-constraints (section Clocks and modes). The sections Release 3.0 and Release
-2.0 list what changed for the chip.
+constraints (section Clocks and modes), with spare cells for metal-only
+changes (section Spare cells). The sections Release 3.1, Release 3.0 and
+Release 2.0 list what changed for the chip.
 
 Placement
 ---------
@@ -47,7 +48,7 @@ Clocks and modes
 Balance ``core_clk`` and ``ring_clk`` to the west clock pins of every instance.
 Inside the macro the insertion is at most 350 ps and the skew at most 80 ps at
 every corner, and the Liberty models carry the insertion. The routed macro of
-run release_3_0 measured, with the project's own check
+run release_3_1 measured, with the project's own check
 (``make check-clock-tree``), the 16 SRAM clock pins counted:
 
 .. list-table::
@@ -58,16 +59,16 @@ run release_3_0 measured, with the project's own check
      - TT insertion, skew
      - FF insertion, skew
    * - ``core_clk``
-     - 264.2 ps, 47.9 ps
-     - 198.8 ps, 35.9 ps
-     - 163.8 ps, 29.6 ps
+     - 250.0 ps, 45.9 ps
+     - 193.3 ps, 39.4 ps
+     - 163.7 ps, 36.9 ps
    * - ``ring_clk``
-     - 129.7 ps, 5.9 ps
-     - 94.6 ps, 4.9 ps
-     - 75.4 ps, 4.9 ps
+     - 86.1 ps, 3.6 ps
+     - 63.1 ps, 3.6 ps
+     - 50.4 ps, 3.7 ps
 
-Every register on a port path is within 19.1 ps of the mean arrival at SS
-(13.8 ps at TT, 10.9 ps at FF), inside the 41.6 ps that the 1.20 GHz grade
+Every register on a port path is within 25.4 ps of the mean arrival at SS
+(19.9 ps at TT, 17.5 ps at FF), inside the 41.6 ps that the 1.20 GHz grade
 allows.
 
 The macro has two modes, each with its own constraints. In the functional
@@ -153,19 +154,19 @@ are the feed points for which the macro's drop is judged.
 The static drop limit is 2% per rail, shared between the levels because their
 drops add. The macro takes 1% from the feed points to its cells, and the chip
 must keep its own drop from the bumps to the feed points within the other 1%
-(7 mV at 0.7 V). In run release_3_0 the macro's own drop on the worse rail
-was 0.77% (5.4 mV) at 1.06 GHz and 0.85% (6.0 mV) at 1.20 GHz. Sign-off
-computed 39.1 mW on the bench's workload run at 1.06 GHz, about 56 mA at
-0.7 V, and 43.2 mW at 1.20 GHz, about 62 mA, of which the eight banks take
+(7 mV at 0.7 V). In run release_3_1 the macro's own drop on the worse rail
+was 0.75% (5.3 mV) at 1.06 GHz and 0.83% (5.8 mV) at 1.20 GHz. Sign-off
+computed 39.0 mW on the bench's workload run at 1.06 GHz, about 56 mA at
+0.7 V, and 43.1 mW at 1.20 GHz, about 62 mA, of which the eight banks take
 20.7 and 22.8 mW. Size the chip's share for the grade at which it runs
 ``core_clk``. A bank's clocks run only in cycles in which it is read or
 written, so an idle instance draws far less than a busy one. The grid was
 sized in the Quilt-ZROP design plan, section Power grid, for the ungated
 release 1.1 figure of 65.5 mW. Every one of these figures
 rests on a typical-only SRAM model and is an estimate. The spare cells (section
-Spare cells) add about 0.13 mW at 1.06 GHz and 0.15 mW at 1.20 GHz, almost all
-of it in the 84 spare flops' clock pins, and leak 1.5 uW at TT (run
-spare_cells).
+Spare cells) add about 0.11 mW at 1.06 GHz and 0.13 mW at 1.20 GHz, almost all
+of it in the 84 spare flops' clock pins, and the other spare cells leak about
+1 uW at TT (run release_3_1).
 
 Register ring
 -------------
@@ -300,9 +301,10 @@ The macro has full scan with eight chains on the west edge. Chains 0 to 6
 the ``ring_clk`` flops. Shift with ``scan_en`` at 1 and both clocks at
 100 MHz. ``scan_en`` also enables every clock gate, so every register shifts.
 The scan flops have only an inverted output, so a chain with an odd number
-of flops returns the pattern inverted. Since release 2.0 every chain has an
-even number of flops and returns the pattern as it was shifted in. Release 3.0
-has the chains of release 2.0.
+of flops returns the pattern inverted. In releases 2.0 and 3.0 every chain had
+an even number of flops. In release 3.1 chains 3 and 6 have an odd number and
+return the pattern inverted, and the other six return it as it was shifted in.
+The spare flops are on the chains, 84 of the 5,414 ``core_clk`` flops.
 
 .. list-table::
    :header-rows: 1
@@ -310,29 +312,55 @@ has the chains of release 2.0.
    * - Chain
      - Clock
      - Flops, release 1.1
-     - Flops, release 2.0
-   * - 0 to 4
+     - Flops, releases 2.0 and 3.0
+     - Flops, release 3.1
+   * - 0
      - ``core_clk``
-     - 757 each
-     - 762 each
+     - 757
+     - 762
+     - 772
+   * - 1
+     - ``core_clk``
+     - 757
+     - 762
+     - 778
+   * - 2
+     - ``core_clk``
+     - 757
+     - 762
+     - 770
+   * - 3
+     - ``core_clk``
+     - 757
+     - 762
+     - 769, inverted
+   * - 4
+     - ``core_clk``
+     - 757
+     - 762
+     - 776
    * - 5
      - ``core_clk``
      - 758
      - 762
+     - 774
    * - 6
      - ``core_clk``
      - 755
      - 758
+     - 775, inverted
    * - 7
      - ``ring_clk``
+     - 254
      - 254
      - 254
 
 The chains are stitched again along the clock tree once it is built, so
 their order, and with it the pattern that ``scan_out`` shows, changes with
-every layout. Each chain takes whole leaves of the tree. Chains 0 to 5 close
-on an even number of flops, and chain 6 takes the rest of the ``core_clk``
-flops, which is even while their total is (5,330 in release 3.0). The routed
+every layout. Each chain takes whole leaves of the tree. The stitch closes
+chains 0 to 5 on an even number of flops where the leaves allow it, and chain 6
+takes the rest of the ``core_clk`` flops. In release 3.1 chain 3 could not be
+closed on an even count within its share, so it and chain 6 are odd. The routed
 netlist and the stitch reports of the same build give the order
 (``build/flow/reports/scan_chains.txt``, and
 ``build/flow/reports/scan_order.txt`` with every flop's position).
@@ -359,8 +387,9 @@ one ``AOI22x1``, one ``XOR2x1``, one ``SDFHx1`` and a ``TIELOx1`` and
 columns 0 to 2 west and 3 to 5 east and rows 0 to 13 from the south edge
 (``spare_4_7_nand2`` is the second NAND2 of column 4, row 7). Every
 combinational input is tied to the group's TIELO net ``spare_<column>_<row>_low``,
-the TIEHI drives ``spare_<column>_<row>_high`` with no load, and the
-combinational outputs are open. The spare flop has D on the TIELO net, its
+the TIEHI drives ``spare_<column>_<row>_high`` with no load, and each
+combinational output drives a net of its own that nothing reads
+(``spare_<column>_<row>_<kind><n>_Y``). The spare flop has D on the TIELO net, its
 clock on a leaf of the ungated ``core_clk`` tree as a balanced sink, SE on
 ``scan_en``, and SI and QN on a scan chain, so it shifts like every other
 flop. The spares add 1,512 cells and 154.3 um2, and their power is in the
@@ -471,6 +500,28 @@ library (``scripts/unconditional_clock_gates.py`` writes one). With
 ``scan_en`` at 1, OpenSTA otherwise passes no rising edge through a clock
 gate, and the gated registers go untimed.
 
+Release 3.1
+-----------
+
+Release 3.1 keeps the RTL, ports, pins, outline and both grades of release 3.0.
+For the chip:
+
+* Every LEF pin equals release 3.0's, shape by shape, and the timing models
+  have the same ports. The layout below the pins is new, so every view is
+  written anew. Insertion at SS is about 14 ps lower than in release 3.0 (table
+  above). Balance the chip's tree to the insertion that the new timing models
+  give.
+* The constraints come once for each corner. Read ``zrop_func_1060_ss.sdc``,
+  ``zrop_func_1060_tt.sdc`` or ``zrop_func_1060_ff.sdc`` (``zrop_func_1200_*``
+  for the 1.20 GHz grade, ``zrop_shift_*`` for shift) in a session of that
+  corner. Every port delay in them is a number from the clock edge.
+* 84 spare groups stand in the layout (section Spare cells). Keep the base
+  layers of this release for a metal-only change, fill included.
+* The scan chains have new lengths and order, with the spare flops on them,
+  and chains 3 and 6 return the pattern inverted (section Scan).
+* Power is 38.99 mW at 1.06 GHz and 43.12 mW at 1.20 GHz, and the drop
+  0.75% and 0.83% (estimates).
+
 Release 3.0
 -----------
 
@@ -518,8 +569,8 @@ Estimates
 
 The SRAM has a typical Liberty view only, and no layout. Every figure that
 involves it is an estimate: the SRAM's read and write timing at SS and FF
-(the typical view with a 10% derate), every power figure (39.1 and 43.2 mW,
-20.7 and 22.8 mW of it in the SRAMs, in run release_3_0), the static drop
-(0.77% and 0.85%) and the
+(the typical view with a 10% derate), every power figure (39.0 and 43.1 mW,
+20.7 and 22.8 mW of it in the SRAMs, in run release_3_1), the static drop
+(0.75% and 0.83%) and the
 current per instance. The GDS has the SRAM as an empty cell, and the sign-off
 DRC and LVS take it as a black box.

@@ -1132,6 +1132,33 @@ their area with hold cells that the scan chain order of release 3.0 costs.
 The function, RTL, ports, pins, outline, SRAMs, both speed grades and every
 limit of release 3.0 stay, and both grades are signed off again.
 
+Port timing and hand-off constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the registers through
+a reference register that the constraints pick. A one-corner session (sign-off,
+the hand-off read-back) picks the register nearest its own corner's mean and
+counts an input delay from its late arrival on setup and its early arrival on
+hold, 5% of about 240 ps apart at SS. The layout stages load the slow and fast
+corners together, and sign-off's setup binds at SS and its hold at FF, so an
+input's ``-max`` delay takes the register that a slow-corner session picks and
+its ``-min`` delay the one that a fast-corner session picks. The stages load
+the parasitics before the constraints, because the pick depends on the wires,
+and the SPEF that the timing ECO reads is extracted as sign-off extracts it.
+Outputs keep one reference register in the layout stages. The router counts it
+from its early arrival on setup, a few ps harsher than sign-off, and a number
+from the mean would leave the output's launch clock without a common path,
+for which the timing ECO pads every output (Run 22). With this the layout tool
+reads the closest port endpoints at SS within 5 ps of sign-off (Run 19).
+
+The hand-off constraints are written for each grade, mode and corner from a
+one-corner session of that corner. Every port delay is a number from the clock
+edge: the ``-max`` delay adds the late arrival and the ``-min`` delay the early
+arrival of the register that the session picks, and output delays subtract
+them. A chip-level timer then reads the block's ports as sign-off does, and the
+file names no pin inside the macro. Each file is read back at its corner
+against the source within 1.0 ps, on setup and hold and through every port.
+
 Spare cells
 ~~~~~~~~~~~
 

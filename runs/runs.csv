@@ -31,3 +31,5 @@ port_correlation,2026-12-24,19_port_correlation.rst,final,100.224x144.000,32.9,0
 spare_cells,2026-12-24,20_spare_cells.rst,final,100.224x144.000,35.3,0,11.2,,,7861,56.55,"spares alone: 84 groups of 18 LVT cells (1,512 cells, 154.3 um2), chains by location; sign-off --only structure, equiv, rtl, power and timing PASS at 943 ps (+145.3 ps, 38.94 mW) and 833 ps (+35.3 ps, 43.06 mW); utilization over 56.5% until the chain step; router violations 0, DRC deck not run; not recorded"
 chains_along_tree,2026-12-24,21_chains_along_tree.rst,final,100.224x144.000,31.6,0,13.4,0 (37 gcell edges over the adjusted capacity with free tracks),0,7645.7,55.00,"grade_margin's placement with the scan chains stitched again along the clock tree; sign-off --only slack,clocks,electrical and --only power at both grades (+141.6 ps at 943 ps, +31.6 ps at 833 ps, 39.11 and 43.25 mW); 3325 hold cells (217 on scan hops, 219.6 um2); utilization under 55.5% without the spare cells"
 spares_and_chains,2026-12-24,22_spares_and_chains.rst,signoff,100.224x144.000,30.2,0,12.8,0,0,7778,55.96,"spares and chains in one layout; SIGNOFF FAIL on the structure allow entry for the spares only (removed); own abutment check fails, bcast_out_op[0] 369.0 ps of 330 ps after the timing ECO padded the outputs"
+closure_3_1,2026-12-24,22_spares_and_chains.rst,final,100.224x144.000,33.9,0,12.9,0,0,7778,55.95,"outputs keep the reference register in the layout stages; layout tool figures; own abutment check passes (bcast 213.5 ps of 330); final DEF a28f9c74, the layout of release 3.1"
+release_3_1,2026-12-24,23_release_3_1.rst,signoff,100.224x144.000,33.8,0,12.8,0,0,7778,55.95,"release 3.1: clean checkout of a2f3112; SIGNOFF PASS zrop (943 ps, +143.8 ps, 38.99 mW) and zrop-1200 (833 ps, +33.8 ps, 43.12 mW, 35.92 pJ), recorded; own checks 7 of 7, equivalent; 3,041 hold cells (212 on scan hops), 84 spare groups"
