@@ -32,6 +32,20 @@ PROVE_EQUAL = rm -rf $(2) && mkdir -p $(2)/in \
 	&& sed "s|'LIBERTY_FILES'|[$(EQ_LIBS)]|" $(EQUIVALENCE_JOB) > $(2)/job.yaml \
 	&& cd $$(realpath $(2)) && $(EQUIVALENCE) job.yaml
 
+# Registers whose next state differs between two synthesized netlists: $(call REGISTER_DIFF,old,new,folder)
+# The checker pairs registers by name. A difference is expected, so only its exit 1 goes on to the list.
+REGISTER_DIFF_JOB = tools/eqcheck_registers.yaml
+REGISTER_DIFF = rm -rf $(3) && mkdir -p $(3)/in && cp $(1) $(3)/in/old.v && cp $(2) $(3)/in/new.v \
+	&& sed "s|'LIBERTY_FILES'|[$(EQ_LIBS)]|" $(REGISTER_DIFF_JOB) > $(3)/job.yaml \
+	&& cd $$(realpath $(3)) && { $(EQUIVALENCE) job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; [ $$status -eq 1 ]; } \
+	&& python3 $(CURDIR)/tools/register_diff.py report.json > registers.txt
+
+# Two netlists equal register by register, registers paired by name: $(call PROVE_PAIRED,golden,candidate,folder)
+PAIRED_JOB = tools/eqcheck_paired.yaml
+PROVE_PAIRED = rm -rf $(3) && mkdir -p $(3)/in && cp $(1) $(3)/in/golden.v && cp $(2) $(3)/in/candidate.v \
+	&& sed "s|'LIBERTY_FILES'|[$(EQ_LIBS)]|" $(PAIRED_JOB) > $(3)/job.yaml \
+	&& cd $$(realpath $(3)) && $(EQUIVALENCE) job.yaml
+
 # Bench run in the simulator, four states: $(call BENCH_SIMULATE,rtl files), plusargs after it
 # BENCH_TRACE also dumps a VCD trace, and leaves {vcd} and {plusargs} for the pulse count to fill in.
 BENCH_SIMULATE = poppy sim --threads 4 --top zrop_tb --timescale 1ns/1ps $(BENCH_FILES) $(MACRO_MODELS) $(1)
