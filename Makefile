@@ -8,6 +8,7 @@ include flow/flow.mk
 include tools/checks.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/writeback.mk
 
 SIGNOFF = signoff run signoff/zrop.toml -j $(THREADS) -D synth=$(SYNTH_DIR) -D flow=$(FLOW_DIR)
 

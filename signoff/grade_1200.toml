@@ -1,6 +1,6 @@
 # Speed grade 1.20 GHz
 
-name = "zrop-1200"
+name = "$base-1200"
 
 [[mode]]
 name = "func"

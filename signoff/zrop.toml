@@ -11,6 +11,7 @@ gds = "$flow/final.gds"
 # Speed grade: 1060 signs off at 943 ps, 1200 at 833 ps, with -D grade=1200
 [vars]
 grade = "1060"
+base = "zrop"
 synth = "build/synth"
 flow = "build/flow"
 
