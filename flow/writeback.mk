@@ -4,7 +4,7 @@ WRITEBACK_DIR = build/writeback
 WRITEBACK_TREE = $(WRITEBACK_DIR)/tree
 WRITEBACK_PATCHES = $(sort $(wildcard eco/*.patch))
 WRITEBACK_SOURCES = design.json $(shell find rtl tb model tests formal -type f -not -path '*__pycache__*' 2>/dev/null | sort)
-WRITEBACK_RTL = $(addprefix $(WRITEBACK_TREE)/,$(RTL_FILES))
+WRITEBACK_RTL := $(addprefix $(WRITEBACK_TREE)/,$(RTL_FILES))
 SIGNOFF_WRITEBACK = signoff run signoff/zrop_writeback.toml -j $(THREADS) -D synth=$(WRITEBACK_DIR)/synth \
 	-D change=$(WRITEBACK_DIR) -D flow=$(FLOW_DIR)
 
