@@ -1354,8 +1354,10 @@ rows 0 to 13 from the south edge and kinds ``inv``, ``buf``, ``nand``,
 group's TIELO net (``spare_<column>_<row>_low``), and TIEHI drives its own
 net (``..._high``) for a change that needs a 1. The combinational spares and
 the tie nets are dont_touch, so no repair resizes, removes or buffers them.
-Their outputs stay open, so the netlist has no constant output net for the
-structure check to list.
+Each combinational output drives a net of its own (``<instance>_Y``) that
+nothing reads, so the netlist shows every spare's output. The structure
+check of sign-off lists none of them as a constant output (run record Run
+22), so no allow entry names the spares.
 
 The spare flop. It is an ordinary scan flop with D on the TIELO net, CLK on
 ``core_clk`` and SE on ``scan_en``. The scan stitch after placement puts it

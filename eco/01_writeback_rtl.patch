@@ -1,7 +1,15 @@
 diff -u a/rtl/zrop_cache_ctrl.sv b/rtl/zrop_cache_ctrl.sv
 --- a/rtl/zrop_cache_ctrl.sv
 +++ b/rtl/zrop_cache_ctrl.sv
-@@ -61,6 +61,9 @@
+@@ -19,6 +19,7 @@
+   output logic fill_done,
+   output logic clean,
+   output logic invalidate,
++  output logic writeback_end,
+   output logic clear_all,
+   output logic discard,
+   output logic evict_start,
+@@ -61,6 +62,9 @@
    logic flush_pending;
    logic clear_pending;
    logic discard_pending;
@@ -11,7 +19,7 @@ diff -u a/rtl/zrop_cache_ctrl.sv b/rtl/zrop_cache_ctrl.sv
    logic flushing;
    logic commit_wait;
    logic drained;
-@@ -90,7 +93,7 @@
+@@ -90,7 +94,7 @@
  
    // Close the quad port
    assign commit_wait = commit_req && !commit_ack;
@@ -20,7 +28,7 @@ diff -u a/rtl/zrop_cache_ctrl.sv b/rtl/zrop_cache_ctrl.sv
  
    // Wait for a drained pipeline
    // Act only after quad_ready has been low and every accepted quad has left, so that the
-@@ -104,6 +107,7 @@
+@@ -104,6 +108,7 @@
    assign copy = drained && commit_wait;
    assign clear_all = drained && !commit_wait && !flush_pending && clear_pending;
    assign discard = drained && !commit_wait && !flush_pending && !clear_pending && discard_pending;
@@ -28,7 +36,7 @@ diff -u a/rtl/zrop_cache_ctrl.sv b/rtl/zrop_cache_ctrl.sv
  
    // Pick the slot
    assign chosen_slot = state == FLUSH ? flush_slot : victim_slot;
-@@ -139,7 +143,7 @@
+@@ -139,7 +144,7 @@
        RUN: begin
          if (miss) begin
            state_next = DRAIN;
@@ -37,16 +45,17 @@ diff -u a/rtl/zrop_cache_ctrl.sv b/rtl/zrop_cache_ctrl.sv
            state_next = FLUSH;
          end
        end
-@@ -167,7 +171,7 @@
-           evict_start = 1'b1;
-           state_next = EVICT;
-         end else begin
--          invalidate = 1'b1;
-+          invalidate = !writeback_mode;
-           flush_done = 1'b1;
-           state_next = RUN;
-         end
-@@ -235,7 +239,7 @@
+@@ -175,6 +180,9 @@
+     endcase
+   end
+ 
++  // Keep the slots valid at the end of a write-back
++  assign writeback_end = flush_done && writeback_mode;
++
+   // Register the state, slot and flush mode
+   always_ff @(posedge clk) begin
+     if (rst) begin
+@@ -235,7 +243,7 @@
        clear_pending <= 1'b0;
        discard_pending <= 1'b0;
      end else begin
@@ -55,7 +64,7 @@ diff -u a/rtl/zrop_cache_ctrl.sv b/rtl/zrop_cache_ctrl.sv
          flush_pending <= 1'b0;
        end else if (bcast_seen && bcast_seen_op == zrop_pkg::BCAST_FLUSH) begin
          flush_pending <= 1'b1;
-@@ -253,6 +257,30 @@
+@@ -253,6 +261,30 @@
      end
    end
  
@@ -86,7 +95,7 @@ diff -u a/rtl/zrop_cache_ctrl.sv b/rtl/zrop_cache_ctrl.sv
    // Count broadcasts in Gray code
    always_comb begin
      for (int position = 0; position < 4; position++) begin
-@@ -286,7 +314,7 @@
+@@ -286,7 +318,7 @@
      if (rst) begin
        busy <= 1'b0;
      end else begin
@@ -95,6 +104,53 @@ diff -u a/rtl/zrop_cache_ctrl.sv b/rtl/zrop_cache_ctrl.sv
      end
    end
  
+diff -u a/rtl/zrop_core.sv b/rtl/zrop_core.sv
+--- a/rtl/zrop_core.sv
++++ b/rtl/zrop_core.sv
+@@ -115,6 +115,7 @@
+   logic fill_done;
+   logic clean;
+   logic invalidate;
++  logic writeback_end;
+   logic clear_all;
+   logic discard;
+   logic [21:0] tag_addr;
+@@ -188,6 +189,7 @@
+     .clean(clean),
+     .clean_slot(slot),
+     .invalidate(invalidate),
++    .writeback_end(writeback_end),
+     .clear_all(clear_all),
+     .discard(discard),
+     .tag_slot(chosen_slot),
+@@ -404,6 +406,7 @@
+     .fill_done(fill_done),
+     .clean(clean),
+     .invalidate(invalidate),
++    .writeback_end(writeback_end),
+     .clear_all(clear_all),
+     .discard(discard),
+     .evict_start(evict_start),
+diff -u a/rtl/zrop_lookup.sv b/rtl/zrop_lookup.sv
+--- a/rtl/zrop_lookup.sv
++++ b/rtl/zrop_lookup.sv
+@@ -22,6 +22,7 @@
+   input  logic clean,
+   input  logic [2:0] clean_slot,
+   input  logic invalidate,
++  input  logic writeback_end,
+   input  logic clear_all,
+   input  logic discard,
+   input  logic [2:0] tag_slot,
+@@ -154,7 +155,7 @@
+       valid <= '0;
+       dirty <= '0;
+     end else if (invalidate || discard) begin
+-      valid <= '0;
++      valid <= writeback_end ? valid : '0;
+       dirty <= '0;
+     end else if (clear_all) begin
+       dirty <= dirty | valid;
 diff -u a/rtl/zrop_pkg.sv b/rtl/zrop_pkg.sv
 --- a/rtl/zrop_pkg.sv
 +++ b/rtl/zrop_pkg.sv

@@ -8,7 +8,7 @@ WRITEBACK_RTL := $(addprefix $(WRITEBACK_TREE)/,$(RTL_FILES))
 SIGNOFF_WRITEBACK = signoff run signoff/zrop_writeback.toml -j $(THREADS) -D synth=$(WRITEBACK_DIR)/synth \
 	-D change=$(WRITEBACK_DIR) -D flow=$(FLOW_DIR)
 
-.PHONY: writeback-tree writeback-synth writeback-registers bench-writeback bench-writeback-ci model-tests-writeback \
+.PHONY: writeback-tree writeback-synth writeback-edits bench-writeback bench-writeback-ci model-tests-writeback \
 	model-writeback cases-writeback
 
 # Note the content of a stage's inputs, and touch the note only when it changes
@@ -55,11 +55,23 @@ $(WRITEBACK_DIR)/synth/zrop.v: $(WRITEBACK_DIR)/synth/inputs.md5
 	mkdir -p $(@D)
 	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 
-# Registers whose next state the change alters, from the release 3.1 and patched netlists
-writeback-registers: $(WRITEBACK_DIR)/registers/registers.txt
-$(WRITEBACK_DIR)/registers/registers.txt: $(SYNTH_NETLIST) $(WRITEBACK_DIR)/synth/zrop.v
-	$(call REGISTER_DIFF,$(SYNTH_NETLIST),$(WRITEBACK_DIR)/synth/zrop.v,$(WRITEBACK_DIR)/registers)
-	cat $@
+# Patch check, spare mapping and edit list on the release 3.1 routed netlist
+# The patch table is checked against the patched synthesis on random words of every register
+# and input; the equivalence proof of the changed layout follows the change.
+WRITEBACK_EDITS = $(WRITEBACK_DIR)/edits.txt
+writeback-edits: $(WRITEBACK_EDITS)
+$(WRITEBACK_DIR)/patch_inputs.md5: $(WRITEBACK_DIR)/synth/zrop.v $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def flow/writeback_patch.txt \
+	scripts/writeback_patch.py scripts/eco_match.py scripts/liberty.py content-force
+	@$(call CONTENT_NOTE,$@,$(filter-out content-force,$^))
+$(WRITEBACK_EDITS): $(WRITEBACK_DIR)/patch_inputs.md5
+	mkdir -p $(WRITEBACK_DIR)/reports
+	python3 scripts/writeback_patch.py --old $(FLOW_DIR)/final.v --new $(WRITEBACK_DIR)/synth/zrop.v \
+	  --patch flow/writeback_patch.txt --def $(FLOW_DIR)/final.def --lib $(LIB_SLOW) \
+	  --changes $(WRITEBACK_DIR)/reports/registers.txt --table $(WRITEBACK_DIR)/reports/spare_map.tsv \
+	  --names $(WRITEBACK_DIR)/reports/register_names.txt --edits $@.part > $(WRITEBACK_DIR)/reports/patch.log 2>&1 \
+	  || (grep -v 'differs at' $(WRITEBACK_DIR)/reports/patch.log | tail -20; false)
+	grep '^writeback_patch:' $(WRITEBACK_DIR)/reports/patch.log
+	mv $@.part $@
 
 # Leave the default goal to the including Makefile
 .DEFAULT_GOAL :=
