@@ -32,14 +32,6 @@ PROVE_EQUAL = rm -rf $(2) && mkdir -p $(2)/in \
 	&& sed "s|'LIBERTY_FILES'|[$(EQ_LIBS)]|" $(EQUIVALENCE_JOB) > $(2)/job.yaml \
 	&& cd $$(realpath $(2)) && $(EQUIVALENCE) job.yaml
 
-# Registers whose next state differs between two synthesized netlists: $(call REGISTER_DIFF,old,new,folder)
-# The checker pairs registers by name. A difference is expected, so only its exit 1 goes on to the list.
-REGISTER_DIFF_JOB = tools/eqcheck_registers.yaml
-REGISTER_DIFF = rm -rf $(3) && mkdir -p $(3)/in && cp $(1) $(3)/in/old.v && cp $(2) $(3)/in/new.v \
-	&& sed "s|'LIBERTY_FILES'|[$(EQ_LIBS)]|" $(REGISTER_DIFF_JOB) > $(3)/job.yaml \
-	&& cd $$(realpath $(3)) && { $(EQUIVALENCE) job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; [ $$status -eq 1 ]; } \
-	&& python3 $(CURDIR)/tools/register_diff.py report.json > registers.txt
-
 # Two netlists equal register by register, registers paired by name: $(call PROVE_PAIRED,golden,candidate,folder)
 PAIRED_JOB = tools/eqcheck_paired.yaml
 PROVE_PAIRED = rm -rf $(3) && mkdir -p $(3)/in && cp $(1) $(3)/in/golden.v && cp $(2) $(3)/in/candidate.v \
