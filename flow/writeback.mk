@@ -61,5 +61,76 @@ $(WRITEBACK_DIR)/registers/registers.txt: $(SYNTH_NETLIST) $(WRITEBACK_DIR)/synt
 	$(call REGISTER_DIFF,$(SYNTH_NETLIST),$(WRITEBACK_DIR)/synth/zrop.v,$(WRITEBACK_DIR)/registers)
 	cat $@
 
+# Metal-only change: an edit list carried out on the release 3.1 routed layout
+# The start is no prerequisite, so that a change never starts a layout stage, but its content is in
+# the note with the edit list's, and the change runs again when either changes.
+CHANGE_EDITS ?= $(WRITEBACK_DIR)/edits.txt
+CHANGE_DIR ?= $(WRITEBACK_DIR)
+CHANGE_START ?= $(FLOW_DIR)/final.odb
+CHANGE_INPUTS = $(CHANGE_START) $(CHANGE_EDITS) flow/metal_change.tcl flow/extract.tcl $(LAYOUT_COMMON)
+export CHANGE_EDITS CHANGE_DIR CHANGE_START
+
+.PHONY: metal-change metal-change-gds metal-change-spef metal-change-layers metal-change-image metal-change-cases
+
+metal-change: $(CHANGE_DIR)/final.odb
+$(CHANGE_DIR)/change_inputs.md5: $(CHANGE_EDITS) flow/metal_change.tcl flow/extract.tcl $(LAYOUT_COMMON) content-force
+	@$(call REQUIRE,$(CHANGE_START))
+	@$(call CONTENT_NOTE,$@,$(CHANGE_INPUTS))
+$(CHANGE_DIR)/final.odb: $(CHANGE_DIR)/change_inputs.md5
+	$(call LAYOUT,flow/metal_change.tcl,placement power_grid routed route_violations clocked timed,$(CHANGE_DIR)/change.log)
+	@grep '^Change: [0-9]' $(CHANGE_DIR)/change.log
+$(CHANGE_DIR)/final.def $(CHANGE_DIR)/final.v $(CHANGE_DIR)/rerouted_nets.txt: $(CHANGE_DIR)/final.odb ;
+
+# GDS of the change
+metal-change-gds: $(CHANGE_DIR)/final.gds
+$(CHANGE_DIR)/final.gds: $(CHANGE_DIR)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) \
+		--gds $(CELL_GDS) --allow-empty 'fakeregfile_.*' $@ > $(CHANGE_DIR)/gds.log 2>&1 || (tail -5 $(CHANGE_DIR)/gds.log; false)
+
+# Parasitics of the change, extracted as sign-off extracts them
+metal-change-spef: $(CHANGE_DIR)/final.spef
+$(CHANGE_DIR)/final.spef: $(CHANGE_DIR)/final.def flow/extract_def.tcl flow/settings.tcl
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@.part openroad -threads $(LAYOUT_THREADS) -no_splash -exit flow/extract_def.tcl \
+		> $(CHANGE_DIR)/final_extract.log 2>&1 || (tail -4 $(CHANGE_DIR)/final_extract.log; false)
+	mv $@.part $@
+
+# GDS layers whose shapes differ from the release 3.1 layout's, the masks that the change costs
+metal-change-layers: $(CHANGE_DIR)/layers_diff.txt
+$(CHANGE_DIR)/layers_diff.txt: $(CHANGE_DIR)/final.gds scripts/gds_layers_diff.py
+	@$(call REQUIRE,$(FLOW_DIR)/final.gds)
+	$(PYTHON_EXE) scripts/gds_layers_diff.py $(FLOW_DIR)/final.gds $< > $@.part || (cat $@.part; false)
+	mv $@.part $@
+	cat $@
+
+# Picture of the change, 800 px wide, with every spare cell that the edit list names ringed
+CHANGE_MARKS = $(CHANGE_DIR)/marks
+metal-change-image: $(CHANGE_DIR)/metal_change.png
+$(CHANGE_DIR)/metal_change.png: $(CHANGE_DIR)/final.def $(CHANGE_EDITS) flow/image.tcl
+	rm -rf $(CHANGE_MARKS) && mkdir -p $(CHANGE_MARKS)
+	spares=$$(sed 's/#.*//' $(CHANGE_EDITS) | awk '($$1 == "connect" || $$1 == "disconnect") && $$2 ~ /^spare_/ {print $$2}' | sort -u); \
+	[ -n "$$spares" ] || { echo "metal-change-image: $(CHANGE_EDITS) names no spare cell"; exit 1; }; \
+	IMAGE_DEF=$< IMAGE_PNG=$(CHANGE_DIR)/metal_change_plain.png IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	IMAGE_MARK="$$spares" IMAGE_MARKS="$$(for name in $$spares; do echo $(CHANGE_MARKS)/$$name.txt; done)" \
+		openroad -no_splash -exit flow/image.tcl > $(CHANGE_DIR)/image.log 2>&1 || (tail -5 $(CHANGE_DIR)/image.log; false); \
+	for name in $$spares; do \
+	  [ $$(wc -l < $(CHANGE_MARKS)/$$name.txt) -eq 1 ] || { echo "metal-change-image: $$name is not in the layout once"; exit 1; }; \
+	done
+	convert $(CHANGE_DIR)/metal_change_plain.png -fill none -stroke white -strokewidth 2 \
+	  -draw "$$(cat $(CHANGE_MARKS)/*.txt | awk '{printf "circle %d,%d %d,%d ", $$1, $$2, $$1 + 5, $$2}')" \
+	  -colors 64 PNG8:$@
+
+# Bad inputs of the change and of the layer comparison, each of which must fail
+# The edit list names a pin that its cell does not have. The GDS is a text file.
+CHANGE_FAULTS_DIR = $(WRITEBACK_DIR)/faults
+metal-change-cases: EXPECT_LABEL = metal-change-cases
+metal-change-cases: FAULTS_DIR = $(CHANGE_FAULTS_DIR)
+metal-change-cases:
+	@$(call REQUIRE,$(CHANGE_START) $(FLOW_DIR)/final.gds)
+	@$(call EXPECT_FAIL_RUN,metal_change_no_pin,$(MAKE) --no-print-directory metal-change \
+	  CHANGE_EDITS=tests/cases/metal_change_no_pin.txt CHANGE_DIR=$(CHANGE_FAULTS_DIR)/metal_change_no_pin,\
+	  metal_change_no_pin.txt:5: AND2x2_ASAP7_75t_L has no pin C)
+	@$(call EXPECT_FAIL_RUN,gds_layers_not_gds,$(PYTHON_EXE) scripts/gds_layers_diff.py $(FLOW_DIR)/final.gds \
+	  tests/cases/gds_layers_not_gds.gds,gds_layers_not_gds.gds cannot be read)
+
 # Leave the default goal to the including Makefile
 .DEFAULT_GOAL :=
