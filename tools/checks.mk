@@ -8,7 +8,7 @@ SIMULATE = poppy sim --threads 4 --top $(1) $(2)
 # and not a fault of the run. Under --no-guess a name that matches nothing still ends it.
 TIMING = STAGE_SCRIPT=$(1) STAGE_CHECKS= \
 	laypnr -threads 4 -no_splash --no-guess -log $(2) -exit tools/layout_stage.tcl > /dev/null \
-	&& grep -E '^(Reading |Clock tree:|Port timing:)' $(2) \
+	&& grep -E '^(Reading |Clock tree:|Port timing:|Change timing:)' $(2) \
 	|| (tail -20 $(2); false)
 
 # View session: $(call VIEWS_SESSION,script,log)
