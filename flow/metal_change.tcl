@@ -44,6 +44,7 @@ proc find_pin {number name pin} {
   if {$inst eq "NULL"} {
     edit_error $number "no instance $name"
   }
+  set name [$inst getName]
   if {![dict exists $::start_cells $name]} {
     edit_error $number "$name is not a cell of the start"
   }

@@ -68,7 +68,7 @@ $(WRITEBACK_EDITS): $(WRITEBACK_DIR)/patch_inputs.md5
 	python3 scripts/writeback_patch.py --old $(FLOW_DIR)/final.v --new $(WRITEBACK_DIR)/synth/zrop.v \
 	  --patch flow/writeback_patch.txt --def $(FLOW_DIR)/final.def --lib $(LIB_SLOW) \
 	  --changes $(WRITEBACK_DIR)/reports/registers.txt --table $(WRITEBACK_DIR)/reports/spare_map.tsv \
-	  --names $(WRITEBACK_DIR)/reports/register_names.txt --edits $@.part > $(WRITEBACK_DIR)/reports/patch.log 2>&1 \
+	  --names $(WRITEBACK_DIR)/reports/register_names.txt --pins $(WRITEBACK_DIR)/reports/pins.txt --edits $@.part > $(WRITEBACK_DIR)/reports/patch.log 2>&1 \
 	  || (grep -v 'differs at' $(WRITEBACK_DIR)/reports/patch.log | tail -20; false)
 	grep '^writeback_patch:' $(WRITEBACK_DIR)/reports/patch.log
 	mv $@.part $@
@@ -143,6 +143,30 @@ metal-change-cases:
 	  metal_change_no_pin.txt:5: AND2x2_ASAP7_75t_L has no pin C)
 	@$(call EXPECT_FAIL_RUN,gds_layers_not_gds,$(PYTHON_EXE) scripts/gds_layers_diff.py $(FLOW_DIR)/final.gds \
 	  tests/cases/gds_layers_not_gds.gds,gds_layers_not_gds.gds cannot be read)
+
+# Setup and hold slack at the change's register D pins, on the release 3.1 layout and on the
+# change, at the slow and fast corners of the grade that the layout is built to
+SLACK_DIR = $(WRITEBACK_DIR)/slacks
+$(SLACK_DIR)/pins_after.txt: $(WRITEBACK_EDITS)
+	mkdir -p $(@D)
+	cp $(WRITEBACK_DIR)/reports/pins.txt $@
+$(SLACK_DIR)/pins_before.txt: $(SLACK_DIR)/pins_after.txt
+	grep -v '^spare_' $< > $@
+$(SLACK_DIR)/before_%.txt: $(SLACK_DIR)/pins_before.txt scripts/change_slacks.tcl scripts/timing_session.tcl
+	@SESSION_CORNER=$* SESSION_LIBERTY="$(CORNER_CELLS_$*) $(SRAM_LIB_TYPICAL)" SESSION_LAYOUT=$(FLOW_DIR)/final.def \
+	SESSION_SDC=constraints/zrop_func.sdc SESSION_SDC_DROP= SESSION_SPEF=$(FLOW_DIR)/final.spef SESSION_DIR=$(SLACK_DIR)/before_$* \
+	SESSION_PINS=$< SESSION_OUTPUT=$@.part $(call TIMING,scripts/change_slacks.tcl,$(SLACK_DIR)/before_$*.log)
+	@mv $@.part $@
+$(SLACK_DIR)/after_%.txt: $(SLACK_DIR)/pins_after.txt $(WRITEBACK_DIR)/final.spef scripts/change_slacks.tcl scripts/timing_session.tcl
+	@SESSION_CORNER=$* SESSION_LIBERTY="$(CORNER_CELLS_$*) $(SRAM_LIB_TYPICAL)" SESSION_LAYOUT=$(WRITEBACK_DIR)/final.def \
+	SESSION_SDC=constraints/zrop_func.sdc SESSION_SDC_DROP= SESSION_SPEF=$(WRITEBACK_DIR)/final.spef SESSION_DIR=$(SLACK_DIR)/after_$* \
+	SESSION_PINS=$< SESSION_OUTPUT=$@.part $(call TIMING,scripts/change_slacks.tcl,$(SLACK_DIR)/after_$*.log)
+	@mv $@.part $@
+.PHONY: writeback-slacks
+writeback-slacks: $(SLACK_DIR)/before_ss.txt $(SLACK_DIR)/before_ff.txt $(SLACK_DIR)/after_ss.txt $(SLACK_DIR)/after_ff.txt
+	python3 scripts/change_slack_table.py $(SLACK_DIR)/before_ss.txt $(SLACK_DIR)/after_ss.txt \
+	  $(SLACK_DIR)/before_ff.txt $(SLACK_DIR)/after_ff.txt \
+	  | tee $(SLACK_DIR)/slacks.txt
 
 # Leave the default goal to the including Makefile
 .DEFAULT_GOAL :=

@@ -85,6 +85,7 @@ def main():
     parser.add_argument("--edits", required=True, help="edit list to write")
     parser.add_argument("--table", required=True, help="mapping table to write")
     parser.add_argument("--names", required=True, help="spare flop to register names, for the equivalence proof")
+    parser.add_argument("--pins", required=True, help="D pins of the changed and added registers to write")
     parser.add_argument("--exclude", nargs="*", default=[], help="spare instances not to use")
     args = parser.parse_args()
     failures = []
@@ -379,6 +380,10 @@ def main():
 
     Path(args.edits).write_text("# Write-back change, written by scripts/writeback_patch.py\n" + "\n".join(edits) + "\n")
     Path(args.names).write_text("\n".join(names) + "\n")
+
+    # List the D pins of the changed registers and of the spare flops, named as the layout names them
+    pins = [register_names[name] for name in changed] + [line.split()[0] for line in names]
+    Path(args.pins).write_text("".join(name.replace("[", "\\[").replace("]", "\\]") + "/D\n" for name in pins))
     with open(args.table, "w") as handle:
         handle.write("gate\tcell\tspare\tgroup\tdistance_um\tlevel\n")
         for name, cell, instance, group, distance, depth in table:
