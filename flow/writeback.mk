@@ -144,6 +144,40 @@ metal-change-cases:
 	@$(call EXPECT_FAIL_RUN,gds_layers_not_gds,$(PYTHON_EXE) scripts/gds_layers_diff.py $(FLOW_DIR)/final.gds \
 	  tests/cases/gds_layers_not_gds.gds,gds_layers_not_gds.gds cannot be read)
 
+# Equivalence with the patched RTL of its synthesis and of the changed layout's netlist
+# Both proofs take the patched synthesis's stages as hints. The spare flops that the change leaves
+# unused hold a constant and drive only scan paths, so registers are matched freely, as in the
+# release 3.1 proof; a proof that pairs registers by name leaves them without partner.
+.PHONY: writeback-equivalence writeback-equivalence-synth writeback-equivalence-change
+writeback-equivalence: writeback-equivalence-synth writeback-equivalence-change
+writeback-equivalence-synth writeback-equivalence-change: RTL_FILES = $(WRITEBACK_RTL)
+writeback-equivalence-synth writeback-equivalence-change: SYNTH_DIR = $(WRITEBACK_DIR)/synth
+writeback-equivalence-synth: $(WRITEBACK_DIR)/synth/zrop.v
+	$(call PROVE_EQUAL,$(WRITEBACK_DIR)/synth/zrop.v,build/equivalence-writeback-synth)
+writeback-equivalence-change: $(CHANGE_DIR)/final.odb $(WRITEBACK_DIR)/synth/zrop.v
+	$(call PROVE_EQUAL,$(CHANGE_DIR)/final.v,build/equivalence-writeback-change)
+
+# Own checks and the floorplan check on the changed layout, with the patched RTL for the reset check
+WRITEBACK_CHECK_VARIABLES = FINAL_DEF=$(CHANGE_DIR)/final.def FINAL_NETLIST=$(CHANGE_DIR)/final.v \
+	FINAL_SPEF=$(CHANGE_DIR)/final.spef SCAN_REPORT=$(FLOW_DIR)/reports/scan_chains.txt \
+	CHECK_LAYOUT=$(CHANGE_DIR)/final.def CHECKS_DIR=build/checks-writeback RESET_X_ROOT=$(WRITEBACK_TREE)/
+.PHONY: writeback-own-checks
+writeback-own-checks: $(CHANGE_DIR)/final.spef writeback-tree
+	@$(MAKE) --no-print-directory own-checks $(WRITEBACK_CHECK_VARIABLES)
+	$(call CHECK_FLOORPLAN_ON,$(CHANGE_DIR)/final.def)
+
+# Sign-off of the change at each speed grade, one after the other, then the own checks and the
+# equivalence proofs on the changed layout
+WRITEBACK_SIGNOFF_OUT ?= build/signoff-writeback
+WRITEBACK_SIGNOFF_OUT_1200 ?= build/signoff-writeback-1200
+.PHONY: writeback-signoff
+writeback-signoff: writeback-tree $(WRITEBACK_DIR)/synth/zrop.v $(CHANGE_DIR)/final.gds $(CHANGE_DIR)/final.spef
+	status=0; \
+	$(SIGNOFF_WRITEBACK) --out $(WRITEBACK_SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF_WRITEBACK) -D grade=1200 --out $(WRITEBACK_SIGNOFF_OUT_1200) || status=1; \
+	$(MAKE) writeback-own-checks writeback-equivalence || status=1; \
+	exit $$status
+
 # Setup and hold slack at the change's register D pins, on the release 3.1 layout and on the
 # change, at the slow and fast corners of the grade that the layout is built to
 SLACK_DIR = $(WRITEBACK_DIR)/slacks

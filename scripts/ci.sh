@@ -30,6 +30,7 @@ step gating-runs make -s gating-runs
 step pulse-count make -s pulse-count
 step pulse-faults make -s pulse-faults
 step gating-faults make -s gating-faults
+step writeback-bench make -s model-tests-writeback cases-writeback bench-writeback
 step flow make -s place
 step clock-tree make -s cts
 step floorplan-checks make -s check-floorplan check-cases
