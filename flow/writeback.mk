@@ -61,5 +61,32 @@ $(WRITEBACK_DIR)/registers/registers.txt: $(SYNTH_NETLIST) $(WRITEBACK_DIR)/synt
 	$(call REGISTER_DIFF,$(SYNTH_NETLIST),$(WRITEBACK_DIR)/synth/zrop.v,$(WRITEBACK_DIR)/registers)
 	cat $@
 
+# Bank clock gating runs and pulse count of the patched copy on the patched RTL
+# Both run inside the copy, so that the bench reads the copy's vectors and the count reads the copy's run lists.
+WRITEBACK_ROOT = $(CURDIR)/$(WRITEBACK_TREE)
+WRITEBACK_PULSE_DIR = $(CURDIR)/$(WRITEBACK_DIR)/pulse
+WRITEBACK_PULSE_COUNT = python3 $(CURDIR)/scripts/count_bank_pulses.py --work $(WRITEBACK_PULSE_DIR)
+WRITEBACK_BENCH_FILES = $(addprefix $(WRITEBACK_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
+WRITEBACK_TRACE = $(call BENCH_TRACE,$(addprefix $(CURDIR)/,$(WRITEBACK_RTL)))
+
+.PHONY: gating-runs-writeback pulse-count-writeback
+gating-runs-writeback pulse-count-writeback: BENCH_FILES = $(WRITEBACK_BENCH_FILES)
+gating-runs-writeback pulse-count-writeback: MACRO_MODELS := $(addprefix $(WRITEBACK_ROOT)/,$(MACRO_MODELS))
+
+# Gating runs of the copy, whose vectors must equal its generator's
+gating-runs-writeback: writeback-tree
+	rm -rf $(WRITEBACK_PULSE_DIR)/cases && mkdir -p $(WRITEBACK_PULSE_DIR)/cases
+	cd $(WRITEBACK_TREE) && python3 tests/gen_gating_cases.py --out $(WRITEBACK_PULSE_DIR)/cases > $(WRITEBACK_PULSE_DIR)/cases.log
+	@for file in $(WRITEBACK_PULSE_DIR)/cases/*.hex; do \
+	  cmp -s $$file $(WRITEBACK_TREE)/tests/cases/$$(basename $$file) \
+	    || { echo "gating-runs-writeback: tests/cases/$$(basename $$file) of the patched copy differs from its generator's"; exit 1; }; \
+	done
+	cd $(WRITEBACK_TREE) && $(WRITEBACK_PULSE_COUNT) --simulate "$(WRITEBACK_TRACE)" --runs tests/gating_runs.txt \
+	  --expected-only --scenarios --need-scenarios
+
+# Bank clock pulses of every run of the copy's bench and gating runs against the plan's rules
+pulse-count-writeback: writeback-tree
+	cd $(WRITEBACK_TREE) && $(WRITEBACK_PULSE_COUNT) --simulate "$(WRITEBACK_TRACE)" --design-runs --runs tests/gating_runs.txt
+
 # Leave the default goal to the including Makefile
 .DEFAULT_GOAL :=
