@@ -1481,3 +1481,413 @@ whose course moves with small changes of the layout, so the hold area fell by
 from 55.60% to 55.00%, under the band of 56% +- 0.5 points. This step is
 therefore not released alone: with the planned spare groups (80 of 1.837 um2,
 147 um2) the same layout would stand at 56.06%.
+
+Release 3.2: write-back broadcast as a metal-only change
+--------------------------------------------------------
+
+Release 3.2 makes broadcast op 3, which every earlier release passes south and
+ignores, a write-back: every valid dirty slot is written to L2 in slot order
+and marked clean, and every slot keeps its tile, tags, LRU order and
+fast-clear flags. L2 then holds the depth and stencil of a render target
+while the slices keep its tiles, for example when a later draw samples the
+depth buffer as a texture. The interface specification gives the op and
+every case where it meets another request.
+
+The change is made as if the base layers of release 3.1 were taped out: on
+the release 3.1 routed database, in metal only. No cell is added, removed,
+moved or resized, filler cells included, and every gate of the change is a
+spare cell. Ports, pins, outline, SRAMs, both speed grades and every limit
+stay. The release 3.1 RTL and scripts stay as they are, so that ``make``
+rebuilds its database, and the RTL, reference model, bench and message model
+changes are patches in ``eco/`` that ``make writeback-tree`` applies to a copy
+(``build/writeback/tree``).
+
+Logic
+~~~~~
+
+The write-back reuses the flush sequence of the cache controller: the walk
+over valid dirty slots, the eviction, and the clean mark at the end of each
+eviction. The RTL patch adds two registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Set
+     - Cleared
+   * - ``writeback_pending``
+     - op 3 sampled
+     - at the edge at which its sequence starts, and by the core reset
+   * - ``writeback_mode``
+     - at the start of a write-back sequence
+     - at the end of the sequence, and by the core reset
+
+A sequence starts for a write-back only when the slice is drained, no commit
+waits and no flush, clear or discard is pending, so the start term is the
+flush pending bit, or the write-back pending bit with neither the clear nor
+the discard pending bit (review item R36). The pending bit is cleared at the
+start, so a write-back sampled while a sequence runs is a new one (R37), and
+the mode bit keeps ``quad_ready`` low and STATUS busy to the end. At the end
+of the sequence the controller still steps the count, clears its flush mode
+and invalidates, but in write-back mode the lookup keeps every valid bit and
+the flush pending bit is kept. The dirty bits are cleared as before, which
+changes nothing, because at that edge every valid slot is clean and an
+invalid slot is never dirty. The RTL writes this as an output
+``writeback_end`` of the controller, so that the end of the sequence stays
+one term and the dirty bits keep their release 3.1 function.
+
+Derivation
+~~~~~~~~~~
+
+``scripts/writeback_patch.py`` derives the change from the patched RTL's
+synthesized netlist and the release 3.1 routed netlist. It simulates both on
+the same 4,096 random words of every register, input and macro output, each
+word with its own chance of a one so that wide ANDs and ORs take both values,
+and lists the registers whose next state differs: 13 changed (``valid[7:0]``,
+``flush_pending``, ``busy``, ``quad_ready``, ``state[2]``, ``flushing``) and
+two added. The patch table ``flow/writeback_patch.txt`` names each net that
+the change reads by its function of release 3.1 registers, and the script
+finds that net in the routed netlist by its words. It then builds the patched
+netlist, simulates it again, and compares the next state of all 5,586
+registers with the patched synthesis (none differs in run writeback_change).
+The equivalence proof of the changed layout follows the change.
+
+The change is patched at a net where one net of the routed netlist carries
+the changed function alone, and at register D pins otherwise:
+
+* The net from the controller's decode that leaves RUN for the flush sequence
+  (``drained``, no commit waiting, flush pending) feeds only the D logic of
+  ``state[2]`` and ``flushing``, and both need the write-back start added. Its
+  two loads move to a new net, the old net ANDed with "no write-back start".
+* The end of the sequence shares one net with the core reset (end of the
+  sequence or reset), which also clears the flush pending bit and the flush
+  mode and steps the count. A gate on it would stop all of them (R38), so the
+  valid bits are patched at their eight D pins (old D, or the end of a
+  write-back and the slot's valid bit) with one shared end term, and the
+  flush pending bit at its D pin (old D, or the end of a write-back and the
+  pending bit or a flush sampled at that edge).
+* ``busy`` gains the pending bit and ``quad_ready`` loses both bits, each at
+  its D pin.
+* The two new registers are spare flops. Only D and QN are rewired: QN keeps
+  its load on the next flop's scan input, so the chains and the clock leaves
+  stay. Their synchronous reset is a gate at D on the core's synchronized
+  reset, taken from the branch of that net's buffer tree with the fewest loads
+  (one load each).
+
+The patch takes 28 gates and two flops: nine ``AO22x1``, one ``AOI22x1``,
+seven ``OR2x2``, five ``AND2x2``, four ``NOR2x1`` and two ``NAND2x1``. The
+eight valid bits take one ``AO22x1`` each, its fourth input on the group's
+TIEHI net, so the valid patches spread over eight groups. Each gate takes the
+nearest spare group that still holds its type, measured from the middle of the
+pins that it connects. The 30 spares come from 15 groups, the farthest 17.1 um
+from the middle of its pins, and the deepest path (``pending_next``) has five
+spare levels in series:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Cell
+     - Spare
+     - From the middle of its pins (um)
+     - Output wire (um)
+     - Spare levels to it
+   * - ``pending_n``
+     - SDFHx1
+     - ``spare_2_10_flop1``
+     - 7.1
+     - QN net of the chain
+     - 0
+   * - ``mode_n``
+     - SDFHx1
+     - ``spare_3_10_flop1``
+     - 11.9
+     - QN net of the chain
+     - 0
+   * - ``start_ready``
+     - NOR2x1
+     - ``spare_2_12_nor1``
+     - 6.3
+     - 1.0
+     - 1
+   * - ``not_go``
+     - NAND2x1
+     - ``spare_2_12_nand1``
+     - 5.2
+     - 12.2
+     - 2
+   * - ``not_start``
+     - OR2x2
+     - ``spare_2_11_or1``
+     - 1.6
+     - 54.7
+     - 3
+   * - ``not_transition_new``
+     - AND2x2
+     - ``spare_3_11_and1``
+     - 7.7
+     - 16.3
+     - 4
+   * - ``start_or_reset``
+     - NAND2x1
+     - ``spare_3_9_nand1``
+     - 16.9
+     - 48.6
+     - 4
+   * - ``not_seen_op0``
+     - OR2x2
+     - ``spare_2_12_or1``
+     - 4.5
+     - 0.2
+     - 1
+   * - ``not_seen_writeback``
+     - OR2x2
+     - ``spare_2_12_or2``
+     - 7.2
+     - 22.6
+     - 2
+   * - ``pending_next``
+     - AOI22x1
+     - ``spare_2_10_aoi1``
+     - 13.0
+     - 1.0
+     - 5
+   * - ``mode_held``
+     - OR2x2
+     - ``spare_4_11_or1``
+     - 4.0
+     - 13.7
+     - 1
+   * - ``mode_clear``
+     - AND2x2
+     - ``spare_3_11_and2``
+     - 10.1
+     - 45.7
+     - 4
+   * - ``mode_next``
+     - NOR2x1
+     - ``spare_2_10_nor1``
+     - 10.4
+     - 35.9
+     - 5
+   * - ``end_blocked``
+     - OR2x2
+     - ``spare_2_10_or1``
+     - 9.3
+     - 43.4
+     - 1
+   * - ``writeback_end``
+     - NOR2x1
+     - ``spare_3_11_nor1``
+     - 4.3
+     - 122.1
+     - 2
+   * - ``keep_valid0``
+     - AO22x1
+     - ``spare_4_11_ao1``
+     - 7.2
+     - 11.9
+     - 3
+   * - ``keep_valid1``
+     - AO22x1
+     - ``spare_4_12_ao1``
+     - 7.8
+     - 10.2
+     - 3
+   * - ``keep_valid2``
+     - AO22x1
+     - ``spare_5_11_ao1``
+     - 7.6
+     - 11.6
+     - 3
+   * - ``keep_valid3``
+     - AO22x1
+     - ``spare_5_12_ao1``
+     - 8.5
+     - 7.5
+     - 3
+   * - ``keep_valid4``
+     - AO22x1
+     - ``spare_5_10_ao1``
+     - 15.7
+     - 18.2
+     - 3
+   * - ``keep_valid5``
+     - AO22x1
+     - ``spare_5_13_ao1``
+     - 16.3
+     - 18.3
+     - 3
+   * - ``keep_valid6``
+     - AO22x1
+     - ``spare_4_10_ao1``
+     - 15.7
+     - 23.1
+     - 3
+   * - ``keep_valid7``
+     - AO22x1
+     - ``spare_4_13_ao1``
+     - 17.1
+     - 23.7
+     - 3
+   * - ``flush_seen``
+     - AND2x2
+     - ``spare_2_12_and1``
+     - 4.3
+     - 12.2
+     - 1
+   * - ``keep_flush``
+     - AO22x1
+     - ``spare_2_11_ao1``
+     - 14.9
+     - 2.8
+     - 3
+   * - ``flush_next``
+     - OR2x2
+     - ``spare_2_11_or2``
+     - 5.2
+     - 10.0
+     - 4
+   * - ``pending_live``
+     - NOR2x1
+     - ``spare_2_10_nor2``
+     - 5.8
+     - 22.0
+     - 1
+   * - ``busy_next``
+     - OR2x2
+     - ``spare_1_11_or1``
+     - 1.2
+     - 9.8
+     - 2
+   * - ``port_idle``
+     - AND2x2
+     - ``spare_2_10_and1``
+     - 16.4
+     - 22.9
+     - 1
+   * - ``ready_next``
+     - AND2x2
+     - ``spare_1_11_and1``
+     - 5.8
+     - 9.9
+     - 2
+
+Timing
+~~~~~~
+
+Release 3.1 set the spare pitch from a reach of 23.3 um at ``quad_ready``,
+whose patched path had 74.8 ps at SS at 833 ps in release 3.0, and left the
+slack at the patch points of the release 3.1 layout open. ``make
+writeback-slacks`` measures it on paths that start at registers, before and
+after the change, at SS and FF with core_clk at 833 ps (port paths count their
+budget from the clock tree, which this session does not propagate when it
+reads the constraints, and are judged by sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - D pin
+     - Setup at SS, release 3.1 (ps)
+     - Setup at SS, change (ps)
+     - Hold at FF, release 3.1 (ps)
+     - Hold at FF, change (ps)
+   * - ``writeback_pending`` (``spare_2_10_flop1``)
+     - -
+     - 250.1
+     - -
+     - 38.9
+   * - ``writeback_mode`` (``spare_3_10_flop1``)
+     - -
+     - 229.8
+     - -
+     - 59.2
+   * - ``busy``
+     - 329.0
+     - 282.3
+     - 71.1
+     - 64.1
+   * - ``flush_pending``
+     - 332.1
+     - 146.8
+     - 49.8
+     - 75.5
+   * - ``flushing``
+     - 413.1
+     - 329.7
+     - 35.5
+     - 35.6
+   * - ``state[2]``
+     - 364.6
+     - 286.3
+     - 61.0
+     - 64.0
+   * - ``valid[0]``
+     - 320.2
+     - 243.8
+     - 52.6
+     - 63.8
+   * - ``valid[1]``
+     - 309.5
+     - 240.1
+     - 52.7
+     - 60.2
+   * - ``valid[2]``
+     - 319.3
+     - 238.1
+     - 54.2
+     - 61.5
+   * - ``valid[3]``
+     - 314.7
+     - 242.5
+     - 50.9
+     - 58.4
+   * - ``valid[4]``
+     - 286.8
+     - 198.0
+     - 51.4
+     - 63.2
+   * - ``valid[5]``
+     - 307.0
+     - 228.3
+     - 51.8
+     - 63.4
+   * - ``valid[6]``
+     - 319.0
+     - 224.9
+     - 57.6
+     - 79.2
+   * - ``valid[7]``
+     - 314.8
+     - 223.4
+     - 53.4
+     - 78.5
+   * - ``quad_ready``
+     - 148.8
+     - 117.2
+     - 63.5
+     - 63.1
+
+The release 3.1 layout has more slack at the patch points than release 3.0
+had: ``quad_ready`` 148.8 ps on register paths, against the 74.8 ps on which
+the reach of 23.3 um was derived. The change costs most at ``flush_pending``
+(185.3 ps: three spare levels after the release 3.1 end term, the first a ``NOR2x1`` that drives
+122.1 um of wire to nine ``AO22x1`` inputs) and leaves at least 117.2 ps at
+every patch point (``quad_ready``). No path needed a spare buffer for setup or
+hold, so no timing fix was placed. The layout tool's repair never ran on the
+change: the stage only routes the touched nets.
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+``flow/metal_change.tcl`` carries out the edit list that the script writes on
+the release 3.1 final database. It checks every line (instance, pin, master as
+at the start, net), moves the pins, destroys the wires of the touched nets,
+routes them incrementally, compares every cell's master, place and
+orientation with the start, and lists the nets whose wiring differs. The
+change has 147 edits and touches 86 nets (28 spare output nets are removed),
+and the router rerouted 93 nets, seven of them neighbours that it moved
+(run writeback_change). The ASAP7 technology has no antenna rule, so no
+antenna repair is needed. The unused spares keep their ties. The layers whose
+shapes differ between the two GDS files are the masks that the revision
+costs, and the release note lists them.

@@ -17,8 +17,11 @@ foreach name $names {
   if {$pin eq ""} {
     error "change_slacks: FAIL, no pin $name in $::env(SESSION_LAYOUT)"
   }
-  set setup [get_property $pin slack_max]
-  set hold [get_property $pin slack_min]
+  # Take paths that start at registers; port paths count their budget from the tree, which this
+  # session does not propagate when it reads the constraints, and are left to sign-off
+  set launch [all_registers -clock_pins]
+  set setup [get_property [lindex [find_timing_paths -from $launch -to $pin -path_delay max] 0] slack]
+  set hold [get_property [lindex [find_timing_paths -from $launch -to $pin -path_delay min] 0] slack]
   if {![string is double -strict $setup] || ![string is double -strict $hold]} {
     error "change_slacks: FAIL, pin $name is not timed ($setup, $hold)"
   }
