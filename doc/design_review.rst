@@ -10,8 +10,10 @@ from a read of the signed-off layout, its constraints, flow scripts and own
 checks before hand-off. Rows R20 and R21 come from the review of the release
 1.1 plan, the discard broadcast made as a functional ECO, rows R22 to R24
 from the review of the release 2.0 plan, bank clock gating for power, and rows
-R25 to R29 from the review of the release 3.0 plan, the 1.20 GHz speed grade, and rows R30 to R34
-from the review of the release 3.1 plan, spare cells and chains along the clock tree. Every fix below is part
+R25 to R29 from the review of the release 3.0 plan, the 1.20 GHz speed grade, rows R30 to R34
+from the review of the release 3.1 plan, spare cells and chains along the clock tree, and rows R35
+to R38 from the review of the release 3.2 plan, the write-back broadcast made as a metal-only
+change. Every fix below is part
 of the Quilt-ZROP design plan or the Quilt-ZROP interface. Bench runs are named as the bench names them (the
 section of a run in quotes), model tests by their names in the reference
 model's tests, and the project's own checks by their make targets.
@@ -451,4 +453,57 @@ model's tests, and the project's own checks by their make targets.
        sign-off reads the port registers within 25.4 ps at SS.
      - ``make check-scan-chains`` (ends, with a bad case); sign-off clocks
        check of both grades
-
+   * - R35
+     - The released bench's clear and discard runs send op 3 and expect
+       nothing: no L2 request and no count. On the patched RTL op 3 writes
+       back slot 0's dirty tile and the count moves, so both runs fail, and a
+       new run cannot be added, because the bench already has the twelve runs
+       that sign-off takes.
+     - high
+     - In the patched copy the op 3 steps of the clear and discard runs
+       become write-back cases, with the vectors written again from the
+       patched reference model. The locked bench stays, for release 3.1.
+     - ``make bench-writeback`` and ``make cases-writeback`` (in CI); the
+       patched bench in the sign-off of ``zrop_writeback`` and
+       ``zrop_writeback-1200``
+   * - R36
+     - With a clear, a discard and a write-back all pending after a miss, a
+       start term of "flush or write-back pending" starts the write-back at
+       the edge at which the clear acts. It writes up to eight cleared tiles
+       (256 beats) to L2, and only then does the discard act, against the
+       order flush, clear, discard, write-back.
+     - medium
+     - A write-back starts only when no flush, clear or discard is pending,
+       and the mode bit is set from the same term.
+     - run clear, case "clear, discard, write-back" (all three sampled
+       together); the message model's rejected start term
+   * - R37
+     - A write-back that stays pending while its sequence runs merges a
+       second write-back sent after a clear. The clear then acts, the second
+       write-back is lost, L2 keeps the tiles from before the clear, and three
+       broadcasts move the count by two.
+     - medium
+     - The pending bit is cleared at the edge at which the sequence starts,
+       and the mode bit keeps ``quad_ready`` low and STATUS busy to the end.
+       A write-back sampled during a run is a new one, waits behind the clear
+       and is counted.
+     - run clear, case "clear, write-back during one"; the message model with
+       op 3 and its rejected pending bit
+   * - R38
+     - The plan patched "the invalidate enable" with one gate. In the
+       controller the invalidate is the same function as the end of the
+       flush sequence, which also steps the count, clears the flush pending
+       bit and clears the flush mode, so synthesis gives them one net. A
+       write-back with slot 2 dirty cleans slot 2, reaches the end, and the
+       gate blocks all four: the count stays, the pending bit stays set, the
+       controller re-enters the sequence at every return to RUN and
+       ``quad_ready`` stays 0.
+     - high
+     - The valid bits are patched at their eight D pins (old D, or the end of
+       a write-back and the slot's valid bit) with the end term shared, and
+       the mapping and reach count those patches. In the release 3.1 netlist
+       the end term shares its net with the core reset as well. The dirty
+       bits need none, and the RTL keeps them as they were.
+     - ``make writeback-equivalence`` and sign-off equiv of both change
+       configurations; every write-back case of the patched bench checks L2
+       and the count after it, so a write-back that never ends fails

@@ -168,3 +168,9 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Measured at 93 on the first routing of the change (86 nets that the edits touch and seven
+# neighbours that the router moved), with a fifth of room for the neighbours
+[[goal]]
+figure = "nets_rerouted"
+max = 110
