@@ -10,8 +10,10 @@ in the Quilt-ZROP interface and the macro's own structure in the Quilt-ZROP
 design plan. These notes describe release 3.1, one layout for two speed
 grades, 1.06 GHz and 1.20 GHz, which differ only in their functional
 constraints (section Clocks and modes), with spare cells for metal-only
-changes (section Spare cells). The sections Release 3.1, Release 3.0 and
-Release 2.0 list what changed for the chip.
+changes (section Spare cells). Release 3.2 makes broadcast op 3 a write-back
+by a change in metal on that layout, and the figures of these notes are those
+of release 3.1. The sections Release 3.2, Release 3.1, Release 3.0 and Release
+2.0 list what changed for the chip.
 
 Placement
 ---------
@@ -257,6 +259,18 @@ L2 keeps what it held, and the next quad to each tile reads it from L2. A discar
 32 beats per instance. Release 1.0 ignores op 2, so on a chip that mixes
 releases send a flush instead.
 
+A write-back writes every dirty tile back to L2 and keeps every tile cached,
+for example before a later draw reads the surface's depth as a texture.
+Follow steps 1, 3, 5 and 8 with ``bcast_in_op`` = 3 in step 4. Wait in step 1
+until ``quad_valid`` is 0, because a quad still valid when the write-back
+arrives is accepted after it, and its update is not in L2 when the count moves
+on. Step 6 is not needed, because the count moves on only after the last tile
+write-back of the instance has completed. L2 then holds every tile as the
+quads before the write-back left them, and the next quad to a resident tile
+hits. A flagged quad goes to L2 as the fast-clear value and stays flagged.
+Releases 1.0 to 3.1 ignore op 3 and never move the count for it (section
+Release 3.2).
+
 Send the next broadcast only after the count has advanced. Do not wait on
 STATUS bit 0 instead, because it can still read 0 just after a broadcast has
 arrived.
@@ -499,6 +513,34 @@ conditions off the clock gate's output arcs in a copy of the sequential
 library (``scripts/unconditional_clock_gates.py`` writes one). With
 ``scan_en`` at 1, OpenSTA otherwise passes no rising edge through a clock
 gate, and the gated registers go untimed.
+
+Release 3.2
+-----------
+
+Release 3.2 makes broadcast op 3 a write-back (Quilt-ZROP interface, section
+Flush and clear). It is made in the metal layers of the release 3.1 layout
+with its spare cells. For the chip:
+
+* Ports, pins, outline, registers and STATUS fields are those of release 3.1.
+  Only op 3 acts differently. It writes back every dirty tile, keeps every
+  tile cached and moves the broadcast count on, and STATUS bit 0 reads 1 while
+  it is pending or running.
+* Software cannot read the release from the macro. No register, STATUS bit
+  or port tells release 3.2 from the earlier ones: STATUS bits 31:8 read 0 in
+  every release, ring addresses from 0x0C read 0, and there is no
+  identification register. The chip's software must know the release from
+  outside the macro, for example from the revision of the chip's own masks.
+  Every instance of one die has the same release.
+* The only difference that software can observe is op 3 itself. On an
+  instance with no dirty tile and no commit pending, for example after a core
+  reset once STATUS bit 3 reads 0, read the count, send op 3 and read the
+  count again at least 8 ``ring_clk`` cycles later. Release 3.2 has moved it
+  on by one, and earlier releases have not moved it.
+* Releases 1.0 to 3.1 pass op 3 south and ignore it. Nothing goes to L2, the
+  tiles stay dirty and the count does not move, so a chip that waits for the
+  count after op 3 waits for ever. On those releases send a flush instead.
+  It also leaves L2 holding every tile, but it invalidates the slots, so the
+  next quad to each tile reads it from L2 again.
 
 Release 3.1
 -----------

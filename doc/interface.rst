@@ -239,14 +239,15 @@ Clocks). In the scan shift mode every port has a 4 ns budget.
      - north
      - core_clk
      - 330 ps
-     - Flush, clear or discard broadcast
+     - Flush, clear, discard or write-back broadcast
    * - ``bcast_in_op``
      - in
      - 2
      - north
      - core_clk
      - 330 ps
-     - 0 flush, 1 clear, 2 discard (reserved in release 1.0), 3 reserved
+     - 0 flush, 1 clear, 2 discard (reserved in release 1.0), 3 write-back
+       (reserved in releases 1.0 to 3.1)
    * - ``bcast_out_valid``, ``bcast_out_op``
      - out
      - 1, 2
@@ -682,8 +683,8 @@ STATUS
    * - [0]
      - busy
      - A quad is in the slice or its output buffer, a miss, fill, eviction,
-       flush, clear or discard is in progress, a broadcast is pending, or a
-       commit is being copied
+       flush, clear, discard or write-back is in progress, a broadcast is
+       pending, or a commit is being copied
    * - [1]
      - commit pending
      - From the COMMIT write until the handshake is complete
@@ -695,7 +696,7 @@ STATUS
      - The core's synchronized reset
    * - [7:4]
      - broadcast count
-     - Completed flush, clear and discard broadcasts, modulo 16
+     - Completed flush, clear, discard and write-back broadcasts, modulo 16
    * - [31:8]
      -
      - 0
@@ -745,23 +746,38 @@ follows.
      - Stop taking quads and let the quads ahead finish. Then invalidate every
        slot in one cycle. Nothing is written back, so the depth and stencil
        written since each tile was filled are lost.
-   * - 3
-     - None. The op is passed south and not counted.
+   * - 3, write-back
+     - Stop taking quads and let the quads ahead finish. Write back every
+       valid dirty slot in slot order 0 to 7, each complete before the next,
+       and mark it clean. Every slot stays valid with its tile, LRU order and
+       fast-clear flags.
 
-Release 1.0 passes op 2 south and ignores it, as it does op 3.
+Release 1.0 passes op 2 south and ignores it. Releases 1.0 to 3.1 pass op 3
+south and ignore it, and do not count it.
 
 A flagged quad reads as the fast-clear value in all 16 samples, in tests and in
 write-backs, until a quad writes it. The fast-clear value changes only at the
 next clear, so a later commit of new clear values never changes tiles that are
 already cleared. The broadcast count in STATUS goes up by one when a flush,
-clear or discard is complete. A flush is complete after its last write-back has
-completed and the slots are invalid. A discard is complete at the edge at which
-the slots become invalid.
+clear, discard or write-back is complete. A flush is complete after its last
+write-back has completed and the slots are invalid. A discard is complete at the
+edge at which the slots become invalid. A write-back is complete at the edge
+after its last tile write-back has completed, or, when no valid slot is dirty,
+at the edge after its sequence starts.
 
 Use discard at the end of a render pass whose depth and stencil are not needed
 afterwards. It saves the write-back of up to eight tiles of 32 beats. After a
 discard, a quad to a tile that was resident misses and reads the tile from L2,
 so it sees the tile as L2 last held it.
+
+Use write-back when L2 must hold the depth and stencil of a surface while the
+slices keep its tiles, for example before a later draw of the same pass reads
+the depth buffer as a texture. A flush would do the same but invalidate every
+slot, so that each tile is read again on its next quad. After a write-back the
+next quad to a resident tile hits. A flagged quad is written back as the
+fast-clear value and still reads as that value until a quad writes it. The
+write-back reuses the flush sequence, so its L2 traffic is that of a flush:
+one request and 32 beats for each valid dirty slot.
 
 The count is how you learn that a broadcast is done. Read STATUS, send the
 broadcast, and wait until the count has moved on. Do not rely on STATUS bit 0,
@@ -771,7 +787,8 @@ a broadcast has arrived.
 Where requests meet
 -------------------
 
-A flush, a clear, a discard or a commit takes effect at a quad boundary. The slice acts
+A flush, a clear, a discard, a write-back or a commit takes effect at a quad
+boundary. The slice acts
 in the first cycle in which ``quad_ready`` is 0 because of it, and keeps
 ``quad_ready`` at 0 until the action is complete. Quads accepted before that
 cycle are processed with the old state and cache contents, and quads accepted
@@ -835,11 +852,87 @@ COMMIT is written, is always on the old side.
        and ignored here, as every broadcast is.
    * - A discard during a ring reset
      - Acted on as usual, because the ring reset leaves the core running.
+   * - A write-back while quads on one row are in flight, at distances 1 to 4
+     - Split at the quad boundary. Every quad accepted before it is tested,
+       written and sent on the result port in order, each seeing the earlier
+       ones, and the write-back then writes the tile with their updates. A
+       quad on that row accepted after it hits the tile, which stays
+       resident, and its update is not in L2 when the count moves on.
+   * - A write-back while a miss is in progress, with or without a write-back
+       of the victim
+     - The victim's write-back (all 32 beats and the request), the fill and
+       the quad complete first, on the old side. The write-back then writes
+       back every valid dirty slot, the filled slot too if the quad wrote it.
+       The victim is no longer cached and is not written again.
+   * - A write-back while a flush is waiting or in progress
+     - The flush goes first and writes back and invalidates every slot. The
+       write-back then finds no valid slot and writes nothing. Each counts
+       once.
+   * - A flush that arrives during a write-back
+     - The write-back finishes first. The flush then runs in full, finds no
+       dirty slot and invalidates every slot. Each counts once.
+   * - A write-back while a clear is waiting or in progress
+     - The clear goes first, whatever order they arrived in. The write-back
+       then writes every resident tile to L2 as the fast-clear value and marks
+       it clean, and the flags stay set. Each counts once.
+   * - A clear that arrives during a write-back
+     - The write-back finishes first and writes the tiles as they were before
+       the clear. The clear then flags every valid slot and marks it dirty
+       again, so L2 holds the old contents until a later write-back, flush or
+       eviction.
+   * - A write-back while a discard is waiting or in progress
+     - The discard goes first, whatever order they arrived in. The write-back
+       then finds no valid slot and writes nothing, so L2 keeps what it held
+       before the discard. Each counts once.
+   * - A discard that arrives during a write-back
+     - The write-back finishes first. The discard then invalidates every slot,
+       and L2 keeps the tiles as the write-back wrote them.
+   * - A flush, a clear, a discard and a write-back waiting together
+     - The order is flush, clear, discard, write-back, whatever order they
+       arrived in. A clear ahead of a write-back therefore puts the cleared
+       tiles in L2, and a flush or discard ahead of it leaves nothing to
+       write. Each counts once.
+   * - A write-back while a commit is pending
+     - The order is free, as for a flush. A commit that arrives during a
+       write-back is copied after the write-back's sequence has ended.
+   * - A second write-back before the sequence of the first starts
+     - Merged with the first and counted once. A write-back sampled at
+       ``bcast_in`` at the edge just before the start edge is merged too.
+   * - A second write-back sampled at ``bcast_in`` at the start edge of the
+       first's sequence or later
+     - A new write-back. It waits for the running sequence and for every
+       flush, clear or discard waiting by then, writes back what the slots
+       hold after them, and is counted, so the count moves on twice.
+   * - A write-back while the output buffer is full and ``res_ready`` is 0
+     - The write-back waits for the quads ahead to be written, not for their
+       results to leave. Its sequence may start and its tile write-backs
+       complete with results still in the output buffer, which are sent
+       unchanged.
+   * - A write-back and a core reset
+     - The reset drops a pending or running write-back uncounted and leaves
+       every slot invalid, dirty data lost. Tile write-backs completed before
+       the reset stay in L2. One still in flight is dropped by the chip's end
+       of the L2 port and leaves its tile in L2 as it was. A write-back sampled
+       while the core is in reset is passed south and ignored here, as every
+       broadcast is.
+   * - A write-back during a ring reset
+     - Acted on as usual, because the ring reset leaves the core running.
    * - An L2 write-back and a later read of the same tile
      - The read is requested only after the write is complete and must return
        the written data.
    * - Write request and write data of one eviction
      - The order is free.
+
+The start of a write-back's sequence cannot be seen at the ports, so the
+cases above that depend on it are timed as follows. A broadcast sampled at
+``bcast_in`` at edge E is pending from edge E + 1, and the ``quad_ready`` that
+it closes falls at edge E + 2. On an idle slice (no quad in it, no miss, and
+no commit or other broadcast pending) that accepts no quad at edges E + 1 and
+E + 2, a write-back sampled at edge E starts its sequence at edge E + 3, and
+with no dirty slot it is complete at edge E + 4. A flush, clear
+or discard sampled at edge E goes ahead of a write-back whose sequence has not
+started by edge E + 1. A sequence that starts at edge E + 1 goes first, and
+the broadcast waits for it.
 
 Resets
 ------
