@@ -962,3 +962,283 @@ fails.
        from C, and E must take D's row.
      - E sees D's values in every bank
      - ``gating_model``, section held bank taken, not read
+
+Release 3.2: write-back
+-----------------------
+
+Release 3.2 makes broadcast op 3 a write-back, which writes every valid dirty
+slot back to L2 through the flush sequence and keeps every slot valid. The
+message model gets it by a patch in ``eco/``, which ``make writeback-tree``
+applies to the copy of the sources in ``build/writeback/tree``. You run the
+copy's models with ``make model-writeback``, which reads the copy's
+``formal/model_runs`` in the same way as ``make model``. The models in
+``formal/`` stay those of release 3.1, and ``make model`` still runs them.
+
+The pipeline model is not changed. A write-back starts only on a drained
+pipeline and reads its rows through the evict path of the flush, which the
+release 2.0 pipeline model already checks, so its runs are left to ``make
+model`` and are not repeated in the release 3.2 target.
+
+Message model changes
+~~~~~~~~~~~~~~~~~~~~~
+
+The slice keeps a write-back pending bit and a mode bit beside the pending
+flush, clear and discard. A write-back that arrives while one is pending sets
+the same bit, so it is merged. The sequence starts when the slice is drained
+and no flush, clear or discard is pending. The start clears the pending bit
+and sets the mode bit, so a write-back taken after the start is a new one.
+While the mode bit is set, the slice evicts the valid dirty slots one at a
+time and marks each clean, as a flush does, and takes no quad. A flush, clear,
+discard or commit copy that arrives meanwhile waits for the end, because in
+the cache controller the sequence keeps the state machine out of its run
+state. When no valid dirty slot is left, the sequence ends. Every slot stays
+valid with its tile and flags, the mode bit falls, a pending flush stays
+pending, and the write-back counts as a completed broadcast. A core reset
+clears both bits.
+
+The chip sends a write-back as it sends a clear or discard, with the crossbar
+stopped and no quad on the port. While it waits for any broadcast it may send
+one second broadcast of any op, op 3 included. STATUS bit 0, as the chip
+reads it, counts a pending or running write-back as busy.
+
+.. list-table:: Checks added to the message model
+   :header-rows: 1
+
+   * - property
+     - check
+   * - data
+     - at the end of a write-back every resident tile has its newest data in
+       L2, and when the chip ends its wait after a write-back that was the
+       last broadcast it sent, no cached tile is dirty and no L2 transfer is
+       left
+   * - order
+     - a write-back starts only with no flush, clear or discard waiting, and
+       neither its start nor its end comes after the chip has ended its wait
+   * - merging and count
+     - a reference bit is set when the slice takes a write-back and cleared
+       by the next sequence that starts after it, and another for a flush is
+       cleared at the end of a flush. The slice must never be quiet while
+       either is set. Cover points show a second write-back merged, a
+       write-back and a flush taken while a write-back runs, a write-back
+       taken during a miss write-back and during a fill, and a write-back
+       that keeps a flagged slot.
+   * - deadlock
+     - the drain rule also starts and ends every write-back
+
+Decisions of release 3.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+These choices were made to write the model. The first three belong to the
+specification.
+
+#. The start of a write-back and the taking of a broadcast are separate
+   steps, so a write-back that reaches the slice at the edge of the start is
+   checked both merged and as a new one, and both pass. The RTL merges it
+   when its pending bit would be set at the start edge, that is when it was
+   sampled at ``bcast_in`` one edge before the start. One sampled at the
+   start edge is a new write-back (Quilt-ZROP interface, section Where
+   requests meet).
+#. Before a write-back the chip stops the crossbar and waits until
+   ``quad_valid`` is 0, as before a clear or discard. The run
+   ``messages_writeback_quad_pending`` shows why.
+#. A flush that arrives during a write-back is kept pending by the mode bit
+   and runs in full after it. It finds every slot clean, so it writes nothing
+   and only invalidates.
+#. The count stays the single bit "moved on" of release 1.0. The reference
+   bits check that no write-back is lost and none is served by a sequence
+   that started before it arrived. How far the count moves is left to the
+   testbench.
+#. In the rejected start term of R36 a waiting clear acts at the same edge as
+   the start, as the controller would act with that term, so the model does
+   the clear first and then starts the write-back.
+
+Running the release 3.2 model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Runs of ``make model-writeback`` (4 threads)
+   :header-rows: 1
+
+   * - run
+     - model and constants
+     - expected
+     - states
+     - time
+   * - messages
+     - one slot, commits, ``SECOND_BROADCASTS=false``
+     - pass
+     - 11,568,132
+     - 157 s
+   * - messages_second
+     - one slot, second broadcasts, ``COMMITS=false``
+     - pass
+     - 323,034
+     - 4 s
+   * - messages_two_slots
+     - ``SLOTS=2``, ``COMMITS=false``, ``SECOND_BROADCASTS=false``
+     - pass
+     - 1,699,316
+     - 20 s
+   * - messages_test_only
+     - ``TEST_ONLY_QUADS``, ``COMMITS=false``
+     - pass
+     - 749,922
+     - 9 s
+   * - messages_writeback_start
+     - ``WRITEBACK_START_FLUSH_OR_PENDING``
+     - fail
+     - first error
+     - under 1 s
+   * - messages_writeback_pending
+     - ``WRITEBACK_PENDING_TO_END``
+     - fail
+     - first error
+     - under 1 s
+   * - messages_writeback_end_gate
+     - ``WRITEBACK_END_GATED``
+     - fail
+     - first error
+     - under 1 s
+   * - messages_writeback_flush_lost
+     - ``WRITEBACK_END_CLEARS_FLUSH``
+     - fail
+     - first error
+     - under 1 s
+   * - messages_writeback_count
+     - ``WRITEBACK_COUNTS_AT_START``
+     - fail
+     - first error
+     - under 1 s
+   * - messages_writeback_quad_pending
+     - ``WRITEBACK_WITH_QUAD_PENDING``
+     - fail
+     - first error
+     - under 1 s
+
+The whole target took 3 minutes 48 s for 10 runs, about 38 s of it in
+translating and compiling. The release 3.1 runs of ``make model`` took 6
+minutes 32 s on the same machine, so the release 3.2 list keeps only the
+message runs. Its first version ran the two-slot model with second broadcasts
+(6,966,126 states, 93 s) and took 5 minutes 8 s, so that run now leaves out
+second broadcasts. The same first version also stopped on a cover point that
+two slots cannot reach (a write-back during a miss write-back, which needs
+more tiles than slots), and that cover point now counts as reached when the
+slots hold every tile.
+
+The following were run once by hand on the final model, outside the target.
+The two-slot run with second broadcasts found no error (6,966,126 states,
+98 s). The ten rejected rules of releases 1.0 and 1.1 each still stop on one
+of the model's own checks within 3 s. Two checks that no rejected rule
+reaches were each seen to fail on a fault made in a copy of the model: a
+write-back that marks its slots clean without evicting them stops on
+"write-back leaves old data in L2", and a write-back eviction that ends on its
+last beat before L2 has accepted the request, with the two checks that catch
+it first turned off, stops on "write-back counted with an L2 transfer in
+flight".
+
+Findings of release 3.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The write-back rules that the RTL patch implements (the start term, the
+pending bit cleared at the start, the mode bit held to the end, the invalidate
+suppressed and the pending flush kept at the end) passed every check in every
+passing run, and every cover point was reached. No counterexample was found on the design's own rules. Each rejected
+variant fails as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - rejected rule
+     - first failing check
+   * - messages_writeback_start
+     - the start term is the flush or the write-back pending bit, with no
+       term for a waiting clear or discard (R36)
+     - write-back starts ahead of a waiting flush, clear or discard
+   * - messages_writeback_pending
+     - the pending bit is cleared at the end of the sequence, not at its
+       start (R37)
+     - slice quiet with a broadcast owed
+   * - messages_writeback_end_gate
+     - one gate on the end term of the sequence, which stops the count, the
+       clearing of the mode and the end together (R38)
+     - slice does not return to quiet
+   * - messages_writeback_flush_lost
+     - the end of a write-back clears the pending flush bit
+     - slice quiet with a broadcast owed
+   * - messages_writeback_count
+     - the count moves on when the sequence starts
+     - broadcast acts after the chip has ended its wait
+   * - messages_writeback_quad_pending
+     - the chip sends the write-back with a quad still valid on the port
+     - write-back counted before its tiles are in L2
+
+Counterexamples of release 3.2 as tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each trace below is the shortest one, from a run of the checker with one
+thread, and gives a directed case for the patched bench. Tile A is resident
+in slot 0 and dirty unless the case says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - expected result
+   * - messages_writeback_start
+     - a quad that misses on a dirty victim, and a clear, a discard and op 3
+       sampled in three cycles while its fill is in progress (R36). The
+       trace is a discard and then op 3 while the discard is pending, but
+       in the controller the discard and a write-back start fall on the same
+       edge, so only the form with the clear shows the fault.
+     - the victim's eviction is the only write to L2. The clear acts, then
+       the discard, and the write-back sends no write request. The count
+       moves on by three.
+   * - messages_writeback_pending
+     - op 3, then op 3 again after its first write request. Repeat with a
+       clear between the two (R37).
+     - the second op 3 is a new write-back and the count moves on by two. In
+       the R37 form the clear acts after the first write-back, the second
+       writes tile A again as the fast-clear value, and the count moves on
+       by three.
+   * - messages_writeback_end_gate
+     - tile A in slot 2, every other slot clean or invalid, then op 3, then a
+       quad to tile A
+     - one write request and 32 beats for tile A, the count moves on by one,
+       STATUS bit 0 returns to 0, ``quad_ready`` returns to 1, and the quad
+       hits with no read request
+   * - messages_writeback_flush_lost
+     - op 3, then a flush after the first write request, then a quad to
+       tile A
+     - tile A is written once, the flush then invalidates every slot with no
+       second write, the count moves on by two, and the quad misses and reads
+       tile A as the write-back left it
+   * - messages_writeback_count
+     - op 3 with ``l2_wreq_ready`` held low until L2 has accepted all 32
+       write beats
+     - the count does not move until L2 has accepted the write request, and
+       moves on by one after it
+   * - messages_writeback_quad_pending
+     - a writing quad to tile A held valid on the port while ``quad_ready``
+       is 0 (during a commit, for example), and op 3 sent then
+     - the quad is accepted after the write-back, its update is not in L2
+       when the count moves on, and tile A is dirty afterwards
+
+What the release 3.2 model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Besides what the message model of release 1.1 leaves out, the release 3.2
+model has no cycles, so the edges of the interface are left to the testbench:
+the start three edges after the write-back is sampled, the merge of a
+write-back sampled one edge before the start, and a flush, clear or discard
+sampled one edge before the start, which waits for the sequence. The result
+port is not modelled, so a write-back that starts with results in the output
+buffer and ``res_ready`` at 0 is also left to the testbench. The chip sends
+at most two broadcasts before it ends a wait, so the R37 case of the design
+review (a write-back, a clear and a second write-back) is not reached. The
+same fault shows with two write-backs, because the second is lost either way.
+Commits and second broadcasts are in no run together, and the two-slot run of
+the target has no second broadcasts, so a flush or second write-back arriving
+between the write-backs of two slots was checked only in the run by hand. The
+two-slot run with quads that only test (``messages_test_only_two_slots`` of
+release 1.1) is not in the target.
