@@ -95,10 +95,12 @@ $(CHANGE_DIR)/final.spef: $(CHANGE_DIR)/final.def flow/extract_def.tcl flow/sett
 	mv $@.part $@
 
 # GDS layers whose shapes differ from the release 3.1 layout's, the masks that the change costs
+KLAYOUT_LAYERS = $(PLATFORM_DIR)/KLayout/asap7.lyp
 metal-change-layers: $(CHANGE_DIR)/layers_diff.txt
 $(CHANGE_DIR)/layers_diff.txt: $(CHANGE_DIR)/final.gds scripts/gds_layers_diff.py
 	@$(call REQUIRE,$(FLOW_DIR)/final.gds)
-	$(PYTHON_EXE) scripts/gds_layers_diff.py $(FLOW_DIR)/final.gds $< > $@.part || (cat $@.part; false)
+	$(PYTHON_EXE) scripts/gds_layers_diff.py --names $(KLAYOUT_LAYERS) --threads $(LAYOUT_THREADS) $(FLOW_DIR)/final.gds $< \
+		> $@.part || (cat $@.part; false)
 	mv $@.part $@
 	cat $@
 
@@ -115,8 +117,8 @@ $(CHANGE_DIR)/metal_change.png: $(CHANGE_DIR)/final.def $(CHANGE_EDITS) flow/ima
 	for name in $$spares; do \
 	  [ $$(wc -l < $(CHANGE_MARKS)/$$name.txt) -eq 1 ] || { echo "metal-change-image: $$name is not in the layout once"; exit 1; }; \
 	done
-	convert $(CHANGE_DIR)/metal_change_plain.png -fill none -stroke white -strokewidth 2 \
-	  -draw "$$(cat $(CHANGE_MARKS)/*.txt | awk '{printf "circle %d,%d %d,%d ", $$1, $$2, $$1 + 5, $$2}')" \
+	convert $(CHANGE_DIR)/metal_change_plain.png -fill none -stroke yellow -strokewidth 2 \
+	  -draw "$$(cat $(CHANGE_MARKS)/*.txt | awk '{printf "circle %d,%d %d,%d ", $$1, $$2, $$1 + 10, $$2}')" \
 	  -colors 64 PNG8:$@
 
 # Bad inputs of the change and of the layer comparison, each of which must fail
