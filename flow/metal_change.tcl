@@ -169,6 +169,40 @@ foreach edit $edits {
 }
 puts "Change: [llength $edits] edits, [dict size $touched] nets touched, [llength $removed] removed"
 
+# Refuse a touched net that is left without pins or without a driver
+set loose 0
+foreach net_name [dict keys $touched] {
+  set net [$block findNet $net_name]
+  set drivers 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] eq "INPUT"} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  if {$drivers == 0 && $loads == 0} {
+    puts "Change: net $net_name is left without pins and is not removed"
+    incr loose
+  } elseif {$drivers == 0} {
+    puts "Change: net $net_name is left with $loads loads and no driver"
+    incr loose
+  } elseif {$loads == 0} {
+    puts "Change: net $net_name is left with a driver and no load"
+  }
+}
+if {$loose > 0} {
+  error "change: $loose touched nets have no pins or no driver"
+}
+
 # Destroy the touched nets' wires
 foreach net_name [dict keys $touched] {
   set wire [[$block findNet $net_name] getWire]
@@ -287,6 +321,11 @@ dict for {name statements} $after {
 foreach name $removed {
   if {[dict exists $before $name] && [llength [dict get $before $name]] > 0} {
     lappend rerouted $name
+  }
+}
+foreach name $rerouted {
+  if {![dict exists $touched $name] && [$block findNet $name] ne "NULL"} {
+    puts "Change: net $name ([[$block findNet $name] getSigType]) was rerouted, though no edit touched it"
   }
 }
 set handle [open $out/rerouted_nets.txt w]

@@ -122,7 +122,8 @@ $(CHANGE_DIR)/metal_change.png: $(CHANGE_DIR)/final.def $(CHANGE_EDITS) flow/ima
 	  -colors 64 PNG8:$@
 
 # Bad inputs of the change and of the layer comparison, each of which must fail
-# The edit list names a pin that its cell does not have. The GDS is a text file.
+# One edit list names a pin that its cell does not have, another leaves a spare's old output net
+# without pins. The GDS is a text file.
 CHANGE_FAULTS_DIR = $(WRITEBACK_DIR)/faults
 metal-change-cases: EXPECT_LABEL = metal-change-cases
 metal-change-cases: FAULTS_DIR = $(CHANGE_FAULTS_DIR)
@@ -131,6 +132,9 @@ metal-change-cases:
 	@$(call EXPECT_FAIL_RUN,metal_change_no_pin,$(MAKE) --no-print-directory metal-change \
 	  CHANGE_EDITS=tests/cases/metal_change_no_pin.txt CHANGE_DIR=$(CHANGE_FAULTS_DIR)/metal_change_no_pin,\
 	  metal_change_no_pin.txt:5: AND2x2_ASAP7_75t_L has no pin C)
+	@$(call EXPECT_FAIL_RUN,metal_change_net_kept,$(MAKE) --no-print-directory metal-change \
+	  CHANGE_EDITS=tests/cases/metal_change_net_kept.txt CHANGE_DIR=$(CHANGE_FAULTS_DIR)/metal_change_net_kept,\
+	  1 touched nets have no pins or no driver)
 	@$(call EXPECT_FAIL_RUN,gds_layers_not_gds,$(PYTHON_EXE) scripts/gds_layers_diff.py $(FLOW_DIR)/final.gds \
 	  tests/cases/gds_layers_not_gds.gds,gds_layers_not_gds.gds cannot be read)
 
