@@ -126,6 +126,9 @@ foreach edit $edits {
       if {[$iterm getNet] ne "NULL"} {
         set old_name [[$iterm getNet] getName]
       }
+      if {$old_name eq $net_name} {
+        edit_error $number "$name/$pin is already on $net_name"
+      }
       move_pin $iterm $net
       puts "Change: line $number moves $name/$pin from $old_name to $net_name"
     }
