@@ -62,7 +62,7 @@ proc find_pin {number name pin} {
 }
 
 # Lift dont_touch from a net that an edit touches, and note it to be given back after routing
-# The spares' nets carry the mark, and the router gives a net under it no antenna repair.
+# The spares' nets carry the mark, and the database refuses to edit their pins under it.
 set held {}
 proc free_net {net} {
   dict set ::touched [$net getName] 1
@@ -218,32 +218,34 @@ foreach net_name [dict keys $touched] {
 global_route -end_incremental
 detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route_iterations
 
-# Repair antennas on the new wires by layer changes alone
-# No diode can be added to a frozen layout, so the repair bridges a wire over a higher layer. A
-# technology without antenna rules (ASAP7) has nothing to check, and the report says so.
+# Count the touched nets that break an antenna rule
+# The incremental global route already moves such a net to other layers, and no diode can be added
+# to a frozen layout. repair_antennas is not called, because it reroutes every net of the design
+# that breaks a rule, the start's own included. A technology without antenna rules (ASAP7) has
+# nothing to check, and the report says so.
 set rules 0
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer hasDefaultAntennaRule]} {
     incr rules
   }
 }
+set handle [open $out/antenna.rpt w]
 if {$rules == 0} {
   set antennas "not applicable"
-  set handle [open $out/antenna.rpt w]
   puts $handle "not applicable: the technology LEF has no antenna rule"
-  close $handle
 } else {
-  set antennas [check_antennas -report_file $out/antenna.rpt]
-  puts "Change: $antennas antenna violations after routing"
-  if {$antennas > 0} {
-    repair_antennas -jumper_only
-    detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route_iterations
-    set antennas [check_antennas -report_file $out/antenna.rpt]
-    puts "Change: $antennas antenna violations after bridging"
+  set antennas 0
+  foreach net_name [lsort [dict keys $touched]] {
+    set found [check_antennas -net $net_name]
+    if {$found > 0} {
+      puts $handle "$net_name $found"
+      incr antennas
+    }
   }
-  if {$antennas > 0} {
-    error "change: $antennas antenna violations are left, see $out/antenna.rpt"
-  }
+}
+close $handle
+if {$antennas ne "not applicable" && $antennas > 0} {
+  error "change: $antennas touched nets break an antenna rule, see $out/antenna.rpt"
 }
 
 # Give the spares' nets their dont_touch back
@@ -349,7 +351,7 @@ if {[string trim $report] ne ""} {
   }
 }
 if {[string is integer $antennas]} {
-  puts "Change: $violations router violations, $antennas antenna violations"
+  puts "Change: $violations router violations, $antennas touched nets breaking an antenna rule"
 } else {
   puts "Change: $violations router violations, antennas $antennas"
 }
