@@ -99,7 +99,8 @@ read each trial's DEF, with the patched copy's ``design.json``::
 The layer comparison of the first trial's GDS against release 3.1's found 12
 of 38 layers changed, M2 to M7 and V1 to V6, so such a change costs twelve
 masks. M1 holds ten more shapes, which lie inside existing pin shapes, so its
-mask is unchanged. The second trial's GDS was not made.
+mask is unchanged. The valid bits trial changed 10 layers, M2 to M6 and V1 to
+V5 (122 s).
 
 Neighbours and antennas
 -----------------------
