@@ -34,6 +34,7 @@ if {[llength $edits] == 0} {
   error "change: $::env(CHANGE_EDITS) holds no edit"
 }
 
+# Stop on a line that cannot be carried out
 proc edit_error {number text} {
   error "change: $::env(CHANGE_EDITS):$number: $text"
 }
@@ -281,7 +282,7 @@ write_db $out/final.odb
 write_def $out/final.def
 write_verilog -remove_cells [concat $tap_master $fill_cells] $out/final.v
 
-# Read each net's routing statements from a DEF, in order
+# Read each net's routing statements from a DEF
 proc def_wiring {path} {
   set wiring [dict create]
   set handle [open $path]
