@@ -34,6 +34,7 @@ if {[llength $edits] == 0} {
   error "change: $::env(CHANGE_EDITS) holds no edit"
 }
 
+# Stop on a line that cannot be carried out
 proc edit_error {number text} {
   error "change: $::env(CHANGE_EDITS):$number: $text"
 }
@@ -63,7 +64,7 @@ proc find_pin {number name pin} {
 }
 
 # Lift dont_touch from a net that an edit touches, and note it to be given back after routing
-# The spares' nets carry the mark, and the router gives a net under it no antenna repair.
+# The spares' nets carry the mark, and the database refuses to edit their pins under it.
 set held {}
 proc free_net {net} {
   dict set ::touched [$net getName] 1
@@ -127,6 +128,9 @@ foreach edit $edits {
       if {[$iterm getNet] ne "NULL"} {
         set old_name [[$iterm getNet] getName]
       }
+      if {$old_name eq $net_name} {
+        edit_error $number "$name/$pin is already on $net_name"
+      }
       move_pin $iterm $net
       puts "Change: line $number moves $name/$pin from $old_name to $net_name"
     }
@@ -170,6 +174,40 @@ foreach edit $edits {
 }
 puts "Change: [llength $edits] edits, [dict size $touched] nets touched, [llength $removed] removed"
 
+# Refuse a touched net that is left without pins or without a driver
+set loose 0
+foreach net_name [dict keys $touched] {
+  set net [$block findNet $net_name]
+  set drivers 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] eq "INPUT"} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  if {$drivers == 0 && $loads == 0} {
+    puts "Change: net $net_name is left without pins and is not removed"
+    incr loose
+  } elseif {$drivers == 0} {
+    puts "Change: net $net_name is left with $loads loads and no driver"
+    incr loose
+  } elseif {$loads == 0} {
+    puts "Change: net $net_name is left with a driver and no load"
+  }
+}
+if {$loose > 0} {
+  error "change: $loose touched nets have no pins or no driver"
+}
+
 # Destroy the touched nets' wires
 foreach net_name [dict keys $touched] {
   set wire [[$block findNet $net_name] getWire]
@@ -182,32 +220,34 @@ foreach net_name [dict keys $touched] {
 global_route -end_incremental
 detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route_iterations
 
-# Repair antennas on the new wires by layer changes alone
-# No diode can be added to a frozen layout, so the repair bridges a wire over a higher layer. A
-# technology without antenna rules (ASAP7) has nothing to check, and the report says so.
+# Count the touched nets that break an antenna rule
+# The incremental global route already moves such a net to other layers, and no diode can be added
+# to a frozen layout. repair_antennas is not called, because it reroutes every net of the design
+# that breaks a rule, the start's own included. A technology without antenna rules (ASAP7) has
+# nothing to check, and the report says so.
 set rules 0
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer hasDefaultAntennaRule]} {
     incr rules
   }
 }
+set handle [open $out/antenna.rpt w]
 if {$rules == 0} {
   set antennas "not applicable"
-  set handle [open $out/antenna.rpt w]
   puts $handle "not applicable: the technology LEF has no antenna rule"
-  close $handle
 } else {
-  set antennas [check_antennas -report_file $out/antenna.rpt]
-  puts "Change: $antennas antenna violations after routing"
-  if {$antennas > 0} {
-    repair_antennas -jumper_only
-    detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route_iterations
-    set antennas [check_antennas -report_file $out/antenna.rpt]
-    puts "Change: $antennas antenna violations after bridging"
+  set antennas 0
+  foreach net_name [lsort [dict keys $touched]] {
+    set found [check_antennas -net $net_name]
+    if {$found > 0} {
+      puts $handle "$net_name $found"
+      incr antennas
+    }
   }
-  if {$antennas > 0} {
-    error "change: $antennas antenna violations are left, see $out/antenna.rpt"
-  }
+}
+close $handle
+if {$antennas ne "not applicable" && $antennas > 0} {
+  error "change: $antennas touched nets break an antenna rule, see $out/antenna.rpt"
 }
 
 # Give the spares' nets their dont_touch back
@@ -243,7 +283,7 @@ write_db $out/final.odb
 write_def $out/final.def
 write_verilog -remove_cells [concat $tap_master $fill_cells] $out/final.v
 
-# Read each net's routing statements from a DEF, in order
+# Read each net's routing statements from a DEF
 proc def_wiring {path} {
   set wiring [dict create]
   set handle [open $path]
@@ -290,6 +330,11 @@ foreach name $removed {
     lappend rerouted $name
   }
 }
+foreach name $rerouted {
+  if {![dict exists $touched $name] && [$block findNet $name] ne "NULL"} {
+    puts "Change: net $name ([[$block findNet $name] getSigType]) was rerouted, though no edit touched it"
+  }
+}
 set handle [open $out/rerouted_nets.txt w]
 puts $handle [join [lsort $rerouted] \n]
 close $handle
@@ -308,7 +353,7 @@ if {[string trim $report] ne ""} {
   }
 }
 if {[string is integer $antennas]} {
-  puts "Change: $violations router violations, $antennas antenna violations"
+  puts "Change: $violations router violations, $antennas touched nets breaking an antenna rule"
 } else {
   puts "Change: $violations router violations, antennas $antennas"
 }

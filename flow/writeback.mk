@@ -107,10 +107,12 @@ $(CHANGE_DIR)/final.spef: $(CHANGE_DIR)/final.def flow/extract_def.tcl flow/sett
 	mv $@.part $@
 
 # GDS layers whose shapes differ from the release 3.1 layout's, the masks that the change costs
+KLAYOUT_LAYERS = $(PLATFORM_DIR)/KLayout/asap7.lyp
 metal-change-layers: $(CHANGE_DIR)/layers_diff.txt
 $(CHANGE_DIR)/layers_diff.txt: $(CHANGE_DIR)/final.gds scripts/gds_layers_diff.py
 	@$(call REQUIRE,$(FLOW_DIR)/final.gds)
-	$(PYTHON_EXE) scripts/gds_layers_diff.py $(FLOW_DIR)/final.gds $< > $@.part || (cat $@.part; false)
+	$(PYTHON_EXE) scripts/gds_layers_diff.py --names $(KLAYOUT_LAYERS) --threads $(LAYOUT_THREADS) $(FLOW_DIR)/final.gds $< \
+		> $@.part || (cat $@.part; false)
 	mv $@.part $@
 	cat $@
 
@@ -127,12 +129,13 @@ $(CHANGE_DIR)/metal_change.png: $(CHANGE_DIR)/final.def $(CHANGE_EDITS) flow/ima
 	for name in $$spares; do \
 	  [ $$(wc -l < $(CHANGE_MARKS)/$$name.txt) -eq 1 ] || { echo "metal-change-image: $$name is not in the layout once"; exit 1; }; \
 	done
-	convert $(CHANGE_DIR)/metal_change_plain.png -fill none -stroke white -strokewidth 2 \
-	  -draw "$$(cat $(CHANGE_MARKS)/*.txt | awk '{printf "circle %d,%d %d,%d ", $$1, $$2, $$1 + 5, $$2}')" \
+	convert $(CHANGE_DIR)/metal_change_plain.png -fill none -stroke yellow -strokewidth 2 \
+	  -draw "$$(cat $(CHANGE_MARKS)/*.txt | awk '{printf "circle %d,%d %d,%d ", $$1, $$2, $$1 + 10, $$2}')" \
 	  -colors 64 PNG8:$@
 
 # Bad inputs of the change and of the layer comparison, each of which must fail
-# The edit list names a pin that its cell does not have. The GDS is a text file.
+# One edit list names a pin that its cell does not have, another leaves a spare's old output net
+# without pins. The GDS is a text file.
 CHANGE_FAULTS_DIR = $(WRITEBACK_DIR)/faults
 metal-change-cases: EXPECT_LABEL = metal-change-cases
 metal-change-cases: FAULTS_DIR = $(CHANGE_FAULTS_DIR)
@@ -141,6 +144,9 @@ metal-change-cases:
 	@$(call EXPECT_FAIL_RUN,metal_change_no_pin,$(MAKE) --no-print-directory metal-change \
 	  CHANGE_EDITS=tests/cases/metal_change_no_pin.txt CHANGE_DIR=$(CHANGE_FAULTS_DIR)/metal_change_no_pin,\
 	  metal_change_no_pin.txt:5: AND2x2_ASAP7_75t_L has no pin C)
+	@$(call EXPECT_FAIL_RUN,metal_change_net_kept,$(MAKE) --no-print-directory metal-change \
+	  CHANGE_EDITS=tests/cases/metal_change_net_kept.txt CHANGE_DIR=$(CHANGE_FAULTS_DIR)/metal_change_net_kept,\
+	  1 touched nets have no pins or no driver)
 	@$(call EXPECT_FAIL_RUN,gds_layers_not_gds,$(PYTHON_EXE) scripts/gds_layers_diff.py $(FLOW_DIR)/final.gds \
 	  tests/cases/gds_layers_not_gds.gds,gds_layers_not_gds.gds cannot be read)
 
