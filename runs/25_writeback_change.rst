@@ -1,4 +1,4 @@
-Run 24: the write-back change in metal on the release 3.1 layout
+Run 25: the write-back change in metal on the release 3.1 layout
 =================================================================
 
 The first routing of the release 3.2 change (run writeback_change): the
