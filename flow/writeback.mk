@@ -69,9 +69,9 @@ WRITEBACK_PULSE_COUNT = python3 $(CURDIR)/scripts/count_bank_pulses.py --work $(
 WRITEBACK_BENCH_FILES = $(addprefix $(WRITEBACK_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
 WRITEBACK_TRACE = $(call BENCH_TRACE,$(addprefix $(CURDIR)/,$(WRITEBACK_RTL)))
 
-.PHONY: gating-runs-writeback pulse-count-writeback
-gating-runs-writeback pulse-count-writeback: BENCH_FILES = $(WRITEBACK_BENCH_FILES)
-gating-runs-writeback pulse-count-writeback: MACRO_MODELS := $(addprefix $(WRITEBACK_ROOT)/,$(MACRO_MODELS))
+.PHONY: gating-runs-writeback pulse-count-writeback writeback-faults
+gating-runs-writeback pulse-count-writeback writeback-faults: BENCH_FILES = $(WRITEBACK_BENCH_FILES)
+gating-runs-writeback pulse-count-writeback writeback-faults: MACRO_MODELS := $(addprefix $(WRITEBACK_ROOT)/,$(MACRO_MODELS))
 
 # Gating runs of the copy, whose vectors must equal its generator's
 gating-runs-writeback: writeback-tree
@@ -87,6 +87,32 @@ gating-runs-writeback: writeback-tree
 # Bank clock pulses of every run of the copy's bench and gating runs against the plan's rules
 pulse-count-writeback: writeback-tree
 	cd $(WRITEBACK_TREE) && $(WRITEBACK_PULSE_COUNT) --simulate "$(WRITEBACK_TRACE)" --design-runs --runs tests/gating_runs.txt
+
+# Bench on copies of the patched RTL that follow a rejected rule of the write-back, each of which must fail
+# Each patch in the copy's tests/cases names its run on its line "Run:" and a line of the failing bench on "Expect:".
+writeback-faults: writeback-tree
+	@passed=0; failed=0; \
+	for patch in $(WRITEBACK_TREE)/tests/cases/writeback_*.patch; do \
+	  [ -f $$patch ] || { echo "writeback-faults: no fault patch in the copy's tests/cases"; exit 1; }; \
+	  fault=$$(basename $$patch .patch); copy=$(WRITEBACK_DIR)/faults/$$fault; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r $(WRITEBACK_TREE)/rtl $$copy/; \
+	  run=$$(sed -n 's/^Run: //p' $$patch | head -1); expect=$$(sed -n 's/^Expect: //p' $$patch | head -1); \
+	  plusargs=$$(cat $(WRITEBACK_TREE)/tb/runs.txt $(WRITEBACK_TREE)/tests/gating_runs.txt | grep -- "+test=$$run " | head -1); \
+	  echo "writeback-faults: $$fault on run $$run, expecting '$$expect'"; \
+	  if [ -z "$$expect" ] || [ -z "$$plusargs" ] || ! patch -s -d $$copy -p1 < $$patch; then \
+	    echo "writeback-faults: $$fault did not apply, or names no run or line"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  if (cd $(WRITEBACK_TREE) && $(call BENCH_SIMULATE,$(addprefix $(CURDIR)/$$copy/,$(RTL_FILES))) $$plusargs) \
+	      > $$copy/bench.log 2>&1; then \
+	    echo "writeback-faults: $$fault passed the bench"; failed=$$((failed + 1)); \
+	  elif grep -q -- "$$expect" $$copy/bench.log && grep -q '^BENCH FAIL' $$copy/bench.log; then \
+	    grep -- "$$expect" $$copy/bench.log | head -1; echo "writeback-faults: $$fault failed as expected"; \
+	    passed=$$((passed + 1)); \
+	  else \
+	    tail -5 $$copy/bench.log; echo "writeback-faults: $$fault failed without the expected line"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "writeback-faults: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # Leave the default goal to the including Makefile
 .DEFAULT_GOAL :=
