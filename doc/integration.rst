@@ -409,6 +409,15 @@ clock on a leaf of the ungated ``core_clk`` tree as a balanced sink, SE on
 flop. The spares add 1,512 cells and 154.3 um2, and their power is in the
 section Power.
 
+Release 3.2 uses 30 of them for the write-back: nine ``AO22x1``, one
+``AOI22x1``, seven ``OR2x2``, five ``AND2x2``, four ``NOR2x1``, two
+``NAND2x1`` and two spare flops, in groups 1_11, 2_10 to 2_12, 3_9 to 3_11,
+4_10 to 4_13 and 5_10 to 5_13 (column and row), all near the cache controller
+and the valid bits in the north half of the die. The Quilt-ZROP design plan
+(section Release 3.2) lists each gate and its spare. The other 1,482 spares,
+among them every ``INVx1``, ``BUFx2`` and ``XOR2x1`` and 82 spare flops, keep
+their ties for a later change.
+
 A metal-only change uses the spares near the logic that it patches. It
 disconnects a spare's inputs from the tie net and wires them and the output
 to the nets of the change, on the routing layers only. A change that uses a
@@ -536,6 +545,15 @@ with its spare cells. For the chip:
   reset once STATUS bit 3 reads 0, read the count, send op 3 and read the
   count again at least 8 ``ring_clk`` cycles later. Release 3.2 has moved it
   on by one, and earlier releases have not moved it.
+* The layout is release 3.1's with new wires and vias on M2 to M7 (V1 to
+  V6): every cell, tap, fill and decap cell stands where it stood, and every
+  LEF pin equals release 3.0's. The revision therefore costs the twelve masks
+  M2 to M7 and V1 to V6 (release note, section Masks). The change uses 30
+  spare cells in 15 groups (section Spare cells), and 1,482 stay unused.
+* Every view is written from the changed layout. The clock tree, the scan
+  chains and their lengths are release 3.1's (two spare flops now hold
+  registers and stay on their chains), so the insertion, skew and scan
+  figures of release 3.1 stand.
 * Releases 1.0 to 3.1 pass op 3 south and ignore it. Nothing goes to L2, the
   tiles stay dirty and the count does not move, so a chip that waits for the
   count after op 3 waits for ever. On those releases send a flush instead.
