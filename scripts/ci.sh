@@ -31,6 +31,8 @@ step pulse-count make -s pulse-count
 step pulse-faults make -s pulse-faults
 step gating-faults make -s gating-faults
 step writeback-bench make -s model-tests-writeback cases-writeback bench-writeback
+step writeback-faults make -s writeback-faults
+step writeback-gating make -s gating-runs-writeback pulse-count-writeback
 step flow make -s place
 step clock-tree make -s cts
 step floorplan-checks make -s check-floorplan check-cases
