@@ -75,6 +75,18 @@ patched synthesis with registers paired by name ended INCONCLUSIVE, because
 the 82 unused spare flops have no partner, so the changed netlist is proved
 against the patched RTL directly, as release 3.1's final netlist is.
 
+The whole sign-off of both change configurations then ran from the main
+checkout (``make writeback-signoff`` with the record written)::
+
+   SIGNOFF PASS zrop_writeback: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS zrop_writeback-1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup at SS +143.5 ps (943 ps) and +33.5 ps (833 ps), hold +12.8 ps at
+FF, 38.99 mW and 43.12 mW (35.92 pJ per cycle), drop 0.75% and 0.83%, the
+patched bench's coverage 99.8% of lines and 99.5% of branches and its mutants
+28 of 30 and 19 of 20. That run used the bench patch as it stood before its
+last cases; the release run (Run 26) has the final one.
+
 The nets_rerouted goal of the change configurations is 110: the 93 of this
 run with a fifth of room for the router's neighbours.
 
