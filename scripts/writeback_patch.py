@@ -151,10 +151,26 @@ def main():
             if not candidates:
                 failures.append(f"net {name} (line {number}) has no net in the start netlist")
                 continue
-            # Take the least loaded net; a reset tap thus comes from a branch of the tree with load to spare
-            chosen = min(candidates, key=lambda net: (len(loads.get(net, [])), net))
+            # Take a net of a buffer or inverter with the fewest loads for its drive, so that a tap of the
+            # reset comes from a buffer of its tree with slew and load to spare; else the least loaded net
+            def drive(net):
+                driver = old_sim.driver.get(net)
+                if driver is None or driver[0] != "gate":
+                    return 0
+                cell = old[driver[1]][0]
+                match = re.match(r"(BUF|INV)x(\d+)", cell)
+                return int(match.group(2)) if match else 0
+
+            buffered = [net for net in candidates if drive(net)]
+            if buffered:
+                chosen = min(buffered, key=lambda net: (len(loads.get(net, [])) / drive(net), net))
+            else:
+                chosen = min(candidates, key=lambda net: (len(loads.get(net, [])), net))
             found[name] = chosen
-            print(f"net {name}: {chosen} ({len(loads.get(chosen, []))} loads; {len(candidates)} nets carry it)")
+            driver = old_sim.driver.get(chosen)
+            source = old[driver[1]][0] if driver and driver[0] == "gate" else "a register or port"
+            print(f"net {name}: {chosen} ({len(loads.get(chosen, []))} loads, driven by {source}; "
+                  f"{len(candidates)} nets carry it)")
 
     # Registers whose next state the patched synthesis changes, and registers that it adds
     old_registers = {name.split("$")[0]: name for name, (cell, _) in old.items() if cells.get(cell, ({}, [], False))[2]}
