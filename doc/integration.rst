@@ -411,9 +411,9 @@ section Power.
 
 Release 3.2 uses 30 of them for the write-back: nine ``AO22x1``, one
 ``AOI22x1``, seven ``OR2x2``, five ``AND2x2``, four ``NOR2x1``, two
-``NAND2x1`` and two spare flops, in groups 1_11, 2_10 to 2_12, 3_9 to 3_11,
-4_10 to 4_13 and 5_10 to 5_13 (column and row), all near the cache controller
-and the valid bits in the north half of the die. The Quilt-ZROP design plan
+``NAND2x1`` and two spare flops, in the twelve groups 2_11, 2_12, 3_11,
+3_12, 4_10 to 4_13 and 5_10 to 5_13 (column and row), all near the cache
+controller and the valid bits in the north half of the die. The Quilt-ZROP design plan
 (section Release 3.2) lists each gate and its spare. The other 1,482 spares,
 among them every ``INVx1``, ``BUFx2`` and ``XOR2x1`` and 82 spare flops, keep
 their ties for a later change.
@@ -549,7 +549,7 @@ with its spare cells. For the chip:
   V6): every cell, tap, fill and decap cell stands where it stood, and every
   LEF pin equals release 3.0's. The revision therefore costs the twelve masks
   M2 to M7 and V1 to V6 (release note, section Masks). The change uses 30
-  spare cells in 15 groups (section Spare cells), and 1,482 stay unused.
+  spare cells in 12 groups (section Spare cells), and 1,482 stay unused.
 * Every view is written from the changed layout. The clock tree, the scan
   chains and their lengths are release 3.1's (two spare flops now hold
   registers and stay on their chains), so the insertion, skew and scan

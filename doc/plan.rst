@@ -1549,7 +1549,7 @@ two added. The patch table ``flow/writeback_patch.txt`` names each net that
 the change reads by its function of release 3.1 registers, and the script
 finds that net in the routed netlist by its words. It then builds the patched
 netlist, simulates it again, and compares the next state of all 5,586
-registers with the patched synthesis (none differs in run writeback_change).
+registers with the patched synthesis (none differs in runs writeback_change and release_3_2).
 The equivalence proof of the changed layout follows the change.
 
 The change is patched at a net where one net of the routed netlist carries
@@ -1571,15 +1571,17 @@ the changed function alone, and at register D pins otherwise:
 * The two new registers are spare flops. Only D and QN are rewired: QN keeps
   its load on the next flop's scan input, so the chains and the clock leaves
   stay. Their synchronous reset is a gate at D on the core's synchronized
-  reset, taken from the branch of that net's buffer tree with the fewest loads
-  (one load each).
+  reset, taken from inverters of that net's buffer tree with the fewest loads
+  for their drive: ``net2001`` (``INVx5``, 17 loads) for the reset and
+  ``net1994`` (``INVx8``, 42 loads) for its complement. The reset register's
+  own output is not tapped.
 
 The patch takes 28 gates and two flops: nine ``AO22x1``, one ``AOI22x1``,
 seven ``OR2x2``, five ``AND2x2``, four ``NOR2x1`` and two ``NAND2x1``. The
 eight valid bits take one ``AO22x1`` each, its fourth input on the group's
 TIEHI net, so the valid patches spread over eight groups. Each gate takes the
 nearest spare group that still holds its type, measured from the middle of the
-pins that it connects. The 30 spares come from 15 groups, the farthest 17.1 um
+pins that it connects. The 30 spares come from 12 groups, the farthest 18.0 um
 from the middle of its pins, and the deepest path (``pending_next``) has five
 spare levels in series:
 
@@ -1594,45 +1596,45 @@ spare levels in series:
      - Spare levels to it
    * - ``pending_n``
      - SDFHx1
-     - ``spare_2_10_flop1``
-     - 7.1
+     - ``spare_4_11_flop1``
+     - 3.4
      - QN net of the chain
      - 0
    * - ``mode_n``
      - SDFHx1
-     - ``spare_3_10_flop1``
-     - 11.9
+     - ``spare_4_12_flop1``
+     - 7.3
      - QN net of the chain
      - 0
    * - ``start_ready``
      - NOR2x1
      - ``spare_2_12_nor1``
      - 6.3
-     - 1.0
+     - 0.9
      - 1
    * - ``not_go``
      - NAND2x1
      - ``spare_2_12_nand1``
      - 5.2
-     - 12.2
+     - 40.1
      - 2
    * - ``not_start``
      - OR2x2
-     - ``spare_2_11_or1``
-     - 1.6
-     - 54.7
+     - ``spare_3_12_or1``
+     - 12.9
+     - 33.7
      - 3
    * - ``not_transition_new``
      - AND2x2
-     - ``spare_3_11_and1``
-     - 7.7
-     - 16.3
+     - ``spare_3_12_and1``
+     - 5.0
+     - 18.3
      - 4
    * - ``start_or_reset``
      - NAND2x1
-     - ``spare_3_9_nand1``
-     - 16.9
-     - 48.6
+     - ``spare_4_10_nand1``
+     - 2.6
+     - 23.6
      - 4
    * - ``not_seen_op0``
      - OR2x2
@@ -1644,133 +1646,133 @@ spare levels in series:
      - OR2x2
      - ``spare_2_12_or2``
      - 7.2
-     - 22.6
+     - 44.6
      - 2
    * - ``pending_next``
      - AOI22x1
-     - ``spare_2_10_aoi1``
-     - 13.0
-     - 1.0
+     - ``spare_3_11_aoi1``
+     - 1.2
+     - 14.3
      - 5
    * - ``mode_held``
      - OR2x2
-     - ``spare_4_11_or1``
-     - 4.0
-     - 13.7
+     - ``spare_4_12_or1``
+     - 4.6
+     - 0.8
      - 1
    * - ``mode_clear``
      - AND2x2
-     - ``spare_3_11_and2``
-     - 10.1
-     - 45.7
+     - ``spare_4_12_and1``
+     - 5.8
+     - 11.2
      - 4
    * - ``mode_next``
      - NOR2x1
-     - ``spare_2_10_nor1``
-     - 10.4
-     - 35.9
+     - ``spare_4_11_nor1``
+     - 4.0
+     - 11.1
      - 5
    * - ``end_blocked``
      - OR2x2
-     - ``spare_2_10_or1``
-     - 9.3
-     - 43.4
+     - ``spare_4_11_or1``
+     - 3.6
+     - 1.1
      - 1
    * - ``writeback_end``
      - NOR2x1
-     - ``spare_3_11_nor1``
-     - 4.3
-     - 122.1
+     - ``spare_4_11_nor2``
+     - 4.1
+     - 88.2
      - 2
    * - ``keep_valid0``
      - AO22x1
-     - ``spare_4_11_ao1``
-     - 7.2
-     - 11.9
+     - ``spare_5_11_ao1``
+     - 7.3
+     - 13.1
      - 3
    * - ``keep_valid1``
      - AO22x1
-     - ``spare_4_12_ao1``
-     - 7.8
-     - 10.2
+     - ``spare_4_11_ao1``
+     - 8.2
+     - 10.7
      - 3
    * - ``keep_valid2``
      - AO22x1
-     - ``spare_5_11_ao1``
-     - 7.6
-     - 11.6
+     - ``spare_5_12_ao1``
+     - 7.0
+     - 9.4
      - 3
    * - ``keep_valid3``
      - AO22x1
-     - ``spare_5_12_ao1``
-     - 8.5
-     - 7.5
+     - ``spare_4_12_ao1``
+     - 10.4
+     - 13.2
      - 3
    * - ``keep_valid4``
      - AO22x1
      - ``spare_5_10_ao1``
-     - 15.7
-     - 18.2
+     - 15.5
+     - 17.5
      - 3
    * - ``keep_valid5``
      - AO22x1
      - ``spare_5_13_ao1``
-     - 16.3
-     - 18.3
+     - 15.8
+     - 18.5
      - 3
    * - ``keep_valid6``
      - AO22x1
      - ``spare_4_10_ao1``
-     - 15.7
-     - 23.1
+     - 16.3
+     - 23.2
      - 3
    * - ``keep_valid7``
      - AO22x1
      - ``spare_4_13_ao1``
-     - 17.1
+     - 18.0
      - 23.7
      - 3
    * - ``flush_seen``
      - AND2x2
      - ``spare_2_12_and1``
      - 4.3
-     - 12.2
+     - 41.7
      - 1
    * - ``keep_flush``
      - AO22x1
-     - ``spare_2_11_ao1``
-     - 14.9
-     - 2.8
+     - ``spare_3_11_ao1``
+     - 16.6
+     - 33.5
      - 3
    * - ``flush_next``
      - OR2x2
-     - ``spare_2_11_or2``
-     - 5.2
-     - 10.0
+     - ``spare_2_11_or1``
+     - 13.2
+     - 10.3
      - 4
    * - ``pending_live``
      - NOR2x1
-     - ``spare_2_10_nor2``
-     - 5.8
-     - 22.0
+     - ``spare_4_12_nor1``
+     - 7.5
+     - 56.8
      - 1
    * - ``busy_next``
      - OR2x2
-     - ``spare_1_11_or1``
-     - 1.2
-     - 9.8
+     - ``spare_2_11_or2``
+     - 7.9
+     - 23.1
      - 2
    * - ``port_idle``
      - AND2x2
-     - ``spare_2_10_and1``
-     - 16.4
-     - 22.9
+     - ``spare_4_12_and2``
+     - 4.9
+     - 50.0
      - 1
    * - ``ready_next``
      - AND2x2
-     - ``spare_1_11_and1``
-     - 5.8
-     - 9.9
+     - ``spare_2_12_and2``
+     - 7.9
+     - 13.4
      - 2
 
 Timing
@@ -1792,88 +1794,88 @@ reads the constraints, and are judged by sign-off):
      - Setup at SS, change (ps)
      - Hold at FF, release 3.1 (ps)
      - Hold at FF, change (ps)
-   * - ``writeback_pending`` (``spare_2_10_flop1``)
+   * - ``writeback_pending`` (``spare_4_11_flop1``)
      - -
-     - 250.1
+     - 299.5
      - -
-     - 38.9
-   * - ``writeback_mode`` (``spare_3_10_flop1``)
+     - 43.1
+   * - ``writeback_mode`` (``spare_4_12_flop1``)
      - -
-     - 229.8
+     - 321.2
      - -
-     - 59.2
+     - 68.4
    * - ``busy``
      - 329.0
-     - 282.3
+     - 278.7
      - 71.1
-     - 64.1
+     - 92.9
    * - ``flush_pending``
      - 332.1
-     - 146.8
+     - 157.9
      - 49.8
-     - 75.5
+     - 75.0
    * - ``flushing``
      - 413.1
-     - 329.7
+     - 326.8
      - 35.5
      - 35.6
    * - ``state[2]``
      - 364.6
-     - 286.3
+     - 283.4
      - 61.0
      - 64.0
    * - ``valid[0]``
      - 320.2
-     - 243.8
+     - 240.0
      - 52.6
-     - 63.8
+     - 62.5
    * - ``valid[1]``
      - 309.5
-     - 240.1
+     - 238.5
      - 52.7
-     - 60.2
+     - 59.3
    * - ``valid[2]``
      - 319.3
-     - 238.1
+     - 253.4
      - 54.2
-     - 61.5
+     - 60.6
    * - ``valid[3]``
      - 314.7
-     - 242.5
+     - 236.9
      - 50.9
-     - 58.4
+     - 65.2
    * - ``valid[4]``
      - 286.8
-     - 198.0
+     - 203.2
      - 51.4
-     - 63.2
+     - 65.7
    * - ``valid[5]``
      - 307.0
-     - 228.3
+     - 227.0
      - 51.8
-     - 63.4
+     - 65.9
    * - ``valid[6]``
      - 319.0
-     - 224.9
+     - 219.4
      - 57.6
-     - 79.2
+     - 80.7
    * - ``valid[7]``
      - 314.8
-     - 223.4
+     - 221.4
      - 53.4
-     - 78.5
+     - 78.4
    * - ``quad_ready``
      - 148.8
-     - 117.2
+     - 112.7
      - 63.5
-     - 63.1
+     - 76.1
 
 The release 3.1 layout has more slack at the patch points than release 3.0
 had: ``quad_ready`` 148.8 ps on register paths, against the 74.8 ps on which
 the reach of 23.3 um was derived. The change costs most at ``flush_pending``
-(185.3 ps: three spare levels after the release 3.1 end term, the first a ``NOR2x1`` that drives
-122.1 um of wire to nine ``AO22x1`` inputs) and leaves at least 117.2 ps at
-every patch point (``quad_ready``). No path needed a spare buffer for setup or
+(174.2 ps: three spare levels after the release 3.1 end term, the first a
+``NOR2x1`` that drives 88.2 um of wire to nine ``AO22x1`` inputs) and leaves
+at least 112.7 ps at every patch point (``quad_ready``). No path needed a spare buffer for setup or
 hold, so no timing fix was placed. The layout tool's repair never ran on the
 change: the stage only routes the touched nets.
 
@@ -1885,9 +1887,10 @@ the release 3.1 final database. It checks every line (instance, pin, master as
 at the start, net), moves the pins, destroys the wires of the touched nets,
 routes them incrementally, compares every cell's master, place and
 orientation with the start, and lists the nets whose wiring differs. The
-change has 147 edits and touches 86 nets (28 spare output nets are removed),
-and the router rerouted 93 nets, seven of them neighbours that it moved
-(run writeback_change). The ASAP7 technology has no antenna rule, so no
+change has 147 edits and touches 83 nets (28 spare output nets are removed),
+and the router rerouted 86 nets, three of them neighbours that it moved (run
+release_3_2). The first routing, with the reset taken from the reset
+register's output, rerouted 93 (Run 25). The ASAP7 technology has no antenna rule, so no
 antenna repair is needed. The unused spares keep their ties. The layers whose
 shapes differ between the two GDS files are the masks that the revision
 costs, and the release note lists them.

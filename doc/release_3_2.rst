@@ -8,7 +8,7 @@ made in metal only, on the routed database of release 3.1, with the spare
 cells that release 3.1 placed for it. No cell is added, removed, moved or
 resized, filler cells included. Ports, pins, outline, SRAMs, both speed grades
 and every limit of release 3.1 stay. The release is built from commit
-RELEASE_COMMIT, and its figures come from run release_3_2, which rebuilt that
+855665d, and its figures come from run release_3_2, which rebuilt that
 commit from a clean checkout.
 
 What changed
@@ -25,10 +25,9 @@ What changed
   writeback-tree`` applies them to a copy.
 * Layout: 30 spare cells of release 3.1 are wired into the logic (28 gates
   and two spare flops, which hold the new registers and keep their places on
-  the scan chains and clock leaves). 86 nets are touched, 28 spare output
-  nets removed, and the router rerouted 93 nets, seven of them neighbours
-  that it moved (two of those clock nets). Every other wire of release 3.1
-  stays.
+  the scan chains and clock leaves). 83 nets are touched, 28 spare output
+  nets removed, and the router rerouted 86 nets, three of them neighbours
+  that it moved. Every other wire of release 3.1 stays.
 * Views: every view is written from the changed layout. Every LEF pin equals
   release 3.0's, shape by shape, and the timing models have the same pins.
 
@@ -46,26 +45,26 @@ that touches the SRAM are estimates on the typical-only SRAM model.
      - Release 3.2
    * - setup slack SS / TT / FF at 943 ps (``zrop``, ``zrop_writeback``)
      - +143.8 / +223.0 / +261.2 ps
-     - +143.5 / +222.5 / +261.2 ps
+     - +144.3 / +222.5 / +261.3 ps
    * - setup slack SS / TT / FF at 833 ps (``zrop-1200``,
        ``zrop_writeback-1200``)
      - +33.8 / +113.0 / +151.2 ps
-     - +33.5 / +112.5 / +151.2 ps
+     - +34.3 / +112.5 / +151.3 ps
    * - hold slack FF / TT / SS, both grades
      - +12.8 / +19.9 / +36.7 ps
      - +12.8 / +19.9 / +36.7 ps
    * - shift mode setup at SS, hold at FF
      - +657.1 ps, +12.8 ps
-     - +657.0 ps, +12.8 ps
+     - +657.1 ps, +12.8 ps
    * - worst setup at a patched D pin, 833 ps, SS, register paths
      - +148.8 ps (``quad_ready``)
-     - +117.2 ps (``quad_ready``)
+     - +112.7 ps (``quad_ready``)
    * - power at 943 ps, energy per cycle
      - 38.99 mW, 36.77 pJ
      - 38.99 mW, 36.77 pJ
    * - power at 833 ps, energy per cycle
      - 43.12 mW, 35.92 pJ
-     - 43.12 mW, 35.92 pJ (goal 40.5 pJ)
+     - 43.13 mW, 35.92 pJ (goal 40.5 pJ)
    * - static drop VDD / VSS at 943 ps
      - 0.75% / 0.71%
      - 0.75% / 0.71%
@@ -86,10 +85,10 @@ that touches the SRAM are estimates on the typical-only SRAM model.
      - 0, 0, 0, 0
    * - nets rerouted (goal at most 110)
      -
-     - 93
+     - 86
    * - spare cells used
      -
-     - 30 of 1,512, in 15 of 84 groups
+     - 30 of 1,512, in 12 of 84 groups
    * - scan chains 0 to 6, chain 7
      - 772, 778, 770, 769, 776, 774, 775, 254
      - the same
@@ -98,10 +97,11 @@ that touches the SRAM are estimates on the typical-only SRAM model.
      - 4 cycles, 1 quad per cycle
 
 The closest paths of both grades are the same as in release 3.1 (an
-``l2_rdata`` input into the fill beat register) and read 0.3 ps less at SS
-and 0.5 ps less at TT. The path has no touched net. Among the seven
-neighbours that the router moved are two clock nets of the east side, which
-is the likely cause; it was not traced further. The power figures differ from release
+``l2_rdata`` input into the fill beat register). The worst paths at SS read 0.5 ps more than in
+release 3.1 at both grades, and those at TT (``l2_wdata_ready`` into the
+write data buffer) 0.5 ps less. None of them has a touched net, and the
+cause, the extraction of the neighbouring new wires or of the three moved
+nets, was not traced. The power figures differ from release
 3.1 by less than 0.01 mW, because the workload sends no write-back and the
 two spare flops were already clocked.
 
@@ -121,52 +121,52 @@ so the revision costs twelve masks:
      - Differences
    * - M2 (20/0)
      - 526,218
-     - 526,513
-     - 317
+     - 526,485
+     - 325
    * - V1 (21/0)
      - 1,369,385
      - 1,369,421
-     - 316
+     - 286
    * - V2 (25/0)
      - 186,173
-     - 186,343
-     - 462
+     - 186,321
+     - 444
    * - M3 (30/0)
      - 376,044
-     - 376,581
-     - 347
+     - 376,559
+     - 346
    * - V3 (35/0)
      - 74,475
-     - 74,650
-     - 281
+     - 74,657
+     - 288
    * - M4 (40/0)
      - 159,427
-     - 159,941
-     - 242
+     - 159,970
+     - 247
    * - V4 (45/0)
      - 49,968
-     - 50,113
-     - 207
+     - 50,131
+     - 231
    * - M5 (50/0)
      - 92,637
-     - 93,081
-     - 161
+     - 93,123
+     - 182
    * - V5 (55/0)
      - 17,895
-     - 17,985
-     - 120
+     - 17,988
+     - 145
    * - M6 (60/0)
      - 37,724
-     - 37,904
-     - 82
+     - 37,900
+     - 88
    * - V6 (65/0)
      - 22,911
-     - 22,939
-     - 44
+     - 22,934
+     - 41
    * - M7 (70/0)
      - 13,639
-     - 13,681
-     - 22
+     - 13,673
+     - 18
 
 The other 26 layers, the base layers, the pin and label layers and M1
 included, are identical. M1 holds 36 more shapes in the change's GDS, all
@@ -210,13 +210,13 @@ Spare cells used and left
      - 0
      - 84
 
-By group (column_row): 1_11 one ``OR2x2`` and one ``AND2x2``; 2_10 two
-``NOR2x1``, the ``AOI22x1``, one ``OR2x2``, one ``AND2x2`` and the flop
-(``writeback_pending``); 2_11 two ``OR2x2`` and the ``AO22x1``; 2_12 two
-``OR2x2``, one ``NOR2x1``, one ``NAND2x1`` and one ``AND2x2``; 3_9 one
-``NAND2x1``; 3_10 the flop (``writeback_mode``); 3_11 two ``AND2x2`` and one
-``NOR2x1``; 4_11 one ``OR2x2`` and the ``AO22x1``; 4_10, 4_12, 4_13 and 5_10
-to 5_13 the ``AO22x1`` each. The other 69 groups are untouched. The Quilt-ZROP
+By group (column_row): 2_11 two ``OR2x2``; 2_12 two ``OR2x2``, two
+``AND2x2``, one ``NOR2x1`` and one ``NAND2x1``; 3_11 the ``AOI22x1`` and the
+``AO22x1``; 3_12 one ``OR2x2`` and one ``AND2x2``; 4_10 one ``NAND2x1`` and
+the ``AO22x1``; 4_11 the flop (``writeback_pending``), two ``NOR2x1``, one
+``OR2x2`` and the ``AO22x1``; 4_12 the flop (``writeback_mode``), two
+``AND2x2``, one ``OR2x2``, one ``NOR2x1`` and the ``AO22x1``; 4_13 and 5_10
+to 5_13 the ``AO22x1`` each. The other 72 groups are untouched. The Quilt-ZROP
 design plan (section Release 3.2) lists each gate with its spare.
 
 Hand-off files
@@ -236,7 +236,11 @@ Limitations
 The limits of release 3.1 stay: DRC on a sample of windows, LVS by a trace of
 the metal, a typical-only SRAM model for every SRAM figure, an empty SRAM
 cell in the GDS and no antenna figures in the LEF. ASAP7 has no antenna
-rules, so no antenna check or repair applies to the new wires. The locked
+rules, so no antenna check or repair applies to the new wires. The project's own direct proof of the changed netlist against the patched
+RTL ended INCONCLUSIVE and is on the pending list; sign-off's equiv proves
+the netlist equal to the patched synthesis, and ``make
+writeback-equivalence-synth`` proves that synthesis equal to the patched RTL.
+The locked
 bench holds release 3.1 and does not send a write-back; the write-back's
 bench is the patched copy, which sign-off of ``zrop_writeback`` runs.
 

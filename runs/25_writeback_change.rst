@@ -72,8 +72,10 @@ through all eight chains with the release 3.1 lengths, reset, utilization
 floorplan check. ``make writeback-equivalence-synth`` proved the patched
 synthesis equal to the patched RTL. A proof of the changed netlist against the
 patched synthesis with registers paired by name ended INCONCLUSIVE, because
-the 82 unused spare flops have no partner, so the changed netlist is proved
-against the patched RTL directly, as release 3.1's final netlist is.
+the 82 unused spare flops have no partner. A direct proof against the patched
+RTL, as release 3.1's final netlist is proved, also ended INCONCLUSIVE (no
+relation between the registers found; Run 26). Sign-off's equiv proves the
+netlist equal to the patched synthesis.
 
 The whole sign-off of both change configurations then ran from the main
 checkout (``make writeback-signoff`` with the record written)::

@@ -23,16 +23,18 @@ and the change is a script on that database. Release 3.1 is signed off as
 `zrop` (943 ps) and `zrop-1200` (833 ps), and the change as `zrop_writeback`
 and `zrop_writeback-1200` with the same limits and a frozen comparison with
 release 3.1. Its figures come from run `release_3_2` (run record Run 26 in
-`runs/`), in which a clean checkout of commit RELEASE_COMMIT passed `make
-signoff` with **SIGNOFF PASS** for all four configurations, the seven own
-checks on both layouts and the equivalence proofs of both routed netlists,
-then the sign-off command's release run of both change configurations, and
-`make handoff`, which builds every view from the changed layout and reads each
+`runs/`), in which a clean checkout of commit 855665d passed `make
+signoff` with **SIGNOFF PASS** for all four configurations and the seven own
+checks on both layouts, then the sign-off command's release run of both
+change configurations (SIGNOFF PASS, record compared), and `make handoff`, which builds every view from the changed layout and reads each
 back. Releases 1.0, 1.1, 2.0, 3.0 and 3.1 are rebuilt from their own commits,
 0ae5e49, 0a49d4d, 681ffab, 2810331 and 47fd762, with `make signoff
 THREADS=8` and `make handoff` in a clean checkout of each. Commits after
-RELEASE_COMMIT change only documents and run records. What remains open is
-listed under Open items.
+855665d change only documents, run records and the pending list. One own check fails and is
+on the pending list: the project's direct proof of the changed netlist against
+the patched RTL ended INCONCLUSIVE, so `make signoff` exits with an error
+after every sign-off run has passed (Open items). What else remains open is
+listed there too.
 
 ## Targets and results
 
@@ -44,19 +46,19 @@ SRAMs rest on a typical-only SRAM model and are estimates.
 
 | target | limit | 1.06 GHz (`zrop_writeback`, 943 ps) | 1.20 GHz (`zrop_writeback-1200`, 833 ps) | source |
 |---|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | setup slack >= 0 | +143.5 ps (TT +222.5, FF +261.2) | +33.5 ps (TT +112.5, FF +151.2) | sign-off slack |
+| core_clk at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | setup slack >= 0 | +144.3 ps (TT +222.5, FF +261.3) | +34.3 ps (TT +112.5, FF +151.3) | sign-off slack |
 | hold at FF and SS, 8 ps uncertainty | slack >= 0 | +12.8 ps at FF, +36.7 at SS | +12.8 ps at FF, +36.7 at SS | sign-off slack |
-| ring_clk and the scan shift mode | 10 ns | met, shift setup +657.0 ps, hold +12.8 ps | the same mode | sign-off slack |
+| ring_clk and the scan shift mode | 10 ns | met, shift setup +657.1 ps, hold +12.8 ps | the same mode | sign-off slack |
 | period of the grade | 943 ps (locked, longest) | 943 ps | 833 ps, goal at most 0.833 ns | sign-off goals |
 | port budgets from the mean clock arrival | quad 470, res 380, L2 510, bcast 330, ring 4000 ps | met | met | sign-off sdc, slack |
 | port registers from the mean arrival, every corner | 5% of the period | 25.4 ps of 47.2 (TT 19.9, FF 17.5) | 25.4 ps of 41.6 | sign-off clocks |
-| power at the workload run | 43.0 mW (1.06 GHz) | 38.99 mW | 43.12 mW | sign-off power (estimate) |
+| power at the workload run | 43.0 mW (1.06 GHz) | 38.99 mW | 43.13 mW | sign-off power (estimate) |
 | energy per cycle | 40.5 pJ (1.20 GHz) | 36.77 pJ | 35.92 pJ | sign-off goals (estimate) |
 | static IR drop per rail | <= 2% (macro share 1%) | 0.75% (VDD), 0.71% (VSS) | 0.83% (VDD, 5.83 mV), 0.80% (VSS) | sign-off ir (estimate) |
 | metal-only change on release 3.1 | base layers, pins, pin order, outline and clock tree kept; no cell added, removed, moved or resized | 0 changes of each kept item; 0, 0, 0, 0 cells | same layout | sign-off frozen |
-| nets rerouted by the change | at most 110 (first routing 93, a fifth of room) | 93 (86 touched, 7 neighbours) | same layout | sign-off frozen |
-| spare cells of the change | every gate a spare, within reach | 30 of 1,512 in 15 groups, farthest 17.1 um from its pins, at most five levels in series | same layout | own (`make writeback-edits`) |
-| slack at the patched D pins, 833 ps, register paths | >= 0 | | +117.2 ps setup at SS (`quad_ready`; +148.8 before), +35.6 ps hold at FF | own |
+| nets rerouted by the change | at most 110 (first routing 93, a fifth of room) | 86 (83 touched, 3 neighbours) | same layout | sign-off frozen |
+| spare cells of the change | every gate a spare, within reach | 30 of 1,512 in 12 groups, farthest 18.0 um from its pins, at most five levels in series | same layout | own (`make writeback-edits`) |
+| slack at the patched D pins, 833 ps, register paths | >= 0 | | +112.7 ps setup at SS (`quad_ready`; +148.8 before), +35.6 ps hold at FF | own |
 | masks that the revision costs | | 12 of 38 GDS layers: M2 to M7 and V1 to V6 | same layout | own (`make metal-change-layers`) |
 | clock insertion delay, every corner, SRAM pins counted | <= 350 ps | 250.0 ps SS, 193.3 TT, 163.7 FF | same tree | own |
 | clock skew, every corner, SRAM pins counted | <= 80 ps | 45.8 ps SS, 39.3 TT, 36.8 FF | same tree | own |
@@ -73,7 +75,7 @@ SRAMs rest on a typical-only SRAM model and are estimates.
 | tile-hit latency | <= 8 cycles | 4 | 4 | bench workload |
 | placed cells | about 50,000 (estimate) | 39,249 cells and 8 SRAMs, 16 lanes | same | sign-off placement |
 | DRC, LVS, routing | clean | 0 router and DRC violations, LVS pass | same | sign-off |
-| routed netlist against the patched RTL | proved equal | equal, scan_en held at 0 (`make writeback-equivalence`), and sign-off equiv against the patched synthesis | same netlist | own, sign-off |
+| routed netlist against the patched RTL | proved equal | sign-off equiv: equal to the patched synthesis (5,627 of 5,627 next states), which `make writeback-equivalence-synth` proves equal to the patched RTL; sign-off rtl passes (676 next states on random runs); the direct own proof `make writeback-equivalence-change` is INCONCLUSIVE (pending) | same netlist | sign-off, own |
 | hand-off views | readable without this repository's tools | every view of the changed layout read back by another tool (`make handoff`); the nine constraint files read back in OpenSTA at their corner within 0.001 ps of the source through every port, against 1.0 ps | | own |
 | bench coverage and mutants, patched bench on the patched RTL | 90% lines and branches, 26 of 30 and 14 of 20 | 99.8%, 99.5%, 28 of 30, 19 of 20 | the same bench | sign-off |
 | write-back faults | a bench that fails each rejected rule | 6 of 6 RTL copies fail (R36, R37, R38, port reopened, invalidate, lost flush) | | own (`make writeback-faults`) |
@@ -84,6 +86,14 @@ the figures of its release note (Quilt-ZROP release 3.1).
 
 ## Open items
 
+- The project's own direct proof of the changed layout's netlist against the
+  patched RTL (`make writeback-equivalence-change`, free register matching as
+  for release 3.1) ended INCONCLUSIVE: the checker found no relation between
+  the registers and asked for the reset; with `core_rst_n` and `ring_rst_n`
+  named it had no answer in 25 minutes. It stands on the pending list
+  (`tb/pending`), and `make signoff` fails on it. The netlist is proved equal
+  to the patched synthesis by sign-off's equiv, and that synthesis to the
+  patched RTL by `make writeback-equivalence-synth`. Run record Run 26.
 - The locked bench is release 3.1's and sends no write-back. The write-back's
   bench is the patched copy (`eco/03_writeback_bench.patch`), which the
   sign-off of both change configurations and CI run on the patched RTL. Not
@@ -102,9 +112,10 @@ the figures of its release note (Quilt-ZROP release 3.1).
   checker stops at the first differences when it compares the two
   syntheses, so it gives no complete list. Both proofs of the change (patched
   synthesis and changed layout against the patched RTL) are complete.
-- The router moved seven nets that no edit touched, two of them clock nets,
-  and the closest paths of both grades, which touch no changed net, read
-  0.3 ps less at SS. The cause was not traced.
+- The router moved three nets that no edit touched (no clock net), within
+  the nets_rerouted goal. The goal of 110 comes from the first routing (93
+  nets, with the reset taken from the reset register's output), not from the
+  released one.
 - `make writeback-slacks` times register paths only: its session reads the
   constraints before the clocks are propagated, so port paths count from an
   ideal clock there (it read -87.3 ps of hold at `quad_ready`'s port path).
