@@ -43,6 +43,9 @@ PROVE_PAIRED = rm -rf $(3) && mkdir -p $(3)/in && cp $(1) $(3)/in/golden.v && cp
 BENCH_SIMULATE = poppy sim --threads 4 --top zrop_tb --timescale 1ns/1ps $(BENCH_FILES) $(MACRO_MODELS) $(1)
 BENCH_TRACE = $(call BENCH_SIMULATE,$(1)) -vcd {vcd} {plusargs}
 
+# The checker's verdict on two designs that differ
+EQUIVALENCE_DIFFERS = Verdict: NOT-EQUIVALENT (exit 1)
+
 # The equivalence target under the checker's name
 .PHONY: eqcheck
 eqcheck: equivalence
