@@ -150,18 +150,47 @@ metal-change-cases:
 	@$(call EXPECT_FAIL_RUN,gds_layers_not_gds,$(PYTHON_EXE) scripts/gds_layers_diff.py $(FLOW_DIR)/final.gds \
 	  tests/cases/gds_layers_not_gds.gds,gds_layers_not_gds.gds cannot be read)
 
-# Equivalence with the patched RTL of its synthesis and of the changed layout's netlist
-# Both proofs take the patched synthesis's stages as hints. The spare flops that the change leaves
-# unused hold a constant and drive only scan paths, so registers are matched freely, as in the
-# release 3.1 proof; a proof that pairs registers by name leaves them without partner.
-.PHONY: writeback-equivalence writeback-equivalence-synth writeback-equivalence-change
+# Equivalence of the change, as a chain of two proofs
+# The patched synthesis is proved equal to the patched RTL. The changed layout's netlist is then
+# proved equal to that synthesis register by register: the two spare flops that hold new registers
+# take those registers' names in a copy, and the reference gets the 82 spare flops that the change
+# leaves unused, each tied as in the layout and with no load, so that every register has a partner.
+.PHONY: writeback-equivalence writeback-equivalence-synth writeback-equivalence-change writeback-equivalence-fault
 writeback-equivalence: writeback-equivalence-synth writeback-equivalence-change
-writeback-equivalence-synth writeback-equivalence-change: RTL_FILES = $(WRITEBACK_RTL)
-writeback-equivalence-synth writeback-equivalence-change: SYNTH_DIR = $(WRITEBACK_DIR)/synth
+writeback-equivalence-synth: RTL_FILES = $(WRITEBACK_RTL)
+writeback-equivalence-synth: SYNTH_DIR = $(WRITEBACK_DIR)/synth
 writeback-equivalence-synth: $(WRITEBACK_DIR)/synth/zrop.v
 	$(call PROVE_EQUAL,$(WRITEBACK_DIR)/synth/zrop.v,build/equivalence-writeback-synth)
-writeback-equivalence-change: $(CHANGE_DIR)/final.odb $(WRITEBACK_DIR)/synth/zrop.v
-	$(call PROVE_EQUAL,$(CHANGE_DIR)/final.v,build/equivalence-writeback-change)
+
+CHANGE_PROOF_DIR ?= build/equivalence-writeback-change
+CHANGE_PROOF_INPUTS = $(CHANGE_PROOF_DIR)-inputs
+writeback-equivalence-change: $(CHANGE_DIR)/final.odb $(WRITEBACK_DIR)/synth/zrop.v $(WRITEBACK_EDITS)
+	rm -rf $(CHANGE_PROOF_INPUTS) && mkdir -p $(CHANGE_PROOF_INPUTS)
+	python3 scripts/rename_instances.py $(CHANGE_DIR)/final.v $(WRITEBACK_DIR)/reports/register_names.txt \
+	  $(CHANGE_PROOF_INPUTS)/renamed.v
+	python3 scripts/drop_outputs.py $(CHANGE_PROOF_INPUTS)/renamed.v $(CHANGE_PROOF_INPUTS)/candidate.v scan_out
+	python3 scripts/drop_outputs.py $(WRITEBACK_DIR)/synth/zrop.v $(CHANGE_PROOF_INPUTS)/synth.v scan_out
+	python3 scripts/reference_spares.py --layout $(CHANGE_PROOF_INPUTS)/candidate.v --reference $(CHANGE_PROOF_INPUTS)/synth.v \
+	  --clock core_clk --cell DFFHQNx1_ASAP7_75t_L $(CHANGE_PROOF_INPUTS)/golden.v
+	$(call PROVE_PAIRED,$(CHANGE_PROOF_INPUTS)/golden.v,$(CHANGE_PROOF_INPUTS)/candidate.v,$(CHANGE_PROOF_DIR))
+
+# The same proof on a change that leaves out the valid bits' shared end term, which must fail
+# The eight AO22 gates that keep the valid bits lose their end term input, so that input stays on
+# its tie, the layout stage routes the rest, and the valid bits are cleared at the end of a write-back.
+PROOF_FAULT_DIR = $(WRITEBACK_DIR)/faults/proof_no_end_term
+writeback-equivalence-fault: EXPECT_LABEL = writeback-equivalence-fault
+writeback-equivalence-fault: FAULTS_DIR = $(PROOF_FAULT_DIR)
+writeback-equivalence-fault: $(WRITEBACK_EDITS) $(WRITEBACK_DIR)/synth/zrop.v
+	@$(call REQUIRE,$(CHANGE_START))
+	rm -rf $(PROOF_FAULT_DIR) && mkdir -p $(PROOF_FAULT_DIR)
+	awk '/^# /{block = $$2} !(block ~ /^keep_valid/ && $$1 == "connect" && $$3 == "A1") {print}' $(WRITEBACK_EDITS) \
+	  > $(PROOF_FAULT_DIR)/edits.txt
+	@dropped=$$(( $$(wc -l < $(WRITEBACK_EDITS)) - $$(wc -l < $(PROOF_FAULT_DIR)/edits.txt) )); \
+	echo "writeback-equivalence-fault: $$dropped edits left out"; [ $$dropped -eq 8 ]
+	$(MAKE) --no-print-directory metal-change CHANGE_EDITS=$(PROOF_FAULT_DIR)/edits.txt CHANGE_DIR=$(PROOF_FAULT_DIR)/change
+	@$(call EXPECT_FAIL_RUN,no_end_term,$(MAKE) --no-print-directory writeback-equivalence-change \
+	  CHANGE_EDITS=$(PROOF_FAULT_DIR)/edits.txt CHANGE_DIR=$(PROOF_FAULT_DIR)/change CHANGE_PROOF_DIR=$(PROOF_FAULT_DIR)/proof,\
+	  $(EQUIVALENCE_DIFFERS))
 
 # Own checks and the floorplan check on the changed layout, with the patched RTL for the reset check
 WRITEBACK_CHECK_VARIABLES = FINAL_DEF=$(CHANGE_DIR)/final.def FINAL_NETLIST=$(CHANGE_DIR)/final.v \
@@ -181,7 +210,7 @@ writeback-signoff: writeback-tree $(WRITEBACK_DIR)/synth/zrop.v $(CHANGE_DIR)/fi
 	status=0; \
 	$(SIGNOFF_WRITEBACK) --out $(WRITEBACK_SIGNOFF_OUT) || status=1; \
 	$(SIGNOFF_WRITEBACK) -D grade=1200 --out $(WRITEBACK_SIGNOFF_OUT_1200) || status=1; \
-	$(MAKE) writeback-own-checks writeback-equivalence || status=1; \
+	$(MAKE) writeback-own-checks writeback-equivalence writeback-equivalence-fault || status=1; \
 	exit $$status
 
 # Setup and hold slack at the change's register D pins, on the release 3.1 layout and on the
