@@ -237,6 +237,26 @@ writeback-slacks: $(SLACK_DIR)/before_ss.txt $(SLACK_DIR)/before_ff.txt $(SLACK_
 	  $(SLACK_DIR)/before_ff.txt $(SLACK_DIR)/after_ff.txt \
 	  | tee $(SLACK_DIR)/slacks.txt
 
+# Port reference register of core_clk on the release 3.1 layout and on the change, at the slow and
+# typical corners, with the arrivals of the two registers that sign-off took on each
+TRACE_DIR = $(WRITEBACK_DIR)/reference
+TRACE_PINS = u_core.gen_bank[4].u_slice.write_mask[11]$$_DFF_P_/CLK u_core.u_l2_port.l2_wreq_addr[11]$$_DFFE_PP_/CLK
+$(TRACE_DIR)/before_%.txt: scripts/reference_trace.tcl scripts/timing_session.tcl
+	@mkdir -p $(@D)
+	@SESSION_CORNER=$* SESSION_LIBERTY="$(CORNER_CELLS_$*) $(SRAM_LIB_TYPICAL)" SESSION_LAYOUT=$(FLOW_DIR)/final.def \
+	SESSION_SDC=constraints/zrop_func.sdc SESSION_SDC_DROP= SESSION_SPEF=$(FLOW_DIR)/final.spef SESSION_DIR=$(TRACE_DIR)/before_$* \
+	SESSION_PINS='$(TRACE_PINS)' SESSION_OUTPUT=$@.part $(call TIMING,scripts/reference_trace.tcl,$(TRACE_DIR)/before_$*.log)
+	@mv $@.part $@
+$(TRACE_DIR)/after_%.txt: $(WRITEBACK_DIR)/final.spef scripts/reference_trace.tcl scripts/timing_session.tcl
+	@mkdir -p $(@D)
+	@SESSION_CORNER=$* SESSION_LIBERTY="$(CORNER_CELLS_$*) $(SRAM_LIB_TYPICAL)" SESSION_LAYOUT=$(WRITEBACK_DIR)/final.def \
+	SESSION_SDC=constraints/zrop_func.sdc SESSION_SDC_DROP= SESSION_SPEF=$(WRITEBACK_DIR)/final.spef SESSION_DIR=$(TRACE_DIR)/after_$* \
+	SESSION_PINS='$(TRACE_PINS)' SESSION_OUTPUT=$@.part $(call TIMING,scripts/reference_trace.tcl,$(TRACE_DIR)/after_$*.log)
+	@mv $@.part $@
+.PHONY: writeback-reference-trace
+writeback-reference-trace: $(TRACE_DIR)/before_ss.txt $(TRACE_DIR)/after_ss.txt $(TRACE_DIR)/before_tt.txt $(TRACE_DIR)/after_tt.txt
+	@for file in $^; do echo "== $$file"; cat $$file; done
+
 # Bank clock gating runs and pulse count of the patched copy on the patched RTL
 # Both run inside the copy, so that the bench reads the copy's vectors and the count reads the copy's run lists.
 WRITEBACK_ROOT = $(CURDIR)/$(WRITEBACK_TREE)
