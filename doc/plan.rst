@@ -1894,3 +1894,43 @@ register's output, rerouted 93 (Run 25). The ASAP7 technology has no antenna rul
 antenna repair is needed. The unused spares keep their ties. The layers whose
 shapes differ between the two GDS files are the masks that the revision
 costs, and the release note lists them.
+
+Equivalence of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The changed layout's netlist is proved equal to the patched RTL by a chain of
+two proofs, each of which must end with the checker's pass:
+
+#. ``make writeback-equivalence-synth`` proves the patched synthesis equal to
+   the patched RTL, with registers matched freely and each power-up of the
+   netlist taken as one of the RTL, as for every synthesized netlist.
+#. ``make writeback-equivalence-change`` proves the changed netlist equal to
+   the patched synthesis register by register, from the first frame, with
+   ``scan_en`` held at 0 and ``scan_out`` taken off both sides.
+
+The second proof pairs registers by name. Every register of release 3.1 keeps
+its synthesized name in the layout. The two spare flops that hold the new
+registers (``spare_4_11_flop1`` for ``writeback_pending`` and
+``spare_4_12_flop1`` for ``writeback_mode``, as the spare mapping writes them)
+are renamed in a copy of the netlist. The 82 spare flops that the change
+leaves unused have no register in the synthesis, and their outputs reach
+scan inputs only, so a proof that pairs registers would leave them without a
+partner. ``scripts/reference_spares.py`` therefore adds each of them to a copy
+of the synthesis with its data pin on the same tie as in the layout and with
+no load on its output. That copy equals the synthesis at every port and
+register, because nothing reads the added flops.
+
+The chain is complete. The second proof shows that the changed netlist and
+the patched synthesis have the same next state for every register and the
+same outputs, from every paired state and input, so every power-up of the
+changed netlist acts as the same power-up of the synthesis, which the first
+proof takes as a power-up of the RTL. Both proofs hold ``scan_en`` at 0, and
+the scan shift simulation checks the chains. The free register matching that
+release 3.1 uses on its own netlist found no relation here, because two
+registers of the RTL sit in flops under spare names.
+
+``make writeback-equivalence-fault`` carries out the edit list without the
+eight connections of the valid bits' shared end term, routes that change and
+runs the same proof on it. The proof must end NOT EQUIVALENT at the eight
+valid registers, and ``make signoff`` runs it after the proof of the
+release.
