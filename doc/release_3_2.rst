@@ -99,9 +99,11 @@ that touches the SRAM are estimates on the typical-only SRAM model.
 The closest paths of both grades are the same as in release 3.1 (an
 ``l2_rdata`` input into the fill beat register). The worst paths at SS read 0.5 ps more than in
 release 3.1 at both grades, and those at TT (``l2_wdata_ready`` into the
-write data buffer) 0.5 ps less. None of them has a touched net, and the
-cause, the extraction of the neighbouring new wires or of the three moved
-nets, was not traced. The power figures differ from release
+write data buffer) 0.5 ps less. None of them has a touched net. The input
+delays count from a reference register nearest the mean clock arrival of
+each corner, the new wires beside the east clock taps moved that mean by
+0.01 ps, and another register became the nearest, with a late arrival 0.5 ps
+earlier at SS and 0.5 ps later at TT (run record Run 27). The power figures differ from release
 3.1 by less than 0.01 mW, because the workload sends no write-back and the
 two spare flops were already clocked.
 
