@@ -46,19 +46,35 @@ fails if the copy's vectors differ from what its generator writes.
 
 The bench compares each L2 request with the model in order and each beat of
 every write-back with the model's beat (``zrop_tb_l2.sv`` lines 95 and 105),
-and each result mask (``zrop_tb.sv`` line 374). After each write-back it reads
+and each result mask (``zrop_tb.sv`` line 376). After each write-back it reads
 STATUS until the count has moved by the number of broadcasts that the model
 completed, and fails if it moves by another number or moves with L2 still busy
-(lines 793 and 798). A write-back that never ends therefore fails there, or at
-the watchdog (line 536). Where the model sends nothing to L2, the bench also
-fails on any write request or beat that the slice offers (line 510).
+(lines 797 and 802). A write-back that never ends therefore fails there, or at
+the watchdog (line 540). Where the model sends nothing to L2, the bench also
+fails on any write request or beat that the slice offers (line 514).
 
 One check is new. The quad port must stay shut until a write-back is
 complete, and the pending bit of a write-back clears when its sequence starts.
 A script word therefore arms a check that fails on any quad taken from the
 first cycle in which ``quad_ready`` is 0 after the next broadcast until the
-write-back's beats are in (line 431). The cases offer quads during the
+write-back's beats are in (line 435). The cases offer quads during the
 sequence so that an open port would take them.
+
+Three cases need the edge at which something happens in an idle slice. The
+specification times them from the edge E at which op 3 is sampled: the
+sequence starts at E + 3, a second op 3 sampled at that edge is a new one, and
+with no dirty slot the write-back is complete at E + 4 (Quilt-ZROP interface,
+section Where requests meet). A script word sends op 3 at an edge that the
+bench chooses, and a second op at E + 3 when asked. The count and busy are
+seen only in STATUS, so for the other two cases the word queues 16 STATUS
+reads, stretches the low phase of one ``ring_clk`` cycle by less than a core
+period so that a ring edge R falls in the middle of core cycle E + 2 or E + 3,
+and checks the reads that show the levels that the synchronizer took at the
+ring edges from two before R (R - 2) to three after it (R + 3), at line 949
+for busy and line 953 for the count. The read served two ring edges after R
+shows the level taken at R. The stretch is needed at the
+833 ps grade, where the ring period is almost exactly twelve core periods and
+the phase would hardly drift.
 
 Cases
 -----
@@ -76,84 +92,99 @@ the copy. The section is the note that the run prints as it reaches the case.
    * - Write-back during traffic on one row at distances 1 to 4, quads before
        and after it on the same row
      - ``discard``, ``write-back, distance 1`` to ``4``
-     - the split (1114), masks (374), L2 (95, 105), count (793), port shut
-       (431)
+     - the split (1238), masks (376), L2 (95, 105), count (797), port shut
+       (435)
    * - Flagged quads written back as the fast-clear value, and read as that
        value afterwards, with and without coverage
      - ``clear``, ``write-back of cleared tiles``, ``flagged rows after a
        write-back``, ``cleared tiles read back from L2``
-     - beats (105), masks of depths around the clear depth (374), no write of
+     - beats (105), masks of depths around the clear depth (376), no write of
        a row that was only tested (95)
    * - No dirty slot, the count moves at once, with every slot invalid and
        with every slot valid and clean
      - ``clear``, ``discard, then write-back of no tile``, ``second
        write-back, then none``
-     - count (793) with L2 writes forbidden (510)
+     - count (797) with L2 writes forbidden (514)
    * - A second write-back merged with a pending one
      - ``discard``, ``three write-backs``, ``write-back after a merged one``
-     - count (793)
+     - count (797)
    * - A write-back sampled while one runs is a new one
      - ``discard``, ``write-back during a write-back``
-     - count of two (793)
+     - count of two (797)
+   * - A second op 3 sampled at E + 3 in an idle slice with two dirty
+       slots, the start edge of the first one's sequence
+     - ``discard``, ``write-back at the start edge``
+     - count of two (797), each dirty tile written once and nothing written
+       by the second (95, 105)
+   * - No dirty slot, the count against the ring edges, with R in cycle
+       E + 3
+     - ``discard``, ``count of a write-back of no tile``
+     - old count in the reads of R - 2 to R, new count from R + 2 (953), L2
+       writes forbidden (514)
+   * - STATUS bit 0 for a write-back that is pending and has not started,
+       with nothing else busy, with R in cycle E + 2 and in cycle E + 3
+     - ``discard``, ``busy of a pending write-back``
+     - busy in the read of R, idle in the reads of R - 2, R - 1, R + 2 and
+       R + 3 (949)
    * - Clear, discard and write-back sampled together in three orders of
        arrival, and a discard with a write-back (R36)
      - ``discard``, ``clear, discard, write-back``, ``write-back, discard,
        clear``, ``discard, write-back, clear``, ``write-back, discard``
-     - no L2 write (510), count (793), tiles read again from L2 (95)
+     - no L2 write (514), count (797), tiles read again from L2 (95)
    * - A clear waiting with a write-back writes the cleared tiles
      - ``discard``, ``write-back, clear``
-     - beats (105), count (793)
+     - beats (105), count (797)
    * - A write-back sent after a clear while another write-back runs (R37)
      - ``clear``, ``clear, write-back during one``, ``cleared tiles back from
        L2``
-     - count of three (793), beats of the cleared tiles (105), masks after
-       the tiles are read again (374)
+     - count of three (797), beats of the cleared tiles (105), masks after
+       the tiles are read again (376)
    * - A flush arriving during a write-back, and a flush waiting with one
      - ``discard``, ``flush during a write-back``, ``write-back, flush``
-     - count of two (793), the refill of every tile (95, 374)
+     - count of two (797), the refill of every tile (95, 376)
    * - A discard arriving during a write-back, L2 keeping what the
        write-back wrote
      - ``discard``, ``discard in a running write-back``
-     - count of two (793), the refill of every tile (95, 374)
+     - count of two (797), the refill of every tile (95, 376)
    * - A commit written during a write-back, copied after its sequence
      - ``discard``, ``commit in a running write-back``
-     - STATUS bit 1 back to 0 (741), count (793), masks of the quads after
-       it under the new state (374)
+     - STATUS bit 1 back to 0 (745), count (797), masks of the quads after
+       it under the new state (376)
    * - A write-back during a miss whose victim is written back
      - ``discard``, ``write-back in a miss eviction``
-     - L2 order (95), port shut (431), count (793)
+     - L2 order (95), port shut (435), count (797)
    * - The write request held back, so that the write-back cannot end
      - ``discard``, ``write-back, write request held``
-     - no count while held (793), STATUS busy (640)
+     - no count while held (797), STATUS busy (644)
    * - ``res_ready`` low, results held at the port
      - ``discard``, ``write-back behind 1 held results`` to ``7``, every
        waiting case above; ``gating_stall``, ``write-back behind stalled
        chains``
-     - count (793), masks (374), pulse count
+     - count (797), masks (376), pulse count
    * - A commit pending with a write-back, in both orders
      - ``discard``, ``commit, write-back``, ``write-back, discard, commit``
-     - STATUS (741), masks of the quads after both (374)
+     - STATUS (745), masks of the quads after both (376)
    * - A core reset in mid-sequence after 0, 1 and 3 complete write-backs, a
        quad in the first cycle after release
      - ``reset_core``, ``core reset mid-write-back, 0`` to ``3``
-     - L2 up to the reset (95, 141), count after release (741), every tile
-       read again from L2 (95, 374)
+     - L2 up to the reset (95, 141), count after release (745), every tile
+       read again from L2 (95, 376)
    * - A core reset drops a pending write-back uncounted
      - ``reset_core``, ``write-back lost in a core reset``
-     - count of 0 (741)
+     - count of 0 (745)
    * - A write-back sampled in a core reset, at the first edge after release
        (ignored) and at the third (acted on)
      - ``reset_core``, ``write-back in a core reset``, ``write-back at the
        first edge``, ``write-back at the third edge``
-     - count (741)
+     - count (745)
    * - A ring reset in mid-sequence, a ring read in the first cycle after
        release
      - ``reset_ring``, ``ring reset mid-write-back``
-     - count (793), the read (640)
+     - count (797), the read (644)
    * - A write-back during a ring reset and in the first core cycle after it
      - ``reset_ring``, ``write-back in a ring reset``, ``write-back after a
        ring reset``
-     - count (793), beats (105), hits with L2 writes forbidden (510)
+     - count (797), beats (105), hits with L2 writes forbidden (514)
    * - Flagged chains after a write-back, and write-backs of partly flagged
        tiles
      - ``gating_flags``, ``write-back of partly flagged tiles``, ``flagged
@@ -178,39 +209,40 @@ that the passing rule must meet.
    * - A quad misses on a dirty victim, and a clear, a discard and op 3 are
        sampled in three cycles while its fill runs (R36)
      - ``discard``, ``three broadcasts in a miss``
-     - the victim's write only, then no L2 write (510), count of three (793)
+     - the victim's write only, then no L2 write (514), count of three (797)
    * - Op 3 again after the first write request, and op 3, a clear and op 3
        (R37)
      - ``discard``, ``write-back during a write-back``; ``clear``, ``clear,
        write-back during one``
-     - counts of two and three (793), beats of the cleared tile (105)
+     - counts of two and three (797), beats of the cleared tile (105)
    * - Slot 2 the only dirty slot, op 3, then a quad to its tile (R38)
      - ``discard``, ``write-back of slot 2 alone``
-     - one write (95, 105), count (793), STATUS bits 0 and 1 back to 0
-       (741), the quad taken and a hit with no read (95)
+     - one write (95, 105), count (797), STATUS bits 0 and 1 back to 0
+       (745), the quad taken and a hit with no read (95)
    * - A flush after the first write request of a write-back, then a quad to
        the tile
      - ``discard``, ``flush during a write-back``
-     - count of two (793), the tile read back from L2 as written back (95,
-       374)
+     - count of two (797), the tile read back from L2 as written back (95,
+       376)
    * - The write request held until all 32 beats are in
      - ``discard``, ``write-back, write request held``
-     - no count while held, then one (793)
+     - no count while held, then one (797)
    * - A writing quad to a dirty resident tile held at the port while
        ``quad_ready`` is 0, op 3 sent then
      - ``discard``, ``write-back with quads waiting``
      - the written-back beats without the quad's update (105), the update at
-       the flush that ends the case (105), port shut (431)
+       the flush that ends the case (105), port shut (435)
 
 The same model work gave the timing of an idle slice. Op 3 sampled at edge E
 starts its sequence at E+3, a second op 3 sampled at E+1 or E+2 is merged, and
 a clear sampled at E+2 waits for that write-back. ``discard``, ``write-back,
 write-back, clear`` sends the three in consecutive cycles to an idle slice and
-checks a count of two and write-back beats from before the clear (105, 793).
+checks a count of two and write-back beats from before the clear (105, 797).
 ``discard``, ``three write-backs, idle`` sends op 3 at E, E+1 and E+2 and
-checks a count of one (793). ``discard``, ``write-back, clear, idle`` sends a
+checks a count of one (797). ``discard``, ``write-back, clear, idle`` sends a
 clear at E+1, which goes ahead of the write-back, so the write-back sends the
-cleared tiles (105).
+cleared tiles (105). ``discard``, ``write-back at the start edge`` sends the
+second op 3 at E+3 and checks a count of two.
 
 Gating runs and pulse count
 ---------------------------
@@ -229,11 +261,13 @@ with ``pulse_read_always`` or ``pulse_write_unmasked`` applied.
 Results on the patched RTL
 --------------------------
 
-The figures below come from the runs of ``make bench-writeback``, ``make
-bench-writeback-ci``, ``make gating-runs-writeback``, ``make
-pulse-count-writeback`` and ``make writeback-faults`` on commit 16aefb6, and
-from two more draws of mutants on the same copy (``--seed 2`` and ``--seed 3``
-of the sign-off command, with ``--only mutants``).
+The figures below come from the runs of ``make bench-writeback-ci``, ``make
+gating-runs-writeback``, ``make pulse-count-writeback``, ``make
+writeback-faults``, ``make cases-writeback`` and ``make
+model-tests-writeback`` on commit COMMIT_HASH, which added the start edge,
+count and pending busy cases. The two further
+draws of mutants (``--seed 2`` and ``--seed 3`` of the sign-off command, with
+``--only mutants``) were made on commit 16aefb6 and were not repeated.
 
 .. list-table::
    :header-rows: 1
@@ -242,25 +276,25 @@ of the sign-off command, with ``--only mutants``).
    * - Check
      - Bar (as release 3.1)
      - Result
-   * - Bench, the twelve runs
+   * - Bench, the twelve runs in Verilator
      - every run passes
-     - 12 of 12, and the checks of the top, clocks and reset, in 28 s
+     - 12 of 12, and the checks of the top, clocks and reset, in 119 s
    * - Line coverage
      - 90%
      - 99.8%, 409 of 410 lines (not ``zrop_ring.sv`` line 91)
    * - Branch coverage
      - 90%
-     - 99.5%, 203 of 204 branches (the same line)
+     - 99.5%, 205 of 206 branches (the same line)
    * - Mutants over all modules, default draw
      - 85% (26 of 30)
      - 28 of 30
    * - Mutants in control logic, default draw
      - 70% (14 of 20)
      - 19 of 20
-   * - Mutants, seed 2
+   * - Mutants, seed 2 (commit 16aefb6)
      - the same bars
      - 29 of 30, and 20 of 20 with 1 more proved equivalent
-   * - Mutants, seed 3
+   * - Mutants, seed 3 (commit 16aefb6)
      - the same bars
      - 29 of 30, and 19 of 20
    * - Gating runs and pulse count
@@ -268,13 +302,17 @@ of the sign-off command, with ``--only mutants``).
      - pass on all 16 runs
    * - Fault copies
      - each fails on its line
-     - 6 of 6
+     - 9 of 9
+   * - Vectors and model tests
+     - equal to the generator's, every test passes
+     - 12 vector files equal, 75 model tests pass
 
 Release 3.1 reached 99.7% of lines, 99.5% of branches, 28 of 30 and 19 of 20
 with its own bench (run release_3_1). The default draw of mutants included no gate of the
 write-back's own logic, while seed 2 included the reset of the mode bit, which
 ``hazard`` caught. The fault copies below therefore test the write-back's
-rules directly.
+rules directly. The default draw left the same three survivors as on commit
+16aefb6.
 
 Every survivor, and what was done about it:
 
@@ -406,6 +444,21 @@ line on its ``Expect:`` line.
      - The end of a write-back also clears a pending flush
      - ``discard``, ``flush during a write-back``: ``broadcast count 11,
        expected 10 + 2``
+   * - ``writeback_merge_window``
+     - A write-back sampled at the start edge of a running sequence merges
+       into it, one edge past the merge window
+     - ``discard``, ``write-back at the start edge``: ``op 3 at E and op 3
+       at E+3: broadcast count 8, expected 7 + 2``
+   * - ``writeback_count_at_start``
+     - With no dirty slot the count steps at the start edge, one edge early
+     - ``discard``, ``count of a write-back of no tile``: ``read of ring
+       edge R+0, R in cycle E+3: STATUS 000000a1, count moved by 1, expected
+       0``
+   * - ``writeback_busy_unpending``
+     - STATUS bit 0 leaves out the write-back pending bit
+     - ``discard``, ``busy of a pending write-back``: ``read of ring edge
+       R+0, R in cycle E+2: STATUS 000000a0, busy 0, expected 1``, and the
+       same in cycle E+3
 
 Two more copies pass the bench and are not kept as cases. A start term that
 leaves out only the discard pending bit gives the same outcome at the ports,
@@ -418,12 +471,20 @@ the bench until the port check above was added.
 Not checked
 -----------
 
-* A second op 3 sampled at E+3 in an idle slice, the first edge at which it
-  is a new one, is not placed exactly. The bench sends broadcasts in
-  consecutive cycles or at events, so it sends the second op 3 at E+1 and E+2
-  (merged) and during the sequence (new).
-* "At once" for a write-back with no dirty slot is checked as a count that
-  moves with no L2 write. The number of cycles is not measured, because
-  STATUS reaches the ring two to three ``ring_clk`` cycles late.
-* STATUS bit 0 for a pending write-back is not observable on its own, as
-  above. It is read as 1 while a write-back runs with its write request held.
+* The count of a write-back with no dirty slot is checked against a bound,
+  not at its edge. STATUS follows the core by two to three ring cycles, so a
+  read shows the count at some time in a 10 ns window, and the specification
+  gives no port at which the count can be seen on ``core_clk``. The bound
+  catches a count that moves early, as soon as a ring edge falls between the
+  early edge and E + 4, but a count that moves up to one ring cycle late
+  meets it. A copy of the patched RTL whose count steps one edge late for
+  every broadcast passes ``discard`` at 943 and 833 ps.
+* The busy case relies on the synchronizer's first flop sampling STATUS bit 0
+  at the ring edge R, as a two-flop synchronizer does. The specification does
+  not say whether the core registers busy before the synchronizer, which
+  would move the pending window from E + 1 to E + 3 on by one edge, so the
+  case samples in cycle E + 2 and in cycle E + 3. A write-back that waits
+  longer with nothing else busy does not exist, because quads in the slice
+  or the output buffer, a miss, a commit being copied and other broadcasts
+  all count as busy themselves. ``res_ready`` held low therefore cannot
+  isolate the pending bit.
