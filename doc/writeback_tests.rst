@@ -264,7 +264,7 @@ Results on the patched RTL
 The figures below come from the runs of ``make bench-writeback-ci``, ``make
 gating-runs-writeback``, ``make pulse-count-writeback``, ``make
 writeback-faults``, ``make cases-writeback`` and ``make
-model-tests-writeback`` on commit COMMIT_HASH, which added the start edge,
+model-tests-writeback`` on commit c6af73c, which added the start edge,
 count and pending busy cases. The two further
 draws of mutants (``--seed 2`` and ``--seed 3`` of the sign-off command, with
 ``--only mutants``) were made on commit 16aefb6 and were not repeated.
