@@ -6,9 +6,10 @@ lets the quads ahead finish, writes back every valid dirty slot in slot order
 0 to 7 and marks it clean. Every slot stays resident with its tile, tags, LRU
 order and fast-clear flags, so a flagged quad goes to L2 as the fast-clear
 value and still reads as that value afterwards. The STATUS count moves when
-the last write-back is complete, or at once when no slot is dirty. Of waiting
-broadcasts the order is flush, clear, discard, write-back (Quilt-ZROP
-interface, sections Flush and clear and Where requests meet).
+the last write-back is complete, or at the edge after the sequence starts
+when no slot is dirty. Of waiting broadcasts the order is flush, clear,
+discard, write-back (Quilt-ZROP interface, sections Flush and clear and Where
+requests meet).
 
 The release 3.1 bench ignores op 3 and stays as it is, because it signs off
 release 3.1. Every test of the write-back is a patch in ``eco/`` that ``make
@@ -68,13 +69,14 @@ section Where requests meet). A script word sends op 3 at an edge that the
 bench chooses, and a second op at E + 3 when asked. The count and busy are
 seen only in STATUS, so for the other two cases the word queues 16 STATUS
 reads, stretches the low phase of one ``ring_clk`` cycle by less than a core
-period so that a ring edge R falls in the middle of core cycle E + 2 or E + 3,
-and checks the reads that show the levels that the synchronizer took at the
-ring edges from two before R (R - 2) to three after it (R + 3), at line 949
-for busy and line 953 for the count. The read served two ring edges after R
-shows the level taken at R. The stretch is needed at the
-833 ps grade, where the ring period is almost exactly twelve core periods and
-the phase would hardly drift.
+period so that a ring edge R falls in the middle of core cycle E + 2, E + 3 or
+E + 4, and checks the reads that show the levels that the synchronizer took at
+the ring edges from two before R (R - 2) to three after it (R + 3), at line 949
+for busy and line 953 for the count. The first flop of the synchronizer
+samples the level that the core holds at R, and the read served two ring edges
+after R shows that level. The stretch is needed at the 833 ps grade,
+where the ring period is almost exactly twelve core periods and the phase
+would hardly drift.
 
 Cases
 -----
@@ -117,10 +119,12 @@ the copy. The section is the note that the run prints as it reaches the case.
      - count of two (797), each dirty tile written once and nothing written
        by the second (95, 105)
    * - No dirty slot, the count against the ring edges, with R in cycle
-       E + 3
+       E + 3 (before the edge E + 4 at which the count must move) and with R
+       in cycle E + 4 (just after it)
      - ``discard``, ``count of a write-back of no tile``
-     - old count in the reads of R - 2 to R, new count from R + 2 (953), L2
-       writes forbidden (514)
+     - R in E + 3: old count in the reads of R - 2 to R, new count from
+       R + 2. R in E + 4: old count in the reads of R - 2 and R - 1, new
+       count from R on (953). L2 writes forbidden (514)
    * - STATUS bit 0 for a write-back that is pending and has not started,
        with nothing else busy, with R in cycle E + 2 and in cycle E + 3
      - ``discard``, ``busy of a pending write-back``
@@ -264,8 +268,8 @@ Results on the patched RTL
 The figures below come from the runs of ``make bench-writeback-ci``, ``make
 gating-runs-writeback``, ``make pulse-count-writeback``, ``make
 writeback-faults``, ``make cases-writeback`` and ``make
-model-tests-writeback`` on commit c6af73c, which added the start edge,
-count and pending busy cases. The two further
+model-tests-writeback`` on commit c5ff9e7, which added the count's placement
+in cycle E + 4 and ``writeback_count_late``. The two further
 draws of mutants (``--seed 2`` and ``--seed 3`` of the sign-off command, with
 ``--only mutants``) were made on commit 16aefb6 and were not repeated.
 
@@ -278,7 +282,7 @@ draws of mutants (``--seed 2`` and ``--seed 3`` of the sign-off command, with
      - Result
    * - Bench, the twelve runs in Verilator
      - every run passes
-     - 12 of 12, and the checks of the top, clocks and reset, in 119 s
+     - 12 of 12, and the checks of the top, clocks and reset, in 82 s
    * - Line coverage
      - 90%
      - 99.8%, 409 of 410 lines (not ``zrop_ring.sv`` line 91)
@@ -302,7 +306,7 @@ draws of mutants (``--seed 2`` and ``--seed 3`` of the sign-off command, with
      - pass on all 16 runs
    * - Fault copies
      - each fails on its line
-     - 9 of 9
+     - 10 of 10
    * - Vectors and model tests
      - equal to the generator's, every test passes
      - 12 vector files equal, 75 model tests pass
@@ -415,7 +419,7 @@ line on its ``Expect:`` line.
 
    * - Patch
      - Change to the copy of the patched RTL
-     - First failure
+     - Line it fails with
    * - ``writeback_start_term``
      - A write-back starts whenever no flush is pending, beside a waiting
        clear or discard (R36)
@@ -442,8 +446,8 @@ line on its ``Expect:`` line.
        of tile 2c3e17``, a miss where the tile should still be resident
    * - ``writeback_flush_lost``
      - The end of a write-back also clears a pending flush
-     - ``discard``, ``flush during a write-back``: ``broadcast count 11,
-       expected 10 + 2``
+     - ``discard``, ``flush during a write-back``: ``broadcast count 1,
+       expected 0 + 2``
    * - ``writeback_merge_window``
      - A write-back sampled at the start edge of a running sequence merges
        into it, one edge past the merge window
@@ -454,31 +458,48 @@ line on its ``Expect:`` line.
      - ``discard``, ``count of a write-back of no tile``: ``read of ring
        edge R+0, R in cycle E+3: STATUS 000000a1, count moved by 1, expected
        0``
+   * - ``writeback_count_late``
+     - The count of a write-back steps one edge after the end of its
+       sequence, so with no dirty slot it moves at E + 5, one edge late
+     - ``discard``, ``count of a write-back of no tile``: ``read of ring
+       edge R+0, R in cycle E+4: STATUS 000000a1, count moved by 0, expected
+       1``
    * - ``writeback_busy_unpending``
      - STATUS bit 0 leaves out the write-back pending bit
      - ``discard``, ``busy of a pending write-back``: ``read of ring edge
-       R+0, R in cycle E+2: STATUS 000000a0, busy 0, expected 1``, and the
-       same in cycle E+3
+       R+0, R in cycle E+2: STATUS 000000b0, busy 0, expected 1``, and the
+       same in cycle E+3 (STATUS 000000c0)
 
-Two more copies pass the bench and are not kept as cases. A start term that
+The line given for ``writeback_invalidates`` is the one that its ``Expect:``
+line names. Its first failure is an earlier drain check of ``write-back keeps
+dirty tiles``. Each of the other copies fails first with the line given.
+``writeback_count_at_start`` and ``writeback_count_late`` fail only there, so
+each of the two placements of the count case is needed. ``writeback_count_late``
+passed ``discard`` at 943 and 833 ps in the simulator with the vectors of
+commit a19fc1e, which had only the placement in cycle E + 3. On commit
+c5ff9e7 it fails with the line above at both periods, in the simulator and in
+Verilator, and the patched RTL passes the run at both periods in both.
+
+One more copy passes the bench and is not kept as a case. A start term that
 leaves out only the discard pending bit gives the same outcome at the ports,
 because the discard invalidates every slot at the same edge and the write-back
-then finds none dirty. A busy level without the pending bit differs for at
-most two core cycles, which the two-flop synchronizer to ``ring_clk`` (10 ns)
-hides. The copy without the mode bit in the quad port's accept term passed
-the bench until the port check above was added.
+then finds none dirty. The copy without the mode bit in the quad port's accept
+term passed the bench until the port check above was added.
 
 Not checked
 -----------
 
-* The count of a write-back with no dirty slot is checked against a bound,
-  not at its edge. STATUS follows the core by two to three ring cycles, so a
-  read shows the count at some time in a 10 ns window, and the specification
-  gives no port at which the count can be seen on ``core_clk``. The bound
-  catches a count that moves early, as soon as a ring edge falls between the
-  early edge and E + 4, but a count that moves up to one ring cycle late
-  meets it. A copy of the patched RTL whose count steps one edge late for
-  every broadcast passes ``discard`` at 943 and 833 ps.
+* The count case relies on the first flop of the synchronizer sampling the
+  Gray count that the core holds, with no register between them. The
+  specification gives the edge at which the write-back is complete (E + 4)
+  and says that the count reaches STATUS through a two-flop synchronizer, but
+  not in so many words that the core holds the count in the register that
+  the synchronizer samples. A design that registered the count once more
+  would fail the placement in cycle E + 4. The edge is checked only for a
+  write-back of no tile on an idle slice. Every other count is checked by
+  reading STATUS until it has moved (line 797), which a count one edge late
+  also meets. ``writeback_count_late`` is late for every write-back and fails
+  nowhere else in ``discard``.
 * The busy case relies on the synchronizer's first flop sampling STATUS bit 0
   at the ring edge R, as a two-flop synchronizer does. The specification does
   not say whether the core registers busy before the synchronizer, which
