@@ -701,8 +701,9 @@ STATUS
      -
      - 0
 
-Bits 0, 3 and 7:4 come from the core and reach STATUS through two-flop
-synchronizers, so they follow the core by two to three ``ring_clk`` cycles. A
+Bits 0, 3 and 7:4 are held in core registers, and the first flop of a
+two-flop synchronizer samples each of them directly at a ``ring_clk`` edge, so
+they follow the core by two to three ``ring_clk`` cycles. A
 ring reset clears STATUS. After a ring reset these bits read 0 until the fourth
 ``ring_clk`` edge after release and then follow the core again. Writes to
 STATUS change only bit 2. The count is sent across as a Gray code, so every value read is one that the
