@@ -489,23 +489,23 @@ term passed the bench until the port check above was added.
 Not checked
 -----------
 
-* The count case relies on the first flop of the synchronizer sampling the
-  Gray count that the core holds, with no register between them. The
-  specification gives the edge at which the write-back is complete (E + 4)
-  and says that the count reaches STATUS through a two-flop synchronizer, but
-  not in so many words that the core holds the count in the register that
-  the synchronizer samples. A design that registered the count once more
-  would fail the placement in cycle E + 4. The edge is checked only for a
-  write-back of no tile on an idle slice. Every other count is checked by
-  reading STATUS until it has moved (line 797), which a count one edge late
-  also meets. ``writeback_count_late`` is late for every write-back and fails
-  nowhere else in ``discard``.
+* The count case rests on the first flop of the synchronizer sampling the
+  Gray count that the core holds, with no register between them, which the
+  interface specification states in section STATUS. A design that registered
+  the count once more would fail the placement in cycle E + 4. The edge is
+  checked only for a write-back of no tile on an idle slice. Every other
+  count is checked by reading STATUS until it has moved (line 797), which a
+  count one edge late also meets. ``writeback_count_late`` is late for every
+  write-back and fails nowhere else in ``discard``.
 * The busy case relies on the synchronizer's first flop sampling STATUS bit 0
-  at the ring edge R, as a two-flop synchronizer does. The specification does
-  not say whether the core registers busy before the synchronizer, which
-  would move the pending window from E + 1 to E + 3 on by one edge, so the
-  case samples in cycle E + 2 and in cycle E + 3. A write-back that waits
+  at the ring edge R. The specification says that the core holds busy in a
+  register, but not at which edge that register follows the pending bit,
+  which would move the pending window from E + 1 to E + 3 on by one edge, so
+  the case samples in cycle E + 2 and in cycle E + 3. A write-back that waits
   longer with nothing else busy does not exist, because quads in the slice
   or the output buffer, a miss, a commit being copied and other broadcasts
   all count as busy themselves. ``res_ready`` held low therefore cannot
   isolate the pending bit.
+* ``make writeback-faults`` runs each fault copy at 943 ps only. The copies
+  of the three timed cases were also run at 833 ps and in Verilator by hand,
+  and failed there with the same lines.
