@@ -506,6 +506,6 @@ Not checked
   or the output buffer, a miss, a commit being copied and other broadcasts
   all count as busy themselves. ``res_ready`` held low therefore cannot
   isolate the pending bit.
-* ``make writeback-faults`` runs each fault copy at 943 ps only. The copies
-  of the three timed cases were also run at 833 ps and in Verilator by hand,
-  and failed there with the same lines.
+* ``make writeback-faults`` runs each fault copy at 943 ps in the simulator
+  only. ``writeback_count_late`` was also run at 833 ps and in Verilator by
+  hand and failed there with the same line.

@@ -12,34 +12,34 @@ times on the chip, in four columns of six abutted instances.
 
 ![Routed layout of release 3.2, the 30 spare cells that the write-back change uses ringed in yellow](runs/zrop_3_2.png)
 
-This is **release 3.2** (Quilt-ZROP release 3.2 in `doc/`). Broadcast op 3
-becomes a write-back: every valid dirty slot is written to L2 and marked
-clean, and the slices keep their tiles. The change is made in metal only on
-the release 3.1 routed database, with 30 of its spare cells: no cell is added,
-removed, moved or resized, and twelve masks (M2 to M7, V1 to V6) change. The
-release 3.1 RTL and scripts stay, so `make` rebuilds release 3.1 first; the
-RTL, reference model, bench and message model changes are patches in `eco/`,
-and the change is a script on that database. Release 3.1 is signed off as
-`zrop` (943 ps) and `zrop-1200` (833 ps), and the change as `zrop_writeback`
-and `zrop_writeback-1200` with the same limits and a frozen comparison with
-release 3.1. Its figures come from run `release_3_2` (run record Run 26 in
-`runs/`), in which a clean checkout of commit 855665d passed `make
-signoff` with **SIGNOFF PASS** for all four configurations and the seven own
-checks on both layouts, then the sign-off command's release run of both
-change configurations (SIGNOFF PASS, record compared), and `make handoff`, which builds every view from the changed layout and reads each
-back. Releases 1.0, 1.1, 2.0, 3.0 and 3.1 are rebuilt from their own commits,
-0ae5e49, 0a49d4d, 681ffab, 2810331 and 47fd762, with `make signoff
+This is **release 3.2.1** (Quilt-ZROP release 3.2 in `doc/`, section
+Release 3.2.1), on the layout of release 3.2. Broadcast op 3 is a write-back:
+every valid dirty slot is written to L2 and marked clean, and the slices keep
+their tiles. The change is made in metal only on the release 3.1 routed
+database, with 30 of its spare cells: no cell is added, removed, moved or
+resized, and twelve masks (M2 to M7, V1 to V6) change. Release 3.2.1 keeps
+that layout byte for byte and adds the complete proof of the change against
+the patched RTL and three bench cases of the write-back. The release 3.1 RTL
+and scripts stay, so `make` rebuilds release 3.1 first; the RTL, reference
+model, bench and message model changes are patches in `eco/`, and the change
+is a script on that database. Release 3.1 is signed off as `zrop` (943 ps)
+and `zrop-1200` (833 ps), and the change as `zrop_writeback` and
+`zrop_writeback-1200` with the same limits and a frozen comparison with
+release 3.1. Its figures come from run `release_3_2_1` (run record Run 28 in
+`runs/`), in which a clean checkout of commit 304d8f8 passed `make signoff`
+(exit 0) with **SIGNOFF PASS** for all four configurations, the seven own
+checks on both layouts and every own proof, then the sign-off command's
+release run of both change configurations (SIGNOFF PASS, record compared).
+Releases 1.0, 1.1, 2.0, 3.0, 3.1 and 3.2 are rebuilt from their own commits,
+0ae5e49, 0a49d4d, 681ffab, 2810331, 47fd762 and 855665d, with `make signoff
 THREADS=8` and `make handoff` in a clean checkout of each. Commits after
-855665d change only documents, run records and the pending list. One own check fails and is
-on the pending list: the project's direct proof of the changed netlist against
-the patched RTL ended INCONCLUSIVE, so `make signoff` exits with an error
-after every sign-off run has passed (Open items). What else remains open is
-listed there too.
+304d8f8 change only documents and run records. What remains open is listed
+under Open items.
 
 ## Targets and results
 
 Every figure below is of the release 3.2 layout and comes from run
-`release_3_2`. "own" marks a figure of the project's own checks (`make
+`release_3_2_1`. "own" marks a figure of the project's own checks (`make
 writeback-own-checks`, `make writeback-slacks`) on the same layout, and the
 summary lines are kept in `runs/`. SRAM power, IR drop and paths through the
 SRAMs rest on a typical-only SRAM model and are estimates.
@@ -75,10 +75,10 @@ SRAMs rest on a typical-only SRAM model and are estimates.
 | tile-hit latency | <= 8 cycles | 4 | 4 | bench workload |
 | placed cells | about 50,000 (estimate) | 39,249 cells and 8 SRAMs, 16 lanes | same | sign-off placement |
 | DRC, LVS, routing | clean | 0 router and DRC violations, LVS pass | same | sign-off |
-| routed netlist against the patched RTL | proved equal | sign-off equiv: equal to the patched synthesis (5,627 of 5,627 next states), which `make writeback-equivalence-synth` proves equal to the patched RTL; sign-off rtl passes (676 next states on random runs); the direct own proof `make writeback-equivalence-change` is INCONCLUSIVE (pending) | same netlist | sign-off, own |
+| routed netlist against the patched RTL | proved equal | `make writeback-equivalence-change` proves it equal to the patched synthesis register by register (EQUIVALENT, 13,072 compare points), and `make writeback-equivalence-synth` proves that synthesis equal to the patched RTL (EQUIVALENT); a change without the valid bits' end term fails the first proof (`make writeback-equivalence-fault`); sign-off equiv and rtl pass | same netlist | own, sign-off |
 | hand-off views | readable without this repository's tools | every view of the changed layout read back by another tool (`make handoff`); the nine constraint files read back in OpenSTA at their corner within 0.001 ps of the source through every port, against 1.0 ps | | own |
 | bench coverage and mutants, patched bench on the patched RTL | 90% lines and branches, 26 of 30 and 14 of 20 | 99.8%, 99.5%, 28 of 30, 19 of 20 | the same bench | sign-off |
-| write-back faults | a bench that fails each rejected rule | 6 of 6 RTL copies fail (R36, R37, R38, port reopened, invalidate, lost flush) | | own (`make writeback-faults`) |
+| write-back faults | a bench that fails each rejected rule | 10 of 10 RTL copies fail (R36, R37, R38, port reopened, invalidate, lost flush, merge window, count one edge early, count one edge late, busy without the pending bit) | | own (`make writeback-faults`) |
 | flat timing across a hierarchy | | not applicable, because the macro is one flat level | | |
 
 Release 3.1 itself (`zrop`, `zrop-1200`) is signed off in the same run with
@@ -86,21 +86,15 @@ the figures of its release note (Quilt-ZROP release 3.1).
 
 ## Open items
 
-- The project's own direct proof of the changed layout's netlist against the
-  patched RTL (`make writeback-equivalence-change`, free register matching as
-  for release 3.1) ended INCONCLUSIVE: the checker found no relation between
-  the registers and asked for the reset; with `core_rst_n` and `ring_rst_n`
-  named it had no answer in 25 minutes. It stands on the pending list
-  (`tb/pending`), and `make signoff` fails on it. The netlist is proved equal
-  to the patched synthesis by sign-off's equiv, and that synthesis to the
-  patched RTL by `make writeback-equivalence-synth`. Run record Run 26.
-- The locked bench is release 3.1's and sends no write-back. The write-back's
-  bench is the patched copy (`eco/03_writeback_bench.patch`), which the
-  sign-off of both change configurations and CI run on the patched RTL. Not
-  checked by it: a second op 3 exactly three cycles after the first on an
-  idle slice (the first edge at which it is a new one), how soon "at once"
-  is when nothing is dirty, and STATUS bit 0 for a pending write-back alone
-  (Quilt-ZROP write-back tests, section Not checked).
+- The write-back's bench is the patched copy (`eco/03_writeback_bench.patch`),
+  which the sign-off of both change configurations and CI run on the patched
+  RTL; `tb/` holds release 3.1's bench, which sends no write-back. The exact
+  edge of the count is checked for a write-back of no tile on an idle slice
+  only, with ring edges placed on either side of it, and rests on the
+  specification's statement that the synchronizers sample the core's count
+  register directly. Every other count is checked by reading STATUS until it
+  moves, which a count one edge late also meets. The write-back fault copies
+  run at 943 ps only (Quilt-ZROP write-back tests, section Not checked).
 - `make model-writeback` runs the message model's runs only, in 3 min 48 s:
   the release 3.1 list with its pipeline runs takes 6 min 32 s, so the
   pipeline runs and the ten older rejected runs stay in `make model`. Its
@@ -110,8 +104,15 @@ the figures of its release note (Quilt-ZROP release 3.1).
 - The list of the change's registers comes from simulating the two netlists
   on 4,096 random words; 1,024 words found only 4 of the 13. The equivalence
   checker stops at the first differences when it compares the two
-  syntheses, so it gives no complete list. Both proofs of the change (patched
-  synthesis and changed layout against the patched RTL) are complete.
+  syntheses, so it gives no complete list. The list only guides the patch;
+  the two proofs of the change decide that the changed layout equals the
+  patched RTL.
+- The proof of the changed layout pairs its registers with the patched
+  synthesis. Its reference is a copy of that synthesis with the 82 unused
+  spare flops added, each tied and with no load, because a proof that pairs
+  registers leaves them without a partner otherwise. It holds `scan_en` at 0
+  and does not look for glitches on clocks and resets, as every proof of the
+  project (plan, section Equivalence of the change).
 - The router moved three nets that no edit touched (no clock net), within
   the nets_rerouted goal. The goal of 110 comes from the first routing (93
   nets, with the reset taken from the reset register's output), not from the
@@ -153,11 +154,10 @@ the figures of its release note (Quilt-ZROP release 3.1).
   command's release run leaves an extra bench out.
 - In the RTL comparison of the sign-off run, some compare points rest on
   random cycles rather than proof (run record Run 26). The project's own
-  proofs are complete.
-- Checkouts of the release 1.0 and 1.1 commits fail the sign-off's lock
-  item, because the lock holds files that came later. Every other item of
-  their sign-off stands as released. The release 2.0, 3.0 and 3.1 commits
-  read LOCK PASS against the present lock.
+  proofs, `make equivalence-final` for release 3.1 and the two proofs of the
+  change, each ended EQUIVALENT in run `release_3_2_1`.
+- The lock now holds the specification's limits only. Checkouts of every
+  release commit, 1.0 to 3.2.1, read LOCK PASS against it.
 - The LEF carries no antenna figures.
 
 ## Using the repository
@@ -171,9 +171,10 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest.
 | `make gating-runs`, `make gating-cases` | the bank clock gating runs in the simulator, and their vectors written again |
 | `make pulse-count`, `make pulse-faults`, `make gating-faults` | each bank's clock pulses in every run against the plan's rules, the count on its bad cases, and `gating_model` on RTL copies that follow the pipeline model's rejected rules |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
-| `make signoff` | every stage of release 3.1 to the GDS, the whole sign-off run of each speed grade (`zrop` at 943 ps, then `zrop-1200` at 833 ps), the project's own checks, the equivalence proof and the power by group; then the write-back change (`make writeback-signoff`): patched copy, its synthesis, the edit list, the metal-only change, both change configurations, the own checks and both equivalence proofs on the changed layout (outside CI) |
-| `make writeback-tree`, `make bench-writeback`, `make writeback-faults` | the patched copy in `build/writeback/tree`, its bench on the patched RTL, and the bench on six RTL copies with a rejected write-back rule |
-| `make writeback-edits`, `make metal-change`, `make metal-change-layers`, `make metal-change-image`, `make writeback-slacks` | the change's patch check, spare mapping and edit list, the change in metal on the release 3.1 database, the GDS layers that differ, the picture with the used spares ringed, and the slack at the patched D pins before and after |
+| `make signoff` | every stage of release 3.1 to the GDS, the whole sign-off run of each speed grade (`zrop` at 943 ps, then `zrop-1200` at 833 ps), the project's own checks, the equivalence proof and the power by group; then the write-back change (`make writeback-signoff`): patched copy, its synthesis, the edit list, the metal-only change, both change configurations, the own checks on the changed layout, the two proofs of the change and the proof on a change with one connection group left out (outside CI) |
+| `make writeback-tree`, `make bench-writeback`, `make writeback-faults` | the patched copy in `build/writeback/tree`, its bench on the patched RTL, and the bench on ten RTL copies that each break one write-back rule |
+| `make writeback-equivalence-synth`, `make writeback-equivalence-change`, `make writeback-equivalence-fault` | the patched synthesis against the patched RTL, the changed layout's netlist against the patched synthesis register by register, and that proof on a change without the valid bits' end term, which must fail |
+| `make writeback-edits`, `make metal-change`, `make metal-change-layers`, `make metal-change-image`, `make writeback-slacks`, `make writeback-reference-trace` | the change's patch check, spare mapping and edit list, the change in metal on the release 3.1 database, the GDS layers that differ, the picture with the used spares ringed, the slack at the patched D pins before and after, and the mean clock arrival and port reference registers of both layouts |
 | `make handoff` | every layout stage and the change, then the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC for each corner (the functional mode for each speed grade, and the shift mode) and pin order of the changed layout into `build/handoff/`, each read back, and every LEF pin compared with release 3.0's; `HANDOFF_RELEASE=3.1` writes release 3.1's |
 | `make own-checks`, `make check-faults`, `make handoff-faults` | the project's own checks on the routed layout, and each on its bad inputs |
 | `make hold-cells`, `make port-correlation` | the hold repair's cells by the pins that they delay, and the layout's port path slacks against a sign-off run of the 1.20 GHz grade |
