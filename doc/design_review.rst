@@ -504,6 +504,10 @@ model's tests, and the project's own checks by their make targets.
        the mapping and reach count those patches. In the release 3.1 netlist
        the end term shares its net with the core reset as well. The dirty
        bits need none, and the RTL keeps them as they were.
-     - sign-off equiv and rtl of both change configurations, and ``make
-       writeback-equivalence-synth``; every write-back case of the patched bench checks L2
-       and the count after it, so a write-back that never ends fails
+     - ``make writeback-equivalence-change`` and ``make
+       writeback-equivalence-synth`` (the changed layout against the patched
+       RTL through the patched synthesis), and ``make
+       writeback-equivalence-fault``, which fails on a change without the
+       shared end term; sign-off equiv and rtl of both change configurations;
+       every write-back case of the patched bench checks L2 and the count
+       after it, so a write-back that never ends fails
