@@ -238,13 +238,35 @@ Limitations
 The limits of release 3.1 stay: DRC on a sample of windows, LVS by a trace of
 the metal, a typical-only SRAM model for every SRAM figure, an empty SRAM
 cell in the GDS and no antenna figures in the LEF. ASAP7 has no antenna
-rules, so no antenna check or repair applies to the new wires. The project's own direct proof of the changed netlist against the patched
-RTL ended INCONCLUSIVE and is on the pending list; sign-off's equiv proves
-the netlist equal to the patched synthesis, and ``make
-writeback-equivalence-synth`` proves that synthesis equal to the patched RTL.
-The locked
-bench holds release 3.1 and does not send a write-back; the write-back's
+rules, so no antenna check or repair applies to the new wires. The bench in
+``tb/`` is release 3.1's and does not send a write-back; the write-back's
 bench is the patched copy, which sign-off of ``zrop_writeback`` runs.
+
+Release 3.2.1
+-------------
+
+Release 3.2.1 is the layout of release 3.2, byte for byte (final DEF
+``935d64c5...``), with the proof and bench cases that release 3.2 lacked. Its
+commit is 304d8f8, and run release_3_2_1 rebuilt it from a clean checkout.
+Every figure of release 3.2 above stands.
+
+* Proof: release 3.2's own proof of the changed netlist against the patched
+  RTL ended INCONCLUSIVE. Release 3.2.1 proves the changed netlist equal to
+  the patched synthesis register by register, with the two spare flops that
+  hold new registers renamed in a copy and the unused spare flops added to
+  the reference (``make writeback-equivalence-change``), and the patched
+  synthesis equal to the patched RTL (``make writeback-equivalence-synth``).
+  Both end EQUIVALENT, and ``make writeback-equivalence-fault`` shows the
+  first failing on a change without the valid bits' end term. ``make
+  signoff`` exits 0.
+* Bench: the patched copy's ``discard`` run gains a second op 3 at the start
+  edge of the first one's sequence, the exact edge of the count of a
+  write-back of no tile, and STATUS bit 0 for a pending write-back alone.
+  Four more fault copies fail on them (10 of 10).
+* Documents: the specification states that the synchronizers of STATUS
+  sample core registers directly, and the 0.5 ps shift of the worst paths
+  against release 3.1 is traced to the port reference register (run record
+  Run 27).
 
 Earlier releases
 ----------------
