@@ -1908,7 +1908,9 @@ two proofs, each of which must end with the checker's pass:
    the patched synthesis register by register, from the first frame, with
    ``scan_en`` held at 0 and ``scan_out`` taken off both sides.
 
-The second proof pairs registers by name. Every register of release 3.1 keeps
+Each job has a wall budget (15 minutes for the second, which takes about
+7 s), and only the checker's pass counts. The second proof pairs registers
+by name. Every register of release 3.1 keeps
 its synthesized name in the layout. The two spare flops that hold the new
 registers (``spare_4_11_flop1`` for ``writeback_pending`` and
 ``spare_4_12_flop1`` for ``writeback_mode``, as the spare mapping writes them)
