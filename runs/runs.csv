@@ -36,3 +36,5 @@ release_3_1,2026-12-24,23_release_3_1.rst,signoff,100.224x144.000,33.8,0,12.8,0,
 metal_change_trial,2026-12-24,24_metal_change_trial.rst,metal change,100.224x144.000,33.2,0,12.9,,0,7778,55.95,"trial edit lists on the release 3.1 layout in metal only (43 and 56 connections on spares, no pin of the logic moved); 37 nets rerouted each, all touched by the edits; sign-off --only frozen,routing,antenna: frozen and routing PASS, 0 cells added, removed, moved or resized, antenna N/A; layout tool figures at 833 ps; GDS layers M2 to M7 and V1 to V6 differ"
 writeback_change,2026-12-24,25_writeback_change.rst,metal change,100.224x144.000,33.5,0,12.8,,0,7778,55.95,"write-back change on the release 3.1 layout in metal only: 30 spares in 15 groups, 147 edits, 93 nets rerouted (7 neighbours), 0 cells added, removed, moved or resized; SIGNOFF PASS zrop_writeback (+143.5 ps, 38.99 mW) and zrop_writeback-1200 (+33.5 ps, 43.12 mW, 35.92 pJ) from the main checkout; own checks 7 of 7"
 release_3_2,2026-12-24,26_release_3_2.rst,signoff,100.224x144.000,34.3,0,12.8,,0,7778,55.95,"release 3.2: clean checkout of 855665d; SIGNOFF PASS zrop and zrop-1200 (release 3.1) and zrop_writeback (+144.3 ps, 38.99 mW) and zrop_writeback-1200 (+34.3 ps, 43.13 mW, 35.92 pJ), recorded, release runs PASS; 30 spares in 12 groups, 86 nets rerouted, 0 cells changed; own direct proof of the change INCONCLUSIVE (pending)"
+change_proof,2026-12-24,27_change_proof.rst,equivalence,100.224x144.000,,,,,,7778,55.95,"own proof of the release 3.2 change register by register against the patched synthesis: INCONCLUSIVE with 82 unused spare flops unpaired, EQUIVALENT with them added to the reference (6.5 s); NOT EQUIVALENT at the eight valid registers on a change without their end term; the worst paths' 0.5 ps shift traced to the port reference register"
+release_3_2_1,2026-12-24,28_release_3_2_1.rst,signoff,100.224x144.000,34.3,0,12.8,,0,7778,55.95,"release 3.2.1: clean checkout of 304d8f8, the release 3.2 layout byte for byte; make signoff exit 0: SIGNOFF PASS zrop, zrop-1200, zrop_writeback (+144.3 ps, 39.00 mW) and zrop_writeback-1200 (+34.3 ps, 43.13 mW, 35.92 pJ), recorded, release runs PASS; own proof of the change EQUIVALENT register by register, NOT EQUIVALENT without the end term; hand-off read back"

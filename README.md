@@ -29,7 +29,9 @@ release 3.1. Its figures come from run `release_3_2_1` (run record Run 28 in
 `runs/`), in which a clean checkout of commit 304d8f8 passed `make signoff`
 (exit 0) with **SIGNOFF PASS** for all four configurations, the seven own
 checks on both layouts and every own proof, then the sign-off command's
-release run of both change configurations (SIGNOFF PASS, record compared).
+release run of both change configurations (SIGNOFF PASS, record compared),
+and `make handoff`, which builds every view from the changed layout and reads
+each back.
 Releases 1.0, 1.1, 2.0, 3.0, 3.1 and 3.2 are rebuilt from their own commits,
 0ae5e49, 0a49d4d, 681ffab, 2810331, 47fd762 and 855665d, with `make signoff
 THREADS=8` and `make handoff` in a clean checkout of each. Commits after
