@@ -26,7 +26,10 @@ The same checkout then ran the sign-off command's release run of both change
 configurations, SIGNOFF PASS with 30 passed each and the record compared
 (18 and 19 items), in 923 s and 1,117 s, and ``make handoff`` from the
 changed layout in 1,241 s: every view read back, the nine constraint files
-within 1.0 ps at their corners, all 877 LEF pins equal to release 3.0's. CI (``.ci/run``) on a clean clone of
+within 1.0 ps at their corners, all 877 LEF pins equal to release 3.0's. ``make writeback-slacks`` and
+``make metal-change-layers`` in the same checkout gave the release 3.2
+figures: worst patched D pin +112.7 ps setup at SS and +35.6 ps hold at FF,
+and the same 12 of 38 GDS layers differing. CI (``.ci/run``) on a clean clone of
 the same commit passed 15 of 15 steps in 1,056 s.
 
 Every figure equals run release_3_2's: setup +144.3 / +222.5 / +261.3 ps at
