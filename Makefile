@@ -8,12 +8,12 @@ include flow/flow.mk
 include tools/checks.mk
 include flow/checks.mk
 include flow/handoff.mk
-include flow/writeback.mk
+include flow/fold.mk
 
 SIGNOFF = signoff run signoff/zrop.toml -j $(THREADS) -D synth=$(SYNTH_DIR) -D flow=$(FLOW_DIR)
 
-.PHONY: ci bench bench-ci mutants model-tests cases model early gating-cases gating-runs pulse-count pulse-faults \
-	gating-faults
+.PHONY: ci bench bench-ci mutants model-tests cases cases-check model early gating-cases gating-runs pulse-count \
+	pulse-faults gating-faults writeback-faults
 
 # Continuous integration: bench, mutants, model tests, flow through the clock tree stage, equivalence, early sign-off,
 # floorplan and scan chain checks
@@ -39,6 +39,15 @@ model-tests:
 # Bench vectors, written again from the reference model
 cases:
 	python3 tb/gen_cases.py --out tests/cases
+
+# Bench vectors, which must equal those that the generator writes from the reference model
+cases-check:
+	@rm -rf build/cases && mkdir -p build/cases
+	python3 tb/gen_cases.py --out build/cases > /dev/null
+	@for file in build/cases/*.hex; do \
+	  cmp -s $$file tests/cases/$$(basename $$file) || { echo "cases-check: tests/cases/$$(basename $$file) differs from the generator's"; exit 1; }; \
+	done
+	@echo "cases-check: $$(ls build/cases/*.hex | wc -l) vector files equal the generator's"
 
 # Murphi models of the message protocol and the pipeline, outside CI
 model:
@@ -125,3 +134,29 @@ gating-faults:
 	  fi; \
 	done; \
 	echo "gating-faults: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Bench on RTL copies that follow a rejected rule of the write-back, each of which must fail
+# Each patch names its run on its line "Run:" and a line that the failing bench must print on "Expect:".
+WRITEBACK_FAULTS_DIR = build/writeback-faults
+writeback-faults:
+	@ls tests/cases/writeback_*.patch > /dev/null 2>&1 || { echo "writeback-faults: no fault patch in tests/cases"; exit 1; }
+	@passed=0; failed=0; \
+	for patch in tests/cases/writeback_*.patch; do \
+	  fault=$$(basename $$patch .patch); copy=$(WRITEBACK_FAULTS_DIR)/$$fault; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
+	  run=$$(sed -n 's/^Run: //p' $$patch | head -1); expect=$$(sed -n 's/^Expect: //p' $$patch | head -1); \
+	  plusargs=$$(cat tb/runs.txt $(GATING_RUNS) | grep -- "+test=$$run " | head -1); \
+	  echo "writeback-faults: $$fault on run $$run, expecting '$$expect'"; \
+	  if [ -z "$$expect" ] || [ -z "$$plusargs" ] || ! patch -s -d $$copy -p1 < $$patch; then \
+	    echo "writeback-faults: $$fault did not apply, or names no run or line"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  if $(call BENCH_SIMULATE,$(addprefix $$copy/,$(RTL_FILES))) $$plusargs > $$copy/bench.log 2>&1; then \
+	    echo "writeback-faults: $$fault passed the bench"; failed=$$((failed + 1)); \
+	  elif grep -q -- "$$expect" $$copy/bench.log && grep -q '^BENCH FAIL' $$copy/bench.log; then \
+	    grep -- "$$expect" $$copy/bench.log | head -1; echo "writeback-faults: $$fault failed as expected"; \
+	    passed=$$((passed + 1)); \
+	  else \
+	    tail -5 $$copy/bench.log; echo "writeback-faults: $$fault failed without the expected line"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "writeback-faults: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]

@@ -244,16 +244,15 @@ $(FLOW_DIR)/zrop_route.png: $(FLOW_DIR)/final.def flow/image.tcl
 	  -colors 64 PNG8:$@
 
 # Sign-off: every stage to the GDS, the whole sign-off run of each speed grade, one after the
-# other, then the project's own checks and the equivalence proof of the final netlist, then the
-# same for the release 3.2 change on that layout
+# other, then the project's own checks, the equivalence proof of the final netlist and the
+# write-back fault copies
 SIGNOFF_OUT ?= build/signoff-full
 SIGNOFF_OUT_1200 ?= build/signoff-1200
 signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.spef
 	status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
 	$(SIGNOFF) -D grade=1200 --out $(SIGNOFF_OUT_1200) || status=1; \
-	$(MAKE) own-checks equivalence-final power-groups || status=1; \
-	$(MAKE) writeback-signoff || status=1; \
+	$(MAKE) own-checks equivalence-final power-groups writeback-faults || status=1; \
 	exit $$status
 
 # Power of each grade's workload run by group

@@ -1,8 +1,6 @@
 # Hand-off views for chip integration, from the final layout
 
-# Release 3.2 hands off the write-back change's layout; HANDOFF_RELEASE=3.1 hands off release 3.1's
-HANDOFF_RELEASE ?= 3.2
-HANDOFF_FROM = $(if $(filter 3.1,$(HANDOFF_RELEASE)),$(FLOW_DIR),build/writeback)
+HANDOFF_FROM = $(FLOW_DIR)
 HANDOFF_DIR = build/handoff
 HANDOFF_CHECKS_DIR = build/checks
 HANDOFF_CHECKS = $(HANDOFF_CHECKS_DIR)/handoff

@@ -51,6 +51,10 @@ KEEP, ZERO, REPLACE, INCR_CLAMP, DECR_CLAMP, INVERT, INCR_WRAP, DECR_WRAP = rang
 FLUSH = 0
 CLEAR = 1
 DISCARD = 2
+WRITEBACK = 3
+
+# Order in which waiting broadcasts act
+BROADCAST_ORDER = (FLUSH, CLEAR, DISCARD, WRITEBACK)
 
 StencilState = namedtuple(
     'StencilState',
@@ -368,22 +372,24 @@ class ZropModel:
             for slot in self.slots:
                 self._invalidate(slot)
 
-        # Ignore the reserved op without counting a completion
+        # Write back dirty slots in slot order and keep them resident, flags and LRU order included
         else:
-            return
+            for index, slot in enumerate(self.slots):
+                if slot.valid and slot.dirty:
+                    self._evict(index)
+                    slot.dirty = False
 
         self.completions += 1
 
     def post_broadcast(self, op):
         # Hold an op until the slice drains, merging a repeat into the waiting one
         check_width('broadcast op', op, 2)
-        if op in (FLUSH, CLEAR, DISCARD):
-            self.waiting.add(op)
+        self.waiting.add(op)
 
     def act_on_broadcasts(self):
-        # Run waiting ops as flush, clear, discard, each once however often it arrived
+        # Run waiting ops as flush, clear, discard, write-back, each once however often it arrived
         waiting, self.waiting = self.waiting, set()
-        for op in (FLUSH, CLEAR, DISCARD):
+        for op in BROADCAST_ORDER:
             if op in waiting:
                 self.broadcast(op)
 

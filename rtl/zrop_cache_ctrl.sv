@@ -19,6 +19,7 @@ module zrop_cache_ctrl (
   output logic fill_done,
   output logic clean,
   output logic invalidate,
+  output logic writeback_end,
   output logic clear_all,
   output logic discard,
   output logic evict_start,
@@ -61,6 +62,9 @@ module zrop_cache_ctrl (
   logic flush_pending;
   logic clear_pending;
   logic discard_pending;
+  logic writeback_pending;
+  logic writeback_mode;
+  logic writeback_start;
   logic flushing;
   logic commit_wait;
   logic drained;
@@ -90,7 +94,7 @@ module zrop_cache_ctrl (
 
   // Close the quad port
   assign commit_wait = commit_req && !commit_ack;
-  assign accept_open = !flush_pending && !clear_pending && !discard_pending && !commit_wait;
+  assign accept_open = !flush_pending && !clear_pending && !discard_pending && !writeback_pending && !writeback_mode && !commit_wait;
 
   // Wait for a drained pipeline
   // Act only after quad_ready has been low and every accepted quad has left, so that the
@@ -104,6 +108,7 @@ module zrop_cache_ctrl (
   assign copy = drained && commit_wait;
   assign clear_all = drained && !commit_wait && !flush_pending && clear_pending;
   assign discard = drained && !commit_wait && !flush_pending && !clear_pending && discard_pending;
+  assign writeback_start = drained && !commit_wait && !flush_pending && !clear_pending && !discard_pending && writeback_pending;
 
   // Pick the slot
   assign chosen_slot = state == FLUSH ? flush_slot : victim_slot;
@@ -139,7 +144,7 @@ module zrop_cache_ctrl (
       RUN: begin
         if (miss) begin
           state_next = DRAIN;
-        end else if (drained && !commit_wait && flush_pending) begin
+        end else if (drained && !commit_wait && (flush_pending || writeback_start)) begin
           state_next = FLUSH;
         end
       end
@@ -174,6 +179,9 @@ module zrop_cache_ctrl (
       end
     endcase
   end
+
+  // Keep the slots valid at the end of a write-back
+  assign writeback_end = flush_done && writeback_mode;
 
   // Register the state, slot and flush mode
   always_ff @(posedge clk) begin
@@ -235,7 +243,7 @@ module zrop_cache_ctrl (
       clear_pending <= 1'b0;
       discard_pending <= 1'b0;
     end else begin
-      if (flush_done) begin
+      if (flush_done && !writeback_mode) begin
         flush_pending <= 1'b0;
       end else if (bcast_seen && bcast_seen_op == zrop_pkg::BCAST_FLUSH) begin
         flush_pending <= 1'b1;
@@ -250,6 +258,30 @@ module zrop_cache_ctrl (
       end else if (bcast_seen && bcast_seen_op == zrop_pkg::BCAST_DISCARD) begin
         discard_pending <= 1'b1;
       end
+    end
+  end
+
+  // Hold a write-back until its sequence starts
+  // A write-back sampled after the start is a new one, so that it waits behind a clear or discard
+  // that came before it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      writeback_pending <= 1'b0;
+    end else if (writeback_start) begin
+      writeback_pending <= 1'b0;
+    end else if (bcast_seen && bcast_seen_op == zrop_pkg::BCAST_WRITEBACK) begin
+      writeback_pending <= 1'b1;
+    end
+  end
+
+  // Mark a flush sequence as a write-back to its end
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      writeback_mode <= 1'b0;
+    end else if (writeback_start) begin
+      writeback_mode <= 1'b1;
+    end else if (flush_done) begin
+      writeback_mode <= 1'b0;
     end
   end
 
@@ -286,7 +318,7 @@ module zrop_cache_ctrl (
     if (rst) begin
       busy <= 1'b0;
     end else begin
-      busy <= head_valid || !stages_empty || result_valid || !run || flush_pending || clear_pending || discard_pending || commit_wait || bcast_seen;
+      busy <= head_valid || !stages_empty || result_valid || !run || flush_pending || clear_pending || discard_pending || writeback_pending || commit_wait || bcast_seen;
     end
   end
 

@@ -115,6 +115,7 @@ module zrop_core #(
   logic fill_done;
   logic clean;
   logic invalidate;
+  logic writeback_end;
   logic clear_all;
   logic discard;
   logic [21:0] tag_addr;
@@ -188,6 +189,7 @@ module zrop_core #(
     .clean(clean),
     .clean_slot(slot),
     .invalidate(invalidate),
+    .writeback_end(writeback_end),
     .clear_all(clear_all),
     .discard(discard),
     .tag_slot(chosen_slot),
@@ -404,6 +406,7 @@ module zrop_core #(
     .fill_done(fill_done),
     .clean(clean),
     .invalidate(invalidate),
+    .writeback_end(writeback_end),
     .clear_all(clear_all),
     .discard(discard),
     .evict_start(evict_start),

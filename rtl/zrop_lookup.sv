@@ -22,6 +22,7 @@ module zrop_lookup (
   input  logic clean,
   input  logic [2:0] clean_slot,
   input  logic invalidate,
+  input  logic writeback_end,
   input  logic clear_all,
   input  logic discard,
   input  logic [2:0] tag_slot,
@@ -154,7 +155,7 @@ module zrop_lookup (
       valid <= '0;
       dirty <= '0;
     end else if (invalidate || discard) begin
-      valid <= '0;
+      valid <= writeback_end ? valid : '0;
       dirty <= '0;
     end else if (clear_all) begin
       dirty <= dirty | valid;

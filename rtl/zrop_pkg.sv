@@ -67,6 +67,7 @@ package zrop_pkg;
   localparam logic [1:0] BCAST_FLUSH = 2'd0;
   localparam logic [1:0] BCAST_CLEAR = 2'd1;
   localparam logic [1:0] BCAST_DISCARD = 2'd2;
+  localparam logic [1:0] BCAST_WRITEBACK = 2'd3;
 
   // Active render state, copied from the staging registers at a commit
   typedef struct packed {

@@ -30,9 +30,8 @@ step gating-runs make -s gating-runs
 step pulse-count make -s pulse-count
 step pulse-faults make -s pulse-faults
 step gating-faults make -s gating-faults
-step writeback-bench make -s model-tests-writeback cases-writeback bench-writeback
+step cases make -s cases-check
 step writeback-faults make -s writeback-faults
-step writeback-gating make -s gating-runs-writeback pulse-count-writeback
 step flow make -s place
 step clock-tree make -s cts
 step floorplan-checks make -s check-floorplan check-cases

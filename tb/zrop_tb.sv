@@ -145,6 +145,8 @@ module zrop_tb;
   wire core_recent = (core_pins[3:0] != 4'hF) || !core_rst_n;
   realtime core_edge_time = 0.0;
   realtime ring_edge_time = 0.0;
+  realtime ring_stretch = 0.0;
+  realtime stretch_now = 0.0;
 
   // Set ready and valid chances out of 256
   int res_ready_chance = 256;
@@ -330,9 +332,15 @@ module zrop_tb;
   logic [1:0] bcast_prev_op = '0;
   bit bcast_prev_known = 1'b0;
   longint discards_passed = 0;
+  longint writebacks_passed = 0;
 
   // Forbid L2 writes over a window
   bit writes_forbidden = 1'b0;
+
+  // Check the quad port stays shut from the stall after the next broadcast until its write beats are in
+  typedef enum {HOLD_IDLE, HOLD_SEND, HOLD_STALL, HOLD_SHUT} hold_t;
+  hold_t hold_state = HOLD_IDLE;
+  longint hold_beats = 0;
 
   // Report a failure and stop after many
   function automatic void fail(input string message);
@@ -385,7 +393,9 @@ module zrop_tb;
   initial begin
     #(ring_period / 4.0 + 0.1 * (seed % 17));
     forever begin
-      #(ring_period / 2.0);
+      stretch_now = ring_stretch;
+      ring_stretch = 0.0;
+      #(ring_period / 2.0 + stretch_now);
       ring_clk = ~ring_clk;
     end
   end
@@ -402,6 +412,8 @@ module zrop_tb;
                      bcast_prev_valid, bcast_prev_op));
     end else if (bcast_prev_known && bcast_prev_valid && bcast_prev_op == BCAST_DISCARD) begin
       discards_passed++;
+    end else if (bcast_prev_known && bcast_prev_valid && bcast_prev_op == BCAST_WRITEBACK) begin
+      writebacks_passed++;
     end
     bcast_prev_valid = bcast_in_valid;
     bcast_prev_op = bcast_in_op;
@@ -419,6 +431,11 @@ module zrop_tb;
         fail("a quad offered while quad_ready was 0 was taken");
       end
       if (quad_valid && !quad_withdrawn && quad_ready === 1'b1) begin
+        if (hold_state == HOLD_SHUT) begin
+          fail($sformatf("quad (%0d,%0d) accepted before the broadcast ended, %0d of %0d write beats in", quad_x, quad_y,
+                         u_l2.write_beats - mark_write_beats, hold_beats));
+          hold_state = HOLD_IDLE;
+        end
         accepted_total++;
         last_progress = core_edges;
         accept_edges.push_back(core_edges);
@@ -438,6 +455,14 @@ module zrop_tb;
           stall_active = 1'b1;
           stall_phase = 0;
         end
+      end
+
+      // Start the port check at the first stall after the broadcast, and end it once its beats are in
+      if (hold_state == HOLD_STALL && quad_ready !== 1'b1) begin
+        hold_state = HOLD_SHUT;
+      end
+      if (hold_state == HOLD_SHUT && u_l2.write_beats - mark_write_beats >= hold_beats) begin
+        hold_state = HOLD_IDLE;
       end
 
       // Note the earliest boundary. Quads up to the edge that samples the broadcast are old.
@@ -486,7 +511,7 @@ module zrop_tb;
 
       // Check no write request or beat is offered while writes are forbidden
       if (writes_forbidden && (l2_wreq_valid !== 1'b0 || l2_wdata_valid !== 1'b0)) begin
-        fail($sformatf("L2 write offered after a discard: wreq %b tile %06h, wdata %b", l2_wreq_valid, l2_wreq_addr,
+        fail($sformatf("L2 write offered where none may be: wreq %b tile %06h, wdata %b", l2_wreq_valid, l2_wreq_addr,
                        l2_wdata_valid));
         writes_forbidden = 1'b0;
       end
@@ -580,6 +605,9 @@ module zrop_tb;
       bcast_in_valid = 1'b1;
       bcast_in_op = bcast_queue.pop_front();
       last_bcast_edge = core_edges;
+      if (hold_state == HOLD_SEND) begin
+        hold_state = HOLD_STALL;
+      end
 
     // Send a held broadcast
     end else if (bcast_when_waiting && quad_valid && !quad_withdrawn && quad_ready === 1'b0) begin
@@ -813,6 +841,126 @@ module zrop_tb;
     end
   endtask
 
+  // Send a broadcast at a chosen edge and check the STATUS reads around it
+  // A STATUS read shows the level that the synchronizer's first flop took two ring edges earlier. The task
+  // puts a ring edge R in the middle of core cycle E + phase, and entry s of the body's codes is the read
+  // that shows the level taken at ring edge R + s - 2.
+  task automatic do_timed(input logic [255:0] body);
+    logic [31:0] status;
+    int delta;
+    int gap;
+    int phase;
+    int seqs [16];
+    int target;
+    longint ahead;
+    realtime core_step;
+    realtime ring_step;
+    realtime start;
+    realtime sample;
+    realtime fraction;
+    string what;
+    delta = body[12:9];
+    gap = body[8:5];
+    phase = body[17:14];
+    what = body[2] ? $sformatf("op %0d at E and op %0d at E+%0d", body[1:0], body[4:3], gap)
+                   : $sformatf("op %0d at E", body[1:0]);
+    read_status(status);
+    count_snapshot = status[7:4];
+    last_bcast_edge = 64'h3FFF_FFFF_FFFF_FFFF;
+
+    // Send at the next edge, and the second op gap edges later
+    if (!body[13]) begin
+      core_ticks(1);
+      bcast_queue.push_back(body[1:0]);
+      if (body[2]) begin
+        core_ticks(gap);
+        bcast_queue.push_back(body[4:3]);
+      end
+      $display("progress: cycle %0d %s", core_edges, what);
+      core_ticks(3);
+      check_count(delta, what, 1'b1);
+      return;
+    end
+
+    // Measure both periods as simulated
+    core_ticks(1);
+    start = core_edge_time;
+    core_ticks(1);
+    core_step = core_edge_time - start;
+    @(ring_sampled);
+    start = ring_edge_time;
+    @(ring_sampled);
+    ring_step = ring_edge_time - start;
+
+    // Queue sixteen reads, served at the ring edges after this one
+    if (ring_queue.size() > 0) begin
+      fail($sformatf("%s: ring packets still queued", what));
+      return;
+    end
+    for (int read = 0; read < 16; read++) begin
+      ring_t packet;
+      packet = '0;
+      packet.valid = 1'b1;
+      packet.addr = ADDR_STATUS;
+      ring_seq++;
+      packet.seq = ring_seq;
+      seqs[read] = ring_seq;
+      ring_queue.push_back(packet);
+    end
+
+    // Stretch the low phase of the next ring cycle so that the second read edge falls mid-cycle
+    // At 833 ps the ring period is close to twelve core periods, so the phase would hardly drift.
+    sample = ring_edge_time + 2 * ring_step;
+    fraction = (sample - core_edge_time) / core_step;
+    fraction = fraction - $floor(fraction);
+    ring_stretch = (fraction <= 0.5 ? 0.5 - fraction : 1.5 - fraction) * core_step;
+    sample += ring_stretch;
+    target = 1;
+    ahead = longint'($floor((sample - core_edge_time) / core_step)) - phase;
+    if (ahead < 2) begin
+      fail($sformatf("%s: ring edge too close for edge E", what));
+      return;
+    end
+
+    // Send op at edge E, which is ahead edges after the last one
+    core_ticks(int'(ahead) - 1);
+    bcast_queue.push_back(body[1:0]);
+    core_ticks(1);
+    $display("progress: cycle %0d %s, ring edge %0.3f ns after edge E+%0d", core_edges, what,
+             sample - core_edge_time - phase * core_step, phase);
+    if (body[2]) begin
+      core_ticks(gap - 1);
+      bcast_queue.push_back(body[4:3]);
+    end
+
+    // Check busy and count in each read that the body names
+    while (!ring_results.exists(seqs[15])) begin
+      @(ring_sampled);
+    end
+    for (int index = 0; index < 6; index++) begin
+      logic [1:0] busy_code;
+      logic [4:0] count_code;
+      int moved;
+      status = ring_results[seqs[target + index]];
+      busy_code = body[18 + 2 * index +: 2];
+      count_code = body[30 + 5 * index +: 5];
+      moved = int'(4'(status[7:4] - count_snapshot));
+      if (busy_code[1] && status[0] !== busy_code[0]) begin
+        fail($sformatf("%s: read of ring edge R%s%0d, R in cycle E+%0d: STATUS %08h, busy %0d, expected %0d", what,
+                       index < 2 ? "-" : "+", index < 2 ? 2 - index : index - 2, phase, status, status[0], busy_code[0]));
+      end
+      if (count_code[4] && moved != int'(count_code[3:0])) begin
+        fail($sformatf("%s: read of ring edge R%s%0d, R in cycle E+%0d: STATUS %08h, count moved by %0d, expected %0d",
+                       what, index < 2 ? "-" : "+", index < 2 ? 2 - index : index - 2, phase, status, moved,
+                       count_code[3:0]));
+      end
+    end
+    for (int read = 0; read < 16; read++) begin
+      ring_results.delete(seqs[read]);
+    end
+    check_count(delta, what, 1'b1);
+  endtask
+
   // Clean up what a core reset made void
   function automatic void core_reset_cleanup();
     compare_results();
@@ -832,6 +980,7 @@ module zrop_tb;
     stall_active = 1'b0;
     boundary_armed = 1'b0;
     bcast_when_waiting = 1'b0;
+    hold_state = HOLD_IDLE;
     u_l2.drop_expectations();
     ready_deadline = core_edges + 1000;
     post_reset_idle = 1'b1;
@@ -848,6 +997,14 @@ module zrop_tb;
       #0.3;
     end
   endtask
+
+  // Pick the op of a broadcast sent around a reset
+  function automatic logic [1:0] reset_op(input logic [255:0] body, input logic [1:0] otherwise);
+    if (body[136]) begin
+      return BCAST_WRITEBACK;
+    end
+    return body[133] ? BCAST_DISCARD : otherwise;
+  endfunction
 
   // Hold the core reset pin low for a number of edges, then offer quads at once
   task automatic hold_core_reset(input int length, input logic [255:0] body);
@@ -866,7 +1023,7 @@ module zrop_tb;
       begin
         if (body[129]) begin
           core_ticks(6);
-          bcast_queue.push_back(body[133] ? BCAST_DISCARD : BCAST_CLEAR);
+          bcast_queue.push_back(reset_op(body, BCAST_CLEAR));
         end
       end
     join
@@ -876,13 +1033,13 @@ module zrop_tb;
 
     // Send a clear sampled at the first edge after release, which is ignored, or a broadcast at the third, which acts.
     if (body[130]) begin
-      bcast_queue.push_back(body[133] ? BCAST_DISCARD : BCAST_CLEAR);
+      bcast_queue.push_back(reset_op(body, BCAST_CLEAR));
     end
     if (body[131]) begin
       fork
         begin
           core_ticks(2);
-          bcast_queue.push_back(body[133] ? BCAST_DISCARD : body[132] ? BCAST_CLEAR : BCAST_FLUSH);
+          bcast_queue.push_back(reset_op(body, body[132] ? BCAST_CLEAR : BCAST_FLUSH));
         end
       join_none
     end
@@ -918,18 +1075,18 @@ module zrop_tb;
         ring_queue.push_front(packet);
       end
 
-      // Send a discard once the ring's own reset has taken effect. The core acts on it.
+      // Send a discard or write-back once the ring's own reset has taken effect. The core acts on it.
       if (edge_index == 5 && body[134]) begin
-        bcast_queue.push_back(BCAST_DISCARD);
+        bcast_queue.push_back(reset_op(body, BCAST_DISCARD));
       end
       @(ring_sampled);
     end
     #(release_ps * 1ps);
     ring_rst_n = 1'b1;
 
-    // Send a discard in the first core cycle after the ring reset ends
+    // Send a discard or write-back in the first core cycle after the ring reset ends
     if (body[135]) begin
-      bcast_queue.push_back(BCAST_DISCARD);
+      bcast_queue.push_back(reset_op(body, BCAST_DISCARD));
     end
 
     // Read STATUS at the third edge after release, ahead of any queued packet. It is served and reads 0.
@@ -1023,10 +1180,12 @@ module zrop_tb;
   task automatic do_boundary(input logic [255:0] body);
     int quads_before;
     int window;
+    logic [2:0] event_code;
     ring_t packet;
     logic [31:0] data;
     int waited;
     quads_before = body[7:0];
+    event_code = {body[19], body[9:8]};
     window = body[17:10];
     waited = 0;
     while (accepted_total - mark_base < quads_before) begin
@@ -1040,7 +1199,7 @@ module zrop_tb;
     boundary_seen = 1'b0;
     boundary_k = -1;
     boundary_min = quads_before;
-    if (body[9:8] == EVENT_COMMIT) begin
+    if (event_code == EVENT_COMMIT) begin
       packet = '0;
       packet.valid = 1'b1;
       packet.write = 1'b1;
@@ -1048,10 +1207,10 @@ module zrop_tb;
       ring_op(packet, 1'b0, data);
       boundary_armed = 1'b1;
     end else if (body[18]) begin
-      bcast_waiting_op = event_op(body[9:8]);
+      bcast_waiting_op = event_op(event_code);
       bcast_when_waiting = 1'b1;
     end else begin
-      bcast_queue.push_back(event_op(body[9:8]));
+      bcast_queue.push_back(event_op(event_code));
       boundary_armed = 1'b1;
     end
     waited = 0;
@@ -1069,9 +1228,8 @@ module zrop_tb;
         return;
       end
     end
-    $display("progress: cycle %0d %0s acted after %0d quads of the block", core_edges,
-             body[9:8] == EVENT_COMMIT ? "commit" : body[9:8] == EVENT_CLEAR ? "clear"
-             : body[9:8] == EVENT_DISCARD ? "discard" : "flush", boundary_k);
+    $display("progress: cycle %0d %0s acted after %0d quads of the block", core_edges, event_name(event_code),
+             boundary_k);
     if (boundary_k < boundary_min) begin
       fail($sformatf("boundary after %0d quads, but %0d were accepted before the event was sampled", boundary_k,
                      boundary_min));
@@ -1147,6 +1305,7 @@ module zrop_tb;
       end
       OP_WAIT_STATUS: wait_status(body[7:0], body[15:8], body[31:16], "status wait");
       OP_BCAST: do_bcast(body);
+      OP_TIMED: do_timed(body);
       OP_POLICY: begin
         res_ready_chance = body[8:0];
         rreq_ready_chance = body[17:9];
@@ -1223,6 +1382,10 @@ module zrop_tb;
         writes_forbidden = body[0];
         $display("progress: cycle %0d L2 writes %0s", core_edges, body[0] ? "forbidden" : "allowed");
       end
+      OP_HOLD_QUADS: begin
+        hold_beats = body[15:0];
+        hold_state = HOLD_SEND;
+      end
       default: fail($sformatf("script word %0d has unknown opcode %02h", pc - 1, opcode));
     endcase
   endtask
@@ -1241,9 +1404,9 @@ module zrop_tb;
     end
     handshake_errors = u_quad_check.errors + u_result_check.errors + u_rreq_check.errors + u_rdata_check.errors
                        + u_wreq_check.errors + u_wdata_check.errors;
-    $display("progress: %0d quads accepted, %0d results checked (%0d on the alternative state), %0d L2 events checked, %0d ring packets checked, %0d quads withdrawn, %0d discards passed south",
+    $display("progress: %0d quads accepted, %0d results checked (%0d on the alternative state), %0d L2 events checked, %0d ring packets checked, %0d quads withdrawn, %0d discards and %0d write-backs passed south",
              accepted_total, results_checked, alternatives_taken, u_l2.events_checked, ring_ops_checked, withdrawn_count,
-             discards_passed);
+             discards_passed, writebacks_passed);
     if (measuring) begin
       if (measure_start < 0 || measure_end <= measure_start) begin
         fail("the measured window was not reached");

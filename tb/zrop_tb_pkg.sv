@@ -29,6 +29,8 @@ package zrop_tb_pkg;
   localparam logic [7:0] OP_COUNT = 8'h13;
   localparam logic [7:0] OP_WAIT_BEATS = 8'h14;
   localparam logic [7:0] OP_NO_WRITES = 8'h15;
+  localparam logic [7:0] OP_HOLD_QUADS = 8'h16;
+  localparam logic [7:0] OP_TIMED = 8'h17;
 
   // Select resets
   localparam logic [1:0] RESET_CORE = 2'd1;
@@ -45,15 +47,17 @@ package zrop_tb_pkg;
   localparam logic [2:0] TRIGGER_COMMIT_RING = 3'd6;
 
   // Name boundary events
-  localparam logic [1:0] EVENT_FLUSH = 2'd0;
-  localparam logic [1:0] EVENT_CLEAR = 2'd1;
-  localparam logic [1:0] EVENT_COMMIT = 2'd2;
-  localparam logic [1:0] EVENT_DISCARD = 2'd3;
+  localparam logic [2:0] EVENT_FLUSH = 3'd0;
+  localparam logic [2:0] EVENT_CLEAR = 3'd1;
+  localparam logic [2:0] EVENT_COMMIT = 3'd2;
+  localparam logic [2:0] EVENT_DISCARD = 3'd3;
+  localparam logic [2:0] EVENT_WRITEBACK = 3'd4;
 
   // Name broadcast ops
   localparam logic [1:0] BCAST_FLUSH = 2'd0;
   localparam logic [1:0] BCAST_CLEAR = 2'd1;
   localparam logic [1:0] BCAST_DISCARD = 2'd2;
+  localparam logic [1:0] BCAST_WRITEBACK = 2'd3;
 
   // Name ring addresses
   localparam logic [5:0] ADDR_STATUS = 6'h00;
@@ -65,13 +69,28 @@ package zrop_tb_pkg;
   localparam logic [31:0] STATUS_IN_RESET = 32'h8;
 
   // Map a boundary event to its broadcast op
-  function automatic logic [1:0] event_op(input logic [1:0] event_code);
-    return event_code == EVENT_DISCARD ? BCAST_DISCARD : event_code;
+  function automatic logic [1:0] event_op(input logic [2:0] event_code);
+    case (event_code)
+      EVENT_DISCARD: return BCAST_DISCARD;
+      EVENT_WRITEBACK: return BCAST_WRITEBACK;
+      default: return event_code[1:0];
+    endcase
+  endfunction
+
+  // Name a boundary event
+  function automatic string event_name(input logic [2:0] event_code);
+    case (event_code)
+      EVENT_FLUSH: return "flush";
+      EVENT_CLEAR: return "clear";
+      EVENT_COMMIT: return "commit";
+      EVENT_DISCARD: return "discard";
+      default: return "write-back";
+    endcase
   endfunction
 
   // Tell whether an op ends only with L2 idle
   function automatic bit empties_l2(input logic [1:0] op);
-    return op == BCAST_FLUSH || op == BCAST_DISCARD;
+    return op != BCAST_CLEAR;
   endfunction
 
   // Hash initial L2 content

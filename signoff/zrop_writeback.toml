@@ -1,176 +1,0 @@
-# Quilt-ZROP release 3.2 sign-off configuration: the write-back change in metal on the release 3.1 layout
-
-include = ["signoff/zrop.limits.toml", "signoff/grade_$grade.toml"]
-design = "$change/tree/design.json"
-
-[files]
-synth = "$synth/zrop.v"
-def = "$change/final.def"
-gds = "$change/final.gds"
-
-# Speed grade: 1060 signs off at 943 ps, 1200 at 833 ps, with -D grade=1200
-[vars]
-grade = "1060"
-base = "zrop_writeback"
-synth = "build/writeback/synth"
-change = "build/writeback"
-flow = "build/flow"
-
-# Modes
-# The functional mode stands in each grade's file.
-[[mode]]
-name = "shift"
-sdc = ["constraints/zrop_shift.sdc"]
-
-# Tile cache banks
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["$change/tree/tb/models/fakeregfile_128x64.sv"]
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained after placement, then again along the clock tree; the RTL declares the ports and ties scan_out low"
-
-# Spare cells
-# Every input of a combinational spare is tied low and each output drives a net of its own that
-# nothing reads, until a metal-only change rewires it. The structure check reports no constant
-# output among them, so no allow entry is listed: one that names spare_* fails as matching nothing.
-# The spare flops are scan flops with D tied, on the chains.
-
-# Scan ports in the functional mode
-# scan_en is held low there, so the chains' ends are ordinary west-edge pins beside the quad port
-# and get its budget.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.470]
-
-# The macro's share of the 2% rail limit
-# The drops of the chip's grid and of the macro add, so the macro takes 1% from its feed points to
-# its cells and the chip keeps the other 1%.
-[[goal]]
-figure = "ir_drop_pct"
-max = 1.0
-
-# Crossings between core_clk and ring_clk
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "each reset pin is asynchronous and enters a two-flop reset synchronizer of its own domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.commit_req*"]
-reason = "commit request, a level of the four-phase handshake, into a two-flop synchronizer on core_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_cache_ctrl.commit_ack*", "u_core.u_cache_ctrl.busy*", "core_in_reset$*"]
-reason = "commit acknowledge, busy and core-in-reset levels into two-flop synchronizers on ring_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_cache_ctrl.bcast_count_gray*"]
-reason = "4-bit Gray broadcast count, one bit changing at a time, into two-flop synchronizers on ring_clk"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.staging*"]
-reason = "staging registers are held while a commit is pending, and core_clk copies them only while the synchronized commit request is high"
-
-# Power of the workload run, with the chip's M8 straps as feed points
-# The feed points stand where the M8 straps cross the M7 supply pins (VDD 6 um and VSS 18 um above
-# the south edge, every 24 um), as the integration notes give them.
-[power]
-# written by flow/power_sources.py from build/flow/final.def; write them again after any change of the outline or grid
-sources.VDD = [
-  ["M7", 15.897, 6.0], ["M7", 26.697, 6.0], ["M7", 37.497, 6.0], ["M7", 42.765, 6.0],
-  ["M7", 44.855, 6.0], ["M7", 46.945, 6.0], ["M7", 49.035, 6.0], ["M7", 51.125, 6.0],
-  ["M7", 53.215, 6.0], ["M7", 55.305, 6.0], ["M7", 57.395, 6.0], ["M7", 67.061, 6.0],
-  ["M7", 77.861, 6.0], ["M7", 88.661, 6.0], ["M7", 15.897, 30.0], ["M7", 26.697, 30.0],
-  ["M7", 37.497, 30.0], ["M7", 42.765, 30.0], ["M7", 44.855, 30.0], ["M7", 46.945, 30.0],
-  ["M7", 49.035, 30.0], ["M7", 51.125, 30.0], ["M7", 53.215, 30.0], ["M7", 55.305, 30.0],
-  ["M7", 57.395, 30.0], ["M7", 67.061, 30.0], ["M7", 77.861, 30.0], ["M7", 88.661, 30.0],
-  ["M7", 15.897, 54.0], ["M7", 26.697, 54.0], ["M7", 37.497, 54.0], ["M7", 42.765, 54.0],
-  ["M7", 44.855, 54.0], ["M7", 46.945, 54.0], ["M7", 49.035, 54.0], ["M7", 51.125, 54.0],
-  ["M7", 53.215, 54.0], ["M7", 55.305, 54.0], ["M7", 57.395, 54.0], ["M7", 67.061, 54.0],
-  ["M7", 77.861, 54.0], ["M7", 88.661, 54.0], ["M7", 15.897, 78.0], ["M7", 26.697, 78.0],
-  ["M7", 37.497, 78.0], ["M7", 42.765, 78.0], ["M7", 44.855, 78.0], ["M7", 46.945, 78.0],
-  ["M7", 49.035, 78.0], ["M7", 51.125, 78.0], ["M7", 53.215, 78.0], ["M7", 55.305, 78.0],
-  ["M7", 57.395, 78.0], ["M7", 67.061, 78.0], ["M7", 77.861, 78.0], ["M7", 88.661, 78.0],
-  ["M7", 15.897, 102.0], ["M7", 26.697, 102.0], ["M7", 37.497, 102.0], ["M7", 42.765, 102.0],
-  ["M7", 44.855, 102.0], ["M7", 46.945, 102.0], ["M7", 49.035, 102.0], ["M7", 51.125, 102.0],
-  ["M7", 53.215, 102.0], ["M7", 55.305, 102.0], ["M7", 57.395, 102.0], ["M7", 67.061, 102.0],
-  ["M7", 77.861, 102.0], ["M7", 88.661, 102.0], ["M7", 15.897, 126.0], ["M7", 26.697, 126.0],
-  ["M7", 37.497, 126.0], ["M7", 42.765, 126.0], ["M7", 44.855, 126.0], ["M7", 46.945, 126.0],
-  ["M7", 49.035, 126.0], ["M7", 51.125, 126.0], ["M7", 53.215, 126.0], ["M7", 55.305, 126.0],
-  ["M7", 57.395, 126.0], ["M7", 67.061, 126.0], ["M7", 77.861, 126.0], ["M7", 88.661, 126.0],
-]
-sources.VSS = [
-  ["M7", 10.497, 18.0], ["M7", 21.297, 18.0], ["M7", 32.097, 18.0], ["M7", 41.720, 18.0],
-  ["M7", 43.810, 18.0], ["M7", 45.900, 18.0], ["M7", 47.990, 18.0], ["M7", 50.080, 18.0],
-  ["M7", 52.170, 18.0], ["M7", 54.260, 18.0], ["M7", 56.350, 18.0], ["M7", 61.661, 18.0],
-  ["M7", 72.461, 18.0], ["M7", 83.261, 18.0], ["M7", 10.497, 42.0], ["M7", 21.297, 42.0],
-  ["M7", 32.097, 42.0], ["M7", 41.720, 42.0], ["M7", 43.810, 42.0], ["M7", 45.900, 42.0],
-  ["M7", 47.990, 42.0], ["M7", 50.080, 42.0], ["M7", 52.170, 42.0], ["M7", 54.260, 42.0],
-  ["M7", 56.350, 42.0], ["M7", 61.661, 42.0], ["M7", 72.461, 42.0], ["M7", 83.261, 42.0],
-  ["M7", 10.497, 66.0], ["M7", 21.297, 66.0], ["M7", 32.097, 66.0], ["M7", 41.720, 66.0],
-  ["M7", 43.810, 66.0], ["M7", 45.900, 66.0], ["M7", 47.990, 66.0], ["M7", 50.080, 66.0],
-  ["M7", 52.170, 66.0], ["M7", 54.260, 66.0], ["M7", 56.350, 66.0], ["M7", 61.661, 66.0],
-  ["M7", 72.461, 66.0], ["M7", 83.261, 66.0], ["M7", 10.497, 90.0], ["M7", 21.297, 90.0],
-  ["M7", 32.097, 90.0], ["M7", 41.720, 90.0], ["M7", 43.810, 90.0], ["M7", 45.900, 90.0],
-  ["M7", 47.990, 90.0], ["M7", 50.080, 90.0], ["M7", 52.170, 90.0], ["M7", 54.260, 90.0],
-  ["M7", 56.350, 90.0], ["M7", 61.661, 90.0], ["M7", 72.461, 90.0], ["M7", 83.261, 90.0],
-  ["M7", 10.497, 114.0], ["M7", 21.297, 114.0], ["M7", 32.097, 114.0], ["M7", 41.720, 114.0],
-  ["M7", 43.810, 114.0], ["M7", 45.900, 114.0], ["M7", 47.990, 114.0], ["M7", 50.080, 114.0],
-  ["M7", 52.170, 114.0], ["M7", 54.260, 114.0], ["M7", 56.350, 114.0], ["M7", 61.661, 114.0],
-  ["M7", 72.461, 114.0], ["M7", 83.261, 114.0], ["M7", 10.497, 138.0], ["M7", 21.297, 138.0],
-  ["M7", 32.097, 138.0], ["M7", 41.720, 138.0], ["M7", 43.810, 138.0], ["M7", 45.900, 138.0],
-  ["M7", 47.990, 138.0], ["M7", 50.080, 138.0], ["M7", 52.170, 138.0], ["M7", 54.260, 138.0],
-  ["M7", 56.350, 138.0], ["M7", 61.661, 138.0], ["M7", 72.461, 138.0], ["M7", 83.261, 138.0],
-]
-
-# Bank clock gating runs
-# The acceptance bench already has the twelve runs that the design check allows, so the runs of
-# the gating logic are a second bench of the same top, with vectors of their own.
-[[extra_bench]]
-top = "zrop_tb"
-files = ["$change/tree/tb/zrop_tb_pkg.sv", "$change/tree/tb/zrop_tb_handshake.sv", "$change/tree/tb/zrop_tb_l2.sv",
-         "$change/tree/tb/zrop_tb.sv"]
-defines = ["ZROP_CASES_DIR=\"$change/tree/tests/cases/\""]
-plusargs = ["+test=gating_hazard +seed=13", "+test=gating_flags +seed=14", "+test=gating_stall +seed=15",
-            "+test=gating_model +seed=16"]
-timescale = "1ns/1ps"
-
-# The change keeps the release 3.1 layout's base layers
-[frozen]
-start = "$flow/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-
-# A metal-only change adds, removes, moves and resizes no cell
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# Measured at 93 on the first routing of the change (86 nets that the edits touch and seven
-# neighbours that the router moved), with a fifth of room for the neighbours
-[[goal]]
-figure = "nets_rerouted"
-max = 110
