@@ -655,6 +655,18 @@ Read values carry the defined bits, with every other bit 0.
      - read and write
      - none
      - sx[s] in [8s+3:8s] and sy[s] in [8s+7:8s+4] for sample s (0 to 3)
+   * - 0x0C
+     - BIST_CTRL
+     - write, reads 0
+     - none
+     - [0] start. A write with bit 0 set requests a memory test (see Memory
+       test). A write with bit 0 clear has no effect.
+   * - 0x0D
+     - BIST_RESULT
+     - read
+     - 0 (ring reset)
+     - [0] done, [1] running, [15:8] fail bit of banks 7 to 0, [22:16] first
+       failing row, [26:24] first failing bank
    * - Others
      -
      - reads 0
@@ -668,8 +680,10 @@ them at once into the active registers, which are cleared to 0 by a core reset
 and cannot be read on the ring. With all active registers at 0 every test is
 disabled, so every covered sample passes and nothing is written.
 
-A write to 0x02 to 0x0B, or to COMMIT, while a commit is pending is refused.
-The register keeps its value and STATUS bit 2 is set.
+A write to 0x02 to 0x0B or to COMMIT is refused while a commit or a memory
+test is pending, and a write to BIST_CTRL is refused while a memory test or a
+commit is pending. The register keeps its value, no request is raised and
+STATUS bit 2 is set. Writes to BIST_RESULT are ignored.
 
 STATUS
 ~~~~~~
@@ -683,8 +697,9 @@ STATUS
    * - [0]
      - busy
      - A quad is in the slice or its output buffer, a miss, fill, eviction,
-       flush, clear, discard or write-back is in progress, a broadcast is
-       pending, or a commit is being copied
+       flush, clear, discard, write-back or memory test is in progress, a
+       broadcast or a memory test is pending in the core, or a commit is
+       being copied
    * - [1]
      - commit pending
      - From the COMMIT write until the handshake is complete
@@ -785,11 +800,196 @@ broadcast, and wait until the count has moved on. Do not rely on STATUS bit 0,
 because it reaches STATUS two ring cycles late and can still read 0 just after
 a broadcast has arrived.
 
+Memory test
+-----------
+
+The slice can test its eight tile cache banks on its own, at the functional
+``core_clk`` of its speed grade. You start a test with a ring write to
+BIST_CTRL and read its outcome in BIST_RESULT. The test writes every row of
+every bank, so the tiles in the cache are lost, as by a discard. Send a flush
+or a write-back before the test if L2 needs them.
+
+Request and start
+~~~~~~~~~~~~~~~~~
+
+A write of 1 to BIST_CTRL bit 0 raises a request in the ring domain, which
+reaches the core through a two-flop synchronizer and is handshaken as a
+commit is. The test is pending from that write until the ring side sees the
+core's acknowledge and the acknowledge has fallen again. A write to
+BIST_CTRL while a test or a commit is pending, and a write to COMMIT or a
+staging register while a test is pending, is refused (STATUS bit 2).
+
+The core takes the test at a quad boundary. It stops taking quads, lets every
+quad ahead be tested and written and any miss complete, and waits until no
+broadcast is pending or in progress and no commit is waiting. At the next
+edge, the boundary edge B, it invalidates every slot, clears every fast-clear
+flag and every dirty bit, clears the fail bits, the first failing row and the
+first failing bank, sets the running bit and raises its acknowledge. From B
+on the test owns the banks. ``quad_ready`` is 0 from B until the test is
+done. Results already in the output buffer are sent as usual, and no L2
+request is made. ``l2_wdata`` may change while ``l2_wdata_valid`` is 0.
+
+The wait before B has no bound. Quads ahead of the request cannot finish
+while ``res_ready`` holds the output buffer full, a miss waits on L2, and
+every broadcast that is pending when the core would act goes first. The test
+time below runs from B.
+
+Algorithm
+~~~~~~~~~
+
+The test runs March C- on all eight banks at once, first over the solid
+background and then over the checkerboard, and ends with one mask element.
+The background value D(r) of row r is a 64-bit word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Background
+     - Even bits of D(r)
+     - Odd bits of D(r)
+   * - Solid
+     - 0
+     - 0
+   * - Checkerboard
+     - r mod 2
+     - 1 - (r mod 2)
+
+In the tables "w0" writes D(r) and "w1" writes its inverse, "r0" reads the
+row and expects D(r) and "r1" expects the inverse. Every write of the March
+elements has every mask bit set. Every bank is written with the same word and
+read at the same row at the same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Rows
+     - Operations on each row
+     - Cycles
+   * - M0
+     - 0 to 127
+     - w0
+     - 128
+   * - M1
+     - 0 to 127
+     - r0, w1
+     - 256
+   * - M2
+     - 0 to 127
+     - r1, w0
+     - 256
+   * - M3
+     - 127 to 0
+     - r0, w1
+     - 256
+   * - M4
+     - 127 to 0
+     - r1, w0
+     - 256
+   * - M5
+     - 0 to 127
+     - r0
+     - 256
+   * - MK (once, after the checkerboard's M5)
+     - 0 to 127
+     - write the inverse of D(r) with every mask bit clear, then r0
+     - 256
+
+Each element takes one cycle for a row that is only written and two for a row
+that is read. In M1 to M4 a row's read takes the first of its two cycles and
+its write the second, in M5 the second cycle has no operation, and in MK the
+masked write takes the first cycle and the read the second. A bank never reads
+and writes in the same cycle. The elements follow each other with no gap, so
+the test issues one operation slot per cycle, 1,408 for each background and
+256 for MK, 3,072 in all. Slot k (0 to 3,071) reaches the banks at edge
+B + 2 + k, so the first write (M0, row 0, solid) is at B + 2 and the last read
+(MK, row 127) at B + 3,073. Each bank's write clock pulses 1,408 times and its
+read clock 1,408 times in a test, once for each write and each read, and at no
+other edge.
+
+Compare and result
+~~~~~~~~~~~~~~~~~~
+
+Each read is compared in full, 64 bits of every bank, against the word that
+its operation expects. MK expects D(r), so a mask bit that writes when it
+should not fails there, and a mask bit that never writes fails the March
+writes. The compare of a read at edge t is written at edge t + 3 for banks
+0 to 3 and at t + 4 for banks 4 to 7.
+
+A bank's fail bit is set by its first failing compare and stays set to the end
+of the test. The first failing row and bank are those of the first read, in
+test order, at which any bank fails. Of the banks that fail at that read the
+lowest is taken. They stay 0 when no bank fails.
+
+The last compare is written at B + 3,077, and at that edge the done bit rises
+and the running bit falls. The test therefore takes exactly 3,077
+``core_clk`` cycles from B to done at both speed grades: 2.90 us at 943 ps and
+2.56 us at 833 ps. At done every slot is still invalid, and with nothing else
+waiting ``quad_ready`` rises at B + 3,078. A commit or broadcast that arrived
+during the test is carried out first (see Where requests meet), and the first
+quad after the test misses.
+
+Reading the result
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Meaning
+   * - [0]
+     - done
+     - A test ran to its end since the last core reset, and its result has
+       been taken by the ring side
+   * - [1]
+     - running
+     - The core's running bit, through a two-flop synchronizer
+   * - [15:8]
+     - fail
+     - Bit 8 + b is set if bank b failed a compare
+   * - [22:16]
+     - first row
+     - Row of the first failing read
+   * - [26:24]
+     - first bank
+     - Lowest bank that failed at that read
+   * - [31:27], [7:2]
+     -
+     - 0
+
+The core's done and running bits each cross to ``ring_clk`` through a
+two-flop synchronizer. The fail bits, first row and first bank cross as held
+data: the core writes them no later than the edge at which done rises, and
+the ring side copies them once, at the first ``ring_clk`` edge at which it sees
+the synchronized done bit at 1 after seeing it at 0, unless its own request is
+1 at that edge. BIST_RESULT reads the copy, and its done bit reads 1 only
+while the ring side holds a copy taken since its last request and the
+synchronized done bit is 1. A read that returns done = 1 therefore always
+returns the complete result of one test, and never a field that changes
+under it. The fields read with done = 0 carry no meaning.
+
+To run a test, check that STATUS bit 1 reads 0, write 1 to BIST_CTRL, and
+read BIST_RESULT until bit 0 reads 1. The test passes when bits [15:8] read 0.
+A failing bank is named by its fail bit, and the first row and bank point the
+failure analysis at the first failing read. Read the result before the next
+request, because a new request stops the ring side from taking the fields of
+a test that ends after it.
+
+A core reset clears the core's done and running bits, so BIST_RESULT reads
+done only after a test that ran to its end since the last core reset. In the
+scan shift mode the test's registers shift like every other register and can
+be left at any value, the ring side's request and copy of the result too.
+After scan, assert both resets, each for at least its minimum length, and
+release ``core_rst_n`` no earlier than ``ring_rst_n`` (see Resets), before
+you use the slice. BIST_RESULT then reads 0, and no test runs until you
+request one.
+
 Where requests meet
 -------------------
 
-A flush, a clear, a discard, a write-back or a commit takes effect at a quad
-boundary. The slice acts
+A flush, a clear, a discard, a write-back, a commit or a memory test takes
+effect at a quad boundary. The slice acts
 in the first cycle in which ``quad_ready`` is 0 because of it, and keeps
 ``quad_ready`` at 0 until the action is complete. Quads accepted before that
 cycle are processed with the old state and cache contents, and quads accepted
@@ -918,6 +1118,67 @@ COMMIT is written, is always on the old side.
        broadcast is.
    * - A write-back during a ring reset
      - Acted on as usual, because the ring reset leaves the core running.
+   * - A memory test requested during quad traffic
+     - Split at the quad boundary. Every quad accepted before it is tested,
+       written and sent in order, and the test then invalidates every slot,
+       so their updates are lost unless a flush or write-back went first.
+   * - A memory test requested during a miss, fill or eviction
+     - The eviction (all 32 beats and the request), the fill and the quad
+       complete first. The test then invalidates the filled tile too.
+   * - A memory test requested while a flush, clear, discard or write-back is
+       pending or in progress
+     - Every broadcast pending when the core would act goes first, in the
+       order flush, clear, discard, write-back, each counted once. A flush or
+       write-back ahead of the test puts every dirty tile in L2 first.
+   * - A broadcast that arrives during a memory test
+     - Passed south one cycle later as always, held, and carried out after the
+       test in the order flush, clear, discard, write-back. Every slot is then
+       invalid, so a flush or write-back writes nothing and a clear flags
+       nothing. Each counts once when it is complete.
+   * - A commit requested while a memory test is pending
+     - Refused. COMMIT and the staging registers keep their values, and
+       STATUS bit 2 is set.
+   * - A commit requested during a memory test, after its acknowledge has
+       fallen
+     - Accepted. The copy waits for the end of the test and is made before
+       any broadcast that waits with it.
+   * - A memory test requested while a commit is pending
+     - Refused, and STATUS bit 2 is set.
+   * - A second memory test requested while one is pending
+     - Refused, and STATUS bit 2 is set. The first test runs as requested.
+   * - A second memory test requested while one runs, after its acknowledge
+       has fallen
+     - Accepted. The second test runs after the first, once the commits and
+       broadcasts that wait by then have been carried out. The ring side
+       takes the result of the second test only, and BIST_RESULT reads done
+       = 0 from the second write until that result has crossed.
+   * - A memory test requested while the output buffer is full and
+       ``res_ready`` is 0
+     - The test waits for the quads ahead to be written, not for their
+       results to leave, so B comes only after ``res_ready`` lets them
+       through. The test then runs with results still in the output buffer,
+       which are sent unchanged, and its cycle count from B is unchanged.
+   * - A core reset during a memory test
+     - The test ends at once. Every slot is invalid, the done and running
+       bits are 0 and the test is not counted anywhere. BIST_RESULT reads
+       running until the synchronizer follows, two to three ``ring_clk``
+       edges later, and never reads done for this test. A quad or ring access
+       in the first cycle after the reset is served as after any core reset,
+       and the first quad misses. A test still pending on the ring side when
+       the core leaves reset is then carried out, as a pending commit is.
+   * - A ring reset during a memory test
+     - The core runs the test to its end. The reset clears the ring side's
+       request, its synchronizers and its copy of the result, so BIST_RESULT
+       reads 0 after the reset, then reads running as the core runs, and
+       reads done with the full result once the done bit has crossed. A ring
+       access in the first cycle after the reset is served as after any ring
+       reset.
+   * - BIST_RESULT read at any ``ring_clk`` edge while the result crosses,
+       with a core reset or a second request at that edge
+     - The read returns either done = 0, or done = 1 with every field of one
+       complete test. A core reset makes done read 0 within three
+       ``ring_clk`` edges, and a second request makes it read 0 from the
+       write on.
    * - An L2 write-back and a later read of the same tile
      - The read is requested only after the write is complete and must return
        the written data.
@@ -944,7 +1205,13 @@ clock after the pin falls, and is taken off at the third edge after the pin
 rises. Edges are counted from the first edge at which the synchronizer samples
 the new level. At power-up both resets are asserted, and ``core_rst_n`` is
 released no earlier than ``ring_rst_n``, so that the core never samples the
-ring side's commit request before the ring reset has cleared it. A pin change within the setup window of an edge may be counted
+ring side's commit request before the ring reset has cleared it. The same
+holds after scan shift, which can leave any value in the ring side's commit
+and memory test requests and in its copy of the test result: assert both
+resets, each for at least its minimum length, and release ``core_rst_n`` no
+earlier than ``ring_rst_n`` before functional use. A core reset alone would
+otherwise let the core act on a request that was never written, and a ring
+reset alone would leave the core's registers as scan left them. A pin change within the setup window of an edge may be counted
 from the next edge.
 
 .. list-table::
@@ -971,13 +1238,17 @@ this way leaves the tile in L2 as it was.
    * - Core alone
      - Every quad and result in the slice, the tags (every slot invalid,
        dirty data lost), flags, LRU order, active registers, fast-clear value,
-       pending broadcasts, the commit acknowledge and the broadcast count.
+       pending broadcasts, the commit acknowledge, the broadcast count, and
+       the memory test's acknowledge, done and running bits. A test in
+       progress ends.
        ``quad_ready``, ``res_valid``, ``l2_rreq_valid``, ``l2_wreq_valid``,
        ``l2_wdata_valid`` and ``l2_rdata_ready`` are 0.
      - The ring, the staging registers and STATUS (bit 3 reads 1). Broadcasts
        pass south but are ignored here.
    * - Ring alone
-     - The commit request, the ring side of the synchronizers and STATUS bit 2
+     - The commit request, the memory test request, the ring side of the
+       synchronizers, the ring side's copy of the test result (BIST_RESULT
+       reads 0) and STATUS bit 2
      - The core and every port on ``core_clk``. Ring packets pass south with
        the hop count decremented but are not acted on. The staging registers
        keep their values.
