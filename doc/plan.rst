@@ -1936,3 +1936,129 @@ eight connections of the valid bits' shared end term, routes that change and
 runs the same proof on it. The proof must end NOT EQUIVALENT at the eight
 valid registers, and ``make signoff`` runs it after the proof of the
 release.
+
+Release 4.0: memory test of the tile cache banks
+------------------------------------------------
+
+Release 4.0 gives the macro its own memory test of the eight banks, started
+and read over the register ring and run at the functional clock of each
+grade. It is a new base layout with the outline, pins, SRAMs, speed grades
+and limits of release 3.1. The release 3.2 write-back is part of the sources
+(RTL, reference model, bench, vectors and message model), so ``make`` builds
+it as ordinary logic. The metal-only change stage and its patches stay at
+the commits of releases 3.2 and 3.2.1. ``make fold-equivalence`` proves the
+synthesis of the folded sources equal, register by register, to release
+3.2's patched synthesis, each built in a clean copy of its commit.
+
+The interface specification gives the registers, the algorithm, the cycle
+count and every case where a test meets another request.
+
+Datapath
+~~~~~~~~
+
+The test drives the banks only through inputs that a fill and an eviction
+already use, and it enters them ahead of their registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank input
+     - Normal source
+     - Test source, ahead of the same register
+   * - write data
+     - fill beat register (``fill_beat_data``)
+     - the row's two background bits, repeated over 256 bits
+   * - write address
+     - ``slot`` and the fill beat index
+     - the test's row
+   * - write enable and write clock enable
+     - the fill write terms of the low and high banks
+     - the test's write, for all eight banks at once
+   * - full-mask term
+     - the fill write
+     - 0 in the mask element
+   * - read address, read enable, read clock enable
+     - ``slot`` and the eviction row count, the eviction read
+     - the test's row and read
+
+A read goes through the eviction path: the S3 row registers of every slice
+take the bank outputs, and the eviction beat mux loads banks 0 to 3 and then
+4 to 7 into the head register of the L2 write data queue, without setting
+its valid. The compare reads that register, so it adds no load on the bank
+read data nets that feed the forwarding mux and the lanes, and it reduces
+each bank to one fail bit before any register: an AND tree and an OR tree
+over the 32 even bits and over the 32 odd bits, selected by the two
+background bits. A read therefore takes two cycles, and the test takes 3,072
+operation cycles and 3,077 cycles to done.
+
+The bank mask is the full-mask term ORed with the S4 quad mask. The mask
+element drives the term to 0, and the S4 quad mask register must then be 0
+too, so the test loads it from lanes whose covered bits are off before the
+element. No gate is added on the 512 mask bits.
+
+Area
+~~~~
+
+The test's least logic, counted before its RTL from the kit's cell sizes
+(scan flops as SDFHx1, 0.3645 um2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - um2
+   * - background into the fill beat (AO21x1)
+     - 256
+     - 22.4
+   * - compare, four banks a cycle: 16 trees of 32 inputs of four-input
+       gates, the background selects and the fail bits
+     - 190
+     - 17.0
+   * - core flops: sequencer, row, compare pipeline, fail bits, first row
+       and bank, done, running, acknowledge, request synchronizer
+     - 40
+     - 14.6
+   * - ring flops: request, copy of the result, done edge, three
+       synchronizers
+     - 27
+     - 9.8
+   * - resets, counters, sequencer and result control
+     - 70
+     - 5.5
+   * - BIST_RESULT read multiplexer
+     - 21
+     - 2.8
+   * - row into the address registers, enables, mask term, the S3 covered
+       bits, the queue head load, lookup and controller terms
+     - 50
+     - 4.3
+   * - test in all
+     - about 650
+     - 76.4
+   * - write-back, now synthesized
+     - about 35
+     - 3
+
+Release 3.1 used 7,777.4 um2 of the 13,900.6 um2 core (55.95%), and 56.5%
+leaves 76.4 um2, so the test and the write-back need about 3 um2 more than
+that room. Area is never taken from the spares, the scan structure or the
+function. It comes from the hold repair, which placed 3,041 cells
+(202.5 um2) in release 3.1. Its margin of 10 ps was set for what flat timing
+at the chip adds to hold inside a block, which is 4 to 6 ps for blocks of
+this kit, so the margin becomes 6 ps. Sign-off keeps its own 8 ps of hold
+uncertainty, so no limit moves. The release must recover at least 20 um2 in
+this way, and every run record gives the area of the test, the write-back,
+the hold cells by class and the spares. The count is checked against the
+synthesis area of the test's modules.
+
+Placement and timing
+~~~~~~~~~~~~~~~~~~~~
+
+The test sits in the east strip beside the evict and fill engine that it
+drives, not in the bank bands. Its paths are ordinary functional paths at
+the grade's period at every corner, with no exception. The compare from the
+L2 write data head register must fit one cycle, and the crossings of the
+request, acknowledge, running and done bits use the two-flop synchronizers,
+while the result fields cross as held data qualified by the synchronized
+done bit (review item R42).
