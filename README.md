@@ -12,36 +12,36 @@ times on the chip, in four columns of six abutted instances.
 
 ![Routed layout of release 3.2, the 30 spare cells that the write-back change uses ringed in yellow](runs/zrop_3_2.png)
 
-This is **release 3.2.1** (Quilt-ZROP release 3.2 in `doc/`, section
-Release 3.2.1), on the layout of release 3.2. Broadcast op 3 is a write-back:
-every valid dirty slot is written to L2 and marked clean, and the slices keep
-their tiles. The change is made in metal only on the release 3.1 routed
-database, with 30 of its spare cells: no cell is added, removed, moved or
-resized, and twelve masks (M2 to M7, V1 to V6) change. Release 3.2.1 keeps
-that layout byte for byte and adds the complete proof of the change against
-the patched RTL and three bench cases of the write-back. The release 3.1 RTL
-and scripts stay, so `make` rebuilds release 3.1 first; the RTL, reference
-model, bench and message model changes are patches in `eco/`, and the change
-is a script on that database. Release 3.1 is signed off as `zrop` (943 ps)
-and `zrop-1200` (833 ps), and the change as `zrop_writeback` and
-`zrop_writeback-1200` with the same limits and a frozen comparison with
-release 3.1. Its figures come from run `release_3_2_1` (run record Run 28 in
-`runs/`), in which a clean checkout of commit 304d8f8 passed `make signoff`
-(exit 0) with **SIGNOFF PASS** for all four configurations, the seven own
+The main branch is on its way to **release 4.0**, which adds a memory test
+of the eight tile cache banks, started and read over the register ring
+(Quilt-ZROP interface, section Memory test), on a new base layout with the
+outline, pins, SRAMs, speed grades and limits of release 3.1. Release 3.2's
+write-back (broadcast op 3: every valid dirty slot is written to L2 and
+marked clean, and the slices keep their tiles) is now part of the sources,
+so `make` builds it as ordinary logic, and `make fold-equivalence` proves the
+synthesis of the folded sources equal to release 3.2's patched synthesis.
+Release 4.0 is not signed off yet; the state of its work is under Open items.
+
+The last signed-off release is **release 3.2.1**, commit 304d8f8, on the
+layout of release 3.2: the write-back made in metal only on the release 3.1
+routed database with 30 of its spare cells, twelve masks (M2 to M7, V1 to
+V6), with the complete proof of the change. Its figures below come from run
+`release_3_2_1` (run record Run 28 in `runs/`), in which a clean checkout of
+304d8f8 passed `make signoff` (exit 0) with **SIGNOFF PASS** for `zrop`,
+`zrop-1200`, `zrop_writeback` and `zrop_writeback-1200`, the seven own
 checks on both layouts and every own proof, then the sign-off command's
-release run of both change configurations (SIGNOFF PASS, record compared),
-and `make handoff`, which builds every view from the changed layout and reads
-each back.
-Releases 1.0, 1.1, 2.0, 3.0, 3.1 and 3.2 are rebuilt from their own commits,
-0ae5e49, 0a49d4d, 681ffab, 2810331, 47fd762 and 855665d, with `make signoff
-THREADS=8` and `make handoff` in a clean checkout of each. Commits after
-304d8f8 change only documents and run records. What remains open is listed
-under Open items.
+release run of both change configurations and `make handoff`.
+Releases 1.0, 1.1, 2.0, 3.0, 3.1, 3.2 and 3.2.1 are rebuilt from their own
+commits, 0ae5e49, 0a49d4d, 681ffab, 2810331, 47fd762, 855665d and 304d8f8,
+with `make signoff THREADS=8` and `make handoff` in a clean checkout of each.
+The metal-only change stage, its patches in `eco/` and its proofs stay at
+the commits of releases 3.2 and 3.2.1.
 
 ## Targets and results
 
 Every figure below is of the release 3.2 layout and comes from run
-`release_3_2_1`. "own" marks a figure of the project's own checks (`make
+`release_3_2_1` of commit 304d8f8; the targets are those of release 4.0 too.
+The make targets that it names are those of that commit. "own" marks a figure of the project's own checks (`make
 writeback-own-checks`, `make writeback-slacks`) on the same layout, and the
 summary lines are kept in `runs/`. SRAM power, IR drop and paths through the
 SRAMs rest on a typical-only SRAM model and are estimates.
@@ -88,9 +88,7 @@ the figures of its release note (Quilt-ZROP release 3.1).
 
 ## Open items
 
-- The write-back's bench is the patched copy (`eco/03_writeback_bench.patch`),
-  which the sign-off of both change configurations and CI run on the patched
-  RTL; `tb/` holds release 3.1's bench, which sends no write-back. The exact
+- The write-back's bench cases are now in `tb/` and run on the RTL. The exact
   edge of the count is checked for a write-back of no tile on an idle slice
   only, with ring edges placed on either side of it, and rests on the
   specification's statement that the synchronizers sample the core's count
@@ -168,19 +166,18 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench with mutants and coverage, the gating runs, the pulse count and its bad cases, the gating faults, the patched copy's model tests, vectors, bench, write-back faults, gating runs and pulse count, flow through the clock tree stage, equivalence, early sign-off of both grades, floorplan checks and the scan chain check |
+| `make ci` | the test command: model tests, the bench with mutants and coverage, the gating runs, the pulse count and its bad cases, the gating faults, the vector check, the write-back faults, flow through the clock tree stage, equivalence, early sign-off of both grades, floorplan checks and the scan chain check |
 | `make bench` | the bench on the RTL through the sign-off command |
 | `make gating-runs`, `make gating-cases` | the bank clock gating runs in the simulator, and their vectors written again |
 | `make pulse-count`, `make pulse-faults`, `make gating-faults` | each bank's clock pulses in every run against the plan's rules, the count on its bad cases, and `gating_model` on RTL copies that follow the pipeline model's rejected rules |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
-| `make signoff` | every stage of release 3.1 to the GDS, the whole sign-off run of each speed grade (`zrop` at 943 ps, then `zrop-1200` at 833 ps), the project's own checks, the equivalence proof and the power by group; then the write-back change (`make writeback-signoff`): patched copy, its synthesis, the edit list, the metal-only change, both change configurations, the own checks on the changed layout, the two proofs of the change and the proof on a change with one connection group left out (outside CI) |
-| `make writeback-tree`, `make bench-writeback`, `make writeback-faults` | the patched copy in `build/writeback/tree`, its bench on the patched RTL, and the bench on ten RTL copies that each break one write-back rule |
-| `make writeback-equivalence-synth`, `make writeback-equivalence-change`, `make writeback-equivalence-fault` | the patched synthesis against the patched RTL, the changed layout's netlist against the patched synthesis register by register, and that proof on a change without the valid bits' end term, which must fail |
-| `make writeback-edits`, `make metal-change`, `make metal-change-layers`, `make metal-change-image`, `make writeback-slacks`, `make writeback-reference-trace` | the change's patch check, spare mapping and edit list, the change in metal on the release 3.1 database, the GDS layers that differ, the picture with the used spares ringed, the slack at the patched D pins before and after, and the mean clock arrival and port reference registers of both layouts |
-| `make handoff` | every layout stage and the change, then the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC for each corner (the functional mode for each speed grade, and the shift mode) and pin order of the changed layout into `build/handoff/`, each read back, and every LEF pin compared with release 3.0's; `HANDOFF_RELEASE=3.1` writes release 3.1's |
+| `make signoff` | every stage to the GDS, the whole sign-off run of each speed grade (`zrop` at 943 ps, then `zrop-1200` at 833 ps), the project's own checks, the equivalence proof, the power by group and the write-back faults |
+| `make writeback-faults`, `make cases-check` | the bench on ten RTL copies that each break one write-back rule, and the bench vectors against the generator's |
+| `make fold-equivalence` | release 3.2's patched synthesis, built in a clean copy of 855665d, against the synthesis of the folded sources at a6c44d6, register by register |
+| `make handoff` | every layout stage, then the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC for each corner (the functional mode for each speed grade, and the shift mode) and pin order into `build/handoff/`, each read back, and every LEF pin compared with release 3.0's |
 | `make own-checks`, `make check-faults`, `make handoff-faults` | the project's own checks on the routed layout, and each on its bad inputs |
 | `make hold-cells`, `make port-correlation` | the hold repair's cells by the pins that they delay, and the layout's port path slacks against a sign-off run of the 1.20 GHz grade |
-| `make model`, `make model-writeback` | the Murphi models of the message protocol and the pipeline, and the patched message model (outside CI, needs the Debian package `rumur`) |
+| `make model` | the Murphi models of the message protocol and the pipeline (outside CI, needs the Debian package `rumur`) |
 | `make cases` | writes the acceptance bench's vectors again from the reference model |
 
 `build/` holds every generated result and is never committed. The project
@@ -194,8 +191,7 @@ that the Tools page in `tools/` lists with their versions and steps.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `zrop` |
-| `tb/` | the acceptance bench of release 3.1, its vector generator, behavioural SRAM and clock-gate models |
-| `eco/` | the release 3.2 patches of the RTL, reference model, bench and message model, applied to a copy |
+| `tb/` | the acceptance bench, its vector generator, behavioural SRAM and clock-gate models |
 | `model/` | bit-exact Python reference model and its tests |
 | `formal/` | Murphi models of the message protocol and the pipeline |
 | `constraints/` | SDC for the functional mode, whose period each speed grade sets, and the scan shift mode |
