@@ -38,3 +38,4 @@ writeback_change,2026-12-24,25_writeback_change.rst,metal change,100.224x144.000
 release_3_2,2026-12-24,26_release_3_2.rst,signoff,100.224x144.000,34.3,0,12.8,,0,7778,55.95,"release 3.2: clean checkout of 855665d; SIGNOFF PASS zrop and zrop-1200 (release 3.1) and zrop_writeback (+144.3 ps, 38.99 mW) and zrop_writeback-1200 (+34.3 ps, 43.13 mW, 35.92 pJ), recorded, release runs PASS; 30 spares in 12 groups, 86 nets rerouted, 0 cells changed; own direct proof of the change INCONCLUSIVE (pending)"
 change_proof,2026-12-24,27_change_proof.rst,equivalence,100.224x144.000,,,,,,7778,55.95,"own proof of the release 3.2 change register by register against the patched synthesis: INCONCLUSIVE with 82 unused spare flops unpaired, EQUIVALENT with them added to the reference (6.5 s); NOT EQUIVALENT at the eight valid registers on a change without their end term; the worst paths' 0.5 ps shift traced to the port reference register"
 release_3_2_1,2026-12-24,28_release_3_2_1.rst,signoff,100.224x144.000,34.3,0,12.8,,0,7778,55.95,"release 3.2.1: clean checkout of 304d8f8, the release 3.2 layout byte for byte; make signoff exit 0: SIGNOFF PASS zrop, zrop-1200, zrop_writeback (+144.3 ps, 39.00 mW) and zrop_writeback-1200 (+34.3 ps, 43.13 mW, 35.92 pJ), recorded, release runs PASS; own proof of the change EQUIVALENT register by register, NOT EQUIVALENT without the end term; hand-off read back"
+fold,2026-12-25,29_fold.rst,synthesis,100.224x144.000,,,,,,,,"write-back folded into the sources at a6c44d6: synthesis equal to release 3.2's patched synthesis register by register (EQUIVALENT, byte-identical netlists, 31,272 cells, 6,525.6 um2); bench, write-back faults 10/10, model tests and vector check pass"
