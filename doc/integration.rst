@@ -307,6 +307,53 @@ of every instance reads 0, and note that the broadcast count restarts at 0
 after a core reset. A ring reset during a commit may cancel it, so write
 COMMIT again after a ring reset.
 
+After scan shift, assert both resets again, each for at least its minimum
+length, and release ``core_rst_n`` no earlier than ``ring_rst_n``, before
+you use the instance. Shift leaves any value in the ring side's commit and
+memory test requests and in its copy of the test result, which a core reset
+does not clear. After a core reset alone the core could start a memory test
+that nobody requested and hold ``quad_ready`` at 0 for about 3,100 cycles,
+and BIST_RESULT could read a pass before any test has run.
+
+Memory test
+-----------
+
+Every instance tests its eight tile cache banks on its own, at the
+functional clock of its speed grade, so the chip's memory test reaches them
+over the register ring alone. The test runs March C- over a solid and a
+checkerboard background and a mask element, compares all 64 bits of every
+bank at every read, and reports one fail bit per bank with the row and bank
+of the first failing read (Quilt-ZROP interface, section Memory test). It
+overwrites every row, so the tiles of the instance are lost.
+
+Run it on each instance in production test, after both resets:
+
+#. Flush or write back the instance if L2 needs its tiles, and read STATUS
+   until the broadcast count has moved on.
+#. Read STATUS and check that bit 1 (commit pending) reads 0.
+#. Write 1 to BIST_CTRL (0x0C). A write refused because a commit or a test is
+   still pending sets STATUS bit 2: clear it and write again.
+#. Read BIST_RESULT (0x0D) until bit 0 (done) reads 1. Bit 1 reads 1 while
+   the test runs.
+#. The instance passes when bits [15:8] read 0. Otherwise bit 8 + b names
+   each failing bank b, [22:16] the first failing row and [26:24] the first
+   failing bank.
+
+With a broadcast write of BIST_CTRL every instance of a column starts at
+once. The test takes 3,077 ``core_clk`` cycles from the quad boundary at
+which it starts to done: 2.90 us at 943 ps and 2.56 us at 833 ps, the same
+number of cycles at both grades. Before the boundary the instance finishes
+the quads it has accepted and any miss, and carries out every broadcast that
+is pending, so with traffic stopped and ``res_ready`` at 1 the wait is a few
+cycles plus any write-back. The result then crosses to ``ring_clk`` in two to
+three ring cycles. Poll BIST_RESULT no earlier than about 4 us after the
+write to save ring traffic.
+
+Read the result before you request the next test, because a new request
+stops the ring side from taking the result of a test still running. A core
+reset during a test ends it with no result, and a ring reset lets it finish
+and the result is read again after the ring reset.
+
 Scan
 ----
 
