@@ -2044,12 +2044,20 @@ Release 3.1 used 7,777.4 um2 of the 13,900.6 um2 core (55.95%), and 56.5%
 leaves 76.4 um2, so the test and the write-back need about 3 um2 more than
 that room. Area is never taken from the spares, the scan structure or the
 function. It comes from the hold repair, which placed 3,041 cells
-(202.5 um2) in release 3.1. Its margin of 10 ps was set for what flat timing
-at the chip adds to hold inside a block, which is 4 to 6 ps for blocks of
-this kit, so the margin becomes 6 ps. Sign-off keeps its own 8 ps of hold
-uncertainty, so no limit moves. The release must recover at least 20 um2 in
-this way, and every run record gives the area of the test, the write-back,
-the hold cells by class and the spares. The count is checked against the
+(202.5 um2) in release 3.1. Most of them met hold before they were placed:
+besides the ends that miss the 10 ps hold margin, the layout tool's hold
+repair pads ends that meet it narrowly, against coupling and variation, for
+up to 0.6% of the cell area at each of its three calls, which no limit asks
+for. A layout of the folded sources built with a 6 ps margin (run
+hold_padding) saved only 3.8 um2 of hold cells, and its timing ECO found 7
+ends under that margin and still placed 699 hold buffers. With a 10 ps margin
+and nothing kept in hand at ends that meet it, the same repair on the same
+routed layout found 40 ends under the margin and placed 32. The repairs now
+work that way. The margin stays at 10 ps, and
+sign-off keeps its own 8 ps of hold uncertainty, so no limit moves. The
+release must recover at least 20 um2 in this way, and every run record gives
+the area of the test, the write-back, the hold cells by class and the spares.
+The count is checked against the
 synthesis area of the test's modules.
 
 Placement and timing

@@ -211,7 +211,7 @@ report_clock_skew -setup >> $reports/cts_latency.rpt
 report_clock_skew -hold >> $reports/cts_latency.rpt
 
 # Repair setup and hold at both corners, then legalize
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$::hold_repair_options
 detailed_placement
 check_placement -verbose
 

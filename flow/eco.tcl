@@ -30,7 +30,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports
 global_route -start_incremental
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -hold -hold_margin $hold_margin -skip_pin_swap
+repair_timing -setup -hold -hold_margin $hold_margin -skip_pin_swap {*}$::hold_repair_options
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations

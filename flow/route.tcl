@@ -22,7 +22,7 @@ global_route -congestion_report_file $reports/route_congestion.rpt
 # Repair setup and hold on the routed estimate, and route the changes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$::hold_repair_options
 detailed_placement
 global_route -end_incremental
 
