@@ -14,7 +14,8 @@ fold-equivalence:
 	$(MAKE) -C $(FOLD_DIR)/base writeback-synth > $(FOLD_DIR)/base.log 2>&1 || (tail -5 $(FOLD_DIR)/base.log; false)
 	$(MAKE) -C $(FOLD_DIR)/fold synth > $(FOLD_DIR)/fold.log 2>&1 || (tail -5 $(FOLD_DIR)/fold.log; false)
 	$(call PROVE_PAIRED,$(FOLD_DIR)/base/build/writeback/synth/zrop.v,$(FOLD_DIR)/fold/build/synth/zrop.v,$(FOLD_DIR)/proof) \
-	  > $(FOLD_DIR)/proof.log 2>&1; status=$$?; grep -o 'Verdict: .*' $(FOLD_DIR)/proof/eqcheck.log | cut -c1-60; exit $$status
+	  > $(CURDIR)/$(FOLD_DIR)/proof.log 2>&1; status=$$?; \
+	  grep -o 'Verdict: .*' $(CURDIR)/$(FOLD_DIR)/proof/eqcheck.log | cut -c1-120; exit $$status
 
 # Leave the default goal to the including Makefile
 .DEFAULT_GOAL :=
