@@ -39,3 +39,4 @@ release_3_2,2026-12-24,26_release_3_2.rst,signoff,100.224x144.000,34.3,0,12.8,,0
 change_proof,2026-12-24,27_change_proof.rst,equivalence,100.224x144.000,,,,,,7778,55.95,"own proof of the release 3.2 change register by register against the patched synthesis: INCONCLUSIVE with 82 unused spare flops unpaired, EQUIVALENT with them added to the reference (6.5 s); NOT EQUIVALENT at the eight valid registers on a change without their end term; the worst paths' 0.5 ps shift traced to the port reference register"
 release_3_2_1,2026-12-24,28_release_3_2_1.rst,signoff,100.224x144.000,34.3,0,12.8,,0,7778,55.95,"release 3.2.1: clean checkout of 304d8f8, the release 3.2 layout byte for byte; make signoff exit 0: SIGNOFF PASS zrop, zrop-1200, zrop_writeback (+144.3 ps, 39.00 mW) and zrop_writeback-1200 (+34.3 ps, 43.13 mW, 35.92 pJ), recorded, release runs PASS; own proof of the change EQUIVALENT register by register, NOT EQUIVALENT without the end term; hand-off read back"
 fold,2026-12-25,29_fold.rst,synthesis,100.224x144.000,,,,,,,,"write-back folded into the sources at a6c44d6: synthesis equal to release 3.2's patched synthesis register by register (EQUIVALENT, byte-identical netlists, 31,272 cells, 6,525.6 um2); bench, write-back faults 10/10, model tests and vector check pass"
+hold_padding,2026-12-25,30_hold_padding.rst,final,100.224x144.000,11.6,0,9.5,,,7676,55.22,"folded sources at 833 ps, hold repairs keep nothing in hand at ends that meet the 10 ps margin: hold cells 3,041 (202.5 um2) to 1,330 (100.2 um2); a 6 ps margin alone saved 3.8 um2; layout tool figures, no sign-off run"
