@@ -59,7 +59,7 @@ on the same layout found 40 ends under the margin and inserted 32 buffers.
      - 56.01%
      - 55.22%
    * - worst setup / hold slack after the ECO
-     - 34.3 / 8.2 ps
+     - 34.1 / 12.9 ps
      - 43.1 / 10.9 ps
      - 11.6 / 9.5 ps
 
