@@ -4,6 +4,9 @@
   "rtl/zrop_pkg.sv",
   "rtl/zrop.sv",
   "rtl/zrop_bcast_stage.sv",
+  "rtl/zrop_bist_compare.sv",
+  "rtl/zrop_bist_ctrl.sv",
+  "rtl/zrop_bist_ring.sv",
   "rtl/zrop_cache_ctrl.sv",
   "rtl/zrop_clock_gate.sv",
   "rtl/zrop_core.sv",

@@ -69,6 +69,20 @@ module zrop
   logic core_in_reset_ring;
   logic [3:0] bcast_count_gray;
   logic [3:0] bcast_count_gray_ring;
+  logic bist_start;
+  logic bist_request;
+  logic bist_request_core;
+  logic bist_ack;
+  logic bist_ack_ring;
+  logic bist_running;
+  logic bist_running_ring;
+  logic bist_done;
+  logic bist_done_ring;
+  logic bist_pending;
+  logic [RING_DATA_BITS-1:0] bist_result;
+  logic [7:0] result_fail;
+  logic [6:0] result_row;
+  logic [2:0] result_bank;
   render_state_t staging;
 
   // Synchronize the reset pins
@@ -128,6 +142,44 @@ module zrop
     .sync_out(core_in_reset_ring)
   );
 
+  // Cross the memory test request
+  zrop_sync #(
+    .WIDTH(1)
+  ) u_bist_request_sync (
+    .clk(core_clk),
+    .rst(core_rst),
+    .async_in(bist_request),
+    .sync_out(bist_request_core)
+  );
+
+  // Cross the memory test status
+  zrop_sync #(
+    .WIDTH(1)
+  ) u_bist_ack_sync (
+    .clk(ring_clk),
+    .rst(ring_rst),
+    .async_in(bist_ack),
+    .sync_out(bist_ack_ring)
+  );
+
+  zrop_sync #(
+    .WIDTH(1)
+  ) u_bist_running_sync (
+    .clk(ring_clk),
+    .rst(ring_rst),
+    .async_in(bist_running),
+    .sync_out(bist_running_ring)
+  );
+
+  zrop_sync #(
+    .WIDTH(1)
+  ) u_bist_done_sync (
+    .clk(ring_clk),
+    .rst(ring_rst),
+    .async_in(bist_done),
+    .sync_out(bist_done_ring)
+  );
+
   // Cross the Gray broadcast count
   zrop_sync #(
     .WIDTH(4)
@@ -159,7 +211,28 @@ module zrop
     .core_busy(busy_ring),
     .core_in_reset(core_in_reset_ring),
     .bcast_count_gray(bcast_count_gray_ring),
+    .bist_start(bist_start),
+    .bist_pending(bist_pending),
+    .bist_result(bist_result),
     .staging(staging)
+  );
+
+  // Request the memory test and copy its result
+  // The result fields cross as held data: this side copies them only after a new rising edge of
+  // the synchronized done, and the core changes them only at the boundary of a later request.
+  zrop_bist_ring u_bist_ring (
+    .clk(ring_clk),
+    .rst(ring_rst),
+    .start(bist_start),
+    .request(bist_request),
+    .ack(bist_ack_ring),
+    .running(bist_running_ring),
+    .done(bist_done_ring),
+    .result_fail(result_fail),
+    .result_row(result_row),
+    .result_bank(result_bank),
+    .pending(bist_pending),
+    .result(bist_result)
   );
 
   // Pass broadcasts down the column
@@ -211,7 +284,14 @@ module zrop
     .commit_req(commit_req_core),
     .commit_ack(commit_ack),
     .busy(busy),
-    .bcast_count_gray(bcast_count_gray)
+    .bcast_count_gray(bcast_count_gray),
+    .bist_request(bist_request_core),
+    .bist_ack(bist_ack),
+    .bist_running(bist_running),
+    .bist_done(bist_done),
+    .result_fail(result_fail),
+    .result_row(result_row),
+    .result_bank(result_bank)
   );
 
   // Tie off the scan outputs

@@ -37,6 +37,8 @@ module zrop_cache_ctrl (
   input  logic [4:0] fill_beat_index,
   output logic fill_write_low,
   output logic fill_write_high,
+  output logic fill_full_low,
+  output logic fill_full_high,
   output logic [6:0] fill_row,
   input  logic bcast_valid,
   input  logic [1:0] bcast_op,
@@ -44,7 +46,16 @@ module zrop_cache_ctrl (
   output logic commit_ack,
   output logic copy,
   output logic busy,
-  output logic [3:0] bcast_count_gray
+  output logic [3:0] bcast_count_gray,
+  input  logic bist_waiting,
+  output logic bist_start,
+  input  logic bist_finish,
+  input  logic bist_read,
+  input  logic bist_write,
+  input  logic bist_full_mask,
+  input  logic bist_row_load,
+  input  logic [6:0] bist_row,
+  input  logic bist_head_load
 );
 
   typedef enum logic [2:0] {
@@ -52,7 +63,8 @@ module zrop_cache_ctrl (
     DRAIN,
     EVICT,
     FILL,
-    FLUSH
+    FLUSH,
+    TEST
   } state_t;
 
   state_t state;
@@ -71,6 +83,9 @@ module zrop_cache_ctrl (
   logic miss;
   logic flush_done;
   logic [4:0] read_count;
+  logic evict_row_read;
+  logic fill_beat_low;
+  logic fill_beat_high;
   logic row_full;
   logic [3:0] push_row;
   logic pushed_all;
@@ -94,7 +109,7 @@ module zrop_cache_ctrl (
 
   // Close the quad port
   assign commit_wait = commit_req && !commit_ack;
-  assign accept_open = !flush_pending && !clear_pending && !discard_pending && !writeback_pending && !writeback_mode && !commit_wait;
+  assign accept_open = !flush_pending && !clear_pending && !discard_pending && !writeback_pending && !writeback_mode && !commit_wait && !bist_waiting && state != TEST;
 
   // Wait for a drained pipeline
   // Act only after quad_ready has been low and every accepted quad has left, so that the
@@ -109,6 +124,7 @@ module zrop_cache_ctrl (
   assign clear_all = drained && !commit_wait && !flush_pending && clear_pending;
   assign discard = drained && !commit_wait && !flush_pending && !clear_pending && discard_pending;
   assign writeback_start = drained && !commit_wait && !flush_pending && !clear_pending && !discard_pending && writeback_pending;
+  assign bist_start = drained && !commit_wait && !flush_pending && !clear_pending && !discard_pending && !writeback_pending && bist_waiting;
 
   // Pick the slot
   assign chosen_slot = state == FLUSH ? flush_slot : victim_slot;
@@ -120,15 +136,23 @@ module zrop_cache_ctrl (
 
   // Read a row only when the S3 row registers are free at the next edge, because
   // the bank output is taken there and not held.
-  assign evict_read = state == EVICT && !read_count[4] && !evict_capture && (!row_full || push_high);
+  assign evict_row_read = state == EVICT && !read_count[4] && !evict_capture && (!row_full || push_high);
   assign evict_row = {slot, read_count[3:0]};
+
+  // Add the memory test's reads to the evict path
+  assign evict_read = evict_row_read || bist_read;
 
   // Finish once the last beat and the request are taken
   assign evict_done = state == EVICT && pushed_all && !evict_busy;
 
-  // Route the fill beats
-  assign fill_write_low = fill_beat_valid && !fill_beat_index[0];
-  assign fill_write_high = fill_beat_valid && fill_beat_index[0];
+  // Route the fill beats and the memory test's writes
+  // A test write goes to all eight banks, and the mask element's writes leave the full-mask term at 0.
+  assign fill_beat_low = fill_beat_valid && !fill_beat_index[0];
+  assign fill_beat_high = fill_beat_valid && fill_beat_index[0];
+  assign fill_write_low = fill_beat_low || bist_write;
+  assign fill_write_high = fill_beat_high || bist_write;
+  assign fill_full_low = fill_beat_low || bist_full_mask;
+  assign fill_full_high = fill_beat_high || bist_full_mask;
   assign fill_row = {slot, fill_beat_index[4:1]};
   assign fill_done = state == FILL && fill_beat_valid && fill_beat_last;
 
@@ -146,6 +170,8 @@ module zrop_cache_ctrl (
           state_next = DRAIN;
         end else if (drained && !commit_wait && (flush_pending || writeback_start)) begin
           state_next = FLUSH;
+        end else if (bist_start) begin
+          state_next = TEST;
         end
       end
       DRAIN: begin
@@ -177,6 +203,11 @@ module zrop_cache_ctrl (
           state_next = RUN;
         end
       end
+      TEST: begin
+        if (bist_finish) begin
+          state_next = RUN;
+        end
+      end
     endcase
   end
 
@@ -193,6 +224,8 @@ module zrop_cache_ctrl (
       state <= state_next;
       if (evict_start || (state == DRAIN && fill_start)) begin
         slot <= chosen_slot;
+      end else if (bist_row_load) begin
+        slot <= bist_row[6:4];
       end
       if (state == RUN && state_next == FLUSH) begin
         flushing <= 1'b1;
@@ -221,10 +254,12 @@ module zrop_cache_ctrl (
     end else begin
       evict_capture <= evict_read;
       row_full <= evict_capture || (row_full && !push_high);
-      if (evict_read) begin
+      if (bist_row_load) begin
+        read_count <= {1'b0, bist_row[3:0]};
+      end else if (evict_row_read) begin
         read_count <= read_count + 5'd1;
       end
-      if (evict_push) begin
+      if (evict_push || bist_head_load) begin
         evict_high <= !evict_high;
       end
       if (push_high) begin
@@ -318,7 +353,7 @@ module zrop_cache_ctrl (
     if (rst) begin
       busy <= 1'b0;
     end else begin
-      busy <= head_valid || !stages_empty || result_valid || !run || flush_pending || clear_pending || discard_pending || writeback_pending || commit_wait || bcast_seen;
+      busy <= head_valid || !stages_empty || result_valid || !run || flush_pending || clear_pending || discard_pending || writeback_pending || commit_wait || bist_waiting || bcast_seen;
     end
   end
 

@@ -39,7 +39,14 @@ module zrop_core #(
   input  logic commit_req,
   output logic commit_ack,
   output logic busy,
-  output logic [3:0] bcast_count_gray
+  output logic [3:0] bcast_count_gray,
+  input  logic bist_request,
+  output logic bist_ack,
+  output logic bist_running,
+  output logic bist_done,
+  output logic [7:0] result_fail,
+  output logic [6:0] result_row,
+  output logic [2:0] result_bank
 );
 
   localparam int BANKS = zrop_pkg::BANKS;
@@ -136,11 +143,28 @@ module zrop_core #(
   logic [255:0] fill_beat_data;
   logic fill_write_low;
   logic fill_write_high;
+  logic fill_full_low;
+  logic fill_full_high;
   logic [6:0] fill_row;
   logic copy;
   logic [BANKS-1:0][63:0] test_row_data;
   logic [BANKS-1:0] write_nonzero;
   logic quad_writes;
+  logic [15:0] capture_cover;
+  logic bist_waiting;
+  logic bist_start;
+  logic bist_finish;
+  logic bist_row_load;
+  logic [6:0] bist_row;
+  logic bist_pattern_load;
+  logic [1:0] bist_pattern;
+  logic bist_read;
+  logic bist_write;
+  logic bist_full_mask;
+  logic bist_head_load;
+  logic bist_mask_clear;
+  logic [1:0] bist_expected;
+  logic [3:0] bist_mismatch;
 
   // Buffer incoming quads
   zrop_quad_buffer u_quad_buffer (
@@ -192,6 +216,7 @@ module zrop_core #(
     .writeback_end(writeback_end),
     .clear_all(clear_all),
     .discard(discard),
+    .invalidate_all(bist_start),
     .tag_slot(chosen_slot),
     .tag_addr(tag_addr),
     .victim_slot(victim_slot),
@@ -250,6 +275,7 @@ module zrop_core #(
     .result_full(result_filled[2]),
     .evict_read(evict_read),
     .evict_capture(evict_capture),
+    .mask_clear(bist_mask_clear),
     .front(front),
     .read_enable(read_enable),
     .read_valid(read_valid),
@@ -303,6 +329,12 @@ module zrop_core #(
     .clear_value(clear_value)
   );
 
+  // Load S3 with no covered sample on an evict-path capture
+  // The memory test's mask element needs the S4 quad mask at 0, because the bank mask is the OR of
+  // that register and the full-mask term. S4 is loaded once before that element from lanes that
+  // cover nothing, and the lanes of an eviction are never used.
+  assign capture_cover = evict_capture ? '0 : read_cover;
+
   // Build the bank slices
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank
     logic [63:0] read_data;
@@ -338,7 +370,7 @@ module zrop_core #(
       .test_load(test_load),
       .take_write(read_take_one_ahead),
       .face(read_face),
-      .covered(read_cover[2*bank+1:2*bank]),
+      .covered(capture_cover[2*bank+1:2*bank]),
       .src_depth(sample_depth[2*bank+1:2*bank]),
       .row_addr(read_row),
       .depth_ctrl(depth_ctrl),
@@ -352,6 +384,7 @@ module zrop_core #(
       .write(write),
       .write_whole(write_flag),
       .fill_write(bank < BANKS / 2 ? fill_write_low : fill_write_high),
+      .fill_full(bank < BANKS / 2 ? fill_full_low : fill_full_high),
       .fill_row(fill_row),
       .fill_data(fill_beat_data[64*(bank%4)+63:64*(bank%4)]),
       .bank_write_enable(write_enable),
@@ -380,6 +413,7 @@ module zrop_core #(
     .scan_en(scan_en),
     .push(write),
     .push_data({write_pass, write_x, write_y}),
+    .head_load(1'b0),
     .out_valid(res_valid),
     .out_ready(res_ready),
     .out_data({res_mask, res_x, res_y}),
@@ -424,6 +458,8 @@ module zrop_core #(
     .fill_beat_index(fill_beat_index),
     .fill_write_low(fill_write_low),
     .fill_write_high(fill_write_high),
+    .fill_full_low(fill_full_low),
+    .fill_full_high(fill_full_high),
     .fill_row(fill_row),
     .bcast_valid(bcast_valid),
     .bcast_op(bcast_op),
@@ -431,7 +467,52 @@ module zrop_core #(
     .commit_ack(commit_ack),
     .copy(copy),
     .busy(busy),
-    .bcast_count_gray(bcast_count_gray)
+    .bcast_count_gray(bcast_count_gray),
+    .bist_waiting(bist_waiting),
+    .bist_start(bist_start),
+    .bist_finish(bist_finish),
+    .bist_read(bist_read),
+    .bist_write(bist_write),
+    .bist_full_mask(bist_full_mask),
+    .bist_row_load(bist_row_load),
+    .bist_row(bist_row),
+    .bist_head_load(bist_head_load)
+  );
+
+  // Sequence the memory test
+  zrop_bist_ctrl u_bist_ctrl (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .request(bist_request),
+    .ack(bist_ack),
+    .waiting(bist_waiting),
+    .start(bist_start),
+    .finish(bist_finish),
+    .running(bist_running),
+    .done(bist_done),
+    .row_load(bist_row_load),
+    .row(bist_row),
+    .pattern_load(bist_pattern_load),
+    .pattern(bist_pattern),
+    .read(bist_read),
+    .write(bist_write),
+    .full_mask(bist_full_mask),
+    .head_load(bist_head_load),
+    .mask_clear(bist_mask_clear),
+    .read_row(evict_row),
+    .expected(bist_expected),
+    .mismatch(bist_mismatch),
+    .result_fail(result_fail),
+    .result_row(result_row),
+    .result_bank(result_bank)
+  );
+
+  // Compare four banks of a read in the L2 write data head
+  zrop_bist_compare u_bist_compare (
+    .head(l2_wdata),
+    .expected(bist_expected),
+    .mismatch(bist_mismatch)
   );
 
   // Split evicted rows into beats
@@ -468,7 +549,11 @@ module zrop_core #(
     .evict_last(evict_last),
     .evict_data(evict_data),
     .evict_queue_full(evict_queue_full),
-    .evict_busy(evict_busy)
+    .evict_busy(evict_busy),
+    .pattern_load(bist_pattern_load),
+    .pattern(bist_pattern),
+    .pattern_row(bist_row[3:0]),
+    .head_load(bist_head_load)
   );
 
 endmodule

@@ -30,7 +30,11 @@ module zrop_l2_port (
   input  logic evict_last,
   input  logic [255:0] evict_data,
   output logic evict_queue_full,
-  output logic evict_busy
+  output logic evict_busy,
+  input  logic pattern_load,
+  input  logic [1:0] pattern,
+  input  logic [3:0] pattern_row,
+  input  logic head_load
 );
 
   logic request_clk;
@@ -86,18 +90,19 @@ module zrop_l2_port (
     end
   end
 
-  // Capture the fill beat
+  // Capture the fill beat, or the memory test's pattern and row
+  // The pattern bits are 0 when pattern_load is 0.
   zrop_clock_gate u_beat_gate (
     .clk(clk),
-    .enable(fill_accept),
+    .enable(fill_accept || pattern_load),
     .test_enable(scan_en),
     .gated_clk(beat_clk)
   );
 
   always_ff @(posedge beat_clk) begin
-    fill_beat_data <= l2_rdata;
+    fill_beat_data <= (l2_rdata & {256{!pattern_load}}) | {128{pattern}};
     fill_beat_last <= l2_rdata_last;
-    fill_beat_index <= fill_count;
+    fill_beat_index <= pattern_load ? {pattern_row, 1'b0} : fill_count;
   end
 
   // Queue the evict beats
@@ -110,6 +115,7 @@ module zrop_l2_port (
     .scan_en(scan_en),
     .push(evict_push),
     .push_data({evict_last, evict_data}),
+    .head_load(head_load),
     .out_valid(l2_wdata_valid),
     .out_ready(l2_wdata_ready),
     .out_data({l2_wdata_last, l2_wdata}),

@@ -25,6 +25,7 @@ module zrop_lookup (
   input  logic writeback_end,
   input  logic clear_all,
   input  logic discard,
+  input  logic invalidate_all,
   input  logic [2:0] tag_slot,
   output logic [21:0] tag_addr,
   output logic [2:0] victim_slot,
@@ -154,7 +155,7 @@ module zrop_lookup (
     if (rst) begin
       valid <= '0;
       dirty <= '0;
-    end else if (invalidate || discard) begin
+    end else if (invalidate || discard || invalidate_all) begin
       valid <= writeback_end ? valid : '0;
       dirty <= '0;
     end else if (clear_all) begin
@@ -171,7 +172,7 @@ module zrop_lookup (
 
   // Update the fast-clear flags
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || invalidate_all) begin
       flag <= '0;
     end else if (clear_all) begin
       for (int slot = 0; slot < SLOTS; slot++) begin

@@ -9,6 +9,7 @@ module zrop_output_buffer #(
   input  logic scan_en,
   input  logic push,
   input  logic [WIDTH-1:0] push_data,
+  input  logic head_load,
   output logic out_valid,
   input  logic out_ready,
   output logic [WIDTH-1:0] out_data,
@@ -40,7 +41,8 @@ module zrop_output_buffer #(
       assign push_here[index] = push && !kept[index] && kept[index-1];
     end
 
-    assign load[index] = shift_in[index] || push_here[index];
+    // A head load takes the push data without making it valid.
+    assign load[index] = shift_in[index] || push_here[index] || (index == 0 && head_load);
     assign filled_next[index] = kept[index] || push_here[index];
 
     zrop_clock_gate u_entry_gate (

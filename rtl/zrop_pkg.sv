@@ -42,6 +42,8 @@ package zrop_pkg;
   localparam logic [5:0] REG_CLEAR_DEPTH = 6'h09;
   localparam logic [5:0] REG_CLEAR_STENCIL = 6'h0A;
   localparam logic [5:0] REG_SAMPLE_PATTERN = 6'h0B;
+  localparam logic [5:0] REG_BIST_CTRL = 6'h0C;
+  localparam logic [5:0] REG_BIST_RESULT = 6'h0D;
 
   // Compare functions
   localparam logic [2:0] FUNC_NEVER = 3'd0;

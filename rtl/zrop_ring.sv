@@ -22,6 +22,9 @@ module zrop_ring
   input  logic core_busy,
   input  logic core_in_reset,
   input  logic [3:0] bcast_count_gray,
+  output logic bist_start,
+  input  logic bist_pending,
+  input  logic [RING_DATA_BITS-1:0] bist_result,
   output render_state_t staging
 );
 
@@ -31,6 +34,8 @@ module zrop_ring
   logic commit_pending;
   logic staging_write;
   logic commit_start;
+  logic bist_write;
+  logic blocked;
   logic write_refused;
   logic refused_clear;
   logic refused;
@@ -44,11 +49,15 @@ module zrop_ring
   assign write_hit = ring_in_valid && ring_in_write && (ring_in_hop == '0 || ring_in_bcast) && !rst;
   assign staging_addr = ring_in_addr >= REG_DEPTH_CTRL && ring_in_addr <= REG_SAMPLE_PATTERN;
 
-  // Sort writes by pending commit
+  // Sort writes by pending commit and memory test
+  // A write to BIST_CTRL with bit 0 clear has no effect, and is not refused either.
   assign commit_pending = commit_req || commit_ack;
-  assign staging_write = write_hit && staging_addr && !commit_pending;
-  assign commit_start = write_hit && ring_in_addr == REG_COMMIT && !commit_pending;
-  assign write_refused = write_hit && (staging_addr || ring_in_addr == REG_COMMIT) && commit_pending;
+  assign blocked = commit_pending || bist_pending;
+  assign bist_write = write_hit && ring_in_addr == REG_BIST_CTRL && ring_in_data[0];
+  assign staging_write = write_hit && staging_addr && !blocked;
+  assign commit_start = write_hit && ring_in_addr == REG_COMMIT && !blocked;
+  assign bist_start = bist_write && !blocked;
+  assign write_refused = ((write_hit && (staging_addr || ring_in_addr == REG_COMMIT)) || bist_write) && blocked;
   assign refused_clear = write_hit && ring_in_addr == REG_STATUS && ring_in_data[2];
 
   // Hold the commit request
@@ -116,6 +125,7 @@ module zrop_ring
       REG_CLEAR_DEPTH: read_value = RING_DATA_BITS'(staging.clear_depth);
       REG_CLEAR_STENCIL: read_value = RING_DATA_BITS'(staging.clear_stencil);
       REG_SAMPLE_PATTERN: read_value = staging.sample_pattern;
+      REG_BIST_RESULT: read_value = bist_result;
       default: read_value = '0;
     endcase
   end

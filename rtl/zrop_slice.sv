@@ -26,6 +26,7 @@ module zrop_slice (
   input  logic write,
   input  logic write_whole,
   input  logic fill_write,
+  input  logic fill_full,
   input  logic [6:0] fill_row,
   input  logic [63:0] fill_data,
   output logic bank_write_enable,
@@ -158,7 +159,7 @@ module zrop_slice (
   assign bank_write_enable = write || fill_write;
   assign bank_write_addr = fill_write ? fill_row : write_row_addr;
   assign bank_write_data = fill_write ? fill_data : write_row;
-  assign bank_write_mask = (fill_write || write_whole) ? {64{1'b1}} : write_mask;
+  assign bank_write_mask = (fill_full || write_whole) ? {64{1'b1}} : write_mask;
 
   // Clock the bank only for a fill beat or a quad write that changes it
   assign bank_write_clock_enable = fill_write || (write && (write_nonzero || write_whole));

@@ -21,6 +21,7 @@ module zrop_stages (
   input  logic result_full,
   input  logic evict_read,
   input  logic evict_capture,
+  input  logic mask_clear,
   output logic front,
   output logic read_enable,
   output logic read_valid,
@@ -68,7 +69,7 @@ module zrop_stages (
   // Load the later stages
   assign test_advance = back && read_valid;
   assign test_load = test_advance || evict_capture;
-  assign write_load = back && test_valid;
+  assign write_load = (back && test_valid) || mask_clear;
   assign write = back && write_valid;
 
   // Move the valid bits
@@ -141,10 +142,13 @@ module zrop_stages (
     .gated_clk(write_clk)
   );
 
+  // Take row 0 at the memory test's mask clear
+  // This row selects the flag term of the bank mask. With no quad since reset it would be unknown
+  // in a four-state simulation, and so would the mask element's bank mask. Every flag is clear then.
   always_ff @(posedge write_clk) begin
     write_x <= test_x;
     write_y <= test_y;
-    write_row <= test_row;
+    write_row <= mask_clear ? '0 : test_row;
   end
 
 endmodule
