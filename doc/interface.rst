@@ -660,7 +660,7 @@ Read values carry the defined bits, with every other bit 0.
      - write, reads 0
      - none
      - [0] start. A write with bit 0 set requests a memory test (see Memory
-       test). A write with bit 0 clear has no effect.
+       test). A write with bit 0 clear has no effect and is never refused.
    * - 0x0D
      - BIST_RESULT
      - read
@@ -815,7 +815,7 @@ Request and start
 A write of 1 to BIST_CTRL bit 0 raises a request in the ring domain, which
 reaches the core through a two-flop synchronizer and is handshaken as a
 commit is. The test is pending from that write until the ring side sees the
-core's acknowledge and the acknowledge has fallen again. A write to
+core's acknowledge and the acknowledge has fallen again. A write of 1 to
 BIST_CTRL while a test or a commit is pending, and a write to COMMIT or a
 staging register while a test is pending, is refused (STATUS bit 2).
 
@@ -823,16 +823,20 @@ The core takes the test at a quad boundary. It stops taking quads, lets every
 quad ahead be tested and written and any miss complete, and waits until no
 broadcast is pending or in progress and no commit is waiting. At the next
 edge, the boundary edge B, it invalidates every slot, clears every fast-clear
-flag and every dirty bit, clears the fail bits, the first failing row and the
-first failing bank, sets the running bit and raises its acknowledge. From B
+flag and every dirty bit, clears the done bit, the fail bits, the first
+failing row and the first failing bank, sets the running bit and raises its
+acknowledge. From B
 on the test owns the banks. ``quad_ready`` is 0 from B until the test is
 done. Results already in the output buffer are sent as usual, and no L2
-request is made. ``l2_wdata`` may change while ``l2_wdata_valid`` is 0.
+request is made. ``l2_wdata`` and ``l2_wdata_last`` may change while
+``l2_wdata_valid`` is 0.
 
 The wait before B has no bound. Quads ahead of the request cannot finish
 while ``res_ready`` holds the output buffer full, a miss waits on L2, and
-every broadcast that is pending when the core would act goes first. The test
-time below runs from B.
+every broadcast that is pending when the core would act goes first. A
+broadcast sampled at ``bcast_in`` at edge B - 2 or earlier is pending at the
+decision and goes first, and one sampled at B - 1 or later is carried out
+after the test. The test time below runs from B.
 
 Algorithm
 ~~~~~~~~~
@@ -1149,9 +1153,10 @@ COMMIT is written, is always on the old side.
    * - A second memory test requested while one runs, after its acknowledge
        has fallen
      - Accepted. The second test runs after the first, once the commits and
-       broadcasts that wait by then have been carried out. The ring side
-       takes the result of the second test only, and BIST_RESULT reads done
-       = 0 from the second write until that result has crossed.
+       broadcasts that wait by then have been carried out, and with nothing
+       else waiting its B is the edge after the first test's done. The ring
+       side takes the result of the second test only, and BIST_RESULT reads
+       done = 0 from the second write until that result has crossed.
    * - A memory test requested while the output buffer is full and
        ``res_ready`` is 0
      - The test waits for the quads ahead to be written, not for their
