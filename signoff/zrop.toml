@@ -78,6 +78,21 @@ from = ["u_core.u_cache_ctrl.bcast_count_gray*"]
 reason = "4-bit Gray broadcast count, one bit changing at a time, into two-flop synchronizers on ring_clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ring.request*"]
+reason = "memory test request, a level of its four-phase handshake, into a two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_bist_ctrl.ack*", "u_core.u_bist_ctrl.running*", "u_core.u_bist_ctrl.done*"]
+reason = "memory test acknowledge, running and done levels into two-flop synchronizers on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_bist_ctrl.result_*"]
+reason = "memory test fail bits, first row and first bank are written no later than the edge at which done rises and only change at the next test's start; ring_clk copies them once, at a new rising edge of the synchronized done level while its own request is 0, so the next change needs a new request that stops the copy first"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring.staging*"]
 reason = "staging registers are held while a commit is pending, and core_clk copies them only while the synchronized commit request is high"
