@@ -52,6 +52,26 @@ puts "Placed [llength $sram_gates] SRAM clock gates beside their pins"
 # Place the spare cells on their grid, fixed
 source flow/spares.tcl
 
+# Keep the memory test's core registers in the east strip
+# The region admits other cells too, so it takes no area from the rest of the placement.
+set test_strip [odb::dbRegion_create $block test_strip]
+lassign $test_region x0 y0 x1 y1
+odb::dbBox_create $test_strip [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+  [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+$test_strip setRegionType INCLUSIVE
+set test_group [odb::dbGroup_create $test_strip test_strip]
+set test_count 0
+foreach inst [$block getInsts] {
+  if {[string match $test_registers [$inst getName]]} {
+    $test_group addInst $inst
+    incr test_count
+  }
+}
+if {$test_count == 0} {
+  error "no instance matches $test_registers"
+}
+puts "Placed $test_count memory test registers in the east strip region"
+
 # Place globally, timing driven
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 foreach gate $sram_gates {

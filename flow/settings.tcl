@@ -74,6 +74,12 @@ set scan_balance 3
 # Placement
 set place_density 0.62
 set place_seed 1
+# The memory test's core registers stand in the east strip beside the fill and evict engine that
+# it drives (x0 y0 x1 y1 in um). The strip's rows end at 98.6 um, and the box spans the fill beat and
+# L2 write data registers. Left free, the placer took the result and row registers 60 um west to
+# the ring that copies them, and the sequencer into the east band.
+set test_registers {u_core.u_bist_ctrl.*}
+set test_region {86.0 40.0 98.6 110.0}
 set port_buffer BUFx4_ASAP7_75t_L
 
 # Spare cells
