@@ -3,6 +3,8 @@
 import struct
 from collections import namedtuple
 
+from .zrop_bist import result_word, run_test
+
 # Sizes
 DEPTH_MAX = (1 << 24) - 1
 SAMPLES = 16
@@ -26,6 +28,8 @@ STENCIL_BACK_OPS = 0x08
 CLEAR_DEPTH = 0x09
 CLEAR_STENCIL = 0x0A
 SAMPLE_PATTERN = 0x0B
+BIST_CTRL = 0x0C
+BIST_RESULT = 0x0D
 
 # Defined bits of staging registers
 FIELD_MASKS = {
@@ -325,6 +329,11 @@ class ZropModel:
         if address == COMMIT:
             self.commit()
 
+        # Run a fault-free memory test at once
+        elif address == BIST_CTRL:
+            if data & 1:
+                self.memory_test()
+
         # Store defined bits only
         elif address in FIELD_MASKS:
             self.staging[address] = data & FIELD_MASKS[address]
@@ -338,6 +347,11 @@ class ZropModel:
         # Report idle status with completion count
         if address == STATUS:
             return (self.completions & 15) << 4
+
+        # Report a test that ended since the last core reset
+        # Fields read with done = 0 have no defined value, so the model gives 0 for all of them.
+        if address == BIST_RESULT:
+            return 0 if self.bist_result is None else result_word(self.bist_result)
 
         return self.staging.get(address, 0)
 
@@ -398,6 +412,20 @@ class ZropModel:
             self.post_broadcast(op)
         self.act_on_broadcasts()
 
+    # Memory test
+
+    def memory_test(self, fault=None, contents=None):
+        # Carry out waiting broadcasts first, each counted
+        self.act_on_broadcasts()
+
+        # Drop every tile without a write-back, as the test overwrites every row
+        for slot in self.slots:
+            self._invalidate(slot)
+
+        # Keep the result for BIST_RESULT; the test is not counted in STATUS
+        self.bist_result = run_test(fault, contents)
+        return self.bist_result
+
     # Reset
 
     def core_reset(self):
@@ -414,6 +442,9 @@ class ZropModel:
         # Clear the count and drop waiting broadcasts with every other core register
         self.completions = 0
         self.waiting = set()
+
+        # Clear the test's done bit
+        self.bist_result = None
 
     # Quads
 
