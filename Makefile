@@ -12,8 +12,8 @@ include flow/fold.mk
 
 SIGNOFF = signoff run signoff/zrop.toml -j $(THREADS) -D synth=$(SYNTH_DIR) -D flow=$(FLOW_DIR)
 
-.PHONY: ci bench bench-ci mutants model-tests cases cases-check model early gating-cases gating-runs pulse-count \
-	pulse-faults gating-faults writeback-faults
+.PHONY: ci bench bench-ci mutants model-tests cases cases-check bist-faults bist-faults-check model early gating-cases \
+	gating-runs pulse-count pulse-faults gating-faults writeback-faults
 
 # Continuous integration: bench, mutants, model tests, flow through the clock tree stage, equivalence, early sign-off,
 # floorplan and scan chain checks
@@ -48,6 +48,17 @@ cases-check:
 	  cmp -s $$file tests/cases/$$(basename $$file) || { echo "cases-check: tests/cases/$$(basename $$file) differs from the generator's"; exit 1; }; \
 	done
 	@echo "cases-check: $$(ls build/cases/*.hex | wc -l) vector files equal the generator's"
+
+# Memory test fault runs, written again from the reference model
+bist-faults:
+	python3 model/gen_bist_faults.py --out tests/bist_faults.txt
+
+# Memory test fault runs, which must equal those that the generator writes
+bist-faults-check:
+	@mkdir -p build
+	python3 model/gen_bist_faults.py --out build/bist_faults.txt > /dev/null
+	@cmp -s build/bist_faults.txt tests/bist_faults.txt || { echo "bist-faults-check: tests/bist_faults.txt differs from the generator's"; exit 1; }
+	@echo "bist-faults-check: $$(grep -c '^+' tests/bist_faults.txt) runs equal the generator's"
 
 # Murphi models of the message protocol and the pipeline, outside CI
 model:

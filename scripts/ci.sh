@@ -31,6 +31,7 @@ step pulse-count make -s pulse-count
 step pulse-faults make -s pulse-faults
 step gating-faults make -s gating-faults
 step cases make -s cases-check
+step bist-faults make -s bist-faults-check
 step writeback-faults make -s writeback-faults
 step flow make -s place
 step clock-tree make -s cts
