@@ -12,7 +12,7 @@ include flow/fold.mk
 
 SIGNOFF = signoff run signoff/zrop.toml -j $(THREADS) -D synth=$(SYNTH_DIR) -D flow=$(FLOW_DIR)
 
-.PHONY: ci bench bench-ci mutants model-tests cases cases-check bist-faults bist-faults-check model early gating-cases \
+.PHONY: ci bench bench-ci mutants model-tests cases cases-check bist-faults bist-faults-check model model-earlier early gating-cases \
 	gating-runs pulse-count pulse-faults gating-faults writeback-faults
 
 # Continuous integration: bench, mutants, model tests, flow through the clock tree stage, equivalence, early sign-off,
@@ -63,6 +63,10 @@ bist-faults-check:
 # Murphi models of the message protocol and the pipeline, outside CI
 model:
 	scripts/model_check.sh formal build/murphi
+
+# Rejected rules of earlier releases on the message model, outside CI
+model-earlier:
+	scripts/model_check.sh formal build/murphi-earlier formal/model_runs_earlier
 
 # Early sign-off of the constraints on the placed design, at each speed grade
 early: $(FLOW_DIR)/4_place.def

@@ -1,19 +1,20 @@
 #!/bin/bash
 # Murphi model runs
 
-# Take the models from a folder, formal/ by default
+# Take the models from a folder, formal/ by default, and the runs from its model_runs unless named
 models=${1:-formal}
 out=${2:-build/murphi}
+list=${3:-$models/model_runs}
 mkdir -p $out
 failed=0
 
 # Read the runs: name, model, constants, expected result
-if [ ! -f $models/model_runs ]; then
-    echo "model_check: no list of runs $models/model_runs"
+if [ ! -f $list ]; then
+    echo "model_check: no list of runs $list"
     exit 1
 fi
-runs=$(cat $models/model_runs)
-echo "models from $models, logs in $out"
+runs=$(cat $list)
+echo "models from $models, runs from $list, logs in $out"
 
 # Set the constants of every run
 while read -r name model constants expect; do
