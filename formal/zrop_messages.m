@@ -12,6 +12,9 @@ const
   DISCARDS: true;
   WRITEBACKS: true;
   SECOND_BROADCASTS: true;
+  OFFER_QUADS: true;
+  TESTS: false;
+  SCAN_START: false;
 
   -- rejected rules, each must fail
   WRITE_DONE_ON_LAST_BEAT: false;
@@ -30,6 +33,15 @@ const
   WRITEBACK_END_CLEARS_FLUSH: false;
   WRITEBACK_COUNTS_AT_START: false;
   WRITEBACK_WITH_QUAD_PENDING: false;
+  TEST_AHEAD_OF_BROADCASTS: false;
+  TEST_REFUSED_WRITE_CLEARS_COPY: false;
+  TEST_START_KEEPS_DONE: false;
+  TEST_RESET_KEEPS_DONE: false;
+  TEST_RESET_CLEARS_FIELDS: false;
+  TEST_COPY_WHILE_REQUEST: false;
+  TEST_DONE_FROM_SYNC: false;
+  TEST_SCAN_CORE_RESET_ONLY: false;
+  TEST_SCAN_CORE_RELEASED_FIRST: false;
 
 type
   Tile: scalarset(TILES);
@@ -111,6 +123,10 @@ var
   fast_clear: Value;
   request_sync: boolean;
   acknowledge: boolean;
+  test_request_sync: boolean;
+  test_acknowledge: boolean;
+  test_running: boolean;
+  test_done: boolean;
 
   -- ring_clk domain
   ring_reset: boolean;
@@ -118,6 +134,17 @@ var
   request: boolean;
   acknowledge_sync: boolean;
   commit_value: Value;
+  test_request: boolean;
+  test_acknowledge_meta: boolean;
+  test_acknowledge_sync: boolean;
+  done_meta: boolean;
+  done_sync: boolean;
+  done_last: boolean;
+  result_copied: boolean;
+
+  -- first synchronizer flops whose input changed since the last ring edge
+  test_done_changed: boolean;
+  test_acknowledge_changed: boolean;
 
   -- L2 channels and L2
   rreq: TileMessage;
@@ -138,6 +165,15 @@ var
   surface_clear_open: boolean;
   flush_owed: boolean;
   writeback_owed: boolean;
+  test_fields_final: boolean;
+  test_fields_current: boolean;
+  copy_final: boolean;
+  copy_current: boolean;
+  test_request_written: boolean;
+  test_requested: boolean;
+  result_owed: boolean;
+  after_scan: boolean;
+  scan_ring_reset_due: boolean;
 
 -- Cache functions
 function effective(s: Slot; q: Quad): Value;
@@ -171,6 +207,44 @@ end;
 function drained(): boolean;
 begin
   return mode = RUN & !held.full;
+end;
+
+-- Memory test
+function test_pending(): boolean;
+begin
+  return test_request | test_acknowledge_sync;
+end;
+
+function test_waiting(): boolean;
+begin
+  return test_request_sync & !test_acknowledge & !test_running;
+end;
+
+function commit_waiting(): boolean;
+begin
+  return request_sync & !acknowledge;
+end;
+
+function broadcast_waiting(): boolean;
+begin
+  return flush_pending | clear_pending | discard_pending | writeback_pending | writeback_mode;
+end;
+
+-- The core's priority is commit, flush, clear, discard, write-back, test, and nothing acts during a test.
+function broadcast_may_act(): boolean;
+begin
+  return !TESTS | (!test_running & !commit_waiting());
+end;
+
+function result_read_done(): boolean;
+begin
+  return done_sync & (TEST_DONE_FROM_SYNC | result_copied);
+end;
+
+-- BIST_RESULT is served outside a ring reset, and not before the reset after scan
+function result_readable(): boolean;
+begin
+  return !ring_reset & !scan_ring_reset_due;
 end;
 
 function l2_idle(): boolean;
@@ -274,6 +348,35 @@ begin
   fast_clear := 0;
   request_sync := false;
   acknowledge := false;
+
+  -- end a test; a request that the ring still holds is carried out after the reset
+  test_request_sync := false;
+  if test_acknowledge then test_acknowledge_changed := true; end;
+  test_acknowledge := false;
+  test_running := false;
+  if test_done & !TEST_RESET_KEEPS_DONE then
+    test_done := false;
+    test_done_changed := true;
+  end;
+  test_fields_current := false;
+  if TEST_RESET_CLEARS_FIELDS then test_fields_final := false; end;
+  copy_current := false;
+  test_requested := test_requested | (test_request & test_request_written);
+end;
+
+procedure reset_ring_test();
+begin
+  test_request := false;
+  test_request_written := false;
+  test_acknowledge_meta := false;
+  test_acknowledge_sync := false;
+  done_meta := false;
+  done_sync := false;
+  done_last := false;
+  result_copied := false;
+  copy_final := false;
+  copy_current := false;
+  result_owed := false;
 end;
 
 -- Internal actions: guard and effect
@@ -282,7 +385,7 @@ function can_accept_quad(): boolean;
 begin
   return !core_reset & quad_port.full & !held.full & mode = RUN
        & !flush_pending & !clear_pending & !discard_pending & !writeback_pending & !writeback_mode
-       & !(request_sync & !acknowledge);
+       & !(request_sync & !acknowledge) & !(TESTS & (test_waiting() | test_running));
 end;
 
 procedure accept_quad();
@@ -367,6 +470,7 @@ end;
 procedure send_wreq();
 begin
   assert line[victim].valid "write-back of a slot that is not valid";
+  assert !test_running "L2 request during a test";
   wreq.full := true;
   wreq.tile := line[victim].tile;
   wreq_sent := true;
@@ -410,6 +514,7 @@ end;
 
 procedure send_rreq();
 begin
+  assert !test_running "L2 request during a test";
   rreq.full := true;
   rreq.tile := fill_tile;
   rreq_sent := true;
@@ -463,8 +568,8 @@ begin
     case OP_WRITEBACK:
       cover "second write-back merged" !SECOND_BROADCASTS | writeback_pending;
       cover "write-back during a write-back" !SECOND_BROADCASTS | writeback_mode;
-      cover "write-back during a miss write-back" SLOTS >= TILES | mode = MISS_EVICT;
-      cover "write-back during a fill" mode = MISS_FILL;
+      cover "write-back during a miss write-back" !OFFER_QUADS | SLOTS >= TILES | mode = MISS_EVICT;
+      cover "write-back during a fill" !OFFER_QUADS | mode = MISS_FILL;
       writeback_pending := true;
       writeback_owed := true;
     end;
@@ -482,7 +587,7 @@ end;
 
 function can_flush(): boolean;
 begin
-  return !core_reset & drained() & flush_pending & !writeback_mode;
+  return !core_reset & drained() & flush_pending & !writeback_mode & broadcast_may_act();
 end;
 
 procedure flush_step();
@@ -506,7 +611,7 @@ end;
 
 function can_clear(): boolean;
 begin
-  return !core_reset & drained() & clear_pending & !flush_pending & !writeback_mode;
+  return !core_reset & drained() & clear_pending & !flush_pending & !writeback_mode & broadcast_may_act();
 end;
 
 procedure clear_step();
@@ -530,7 +635,7 @@ end;
 -- Discard after the drain, after any waiting flush or clear
 function can_discard(): boolean;
 begin
-  return !core_reset & discard_pending & !flush_pending & !clear_pending & !writeback_mode
+  return !core_reset & discard_pending & !flush_pending & !clear_pending & !writeback_mode & broadcast_may_act()
        & (drained() | (DISCARD_DURING_MISS & mode = MISS_FILL));
 end;
 
@@ -540,8 +645,8 @@ begin
   assert !held.full "quad accepted before the discard is processed after it";
   assert !wreq.full & !wdata.full & !l2_write_address.full & l2_write_beats = 0
     "write-back crosses the discard";
-  cover "discard drops a dirty slot" exists s: Slot do line[s].valid & line[s].dirty end;
-  cover "discard drops a flagged slot" exists s: Slot do line[s].valid & exists q: Quad do line[s].flag[q] end end;
+  cover "discard drops a dirty slot" !OFFER_QUADS | exists s: Slot do line[s].valid & line[s].dirty end;
+  cover "discard drops a flagged slot" !OFFER_QUADS | exists s: Slot do line[s].valid & exists q: Quad do line[s].flag[q] end end;
   for s: Slot do
     if line[s].valid then
       newest[line[s].tile] := memory[line[s].tile];
@@ -559,7 +664,7 @@ end;
 -- Write-back: the flush sequence without the invalidate, started after any waiting flush, clear or discard
 function can_start_writeback(): boolean;
 begin
-  return !core_reset & drained() & writeback_pending & !writeback_mode & !flush_pending
+  return !core_reset & drained() & writeback_pending & !writeback_mode & !flush_pending & broadcast_may_act()
        & (WRITEBACK_START_FLUSH_OR_PENDING | (!clear_pending & !discard_pending));
 end;
 
@@ -583,7 +688,7 @@ end;
 
 function can_step_writeback(): boolean;
 begin
-  return !core_reset & drained() & writeback_mode;
+  return !core_reset & drained() & writeback_mode & !(TESTS & test_running);
 end;
 
 procedure step_writeback();
@@ -604,7 +709,7 @@ begin
   for t: Tile do
     assert !resident(t) | memory[t] = newest[t] "write-back leaves old data in L2";
   end;
-  cover "write-back keeps a flagged slot" exists s: Slot do line[s].valid & exists q: Quad do line[s].flag[q] end end;
+  cover "write-back keeps a flagged slot" !OFFER_QUADS | exists s: Slot do line[s].valid & exists q: Quad do line[s].flag[q] end end;
   writeback_mode := false;
   if WRITEBACK_PENDING_TO_END then
     writeback_pending := false;
@@ -619,7 +724,7 @@ end;
 
 function can_copy(): boolean;
 begin
-  return !core_reset & drained() & request_sync & !acknowledge & !writeback_mode;
+  return !core_reset & drained() & request_sync & !acknowledge & !writeback_mode & !(TESTS & test_running);
 end;
 
 procedure copy();
@@ -671,6 +776,142 @@ procedure drop_request();
 begin
   request := false;
   undefine commit_value;
+end;
+
+-- Memory test: request, boundary, end and acknowledge in the core
+function can_sync_test_request(): boolean;
+begin
+  return TESTS & !core_reset & test_request_sync != test_request;
+end;
+
+procedure sync_test_request();
+begin
+  if test_request & test_acknowledge then error "test request rises while the acknowledge is high"; end;
+  test_request_sync := test_request;
+end;
+
+function can_start_test(): boolean;
+begin
+  return TESTS & !core_reset & drained() & test_waiting() & !commit_waiting()
+       & (TEST_AHEAD_OF_BROADCASTS | !broadcast_waiting());
+end;
+
+-- Boundary edge B: every slot invalid, the fields cleared, running set, acknowledge raised
+procedure start_test();
+begin
+  assert test_requested "test runs that was not requested";
+  assert !((flush_owed | writeback_owed) & exists s: Slot do line[s].valid & line[s].dirty end)
+    "test drops a tile that a waiting flush or write-back owes to L2";
+  assert !broadcast_waiting() "test starts ahead of a waiting broadcast";
+  assert !wreq.full & !wdata.full & !l2_write_address.full & l2_write_beats = 0
+    "write-back crosses the test";
+  for s: Slot do
+    if line[s].valid then
+      newest[line[s].tile] := memory[line[s].tile];
+    end;
+    invalidate(s);
+  end;
+  test_requested := false;
+  test_running := true;
+  if test_done & !TEST_START_KEEPS_DONE then
+    test_done := false;
+    test_done_changed := true;
+  end;
+  test_fields_final := false;
+  test_fields_current := true;
+  test_acknowledge := true;
+  test_acknowledge_changed := true;
+end;
+
+-- A test takes 3,077 core cycles, far longer than the handshake of its request and the done synchronizer
+-- need, so both have settled when it ends.
+function can_end_test(): boolean;
+begin
+  return TESTS & !core_reset & test_running
+       & !test_acknowledge & !test_acknowledge_meta & !test_acknowledge_sync
+       & done_meta = test_done & done_sync = test_done;
+end;
+
+procedure end_test();
+begin
+  test_running := false;
+  if !test_done then
+    test_done := true;
+    test_done_changed := true;
+  end;
+  test_fields_final := true;
+end;
+
+function can_drop_test_acknowledge(): boolean;
+begin
+  return TESTS & !core_reset & test_acknowledge & !test_request_sync;
+end;
+
+procedure drop_test_acknowledge();
+begin
+  test_acknowledge := false;
+  test_acknowledge_changed := true;
+end;
+
+-- Memory test: one ring_clk edge of the request, acknowledge and result
+function ring_edge_changes(): boolean;
+begin
+  return done_meta != test_done | done_sync != done_meta | done_last != done_sync
+       | test_acknowledge_meta != test_acknowledge | test_acknowledge_sync != test_acknowledge_meta
+       | (test_request & test_acknowledge_sync);
+end;
+
+procedure ring_edge(hold_done: boolean; hold_acknowledge: boolean);
+begin
+  -- take the fields once at a new rising edge of synchronized done, unless a request is up
+  if done_sync & !done_last & (TEST_COPY_WHILE_REQUEST | !test_request) then
+    assert scan_ring_reset_due | test_fields_final "ring takes fields that are not the whole result of a test";
+    result_copied := true;
+    copy_final := test_fields_final;
+    copy_current := test_fields_current;
+    result_owed := false;
+  end;
+
+  -- drop the request on the synchronized acknowledge
+  if test_request & test_acknowledge_sync then
+    test_request := false;
+    test_request_written := false;
+  end;
+  if !scan_ring_reset_due & test_acknowledge_meta & !test_acknowledge_sync & !test_request then
+    error "test acknowledge rises without a request";
+  end;
+
+  -- shift both synchronizers; a first flop whose input just changed may keep its old value
+  done_last := done_sync;
+  done_sync := done_meta;
+  if !hold_done then done_meta := test_done; end;
+  test_acknowledge_sync := test_acknowledge_meta;
+  if !hold_acknowledge then test_acknowledge_meta := test_acknowledge; end;
+  test_done_changed := false;
+  test_acknowledge_changed := false;
+end;
+
+-- A refused write must leave every register as it was; STATUS bit 2 is not modelled.
+procedure refuse_test_write();
+var
+  request_before: boolean;
+  copied_before: boolean;
+begin
+  request_before := test_request;
+  copied_before := result_copied;
+  if TEST_REFUSED_WRITE_CLEARS_COPY then result_copied := false; end;
+  assert test_request = request_before & result_copied = copied_before "refused write changes a register";
+end;
+
+procedure accept_test_write();
+begin
+  test_request := true;
+  test_request_written := true;
+  result_copied := false;
+  copy_final := false;
+  copy_current := false;
+  test_requested := true;
+  result_owed := true;
 end;
 
 function can_l2_accept_rreq(): boolean;
@@ -745,7 +986,7 @@ end;
 function slice_idle(): boolean;
 begin
   return !core_reset & !broadcast_port.full & !flush_pending & !clear_pending & !discard_pending
-       & !writeback_pending & !writeback_mode;
+       & !writeback_pending & !writeback_mode & !(TESTS & (test_waiting() | test_running));
 end;
 
 -- After a core reset the count may never advance, so the chip waits for the slice to be out of reset and not busy.
@@ -797,24 +1038,38 @@ end;
 -- Ring reset is long enough for the core to see the request low and drop its acknowledge.
 function can_release_ring_reset(): boolean;
 begin
-  return ring_reset & !request_sync & !acknowledge;
+  return ring_reset & !request_sync & !acknowledge & !(TESTS & (test_request_sync | test_acknowledge));
 end;
 
 procedure release_ring_reset();
 begin
   ring_reset := false;
   undefine commit_value;
+  test_requested := false;
 end;
 
 -- Core reset is long enough for the ring to see the acknowledge low.
+-- After scan the core is released no earlier than the ring.
 function can_release_core_reset(): boolean;
 begin
-  return core_reset & (SHORT_CORE_RESET | !acknowledge_sync);
+  return core_reset
+       & (SHORT_CORE_RESET | (!acknowledge_sync & !(TESTS & (test_acknowledge_meta | test_acknowledge_sync))))
+       & (!SCAN_START | !after_scan | TEST_SCAN_CORE_RELEASED_FIRST | (!ring_reset & !scan_ring_reset_due));
 end;
 
 procedure release_core_reset();
 begin
   core_reset := false;
+  after_scan := false;
+end;
+
+procedure scan_ring_reset();
+begin
+  scan_ring_reset_due := false;
+  ring_reset := true;
+  request := false;
+  acknowledge_sync := false;
+  reset_ring_test();
 end;
 
 -- Internal action rules
@@ -844,11 +1099,24 @@ rule "chip sees broadcast done" can_chip_end_wait() ==> chip_end_wait(); end;
 rule "chip clears tiles in L2" can_chip_clear_l2() ==> chip_clear_l2(); end;
 rule "ring reset ends" can_release_ring_reset() ==> release_ring_reset(); end;
 rule "core reset ends" can_release_core_reset() ==> release_core_reset(); end;
+rule "core synchronizer samples test request" can_sync_test_request() ==> sync_test_request(); end;
+rule "core starts test" can_start_test() ==> start_test(); end;
+rule "core ends test" can_end_test() ==> end_test(); end;
+rule "core drops test acknowledge" can_drop_test_acknowledge() ==> drop_test_acknowledge(); end;
+rule "ring reset after scan takes effect" SCAN_START & scan_ring_reset_due ==> scan_ring_reset(); end;
+
+ruleset hold_done: boolean; hold_acknowledge: boolean do
+  rule "ring edge of the test crossing"
+    TESTS & !ring_reset & (!hold_done | test_done_changed) & (!hold_acknowledge | test_acknowledge_changed)
+  ==>
+    ring_edge(hold_done, hold_acknowledge);
+  end;
+end;
 
 -- Stimulus
 ruleset t: Tile; q: Quad; w: boolean do
   rule "upstream offers quad"
-    !quad_port.full & chip = CHIP_RUN & (w | TEST_ONLY_QUADS)
+    OFFER_QUADS & !quad_port.full & chip = CHIP_RUN & (w | TEST_ONLY_QUADS) & !after_scan
   ==>
   begin
     quad_port.full := true;
@@ -859,7 +1127,7 @@ ruleset t: Tile; q: Quad; w: boolean do
 end;
 
 rule "chip sends flush"
-  chip = CHIP_RUN & !broadcast_port.full
+  chip = CHIP_RUN & !broadcast_port.full & !after_scan
 ==>
 begin
   broadcast_port.full := true;
@@ -872,7 +1140,7 @@ end;
 
 -- The crossbar stops before the clear, so no quad is left on the port.
 rule "chip sends clear"
-  chip = CHIP_RUN & !broadcast_port.full & (CLEAR_WITH_QUAD_PENDING | !quad_port.full)
+  chip = CHIP_RUN & !broadcast_port.full & (CLEAR_WITH_QUAD_PENDING | !quad_port.full) & !after_scan
 ==>
 begin
   broadcast_port.full := true;
@@ -886,7 +1154,7 @@ end;
 
 -- The crossbar stops before the discard too, so the last quads of the pass are not accepted after it.
 rule "chip sends discard"
-  DISCARDS & chip = CHIP_RUN & !broadcast_port.full & (DISCARD_WITH_QUAD_PENDING | !quad_port.full)
+  DISCARDS & chip = CHIP_RUN & !broadcast_port.full & (DISCARD_WITH_QUAD_PENDING | !quad_port.full) & !after_scan
 ==>
 begin
   broadcast_port.full := true;
@@ -901,6 +1169,7 @@ end;
 -- The crossbar stops before a write-back, so that L2 gets the tiles as the quads before it left them.
 rule "chip sends write-back"
   WRITEBACKS & chip = CHIP_RUN & !broadcast_port.full & (WRITEBACK_WITH_QUAD_PENDING | !quad_port.full)
+  & !after_scan
 ==>
 begin
   broadcast_port.full := true;
@@ -932,26 +1201,39 @@ ruleset o: Operation do
   end;
 end;
 
+-- Writes to the staging registers and COMMIT while a test is pending are refused and change nothing.
 ruleset v: Value do
   rule "software writes clear value"
-    COMMITS & !ring_reset & !pending() & staging_clear != v
+    COMMITS & !ring_reset & !after_scan & !pending() & !test_pending() & staging_clear != v
   ==>
     staging_clear := v;
   end;
 end;
 
 rule "software writes commit"
-  COMMITS & !ring_reset & !pending()
+  COMMITS & !ring_reset & !after_scan & !pending() & !test_pending()
 ==>
 begin
   request := true;
   commit_value := staging_clear;
 end;
 
+rule "software writes BIST_CTRL"
+  TESTS & !ring_reset & !after_scan
+==>
+begin
+  if test_pending() | pending() then
+    refuse_test_write();
+  else
+    accept_test_write();
+  end;
+end;
+
 rule "core reset starts"
   !core_reset
 ==>
 begin
+  cover "core reset during a test" !TESTS | test_running;
   core_reset := true;
   reset_core();
   reset_l2_port();
@@ -962,12 +1244,13 @@ begin
 end;
 
 rule "ring reset starts"
-  COMMITS & !ring_reset
+  (COMMITS | TESTS) & !ring_reset & !scan_ring_reset_due
 ==>
 begin
   ring_reset := true;
   request := false;
   acknowledge_sync := false;
+  reset_ring_test();
 end;
 
 -- Quiet: every transfer, broadcast and commit finished
@@ -976,7 +1259,10 @@ begin
   return !core_reset & !ring_reset & drained() & !quad_port.full & !broadcast_port.full
        & !flush_pending & !clear_pending & !discard_pending & !writeback_pending & !writeback_mode
        & chip = CHIP_RUN & l2_idle()
-       & !request & !request_sync & !acknowledge & !acknowledge_sync;
+       & !request & !request_sync & !acknowledge & !acknowledge_sync
+       & (!TESTS | (!test_request & !test_request_sync & !test_acknowledge & !test_acknowledge_meta
+                    & !test_acknowledge_sync & !test_running & done_meta = test_done & done_sync = test_done
+                    & done_last = test_done & (!test_done | result_copied) & !scan_ring_reset_due));
 end;
 
 -- Drain without new stimulus or resets
@@ -989,6 +1275,11 @@ begin
   while !quiet() & steps < DRAIN_STEPS do
     if can_release_core_reset() then release_core_reset();
     elsif can_release_ring_reset() then release_ring_reset();
+    elsif SCAN_START & scan_ring_reset_due then scan_ring_reset();
+    elsif TESTS & !ring_reset & ring_edge_changes() then ring_edge(false, false);
+    elsif can_sync_test_request() then sync_test_request();
+    elsif can_drop_test_acknowledge() then drop_test_acknowledge();
+    elsif can_end_test() then end_test();
     elsif can_sync_request() then sync_request();
     elsif can_drop_acknowledge() then drop_acknowledge();
     elsif can_sync_acknowledge() then sync_acknowledge();
@@ -1010,6 +1301,7 @@ begin
     elsif can_discard() then discard_step();
     elsif can_start_writeback() then start_writeback();
     elsif can_step_writeback() then step_writeback();
+    elsif can_start_test() then start_test();
     elsif can_accept_quad() then accept_quad();
     elsif can_chip_end_wait() then chip_end_wait();
     elsif can_chip_clear_l2() then chip_clear_l2();
@@ -1021,7 +1313,12 @@ begin
   assert quiet() "slice does not return to quiet";
 end;
 
-startstate "after both resets"
+-- Scan shift leaves any value in the test's ring registers and in the core's fields. Without SCAN_START
+-- every choice gives the same state after both resets.
+ruleset scan_request: boolean; scan_commit: boolean; scan_acknowledge_meta: boolean;
+        scan_acknowledge_sync: boolean; scan_done_meta: boolean; scan_done_sync: boolean;
+        scan_done_last: boolean; scan_copied: boolean; scan_fields: boolean do
+startstate "after both resets, or after scan"
 begin
   undefine quad_port;
   quad_port.full := false;
@@ -1033,12 +1330,35 @@ begin
   chip_second_sent := false;
   undefine chip_writeback_last;
   quad_ahead_of_discard := false;
-  core_reset := false;
+
+  -- test registers left by scan
+  reset_ring_test();
+  test_request := SCAN_START & scan_request;
+  test_acknowledge_meta := SCAN_START & scan_acknowledge_meta;
+  test_acknowledge_sync := SCAN_START & scan_acknowledge_sync;
+  done_meta := SCAN_START & scan_done_meta;
+  done_sync := SCAN_START & scan_done_sync;
+  done_last := SCAN_START & scan_done_last;
+  result_copied := SCAN_START & scan_copied;
+  copy_final := result_copied;
+  test_fields_final := SCAN_START & scan_fields;
+  test_fields_current := false;
+  test_request_sync := false;
+  test_acknowledge := false;
+  test_running := false;
+  test_done := false;
+  test_done_changed := false;
+  test_acknowledge_changed := false;
+  test_requested := false;
+  after_scan := SCAN_START;
+  scan_ring_reset_due := SCAN_START & !TEST_SCAN_CORE_RESET_ONLY;
+
+  core_reset := SCAN_START;
   reset_core();
   broadcast_done := false;
   ring_reset := false;
   staging_clear := 0;
-  request := false;
+  request := SCAN_START & COMMITS & scan_commit;
   acknowledge_sync := false;
   undefine commit_value;
   reset_l2_port();
@@ -1047,6 +1367,7 @@ begin
   end;
   newest := memory;
   surface_clear_open := false;
+end;
 end;
 
 -- Ownership and data
@@ -1073,3 +1394,26 @@ invariant "uncached tile holds the newest data in L2"
 -- Every broadcast taken is carried out before the slice is quiet
 invariant "slice quiet with a broadcast owed"
   quiet() -> (!flush_owed & !writeback_owed);
+
+-- Memory test
+-- A copy taken before the last core reset may still read as done while the core's done bit, cleared by
+-- that reset, passes the synchronizer. Scan leaves no such copy, so none may read as done before the core
+-- leaves its first reset.
+invariant "result read as done is the whole result of one test since the core reset"
+  (TESTS & result_readable() & result_read_done())
+  -> (copy_final & (copy_current | (!test_done & !after_scan)));
+
+invariant "result read as done after a new request"
+  (TESTS & result_readable() & result_read_done()) -> !result_owed;
+
+invariant "slot valid during a test"
+  (TESTS & test_running) -> forall s: Slot do !line[s].valid end;
+
+cover "test waits for a miss" !TESTS | !OFFER_QUADS | (test_waiting() & mode != RUN);
+cover "test waits for a broadcast" !TESTS | (test_waiting() & broadcast_waiting());
+cover "broadcast waits for a test" !TESTS | (test_running & broadcast_waiting());
+cover "commit waits for a test" !TESTS | !COMMITS | (test_running & commit_waiting());
+cover "second test requested during a test" !TESTS | (test_running & test_request & !test_acknowledge);
+cover "ring reset during a test" !TESTS | (ring_reset & test_running);
+cover "result read as done" !TESTS | (result_readable() & result_read_done());
+cover "earlier result read as done after a core reset" !TESTS | (result_readable() & result_read_done() & !copy_current);
