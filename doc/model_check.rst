@@ -1242,3 +1242,336 @@ the target has no second broadcasts, so a flush or second write-back arriving
 between the write-backs of two slots was checked only in the run by hand. The
 two-slot run with quads that only test (``messages_test_only_two_slots`` of
 release 1.1) is not in the target.
+
+Release 4.0: memory test
+------------------------
+
+Release 4.0 adds the memory test of the tile cache banks (Quilt-ZROP
+interface, section Memory test). Its request, its boundary in the core and
+the crossing of its result are added to the message model beside the commit
+and the broadcasts, with the constant ``TESTS``. The runs of earlier releases
+set no new constant, so they check the same states as before (the four
+passing runs give the state counts of release 3.2). The test's operations,
+its cycle count and its result for each SRAM fault are given by the
+reference model, not by the message model (see Reference model and fault
+list below).
+
+Message model changes
+~~~~~~~~~~~~~~~~~~~~~
+
+A write to BIST_CTRL is accepted when neither a test nor a commit is
+pending, and it then raises the ring side's request and makes BIST_RESULT
+read done = 0. Otherwise it is refused and must change no register. Writes
+to COMMIT and to the staging registers are refused while a test is pending.
+The core samples the request through a synchronizer, as for the commit, and
+takes the test when it is drained, no commit waits and no broadcast is
+pending or running. At the boundary B it invalidates every slot (the
+reference of every dropped tile returns to the L2 contents, as after a
+discard), clears its done bit and the fields, sets running and raises its
+acknowledge. While the test runs, no quad is accepted, no L2 request is made,
+broadcasts are taken and held, and a commit waits. Of everything waiting at
+the end, the core takes the commit first, then flush, clear, discard,
+write-back and the next test. A core reset clears the request's
+synchronizer, the acknowledge, running and done, and leaves the fields.
+
+The ring side has a two-flop synchronizer for the acknowledge and one for
+done, and a register of the last synchronized done level. At each ring edge
+it takes the fields when the synchronized done is 1 and was 0 at the edge
+before, unless its request is 1, drops the request when the synchronized
+acknowledge is 1, and shifts both synchronizers. A first flop whose input
+changed since the last ring edge may keep its old value, which stands for a
+flop that resolves late. BIST_RESULT reads done while the ring side holds a
+copy taken since its last request and the synchronized done is 1.
+
+The fields are two reference bits: whether they are the whole result of the
+last test started (set when it ends), and whether that test started since the
+last core reset. The copy keeps both bits as they were when it was taken.
+
+The model makes these timing assumptions, each from a length that the
+specification gives.
+
+* A test ends only after its own request handshake has completed on both
+  sides and the done synchronizer has settled, because 3,077 core cycles are
+  more than 250 ring cycles. Without this rule the model let a test end
+  before the ring side had dropped its request, so that the ring side never
+  took the result.
+* A core reset ends only after the ring side's acknowledge synchronizer has
+  seen the acknowledge at 0, as for the commit (40 core cycles).
+* A ring reset ends only after the core has seen the request at 0 and has
+  dropped its acknowledge (8 ring cycles).
+* With ``SCAN_START`` the run starts from every value of the ring side's
+  request, acknowledge and done synchronizers, copy and last level, the
+  commit request and the fields, as scan shift can leave them. Both resets
+  are asserted. The core reset acts at once, the ring reset acts at a later
+  step, and the core leaves reset only after the ring has. BIST_RESULT is not
+  read and software writes nothing until then.
+
+.. list-table:: Checks added to the message model
+   :header-rows: 1
+
+   * - property
+     - check
+   * - result
+     - a BIST_RESULT read with done = 1 returns a copy that is the whole
+       result of one test, and that test started since the last core reset
+       unless the core's done bit is 0 and has not yet passed the
+       synchronizer. The ring side never takes fields that are not the whole
+       result of a test. A read after an accepted BIST_CTRL write returns
+       done = 0 until the new result has been taken.
+   * - requests
+     - no test starts without an accepted BIST_CTRL write since the last
+       boundary (a request that the ring side still holds after a core reset
+       counts again), and none starts from the values that scan leaves, a
+       refused write changes no register, and a request never rises while the
+       core's acknowledge is high, nor the acknowledge without a request
+   * - cache
+     - no slot is valid and no L2 request is made during a test, no
+       write-back is in flight at B, no broadcast is waiting at B, and a test
+       never drops a dirty tile that a waiting flush or write-back owes to
+       L2. The checks of earlier releases hold with the test dropping tiles.
+   * - served
+     - from every state, without new stimulus or resets, every request is
+       served, every broadcast held by a test is carried out and counted
+       (the owed bits of release 3.2), the commit is copied, and the result
+       of the last test that ended is taken by the ring side
+   * - cover points
+     - a test waiting for a miss and for a broadcast, a broadcast and a
+       commit waiting for a test, a second test requested during a test, a
+       core reset and a ring reset during a test, a result read as done, and
+       a result of a test before the last core reset read as done
+
+Running the release 4.0 models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make model`` runs the passing runs of releases 3.2 and 4.0 and the
+rejected rules of release 4.0. The rejected rules of releases 1.0, 1.1 and
+3.2 run with ``make model-earlier``, which reads
+``formal/model_runs_earlier`` and took 42 s, with all 16 stopping on one of
+the model's own checks. The figures below are from ``make model`` on commit
+2f212db, which took 4 minutes 24 s while other jobs raised the machine's load
+from 0.5 to 6.6. An earlier run with the release 3.2 rejected rules still in
+the list took 4 minutes 55 s at a load of 7 to 8, and the same list at a load
+of 10 to 12 also took 4 minutes 55 s. The ``messages`` run took 143 s before
+the test was added and 159 s after, measured one after the other at a load of
+about 9, because every state is larger.
+
+.. list-table:: Runs of ``make model`` (4 threads)
+   :header-rows: 1
+
+   * - run
+     - model and constants
+     - expected
+     - states
+     - time
+   * - messages, messages_second, messages_two_slots, messages_test_only
+     - the passing runs of release 3.2
+     - pass
+     - 11,568,132, 323,034, 1,699,316, 749,922
+     - 153 s, 4 s, 25 s, 10 s
+   * - messages_tests
+     - ``TESTS``, ``SCAN_START``, no quads, commits, no second broadcasts
+     - pass
+     - 207,294
+     - 3 s
+   * - messages_tests_second
+     - ``TESTS``, no quads, no commits, second broadcasts
+     - pass
+     - 46,188
+     - 1 s
+   * - messages_tests_quads
+     - ``TESTS``, quads with one beat per burst (``QUADS=1``), no commits,
+       no second broadcasts
+     - pass
+     - 445,176
+     - 8 s
+   * - messages_test_copy_request to messages_test_ahead
+     - the nine rejected rules below
+     - fail
+     - first error
+     - under 1 s each
+
+The test multiplies the cache states, so no run has the test together with
+quads and commits. With two quads per tile, quads, commits and a single test
+request the run passed 8,148,746 states in 133 s, and with repeated requests
+it had not finished after 200 s, so those runs are left out of the target. The
+no-quad run with commits and second broadcasts (1,497,764 states, 21 s)
+passed by hand.
+
+Findings of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The memory test of the specification passed every check in every passing
+run, and every cover point was reached. Each rejected rule fails as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - rejected rule
+     - first failing check
+   * - messages_test_copy_request
+     - the ring side takes the fields while its request is 1
+     - ring takes fields that are not the whole result of a test
+   * - messages_test_done_sync
+     - BIST_RESULT reads done from the synchronized level alone
+     - result read as done is the whole result of one test
+   * - messages_test_reset_keeps_done
+     - a core reset leaves the done bit
+     - result read as done is the whole result of one test since the core
+       reset
+   * - messages_test_reset_clears_fields
+     - a core reset clears the fields too (R42 as first planned)
+     - ring takes fields that are not the whole result of a test
+   * - messages_test_start_keeps_done
+     - B leaves the done bit of the last test at 1
+     - no action can run (the second test's result never crosses)
+   * - messages_test_refused_write
+     - a refused BIST_CTRL write clears the copy
+     - refused write changes a register
+   * - messages_test_scan_core_only
+     - after scan only the core is reset (R41)
+     - result read as done is the whole result of one test, in the first
+       state
+   * - messages_test_scan_core_first
+     - after scan the core leaves reset before the ring reset acts
+     - test runs that was not requested
+   * - messages_test_ahead
+     - a test starts with a broadcast waiting
+     - test starts ahead of a waiting broadcast
+
+Five checks that no rejected rule reaches first were each seen to fail on a
+fault made in a copy of the model. A BIST_CTRL write that keeps the copy
+stops on "result read as done after a new request". Quads accepted during a
+test stop on "L2 request during a test". A boundary that leaves the slots
+valid stops on "slot valid during a test". A test ahead of a waiting flush,
+with the order check removed, stops on "test drops a tile that a waiting
+flush or write-back owes to L2". A boundary taken before the slice is
+drained stops on "L2 request during a test", and with that check removed on
+"write-back crosses the test". A BIST_CTRL write accepted while a test is
+pending stops on "test request rises while the acknowledge is high", and a
+ring reset that ends with the core's acknowledge still high stops on "test
+acknowledge rises without a request".
+
+Three other rules were run by hand and passed, so no check of the model needs
+them. A COMMIT write accepted while a test is pending passed (3,485,780
+states), a BIST_CTRL write accepted while a commit is pending passed
+(3,470,780 states), and a ring side that takes the fields at every edge at
+which the synchronized done is 1 and its request is 0 passed (1,497,764
+states). The specification keeps all three rules.
+
+These points belong to the specification.
+
+#. At B the core must clear its done bit. The section Request and start lists
+   what B clears and leaves it out. If done stays 1, a second test gives no
+   new rising edge of the synchronized done, its result is never taken, and
+   BIST_RESULT reads done = 0 for good. After a ring reset during the second
+   test the ring side would take fields that are still changing.
+#. The done bit of BIST_RESULT means a test that ran to its end since the
+   last core reset only from the third ring edge after that reset. Until
+   then a read can return done = 1 with the result of the test before the
+   reset, as the case table already allows ("within three ``ring_clk``
+   edges").
+#. A refused BIST_CTRL write must leave BIST_RESULT as it is. The refused
+   write paragraph says that no request is raised, but a design that clears
+   its copy on every BIST_CTRL write loses the result of the last test when
+   the write meets a pending commit.
+#. The qualified crossing relies on a test being far longer than the request
+   handshake, so that the ring side has dropped its request when done rises.
+
+Counterexamples of release 4.0 as tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each trace below is the shortest one, from a run of the checker with one
+thread. Test 1 is one that fails (a stuck bit from the fault list), so that
+its fields differ from those of a test that is cleared or has just started.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - expected result
+   * - messages_test_copy_request
+     - test 1 runs to its end. Write BIST_CTRL again within two ring edges of
+       the core's done rising, on an idle slice, so that B of test 2 comes
+       while the synchronized done is still rising. Repeat with a ring reset
+       of minimum length ending just before the write.
+     - BIST_RESULT reads done = 0 from the write until test 2 has ended and
+       crossed, then test 2's fields. The ring side's copy must not load
+       while its request is 1, which only an assertion on the copy register
+       sees, because a wrong copy is taken again before it can be read.
+   * - messages_test_done_sync
+     - test 1 runs to its end and is read, then BIST_CTRL is written again
+     - BIST_RESULT reads done = 0 from the ``ring_clk`` edge of the write
+   * - messages_test_reset_keeps_done
+     - test 1 runs to its end and is read, then ``core_rst_n`` for its
+       minimum length
+     - BIST_RESULT reads done = 0 from the third ``ring_clk`` edge after the
+       reset acts
+   * - messages_test_reset_clears_fields
+     - test 1 runs to its end and is read, a ring reset of minimum length,
+       and a core reset that acts within two ring edges after the ring reset
+       ends
+     - every read with done = 1 shows test 1's fail bit, row and bank, and
+       done reads 0 from the third ring edge after the core reset
+   * - messages_test_start_keeps_done
+     - two tests one after the other, the second with BIST_CTRL written after
+       the first result has been read
+     - BIST_RESULT reads done = 0 during the second test and done = 1 with
+       its fields after it
+   * - messages_test_refused_write
+     - test 1 runs to its end and is read, then COMMIT and, while STATUS bit
+       1 reads 1, BIST_CTRL
+     - the write is refused (STATUS bit 2), no test runs (no bank pulse), and
+       BIST_RESULT still reads done = 1 with test 1's fields
+   * - messages_test_scan_core_only, messages_test_scan_core_first
+     - a random two-state start of both domains, then both resets at their
+       minimum lengths with ``core_rst_n`` released no earlier than
+       ``ring_rst_n``
+     - BIST_RESULT reads 0 before any request, no bank pulses, and
+       ``quad_ready`` rises as after any reset
+   * - messages_test_ahead
+     - a dirty tile, a flush, and a BIST_CTRL write in the next ring cycle
+     - the tile's write request and 32 beats come before B, the count moves
+       on by one, and then the test runs
+
+What the release 4.0 model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model has no cycles and no datapath. The test is one step at B and one
+at its end, so the 3,072 operations, the 3,077 cycles, the compare delays,
+the pulse counts and the fail bits are left to the reference model and the
+testbench. The fields are two reference bits, not values, so a field that is
+partly written is caught as fields that are not the whole result, not by its
+value. The running bit of BIST_RESULT, STATUS bits 0 and 2 and the ring
+transport are not modelled (the chip reads busy as the slice's idle state, as
+before). The bound of three ring edges after a core reset follows from the
+two-flop synchronizer and is left to the testbench. The quads run has one
+beat per burst and no commits, and the runs with commits have no quads, so a
+commit and a test that both wait for a miss are not in the target. Second
+broadcasts are checked with a test but without commits. The one-edge
+window in which a BIST_CTRL write and a copy meet is modelled as either
+order, so an RTL in which the copy wins over the write at the same edge is
+left to the testbench.
+
+Reference model and fault list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``model/zrop_bist.py`` gives the test's 3,072 operation slots in order, the
+result of a test on eight banks for any start contents and any one SRAM fault
+of the testbench, and the edge at which each fail bit is set. Its tests
+(``make model-tests``) check 3,077 cycles from B to done, 1,408 read and
+1,408 write pulses per bank, every fault kind in several banks, rows and bits
+against the first failing rows worked out by hand, and each check on a
+broken test. ``model/gen_bist_faults.py`` writes ``tests/bist_faults.txt``,
+and ``make bist-faults-check`` fails when the committed list differs from
+its output.
+
+The result does not depend on the start contents for every fault kind but
+``mask_never``. A bit that never writes keeps its start value, so its first
+failing row is the first row whose cell in that bit starts at 1, or row 0
+(in M2) when none does. The fail bit and bank never depend on it. The fault
+list gives row 0 for ``mask_never``, which holds when every cell of the bit
+starts at the same value, so the testbench must start the faulty bank's
+memory at all 0 or all 1 in those runs. The test of this in
+``model/test_zrop_bist.py`` is a strict expected failure.
