@@ -1391,11 +1391,12 @@ about 9, because every state is larger.
      - under 1 s each
 
 The test multiplies the cache states, so no run has the test together with
-quads and commits. With two quads per tile, quads, commits and a single test
-request the run passed 8,148,746 states in 133 s, and with repeated requests
-it had not finished after 200 s, so those runs are left out of the target. The
-no-quad run with commits and second broadcasts (1,497,764 states, 21 s)
-passed by hand.
+quads and commits. An earlier version of the model that allowed one test
+request per run took 8,148,746 states and 133 s with quads (one beat per
+burst) and commits, and with two beats per burst, no commits and repeated
+requests it had not finished after 200 s, so such runs are left out of the
+target. The no-quad run with both commits and second broadcasts passed by
+hand on the final model (1,455,104 states, 25 s).
 
 Findings of release 4.0
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1439,25 +1440,26 @@ run, and every cover point was reached. Each rejected rule fails as follows.
      - a test starts with a broadcast waiting
      - test starts ahead of a waiting broadcast
 
-Five checks that no rejected rule reaches first were each seen to fail on a
-fault made in a copy of the model. A BIST_CTRL write that keeps the copy
+Eight checks that no rejected rule reaches first were each seen to fail on a
+fault made in a copy of the final model. A BIST_CTRL write that keeps the copy
 stops on "result read as done after a new request". Quads accepted during a
 test stop on "L2 request during a test". A boundary that leaves the slots
 valid stops on "slot valid during a test". A test ahead of a waiting flush,
 with the order check removed, stops on "test drops a tile that a waiting
 flush or write-back owes to L2". A boundary taken before the slice is
-drained stops on "L2 request during a test", and with that check removed on
-"write-back crosses the test". A BIST_CTRL write accepted while a test is
+drained stops on "L2 request during a test", and with that check and the
+slot check removed on "write-back crosses the test". A BIST_CTRL write accepted while a test is
 pending stops on "test request rises while the acknowledge is high", and a
 ring reset that ends with the core's acknowledge still high stops on "test
 acknowledge rises without a request".
 
-Three other rules were run by hand and passed, so no check of the model needs
-them. A COMMIT write accepted while a test is pending passed (3,485,780
-states), a BIST_CTRL write accepted while a commit is pending passed
-(3,470,780 states), and a ring side that takes the fields at every edge at
-which the synchronized done is 1 and its request is 0 passed (1,497,764
-states). The specification keeps all three rules.
+Three other rules were run by hand on the final model without quads, with
+commits and second broadcasts, and passed, so no check of the model needs
+them. A COMMIT write accepted while a test is pending passed (3,443,120
+states, 61 s), a BIST_CTRL write accepted while a commit is pending passed
+(3,428,120 states, 60 s), and a ring side that takes the fields at every edge
+at which the synchronized done is 1 and its request is 0 passed (1,455,104
+states, 20 s). The specification keeps all three rules.
 
 These points belong to the specification.
 
