@@ -1440,7 +1440,7 @@ run, and every cover point was reached. Each rejected rule fails as follows.
      - a test starts with a broadcast waiting
      - test starts ahead of a waiting broadcast
 
-Eight checks that no rejected rule reaches first were each seen to fail on a
+Seven checks that no rejected rule reaches first were each seen to fail on a
 fault made in a copy of the final model. A BIST_CTRL write that keeps the copy
 stops on "result read as done after a new request". Quads accepted during a
 test stop on "L2 request during a test". A boundary that leaves the slots
