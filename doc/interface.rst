@@ -894,7 +894,7 @@ read at the same row at the same edge.
      - 0 to 127
      - r0
      - 256
-   * - MK (once, after the checkerboard's M5)
+   * - MK (once, after the checkerboard's M5, with the checkerboard's D(r))
      - 0 to 127
      - write the inverse of D(r) with every mask bit clear, then r0
      - 256
@@ -945,7 +945,8 @@ Reading the result
    * - [0]
      - done
      - A test ran to its end since the last core reset, and its result has
-       been taken by the ring side
+       been taken by the ring side. After a core reset it reads 0 from the
+       third ``ring_clk`` edge at which the reset acts.
    * - [1]
      - running
      - The core's running bit, through a two-flop synchronizer
@@ -971,7 +972,11 @@ the synchronized done bit at 1 after seeing it at 0, unless its own request is
 while the ring side holds a copy taken since its last request and the
 synchronized done bit is 1. A read that returns done = 1 therefore always
 returns the complete result of one test, and never a field that changes
-under it. The fields read with done = 0 carry no meaning.
+under it. The fields read with done = 0 carry no meaning. A refused write to
+BIST_CTRL changes nothing that BIST_RESULT reads. The crossing relies on the
+test lasting far longer than the request's handshake: the ring side's
+request falls within a few ring cycles of B, and done rises 3,077 core
+cycles after B, about 290 ring cycles at 943 ps.
 
 To run a test, check that STATUS bit 1 reads 0, write 1 to BIST_CTRL, and
 read BIST_RESULT until bit 0 reads 1. The test passes when bits [15:8] read 0.
