@@ -11,9 +11,12 @@ checks before hand-off. Rows R20 and R21 come from the review of the release
 1.1 plan, the discard broadcast made as a functional ECO, rows R22 to R24
 from the review of the release 2.0 plan, bank clock gating for power, and rows
 R25 to R29 from the review of the release 3.0 plan, the 1.20 GHz speed grade, rows R30 to R34
-from the review of the release 3.1 plan, spare cells and chains along the clock tree, and rows R35
+from the review of the release 3.1 plan, spare cells and chains along the clock tree, rows R35
 to R38 from the review of the release 3.2 plan, the write-back broadcast made as a metal-only
-change. Every fix below is part
+change, and rows R39 to R43 from the review of the release 4.0 plan, the memory test of the
+tile cache banks. That review ended in the middle of its fifth fault, after the counts of the
+pattern, compare and control logic, and the area figures of R43 were completed from those counts
+and the kit's cell sizes. Every fix below is part
 of the Quilt-ZROP design plan or the Quilt-ZROP interface. Bench runs are named as the bench names them (the
 section of a run in quotes), model tests by their names in the reference
 model's tests, and the project's own checks by their make targets.
@@ -511,3 +514,73 @@ model's tests, and the project's own checks by their make targets.
        shared end term; sign-off equiv and rtl of both change configurations;
        every write-back case of the patched bench checks L2 and the count
        after it, so a write-back that never ends fails
+   * - R39
+     - The bench takes at most twelve runs and none of them requested a
+       test, so every test run would stand in an extra bench, which the
+       sign-off's release run leaves out. There the controller would never
+       leave idle: a mutant that never sets bank 3's fail bit or drops the
+       mask element would survive, coverage would fall, and the test logic
+       would never be simulated on a netlist.
+     - high
+     - Two of the twelve runs end with a test: ``boundary``, fault-free, with
+       a commit written and a flush sent while it runs, and ``ring``, with a
+       cell of bank 5 stuck, chosen by plusargs, checking the fail bits and
+       the first row and bank. The full fault list stays in the extra bench.
+     - Bench runs ``boundary`` and ``ring`` in the sign-off's bench,
+       coverage, mutants and gate-level runs of both grades; ``make
+       bist-faults`` (bank 3's fail bit never set, the mask element left out,
+       done one cycle late)
+   * - R40
+     - The cycle count ran from the synchronized request. With ``res_ready``
+       low the quads ahead cannot finish, and a pending flush of eight dirty
+       tiles adds 256 beats that wait on L2, so no run with traffic could
+       check a fixed count. The plan also gave 8.7 us where 8,192 cycles take
+       7.7 us at 943 ps and 6.8 us at 833 ps.
+     - medium
+     - The exact count runs from the boundary edge B (the edge at which the
+       slots are invalidated) to done, 3,077 cycles, within 8,192. The wait
+       before B is stated as unbounded, and the times are those of the count.
+     - Memory test runs ``bist_count`` at 943 and 833 ps and from three start
+       contents (first bank write at B + 2, ``quad_ready`` at B + 3,078),
+       ``bist_held`` (a request under ``res_ready`` low), the pulse count's
+       rules for a test; the reference model's count test
+   * - R41
+     - Scan shift can leave the ring side's request at 1 and its copy of the
+       result at done with no fail bit. Both are ``ring_clk`` registers that
+       a core reset does not clear. After the core reset alone the core sees
+       a request that was never written and runs a test, and BIST_RESULT reads
+       a pass before any test has run.
+     - high
+     - Both resets, each at its minimum length, follow scan before functional
+       use, with ``core_rst_n`` released no earlier than ``ring_rst_n``. The
+       specification and the integration notes' test sequence say so.
+     - Memory test runs ``bist_scan_start`` (a random two-state start of the
+       whole design, both resets, BIST_RESULT read before any request, no
+       test run); the message model's start from arbitrary values
+   * - R42
+     - The ring side copied the result while the synchronized levels showed
+       running 0 and done 1. A core reset clears the result at a core edge
+       while those levels still read done for two ring edges, so a ring edge
+       could sample the fields as they change, and a new test's first fail
+       did the same.
+     - medium
+     - The ring side takes the fields once, at a new rising edge of the
+       synchronized done level, unless its own request is 1. A core reset
+       clears only done and running. BIST_RESULT reads done only while the
+       copy and the synchronized done level are both 1.
+     - Memory test run ``bist_crossing`` (BIST_RESULT read at every ring edge
+       of the crossing with a core reset and with a second request at each),
+       ``bist_resets``; the sign-off crossings check with the qualified
+       scheme and its reason; the message model's result property
+   * - R43
+     - The test's budget was 60 um2. The least logic that the datapath needs
+       came to about 90 um2 with eight banks compared at once, above the
+       budget and above the 76 um2 of room under 56.5% at the fixed outline.
+     - high
+     - The compare takes four banks a cycle from the L2 write data head
+       register, a read takes two cycles, and the test 3,077 cycles. The
+       count was made before the RTL (about 76 um2). The hold repair keeps
+       nothing in hand at ends that meet its margin, which recovers about
+       100 um2. Area is never taken from the spares, scan or function.
+     - Utilization own check and the area breakdown in every run record (run
+       hold_padding, 102 um2 recovered); synthesis area of the test's modules

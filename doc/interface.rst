@@ -945,8 +945,8 @@ Reading the result
    * - [0]
      - done
      - A test ran to its end since the last core reset, and its result has
-       been taken by the ring side. After a core reset it reads 0 from the
-       third ``ring_clk`` edge at which the reset acts.
+       been taken by the ring side. After a core reset it reads 0 no later
+       than the third ``ring_clk`` edge after the reset takes effect.
    * - [1]
      - running
      - The core's running bit, through a two-flop synchronizer
