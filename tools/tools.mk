@@ -43,6 +43,10 @@ PROVE_PAIRED = rm -rf $(3) && mkdir -p $(3)/in && cp $(1) $(3)/in/golden.v && cp
 BENCH_SIMULATE = poppy sim --threads 4 --top zrop_tb --timescale 1ns/1ps $(BENCH_FILES) $(MACRO_MODELS) $(1)
 BENCH_TRACE = $(call BENCH_SIMULATE,$(1)) -vcd {vcd} {plusargs}
 
+# Random two-state start of the design, for a run that asks the sign-off's simulator for one
+# ({seed} is that run's seed)
+BENCH_RANDOM_START = --two-state=random:{seed} --two-state-module zrop
+
 # The checker's verdict on two designs that differ
 EQUIVALENCE_DIFFERS = Verdict: NOT-EQUIVALENT (exit 1)
 
