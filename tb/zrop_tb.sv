@@ -144,6 +144,7 @@ module zrop_tb;
   wire core_quiet = !core_pins[2];
   wire core_recent = (core_pins[3:0] != 4'hF) || !core_rst_n;
   realtime core_edge_time = 0.0;
+  realtime core_step = 0.0;
   realtime ring_edge_time = 0.0;
   realtime ring_stretch = 0.0;
   realtime stretch_now = 0.0;
@@ -315,6 +316,7 @@ module zrop_tb;
     logic [31:0] data;
     logic [31:0] expect_data;
     logic [31:0] expect_mask;
+    logic bist_request;
     int seq;
   } ring_t;
 
@@ -336,6 +338,55 @@ module zrop_tb;
 
   // Forbid L2 writes over a window
   bit writes_forbidden = 1'b0;
+
+  // Expect the memory test result that the plusargs give, a pass without a fault
+  bit fault_given = 1'b0;
+  int fault_bank = -1;
+  logic [7:0] expect_fail = '0;
+  int expect_row = 0;
+  int expect_bank = 0;
+
+  // Follow the memory test at the bank pins, through the SRAM model's record
+  int unsigned seen_writes [8];
+  int unsigned seen_reads [8];
+  int unsigned seen_write_pulses [8];
+  int unsigned seen_read_pulses [8];
+  bit banks_known = 1'b0;
+  bit bank_op_last = 1'b0;
+  bit bank_op_before = 1'b0;
+  logic ready_last = 1'b0;
+  logic ready_before = 1'b0;
+  int bist_requested = 0;
+  bit bist_quiet_queue [$];
+  bit bist_l2_first_queue [$];
+  bit bist_held_queue [$];
+  bit bist_running = 1'b0;
+  bit bist_quiet = 1'b0;
+  longint bist_first = 0;
+  int bist_started = 0;
+  int bist_finished = 0;
+  int bist_cut_count = 0;
+  longint bist_done_edge = 0;
+  int bist_operations [2][8];
+  bit bist_ready_check = 1'b0;
+  bit bist_ready_watch = 1'b0;
+  bit bist_cut = 1'b0;
+  longint bist_cut_edge = 0;
+  int bist_forbid = 0;
+  longint bist_forbid_until = 0;
+  logic core_quiet_last = 1'b0;
+
+  // Judge each BIST_RESULT read by where the result stands in its crossing
+  typedef enum {RESULT_NONE, RESULT_CROSSING, RESULT_HELD, RESULT_CLEARING} result_state_t;
+  result_state_t result_state = RESULT_NONE;
+  realtime result_from = 0.0;
+  int result_edges = 0;
+  result_state_t served_state = RESULT_NONE;
+  int served_edges = 0;
+  longint crossing_edge = -1;
+  longint clearing_edge = -1;
+  longint result_reads = 0;
+  longint result_done_reads = 0;
 
   // Check the quad port stays shut from the stall after the next broadcast until its write beats are in
   typedef enum {HOLD_IDLE, HOLD_SEND, HOLD_STALL, HOLD_SHUT} hold_t;
@@ -403,6 +454,7 @@ module zrop_tb;
   // Sample the core ports at each rising edge
   always @(posedge core_clk) begin
     core_edges++;
+    core_step = $realtime - core_edge_time;
     core_edge_time = $realtime;
     core_pins <= {core_pins[3:0], core_rst_n};
 
@@ -526,6 +578,9 @@ module zrop_tb;
 
       // Check the quad port opens after a core reset. No count is promised, so the bound only catches a hang.
       if (ready_deadline > 0) begin
+        if (bist_requested > 0 || bist_running) begin
+          ready_deadline = core_edges + 1000;
+        end
         if (quad_ready === 1'b1) begin
           ready_deadline = 0;
         end else if (core_edges > ready_deadline) begin
@@ -547,6 +602,193 @@ module zrop_tb;
     end
     -> core_sampled;
   end
+
+  // Follow the banks between edges, where the model has logged the last edge's operations
+  always @(negedge core_clk) begin
+    follow_banks();
+  end
+
+  // Check the operations of one edge against the memory test and the windows that forbid one
+  function automatic void follow_banks();
+    int unsigned writes [8];
+    int unsigned reads [8];
+    int unsigned write_pulses [8];
+    int unsigned read_pulses [8];
+    bist_slot_t op;
+    bit any_op;
+    bit start;
+    int slot;
+    bit reset_now;
+
+    result_events();
+
+    // Take the differences since the last edge
+    any_op = 1'b0;
+    start = 1'b1;
+    for (int bank = 0; bank < 8; bank++) begin
+      writes[bank] = sram_model_pkg::writes[bank] - seen_writes[bank];
+      reads[bank] = sram_model_pkg::reads[bank] - seen_reads[bank];
+      write_pulses[bank] = sram_model_pkg::write_pulses[bank] - seen_write_pulses[bank];
+      read_pulses[bank] = sram_model_pkg::read_pulses[bank] - seen_read_pulses[bank];
+      seen_writes[bank] = sram_model_pkg::writes[bank];
+      seen_reads[bank] = sram_model_pkg::reads[bank];
+      seen_write_pulses[bank] = sram_model_pkg::write_pulses[bank];
+      seen_read_pulses[bank] = sram_model_pkg::read_pulses[bank];
+      if (writes[bank] != 0 || reads[bank] != 0 || write_pulses[bank] != 0 || read_pulses[bank] != 0) begin
+        any_op = 1'b1;
+      end
+      if (writes[bank] != 1 || write_pulses[bank] != 1 || read_pulses[bank] != 0
+          || sram_model_pkg::write_row[bank] !== 7'd0 || sram_model_pkg::write_data[bank] !== '0
+          || sram_model_pkg::write_mask[bank] !== '1) begin
+        start = 1'b0;
+      end
+    end
+    if (!banks_known) begin
+      banks_known = 1'b1;
+      any_op = 1'b0;
+      start = 1'b0;
+    end
+    reset_now = core_quiet && !core_quiet_last;
+    core_quiet_last = core_quiet;
+
+    // Check the windows in which no test may start, or nothing may touch a bank
+    if (bist_forbid != 0 && core_edges <= bist_forbid_until) begin
+      if (bist_forbid == 2 && any_op) begin
+        fail($sformatf("bank operation where none may take place (bank 0: %0d writes, %0d reads, %0d and %0d pulses)",
+                       writes[0], reads[0], write_pulses[0], read_pulses[0]));
+        bist_forbid = 0;
+      end else if (start) begin
+        fail("a memory test started where none may");
+        bist_forbid = 0;
+      end
+    end
+
+    // Start at the first write of row 0 in every bank with the solid background and a full mask
+    if (!bist_running && bist_requested > 0 && start && !core_quiet) begin
+      bist_running = 1'b1;
+      bist_requested--;
+      bist_quiet = bist_quiet_queue.size() > 0 ? bist_quiet_queue.pop_front() : 1'b0;
+      bist_first = core_edges;
+      bist_started++;
+      for (int bank = 0; bank < 8; bank++) begin
+        bist_operations[0][bank] = 1;
+        bist_operations[1][bank] = 0;
+      end
+      $display("progress: cycle %0d memory test %0d: first write, so B is cycle %0d", core_edges, bist_started,
+               core_edges - BIST_FIRST);
+      if (bank_op_last || bank_op_before) begin
+        fail($sformatf("memory test %0d: bank operation at B + %0d, before its first slot", bist_started,
+                       bank_op_before ? 0 : 1));
+      end
+      if (ready_before !== 1'b0 || ready_last !== 1'b0) begin
+        fail($sformatf("memory test %0d: quad_ready %b at B and %b at B + 1", bist_started, ready_before, ready_last));
+      end
+      if (bist_l2_first_queue.size() > 0 && bist_l2_first_queue.pop_front() && !u_l2.idle()) begin
+        fail($sformatf("memory test %0d: first write with L2 traffic outstanding: %s", bist_started, u_l2.state()));
+      end
+      if (bist_held_queue.size() > 0 && bist_held_queue.pop_front()) begin
+        if (expected.size() == 0) begin
+          fail($sformatf("memory test %0d: every result had left before the first write", bist_started));
+        end else begin
+          $display("progress: cycle %0d memory test %0d: %0d results still held at the first write", core_edges,
+                   bist_started, expected.size());
+        end
+      end
+
+    // Check every slot at every bank, then the empty edges up to done
+    end else if (bist_running && reset_now) begin
+      bist_running = 1'b0;
+      bist_cut = 1'b1;
+      bist_cut_edge = core_edges;
+      bist_cut_count++;
+      $display("progress: cycle %0d memory test %0d ended by the core reset at B + %0d", core_edges, bist_started,
+               core_edges - bist_first + BIST_FIRST);
+    end else if (bist_running) begin
+      slot = int'(core_edges - bist_first);
+      op = (slot < BIST_SLOTS) ? bist_slot(slot) : '0;
+      for (int bank = 0; bank < 8; bank++) begin
+        if (writes[bank] != 32'(op.write) || write_pulses[bank] != 32'(op.write) || reads[bank] != 32'(op.read)
+            || read_pulses[bank] != 32'(op.read)) begin
+          fail($sformatf("memory test slot %0d (B + %0d) bank %0d: %0d writes, %0d reads, %0d write and %0d read pulses, expected %0s",
+                         slot, slot + BIST_FIRST, bank, writes[bank], reads[bank], write_pulses[bank], read_pulses[bank],
+                         op.write ? "a write" : op.read ? "a read" : "none"));
+        end else if (op.write && (sram_model_pkg::write_row[bank] !== op.row || sram_model_pkg::write_data[bank] !== op.data
+                                  || sram_model_pkg::write_mask[bank] !== op.mask)) begin
+          fail($sformatf("memory test slot %0d bank %0d: write of row %0d data %016h mask %016h, expected row %0d data %016h mask %016h",
+                         slot, bank, sram_model_pkg::write_row[bank], sram_model_pkg::write_data[bank],
+                         sram_model_pkg::write_mask[bank], op.row, op.data, op.mask));
+        end else if (op.read && sram_model_pkg::read_row[bank] !== op.row) begin
+          fail($sformatf("memory test slot %0d bank %0d: read of row %0d, expected row %0d", slot, bank,
+                         sram_model_pkg::read_row[bank], op.row));
+        end
+        bist_operations[0][bank] += int'(writes[bank]);
+        bist_operations[1][bank] += int'(reads[bank]);
+      end
+      if (quad_ready !== 1'b0) begin
+        fail($sformatf("memory test slot %0d: quad_ready %b at B + %0d", slot, quad_ready, slot + BIST_FIRST));
+      end
+      if (l2_rreq_valid !== 1'b0 || l2_wreq_valid !== 1'b0 || l2_wdata_valid !== 1'b0) begin
+        fail($sformatf("memory test slot %0d: L2 request during the test (rreq %b, wreq %b, wdata %b)", slot,
+                       l2_rreq_valid, l2_wreq_valid, l2_wdata_valid));
+      end
+
+      // Close the test at done, B + 3077
+      if (slot == BIST_DONE - BIST_FIRST) begin
+        bist_running = 1'b0;
+        bist_finished++;
+        bist_done_edge = core_edges;
+        for (int bank = 0; bank < 8; bank++) begin
+          if (bist_operations[0][bank] != BIST_OPERATIONS || bist_operations[1][bank] != BIST_OPERATIONS) begin
+            fail($sformatf("memory test %0d bank %0d: %0d writes and %0d reads, expected %0d of each", bist_started,
+                           bank, bist_operations[0][bank], bist_operations[1][bank], BIST_OPERATIONS));
+          end
+        end
+        $display("progress: cycle %0d memory test %0d: %0d slots, %0d writes and %0d reads in each bank, done at B + %0d",
+                 core_edges, bist_started, BIST_SLOTS, bist_operations[0][0], bist_operations[1][0], BIST_DONE);
+        bist_ready_check = bist_quiet;
+        bist_ready_watch = !bist_quiet;
+      end
+
+    // Check quad_ready rises at B + 3078 when nothing else waits, and note when it rises otherwise
+    end else if (bist_ready_check) begin
+      bist_ready_check = 1'b0;
+      if (quad_ready !== 1'b1) begin
+        fail($sformatf("memory test %0d: quad_ready %b at B + %0d, expected to rise there", bist_started, quad_ready,
+                       BIST_READY));
+      end else begin
+        $display("progress: cycle %0d memory test %0d: quad_ready rose at B + %0d", core_edges, bist_started,
+                 BIST_READY);
+      end
+    end else if (bist_ready_watch && (quad_ready === 1'b1 || core_quiet)) begin
+      bist_ready_watch = 1'b0;
+      $display("progress: cycle %0d memory test %0d: quad_ready rose at B + %0d", core_edges, bist_started,
+               core_edges - bist_first + BIST_FIRST);
+    end
+
+    // Allow the slots already issued for two edges after a core reset ends a test, and nothing after that
+    if (bist_cut) begin
+      slot = int'(core_edges - bist_first);
+      op = (slot < BIST_SLOTS) ? bist_slot(slot) : '0;
+      for (int bank = 0; bank < 8; bank++) begin
+        if ((core_edges > bist_cut_edge + 2 || !op.write) && (writes[bank] != 0 || write_pulses[bank] != 0)) begin
+          fail($sformatf("bank %0d written %0d cycles into the core reset that ended the memory test", bank,
+                         core_edges - bist_cut_edge));
+        end
+        if ((core_edges > bist_cut_edge + 2 || !op.read) && (reads[bank] != 0 || read_pulses[bank] != 0)) begin
+          fail($sformatf("bank %0d read %0d cycles into the core reset that ended the memory test", bank,
+                         core_edges - bist_cut_edge));
+        end
+      end
+      if (!core_quiet) begin
+        bist_cut = 1'b0;
+      end
+    end
+
+    bank_op_before = bank_op_last;
+    bank_op_last = any_op;
+    ready_before = ready_last;
+    ready_last = quad_ready;
+  endfunction
 
   // Drive the core inputs between edges
   always @(negedge core_clk) begin
@@ -656,7 +898,36 @@ module zrop_tb;
         ring_ops_checked++;
         last_progress = core_edges;
       end
+      if (ring_prev_act && ring_prev.valid && !ring_prev.write && !ring_prev.bcast && ring_prev.hop == 4'd0
+          && ring_prev.addr == ADDR_BIST_RESULT) begin
+        judge_result(ring_out_data, served_state, served_edges);
+      end
     end
+
+    // Count the ring edges since done rose or a core reset acted, and keep the result through a ring reset
+    result_events();
+    if (result_state == RESULT_CROSSING && ring_edge_time >= result_from) begin
+      result_edges++;
+      if (result_edges >= 3) begin
+        result_state = RESULT_HELD;
+      end
+    end else if (result_state == RESULT_CLEARING && ring_edge_time > result_from) begin
+      result_edges++;
+      if (result_edges >= 3) begin
+        result_state = RESULT_NONE;
+      end
+    end
+    if (!ring_pins[1] && result_state == RESULT_CROSSING) begin
+      result_state = RESULT_HELD;
+    end
+
+    // Stop taking a result from the edge that writes an accepted request
+    if (ring_now.bist_request && ring_in_valid && ring_in_write && ring_pins[1]) begin
+      result_state = RESULT_NONE;
+      $display("progress: cycle %0d memory test request written at ring edge %0d", core_edges, ring_edges);
+    end
+    served_state = result_state;
+    served_edges = result_edges;
 
     // Capture the packet entering now. It is acted on if the pin was high two edges ago.
     ring_prev = ring_now;
@@ -668,6 +939,9 @@ module zrop_tb;
     ring_prev.data = ring_in_data;
     ring_prev_act = ring_pins[1];
     ring_prev_valid = 1'b1;
+    if (boundary_armed && ring_now.bist_request && ring_in_valid) begin
+      boundary_min = int'(accepted_total - mark_base);
+    end
     if (ring_in_valid && ring_in_write && (ring_in_hop == 4'd0 || ring_in_bcast) && ring_in_addr == ADDR_COMMIT) begin
       last_commit_ring_edge = ring_edges;
       last_commit_core_edge = core_edges;
@@ -697,6 +971,345 @@ module zrop_tb;
     ring_in_addr = ring_now.addr;
     ring_in_data = ring_now.data;
   end
+
+  // Note the core edge at which done rises, or at which a core reset clears it
+  // Both clocks call this, so that a ring edge between the core edge and the next check counts.
+  function automatic void result_events();
+    if (bist_running && core_edges - bist_first == BIST_DONE - BIST_FIRST && crossing_edge != core_edges) begin
+      crossing_edge = core_edges;
+      result_state = RESULT_CROSSING;
+      result_from = core_edge_time;
+      result_edges = 0;
+    end
+    if (!core_pins[2] && core_pins[3] && clearing_edge != core_edges
+        && (result_state == RESULT_CROSSING || result_state == RESULT_HELD)) begin
+      clearing_edge = core_edges;
+      result_state = RESULT_CLEARING;
+      result_from = core_edge_time;
+      result_edges = 0;
+    end
+  endfunction
+
+  // Judge a BIST_RESULT read: done only once the result can have crossed, and then with every field of one test
+  function automatic void judge_result(input logic [31:0] word, input result_state_t state, input int edges);
+    result_reads++;
+    if ((word & ~RESULT_DEFINED) != 32'd0) begin
+      fail($sformatf("BIST_RESULT %08h has undefined bits set", word));
+    end
+    if (word[0] === 1'b1) begin
+      result_done_reads++;
+      if (state == RESULT_NONE) begin
+        fail($sformatf("BIST_RESULT %08h reads done with no test ended since the last request or core reset", word));
+      end else if (state == RESULT_CROSSING) begin
+        fail($sformatf("BIST_RESULT %08h reads done at the ring edge %0d after done rose, ahead of its synchronizer",
+                       word, edges));
+      end
+      if (word[15:8] !== expect_fail || int'(word[22:16]) != expect_row || int'(word[26:24]) != expect_bank) begin
+        fail($sformatf("BIST_RESULT %08h reads done with fail %02h, row %0d, bank %0d; expected fail %02h, row %0d, bank %0d",
+                       word, word[15:8], word[22:16], word[26:24], expect_fail, expect_row, expect_bank));
+      end
+    end
+  endfunction
+
+  // Take the expected memory test result from the plusargs
+  function automatic void read_expectation();
+    bit given;
+    fault_given = $test$plusargs("sram_fault=");
+    void'($value$plusargs("sram_fault_bank=%d", fault_bank));
+    given = $value$plusargs("bist_expect_fail=%h", expect_fail);
+    void'($value$plusargs("bist_expect_row=%d", expect_row));
+    void'($value$plusargs("bist_expect_bank=%d", expect_bank));
+    if (fault_given && !given) begin
+      fail("+sram_fault is given without +bist_expect_fail");
+    end
+    if (fault_given || given) begin
+      $display("progress: memory test expected to give fail %02h, first row %0d, first bank %0d", expect_fail,
+               expect_row, expect_bank);
+    end
+  endfunction
+
+  // Build a write of BIST_CTRL with bit 0 set, which requests a test
+  function automatic ring_t request_packet();
+    ring_t packet;
+    packet = '0;
+    packet.valid = 1'b1;
+    packet.write = 1'b1;
+    packet.addr = ADDR_BIST_CTRL;
+    packet.data = $urandom | 32'd1;
+    packet.bist_request = 1'b1;
+    return packet;
+  endfunction
+
+  // Read BIST_RESULT
+  task automatic read_result(output logic [31:0] value);
+    ring_t packet;
+    packet = '0;
+    packet.valid = 1'b1;
+    packet.addr = ADDR_BIST_RESULT;
+    packet.data = $urandom;
+    ring_op(packet, 1'b1, value);
+  endtask
+
+  // Wait until the running test has reached a slot
+  task automatic wait_slot(input int slot);
+    int waited;
+    waited = 0;
+    while (!(bist_running && core_edges - bist_first >= slot) && waited < 20000) begin
+      core_ticks(1);
+      waited++;
+    end
+    if (waited >= 20000) begin
+      fail($sformatf("memory test: slot %0d not reached after 20000 cycles (%0d requested, %0d started)", slot,
+                     bist_requested, bist_started));
+    end
+  endtask
+
+  // Request a test once the trigger is met, and say whether quad_ready must rise at B + 3078
+  task automatic bist_request(input logic [255:0] body);
+    logic [31:0] data;
+    int delay;
+    while (body[5] && accepted_total - mark_base < body[15:8]) begin
+      core_ticks(1);
+    end
+    while (body[6] && u_l2.write_beats - mark_write_beats < body[23:16]) begin
+      core_ticks(1);
+    end
+    while (body[7] && u_l2.read_beats - mark_read_beats < body[23:16]) begin
+      core_ticks(1);
+    end
+    bist_quiet_queue.push_back(body[4]);
+    bist_l2_first_queue.push_back(body[24]);
+    bist_held_queue.push_back(body[26]);
+    bist_requested++;
+    $display("progress: cycle %0d memory test requested%0s", core_edges, body[25] ? " after a delay" : "");
+    if (body[25]) begin
+      delay = body[47:32];
+      fork
+        begin
+          logic [31:0] ignored;
+          core_ticks(delay);
+          ring_op(request_packet(), 1'b0, ignored);
+        end
+      join_none
+    end else begin
+      ring_op(request_packet(), 1'b0, data);
+    end
+  endtask
+
+  // Wait for every requested test to end, then read BIST_RESULT until it shows done
+  task automatic bist_wait(input logic [255:0] body);
+    logic [31:0] word;
+    int waited;
+    int reads;
+    if (body[5]) begin
+      wait_slot(0);
+      while (bist_running) begin
+        core_ticks(1);
+      end
+      return;
+    end
+    waited = 0;
+    while ((bist_requested > 0 || bist_running) && waited < 20000) begin
+      core_ticks(1);
+      waited++;
+    end
+    if (waited >= 20000) begin
+      fail($sformatf("memory test: %0d requested tests not started, %0s", bist_requested,
+                     bist_running ? "one still running" : "none running"));
+      return;
+    end
+    if (body[4]) begin
+      return;
+    end
+    reads = 0;
+    word = '0;
+    while (word[0] !== 1'b1 && reads < 40) begin
+      read_result(word);
+      reads++;
+    end
+    if (word[0] !== 1'b1) begin
+      fail($sformatf("memory test: BIST_RESULT %08h still not done after %0d reads", word, reads));
+    end else begin
+      $display("progress: cycle %0d memory test result %08h: fail %02h, first row %0d, first bank %0d, read %0d cycles after done",
+               core_edges, word, word[15:8], word[22:16], word[26:24], core_edges - bist_done_edge);
+    end
+  endtask
+
+  // Read STATUS and BIST_RESULT while a test runs: busy, running, no done, the count as given, and the commit bit
+  task automatic bist_during(input logic [255:0] body);
+    logic [31:0] status;
+    logic [31:0] word;
+    int reads;
+    wait_slot(200);
+    reads = 0;
+    while (bist_running && core_edges - bist_first < 2900) begin
+      read_status(status);
+      if (bist_running) begin
+        reads++;
+        if (status[0] !== 1'b1) begin
+          fail($sformatf("memory test slot %0d: STATUS %08h not busy", core_edges - bist_first, status));
+        end
+        if (4'(status[7:4] - count_snapshot) != body[11:8]) begin
+          fail($sformatf("memory test slot %0d: STATUS %08h, count moved by %0d, expected %0d", core_edges - bist_first,
+                         status, 4'(status[7:4] - count_snapshot), body[11:8]));
+        end
+        if (body[4] && status[1] !== body[5]) begin
+          fail($sformatf("memory test slot %0d: STATUS %08h, commit pending %b, expected %b", core_edges - bist_first,
+                         status, status[1], body[5]));
+        end
+      end
+      read_result(word);
+      if (bist_running && (word[1] !== 1'b1 || word[0] !== 1'b0)) begin
+        fail($sformatf("memory test slot %0d: BIST_RESULT %08h, expected running and not done", core_edges - bist_first,
+                       word));
+      end
+    end
+    $display("progress: cycle %0d %0d reads of STATUS and BIST_RESULT during the test", core_edges, reads);
+    if (reads < 10) begin
+      fail($sformatf("memory test: only %0d reads during the test", reads));
+    end
+  endtask
+
+  // Read BIST_RESULT at every ring edge around done, with a core reset or a second request at ring edge R + j
+  // R is the first ring edge at or after the core edge at which done rises.
+  task automatic bist_cross(input logic [255:0] body);
+    int ahead;
+    int target;
+    int seqs [16];
+    longint done_edge;
+    realtime done_time;
+    realtime ring_first;
+    realtime reset_edge;
+    realtime pin_time;
+    string line;
+    bit core_reset;
+    target = int'(body[11:8]);
+    core_reset = !body[4];
+    wait_slot(BIST_DONE - BIST_FIRST - 60);
+    done_edge = bist_first + BIST_DONE - BIST_FIRST;
+    @(ring_sampled);
+    if (ring_queue.size() > 0) begin
+      fail("crossing: ring packets still queued");
+      return;
+    end
+
+    // Find R from the edges as simulated, and queue one packet for each of the next 16 ring edges
+    done_time = core_edge_time + real'(done_edge - core_edges) * core_step;
+    ring_first = ring_edge_time + ring_period;
+    ahead = 0;
+    while (ring_first + ahead * ring_period < done_time) begin
+      ahead++;
+    end
+    for (int index = 0; index < 16; index++) begin
+      ring_t packet;
+      if (!core_reset && index == ahead + target) begin
+        packet = request_packet();
+        bist_quiet_queue.push_back(1'b0);
+        bist_l2_first_queue.push_back(1'b0);
+        bist_held_queue.push_back(1'b0);
+        bist_requested++;
+      end else begin
+        packet = '0;
+        packet.valid = 1'b1;
+        packet.addr = ADDR_BIST_RESULT;
+        packet.data = $urandom;
+      end
+      ring_seq++;
+      packet.seq = ring_seq;
+      seqs[index] = ring_seq;
+      ring_queue.push_back(packet);
+    end
+
+    // Place the core reset so that it acts in the core cycle before R + j
+    if (core_reset) begin
+      reset_edge = ring_first + (ahead + target) * ring_period - 0.6 * core_step;
+      reset_edge = core_edge_time + $floor((reset_edge - core_edge_time) / core_step) * core_step;
+      pin_time = reset_edge - 2.5 * core_step;
+      if (pin_time <= $realtime) begin
+        fail("crossing: the core reset would fall in the past");
+        return;
+      end
+      #(pin_time - $realtime);
+      core_rst_n = 1'b0;
+      $display("progress: cycle %0d core reset to act at %0.3f ns, R + %0d at %0.3f ns, done at %0.3f ns", core_edges,
+               reset_edge, target, ring_first + (ahead + target) * ring_period, done_time);
+      hold_core_reset(CORE_RESET_LENGTH, '0);
+    end
+
+    // Print what each edge read
+    while (!ring_results.exists(seqs[15])) begin
+      @(ring_sampled);
+    end
+    line = "";
+    for (int index = 0; index < 16; index++) begin
+      if (!core_reset && index == ahead + target) begin
+        line = {line, " request"};
+      end else begin
+        line = {line, $sformatf(" %08h", ring_results[seqs[index]])};
+      end
+      ring_results.delete(seqs[index]);
+    end
+    $display("progress: cycle %0d BIST_RESULT from R - %0d:%s", core_edges, ahead, line);
+  endtask
+
+  // Start both domains from what the simulator gives, then apply both resets at their lengths, the core released last
+  // Both pins are low from time 0. The ring is released after its 8 cycles and the core just after it.
+  task automatic bist_scan_start(input logic [255:0] body);
+    ring_t packet;
+    int release_ps;
+    repeat (RING_RESET_LENGTH) @(ring_sampled);
+    release_ps = 100 + int'($urandom % 4000);
+    #(release_ps * 1ps);
+    ring_rst_n = 1'b1;
+    clear_of_edges(core_edge_time, core_period);
+    #(0.4 * core_period);
+    clear_of_edges(core_edge_time, core_period);
+    core_rst_n = 1'b1;
+    $display("progress: cycle %0d both resets released, the core %0.3f ns after the ring", core_edges, 0.4 * core_period);
+    core_reset_cleanup();
+    checks_on = 1'b1;
+    last_progress = core_edges;
+
+    // Read BIST_RESULT at the first ring edge that acts, which must read 0
+    packet = '0;
+    packet.valid = 1'b1;
+    packet.addr = ADDR_BIST_RESULT;
+    packet.data = $urandom;
+    packet.expect_mask = '1;
+    ring_seq++;
+    packet.seq = ring_seq;
+    ring_queue.push_front(packet);
+    packet.expect_mask = '0;
+    ring_seq++;
+    packet.seq = ring_seq;
+    ring_queue.push_front(packet);
+    ring_seq++;
+    packet.seq = ring_seq;
+    ring_queue.push_front(packet);
+
+    // No bank may move until a test is requested, and no quad is sent
+    bist_forbid = 2;
+    bist_forbid_until = core_edges + int'(body[31:16]);
+  endtask
+
+  // Carry out one memory test action
+  task automatic do_bist(input logic [255:0] body);
+    case (body[3:0])
+      BIST_REQUEST: bist_request(body);
+      BIST_WAIT: bist_wait(body);
+      BIST_FORBID: begin
+        bist_forbid = body[4] ? 2 : 1;
+        bist_forbid_until = core_edges + int'(body[31:16]);
+        $display("progress: cycle %0d no %0s for %0d cycles", core_edges, body[4] ? "bank operation" : "memory test",
+                 body[31:16]);
+      end
+      BIST_DURING: bist_during(body);
+      BIST_SLOT: wait_slot(int'(body[31:16]));
+      BIST_CROSS: bist_cross(body);
+      BIST_SCAN_START: bist_scan_start(body);
+      default: fail($sformatf("unknown memory test action %0d", body[3:0]));
+    endcase
+  endtask
 
   // Wait for core edges
   task automatic core_ticks(input int count);
@@ -1075,6 +1688,15 @@ module zrop_tb;
         ring_queue.push_front(packet);
       end
 
+      // Request a test at the second edge, which the ring still acts on. The core is already in reset.
+      if (edge_index == 1 && body[137]) begin
+        ring_seq++;
+        packet = request_packet();
+        packet.bist_request = 1'b0;
+        packet.seq = ring_seq;
+        ring_queue.push_front(packet);
+      end
+
       // Send a discard or write-back once the ring's own reset has taken effect. The core acts on it.
       if (edge_index == 5 && body[134]) begin
         bcast_queue.push_back(reset_op(body, BCAST_DISCARD));
@@ -1087,6 +1709,18 @@ module zrop_tb;
     // Send a discard or write-back in the first core cycle after the ring reset ends
     if (body[135]) begin
       bcast_queue.push_back(reset_op(body, BCAST_DISCARD));
+    end
+
+    // Read BIST_RESULT at the fourth edge after release, which reads 0 before the synchronizers follow the core
+    if (body[138]) begin
+      ring_seq++;
+      packet = '0;
+      packet.valid = 1'b1;
+      packet.addr = ADDR_BIST_RESULT;
+      packet.data = $urandom;
+      packet.expect_mask = '1;
+      packet.seq = ring_seq;
+      ring_queue.push_front(packet);
     end
 
     // Read STATUS at the third edge after release, ahead of any queued packet. It is served and reads 0.
@@ -1131,6 +1765,7 @@ module zrop_tb;
       TRIGGER_COMMIT_CORE: while (core_edges < last_commit_core_edge + count) core_ticks(1);
       TRIGGER_BCAST_CORE: while (core_edges < last_bcast_edge + count) core_ticks(1);
       TRIGGER_COMMIT_RING: while (ring_edges < last_commit_ring_edge + count) @(ring_sampled);
+      TRIGGER_BIST_SLOT: wait_slot(count);
       TRIGGER_NOW: core_ticks(count);
       default: fail($sformatf("unknown reset trigger %0d", body[20:18]));
     endcase
@@ -1205,6 +1840,13 @@ module zrop_tb;
       packet.write = 1'b1;
       packet.addr = ADDR_COMMIT;
       ring_op(packet, 1'b0, data);
+      boundary_armed = 1'b1;
+    end else if (event_code == EVENT_BIST) begin
+      bist_quiet_queue.push_back(body[20]);
+      bist_l2_first_queue.push_back(1'b0);
+      bist_held_queue.push_back(1'b0);
+      bist_requested++;
+      ring_op(request_packet(), 1'b0, data);
       boundary_armed = 1'b1;
     end else if (body[18]) begin
       bcast_waiting_op = event_op(event_code);
@@ -1306,6 +1948,7 @@ module zrop_tb;
       OP_WAIT_STATUS: wait_status(body[7:0], body[15:8], body[31:16], "status wait");
       OP_BCAST: do_bcast(body);
       OP_TIMED: do_timed(body);
+      OP_BIST: do_bist(body);
       OP_POLICY: begin
         res_ready_chance = body[8:0];
         rreq_ready_chance = body[17:9];
@@ -1415,6 +2058,13 @@ module zrop_tb;
         $display("FIGURE hit_latency_cycles %0d", latency_max_seen);
       end
     end
+    if (fault_given && sram_model_pkg::faulty_bank != fault_bank) begin
+      fail($sformatf("the SRAM model did not install the fault in bank %0d", fault_bank));
+    end
+    if (bist_started + bist_requested > 0 || result_reads > 0) begin
+      $display("progress: %0d memory tests started, %0d ended at done, %0d ended by a core reset, %0d BIST_RESULT reads, %0d of them done",
+               bist_started, bist_finished, bist_cut_count, result_reads, result_done_reads);
+    end
     $display("FIGURE cycles %0d", core_edges);
     if (errors + u_l2.errors + handshake_errors > 0) begin
       $display("BENCH FAIL %0d failures in %s", errors + u_l2.errors + handshake_errors, test_name);
@@ -1433,6 +2083,7 @@ module zrop_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    read_expectation();
     path = {`ZROP_CASES_DIR, test_name, ".hex"};
     sections.push_back(section);
     for (int index = 0; index < SCRIPT_WORDS; index++) begin
