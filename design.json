@@ -69,7 +69,7 @@
    "+test=clear +seed=4",
    "+test=boundary +seed=5",
    "+test=miss +seed=6",
-   "+test=ring +seed=7",
+   "+test=ring +seed=7 +sram_fault=stuck1 +sram_fault_bank=5 +sram_fault_row=100 +sram_fault_bit=37 +bist_expect_fail=20 +bist_expect_row=100 +bist_expect_bank=5",
    "+test=random +seed=8",
    "+test=reset_core +seed=9",
    "+test=reset_ring +seed=10",

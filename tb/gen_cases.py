@@ -44,6 +44,20 @@ OP_WAIT_BEATS = 0x14
 OP_NO_WRITES = 0x15
 OP_HOLD_QUADS = 0x16
 OP_TIMED = 0x17
+OP_BIST = 0x18
+
+# Name memory test actions
+BIST_REQUEST = 0
+BIST_WAIT = 1
+BIST_FORBID = 2
+BIST_DURING = 3
+BIST_SLOT = 4
+BIST_CROSS = 5
+BIST_SCAN_START = 6
+
+# Name the memory test registers, which the reference model leaves out
+BIST_CTRL = 0x0C
+BIST_RESULT = 0x0D
 
 # Name resets and their triggers
 RESET_CORE = 1
@@ -56,6 +70,7 @@ TRIGGER_READ_BEATS = 3
 TRIGGER_COMMIT_CORE = 4
 TRIGGER_BCAST_CORE = 5
 TRIGGER_COMMIT_RING = 6
+TRIGGER_BIST_SLOT = 7
 
 # Name boundary events
 EVENT_FLUSH = 0
@@ -63,6 +78,7 @@ EVENT_CLEAR = 1
 EVENT_COMMIT = 2
 EVENT_DISCARD = 3
 EVENT_WRITEBACK = 4
+EVENT_BIST = 5
 
 # Name STATUS fields
 BUSY = 0x1
@@ -251,6 +267,53 @@ class Case:
                 body |= (16 | value) << 30 + 5 * index
         self.emit(OP_TIMED, body)
 
+    # Run memory tests
+
+    def bist_request(self, quiet=True, after_quads=None, after_write_beats=None, after_read_beats=None,
+                     l2_first=False, held=False, delay=None):
+        # Request a test, which every slot then loses. Give quiet where nothing else waits when it ends, l2_first
+        # where L2 must be idle at its first write, and held where results must still wait at the port then.
+        memory_test(self.model)
+        body = BIST_REQUEST | int(quiet) << 4 | int(l2_first) << 24 | int(held) << 26
+        if after_quads is not None:
+            body |= 1 << 5 | after_quads << 8
+        if after_write_beats is not None:
+            body |= 1 << 6 | after_write_beats << 16
+        if after_read_beats is not None:
+            body |= 1 << 7 | after_read_beats << 16
+        if delay is not None:
+            body |= 1 << 25 | delay << 32
+        self.emit(OP_BIST, body)
+
+    def bist_wait(self, result=True, running_only=False):
+        # Wait for every requested test, or only the one running, and read the result until done
+        self.emit(OP_BIST, BIST_WAIT | int(not result) << 4 | int(running_only) << 5)
+
+    def bist_forbid(self, cycles, any_operation=False):
+        # Fail on a test that starts, or on any bank operation, within the next cycles
+        self.emit(OP_BIST, BIST_FORBID | int(any_operation) << 4 | cycles << 16)
+
+    def bist_during(self, moved=0, pending=None):
+        # Read STATUS and BIST_RESULT while the test runs, the count moved by the given number since the snapshot
+        body = BIST_DURING | moved << 8
+        if pending is not None:
+            body |= 1 << 4 | int(pending) << 5
+        self.emit(OP_BIST, body)
+
+    def bist_slot(self, slot):
+        self.emit(OP_BIST, BIST_SLOT | slot << 16)
+
+    def bist_cross(self, second_request, target):
+        # Read BIST_RESULT at every ring edge around done, with a second request or a core reset at edge R + target
+        if second_request:
+            memory_test(self.model)
+        else:
+            self.model.core_reset()
+        self.emit(OP_BIST, BIST_CROSS | int(second_request) << 4 | target << 8)
+
+    def bist_scan_start(self, quiet_cycles):
+        self.emit(OP_BIST, BIST_SCAN_START | quiet_cycles << 16)
+
     def no_writes(self, forbidden):
         # Fail on any L2 write request or beat while forbidden
         self.emit(OP_NO_WRITES, int(forbidden))
@@ -273,8 +336,10 @@ class Case:
               clear_at_release=False, flush_after_release=False, clear_after_release=False, discard_during=False,
               discard_at_release=False, discard_after_release=False, discard_in_ring_reset=False,
               discard_after_ring_reset=False, writeback_during=False, writeback_at_release=False,
-              writeback_after_release=False, writeback_in_ring_reset=False, writeback_after_ring_reset=False):
+              writeback_after_release=False, writeback_in_ring_reset=False, writeback_after_ring_reset=False,
+              bist_in_ring_reset=False, bist_read_after=False):
         # Give probe as (address, value written in the reset and ignored, value read after it)
+        assert core_cycles < 256 and ring_cycles < 256
         phase = self.rng.randrange(1024) if phase is None else phase
         release = self.rng.randrange(1024) if release is None else release
         discard = discard_during or discard_at_release or discard_after_release
@@ -293,7 +358,8 @@ class Case:
         body = (which | core_cycles << 2 | ring_cycles << 10 | trigger << 18 | count << 21 | phase << 37
                 | int(status_check) << 47 | release << 119 | int(bcast_during) << 129 | int(clear_at_release) << 130
                 | int(after_release) << 131 | int(clear_after_release) << 132 | int(discard) << 133
-                | int(in_ring_reset) << 134 | int(after_ring_reset) << 135 | int(writeback) << 136)
+                | int(in_ring_reset) << 134 | int(after_ring_reset) << 135 | int(writeback) << 136
+                | int(bist_in_ring_reset) << 137 | int(bist_read_after) << 138)
         if probe is not None:
             body |= 1 << 48 | probe[0] << 49 | probe[1] << 55 | probe[2] << 87
         self.emit(OP_RESET, body)
@@ -836,7 +902,8 @@ def boundary_block(case, tiles, event, quads_before, window, last_row=None, posi
                 model.quad(*quad)
             beats.append(32 * sum(slot.valid and slot.dirty for slot in model.slots))
         case.hold_quads(min(beats))
-    case.emit(OP_BOUNDARY, quads_before | (event & 3) << 8 | window << 10 | int(waiting) << 18 | (event >> 2) << 19)
+    case.emit(OP_BOUNDARY, quads_before | (event & 3) << 8 | window << 10 | int(waiting) << 18 | (event >> 2) << 19
+              | int(event == EVENT_BIST) << 20)
 
     # Build one section for each split. Each ends drained and flushed, so the runs rejoin.
     base = case.model
@@ -857,7 +924,9 @@ def boundary_block(case, tiles, event, quads_before, window, last_row=None, posi
         case.logged = logged
         case.log_l2(model, words)
         words.append(OP_SYNC << 256 | 1)
-        if event != EVENT_COMMIT:
+        if event == EVENT_BIST:
+            words.append(OP_COUNT << 256 | 1)
+        elif event != EVENT_COMMIT:
             words.append(OP_COUNT << 256 | 1 | 1 << 4)
         before = model.completions
         model.broadcast(FLUSH)
@@ -870,9 +939,17 @@ def boundary_block(case, tiles, event, quads_before, window, last_row=None, posi
     case.logged = len(last.l2_log)
 
 
+def memory_test(model):
+    # Every slot is lost as by a discard, and nothing is counted
+    for slot in model.slots:
+        model._invalidate(slot)
+
+
 def apply_event(model, event):
     if event == EVENT_COMMIT:
         model.commit()
+    elif event == EVENT_BIST:
+        memory_test(model)
     elif event == EVENT_DISCARD:
         model.broadcast(DISCARD)
     elif event == EVENT_WRITEBACK:
@@ -974,6 +1051,27 @@ def run_boundary(case):
     case.mark()
     case.stream(tiles, 5, repeat=0)
     case.bcast(CLEAR, second=FLUSH, after_quads=5)
+    case.stream(tiles, 10)
+
+    # End with a memory test, a commit written once its request has been taken, and a flush sent while it runs
+    case.note('memory test with a commit, a flush')
+    case.stream(tiles, 10)
+    case.sync(busy=True)
+    case.count_snapshot()
+    case.bist_request(quiet=False)
+    case.bist_slot(300)
+    case.set_state(full_state(state_b))
+    case.model.ring_write(COMMIT, 0)
+    case.ring(COMMIT, rng.getrandbits(32), write=True, wait=False)
+    case.bist_slot(1200)
+    case.no_writes(True)
+    case.bcast(FLUSH, check=False)
+    case.bist_during(moved=0, pending=True)
+    case.bist_wait()
+    case.count_check(1)
+    case.wait_status(PENDING, 0)
+    case.no_writes(False)
+    case.note('quads after the memory test')
     case.stream(tiles, 10)
     case.finish()
 
@@ -1601,6 +1699,16 @@ def run_ring(case):
     case.ring(STATUS, expect=BUSY, mask=BUSY)
     case.sync(busy=True)
     case.read_reg(STATUS)
+
+    # End with a memory test, whose result the plusargs give. The tiles use slots 0 to 3 alone.
+    case.note('memory test')
+    case.read_reg(BIST_CTRL)
+    case.bist_request()
+    case.bist_during()
+    case.bist_wait()
+    case.read_reg(BIST_CTRL)
+    case.note('quads after the memory test')
+    case.stream(tiles[:2], 8)
     case.finish()
 
 
