@@ -13,7 +13,7 @@ include flow/fold.mk
 SIGNOFF = signoff run signoff/zrop.toml -j $(THREADS) -D synth=$(SYNTH_DIR) -D flow=$(FLOW_DIR)
 
 .PHONY: ci bench bench-ci mutants model-tests cases cases-check model early gating-cases gating-runs pulse-count \
-	pulse-faults gating-faults writeback-faults
+	pulse-faults gating-faults writeback-faults bist-cases bist-runs bist-faults
 
 # Continuous integration: bench, mutants, model tests, flow through the clock tree stage, equivalence, early sign-off,
 # floorplan and scan chain checks
@@ -160,3 +160,24 @@ writeback-faults:
 	  fi; \
 	done; \
 	echo "writeback-faults: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Memory test runs
+# The case runs and the fault list stand beside design.json's bench as a bench of the same top, which the
+# sign-off configuration lists as written by scripts/bist_runs.py.
+BIST_RUNS_DIR = build/bist-runs
+
+# Memory test vectors, written again from the reference model
+bist-cases:
+	python3 tests/gen_bist_cases.py --out tests/cases
+
+# Memory test runs on the RTL, with each bank's pulses counted; the vectors and the sign-off list must agree
+bist-runs:
+	@rm -rf $(BIST_RUNS_DIR) && mkdir -p $(BIST_RUNS_DIR)/cases
+	python3 tests/gen_bist_cases.py --out $(BIST_RUNS_DIR)/cases > $(BIST_RUNS_DIR)/cases.log
+	@for file in $(BIST_RUNS_DIR)/cases/*.hex; do \
+	  cmp -s $$file tests/cases/$$(basename $$file) || { echo "bist-runs: tests/cases/$$(basename $$file) differs from the generator's"; exit 1; }; \
+	done
+	python3 scripts/bist_runs.py --out $(BIST_RUNS_DIR)/runs.txt
+	$(PULSE_COUNT) --work $(BIST_RUNS_DIR) --simulate "$(call BENCH_TRACE,$(RTL_FILES))" \
+	  --random-start "$(BENCH_RANDOM_START)" --runs $(BIST_RUNS_DIR)/runs.txt
+

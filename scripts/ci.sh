@@ -32,6 +32,7 @@ step pulse-faults make -s pulse-faults
 step gating-faults make -s gating-faults
 step cases make -s cases-check
 step writeback-faults make -s writeback-faults
+step bist-runs make -s bist-runs
 step flow make -s place
 step clock-tree make -s cts
 step floorplan-checks make -s check-floorplan check-cases

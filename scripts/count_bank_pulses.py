@@ -350,9 +350,14 @@ class Counter:
             self.scenarios['stall_s1_chain'] += 1
 
 
-def simulate(command, plusargs, vcd, log):
-    # Run one bench run with a trace and check its verdict
+def simulate(command, plusargs, vcd, log, random_start=None):
+    # Run one bench run with a trace and check its verdict, from a random two-state start where the run asks for one
     line = command.format(vcd=shlex.quote(vcd), plusargs=plusargs)
+    seeds = [word[len('+verilator+seed+'):] for word in plusargs.split() if word.startswith('+verilator+seed+')]
+    if '+verilator+rand+reset+2' in plusargs.split() and random_start:
+        if not seeds:
+            fail(f'run {plusargs} asks for a random start without a seed')
+        line += ' ' + random_start.format(seed=seeds[0])
     print(f'pulse_count: simulating {plusargs}, log in {log}', flush=True)
     with open(log, 'w') as handle:
         status = subprocess.run(line, shell=True, stdout=handle, stderr=subprocess.STDOUT).returncode
@@ -433,6 +438,7 @@ def main():
     parser.add_argument('--scenarios', action='store_true', help='print the scenarios reached, over all runs')
     parser.add_argument('--need-scenarios', action='store_true', help='fail on a scenario that no run reaches')
     parser.add_argument('--keep', action='store_true', help='keep the traces')
+    parser.add_argument('--random-start', help='simulator options, with {seed}, for a run that asks for a random start')
     arguments = parser.parse_args()
     if arguments.design_runs or arguments.design_run:
         try:
@@ -461,15 +467,19 @@ def main():
     differences = []
     totals = dict.fromkeys((name for name, *_ in SCENARIOS), 0)
     by_run = {}
+    names = [run_name(plusargs) for plusargs in arguments.run]
     for plusargs in arguments.run:
         name = run_name(plusargs)
+        if names.count(name) > 1:
+            name += '_' + '_'.join(word[len('+seed='):] for word in plusargs.split() if word.startswith('+seed='))
         if arguments.vcd:
             vcd = arguments.vcd
         else:
             vcd = os.path.join(arguments.work, f'{name}.vcd')
             if os.path.exists(vcd):
                 os.remove(vcd)
-            cycles = simulate(arguments.simulate, plusargs, vcd, os.path.join(arguments.work, f'{name}.log'))
+            cycles = simulate(arguments.simulate, plusargs, vcd, os.path.join(arguments.work, f'{name}.log'),
+                              arguments.random_start)
             print(f'pulse_count: {name} passed in the simulator, FIGURE cycles {cycles}')
         found, reached, _ = check_run(vcd, arguments.expected_only, arguments.scenarios, name)
         differences += found

@@ -143,3 +143,45 @@ files = ["tb/zrop_tb_pkg.sv", "tb/zrop_tb_handshake.sv", "tb/zrop_tb_l2.sv", "tb
 plusargs = ["+test=gating_hazard +seed=13", "+test=gating_flags +seed=14", "+test=gating_stall +seed=15",
             "+test=gating_model +seed=16"]
 timescale = "1ns/1ps"
+
+# Memory test runs
+# The fault list and the cases of the memory test stand beside the gating runs, as a bench of the same
+# top. At a release only design.json's twelve runs count, two of which end with a test.
+# Memory test runs: written by scripts/bist_runs.py --write-config from tests/bist_runs.txt and tests/bist_faults.txt
+[[extra_bench]]
+top = "zrop_tb"
+files = ["tb/zrop_tb_pkg.sv", "tb/zrop_tb_handshake.sv", "tb/zrop_tb_l2.sv", "tb/zrop_tb.sv"]
+plusargs = [
+  "+test=bist_count +seed=31 +period_ns=0.943",
+  "+test=bist_count +seed=31 +period_ns=0.833 +sram_start=ones",
+  "+test=bist_count +seed=32 +sram_start=random",
+  "+test=bist_meet +seed=33",
+  "+test=bist_requests +seed=34",
+  "+test=bist_held +seed=35",
+  "+test=bist_scan_start +seed=36 +verilator+rand+reset+2 +verilator+seed+36",
+  "+test=bist_scan_start +seed=37 +verilator+rand+reset+2 +verilator+seed+37",
+  "+test=bist_scan_start +seed=38 +verilator+rand+reset+2 +verilator+seed+38",
+  "+test=bist_crossing +seed=39 +sram_fault=stuck0 +sram_fault_bank=6 +sram_fault_row=90 +sram_fault_bit=12 +bist_expect_fail=40 +bist_expect_row=90 +bist_expect_bank=6",
+  "+test=bist_resets +seed=40",
+  "+test=bist_fault +seed=41 +sram_start=random +sram_fault=coupling +sram_fault_bank=3 +sram_fault_row=77 +sram_fault_row2=76 +sram_fault_bit=50 +bist_expect_fail=08 +bist_expect_row=76 +bist_expect_bank=3",
+  "+test=bist_fault +seed=42 +sram_start=ones +sram_fault=transition +sram_fault_bank=0 +sram_fault_row=33 +sram_fault_bit=21 +bist_expect_fail=01 +bist_expect_row=33 +bist_expect_bank=0",
+  "+test=bist_fault +seed=101 +sram_fault=stuck0 +sram_fault_bank=3 +sram_fault_row=17 +sram_fault_bit=5 +bist_expect_fail=08 +bist_expect_row=17 +bist_expect_bank=3",
+  "+test=bist_fault +seed=102 +sram_fault=stuck0 +sram_fault_bank=0 +sram_fault_row=127 +sram_fault_bit=63 +bist_expect_fail=01 +bist_expect_row=127 +bist_expect_bank=0",
+  "+test=bist_fault +seed=103 +sram_fault=stuck1 +sram_fault_bank=7 +sram_fault_row=0 +sram_fault_bit=0 +bist_expect_fail=80 +bist_expect_row=0 +bist_expect_bank=7",
+  "+test=bist_fault +seed=104 +sram_fault=stuck1 +sram_fault_bank=4 +sram_fault_row=64 +sram_fault_bit=31 +bist_expect_fail=10 +bist_expect_row=64 +bist_expect_bank=4",
+  "+test=bist_fault +seed=105 +sram_fault=transition +sram_fault_bank=1 +sram_fault_row=127 +sram_fault_bit=62 +bist_expect_fail=02 +bist_expect_row=127 +bist_expect_bank=1",
+  "+test=bist_fault +seed=106 +sram_fault=transition +sram_fault_bank=6 +sram_fault_row=0 +sram_fault_bit=1 +bist_expect_fail=40 +bist_expect_row=0 +bist_expect_bank=6",
+  "+test=bist_fault +seed=107 +sram_fault=coupling +sram_fault_bank=2 +sram_fault_row=40 +sram_fault_row2=41 +sram_fault_bit=7 +bist_expect_fail=04 +bist_expect_row=41 +bist_expect_bank=2",
+  "+test=bist_fault +seed=108 +sram_fault=coupling +sram_fault_bank=5 +sram_fault_row=127 +sram_fault_row2=126 +sram_fault_bit=32 +bist_expect_fail=20 +bist_expect_row=126 +bist_expect_bank=5",
+  "+test=bist_fault +seed=109 +sram_fault=decoder +sram_fault_bank=4 +sram_fault_row=10 +sram_fault_row2=90 +bist_expect_fail=10 +bist_expect_row=90 +bist_expect_bank=4",
+  "+test=bist_fault +seed=110 +sram_fault=decoder +sram_fault_bank=0 +sram_fault_row=127 +sram_fault_row2=0 +bist_expect_fail=01 +bist_expect_row=127 +bist_expect_bank=0",
+  "+test=bist_fault +seed=111 +sram_fault=mask_never +sram_fault_bank=6 +sram_fault_bit=63 +bist_expect_fail=40 +bist_expect_row=0 +bist_expect_bank=6",
+  "+test=bist_fault +seed=112 +sram_fault=mask_never +sram_fault_bank=1 +sram_fault_bit=0 +bist_expect_fail=02 +bist_expect_row=0 +bist_expect_bank=1",
+  "+test=bist_fault +seed=113 +sram_fault=mask_always +sram_fault_bank=3 +sram_fault_bit=12 +bist_expect_fail=08 +bist_expect_row=0 +bist_expect_bank=3",
+  "+test=bist_fault +seed=114 +sram_fault=mask_always +sram_fault_bank=7 +sram_fault_bit=63 +bist_expect_fail=80 +bist_expect_row=0 +bist_expect_bank=7",
+  "+test=bist_fault +seed=115 +sram_fault=read_stuck +sram_fault_bank=2 +sram_fault_bit=40 +sram_fault_value=1 +bist_expect_fail=04 +bist_expect_row=0 +bist_expect_bank=2",
+  "+test=bist_fault +seed=116 +sram_fault=read_stuck +sram_fault_bank=5 +sram_fault_bit=3 +sram_fault_value=0 +bist_expect_fail=20 +bist_expect_row=0 +bist_expect_bank=5",
+  "+test=bist_fault +seed=117 +bist_expect_fail=00 +bist_expect_row=0 +bist_expect_bank=0",
+]
+timescale = "1ns/1ps"
+# End of the memory test runs
