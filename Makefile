@@ -135,31 +135,37 @@ gating-faults:
 	done; \
 	echo "gating-faults: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# Bench on RTL copies that follow a rejected rule of the write-back, each of which must fail
-# Each patch names its run on its line "Run:" and a line that the failing bench must print on "Expect:".
-WRITEBACK_FAULTS_DIR = build/writeback-faults
-writeback-faults:
-	@ls tests/cases/writeback_*.patch > /dev/null 2>&1 || { echo "writeback-faults: no fault patch in tests/cases"; exit 1; }
+# Bench on RTL copies that each break one rule, every one of which must fail:
+# $(call FAULT_COPIES,name,patches,run lists,folder)
+# Each patch names its run on its line "Run:", as the test name and, where several runs share it, the plusargs that
+# follow it, and a line that the failing bench must print on "Expect:".
+define FAULT_COPIES
+	@ls $(2) > /dev/null 2>&1 || { echo "$(1): no fault patch in tests/cases"; exit 1; }
 	@passed=0; failed=0; \
-	for patch in tests/cases/writeback_*.patch; do \
-	  fault=$$(basename $$patch .patch); copy=$(WRITEBACK_FAULTS_DIR)/$$fault; \
+	for patch in $(2); do \
+	  fault=$$(basename $$patch .patch); copy=$(4)/$$fault; \
 	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
 	  run=$$(sed -n 's/^Run: //p' $$patch | head -1); expect=$$(sed -n 's/^Expect: //p' $$patch | head -1); \
-	  plusargs=$$(cat tb/runs.txt $(GATING_RUNS) | grep -- "+test=$$run " | head -1); \
-	  echo "writeback-faults: $$fault on run $$run, expecting '$$expect'"; \
+	  plusargs=$$(cat $(3) | grep -- "+test=$$run " | head -1); \
+	  echo "$(1): $$fault on run $$run, expecting '$$expect'"; \
 	  if [ -z "$$expect" ] || [ -z "$$plusargs" ] || ! patch -s -d $$copy -p1 < $$patch; then \
-	    echo "writeback-faults: $$fault did not apply, or names no run or line"; failed=$$((failed + 1)); continue; \
+	    echo "$(1): $$fault did not apply, or names no run or line"; failed=$$((failed + 1)); continue; \
 	  fi; \
 	  if $(call BENCH_SIMULATE,$(addprefix $$copy/,$(RTL_FILES))) $$plusargs > $$copy/bench.log 2>&1; then \
-	    echo "writeback-faults: $$fault passed the bench"; failed=$$((failed + 1)); \
+	    echo "$(1): $$fault passed the bench"; failed=$$((failed + 1)); \
 	  elif grep -q -- "$$expect" $$copy/bench.log && grep -q '^BENCH FAIL' $$copy/bench.log; then \
-	    grep -- "$$expect" $$copy/bench.log | head -1; echo "writeback-faults: $$fault failed as expected"; \
+	    grep -- "$$expect" $$copy/bench.log | head -1; echo "$(1): $$fault failed as expected"; \
 	    passed=$$((passed + 1)); \
 	  else \
-	    tail -5 $$copy/bench.log; echo "writeback-faults: $$fault failed without the expected line"; failed=$$((failed + 1)); \
+	    tail -5 $$copy/bench.log; echo "$(1): $$fault failed without the expected line"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
-	echo "writeback-faults: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	echo "$(1): $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+endef
+
+# Bench on RTL copies that follow a rejected rule of the write-back
+writeback-faults:
+	$(call FAULT_COPIES,writeback-faults,tests/cases/writeback_*.patch,tb/runs.txt $(GATING_RUNS),build/writeback-faults)
 
 # Memory test runs
 # The case runs and the fault list stand beside design.json's bench as a bench of the same top, which the
@@ -180,4 +186,10 @@ bist-runs:
 	python3 scripts/bist_runs.py --out $(BIST_RUNS_DIR)/runs.txt
 	$(PULSE_COUNT) --work $(BIST_RUNS_DIR) --simulate "$(call BENCH_TRACE,$(RTL_FILES))" \
 	  --random-start "$(BENCH_RANDOM_START)" --runs $(BIST_RUNS_DIR)/runs.txt
+
+# Bench on RTL copies of the memory test that each break one rule
+bist-faults:
+	@mkdir -p build/bist-faults
+	@python3 scripts/bist_runs.py --out build/bist-faults/runs.txt
+	$(call FAULT_COPIES,bist-faults,tests/cases/bist_*.patch,tb/runs.txt build/bist-faults/runs.txt,build/bist-faults)
 
