@@ -17,6 +17,28 @@ CORE_SIGNALS = ['clk', 'rst', 'front', 'head_valid', 'hit', 'head_row', 'head_co
                 'evict_row', 'evict_flag', 'write', 'write_flag', 'fill_write_low', 'fill_write_high']
 MASK_SIGNAL = 'gen_bank[{bank}].u_slice.write_mask'
 CLOCK_SIGNALS = {'read': 'gen_bank[{bank}].u_bank.read_clk', 'write': 'gen_bank[{bank}].u_bank.write_clk'}
+PIN_SIGNALS = ['write_enable', 'write_addr', 'write_data', 'write_mask']
+PIN_SIGNAL = 'gen_bank[{bank}].u_bank.{pin}'
+
+# Memory test: slot k reaches the banks at B + 2 + k, and done rises at B + 3077
+TEST_SLOTS = 3072
+TEST_DONE_SLOT = 3075
+TEST_BACKGROUND_SLOTS = 1408
+TEST_MASK_FIRST = 2816
+TEST_CUT_EDGES = 2
+FULL_MASK = (1 << 64) - 1
+
+
+def test_operation(slot):
+    # Give 'read', 'write' or None for a slot of the test: M0 to M5 over two backgrounds, then MK
+    if slot >= TEST_MASK_FIRST:
+        return 'write' if (slot - TEST_MASK_FIRST) % 2 == 0 else 'read'
+    index = slot % TEST_BACKGROUND_SLOTS
+    if index < 128:
+        return 'write'
+    if index >= 1152:
+        return 'read' if (index - 1152) % 2 == 0 else None
+    return 'read' if (index - 128) % 2 == 0 else 'write'
 
 # Scenarios that a run of new logic must reach, with what each counts
 SCENARIOS = [
@@ -179,6 +201,13 @@ class Counter:
         for kind, pattern in CLOCK_SIGNALS.items():
             for bank in range(BANKS):
                 self.clock_names[CORE + pattern.format(bank=bank)] = (kind, bank)
+        self.test_first = None
+        self.test_cut = None
+        self.tests = 0
+        self.tests_cut = 0
+        self.test_pulses = {kind: [0] * BANKS for kind in ('read', 'write')}
+        self.misplaced = []
+        self.last_pulse = -3
 
     def get(self, name):
         value = self.trace.value(CORE + name)
@@ -195,6 +224,55 @@ class Counter:
             fail(f'{name} is unknown ({new}) at {time} ps')
         if old == '0' and new == '1':
             self.counted[kind][bank] += 1
+            self.last_pulse = self.edge_count
+            self.judge_test_pulse(kind, bank)
+
+    def judge_test_pulse(self, kind, bank):
+        # In a test every pulse is the operation of its slot; a core reset lets the slots already issued finish
+        if self.test_first is not None:
+            slot = self.edge_count - self.test_first
+            if slot < TEST_SLOTS and test_operation(slot) == kind:
+                self.test_pulses[kind][bank] += 1
+            elif len(self.misplaced) < 8:
+                self.misplaced.append(f'bank {bank} {kind} clock pulsed at test slot {slot} (B + {slot + 2}), '
+                                      f'which has {test_operation(slot) if slot < TEST_SLOTS else "no operation"}')
+        elif self.test_cut is not None and self.edge_count <= self.test_cut[1] + TEST_CUT_EDGES:
+            slot = self.edge_count - self.test_cut[0]
+            if slot < TEST_SLOTS and test_operation(slot) == kind:
+                self.expected[kind][bank] += 1
+                self.test_pulses[kind][bank] += 1
+
+    def test_starts(self):
+        # Take B + 2 from the first write of row 0 with the solid background and a full mask in every bank,
+        # after two edges at which no bank clock ran where the clocks are traced
+        if self.edge_count - self.last_pulse <= 2:
+            return False
+        for bank in range(BANKS):
+            values = [self.trace.value(CORE + PIN_SIGNAL.format(bank=bank, pin=pin)) for pin in PIN_SIGNALS]
+            if values != [1, 0, 0, FULL_MASK]:
+                return False
+        return True
+
+    def follow_test(self, reset):
+        # Open a test window at its first write, expect the slot's operation at each edge, close it at done
+        if self.test_first is None and not reset and self.test_starts():
+            self.test_first = self.edge_count
+            self.tests += 1
+        if self.test_first is None:
+            return False
+        slot = self.edge_count - self.test_first
+        if reset:
+            self.test_cut = (self.test_first, self.edge_count)
+            self.test_first = None
+            self.tests_cut += 1
+            return False
+        operation = test_operation(slot) if slot < TEST_SLOTS else None
+        if operation:
+            for bank in range(BANKS):
+                self.expected[operation][bank] += 1
+        if slot == TEST_DONE_SLOT:
+            self.test_first = None
+        return True
 
     def on_edge(self, time):
         self.edge_count += 1
@@ -210,6 +288,10 @@ class Counter:
             return
         self.counting = True
         reset = self.get('rst')
+
+        # Follow a memory test, which owns the banks from B to done
+        if self.follow_test(reset):
+            return
 
         # Read the sources in S2, S3 and S4
         sources = []
@@ -382,6 +464,7 @@ def run_name(plusargs):
 def check_run(vcd, expected_only, want_scenarios, name):
     wanted = [CORE + signal for signal in CORE_SIGNALS]
     wanted += [CORE + MASK_SIGNAL.format(bank=bank) for bank in range(BANKS)]
+    wanted += [CORE + PIN_SIGNAL.format(bank=bank, pin=pin) for bank in range(BANKS) for pin in PIN_SIGNALS]
     if not expected_only:
         wanted += [CORE + pattern.format(bank=bank) for pattern in CLOCK_SIGNALS.values() for bank in range(BANKS)]
     trace = Trace(vcd, wanted, CORE + 'clk')
@@ -413,6 +496,10 @@ def check_run(vcd, expected_only, want_scenarios, name):
     print(f'  total {sum(counter.expected["read"])} reads and {sum(counter.expected["write"])} writes expected '
           f'in {counter.edge_count - counter.start_edge + 1} cycles, '
           f'{sum(counter.skipped)} covered reads left to forwarding')
+    if counter.tests:
+        print(f'  {counter.tests} memory tests, {counter.tests_cut} ended by a core reset; test operations in bank 0: '
+              f'{counter.test_pulses["read"][0]} read and {counter.test_pulses["write"][0]} write pulses')
+    differences += [f'{name}: {line}' for line in counter.misplaced]
 
     # Print the scenarios reached
     missed = []

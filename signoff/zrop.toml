@@ -153,7 +153,7 @@ top = "zrop_tb"
 files = ["tb/zrop_tb_pkg.sv", "tb/zrop_tb_handshake.sv", "tb/zrop_tb_l2.sv", "tb/zrop_tb.sv"]
 plusargs = [
   "+test=bist_count +seed=31 +period_ns=0.943",
-  "+test=bist_count +seed=31 +period_ns=0.833 +sram_start=ones",
+  "+test=bist_count +seed=30 +period_ns=0.833 +sram_start=ones",
   "+test=bist_count +seed=32 +sram_start=random",
   "+test=bist_meet +seed=33",
   "+test=bist_requests +seed=34",
