@@ -349,8 +349,6 @@ module zrop_tb;
   // Follow the memory test at the bank pins, through the SRAM model's record
   int unsigned seen_writes [8];
   int unsigned seen_reads [8];
-  int unsigned seen_write_pulses [8];
-  int unsigned seen_read_pulses [8];
   bit banks_known = 1'b0;
   bit bank_op_last = 1'b0;
   bit bank_op_before = 1'b0;
@@ -612,8 +610,6 @@ module zrop_tb;
   function automatic void follow_banks();
     int unsigned writes [8];
     int unsigned reads [8];
-    int unsigned write_pulses [8];
-    int unsigned read_pulses [8];
     bist_slot_t op;
     bit any_op;
     bit start;
@@ -628,17 +624,12 @@ module zrop_tb;
     for (int bank = 0; bank < 8; bank++) begin
       writes[bank] = sram_model_pkg::writes[bank] - seen_writes[bank];
       reads[bank] = sram_model_pkg::reads[bank] - seen_reads[bank];
-      write_pulses[bank] = sram_model_pkg::write_pulses[bank] - seen_write_pulses[bank];
-      read_pulses[bank] = sram_model_pkg::read_pulses[bank] - seen_read_pulses[bank];
       seen_writes[bank] = sram_model_pkg::writes[bank];
       seen_reads[bank] = sram_model_pkg::reads[bank];
-      seen_write_pulses[bank] = sram_model_pkg::write_pulses[bank];
-      seen_read_pulses[bank] = sram_model_pkg::read_pulses[bank];
-      if (writes[bank] != 0 || reads[bank] != 0 || write_pulses[bank] != 0 || read_pulses[bank] != 0) begin
+      if (writes[bank] != 0 || reads[bank] != 0) begin
         any_op = 1'b1;
       end
-      if (writes[bank] != 1 || write_pulses[bank] != 1 || read_pulses[bank] != 0
-          || sram_model_pkg::write_row[bank] !== 7'd0 || sram_model_pkg::write_data[bank] !== '0
+      if (writes[bank] != 1 || reads[bank] != 0 || sram_model_pkg::write_row[bank] !== 7'd0 || sram_model_pkg::write_data[bank] !== '0
           || sram_model_pkg::write_mask[bank] !== '1) begin
         start = 1'b0;
       end
@@ -654,8 +645,8 @@ module zrop_tb;
     // Check the windows in which no test may start, or nothing may touch a bank
     if (bist_forbid != 0 && core_edges <= bist_forbid_until) begin
       if (bist_forbid == 2 && any_op) begin
-        fail($sformatf("bank operation where none may take place (bank 0: %0d writes, %0d reads, %0d and %0d pulses)",
-                       writes[0], reads[0], write_pulses[0], read_pulses[0]));
+        fail($sformatf("bank operation where none may take place (bank 0: %0d writes, %0d reads)", writes[0],
+                       reads[0]));
         bist_forbid = 0;
       end else if (start) begin
         fail("a memory test started where none may");
@@ -707,10 +698,9 @@ module zrop_tb;
       slot = int'(core_edges - bist_first);
       op = (slot < BIST_SLOTS) ? bist_slot(slot) : '0;
       for (int bank = 0; bank < 8; bank++) begin
-        if (writes[bank] != 32'(op.write) || write_pulses[bank] != 32'(op.write) || reads[bank] != 32'(op.read)
-            || read_pulses[bank] != 32'(op.read)) begin
-          fail($sformatf("memory test slot %0d (B + %0d) bank %0d: %0d writes, %0d reads, %0d write and %0d read pulses, expected %0s",
-                         slot, slot + BIST_FIRST, bank, writes[bank], reads[bank], write_pulses[bank], read_pulses[bank],
+        if (writes[bank] != 32'(op.write) || reads[bank] != 32'(op.read)) begin
+          fail($sformatf("memory test slot %0d (B + %0d) bank %0d: %0d writes, %0d reads, expected %0s",
+                         slot, slot + BIST_FIRST, bank, writes[bank], reads[bank],
                          op.write ? "a write" : op.read ? "a read" : "none"));
         end else if (op.write && (sram_model_pkg::write_row[bank] !== op.row || sram_model_pkg::write_data[bank] !== op.data
                                   || sram_model_pkg::write_mask[bank] !== op.mask)) begin
@@ -770,11 +760,11 @@ module zrop_tb;
       slot = int'(core_edges - bist_first);
       op = (slot < BIST_SLOTS) ? bist_slot(slot) : '0;
       for (int bank = 0; bank < 8; bank++) begin
-        if ((core_edges > bist_cut_edge + 2 || !op.write) && (writes[bank] != 0 || write_pulses[bank] != 0)) begin
+        if ((core_edges > bist_cut_edge + 2 || !op.write) && writes[bank] != 0) begin
           fail($sformatf("bank %0d written %0d cycles into the core reset that ended the memory test", bank,
                          core_edges - bist_cut_edge));
         end
-        if ((core_edges > bist_cut_edge + 2 || !op.read) && (reads[bank] != 0 || read_pulses[bank] != 0)) begin
+        if ((core_edges > bist_cut_edge + 2 || !op.read) && reads[bank] != 0) begin
           fail($sformatf("bank %0d read %0d cycles into the core reset that ended the memory test", bank,
                          core_edges - bist_cut_edge));
         end

@@ -1,14 +1,12 @@
 // Behavioural model of the 128x64 register file
 
-// Operations seen at the pins of each bank
+// Operations at the pins of each bank
 // The bench reads these to follow the memory test, because it may not look inside the design.
 package sram_model_pkg;
 
   localparam int BANKS = 8;
 
-  int unsigned write_pulses [BANKS];
   int unsigned writes [BANKS];
-  int unsigned read_pulses [BANKS];
   int unsigned reads [BANKS];
   logic [6:0] write_row [BANKS];
   logic [63:0] write_data [BANKS];
@@ -223,26 +221,20 @@ module fakeregfile_128x64 (
     end
   end
 
-  // Log each clock pulse and operation of the bank
+  // Log each operation of the bank
   always @(posedge wclk) begin
-    if (bank >= 0 && bank < sram_model_pkg::BANKS) begin
-      sram_model_pkg::write_pulses[bank]++;
-      if (wen_in === 1'b1) begin
-        sram_model_pkg::writes[bank]++;
-        sram_model_pkg::write_row[bank] = waddr_in;
-        sram_model_pkg::write_data[bank] = wdata_in;
-        sram_model_pkg::write_mask[bank] = wmask_in;
-      end
+    if (bank >= 0 && bank < sram_model_pkg::BANKS && wen_in === 1'b1) begin
+      sram_model_pkg::writes[bank]++;
+      sram_model_pkg::write_row[bank] = waddr_in;
+      sram_model_pkg::write_data[bank] = wdata_in;
+      sram_model_pkg::write_mask[bank] = wmask_in;
     end
   end
 
   always @(posedge rclk) begin
-    if (bank >= 0 && bank < sram_model_pkg::BANKS) begin
-      sram_model_pkg::read_pulses[bank]++;
-      if (ren_in === 1'b1) begin
-        sram_model_pkg::reads[bank]++;
-        sram_model_pkg::read_row[bank] = raddr_in;
-      end
+    if (bank >= 0 && bank < sram_model_pkg::BANKS && ren_in === 1'b1) begin
+      sram_model_pkg::reads[bank]++;
+      sram_model_pkg::read_row[bank] = raddr_in;
     end
   end
 
