@@ -19,10 +19,10 @@ MASK_SIGNAL = 'gen_bank[{bank}].u_slice.write_mask'
 CLOCK_SIGNALS = {'read': 'gen_bank[{bank}].u_bank.read_clk', 'write': 'gen_bank[{bank}].u_bank.write_clk'}
 PIN_SIGNALS = ['write_enable', 'write_addr', 'write_data', 'write_mask']
 PIN_SIGNAL = 'gen_bank[{bank}].u_bank.{pin}'
+TEST_SIGNAL = 'u_bist_ctrl.running'
 
-# Memory test: slot k reaches the banks at B + 2 + k, and done rises at B + 3077
+# Memory test: running rises at B, slot k reaches the banks at B + 2 + k, and running falls at B + 3077
 TEST_SLOTS = 3072
-TEST_DONE_SLOT = 3075
 TEST_BACKGROUND_SLOTS = 1408
 TEST_MASK_FIRST = 2816
 TEST_CUT_EDGES = 2
@@ -207,7 +207,6 @@ class Counter:
         self.tests_cut = 0
         self.test_pulses = {kind: [0] * BANKS for kind in ('read', 'write')}
         self.misplaced = []
-        self.last_pulse = -3
 
     def get(self, name):
         value = self.trace.value(CORE + name)
@@ -224,29 +223,26 @@ class Counter:
             fail(f'{name} is unknown ({new}) at {time} ps')
         if old == '0' and new == '1':
             self.counted[kind][bank] += 1
-            self.last_pulse = self.edge_count
             self.judge_test_pulse(kind, bank)
 
     def judge_test_pulse(self, kind, bank):
         # In a test every pulse is the operation of its slot; a core reset lets the slots already issued finish
         if self.test_first is not None:
             slot = self.edge_count - self.test_first
-            if slot < TEST_SLOTS and test_operation(slot) == kind:
+            if 0 <= slot < TEST_SLOTS and test_operation(slot) == kind:
                 self.test_pulses[kind][bank] += 1
             elif len(self.misplaced) < 8:
-                self.misplaced.append(f'bank {bank} {kind} clock pulsed at test slot {slot} (B + {slot + 2}), '
-                                      f'which has {test_operation(slot) if slot < TEST_SLOTS else "no operation"}')
+                operation = test_operation(slot) if 0 <= slot < TEST_SLOTS else None
+                self.misplaced.append(f'bank {bank} {kind} clock pulsed at B + {slot + 2}, '
+                                      f'which has {"a " + operation if operation else "no operation"}')
         elif self.test_cut is not None and self.edge_count <= self.test_cut[1] + TEST_CUT_EDGES:
             slot = self.edge_count - self.test_cut[0]
             if slot < TEST_SLOTS and test_operation(slot) == kind:
                 self.expected[kind][bank] += 1
                 self.test_pulses[kind][bank] += 1
 
-    def test_starts(self):
-        # Take B + 2 from the first write of row 0 with the solid background and a full mask in every bank,
-        # after two edges at which no bank clock ran where the clocks are traced
-        if self.edge_count - self.last_pulse <= 2:
-            return False
+    def first_slot_written(self):
+        # Check that slot 0 writes row 0 with the solid background and a full mask in every bank
         for bank in range(BANKS):
             values = [self.trace.value(CORE + PIN_SIGNAL.format(bank=bank, pin=pin)) for pin in PIN_SIGNALS]
             if values != [1, 0, 0, FULL_MASK]:
@@ -254,23 +250,26 @@ class Counter:
         return True
 
     def follow_test(self, reset):
-        # Open a test window at its first write, expect the slot's operation at each edge, close it at done
-        if self.test_first is None and not reset and self.test_starts():
-            self.test_first = self.edge_count
-            self.tests += 1
+        # The test owns the banks at every edge while its running bit is 1, from B + 1 to done at B + 3077,
+        # where each edge has exactly the slot's operation; a core reset ends it
+        running = self.get(TEST_SIGNAL)
+        if not running:
+            if self.test_first is not None:
+                self.test_cut = (self.test_first, self.edge_count - 1)
+                self.tests_cut += 1
+                self.test_first = None
+            return False
         if self.test_first is None:
-            return False
+            self.test_first = self.edge_count + 1
+            self.tests += 1
         slot = self.edge_count - self.test_first
-        if reset:
-            self.test_cut = (self.test_first, self.edge_count)
-            self.test_first = None
-            self.tests_cut += 1
-            return False
-        operation = test_operation(slot) if slot < TEST_SLOTS else None
+        if slot == 0 and not self.first_slot_written() and len(self.misplaced) < 8:
+            self.misplaced.append('test slot 0 at B + 2 is not the write of row 0 with the solid background')
+        operation = test_operation(slot) if 0 <= slot < TEST_SLOTS else None
         if operation:
             for bank in range(BANKS):
                 self.expected[operation][bank] += 1
-        if slot == TEST_DONE_SLOT:
+        if slot == TEST_SLOTS + 3:
             self.test_first = None
         return True
 
@@ -465,6 +464,7 @@ def check_run(vcd, expected_only, want_scenarios, name):
     wanted = [CORE + signal for signal in CORE_SIGNALS]
     wanted += [CORE + MASK_SIGNAL.format(bank=bank) for bank in range(BANKS)]
     wanted += [CORE + PIN_SIGNAL.format(bank=bank, pin=pin) for bank in range(BANKS) for pin in PIN_SIGNALS]
+    wanted += [CORE + TEST_SIGNAL]
     if not expected_only:
         wanted += [CORE + pattern.format(bank=bank) for pattern in CLOCK_SIGNALS.values() for bank in range(BANKS)]
     trace = Trace(vcd, wanted, CORE + 'clk')
