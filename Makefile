@@ -85,7 +85,8 @@ pulse-count:
 	$(PULSE_COUNT) --simulate "$(call BENCH_TRACE,$(RTL_FILES))" --design-runs --runs $(GATING_RUNS)
 
 # Pulse count on designs that clock a bank when they need not, each of which must fail it
-# Each patch applies to a copy of rtl/ and names, on its line "Expect:", the line that the count must print.
+# Each patch applies to a copy of rtl/ and names, on its line "Expect:", the line that the count must print, and
+# on its line "Run:" the design run to count where that is not workload.
 PULSE_FAULTS = $(basename $(notdir $(wildcard tests/cases/pulse_*.patch)))
 pulse-faults:
 	@[ -n "$(PULSE_FAULTS)" ] || { echo "pulse-faults: no fault patch in tests/cases"; exit 1; }
@@ -93,12 +94,13 @@ pulse-faults:
 	for fault in $(PULSE_FAULTS); do \
 	  copy=$(PULSE_DIR)/faults/$$fault; rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
 	  expect=$$(sed -n 's/^Expect: //p' tests/cases/$$fault.patch | head -1); \
-	  echo "pulse-faults: $$fault, expecting '$$expect'"; \
+	  run=$$(sed -n 's/^Run: //p' tests/cases/$$fault.patch | head -1); run=$${run:-workload}; \
+	  echo "pulse-faults: $$fault on run $$run, expecting '$$expect'"; \
 	  if [ -z "$$expect" ] || ! patch -s -d $$copy -p1 < tests/cases/$$fault.patch; then \
 	    echo "pulse-faults: $$fault did not apply or names no line"; failed=$$((failed + 1)); continue; \
 	  fi; \
 	  if $(PULSE_COUNT) --work $$copy --simulate "$(call BENCH_TRACE,$(addprefix $(PULSE_DIR)/faults/$$fault/,$(RTL_FILES)))" \
-	      --design-run workload --runs $(GATING_RUNS) > $$copy/count.log 2>&1; then \
+	      --design-run $$run --runs $(GATING_RUNS) > $$copy/count.log 2>&1; then \
 	    echo "pulse-faults: $$fault passed the count"; failed=$$((failed + 1)); \
 	  elif grep -q -- "$$expect" $$copy/count.log; then \
 	    grep -- "$$expect" $$copy/count.log | head -2; echo "pulse-faults: $$fault failed as expected"; passed=$$((passed + 1)); \

@@ -33,6 +33,7 @@ step gating-faults make -s gating-faults
 step cases make -s cases-check
 step writeback-faults make -s writeback-faults
 step bist-runs make -s bist-runs
+step bist-faults make -s bist-faults
 step flow make -s place
 step clock-tree make -s cts
 step floorplan-checks make -s check-floorplan check-cases
