@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Memory test run list
+# Runs of the bench beside design.json's
 
 import argparse
 import os
@@ -9,8 +9,9 @@ import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FIRST_FAULT_SEED = 101
-BEGIN = '# Memory test runs: written by scripts/bist_runs.py --write-config from tests/bist_runs.txt and tests/bist_faults.txt'
-END = '# End of the memory test runs'
+BEGIN = ('# Written by scripts/bist_runs.py --write-config from tests/gating_runs.txt, tests/bist_runs.txt and '
+         'tests/bist_faults.txt')
+END = '# End of the runs beside the acceptance bench'
 
 
 def fail(message):
@@ -38,12 +39,13 @@ def fault_run(index, line):
     return f'+test=bist_fault +seed={FIRST_FAULT_SEED + index} {line}'
 
 
-def runs(cases, faults):
-    return read_lines(cases) + [fault_run(index, line) for index, line in enumerate(read_lines(faults))]
+def runs(gating, cases, faults):
+    fault_runs = [fault_run(index, line) for index, line in enumerate(read_lines(faults))]
+    return read_lines(gating) + read_lines(cases) + fault_runs
 
 
 def configured(config):
-    # Take the plusargs of the extra bench that holds the memory test runs
+    # Take the plusargs of the extra bench that holds the memory test runs beside the gating runs
     with open(config, 'rb') as handle:
         benches = tomllib.load(handle).get('extra_bench', [])
     found = [bench['plusargs'] for bench in benches if any('+test=bist_' in run for run in bench.get('plusargs', []))]
@@ -69,14 +71,17 @@ def write_config(config, wanted):
 
 
 def main():
-    parser = argparse.ArgumentParser(description='List the memory test runs and hold the sign-off extra bench to them.')
+    parser = argparse.ArgumentParser(description='List the runs beside the acceptance bench and hold the sign-off '
+                                                 'extra bench to them.')
+    parser.add_argument('--gating', default=os.path.join(ROOT, 'tests', 'gating_runs.txt'))
     parser.add_argument('--cases', default=os.path.join(ROOT, 'tests', 'bist_runs.txt'))
     parser.add_argument('--faults', default=os.path.join(ROOT, 'tests', 'bist_faults.txt'))
     parser.add_argument('--config', default=os.path.join(ROOT, 'signoff', 'zrop.toml'))
     parser.add_argument('--write-config', action='store_true', help='write the runs into the configuration')
-    parser.add_argument('--out', help='write the runs here, one a line')
+    parser.add_argument('--out', help='write the memory test runs here, one a line')
     arguments = parser.parse_args()
-    wanted = runs(arguments.cases, arguments.faults)
+    wanted = runs(arguments.gating, arguments.cases, arguments.faults)
+    gating = len(read_lines(arguments.gating))
     faults = len(read_lines(arguments.faults))
     if arguments.write_config:
         write_config(arguments.config, wanted)
@@ -88,9 +93,9 @@ def main():
              f'({missing[0] if missing else "none"}), {len(extra)} beyond them ({extra[0] if extra else "none"})')
     if arguments.out:
         with open(arguments.out, 'w') as handle:
-            handle.write('\n'.join(wanted) + '\n')
-    print(f'bist_runs: {len(wanted)} runs, {faults} of them from the fault list, '
-          f'as {os.path.relpath(arguments.config, ROOT)} holds them')
+            handle.write('\n'.join(wanted[gating:]) + '\n')
+    print(f'bist_runs: {len(wanted) - gating} memory test runs, {faults} of them from the fault list, beside {gating} '
+          f'gating runs, as {os.path.relpath(arguments.config, ROOT)} holds them')
 
 
 if __name__ == '__main__':

@@ -134,24 +134,20 @@ sources.VSS = [
   ["M7", 56.350, 138.0], ["M7", 61.661, 138.0], ["M7", 72.461, 138.0], ["M7", 83.261, 138.0],
 ]
 
-# Bank clock gating runs
-# The acceptance bench already has the twelve runs that the design check allows, so the runs of
-# the gating logic are a second bench of the same top, with vectors of their own.
-[[extra_bench]]
-top = "zrop_tb"
-files = ["tb/zrop_tb_pkg.sv", "tb/zrop_tb_handshake.sv", "tb/zrop_tb_l2.sv", "tb/zrop_tb.sv"]
-plusargs = ["+test=gating_hazard +seed=13", "+test=gating_flags +seed=14", "+test=gating_stall +seed=15",
-            "+test=gating_model +seed=16"]
-timescale = "1ns/1ps"
-
-# Memory test runs
-# The fault list and the cases of the memory test stand beside the gating runs, as a bench of the same
-# top. At a release only design.json's twelve runs count, two of which end with a test.
-# Memory test runs: written by scripts/bist_runs.py --write-config from tests/bist_runs.txt and tests/bist_faults.txt
+# Runs beside the acceptance bench
+# The acceptance bench already has the twelve runs that the design check allows, so the runs of the
+# bank clock gating logic and of the memory test (its fault list and its cases) are a second bench of
+# the same top, with vectors of their own. One bench, built once, keeps coverage and mutants short. At
+# a release only design.json's twelve runs count, two of which end with a memory test.
+# Written by scripts/bist_runs.py --write-config from tests/gating_runs.txt, tests/bist_runs.txt and tests/bist_faults.txt
 [[extra_bench]]
 top = "zrop_tb"
 files = ["tb/zrop_tb_pkg.sv", "tb/zrop_tb_handshake.sv", "tb/zrop_tb_l2.sv", "tb/zrop_tb.sv"]
 plusargs = [
+  "+test=gating_hazard +seed=13",
+  "+test=gating_flags +seed=14",
+  "+test=gating_stall +seed=15",
+  "+test=gating_model +seed=16",
   "+test=bist_count +seed=31 +period_ns=0.943",
   "+test=bist_count +seed=30 +period_ns=0.833 +sram_start=ones",
   "+test=bist_count +seed=32 +sram_start=random",
@@ -184,4 +180,4 @@ plusargs = [
   "+test=bist_fault +seed=117 +bist_expect_fail=00 +bist_expect_row=0 +bist_expect_bank=0",
 ]
 timescale = "1ns/1ps"
-# End of the memory test runs
+# End of the runs beside the acceptance bench
