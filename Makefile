@@ -178,16 +178,18 @@ BIST_RUNS_DIR = build/bist-runs
 bist-cases:
 	python3 tests/gen_bist_cases.py --out tests/cases
 
-# Memory test runs on the RTL, with each bank's pulses counted; the vectors and the sign-off list must agree
+# Memory test case runs on the RTL, with each bank's pulses counted; the vectors and the sign-off list must agree
+# The runs of the fault list repeat one schedule, so they run in the sign-off's bench beside design.json's and
+# are not counted again here.
 bist-runs:
 	@rm -rf $(BIST_RUNS_DIR) && mkdir -p $(BIST_RUNS_DIR)/cases
 	python3 tests/gen_bist_cases.py --out $(BIST_RUNS_DIR)/cases > $(BIST_RUNS_DIR)/cases.log
 	@for file in $(BIST_RUNS_DIR)/cases/*.hex; do \
 	  cmp -s $$file tests/cases/$$(basename $$file) || { echo "bist-runs: tests/cases/$$(basename $$file) differs from the generator's"; exit 1; }; \
 	done
-	python3 scripts/bist_runs.py --out $(BIST_RUNS_DIR)/runs.txt
+	python3 scripts/bist_runs.py
 	$(PULSE_COUNT) --work $(BIST_RUNS_DIR) --simulate "$(call BENCH_TRACE,$(RTL_FILES))" \
-	  --random-start "$(BENCH_RANDOM_START)" --runs $(BIST_RUNS_DIR)/runs.txt
+	  --random-start "$(BENCH_RANDOM_START)" --runs tests/bist_runs.txt
 
 # Bench on RTL copies of the memory test that each break one rule
 bist-faults:
