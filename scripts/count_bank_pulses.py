@@ -25,7 +25,6 @@ TEST_SIGNAL = 'u_bist_ctrl.running'
 TEST_SLOTS = 3072
 TEST_BACKGROUND_SLOTS = 1408
 TEST_MASK_FIRST = 2816
-TEST_CUT_EDGES = 2
 FULL_MASK = (1 << 64) - 1
 
 
@@ -202,7 +201,6 @@ class Counter:
             for bank in range(BANKS):
                 self.clock_names[CORE + pattern.format(bank=bank)] = (kind, bank)
         self.test_first = None
-        self.test_cut = None
         self.tests = 0
         self.tests_cut = 0
         self.test_pulses = {kind: [0] * BANKS for kind in ('read', 'write')}
@@ -226,7 +224,7 @@ class Counter:
             self.judge_test_pulse(kind, bank)
 
     def judge_test_pulse(self, kind, bank):
-        # In a test every pulse is the operation of its slot; a core reset lets the slots already issued finish
+        # In a test every pulse is the operation of its slot, up to the edge at which a core reset takes effect
         if self.test_first is not None:
             slot = self.edge_count - self.test_first
             if 0 <= slot < TEST_SLOTS and test_operation(slot) == kind:
@@ -235,11 +233,6 @@ class Counter:
                 operation = test_operation(slot) if 0 <= slot < TEST_SLOTS else None
                 self.misplaced.append(f'bank {bank} {kind} clock pulsed at B + {slot + 2}, '
                                       f'which has {"a " + operation if operation else "no operation"}')
-        elif self.test_cut is not None and self.edge_count <= self.test_cut[1] + TEST_CUT_EDGES:
-            slot = self.edge_count - self.test_cut[0]
-            if slot < TEST_SLOTS and test_operation(slot) == kind:
-                self.expected[kind][bank] += 1
-                self.test_pulses[kind][bank] += 1
 
     def first_slot_written(self):
         # Check that slot 0 writes row 0 with the solid background and a full mask in every bank
@@ -255,7 +248,6 @@ class Counter:
         running = self.get(TEST_SIGNAL)
         if not running:
             if self.test_first is not None:
-                self.test_cut = (self.test_first, self.edge_count - 1)
                 self.tests_cut += 1
                 self.test_first = None
             return False

@@ -375,10 +375,12 @@ module zrop_tb;
   logic core_quiet_last = 1'b0;
 
   // Judge each BIST_RESULT read by where the result stands in its crossing
-  typedef enum {RESULT_NONE, RESULT_CROSSING, RESULT_HELD, RESULT_CLEARING} result_state_t;
+  typedef enum {RESULT_NONE, RESULT_CROSSING, RESULT_HELD, RESULT_CLEARING, RESULT_RING_RESET} result_state_t;
   result_state_t result_state = RESULT_NONE;
   realtime result_from = 0.0;
   int result_edges = 0;
+  int result_late = 0;
+  int requests_written = 0;
   result_state_t served_state = RESULT_NONE;
   int served_edges = 0;
   longint crossing_edge = -1;
@@ -661,6 +663,9 @@ module zrop_tb;
       bist_quiet = bist_quiet_queue.size() > 0 ? bist_quiet_queue.pop_front() : 1'b0;
       bist_first = core_edges;
       bist_started++;
+      if (requests_written > 0) begin
+        requests_written--;
+      end
       for (int bank = 0; bank < 8; bank++) begin
         bist_operations[0][bank] = 1;
         bist_operations[1][bank] = 0;
@@ -755,16 +760,16 @@ module zrop_tb;
                core_edges - bist_first + BIST_FIRST);
     end
 
-    // Allow the slots already issued for two edges after a core reset ends a test, and nothing after that
+    // Allow the slot issued for the edge at which a core reset takes effect, and nothing after it
     if (bist_cut) begin
       slot = int'(core_edges - bist_first);
       op = (slot < BIST_SLOTS) ? bist_slot(slot) : '0;
       for (int bank = 0; bank < 8; bank++) begin
-        if ((core_edges > bist_cut_edge + 2 || !op.write) && writes[bank] != 0) begin
+        if ((core_edges > bist_cut_edge || !op.write) && writes[bank] != 0) begin
           fail($sformatf("bank %0d written %0d cycles into the core reset that ended the memory test", bank,
                          core_edges - bist_cut_edge));
         end
-        if ((core_edges > bist_cut_edge + 2 || !op.read) && reads[bank] != 0) begin
+        if ((core_edges > bist_cut_edge || !op.read) && reads[bank] != 0) begin
           fail($sformatf("bank %0d read %0d cycles into the core reset that ended the memory test", bank,
                          core_edges - bist_cut_edge));
         end
@@ -897,8 +902,11 @@ module zrop_tb;
     // Count the ring edges since done rose or a core reset acted, and keep the result through a ring reset
     result_events();
     if (result_state == RESULT_CROSSING && ring_edge_time >= result_from) begin
+      if (result_edges == 0) begin
+        result_late = (ring_edge_time == result_from);
+      end
       result_edges++;
-      if (result_edges >= 3) begin
+      if (result_edges >= 4 + result_late) begin
         result_state = RESULT_HELD;
       end
     end else if (result_state == RESULT_CLEARING && ring_edge_time > result_from) begin
@@ -907,13 +915,14 @@ module zrop_tb;
         result_state = RESULT_NONE;
       end
     end
-    if (!ring_pins[1] && result_state == RESULT_CROSSING) begin
-      result_state = RESULT_HELD;
+    if (!ring_pins[1] && (result_state == RESULT_CROSSING || result_state == RESULT_HELD)) begin
+      result_state = RESULT_RING_RESET;
     end
 
     // Stop taking a result from the edge that writes an accepted request
     if (ring_now.bist_request && ring_in_valid && ring_in_write && ring_pins[1]) begin
       result_state = RESULT_NONE;
+      requests_written++;
       $display("progress: cycle %0d memory test request written at ring edge %0d", core_edges, ring_edges);
     end
     served_state = result_state;
@@ -963,16 +972,17 @@ module zrop_tb;
   end
 
   // Note the core edge at which done rises, or at which a core reset clears it
-  // Both clocks call this, so that a ring edge between the core edge and the next check counts.
+  // Both clocks call this, so that a ring edge between the core edge and the next check counts. A request
+  // written before done keeps the ring side from taking this result.
   function automatic void result_events();
     if (bist_running && core_edges - bist_first == BIST_DONE - BIST_FIRST && crossing_edge != core_edges) begin
       crossing_edge = core_edges;
-      result_state = RESULT_CROSSING;
+      result_state = requests_written > 0 ? RESULT_NONE : RESULT_CROSSING;
       result_from = core_edge_time;
       result_edges = 0;
     end
     if (!core_pins[2] && core_pins[3] && clearing_edge != core_edges
-        && (result_state == RESULT_CROSSING || result_state == RESULT_HELD)) begin
+        && result_state inside {RESULT_CROSSING, RESULT_HELD, RESULT_RING_RESET}) begin
       clearing_edge = core_edges;
       result_state = RESULT_CLEARING;
       result_from = core_edge_time;
@@ -991,13 +1001,16 @@ module zrop_tb;
       if (state == RESULT_NONE) begin
         fail($sformatf("BIST_RESULT %08h reads done with no test ended since the last request or core reset", word));
       end else if (state == RESULT_CROSSING) begin
-        fail($sformatf("BIST_RESULT %08h reads done at the ring edge %0d after done rose, ahead of its synchronizer",
+        fail($sformatf("BIST_RESULT %08h reads done at ring edge %0d from done, ahead of its synchronizer and copy",
                        word, edges));
       end
       if (word[15:8] !== expect_fail || int'(word[22:16]) != expect_row || int'(word[26:24]) != expect_bank) begin
         fail($sformatf("BIST_RESULT %08h reads done with fail %02h, row %0d, bank %0d; expected fail %02h, row %0d, bank %0d",
                        word, word[15:8], word[22:16], word[26:24], expect_fail, expect_row, expect_bank));
       end
+    end else if (word[0] === 1'b0 && state == RESULT_HELD) begin
+      fail($sformatf("BIST_RESULT %08h reads done 0 at ring edge %0d from done, where the copy must be taken", word,
+                     edges));
     end
   endfunction
 
