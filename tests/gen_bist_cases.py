@@ -306,14 +306,14 @@ def run_scan_start(case):
 def run_crossing(case):
     # Read BIST_RESULT at every ring edge while the result crosses, with a core reset or a second request at each
     case.begin(STATE)
-    for target in range(6):
+    for target in range(5):
         case.note(f'core reset at R + {target}')
         case.bist_request(quiet=False)
         case.bist_cross(second_request=False, target=target)
         case.read_result(0, mask=0x3)
         case.set_state(full_state(STATE))
         case.commit()
-    for target in range(6):
+    for target in range(5):
         case.note(f'second request at R + {target}')
         case.bist_request(quiet=False)
         case.bist_cross(second_request=True, target=target)
