@@ -12,8 +12,8 @@ include flow/fold.mk
 
 SIGNOFF = signoff run signoff/zrop.toml -j $(THREADS) -D synth=$(SYNTH_DIR) -D flow=$(FLOW_DIR)
 
-.PHONY: ci bench bench-ci mutants model-tests cases cases-check bist-faults bist-faults-check model model-earlier early gating-cases \
-	gating-runs pulse-count pulse-faults gating-faults writeback-faults
+.PHONY: ci bench bench-ci mutants model-tests cases cases-check model model-earlier early gating-cases gating-runs \
+	pulse-count pulse-faults gating-faults writeback-faults bist-cases bist-runs bist-faults bist-fault-list bist-faults-check
 
 # Continuous integration: bench, mutants, model tests, flow through the clock tree stage, equivalence, early sign-off,
 # floorplan and scan chain checks
@@ -50,7 +50,7 @@ cases-check:
 	@echo "cases-check: $$(ls build/cases/*.hex | wc -l) vector files equal the generator's"
 
 # Memory test fault runs, written again from the reference model
-bist-faults:
+bist-fault-list:
 	python3 model/gen_bist_faults.py --out tests/bist_faults.txt
 
 # Memory test fault runs, which must equal those that the generator writes
@@ -100,7 +100,8 @@ pulse-count:
 	$(PULSE_COUNT) --simulate "$(call BENCH_TRACE,$(RTL_FILES))" --design-runs --runs $(GATING_RUNS)
 
 # Pulse count on designs that clock a bank when they need not, each of which must fail it
-# Each patch applies to a copy of rtl/ and names, on its line "Expect:", the line that the count must print.
+# Each patch applies to a copy of rtl/ and names, on its line "Expect:", the line that the count must print, and
+# on its line "Run:" the design run to count where that is not workload.
 PULSE_FAULTS = $(basename $(notdir $(wildcard tests/cases/pulse_*.patch)))
 pulse-faults:
 	@[ -n "$(PULSE_FAULTS)" ] || { echo "pulse-faults: no fault patch in tests/cases"; exit 1; }
@@ -108,12 +109,13 @@ pulse-faults:
 	for fault in $(PULSE_FAULTS); do \
 	  copy=$(PULSE_DIR)/faults/$$fault; rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
 	  expect=$$(sed -n 's/^Expect: //p' tests/cases/$$fault.patch | head -1); \
-	  echo "pulse-faults: $$fault, expecting '$$expect'"; \
+	  run=$$(sed -n 's/^Run: //p' tests/cases/$$fault.patch | head -1); run=$${run:-workload}; \
+	  echo "pulse-faults: $$fault on run $$run, expecting '$$expect'"; \
 	  if [ -z "$$expect" ] || ! patch -s -d $$copy -p1 < tests/cases/$$fault.patch; then \
 	    echo "pulse-faults: $$fault did not apply or names no line"; failed=$$((failed + 1)); continue; \
 	  fi; \
 	  if $(PULSE_COUNT) --work $$copy --simulate "$(call BENCH_TRACE,$(addprefix $(PULSE_DIR)/faults/$$fault/,$(RTL_FILES)))" \
-	      --design-run workload --runs $(GATING_RUNS) > $$copy/count.log 2>&1; then \
+	      --design-run $$run --runs $(GATING_RUNS) > $$copy/count.log 2>&1; then \
 	    echo "pulse-faults: $$fault passed the count"; failed=$$((failed + 1)); \
 	  elif grep -q -- "$$expect" $$copy/count.log; then \
 	    grep -- "$$expect" $$copy/count.log | head -2; echo "pulse-faults: $$fault failed as expected"; passed=$$((passed + 1)); \
@@ -150,28 +152,63 @@ gating-faults:
 	done; \
 	echo "gating-faults: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# Bench on RTL copies that follow a rejected rule of the write-back, each of which must fail
-# Each patch names its run on its line "Run:" and a line that the failing bench must print on "Expect:".
-WRITEBACK_FAULTS_DIR = build/writeback-faults
-writeback-faults:
-	@ls tests/cases/writeback_*.patch > /dev/null 2>&1 || { echo "writeback-faults: no fault patch in tests/cases"; exit 1; }
+# Bench on RTL copies that each break one rule, every one of which must fail:
+# $(call FAULT_COPIES,name,patches,run lists,folder)
+# Each patch names its run on its line "Run:", as the test name and, where several runs share it, the plusargs that
+# follow it, and a line that the failing bench must print on "Expect:".
+define FAULT_COPIES
+	@ls $(2) > /dev/null 2>&1 || { echo "$(1): no fault patch in tests/cases"; exit 1; }
 	@passed=0; failed=0; \
-	for patch in tests/cases/writeback_*.patch; do \
-	  fault=$$(basename $$patch .patch); copy=$(WRITEBACK_FAULTS_DIR)/$$fault; \
+	for patch in $(2); do \
+	  fault=$$(basename $$patch .patch); copy=$(4)/$$fault; \
 	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
 	  run=$$(sed -n 's/^Run: //p' $$patch | head -1); expect=$$(sed -n 's/^Expect: //p' $$patch | head -1); \
-	  plusargs=$$(cat tb/runs.txt $(GATING_RUNS) | grep -- "+test=$$run " | head -1); \
-	  echo "writeback-faults: $$fault on run $$run, expecting '$$expect'"; \
+	  plusargs=$$(cat $(3) | grep -- "+test=$$run " | head -1); \
+	  echo "$(1): $$fault on run $$run, expecting '$$expect'"; \
 	  if [ -z "$$expect" ] || [ -z "$$plusargs" ] || ! patch -s -d $$copy -p1 < $$patch; then \
-	    echo "writeback-faults: $$fault did not apply, or names no run or line"; failed=$$((failed + 1)); continue; \
+	    echo "$(1): $$fault did not apply, or names no run or line"; failed=$$((failed + 1)); continue; \
 	  fi; \
 	  if $(call BENCH_SIMULATE,$(addprefix $$copy/,$(RTL_FILES))) $$plusargs > $$copy/bench.log 2>&1; then \
-	    echo "writeback-faults: $$fault passed the bench"; failed=$$((failed + 1)); \
+	    echo "$(1): $$fault passed the bench"; failed=$$((failed + 1)); \
 	  elif grep -q -- "$$expect" $$copy/bench.log && grep -q '^BENCH FAIL' $$copy/bench.log; then \
-	    grep -- "$$expect" $$copy/bench.log | head -1; echo "writeback-faults: $$fault failed as expected"; \
+	    grep -- "$$expect" $$copy/bench.log | head -1; echo "$(1): $$fault failed as expected"; \
 	    passed=$$((passed + 1)); \
 	  else \
-	    tail -5 $$copy/bench.log; echo "writeback-faults: $$fault failed without the expected line"; failed=$$((failed + 1)); \
+	    tail -5 $$copy/bench.log; echo "$(1): $$fault failed without the expected line"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
-	echo "writeback-faults: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	echo "$(1): $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+endef
+
+# Bench on RTL copies that follow a rejected rule of the write-back
+writeback-faults:
+	$(call FAULT_COPIES,writeback-faults,tests/cases/writeback_*.patch,tb/runs.txt $(GATING_RUNS),build/writeback-faults)
+
+# Memory test runs
+# The case runs and the fault list stand beside design.json's bench as a bench of the same top, which the
+# sign-off configuration lists as written by scripts/bist_runs.py.
+BIST_RUNS_DIR = build/bist-runs
+
+# Memory test vectors, written again from the reference model
+bist-cases:
+	python3 tests/gen_bist_cases.py --out tests/cases
+
+# Memory test case runs on the RTL, with each bank's pulses counted; the vectors and the sign-off list must agree
+# The runs of the fault list repeat one schedule, so they run in the sign-off's bench beside design.json's and
+# are not counted again here.
+bist-runs:
+	@rm -rf $(BIST_RUNS_DIR) && mkdir -p $(BIST_RUNS_DIR)/cases
+	python3 tests/gen_bist_cases.py --out $(BIST_RUNS_DIR)/cases > $(BIST_RUNS_DIR)/cases.log
+	@for file in $(BIST_RUNS_DIR)/cases/*.hex; do \
+	  cmp -s $$file tests/cases/$$(basename $$file) || { echo "bist-runs: tests/cases/$$(basename $$file) differs from the generator's"; exit 1; }; \
+	done
+	python3 scripts/bist_runs.py
+	$(PULSE_COUNT) --work $(BIST_RUNS_DIR) --simulate "$(call BENCH_TRACE,$(RTL_FILES))" \
+	  --random-start "$(BENCH_RANDOM_START)" --runs tests/bist_runs.txt
+
+# Bench on RTL copies of the memory test that each break one rule
+bist-faults:
+	@mkdir -p build/bist-faults
+	@python3 scripts/bist_runs.py --out build/bist-faults/runs.txt
+	$(call FAULT_COPIES,bist-faults,tests/cases/bist_*.patch,tb/runs.txt build/bist-faults/runs.txt,build/bist-faults)
+

@@ -31,8 +31,10 @@ step pulse-count make -s pulse-count
 step pulse-faults make -s pulse-faults
 step gating-faults make -s gating-faults
 step cases make -s cases-check
-step bist-faults make -s bist-faults-check
+step bist-fault-list make -s bist-faults-check
 step writeback-faults make -s writeback-faults
+step bist-runs make -s bist-runs
+step bist-faults make -s bist-faults
 step flow make -s place
 step clock-tree make -s cts
 step floorplan-checks make -s check-floorplan check-cases

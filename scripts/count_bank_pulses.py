@@ -17,6 +17,27 @@ CORE_SIGNALS = ['clk', 'rst', 'front', 'head_valid', 'hit', 'head_row', 'head_co
                 'evict_row', 'evict_flag', 'write', 'write_flag', 'fill_write_low', 'fill_write_high']
 MASK_SIGNAL = 'gen_bank[{bank}].u_slice.write_mask'
 CLOCK_SIGNALS = {'read': 'gen_bank[{bank}].u_bank.read_clk', 'write': 'gen_bank[{bank}].u_bank.write_clk'}
+PIN_SIGNALS = ['write_enable', 'write_addr', 'write_data', 'write_mask']
+PIN_SIGNAL = 'gen_bank[{bank}].u_bank.{pin}'
+TEST_SIGNAL = 'u_bist_ctrl.running'
+
+# Memory test: running rises at B, slot k reaches the banks at B + 2 + k, and running falls at B + 3077
+TEST_SLOTS = 3072
+TEST_BACKGROUND_SLOTS = 1408
+TEST_MASK_FIRST = 2816
+FULL_MASK = (1 << 64) - 1
+
+
+def test_operation(slot):
+    # Give 'read', 'write' or None for a slot of the test: M0 to M5 over two backgrounds, then MK
+    if slot >= TEST_MASK_FIRST:
+        return 'write' if (slot - TEST_MASK_FIRST) % 2 == 0 else 'read'
+    index = slot % TEST_BACKGROUND_SLOTS
+    if index < 128:
+        return 'write'
+    if index >= 1152:
+        return 'read' if (index - 1152) % 2 == 0 else None
+    return 'read' if (index - 128) % 2 == 0 else 'write'
 
 # Scenarios that a run of new logic must reach, with what each counts
 SCENARIOS = [
@@ -179,6 +200,11 @@ class Counter:
         for kind, pattern in CLOCK_SIGNALS.items():
             for bank in range(BANKS):
                 self.clock_names[CORE + pattern.format(bank=bank)] = (kind, bank)
+        self.test_first = None
+        self.tests = 0
+        self.tests_cut = 0
+        self.test_pulses = {kind: [0] * BANKS for kind in ('read', 'write')}
+        self.misplaced = []
 
     def get(self, name):
         value = self.trace.value(CORE + name)
@@ -195,6 +221,49 @@ class Counter:
             fail(f'{name} is unknown ({new}) at {time} ps')
         if old == '0' and new == '1':
             self.counted[kind][bank] += 1
+            self.judge_test_pulse(kind, bank)
+
+    def judge_test_pulse(self, kind, bank):
+        # In a test every pulse is the operation of its slot, up to the edge at which a core reset takes effect
+        if self.test_first is not None:
+            slot = self.edge_count - self.test_first
+            if 0 <= slot < TEST_SLOTS and test_operation(slot) == kind:
+                self.test_pulses[kind][bank] += 1
+            elif len(self.misplaced) < 8:
+                operation = test_operation(slot) if 0 <= slot < TEST_SLOTS else None
+                self.misplaced.append(f'bank {bank} {kind} clock pulsed at B + {slot + 2}, '
+                                      f'which has {"a " + operation if operation else "no operation"}')
+
+    def first_slot_written(self):
+        # Check that slot 0 writes row 0 with the solid background and a full mask in every bank
+        for bank in range(BANKS):
+            values = [self.trace.value(CORE + PIN_SIGNAL.format(bank=bank, pin=pin)) for pin in PIN_SIGNALS]
+            if values != [1, 0, 0, FULL_MASK]:
+                return False
+        return True
+
+    def follow_test(self, reset):
+        # The test owns the banks at every edge while its running bit is 1, from B + 1 to done at B + 3077,
+        # where each edge has exactly the slot's operation; a core reset ends it
+        running = self.get(TEST_SIGNAL)
+        if not running:
+            if self.test_first is not None:
+                self.tests_cut += 1
+                self.test_first = None
+            return False
+        if self.test_first is None:
+            self.test_first = self.edge_count + 1
+            self.tests += 1
+        slot = self.edge_count - self.test_first
+        if slot == 0 and not self.first_slot_written() and len(self.misplaced) < 8:
+            self.misplaced.append('test slot 0 at B + 2 is not the write of row 0 with the solid background')
+        operation = test_operation(slot) if 0 <= slot < TEST_SLOTS else None
+        if operation:
+            for bank in range(BANKS):
+                self.expected[operation][bank] += 1
+        if slot == TEST_SLOTS + 3:
+            self.test_first = None
+        return True
 
     def on_edge(self, time):
         self.edge_count += 1
@@ -210,6 +279,10 @@ class Counter:
             return
         self.counting = True
         reset = self.get('rst')
+
+        # Follow a memory test, which owns the banks from B to done
+        if self.follow_test(reset):
+            return
 
         # Read the sources in S2, S3 and S4
         sources = []
@@ -350,9 +423,14 @@ class Counter:
             self.scenarios['stall_s1_chain'] += 1
 
 
-def simulate(command, plusargs, vcd, log):
-    # Run one bench run with a trace and check its verdict
+def simulate(command, plusargs, vcd, log, random_start=None):
+    # Run one bench run with a trace and check its verdict, from a random two-state start where the run asks for one
     line = command.format(vcd=shlex.quote(vcd), plusargs=plusargs)
+    seeds = [word[len('+verilator+seed+'):] for word in plusargs.split() if word.startswith('+verilator+seed+')]
+    if '+verilator+rand+reset+2' in plusargs.split() and random_start:
+        if not seeds:
+            fail(f'run {plusargs} asks for a random start without a seed')
+        line += ' ' + random_start.format(seed=seeds[0])
     print(f'pulse_count: simulating {plusargs}, log in {log}', flush=True)
     with open(log, 'w') as handle:
         status = subprocess.run(line, shell=True, stdout=handle, stderr=subprocess.STDOUT).returncode
@@ -377,6 +455,8 @@ def run_name(plusargs):
 def check_run(vcd, expected_only, want_scenarios, name):
     wanted = [CORE + signal for signal in CORE_SIGNALS]
     wanted += [CORE + MASK_SIGNAL.format(bank=bank) for bank in range(BANKS)]
+    wanted += [CORE + PIN_SIGNAL.format(bank=bank, pin=pin) for bank in range(BANKS) for pin in PIN_SIGNALS]
+    wanted += [CORE + TEST_SIGNAL]
     if not expected_only:
         wanted += [CORE + pattern.format(bank=bank) for pattern in CLOCK_SIGNALS.values() for bank in range(BANKS)]
     trace = Trace(vcd, wanted, CORE + 'clk')
@@ -408,6 +488,10 @@ def check_run(vcd, expected_only, want_scenarios, name):
     print(f'  total {sum(counter.expected["read"])} reads and {sum(counter.expected["write"])} writes expected '
           f'in {counter.edge_count - counter.start_edge + 1} cycles, '
           f'{sum(counter.skipped)} covered reads left to forwarding')
+    if counter.tests:
+        print(f'  {counter.tests} memory tests, {counter.tests_cut} ended by a core reset; test operations in bank 0: '
+              f'{counter.test_pulses["read"][0]} read and {counter.test_pulses["write"][0]} write pulses')
+    differences += [f'{name}: {line}' for line in counter.misplaced]
 
     # Print the scenarios reached
     missed = []
@@ -433,6 +517,7 @@ def main():
     parser.add_argument('--scenarios', action='store_true', help='print the scenarios reached, over all runs')
     parser.add_argument('--need-scenarios', action='store_true', help='fail on a scenario that no run reaches')
     parser.add_argument('--keep', action='store_true', help='keep the traces')
+    parser.add_argument('--random-start', help='simulator options, with {seed}, for a run that asks for a random start')
     arguments = parser.parse_args()
     if arguments.design_runs or arguments.design_run:
         try:
@@ -461,15 +546,19 @@ def main():
     differences = []
     totals = dict.fromkeys((name for name, *_ in SCENARIOS), 0)
     by_run = {}
+    names = [run_name(plusargs) for plusargs in arguments.run]
     for plusargs in arguments.run:
         name = run_name(plusargs)
+        if names.count(name) > 1:
+            name += '_' + '_'.join(word[len('+seed='):] for word in plusargs.split() if word.startswith('+seed='))
         if arguments.vcd:
             vcd = arguments.vcd
         else:
             vcd = os.path.join(arguments.work, f'{name}.vcd')
             if os.path.exists(vcd):
                 os.remove(vcd)
-            cycles = simulate(arguments.simulate, plusargs, vcd, os.path.join(arguments.work, f'{name}.log'))
+            cycles = simulate(arguments.simulate, plusargs, vcd, os.path.join(arguments.work, f'{name}.log'),
+                              arguments.random_start)
             print(f'pulse_count: {name} passed in the simulator, FIGURE cycles {cycles}')
         found, reached, _ = check_run(vcd, arguments.expected_only, arguments.scenarios, name)
         differences += found
