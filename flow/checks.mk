@@ -40,7 +40,7 @@ OWN_CHECKS = check-abutment-pins check-scan-shift check-reset-x check-cell-mix c
 	check-abutment-budget check-liberty-agreement
 FAULT_CHECKS = fault-scan-shift fault-reset-x fault-cell-mix fault-clock-tree fault-abutment-budget \
 	fault-liberty-agreement fault-abutment-pins fault-scan-report fault-cell-mix-reading fault-clock-tree-reading \
-	fault-abutment-budget-reading fault-liberty-agreement-reading fault-power-groups
+	fault-abutment-budget-reading fault-liberty-agreement-reading fault-power-groups fault-area-breakdown
 
 .PHONY: own-checks check-faults views checks-force hold-cells $(OWN_CHECKS) $(FAULT_CHECKS) check-reset-x-rtl check-reset-x-netlist
 
@@ -133,6 +133,11 @@ hold-cells:
 	@$(call REQUIRE,$(FINAL_DEF))
 	python3 scripts/hold_cells.py $(FINAL_DEF) --lef $(CELL_LEFS)
 
+# Cell area of the routed layout by part: memory test registers and gates, hold cells, spares
+area-breakdown:
+	@$(call REQUIRE,$(FINAL_DEF))
+	python3 scripts/area_breakdown.py $(FINAL_DEF) --lef $(CELL_LEFS)
+
 # Clock insertion and skew at every corner
 $(CLOCK_DIR)/arrivals_%.txt: $(CLOCK_DIR)/inputs.txt scripts/clock_tree.tcl scripts/timing_session.tcl
 	@$(call REQUIRE,$(CHECK_LAYOUT) $(FINAL_SPEF))
@@ -214,6 +219,13 @@ fault-reset-x:
 	patch -s -d $(FAULTS_DIR)/reset_x_lost_reset -p1 < tests/cases/reset_x_lost_reset.patch
 	@$(call EXPECT_FAIL,reset_x_lost_reset,check-reset-x-rtl \
 	  RESET_X_ROOT=$(FAULTS_DIR)/reset_x_lost_reset/ SIMULATION_DIR=$(FAULTS_DIR)/simulation,res_valid is x)
+
+# A layout whose memory test registers lost their names
+fault-area-breakdown:
+	@$(call REQUIRE,$(FINAL_DEF))
+	@mkdir -p $(FAULTS_DIR)
+	sed 's/u_bist_/u_unnamed_/g' $(FINAL_DEF) > $(FAULTS_DIR)/area_breakdown_unnamed.def
+	@$(call EXPECT_FAIL,area_breakdown_unnamed,area-breakdown FINAL_DEF=$(FAULTS_DIR)/area_breakdown_unnamed.def,no memory test register found)
 
 # A layout whose standard cells are all SLVT
 fault-cell-mix:

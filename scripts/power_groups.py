@@ -14,6 +14,8 @@ GROUPS = [
     ("clock tree buffers", lambda name, cell: name.startswith(("clkbuf_", "clock_"))),
     ("spare flops", lambda name, cell: name.startswith("spare_") and cell.startswith("SDFH")),
     ("spare gates and ties", lambda name, cell: name.startswith("spare_")),
+    ("memory test registers", lambda name, cell: re.search(r"(^|\.)u_bist_", name) is not None
+     and cell.startswith(("SDFH", "DFF"))),
     ("registers", lambda name, cell: cell.startswith(("SDFH", "DFF", "DHL", "DLL", "ASYNC"))),
     ("hold buffers", lambda name, cell: name.startswith("hold")),
     ("fill, decap and taps", lambda name, cell: cell.startswith(("FILLER", "DECAP", "TAPCELL"))),
