@@ -356,7 +356,7 @@ count.
 Results
 -------
 
-On the RTL of release 4.0 and the bench of commit 3f1f844:
+On the RTL of release 4.0 and the bench of commit 0028351:
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +365,7 @@ On the RTL of release 4.0 and the bench of commit 3f1f844:
    * - Check
      - Result
    * - Sign-off bench, design.json's twelve runs
-     - pass, 2.3 s of simulation
+     - pass, 2.5 s of simulation
    * - Coverage, both benches
      - 99.8% of lines and 99.6% of branches (99.5% and 99.3% by
        design.json's bench alone); only ``zrop_ring.sv`` line 100 not reached
@@ -376,7 +376,7 @@ On the RTL of release 4.0 and the bench of commit 3f1f844:
      - 29 of 30 and 20 of 20 with 1 more proved equivalent; 29 of 30 and 19
        of 20 with 1 more proved equivalent
    * - ``make bist-runs``
-     - 13 runs pass, pulses as the rules give, 40 s
+     - 13 runs pass, pulses as the rules give, 40 to 62 s
    * - ``make pulse-count``, ``make pulse-faults``
      - pass, 5 of 5
    * - ``make bist-faults``, ``make writeback-faults``, ``make
@@ -385,7 +385,8 @@ On the RTL of release 4.0 and the bench of commit 3f1f844:
    * - Fault list
      - 19 of 19 runs give exactly the expected fail bits, row and bank
    * - ``make bench-ci THREADS=4``
-     - 316 s, against 217 s at commit 704fa1b, before the memory test
+     - 316 to 367 s in four runs, against 217 s at commit 704fa1b, before
+       the memory test
 
 Seed 2 first left two control mutants of the memory test alive: the reset of
 the registers that issue each slot lost, so that a core reset let one more
