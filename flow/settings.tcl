@@ -13,10 +13,11 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDF* ICG* DHL* DLL* *DFF*_
 # The die is six of the chip's 24 um M8 strap pitches high. Its width was set for 56% routed
 # utilization, which the routed runs reached at route_growth times the synthesized area, and
 # is fixed since RTL freeze at the value that rule gave for the frozen RTL. The growth is
-# 1.18 since the repairs keep 40 ps of setup in hand at 833 ps (55.60% routed from 47.3%
-# synthesized in run grade_margin), against 1.17 before.
+# 1.17 since the hold repairs keep nothing in hand at ends that meet their margin (56.38% routed
+# from 48.2% at placement in the first layout with the memory test), against 1.18 with the
+# padding that they added before (55.60% from 47.3% in run grade_margin).
 set utilization 0.56
-set route_growth 1.18
+set route_growth 1.17
 set frozen_die_width 100.224
 set max_aspect 2.0
 set die_height 144.0
