@@ -364,8 +364,10 @@ the ``ring_clk`` flops. Shift with ``scan_en`` at 1 and both clocks at
 The scan flops have only an inverted output, so a chain with an odd number
 of flops returns the pattern inverted. In releases 2.0 and 3.0 every chain had
 an even number of flops. In release 3.1 chains 3 and 6 have an odd number and
-return the pattern inverted, and the other six return it as it was shifted in.
-The spare flops are on the chains, 84 of the 5,414 ``core_clk`` flops.
+return the pattern inverted. In release 4.0 every ``core_clk`` chain is even,
+and chain 7, which holds the memory test's ring side and the ring ends of its
+synchronizers, has 281 flops and returns the pattern inverted. The spare flops
+are on the chains, 84 of the 5,478 ``core_clk`` flops of release 4.0.
 
 .. list-table::
    :header-rows: 1
@@ -375,46 +377,55 @@ The spare flops are on the chains, 84 of the 5,414 ``core_clk`` flops.
      - Flops, release 1.1
      - Flops, releases 2.0 and 3.0
      - Flops, release 3.1
+     - Flops, release 4.0
    * - 0
      - ``core_clk``
      - 757
      - 762
      - 772
+     - 786
    * - 1
      - ``core_clk``
      - 757
      - 762
      - 778
+     - 780
    * - 2
      - ``core_clk``
      - 757
      - 762
      - 770
+     - 782
    * - 3
      - ``core_clk``
      - 757
      - 762
      - 769, inverted
+     - 780
    * - 4
      - ``core_clk``
      - 757
      - 762
      - 776
+     - 788
    * - 5
      - ``core_clk``
      - 758
      - 762
      - 774
+     - 782
    * - 6
      - ``core_clk``
      - 755
      - 758
      - 775, inverted
+     - 780
    * - 7
      - ``ring_clk``
      - 254
      - 254
      - 254
+     - 281, inverted
 
 The chains are stitched again along the clock tree once it is built, so
 their order, and with it the pattern that ``scan_out`` shows, changes with
