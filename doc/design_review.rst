@@ -468,7 +468,8 @@ model's tests, and the project's own checks by their make targets.
        patched reference model. The locked bench stays, for release 3.1.
      - ``make bench-writeback`` and ``make cases-writeback`` (in CI); the
        patched bench in the sign-off of ``zrop_writeback`` and
-       ``zrop_writeback-1200``
+       ``zrop_writeback-1200`` (releases 3.2 and 3.2.1); since release 4.0
+       the bench and ``make cases-check`` on the sources
    * - R36
      - With a clear, a discard and a write-back all pending after a miss, a
        start term of "flush or write-back pending" starts the write-back at

@@ -973,6 +973,8 @@ applies to the copy of the sources in ``build/writeback/tree``. You run the
 copy's models with ``make model-writeback``, which reads the copy's
 ``formal/model_runs`` in the same way as ``make model``. The models in
 ``formal/`` stay those of release 3.1, and ``make model`` still runs them.
+ That was so at the commits of releases 3.2 and 3.2.1. Release 4.0 took the
+patch into ``formal/``, and ``make model`` runs the write-back with the rest.
 
 The pipeline model is not changed. A write-back starts only on a drained
 pipeline and reads its rows through the evict path of the flush, which the

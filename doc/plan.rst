@@ -1500,7 +1500,9 @@ spare cell. Ports, pins, outline, SRAMs, both speed grades and every limit
 stay. The release 3.1 RTL and scripts stay as they are, so that ``make``
 rebuilds its database, and the RTL, reference model, bench and message model
 changes are patches in ``eco/`` that ``make writeback-tree`` applies to a copy
-(``build/writeback/tree``).
+(``build/writeback/tree``). Those patches, targets and the copy belong to the
+commits of releases 3.2 and 3.2.1, and release 4.0 took the patches into the
+sources.
 
 Logic
 ~~~~~
