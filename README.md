@@ -10,125 +10,120 @@ ring on its own clock, and flush, clear, discard and write-back broadcasts pass
 down each column. The block is hardened once as an ASAP7 macro and placed 24
 times on the chip, in four columns of six abutted instances.
 
-![Routed layout of release 3.2, the 30 spare cells that the write-back change uses ringed in yellow](runs/zrop_3_2.png)
+![Routed layout of release 4.0: the eight SRAMs in the middle, the spare cell groups as yellow squares, the bank clock gates circled, and the memory test's placement region shaded over the east strip](runs/zrop_4_0.png)
 
-The main branch is on its way to **release 4.0**, which adds a memory test
-of the eight tile cache banks, started and read over the register ring
-(Quilt-ZROP interface, section Memory test), on a new base layout with the
-outline, pins, SRAMs, speed grades and limits of release 3.1. Release 3.2's
-write-back (broadcast op 3: every valid dirty slot is written to L2 and
-marked clean, and the slices keep their tiles) is now part of the sources,
-so `make` builds it as ordinary logic, and `make fold-equivalence` proves the
-synthesis of the folded sources equal to release 3.2's patched synthesis.
-Release 4.0 is not signed off yet; the state of its work is under Open items.
+This is **release 4.0** (Quilt-ZROP release 4.0 in `doc/`), built from
+commit 16abc22. Every instance tests its own eight tile cache banks: a ring
+write to BIST_CTRL starts a March C- test over two backgrounds and a mask
+element at the functional clock, and BIST_RESULT returns done, one fail bit
+per bank and the first failing row and bank (Quilt-ZROP interface, section
+Memory test). Release 3.2's write-back (broadcast op 3) is part of the
+sources. Ports, pins, outline, SRAMs, both speed grades and every limit stay,
+and every LEF pin equals release 3.0's, so release 4.0 takes release 3.2's
+place in a column unchanged. It is a new base layout. Its figures come from
+run `release_4_0` (run record Run 31 in `runs/`), in which a clean checkout
+of 16abc22 passed `make signoff` (exit 0) with **SIGNOFF PASS** for `zrop`
+(943 ps) and `zrop-1200` (833 ps), the seven own checks, the scan shift of
+every chain, the equivalence proof of the routed netlist against the RTL and
+the write-back fault copies, then the sign-off command's release run of both
+grades and `make handoff`, which builds every view and reads each back.
+Commits after 16abc22 change only documents and run records.
 
-The last signed-off release is **release 3.2.1**, commit 304d8f8, on the
-layout of release 3.2: the write-back made in metal only on the release 3.1
-routed database with 30 of its spare cells, twelve masks (M2 to M7, V1 to
-V6), with the complete proof of the change. Its figures below come from run
-`release_3_2_1` (run record Run 28 in `runs/`), in which a clean checkout of
-304d8f8 passed `make signoff` (exit 0) with **SIGNOFF PASS** for `zrop`,
-`zrop-1200`, `zrop_writeback` and `zrop_writeback-1200`, the seven own
-checks on both layouts and every own proof, then the sign-off command's
-release run of both change configurations and `make handoff`.
-Releases 1.0, 1.1, 2.0, 3.0, 3.1, 3.2 and 3.2.1 are rebuilt from their own
-commits, 0ae5e49, 0a49d4d, 681ffab, 2810331, 47fd762, 855665d and 304d8f8,
-with `make signoff THREADS=8` and `make handoff` in a clean checkout of each.
-The metal-only change stage, its patches in `eco/` and its proofs stay at
-the commits of releases 3.2 and 3.2.1.
+Earlier releases are rebuilt from their own commits with `make signoff
+THREADS=8` and `make handoff` in a clean checkout of each:
+
+| release | commit | what it is |
+|---|---|---|
+| 1.0 | 0ae5e49 | first signed-off macro |
+| 1.1 | 0a49d4d | discard broadcast as a functional ECO |
+| 2.0 | 681ffab | bank clock gating |
+| 3.0 | 2810331 | 1.20 GHz speed grade |
+| 3.1 | 47fd762 | spare cells, chains along the clock tree |
+| 3.2 | 855665d | write-back as a metal-only change on 3.1 |
+| 3.2.1 | 304d8f8 | the complete proof of that change |
+
+The metal-only change stage, its patches in `eco/` and its proofs stay at the
+commits of releases 3.2 and 3.2.1. What remains open is listed under Open
+items.
 
 ## Targets and results
 
-Every figure below is of the release 3.2 layout and comes from run
-`release_3_2_1` of commit 304d8f8; the targets are those of release 4.0 too.
-The make targets that it names are those of that commit. "own" marks a figure of the project's own checks (`make
-writeback-own-checks`, `make writeback-slacks`) on the same layout, and the
+Every figure below comes from run `release_4_0` of commit 16abc22. "own"
+marks a figure of the project's own checks on the same layout, and the
 summary lines are kept in `runs/`. SRAM power, IR drop and paths through the
 SRAMs rest on a typical-only SRAM model and are estimates.
 
-| target | limit | 1.06 GHz (`zrop_writeback`, 943 ps) | 1.20 GHz (`zrop_writeback-1200`, 833 ps) | source |
+| target | limit | 1.06 GHz (`zrop`, 943 ps) | 1.20 GHz (`zrop-1200`, 833 ps) | source |
 |---|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | setup slack >= 0 | +144.3 ps (TT +222.5, FF +261.3) | +34.3 ps (TT +112.5, FF +151.3) | sign-off slack |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | +12.8 ps at FF, +36.7 at SS | +12.8 ps at FF, +36.7 at SS | sign-off slack |
-| ring_clk and the scan shift mode | 10 ns | met, shift setup +657.1 ps, hold +12.8 ps | the same mode | sign-off slack |
+| core_clk at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | setup slack >= 0 | +159.4 ps (TT +234.2, FF +267.7) | +49.4 ps (TT +124.2, FF +157.7) | sign-off slack |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | +10.2 ps at FF, +23.2 at SS | +10.2 ps at FF, +23.2 at SS | sign-off slack |
+| ring_clk and the scan shift mode | 10 ns | met, shift setup +609.1 ps, hold +10.2 ps | the same mode | sign-off slack |
 | period of the grade | 943 ps (locked, longest) | 943 ps | 833 ps, goal at most 0.833 ns | sign-off goals |
 | port budgets from the mean clock arrival | quad 470, res 380, L2 510, bcast 330, ring 4000 ps | met | met | sign-off sdc, slack |
-| port registers from the mean arrival, every corner | 5% of the period | 25.4 ps of 47.2 (TT 19.9, FF 17.5) | 25.4 ps of 41.6 | sign-off clocks |
-| power at the workload run | 43.0 mW (1.06 GHz) | 38.99 mW | 43.13 mW | sign-off power (estimate) |
-| energy per cycle | 40.5 pJ (1.20 GHz) | 36.77 pJ | 35.92 pJ | sign-off goals (estimate) |
-| static IR drop per rail | <= 2% (macro share 1%) | 0.75% (VDD), 0.71% (VSS) | 0.83% (VDD, 5.83 mV), 0.80% (VSS) | sign-off ir (estimate) |
-| metal-only change on release 3.1 | base layers, pins, pin order, outline and clock tree kept; no cell added, removed, moved or resized | 0 changes of each kept item; 0, 0, 0, 0 cells | same layout | sign-off frozen |
-| nets rerouted by the change | at most 110 (first routing 93, a fifth of room) | 86 (83 touched, 3 neighbours) | same layout | sign-off frozen |
-| spare cells of the change | every gate a spare, within reach | 30 of 1,512 in 12 groups, farthest 18.0 um from its pins, at most five levels in series | same layout | own (`make writeback-edits`) |
-| slack at the patched D pins, 833 ps, register paths | >= 0 | | +112.7 ps setup at SS (`quad_ready`; +148.8 before), +35.6 ps hold at FF | own |
-| masks that the revision costs | | 12 of 38 GDS layers: M2 to M7 and V1 to V6 | same layout | own (`make metal-change-layers`) |
-| clock insertion delay, every corner, SRAM pins counted | <= 350 ps | 250.0 ps SS, 193.3 TT, 163.7 FF | same tree | own |
-| clock skew, every corner, SRAM pins counted | <= 80 ps | 45.8 ps SS, 39.3 TT, 36.8 FF | same tree | own |
-| abutment pair at SS (north input to register, register to south output) | <= 330 ps each | 173.5 ps and 213.5 ps (broadcast) | same layout | own |
-| seam hold with 40 ps neighbour skew, SS and FF | > 48 ps | 121.3 ps (FF, ring) | same layout | own |
-| Liberty models against flat extracted timing | within 10 ps on every port path | 0.8 ps worst of 1,742 paths per corner | one set of models | own |
-| north and south pins, and the pins of release 3.0 | identical offsets, layers, widths | 48 pairs match; all 877 LEF pins equal release 3.0's | one LEF | own |
-| SLVT share | <= 32% of cells | 15.4% | same layout | own |
-| utilization | 56% +- 0.5 points | 55.95% | same layout | own |
-| scan chains | core chains within 1% of their mean, ends within the port register spread | 772, 778, 770, 769, 776, 774, 775 and 254 (ring), as release 3.1; every chain shifted through | same layout | own |
+| port registers from the mean arrival, every corner | 5% of the period | 20.5 ps of 47.2 (TT 16.5, FF 14.7) | 20.5 ps of 41.6 | sign-off clocks |
+| power at the workload run, memory test idle | 43.0 mW (1.06 GHz) | 39.60 mW | 43.80 mW | sign-off power (estimate) |
+| energy per cycle | 40.5 pJ (1.20 GHz) | 37.35 pJ | 36.49 pJ | sign-off goals (estimate) |
+| static IR drop, worst rail | <= 2% (macro share 1%) | 0.71% (4.95 mV) | 0.78% (5.49 mV) | sign-off ir (estimate) |
+| memory test time, boundary to done | <= 8,192 cycles, the same at both grades | 3,077 cycles, 2.90 us | 3,077 cycles, 2.56 us | bench (`bist_count`), reference model |
+| memory test faults | one fault of each of eight kinds in one bank, found in that bank at the predicted row | the 24 faults of the list (2 to 4 of each kind) and the stuck cell of run `ring`: each exactly its bank's fail bit, with the row and bank that the reference model predicts | the fault runs use the bench's 943 ps; the fault-free count is also checked at 833 ps | bench, reference model |
+| clock insertion delay, every corner, SRAM pins counted | <= 350 ps | 239.3 ps SS, 184.2 TT, 155.9 FF | same tree | own |
+| clock skew, every corner, SRAM pins counted | <= 80 ps | 46.8 ps SS, 36.9 TT, 32.7 FF | same tree | own |
+| abutment pair at SS (north input to register, register to south output) | <= 330 ps each | 165.0 ps and 182.7 ps (broadcast) | same layout | own |
+| seam hold with 40 ps neighbour skew, SS and FF | > 48 ps | 121.6 ps (FF, ring) | same layout | own |
+| Liberty models against flat extracted timing | within 10 ps on every port path | 1.2 ps worst of 1,742 paths per corner | one set of models | own |
+| north and south pins, and the pins of release 3.0 | identical offsets, layers, widths | 48 pairs match; every LEF pin equals release 3.0's | one LEF | own |
+| SLVT share | <= 32% of cells | 19.5% | same layout | own |
+| utilization | 56% +- 0.5 points | 56.38% | same layout | own |
+| area by part | test counted before its RTL; at least 20 um2 from the hold repair | memory test 86.3 um2 (91 registers, 585 gates), hold cells 91.2 um2 (202.5 in release 3.2), spares 154.3 um2 | same layout | own (`make area-breakdown`, `make hold-cells`) |
+| scan chains | core chains within 1% of their mean, ends within the port register spread | 786, 780, 782, 782, 782, 786, 780 and 281 (ring); every chain shifted through | same layout | own |
 | outline | 14,432 to 14,433 um2, aspect <= 2:1 | 100.224 x 144.000 um, 14,432.3 um2, aspect 1.44 | same | sign-off goals |
 | signal layers | M1 to M7, nothing on M8 or M9 | M2 to M7 | same | sign-off routing |
 | tile-hit throughput | 1 quad per cycle | 1.000 | 1.000 | bench workload |
 | tile-hit latency | <= 8 cycles | 4 | 4 | bench workload |
-| placed cells | about 50,000 (estimate) | 39,249 cells and 8 SRAMs, 16 lanes | same | sign-off placement |
+| placed cells | about 50,000 (estimate) | 39,096 cells and 8 SRAMs, 16 lanes | same | sign-off placement |
 | DRC, LVS, routing | clean | 0 router and DRC violations, LVS pass | same | sign-off |
-| routed netlist against the patched RTL | proved equal | `make writeback-equivalence-change` proves it equal to the patched synthesis register by register (EQUIVALENT, 13,072 compare points), and `make writeback-equivalence-synth` proves that synthesis equal to the patched RTL (EQUIVALENT); a change without the valid bits' end term fails the first proof (`make writeback-equivalence-fault`); sign-off equiv and rtl pass | same netlist | own, sign-off |
-| hand-off views | readable without this repository's tools | every view of the changed layout read back by another tool (`make handoff`); the nine constraint files read back in OpenSTA at their corner within 0.001 ps of the source through every port, against 1.0 ps | | own |
-| bench coverage and mutants, patched bench on the patched RTL | 90% lines and branches, 26 of 30 and 14 of 20 | 99.8%, 99.5%, 28 of 30, 19 of 20 | the same bench | sign-off |
-| write-back faults | a bench that fails each rejected rule | 10 of 10 RTL copies fail (R36, R37, R38, port reopened, invalidate, lost flush, merge window, count one edge early, count one edge late, busy without the pending bit) | | own (`make writeback-faults`) |
+| routed netlist against the RTL | proved equal | `make equivalence-final`: EQUIVALENT; sign-off equiv and rtl pass | same netlist | own, sign-off |
+| write-back in the sources | function of release 3.2 | synthesis proved equal to release 3.2's patched synthesis register by register (`make fold-equivalence`, run fold) | | own |
+| hand-off views | readable without this repository's tools | every view read back by another tool (`make handoff`); all 877 LEF pins equal release 3.0's; the nine constraint files read back in OpenSTA at their corner within 0.001 ps of the source through every port, against 1.0 ps | | own |
+| bench coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 | 99.8%, 99.6%, 28 of 30, 20 of 20 | the same bench | sign-off |
+| fault copies | a bench that fails each rejected rule | write-back 10 of 10, memory test 3 of 3 (bank 3's fail bit never set, mask element left out, done one cycle late), pulse count 5 of 5 | | own (`make writeback-faults`, `make bist-faults`, `make pulse-faults`) |
 | flat timing across a hierarchy | | not applicable, because the macro is one flat level | | |
-
-Release 3.1 itself (`zrop`, `zrop-1200`) is signed off in the same run with
-the figures of its release note (Quilt-ZROP release 3.1).
 
 ## Open items
 
-- The write-back's bench cases are now in `tb/` and run on the RTL. The exact
-  edge of the count is checked for a write-back of no tile on an idle slice
-  only, with ring edges placed on either side of it, and rests on the
-  specification's statement that the synchronizers sample the core's count
-  register directly. Every other count is checked by reading STATUS until it
-  moves, which a count one edge late also meets. The write-back fault copies
-  run at 943 ps only (Quilt-ZROP write-back tests, section Not checked).
-- `make model-writeback` runs the message model's runs only, in 3 min 48 s:
-  the release 3.1 list with its pipeline runs takes 6 min 32 s, so the
-  pipeline runs and the ten older rejected runs stay in `make model`. Its
-  two-slot run leaves out second broadcasts (98 s with them, run once by
-  hand). The model has no cycles, so the edges of the start and the merge are
-  left to the bench (Quilt-ZROP model checking, section Release 3.2).
-- The list of the change's registers comes from simulating the two netlists
-  on 4,096 random words; 1,024 words found only 4 of the 13. The equivalence
-  checker stops at the first differences when it compares the two
-  syntheses, so it gives no complete list. The list only guides the patch;
-  the two proofs of the change decide that the changed layout equals the
-  patched RTL.
-- The proof of the changed layout pairs its registers with the patched
-  synthesis. Its reference is a copy of that synthesis with the 82 unused
-  spare flops added, each tied and with no load, because a proof that pairs
-  registers leaves them without a partner otherwise. It holds `scan_en` at 0
-  and does not look for glitches on clocks and resets, as every proof of the
-  project (plan, section Equivalence of the change).
-- The router moved three nets that no edit touched (no clock net), within
-  the nets_rerouted goal. The goal of 110 comes from the first routing (93
-  nets, with the reset taken from the reset register's output), not from the
-  released one.
-- `make writeback-slacks` times register paths only: its session reads the
-  constraints before the clocks are propagated, so port paths count from an
-  ideal clock there (it read -87.3 ps of hold at `quad_ready`'s port path).
-  Sign-off times the port paths.
+- The memory test's area came to about 90 um2 in synthesis and 86.3 um2 of
+  registers and exclusive gates in the layout, against the plan's count of
+  76.4 um2 made before the RTL, which left out the 27 flops that carry each
+  read from issue to its compare (Quilt-ZROP release 4.0, section Area).
+- The hold repairs no longer pad ends that already meet the 10 ps margin
+  against coupling and variation, which no limit asks for and sign-off does
+  not time (run record Run 30). Hold slack therefore sits closer to the margin
+  than in release 3.2 (+10.2 ps at FF against +12.8).
+- The message model's counterexample traces (Quilt-ZROP model checking,
+  section Counterexamples of release 4.0 as tests) are covered where the
+  memory test bench page names a run for them. An assertion that the ring
+  side's copy never loads while its request is 1, and a BIST_CTRL write at
+  the edge of the copy, are not run. The model leaves out runs that combine a
+  test with both quads and commits, and `make model` takes 4 min 24 s, near
+  its limit of five minutes. The pipeline model has no run in the list since
+  the write-back was folded in.
+- A core reset after the boundary but before the ring side has seen the
+  acknowledge leaves the test pending, so it runs again after the reset. The
+  specification allows it, and no run provokes it.
+- The first failing row of a mask bit that never writes depends on the
+  bank's contents before the test, so the fault list runs that kind from zero
+  contents. The fail bit and bank do not depend on them.
+- The order of a commit and a broadcast that both waited for a test cannot be
+  seen at the ports, since every slot is invalid after the test; the bench
+  checks that both follow the test.
 - The sign-off structure check reports no constant output among the unused
   combinational spares (inputs tied low, each output on a net that nothing
   reads), and it fails an allow entry that names them as matching nothing. The
   spares therefore stand in no allow entry, and the reason is a comment in the
   sign-off configuration (run record Run 22).
-- Chains 3 and 6 have an odd number of flops (769 and 775) and return the
-  scan pattern inverted. The integration notes list the chains and which
-  invert, and `make check-scan-shift` checks each with its inversion.
+- Chain 7 (the ring chain, 281 flops) has an odd number of flops and returns
+  the scan pattern inverted. The integration notes list the chains, and `make
+  check-scan-shift` checks each with its inversion.
 - In the layout stages the outputs keep one reference register, which the
   layout tool reads a few ps harsher than sign-off (run record Run 22).
 - The hand-off constraints are written and read back in OpenSTA only, since
@@ -137,27 +132,24 @@ the figures of its release note (Quilt-ZROP release 3.1).
 - DRC ran on a sample of 10 um windows, as the sign-off command samples a die
   of this size, and the kit's deck is the flow's. LVS traces metal and vias to
   the cells' pins and extracts no devices, because ASAP7 has no LVS deck.
-  ASAP7 has no antenna rules, so the change's new wires have no antenna
-  check. The SRAM is a black box in the GDS: its layout does not exist, and
-  the chip's merge must fill it.
+  ASAP7 has no antenna rules. The SRAM is a black box in the GDS: its layout
+  does not exist, and the chip's merge must fill it.
 - Every SRAM figure (read and write timing, power, IR drop) rests on the
   typical-only model with a 10% derate.
-- Mutants that survive the bench: `write_mask[20]` of bank 0 and
-  `bank_read[3]` stuck at 1 only add clock pulses and fail the pulse count
-  (`make pulse-faults`); `filled[2]` stuck at 0, `filled[0]` stuck at 1,
-  `valid[4]` and `valid[5]` stuck at 1 are equivalent or not visible at the
-  ports (Quilt-ZROP write-back tests, section Results on the patched RTL, and
-  Quilt-ZROP bank clock gating tests, section Mutants). The default draw mutates none of the write-back's own logic,
-  which `make writeback-faults` tests instead.
-- The gating runs count in the sign-off's bench, coverage and mutants as an
-  extra bench, because the bench takes at most twelve runs. The sign-off
-  command's release run leaves an extra bench out.
-- In the RTL comparison of the sign-off run, some compare points rest on
-  random cycles rather than proof (run record Run 26). The project's own
-  proofs, `make equivalence-final` for release 3.1 and the two proofs of the
-  change, each ended EQUIVALENT in run `release_3_2_1`.
-- The lock now holds the specification's limits only. Checkouts of every
-  release commit, 1.0 to 3.2.1, read LOCK PASS against it.
+- Mutants that survive the bench: `filled[2]` stuck at 0, which is not
+  visible at the ports, and `write_mask[20]` of bank 0 stuck at 1 in the
+  quad's non-zero term, which only adds clock pulses and fails the pulse count
+  (`make pulse-faults`); Quilt-ZROP write-back tests and bank clock gating
+  tests, section Mutants.
+- The gating runs and the memory test runs count in the sign-off's bench,
+  coverage and mutants as an extra bench, because the bench takes at most
+  twelve runs. The sign-off command's release run leaves an extra bench out,
+  so there the two design runs that end with a test carry the memory test.
+- The exact edge of the broadcast count after a write-back is checked on an
+  idle slice only; other counts are checked by reading STATUS (Quilt-ZROP
+  write-back tests, section Not checked).
+- The lock holds the specification's limits only. Checkouts of every release
+  commit, 1.0 to 3.2.1, read LOCK PASS against it.
 - The LEF carries no antenna figures.
 
 ## Using the repository
@@ -166,18 +158,22 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench with mutants and coverage, the gating runs, the pulse count and its bad cases, the gating faults, the vector check, the write-back faults, flow through the clock tree stage, equivalence, early sign-off of both grades, floorplan checks and the scan chain check |
+| `make ci` | the test command: model tests, the bench with mutants and coverage, the gating runs, the pulse count and its bad cases, the gating faults, the vector check, the fault list check, the write-back faults, the memory test runs and fault copies, flow through the clock tree stage, equivalence, early sign-off of both grades, floorplan checks and the scan chain check |
 | `make bench` | the bench on the RTL through the sign-off command |
 | `make gating-runs`, `make gating-cases` | the bank clock gating runs in the simulator, and their vectors written again |
 | `make pulse-count`, `make pulse-faults`, `make gating-faults` | each bank's clock pulses in every run against the plan's rules, the count on its bad cases, and `gating_model` on RTL copies that follow the pipeline model's rejected rules |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
-| `make signoff` | every stage to the GDS, the whole sign-off run of each speed grade (`zrop` at 943 ps, then `zrop-1200` at 833 ps), the project's own checks, the equivalence proof, the power by group and the write-back faults |
+| `make signoff` | every stage to the GDS, the whole sign-off run of each speed grade (`zrop` at 943 ps, then `zrop-1200` at 833 ps), the project's own checks, the equivalence proof, the power by group, the write-back faults, the area breakdown and the hold cells |
 | `make writeback-faults`, `make cases-check` | the bench on ten RTL copies that each break one write-back rule, and the bench vectors against the generator's |
+| `make bist-runs`, `make bist-cases` | the memory test runs on the RTL with each bank's clock pulses counted, and their vectors written again from the generator |
+| `make bist-faults` | the bench on RTL copies of the memory test that each break one rule (bank 3's fail bit never set, mask element left out, done one cycle late) |
+| `make bist-faults-check`, `make bist-fault-list` | the memory test's fault list against the reference model's, and the list written again |
+| `make area-breakdown` | the routed layout's cell area by part: memory test registers and gates, hold cells, spares |
 | `make fold-equivalence` | release 3.2's patched synthesis, built in a clean copy of 855665d, against the synthesis of the folded sources at a6c44d6, register by register |
 | `make handoff` | every layout stage, then the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC for each corner (the functional mode for each speed grade, and the shift mode) and pin order into `build/handoff/`, each read back, and every LEF pin compared with release 3.0's |
 | `make own-checks`, `make check-faults`, `make handoff-faults` | the project's own checks on the routed layout, and each on its bad inputs |
 | `make hold-cells`, `make port-correlation` | the hold repair's cells by the pins that they delay, and the layout's port path slacks against a sign-off run of the 1.20 GHz grade |
-| `make model` | the Murphi models of the message protocol and the pipeline (outside CI, needs the Debian package `rumur`) |
+| `make model`, `make model-earlier` | the Murphi message model's runs with the memory test, and the rejected rules of releases 1.0 to 3.2 (outside CI, needs the Debian package `rumur`) |
 | `make cases` | writes the acceptance bench's vectors again from the reference model |
 
 `build/` holds every generated result and is never committed. The project
@@ -198,7 +194,7 @@ that the Tools page in `tools/` lists with their versions and steps.
 | `flow/` | layout stages, settings and the pin order |
 | `scripts/` | the project's own checks and small scripts of the flow |
 | `signoff/` | the specification's limits, the sign-off configuration and one included file for each speed grade |
-| `doc/` | interface specification, plan, design review, integration notes, model checking |
+| `doc/` | interface specification, plan, design review, integration notes, model checking, bench pages and release notes |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `tools/` | everything that names the project's tools |
-| `tests/` | the gating runs' generator and run list; `tests/cases/` holds the bench vectors and the bad inputs of the project's own checks |
+| `tests/` | the gating and memory test runs' generators and run lists, and the memory test's fault list; `tests/cases/` holds the bench vectors, the fault copies and the bad inputs of the project's own checks |
