@@ -401,19 +401,19 @@ are on the chains, 84 of the 5,478 ``core_clk`` flops of release 4.0.
      - 757
      - 762
      - 769, inverted
-     - 780
+     - 782
    * - 4
      - ``core_clk``
      - 757
      - 762
      - 776
-     - 788
+     - 782
    * - 5
      - ``core_clk``
      - 758
      - 762
      - 774
-     - 782
+     - 786
    * - 6
      - ``core_clk``
      - 755
