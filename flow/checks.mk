@@ -42,7 +42,7 @@ FAULT_CHECKS = fault-scan-shift fault-reset-x fault-cell-mix fault-clock-tree fa
 	fault-liberty-agreement fault-abutment-pins fault-scan-report fault-cell-mix-reading fault-clock-tree-reading \
 	fault-abutment-budget-reading fault-liberty-agreement-reading fault-power-groups fault-area-breakdown
 
-.PHONY: own-checks check-faults views checks-force hold-cells $(OWN_CHECKS) $(FAULT_CHECKS) check-reset-x-rtl check-reset-x-netlist
+.PHONY: own-checks check-faults views checks-force hold-cells drc-windows fault-drc-windows $(OWN_CHECKS) $(FAULT_CHECKS) check-reset-x-rtl check-reset-x-netlist
 
 # Run targets one after another and count them: $(call RUN_ALL,name,targets)
 RUN_ALL = passed=0; failed=0; failing=""; \
@@ -137,6 +137,22 @@ hold-cells:
 area-breakdown:
 	@$(call REQUIRE,$(FINAL_DEF))
 	python3 scripts/area_breakdown.py $(FINAL_DEF) --lef $(CELL_LEFS)
+
+# Die windows that sampled DRC runs checked, with their union
+# DRC_RUNS lists sign-off output folders of runs with the drc check, as NAME=FOLDER.
+DRC_RUNS ?= release=build/signoff/zrop
+drc-windows:
+	@$(call REQUIRE,$(FINAL_DEF))
+	python3 scripts/drc_windows.py --def $(FINAL_DEF) --csv $(CHECKS_DIR)/drc_windows.csv $(DRC_RUNS)
+
+# A DRC run whose report names no sample of windows
+fault-drc-windows:
+	@$(call REQUIRE,$(FINAL_DEF))
+	@rm -rf $(FAULTS_DIR)/drc_no_sample && mkdir -p $(FAULTS_DIR)/drc_no_sample
+	sed -f tests/cases/drc_windows_no_sample.sed $(lastword $(subst =, ,$(firstword $(DRC_RUNS))))/report.json \
+	  > $(FAULTS_DIR)/drc_no_sample/report.json
+	ln -s $(abspath $(lastword $(subst =, ,$(firstword $(DRC_RUNS))))/drc) $(FAULTS_DIR)/drc_no_sample/drc
+	@$(call EXPECT_FAIL,drc_windows_no_sample,drc-windows DRC_RUNS=no_sample=$(FAULTS_DIR)/drc_no_sample,names no sample of windows)
 
 # Clock insertion and skew at every corner
 $(CLOCK_DIR)/arrivals_%.txt: $(CLOCK_DIR)/inputs.txt scripts/clock_tree.tcl scripts/timing_session.tcl
