@@ -29,18 +29,31 @@ the write-back fault copies, then the sign-off command's release run of both
 grades and `make handoff`, which builds every view and reads each back.
 Commits after 16abc22 change only documents and run records.
 
-Earlier releases are rebuilt from their own commits with `make signoff
-THREADS=8` and `make handoff` in a clean checkout of each:
+Each release is rebuilt with `make signoff THREADS=8` and `make handoff` in a
+clean checkout of its record commit in the table below. The record commit holds
+the same sources as the release commit and a `runs/signoff.csv` with that
+release's own figures, so the sign-off command's record item (the run's main
+figures within 2% of `runs/signoff.csv`) passes without `--record`. For
+releases 3.1, 3.2 and 4.0 the release run wrote the record after the release
+commit (their run records say so), so a plain `make signoff` of the release
+commit compares against the figures of the release before. A clean checkout of
+16abc22 failed the record item in that way on both grades (`synth_cells`
+32,384 against 31,273, `excepted_endpoints` 892 against 804,
+`wire_length_um` 3.287e5 against 3.102e5). Their record commits differ from
+the release commits only in documents, run records and, for 3.2, the open list
+(`git diff --name-only`). The runs of the other releases compared the record
+held in their own release commit and passed.
 
-| release | commit | what it is |
-|---|---|---|
-| 1.0 | 0ae5e49 | first signed-off macro |
-| 1.1 | 0a49d4d | discard broadcast as a functional ECO |
-| 2.0 | 681ffab | bank clock gating |
-| 3.0 | 2810331 | 1.20 GHz speed grade |
-| 3.1 | 47fd762 | spare cells, chains along the clock tree |
-| 3.2 | 855665d | write-back as a metal-only change on 3.1 |
-| 3.2.1 | 304d8f8 | the complete proof of that change |
+| release | release commit | record commit | what it is |
+|---|---|---|---|
+| 1.0 | 0ae5e49 | 0ae5e49 | first signed-off macro |
+| 1.1 | 0a49d4d | 0a49d4d | discard broadcast as a functional ECO |
+| 2.0 | 681ffab | 681ffab | bank clock gating |
+| 3.0 | 2810331 | 2810331 | 1.20 GHz speed grade |
+| 3.1 | 47fd762 | 4c7ea95 | spare cells, chains along the clock tree |
+| 3.2 | 855665d | b3a75e3 | write-back as a metal-only change on 3.1 (b3a75e3 also lists the open proof in `tb/pending`) |
+| 3.2.1 | 304d8f8 | 304d8f8 | the complete proof of that change |
+| 4.0 | 16abc22 | e07ebfa | memory test, write-back in the sources |
 
 The metal-only change stage, its patches in `eco/` and its proofs stay at the
 commits of releases 3.2 and 3.2.1. What remains open is listed under Open
