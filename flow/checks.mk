@@ -7,6 +7,7 @@ FINAL_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/final.def) $(FLOW_DIR)/6_route.d
 FINAL_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/final.v) $(FLOW_DIR)/6_route.v)
 FINAL_SPEF ?= $(firstword $(wildcard $(FLOW_DIR)/final.spef) $(FLOW_DIR)/6_route.spef)
 SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.txt
+SCAN_ORDER ?= $(FLOW_DIR)/reports/scan_order.txt
 CHECK_LAYOUT ?= $(FINAL_DEF)
 FUNC_SDC ?= constraints/zrop_func.sdc
 
@@ -36,9 +37,9 @@ MODEL_ss ?= $(VIEWS_DIR)/zrop_ss.lib
 MODEL_tt ?= $(VIEWS_DIR)/zrop_tt.lib
 MODEL_ff ?= $(VIEWS_DIR)/zrop_ff.lib
 
-OWN_CHECKS = check-abutment-pins check-scan-shift check-reset-x check-cell-mix check-clock-tree \
+OWN_CHECKS = check-abutment-pins check-scan-shift check-scan-reset check-reset-x check-cell-mix check-clock-tree \
 	check-abutment-budget check-liberty-agreement
-FAULT_CHECKS = fault-scan-shift fault-reset-x fault-cell-mix fault-clock-tree fault-abutment-budget \
+FAULT_CHECKS = fault-scan-shift fault-scan-reset fault-reset-x fault-cell-mix fault-clock-tree fault-abutment-budget \
 	fault-liberty-agreement fault-abutment-pins fault-scan-report fault-cell-mix-reading fault-clock-tree-reading \
 	fault-abutment-budget-reading fault-liberty-agreement-reading fault-power-groups fault-area-breakdown
 
@@ -106,6 +107,16 @@ check-scan-shift: $(CELL_MODELS)
 	python3 scripts/check_scan_shift.py --chains $(SCAN_REPORT) --netlist $(FINAL_NETLIST) \
 	  --work $(SIMULATION_DIR)/scan_shift \
 	  --simulate "$(call SIMULATE,scan_shift_tb,tb/checks/scan_shift_tb.sv $(CELL_MODELS) $(MACRO_MODELS))"
+
+# Every flop loaded by scan, then both resets or the core reset alone, on the routed netlist, at both grades' periods
+SCAN_RESET_PERIODS ?= 943 833
+SCAN_RESET_CASES ?=
+check-scan-reset: $(CELL_MODELS)
+	@$(call REQUIRE,$(FINAL_NETLIST) $(SCAN_REPORT) $(SCAN_ORDER))
+	python3 scripts/check_scan_reset.py --chains $(SCAN_REPORT) --order $(SCAN_ORDER) --netlist $(FINAL_NETLIST) \
+	  --periods $(SCAN_RESET_PERIODS) $(if $(SCAN_RESET_CASES),--cases $(SCAN_RESET_CASES)) \
+	  --work $(SIMULATION_DIR)/scan_reset \
+	  --simulate "$(call SIMULATE,scan_reset_tb,tb/checks/scan_reset_tb.sv $(CELL_MODELS) $(MACRO_MODELS))"
 
 # Known control outputs after both resets, on the RTL and on the routed netlist
 RESET_X_ROOT ?=
@@ -211,6 +222,16 @@ fault-scan-shift: $(CELL_MODELS)
 	sed -f tests/cases/scan_shift_cut.sed $(FINAL_NETLIST) > $(FAULTS_DIR)/scan_shift_cut.v
 	@$(call EXPECT_FAIL,scan_shift_cut,check-scan-shift FINAL_NETLIST=$(FAULTS_DIR)/scan_shift_cut.v \
 	  SIMULATION_DIR=$(FAULTS_DIR)/simulation CELL_MODELS=$(CELL_MODELS),FAIL  chain)
+
+# A netlist whose memory test request on the ring side takes no ring reset
+# Only the cases that leave the request pending with both resets from the end of shift can see this, so the
+# check runs those alone.
+fault-scan-reset: $(CELL_MODELS)
+	@$(call REQUIRE,$(FINAL_NETLIST))
+	@mkdir -p $(FAULTS_DIR)
+	python3 tests/cases/scan_reset_request_kept.py --netlist $(FINAL_NETLIST) --out $(FAULTS_DIR)/scan_reset_request_kept.v
+	@$(call EXPECT_FAIL,scan_reset_request_kept,check-scan-reset FINAL_NETLIST=$(FAULTS_DIR)/scan_reset_request_kept.v \
+	  SIMULATION_DIR=$(FAULTS_DIR)/simulation CELL_MODELS=$(CELL_MODELS) SCAN_RESET_CASES=request,FAIL bank clocks pulsed after both resets)
 
 # RTL whose output buffer lost the reset of its fill state
 fault-reset-x:
