@@ -557,7 +557,9 @@ model's tests, and the project's own checks by their make targets.
        specification and the integration notes' test sequence say so.
      - Memory test runs ``bist_scan_start`` (a random two-state start of the
        whole design, both resets, BIST_RESULT read before any request, no
-       test run); the message model's start from arbitrary values
+       test run); the message model's start from arbitrary values;
+       ``make check-scan-reset`` on the routed netlist at 943 and 833 ps
+       (every flop loaded by scan, then both resets or the core reset alone)
    * - R42
      - The ring side copied the result while the synchronized levels showed
        running 0 and done 1. A core reset clears the result at a core edge

@@ -437,7 +437,8 @@ netlist and the stitch reports of the same build give the order
 (``build/flow/reports/scan_chains.txt``, and
 ``build/flow/reports/scan_order.txt`` with every flop's position).
 ``make check-scan-shift`` shifts a pattern through every chain of the routed
-netlist.
+netlist, and ``make check-scan-reset`` loads every flop through the chains and
+checks that no memory test runs and BIST_RESULT reads 0 after both resets.
 
 Spare cells
 -----------

@@ -628,6 +628,25 @@ shift, and ``scan_en`` gets its own buffer tree. Shift runs at 100 MHz, so the
 longest chain loads in 7.6 us. ``make check-scan-shift`` simulates a shift
 through every chain of the routed netlist.
 
+Scan can leave the ring side's memory test request and its copy of the result
+at any value, so both resets must follow scan (design review R41).
+``make check-scan-reset`` loads every flop of the routed netlist through the
+chains, reads every flop back by name, and then applies the resets, at 943
+and 833 ps. After both resets no bank clock pulses, no valid output rises,
+BIST_RESULT reads 0 and STATUS idle at every second ``ring_clk`` edge, and
+``quad_ready`` rises no earlier than the third edge and stays 1 for 4,000
+cycles, longer than a memory test. After the core reset alone, a test that
+runs must keep to the edges of the Quilt-ZROP interface, section Memory test,
+counted from B. A load of all ones does not leave the request pending,
+because it also sets the ring side's synchronized acknowledge, which clears
+the request at the first ``ring_clk`` edge. The check therefore also loads all
+ones with that synchronizer at 0. Each load is followed by both resets
+asserted together at the end of shift and, in a second run, by each reset at
+exactly its minimum length. In the second run the core runs on the shifted
+state for 49 to 60 cycles before its reset falls and can take the request in
+that time, so only the first run shows a request flop without its ring reset
+(``make fault-scan-reset``).
+
 Verification
 ------------
 
@@ -791,6 +810,11 @@ layout with the constraints it was built to, 833 ps.
    * - No control output unknown after reset
      - Four-state simulation of the RTL and the routed netlist
      - ``check-reset-x``
+   * - No memory test and BIST_RESULT at 0 after scan and both resets, and
+       the test's own edges after the core reset alone
+     - Simulation of the routed netlist from every flop loaded by scan, at
+       943 and 833 ps
+     - ``check-scan-reset``
    * - Routed netlist equal to the RTL
      - Equivalence with ``scan_en`` held at 0
      - ``equivalence-final``

@@ -151,6 +151,12 @@ SRAMs rest on a typical-only SRAM model and are estimates.
 - The lock holds the specification's limits only. Checkouts of every release
   commit, 1.0 to 3.2.1, read LOCK PASS against it.
 - The LEF carries no antenna figures.
+- After scan, a core reset alone with the memory test request left pending
+  runs a test that nobody wrote, as design review R41 says, and at its end
+  BIST_RESULT reads done with the fields that scan left in the copy for one
+  `ring_clk` cycle before the result is copied. The specification requires
+  both resets after scan and gives no outcome for a core reset alone. `make
+  check-scan-reset` shows that read and does not fail on it.
 
 ## Using the repository
 
@@ -172,6 +178,7 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest.
 | `make fold-equivalence` | release 3.2's patched synthesis, built in a clean copy of 855665d, against the synthesis of the folded sources at a6c44d6, register by register |
 | `make handoff` | every layout stage, then the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC for each corner (the functional mode for each speed grade, and the shift mode) and pin order into `build/handoff/`, each read back, and every LEF pin compared with release 3.0's |
 | `make own-checks`, `make check-faults`, `make handoff-faults` | the project's own checks on the routed layout, and each on its bad inputs |
+| `make check-scan-reset`, `make fault-scan-reset` | every flop of the routed netlist loaded through the chains, then both resets or the core reset alone, at 943 and 833 ps, and the same on a netlist copy whose memory test request takes no ring reset, which must fail |
 | `make hold-cells`, `make port-correlation` | the hold repair's cells by the pins that they delay, and the layout's port path slacks against a sign-off run of the 1.20 GHz grade |
 | `make model`, `make model-earlier` | the Murphi message model's runs with the memory test, and the rejected rules of releases 1.0 to 3.2 (outside CI, needs the Debian package `rumur`) |
 | `make cases` | writes the acceptance bench's vectors again from the reference model |
