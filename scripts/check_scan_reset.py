@@ -251,9 +251,17 @@ def main():
             with open(log) as handle:
                 text = handle.read()
             misses, fields = judge_log(text, result.returncode, len(flops))
+            # Echo the bench's progress, with the ring side registers after the load in one line
+            held = re.findall(r"^scan_reset: (\S+) holds ([01xz]) after the load \(chain", text, re.M)
             for line in text.splitlines():
-                if line.startswith("scan_reset: ") and not line.startswith(("scan_reset: summary", "scan_reset: PASS",
-                                                                           "scan_reset: FAIL")):
+                if re.match(r"scan_reset: \S+ holds [01xz] after the load \(chain", line):
+                    if line.startswith(f"scan_reset: {held[0][0]} "):
+                        values = "".join(value for _, value in held)
+                        request = "".join(value for name, value in held if name.startswith(RING_SIDE + "request"))
+                        print(f"      {len(held)} ring side test registers after the load hold {values}, "
+                              f"the request {request}")
+                elif line.startswith("scan_reset: ") and not line.startswith(("scan_reset: summary", "scan_reset: PASS",
+                                                                             "scan_reset: FAIL")):
                     print(f"      {line[len('scan_reset: '):]}")
             for miss in misses:
                 flop = re.match(r"FAIL flop (\d+) ", miss)

@@ -582,6 +582,7 @@ module scan_reset_tb;
     realtime done_time;
     real crossing;
     first_write = 0;
+    crossing = -1.0;
     for (int bank = 0; bank < BANKS; bank++) begin
       if (pulses[1][bank] > 0 && (first_write == 0 || first_pulse[1][bank] < first_write)) begin
         first_write = first_pulse[1][bank];
