@@ -632,10 +632,11 @@ Scan can leave the ring side's memory test request and its copy of the result
 at any value, so both resets must follow scan (design review R41).
 ``make check-scan-reset`` loads every flop of the routed netlist through the
 chains, reads every flop back by name, and then applies the resets, at 943
-and 833 ps. After both resets no bank clock pulses, no valid output rises,
-BIST_RESULT reads 0 and STATUS idle at every second ``ring_clk`` edge, and
-``quad_ready`` rises no earlier than the third edge and stays 1 for 4,000
-cycles, longer than a memory test. After the core reset alone, a test that
+and 833 ps. From the edge after the core reset takes effect no bank clock
+pulses and no valid output rises. After both resets BIST_RESULT reads 0 and
+STATUS idle at every second ``ring_clk`` edge, and ``quad_ready`` rises no
+earlier than the third edge and stays 1 for 4,000 cycles, longer than a
+memory test. After the core reset alone, a test that
 runs must keep to the edges of the Quilt-ZROP interface, section Memory test,
 counted from B. A load of all ones does not leave the request pending,
 because it also sets the ring side's synchronized acknowledge, which clears

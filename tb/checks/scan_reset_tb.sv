@@ -385,6 +385,7 @@ module scan_reset_tb;
   int first_pulse [2][BANKS];
   int last_pulse [2][BANKS];
   int reset_pulses = 0;
+  int reset_pulses_late = 0;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_count
     always @(posedge map.bank_rclk[bank]) begin
@@ -403,6 +404,9 @@ module scan_reset_tb;
     if (first_edge < 0.0) begin
       if (core_fall >= 0.0) begin
         reset_pulses++;
+      end
+      if (core_effect >= 0.0 && $realtime > core_effect + core_period / 2) begin
+        reset_pulses_late++;
       end
       return;
     end
@@ -724,8 +728,12 @@ module scan_reset_tb;
     repeat (2) @(posedge ring_clk);
     $display("scan_reset: watched %0d core edges after the release, %0d ring reads (%0d BIST_RESULT, %0d STATUS)",
              edge_number, reads, result_reads, status_reads);
-    if (reset_pulses > 0) begin
-      $display("scan_reset: %0d bank clock pulses between the core reset's fall and its release", reset_pulses);
+    // Allow bank clock pulses up to the edge at which the core reset takes effect, and none after it
+    $display("scan_reset: %0d bank clock pulses between the core reset's fall and its release, %0d after it took effect",
+             reset_pulses, reset_pulses_late);
+    if (reset_pulses_late > 0) begin
+      fail($sformatf("%0d bank clock pulses in the core reset after the edge at which it took effect",
+                     reset_pulses_late));
     end
 
     if (repeats[READ_MISS] > REPORT_LIMIT) begin
