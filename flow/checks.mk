@@ -224,8 +224,8 @@ fault-scan-shift: $(CELL_MODELS)
 	  SIMULATION_DIR=$(FAULTS_DIR)/simulation CELL_MODELS=$(CELL_MODELS),FAIL  chain)
 
 # A netlist whose memory test request on the ring side takes no ring reset
-# Only the cases that leave the request pending with both resets from the end of shift can see this, so the
-# check runs those alone.
+# Only the case that leaves the request pending, with both resets from the end of shift, sees this, so the check
+# runs that case alone at both periods.
 fault-scan-reset: $(CELL_MODELS)
 	@$(call REQUIRE,$(FINAL_NETLIST))
 	@mkdir -p $(FAULTS_DIR)
