@@ -636,9 +636,9 @@ and 833 ps. From the edge after the core reset takes effect no bank clock
 pulses and no valid output rises. After both resets BIST_RESULT reads 0 and
 STATUS idle at every second ``ring_clk`` edge, and ``quad_ready`` rises no
 earlier than the third edge and stays 1 for 4,000 cycles, longer than a
-memory test. After the core reset alone, a test that
-runs must keep to the edges of the Quilt-ZROP interface, section Memory test,
-counted from B. A load of all ones does not leave the request pending,
+memory test. After the core reset alone, the load that leaves the request
+pending must run exactly one test on the edges of the Quilt-ZROP interface,
+section Memory test, counted from B, and a load of all ones must run none. A load of all ones does not leave the request pending,
 because it also sets the ring side's synchronized acknowledge, which clears
 the request at the first ``ring_clk`` edge. The check therefore also loads all
 ones with that synchronizer at 0. Each load is followed by both resets

@@ -765,6 +765,12 @@ module scan_reset_tb;
       judge_core_reset_reads();
     end else begin
       $display("scan_reset: a test that nobody wrote ran after the core reset alone");
+      // Only the request load leaves a request pending: every other load sets the ring side's
+      // acknowledge synchronizer too, which clears the request at the first ring edge.
+      if (pattern != "request") begin
+        fail($sformatf("a test ran after the core reset alone with the %s load, which clears the request at the first ring edge",
+                       pattern));
+      end
       judge_test();
       judge_core_reset_reads();
     end
