@@ -13,7 +13,8 @@ include flow/fold.mk
 SIGNOFF = signoff run signoff/zrop.toml -j $(THREADS) -D synth=$(SYNTH_DIR) -D flow=$(FLOW_DIR)
 
 .PHONY: ci bench bench-ci mutants model-tests cases cases-check model model-earlier early gating-cases gating-runs \
-	pulse-count pulse-faults gating-faults writeback-faults bist-cases bist-runs bist-faults bist-fault-list bist-faults-check
+	pulse-count pulse-faults gating-faults writeback-faults bist-cases bist-runs bist-faults bist-fault-list bist-faults-check \
+	edge-cases edge-runs mutant-faults
 
 # Continuous integration: bench, mutants, model tests, flow through the clock tree stage, equivalence, early sign-off,
 # floorplan and scan chain checks
@@ -102,7 +103,7 @@ pulse-count:
 # Pulse count on designs that clock a bank when they need not, each of which must fail it
 # Each patch applies to a copy of rtl/ and names, on its line "Expect:", the line that the count must print, and
 # on its line "Run:" the design run to count where that is not workload.
-PULSE_FAULTS = $(basename $(notdir $(wildcard tests/cases/pulse_*.patch)))
+PULSE_FAULTS = $(basename $(notdir $(wildcard tests/cases/pulse_*.patch tests/cases/mutant_seed*_pulse_*.patch)))
 pulse-faults:
 	@[ -n "$(PULSE_FAULTS)" ] || { echo "pulse-faults: no fault patch in tests/cases"; exit 1; }
 	@passed=0; failed=0; \
@@ -211,4 +212,40 @@ bist-faults:
 	@mkdir -p build/bist-faults
 	@python3 scripts/bist_runs.py --out build/bist-faults/runs.txt
 	$(call FAULT_COPIES,bist-faults,tests/cases/bist_*.patch,tb/runs.txt build/bist-faults/runs.txt,build/bist-faults)
+
+# Edge case runs of the lanes, the interpolator and the commit
+# They stand beside the gating runs in the sign-off's extra bench.
+EDGE_RUNS = tests/edge_runs.txt
+EDGE_DIR = build/edge-runs
+
+# Edge case vectors, written again from the reference model
+edge-cases:
+	python3 tests/gen_edge_cases.py --out tests/cases
+
+# Edge case runs on the RTL; the vectors must equal the generator's
+edge-runs:
+	@rm -rf $(EDGE_DIR) && mkdir -p $(EDGE_DIR)/cases
+	python3 tests/gen_edge_cases.py --out $(EDGE_DIR)/cases > $(EDGE_DIR)/cases.log
+	@for file in $(EDGE_DIR)/cases/*.hex; do \
+	  cmp -s $$file tests/cases/$$(basename $$file) || { echo "edge-runs: tests/cases/$$(basename $$file) differs from the generator's"; exit 1; }; \
+	done
+	@passed=0; failed=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed 's/^+test=//; s/ +seed=/_/; s/ .*//'); \
+	  $(call BENCH_SIMULATE,$(RTL_FILES)) $$plusargs > $(EDGE_DIR)/$$name.log 2>&1; \
+	  if [ "$$(tail -1 $(EDGE_DIR)/$$name.log)" = "BENCH PASS" ]; then \
+	    echo "edge-runs: $$plusargs passed, $$(grep -c '^progress' $(EDGE_DIR)/$$name.log) progress lines"; passed=$$((passed + 1)); \
+	  else \
+	    tail -5 $(EDGE_DIR)/$$name.log; echo "edge-runs: $$plusargs failed"; failed=$$((failed + 1)); \
+	  fi; \
+	done < <(grep '^+' $(EDGE_RUNS)); \
+	echo "edge-runs: $$passed passed, $$failed failed"; [ $$passed -gt 0 ] && [ $$failed -eq 0 ]
+
+# Bench on RTL copies that each carry a sign-off mutant that a later run was written to catch
+# The mutants that only the pulse count sees stand among the pulse faults.
+MUTANT_FAULTS = $(filter-out $(wildcard tests/cases/mutant_seed*_pulse_*.patch),$(wildcard tests/cases/mutant_seed*.patch))
+mutant-faults:
+	@mkdir -p build/mutant-faults
+	@python3 scripts/bist_runs.py --out build/mutant-faults/runs.txt
+	$(call FAULT_COPIES,mutant-faults,$(MUTANT_FAULTS),tb/runs.txt $(GATING_RUNS) $(EDGE_RUNS) build/mutant-faults/runs.txt,build/mutant-faults)
 

@@ -44,6 +44,8 @@ FAULTS = [
     Fault('read_stuck', 0, bit=63, value=0),
     Fault('read_stuck', 6, bit=0, value=1),
     Fault('read_stuck', 3, bit=31, value=1),
+    # An even bit that reads 0, seen only by the reads that expect the even bits at 1
+    Fault('stuck0', 3, row=45, bit=20),
 ]
 
 

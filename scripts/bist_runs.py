@@ -9,8 +9,8 @@ import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FIRST_FAULT_SEED = 101
-BEGIN = ('# Written by scripts/bist_runs.py --write-config from tests/gating_runs.txt, tests/bist_runs.txt and '
-         'tests/bist_faults.txt')
+BEGIN = ('# Written by scripts/bist_runs.py --write-config from tests/gating_runs.txt, tests/edge_runs.txt, '
+         'tests/bist_runs.txt and tests/bist_faults.txt')
 END = '# End of the runs beside the acceptance bench'
 
 
@@ -39,9 +39,9 @@ def fault_run(index, line):
     return f'+test=bist_fault +seed={FIRST_FAULT_SEED + index} {line}'
 
 
-def runs(gating, cases, faults):
+def runs(gating, edges, cases, faults):
     fault_runs = [fault_run(index, line) for index, line in enumerate(read_lines(faults))]
-    return read_lines(gating) + read_lines(cases) + fault_runs
+    return read_lines(gating) + read_lines(edges) + read_lines(cases) + fault_runs
 
 
 def configured(config):
@@ -74,14 +74,16 @@ def main():
     parser = argparse.ArgumentParser(description='List the runs beside the acceptance bench and hold the sign-off '
                                                  'extra bench to them.')
     parser.add_argument('--gating', default=os.path.join(ROOT, 'tests', 'gating_runs.txt'))
+    parser.add_argument('--edges', default=os.path.join(ROOT, 'tests', 'edge_runs.txt'))
     parser.add_argument('--cases', default=os.path.join(ROOT, 'tests', 'bist_runs.txt'))
     parser.add_argument('--faults', default=os.path.join(ROOT, 'tests', 'bist_faults.txt'))
     parser.add_argument('--config', default=os.path.join(ROOT, 'signoff', 'zrop.toml'))
     parser.add_argument('--write-config', action='store_true', help='write the runs into the configuration')
     parser.add_argument('--out', help='write the memory test runs here, one a line')
     arguments = parser.parse_args()
-    wanted = runs(arguments.gating, arguments.cases, arguments.faults)
+    wanted = runs(arguments.gating, arguments.edges, arguments.cases, arguments.faults)
     gating = len(read_lines(arguments.gating))
+    edges = len(read_lines(arguments.edges))
     faults = len(read_lines(arguments.faults))
     if arguments.write_config:
         write_config(arguments.config, wanted)
@@ -93,9 +95,9 @@ def main():
              f'({missing[0] if missing else "none"}), {len(extra)} beyond them ({extra[0] if extra else "none"})')
     if arguments.out:
         with open(arguments.out, 'w') as handle:
-            handle.write('\n'.join(wanted[gating:]) + '\n')
-    print(f'bist_runs: {len(wanted) - gating} memory test runs, {faults} of them from the fault list, beside {gating} '
-          f'gating runs, as {os.path.relpath(arguments.config, ROOT)} holds them')
+            handle.write('\n'.join(wanted[gating + edges:]) + '\n')
+    print(f'bist_runs: {len(wanted) - gating - edges} memory test runs, {faults} of them from the fault list, beside '
+          f'{gating} gating runs and {edges} edge case runs, as {os.path.relpath(arguments.config, ROOT)} holds them')
 
 
 if __name__ == '__main__':

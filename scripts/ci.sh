@@ -35,6 +35,8 @@ step bist-fault-list make -s bist-faults-check
 step writeback-faults make -s writeback-faults
 step bist-runs make -s bist-runs
 step bist-faults make -s bist-faults
+step edge-runs make -s edge-runs
+step mutant-faults make -s mutant-faults
 step flow make -s place
 step clock-tree make -s cts
 step floorplan-checks make -s check-floorplan check-cases

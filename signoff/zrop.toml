@@ -151,10 +151,10 @@ sources.VSS = [
 
 # Runs beside the acceptance bench
 # The acceptance bench already has the twelve runs that the design check allows, so the runs of the
-# bank clock gating logic and of the memory test (its fault list and its cases) are a second bench of
-# the same top, with vectors of their own. One bench, built once, keeps coverage and mutants short. At
+# bank clock gating logic, the edge cases of the lanes, interpolator and commit, and the memory test
+# (its fault list and its cases) are a second bench of the same top, with vectors of their own. One bench, built once, keeps coverage and mutants short. At
 # a release only design.json's twelve runs count, two of which end with a memory test.
-# Written by scripts/bist_runs.py --write-config from tests/gating_runs.txt, tests/bist_runs.txt and tests/bist_faults.txt
+# Written by scripts/bist_runs.py --write-config from tests/gating_runs.txt, tests/edge_runs.txt, tests/bist_runs.txt and tests/bist_faults.txt
 [[extra_bench]]
 top = "zrop_tb"
 files = ["tb/zrop_tb_pkg.sv", "tb/zrop_tb_handshake.sv", "tb/zrop_tb_l2.sv", "tb/zrop_tb.sv"]
@@ -163,6 +163,9 @@ plusargs = [
   "+test=gating_flags +seed=14",
   "+test=gating_stall +seed=15",
   "+test=gating_model +seed=16",
+  "+test=bounds_edges +seed=44",
+  "+test=rounding_ties +seed=45",
+  "+test=commit_pending +seed=46",
   "+test=bist_count +seed=31 +period_ns=0.943",
   "+test=bist_count +seed=30 +period_ns=0.833 +sram_start=ones",
   "+test=bist_count +seed=32 +sram_start=random",
@@ -201,6 +204,7 @@ plusargs = [
   "+test=bist_fault +seed=123 +sram_fault=read_stuck +sram_fault_bank=0 +sram_fault_bit=63 +sram_fault_value=0 +bist_expect_fail=01 +bist_expect_row=0 +bist_expect_bank=0",
   "+test=bist_fault +seed=124 +sram_fault=read_stuck +sram_fault_bank=6 +sram_fault_bit=0 +sram_fault_value=1 +bist_expect_fail=40 +bist_expect_row=0 +bist_expect_bank=6",
   "+test=bist_fault +seed=125 +sram_fault=read_stuck +sram_fault_bank=3 +sram_fault_bit=31 +sram_fault_value=1 +bist_expect_fail=08 +bist_expect_row=0 +bist_expect_bank=3",
+  "+test=bist_fault +seed=126 +sram_fault=stuck0 +sram_fault_bank=3 +sram_fault_row=45 +sram_fault_bit=20 +bist_expect_fail=08 +bist_expect_row=45 +bist_expect_bank=3",
 ]
 timescale = "1ns/1ps"
 # End of the runs beside the acceptance bench

@@ -158,7 +158,7 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench with mutants and coverage, the gating runs, the pulse count and its bad cases, the gating faults, the vector check, the fault list check, the write-back faults, the memory test runs and fault copies, flow through the clock tree stage, equivalence, early sign-off of both grades, floorplan checks and the scan chain check |
+| `make ci` | the test command: model tests, the bench with mutants and coverage, the gating runs, the pulse count and its bad cases, the gating faults, the vector check, the fault list check, the write-back faults, the memory test runs and fault copies, the edge case runs and the mutant copies, flow through the clock tree stage, equivalence, early sign-off of both grades, floorplan checks and the scan chain check |
 | `make bench` | the bench on the RTL through the sign-off command |
 | `make gating-runs`, `make gating-cases` | the bank clock gating runs in the simulator, and their vectors written again |
 | `make pulse-count`, `make pulse-faults`, `make gating-faults` | each bank's clock pulses in every run against the plan's rules, the count on its bad cases, and `gating_model` on RTL copies that follow the pipeline model's rejected rules |
@@ -167,6 +167,7 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest.
 | `make writeback-faults`, `make cases-check` | the bench on ten RTL copies that each break one write-back rule, and the bench vectors against the generator's |
 | `make bist-runs`, `make bist-cases` | the memory test runs on the RTL with each bank's clock pulses counted, and their vectors written again from the generator |
 | `make bist-faults` | the bench on RTL copies of the memory test that each break one rule (bank 3's fail bit never set, mask element left out, done one cycle late) |
+| `make edge-runs`, `make edge-cases`, `make mutant-faults` | the edge case runs (bounds, rounding ties, commit pending) in the simulator, their vectors written again, and the bench on RTL copies that each carry a sign-off mutant that one of these runs or the fault list was written to catch |
 | `make bist-faults-check`, `make bist-fault-list` | the memory test's fault list against the reference model's, and the list written again |
 | `make area-breakdown` | the routed layout's cell area by part: memory test registers and gates, hold cells, spares |
 | `make fold-equivalence` | release 3.2's patched synthesis, built in a clean copy of 855665d, against the synthesis of the folded sources at a6c44d6, register by register |
