@@ -350,8 +350,10 @@ about 2,470 times.
 Bad cases
 ~~~~~~~~~
 
-``make pulse-faults`` applies each ``tests/cases/pulse_*.patch`` to a copy of
-``rtl/`` in the build folder, runs the ``workload`` and gating runs on it, and
+``make pulse-faults`` applies each ``tests/cases/pulse_*.patch``, and each
+mutant of a sign-off draw that only the count can see
+(``tests/cases/mutant_seed*_pulse_*.patch``), to a copy of ``rtl/`` in the
+build folder, runs the ``workload`` and gating runs on it, and
 passes only if the bench passes and the count fails with the line that the
 patch names on its ``Expect:`` line. CI runs it.
 
@@ -374,6 +376,10 @@ patch names on its ``Expect:`` line. CI runs it.
    * - ``pulse_read_always``
      - Bank 3 is read at every edge
      - ``workload: bank 3 read clock pulsed 4400 times, expected 1309``
+   * - ``mutant_seed4_pulse_three_ahead``
+     - The quad in S4 no longer supplies a bank to the skip (mutant 90 of
+       seed 4)
+     - ``workload: bank 0 read clock pulsed 1544 times, expected 1315``
 
 Mutants
 -------
@@ -432,3 +438,219 @@ Every survivor was also run on the three gating runs of that time, where each pa
        changes no entry and no count. Equivalent.
 
 The gating logic has no other survivor in these draws.
+
+Draws of seeds 2 to 5 on release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's mutants of the release 4.0 RTL (commit e18ab6e) were drawn
+again with seeds 2 to 5, one seed at a time, each with ``--only mutants``, four
+threads and an output folder of its own (``build/mutants-seed2`` to
+``build/mutants-seed5``). Both benches count: design.json's twelve runs and
+the extra bench of the gating runs, the memory test runs and the fault list.
+Coverage was not run with them. Four mutants of these draws reach the ports
+through cases that no run had, so the three edge case runs below and a line of
+the fault list were added at commit 8310578, and every seed was drawn again
+there (``build/mutants-seed2-after`` to ``build/mutants-seed5-after``). The RTL
+is the same, so each seed drew the same mutants both times.
+
+In the table a draw counts the mutants that the sign-off proved equivalent and
+replaced, so that 30 and 20 were judged in each group. "Design bench" is the
+share that design.json's twelve runs catch alone, which is what binds at a
+release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 25 25 25
+
+   * - Seed
+     - Drawn, all and control
+     - Caught at e18ab6e, all and control (design bench)
+     - Caught at 8310578, all and control
+     - Proved equivalent
+   * - 2
+     - 30, 21
+     - 29 of 30, 20 of 20 (96.7%, 90.0%)
+     - 29 of 30, 20 of 20
+     - 1, control: ``clear_all`` stuck at 0 where a clear marks the slots
+       dirty
+   * - 3
+     - 30, 21
+     - 29 of 30, 19 of 20 (90.0%, 95.0%)
+     - 29 of 30, 19 of 20
+     - 1, control: ``fill_accept`` stuck at 1 in the enable of the fill
+       beat register
+   * - 4
+     - 30, 21
+     - 29 of 30, 18 of 20 (96.7%, 90.0%)
+     - 29 of 30, 18 of 20
+     - 1, control: bit 2 of the reset value of ``fill_count``
+   * - 5
+     - 31, 20
+     - 27 of 30, 18 of 20 (90.0%, 90.0%)
+     - 30 of 30, 19 of 20
+     - 1, all: a bit of the stencil increment's clamp in lane 1 of bank 6
+
+The mutants check took 194, 250, 258 and 234 s for seeds 2 to 5 at e18ab6e,
+and 210, 256, 258 and 224 s at 8310578. The edge case runs leave every other
+mutant's verdict as it was.
+
+Every survivor, and what was done about it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor (seed, number)
+     - Disposition
+   * - ``bank_read[3]`` stuck at 1, ``zrop_hazard.sv`` line 45 (seed 2,
+       25)
+     - Pulses only, as in the release 2.0 draw above. ``make pulse-faults``
+       fails the count on the same change (``pulse_read_always``: ``workload:
+       bank 3 read clock pulsed 4400 times, expected 1309``).
+   * - ``valid[4]`` stuck at 1 in ``any_invalid``, ``zrop_lookup.sv`` line 94
+       (seed 3, 6)
+     - Equivalent, as above.
+   * - ``filled[0]`` stuck at 1 in the pop of the result buffer,
+       ``zrop_output_buffer.sv`` line 28 (seed 3, 104, control)
+     - Equivalent, as above.
+   * - ``fill_start`` stuck at 0 where it clears ``fill_count``,
+       ``zrop_l2_port.sv`` line 86 (seed 4, 15)
+     - The beat count of a fill then runs on from the last fill. It is reset
+       to 0, and every fill adds exactly 32 to this 5-bit count, because L2
+       returns exactly 32 beats with ``l2_rdata_last`` on beat 31 only
+       (Quilt-ZROP interface, section L2 port). A core reset in mid-fill
+       clears it too. The count is therefore 0 at every fill start, and only
+       an L2 that breaks that rule can tell the mutant from the RTL.
+       Equivalent under the interface's rules. The sign-off proved a wrong
+       reset value of the same count equivalent in this draw.
+   * - ``match_three_ahead`` stuck at 0 in ``supplied``, ``zrop_hazard.sv``
+       line 38 (seed 4, 90, control)
+     - The quad in S4 no longer supplies a bank to the skip, so the quad at S1
+       reads the bank and holds it only where it covers it. The S2 merge still
+       takes the bank from the last-written register by the registered match
+       and that quad's held bit, and a later quad that no longer takes the
+       bank reads it after the write. Pulses only:
+       ``mutant_seed4_pulse_three_ahead`` fails ``make pulse-faults``
+       (``workload: bank 0 read clock pulsed 1544 times, expected 1315``).
+   * - Ring reset held active for ``done_seen``, ``zrop_bist_ring.sv`` line 44
+       (seed 4, 109, control)
+     - ``done_seen`` stays 0, so the ring side copies the result fields at
+       every ring edge at which the synchronized done reads 1 and its request
+       0, and not only at the first. The core changes the fields only at the
+       boundary edge B, the edge at which done falls and the acknowledge
+       rises, and a core reset leaves them as they are. Both levels cross
+       through two-flop synchronizers, so the ring side sees them change at
+       one edge. Its request is still 1 at that edge and falls only at the
+       next, when the synchronized done already reads 0. Each further copy
+       therefore takes the values that the copy already holds. Equivalent by
+       this argument. The sign-off's proof did not finish, and no run can
+       show it.
+   * - ``&even_bits`` stuck at 1 in ``!(&even_bits)`` of compare bank 3,
+       ``zrop_bist_compare.sv`` line 22 (seed 5, 0)
+     - Banks 3 and 7 then never fail a read that expects their even bits at
+       1. No fault of the list made an even bit of either bank read 0. The
+       fault list gained bit 20 of row 45 of bank 3 stuck at 0 (``bist_fault``
+       seed 126), which the mutant copy fails: ``BIST_RESULT 00000001 reads
+       done with fail 00, row 0, bank 0; expected fail 08, row 45, bank 3``.
+   * - Bit 4 of the active BOUNDS_MIN stuck at 1, ``zrop_render_state.sv``
+       line 33 (seed 5, 13)
+     - No run stored a depth within 16 of a lower bound whose bit 4 is 0.
+       Caught by ``bounds_edges``: ``result 19 of 'bounds 2aaaaa to d55555'
+       quad (6163,2209): expected mask ffff, seen 0000``.
+   * - Bit 2 of the x term of index 4 (``x_term_held[158]``) stuck at 0,
+       ``zrop_interp.sv`` line 53 (seed 5, 19)
+     - The bit is 2^-10 LSB and moves a rounded depth only when the sum lies
+       that close above a tie, which random planes almost never meet. Caught
+       by ``rounding_ties`` in the written-back depth: ``write 19 of tile
+       06d651 beat 8: expected ...c9869995..., seen ...c9859995...``.
+   * - ``commit_ack`` stuck at 0 in ``commit_pending``, ``zrop_ring.sv`` line
+       54 (seed 5, 105, control)
+     - The commit then reads pending only while its request is 1, about two
+       ring edges less. No run read STATUS or wrote a staging register in
+       that window. Caught by ``commit_pending``: ``ring read of 00 returned
+       00000000, expected 00000002 under mask 00000002``.
+   * - ``accept`` stuck at 1 in ``head_load`` of the quad buffer,
+       ``zrop_quad_buffer.sv`` line 47 (seed 5, 107, control)
+     - The head register then loads the port's fields at every edge at which
+       it is free, also without a transfer, and its valid bit stays 0. Every
+       use of the head (the tag lookup's touch, a miss and its fill address,
+       the front's advance, the S1 registers, the interpolator and the bank
+       reads) waits for that valid bit, so only the head register's clock
+       pulses change. Reaches no port.
+
+Edge case runs
+~~~~~~~~~~~~~~
+
+``tests/gen_edge_cases.py`` writes three runs from the reference model (``make
+edge-cases``). They stand in ``tests/edge_runs.txt`` and in the sign-off's
+extra bench beside the gating runs, and ``make edge-runs`` checks their
+vectors against the generator's and runs them in the simulator. CI runs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Run
+     - Plusargs
+     - Stimulus
+   * - ``bounds_edges``
+     - ``+test=bounds_edges +seed=44``
+     - For three pairs of bounds (0x555555 and 0xAAAAAA, 0x2AAAAA and
+       0xD55555, 0x800000 and 0x7FFFFF), four rows of one tile with every
+       sample stored at BOUNDS_MIN - 1, BOUNDS_MIN, BOUNDS_MAX and BOUNDS_MAX
+       + 1, then tested twice with bounds on and nothing written. Between
+       them the pairs have every bit of both bounds at 0 and at 1, so a bound
+       bit held at either value moves the result of some sample.
+   * - ``rounding_ties``
+     - ``+test=rounding_ties +seed=45``
+     - For every one of the 16 gradient terms, each of its 12 bits below the
+       depth LSB and each value of the bit, a plane whose sum for a sample
+       that uses the term lies within that bit of a tie, on the side where
+       the bit decides the rounding. Depth writes are on, so the depths reach
+       L2 at the evictions and the final flush. This is done with the
+       standard sample pattern and with one of odd offsets, because with even
+       offsets bit 0 of every term is 0 (32 of the 384 cases cannot be made
+       there).
+   * - ``commit_pending``
+     - ``+test=commit_pending +seed=46``
+     - Ten commits from an idle slice. After five of them the next five ring
+       packets read STATUS, which must show pending in each. After each of
+       the other five a write to a staging register takes one of those five
+       ring edges, and must be refused and leave the register as it was.
+       Five ring edges is the shortest that a commit can be pending: the
+       acknowledge takes two ring edges to cross, the request falls at the
+       next, and the acknowledge's fall takes two more. An idle slice
+       acknowledges within one ring cycle, so at the last two edges only the
+       synchronized acknowledge keeps the commit pending.
+
+Mutant copies
+~~~~~~~~~~~~~
+
+``make mutant-faults`` applies each ``tests/cases/mutant_seed*.patch`` that
+the bench can see to a copy of ``rtl/`` in the build folder and runs the run
+that its ``Run:`` line names. It passes only if the bench fails with the line
+that the patch names on its ``Expect:`` line. CI runs it. On the RTL itself
+every one of these runs passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 44
+
+   * - Patch
+     - Run
+     - Line seen
+   * - ``mutant_seed5_bist_even_bank3``
+     - ``bist_fault`` seed 126
+     - ``BIST_RESULT 00000001 reads done with fail 00, row 0, bank 0;
+       expected fail 08, row 45, bank 3``
+   * - ``mutant_seed5_bounds_min_bit4``
+     - ``bounds_edges``
+     - ``result 19 of 'bounds 2aaaaa to d55555' quad (6163,2209): expected
+       mask ffff, seen 0000``
+   * - ``mutant_seed5_term_bit2``
+     - ``rounding_ties``
+     - ``l2: write 19 of tile 06d651 beat 8``, one LSB lower in one sample
+   * - ``mutant_seed5_commit_pending_request``
+     - ``commit_pending``
+     - ``ring read of 00 returned 00000000, expected 00000002 under mask
+       00000002``
