@@ -447,7 +447,10 @@ again with seeds 2 to 5, one seed at a time, each with ``--only mutants``, four
 threads and an output folder of its own (``build/mutants-seed2`` to
 ``build/mutants-seed5``). Both benches count: design.json's twelve runs and
 the extra bench of the gating runs, the memory test runs and the fault list.
-Coverage was not run with them. Four mutants of these draws reach the ports
+Coverage was run once, at commit 8310578 with the edge case runs
+(``build/coverage-after``): 99.8% of lines (551 of 552) and 99.6% of branches
+(275 of 276), only ``zrop_ring.sv`` line 100 not reached, and 99.5% and 99.3%
+by design.json's runs alone. Four mutants of these draws reach the ports
 through cases that no run had, so the three edge case runs below and a line of
 the fault list were added at commit 8310578, and every seed was drawn again
 there (``build/mutants-seed2-after`` to ``build/mutants-seed5-after``). The RTL
