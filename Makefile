@@ -73,8 +73,11 @@ early: $(FLOW_DIR)/4_place.def
 	$(SIGNOFF) --early $(FLOW_DIR)/4_place.def --out build/signoff-early
 	$(SIGNOFF) -D grade=1200 --early $(FLOW_DIR)/4_place.def --out build/signoff-early-1200
 
-# Bench files, as design.json lists them
-BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# Bench files, as design.json lists them, and the probes of the memory test handshake
+# The probes bind inside the RTL, which design.json's bench may not do, so the sign-off takes them only in its
+# extra bench and every run that make simulates here has them.
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
+	tb/zrop_tb_probes.sv
 
 # Bank clock gating runs
 # They stand beside design.json's bench, which takes twelve runs at most and has them all.

@@ -56,6 +56,7 @@
   "top": "zrop_tb",
   "files": [
    "tb/zrop_tb_pkg.sv",
+   "tb/zrop_tb_probe_pkg.sv",
    "tb/zrop_tb_handshake.sv",
    "tb/zrop_tb_l2.sv",
    "tb/zrop_tb.sv"

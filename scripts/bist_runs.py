@@ -62,7 +62,8 @@ def write_config(config, wanted):
     head, rest = text.split(BEGIN, 1)
     _, tail = rest.split(END, 1)
     lines = [BEGIN, '[[extra_bench]]', 'top = "zrop_tb"',
-             'files = ["tb/zrop_tb_pkg.sv", "tb/zrop_tb_handshake.sv", "tb/zrop_tb_l2.sv", "tb/zrop_tb.sv"]',
+             'files = ["tb/zrop_tb_pkg.sv", "tb/zrop_tb_probe_pkg.sv", "tb/zrop_tb_handshake.sv", '
+             '"tb/zrop_tb_l2.sv", "tb/zrop_tb.sv", "tb/zrop_tb_probes.sv"]',
              'plusargs = [']
     lines += [f'  "{run}",' for run in wanted]
     lines += [']', 'timescale = "1ns/1ps"', END]

@@ -157,7 +157,7 @@ sources.VSS = [
 # Written by scripts/bist_runs.py --write-config from tests/gating_runs.txt, tests/bist_runs.txt and tests/bist_faults.txt
 [[extra_bench]]
 top = "zrop_tb"
-files = ["tb/zrop_tb_pkg.sv", "tb/zrop_tb_handshake.sv", "tb/zrop_tb_l2.sv", "tb/zrop_tb.sv"]
+files = ["tb/zrop_tb_pkg.sv", "tb/zrop_tb_probe_pkg.sv", "tb/zrop_tb_handshake.sv", "tb/zrop_tb_l2.sv", "tb/zrop_tb.sv", "tb/zrop_tb_probes.sv"]
 plusargs = [
   "+test=gating_hazard +seed=13",
   "+test=gating_flags +seed=14",

@@ -2068,9 +2068,16 @@ module zrop_tb;
       $display("progress: %0d memory tests started, %0d ended at done, %0d ended by a core reset, %0d BIST_RESULT reads, %0d of them done",
                bist_started, bist_finished, bist_cut_count, result_reads, result_done_reads);
     end
+    if (zrop_tb_probe_pkg::copy_bound > 0) begin
+      $display("progress: result copy checked at %0d ring edges, %0d loads, %0d while the request was 1",
+               zrop_tb_probe_pkg::copy_edges, zrop_tb_probe_pkg::copy_loads, zrop_tb_probe_pkg::copy_faults);
+    end else begin
+      $display("progress: result copy not checked, because no probe is bound in this build");
+    end
     $display("FIGURE cycles %0d", core_edges);
-    if (errors + u_l2.errors + handshake_errors > 0) begin
-      $display("BENCH FAIL %0d failures in %s", errors + u_l2.errors + handshake_errors, test_name);
+    if (errors + u_l2.errors + handshake_errors + zrop_tb_probe_pkg::copy_faults > 0) begin
+      $display("BENCH FAIL %0d failures in %s", errors + u_l2.errors + handshake_errors + zrop_tb_probe_pkg::copy_faults,
+               test_name);
       $fatal(1, "bench failed");
     end
     $display("BENCH PASS");
