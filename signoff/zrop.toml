@@ -176,6 +176,12 @@ plusargs = [
   "+test=bist_resets +seed=40",
   "+test=bist_fault +seed=41 +sram_start=random +sram_fault=coupling +sram_fault_bank=3 +sram_fault_row=77 +sram_fault_row2=76 +sram_fault_bit=50 +bist_expect_fail=08 +bist_expect_row=76 +bist_expect_bank=3",
   "+test=bist_fault +seed=42 +sram_start=ones +sram_fault=transition +sram_fault_bank=0 +sram_fault_row=33 +sram_fault_bit=21 +bist_expect_fail=01 +bist_expect_row=33 +bist_expect_bank=0",
+  "+test=bist_handshake_core +seed=43 +ring_phase=4",
+  "+test=bist_handshake_core +seed=46 +ring_phase=12",
+  "+test=bist_handshake_ring +seed=44 +ring_phase=4",
+  "+test=bist_handshake_ring +seed=47 +ring_phase=12",
+  "+test=commit_handshake +seed=45 +ring_phase=4",
+  "+test=commit_handshake +seed=48 +ring_phase=12",
   "+test=bist_fault +seed=101 +bist_expect_fail=00 +bist_expect_row=0 +bist_expect_bank=0",
   "+test=bist_fault +seed=102 +sram_fault=stuck0 +sram_fault_bank=3 +sram_fault_row=17 +sram_fault_bit=5 +bist_expect_fail=08 +bist_expect_row=17 +bist_expect_bank=3",
   "+test=bist_fault +seed=103 +sram_fault=stuck0 +sram_fault_bank=6 +sram_fault_row=127 +sram_fault_bit=63 +bist_expect_fail=40 +bist_expect_row=127 +bist_expect_bank=6",

@@ -54,6 +54,8 @@ BIST_DURING = 3
 BIST_SLOT = 4
 BIST_CROSS = 5
 BIST_SCAN_START = 6
+BIST_WINDOW = 8
+BIST_SWEEP = 9
 
 # Name the memory test registers, which the reference model leaves out
 BIST_CTRL = 0x0C
@@ -313,6 +315,16 @@ class Case:
 
     def bist_scan_start(self, quiet_cycles):
         self.emit(OP_BIST, BIST_SCAN_START | quiet_cycles << 16)
+
+    def handshake_window(self, commit, core_reach, ring_reach):
+        # Measure a request's handshake with no reset, and fail where a sweep up to these edges would not cover it
+        self.emit(OP_BIST, BIST_WINDOW | int(commit) << 6 | core_reach << 16 | ring_reach << 32)
+
+    def handshake_reset(self, which, position, commit=False, write_after=False):
+        # Request, and reset so that it acts at edge W + position, then write or read at once; quads that follow
+        # are offered in the first cycle after release
+        self.emit(OP_BIST, BIST_SWEEP | which << 4 | int(commit) << 6 | int(write_after) << 7 | position << 16
+                  | self.rng.randrange(1 << 16) << 32)
 
     def no_writes(self, forbidden):
         # Fail on any L2 write request or beat while forbidden

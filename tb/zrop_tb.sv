@@ -148,6 +148,7 @@ module zrop_tb;
   realtime ring_edge_time = 0.0;
   realtime ring_stretch = 0.0;
   realtime stretch_now = 0.0;
+  int ring_phase = -1;
 
   // Set ready and valid chances out of 256
   int res_ready_chance = 256;
@@ -1295,6 +1296,402 @@ module zrop_tb;
     bist_forbid_until = core_edges + int'(body[31:16]);
   endtask
 
+  // Plan a request three ring edges ahead, after two idle packets, and give the time of W, the edge that writes it
+  task automatic plan_request(input bit commit, output realtime write_time, output longint first_core_edge);
+    ring_t packet;
+    real fraction;
+    @(ring_sampled);
+    if (ring_queue.size() > 0) begin
+      fail("handshake: ring packets still queued");
+    end
+    packet = '0;
+    ring_queue.push_back(packet);
+    ring_queue.push_back(packet);
+    if (commit) begin
+      packet.valid = 1'b1;
+      packet.write = 1'b1;
+      packet.addr = ADDR_COMMIT;
+      packet.data = $urandom;
+      last_commit_ring_edge = 64'h3FFF_FFFF_FFFF_FFFF;
+      last_commit_core_edge = 64'h3FFF_FFFF_FFFF_FFFF;
+    end else begin
+      packet = request_packet();
+      expect_tests(bist_requested + 1);
+    end
+    ring_queue.push_back(packet);
+    write_time = ring_edge_time + 3.0 * ring_period;
+
+    // Stretch the next low phase of ring_clk so that W falls at the chosen point of a core cycle
+    if (ring_phase >= 0) begin
+      fraction = (write_time - core_edge_time) / core_step;
+      fraction = real'(ring_phase) / 16.0 - (fraction - $floor(fraction));
+      ring_stretch = (fraction - $floor(fraction)) * core_step;
+      write_time += ring_stretch;
+    end
+    first_core_edge = core_edges + longint'($floor((write_time - core_edge_time) / core_step)) + 1;
+  endtask
+
+  // Expect a number of tests to start, each with nothing else waiting at its end
+  function automatic void expect_tests(input int count);
+    bist_requested = count;
+    bist_quiet_queue.delete();
+    bist_l2_first_queue.delete();
+    bist_held_queue.delete();
+    repeat (count) begin
+      bist_quiet_queue.push_back(1'b1);
+      bist_l2_first_queue.push_back(1'b0);
+      bist_held_queue.push_back(1'b0);
+    end
+  endfunction
+
+  // Put a packet on the ring input for the next ring edge, ahead of any queued one
+  function automatic void ring_next(input ring_t packet);
+    if (ring_clk === 1'b1) begin
+      ring_queue.push_front(packet);
+    end else begin
+      ring_now = packet;
+      ring_in_valid = packet.valid;
+      ring_in_write = packet.write;
+      ring_in_bcast = packet.bcast;
+      ring_in_hop = packet.hop;
+      ring_in_addr = packet.addr;
+      ring_in_data = packet.data;
+    end
+  endfunction
+
+  // Build a write of BIST_CTRL or COMMIT, or a read of BIST_RESULT or STATUS, expecting value under mask
+  function automatic ring_t handshake_access(input bit commit, input bit write, input logic [31:0] value,
+                                             input logic [31:0] mask);
+    ring_t packet;
+    packet = '0;
+    packet.valid = 1'b1;
+    packet.write = write;
+    packet.addr = commit ? (write ? ADDR_COMMIT : ADDR_STATUS) : (write ? ADDR_BIST_CTRL : ADDR_BIST_RESULT);
+    packet.data = write && !commit ? ($urandom | 32'd1) : $urandom;
+    packet.expect_data = value;
+    packet.expect_mask = mask;
+    return packet;
+  endfunction
+
+  // Check STATUS after a reset in the handshake, then clear its refused bit
+  task automatic handshake_status(input bit refused, input string what);
+    logic [31:0] status;
+    ring_t packet;
+    logic [31:0] ignored;
+    read_status(status);
+    if (status[2] !== refused || status[1] !== 1'b0 || status[3] !== 1'b0) begin
+      fail($sformatf("%s: STATUS %08h, expected refused %b, no commit pending and the core out of reset", what, status,
+                     refused));
+    end
+    if (status[2] === 1'b1) begin
+      packet = '0;
+      packet.valid = 1'b1;
+      packet.write = 1'b1;
+      packet.addr = ADDR_STATUS;
+      packet.data = STATUS_REFUSED;
+      ring_op(packet, 1'b0, ignored);
+    end
+  endtask
+
+  // Measure the handshake of one request with no reset, and hold the sweeps to it
+  // Staging writes at W + 1 to W + 8 are refused while the request is pending and taken after it, which shows
+  // at the ports where pending ends. The probes give the boundary and the edge at which request and
+  // acknowledge are both low again.
+  task automatic handshake_window(input logic [255:0] body);
+    bit commit;
+    int core_reach;
+    int ring_reach;
+    int request_index;
+    int ack_index;
+    int first_taken;
+    int idle_cycles;
+    int waited;
+    int started;
+    realtime write_time;
+    realtime first_core;
+    realtime idle_time;
+    longint first_core_edge;
+    logic [31:0] old_values [8];
+    logic [31:0] value;
+    bit taken [8];
+    ring_t packet;
+    logic [31:0] ignored;
+    commit = body[6];
+    core_reach = int'(body[31:16]);
+    ring_reach = int'(body[47:32]);
+    request_index = commit ? zrop_tb_probe_pkg::COMMIT_REQUEST : zrop_tb_probe_pkg::TEST_REQUEST;
+    ack_index = commit ? zrop_tb_probe_pkg::COMMIT_ACK : zrop_tb_probe_pkg::TEST_ACK;
+    if (zrop_tb_probe_pkg::levels_bound == 0) begin
+      fail("handshake window: no probe is bound, so the window cannot be measured");
+      return;
+    end
+
+    // Read the staging registers that the writes will flip
+    for (int index = 0; index < 8; index++) begin
+      packet = '0;
+      packet.valid = 1'b1;
+      packet.addr = 6'(2 + index);
+      packet.data = $urandom;
+      ring_op(packet, 1'b1, old_values[index]);
+    end
+
+    // Request, then write at the eight edges after W
+    started = bist_started;
+    plan_request(commit, write_time, first_core_edge);
+    for (int index = 0; index < 8; index++) begin
+      packet = '0;
+      packet.valid = 1'b1;
+      packet.write = 1'b1;
+      packet.addr = 6'(2 + index);
+      packet.data = old_values[index] ^ 32'd1;
+      ring_queue.push_back(packet);
+    end
+    first_core = core_edge_time + ($floor((write_time - core_edge_time) / core_step) + 1.0) * core_step;
+
+    // Wait until request and acknowledge have both risen and fallen again
+    waited = 0;
+    while (!($realtime > write_time && zrop_tb_probe_pkg::changed[ack_index] > write_time
+             && zrop_tb_probe_pkg::levels[request_index] === 1'b0 && zrop_tb_probe_pkg::levels[ack_index] === 1'b0)
+           && waited < 2000) begin
+      core_ticks(1);
+      waited++;
+    end
+    if (waited >= 2000) begin
+      fail("handshake window: request and acknowledge not both low 2000 cycles after the request");
+      return;
+    end
+    idle_time = zrop_tb_probe_pkg::changed[request_index] > zrop_tb_probe_pkg::changed[ack_index]
+                ? zrop_tb_probe_pkg::changed[request_index] : zrop_tb_probe_pkg::changed[ack_index];
+    idle_cycles = int'($ceil((idle_time - first_core) / core_step - 0.001));
+
+    // Read the registers back, where each write was refused or taken
+    while (ring_queue.size() > 0) begin
+      @(ring_sampled);
+    end
+    first_taken = -1;
+    for (int index = 0; index < 8; index++) begin
+      packet = '0;
+      packet.valid = 1'b1;
+      packet.addr = 6'(2 + index);
+      packet.data = $urandom;
+      ring_op(packet, 1'b1, value);
+      taken[index] = value !== old_values[index];
+      if (taken[index] && first_taken < 0) begin
+        first_taken = index;
+      end
+      if (!taken[index] && first_taken >= 0) begin
+        fail($sformatf("handshake window: write at W + %0d refused after one at W + %0d was taken", index + 1,
+                       first_taken + 1));
+      end
+    end
+    if (first_taken < 1) begin
+      fail($sformatf("handshake window: %0s", first_taken < 0 ? "no write taken up to W + 8" : "write at W + 1 taken"));
+      return;
+    end
+
+    // Put the registers back and clear the refused bit
+    for (int index = first_taken; index < 8; index++) begin
+      packet = '0;
+      packet.valid = 1'b1;
+      packet.write = 1'b1;
+      packet.addr = 6'(2 + index);
+      packet.data = old_values[index];
+      ring_op(packet, 1'b0, ignored);
+    end
+    handshake_status(1'b1, "handshake window");
+    $display("progress: cycle %0d %0s handshake: W at %0.3f ns, %0s, idle at core edge W + %0d (%0.1f ring cycles after W), pending up to ring edge W + %0d",
+             core_edges, commit ? "commit" : "memory test", write_time,
+             commit ? "no boundary" : $sformatf("B at core edge W + %0d", bist_first - BIST_FIRST - first_core_edge),
+             idle_cycles, (idle_time - write_time) / ring_period, first_taken);
+    if (idle_cycles > core_reach) begin
+      fail($sformatf("handshake window: idle at W + %0d core cycles, past the core reset sweep's W + %0d", idle_cycles,
+                     core_reach));
+    end
+    if (first_taken >= ring_reach) begin
+      fail($sformatf("handshake window: pending to ring edge W + %0d, past the ring reset sweep's W + %0d", first_taken,
+                     ring_reach));
+    end
+    if (!commit && bist_started != started + 1) begin
+      fail($sformatf("handshake window: %0d tests started, expected 1", bist_started - started));
+    end
+  endtask
+
+  // Reset at a planned edge of a request's handshake, then access the ring and the quad port at once
+  // A core reset acts at core edge W + k after W (counted from the first core edge after it), a ring reset
+  // alone or with the core at ring edge W + k. With both, the core pin falls with the ring pin and rises
+  // 0.4 core cycle after it.
+  task automatic handshake_reset(input logic [255:0] body);
+    logic [1:0] which;
+    bit commit;
+    bit write_after;
+    int position;
+    int release_ps;
+    int started;
+    int started_after;
+    int tests;
+    int request_index;
+    int ack_ring_index;
+    bit pending;
+    bit carried;
+    bit ack_rose;
+    bit refused;
+    realtime write_time;
+    realtime first_core;
+    realtime pin_time;
+    realtime leave_time;
+    longint first_core_edge;
+    string what;
+    ring_t packet;
+    logic [31:0] word;
+    which = body[5:4];
+    commit = body[6];
+    write_after = body[7];
+    position = int'(body[31:16]);
+    release_ps = int'(body[47:32]);
+    request_index = commit ? zrop_tb_probe_pkg::COMMIT_REQUEST : zrop_tb_probe_pkg::TEST_REQUEST;
+    ack_ring_index = commit ? zrop_tb_probe_pkg::COMMIT_ACK_RING : zrop_tb_probe_pkg::TEST_ACK_RING;
+    what = $sformatf("%0s reset at %0s edge W + %0d of the %0s, %0s after", which == RESET_CORE ? "core"
+                     : which == RESET_RING ? "ring" : "both", which == RESET_CORE ? "core" : "ring", position,
+                     commit ? "commit" : "memory test", write_after ? (commit ? "COMMIT written" : "BIST_CTRL written")
+                     : (commit ? "STATUS read" : "BIST_RESULT read"));
+    if (zrop_tb_probe_pkg::levels_bound == 0) begin
+      fail($sformatf("%s: no probe is bound, so the outcome cannot be judged", what));
+      return;
+    end
+    if (bist_running || bist_requested != 0) begin
+      fail($sformatf("%s: a test is still running or requested", what));
+      return;
+    end
+
+    // Request, and drop the pins so that the reset acts at the planned edge
+    started = bist_started;
+    plan_request(commit, write_time, first_core_edge);
+    first_core = core_edge_time + ($floor((write_time - core_edge_time) / core_step) + 1.0) * core_step;
+    if (which == RESET_CORE) begin
+      pin_time = first_core + (position - 2.5) * core_step;
+    end else begin
+      pin_time = write_time + (position - 2.5) * ring_period;
+    end
+    if (pin_time <= $realtime) begin
+      fail($sformatf("%s: the pin would fall in the past", what));
+      return;
+    end
+    #(pin_time - $realtime);
+    if (which == RESET_BOTH) begin
+      clear_of_edges(core_edge_time, core_period);
+    end
+    core_rst_n = !which[0];
+    ring_rst_n = !which[1];
+    $display("progress: cycle %0d %s", core_edges, what);
+
+    // Hold the core for its minimum, then release it clear of both clocks
+    if (which == RESET_CORE) begin
+      core_ticks(CORE_RESET_LENGTH);
+      #((100 + release_ps % (int'(core_period * 1000.0) - 200)) * 1ps);
+      repeat (3) begin
+        clear_of_edges(core_edge_time, core_period);
+        clear_of_edges(ring_edge_time, ring_period / 2.0);
+      end
+      core_rst_n = 1'b1;
+      leave_time = core_edge_time + 3.0 * core_step;
+      core_reset_cleanup();
+
+      // Judge from the ring side's levels up to the next ring edge, which takes the access
+      carried = zrop_tb_probe_pkg::levels[request_index] === 1'b1;
+      pending = carried || zrop_tb_probe_pkg::levels[ack_ring_index] === 1'b1;
+      refused = write_after && pending;
+      if (write_after) begin
+        packet = handshake_access(commit, 1'b1, '0, '0);
+        packet.bist_request = !commit && !pending;
+      end else begin
+        packet = handshake_access(commit, 1'b0, '0, commit ? 32'h000000F4 : 32'h00000003);
+      end
+      requests_written = int'(carried);
+      ring_next(packet);
+      tests = commit ? 0 : int'(carried) + int'(write_after && !pending);
+
+    // Hold the ring for its minimum, then release it between its edges, and the core 0.4 cycle later
+    end else begin
+      repeat (RING_RESET_LENGTH) @(ring_sampled);
+      #((500 + release_ps % 3000) * 1ps);
+      clear_of_edges(core_edge_time, core_period);
+      ring_rst_n = 1'b1;
+      carried = 1'b0;
+      if (which == RESET_BOTH) begin
+        #(0.4 * core_step);
+        clear_of_edges(core_edge_time, core_period);
+        core_rst_n = 1'b1;
+        leave_time = core_edge_time + 3.0 * core_step;
+        core_reset_cleanup();
+        carried = zrop_tb_probe_pkg::levels[request_index] === 1'b1;
+      end
+
+      // Access at the first edge, which passes unserved, and at the third, which is served
+      refused = 1'b0;
+      requests_written = int'(carried);
+      packet = handshake_access(commit, write_after, '0, '1);
+      packet.bist_request = !commit && write_after;
+      ring_queue.push_front(packet);
+      ring_queue.push_front(ring_t'('0));
+      packet = handshake_access(commit, write_after, '0, '0);
+      ring_queue.push_front(packet);
+      ack_rose = !commit && zrop_tb_probe_pkg::changed[zrop_tb_probe_pkg::TEST_ACK] > write_time;
+      tests = commit ? 0 : int'(carried) + int'(write_after);
+      if (which == RESET_RING && !commit && ack_rose != (bist_started > started)) begin
+        fail($sformatf("%s: the core %0s, but %0d tests started", what, ack_rose ? "acknowledged" : "never acknowledged",
+                       bist_started - started));
+      end
+      if (which == RESET_RING && write_after && bist_running) begin
+        bist_quiet = 1'b0;
+      end
+    end
+
+    // Offer the quads that follow at once
+    started_after = bist_started;
+    while (script[pc][263:256] == OP_QUAD) begin
+      queue_quad(script[pc][255:0]);
+      pc++;
+    end
+    if (which[0]) begin
+      while (core_edge_time < leave_time) begin
+        core_ticks(1);
+      end
+      if (zrop_tb_probe_pkg::levels[request_index] === 1'b0
+          && zrop_tb_probe_pkg::changed[request_index] > leave_time - 1.5 * core_step
+          && zrop_tb_probe_pkg::changed[request_index] < leave_time + 0.5 * core_step) begin
+        fail($sformatf("%s: the request fell within a core cycle of the edge at which the core leaves reset", what));
+      end
+    end
+    $display("progress: cycle %0d %s: %0s, %0d tests to start%0s%0s", core_edges, what,
+             !which[0] ? "core not reset" : carried ? "request still pending on the ring side as the core leaves reset"
+             : "request not pending on the ring side as the core leaves reset", tests,
+             bist_running ? " after the one running" : "", write_after ? (refused ? ", write refused" : ", write taken")
+             : "");
+    if (commit) begin
+      wait_status(STATUS_PENDING, 32'd0, 100, what);
+      handshake_status(refused, what);
+      return;
+    end
+
+    // Follow the tests that the rule gives and read the result, or check that none starts
+    expect_tests(tests);
+    if (tests > 0 || bist_running) begin
+      bist_wait('0);
+    end else begin
+      bist_forbid = 1;
+      bist_forbid_until = core_edges + 1500;
+      core_ticks(1500);
+      read_result(word);
+      if (word[1:0] !== 2'b00) begin
+        fail($sformatf("%s: BIST_RESULT %08h with no test after the reset", what, word));
+      end
+    end
+    handshake_status(refused, what);
+    if (bist_started - started_after != tests) begin
+      fail($sformatf("%s: %0d tests started after the reset, expected %0d", what, bist_started - started_after, tests));
+    end
+  endtask
+
   // Carry out one memory test action
   task automatic do_bist(input logic [255:0] body);
     case (body[3:0])
@@ -1310,6 +1707,8 @@ module zrop_tb;
       BIST_SLOT: wait_slot(int'(body[31:16]));
       BIST_CROSS: bist_cross(body);
       BIST_SCAN_START: bist_scan_start(body);
+      BIST_WINDOW: handshake_window(body);
+      BIST_SWEEP: handshake_reset(body);
       default: fail($sformatf("unknown memory test action %0d", body[3:0]));
     endcase
   endtask
@@ -2092,6 +2491,9 @@ module zrop_tb;
     end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("ring_phase=%d", ring_phase)) begin
+      $display("progress: each planned request written %0d/16 of a core cycle after a core edge", ring_phase);
+    end
     void'($urandom(seed));
     read_expectation();
     path = {`ZROP_CASES_DIR, test_name, ".hex"};

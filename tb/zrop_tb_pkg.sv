@@ -42,6 +42,8 @@ package zrop_tb_pkg;
   localparam logic [3:0] BIST_CROSS = 4'd5;
   localparam logic [3:0] BIST_SCAN_START = 4'd6;
   localparam logic [3:0] BIST_READ = 4'd7;
+  localparam logic [3:0] BIST_WINDOW = 4'd8;
+  localparam logic [3:0] BIST_SWEEP = 4'd9;
 
   // Select resets
   localparam logic [1:0] RESET_CORE = 2'd1;

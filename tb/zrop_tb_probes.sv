@@ -20,13 +20,6 @@ module zrop_tb_copy_check (
 
   initial begin
     copy_bound++;
-    handshake_bound++;
-  end
-
-  // Publish the request level
-  always @(request) begin
-    zrop_tb_probe_pkg::request = request;
-    request_changed = $realtime;
   end
 
   // Judge the load made at the previous edge against the request level sampled there
@@ -60,19 +53,25 @@ module zrop_tb_copy_check (
 
 endmodule
 
-module zrop_tb_ack_probe (
-  input logic ack
+module zrop_tb_level_probe #(
+  parameter int INDEX = 0
+) (
+  input logic level
 );
 
-  // Publish the acknowledge level
-  always @(ack) begin
-    zrop_tb_probe_pkg::ack = ack;
-    zrop_tb_probe_pkg::ack_changed = $realtime;
+  initial begin
+    zrop_tb_probe_pkg::levels_bound++;
+  end
+
+  // Publish the level and when it changed
+  always @(level) begin
+    zrop_tb_probe_pkg::levels[INDEX] = level;
+    zrop_tb_probe_pkg::changed[INDEX] = $realtime;
   end
 
 endmodule
 
-// Attach the probes wherever the design holds the RTL's memory test modules
+// Attach the probes wherever the design holds the RTL's modules
 // A netlist has no such modules, so there the binds find no target and the probes are absent.
 bind zrop_bist_ring zrop_tb_copy_check u_copy_check (
   .clk(clk),
@@ -84,6 +83,26 @@ bind zrop_bist_ring zrop_tb_copy_check u_copy_check (
   .result_copy_bank(result_copy_bank)
 );
 
-bind zrop_bist_ctrl zrop_tb_ack_probe u_ack_probe (
-  .ack(ack)
+bind zrop_bist_ring zrop_tb_level_probe #(.INDEX(zrop_tb_probe_pkg::TEST_REQUEST)) u_request_probe (
+  .level(request)
+);
+
+bind zrop_bist_ring zrop_tb_level_probe #(.INDEX(zrop_tb_probe_pkg::TEST_ACK_RING)) u_ack_ring_probe (
+  .level(ack)
+);
+
+bind zrop_bist_ctrl zrop_tb_level_probe #(.INDEX(zrop_tb_probe_pkg::TEST_ACK)) u_ack_probe (
+  .level(ack)
+);
+
+bind zrop_ring zrop_tb_level_probe #(.INDEX(zrop_tb_probe_pkg::COMMIT_REQUEST)) u_commit_request_probe (
+  .level(commit_req)
+);
+
+bind zrop_ring zrop_tb_level_probe #(.INDEX(zrop_tb_probe_pkg::COMMIT_ACK_RING)) u_commit_ack_ring_probe (
+  .level(commit_ack)
+);
+
+bind zrop_cache_ctrl zrop_tb_level_probe #(.INDEX(zrop_tb_probe_pkg::COMMIT_ACK)) u_commit_ack_probe (
+  .level(commit_ack)
 );

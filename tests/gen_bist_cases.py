@@ -10,8 +10,8 @@ sys.path.insert(0, ROOT)
 sys.path.insert(0, os.path.join(ROOT, 'tb'))
 
 from gen_cases import (  # noqa: E402
-    BIST_CTRL, BIST_RESULT, Case, EVENT_BIST, PENDING, REFUSED, RESET_BOTH, RESET_CORE, RESET_RING,
-    TRIGGER_BIST_SLOT, after_reset, boundary_block, dirty_cache, full_state)
+    BIST_CTRL, BIST_RESULT, Case, EVENT_BIST, PENDING, PROBE_NEW, PROBE_OLD, REFUSED, RESET_BOTH, RESET_CORE,
+    RESET_RING, TRIGGER_BIST_SLOT, after_reset, boundary_block, dirty_cache, full_state, memory_test, probe)
 from model.zrop_model import (  # noqa: E402
     ALWAYS, CLEAR, CLEAR_DEPTH, CLEAR_STENCIL, COMMIT, DECR_WRAP, DEPTH_CTRL, DISCARD, FLUSH, GREATER, INCR_WRAP,
     LESS, STATUS, STENCIL_FRONT, STENCIL_FRONT_OPS, WRITEBACK, depth_ctrl, stencil_ops, stencil_state)
@@ -33,6 +33,13 @@ OTHER_STATE = {
     CLEAR_DEPTH: 0x300000,
     CLEAR_STENCIL: 0x5C,
 }
+
+# Test depth without writing, so that no tile is dirty whichever side of a test a quad falls on
+QUIET_STATE = {DEPTH_CTRL: depth_ctrl(LESS, test=True)}
+
+# Reach of the handshake sweeps: core edges after W for a core reset, ring edges for a ring reset
+CORE_REACH = 56
+RING_REACH = 7
 
 # Keep results and L2 slow where a request must land inside a miss
 SLOW_PORT = 24
@@ -364,6 +371,78 @@ def run_resets(case):
     case.finish()
 
 
+def run_handshake_core(case):
+    # Core reset acting at each core edge from the request's write to past the end of its pending
+    rng = case.rng
+    case.begin(QUIET_STATE)
+    case.note('memory test handshake')
+    memory_test(case.model)
+    case.handshake_window(False, CORE_REACH, RING_REACH)
+    case.bist_wait()
+    for position in range(CORE_REACH + 1):
+        case.note(f'core reset at W + {position}')
+        for write_after in (False, True):
+            case.handshake_reset(RESET_CORE, position, write_after=write_after)
+            case.model.core_reset()
+            memory_test(case.model)
+            case.quad(case.new_tile(), rng.randrange(16))
+            case.sync(busy=True)
+    case.finish()
+
+
+def run_handshake_ring(case):
+    # Ring reset, alone and with the core, acting at each ring edge after the request's write
+    rng = case.rng
+    case.begin(QUIET_STATE)
+    case.note('memory test handshake')
+    memory_test(case.model)
+    case.handshake_window(False, CORE_REACH, RING_REACH)
+    case.bist_wait()
+    for position in range(1, RING_REACH + 1):
+        for which in (RESET_RING, RESET_BOTH):
+            case.note(f'{"ring" if which == RESET_RING else "both"} resets at W + {position}')
+            for write_after in (False, True):
+                case.handshake_reset(which, position, write_after=write_after)
+                if which & RESET_CORE:
+                    case.model.core_reset()
+                memory_test(case.model)
+                case.quad(case.new_tile(), rng.randrange(16))
+                case.sync(busy=True)
+    case.finish()
+
+
+def run_commit_handshake(case):
+    # Each reset alone and both at each edge of a commit's handshake; a probe quad at release sees one of the
+    # two states in full, and after a COMMIT written at once only the new one
+    case.begin(PROBE_OLD)
+    case.note('commit handshake')
+    case.model.ring_write(COMMIT, 0)
+    case.handshake_window(True, CORE_REACH, RING_REACH)
+    case.wait_status(PENDING, 0)
+    case.sync()
+    sweeps = [(RESET_CORE, range(CORE_REACH + 1)), (RESET_RING, range(1, RING_REACH + 1)),
+              (RESET_BOTH, range(1, RING_REACH + 1))]
+    for which, positions in sweeps:
+        for position in positions:
+            case.note(f'{("core", "ring", "both")[which - 1]} reset at W + {position}')
+            for write_after in (False, True):
+                case.set_state(PROBE_NEW)
+                case.handshake_reset(which, position, commit=True, write_after=write_after)
+                if which & RESET_CORE:
+                    case.model.core_reset()
+                before = dict(case.model.active)
+                after = dict(case.model.staging)
+                probe(case, before, after)
+                case.wait_status(PENDING, 0)
+                case.sync()
+                probe(case, after if write_after else before, after)
+                case.sync()
+                case.set_state(PROBE_OLD)
+                case.commit()
+                case.sync()
+    case.finish()
+
+
 RUNS = {
     'bist_count': (run_count, 31),
     'bist_fault': (run_fault, 32),
@@ -373,6 +452,9 @@ RUNS = {
     'bist_scan_start': (run_scan_start, 36),
     'bist_crossing': (run_crossing, 37),
     'bist_resets': (run_resets, 38),
+    'bist_handshake_core': (run_handshake_core, 43),
+    'bist_handshake_ring': (run_handshake_ring, 44),
+    'commit_handshake': (run_commit_handshake, 45),
 }
 
 
