@@ -149,6 +149,7 @@ module zrop_tb;
   realtime ring_stretch = 0.0;
   realtime stretch_now = 0.0;
   int ring_phase = -1;
+  int copy_offset = -1;
 
   // Set ready and valid chances out of 256
   int res_ready_chance = 256;
@@ -1187,9 +1188,21 @@ module zrop_tb;
     realtime pin_time;
     string line;
     bit core_reset;
+    bit request;
+    int loads;
+    int load_index [$];
     target = int'(body[11:8]);
-    core_reset = !body[4];
+    request = body[4];
+    core_reset = !body[4] && !body[13];
+    if (body[12] && copy_offset < 0) begin
+      fail("crossing: the copy edge has not been found, so a request cannot be placed against it");
+      return;
+    end
+    if (body[12]) begin
+      target = copy_offset + target - 1;
+    end
     wait_slot(BIST_DONE - BIST_FIRST - 60);
+    loads = zrop_tb_probe_pkg::copy_load_times.size();
     done_edge = bist_first + BIST_DONE - BIST_FIRST;
     @(ring_sampled);
     if (ring_queue.size() > 0) begin
@@ -1206,7 +1219,7 @@ module zrop_tb;
     end
     for (int index = 0; index < 16; index++) begin
       ring_t packet;
-      if (!core_reset && index == ahead + target) begin
+      if (request && index == ahead + target) begin
         packet = request_packet();
         bist_quiet_queue.push_back(1'b0);
         bist_l2_first_queue.push_back(1'b0);
@@ -1246,7 +1259,7 @@ module zrop_tb;
     end
     line = "";
     for (int index = 0; index < 16; index++) begin
-      if (!core_reset && index == ahead + target) begin
+      if (request && index == ahead + target) begin
         line = {line, " request"};
       end else begin
         line = {line, $sformatf(" %08h", ring_results[seqs[index]])};
@@ -1254,6 +1267,33 @@ module zrop_tb;
       ring_results.delete(seqs[index]);
     end
     $display("progress: cycle %0d BIST_RESULT from R - %0d:%s", core_edges, ahead, line);
+
+    // Find the ring edges, counted from R, at which the probe saw the copy load
+    for (int index = loads; index < zrop_tb_probe_pkg::copy_load_times.size(); index++) begin
+      load_index.push_back(int'($floor((zrop_tb_probe_pkg::copy_load_times[index] - ring_first) / ring_period + 0.5))
+                           - ahead);
+    end
+    if (body[13]) begin
+      if (zrop_tb_probe_pkg::copy_bound == 0 || load_index.size() != 1) begin
+        fail($sformatf("crossing: %0d copy loads seen after done, expected one", load_index.size()));
+        return;
+      end
+      copy_offset = load_index[0];
+      $display("progress: cycle %0d the ring side copied the result at R + %0d", core_edges, copy_offset);
+    end
+
+    // Check the request against the copy edge: at the edge before it no copy, at it and after it one copy
+    if (body[12]) begin
+      if (target < copy_offset ? load_index.size() != 0 : load_index.size() != 1 || load_index[0] != copy_offset) begin
+        fail($sformatf("crossing: request at R + %0d, copy edge R + %0d, %0d copy loads before the second test ended%0s",
+                       target, copy_offset, load_index.size(),
+                       load_index.size() > 0 ? $sformatf(", the first at R + %0d", load_index[0]) : ""));
+      end else begin
+        $display("progress: cycle %0d request at R + %0d, %0s the copy edge R + %0d, %0s", core_edges, target,
+                 target < copy_offset ? "before" : target == copy_offset ? "at" : "after", copy_offset,
+                 target < copy_offset ? "so the first test's result was never copied" : "with the copy loaded there");
+      end
+    end
   endtask
 
   // Start both domains from what the simulator gives, then apply both resets at their lengths, the core released last

@@ -4,6 +4,7 @@ module zrop_tb_copy_check (
   input logic clk,
   input logic rst,
   input logic request,
+  input logic take,
   input logic copy_valid,
   input logic [7:0] result_copy_fail,
   input logic [6:0] result_copy_row,
@@ -13,6 +14,7 @@ module zrop_tb_copy_check (
 
   bit armed = 1'b0;
   logic request_before;
+  logic take_before;
   logic reset_before;
   logic valid_before;
   logic [17:0] fields_before;
@@ -23,12 +25,13 @@ module zrop_tb_copy_check (
   end
 
   // Judge the load made at the previous edge against the request level sampled there
-  // The values seen in this block are those from before the edge, so the check runs one edge behind.
+  // The values seen in this block are those from before the edge, so the check runs one edge behind. A load
+  // is the copy's enable, or a rise of copy_valid or a change of a field, because equal fields hide a load.
   always @(posedge clk) begin
     bit loaded;
     copy_edges++;
     if (armed && reset_before === 1'b0) begin
-      loaded = (copy_valid === 1'b1 && valid_before !== 1'b1)
+      loaded = take_before === 1'b1 || (copy_valid === 1'b1 && valid_before !== 1'b1)
                || {result_copy_fail, result_copy_row, result_copy_bank} !== fields_before;
       if (loaded) begin
         copy_loads++;
@@ -37,14 +40,15 @@ module zrop_tb_copy_check (
       assert (!(loaded && request_before !== 1'b0)) else begin
         copy_faults++;
         if (copy_faults <= 5) begin
-          $display("BENCH FAIL ring edge at %0.3f ns: copy of the memory test result loaded while the request is 1 (copy_valid %b to %b, fields %05h to %05h)",
-                   edge_before, valid_before, copy_valid, fields_before,
+          $display("BENCH FAIL ring edge at %0.3f ns: copy of the memory test result loaded while the request is 1 (take %b, copy_valid %b to %b, fields %05h to %05h)",
+                   edge_before, take_before, valid_before, copy_valid, fields_before,
                    {result_copy_fail, result_copy_row, result_copy_bank});
         end
       end
     end
     armed = 1'b1;
     request_before = request;
+    take_before = take;
     reset_before = rst;
     valid_before = copy_valid;
     fields_before = {result_copy_fail, result_copy_row, result_copy_bank};
@@ -77,6 +81,7 @@ bind zrop_bist_ring zrop_tb_copy_check u_copy_check (
   .clk(clk),
   .rst(rst),
   .request(request),
+  .take(take),
   .copy_valid(copy_valid),
   .result_copy_fail(result_copy_fail),
   .result_copy_row(result_copy_row),

@@ -325,6 +325,17 @@ def run_crossing(case):
         case.bist_request(quiet=False)
         case.bist_cross(second_request=True, target=target)
         case.bist_wait()
+
+    # Find the edge at which the ring side copies the result, then request at it and at the edges around it
+    case.note('copy edge found')
+    case.bist_request(quiet=False)
+    case.bist_cross(second_request=False, target=0, find_copy=True)
+    case.bist_wait()
+    for offset in (-1, 0, 1):
+        case.note(f'second request at copy edge {offset:+d}')
+        case.bist_request(quiet=False)
+        case.bist_cross(second_request=True, target=offset + 1, copy_edge=True)
+        case.bist_wait()
     case.finish()
 
 
