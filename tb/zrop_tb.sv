@@ -1570,6 +1570,7 @@ module zrop_tb;
     int started_after;
     int tests;
     int request_index;
+    int ack_index;
     int ack_ring_index;
     bit pending;
     bit carried;
@@ -1579,6 +1580,9 @@ module zrop_tb;
     realtime first_core;
     realtime pin_time;
     realtime leave_time;
+    realtime ack_time;
+    realtime effect_time;
+    realtime seen_time;
     longint first_core_edge;
     string what;
     ring_t packet;
@@ -1589,6 +1593,7 @@ module zrop_tb;
     position = int'(body[31:16]);
     release_ps = int'(body[47:32]);
     request_index = commit ? zrop_tb_probe_pkg::COMMIT_REQUEST : zrop_tb_probe_pkg::TEST_REQUEST;
+    ack_index = commit ? zrop_tb_probe_pkg::COMMIT_ACK : zrop_tb_probe_pkg::TEST_ACK;
     ack_ring_index = commit ? zrop_tb_probe_pkg::COMMIT_ACK_RING : zrop_tb_probe_pkg::TEST_ACK_RING;
     what = $sformatf("%0s reset at %0s edge W + %0d of the %0s, %0s after", which == RESET_CORE ? "core"
                      : which == RESET_RING ? "ring" : "both", which == RESET_CORE ? "core" : "ring", position,
@@ -1638,6 +1643,23 @@ module zrop_tb;
 
       // Judge from the ring side's levels up to the next ring edge, which takes the access
       carried = zrop_tb_probe_pkg::levels[request_index] === 1'b1;
+
+      // Hold the ring side to the rule: it drops the request only if a ring edge fell between the core's
+      // acknowledge (B of a test) and the reset
+      begin
+        ack_time = zrop_tb_probe_pkg::rose[ack_index];
+        effect_time = first_core + position * core_step;
+        seen_time = write_time + $ceil((ack_time - write_time) / ring_period) * ring_period;
+        if (ack_time <= write_time || seen_time > effect_time + 0.001) begin
+          if (!carried) begin
+            fail($sformatf("%s: no ring edge between the acknowledge and the reset, so the request must still be pending",
+                           what));
+          end
+        end else if (seen_time < effect_time - 0.001 && seen_time > ack_time + 0.001 && carried) begin
+          fail($sformatf("%s: a ring edge at %0.3f ns fell between the acknowledge and the reset, so the request must have been dropped",
+                         what, seen_time));
+        end
+      end
       pending = carried || zrop_tb_probe_pkg::levels[ack_ring_index] === 1'b1;
       refused = write_after && pending;
       if (write_after) begin
@@ -1710,6 +1732,12 @@ module zrop_tb;
     if (commit) begin
       wait_status(STATUS_PENDING, 32'd0, 100, what);
       handshake_status(refused, what);
+
+      // Check that the core copied again after a core reset exactly where a commit was still to be carried out
+      if (which[0] && (zrop_tb_probe_pkg::rose[ack_index] > leave_time) != (carried || write_after && !pending)) begin
+        fail($sformatf("%s: the core %0s after the reset", what, carried || write_after && !pending
+                       ? "did not copy" : "copied"));
+      end
       return;
     end
 

@@ -10,7 +10,7 @@ package zrop_tb_probe_pkg;
   int copy_faults = 0;
   realtime copy_load_times [$];
 
-  // Handshake levels with the time of their last change: the request on the ring side, the acknowledge in the
+  // Handshake levels with the time of their last change and last rise: the request on the ring side, the acknowledge in the
   // core and the acknowledge as the ring side sees it, of the memory test and then of the commit
   localparam int TEST_REQUEST = 0;
   localparam int TEST_ACK = 1;
@@ -21,5 +21,6 @@ package zrop_tb_probe_pkg;
   int levels_bound = 0;
   logic levels [6] = '{default: 1'b0};
   realtime changed [6] = '{default: 0.0};
+  realtime rose [6] = '{default: 0.0};
 
 endpackage

@@ -67,10 +67,13 @@ module zrop_tb_level_probe #(
     zrop_tb_probe_pkg::levels_bound++;
   end
 
-  // Publish the level and when it changed
+  // Publish the level and when it changed and rose
   always @(level) begin
     zrop_tb_probe_pkg::levels[INDEX] = level;
     zrop_tb_probe_pkg::changed[INDEX] = $realtime;
+    if (level === 1'b1) begin
+      zrop_tb_probe_pkg::rose[INDEX] = $realtime;
+    end
   end
 
 endmodule
