@@ -198,7 +198,8 @@ bist-cases:
 
 # Memory test case runs on the RTL, with each bank's pulses counted; the vectors and the sign-off list must agree
 # The runs of the fault list repeat one schedule, so they run in the sign-off's bench beside design.json's and
-# are not counted again here.
+# are not counted again here. The handshake runs fall back to the ports where no probe is bound, as on the
+# sign-off's mutant netlists, so here each must show that the probes judged it.
 bist-runs:
 	@rm -rf $(BIST_RUNS_DIR) && mkdir -p $(BIST_RUNS_DIR)/cases
 	python3 tests/gen_bist_cases.py --out $(BIST_RUNS_DIR)/cases > $(BIST_RUNS_DIR)/cases.log
@@ -208,6 +209,11 @@ bist-runs:
 	python3 scripts/bist_runs.py
 	$(PULSE_COUNT) --work $(BIST_RUNS_DIR) --simulate "$(call BENCH_TRACE,$(RTL_FILES))" \
 	  --random-start "$(BENCH_RANDOM_START)" --runs tests/bist_runs.txt
+	@logs=$$(ls $(BIST_RUNS_DIR)/*handshake*.log 2> /dev/null); [ -n "$$logs" ] || { echo "bist-runs: no handshake run log"; exit 1; }; \
+	for log in $$logs; do \
+	  grep -q 'idle at core edge' $$log && ! grep -q 'no probe is bound' $$log \
+	    || { echo "bist-runs: $$log was not judged by the probes"; exit 1; }; \
+	done; echo "bist-runs: $$(echo $$logs | wc -w) handshake runs judged by the probes"
 
 # Bench on RTL copies of the memory test that each break one rule
 bist-faults:
