@@ -1641,7 +1641,8 @@ module zrop_tb;
     // Hold the core for its minimum, then release it clear of both clocks
     if (which == RESET_CORE) begin
       core_ticks(CORE_RESET_LENGTH);
-      #((100 + release_ps % (int'(core_period * 1000.0) - 200)) * 1ps);
+      release_ps = 100 + release_ps % (int'(core_period * 1000.0) - 200);
+      #(release_ps * 1ps);
       repeat (3) begin
         clear_of_edges(core_edge_time, core_period);
         clear_of_edges(ring_edge_time, ring_period / 2.0);
@@ -1685,7 +1686,8 @@ module zrop_tb;
     // Hold the ring for its minimum, then release it between its edges, and the core 0.4 cycle later
     end else begin
       repeat (RING_RESET_LENGTH) @(ring_sampled);
-      #((500 + release_ps % 3000) * 1ps);
+      release_ps = 500 + release_ps % 3000;
+      #(release_ps * 1ps);
       clear_of_edges(core_edge_time, core_period);
       ring_rst_n = 1'b1;
       carried = 1'b0;

@@ -68,7 +68,9 @@ module zrop_tb_level_probe #(
   end
 
   // Publish the level and when it changed and rose
-  always @(level) begin
+  // Edges, not a bare level, start this block, because Verilator takes a level list without a timing
+  // statement as logic and does not keep the time of each change.
+  always @(posedge level or negedge level) begin
     zrop_tb_probe_pkg::levels[INDEX] = level;
     zrop_tb_probe_pkg::changed[INDEX] = $realtime;
     if (level === 1'b1) begin
