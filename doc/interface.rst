@@ -1176,6 +1176,32 @@ COMMIT is written, is always on the old side.
        in the first cycle after the reset is served as after any core reset,
        and the first quad misses. A test still pending on the ring side when
        the core leaves reset is then carried out, as a pending commit is.
+   * - A core reset between a BIST_CTRL write and the end of its handshake
+     - The test is carried out after the reset only if the ring side still
+       holds its request when the core leaves reset. That is the case when the
+       reset takes effect before the first ``ring_clk`` edge after B, so
+       that the ring side never saw the acknowledge. The test then runs in
+       full from a new B with the count above, and a BIST_CTRL write at the
+       first ``ring_clk`` edge after ``core_rst_n`` rises is refused (STATUS
+       bit 2). A later reset ends the test, which is then lost and never
+       reads done, and a BIST_CTRL write at that edge is accepted and runs a
+       new test. BIST_RESULT read at that edge returns done = 0 and
+       running = 0. A quad offered in the first cycle after release is
+       served as after any core reset and misses.
+   * - A ring reset between a BIST_CTRL write and the end of its handshake
+     - The test either runs in full or does not run. On a slice with
+       nothing ahead of the test, B comes within a few core cycles of the
+       write, so the test has always started before a ring reset can take
+       effect, and it runs to its end as in a ring reset during a test. A
+       BIST_CTRL write at the first ring edge after release is passed on
+       without being acted on. One at the third edge is accepted and runs
+       after the test in progress.
+   * - Both resets between a BIST_CTRL write and the end of its handshake,
+       ``core_rst_n`` released no earlier than ``ring_rst_n``
+     - The test is lost, because the core reset ends it or keeps it from
+       starting and the ring reset clears the request before the core leaves
+       reset. BIST_RESULT reads 0 at the third ring edge after release, and a
+       BIST_CTRL write there is accepted and runs a new test.
    * - A ring reset during a memory test
      - The core runs the test to its end. The reset clears the ring side's
        request, its synchronizers and its copy of the result, so BIST_RESULT
