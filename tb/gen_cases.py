@@ -305,16 +305,17 @@ class Case:
     def bist_slot(self, slot):
         self.emit(OP_BIST, BIST_SLOT | slot << 16)
 
-    def bist_cross(self, second_request, target, copy_edge=False, find_copy=False):
+    def bist_cross(self, second_request, target, copy_edge=False, find_copy=False, ring_reset=False):
         # Read BIST_RESULT at every ring edge around done, with a second request or a core reset at edge R + target.
         # With copy_edge the request goes at the edge at which the ring side copies the result plus target - 1, as
-        # an earlier find_copy run, with neither, saw it.
+        # an earlier find_copy run, with neither, saw it. With ring_reset a ring reset of minimum length ends just
+        # before the request, which is written at the third edge after release.
         if second_request:
             memory_test(self.model)
         elif not find_copy:
             self.model.core_reset()
         self.emit(OP_BIST, BIST_CROSS | int(second_request) << 4 | target << 8 | int(copy_edge) << 12
-                  | int(find_copy) << 13)
+                  | int(find_copy) << 13 | int(ring_reset) << 14)
 
     def bist_scan_start(self, quiet_cycles):
         self.emit(OP_BIST, BIST_SCAN_START | quiet_cycles << 16)

@@ -1180,20 +1180,24 @@ module zrop_tb;
   task automatic bist_cross(input logic [255:0] body);
     int ahead;
     int target;
-    int seqs [16];
+    int count;
+    int seqs [$];
     longint done_edge;
     realtime done_time;
     realtime ring_first;
     realtime reset_edge;
     realtime pin_time;
+    realtime write_time;
     string line;
     bit core_reset;
+    bit ring_reset;
     bit request;
     int loads;
     int load_index [$];
     target = int'(body[11:8]);
     request = body[4];
     core_reset = !body[4] && !body[13];
+    ring_reset = body[14];
     if (body[12] && copy_offset < 0) begin
       fail("crossing: the copy edge has not been found, so a request cannot be placed against it");
       return;
@@ -1201,7 +1205,7 @@ module zrop_tb;
     if (body[12]) begin
       target = copy_offset + target - 1;
     end
-    wait_slot(BIST_DONE - BIST_FIRST - 60);
+    wait_slot(BIST_DONE - BIST_FIRST - (ring_reset ? 260 : 60));
     loads = zrop_tb_probe_pkg::copy_load_times.size();
     done_edge = bist_first + BIST_DONE - BIST_FIRST;
     @(ring_sampled);
@@ -1210,14 +1214,16 @@ module zrop_tb;
       return;
     end
 
-    // Find R from the edges as simulated, and queue one packet for each of the next 16 ring edges
+    // Find R from the edges as simulated, and queue one packet for each of the next 16 ring edges, or up to
+    // R + 11 where a ring reset goes first
     done_time = core_edge_time + real'(done_edge - core_edges) * core_step;
     ring_first = ring_edge_time + ring_period;
     ahead = 0;
     while (ring_first + ahead * ring_period < done_time) begin
       ahead++;
     end
-    for (int index = 0; index < 16; index++) begin
+    count = ring_reset ? ahead + 12 : 16;
+    for (int index = 0; index < count; index++) begin
       ring_t packet;
       if (request && index == ahead + target) begin
         packet = request_packet();
@@ -1233,8 +1239,24 @@ module zrop_tb;
       end
       ring_seq++;
       packet.seq = ring_seq;
-      seqs[index] = ring_seq;
+      seqs.push_back(ring_seq);
       ring_queue.push_back(packet);
+    end
+
+    // Hold the ring in reset for its minimum so that the request is written at the third edge after release
+    if (ring_reset) begin
+      write_time = ring_first + (ahead + target) * ring_period;
+      pin_time = write_time - 10.5 * ring_period;
+      if (pin_time <= $realtime) begin
+        fail("crossing: the ring reset would fall in the past");
+        return;
+      end
+      #(pin_time - $realtime);
+      ring_rst_n = 1'b0;
+      $display("progress: cycle %0d ring reset, released so that R + %0d at %0.3f ns is its third edge, done at %0.3f ns",
+               core_edges, target, write_time, done_time);
+      #(8.0 * ring_period);
+      ring_rst_n = 1'b1;
     end
 
     // Place the core reset so that it acts in the core cycle before R + j
@@ -1254,11 +1276,11 @@ module zrop_tb;
     end
 
     // Print what each edge read
-    while (!ring_results.exists(seqs[15])) begin
+    while (!ring_results.exists(seqs[count - 1])) begin
       @(ring_sampled);
     end
     line = "";
-    for (int index = 0; index < 16; index++) begin
+    for (int index = 0; index < count; index++) begin
       if (request && index == ahead + target) begin
         line = {line, " request"};
       end else begin

@@ -336,6 +336,13 @@ def run_crossing(case):
         case.bist_request(quiet=False)
         case.bist_cross(second_request=True, target=offset + 1, copy_edge=True)
         case.bist_wait()
+
+    # Repeat the second request at R to R + 2 just after a ring reset, as the message model's trace does
+    for target in range(3):
+        case.note(f'ring reset, request at R + {target}')
+        case.bist_request(quiet=False)
+        case.bist_cross(second_request=True, target=target, ring_reset=True)
+        case.bist_wait()
     case.finish()
 
 
