@@ -84,6 +84,56 @@ first that can show them.
    * - A ring reset
      - either value, because the synchronizer follows the core again
 
+Probes inside the RTL
+---------------------
+
+Two cases can only be judged from inside the design: a load of the ring
+side's copy of the result, and whether the ring side still holds a request
+when the core leaves reset. ``tb/zrop_tb_probes.sv`` binds small probe
+modules into the RTL modules ``zrop_bist_ring``, ``zrop_bist_ctrl``,
+``zrop_ring`` and ``zrop_cache_ctrl``, and they publish what they see in the
+package of ``tb/zrop_tb_probe_pkg.sv``, which every bench compiles.
+design.json's bench may not reach inside the design, and the sign-off's
+design check fails on a bind there, so the probe file stands only in the
+extra bench of ``signoff/zrop.toml`` and in ``BENCH_FILES`` of the Makefile,
+which every simulation that make runs on the RTL uses. A netlist holds none
+of these modules, so a bind finds no target there and the probes are absent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Probe
+     - What it does
+   * - Result copy
+     - At every ``ring_clk`` edge at which the ring side's request is 1 and
+       the ring is out of reset, the copy must not load. A load is the copy's
+       enable, a rise of its valid bit or a change of a field, because a
+       load of equal fields changes nothing. A load under the request prints
+       a ``BENCH FAIL`` line at once and fails the run at its end. Every run
+       prints how many edges and loads the probe saw, or that it was not
+       bound. The probe also keeps the time of each load for
+       ``bist_crossing``.
+   * - Handshake levels
+     - The request, the core's acknowledge and the acknowledge as the ring
+       side sees it, of the memory test and of the commit, each with the time
+       of its last change and last rise. The handshake runs below judge
+       their outcome from them.
+
+The result copy is therefore checked in every run of design.json that make
+simulates on the RTL (``make pulse-count`` in CI runs all twelve, and the
+fault copies run ``ring`` and ``boundary``), and in every run of the extra
+bench, both in ``make bist-runs`` and in the sign-off's coverage. It is
+not checked by the sign-off's bench check of design.json's runs, nor in its
+gatesim on the two netlists, which keep the same bench without probes, nor
+in its mutants, which simulate a flat netlist of the mutated RTL.
+
+Without the probes the handshake runs below judge only what the ports show
+and take either outcome where the rule needs the ring side's state, and
+``bist_crossing`` takes the copy edge as R + 2. Each such run prints that no
+probe is bound. ``make bist-runs`` fails unless the probes judged every
+handshake run.
+
 SRAM faults
 -----------
 
@@ -212,7 +262,21 @@ and mutants.
        with a core reset that acts in the core cycle before ring edge R + j,
        and in a second set a second request written at R + j, for j = 0 to
        4, where R is the first ring edge at or after done. Each trial prints
-       what each edge read.
+       what each edge read. A further trial with neither finds the edge C at
+       which the result copy probe sees the copy load (R + 2 in every run so
+       far), and three more write the second request at C - 1, C and C + 1.
+       The probe must see no copy of the first test's result before the
+       write at C - 1, and the copy at C in the other two. Three last trials
+       write the second request at R, R + 1 and R + 2 at the third ring edge
+       after a ring reset of minimum length, the first edge that acts.
+   * - ``bist_handshake_core``, seeds 43 and 46
+     - A core reset that acts at every core edge from W to W + 56 of a
+       test's request, twice each, see Resets across the request handshake.
+   * - ``bist_handshake_ring``, seeds 44 and 47
+     - A ring reset alone, and both resets, acting at ring edges W + 1 to
+       W + 7, twice each.
+   * - ``commit_handshake``, seeds 45 and 48
+     - The same three sweeps over the handshake of a commit.
    * - ``bist_resets``
      - A core reset at slots 5, 1,500 and 3,060, with a BIST_RESULT read and a
        quad in the first cycle after release; a request written during a core
@@ -244,6 +308,166 @@ all zeros the first failing read is M2 at row 0, with all ones M1 at row 0,
 but with random content it is M1 at the first row whose bit starts at 1. The
 fault list's ``mask_never`` lines therefore run from zero content, and the
 random start is used only for faults whose first row does not depend on it.
+
+Resets across the request handshake
+-----------------------------------
+
+The handshake runs place each reset, at its minimum length, in every cycle
+from the ring edge W that writes a request to past the end of its pending,
+and make an access in the first cycle after the reset ends. They serve the
+rule that each reset is tested at its minimum length, alone and together, in
+each cycle of a transfer between clocks, with an access in the first cycle
+after it ends. Each position is one request on an idle slice, with a fresh
+tile and a render state that tests depth but writes nothing, so that a quad
+gives the same result on either side of a test.
+
+The bench lines the request up three ring edges ahead and drops the pins so
+that the reset takes effect at the chosen edge. Positions are counted in
+core edges from the first core edge after W for a core reset, and in ring
+edges from W for a ring reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Reset
+     - Takes effect at
+     - Length and release
+   * - Core alone
+     - core edges W + 0 to W + 56
+     - 40 core edges sampled low, released clear of both clocks' edges
+   * - Ring alone
+     - ring edges W + 1 to W + 7
+     - 8 ring edges, released between a rising and a falling edge
+   * - Both
+     - ring edges W + 1 to W + 7 for the ring, with the core pin falling
+       with the ring pin, so the core reset acts about two ring cycles
+       earlier
+     - the ring as above, the core pin released 0.4 core cycle after the
+       ring pin (about 85 core cycles), so the core is never released first
+
+Every position runs twice, once with each ring access, and a quad on a fresh
+tile is offered in the first core cycle after release in both passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - First pass
+     - Second pass
+   * - Core alone
+     - BIST_RESULT read at the first ring edge after release, done and
+       running 0
+     - BIST_CTRL written at the first ring edge after release
+   * - Ring alone, both
+     - BIST_RESULT read at the first ring edge after release, passed on
+       unchanged, and at the third, reading 0
+     - BIST_CTRL written at the first ring edge after release, which is not
+       acted on, and at the third, which is accepted
+
+Which outcome the specification gives depends on the ring side's state,
+which the ports do not show, so the bench takes it from the handshake
+probes and holds it to the specification's rule (Quilt-ZROP interface,
+section Where requests meet). After a core reset alone, the request must
+still be pending on the ring side as the core leaves reset exactly when no
+ring edge fell between the core's acknowledge and the reset. From that the
+bench expects the tests that the rule gives: one carried out where the
+request was still pending, and one more where a BIST_CTRL write after the
+reset found nothing pending and was accepted. Each test that starts is
+followed slot by slot with its exact count and read until done with its
+result. Where none is expected, no test may start for 1,500 cycles and
+BIST_RESULT must read done = 0 and running = 0. STATUS must then show
+bit 2 exactly where the write was refused and bits 1 and 3 at 0. After a
+ring reset alone the test that the core had started must run to its end,
+and the run fails where the core acknowledged but no test started, or the
+reverse. The quad must give its result, and the handshake checks, the
+follower and the L2 model check every port as in the other runs.
+
+The commit run places the resets in the same way. A probe quad offered in
+the first cycle after release must see the old or the new state in full, and
+a second one after STATUS bit 1 reads 0 as well, or only the new state
+where COMMIT was written again after the reset. After a core reset the core
+must copy again exactly where the commit was still pending or COMMIT was
+written again and accepted, and the rule on ring edges between the
+acknowledge and the reset holds as for the test.
+
+Each run first measures one request with no reset. Staging writes at ring
+edges W + 1 to W + 8 are refused while the request is pending and taken
+after it, which shows at the ports where pending ends, and the probes give B
+and the edge at which request and acknowledge are both low again. The run
+fails where that handshake reaches past the sweeps. ``+ring_phase`` puts W
+at 4/16 or 12/16 of a core cycle after a core edge by stretching one low
+phase of ``ring_clk``, so the two seeds of each run see two phases. The
+figures of the runs are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (``bist_handshake_core``)
+     - W at 4/16, seed 43
+     - W at 12/16, seed 46
+   * - B
+     - W + 3
+     - W + 3
+   * - Request and acknowledge both low
+     - core edge W + 34, 3.3 ring cycles after W
+     - core edge W + 34, 3.2 ring cycles after W
+   * - Pending at the ports, last ring edge
+     - W + 5
+     - W + 5
+   * - Core resets after which the test is carried out
+     - W + 0 to W + 9
+     - W + 0 to W + 10
+   * - Core resets after which it is lost
+     - W + 10 to W + 56
+     - W + 11 to W + 56
+
+The first ring edge after B is 9.8 core cycles after W + 0 at the first phase
+and 10.3 at the second, which is where the outcome changes. A ring reset
+alone at any of its positions found the test already started at B, so every
+test ran to its end. Both resets lost the test at every position. The commit
+run measured the same handshake (idle at W + 34, pending to W + 5).
+
+Existing resets across the commit handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The commit sweeps of ``reset_core``, ``reset_ring`` and ``reset_both``
+(``commit_sweep`` in ``tb/gen_cases.py``) place their resets from the
+trigger ``TRIGGER_COMMIT_CORE`` or ``TRIGGER_COMMIT_RING`` with a random
+phase inside the cycle. A probe of the reset and COMMIT edges, bound into
+the RTL for one run of each (and not kept), found the edges below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Run
+     - Reset takes effect at
+     - Access after release
+   * - ``reset_core``
+     - 64 resets of 40 cycles at core edges W + 3 to W + 65, missing W + 0
+       to W + 2, 10, 12, 19, 38, 47, 58, 61 and 64, because a phase late in
+       the cycle moves the pin past the next edge
+     - the probe quad in the first core cycle, and STATUS reads that start
+       at the first or second ring edge
+   * - ``reset_ring``
+     - 29 resets of 8 cycles at ring edges W + 3 to W + 10, missing W + 1 and
+       W + 2
+     - a read at the first ring edge (passed on), STATUS at the second and
+       third, and the probe quad about five ring cycles after release
+   * - ``reset_both``
+     - 12 resets with both pins falling together, the ring's at ring edges
+       W + 3 to W + 8 and the core's spread from W + 3 to W + 60
+     - as ``reset_ring``. The core pin is held 40 core cycles and so is
+       released about four ring cycles before the ring pin.
+
+So no run of design.json covers every cycle of the commit handshake for
+each reset alone and for both, nor has the ring access in the first cycle
+after a core reset. ``reset_core`` comes closest. ``commit_handshake`` in
+the extra bench covers every position of the table above, with the
+accesses of the handshake runs.
 
 Where requests meet
 -------------------
@@ -306,6 +530,52 @@ the section note that the run prints as it reaches the case.
        or a second request at that edge
      - ``bist_crossing``
      - the judgement of every read above
+   * - A BIST_CTRL write at the edge at which the ring side copies the
+       result, and at the edges before and after it
+     - ``bist_crossing``, ``second request at copy edge`` each
+     - the copy edge found by the probe, no copy before a write at C - 1 and
+       the copy at C otherwise, done 0 from the write, the second test's
+       fields, the result copy probe
+   * - A core reset between a BIST_CTRL write and the end of its handshake
+     - ``bist_handshake_core``, ``core reset at W + k`` each
+     - the rule on ring edges between B and the reset, the tests carried out
+       or lost, the write refused or accepted, BIST_RESULT and STATUS in the
+       first ring cycle and after, the quad
+   * - A ring reset, and both resets, between a BIST_CTRL write and the end
+       of its handshake
+     - ``bist_handshake_ring``, ``ring resets at W + k`` and ``both resets
+       at W + k``
+     - the test run in full or lost, the accesses at the first and third ring
+       edge, BIST_RESULT 0 at the third, the write accepted there
+
+Counterexamples of the message model
+------------------------------------
+
+Two traces of the message model needed more than the ports show (Quilt-ZROP
+model checking, section Counterexamples of release 4.0 as tests). Both are
+now bench cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Trace
+     - Bench case
+   * - ``messages_test_copy_request``: the ring side's copy loads while its
+       own request is 1
+     - The result copy probe in every run that binds it (see Probes inside
+       the RTL). ``bist_crossing`` writes the second request at R to R + 4,
+       within two ring edges of done reaching the ring side, and again at R
+       to R + 2 at the third edge after a ring reset of minimum length, and
+       ``bist_requests`` writes one during a test. Fault copy
+       ``bist_copy_under_request`` fails the probe.
+   * - The one-edge window in which a BIST_CTRL write and the copy meet,
+       which the model takes in either order
+     - ``bist_crossing`` finds the copy edge C from the probe and writes
+       BIST_CTRL at C - 1, C and C + 1. At C the copy loads the first test's
+       fields with done held at 0, so BIST_RESULT reads done = 0 from the
+       write on, and later the second test's fields, never a mix. Fault copy
+       ``bist_copy_wins_write`` fails it.
 
 Pulse count
 -----------
@@ -348,6 +618,24 @@ count.
      - done rises at B + 3,078
      - ``ring``: ``memory test 1: quad_ready 0 at B + 3078, expected to rise
        there``
+   * - ``bist_copy_under_request``
+     - the ring side takes the result while its request is 1
+     - ``bist_requests``: ``copy of the memory test result loaded while the
+       request is 1``
+   * - ``bist_copy_wins_write``
+     - a copy at the edge of a BIST_CTRL write sets the copy's valid bit
+       over the write
+     - ``bist_crossing``: ``BIST_RESULT 065a4001 reads done with no test
+       ended since the last request or core reset`` at the write at R + 2,
+       and again at the write at the copy edge
+   * - ``bist_ack_kept_in_reset``
+     - a core reset leaves the test's acknowledge high
+     - ``bist_handshake_core`` seed 43: ``core reset at core edge W + 4 of
+       the memory test, BIST_RESULT read after: no ring edge between the
+       acknowledge and the reset, so the request must still be pending``
+   * - ``bist_commit_ack_kept_in_reset``
+     - a core reset leaves the commit's acknowledge high
+     - ``commit_handshake`` seed 45: the same line for the commit
    * - ``pulse_bist_read_idle``
      - every read clock runs through the test
      - ``boundary`` in the count: ``bank 0 read clock pulsed at B + 1, which
@@ -406,6 +694,60 @@ passed in the simulator on a routed netlist with the memory test (four
 states, cell models without delays). That is not the sign-off's gatesim,
 which was not run.
 
+Handshake and copy runs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On the same RTL and the bench of commit 3490aef, at a machine load of 9 to
+13. The times of single runs are the simulator's with two threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - ``core_clk`` cycles
+     - Time
+     - Result
+   * - ``bist_handshake_core``, seeds 43 and 46
+     - 305,694 and 307,284
+     - 3.4 s and 3.2 s
+     - pass
+   * - ``bist_handshake_ring``, seeds 44 and 47
+     - 106,013 and 106,035
+     - 2.1 s and 2.3 s
+     - pass
+   * - ``commit_handshake``, seeds 45 and 48
+     - 56,301 and 56,344
+     - 1.2 s and 1.3 s
+     - pass
+   * - ``bist_crossing`` (before the new trials 48,991 cycles)
+     - 89,638
+     - 1.7 s
+     - pass
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - ``make bist-runs``, on three cores
+     - 19 runs pass with pulses as the rules give, and the six handshake runs
+       judged by the probes, in 4 minutes 23 s. Most of the added time goes
+       to the pulse count reading the traces of the handshake runs (1.3 GB
+       for a core run).
+   * - ``make bist-faults``
+     - 7 of 7 fail with their expected lines, 8.8 s
+   * - ``make bench THREADS=3``
+     - pass, design.json's twelve runs in 2.7 s of simulation
+   * - ``make bench-ci THREADS=3``
+     - pass in 7 minutes 41 s. Coverage 99.8% of lines and 99.6% of
+       branches, only ``zrop_ring.sv`` line 100 not reached. Mutants 28 of
+       30 and 20 of 20, with the two survivors of release 3.2 above.
+   * - ``make cases-check``, ``make bist-faults-check``
+     - pass, and ``make bist-runs`` found the memory test vectors equal to the
+       generator's
+
 Not checked
 -----------
 
@@ -416,9 +758,13 @@ Not checked
 - After a test every slot is invalid, so the order of a commit's copy and a
   waiting broadcast after it cannot be seen: both complete before the next
   quad, which the runs check.
-- A core reset after B but before the ring side has seen the acknowledge
-  leaves the test pending on the ring side, so it runs again after the reset.
-  No run places a reset in that window.
+- The handshake runs judge which outcome applies from probes inside the
+  RTL, so they cannot run on a netlist, and the sign-off runs them only in
+  coverage and mutants. The result copy probe is likewise absent from the
+  sign-off's bench check and gatesim.
+- The handshake runs request on an idle slice only. A ring reset while quads,
+  a miss or a broadcast hold the test back before B is not run, so the case
+  in which a ring reset loses the test is seen only with both resets.
 - The random start of ``bist_scan_start`` is drawn by the simulator, so the
   bench cannot tell whether the ring side's request started at 1 in any of
   the three seeds. The run with a request written in the ring reset sets it
