@@ -747,6 +747,11 @@ On the same RTL and the bench of commit 3490aef, at a machine load of 9 to
    * - ``make cases-check``, ``make bist-faults-check``
      - pass, and ``make bist-runs`` found the memory test vectors equal to the
        generator's
+   * - ``make pulse-count``, ``gating-runs``, ``gating-faults``,
+       ``writeback-faults``, ``pulse-faults``, with the probes bound
+     - pass (59 s, 9 s, 4 of 4, 10 of 10, 5 of 5). All twelve runs of
+       design.json and the four gating runs checked the result copy, with
+       no load under the request.
 
 Not checked
 -----------
