@@ -148,6 +148,8 @@ module zrop_tb;
   realtime ring_edge_time = 0.0;
   realtime ring_stretch = 0.0;
   realtime stretch_now = 0.0;
+  int ring_phase = -1;
+  int copy_offset = -1;
 
   // Set ready and valid chances out of 256
   int res_ready_chance = 256;
@@ -1178,17 +1180,33 @@ module zrop_tb;
   task automatic bist_cross(input logic [255:0] body);
     int ahead;
     int target;
-    int seqs [16];
+    int count;
+    int seqs [$];
     longint done_edge;
     realtime done_time;
     realtime ring_first;
     realtime reset_edge;
     realtime pin_time;
+    realtime write_time;
     string line;
     bit core_reset;
+    bit ring_reset;
+    bit request;
+    int loads;
+    int load_index [$];
     target = int'(body[11:8]);
-    core_reset = !body[4];
-    wait_slot(BIST_DONE - BIST_FIRST - 60);
+    request = body[4];
+    core_reset = !body[4] && !body[13];
+    ring_reset = body[14];
+    if (body[12] && copy_offset < 0) begin
+      fail("crossing: the copy edge has not been found, so a request cannot be placed against it");
+      return;
+    end
+    if (body[12]) begin
+      target = copy_offset + target - 1;
+    end
+    wait_slot(BIST_DONE - BIST_FIRST - (ring_reset ? 260 : 60));
+    loads = zrop_tb_probe_pkg::copy_load_times.size();
     done_edge = bist_first + BIST_DONE - BIST_FIRST;
     @(ring_sampled);
     if (ring_queue.size() > 0) begin
@@ -1196,16 +1214,18 @@ module zrop_tb;
       return;
     end
 
-    // Find R from the edges as simulated, and queue one packet for each of the next 16 ring edges
+    // Find R from the edges as simulated, and queue one packet for each of the next 16 ring edges, or up to
+    // R + 11 where a ring reset goes first
     done_time = core_edge_time + real'(done_edge - core_edges) * core_step;
     ring_first = ring_edge_time + ring_period;
     ahead = 0;
     while (ring_first + ahead * ring_period < done_time) begin
       ahead++;
     end
-    for (int index = 0; index < 16; index++) begin
+    count = ring_reset ? ahead + 12 : 16;
+    for (int index = 0; index < count; index++) begin
       ring_t packet;
-      if (!core_reset && index == ahead + target) begin
+      if (request && index == ahead + target) begin
         packet = request_packet();
         bist_quiet_queue.push_back(1'b0);
         bist_l2_first_queue.push_back(1'b0);
@@ -1219,8 +1239,24 @@ module zrop_tb;
       end
       ring_seq++;
       packet.seq = ring_seq;
-      seqs[index] = ring_seq;
+      seqs.push_back(ring_seq);
       ring_queue.push_back(packet);
+    end
+
+    // Hold the ring in reset for its minimum so that the request is written at the third edge after release
+    if (ring_reset) begin
+      write_time = ring_first + (ahead + target) * ring_period;
+      pin_time = write_time - 10.5 * ring_period;
+      if (pin_time <= $realtime) begin
+        fail("crossing: the ring reset would fall in the past");
+        return;
+      end
+      #(pin_time - $realtime);
+      ring_rst_n = 1'b0;
+      $display("progress: cycle %0d ring reset, released so that R + %0d at %0.3f ns is its third edge, done at %0.3f ns",
+               core_edges, target, write_time, done_time);
+      #(8.0 * ring_period);
+      ring_rst_n = 1'b1;
     end
 
     // Place the core reset so that it acts in the core cycle before R + j
@@ -1240,12 +1276,12 @@ module zrop_tb;
     end
 
     // Print what each edge read
-    while (!ring_results.exists(seqs[15])) begin
+    while (!ring_results.exists(seqs[count - 1])) begin
       @(ring_sampled);
     end
     line = "";
-    for (int index = 0; index < 16; index++) begin
-      if (!core_reset && index == ahead + target) begin
+    for (int index = 0; index < count; index++) begin
+      if (request && index == ahead + target) begin
         line = {line, " request"};
       end else begin
         line = {line, $sformatf(" %08h", ring_results[seqs[index]])};
@@ -1253,6 +1289,37 @@ module zrop_tb;
       ring_results.delete(seqs[index]);
     end
     $display("progress: cycle %0d BIST_RESULT from R - %0d:%s", core_edges, ahead, line);
+
+    // Find the ring edges, counted from R, at which the probe saw the copy load
+    for (int index = loads; index < zrop_tb_probe_pkg::copy_load_times.size(); index++) begin
+      load_index.push_back(int'($floor((zrop_tb_probe_pkg::copy_load_times[index] - ring_first) / ring_period + 0.5))
+                           - ahead);
+    end
+    // Without the probe, take the copy edge that this page gives, R + 2
+    if (body[13] && zrop_tb_probe_pkg::copy_bound == 0) begin
+      copy_offset = 2;
+      $display("progress: cycle %0d copy edge taken as R + 2, because no probe is bound", core_edges);
+    end else if (body[13]) begin
+      if (load_index.size() != 1) begin
+        fail($sformatf("crossing: %0d copy loads seen after done, expected one", load_index.size()));
+        return;
+      end
+      copy_offset = load_index[0];
+      $display("progress: cycle %0d the ring side copied the result at R + %0d", core_edges, copy_offset);
+    end
+
+    // Check the request against the copy edge: at the edge before it no copy, at it and after it one copy
+    if (body[12] && zrop_tb_probe_pkg::copy_bound > 0) begin
+      if (target < copy_offset ? load_index.size() != 0 : load_index.size() != 1 || load_index[0] != copy_offset) begin
+        fail($sformatf("crossing: request at R + %0d, copy edge R + %0d, %0d copy loads before the second test ended%0s",
+                       target, copy_offset, load_index.size(),
+                       load_index.size() > 0 ? $sformatf(", the first at R + %0d", load_index[0]) : ""));
+      end else begin
+        $display("progress: cycle %0d request at R + %0d, %0s the copy edge R + %0d, %0s", core_edges, target,
+                 target < copy_offset ? "before" : target == copy_offset ? "at" : "after", copy_offset,
+                 target < copy_offset ? "so the first test's result was never copied" : "with the copy loaded there");
+      end
+    end
   endtask
 
   // Start both domains from what the simulator gives, then apply both resets at their lengths, the core released last
@@ -1295,6 +1362,454 @@ module zrop_tb;
     bist_forbid_until = core_edges + int'(body[31:16]);
   endtask
 
+  // Plan a request three ring edges ahead, after two idle packets, and give the time of W, the edge that writes it
+  task automatic plan_request(input bit commit, output realtime write_time, output longint first_core_edge);
+    ring_t packet;
+    real fraction;
+    @(ring_sampled);
+    if (ring_queue.size() > 0) begin
+      fail("handshake: ring packets still queued");
+    end
+    packet = '0;
+    ring_queue.push_back(packet);
+    ring_queue.push_back(packet);
+    if (commit) begin
+      packet.valid = 1'b1;
+      packet.write = 1'b1;
+      packet.addr = ADDR_COMMIT;
+      packet.data = $urandom;
+      last_commit_ring_edge = 64'h3FFF_FFFF_FFFF_FFFF;
+      last_commit_core_edge = 64'h3FFF_FFFF_FFFF_FFFF;
+    end else begin
+      packet = request_packet();
+      expect_tests(bist_requested + 1);
+    end
+    ring_queue.push_back(packet);
+    write_time = ring_edge_time + 3.0 * ring_period;
+
+    // Stretch the next low phase of ring_clk so that W falls at the chosen point of a core cycle
+    if (ring_phase >= 0) begin
+      fraction = (write_time - core_edge_time) / core_step;
+      fraction = real'(ring_phase) / 16.0 - (fraction - $floor(fraction));
+      ring_stretch = (fraction - $floor(fraction)) * core_step;
+      write_time += ring_stretch;
+    end
+    first_core_edge = core_edges + longint'($floor((write_time - core_edge_time) / core_step)) + 1;
+  endtask
+
+  // Expect a number of tests to start, each with nothing else waiting at its end
+  function automatic void expect_tests(input int count);
+    bist_requested = count;
+    bist_quiet_queue.delete();
+    bist_l2_first_queue.delete();
+    bist_held_queue.delete();
+    repeat (count) begin
+      bist_quiet_queue.push_back(1'b1);
+      bist_l2_first_queue.push_back(1'b0);
+      bist_held_queue.push_back(1'b0);
+    end
+  endfunction
+
+  // Put a packet on the ring input for the next ring edge, ahead of any queued one
+  function automatic void ring_next(input ring_t packet);
+    if (ring_clk === 1'b1) begin
+      ring_queue.push_front(packet);
+    end else begin
+      ring_now = packet;
+      ring_in_valid = packet.valid;
+      ring_in_write = packet.write;
+      ring_in_bcast = packet.bcast;
+      ring_in_hop = packet.hop;
+      ring_in_addr = packet.addr;
+      ring_in_data = packet.data;
+    end
+  endfunction
+
+  // Build a write of BIST_CTRL or COMMIT, or a read of BIST_RESULT or STATUS, expecting value under mask
+  function automatic ring_t handshake_access(input bit commit, input bit write, input logic [31:0] value,
+                                             input logic [31:0] mask);
+    ring_t packet;
+    packet = '0;
+    packet.valid = 1'b1;
+    packet.write = write;
+    packet.addr = commit ? (write ? ADDR_COMMIT : ADDR_STATUS) : (write ? ADDR_BIST_CTRL : ADDR_BIST_RESULT);
+    packet.data = write && !commit ? ($urandom | 32'd1) : $urandom;
+    packet.expect_data = value;
+    packet.expect_mask = mask;
+    return packet;
+  endfunction
+
+  // Check STATUS after a reset in the handshake, then clear its refused bit
+  task automatic handshake_status(input bit refused, input string what, input bit refused_known = 1'b1);
+    logic [31:0] status;
+    ring_t packet;
+    logic [31:0] ignored;
+    read_status(status);
+    if ((refused_known && status[2] !== refused) || status[1] !== 1'b0 || status[3] !== 1'b0) begin
+      fail($sformatf("%s: STATUS %08h, expected refused %b, no commit pending and the core out of reset", what, status,
+                     refused));
+    end
+    if (status[2] === 1'b1) begin
+      packet = '0;
+      packet.valid = 1'b1;
+      packet.write = 1'b1;
+      packet.addr = ADDR_STATUS;
+      packet.data = STATUS_REFUSED;
+      ring_op(packet, 1'b0, ignored);
+    end
+  endtask
+
+  // Measure the handshake of one request with no reset, and hold the sweeps to it
+  // Staging writes at W + 1 to W + 8 are refused while the request is pending and taken after it, which shows
+  // at the ports where pending ends. The probes give the boundary and the edge at which request and
+  // acknowledge are both low again.
+  task automatic handshake_window(input logic [255:0] body);
+    bit commit;
+    int core_reach;
+    int ring_reach;
+    int request_index;
+    int ack_index;
+    int first_taken;
+    int idle_cycles;
+    int pending_cycles;
+    bit judged;
+    int waited;
+    int started;
+    realtime write_time;
+    realtime first_core;
+    realtime idle_time;
+    longint first_core_edge;
+    logic [31:0] old_values [8];
+    logic [31:0] value;
+    bit taken [8];
+    ring_t packet;
+    logic [31:0] ignored;
+    commit = body[6];
+    core_reach = int'(body[31:16]);
+    ring_reach = int'(body[47:32]);
+    request_index = commit ? zrop_tb_probe_pkg::COMMIT_REQUEST : zrop_tb_probe_pkg::TEST_REQUEST;
+    ack_index = commit ? zrop_tb_probe_pkg::COMMIT_ACK : zrop_tb_probe_pkg::TEST_ACK;
+    judged = zrop_tb_probe_pkg::levels_bound > 0;
+
+    // Read the staging registers that the writes will flip
+    for (int index = 0; index < 8; index++) begin
+      packet = '0;
+      packet.valid = 1'b1;
+      packet.addr = 6'(2 + index);
+      packet.data = $urandom;
+      ring_op(packet, 1'b1, old_values[index]);
+    end
+
+    // Request, then write at the eight edges after W
+    started = bist_started;
+    plan_request(commit, write_time, first_core_edge);
+    for (int index = 0; index < 8; index++) begin
+      packet = '0;
+      packet.valid = 1'b1;
+      packet.write = 1'b1;
+      packet.addr = 6'(2 + index);
+      packet.data = old_values[index] ^ 32'd1;
+      ring_queue.push_back(packet);
+    end
+    first_core = core_edge_time + ($floor((write_time - core_edge_time) / core_step) + 1.0) * core_step;
+
+    // Wait until request and acknowledge have both risen and fallen again
+    waited = 0;
+    while (judged && !($realtime > write_time && zrop_tb_probe_pkg::changed[ack_index] > write_time
+                       && zrop_tb_probe_pkg::levels[request_index] === 1'b0
+                       && zrop_tb_probe_pkg::levels[ack_index] === 1'b0) && waited < 2000) begin
+      core_ticks(1);
+      waited++;
+    end
+    if (waited >= 2000) begin
+      fail("handshake window: request and acknowledge not both low 2000 cycles after the request");
+      return;
+    end
+    idle_time = zrop_tb_probe_pkg::changed[request_index] > zrop_tb_probe_pkg::changed[ack_index]
+                ? zrop_tb_probe_pkg::changed[request_index] : zrop_tb_probe_pkg::changed[ack_index];
+    idle_cycles = judged ? int'($ceil((idle_time - first_core) / core_step - 0.001)) : -1;
+
+    // Read the registers back, where each write was refused or taken
+    while (ring_queue.size() > 0) begin
+      @(ring_sampled);
+    end
+    first_taken = -1;
+    for (int index = 0; index < 8; index++) begin
+      packet = '0;
+      packet.valid = 1'b1;
+      packet.addr = 6'(2 + index);
+      packet.data = $urandom;
+      ring_op(packet, 1'b1, value);
+      taken[index] = value !== old_values[index];
+      if (taken[index] && first_taken < 0) begin
+        first_taken = index;
+      end
+      if (!taken[index] && first_taken >= 0) begin
+        fail($sformatf("handshake window: write at W + %0d refused after one at W + %0d was taken", index + 1,
+                       first_taken + 1));
+      end
+    end
+    if (first_taken < 1) begin
+      fail($sformatf("handshake window: %0s", first_taken < 0 ? "no write taken up to W + 8" : "write at W + 1 taken"));
+      return;
+    end
+
+    // Put the registers back and clear the refused bit
+    for (int index = first_taken; index < 8; index++) begin
+      packet = '0;
+      packet.valid = 1'b1;
+      packet.write = 1'b1;
+      packet.addr = 6'(2 + index);
+      packet.data = old_values[index];
+      ring_op(packet, 1'b0, ignored);
+    end
+    handshake_status(1'b1, "handshake window");
+    pending_cycles = int'($ceil((write_time + first_taken * ring_period - first_core) / core_step - 0.001));
+    $display("progress: cycle %0d %0s handshake: W at %0.3f ns, %0s, %0s, pending up to ring edge W + %0d (core edge W + %0d)",
+             core_edges, commit ? "commit" : "memory test", write_time,
+             commit ? "no boundary" : $sformatf("B at core edge W + %0d", bist_first - BIST_FIRST - first_core_edge),
+             judged ? $sformatf("idle at core edge W + %0d (%0.1f ring cycles after W)", idle_cycles,
+                                (idle_time - write_time) / ring_period) : "idle not seen, because no probe is bound",
+             first_taken, pending_cycles);
+    if (pending_cycles > core_reach) begin
+      fail($sformatf("handshake window: pending to core edge W + %0d, past the core reset sweep's W + %0d",
+                     pending_cycles, core_reach));
+    end
+    if (idle_cycles > core_reach) begin
+      fail($sformatf("handshake window: idle at W + %0d core cycles, past the core reset sweep's W + %0d", idle_cycles,
+                     core_reach));
+    end
+    if (first_taken >= ring_reach) begin
+      fail($sformatf("handshake window: pending to ring edge W + %0d, past the ring reset sweep's W + %0d", first_taken,
+                     ring_reach));
+    end
+    if (!commit && bist_started != started + 1) begin
+      fail($sformatf("handshake window: %0d tests started, expected 1", bist_started - started));
+    end
+  endtask
+
+  // Reset at a planned edge of a request's handshake, then access the ring and the quad port at once
+  // A core reset acts at core edge W + k after W (counted from the first core edge after it), a ring reset
+  // alone or with the core at ring edge W + k. With both, the core pin falls with the ring pin and rises
+  // 0.4 core cycle after it.
+  task automatic handshake_reset(input logic [255:0] body);
+    logic [1:0] which;
+    bit commit;
+    bit write_after;
+    int position;
+    int release_ps;
+    int started;
+    int started_after;
+    int tests;
+    int request_index;
+    int ack_index;
+    int ack_ring_index;
+    bit pending;
+    bit carried;
+    bit ack_rose;
+    bit refused;
+    bit judged;
+    int waited;
+    realtime write_time;
+    realtime first_core;
+    realtime pin_time;
+    realtime leave_time;
+    realtime ack_time;
+    realtime effect_time;
+    realtime seen_time;
+    longint first_core_edge;
+    string what;
+    ring_t packet;
+    logic [31:0] word;
+    which = body[5:4];
+    commit = body[6];
+    write_after = body[7];
+    position = int'(body[31:16]);
+    release_ps = int'(body[47:32]);
+    request_index = commit ? zrop_tb_probe_pkg::COMMIT_REQUEST : zrop_tb_probe_pkg::TEST_REQUEST;
+    ack_index = commit ? zrop_tb_probe_pkg::COMMIT_ACK : zrop_tb_probe_pkg::TEST_ACK;
+    ack_ring_index = commit ? zrop_tb_probe_pkg::COMMIT_ACK_RING : zrop_tb_probe_pkg::TEST_ACK_RING;
+    what = $sformatf("%0s reset at %0s edge W + %0d of the %0s, %0s after", which == RESET_CORE ? "core"
+                     : which == RESET_RING ? "ring" : "both", which == RESET_CORE ? "core" : "ring", position,
+                     commit ? "commit" : "memory test", write_after ? (commit ? "COMMIT written" : "BIST_CTRL written")
+                     : (commit ? "STATUS read" : "BIST_RESULT read"));
+    judged = zrop_tb_probe_pkg::levels_bound > 0;
+    if (bist_running || bist_requested != 0) begin
+      fail($sformatf("%s: a test is still running or requested", what));
+      return;
+    end
+
+    // Request, and drop the pins so that the reset acts at the planned edge
+    started = bist_started;
+    plan_request(commit, write_time, first_core_edge);
+    first_core = core_edge_time + ($floor((write_time - core_edge_time) / core_step) + 1.0) * core_step;
+    if (which == RESET_CORE) begin
+      pin_time = first_core + (position - 2.5) * core_step;
+    end else begin
+      pin_time = write_time + (position - 2.5) * ring_period;
+    end
+    if (pin_time <= $realtime) begin
+      fail($sformatf("%s: the pin would fall in the past", what));
+      return;
+    end
+    #(pin_time - $realtime);
+    if (which == RESET_BOTH) begin
+      clear_of_edges(core_edge_time, core_period);
+    end
+    core_rst_n = !which[0];
+    ring_rst_n = !which[1];
+    $display("progress: cycle %0d %s", core_edges, what);
+
+    // Hold the core for its minimum, then release it clear of both clocks
+    if (which == RESET_CORE) begin
+      core_ticks(CORE_RESET_LENGTH);
+      release_ps = 100 + release_ps % (int'(core_period * 1000.0) - 200);
+      #(release_ps * 1ps);
+      repeat (3) begin
+        clear_of_edges(core_edge_time, core_period);
+        clear_of_edges(ring_edge_time, ring_period / 2.0);
+      end
+      core_rst_n = 1'b1;
+      leave_time = core_edge_time + 3.0 * core_step;
+      core_reset_cleanup();
+
+      // Judge from the ring side's levels up to the next ring edge, which takes the access
+      carried = zrop_tb_probe_pkg::levels[request_index] === 1'b1;
+
+      // Hold the ring side to the rule: it drops the request only if a ring edge fell between the core's
+      // acknowledge (B of a test) and the reset
+      if (judged) begin
+        ack_time = zrop_tb_probe_pkg::rose[ack_index];
+        effect_time = first_core + position * core_step;
+        seen_time = write_time + $ceil((ack_time - write_time) / ring_period) * ring_period;
+        if (ack_time <= write_time || seen_time > effect_time + 0.001) begin
+          if (!carried) begin
+            fail($sformatf("%s: no ring edge between the acknowledge and the reset, so the request must still be pending",
+                           what));
+          end
+        end else if (seen_time < effect_time - 0.001 && seen_time > ack_time + 0.001 && carried) begin
+          fail($sformatf("%s: a ring edge at %0.3f ns fell between the acknowledge and the reset, so the request must have been dropped",
+                         what, seen_time));
+        end
+      end
+      // Without probes either outcome is taken, and a write after the reset always leaves one test to run
+      pending = carried || zrop_tb_probe_pkg::levels[ack_ring_index] === 1'b1;
+      refused = write_after && pending;
+      if (write_after) begin
+        packet = handshake_access(commit, 1'b1, '0, '0);
+        packet.bist_request = judged && !commit && !pending;
+      end else begin
+        packet = handshake_access(commit, 1'b0, '0, commit ? 32'h000000F4 : 32'h00000003);
+      end
+      requests_written = judged ? int'(carried) : 0;
+      ring_next(packet);
+      tests = commit ? 0 : !judged ? (write_after ? 1 : -1) : int'(carried) + int'(write_after && !pending);
+
+    // Hold the ring for its minimum, then release it between its edges, and the core 0.4 cycle later
+    end else begin
+      repeat (RING_RESET_LENGTH) @(ring_sampled);
+      release_ps = 500 + release_ps % 3000;
+      #(release_ps * 1ps);
+      clear_of_edges(core_edge_time, core_period);
+      ring_rst_n = 1'b1;
+      carried = 1'b0;
+      if (which == RESET_BOTH) begin
+        #(0.4 * core_step);
+        clear_of_edges(core_edge_time, core_period);
+        core_rst_n = 1'b1;
+        leave_time = core_edge_time + 3.0 * core_step;
+        core_reset_cleanup();
+        carried = zrop_tb_probe_pkg::levels[request_index] === 1'b1;
+        if (carried) begin
+          fail($sformatf("%s: the request is still pending on the ring side as the core leaves reset", what));
+        end
+      end
+
+      // Access at the first edge, which passes unserved, and at the third, which is served
+      refused = 1'b0;
+      requests_written = int'(carried);
+      packet = handshake_access(commit, write_after, '0, '1);
+      packet.bist_request = !commit && write_after;
+      ring_queue.push_front(packet);
+      ring_queue.push_front(ring_t'('0));
+      packet = handshake_access(commit, write_after, '0, '0);
+      ring_queue.push_front(packet);
+      ack_rose = !commit && zrop_tb_probe_pkg::changed[zrop_tb_probe_pkg::TEST_ACK] > write_time;
+      tests = commit ? 0 : int'(carried) + int'(write_after);
+      if (judged && which == RESET_RING && !commit && ack_rose != (bist_started > started)) begin
+        fail($sformatf("%s: the core %0s, but %0d tests started", what, ack_rose ? "acknowledged" : "never acknowledged",
+                       bist_started - started));
+      end
+      if (which == RESET_RING && write_after && bist_running) begin
+        bist_quiet = 1'b0;
+      end
+    end
+
+    // Offer the quads that follow at once
+    started_after = bist_started;
+    while (script[pc][263:256] == OP_QUAD) begin
+      queue_quad(script[pc][255:0]);
+      pc++;
+    end
+    if (which[0]) begin
+      while (core_edge_time < leave_time) begin
+        core_ticks(1);
+      end
+      if (judged && zrop_tb_probe_pkg::levels[request_index] === 1'b0
+          && zrop_tb_probe_pkg::changed[request_index] > leave_time - 1.5 * core_step
+          && zrop_tb_probe_pkg::changed[request_index] < leave_time + 0.5 * core_step) begin
+        fail($sformatf("%s: the request fell within a core cycle of the edge at which the core leaves reset", what));
+      end
+    end
+    $display("progress: cycle %0d %s: %0s, %0s tests to start%0s%0s", core_edges, what,
+             !judged ? "outcome seen at the ports only, because no probe is bound" : !which[0] ? "core not reset"
+             : carried ? "request still pending on the ring side as the core leaves reset"
+             : "request not pending on the ring side as the core leaves reset", tests < 0 ? "0 or 1" : $sformatf("%0d", tests),
+             bist_running ? " after the one running" : "", !write_after ? "" : !judged ? ", write refused or taken"
+             : refused ? ", write refused" : ", write taken");
+    if (commit) begin
+      wait_status(STATUS_PENDING, 32'd0, 100, what);
+      handshake_status(refused, what, judged || !write_after || !which[0]);
+
+      // Check that the core copied again after a core reset exactly where a commit was still to be carried out
+      if (judged && which[0]
+          && (zrop_tb_probe_pkg::rose[ack_index] > leave_time) != (carried || write_after && !pending)) begin
+        fail($sformatf("%s: the core %0s after the reset", what, carried || write_after && !pending
+                       ? "did not copy" : "copied"));
+      end
+      return;
+    end
+
+    // Without probes, take a test that starts soon after the reset as the one carried out
+    if (tests < 0) begin
+      expect_tests(1);
+      waited = 0;
+      while (bist_started == started_after && waited < 400) begin
+        core_ticks(1);
+        waited++;
+      end
+      tests = bist_started - started_after;
+    end
+
+    // Follow the tests that the rule gives and read the result, or check that none starts
+    expect_tests(tests - (bist_started - started_after));
+    if (tests > 0 || bist_running) begin
+      bist_wait('0);
+    end else begin
+      bist_forbid = 1;
+      bist_forbid_until = core_edges + 1500;
+      core_ticks(1500);
+      read_result(word);
+      if (word[1:0] !== 2'b00) begin
+        fail($sformatf("%s: BIST_RESULT %08h with no test after the reset", what, word));
+      end
+    end
+    handshake_status(refused, what, judged || !write_after || !which[0]);
+    if (bist_started - started_after != tests) begin
+      fail($sformatf("%s: %0d tests started after the reset, expected %0d", what, bist_started - started_after, tests));
+    end
+  endtask
+
   // Carry out one memory test action
   task automatic do_bist(input logic [255:0] body);
     case (body[3:0])
@@ -1310,6 +1825,8 @@ module zrop_tb;
       BIST_SLOT: wait_slot(int'(body[31:16]));
       BIST_CROSS: bist_cross(body);
       BIST_SCAN_START: bist_scan_start(body);
+      BIST_WINDOW: handshake_window(body);
+      BIST_SWEEP: handshake_reset(body);
       default: fail($sformatf("unknown memory test action %0d", body[3:0]));
     endcase
   endtask
@@ -2068,9 +2585,16 @@ module zrop_tb;
       $display("progress: %0d memory tests started, %0d ended at done, %0d ended by a core reset, %0d BIST_RESULT reads, %0d of them done",
                bist_started, bist_finished, bist_cut_count, result_reads, result_done_reads);
     end
+    if (zrop_tb_probe_pkg::copy_bound > 0) begin
+      $display("progress: result copy checked at %0d ring edges, %0d loads, %0d while the request was 1",
+               zrop_tb_probe_pkg::copy_edges, zrop_tb_probe_pkg::copy_loads, zrop_tb_probe_pkg::copy_faults);
+    end else begin
+      $display("progress: result copy not checked, because no probe is bound in this build");
+    end
     $display("FIGURE cycles %0d", core_edges);
-    if (errors + u_l2.errors + handshake_errors > 0) begin
-      $display("BENCH FAIL %0d failures in %s", errors + u_l2.errors + handshake_errors, test_name);
+    if (errors + u_l2.errors + handshake_errors + zrop_tb_probe_pkg::copy_faults > 0) begin
+      $display("BENCH FAIL %0d failures in %s", errors + u_l2.errors + handshake_errors + zrop_tb_probe_pkg::copy_faults,
+               test_name);
       $fatal(1, "bench failed");
     end
     $display("BENCH PASS");
@@ -2085,6 +2609,9 @@ module zrop_tb;
     end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("ring_phase=%d", ring_phase)) begin
+      $display("progress: each planned request written %0d/16 of a core cycle after a core edge", ring_phase);
+    end
     void'($urandom(seed));
     read_expectation();
     path = {`ZROP_CASES_DIR, test_name, ".hex"};
