@@ -287,9 +287,9 @@ and mutants.
    * - ``bist_fault``, seeds 41 and 42
      - A coupling fault from random start content and a transition fault
        from all ones.
-   * - ``bist_fault``, seeds 101 to 117
-     - The lines of the fault list, with no quad, because the fault would
-       change their results.
+   * - ``bist_fault``, seeds 101 to 126
+     - The 26 lines of the fault list (the first with no fault), with no
+       quad, because the fault would change their results.
 
 Fault list
 ~~~~~~~~~~
@@ -608,7 +608,7 @@ count.
      - Run and failing line
    * - ``bist_bank3_never_fails``
      - bank 3's fail bit is never set
-     - ``bist_fault`` seed 101: ``BIST_RESULT 03110001 reads done with fail
+     - ``bist_fault`` seed 102: ``BIST_RESULT 03110001 reads done with fail
        00, row 17, bank 3; expected fail 08``
    * - ``bist_mask_element_dropped``
      - the test ends after the checkerboard's M5

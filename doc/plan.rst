@@ -701,8 +701,12 @@ the rows of the Quilt-ZROP design review.
    * - ``reset_core``, ``reset_ring``, ``reset_both``
      - Each reset alone and both together, at minimum length, from a random
        start state, in mid-commit, mid-packet, mid-broadcast, mid-fill and
-       mid-eviction, in each cycle of a crossing, with an access in the first
-       cycle after release
+       mid-eviction, at many but not all cycles of the commit handshake, with
+       a quad in the first cycle after release. The extra bench's
+       ``commit_handshake``, ``bist_handshake_core`` and
+       ``bist_handshake_ring`` runs place each reset at every cycle of the
+       commit and memory test handshakes, with a ring access and a quad in
+       the first cycle after release
      - R6, R12, R13
    * - ``discard``
      - Discards during traffic, after writes and misses, with a second

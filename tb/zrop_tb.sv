@@ -443,8 +443,13 @@ module zrop_tb;
     end
   end
 
+  // Read the seed here, since the ring clock's first delay is taken at time 0, before the run's
+  // plusargs are read below
   initial begin
-    #(ring_period / 4.0 + 0.1 * (seed % 17));
+    int phase_seed;
+    phase_seed = 1;
+    void'($value$plusargs("seed=%d", phase_seed));
+    #(ring_period / 4.0 + 0.1 * (phase_seed % 17));
     forever begin
       stretch_now = ring_stretch;
       ring_stretch = 0.0;
