@@ -261,10 +261,19 @@ begin
   rank[s] := 0;
 end;
 
+-- The fast-clear value is read only through a flag of a valid slot, so it is left undefined without one.
+procedure forget_fast_clear();
+begin
+  if !exists s: Slot do !isundefined(line[s].valid) & line[s].valid & exists q: Quad do line[s].flag[q] end end then
+    undefine fast_clear;
+  end;
+end;
+
 procedure invalidate(s: Slot);
 begin
   undefine line[s];
   line[s].valid := false;
+  forget_fast_clear();
 end;
 
 procedure end_transfer();
@@ -327,6 +336,13 @@ begin
   undefine l2_write_data;
 end;
 
+-- A first flop that already holds its input cannot resolve late, so its changed bit is dropped.
+procedure settle_changed();
+begin
+  if done_meta = test_done then test_done_changed := false; end;
+  if test_acknowledge_meta = test_acknowledge then test_acknowledge_changed := false; end;
+end;
+
 procedure reset_core();
 begin
   mode := RUN;
@@ -345,7 +361,7 @@ begin
   flush_owed := false;
   writeback_owed := false;
   active_clear := 0;
-  fast_clear := 0;
+  undefine fast_clear;
   request_sync := false;
   acknowledge := false;
 
@@ -362,6 +378,7 @@ begin
   if TEST_RESET_CLEARS_FIELDS then test_fields_final := false; end;
   copy_current := false;
   test_requested := test_requested | (test_request & test_request_written);
+  settle_changed();
 end;
 
 procedure reset_ring_test();
@@ -434,6 +451,7 @@ begin
       line[s].data[held.quad] := old;
     end;
     line[s].flag[held.quad] := false;
+    forget_fast_clear();
     touch(s);
     undefine held;
     held.full := false;
@@ -620,7 +638,11 @@ begin
   fast_clear := active_clear;
   for s: Slot do
     if line[s].valid then
-      for q: Quad do line[s].flag[q] := true; end;
+      -- data under a flag is never read, so it is left undefined
+      for q: Quad do
+        line[s].flag[q] := true;
+        undefine line[s].data[q];
+      end;
       line[s].dirty := true;
     end;
   end;
@@ -821,6 +843,7 @@ begin
   test_fields_current := true;
   test_acknowledge := true;
   test_acknowledge_changed := true;
+  settle_changed();
 end;
 
 -- A test takes 3,077 core cycles, far longer than the handshake of its request and the done synchronizer
@@ -840,6 +863,7 @@ begin
     test_done_changed := true;
   end;
   test_fields_final := true;
+  settle_changed();
 end;
 
 function can_drop_test_acknowledge(): boolean;
@@ -851,6 +875,7 @@ procedure drop_test_acknowledge();
 begin
   test_acknowledge := false;
   test_acknowledge_changed := true;
+  settle_changed();
 end;
 
 -- Memory test: one ring_clk edge of the request, acknowledge and result

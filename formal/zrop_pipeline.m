@@ -13,6 +13,8 @@ const
   CHECK_DRAIN: true;
   DISCARDS: false;
   FLUSHES: true;
+  WRITEBACKS: true;
+  TESTS: false;
   STALE_VALUES: false;
 
   -- rejected designs, each must fail
@@ -25,6 +27,12 @@ const
   EVICT_READS_BEAT_BANKS: false;
   TAKE_NEWEST_SOURCE: false;
   HELD_ONLY_WHEN_READ: false;
+  WRITEBACK_CLEARS_FLAGS: false;
+  TEST_WITH_READY_HIGH: false;
+  TEST_BEFORE_WRITES: false;
+  TEST_KEEPS_VALID: false;
+  TEST_KEEPS_FLAGS: false;
+  CAPTURE_KEEPS_COVER: false;
 
 type
   Row: scalarset(ROWS);
@@ -33,6 +41,7 @@ type
   Id: 0..MAX_ID;
   Mask: array [Bank] of boolean;
   Data: array [Bank] of Level;
+  Event: enum { NO_EVENT, DISCARD_EVENT, TEST_EVENT };
 
   Quad: record
     row: Row;
@@ -95,8 +104,12 @@ var
   l2: array [Row] of Data;
   in_flight: Id;
   tile_valid: boolean;
-  discard_pending: boolean;
+  tile_dirty: boolean;
+  pending: Event;
   ready_closed: boolean;
+  test_running: boolean;
+  mask_loaded: boolean;
+  last_cover: Mask;
 
 -- Sample values
 function clear_row(): Data;
@@ -152,6 +165,113 @@ begin
   return d;
 end;
 
+-- Drop the tile on a discard or a memory test
+-- L2 is not kept while the tile is dirty, so a dropped tile takes the old data of the start from L2. The SRAM
+-- and the flags of an invalid tile are never read before the fill writes them.
+procedure drop_tile();
+begin
+  tile_valid := false;
+  tile_dirty := false;
+  for r: Row do
+    for b: Bank do l2[r][b] := (CLEAR_LEVEL + 1) % LEVELS; end;
+    reference[r] := l2[r];
+    if !STALE_VALUES then
+      undefine sram[r];
+      undefine flag[r];
+    end;
+  end;
+end;
+
+function event_allowed(event: Event): boolean;
+begin
+  switch event
+  case DISCARD_EVENT: return DISCARDS & pending = NO_EVENT;
+  case TEST_EVENT: return TESTS & pending = NO_EVENT;
+  else return true;
+  end;
+end;
+
+-- Write-back: evict every row of a dirty tile through the bank outputs and keep the tile with its flags
+procedure write_back();
+var sent: Data;
+begin
+  if tile_valid & tile_dirty then
+    for r: Row do
+      for b: Bank do
+        if !flag[r] then bank_out[b] := sram[r][b]; end;
+      end;
+      if flag[r] then sent := clear_row(); else sent := bank_out; end;
+      for b: Bank do
+        assert sent[b] = reference[r][b] "evicted beat differs from the newest write";
+      end;
+      l2[r] := sent;
+    end;
+    if !STALE_VALUES then undefine bank_out; end;
+    tile_dirty := false;
+  end;
+  if WRITEBACK_CLEARS_FLAGS then
+    for r: Row do flag[r] := false; end;
+  end;
+end;
+
+-- An evict-path read of the memory test loads S3 with no covered sample
+procedure capture();
+begin
+  if !s3.valid then
+    if !STALE_VALUES then undefine s3; end;
+    s3.valid := false;
+    for b: Bank do
+      if CAPTURE_KEEPS_COVER then s3.mask[b] := last_cover[b]; else s3.mask[b] := false; end;
+    end;
+  end;
+end;
+
+-- Boundary edge of the memory test: every tile dropped, flags and dirty bit cleared, the banks overwritten
+-- The test's last background is taken as the clear level, which differs from the old data of a dropped tile.
+procedure boundary();
+var kept: array [Row] of boolean;
+begin
+  kept := flag;
+  drop_tile();
+  if TEST_KEEPS_VALID then tile_valid := true; end;
+  for r: Row do
+    if TEST_KEEPS_FLAGS then flag[r] := kept[r]; else flag[r] := false; end;
+    if STALE_VALUES then sram[r] := clear_row(); end;
+  end;
+  if STALE_VALUES then bank_out := clear_row(); else undefine bank_out; end;
+  capture();
+  test_running := true;
+  mask_loaded := false;
+end;
+
+-- One edge of a running memory test, after the pipeline's own edge
+-- At the mask clear S4 takes the lanes of the last capture with its row address forced, and the mask element
+-- then writes every bank with the OR of that row's flag and the S4 mask. The test ends at the step after.
+procedure test_progress(step: boolean; row: Row);
+begin
+  capture();
+  if step & !mask_loaded then
+    if !STALE_VALUES then undefine s4; end;
+    s4.valid := false;
+    s4.mask := s3.mask;
+    s4.row := row;
+    for b: Bank do
+      assert !flag[s4.row] & !s4.mask[b] "mask element writes a bank bit";
+    end;
+    mask_loaded := true;
+  elsif step then
+    test_running := false;
+    mask_loaded := false;
+    if !STALE_VALUES then
+      undefine s3;
+      s3.valid := false;
+      undefine s4;
+      s4.valid := false;
+    end;
+    ready_closed := pending != NO_EVENT;
+  end;
+end;
+
 -- Front enable: a quad in Q, a valid tile and room in the output buffer
 function looks_up(): boolean;
 begin
@@ -163,10 +283,12 @@ end;
 -- One core_clk edge
 -- The quad's position and coverage are chosen when it is looked up in S1,
 -- because nothing ahead of S1 reads them, so the skid buffer only counts quads.
-procedure clock(offer: boolean; head: Quad; ready: boolean; discard: boolean);
+procedure clock(offer: boolean; head: Quad; ready: boolean; event: Event);
 var
   fill: boolean;
   act: boolean;
+  ready_ignored: boolean;
+  before_writes: boolean;
   back: boolean;
   front: boolean;
   push: boolean;
@@ -199,14 +321,21 @@ begin
   front := looks_up();
   fill := queue_count > 0 & !tile_valid & !s2.valid & !s3.valid & !s4.valid & !read_pending;
 
-  -- discard on a drained pipeline once quad_ready is low
-  if DISCARD_BEFORE_WRITES then
-    act := discard_pending & ready_closed & queue_count = 0;
-  else
-    act := discard_pending & (ready_closed | DISCARD_WITH_READY_HIGH)
-         & queue_count = 0 & !s2.valid & !s3.valid & !s4.valid;
+  -- discard, write-back or memory test on a drained pipeline once quad_ready is low
+  ready_ignored := (pending = DISCARD_EVENT & DISCARD_WITH_READY_HIGH) | (pending = TEST_EVENT & TEST_WITH_READY_HIGH);
+  before_writes := (pending = DISCARD_EVENT & DISCARD_BEFORE_WRITES) | (pending = TEST_EVENT & TEST_BEFORE_WRITES);
+  act := pending != NO_EVENT & (ready_closed | ready_ignored) & queue_count = 0
+       & (before_writes | (!s2.valid & !s3.valid & !s4.valid));
+  cover "quad accepted while a memory test is pending" !TESTS | accept & pending = TEST_EVENT;
+  cover "memory test starts with results waiting" !TESTS | act & pending = TEST_EVENT & out_count > 0;
+  cover "result delivered during a memory test" !TESTS | pop & test_running;
+  if act & accept then
+    if pending = DISCARD_EVENT then
+      error "quad accepted before the discard is processed after it";
+    else
+      error "quad accepted before the memory test is processed after it";
+    end;
   end;
-  if act & accept then error "quad accepted before the discard is processed after it"; end;
 
   -- S1 to S2: match the quads ahead, choose per bank the newest source that holds it
   next_s2 := s2;
@@ -228,6 +357,8 @@ begin
     next_s2.id := in_flight - queue_count;
     next_s2.flag := head_flag;
     next_s2.match1 := match1;
+    if STALE_VALUES then last_cover := head.mask; end;
+    cover "flagged row of a clean tile looked up" head_flag & !tile_dirty | !WRITEBACKS;
     for b: Bank do
       if TAKE_NEWEST_SOURCE then
         next_s2.take2[b] := !match1 & match2;
@@ -328,6 +459,10 @@ begin
       end;
     end;
     flag[s4.row] := false;
+    if exists b: Bank do s4.mask[b] end then
+      tile_dirty := true;
+      if tile_valid then undefine l2; end;
+    end;
     last_written.valid := true;
     last_written.row := s4.row;
     last_written.held := s4.held;
@@ -370,22 +505,11 @@ begin
     undefine last_written;
     last_written.valid := false;
     tile_valid := true;
-
-    -- forget the L2 copy where only a flush can drop the tile, because the flush rewrites it
-    if !DISCARDS then undefine l2; end;
+    tile_dirty := false;
   end;
 
-  -- quad_ready is registered, so it falls one edge after the discard is pending
-  ready_closed := discard_pending;
-
-  -- invalidate the tile on a discard, keeping the flags
-  if act then
-    tile_valid := false;
-    for r: Row do reference[r] := l2[r]; end;
-    discard_pending := false;
-  elsif discard then
-    discard_pending := true;
-  end;
+  -- quad_ready is registered, so it falls one edge after the discard, write-back or test is pending
+  ready_closed := pending != NO_EVENT | test_running;
 
   -- registers
   s2 := next_s2;
@@ -394,6 +518,14 @@ begin
   s3 := next_s3;
   s3_data := next_s3_data;
   s4 := next_s4;
+
+  -- invalidate the tile on a discard, keeping the flags, or start the memory test
+  if act then
+    if pending = DISCARD_EVENT then drop_tile(); else boundary(); end;
+    pending := NO_EVENT;
+  elsif event != NO_EVENT then
+    pending := event;
+  end;
 
   -- renumber so the next result to deliver is id 0
   if pop then
@@ -424,59 +556,93 @@ begin
 end;
 
 -- Stimulus
-ruleset offer: boolean; ready: boolean; discard: boolean do
+ruleset offer: boolean; ready: boolean; event: Event do
   rule "edge without lookup"
-    !looks_up() & !(offer & discard) & (DISCARDS | !discard)
+    !test_running & !looks_up() & !(offer & event != NO_EVENT) & event_allowed(event)
   ==>
   var head: Quad;
   begin
     undefine head;
-    clock(offer, head, ready, discard);
+    clock(offer, head, ready, event);
   end;
 end;
 
-ruleset offer: boolean; ready: boolean; discard: boolean; row: Row do
+ruleset offer: boolean; ready: boolean; event: Event; row: Row do
   rule "edge looking up a quad covering nothing"
-    looks_up() & !(offer & discard) & (DISCARDS | !discard)
+    !test_running & looks_up() & !(offer & event != NO_EVENT) & event_allowed(event)
   ==>
   var head: Quad;
   begin
     head.row := row;
     for b: Bank do head.mask[b] := false; end;
-    clock(offer, head, ready, discard);
+    clock(offer, head, ready, event);
   end;
 
   rule "edge looking up a quad covering every bank"
-    looks_up() & !(offer & discard) & (DISCARDS | !discard)
+    !test_running & looks_up() & !(offer & event != NO_EVENT) & event_allowed(event)
   ==>
   var head: Quad;
   begin
     head.row := row;
     for b: Bank do head.mask[b] := true; end;
-    clock(offer, head, ready, discard);
+    clock(offer, head, ready, event);
   end;
 end;
 
-ruleset offer: boolean; ready: boolean; discard: boolean; row: Row; bank: Bank do
+ruleset offer: boolean; ready: boolean; event: Event; row: Row; bank: Bank do
   rule "edge looking up a quad covering one bank"
-    looks_up() & !(offer & discard) & (DISCARDS | !discard)
+    !test_running & looks_up() & !(offer & event != NO_EVENT) & event_allowed(event)
   ==>
   var head: Quad;
   begin
     head.row := row;
     for b: Bank do head.mask[b] := b = bank; end;
-    clock(offer, head, ready, discard);
+    clock(offer, head, ready, event);
   end;
+end;
+
+-- A memory test holds quad_ready low, so nothing is looked up and no quad is offered while it runs.
+ruleset ready: boolean do
+  rule "edge of a memory test"
+    test_running
+  ==>
+  var
+    head: Quad;
+    row: Row;
+  begin
+    undefine head;
+    undefine row;
+    clock(false, head, ready, NO_EVENT);
+    test_progress(false, row);
+  end;
+end;
+
+ruleset ready: boolean; row: Row do
+  rule "edge of a memory test that reaches its next step"
+    test_running
+  ==>
+  var head: Quad;
+  begin
+    undefine head;
+    clock(false, head, ready, NO_EVENT);
+    test_progress(true, row);
+  end;
+end;
+
+function quiet(): boolean;
+begin
+  return drained() & out_count = 0 & pending = NO_EVENT & !test_running;
 end;
 
 -- Drain with res_ready high and no quads
 -- Quads still in Q are looked up as covering nothing on one row. The state is
 -- put back afterwards, so the rule only checks and adds no states.
 rule "drain"
-  CHECK_DRAIN & !(drained() & out_count = 0 & !discard_pending)
+  CHECK_DRAIN & !quiet()
 ==>
 var
   head: Quad;
+  row: Row;
   saved_queue_count: 0..QUEUE_DEPTH;
   saved_s2: ReadStage;
   saved_bank_out: Data;
@@ -493,8 +659,12 @@ var
   saved_l2: array [Row] of Data;
   saved_in_flight: Id;
   saved_tile_valid: boolean;
-  saved_discard_pending: boolean;
+  saved_tile_dirty: boolean;
+  saved_pending: Event;
   saved_ready_closed: boolean;
+  saved_test_running: boolean;
+  saved_mask_loaded: boolean;
+  saved_last_cover: Mask;
 begin
   saved_queue_count := queue_count;
   saved_s2 := s2;
@@ -512,16 +682,28 @@ begin
   saved_l2 := l2;
   saved_in_flight := in_flight;
   saved_tile_valid := tile_valid;
-  saved_discard_pending := discard_pending;
+  saved_tile_dirty := tile_dirty;
+  saved_pending := pending;
   saved_ready_closed := ready_closed;
+  saved_test_running := test_running;
+  saved_mask_loaded := mask_loaded;
+  saved_last_cover := last_cover;
 
   -- step with fixed stimulus
-  for r: Row do head.row := r; end;
+  for r: Row do
+    head.row := r;
+    row := r;
+  end;
   for b: Bank do head.mask[b] := false; end;
   for i: 1..DRAIN_EDGES do
-    if !(drained() & out_count = 0 & !discard_pending) then clock(false, head, true, false); end;
+    if test_running then
+      clock(false, head, true, NO_EVENT);
+      test_progress(true, row);
+    elsif !quiet() then
+      clock(false, head, true, NO_EVENT);
+    end;
   end;
-  assert drained() & out_count = 0 & !discard_pending "pipeline does not drain with res_ready high";
+  assert quiet() "pipeline does not drain with res_ready high";
 
   -- restore the state
   queue_count := saved_queue_count;
@@ -540,8 +722,12 @@ begin
   l2 := saved_l2;
   in_flight := saved_in_flight;
   tile_valid := saved_tile_valid;
-  discard_pending := saved_discard_pending;
+  tile_dirty := saved_tile_dirty;
+  pending := saved_pending;
   ready_closed := saved_ready_closed;
+  test_running := saved_test_running;
+  mask_loaded := saved_mask_loaded;
+  last_cover := saved_last_cover;
 end;
 
 -- Clear broadcast acts on a drained pipeline
@@ -553,6 +739,19 @@ begin
     flag[r] := true;
     reference[r] := clear_row();
   end;
+  tile_dirty := true;
+  undefine l2;
+end;
+
+-- Write-back broadcast on a drained pipeline
+rule "write-back"
+  WRITEBACKS & drained() & tile_valid & tile_dirty
+==>
+begin
+  cover "write-back of a tile with a flagged row" exists r: Row do flag[r] end;
+  cover "write-back of a tile with a row whose flag is clear" exists r: Row do !flag[r] end;
+  cover "write-back with results waiting" out_count > 0;
+  write_back();
 end;
 
 -- Flush broadcast on a drained pipeline: evict every row, then invalidate the tile
@@ -566,10 +765,13 @@ ruleset first: Row; beat: Bank do
     row: Row;
     sent: Data;
   begin
+    -- a clean tile is dropped without a write-back
     for pass: 0..1 do
       for r: Row do
-        if (pass = 0) = (r = first) then
+        if tile_dirty & (pass = 0) = (r = first) then
           row := r;
+          cover "evict of a flagged row" flag[row];
+          cover "evict of a row whose flag is clear" !flag[row];
 
           -- read every bank of a row whose flag is clear, and none of a flagged row
           for b: Bank do
@@ -583,8 +785,10 @@ ruleset first: Row; beat: Bank do
         end;
       end;
     end;
+    cover "flush of a clean tile" !tile_dirty | !WRITEBACKS;
     if !STALE_VALUES then undefine bank_out; end;
     tile_valid := false;
+    tile_dirty := false;
   end;
 end;
 
@@ -606,8 +810,13 @@ begin
   out_count := 0;
   in_flight := 0;
   tile_valid := true;
-  discard_pending := false;
+  tile_dirty := true;
+  pending := NO_EVENT;
   ready_closed := false;
+  test_running := false;
+  mask_loaded := false;
+  for b: Bank do last_cover[b] := false; end;
+  if !STALE_VALUES then undefine last_cover; end;
   for b: Bank do bank_out[b] := (CLEAR_LEVEL + 1) % LEVELS; end;
   if !STALE_VALUES then undefine bank_out; end;
   for r: Row do
@@ -618,15 +827,14 @@ begin
     flag[r] := true;
     reference[r] := clear_row();
   end;
-  if !DISCARDS then undefine l2; end;
+  undefine l2;
 end;
 
 invariant "SRAM and flags hold the sequential result when drained, L2 when not cached"
   drained() -> memory_matches();
 
--- A flush keeps the flags until the fill, so with flushes alone these show what was evicted.
-cover "evict of a flagged row" !FLUSHES | !tile_valid & exists r: Row do flag[r] end;
-cover "evict of a row whose flag is clear" !FLUSHES | !tile_valid & exists r: Row do !flag[r] end;
+invariant "clean tile matches L2 when drained"
+  drained() & tile_valid & !tile_dirty -> forall r: Row do forall b: Bank do l2[r][b] = reference[r][b] end end;
 
 invariant "ids match the count in flight"
   in_flight = queue_count + (s2.valid ? 1 : 0) + (s3.valid ? 1 : 0) + (s4.valid ? 1 : 0) + out_count;
