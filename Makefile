@@ -12,7 +12,7 @@ include flow/fold.mk
 
 SIGNOFF = signoff run signoff/zrop.toml -j $(THREADS) -D synth=$(SYNTH_DIR) -D flow=$(FLOW_DIR)
 
-.PHONY: ci bench bench-ci mutants model-tests cases cases-check model model-earlier early gating-cases gating-runs \
+.PHONY: ci bench bench-ci mutants model-tests cases cases-check model model-earlier early gating-cases gating-runs test-faults \
 	pulse-count pulse-faults gating-faults writeback-faults bist-cases bist-runs bist-faults bist-fault-list bist-faults-check
 
 # Continuous integration: bench, mutants, model tests, flow through the clock tree stage, equivalence, early sign-off,
@@ -179,6 +179,10 @@ define FAULT_COPIES
 	done; \
 	echo "$(1): $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 endef
+
+# Run gating_test on designs that follow a rejected memory test or write-back rule of the pipeline model
+test-faults:
+	$(call FAULT_COPIES,test-faults,tests/cases/pipeline_*.patch,$(GATING_RUNS),build/test-faults)
 
 # Bench on RTL copies that follow a rejected rule of the write-back
 writeback-faults:

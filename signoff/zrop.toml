@@ -163,6 +163,7 @@ plusargs = [
   "+test=gating_flags +seed=14",
   "+test=gating_stall +seed=15",
   "+test=gating_model +seed=16",
+  "+test=gating_test +seed=17",
   "+test=bist_count +seed=31 +period_ns=0.943",
   "+test=bist_count +seed=30 +period_ns=0.833 +sram_start=ones",
   "+test=bist_count +seed=32 +sram_start=random",

@@ -10,7 +10,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 sys.path.insert(0, os.path.join(ROOT, 'tb'))
 
-from gen_cases import Case  # noqa: E402
+from gen_cases import EVENT_BIST, Case, boundary_block  # noqa: E402
 from model.zrop_model import (  # noqa: E402
     ALWAYS, CLEAR, CLEAR_DEPTH, CLEAR_STENCIL, DECR_WRAP, DEPTH_CTRL, FLUSH, GEQUAL, INCR_WRAP, INVERT, LESS,
     STENCIL_BACK, STENCIL_BACK_OPS, STENCIL_FRONT, STENCIL_FRONT_OPS, WRITEBACK, depth_ctrl, plane_payload,
@@ -590,11 +590,88 @@ def run_gating_model(case):
     case.finish()
 
 
+def run_gating_test(case):
+    # Replay the counterexamples of the rejected memory test and write-back rules of the pipeline model
+    rng = case.rng
+    case.begin(STATE)
+
+    # Leave every flag of slot 0 set up to B, row 0 included, which the mask element's bank mask reads
+    case.note('memory test after a clear')
+    tile = cleared_tile(case)
+    case.sync(busy=True)
+    case.bist_request()
+    case.bist_wait()
+    case.note('quads after the test')
+    for q in rng.sample(range(16), 4):
+        case.quad(tile, q, cover=0xFFFF)
+
+    # Keep a row in flight at distances one to three when the test is requested, and let B split the stream
+    case.note('memory test with one row in flight')
+    tile = cleared_tile(case)
+    here, other = rng.sample(range(16), 2)
+    pattern = [here, here, other, here, other, here, here, here, other, here, here, other, here, here]
+    # Offer a quad about every 20 cycles, so that the stream outlasts the request's crossing and B falls inside it.
+    # The quads after B miss and read the tile from L2. L2 then depends on the split, so the tile is left alone.
+    case.policy(quad=12)
+    boundary_block(case, [tile], EVENT_BIST, 6, 8, positions=[(tile, q) for q in pattern])
+    case.bist_wait()
+    case.policy()
+
+    # Hold the same chain in S2 to S4 behind a full output buffer while the request arrives
+    case.note('memory test behind a held row')
+    tile = cleared_tile(case)
+    here, other = rng.sample(range(16), 2)
+    case.sync()
+    case.policy(result=0)
+    case.mark()
+    # Seven quads fill the output buffer, S2 to S4 and the skid buffer, so all are accepted before the request
+    held = pattern[:7]
+    for q in held:
+        case.quad(tile, here if q == pattern[0] else other, cover=case.coverage())
+    case.bist_request(after_quads=len(held))
+    case.wait(400)
+    case.policy()
+    case.bist_wait()
+    case.note('held row after the test')
+    case.quad(tile, here, cover=0xFFFF)
+    case.quad(tile, other, cover=0xFFFF)
+
+    # Request the test right behind a quad that covers every sample, whose coverage S3 still holds
+    case.note('memory test behind full coverage')
+    tile = cleared_tile(case)
+    case.sync()
+    case.mark()
+    case.quad(tile, rng.randrange(1, 16), cover=0xFFFF)
+    case.bist_request(after_quads=1)
+    case.bist_wait()
+
+    # Write back a cleared tile, then test rows that are still flagged, whose banks hold older values
+    case.note('flagged rows after a write-back')
+    for ready in READY_MODES:
+        tile = cleared_tile(case)
+        here, other = rng.sample(range(16), 2)
+        bank = rng.randrange(BANKS)
+        case.sync()
+        case.quad(tile, here, late=False, face=BACK, cover=bank_cover(rng, bank), payload=flat(FIRST_LEVEL))
+        case.sync(busy=True)
+        case.bcast(WRITEBACK)
+        case.sync()
+        if ready:
+            case.stall(*ready)
+        case.quad(tile, other, late=False, face=BACK, cover=bank_cover(rng, bank), payload=flat(FIRST_LEVEL))
+        case.quad(tile, here, late=False, face=FRONT, cover=0xFFFF, payload=flat(BETWEEN_LEVEL))
+        case.quad(tile, other, late=False, face=FRONT, cover=0xFFFF, payload=flat(BETWEEN_LEVEL))
+        case.sync(busy=True)
+        case.bcast(FLUSH)
+    case.finish()
+
+
 RUNS = {
     'gating_hazard': (run_gating_hazard, 31),
     'gating_flags': (run_gating_flags, 32),
     'gating_stall': (run_gating_stall, 33),
     'gating_model': (run_gating_model, 34),
+    'gating_test': (run_gating_test, 35),
 }
 
 
