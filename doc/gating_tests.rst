@@ -51,6 +51,14 @@ write-back.
      - ``+test=gating_model +seed=16``
      - The four counterexamples of the rejected release 2.0 rules of the
        pipeline model (see below)
+   * - ``gating_test``
+     - ``+test=gating_test +seed=17``
+     - The counterexamples of the rejected memory test and write-back rules
+       of the pipeline model on the release 4.0 sources: a test after a
+       clear, a test that splits a row chain, a test behind results held in
+       S2 to S4, a test behind a quad covering every sample, and flagged
+       rows read after a write-back (Quilt-ZROP model checking, section
+       Counterexamples of the release 4.0 sources as tests)
 
 Counterexamples of the pipeline model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -131,6 +139,12 @@ the patch names on its ``Expect:`` line. CI runs it.
    * - ``model_held_read``
      - A bank is held only when it was read or the flag was set
      - 3 failures, in the stencil of L2 beats after the flush
+
+``make test-faults`` does the same with ``gating_test`` and each
+``tests/cases/pipeline_*.patch``. It runs outside CI, because the copy that
+starts the test with ``quad_ready`` still high passes the bench, which has no
+check of ``quad_ready`` in the cycle before B. The other five copies fail it
+with the line that they name.
 
 The other three gating runs fail on each of these copies as well
 (``gating_hazard`` with 3 to 20 failures, ``gating_flags`` with 10 to 20,

@@ -1345,8 +1345,10 @@ specification gives.
 Running the release 4.0 models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make model`` runs the passing runs of releases 3.2 and 4.0 and the
-rejected rules of release 4.0. The rejected rules of releases 1.0, 1.1 and
+Up to commit 2f212db, ``make model`` ran the passing runs of releases 3.2
+and 4.0 and the rejected rules of release 4.0, as this section records. The
+target on the final release 4.0 sources, with the pipeline model back in it,
+is given in section Models on the release 4.0 sources. The rejected rules of releases 1.0, 1.1 and
 3.2 run with ``make model-earlier``, which reads
 ``formal/model_runs_earlier`` and took 42 s, with all 16 stopping on one of
 the model's own checks. The figures below are from ``make model`` on commit
@@ -1392,7 +1394,7 @@ about 9, because every state is larger.
      - first error
      - under 1 s each
 
-The test multiplies the cache states, so no run has the test together with
+At commit 2f212db the test multiplied the cache states, so no run had the test together with
 quads and commits. An earlier version of the model that allowed one test
 request per run took 8,148,746 states and 133 s with quads (one beat per
 burst) and commits, and with two beats per burst, no commits and repeated
@@ -1579,3 +1581,355 @@ list gives row 0 for ``mask_never``, which holds when every cell of the bit
 starts at the same value, so the testbench must start the faulty bank's
 memory at all 0 or all 1 in those runs. The test of this in
 ``model/test_zrop_bist.py`` is a strict expected failure.
+
+Models on the release 4.0 sources
+---------------------------------
+
+Release 4.0 folded the write-back into the sources and added the memory test,
+and the pipeline model is brought up to both here. The message model gets
+runs that combine the test with quads and commits. Both models then had to be
+cut down to keep ``make model`` within five minutes, by leaving fields
+undefined where the design never reads them and by moving the rejected rules
+of earlier releases to ``make model-earlier``. No check was removed.
+
+Pipeline model changes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tile has a dirty bit. A quad marks it at its S4 write when its mask sets
+any bit, a clear marks it, and a fill, a write-back and a drop clear it. A
+flush evicts the tile only when it is dirty and then invalidates it. A clean
+tile is dropped without a write-back, and L2 must then already hold its
+newest data.
+
+A write-back acts on a drained pipeline with a valid dirty tile, like the
+flush. It evicts every row through the bank outputs, reading every bank of a
+row whose flag is clear and none of a flagged row, sends clear values for a
+flagged row, checks every beat against the newest data, and marks the tile
+clean. The tile keeps its valid bit and every flag, so later quads hit and a
+flagged row still reads as the clear value.
+
+A memory test is requested at an edge without a quad, is pending from that
+edge, and closes ``quad_ready`` one edge later, as a discard does. Its
+boundary B comes when ``quad_ready`` is low, Q is empty and S2 to S4 are
+empty, with results possibly left in the output buffer. At B the tile is
+dropped, every flag and the dirty bit are cleared, and the SRAM and bank
+outputs are overwritten. Every edge of the test then reads through the
+evict path, which loads S3 with no covered sample. At the mask clear, S4 takes
+the lanes of that capture and its row address is forced (to any row in the
+model), and the mask element writes every bank with the OR of that row's flag
+and the S4 mask. The test ends one step later and ``quad_ready`` reopens at
+the next edge. No quad is accepted and no broadcast or second test arrives
+while the test runs, and the first quad after it misses and fills the tile.
+Results in the output buffer are delivered during the test as the random
+``res_ready`` allows.
+
+.. list-table:: Checks added to the pipeline model
+   :header-rows: 1
+
+   * - property
+     - check
+   * - data
+     - a clean valid tile matches L2 when drained, every beat of a
+       write-back equals the newest data, and every quad after a test sees
+       the tile as L2 holds it
+   * - order
+     - no quad accepted before a test's boundary is processed after it
+   * - memory test
+     - the mask element's bank mask is 0 in every bank, so it writes no bit
+   * - unused values
+     - the SRAM, bank outputs, S3 and S4 after B, and the SRAM and flags of
+       an invalid tile are undefined in the passing run, so any use of them
+       stops the checker
+   * - cover points
+     - a write-back of a tile with a flagged row, with a row whose flag is
+       clear and with results waiting, a flagged row of a clean tile looked
+       up, a flush of a clean tile, a quad accepted while a test is pending,
+       a test that starts with results waiting and a result delivered during
+       a test
+   * - deadlock
+     - the drain rule also ends every pending and running test
+
+Three cuts keep the model within its share of five minutes, and none of them
+removes a behaviour of the design.
+
+* A write-back is one atomic step on a drained pipeline, as the flush and the
+  clear are. Its ``quad_ready`` timing is that of the discard and the test,
+  which the model checks. A first version that gave the write-back the
+  discard's pending and ready timing explored 1,156,104 states in 67 s for
+  the same run.
+* L2 is not kept while the tile is dirty, because only a discard or a test
+  then reads it, through the fill after the drop. A dropped tile takes the
+  old data of the start from L2 instead. A version that kept L2 with
+  discards and tests had not finished after 300 s (7,650,000 states).
+* The SRAM and the flags of an invalid tile are undefined, because the fill
+  writes them before any quad reads them.
+
+Discards act as the test's boundary does, without the test's edges, and
+their run is no longer in ``make model``. The passing run with discards and
+tests together (``pipeline_discard``) is in ``make model-earlier``, with the
+rejected rules of releases 1.0 to 2.0.
+
+Message model changes
+~~~~~~~~~~~~~~~~~~~~~
+
+The memory test runs with quads and commits in ``messages_tests_quads``, at
+one slot, one beat per burst (``QUADS=1``) and no second broadcasts, with
+flushes, clears, discards and write-backs. It reaches every cover point of
+the test and of the earlier releases and replaces the run of that name
+without commits, which it contains.
+
+Three kinds of field are now undefined where no rule reads them, which
+changes no behaviour of the model.
+
+* The fast-clear value, while no valid slot has a flag set, because it is
+  read only through a flag.
+* The data of a quad under a flag, from the clear until a quad writes it,
+  because a flagged quad reads and is evicted as the fast-clear value.
+* The changed bit of a first synchronizer flop that already holds its
+  input, because that flop gives the same value whether it resolves late or
+  not.
+
+.. list-table:: States before and after, one slot, ``QUADS=1``, tests, commits, no second broadcasts (4 threads)
+   :header-rows: 1
+
+   * - model
+     - states
+     - time
+   * - as at commit e18ab6e
+     - 10,454,728
+     - 165 s
+   * - fast-clear value undefined
+     - 7,921,672
+     - 114 s
+   * - and data under a flag undefined
+     - 5,644,776
+     - 77 s
+   * - and settled changed bits dropped (commit 6791936)
+     - 4,940,256
+     - 73 s
+
+The same run without discards and write-backs explored 3,456,804 states in
+53 s, but it leaves the cover points of both unreached, so the full run is
+kept. The ``messages`` run fell from 11,568,132 states (149 s) to 5,285,184
+(68 s) and ``messages_two_slots`` from 1,699,316 (21 s) to 640,723 (8 s).
+
+Runs of ``make model`` on the release 4.0 sources
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make model`` on commit 6791936 took 4 minutes 43 s for 14 checkers, about
+54 s of it in translating and compiling, at a machine load of 8 to 10 from
+other jobs. The same list without the pipeline model and with the earlier
+runs had taken 4 minutes 14 s on commit e18ab6e.
+
+.. list-table:: Runs of ``make model`` on commit 6791936 (4 threads)
+   :header-rows: 1
+
+   * - run
+     - model and constants
+     - expected
+     - states
+     - time
+   * - messages
+     - one slot, two quads, commits, no second broadcasts, no test
+     - pass
+     - 5,285,184
+     - 68 s
+   * - messages_second
+     - one slot, second broadcasts, no commits
+     - pass
+     - 249,450
+     - 3 s
+   * - messages_two_slots
+     - two slots, no commits, no second broadcasts
+     - pass
+     - 640,723
+     - 8 s
+   * - messages_test_only
+     - quads that only test, no commits
+     - pass
+     - 578,180
+     - 6 s
+   * - messages_tests
+     - ``TESTS``, ``SCAN_START``, no quads, commits
+     - pass
+     - 205,238
+     - 3 s
+   * - messages_tests_second
+     - ``TESTS``, no quads, no commits, second broadcasts
+     - pass
+     - 46,812
+     - under 1 s
+   * - messages_tests_quads
+     - ``TESTS``, ``QUADS=1``, commits, no second broadcasts
+     - pass
+     - 4,940,256
+     - 71 s
+   * - pipeline
+     - ``TESTS``, flushes, clears and write-backs, no discards
+     - pass
+     - 1,155,907
+     - 69 s
+   * - pipeline_writeback_flags to pipeline_capture_cover
+     - the six rejected rules below, with stale values and without the
+       drain rule (``pipeline_test_keeps_flags`` with undefined values)
+     - fail
+     - first error
+     - under 1 s each
+
+``make model-earlier`` reads ``formal/model_runs_earlier``: the passing
+``pipeline_discard`` run (``TESTS`` and ``DISCARDS``), the nine rejected
+rules of the pipeline model of releases 1.0 to 2.0, the nine rejected rules
+of the release 4.0 message model and the sixteen of releases 1.0 to 3.2.
+On commit 9a221fd it took 4 minutes 7 s, and every one of its 35 runs ended
+as expected. ``pipeline_discard`` explored 1,682,931 states in 98 s, and
+every rejected rule stopped on one of the model's own checks within 3 s.
+
+Findings on the release 4.0 sources
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write-back and the memory test of the sources passed every check in
+both models, and every cover point was reached. No counterexample was found
+on the rules of the RTL. Each rejected rule fails as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - rejected rule
+     - first failing check
+   * - pipeline_writeback_flags
+     - the end of a write-back clears the flags of the tile it keeps
+     - SRAM and flags hold the sequential result when drained
+   * - pipeline_test_ready_high
+     - B comes while ``quad_ready`` is still high
+     - quad accepted before the memory test is processed after it
+   * - pipeline_test_before_writes
+     - B comes once Q is empty, before S2 to S4 are written
+     - held bank differs from the newest write
+   * - pipeline_test_keeps_valid
+     - B leaves the tile valid
+     - SRAM and flags hold the sequential result when drained
+   * - pipeline_test_keeps_flags
+     - B leaves the flags set
+     - mask element writes a bank bit
+   * - pipeline_capture_cover
+     - an evict-path read loads S3 with the coverage of the last quad
+     - mask element writes a bank bit
+
+The rejected rules of releases 1.0 to 2.0 still stop on the same checks as in
+release 2.0.
+
+These points were decided to write the model and belong to the
+specification.
+
+#. A quad whose flag is set at S4 and whose mask sets no bit writes the whole
+   row and clears the flag, but leaves the slot clean. That is correct,
+   because a valid slot with a flag set is clean only after a write-back,
+   which has put the fast-clear value of that row in L2, and the row then
+   holds that value. The interface specification says that a quad marks its
+   slot dirty when it writes at least one bit, and this case is the one where
+   a whole-row write is not counted as one.
+#. B clears every flag, and the mask element's bank mask reads the flag of
+   the row in S4. A flag left set there makes the mask element write the
+   whole row and fail every bank, and in the RTL it also stops the test's
+   reads of a flagged row, which the bench shows.
+#. The S4 mask that the mask clear takes comes from lanes that an evict-path
+   read loaded with no covered sample, whatever quad was last in S3.
+#. A memory test takes quads again at the edge after done, and the first quad
+   misses. The model allows the next edge, one before the interface
+   specification does, so it checks a superset.
+
+Counterexamples of the release 4.0 sources as tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each trace below is the shortest one, from a run of the checker with one
+thread. They are sent by the gating run ``gating_test``
+(``tests/gen_gating_cases.py``), which passed on the RTL in ``make
+gating-runs`` with the pulse count. ``make test-faults`` runs it on a copy of
+the RTL that follows each rejected rule (``tests/cases/pipeline_*.patch``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - expected result
+     - bench section and fault copy
+   * - pipeline_writeback_flags
+     - a resident tile fast-cleared while its SRAM holds other values, then a
+       write-back. In the bench a row written before the write-back, and
+       then quads on a row that is still flagged, with ``res_ready`` high,
+       low through the case and stalled
+     - the flagged row reads the clear value, and the flush writes it to L2
+     - flagged rows after a write-back; fails on ``of 'flagged rows after a
+       write-back' quad``
+   * - pipeline_test_ready_high
+     - a test requested on an empty slice at edge 0 and a quad offered at
+       edge 1, while ``quad_ready`` is still 1
+     - every quad accepted while ``quad_ready`` is 1 is written before B
+     - memory test with one row in flight; the fault copy passes the bench
+       (see below)
+   * - pipeline_test_before_writes
+     - a test requested at edge 0, a quad accepted at edge 1 while
+       ``quad_ready`` is still 1, and ``res_ready`` low, so that the quad is
+       still in S3 when Q is empty. In the bench seven quads on two rows of a
+       cleared tile fill the pipeline behind ``res_ready`` at 0 before the
+       request, which is released 400 cycles later
+     - B comes after the last write of the held quads, and no bank operation
+       comes before the test's first slot
+     - memory test behind a held row; fails on ``bank operation at B + 1,
+       before its first slot``
+   * - pipeline_test_keeps_valid
+     - a test requested on an empty slice that holds a cleared tile, then
+       quads to that tile
+     - quads after the test miss and read the tile from L2
+     - quads after the test; fails on ``of 'quads after the test' quad``
+   * - pipeline_test_keeps_flags
+     - a test requested on an empty slice that holds a cleared tile, so that
+       the row of the mask clear is still flagged at B
+     - the test reads every row and the result has no fail bit
+     - memory test after a clear (the tile in slot 0, every flag set up to B);
+       fails on ``0 writes, 0 reads, expected a read``
+   * - pipeline_capture_cover
+     - a quad covering every sample at edge 0, then a test requested at edge 3
+       on the drained slice
+     - the mask element writes no bit and the result has no fail bit
+     - memory test behind full coverage, and every test of the run; fails
+       on ``mask ffffffffffffffff, expected row``
+
+The copy that starts the test with ``quad_ready`` still high passes the
+bench, so ``make test-faults`` fails with 5 of 6. In the RTL that rule moves
+B one edge earlier, to the edge at which ``quad_ready`` falls, and only a quad
+offered in exactly the cycle before it is on the wrong side. The boundary
+block of ``gating_test`` offers a quad about every 20 cycles and the held
+case none at that time, so no run places a quad there. The bench's start
+check looks at ``quad_ready`` after B and B + 1, where it is 0 in both
+designs. It needs a check that ``quad_ready`` was already 0 in the cycle that
+ends at B, which the interface specification requires (section Where
+requests meet: the slice acts in the first cycle in which ``quad_ready`` is 0
+because of it). The line that the fault copy names, ``quad_ready 1 in the
+cycle before B``, is the message that check would print. Until the bench
+has it, this rule is a listed miss.
+
+What the models on the release 4.0 sources leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline model keeps one tile, so the tags are its valid bit, a miss
+happens only after a flush, a discard or a test, and no victim is evicted on
+a miss. The write-back is atomic and its own ``quad_ready`` timing is not
+stepped. One discard or test is pending at a time, so merged requests,
+their order and broadcasts during a test are left to the message model.
+The test's 3,077 edges are three steps, and its operations, compares and
+the L2 write data head register that the compare reads are left to the
+reference model and the bench. The head register is loaded by the test only
+after every write-back beat has left, which the message model checks
+(write-back crosses the test). L2 is the start's old data after a drop, so
+the model does not check that a discard or a test leaves L2 as it was,
+which the message model does. Discards are in ``make model-earlier`` only.
+
+The message model runs the test with quads and commits at one beat per
+burst, so a commit and a test that wait for a fill with one beat taken are
+not reached, and with the order of a waiting commit and broadcast fixed as
+the RTL has it (commit first). Both orders are checked without the test in
+``messages``. A run with the test, commits and two beats per burst, or with
+second broadcasts, was not made.

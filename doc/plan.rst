@@ -737,9 +737,11 @@ last-written register carries held bits, reads follow the skip of section
 Release 2.0, and a flush evicts the tile through the bank outputs. Each
 rejected plan (R1, R3, the skip on the last-written register of R24, the
 evict of one beat's banks of R23, forwarding without held bits) is kept as a
-switch and must give a counterexample. To stay within five minutes it uses
-two rows, two banks and two data levels, one tile, and leaves out tags, L2
-beyond the flush, commits and the real tests.
+switch and must give a counterexample. Since release 4.0 it also has the
+dirty bit, the write-back and the memory test's boundary, captures and mask
+clear. To stay within five minutes it uses two rows, two banks and two data
+levels, one tile, and leaves out tags, L2 beyond the evictions and the
+drops, commits and the real tests.
 
 The message model covers the commit handshake across the crossing with a reset
 of either domain, flush and clear against an L2 with one request outstanding,
