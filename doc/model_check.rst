@@ -1587,10 +1587,12 @@ Models on the release 4.0 sources
 
 Release 4.0 folded the write-back into the sources and added the memory test,
 and the pipeline model is brought up to both here. The message model gets
-runs that combine the test with quads and commits. Both models then had to be
-cut down to keep ``make model`` within five minutes, by leaving fields
-undefined where the design never reads them and by moving the rejected rules
-of earlier releases to ``make model-earlier``. No check was removed.
+runs that combine the test with quads, with commits and with second
+broadcasts. Both models then had to be cut down to keep ``make model`` within
+five minutes, by leaving fields undefined where the design never reads them,
+by running the commits with one quad per tile, and by moving the rejected
+rules of earlier releases and the largest passing runs to ``make
+model-earlier``. No check was removed.
 
 Pipeline model changes
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1676,7 +1678,15 @@ The memory test runs with quads and commits in ``messages_tests_quads``, at
 one slot, one beat per burst (``QUADS=1``) and no second broadcasts, with
 flushes, clears, discards and write-backs. It reaches every cover point of
 the test and of the earlier releases and replaces the run of that name
-without commits, which it contains.
+without commits, which it contains. ``messages_tests_quads_second`` runs the
+test with quads and second broadcasts at the same size, without commits.
+
+The ``messages`` run, with commits and without the test, now also takes one
+quad per tile (192,768 states, 1 s). With two quads per tile it explored
+5,285,184 states in 68 s and brought ``make model`` to 5 minutes 1 s at a
+machine load of 12, so it runs as ``messages_two_quads`` in ``make
+model-earlier``. It is kept in the target for the order of a waiting commit
+and broadcast, which is free without the test and fixed with it.
 
 Three kinds of field are now undefined where no rule reads them, which
 changes no behaviour of the model.
@@ -1710,18 +1720,19 @@ changes no behaviour of the model.
 
 The same run without discards and write-backs explored 3,456,804 states in
 53 s, but it leaves the cover points of both unreached, so the full run is
-kept. The ``messages`` run fell from 11,568,132 states (149 s) to 5,285,184
-(68 s) and ``messages_two_slots`` from 1,699,316 (21 s) to 640,723 (8 s).
+kept. The two-quad commit run fell from 11,568,132 states (149 s) to
+5,285,184 (68 s) and ``messages_two_slots`` from 1,699,316 (21 s) to 640,723
+(8 s).
 
 Runs of ``make model`` on the release 4.0 sources
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make model`` on commit 6791936 took 4 minutes 43 s for 14 checkers, about
-54 s of it in translating and compiling, at a machine load of 8 to 10 from
+``make model`` on commit af92adf took 3 minutes 54 s for 15 checkers, about
+57 s of it in translating and compiling, at a machine load of 10 to 12 from
 other jobs. The same list without the pipeline model and with the earlier
 runs had taken 4 minutes 14 s on commit e18ab6e.
 
-.. list-table:: Runs of ``make model`` on commit 6791936 (4 threads)
+.. list-table:: Runs of ``make model`` on commit af92adf (4 threads)
    :header-rows: 1
 
    * - run
@@ -1730,12 +1741,12 @@ runs had taken 4 minutes 14 s on commit e18ab6e.
      - states
      - time
    * - messages
-     - one slot, two quads, commits, no second broadcasts, no test
+     - one slot, one quad per tile, commits, no second broadcasts, no test
      - pass
-     - 5,285,184
-     - 68 s
+     - 192,768
+     - 2 s
    * - messages_second
-     - one slot, second broadcasts, no commits
+     - one slot, two quads, second broadcasts, no commits
      - pass
      - 249,450
      - 3 s
@@ -1748,27 +1759,32 @@ runs had taken 4 minutes 14 s on commit e18ab6e.
      - quads that only test, no commits
      - pass
      - 578,180
-     - 6 s
+     - 7 s
    * - messages_tests
      - ``TESTS``, ``SCAN_START``, no quads, commits
      - pass
      - 205,238
-     - 3 s
+     - 2 s
    * - messages_tests_second
      - ``TESTS``, no quads, no commits, second broadcasts
      - pass
      - 46,812
-     - under 1 s
+     - 1 s
    * - messages_tests_quads
      - ``TESTS``, ``QUADS=1``, commits, no second broadcasts
      - pass
      - 4,940,256
-     - 71 s
+     - 70 s
+   * - messages_tests_quads_second
+     - ``TESTS``, ``QUADS=1``, second broadcasts, no commits
+     - pass
+     - 1,369,077
+     - 19 s
    * - pipeline
      - ``TESTS``, flushes, clears and write-backs, no discards
      - pass
      - 1,155,907
-     - 69 s
+     - 63 s
    * - pipeline_writeback_flags to pipeline_capture_cover
      - the six rejected rules below, with stale values and without the
        drain rule (``pipeline_test_keeps_flags`` with undefined values)
@@ -1776,13 +1792,15 @@ runs had taken 4 minutes 14 s on commit e18ab6e.
      - first error
      - under 1 s each
 
-``make model-earlier`` reads ``formal/model_runs_earlier``: the passing
-``pipeline_discard`` run (``TESTS`` and ``DISCARDS``), the nine rejected
+``make model-earlier`` reads ``formal/model_runs_earlier``: the passing runs
+``messages_two_quads`` and ``pipeline_discard`` (``TESTS`` and
+``DISCARDS``), the nine rejected
 rules of the pipeline model of releases 1.0 to 2.0, the nine rejected rules
 of the release 4.0 message model and the sixteen of releases 1.0 to 3.2.
-On commit 9a221fd it took 4 minutes 7 s, and every one of its 35 runs ended
-as expected. ``pipeline_discard`` explored 1,682,931 states in 98 s, and
-every rejected rule stopped on one of the model's own checks within 3 s.
+On commit af92adf it took 4 minutes 49 s, and every one of its 36 runs ended
+as expected. ``messages_two_quads`` explored 5,285,184 states in 63 s and
+``pipeline_discard`` 1,682,931 states in 94 s, and every rejected rule
+stopped on one of the model's own checks within 3 s.
 
 Findings on the release 4.0 sources
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1927,9 +1945,11 @@ after every write-back beat has left, which the message model checks
 the model does not check that a discard or a test leaves L2 as it was,
 which the message model does. Discards are in ``make model-earlier`` only.
 
-The message model runs the test with quads and commits at one beat per
-burst, so a commit and a test that wait for a fill with one beat taken are
-not reached, and with the order of a waiting commit and broadcast fixed as
-the RTL has it (commit first). Both orders are checked without the test in
-``messages``. A run with the test, commits and two beats per burst, or with
-second broadcasts, was not made.
+Within ``make model`` the message model runs commits only at one beat per
+burst, so a commit that waits for a fill with one beat taken, and a commit
+beside a tile that is partly flagged, are checked only by
+``messages_two_quads`` in ``make model-earlier``. The test runs with quads
+and commits with the order of a waiting commit and broadcast fixed as the RTL
+has it (commit first), and both orders are checked without the test in
+``messages``. The test with quads, commits and second broadcasts in one run,
+and the test with two beats per burst and quads, were not run.

@@ -103,10 +103,13 @@ SRAMs rest on a typical-only SRAM model and are estimates.
   section Counterexamples of release 4.0 as tests) are covered where the
   memory test bench page names a run for them. An assertion that the ring
   side's copy never loads while its request is 1, and a BIST_CTRL write at
-  the edge of the copy, are not run. The model leaves out runs that combine a
-  test with both quads and commits, and `make model` takes 4 min 24 s, near
-  its limit of five minutes. The pipeline model has no run in the list since
-  the write-back was folded in.
+  the edge of the copy, are not run. `make model` runs the test with quads
+  and commits at one quad per tile, and the pipeline model with the
+  write-back and the test, in 3 min 54 s. The two-quad commit run and the
+  discards of the pipeline model are in `make model-earlier`. The pipeline
+  model's rule that starts the test with `quad_ready` still high passes the
+  bench (`make test-faults`, 5 of 6), because the bench does not check
+  `quad_ready` in the cycle before the boundary.
 - A core reset after the boundary but before the ring side has seen the
   acknowledge leaves the test pending, so it runs again after the reset. The
   specification allows it, and no run provokes it.
@@ -173,7 +176,8 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest.
 | `make handoff` | every layout stage, then the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC for each corner (the functional mode for each speed grade, and the shift mode) and pin order into `build/handoff/`, each read back, and every LEF pin compared with release 3.0's |
 | `make own-checks`, `make check-faults`, `make handoff-faults` | the project's own checks on the routed layout, and each on its bad inputs |
 | `make hold-cells`, `make port-correlation` | the hold repair's cells by the pins that they delay, and the layout's port path slacks against a sign-off run of the 1.20 GHz grade |
-| `make model`, `make model-earlier` | the Murphi message model's runs with the memory test, and the rejected rules of releases 1.0 to 3.2 (outside CI, needs the Debian package `rumur`) |
+| `make model`, `make model-earlier` | the Murphi message and pipeline models on the release 4.0 sources, and the rejected rules of earlier releases with the largest passing runs (outside CI, needs the Debian package `rumur`) |
+| `make test-faults` | `gating_test` on RTL copies that follow the pipeline model's rejected memory test and write-back rules (outside CI, one copy passes, see above) |
 | `make cases` | writes the acceptance bench's vectors again from the reference model |
 
 `build/` holds every generated result and is never committed. The project
