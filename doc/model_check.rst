@@ -1800,7 +1800,7 @@ of the release 4.0 message model and the sixteen of releases 1.0 to 3.2.
 On commit af92adf it took 4 minutes 49 s, and every one of its 36 runs ended
 as expected. ``messages_two_quads`` explored 5,285,184 states in 63 s and
 ``pipeline_discard`` 1,682,931 states in 94 s, and every rejected rule
-stopped on one of the model's own checks within 3 s.
+stopped on one of the model's own checks within 8 s.
 
 Findings on the release 4.0 sources
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
