@@ -163,6 +163,7 @@ plusargs = [
   "+test=gating_flags +seed=14",
   "+test=gating_stall +seed=15",
   "+test=gating_model +seed=16",
+  "+test=gating_test +seed=17",
   "+test=bounds_edges +seed=44",
   "+test=rounding_ties +seed=45",
   "+test=commit_pending +seed=46",
