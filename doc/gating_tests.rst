@@ -141,10 +141,9 @@ the patch names on its ``Expect:`` line. CI runs it.
      - 3 failures, in the stencil of L2 beats after the flush
 
 ``make test-faults`` does the same with ``gating_test`` and each
-``tests/cases/pipeline_*.patch``. It runs outside CI, because the copy that
-starts the test with ``quad_ready`` still high passes the bench, which has no
-check of ``quad_ready`` in the cycle before B. The other five copies fail it
-with the line that they name.
+``tests/cases/pipeline_*.patch``, and CI runs it. Every copy fails with the
+line that it names. The copy that starts the test with ``quad_ready`` still
+high fails only since the bench checks ``quad_ready`` in the cycle before B.
 
 The other three gating runs fail on each of these copies as well
 (``gating_hazard`` with 3 to 20 failures, ``gating_flags`` with 10 to 20,

@@ -826,7 +826,8 @@ edge, the boundary edge B, it invalidates every slot, clears every fast-clear
 flag and every dirty bit, clears the done bit, the fail bits, the first
 failing row and the first failing bank, sets the running bit and raises its
 acknowledge. From B
-on the test owns the banks. ``quad_ready`` is 0 from B until the test is
+on the test owns the banks. ``quad_ready`` is already 0 in the cycle that
+ends at B, so no quad is taken at B, and it stays 0 until the test is
 done. Results already in the output buffer are sent as usual, and no L2
 request is made. ``l2_wdata`` and ``l2_wdata_last`` may change while
 ``l2_wdata_valid`` is 0.

@@ -1885,8 +1885,8 @@ the RTL that follows each rejected rule (``tests/cases/pipeline_*.patch``).
      - a test requested on an empty slice at edge 0 and a quad offered at
        edge 1, while ``quad_ready`` is still 1
      - every quad accepted while ``quad_ready`` is 1 is written before B
-     - memory test with one row in flight; the fault copy passes the bench
-       (see below)
+     - every memory test of the bench; fails on ``quad_ready 1 in the cycle
+       before B`` (see below)
    * - pipeline_test_before_writes
      - a test requested at edge 0, a quad accepted at edge 1 while
        ``quad_ready`` is still 1, and ``res_ready`` low, so that the quad is
@@ -1915,19 +1915,15 @@ the RTL that follows each rejected rule (``tests/cases/pipeline_*.patch``).
      - memory test behind full coverage, and every test of the run; fails
        on ``mask ffffffffffffffff, expected row``
 
-The copy that starts the test with ``quad_ready`` still high passes the
-bench, so ``make test-faults`` fails with 5 of 6. In the RTL that rule moves
-B one edge earlier, to the edge at which ``quad_ready`` falls, and only a quad
-offered in exactly the cycle before it is on the wrong side. The boundary
-block of ``gating_test`` offers a quad about every 20 cycles and the held
-case none at that time, so no run places a quad there. The bench's start
-check looks at ``quad_ready`` after B and B + 1, where it is 0 in both
-designs. It needs a check that ``quad_ready`` was already 0 in the cycle that
-ends at B, which the interface specification requires (section Where
-requests meet: the slice acts in the first cycle in which ``quad_ready`` is 0
-because of it). The line that the fault copy names, ``quad_ready 1 in the
-cycle before B``, is the message that check would print. Until the bench
-has it, this rule is a listed miss.
+The copy that starts the test with ``quad_ready`` still high moves B one edge
+earlier, to the edge at which ``quad_ready`` falls, and only a quad offered in
+exactly the cycle before it is on the wrong side. No run places a quad there,
+and the bench's first start check looked at ``quad_ready`` after B and B + 1
+only, where it is 0 in both designs, so that copy first passed the bench. The
+bench now also checks at every test that ``quad_ready`` was already 0 in the
+cycle that ends at B (Quilt-ZROP interface, section Memory test), and the copy
+fails every memory test on ``quad_ready 1 in the cycle before B``.
+``make test-faults`` passes 6 of 6.
 
 What the models on the release 4.0 sources leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

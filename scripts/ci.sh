@@ -30,6 +30,7 @@ step gating-runs make -s gating-runs
 step pulse-count make -s pulse-count
 step pulse-faults make -s pulse-faults
 step gating-faults make -s gating-faults
+step test-faults make -s test-faults
 step cases make -s cases-check
 step bist-fault-list make -s bist-faults-check
 step writeback-faults make -s writeback-faults

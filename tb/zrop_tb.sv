@@ -356,6 +356,7 @@ module zrop_tb;
   bit bank_op_before = 1'b0;
   logic ready_last = 1'b0;
   logic ready_before = 1'b0;
+  logic ready_earlier = 1'b0;
   int bist_requested = 0;
   bit bist_quiet_queue [$];
   bit bist_l2_first_queue [$];
@@ -686,6 +687,10 @@ module zrop_tb;
       if (ready_before !== 1'b0 || ready_last !== 1'b0) begin
         fail($sformatf("memory test %0d: quad_ready %b at B and %b at B + 1", bist_started, ready_before, ready_last));
       end
+      // Check no quad could be taken at B itself
+      if (ready_earlier !== 1'b0) begin
+        fail($sformatf("memory test %0d: quad_ready %b in the cycle before B", bist_started, ready_earlier));
+      end
       if (bist_l2_first_queue.size() > 0 && bist_l2_first_queue.pop_front() && !u_l2.idle()) begin
         fail($sformatf("memory test %0d: first write with L2 traffic outstanding: %s", bist_started, u_l2.state()));
       end
@@ -788,6 +793,7 @@ module zrop_tb;
 
     bank_op_before = bank_op_last;
     bank_op_last = any_op;
+    ready_earlier = ready_before;
     ready_before = ready_last;
     ready_last = quad_ready;
   endfunction
