@@ -252,7 +252,7 @@ signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.spef
 	status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
 	$(SIGNOFF) -D grade=1200 --out $(SIGNOFF_OUT_1200) || status=1; \
-	$(MAKE) own-checks equivalence-final power-groups writeback-faults area-breakdown hold-cells || status=1; \
+	$(MAKE) own-checks fault-scan-reset equivalence-final power-groups writeback-faults area-breakdown hold-cells || status=1; \
 	exit $$status
 
 # Power of each grade's workload run by group
