@@ -14,7 +14,10 @@ R25 to R29 from the review of the release 3.0 plan, the 1.20 GHz speed grade, ro
 from the review of the release 3.1 plan, spare cells and chains along the clock tree, rows R35
 to R38 from the review of the release 3.2 plan, the write-back broadcast made as a metal-only
 change, and rows R39 to R43 from the review of the release 4.0 plan, the memory test of the
-tile cache banks. That review ended in the middle of its fifth fault, after the counts of the
+tile cache banks, and rows R44 to R53 from release 4.0.1's runs of the cases that the memory test
+left open (resets across its handshake, the message model's counterexamples, the pipeline model on
+the final sources, scan followed by the resets on the routed netlist, DRC over the whole die, the
+record of a release and further mutant draws). That review ended in the middle of its fifth fault, after the counts of the
 pattern, compare and control logic, and the area figures of R43 were completed from those counts
 and the kit's cell sizes. Every fix below is part
 of the Quilt-ZROP design plan or the Quilt-ZROP interface. Bench runs are named as the bench names them (the
@@ -587,3 +590,110 @@ model's tests, and the project's own checks by their make targets.
        100 um2. Area is never taken from the spares, scan or function.
      - Utilization own check and the area breakdown in every run record (run
        hold_padding, 102 um2 recovered); synthesis area of the test's modules
+   * - R44
+     - No run placed a reset between a BIST_CTRL write and the return of its
+       handshake to idle. A core reset that takes effect after B but before
+       the ring side has seen the acknowledge leaves the request pending, so
+       the test runs again after the reset, and the specification gave no
+       outcome for a read, a write or a quad in the first cycle after a
+       reset there.
+     - medium
+     - The Quilt-ZROP interface, section Where requests meet, gives the
+       outcome of a core reset, a ring reset and both resets across the
+       handshake, with each access in the first cycle after release. A test
+       is carried out after a core reset only if the reset takes effect
+       before the first ``ring_clk`` edge after B.
+     - Memory test runs ``bist_handshake_core`` (seeds 43 and 46, core
+       reset at every core edge W to W + 56) and ``bist_handshake_ring``
+       (seeds 44 and 47, ring reset and both resets at every ring edge W + 1
+       to W + 7), at two ring phases; fault copy ``bist_ack_kept_in_reset``
+   * - R45
+     - ``reset_core``, ``reset_ring`` and ``reset_both`` place resets in many
+       cycles of the commit handshake but not in every one (``reset_core``
+       misses core edges W to W + 2 and seven others, ``reset_ring`` ring
+       edges W + 1 and W + 2), and make no ring access in the first ring
+       cycle after release.
+     - low
+     - None in the RTL. A run of the same sweep as R44 over the commit
+       handshake.
+     - Extra bench run ``commit_handshake`` (seeds 45 and 48); fault copy
+       ``bist_commit_ack_kept_in_reset``
+   * - R46
+     - The message model's trace in which the ring side's copy of the result
+       loads while its own request is 1 had no bench check.
+     - medium
+     - A bench check, through probes bound into the memory test modules,
+       that the copy's enable, valid bit and fields never change at a ring
+       edge at which the request is 1. It runs in every simulation that make
+       runs on the RTL and in the sign-off's extra bench on the RTL, and not
+       in the sign-off's acceptance bench, whose design check refuses a bound
+       module, nor on netlists or mutants, where the probes find no module.
+     - Every run of ``make bench``'s pulse count, ``make bist-runs`` and
+       ``make gating-runs``; fault copy ``bist_copy_under_request``
+       (``bist_requests``)
+   * - R47
+     - The message model's trace with a BIST_CTRL write at the ring edge at
+       which the copy loads had no bench case.
+     - medium
+     - None in the RTL. The bench finds the copy edge C from the probe and
+       writes BIST_CTRL at C - 1, C and C + 1, and right after a ring reset.
+     - Memory test run ``bist_crossing``; fault copy ``bist_copy_wins_write``
+   * - R48
+     - Every bench run had the same ring clock phase, because the ring
+       clock's first delay read the seed at time 0, before the run's
+       plusargs were read. Runs described as placing events at random
+       phases of the crossing did not.
+     - medium
+     - The ring clock reads the seed plusarg itself, so each run starts it
+       at its own offset (0 to 1.6 ns). Runs that need exact phases take
+       ``+ring_phase``.
+     - Every run of the bench, the gating runs, the memory test runs and the
+       fault copies passes at its own phase (run release_4_0_1)
+   * - R49
+     - The pipeline model had no run since the write-back was folded in, and
+       its new rule that starts a test while ``quad_ready`` is still 1 passed
+       the bench, which checked ``quad_ready`` only from B on.
+     - medium
+     - The pipeline model gains the dirty bit, the write-back and the
+       test's boundary. The interface says that ``quad_ready`` is already 0 in
+       the cycle that ends at B, and the bench checks it at every test.
+     - ``make model`` (run pipeline and six rejected rules); gating run
+       ``gating_test``; ``make test-faults`` 6 of 6
+   * - R50
+     - R41 was covered from the RTL's random start, which cannot say whether
+       the request register started at 1. On the routed netlist a load of all
+       ones also sets the ring side's synchronized acknowledge, which clears
+       the request at the first ``ring_clk`` edge, so only a load with that
+       synchronizer at 0 leaves a test request pending.
+     - medium
+     - None in the RTL. Both resets after scan, as R41 says.
+     - ``make check-scan-reset`` (loads of ones, random, zeros and the
+       pending request, then both resets or the core reset alone, at 943 and
+       833 ps); ``make fault-scan-reset``, both in ``make signoff``
+   * - R51
+     - The sign-off DRC checks 36 of the die's 165 windows in a run, so most
+       of the layout had never been checked against the deck.
+     - low
+     - Further seeds of the DRC check on the release layout for two hours.
+       141 windows were checked with no judged marker. The 24 never drawn
+       lie over the SRAM pair with no standard cell, or hold few cells.
+     - Run drc_windows (``make drc-windows``)
+   * - R52
+     - A plain ``make signoff`` of release 4.0's commit 16abc22 failed the
+       sign-off record item on both grades, because the release run wrote
+       the record and it was committed after the release commit.
+     - low
+     - The README names for each release the commit that holds its record.
+       Release 4.0.1's commit holds its record before its run, which runs
+       without ``--record``.
+     - Run release_4_0_1
+   * - R53
+     - The mutant draw of seed 5 left four mutants that reach the ports
+       alive: the even-bit compare of bank 3, a bit of the lower depth bound,
+       a rounding term bit and the commit's pending term.
+     - low
+     - None in the RTL. Edge case runs and a fault list line with a stuck-at-0
+       even bit of bank 3. The other survivors of seeds 2 to 5 are
+       equivalent or reach no port (Quilt-ZROP bank clock gating tests).
+     - Edge case runs ``bounds_edges``, ``rounding_ties``,
+       ``commit_pending``; ``bist_fault`` seed 126; ``make mutant-faults``
