@@ -50,6 +50,9 @@ BENCH_RANDOM_START = --two-state=random:{seed} --two-state-module zrop
 # The checker's verdict on two designs that differ
 EQUIVALENCE_DIFFERS = Verdict: NOT-EQUIVALENT (exit 1)
 
+# The verdict line of a proof run in a folder: $(call EQUIVALENCE_VERDICT,folder)
+EQUIVALENCE_VERDICT = grep -o 'Verdict: .*' $(1)/eqcheck.log | cut -c1-120
+
 # The equivalence target under the checker's name
 .PHONY: eqcheck
 eqcheck: equivalence
