@@ -15,7 +15,7 @@ fold-equivalence:
 	$(MAKE) -C $(FOLD_DIR)/fold synth > $(FOLD_DIR)/fold.log 2>&1 || (tail -5 $(FOLD_DIR)/fold.log; false)
 	$(call PROVE_PAIRED,$(FOLD_DIR)/base/build/writeback/synth/zrop.v,$(FOLD_DIR)/fold/build/synth/zrop.v,$(FOLD_DIR)/proof) \
 	  > $(CURDIR)/$(FOLD_DIR)/proof.log 2>&1; status=$$?; \
-	  grep -o 'Verdict: .*' $(CURDIR)/$(FOLD_DIR)/proof/eqcheck.log | cut -c1-120; exit $$status
+	  $(call EQUIVALENCE_VERDICT,$(CURDIR)/$(FOLD_DIR)/proof); exit $$status
 
 # Leave the default goal to the including Makefile
 .DEFAULT_GOAL :=

@@ -22,13 +22,9 @@ ECO log showed why:
 
 A probe session on that routed layout counted the ends at the fast corner:
 none under 0 ps, 7 under 6 ps and 40 under 10 ps. Its hold repair reported
-
-::
-
-   [INFO RSZ-9495] 959 endpoints meet hold too narrowly for coupling and variation. They are padded
-   for up to 0.6 % of the area ...
-   [INFO RSZ-0032] Inserted 784 hold buffers.
-
+959 ends that meet hold too narrowly for coupling and variation, padded them
+for up to 0.6% of the area and inserted 784 hold buffers (the log lines are
+in the tools folder's log excerpts),
 so the layout tool pads ends that already meet the margin, at each of the
 three repairs (clock tree, route and ECO stages), against coupling that no
 limit of the specification asks for and that sign-off does not time. With a
