@@ -29,7 +29,7 @@ routed netlist::
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS zrop: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    own-checks: 7 passed, 0 failed
-   Verdict: EQUIVALENT (exit 0)
+   equivalence-final: EQUIVALENT
 
 The release run gave the same verdict, with the record check passing against
 ``runs/signoff.csv`` of run grid_row_ends::

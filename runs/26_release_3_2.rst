@@ -28,8 +28,8 @@ net), 86 nets rerouted in all.
    SIGNOFF PASS zrop_writeback: 29 passed
    SIGNOFF PASS zrop_writeback-1200: 29 passed
    own-checks: 7 passed, 0 failed   (release 3.1 and the changed layout)
-   writeback-equivalence-synth: Verdict: EQUIVALENT (exit 0)
-   writeback-equivalence-change: Verdict: INCONCLUSIVE (exit 2): no relation between the registers was found; name the reset
+   writeback-equivalence-synth: EQUIVALENT
+   writeback-equivalence-change: INCONCLUSIVE, no relation between the registers found
 
 The same checkout then ran the sign-off command's release run of both change
 configurations (SIGNOFF PASS, 30 passed each, the record compared) and ``make

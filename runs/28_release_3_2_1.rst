@@ -17,9 +17,9 @@ end term. It exited 0. Excerpts stand in ``runs/28_signoff_summary.txt``.
    SIGNOFF PASS zrop_writeback: 29 passed
    SIGNOFF PASS zrop_writeback-1200: 29 passed
    own-checks: 7 passed, 0 failed   (release 3.1 and the changed layout)
-   make writeback-equivalence-synth: Verdict: EQUIVALENT (exit 0)
-   make writeback-equivalence-change: Verdict: EQUIVALENT (exit 0) ... register by register
-   make writeback-equivalence-fault: Verdict: NOT-EQUIVALENT (exit 1); no_end_term failed as expected
+   make writeback-equivalence-synth: EQUIVALENT
+   make writeback-equivalence-change: EQUIVALENT, register by register
+   make writeback-equivalence-fault: NOT EQUIVALENT; no_end_term failed as expected
    make signoff rc=0 after 4791 s
 
 The same checkout then ran the sign-off command's release run of both change

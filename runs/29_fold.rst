@@ -11,8 +11,7 @@ paired job (mode strict, ``scan_en`` held at 0):
 
 ::
 
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict,
-   register by register, assuming inputs held at constants: scan_en=0; control_rule: off
+   proof: EQUIVALENT, register by register, scan_en held at 0, clocks and resets not checked for glitches
    31272 cells, 5586 of them registers, area 6525.6   (both syntheses)
 
 The two netlists are also identical byte for byte (MD5 7f6c37a7...), since
