@@ -92,4 +92,4 @@ equivalence proof of the final netlist::
 
    SIGNOFF PASS zrop: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    own-checks: 7 passed, 0 failed
-   Verdict: EQUIVALENT (exit 0)
+   EQUIVALENT

@@ -24,7 +24,7 @@ the seven own checks and the equivalence proof of the final routed netlist
    PASS  goals        5 of 5 items passed, 0 s
    SIGNOFF PASS zrop: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    own-checks: 7 passed, 0 failed
-   Verdict: EQUIVALENT (exit 0)
+   EQUIVALENT
 
 .. list-table::
    :header-rows: 1

@@ -31,12 +31,12 @@ then ran each whole sign-off run with the own checks and proofs::
 
    SIGNOFF PASS zrop: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    own-checks: 7 passed, 0 failed
-   Verdict: EQUIVALENT (exit 0)
+   EQUIVALENT
    SIGNOFF PASS zrop_discard: 30 passed; not applicable: antenna, rebuilt, levels, faults
    own-checks: 7 passed, 0 failed
    check_floorplan: PASS
-   Verdict: EQUIVALENT (exit 0)      (patched synthesis against the patched RTL)
-   Verdict: EQUIVALENT (exit 0)      (ECO netlist against the patched synthesis, register by register)
+   EQUIVALENT
+   EQUIVALENT, register by register
 
 Both release runs gave the same verdicts, with the record checks passing
 against ``runs/signoff.csv`` of run discard_eco. The rebuilt final DEFs are

@@ -75,7 +75,7 @@ to 40 ps, about 5% of the period, which also covers the SRAM paths' typical
    drop/VSS 0.62843 % (at most 2), 4.4 mV at u_core.u_quad_buffer.head[44]$_DFF_P_ (1.998, 57.78)
    check_clock_tree: PASS (SS insertion 264.2 ps, skew 47.9 ps; TT 198.8 / 35.9; FF 163.8 / 29.6)
    check_cell_mix: PASS (55.60%, SLVT 13.0%)
-   Verdict: EQUIVALENT (exit 0)
+   EQUIVALENT
 
 The own checks passed 7 of 7. Sign-off at 833 ps read the ports as the
 closest class (+17.2 ps, ``l2_rdata[152]`` into the fill beat register), then

@@ -31,7 +31,7 @@ clean clone ran the whole sequence again (below).
    check_scan_shift: PASS (chains 3 and 6 inverted by the QN outputs)
    check_abutment_budget: PASS (broadcast register to south output 213.5 ps, north input 173.5 ps)
    check_liberty_agreement: PASS (0.7 ps worst of 1,742 port paths per corner)
-   make equivalence-final: Verdict: EQUIVALENT (exit 0)
+   make equivalence-final: EQUIVALENT
 
 The record holds both rows of ``runs/signoff.csv`` (run release_3_1).
 

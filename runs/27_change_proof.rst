@@ -13,7 +13,7 @@ partner and 25 compare points rest on them through the scan inputs::
 
    diagnosis: registers without partner (none found): candidate spare_0_0_flop1, ... and 74 more
    diagnosis: 25 points rest on registers without partner and were not compared in full
-   Verdict: INCONCLUSIVE (exit 2): unmatched-registers
+   INCONCLUSIVE
 
 The checker's let-off for unread registers was refused for this design,
 because it needs a reset on every register, and 5,584 of the 5,725 storage
@@ -24,7 +24,7 @@ the released change (final DEF ``935d64c5...``) then passes in 6.5 s::
 
    reference_spares: 82 unused spare flops added, each with no load
    compare points 13,072 compared, 0 differences
-   Verdict: EQUIVALENT (exit 0): ... mode strict, register by register, assuming inputs held at
+   EQUIVALENT, register by register
    constants: scan_en=0; control_rule: off (glitches on clocks and resets are not looked for)
 
 With ``make writeback-equivalence-synth`` (the patched synthesis equal to the
@@ -37,7 +37,7 @@ registers::
 
    diagnosis: points that differ, with registers paired by name or behaviour (8):
      u_core.u_lookup.valid[0]$_DFFE_PP_:data, u_core.u_lookup.valid[1]$_DFFE_PP_:data, ... and 4 more
-   Verdict: NOT-EQUIVALENT (exit 1)
+   NOT EQUIVALENT
 
 Both ran on the main checkout's build of the release 3.2 layout; the release
 run of 3.2.1 runs them again from a clean checkout (Run 28).
