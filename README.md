@@ -10,24 +10,31 @@ ring on its own clock, and flush, clear, discard and write-back broadcasts pass
 down each column. The block is hardened once as an ASAP7 macro and placed 24
 times on the chip, in four columns of six abutted instances.
 
-![Routed layout of release 4.0: the eight SRAMs in the middle, the spare cell groups as yellow squares, the bank clock gates circled, and the memory test's placement region shaded over the east strip](runs/zrop_4_0.png)
+![Routed layout of releases 4.0 and 4.0.1: the eight SRAMs in the middle, the spare cell groups as yellow squares, the bank clock gates circled, and the memory test's placement region shaded over the east strip](runs/zrop_4_0.png)
 
-This is **release 4.0** (Quilt-ZROP release 4.0 in `doc/`), built from
-commit 16abc22. Every instance tests its own eight tile cache banks: a ring
-write to BIST_CTRL starts a March C- test over two backgrounds and a mask
-element at the functional clock, and BIST_RESULT returns done, one fail bit
-per bank and the first failing row and bank (Quilt-ZROP interface, section
-Memory test). Release 3.2's write-back (broadcast op 3) is part of the
-sources. Ports, pins, outline, SRAMs, both speed grades and every limit stay,
-and every LEF pin equals release 3.0's, so release 4.0 takes release 3.2's
-place in a column unchanged. It is a new base layout. Its figures come from
-run `release_4_0` (run record Run 31 in `runs/`), in which a clean checkout
-of 16abc22 passed `make signoff` (exit 0) with **SIGNOFF PASS** for `zrop`
-(943 ps) and `zrop-1200` (833 ps), the seven own checks, the scan shift of
-every chain, the equivalence proof of the routed netlist against the RTL and
-the write-back fault copies, then the sign-off command's release run of both
-grades and `make handoff`, which builds every view and reads each back.
-Commits after 16abc22 change only documents and run records.
+This is **release 4.0.1** (Quilt-ZROP release 4.0.1 in `doc/`), built from
+commit c756d47, which also holds its sign-off record. Every instance tests
+its own eight tile cache banks: a ring write to BIST_CTRL starts a March C-
+test over two backgrounds and a mask element at the functional clock, and
+BIST_RESULT returns done, one fail bit per bank and the first failing row and
+bank (Quilt-ZROP interface, section Memory test). Release 3.2's write-back
+(broadcast op 3) is part of the sources. Release 4.0.1 is release 4.0 with
+the memory test's open cases run: resets across its request handshake, the
+message model's traces as bench checks, the pipeline model on the final
+sources, scan followed by both resets on the routed netlist, DRC over the
+die and further mutant draws. Its RTL, constraints and layout scripts are
+release 4.0's, and its final layout is release 4.0's file byte for byte, so
+the GDS, LEF, models and every figure of the macro are release 4.0's. Ports,
+pins, outline, SRAMs, both speed grades and every limit stay, and every LEF
+pin equals release 3.0's. Its figures come from run `release_4_0_1` (run
+record Run 33 in `runs/`), in which a clean checkout of c756d47 passed `make
+signoff` (exit 0, without `--record`) with **SIGNOFF PASS** for `zrop`
+(943 ps) and `zrop-1200` (833 ps), the eight own checks with the scan shift
+of every chain and the scan and reset check, the equivalence proof of the
+routed netlist against the RTL and the fault copies, then the sign-off
+command's release run of both grades and `make handoff`, which builds every
+view and reads each back. Commits after c756d47 change only documents, run
+records and the order in which CI runs its steps.
 
 Each release is rebuilt with `make signoff THREADS=8` and `make handoff` in a
 clean checkout of its record commit in the table below. The record commit holds
@@ -54,6 +61,7 @@ held in their own release commit and passed.
 | 3.2 | 855665d | b3a75e3 | write-back as a metal-only change on 3.1 (b3a75e3 also lists the open proof in `tb/pending`) |
 | 3.2.1 | 304d8f8 | 304d8f8 | the complete proof of that change |
 | 4.0 | 16abc22 | e07ebfa | memory test, write-back in the sources |
+| 4.0.1 | c756d47 | c756d47 | the memory test's open cases run, release 4.0's layout |
 
 The metal-only change stage, its patches in `eco/` and its proofs stay at the
 commits of releases 3.2 and 3.2.1. What remains open is listed under Open
@@ -61,7 +69,8 @@ items.
 
 ## Targets and results
 
-Every figure below comes from run `release_4_0` of commit 16abc22. "own"
+Every figure below comes from run `release_4_0_1` of commit c756d47, and
+equals run `release_4_0`'s, since the layout is the same file. "own"
 marks a figure of the project's own checks on the same layout, and the
 summary lines are kept in `runs/`. SRAM power, IR drop and paths through the
 SRAMs rest on a typical-only SRAM model and are estimates.
@@ -94,12 +103,13 @@ SRAMs rest on a typical-only SRAM model and are estimates.
 | tile-hit throughput | 1 quad per cycle | 1.000 | 1.000 | bench workload |
 | tile-hit latency | <= 8 cycles | 4 | 4 | bench workload |
 | placed cells | about 50,000 (estimate) | 39,096 cells and 8 SRAMs, 16 lanes | same | sign-off placement |
-| DRC, LVS, routing | clean | 0 router and DRC violations, LVS pass | same | sign-off |
+| DRC, LVS, routing | clean | 0 router and DRC violations, LVS pass; DRC has checked 141 of the die's 165 windows over 20 draws (run drc_windows) | same | sign-off |
 | routed netlist against the RTL | proved equal | `make equivalence-final`: EQUIVALENT; sign-off equiv and rtl pass | same netlist | own, sign-off |
 | write-back in the sources | function of release 3.2 | synthesis proved equal to release 3.2's patched synthesis register by register (`make fold-equivalence`, run fold) | | own |
 | hand-off views | readable without this repository's tools | every view read back by another tool (`make handoff`); all 877 LEF pins equal release 3.0's; the nine constraint files read back in OpenSTA at their corner within 0.001 ps of the source through every port, against 1.0 ps | | own |
-| bench coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 | 99.8%, 99.6%, 28 of 30, 20 of 20 | the same bench | sign-off |
-| fault copies | a bench that fails each rejected rule | write-back 10 of 10, memory test 3 of 3 (bank 3's fail bit never set, mask element left out, done one cycle late), pulse count 5 of 5 | | own (`make writeback-faults`, `make bist-faults`, `make pulse-faults`) |
+| bench coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 | 99.8%, 99.6%, 28 of 30, 20 of 20; draws of seeds 2 to 5: 29, 29, 29, 30 of 30 and 20, 19, 18, 19 of 20 | the same bench | sign-off |
+| fault copies | a bench that fails each rejected rule | write-back 10 of 10, memory test 7 of 7, pipeline model rules 6 of 6, mutant copies 4 of 4, pulse count 6 of 6, scan and reset 1 of 1 | | own (`make writeback-faults`, `make bist-faults`, `make test-faults`, `make mutant-faults`, `make pulse-faults`, `make fault-scan-reset`) |
+| scan, then both resets, on the routed netlist | no test runs, BIST_RESULT reads 0, STATUS idle | 20 of 20 runs pass (four loads, two reset sequences and the core reset alone, at 943 and 833 ps) | same netlist | own (`make check-scan-reset`) |
 | flat timing across a hierarchy | | not applicable, because the macro is one flat level | | |
 
 ## Open items
@@ -112,20 +122,19 @@ SRAMs rest on a typical-only SRAM model and are estimates.
   against coupling and variation, which no limit asks for and sign-off does
   not time (run record Run 30). Hold slack therefore sits closer to the margin
   than in release 3.2 (+10.2 ps at FF against +12.8).
-- The message model's counterexample traces (Quilt-ZROP model checking,
-  section Counterexamples of release 4.0 as tests) are covered where the
-  memory test bench page names a run for them. An assertion that the ring
-  side's copy never loads while its request is 1, and a BIST_CTRL write at
-  the edge of the copy, are not run. `make model` runs the test with quads
-  and commits at one quad per tile, and the pipeline model with the
-  write-back and the test, in 3 min 54 s. The two-quad commit run and the
-  discards of the pipeline model are in `make model-earlier`. The pipeline
-  model's rule that starts the test with `quad_ready` still high passes the
-  bench (`make test-faults`, 5 of 6), because the bench does not check
-  `quad_ready` in the cycle before the boundary.
-- A core reset after the boundary but before the ring side has seen the
-  acknowledge leaves the test pending, so it runs again after the reset. The
-  specification allows it, and no run provokes it.
+- The check that the ring side's copy of the test result never loads while
+  its request is 1 reads the RTL through probes bound into the memory test
+  modules. It runs in every simulation that make runs and in the sign-off's
+  extra bench, but not in the sign-off's acceptance bench, whose design check
+  refuses a bound module, nor on netlists or mutants, where the handshake
+  runs judge the ports alone.
+- The handshake runs sweep resets over a request on an idle slice. A ring
+  reset that loses a test because quads or broadcasts hold B back is not
+  run, and that half of the specification's sentence rests on the RTL.
+- `make model` runs commits with one quad per tile, and the pipeline model
+  with one tile, no eviction on a miss and the write-back as one step, in
+  3 min 54 s. The two-quad commit run and the pipeline model's discards are in
+  `make model-earlier` (Quilt-ZROP model checking).
 - The first failing row of a mask bit that never writes depends on the
   bank's contents before the test, so the fault list runs that kind from zero
   contents. The fail bit and bank do not depend on them.
@@ -145,18 +154,24 @@ SRAMs rest on a typical-only SRAM model and are estimates.
 - The hand-off constraints are written and read back in OpenSTA only, since
   they must time every port as OpenSTA times the source constraints. They are
   the one view without a read-back by a second tool.
-- DRC ran on a sample of 10 um windows, as the sign-off command samples a die
-  of this size, and the kit's deck is the flow's. LVS traces metal and vias to
-  the cells' pins and extracts no devices, because ASAP7 has no LVS deck.
-  ASAP7 has no antenna rules. The SRAM is a black box in the GDS: its layout
-  does not exist, and the chip's merge must fill it.
+- DRC checks a sample of 36 of the die's 165 windows in a run. Twenty draws
+  on the release layout checked 141 windows with no marker outside the rules
+  that stock blocks break. The 24 never drawn lie over the SRAM pair, where
+  no standard cell stands, or hold few cells (run record Run 32). The kit's
+  deck is the flow's. LVS traces metal and vias to the cells' pins and
+  extracts no devices, because ASAP7 has no LVS deck. ASAP7 has no antenna
+  rules. The SRAM is a black box in the GDS: its layout does not exist, and
+  the chip's merge must fill it.
 - Every SRAM figure (read and write timing, power, IR drop) rests on the
   typical-only model with a 10% derate.
 - Mutants that survive the bench: `filled[2]` stuck at 0, which is not
   visible at the ports, and `write_mask[20]` of bank 0 stuck at 1 in the
   quad's non-zero term, which only adds clock pulses and fails the pulse count
-  (`make pulse-faults`); Quilt-ZROP write-back tests and bank clock gating
-  tests, section Mutants.
+  (`make pulse-faults`). The draws of seeds 2 to 5 leave survivors that are
+  equivalent, reach no port or only add pulses. One of them, the ring reset
+  held on the ring side's done-seen register, is judged equivalent by
+  reasoning, since the sign-off's proof of it did not finish (Quilt-ZROP bank
+  clock gating tests, section Draws of seeds 2 to 5 on release 4.0).
 - The gating runs and the memory test runs count in the sign-off's bench,
   coverage and mutants as an extra bench, because the bench takes at most
   twelve runs. The sign-off command's release run leaves an extra bench out,
@@ -177,15 +192,18 @@ SRAMs rest on a typical-only SRAM model and are estimates.
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls after installing pytest.
+It runs the simulation steps and the layout steps as two lanes side by side,
+four threads each, and took 938 s from a clean clone of 524adcb (the same 20
+steps one after another took 1,436 s).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench with mutants and coverage, the gating runs, the pulse count and its bad cases, the gating faults, the vector check, the fault list check, the write-back faults, the memory test runs and fault copies, the edge case runs and the mutant copies, flow through the clock tree stage, equivalence, early sign-off of both grades, floorplan checks and the scan chain check |
+| `make ci` | the test command: model tests, the bench with mutants and coverage, the gating runs, the pulse count and its bad cases, the gating faults, the pipeline rules' fault copies, the vector check, the fault list check, the write-back faults, the memory test runs and fault copies, the edge case runs and the mutant copies, flow through the clock tree stage, equivalence, early sign-off of both grades, floorplan checks and the scan chain check |
 | `make bench` | the bench on the RTL through the sign-off command |
 | `make gating-runs`, `make gating-cases` | the bank clock gating runs in the simulator, and their vectors written again |
 | `make pulse-count`, `make pulse-faults`, `make gating-faults` | each bank's clock pulses in every run against the plan's rules, the count on its bad cases, and `gating_model` on RTL copies that follow the pipeline model's rejected rules |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
-| `make signoff` | every stage to the GDS, the whole sign-off run of each speed grade (`zrop` at 943 ps, then `zrop-1200` at 833 ps), the project's own checks, the equivalence proof, the power by group, the write-back faults, the area breakdown and the hold cells |
+| `make signoff` | every stage to the GDS, the whole sign-off run of each speed grade (`zrop` at 943 ps, then `zrop-1200` at 833 ps), the project's own checks, the scan and reset check's fault copy, the equivalence proof, the power by group, the write-back faults, the area breakdown and the hold cells |
 | `make writeback-faults`, `make cases-check` | the bench on ten RTL copies that each break one write-back rule, and the bench vectors against the generator's |
 | `make bist-runs`, `make bist-cases` | the memory test runs on the RTL with each bank's clock pulses counted, and their vectors written again from the generator |
 | `make bist-faults` | the bench on RTL copies of the memory test that each break one rule (bank 3's fail bit never set, mask element left out, done one cycle late) |
@@ -198,7 +216,8 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest.
 | `make check-scan-reset`, `make fault-scan-reset` | every flop of the routed netlist loaded through the chains, then both resets or the core reset alone, at 943 and 833 ps, and the same on a netlist copy whose memory test request takes no ring reset, which must fail |
 | `make hold-cells`, `make port-correlation` | the hold repair's cells by the pins that they delay, and the layout's port path slacks against a sign-off run of the 1.20 GHz grade |
 | `make model`, `make model-earlier` | the Murphi message and pipeline models on the release 4.0 sources, and the rejected rules of earlier releases with the largest passing runs (outside CI, needs the Debian package `rumur`) |
-| `make test-faults` | `gating_test` on RTL copies that follow the pipeline model's rejected memory test and write-back rules (outside CI, one copy passes, see above) |
+| `make test-faults` | `gating_test` on RTL copies that follow the pipeline model's rejected memory test and write-back rules, each of which must fail it |
+| `make drc-windows DRC_RUNS="NAME=FOLDER ..."`, `make fault-drc-windows` | the die windows that sign-off DRC runs checked, placed from each run's window clips, with their union, and the same on a report without its sample note, which must fail |
 | `make cases` | writes the acceptance bench's vectors again from the reference model |
 
 `build/` holds every generated result and is never committed. The project
