@@ -344,10 +344,12 @@ once. The test takes 3,077 ``core_clk`` cycles from the quad boundary at
 which it starts to done: 2.90 us at 943 ps and 2.56 us at 833 ps, the same
 number of cycles at both grades. Before the boundary the instance finishes
 the quads it has accepted and any miss, and carries out every broadcast that
-is pending, so with traffic stopped and ``res_ready`` at 1 the wait is a few
-cycles plus any write-back. The result then crosses to ``ring_clk`` in two to
-three ring cycles. Poll BIST_RESULT no earlier than about 4 us after the
-write to save ring traffic.
+is pending. With traffic stopped, ``res_ready`` at 1 and nothing pending,
+the boundary comes within five core cycles of the write (the Quilt-ZROP
+interface gives the edge in section Request and start). A flush or write-back
+sent before the test adds its tile write-backs. The result then crosses to
+``ring_clk`` in two to three ring cycles. Poll BIST_RESULT no earlier than
+about 4 us after the write to save ring traffic.
 
 Read the result before you request the next test, because a new request
 stops the ring side from taking the result of a test still running. A core

@@ -548,7 +548,8 @@ The ring is a chain of one ``ring_clk`` register stage per slice. At every
 ``ring_clk`` edge the slice copies each ``ring_in_*`` pin to its ``ring_out_*``
 pin with two changes:
 
-* ``ring_out_hop`` is ``ring_in_hop`` - 1, modulo 16, for every packet.
+* ``ring_out_hop`` is ``ring_in_hop`` - 1, modulo 16, in every cycle, also
+  when ``ring_in_valid`` is 0.
 * For a read served here, ``ring_out_data`` is the value of the register at
   ``ring_in_addr``.
 
@@ -719,10 +720,15 @@ STATUS
 Bits 0, 3 and 7:4 are held in core registers, and the first flop of a
 two-flop synchronizer samples each of them directly at a ``ring_clk`` edge, so
 they follow the core by two to three ``ring_clk`` cycles. A
-ring reset clears STATUS. After a ring reset these bits read 0 until the fourth
-``ring_clk`` edge after release and then follow the core again. Writes to
-STATUS change only bit 2. The count is sent across as a Gray code, so every value read is one that the
-core held.
+ring reset clears STATUS. After a ring reset these bits read 0 at the third
+and fourth ``ring_clk`` edges after release and follow the core from the
+fifth. Writes to STATUS change only bit 2.
+
+The count is sent across as a Gray code. Every increment changes one bit of
+the code, so a value read is one that the core held, except just after a core
+reset. The reset clears the count at one edge from any value, so a read
+within three ``ring_clk`` cycles after the reset takes effect can return any
+count, with STATUS bit 3 still 0.
 
 Commit
 ------
@@ -777,9 +783,9 @@ next clear, so a later commit of new clear values never changes tiles that are
 already cleared. The broadcast count in STATUS goes up by one when a flush,
 clear, discard or write-back is complete. A flush is complete after its last
 write-back has completed and the slots are invalid. A discard is complete at the
-edge at which the slots become invalid. A write-back is complete at the edge
-after its last tile write-back has completed, or, when no valid slot is dirty,
-at the edge after its sequence starts.
+edge at which the slots become invalid. A write-back is complete at the
+second edge after its last tile write-back has completed, or, when no valid
+slot is dirty, at the edge after its sequence starts.
 
 Use discard at the end of a render pass whose depth and stencil are not needed
 afterwards. It saves the write-back of up to eight tiles of 32 beats. After a
@@ -832,9 +838,11 @@ done. Results already in the output buffer are sent as usual, and no L2
 request is made. ``l2_wdata`` and ``l2_wdata_last`` may change while
 ``l2_wdata_valid`` is 0.
 
-The wait before B has no bound. Quads ahead of the request cannot finish
-while ``res_ready`` holds the output buffer full, a miss waits on L2, and
-every broadcast that is pending when the core would act goes first. A
+On a slice with nothing ahead of the test, B is the fourth ``core_clk`` edge
+counted from the first edge at which the synchronizer samples the request.
+Otherwise the wait before B has no bound. Quads ahead of the request cannot
+finish while ``res_ready`` holds the output buffer full, a miss waits on L2,
+and every broadcast that is pending when the core would act goes first. A
 broadcast sampled at ``bcast_in`` at edge B - 2 or earlier is pending at the
 decision and goes first, and one sampled at B - 1 or later is carried out
 after the test. The test time below runs from B.
@@ -1026,8 +1034,12 @@ COMMIT is written, is always on the old side.
    * - A flush and a clear pending together
      - A broadcast in progress finishes first. Of two waiting, the flush is
        done first. Each counts once.
-   * - A second broadcast of the same op while that op is pending
-     - Merged with the pending one and counted once.
+   * - A second broadcast of the same op while the first is pending or in
+       progress
+     - Merged with the pending one and counted once if it is sampled at
+       ``bcast_in`` before the edge at which the pending one acts (clear,
+       discard), starts its sequence (write-back) or is complete (flush). One
+       sampled at that edge or later is a new one and is counted again.
    * - A commit and a broadcast pending together
      - The order is free. A clear uses the active clear values at the moment
        it acts, so wait until STATUS bit 1 reads 0 before sending a clear that
@@ -1050,9 +1062,10 @@ COMMIT is written, is always on the old side.
        no effect on L2. Each counts once.
    * - A discard while a commit is pending
      - The order is free, as for a flush.
-   * - A second discard while one is pending, up to the edge at which it acts
-     - Merged with the pending one and counted once. A discard sampled after
-       that edge is a new one.
+   * - A second discard while one is pending
+     - Merged with the pending one and counted once if it is sampled before
+       the edge at which the pending one acts. A discard sampled at that edge
+       or later is a new one.
    * - A discard while the output buffer is full and ``res_ready`` is 0
      - The discard waits for the quads ahead to be written, not for their
        results to leave. It may act with results still in the output buffer,
@@ -1191,9 +1204,9 @@ COMMIT is written, is always on the old side.
        served as after any core reset and misses.
    * - A ring reset between a BIST_CTRL write and the end of its handshake
      - The test either runs in full or does not run. On a slice with
-       nothing ahead of the test, B comes within a few core cycles of the
-       write, so the test has always started before a ring reset can take
-       effect, and it runs to its end as in a ring reset during a test. A
+       nothing ahead of the test, B comes at the edge that section Request
+       and start gives, before a ring reset can take effect, so the test has
+       always started and runs to its end as in a ring reset during a test. A
        BIST_CTRL write at the first ring edge after release is passed on
        without being acted on. One at the third edge is accepted and runs
        after the test in progress.
@@ -1292,7 +1305,9 @@ this way leaves the tile in L2 as it was.
 
 Transfers can still take place at the first three ``core_clk`` edges after
 ``core_rst_n`` falls. They are discarded by the reset, together with every
-result not yet transferred. After a
+result not yet transferred. Ring packets sampled at the first and second
+``ring_clk`` edges after ``ring_rst_n`` falls are acted on. From the third
+edge they are passed on and not acted on. After a
 core reset the active registers are 0 and the broadcast count restarts at 0.
 A commit still pending when the core leaves reset is then carried out, because
 the ring side still holds its request. Otherwise write COMMIT again before you

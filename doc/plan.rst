@@ -190,9 +190,12 @@ are refused, and the core copies them only while its synchronized request is
 1, which is at least one ``ring_clk`` period plus two ``core_clk`` edges after
 their last write. Every path between the two clocks is therefore bounded with a
 data-path-only maximum delay of one ``core_clk`` period (943 ps) and has no
-hold check. The staging registers are not timed as synchronous paths, and the
-skew between the Gray count bits stays far below the many cycles between two
-increments.
+hold check. The staging registers are not timed as synchronous paths. Each
+increment of the Gray count changes one bit, and the skew between the count
+bits stays far below the many cycles between two increments. A core reset
+clears the count at one edge from any value, so a read just after it can
+return any count (Quilt-ZROP interface, section STATUS). The integration
+notes tell you to ignore a count across a core reset.
 
 Each reset pin passes through ``zrop_reset_sync`` in its own domain. Every
 other flop uses a synchronous reset from it, because ASAP7 has no scan flop with

@@ -5,9 +5,9 @@ Release 3.2 makes broadcast op 3 a write-back. The slice stops taking quads,
 lets the quads ahead finish, writes back every valid dirty slot in slot order
 0 to 7 and marks it clean. Every slot stays resident with its tile, tags, LRU
 order and fast-clear flags, so a flagged quad goes to L2 as the fast-clear
-value and still reads as that value afterwards. The STATUS count moves when
-the last write-back is complete, or at the edge after the sequence starts
-when no slot is dirty. Of waiting broadcasts the order is flush, clear,
+value and still reads as that value afterwards. The STATUS count moves at
+the second edge after the last tile write-back is complete, or at the edge
+after the sequence starts when no slot is dirty. Of waiting broadcasts the order is flush, clear,
 discard, write-back (Quilt-ZROP interface, sections Flush and clear and Where
 requests meet).
 
@@ -493,9 +493,10 @@ Not checked
   Gray count that the core holds, with no register between them, which the
   interface specification states in section STATUS. A design that registered
   the count once more would fail the placement in cycle E + 4. The edge is
-  checked only for a write-back of no tile on an idle slice. Every other
-  count is checked by reading STATUS until it has moved (line 797), which a
-  count one edge late also meets. ``writeback_count_late`` is late for every
+  checked only for a write-back of no tile on an idle slice. With dirty
+  slots the count moves at the second edge after the last tile write-back,
+  which no case pins. Every other count is checked by reading STATUS until
+  it has moved (line 797), which a count one edge late also meets. ``writeback_count_late`` is late for every
   write-back and fails nowhere else in ``discard``.
 * The busy case relies on the synchronizer's first flop sampling STATUS bit 0
   at the ring edge R. The specification says that the core holds busy in a

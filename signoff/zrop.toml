@@ -75,7 +75,7 @@ reason = "commit acknowledge, busy and core-in-reset levels into two-flop synchr
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_cache_ctrl.bcast_count_gray*"]
-reason = "4-bit Gray broadcast count, one bit changing at a time, into two-flop synchronizers on ring_clk"
+reason = "4-bit Gray broadcast count, one bit changing at each increment, into two-flop synchronizers on ring_clk; a core reset clears it at one edge from any value, and the interface and integration notes tell the reader to ignore a count read just after a core reset"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -34,7 +34,8 @@ of every chain and the scan and reset check, the equivalence proof of the
 routed netlist against the RTL and the fault copies, then the sign-off
 command's release run of both grades and `make handoff`, which builds every
 view and reads each back. Commits after c756d47 change only documents, run
-records and the order in which CI runs its steps.
+records, the order in which CI runs its steps and the reason text of the
+broadcast count's crossing entry in the sign-off configuration.
 
 Each release is rebuilt with `make signoff THREADS=8` and `make handoff` in a
 clean checkout of its record commit in the table below. The record commit holds
@@ -176,9 +177,20 @@ SRAMs rest on a typical-only SRAM model and are estimates.
   coverage and mutants as an extra bench, because the bench takes at most
   twelve runs. The sign-off command's release run leaves an extra bench out,
   so there the two design runs that end with a test carry the memory test.
-- The exact edge of the broadcast count after a write-back is checked on an
-  idle slice only; other counts are checked by reading STATUS (Quilt-ZROP
+- The exact edge of the broadcast count after a write-back is checked for a
+  write-back of no tile on an idle slice only. With dirty slots the count
+  moves at the second edge after the last tile write-back, which no case
+  pins, and other counts are checked by reading STATUS (Quilt-ZROP
   write-back tests, section Not checked).
+- Four more statements of the interface were written from the RTL and no
+  bench check pins them at their edge: a second flush, clear or discard
+  sampled at the edge at which the first is complete or acts counted as a
+  new one (the write-back's case is checked), STATUS reading 0 at the
+  fourth `ring_clk` edge after a ring reset (the third is checked), the
+  boundary of a memory test on an idle slice (measured at the same edge by
+  the handshake runs, not judged), and a count read just after a core reset.
+  The bench checks the hop of every ring slot, idle ones too, and judges
+  each ring read around a ring reset's fall by the two-edge rule.
 - The lock holds the specification's limits only. Checkouts of every release
   commit, 1.0 to 3.2.1, read LOCK PASS against it.
 - The LEF carries no antenna figures.
