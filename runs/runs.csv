@@ -43,3 +43,4 @@ hold_padding,2026-12-25,30_hold_padding.rst,final,100.224x144.000,11.6,0,9.5,,,7
 release_4_0,2026-12-25,31_release_4_0.rst,signoff,100.224x144.000,49.4,0,10.2,,0,7837,56.38,"release 4.0 (memory test, write-back in the sources): clean checkout of 16abc22; make signoff exit 0: SIGNOFF PASS zrop (+159.4 ps, 39.60 mW) and zrop-1200 (+49.4 ps, 43.80 mW, 36.49 pJ), recorded; release runs PASS; own checks 7/7; routed netlist EQUIVALENT to the RTL; hold cells 1,217 (91.2 um2), memory test 86.3 um2"
 drc_windows,2026-12-25,32_drc_windows.rst,signoff,100.224x144.000,,,,,0,,,"DRC check alone on release 4.0's final layout with seeds 1 to 14 and 101 to 105 (20 draws with run release_4_0's): 141 of 165 windows checked, every draw 0 judged markers; 24 never drawn (12 over the SRAM pair with no standard cell, 12 with 2 to 140 cells)"
 release_4_0_1,2026-12-25,33_release_4_0_1.rst,signoff,100.224x144.000,49.4,0,10.2,,0,7837,56.38,"release 4.0.1 (memory test open cases, same layout as 4.0, final DEF c5f5d3f6): clean checkout of c756d47; make signoff exit 0 without --record: SIGNOFF PASS zrop and zrop-1200, record compared; own checks 8/8 with check-scan-reset; release runs PASS"
+interface_text,2026-12-25,34_interface_text.rst,signoff,100.224x144.000,49.4,0,10.2,,0,7837,56.38,"interface corrections and the count crossing entry's reason text (b46b9f0), no RTL, constraint or flow change: clean checkout, make signoff exit 0 without --record in 1,569 s, SIGNOFF PASS zrop and zrop-1200 (crossings 10/10), record compared, own checks 8/8, final DEF c5f5d3f6"

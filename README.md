@@ -35,7 +35,10 @@ routed netlist against the RTL and the fault copies, then the sign-off
 command's release run of both grades and `make handoff`, which builds every
 view and reads each back. Commits after c756d47 change only documents, run
 records, the order in which CI runs its steps and the reason text of the
-broadcast count's crossing entry in the sign-off configuration.
+broadcast count's crossing entry in the sign-off configuration. After that
+change a clean checkout of b46b9f0 passed `make signoff` again with SIGNOFF
+PASS for both grades and the same final layout and figures (run
+`interface_text`, run record Run 34).
 
 Each release is rebuilt with `make signoff THREADS=8` and `make handoff` in a
 clean checkout of its record commit in the table below. The record commit holds
